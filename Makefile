@@ -11,7 +11,7 @@ LINT_RULES := $(sort $(wildcard rtl/*/*.vlt)) sim/ecp5/lint.vlt
 SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
 STAGE      := python3 flow/stage.py
 
-.PHONY: all ci lint test synth pack pnr release model mutants clean
+.PHONY: all ci lint test synth pack pnr release ooc model mutants clean
 
 all: ci
 
@@ -62,6 +62,27 @@ release: synth
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*
+
+# one unit alone, out of context, at a third above its clock: make ooc UNIT=decode_lane SEED=n
+UNIT       ?= decode_lane
+OOC_FREQ_decode_lane    := 120
+OOC_FREQ_inflate_engine := 100
+OOC_FREQ_page_scheduler := 120
+OOC_FREQ_combine_pack   := 120
+OOC_FREQ_predicate_unit := 120
+OOC_FREQ_link_rx        := 200
+OOC_FREQ_link_tx        := 200
+FREQ       ?= $(OOC_FREQ_$(UNIT))
+
+ooc:
+	@mkdir -p $(BUILD)/ooc/$(UNIT)/seed$(SEED)
+	$(STAGE) $(BUILD)/ooc/$(UNIT)/stamp --inputs $(RTL) flow/unit_stat.sh flow/ecp5_cells.py \
+	    --outputs $(BUILD)/ooc/$(UNIT)/$(UNIT).json -- "bash flow/unit_stat.sh $(UNIT) $(BUILD)/ooc/$(UNIT)"
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT)/$(UNIT).json --out-of-context --placer static \
+	    --freq $(FREQ) --seed $(SEED) --ignore-rel-clk --report $(BUILD)/ooc/$(UNIT)/seed$(SEED)/report.json \
+	    --log $(BUILD)/ooc/$(UNIT)/seed$(SEED)/nextpnr.log -q
+	python3 flow/check_log.py route $(BUILD)/ooc/$(UNIT)/seed$(SEED)/nextpnr.log
+	grep -E "TRELLIS_COMB:|DP16KD:|Max frequency" $(BUILD)/ooc/$(UNIT)/seed$(SEED)/nextpnr.log | tail -4
 
 model:
 	$(MAKE) -C formal/murphi
