@@ -47,14 +47,17 @@ pack: synth
 
 pnr: synth
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) $(BUILD)/pnr/seed$(SEED)/stamp --inputs $(BUILD)/synth/$(TOP).json $(BUILD)/constraints/$(TOP).lpf flow/floorplan.py Makefile \
-	    --outputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config -- \
-	    "nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(BUILD)/constraints/$(TOP).lpf \
-	    --placer static --seed $(SEED) --pre-place flow/floorplan.py --ignore-rel-clk --detailed-timing-report \
-	    --report $(BUILD)/pnr/seed$(SEED)/report.json --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config \
-	    --placed-svg $(BUILD)/pnr/seed$(SEED)/placement.svg \
-	    --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log -q"
+	$(STAGE) $(BUILD)/pnr/seed$(SEED)/stamp --inputs $(BUILD)/synth/$(TOP).json $(BUILD)/constraints/$(TOP).lpf \
+	    flow/floorplan.py flow/placement_dump.py Makefile \
+	    --outputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/placement.csv -- \
+	    "PLACEMENT_CSV=$(BUILD)/pnr/seed$(SEED)/placement.csv nextpnr-ecp5 $(DEVICE) \
+	    --json $(BUILD)/synth/$(TOP).json --lpf $(BUILD)/constraints/$(TOP).lpf \
+	    --placer static --seed $(SEED) --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
+	    --ignore-rel-clk --detailed-timing-report --report $(BUILD)/pnr/seed$(SEED)/report.json \
+	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log -q"
+	python3 flow/draw_placement.py $(BUILD)/pnr/seed$(SEED)/placement.csv $(BUILD)/pnr/seed$(SEED)/placement.png
 	python3 flow/check_log.py route $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+	python3 flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
 release: synth
