@@ -20,14 +20,17 @@ def main():
         if "Device utilisation" not in text:
             errors.append("no utilisation report in the log")
     else:
-        clocks = re.findall(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text)
+        # the placer prints an estimate first, so only the report after routing counts
+        routed = text.rfind("Routing complete")
+        clocks = re.findall(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
+                            text[routed:] if routed >= 0 else "")
         if not clocks:
             errors.append("no clock frequency report in the log")
         for name, achieved, verdict, target in clocks:
             print(f"check_log: {name}: {achieved} MHz against {target} MHz, {verdict}")
             if verdict != "PASS":
                 errors.append(f"clock {name} fails: {achieved} MHz against {target} MHz")
-        if "Routing complete" not in text and "Router2 time" not in text and "Finished routing" not in text:
+        if routed < 0:
             errors.append("routing did not complete")
     for error in errors:
         print(f"check_log: {error}", file=sys.stderr)

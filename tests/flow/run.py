@@ -20,10 +20,12 @@ def run(command, log):
         return subprocess.run(command, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT, timeout=600).returncode
 
 
-ROUTE_LOG_GOOD = """Info: Max frequency for clock '$glbnet$clk_dec': 131.20 MHz (PASS at 90.00 MHz)
+ROUTE_LOG_GOOD = """Info: Max frequency for clock '$glbnet$clk_dec': 84.10 MHz (FAIL at 90.00 MHz)
 Info: Routing complete.
+Info: Max frequency for clock '$glbnet$clk_dec': 131.20 MHz (PASS at 90.00 MHz)
 """
 ROUTE_LOG_SLOW = ROUTE_LOG_GOOD.replace("131.20 MHz (PASS", "81.20 MHz (FAIL")
+ROUTE_LOG_UNROUTED = ROUTE_LOG_GOOD.replace("Info: Routing complete.\n", "")
 NETLIST = {"modules": {"top": {"ports": {"a": {"direction": "input", "bits": [2]},
                                          "b": {"direction": "output", "bits": [3, 4]}}}}}
 LPF_GOOD = """LOCATE COMP "a" SITE "A2";\nIOBUF PORT "a" IO_TYPE=LVCMOS25;
@@ -37,7 +39,7 @@ def file_checks():
     """Each flow check on a small input it must pass and on one it must fail."""
     cases = []
     for name, text, expected in (("route_log_good", ROUTE_LOG_GOOD, 0), ("route_log_slow", ROUTE_LOG_SLOW, 1),
-                                 ("route_log_empty", "", 1)):
+                                 ("route_log_unrouted", ROUTE_LOG_UNROUTED, 1), ("route_log_empty", "", 1)):
         path = os.path.join(BUILD, name + ".log")
         open(path, "w").write(text)
         cases.append((name, [sys.executable, "flow/check_log.py", "route", path], expected))
