@@ -555,7 +555,9 @@ above the link's 1.129 GB/s.
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page
 that is not stalled, 450 MB/s for six. An engine's input FIFO is one block
-RAM of 512 words of 4 bytes, 2 KB. With two VCs per column, the next page of
+RAM of 512 words of 4 bytes, 2 KB. Its output FIFO holds 16 beats, in a block
+RAM for the four home engines and in distributed RAM for the two shared ones,
+so the scheduler uses 10 block RAMs. With two VCs per column, the next page of
 a column can start on a second engine while the first still runs, so all
 six engines can be busy on four columns. The output of a look-ahead page
 waits in its engine's output FIFO until staging in SRAM is built, which

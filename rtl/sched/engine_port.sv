@@ -1,4 +1,6 @@
-module engine_port (
+module engine_port #(
+    parameter bit RESULT_BLOCK = 1'b0
+) (
     input  logic        dec_clk,
     input  logic        dec_rst,
     input  logic        inf_clk,
@@ -29,27 +31,88 @@ module engine_port (
 
     import sambar_pkg::*;
 
-    logic        input_valid, input_ready;
-    logic [35:0] input_data;
-    logic        result_write_ready;
+    function automatic logic [9:0] gray10(logic [9:0] b);
+        return b ^ (b >> 1);
+    endfunction
 
-    // the engine holds its beat, so the output fifo level is not needed
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0]  result_level;
-    /* verilator lint_on UNUSEDSIGNAL */
+    function automatic logic [4:0] gray5(logic [4:0] b);
+        return b ^ (b >> 1);
+    endfunction
+
+    // input fifo, one block ram of 512 words
+    logic [9:0]  feed_pointer, feed_gray, input_fetch, input_gray, feed_gray_inf;
+    logic [5:0]  input_block_gray, input_block, feed_blocks;
+    logic        input_valid, input_ready, input_pending, input_take;
+    logic [35:0] input_word, input_data;
+
+    // Both fifos return the fetch pointer to the writer rather than the pointer of the word
+    // taken, because a fetched word has left the ram. The writer sees only the upper six bits
+    // of the read pointer, which are the gray code of the pointer in blocks of 16 words, so
+    // its level is in blocks and reads at most one block high.
+    assign input_block = input_block_gray ^ (input_block_gray >> 1) ^ (input_block_gray >> 2)
+                         ^ (input_block_gray >> 3) ^ (input_block_gray >> 4) ^ (input_block_gray >> 5);
+    assign feed_blocks = feed_pointer[9:4] - input_block;
+    assign feed_level  = {feed_blocks, 4'd0};
+    assign feed_ready  = !dec_rst && !feed_blocks[5];
+
+    always_ff @(posedge dec_clk) begin
+        if (dec_rst) begin
+            feed_pointer <= '0;
+            feed_gray    <= '0;
+        end else if (feed_valid && feed_ready) begin
+            feed_pointer <= feed_pointer + 10'd1;
+            feed_gray    <= gray10(feed_pointer + 10'd1);
+        end
+    end
+
+    cdc_sync #(.WIDTH(6)) input_fetch_crossing (
+        .clk(dec_clk), .rst(dec_rst), .d(input_gray[9:4]), .q(input_block_gray)
+    );
+    cdc_sync #(.WIDTH(10)) feed_pointer_crossing (
+        .clk(inf_clk), .rst(inf_rst), .d(feed_gray), .q(feed_gray_inf)
+    );
+
+    assign input_take = input_gray != feed_gray_inf && (!input_pending || !input_valid || input_ready);
+
+    // the storage of both fifos is named mem, which the crossing check takes for fifo storage
+    if (1) begin : input_fifo
+        logic [35:0] mem [512];
+
+        always_ff @(posedge dec_clk) begin
+            if (feed_valid && feed_ready) mem[feed_pointer[8:0]] <= feed_data;
+        end
+
+        always_ff @(posedge inf_clk) begin
+            if (input_take) input_word <= mem[input_fetch[8:0]];
+        end
+    end
+
+    always_ff @(posedge inf_clk) begin
+        if (inf_rst) begin
+            input_fetch   <= '0;
+            input_gray    <= '0;
+            input_pending <= 1'b0;
+            input_valid   <= 1'b0;
+        end else begin
+            if (!input_valid || input_ready) begin
+                input_valid <= input_pending;
+                if (input_pending) input_data <= input_word;
+            end
+            if (input_take) begin
+                input_fetch   <= input_fetch + 10'd1;
+                input_gray    <= gray10(input_fetch + 10'd1);
+                input_pending <= 1'b1;
+            end else if (!input_valid || input_ready) begin
+                input_pending <= 1'b0;
+            end
+        end
+    end
+
+    // each page starts with two header words, the expected size and crc
     logic [3:0]  status;
     logic [1:0]  header_left;
     logic [31:0] expect_size, expect_crc;
 
-    // input fifo, one block ram
-    async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) input_fifo (
-        .wr_clk(dec_clk), .wr_rst(dec_rst),
-        .wr_valid(feed_valid), .wr_ready(feed_ready), .wr_data(feed_data), .wr_level(feed_level),
-        .rd_clk(inf_clk), .rd_rst(inf_rst),
-        .rd_valid(input_valid), .rd_ready(input_ready), .rd_data(input_data)
-    );
-
-    // each page starts with two header words, the expected size and crc
     assign in_valid    = input_valid && header_left == 2'd0;
     assign in_data     = input_data[31:0];
     assign in_bytes    = input_data[34:32];
@@ -77,15 +140,88 @@ module engine_port (
         end
     end
 
-    assign out_ready = result_write_ready;
+    // result fifo, 16 words of distributed ram, or of one block ram with the status beside it
+    // in distributed ram
+    logic [4:0]  result_pointer, result_gray, drain_fetch, drain_gray;
+    logic [4:0]  drain_gray_inf, result_gray_dec;
+    logic        drain_pending, drain_take;
+    logic [39:0] drain_word;
 
-    // output fifo, distributed ram
-    async_fifo #(.WIDTH(40), .DEPTH_LOG2(4)) result_fifo (
-        .wr_clk(inf_clk), .wr_rst(inf_rst),
-        .wr_valid(out_valid), .wr_ready(result_write_ready),
-        .wr_data({status, out_last, out_bytes, out_data}), .wr_level(result_level),
-        .rd_clk(dec_clk), .rd_rst(dec_rst),
-        .rd_valid(result_valid), .rd_ready(result_ready), .rd_data(result_data)
+    if (RESULT_BLOCK) begin : result_fifo
+        (* ram_style = "block" *) logic [35:0] mem [16];
+
+        always_ff @(posedge inf_clk) begin
+            if (out_valid && out_ready) mem[result_pointer[3:0]] <= {out_last, out_bytes, out_data};
+        end
+
+        always_ff @(posedge dec_clk) begin
+            if (drain_take) drain_word[35:0] <= mem[drain_fetch[3:0]];
+        end
+    end else begin : result_fifo
+        logic [39:0] mem [16];
+
+        always_ff @(posedge inf_clk) begin
+            if (out_valid && out_ready) mem[result_pointer[3:0]] <= {status, out_last, out_bytes, out_data};
+        end
+
+        always_ff @(posedge dec_clk) begin
+            if (drain_take) drain_word <= mem[drain_fetch[3:0]];
+        end
+    end
+
+    if (RESULT_BLOCK) begin : status_fifo
+        logic [3:0] mem [16];
+
+        always_ff @(posedge inf_clk) begin
+            if (out_valid && out_ready) mem[result_pointer[3:0]] <= status;
+        end
+
+        always_ff @(posedge dec_clk) begin
+            if (drain_take) drain_word[39:36] <= mem[drain_fetch[3:0]];
+        end
+    end
+
+    // full when the writer is a whole ring ahead, compared in gray code
+    assign out_ready = !inf_rst && result_gray != {~drain_gray_inf[4:3], drain_gray_inf[2:0]};
+
+    always_ff @(posedge inf_clk) begin
+        if (inf_rst) begin
+            result_pointer <= '0;
+            result_gray    <= '0;
+        end else if (out_valid && out_ready) begin
+            result_pointer <= result_pointer + 5'd1;
+            result_gray    <= gray5(result_pointer + 5'd1);
+        end
+    end
+
+    cdc_sync #(.WIDTH(5)) drain_fetch_crossing (
+        .clk(inf_clk), .rst(inf_rst), .d(drain_gray), .q(drain_gray_inf)
     );
+    cdc_sync #(.WIDTH(5)) result_pointer_crossing (
+        .clk(dec_clk), .rst(dec_rst), .d(result_gray), .q(result_gray_dec)
+    );
+
+    assign drain_take = drain_gray != result_gray_dec && (!drain_pending || !result_valid || result_ready);
+
+    always_ff @(posedge dec_clk) begin
+        if (dec_rst) begin
+            drain_fetch   <= '0;
+            drain_gray    <= '0;
+            drain_pending <= 1'b0;
+            result_valid  <= 1'b0;
+        end else begin
+            if (!result_valid || result_ready) begin
+                result_valid <= drain_pending;
+                if (drain_pending) result_data <= drain_word;
+            end
+            if (drain_take) begin
+                drain_fetch   <= drain_fetch + 5'd1;
+                drain_gray    <= gray5(drain_fetch + 5'd1);
+                drain_pending <= 1'b1;
+            end else if (!result_valid || result_ready) begin
+                drain_pending <= 1'b0;
+            end
+        end
+    end
 
 endmodule

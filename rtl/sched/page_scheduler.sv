@@ -82,8 +82,10 @@ module page_scheduler
         .result_valid, .result_ready, .result_data
     );
 
+    // the result fifos of the home engines take a block ram each, the shared engines' stay in
+    // distributed ram
     for (genvar e = 0; e < ENGINES; e++) begin : engine
-        engine_port port (
+        engine_port #(.RESULT_BLOCK(e < 4)) port (
             .dec_clk(clk), .dec_rst(dec_side_rst), .inf_clk, .inf_rst(inf_side_rst),
             .feed_valid(feed_valid[e]), .feed_ready(feed_ready[e]),
             .feed_data(feed_data[e]), .feed_level(feed_level[e]),

@@ -54,8 +54,8 @@ module sched_core
     localparam int EBITS   = $clog2(ENGINES);
     localparam int GROUPS  = 2;
 
-    // a feed row is issued only while the input fifo holds fewer than FEED_ROOM words
-    localparam int FEED_ROOM = (1 << FEED_LOG2) - 16;
+    // a feed row is issued only while the input fifo level is below FEED_ROOM words
+    localparam int FEED_ROOM = (1 << FEED_LOG2) - 32;
 
     localparam logic [3:0] KIND_ABORT = 4'd15;
 
@@ -172,7 +172,8 @@ module sched_core
     logic [ENGINES-1:0]     drain_select [COLUMNS];
     logic [COLUMNS-1:0]     drain_open;
     logic [39:0]            head_result [COLUMNS];
-    logic [ENGINES-1:0]     result_take, result_last, feed_load, header_load, header_empty, feed_empty;
+    logic [ENGINES-1:0]     result_take, result_last, feed_load, header_load, feed_empty;
+    logic                   header_empty;
     logic                   assign_valid, pick_valid, picked, picked_late;
     logic [COLUMNS-1:0]     want_head, want_look, head_wanted, look_wanted;
     logic [EBITS-1:0]       want_shared, shared_wanted;
@@ -320,9 +321,10 @@ module sched_core
         end
     end
 
-    // the level is registered twice on its way from the fifo, and is three cycles old when a row
-    // is granted on it. Up to ten words of earlier rows and the new row are written after it,
-    // which the margin of 16 covers. The margin also keeps the compare to the upper bits.
+    // The level is in blocks of 16 words and may read one block high. It is registered twice on
+    // its way from the fifo, and is three cycles old when a row is granted on it. Up to ten words
+    // of earlier rows and the new row are written after it, so a margin of two blocks keeps the
+    // fifo below the block count at which it refuses a write.
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENGINES; e++) begin
             level_seen[e]    <= (FEED_LOG2 - 3)'(feed_level[e] >> 4);
@@ -560,13 +562,19 @@ module sched_core
     end
 
     // a read for an engine feed marks the feed busy a cycle later, and the vc holds its request
-    // back meanwhile. Only an abort squashes a feed read.
+    // back meanwhile. Only an abort squashes a feed read. The grant is one-hot, so the engine of
+    // the granted vc is selected once and decoded.
     always_comb begin
-        feed_issue = '0;
+        logic [EBITS-1:0] engine;
+        logic             feed;
+        engine = '0;
+        feed   = 1'b0;
         for (int i = 0; i < VCS; i++) begin
             grant_feed[i] = page_has_engine[i] && (vc_state[i] == VC_HEADER || vc_state[i] == VC_BODY);
-            if (grant[i + 1] && !abort_start[i / 2] && grant_feed[i]) feed_issue[page_engine[i]] = 1'b1;
+            if (grant[i + 1]) engine = engine | page_engine[i];
+            if (grant[i + 1] && !abort_start[i / 2] && grant_feed[i]) feed = 1'b1;
         end
+        for (int e = 0; e < ENGINES; e++) feed_issue[e] = feed && engine == EBITS'(e);
     end
 
     always_ff @(posedge clk) begin
@@ -592,21 +600,26 @@ module sched_core
     // Only an abort squashes a feed row, and a row that lands in the cycle an abort starts still
     // loads, for the drain that follows to discard.
     always_ff @(posedge clk) begin
-        if (rst) begin
-            feed_load   <= '0;
-            header_load <= '0;
-        end else begin
-            feed_load   <= '0;
-            header_load <= '0;
-            for (int i = 0; i < VCS; i++) begin
-                if (issue_hot[i + 1] && !abort_start[i / 2] && page_has_engine[i]) begin
-                    if (vc_state[i] == VC_BODY) feed_load[page_engine[i]] <= 1'b1;
-                    if (vc_state[i] == VC_HEADER) begin
-                        header_load[page_engine[i]]  <= 1'b1;
-                        header_empty[page_engine[i]] <= vc_empty[i];
-                    end
-                end
+        logic [EBITS-1:0] engine;
+        logic             body, header, empty;
+        engine = '0;
+        body   = 1'b0;
+        header = 1'b0;
+        empty  = 1'b0;
+        for (int i = 0; i < VCS; i++) begin
+            if (issue_hot[i + 1]) begin
+                engine = engine | page_engine[i];
+                empty  = empty | vc_empty[i];
             end
+            if (issue_hot[i + 1] && !abort_start[i / 2] && page_has_engine[i]) begin
+                if (vc_state[i] == VC_BODY)   body   = 1'b1;
+                if (vc_state[i] == VC_HEADER) header = 1'b1;
+            end
+        end
+        header_empty <= empty;
+        for (int e = 0; e < ENGINES; e++) begin
+            feed_load[e]   <= !rst && body && engine == EBITS'(e);
+            header_load[e] <= !rst && header && engine == EBITS'(e);
         end
     end
 
@@ -1227,7 +1240,7 @@ module sched_core
                 if (assign_valid && assign_engine == EBITS'(e)) feed_inflight[e] <= 1'b0;
                 if (feed_issued[e]) feed_inflight[e] <= 1'b1;
                 if (header_load[e] || feed_load[e]) feed_inflight[e] <= 1'b0;
-                if (header_load[e]) feed_empty[e] <= header_empty[e];
+                if (header_load[e]) feed_empty[e] <= header_empty;
 
                 // grant
                 if (assign_valid && assign_engine == EBITS'(e)) begin
