@@ -514,11 +514,12 @@ The lane packs page beats into 16-byte words, then its run parser decodes
 the hybrid's ULEB128 run headers and removes them from the byte stream, so
 that the extractor sees bit-packed payload alone and RLE values once. The
 run descriptors wait in a block RAM FIFO of 512 entries. The issuer applies
-the row rules and lays up to three runs onto each beat of four rows, and the
-extractor takes four fields a cycle from a 288-bit window, shifting the
-window once by the bit pointer and each field a shorter distance, with
-bytes and fields reversed for MSB-first pages. Each lane uses 9 block
-RAMs.
+the row rules, cuts each run into pieces of at most eight beats and lays up
+to three pieces onto each beat of four rows. The extractor takes four fields
+a cycle from a 288-bit window. One stage selects five 32-bit words at the bit
+pointer and moves each field by whole words, and the next shifts each field
+by its remaining 0 to 31 bits, with bytes and fields reversed for MSB-first
+pages. Each lane uses 9 block RAMs.
 
 ``page_scheduler`` (dec domain) issues each scan command it reads from VC 0
 once every lane and the combiner are ready for it (``scan_valid``,

@@ -321,21 +321,22 @@ module decode_lane
                 look_value           <= field_value;
                 look_overflow        <= field_overflow;
                 look_overflow_status <= field_overflow_status;
-                for (int j = 0; j < 4; j++) look_in_range[j] <= field_value[j] < {20'd0, dict_count};
+                for (int j = 0; j < 4; j++)
+                    look_in_range[j] <= field_value[j][31:12] == '0 && field_value[j][11:0] < dict_count;
             end
         end
     end
 
     // row assembly
-    logic [3:0][31:0] hold_value;
+    logic [3:0][31:0] beat_value;
     logic [3:0]       hold_failed;
     logic             page_failed;
-    logic [3:0][31:0] merged_value;
     logic [3:0]       merged_failed, bad_index;
-    logic             data_beat, out_push;
+    logic             data_beat, value_beat;
     logic [3:0]       event_status;
 
-    assign data_beat = look_beat.op == OP_DATA;
+    assign data_beat  = look_beat.op == OP_DATA;
+    assign value_beat = look_valid && (data_beat || look_beat.op == OP_PAD);
 
     always_comb begin
         logic seen;
@@ -345,13 +346,9 @@ module decode_lane
         for (int j = 0; j < 4; j++) begin
             bad_index[j] = data_beat && look_beat.lookup && look_beat.slots[j] && !look_in_range[j];
             seen = seen || bad_index[j];
-            merged_value[j]  = hold_value[j];
             merged_failed[j] = hold_failed[j];
-            if (look_beat.slots[j]) begin
+            if (look_beat.slots[j])
                 merged_failed[j] = look_beat.op == OP_PAD || (data_beat && (sticky || look_overflow || seen));
-                merged_value[j]  = merged_failed[j] ? 32'd0 :
-                                   look_beat.lookup ? dict_data[j] : look_value[j];
-            end
         end
         if (look_beat.status != ST_GOOD)                    event_status = look_beat.status;
         else if (look_overflow)                             event_status = look_overflow_status;
@@ -359,29 +356,41 @@ module decode_lane
         else                                                event_status = ST_GOOD;
     end
 
-    assign out_push = look_valid && look_beat.complete;
+    // each slot's value register loads only on the beats that cover the slot, so it also holds
+    // the slots of a row beat that is built from more than one issued beat
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < 4; j++)
+            if (value_beat && look_beat.slots[j])
+                beat_value[j] <= merged_failed[j] ? 32'd0 : look_beat.lookup ? dict_data[j] : look_value[j];
+    end
+
+    // a complete row beat is written one cycle later, once its values are in the registers
+    logic       out_push, out_last;
+    logic [2:0] out_count;
+    logic [3:0] out_failed;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            hold_value  <= '0;
             hold_failed <= '0;
             page_failed <= 1'b0;
             lane_status <= ST_GOOD;
+            out_push    <= 1'b0;
         end else begin
             if (status_clear) lane_status <= ST_GOOD;
             else if (look_valid && lane_status == ST_GOOD) lane_status <= event_status;
+            out_push <= look_valid && look_beat.complete;
             if (look_valid) begin
                 if (data_beat)
                     page_failed <= (page_failed && !look_beat.page_start) || look_overflow || bad_index != '0;
-                if (look_beat.complete) begin
-                    hold_value  <= '0;
-                    hold_failed <= '0;
-                end else begin
-                    hold_value  <= merged_value;
-                    hold_failed <= merged_failed;
-                end
+                hold_failed <= look_beat.complete ? 4'd0 : merged_failed;
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        out_last   <= look_beat.last;
+        out_count  <= look_beat.last ? look_beat.count : 3'd4;
+        out_failed <= merged_failed;
     end
 
     logic [135:0] out_data;
@@ -392,7 +401,7 @@ module decode_lane
         .rst       (rst),
         .in_valid  (out_push),
         .in_ready  (row_in_ready),
-        .in_data   ({look_beat.last, look_beat.last ? look_beat.count : 3'd4, merged_failed, merged_value}),
+        .in_data   ({out_last, out_count, out_failed, beat_value}),
         .out_valid (row_queued),
         .out_ready (row_ready),
         .out_data  (out_data),

@@ -34,14 +34,17 @@ module lane_extract
     logic [6:0]       pointer;
     logic             ptr_valid, ptr_shift;
     beat_t            ptr_beat;
+    logic [2:0]       ptr_word;
     logic [3:0][6:0]  ptr_at;
-    logic [7:0]       ptr_end, ptr_base;
+    logic [7:0]       ptr_end;
 
     logic             moves;
-    logic [7:0]       sum;
+    logic [7:0]       sum, base;
 
     assign moves = beat.op == OP_DATA || beat.op == OP_DICT;
     assign sum   = {1'b0, pointer} + beat_advance;
+    // an MSB-first field is read as the 32 bits that end with it, then reversed
+    assign base  = {1'b0, pointer} + (beat.msb ? {2'd0, beat.width} : 8'd32);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -53,9 +56,8 @@ module lane_extract
                 ptr_beat  <= beat;
                 ptr_shift <= moves && sum[7];
                 ptr_end   <= sum[7:0];
-                // an MSB-first field is read as the 32 bits that end with it, then reversed
-                ptr_base <= {1'b0, pointer} + (beat.msb ? {2'd0, beat.width} : 8'd32);
-                for (int j = 0; j < 4; j++) ptr_at[j] <= beat_offset[j];
+                ptr_word  <= base[7:5];
+                for (int j = 0; j < 4; j++) ptr_at[j] <= {2'd0, base[4:0]} + beat_offset[j];
                 if (beat.op == OP_FLUSH) pointer <= '0;
                 else if (moves) pointer <= sum[6:0];
             end
@@ -144,28 +146,39 @@ module lane_extract
         end
     end
 
-    // log shifters take the largest step first, which keeps every later stage narrow
-    function automatic logic [127:0] window_shift(logic [287:0] bits, logic [7:0] amount);
+    // the window moves in whole words, and each field then takes the remaining bit distance in two
+    // steps, whole words here and single bits in the last stage, to keep each stage shallow
+    function automatic logic [159:0] word_shift(logic [287:0] bits, logic [2:0] amount);
         logic [287:0] staged;
         staged = bits;
-        for (int k = 7; k >= 0; k--) if (amount[k]) staged = staged >> (1 << k);
-        return staged[127:0];
+        for (int k = 2; k >= 0; k--) if (amount[k]) staged = staged >> (32 << k);
+        return staged[159:0];
     endfunction
 
-    // slot j starts at most 32j bits into the beat
-    function automatic logic [31:0] field_shift(logic [127:0] bits, logic [6:0] amount, int slot);
-        logic [127:0] staged;
+    // field j starts at most 32j + 31 bits into the selected words
+    function automatic logic [62:0] slot_shift(logic [159:0] bits, logic [1:0] amount, int slot);
+        logic [159:0] staged;
         staged = bits;
-        for (int k = 6; k >= 0; k--) if (amount[k] && (1 << k) <= 32 * slot) staged = staged >> (1 << k);
+        for (int k = 1; k >= 0; k--) if (amount[k] && (32 << k) <= 32 * slot + 31) staged = staged >> (32 << k);
+        return staged[62:0];
+    endfunction
+
+    function automatic logic [31:0] bit_shift(logic [62:0] bits, logic [4:0] amount);
+        logic [62:0] staged;
+        staged = bits;
+        for (int k = 4; k >= 0; k--) if (amount[k]) staged = staged >> (1 << k);
         return staged[31:0];
     endfunction
 
-    // one shift of the window to the beat's first field
+    // word select
     logic             coarse_valid, coarse_overflow;
     beat_t            coarse_beat;
-    logic [127:0]     coarse;
-    logic [3:0][6:0]  fine;
+    logic [159:0]     selected;
+    logic [3:0][62:0] coarse;
+    logic [3:0][4:0]  fine;
     logic [3:0]       coarse_status;
+
+    assign selected = word_shift(window, ptr_word);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -177,13 +190,15 @@ module lane_extract
                 coarse_overflow <= (ptr_beat.op == OP_DATA || ptr_beat.op == OP_DICT) &&
                                    {1'b0, ptr_end} > have_bits;
                 coarse_status   <= tail_status != ST_GOOD ? tail_status : ST_BAD_BODY;
-                coarse          <= window_shift(window, ptr_base);
-                fine            <= ptr_at;
+                for (int j = 0; j < 4; j++) begin
+                    coarse[j] <= slot_shift(selected, ptr_at[j][6:5], j);
+                    fine[j]   <= ptr_at[j][4:0];
+                end
             end
         end
     end
 
-    // fine select, mask and bit order
+    // bit select, mask and bit order
     always_ff @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
@@ -197,9 +212,9 @@ module lane_extract
                 out_overflow_status <= coarse_status;
                 for (int j = 0; j < 4; j++) begin
                     logic [31:0] field;
-                    field = field_shift(coarse, fine[j], j);
-                    if (coarse_beat.msb) field = {<<{field}};
-                    out_value[j] <= field & mask;
+                    field = bit_shift(coarse[j], fine[j]);
+                    for (int k = 0; k < 32; k++)
+                        out_value[j][k] <= mask[k] && (coarse_beat.msb ? field[31 - k] : field[k]);
                 end
             end
         end

@@ -62,9 +62,8 @@ module lane_issue
     logic [4:0]  reserved;
 
     // page constants for offsets
-    logic [7:0]  step [5];
     logic [9:0]  max_advance;
-    logic [7:0]  rle_step [4];
+    logic [5:0]  rle_bits;
 
     assign scan_ready   = state == S_IDLE && !rst;
     assign status_clear = scan_valid && scan_ready;
@@ -79,47 +78,58 @@ module lane_issue
 
     logic        run_marker, run_flag, run_last;
     logic [3:0]  run_status;
-    logic [31:0] run_count, clipped;
+    logic [31:0] run_count;
 
-    logic        mid_valid, mid_marker, mid_flag, mid_final, mid_move;
+    // cut: a run leaves in pieces of at most eight beats, so that queued pieces need short counters
+    logic        cut_valid, cut_marker, cut_flag, cut_final, cut_move, cut_tail, cut_long;
+    logic [3:0]  cut_status;
+    logic [1:0]  cut_start;
+    logic [1:0]  cut_end;
+    logic [2:0]  cut_low;
+    logic [26:0] cut_high;
+    logic [2:0]  frame;
+
+    logic        mid_valid, mid_marker, mid_flag, mid_final, mid_free, mid_load;
     logic [3:0]  mid_status;
     logic [31:0] mid_count, span;
     logic [1:0]  mid_slot;
+    logic [2:0]  mid_step;
 
     logic [32:0] left_after;
 
     assign {run_marker, run_status, run_flag, run_count} = run_data;
 
-    // one subtraction gives both the clip decision and the rows left after the run
+    // the rows left are kept less one, so that a single borrow gives the clip decision and no zero
+    // test follows the subtraction
     assign left_after = {1'b0, split_left} - {1'b0, run_count};
-    assign run_last   = left_after[32] || left_after[31:0] == '0;
-    assign clipped    = run_last ? split_left : run_count;
-    assign mid_move  = mid_valid && (!fresh.valid || fresh_take);
-    assign run_ready = run_valid && (!mid_valid || mid_move) && (split == SP_DROP || split == SP_RUN);
-    assign span      = mid_count + {30'd0, mid_slot} - 32'd1;
+    assign run_last   = left_after[32];
+    assign mid_load   = mid_valid && (!cut_valid || (cut_move && cut_tail));
+    assign mid_free   = !mid_valid || mid_load;
+    assign run_ready  = run_valid && mid_free && (split == SP_DROP || split == SP_RUN);
+    assign span       = mid_count + {{29{mid_step[2]}}, mid_step};
 
-    logic [2:0]  span_finish;
-    logic        span_zero;
-
-    assign span_finish = split_pairs ? {2'd0, span[0]} + 3'd1 : {1'b0, span[1:0]} + 3'd1;
-    assign span_zero   = split_pairs ? span[31:1] == '0 : span[31:2] == '0;
+    assign frame    = dict_page ? 3'd2 : 3'd4;
+    assign cut_long = cut_high != '0;
+    assign cut_tail = cut_marker || !cut_long;
+    assign cut_move = cut_valid && (!fresh.valid || fresh_take);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             split     <= SP_WAIT;
             mid_valid <= 1'b0;
+            cut_valid <= 1'b0;
             fresh     <= '0;
         end else begin
             if (split_go) begin
                 split      <= split_decode ? SP_RUN : SP_DROP;
-                split_left <= page_end - next_row;
+                split_left <= page_end + ~next_row;
                 split_slot <= dict_page ? 2'd0 : next_row[1:0];
             end else if (run_ready) begin
                 if (run_marker) split <= SP_WAIT;
                 else if (split == SP_RUN && run_last) split <= SP_DROP;
                 if (split == SP_RUN && !run_marker) begin
-                    split_left <= run_last ? '0 : left_after[31:0];
-                    split_slot <= split_pairs ? {1'b0, split_slot[0] ^ clipped[0]} : split_slot + clipped[1:0];
+                    split_left <= left_after[31:0];
+                    split_slot <= split_pairs ? {1'b0, split_slot[0] ^ run_count[0]} : split_slot + run_count[1:0];
                 end
             end
 
@@ -129,26 +139,57 @@ module lane_issue
                 mid_status <= run_status;
                 mid_flag   <= run_flag;
                 mid_final  <= run_last;
-                mid_count  <= clipped;
+                mid_count  <= run_last ? split_left : run_count;
                 mid_slot   <= split_slot;
-            end else if (mid_move) begin
+                mid_step   <= {1'b0, split_slot} - {2'd0, !run_last};
+            end else if (mid_load) begin
                 mid_valid <= 1'b0;
             end
 
-            if (mid_move) begin
+            // a beat spans two rows on a dictionary page and four otherwise
+            if (mid_load) begin
+                cut_valid  <= 1'b1;
+                cut_marker <= mid_marker;
+                cut_status <= mid_status;
+                cut_flag   <= mid_flag;
+                cut_final  <= mid_final;
+                cut_start  <= mid_slot;
+                if (split_pairs) begin
+                    cut_end  <= {1'b0, span[0]};
+                    cut_low  <= span[3:1];
+                    cut_high <= {1'b0, span[29:4]};
+                end else begin
+                    cut_end  <= span[1:0];
+                    cut_low  <= span[4:2];
+                    cut_high <= span[31:5];
+                end
+            end else if (cut_move) begin
+                if (cut_tail) begin
+                    cut_valid <= 1'b0;
+                end else begin
+                    cut_start <= 2'd0;
+                    cut_high  <= cut_high - 27'd1;
+                end
+            end
+
+            if (cut_move) begin
+                logic [2:0] chunks, finish;
+                chunks = cut_long ? 3'd7 : cut_low;
+                finish = cut_long ? frame : {1'b0, cut_end} + 3'd1;
                 fresh.valid     <= 1'b1;
-                fresh.marker    <= mid_marker;
-                fresh.status    <= mid_status;
-                fresh.flag      <= mid_flag;
-                fresh.final_run <= mid_final;
+                fresh.marker    <= cut_marker;
+                fresh.status    <= cut_status;
+                fresh.flag      <= cut_flag;
+                fresh.tail      <= cut_tail;
+                fresh.final_run <= cut_final && cut_tail;
                 fresh.begun     <= 1'b0;
-                fresh.start     <= mid_slot;
-                fresh.finish <= span_finish;
-                fresh.chunks <= split_pairs ? span[30:1] : span[31:2];
-                fresh.zero   <= span_zero;
-                fresh.one    <= split_pairs ? span[31:1] == 31'd1 : span[31:2] == 30'd1;
-                fresh.stop   <= span_zero ? span_finish : (split_pairs ? 3'd2 : 3'd4);
-                fresh.joins  <= span_zero && span_finish < (split_pairs ? 3'd2 : 3'd4);
+                fresh.start     <= cut_start;
+                fresh.finish    <= finish;
+                fresh.chunks    <= chunks;
+                fresh.zero      <= chunks == 3'd0;
+                fresh.one       <= chunks == 3'd1;
+                fresh.stop      <= chunks == 3'd0 ? finish : frame;
+                fresh.joins     <= chunks == 3'd0 && finish < frame;
             end else if (fresh_take) begin
                 fresh.valid <= 1'b0;
             end
@@ -157,7 +198,6 @@ module lane_issue
 
     // run queue, head first
     run_t        queue [3];
-    logic [2:0]  frame;
     logic [1:0]  head_start;
     logic [2:0]  stop0, stop1, stop2;
     logic        usable0, usable1, usable2, join1, join2, end0, end1, end2;
@@ -165,7 +205,6 @@ module lane_issue
     logic        window_ok, primed, reserve_ok, final_beat;
     logic        page_done;
 
-    assign frame      = dict_page ? 3'd2 : 3'd4;
     assign reserve_ok = !reserved[4];
     assign final_beat = next_row[31:2] == last_beat;
 
@@ -191,13 +230,13 @@ module lane_issue
             if (slot_in[j]) begin
                 if (3'(j) < stop0) begin
                     slot_packed[j]  = !queue[0].flag;
-                    slot_rle_end[j] = queue[0].flag && end0 && 3'(j) == stop0 - 3'd1;
+                    slot_rle_end[j] = queue[0].flag && queue[0].tail && end0 && 3'(j) == stop0 - 3'd1;
                 end else if (3'(j) < stop1) begin
                     slot_packed[j]  = !queue[1].flag;
-                    slot_rle_end[j] = queue[1].flag && end1 && 3'(j) == stop1 - 3'd1;
+                    slot_rle_end[j] = queue[1].flag && queue[1].tail && end1 && 3'(j) == stop1 - 3'd1;
                 end else begin
                     slot_packed[j]  = !queue[2].flag;
-                    slot_rle_end[j] = queue[2].flag && end2 && 3'(j) == stop2 - 3'd1;
+                    slot_rle_end[j] = queue[2].flag && queue[2].tail && end2 && 3'(j) == stop2 - 3'd1;
                 end
             end
         end
@@ -309,9 +348,9 @@ module lane_issue
         for (int i = 0; i < 3; i++) begin
             moved[i]        = queue[i];
             moved[i].begun  = 1'b1;
-            moved[i].chunks = queue[i].chunks - 30'd1;
+            moved[i].chunks = queue[i].chunks - 3'd1;
             moved[i].zero   = queue[i].one;
-            moved[i].one    = queue[i].chunks == 30'd2;
+            moved[i].one    = queue[i].chunks == 3'd2;
             moved[i].stop   = queue[i].one ? queue[i].finish : frame;
             moved[i].joins  = queue[i].one && queue[i].finish < frame;
         end
@@ -363,8 +402,15 @@ module lane_issue
     logic [31:0] gap_end, page_rows;
     logic [4:0]  value_bytes;
     logic        row_below, row_above, row_beyond, dict_large;
+    logic        other_group, closed_match, index_match, bad_fields;
 
     assign value_bytes = 5'(({1'b0, page.width} + 7'd7) >> 3);
+
+    // page placement against the lane's next row and the row count
+    logic [32:0] row_offset, rows_after;
+
+    assign row_offset = {1'b0, page.first_row} - {1'b0, next_row};
+    assign rows_after = {1'b0, rows_total} - {1'b0, page.first_row};
 
     always_ff @(posedge clk) begin
         split_go      <= 1'b0;
@@ -413,12 +459,18 @@ module lane_issue
                 end
 
                 S_PREP: begin
-                    row_below  <= page.first_row < next_row;
-                    row_above  <= page.first_row > next_row;
-                    row_beyond <= page.first_row >= rows_total;
-                    dict_large <= page.value_count > 32'd2048;
-                    gap_end    <= page.first_row < rows_total ? page.first_row : rows_total;
-                    page_rows  <= rows_total - page.first_row;
+                    row_below  <= row_offset[32];
+                    row_above  <= !row_offset[32] && row_offset[31:0] != '0;
+                    row_beyond <= rows_after[32] || rows_after[31:0] == '0;
+                    dict_large <= page.value_count[31:12] != '0 || (page.value_count[11] && page.value_count[10:0] != '0);
+                    gap_end    <= rows_after[32] ? rows_total : page.first_row;
+                    page_rows  <= rows_after[31:0];
+                    other_group  <= page.row_group != group;
+                    closed_match <= closed_valid && page.row_group == closed_group;
+                    index_match  <= page.page_index == expect_index;
+                    bad_fields   <= page.kind > 4'd1 || page.encoding > 4'd2 || page.width == '0 ||
+                                    page.width > 6'd32 || (page.msb && page.encoding != ENC_BITPACKED) ||
+                                    (page.kind == 4'd1 && (page.encoding != ENC_BITPACKED || page.msb));
                     state      <= S_CHECK;
                 end
 
@@ -428,20 +480,11 @@ module lane_issue
                     ended       <= 1'b0;
                     max_advance <= {value_bytes, 5'd0};
                     dict_page   <= page.kind == 4'd1;
-                    step[0]     <= '0;
-                    step[1]     <= {2'd0, page.width};
-                    step[2]     <= {1'd0, page.width, 1'b0};
-                    step[3]     <= {2'd0, page.width} + {1'd0, page.width, 1'b0};
-                    step[4]     <= {page.width, 2'b0};
-                    rle_step[0] <= '0;
-                    rle_step[1] <= {value_bytes, 3'd0};
-                    rle_step[2] <= {value_bytes[3:0], 4'd0};
-                    rle_step[3] <= {value_bytes, 3'd0} + {value_bytes[3:0], 4'd0};
+                    rle_bits    <= {value_bytes[2:0], 3'd0};
                     split_decode <= 1'b0;
                     // a row group of no rows ends without taking its pages, and an abort may follow a
                     // chunk that has already ended, so these are dropped without a status
-                    if (page.row_group != group && (page.kind == 4'd15 ||
-                                                    (closed_valid && page.row_group == closed_group))) begin
+                    if (other_group && (page.kind == 4'd15 || closed_match)) begin
                         silent   <= 1'b1;
                         after    <= AFTER_NEXT;
                         split_go <= 1'b1;
@@ -450,19 +493,16 @@ module lane_issue
                         after    <= AFTER_ABORT;
                         split_go <= 1'b1;
                         state    <= S_FLUSH;
-                    end else if (page.kind > 4'd1 || page.encoding > 4'd2 || page.width == '0 ||
-                                 page.width > 6'd32 || (page.msb && page.encoding != ENC_BITPACKED) ||
-                                 (page.kind == 4'd1 && (page.encoding != ENC_BITPACKED || page.msb)) ||
+                    end else if (bad_fields || other_group ||
                                  (page.kind == 4'd1 && !page.dict_sram && dict_large) ||
-                                 page.row_group != group ||
                                  (page.kind == 4'd0 && row_below)) begin
                         if (note == '0) note <= ST_DESCRIPTOR;
-                        after    <= page.last_page && page.row_group == group ? AFTER_CLOSE : AFTER_NEXT;
+                        after    <= page.last_page && !other_group ? AFTER_CLOSE : AFTER_NEXT;
                         split_go <= 1'b1;
                         state    <= S_FLUSH;
                     end else begin
                         expect_index <= page.page_index + 16'd1;
-                        if (page.page_index != expect_index && note == '0) note <= ST_MISSING;
+                        if (!index_match && note == '0) note <= ST_MISSING;
                         after <= page.last_page ? AFTER_CLOSE : AFTER_NEXT;
                         if (page.kind == 4'd1) begin
                             if (page.dict_sram) begin
@@ -478,7 +518,7 @@ module lane_issue
                                 state      <= S_DICT_SET;
                             end
                         end else if (row_above) begin
-                            if (note == '0 && page.page_index == expect_index) note <= ST_MISSING;
+                            if (note == '0 && index_match) note <= ST_MISSING;
                             pad_end    <= gap_end;
                             pad_return <= S_START;
                             state      <= S_PAD_SET;
@@ -604,16 +644,17 @@ module lane_issue
         end
     end
 
+    // a packed slot takes the page's width, the last slot of an RLE run takes its value bytes
+    logic [3:0][5:0] size;
+
     always_comb begin
-        logic [2:0] packed_before, ends_before;
-        packed_before = '0;
-        ends_before   = '0;
-        for (int j = 0; j < 4; j++) begin
-            offset[j]     = 7'(step[packed_before] + rle_step[ends_before[1:0]]);
-            packed_before = packed_before + {2'd0, issued_packed[j]};
-            ends_before   = ends_before + {2'd0, issued_rle_end[j]};
-        end
-        advance = step[packed_before] + rle_step[ends_before[1:0]];
+        for (int j = 0; j < 4; j++)
+            size[j] = (issued_packed[j] ? page.width : 6'd0) | (issued_rle_end[j] ? rle_bits : 6'd0);
+        offset[0] = '0;
+        offset[1] = {1'b0, size[0]};
+        offset[2] = {1'b0, size[0]} + {1'b0, size[1]};
+        offset[3] = offset[2] + {1'b0, size[2]};
+        advance   = {1'b0, offset[2]} + {2'd0, size[2]} + {2'd0, size[3]};
     end
 
     // the payload count is two cycles old, so it must cover the three beats issued since and this

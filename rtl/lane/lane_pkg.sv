@@ -32,12 +32,13 @@ package lane_pkg;
         logic [3:0]  kind;
     } page_info_t;
 
-    // run entry laid out on row beats, ending at slot finish after chunks more beats
+    // piece of a run laid out on row beats, ending at slot finish after chunks more beats
     typedef struct packed {
         logic        valid;
         logic        marker;
         logic [3:0]  status;
         logic        flag;
+        logic        tail;
         logic        final_run;
         logic        begun;
         logic [1:0]  start;
@@ -46,7 +47,7 @@ package lane_pkg;
         logic        one;
         logic [2:0]  stop;
         logic        joins;
-        logic [29:0] chunks;
+        logic [2:0]  chunks;
     } run_t;
 
 endpackage
