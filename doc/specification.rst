@@ -584,11 +584,25 @@ in the same cycle, and a lane delivers at most one beat a cycle, so a lane
 that falls behind never catches up. Each column's skew FIFO only lets the
 other lanes keep running through one lane's gap, so that gaps in different
 lanes overlap instead of adding up. A lane's gap at a page boundary is 8 to
-10 cycles, so 16 beats (64 rows) a column are enough. An entry is 140 bits
-(four values, four failed flags, four match bits, count and end), so the four
-FIFOs take 140 distributed RAM cells. In block RAM they would take 16
-DP16KD at 3 % fill. A gap longer than 16 cycles costs throughput by its
-excess.
+10 cycles, so 16 beats (64 rows) a column are enough. A gap longer than 16
+cycles costs throughput by its excess. An entry is 137 bits (four values, one
+flag for a failed row among the beat's valid rows, four match bits, count and
+end), and a lane can write one every cycle. A DP16KD takes 36 bits a cycle,
+so the values and the failed flag (129 bits) fill four DP16KD a column, each
+to 3 % of its depth. The match bits, count and end (8 bits) are in two
+distributed RAM cells of 16 x 4 bits, because the combine decision reads them
+directly and a block RAM adds 4.3 ns of clock-to-output delay in front of
+that logic. Column 4 keeps only 108 bits in three DP16KD and the other 29 in
+eight distributed RAM cells. The four FIFOs therefore take 15 DP16KD and 14
+distributed RAM cells.
+
+Packer buffer. The packer collects each output column's bytes into 64-bit
+words and writes one complete word a cycle into a frame buffer of 64 words
+a column, 256 words in two DP16KD. Together with the skew FIFOs that is 17
+block RAMs. One write a cycle is 720 MB/s at 90 MHz, above the 555 MB/s that
+the transmit link carries, and the buffer is read one word a cycle while a
+frame is sent. A column stalls the combiner once 61 of its words are
+unsent. The stall acts two cycles later, so at most 63 words are held.
 
 Off-chip lookups. The SRAM takes one access per 150 MHz cycle. A run of
 reads costs no turnaround, and a change between reads and writes costs two

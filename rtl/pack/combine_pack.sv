@@ -34,7 +34,7 @@ module combine_pack
 );
 
     localparam int FRAME_WORDS = 31;
-    localparam int BEAT_BITS   = 140;
+    localparam int BEAT_BITS   = 137;
 
     function automatic logic [3:0] lowest(logic [3:0] bits);
         return bits & (~bits + 4'd1);
@@ -86,7 +86,7 @@ module combine_pack
     // skew fifos
     logic [BEAT_BITS-1:0] lane_out [4];
     logic [127:0]         lane_value [4];
-    logic [3:0]           lane_failed [4];
+    logic [3:0]           lane_failed, failed_row;
     logic [3:0]           lane_match [4];
     logic [2:0]           lane_count [4];
     logic [3:0]           lane_last, lane_in_valid, lane_in_ready, lane_out_valid, lane_out_ready;
@@ -95,21 +95,29 @@ module combine_pack
     for (genvar c = 0; c < 4; c++) begin : g_lane
         assign lane_in_valid[c] = row_valid[c] && busy && active[c] && !lane_ended[c];
 
+        always_comb begin
+            failed_row[c] = 1'b0;
+            for (int r = 0; r < 4; r++)
+                if (3'(r) < row_count[c] && row_failed[c][r]) failed_row[c] = 1'b1;
+        end
+
         // rows of an inactive lane are taken and dropped while a scan runs
         assign row_ready[c] = busy && (active[c] ? !lane_ended[c] && lane_in_ready[c] : 1'b1);
 
-        skew_fifo #(.WIDTH(BEAT_BITS), .DEPTH_LOG2(SKEW_DEPTH_LOG2)) skew (
+        // values and the failed flag in block RAM, the rest in distributed RAM for a short path
+        // into the combine, and lane 4 spills 21 more bits there to stay within the RAM budget
+        skew_fifo #(.WIDTH(BEAT_BITS), .BLOCK_WIDTH(c == 3 ? 108 : 129), .DEPTH_LOG2(SKEW_DEPTH_LOG2)) skew (
             .clk(clk),
             .rst(rst),
             .in_valid(lane_in_valid[c]),
             .in_ready(lane_in_ready[c]),
-            .in_data({row_end[c], row_count[c], row_failed[c], row_match[c], row_value[c]}),
+            .in_data({row_end[c], row_count[c], row_match[c], failed_row[c], row_value[c]}),
             .out_valid(lane_out_valid[c]),
             .out_ready(lane_out_ready[c]),
             .out_data(lane_out[c])
         );
 
-        assign {lane_last[c], lane_count[c], lane_failed[c], lane_match[c], lane_value[c]} = lane_out[c];
+        assign {lane_last[c], lane_count[c], lane_match[c], lane_failed[c], lane_value[c]} = lane_out[c];
     end
 
     always_ff @(posedge clk) begin
@@ -124,10 +132,10 @@ module combine_pack
 
     // combine
     logic                  go;
-    logic                  beat_valid, beat_take, beat_end, beat_wide;
+    logic                  beat_valid, beat_take, beat_end, beat_wide, beat_empty;
     logic                  combine_done, combine_fire, head_valid, lead_last, step_final;
     logic                  row_single, row_wide;
-    logic [3:0]            beat_select, row_select, failed_seen;
+    logic [3:0]            beat_select, row_select;
     logic [3:0]            row_index [4];
     logic [2:0]            beat_count, beat_selected, lead_count, row_selected;
     logic [127:0]          beat_value [4];
@@ -139,12 +147,6 @@ module combine_pack
         for (int r = 0; r < 4; r++) begin
             for (int c = 0; c < 4; c++) row_index[r][c] = active[c] && lane_match[c][r];
             row_select[r] = truth_table[row_index[r]] && 3'(r) < lead_count;
-        end
-
-        for (int c = 0; c < 4; c++) begin
-            failed_seen[c] = 1'b0;
-            for (int r = 0; r < 4; r++)
-                if (3'(r) < lane_count[c] && lane_failed[c][r]) failed_seen[c] = 1'b1;
         end
     end
 
@@ -178,12 +180,14 @@ module combine_pack
             beat_selected <= 3'd0;
             beat_end      <= 1'b1;
             beat_wide     <= 1'b0;
+            beat_empty    <= 1'b0;
         end else if (combine_fire) begin
             beat_select   <= row_select;
             beat_count    <= lead_count;
             beat_selected <= row_selected;
             beat_end      <= lead_last;
             beat_wide     <= row_wide;
+            beat_empty    <= values_mode && row_single && !lead_last;
         end
     end
 
@@ -195,8 +199,13 @@ module combine_pack
 
     // group totals and status
     logic [31:0] rows_total, selected_total, bytes_total;
-    logic [3:0]  failed_mask;
+    logic [3:0]  failed_mask, failed_taken;
     logic [3:0]  group_status;
+
+    // failed rows count a cycle late, away from the block RAM output
+    always_ff @(posedge clk) begin
+        failed_taken <= lane_failed & {4{combine_fire}};
+    end
 
     always_ff @(posedge clk) begin
         if (scan_fire) begin
@@ -210,7 +219,7 @@ module combine_pack
                 selected_total <= selected_total + 32'(beat_selected);
             end
             for (int c = 0; c < 4; c++) begin
-                if (active[c] && (lane_status[c] != ST_GOOD || (combine_fire && failed_seen[c])))
+                if (active[c] && (lane_status[c] != ST_GOOD || failed_taken[c]))
                     failed_mask[c] <= 1'b1;
             end
             if (group_status == ST_GOOD) begin
@@ -221,12 +230,13 @@ module combine_pack
     end
 
     // pieces, one a beat, and two for three or four 32-bit values
-    logic       advance, step_piece, load_complete;
+    logic       advance, step_piece, load_complete, flushing, pad, merge;
     logic [3:0] step_bytes, load_bytes, load_total;
     logic [1:0] rank [4];
     logic [2:0] fill_ahead;
 
-    assign beat_take = beat_valid && advance && step_final;
+    // a values beat without selected rows leaves without a piece, so it passes a held piece
+    assign beat_take = beat_valid && step_final && (advance || beat_empty);
 
     // step_final is kept in a register because it gates the skew fifo reads
     always_ff @(posedge clk) begin
@@ -268,6 +278,7 @@ module combine_pack
         fill_ahead_next = fill_ahead;
         if (rst || scan_fire)            fill_ahead_next = 3'd0;
         else if (advance && beat_valid)  fill_ahead_next = load_total[2:0];
+        else if (pad)                    fill_ahead_next = 3'd0;
 
         width_next = width_select[1:0];
         if (scan_fire) width_next = {scan.value_width == 2'd1, scan.value_width == 2'd0};
@@ -358,59 +369,75 @@ module combine_pack
         if (advance) begin
             piece_end  <= beat_last_piece;
             piece_fill <= fill_ahead;
-            piece_data <= lined;
             if (beat_valid && !values_mode && !holding) held <= beat_select;
         end
     end
 
+    // the padding after the last piece is made of zero pieces
+    logic piece_clear;
+
+    assign piece_clear = flushing || (merge && piece_end);
+
+    always_ff @(posedge clk) begin
+        if (piece_clear)  piece_data <= '0;
+        else if (advance) piece_data <= lined;
+    end
+
     // merge into buffer words, every column at once
-    logic [3:0][63:0] partial, staged;
-    logic [63:0]      partial_now, flush_data;
-    logic [3:0]       staged_left, staged_left_next, flush_left, flush_column;
-    logic [7:0]       below_fill, below_piece;
-    logic             merge, draining, flushing, flush_done, flush_pending, flush_busy, pad_needed;
-    logic             hold_next;
-    logic [6:0]       write_pointer [4];
-    logic [6:0]       read_pointer [4];
+    logic [3:0][1:0][63:0] word;
+    logic [3:0]            staged_left, staged_left_next, write_column, next_write, left_after;
+    logic [7:0]            below_fill, below_piece, below;
+    logic [5:0]            words;
+    logic [1:0]            write_index;
+    logic                  side, complete, draining, write, group_written, flush_done;
+    logic                  hold_next;
+    logic [5:0]            read_pointer [4];
 
     assign merge    = advance && piece_valid && !flushing;
     assign draining = staged_left != 4'd0;
 
-    for (genvar c = 0; c < 4; c++) begin : g_merge
-        always_ff @(posedge clk) begin
-            for (int b = 0; b < 8; b++) begin
-                if (merge && (piece_complete || !below_piece[b])) partial[c][8*b +: 8] <= piece_data[c][8*b +: 8];
-                if (merge && piece_complete)
-                    staged[c][8*b +: 8] <= below_piece[b] ? partial[c][8*b +: 8] : piece_data[c][8*b +: 8];
-            end
-        end
-    end
+    // the end of a buffer is padded with zero pieces that complete the word
+    assign pad      = flushing && !draining && (fill_ahead != 3'd0 || words[2:0] != 3'd0);
+    assign complete = (merge && piece_complete) || pad;
 
-    // one column of each pair is written a cycle, the pairs having their own buffer banks
-    logic [3:0] write_column, column_write, next_write, left_after;
+    // each column has two words that take turns: one collects pieces while the other waits
+    // for its write, and a complete piece spills its wrapped bytes into the waiting one
+    logic [1:0][7:0] load_byte;
 
     always_comb begin
-        flush_column = lowest(flush_left);
-        write_column = draining ? lowest(staged_left & 4'b0011) | lowest(staged_left & 4'b1100) : flush_column;
-        partial_now  = '0;
-        for (int c = 0; c < 4; c++) partial_now = partial_now | (partial[c] & {64{flush_column[c]}});
-        pad_needed = 1'b0;
-        for (int c = 0; c < 4; c++) if (flush_column[c] && write_pointer[c][2:0] != 3'd0) pad_needed = 1'b1;
-        flush_busy = flush_left != 4'd0 && (flush_pending || pad_needed);
-
         for (int b = 0; b < 8; b++) begin
             below_piece[b] = 3'(b) < piece_fill;
             below_fill[b]  = 3'(b) < fill_ahead;
-            flush_data[8*b +: 8] = flush_pending && below_fill[b] ? partial_now[8*b +: 8] : 8'd0;
+            below[b]       = flushing ? below_fill[b] : below_piece[b];
+            for (int t = 0; t < 2; t++)
+                load_byte[t][b] = 1'(t) == side ? (merge || pad) && !below[b] : complete && below[b];
         end
+    end
 
-        column_write = {4{go && (draining || (flushing && flush_busy))}} & write_column;
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < 4; c++)
+            for (int t = 0; t < 2; t++)
+                for (int b = 0; b < 8; b++)
+                    if (load_byte[t][b]) word[c][t][8*b +: 8] <= piece_data[c][8*b +: 8];
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || scan_fire) side <= 1'b0;
+        else if (complete)    side <= !side;
+    end
+
+    // one column word is written a cycle
+    always_comb begin
+        write_column     = lowest(staged_left);
+        write_index      = index_of(write_column);
+        write            = go && draining;
+        group_written    = write && staged_left == write_column;
 
         // a complete piece waits while the words of the last one need more than this cycle
         staged_left_next = staged_left;
-        if (go && draining) staged_left_next = staged_left & ~write_column;
-        if (merge && piece_complete) staged_left_next = slots;
-        next_write = lowest(staged_left_next & 4'b0011) | lowest(staged_left_next & 4'b1100);
+        if (write) staged_left_next = staged_left & ~write_column;
+        if (complete) staged_left_next = slots;
+        next_write = lowest(staged_left_next);
         left_after = staged_left_next & ~next_write;
         if (advance) hold_next = beat_valid && load_complete;
         else         hold_next = piece_valid && piece_complete;
@@ -418,84 +445,61 @@ module combine_pack
     end
 
     always_ff @(posedge clk) begin
-        if (rst || scan_fire) staged_left <= '0;
-        else                  staged_left <= staged_left_next;
+        if (rst || scan_fire) begin
+            staged_left <= '0;
+            words       <= '0;
+        end else begin
+            staged_left <= staged_left_next;
+            if (group_written) words <= words + 6'd1;
+        end
     end
 
-    // the partial words go out once the last complete words are written
     always_ff @(posedge clk) begin
         if (rst || scan_fire) begin
-            flushing      <= 1'b0;
-            flush_done    <= 1'b0;
-            flush_pending <= 1'b0;
-            flush_left    <= '0;
-        end else if (flushing && !draining) begin
-            if (flush_busy) begin
-                if (go) flush_pending <= 1'b0;
-            end else if (flush_left != 4'd0) begin
-                flush_left    <= flush_left & ~flush_column;
-                flush_pending <= fill_ahead != 3'd0;
-            end else begin
+            flushing   <= 1'b0;
+            flush_done <= 1'b0;
+        end else if (flushing) begin
+            if (!draining && !pad) begin
                 flushing   <= 1'b0;
                 flush_done <= 1'b1;
             end
         end else if (merge && piece_end) begin
-            flushing      <= 1'b1;
-            flush_left    <= slots;
-            flush_pending <= fill_ahead != 3'd0;
+            flushing <= 1'b1;
         end
     end
 
-    // buffer words, 64 a column, in two banks of two columns
-    logic [1:0][63:0] buffer_q;
-    logic [1:0]       emit_column;
-    logic             emit_bank, fetch;
+    // buffer words, 64 a column, one write and one read port
+    (* ram_style = "block", no_rw_check *) logic [63:0] buffer [256];
+    logic [63:0] buffer_q;
+    logic [1:0]  emit_column;
+    logic        fetch;
 
-    for (genvar k = 0; k < 2; k++) begin : g_bank
-        logic [63:0] buffer [128];
-        logic [63:0] write_data, read_word;
-        logic [6:0]  write_address;
-        logic        write;
-
-        assign write         = column_write[2*k] || column_write[2*k+1];
-        assign write_address = write_column[2*k] ? {1'b0, write_pointer[2*k][5:0]} : {1'b1, write_pointer[2*k+1][5:0]};
-        assign write_data    = !draining ? flush_data : write_column[2*k] ? staged[2*k] : staged[2*k+1];
-
-        assign buffer_q[k] = read_word;
-
-        always_ff @(posedge clk) begin
-            if (write) buffer[write_address] <= write_data;
-        end
-
-        always_ff @(posedge clk) begin
-            if (fetch) read_word <= buffer[{emit_column[0], read_pointer[emit_column][5:0]}];
-        end
+    always_ff @(posedge clk) begin
+        if (write) buffer[{write_index, words}] <= word[write_index][!side];
     end
 
     always_ff @(posedge clk) begin
-        if (fetch) emit_bank <= emit_column[1];
+        if (fetch) buffer_q <= buffer[{emit_column, read_pointer[emit_column][5:0]}];
     end
 
-    always_ff @(posedge clk) begin
+    // the stall acts two cycles after a column reaches 61 words, so no column holds more than 63
+    logic [5:0] occupancy [4];
+    logic [3:0] frame_ready, has_words, full;
+    logic       all_drained, room;
+
+    // columns outside the slots share the word count but are never read
+    always_comb begin
         for (int c = 0; c < 4; c++) begin
-            if (rst || scan_fire) write_pointer[c] <= '0;
-            else if (column_write[c]) write_pointer[c] <= write_pointer[c] + 7'd1;
+            full[c]        = slots[c] && occupancy[c][5:2] == 4'hF && occupancy[c][1:0] != 2'd0;
+            frame_ready[c] = slots[c] && (occupancy[c][5] || occupancy[c][4:0] == 5'(FRAME_WORDS));
+            has_words[c]   = slots[c] && occupancy[c] != 6'd0;
         end
     end
 
-    // the stall is two cycles behind the pointers, so three more words can land after it drops
-    logic [6:0]      occupancy [4];
-    logic [3:0]      frame_ready, has_words;
-    logic            all_drained, room;
-
-    assign room = occupancy[0] < 7'd61 && occupancy[1] < 7'd61 && occupancy[2] < 7'd61 && occupancy[3] < 7'd61;
+    assign room = full == 4'd0;
 
     always_ff @(posedge clk) begin
-        for (int c = 0; c < 4; c++) begin
-            occupancy[c]   <= write_pointer[c] - read_pointer[c];
-            frame_ready[c] <= write_pointer[c] - read_pointer[c] >= 7'(FRAME_WORDS);
-            has_words[c]   <= write_pointer[c] != read_pointer[c];
-        end
+        for (int c = 0; c < 4; c++) occupancy[c] <= rst || scan_fire ? 6'd0 : words - read_pointer[c];
         // advance is go without a held piece, kept in its own register because it gates the skew fifo reads
         go      <= !rst && room;
         advance <= !rst && room && (scan_fire || !hold_next);
@@ -585,14 +589,14 @@ module combine_pack
 
                 EMIT_DATA: begin
                     if (fetch) begin
-                        read_pointer[emit_column] <= read_pointer[emit_column] + 7'd1;
+                        read_pointer[emit_column] <= read_pointer[emit_column] + 6'd1;
                         fetch_left <= fetch_left - 5'd1;
                     end
                     if (pop) begin
                         txq_valid <= 1'b1;
                         txq_first <= 1'b0;
                         txq_last  <= word_last;
-                        txq_data  <= buffer_q[emit_bank];
+                        txq_data  <= buffer_q;
                     end
                     if (pop && word_last) begin
                         emit_state  <= EMIT_SELECT;

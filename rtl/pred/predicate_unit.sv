@@ -78,8 +78,9 @@ module predicate_unit
             compare_failed <= in_failed;
             compare_end    <= in_end;
             for (int i = 0; i < 4; i++) begin
-                above_lower[i] <= (in_value[i] ^ {sign_flip, 31'd0}) >= lower_key;
-                below_upper[i] <= (in_value[i] ^ {sign_flip, 31'd0}) <= upper_key;
+                // strict less-than maps to a bare carry chain, without an equality term
+                above_lower[i] <= !((in_value[i] ^ {sign_flip, 31'd0}) < lower_key);
+                below_upper[i] <= !(upper_key < (in_value[i] ^ {sign_flip, 31'd0}));
                 for (int k = 0; k < 8; k++) set_equal[i][k] <= in_value[i] == set_value[k];
             end
         end
