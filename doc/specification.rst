@@ -860,9 +860,10 @@ stop the receive writer, reset the rx domain   0.5 us
 fail every page in flight with status 2        within the step above
 training request frame to the bridge           2 us (*assumed* bridge reply)
 eye scan, 128 delay taps of 1.7 us each        218 us
+centring, one pair at a time, up to 127 taps   27 us
 bit and word alignment                         10 us
 link-up frame with the kept credit counts      1 us
-Total                                          233 us, of 1 ms
+Total                                          260 us, of 1 ms
 =============================================  ==========================
 
 No configuration is reloaded. Credit counts and sequence numbers are kept

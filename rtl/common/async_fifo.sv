@@ -16,17 +16,17 @@ module async_fifo #(
     output logic [WIDTH-1:0] rd_data
 );
 
+    import sambar_pkg::*;
+
     localparam int DEPTH = 1 << DEPTH_LOG2;
+    localparam int POINTER_BITS = DEPTH_LOG2 + 1;
 
     function automatic logic [DEPTH_LOG2:0] to_gray(logic [DEPTH_LOG2:0] b);
-        return b ^ (b >> 1);
+        return POINTER_BITS'(gray_of(12'(b)));
     endfunction
 
     function automatic logic [DEPTH_LOG2:0] from_gray(logic [DEPTH_LOG2:0] g);
-        logic [DEPTH_LOG2:0] b;
-        b[DEPTH_LOG2] = g[DEPTH_LOG2];
-        for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-        return b;
+        return POINTER_BITS'(count_of(12'(g)));
     endfunction
 
     logic [WIDTH-1:0] mem [DEPTH];

@@ -99,4 +99,53 @@ package sambar_pkg;
         return c;
     endfunction
 
+    // Gray code of counts up to 12 bits; narrower counts are zero-extended and the
+    // result is truncated
+    function automatic logic [11:0] gray_of(logic [11:0] count);
+        return count ^ (count >> 1);
+    endfunction
+
+    // each bit is the xor of the gray bits above it, written flat so that it maps
+    // to a balanced tree rather than a chain
+    function automatic logic [11:0] count_of(logic [11:0] gray);
+        logic [11:0] count;
+        for (int i = 0; i < 12; i++) count[i] = ^(gray >> i);
+        return count;
+    endfunction
+
+    // short sums and compares, written as gates so that synthesis maps them to LUTs:
+    // a carry chain under about ten bits takes more logic cells than the LUTs it
+    // replaces. Narrower operands are zero-extended and the result truncated.
+    function automatic logic [7:0] short_sum(logic [7:0] a, logic [7:0] b, logic carry_in);
+        logic [7:0] generate_bits, propagate_bits;
+        generate_bits  = {a[6:0] & b[6:0], carry_in};
+        propagate_bits = {a[6:0] ^ b[6:0], 1'b0};
+        // prefix carries in three steps, so that the sum stays three LUTs deep
+        for (int span = 1; span < 8; span *= 2) begin
+            for (int i = 7; i >= span; i--) begin
+                generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+                propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+            end
+        end
+        return a ^ b ^ generate_bits;
+    endfunction
+
+    function automatic logic [7:0] short_difference(logic [7:0] a, logic [7:0] b);
+        return short_sum(a, ~b, 1'b1);
+    endfunction
+
+    function automatic logic short_less(logic [7:0] a, logic [7:0] b);
+        logic [7:0] below, equal;
+        below = ~a & b;
+        equal = ~(a ^ b);
+        // each group takes its upper half's verdict unless that half is equal
+        for (int span = 1; span < 8; span *= 2) begin
+            for (int i = 0; i < 8 - span; i++) begin
+                below[i] = below[i+span] | (equal[i+span] & below[i]);
+                equal[i] = equal[i+span] & equal[i];
+            end
+        end
+        return below[0];
+    endfunction
+
 endpackage

@@ -25,29 +25,12 @@ module rx_buffer (
     input  logic [3:0]        rxb_free_vc
 );
 
-    localparam int VCS = sambar_pkg::NUM_RX_VCS;
+    import sambar_pkg::*;
 
-    function automatic logic [4:0] capacity(int vc);
-        return vc == 0 ? 5'd16 : 5'd6;
-    endfunction
-
-    function automatic logic [5:0] slot(int vc, logic [3:0] index);
-        return vc == 0 ? 6'(index) : 6'(16 + 6 * (vc - 1)) + 6'(index);
-    endfunction
+    localparam int VCS = NUM_RX_VCS;
 
     function automatic logic [3:0] advance(int vc, logic [3:0] index);
-        return 5'(index) == capacity(vc) - 1'b1 ? 4'd0 : index + 1'b1;
-    endfunction
-
-    function automatic logic [4:0] to_gray(logic [4:0] b);
-        return b ^ (b >> 1);
-    endfunction
-
-    function automatic logic [4:0] from_gray(logic [4:0] g);
-        logic [4:0] b;
-        b[4] = g[4];
-        for (int i = 3; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-        return b;
+        return index == (vc == 0 ? 4'd15 : 4'd5) ? 4'd0 : 4'(short_sum(8'(index), 8'd0, 1'b1));
     endfunction
 
     // payload rows, written at the link clock and read at the decode clock
@@ -72,29 +55,29 @@ module rx_buffer (
 
     always_comb begin
         for (int v = 0; v < VCS; v++) begin
-            released[v]  = from_gray(released_wr_gray[v]);
-            commit_rd[v] = from_gray(commit_rd_gray[v]);
+            released[v]  = 5'(count_of(12'(released_wr_gray[v])));
+            commit_rd[v] = 5'(count_of(12'(commit_rd_gray[v])));
         end
     end
 
     // read side
     logic [8:0][4:0] release_count;
     logic [8:0][3:0] head;
-    logic [8:0][5:0] head_slot;
 
     for (genvar v = 0; v < VCS; v++) begin : g_vc
         localparam int DEPTH = v == 0 ? 16 : 8;
 
         logic [24:0] meta [DEPTH];
         logic        release_now;
+        logic [4:0]  release_next;
 
         always_ff @(posedge wr_clk) begin
             if (meta_write[v]) meta[meta_address[v][$clog2(DEPTH)-1:0]] <= meta_data;
         end
 
-        assign rxb_slots[v] = commit_rd[v] - release_count[v];
+        assign rxb_slots[v] = 5'(short_difference(8'(commit_rd[v]), 8'(release_count[v])));
         assign rxb_head[v]  = meta[head[v][$clog2(DEPTH)-1:0]];
-        assign head_slot[v] = slot(v, head[v]);
+        assign release_next = 5'(short_sum(8'(release_count[v]), 8'd0, 1'b1));
         assign release_now  = rxb_slots[v] != 0 &&
                               (flush || (rxb_free_valid && rxb_free_vc == 4'(v)));
 
@@ -104,8 +87,8 @@ module rx_buffer (
                 released_gray[v] <= '0;
                 head[v]          <= '0;
             end else if (release_now) begin
-                release_count[v] <= release_count[v] + 1'b1;
-                released_gray[v] <= to_gray(release_count[v] + 1'b1);
+                release_count[v] <= release_next;
+                released_gray[v] <= 5'(gray_of(12'(release_next)));
                 head[v]          <= advance(v, head[v]);
             end
         end
@@ -116,11 +99,25 @@ module rx_buffer (
         else        flush_done <= flush && rxb_slots == '0;
     end
 
-    // row reads, data two cycles after the request
+    // row reads, data two cycles after the request; the head is picked before the
+    // partition base is added, so one sum serves every VC
     logic [63:0] read_low, read_high;
     logic [9:0]  read_address;
+    logic [3:0]  read_head;
+    logic [5:0]  read_base;
 
-    assign read_address = {head_slot[rxb_rd_vc], rxb_rd_row};
+    always_comb begin
+        read_head = head[0];
+        read_base = '0;
+        for (int v = 1; v < VCS; v++) begin
+            if (rxb_rd_vc == 4'(v)) begin
+                read_head = head[v];
+                read_base = 6'(16 + 6 * (v - 1));
+            end
+        end
+    end
+
+    assign read_address = {6'(short_sum(8'(read_base), 8'(read_head), 1'b0)), rxb_rd_row};
 
     always_ff @(posedge rd_clk) begin
         if (rxb_rd_valid) begin

@@ -119,21 +119,27 @@ module rx_framer (
     end
 
     // the trailer is checked against the CRC as it is updated on the word
-    // before, two bits at a time, to keep most of the 32-bit compare out of the
-    // trailer cycle; every flag is set when the word that follows carries the CRC
+    // before, one bit at a time, to keep most of the 32-bit compare out of the
+    // trailer cycle; every flag is set when the word that follows carries the CRC.
+    // The data half and the inverted next word are folded into one term ahead, so
+    // that only the state half meets it in the compare.
     logic [31:0][3:0] data_groups;
-    logic [31:0]      data_part, crc_next;
-    logic [15:0]      trailer_match;
+    logic [31:0]      data_part, trailer_expect, crc_state, crc_next;
+    logic [31:0]      trailer_match;
 
     always_ff @(posedge clk) begin
         data_groups <= crc_data_groups(word);
-        for (int i = 0; i < 32; i++) data_part[i] <= ^data_groups[i];
+        for (int i = 0; i < 32; i++) begin
+            data_part[i]      <= ^data_groups[i];
+            trailer_expect[i] <= ^data_groups[i] ^ !word[i];
+        end
     end
 
-    assign crc_next = crc_state_part(crc) ^ data_part;
+    assign crc_state = crc_state_part(crc);
+    assign crc_next  = crc_state ^ data_part;
 
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 16; k++) trailer_match[k] <= (incoming[2*k +: 2] ^ crc_next[2*k +: 2]) == 2'b11;
+        for (int i = 0; i < 32; i++) trailer_match[i] <= crc_state[i] == trailer_expect[i];
     end
 
     assign word_seq_back = seq_back;

@@ -97,10 +97,10 @@ module rx_train #(
         end
     end
 
-    // bit and word alignment: a slip of 4a + b bits delays a pair by a nibbles,
-    // then selects its bits b to b + 3, in two registered stages
+    // bit and word alignment: a slip of 4a + b bits selects bits b to b + 3 of a
+    // pair's two newest nibbles, then delays them by a nibbles, in two registered stages
     logic [15:0][3:0] slip;
-    logic [15:0][6:0] window;
+    logic [15:0][3:0] shifted, shifted_one, shifted_two;
     logic [15:0][3:0] aligned;
     logic [3:0]       aligned_last;
     logic [15:0][2:0] phase;
@@ -110,19 +110,21 @@ module rx_train #(
 
     for (genvar p = 0; p < 16; p++) begin : pair_align
         always_ff @(posedge clk) begin
-            case (slip[p][3:2])
-                2'd0:    window[p] <= history[p][15:9];
-                2'd1:    window[p] <= history[p][11:5];
-                default: window[p] <= history[p][7:1];
+            case (slip[p][1:0])
+                2'd0:    shifted[p] <= history[p][15:12];
+                2'd1:    shifted[p] <= history[p][14:11];
+                2'd2:    shifted[p] <= history[p][13:10];
+                default: shifted[p] <= history[p][12:9];
             endcase
+            shifted_one[p] <= shifted[p];
+            shifted_two[p] <= shifted_one[p];
         end
 
         always_comb begin
-            case (slip[p][1:0])
-                2'd0:    aligned[p] = window[p][6:3];
-                2'd1:    aligned[p] = window[p][5:2];
-                2'd2:    aligned[p] = window[p][4:1];
-                default: aligned[p] = window[p][3:0];
+            case (slip[p][3:2])
+                2'd0:    aligned[p] = shifted[p];
+                2'd1:    aligned[p] = shifted_one[p];
+                default: aligned[p] = shifted_two[p];
             endcase
         end
     end
@@ -225,25 +227,33 @@ module rx_train #(
                     tap        <= {best_start[pair] + 7'(best_length[pair] >> 1), tap[15:1]};
                     if (best_length[pair] < 8'(MIN_EYE_TAPS)) state <= S_FAIL;
                     pair <= pair + 1'b1;
-                    step <= '0;
+                    step <= tap[1];
                     if (pair == 15 && best_length[pair] >= 8'(MIN_EYE_TAPS)) begin
                         delay_load <= 1'b0;
                         state      <= S_CENTRE_STEP;
                     end
                 end
 
+                // one pair at a time, so a single count serves all sixteen; the taps
+                // rotate, and step counts down the moves of the pair at the bottom
                 S_CENTRE_STEP: begin
-                    for (int p = 0; p < 16; p++) delay_move[p] <= step < tap[p];
-                    state <= S_CENTRE_GAP;
+                    if (step != 0) begin
+                        delay_move[pair] <= 1'b1;
+                        state            <= S_CENTRE_GAP;
+                    end else begin
+                        tap  <= {tap[0], tap[15:1]};
+                        pair <= pair + 1'b1;
+                        step <= tap[1];
+                        if (pair == 15) state <= S_PHASE;
+                    end
+                    wait_count  <= '0;
+                    phase_found <= '0;
+                    for (int p = 0; p < 16; p++) slip[p] <= '0;
                 end
 
                 S_CENTRE_GAP: begin
-                    step       <= step + 1'b1;
-                    wait_count <= '0;
-                    phase_found <= '0;
-                    for (int p = 0; p < 16; p++) slip[p] <= '0;
-                    if (step == 7'(TAPS - 1)) state <= S_PHASE;
-                    else                      state <= S_CENTRE_STEP;
+                    step  <= step - 1'b1;
+                    state <= S_CENTRE_STEP;
                 end
 
                 // try the slips 0 to 7 on all pairs and keep the one that shows 0x7 on odd cycles

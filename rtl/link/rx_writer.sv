@@ -43,7 +43,9 @@ module rx_writer (
     output logic             protocol_error
 );
 
-    localparam int VCS = sambar_pkg::NUM_RX_VCS;
+    import sambar_pkg::*;
+
+    localparam int VCS = NUM_RX_VCS;
     localparam logic [24:0] MARKER = 25'h100_0000;
 
     function automatic logic [4:0] capacity(int vc);
@@ -58,11 +60,11 @@ module rx_writer (
     endfunction
 
     function automatic logic [3:0] advance(int vc, logic [3:0] index);
-        return 5'(index) == capacity(vc) - 1'b1 ? 4'd0 : index + 1'b1;
+        return 5'(index) == capacity(vc) - 1'b1 ? 4'd0 : 4'(short_sum(8'(index), 8'd0, 1'b1));
     endfunction
 
     function automatic logic [4:0] to_gray(logic [4:0] b);
-        return b ^ (b >> 1);
+        return 5'(gray_of(12'(b)));
     endfunction
 
     // per-VC state, kept through a reset of the framer
@@ -71,7 +73,8 @@ module rx_writer (
     logic [VCS-1:0][4:0] free;
     logic [VCS-1:0][4:0] commit;
     logic [VCS-1:0][4:0] released_last, released_delta;
-    logic [VCS-1:0][7:0] idle_last, idle_spare;
+    logic [VCS-1:0][7:0] idle_last;
+    logic [VCS-1:0][3:0] idle_spare;
     logic [VCS-1:0]      idle_gap, idle_wanted;
     logic                commit_data, commit_idle;
 
@@ -125,7 +128,8 @@ module rx_writer (
     // between the header and these registers; the frame's own VC picks the
     // results in the cycles after
     logic [VCS-1:0]      vc_gap, frame_gap_vc, frame_store_vc, frame_inside_vc;
-    logic [VCS-1:0][7:0] vc_lost, frame_lost_vc;
+    logic [VCS-1:0][7:0] vc_lost;
+    logic [VCS-1:0][3:0] frame_spare_vc;
     logic [VCS-1:0][3:0] frame_position_vc;
     logic [VCS-1:0]      frame_vc;
     logic                frame_accept, frame_gap, frame_store;
@@ -151,7 +155,7 @@ module rx_writer (
                 frame_vc[v]          <= header_vc == 4'(v);
                 frame_gap_vc[v]      <= vc_gap[v];
                 frame_store_vc[v]    <= header_ok && !header_idle && !stop && (vc_gap[v] ? room_two[v] : room_one[v]);
-                frame_lost_vc[v]     <= vc_lost[v];
+                frame_spare_vc[v]    <= 4'(short_difference(8'(vc_lost[v][3:0]), 8'd1));
                 frame_inside_vc[v]   <= within_credits(v, vc_lost[v]);
                 frame_position_vc[v] <= vc_gap[v] ? tail_after_now[v] : tail_now[v];
             end
@@ -161,10 +165,16 @@ module rx_writer (
     assign frame_gap   = (frame_vc & frame_gap_vc) != '0;
     assign frame_store = (frame_vc & frame_store_vc) != '0;
 
+    // gaps within the credits lose at most 15 frames, so the spare counts fit in four bits
+    logic [3:0] spare_chosen;
+
     always_comb begin
-        slot_chosen = '0;
-        for (int v = 0; v < VCS; v++)
-            slot_chosen |= frame_vc[v] ? slot_base(4'(v)) + 6'(frame_position_vc[v]) : 6'd0;
+        slot_chosen  = '0;
+        spare_chosen = '0;
+        for (int v = 0; v < VCS; v++) begin
+            slot_chosen  |= frame_vc[v] ? 6'(short_sum(8'(slot_base(4'(v))), 8'(frame_position_vc[v]), 1'b0)) : 6'd0;
+            spare_chosen |= frame_vc[v] ? frame_spare_vc[v] : 4'd0;
+        end
     end
 
     always_ff @(posedge clk) frame_slot <= slot_chosen;
@@ -204,7 +214,7 @@ module rx_writer (
             for (int v = 0; v < VCS; v++) begin
                 if (payload_index == 5'(v / 8)) begin
                     idle_last[v]   <= idle_reported[v];
-                    idle_spare[v]  <= idle_reported[v] + ~last[v];
+                    idle_spare[v]  <= 4'(idle_reported[v] + ~last[v]);
                     idle_gap[v]    <= idle_reported[v] != last[v];
                     idle_wanted[v] <= within_credits(v, idle_reported[v] + ~last[v]);
                 end
@@ -244,7 +254,12 @@ module rx_writer (
     logic [3:0]     pending_address;
     logic [24:0]    pending_meta;
     logic [VCS-1:0] commit_step;
-    logic [VCS-1:0][7:0] extra;
+    logic [VCS-1:0][4:0] commit_next;
+    logic [VCS-1:0][3:0] extra;
+
+    always_comb begin
+        for (int v = 0; v < VCS; v++) commit_next[v] = 5'(short_sum(8'(commit[v]), 8'd0, 1'b1));
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -306,7 +321,7 @@ module rx_writer (
 
             // a gap of N frames frees N - 1 here and one more when its marker is released
             for (int v = 0; v < VCS; v++)
-                extra[v] <= plan_two[v]  ? frame_lost_vc[v] - 1'b1 :
+                extra[v] <= plan_two[v]  ? spare_chosen :
                             plan_idle[v] ? idle_spare[v] : '0;
             meta_write  <= plan_take;
             commit_step <= plan_take;
@@ -339,13 +354,15 @@ module rx_writer (
                 room_four_q[v]  <= free[v] > 5'd3;
 
                 if (commit_step[v]) begin
-                    commit[v]      <= commit[v] + 1'b1;
-                    commit_gray[v] <= to_gray(commit[v] + 1'b1);
+                    commit[v]      <= commit_next[v];
+                    commit_gray[v] <= to_gray(commit_next[v]);
                 end
 
+                // a release delta is at most 16 and a spare count at most 15, so the
+                // two are summed in five bits ahead of the 12-bit count
                 released_last[v]  <= released[v];
                 released_delta[v] <= released[v] - released_last[v];
-                freed[v]          <= freed[v] + 12'(released_delta[v]) + 12'(extra[v]);
+                freed[v]          <= freed[v] + 12'(5'(short_sum(8'(released_delta[v]), 8'(extra[v]), 1'b0)));
             end
         end
     end

@@ -39,7 +39,7 @@ module tx_framer
     send_state_t     state;
     next_t           next;
     logic [31:0]     word, data_header;
-    logic            word_first, word_covered, word_trailer, spoiled;
+    logic            word_covered, word_trailer, spoiled;
     logic [31:0]     header_next;
     logic [6:0]      words_left;
     logic            from_queue;
@@ -60,18 +60,18 @@ module tx_framer
     logic [6:0] owed;
     logic [7:0] spare;
 
-    assign spare = 8'(word_count) - 8'(owed);
+    assign spare = short_difference(8'(word_count), 8'(owed));
 
     always_ff @(posedge clk) begin
         if (rst)                                          owed <= '0;
         else if (state == SEND_IDLE && next == NEXT_DATA) owed <= frame_length;
-        else if (word_valid && word_ready)                owed <= owed - 7'd1;
+        else if (word_valid && word_ready)                owed <= 7'(short_difference(8'(owed), 8'd1));
     end
 
     // the next frame is chosen a cycle ahead, from registered inputs, to keep the word mux
     // shallow. Every input of the choice settles within the three cycles a frame takes.
     always_ff @(posedge clk) begin
-        prefetched  <= frame_valid && !spare[7] && (spare[6:3] != 4'd0 || 7'(spare[2:0]) >= frame_length);
+        prefetched  <= frame_valid && !spare[7] && (spare[6:3] != 4'd0 || !short_less(8'(spare[2:0]), 8'(frame_length)));
         data_header <= header(frame_type, frame_vc, next_seq[frame_vc], frame_length);
         if (rst)                                              next <= NEXT_FILLER;
         else if (train_pattern)                               next <= NEXT_PATTERN;
@@ -102,7 +102,6 @@ module tx_framer
         if (rst) begin
             state         <= SEND_IDLE;
             word          <= TX_FILLER;
-            word_first    <= 1'b0;
             word_covered  <= 1'b0;
             word_trailer  <= 1'b0;
             spoiled       <= 1'b0;
@@ -113,7 +112,6 @@ module tx_framer
             idle_timer    <= '0;
             frame_sent    <= '0;
         end else begin
-            word_first   <= 1'b0;
             word_covered <= 1'b0;
             word_trailer <= 1'b0;
             frame_sent   <= '0;
@@ -151,8 +149,7 @@ module tx_framer
                     end
 
                     if (next != NEXT_FILLER && next != NEXT_PATTERN) begin
-                        credit_vc    <= credit_vc == 4'd8 ? 4'd0 : credit_vc + 4'd1;
-                        word_first   <= 1'b1;
+                        credit_vc    <= credit_vc == 4'd8 ? 4'd0 : 4'(short_sum(8'(credit_vc), 8'd0, 1'b1));
                         word_covered <= 1'b1;
                         state        <= SEND_HEADER;
                     end
@@ -167,11 +164,11 @@ module tx_framer
 
                 SEND_PAYLOAD: begin
                     word_covered <= 1'b1;
-                    words_left   <= words_left - 7'd1;
+                    words_left   <= 7'(short_difference(8'(words_left), 8'd1));
                     if (words_left == 7'd1) state <= SEND_TRAILER;
                     if (!from_queue) begin
                         word          <= idle_payload[32 * payload_index +: 32];
-                        payload_index <= payload_index + 2'd1;
+                        payload_index <= 2'(short_sum(8'(payload_index), 8'd0, 1'b1));
                     end else if (word_valid) begin
                         word <= word_data;
                     end else begin
@@ -191,37 +188,39 @@ module tx_framer
     end
 
     // crc and output register
-    // the four-byte update is linear, so it is built as one xor of selected inputs per bit,
-    // which synthesis balances far better than four chained byte steps. The mask table is a
-    // flat vector of 64 bits a crc bit, because Icarus rejects packed array parameters.
-    function automatic logic [2047:0] crc_masks();
-        logic [2047:0] masks;
-        for (int j = 0; j < 64; j++) begin
+    // a 32-bit word enters the reflected crc exactly where the state bits sit, so the
+    // four-byte update is one linear map of the state xor the word, built as one xor of
+    // selected bits per crc bit. The mask table is a flat vector of 32 bits a crc bit,
+    // because Icarus rejects packed array parameters.
+    function automatic logic [1023:0] crc_masks();
+        logic [1023:0] masks;
+        for (int j = 0; j < 32; j++) begin
             logic [31:0] remainder;
-            logic [31:0] data;
-            remainder = j < 32 ? 32'd1 << j : 32'd0;
-            data  = j < 32 ? 32'd0 : 32'd1 << (j - 32);
-            for (int i = 0; i < 4; i++) remainder = crc32_byte(remainder, data[8 * i +: 8]);
-            for (int b = 0; b < 32; b++) masks[64 * b + j] = remainder[b];
+            remainder = 32'd1 << j;
+            for (int i = 0; i < 4; i++) remainder = crc32_byte(remainder, 8'd0);
+            for (int b = 0; b < 32; b++) masks[32 * b + j] = remainder[b];
         end
         return masks;
     endfunction
 
-    localparam logic [2047:0] CRC_MASKS = crc_masks();
+    localparam logic [1023:0] CRC_MASKS = crc_masks();
 
-    logic [31:0] crc, crc_base, crc_next;
+    logic [31:0] crc, crc_next, crc_input;
 
     always_comb begin
-        crc_base = word_first ? 32'hFFFF_FFFF : crc;
-        for (int b = 0; b < 32; b++) crc_next[b] = ^({word, crc_base} & CRC_MASKS[64 * b +: 64]);
+        crc_input = word ^ crc;
+        for (int b = 0; b < 32; b++) crc_next[b] = ^(crc_input & CRC_MASKS[32 * b +: 32]);
     end
 
+    // the crc restarts as its trailer leaves, so a frame's first word needs no select
+    // ahead of the xor
     always_ff @(posedge clk) begin
         if (rst) begin
             tx_word <= TX_FILLER;
             crc     <= '1;
         end else begin
-            if (word_covered) crc <= crc_next;
+            if (word_trailer)      crc <= '1;
+            else if (word_covered) crc <= crc_next;
             tx_word <= word_trailer ? (spoiled ? crc : ~crc) : word;
         end
     end

@@ -26,18 +26,17 @@ module tx_queue (
     output logic [4:0]  word_count
 );
 
+    import sambar_pkg::*;
+
     localparam int ADDRESS_BITS = 10;
     localparam int WORDS = 1 << ADDRESS_BITS;
 
     function automatic logic [ADDRESS_BITS:0] to_gray(logic [ADDRESS_BITS:0] b);
-        return b ^ (b >> 1);
+        return 11'(gray_of(12'(b)));
     endfunction
 
     function automatic logic [ADDRESS_BITS:0] from_gray(logic [ADDRESS_BITS:0] g);
-        logic [ADDRESS_BITS:0] b;
-        b[ADDRESS_BITS] = g[ADDRESS_BITS];
-        for (int i = ADDRESS_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
-        return b;
+        return 11'(count_of(12'(g)));
     endfunction
 
     // write side
@@ -64,7 +63,7 @@ module tx_queue (
     assign beat_words       = txq_half ? 7'd1 : 7'd2;
     assign low_address      = write_pointer[ADDRESS_BITS-1:0];
     assign desc_in          = {txq_first ? txq_type : open_type, txq_first ? txq_vc : open_vc,
-                               frame_words + beat_words};
+                               7'(short_sum(8'(frame_words), 8'(beat_words), 1'b0))};
 
     // one write port a bank, so each bank maps to a single block RAM
     logic                    even_write, odd_write;
@@ -102,7 +101,7 @@ module tx_queue (
             frame_words   <= '0;
         end else if (write_fire) begin
             write_pointer <= write_pointer + (ADDRESS_BITS + 1)'(beat_words);
-            frame_words   <= txq_last ? 7'd0 : frame_words + beat_words;
+            frame_words   <= txq_last ? 7'd0 : 7'(short_sum(8'(frame_words), 8'(beat_words), 1'b0));
             if (txq_first) begin
                 open_type <= txq_type;
                 open_vc   <= txq_vc;
@@ -140,7 +139,7 @@ module tx_queue (
         if (desc_pop && (list_count == 3'd0 || (list_count == 3'd1 && frame_ready)))
             {frame_type, frame_vc, frame_length} <= desc_out;
         else if (frame_valid && frame_ready)
-            {frame_type, frame_vc, frame_length} <= list[list_head + 1'b1];
+            {frame_type, frame_vc, frame_length} <= list[2'(short_sum(8'(list_head), 8'd0, 1'b1))];
     end
 
     always_ff @(posedge tx_clk) begin
@@ -150,9 +149,9 @@ module tx_queue (
             list_count    <= '0;
             committed     <= '0;
         end else begin
-            if (desc_pop) list_tail <= list_tail + 1'b1;
-            if (frame_valid && frame_ready) list_head <= list_head + 1'b1;
-            list_count    <= list_count + 3'(desc_pop) - 3'(frame_valid && frame_ready);
+            if (desc_pop) list_tail <= 2'(short_sum(8'(list_tail), 8'd0, 1'b1));
+            if (frame_valid && frame_ready) list_head <= 2'(short_sum(8'(list_head), 8'd0, 1'b1));
+            list_count    <= 3'(short_difference(short_sum(8'(list_count), 8'd0, desc_pop), 8'(frame_valid && frame_ready)));
             if (desc_pop) committed <= committed + (ADDRESS_BITS + 1)'(desc_out[6:0]);
         end
     end
@@ -163,7 +162,7 @@ module tx_queue (
     logic                  odd_select, odd_word_select, fetch_stage, word_stage;
     logic [4:0]            reserved, word_count_next;
 
-    assign word_count_next = word_count + 5'(word_stage) - 5'(word_valid && word_ready);
+    assign word_count_next = 5'(short_difference(short_sum(8'(word_count), 8'd0, word_stage), 8'(word_valid && word_ready)));
     logic [31:0]           prefetch [16];
     logic [3:0]            prefetch_write, prefetch_read;
 
@@ -216,11 +215,11 @@ module tx_queue (
             word_valid     <= 1'b0;
             reserved       <= '0;
         end else begin
-            if (word_stage) prefetch_write <= prefetch_write + 1'b1;
-            if (word_valid && word_ready) prefetch_read <= prefetch_read + 1'b1;
+            if (word_stage) prefetch_write <= 4'(short_sum(8'(prefetch_write), 8'd0, 1'b1));
+            if (word_valid && word_ready) prefetch_read <= 4'(short_sum(8'(prefetch_read), 8'd0, 1'b1));
             word_count <= word_count_next;
             word_valid <= word_count_next != 5'd0;
-            reserved   <= reserved + 5'(fetch) - 5'(word_valid && word_ready);
+            reserved   <= 5'(short_difference(short_sum(8'(reserved), 8'd0, fetch), 8'(word_valid && word_ready)));
         end
     end
 
