@@ -68,13 +68,13 @@ pnr-seed-%:
 
 # one unit alone, out of context, at a third above its clock: make ooc UNIT=decode_lane SEED=n
 UNIT       ?= decode_lane
-OOC_FREQ_decode_lane    := 120
-OOC_FREQ_inflate_engine := 100
-OOC_FREQ_page_scheduler := 120
-OOC_FREQ_combine_pack   := 120
-OOC_FREQ_predicate_unit := 120
-OOC_FREQ_link_rx        := 200
-OOC_FREQ_link_tx        := 200
+OOC_FREQ_decode_lane     := 120
+OOC_FREQ_inflate_engine  := 100
+OOC_FREQ_page_scheduler  := 120
+OOC_FREQ_combine_pack    := 120
+OOC_FREQ_predicate_unit  := 120
+OOC_FREQ_rx_core         := 200
+OOC_FREQ_tx_core         := 200
 FREQ       ?= $(OOC_FREQ_$(UNIT))
 
 ooc:
