@@ -425,11 +425,12 @@ block RAM filled as the code lengths are decoded, two code lengths to a
 region filling from either end. Length and distance tables are in
 distributed RAM, filled by a short pass of one cycle per used symbol. The
 32 KB window is four byte-interleaved banks of 8 KB, so copies and stored
-blocks move four bytes a cycle. The RAM output is registered, so a read
-issued at most 11 bytes behind the write position would return old data.
-Copies at distances 1 to 4 therefore come from a register of the last four
-bytes out, and copies at distances 5 to 11 wait until the bytes they read
-have reached the window. An engine uses 17 block RAMs.
+blocks move up to four bytes a cycle. The RAM output is registered, so a
+read issued at most 11 bytes behind the write position would return old
+data. Copies at distances 1 to 4 therefore come from a register that holds
+the last byte written to each bank, and copies at distances 5 to 11 wait
+until the bytes they read have reached the window. An engine uses 17 block
+RAMs.
 
 =============  ====  =====  ==================================================
 Port           Dir   Width  Meaning

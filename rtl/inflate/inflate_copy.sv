@@ -8,7 +8,7 @@ module inflate_copy (
     input  logic [31:0] cmd_data,
     output logic        cmd_hold,
 
-    input  logic        out_hold,
+    input  logic        out_ready,
     output logic        word_valid,
     output logic [31:0] word,
 
@@ -50,15 +50,24 @@ module inflate_copy (
 
     // A window read issued on the edge that writes the same address returns old data, and a
     // group is written two cycles after its read. A match at a distance of 1 to 4 takes every
-    // group from a register of the last four bytes out, so it never reads the window. A read
+    // group from the last byte written to each bank, so it never reads the window. A read
     // at a distance of 5 to 7 waits until no group is in flight, and one at 8 to 11 until
     // the group ahead of the last one is written.
     logic head_short, head_close, head_near;
 
-    assign head_short = head_match && head_data[15:0] <= 16'd4;
-    assign head_close = head_match && !head_short && head_data[15:0] < 16'd8;
-    assign head_near  = head_match && head_data[15:0] >= 16'd8 && head_data[15:0] < 16'd12;
-    assign advance    = !out_hold;
+    // Tests against constants are spelled on bits, because yosys would build each of them as a
+    // carry chain.
+    logic head_within;
+
+    function automatic logic above_four(logic [8:0] count);
+        return count[8:3] != 6'd0 || count[2] && count[1:0] != 2'd0;
+    endfunction
+
+    assign head_within = head_data[15:4] == 12'd0;
+    assign head_short  = head_match && head_within && (head_data[3:2] == 2'd0 || head_data[3:0] == 4'd4);
+    assign head_close  = head_match && head_within && head_data[3:2] == 2'd1 && head_data[1:0] != 2'd0;
+    assign head_near   = head_match && head_within && head_data[3:2] == 2'd2;
+    assign advance     = !word_valid || out_ready;
     assign blocked    = copy_active ? copy_wait_all && (fetch_valid || stage_valid) || copy_wait_stage && stage_valid
                                     : head_close && (fetch_valid || stage_valid) || head_near && stage_valid;
     assign issue      = advance && (copy_active || head_valid) && !blocked;
@@ -88,27 +97,40 @@ module inflate_copy (
     end
 
     // read stage
+    // Every byte datapath below is in bank order: byte b of a word belongs to bank b, which
+    // holds the window bytes whose position is b modulo 4. An output word starts at a
+    // multiple of 4, so its byte b is bank b too.
     logic [14:0] position;
     logic [14:0] source;
     logic [2:0]  group_bytes;
-    logic        group_literal;
-    logic        group_short;
+    logic [1:0]  group_kind;
     logic [3:0][1:0] group_select;
     logic [3:0][1:0] head_select;
     logic [8:0]  group_remaining;
 
-    // lane i of a match at a distance d up to 4 takes byte d - 1 - (i mod d) of the last four
-    // bytes out, newest first, and a window read puts source byte i in lane i
+    localparam logic [1:0] KIND_READ    = 2'd0;
+    localparam logic [1:0] KIND_LITERAL = 2'd1;
+    localparam logic [1:0] KIND_RECENT  = 2'd2;
+
+    // bank b of a group takes output byte i = b - position. A literal takes data byte i, a
+    // window read the byte that bank b - distance returned, and a match at a distance d up to
+    // 4 the last byte written to bank position - d + (i mod d).
     always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            case (head_data[2:0])
-                3'd1:    head_select[i] = 2'd0;
-                3'd2:    head_select[i] = 2'(1 - i % 2);
-                3'd3:    head_select[i] = 2'(2 - i % 3);
-                3'd4:    head_select[i] = 2'(3 - i);
-                default: head_select[i] = 2'(i);
-            endcase
-            if (!head_short) head_select[i] = source[1:0] + 2'(i);
+        for (int b = 0; b < 4; b++) begin
+            logic [1:0] lane;
+            lane = 2'(b) - position[1:0];
+            if (!head_match) begin
+                head_select[b] = lane;
+            end else if (head_short) begin
+                case (head_data[2:0])
+                    3'd1:    head_select[b] = position[1:0] - 2'd1;
+                    3'd2:    head_select[b] = position[1:0] - 2'd2 + 2'(lane[0]);
+                    3'd3:    head_select[b] = position[1:0] - 2'd3 + ((lane == 2'd3) ? 2'd0 : lane);
+                    default: head_select[b] = 2'(b);
+                endcase
+            end else begin
+                head_select[b] = 2'(b) - head_data[1:0];
+            end
         end
     end
 
@@ -116,23 +138,26 @@ module inflate_copy (
         if (copy_active) begin
             source          = copy_source;
             group_remaining = copy_remaining;
-            group_literal   = 1'b0;
-            group_short     = copy_short;
+            group_kind      = copy_short ? KIND_RECENT : KIND_READ;
             group_select    = copy_select;
         end else begin
             source          = position - head_data[14:0];
             group_remaining = head_match ? head_length : 9'(head_length[2:0]);
-            group_literal   = !head_match;
-            group_short     = head_short;
+            group_kind      = !head_match ? KIND_LITERAL : head_short ? KIND_RECENT : KIND_READ;
             group_select    = head_select;
         end
-        group_bytes = (group_remaining > 9'd4) ? 3'd4 : group_remaining[2:0];
+        group_bytes = above_four(group_remaining) ? 3'd4 : group_remaining[2:0];
     end
 
+    // each bank reads the row that holds its byte of the group, the next row for banks below
+    // the source lane
+    logic [12:0] source_row;
     logic [3:0][12:0] read_addr;
 
+    assign source_row = source[14:2] + 13'd1;
+
     always_comb begin
-        for (int b = 0; b < 4; b++) read_addr[b] = 13'((source + 15'(3 - b)) >> 2);
+        for (int b = 0; b < 4; b++) read_addr[b] = (2'(b) < source[1:0]) ? source_row : source[14:2];
     end
 
     always_ff @(posedge clk) begin
@@ -147,7 +172,7 @@ module inflate_copy (
             position        <= '0;
         end else if (issue) begin
             position <= position + 15'(group_bytes);
-            if (!copy_active && head_match && head_length > 9'd4) begin
+            if (!copy_active && head_match && above_four(head_length)) begin
                 copy_active     <= 1'b1;
                 copy_remaining  <= head_length - 9'd4;
                 copy_source     <= source + 15'd4;
@@ -158,81 +183,76 @@ module inflate_copy (
             end else if (copy_active) begin
                 copy_remaining <= copy_remaining - 9'(group_bytes);
                 copy_source    <= copy_source + 15'd4;
-                if (copy_remaining <= 9'd4) copy_active <= 1'b0;
+                if (!above_four(copy_remaining)) copy_active <= 1'b0;
             end
         end
     end
 
     // fetch stage, waiting on the window read
     logic [2:0]  fetch_bytes;
-    logic        fetch_literal;
-    logic        fetch_short;
+    logic [1:0]  fetch_kind;
     logic [31:0] fetch_data;
-    logic [1:0]  fetch_lane;
-    logic [3:0][1:0]  fetch_select;
-    logic [3:0][12:0] fetch_addr;
+    logic [14:0] fetch_position;
+    logic [3:0][1:0] fetch_select;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             fetch_valid <= 1'b0;
         end else if (advance) begin
-            fetch_valid   <= issue;
-            fetch_bytes   <= group_bytes;
-            fetch_literal <= group_literal;
-            fetch_short   <= group_short;
-            fetch_data    <= head_data;
-            fetch_lane    <= position[1:0];
-            fetch_select  <= group_select;
-            for (int b = 0; b < 4; b++) fetch_addr[b] <= 13'((position + 15'(3 - b)) >> 2);
+            fetch_valid    <= issue;
+            fetch_bytes    <= group_bytes;
+            fetch_kind     <= group_kind;
+            fetch_data     <= head_data;
+            fetch_position <= position;
+            fetch_select   <= group_select;
         end
     end
 
     // write stage, two cycles after the read was issued
     logic [2:0]  stage_bytes;
-    logic        stage_literal;
-    logic        stage_short;
+    logic [1:0]  stage_kind;
     logic [31:0] stage_data;
-    logic [1:0]  stage_lane;
-    logic [3:0][1:0]  stage_select;
-    logic [3:0][12:0] stage_addr;
-    logic [3:0][7:0]  stage_read;
-    logic [3:0][7:0]  read_data;
-    logic [3:0][7:0]  recent;
+    logic [14:0] stage_position;
+    logic [3:0][1:0] stage_select;
+    logic [3:0][7:0] stage_read;
+    logic [3:0][7:0] read_data;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             stage_valid <= 1'b0;
         end else if (advance) begin
-            stage_valid   <= fetch_valid;
-            stage_bytes   <= fetch_bytes;
-            stage_literal <= fetch_literal;
-            stage_short   <= fetch_short;
-            stage_data    <= fetch_data;
-            stage_lane    <= fetch_lane;
-            stage_select  <= fetch_select;
-            stage_addr    <= fetch_addr;
-            stage_read    <= read_data;
+            stage_valid    <= fetch_valid;
+            stage_bytes    <= fetch_bytes;
+            stage_kind     <= fetch_kind;
+            stage_data     <= fetch_data;
+            stage_position <= fetch_position;
+            stage_select   <= fetch_select;
+            stage_read     <= read_data;
         end
     end
 
+    // the word being filled, which also holds the last byte written to each bank
+    logic [3:0][7:0] partial;
     logic [3:0][7:0] source_word;
-    logic [3:0][7:0] bytes;
-
-    always_comb begin
-        source_word = stage_short ? recent : stage_read;
-        for (int i = 0; i < 4; i++) begin
-            bytes[i] = stage_literal ? stage_data[8*i +: 8] : source_word[stage_select[i]];
-            if (3'(i) >= stage_bytes) bytes[i] = 8'd0;
-        end
-    end
-
-    logic [3:0] bank_write;
     logic [3:0][7:0] bank_data;
+    logic [3:0]      bank_write;
+    logic [1:0]      stage_lane;
+    logic [12:0]     stage_row;
+    logic [3:0][12:0] write_addr;
+
+    assign stage_lane = stage_position[1:0];
+    assign stage_row  = stage_position[14:2] + 13'd1;
 
     always_comb begin
+        case (stage_kind)
+            KIND_LITERAL: source_word = stage_data;
+            KIND_RECENT:  source_word = partial;
+            default:      source_word = stage_read;
+        endcase
         for (int b = 0; b < 4; b++) begin
-            bank_write[b] = advance && stage_valid && 3'(2'(b - stage_lane)) < stage_bytes;
-            bank_data[b]  = bytes[2'(b - stage_lane)];
+            bank_data[b]  = source_word[stage_select[b]];
+            bank_write[b] = advance && stage_valid && {1'b0, 2'(2'(b) - stage_lane)} < stage_bytes;
+            write_addr[b] = (2'(b) < stage_lane) ? stage_row : stage_position[14:2];
         end
     end
 
@@ -240,7 +260,7 @@ module inflate_copy (
         inflate_window_bank bank (
             .clk(clk),
             .write_enable(bank_write[b]),
-            .write_addr(stage_addr[b]),
+            .write_addr(write_addr[b]),
             .write_data(bank_data[b]),
             .read_enable(advance),
             .read_addr(read_addr[b]),
@@ -249,45 +269,22 @@ module inflate_copy (
     end
 
     // word packing
-    logic [55:0] combined;
-    logic [3:0]  packed_count;
-
     always_comb begin
-        case (tail_count)
-            2'd0:    combined = {24'd0, bytes};
-            2'd1:    combined = {16'd0, bytes, tail_data[7:0]};
-            2'd2:    combined = {8'd0, bytes, tail_data[15:0]};
-            default: combined = {bytes, tail_data};
-        endcase
-        packed_count = 4'(tail_count) + 4'(stage_bytes);
-        word_valid   = advance && stage_valid && packed_count >= 4'd4;
-        word         = combined[31:0];
+        word_valid = stage_valid && 4'(stage_lane) + 4'(stage_bytes) >= 4'd4;
+        for (int b = 0; b < 4; b++) word[8*b +: 8] = (2'(b) >= stage_lane) ? bank_data[b] : partial[b];
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            recent     <= '0;
-            tail_data  <= '0;
-            tail_count <= '0;
-            byte_count <= '0;
-        end else if (advance && stage_valid) begin
-            // the last four bytes out, newest in byte 0
-            case (stage_bytes)
-                3'd1:    recent <= {recent[2:0], bytes[0]};
-                3'd2:    recent <= {recent[1:0], bytes[0], bytes[1]};
-                3'd3:    recent <= {recent[0], bytes[0], bytes[1], bytes[2]};
-                default: recent <= {bytes[0], bytes[1], bytes[2], bytes[3]};
-            endcase
-            if (packed_count >= 4'd4) begin
-                tail_data  <= combined[55:32];
-                tail_count <= 2'(packed_count - 4'd4);
-            end else begin
-                tail_data  <= combined[23:0];
-                tail_count <= 2'(packed_count);
-            end
-            byte_count <= byte_count + 32'(stage_bytes);
-        end
+        for (int b = 0; b < 4; b++) if (bank_write[b]) partial[b] <= bank_data[b];
     end
+
+    always_ff @(posedge clk) begin
+        if (rst) byte_count <= '0;
+        else if (advance && stage_valid) byte_count <= byte_count + 32'(stage_bytes);
+    end
+
+    assign tail_data  = partial[2:0];
+    assign tail_count = byte_count[1:0];
 
     assign idle = level == 4'd0 && !head_valid && !copy_active && !fetch_valid && !stage_valid;
 

@@ -48,6 +48,7 @@ module inflate_decoder (
     logic        input_done;
     logic        input_settled;
     logic        enough;
+    logic        stale;
     logic        refill;
     logic [31:0] in_masked;
     logic [63:0] inserted;
@@ -146,8 +147,8 @@ module inflate_decoder (
     );
 
     // length, distance and code length tables, written by a sort pass
-    (* ram_style = "distributed" *) logic [15:0] len_table  [32];
-    (* ram_style = "distributed" *) logic [19:0] dist_table [32];
+    (* ram_style = "distributed" *) logic [9:0]  len_table  [32];
+    (* ram_style = "distributed" *) logic [9:0]  dist_table [32];
     (* ram_style = "distributed" *) logic [9:0]  entries    [64];
 
     // pending symbol: literals are told apart at decode time, so only a length or distance
@@ -158,8 +159,8 @@ module inflate_decoder (
     logic        fixed_mode;
     logic [4:0]  fill_index;
     logic [7:0]  lit_symbol;
-    logic [15:0] len_entry;
-    logic [19:0] dist_entry;
+    logic [9:0]  len_entry;
+    logic [9:0]  dist_entry;
     logic [4:0]  len_symbol;
     logic [4:0]  dist_symbol;
     logic        len_stop, len_direct, dist_direct;
@@ -168,9 +169,9 @@ module inflate_decoder (
     logic [5:0]  len_shift;
     logic [13:0] dist_shift;
 
-    // Table entries carry the symbol with its extra-bit shift in one-hot form, so the shift is
-    // chosen without decoding the symbol first. Symbol properties are spelled as tables of
-    // the symbol, which map to LUTs rather than carry chains.
+    // Table entries carry the symbol with its extra-bit count, so the shift is chosen without
+    // decoding the symbol first. Symbol properties are spelled as tables of the symbol, which
+    // map to LUTs rather than carry chains.
     function automatic logic [2:0] extra_of_length(logic [4:0] symbol);
         logic [2:0] extra;
         extra = '0;
@@ -185,19 +186,19 @@ module inflate_decoder (
         return extra;
     endfunction
 
-    function automatic logic [15:0] length_entry(logic [4:0] symbol);
+    function automatic logic [9:0] length_entry(logic [4:0] symbol);
         logic [2:0] extra;
         extra = extra_of_length(symbol);
-        return {6'b1 << extra, extra, symbol == 5'd0, symbol != 5'd0 && extra == 3'd0, symbol};
+        return {extra, symbol == 5'd0, symbol != 5'd0 && extra == 3'd0, symbol};
     endfunction
 
-    function automatic logic [19:0] distance_entry(logic [4:0] symbol);
+    function automatic logic [9:0] distance_entry(logic [4:0] symbol);
         logic [3:0] extra;
         extra = extra_of_distance(symbol);
-        return {14'b1 << extra, extra == 4'd0, symbol};
+        return {extra, extra == 4'd0, symbol};
     endfunction
 
-    function automatic logic [19:0] code_entry(logic [4:0] symbol);
+    function automatic logic [9:0] code_entry(logic [4:0] symbol);
         logic [3:0] extra;
         case (symbol)
             5'd16:   extra = 4'd2;
@@ -205,11 +206,11 @@ module inflate_decoder (
             5'd18:   extra = 4'd7;
             default: extra = 4'd0;
         endcase
-        return {14'b1 << extra, symbol < 5'd16, symbol};
+        return {extra, symbol < 5'd16, symbol};
     endfunction
 
-    // literal table, one block RAM
-    logic [7:0]  lit_table [2048];
+    // literal table, one block RAM, never read while it is written
+    (* no_rw_check *) logic [7:0] lit_table [2048];
     logic [7:0]  lit_read;
     logic        place_write;
     logic [10:0] place_addr;
@@ -232,15 +233,15 @@ module inflate_decoder (
         if (take_dist) dist_entry <= dist_table[dist_addr];
     end
 
-    assign len_shift    = len_entry[15:10];
     assign length_extra = len_entry[9:7];
     assign len_stop     = len_entry[6];
     assign len_direct   = len_entry[5];
     assign len_symbol   = len_entry[4:0];
-    assign dist_shift   = dist_entry[19:6];
+    assign dist_extra   = dist_entry[9:6];
     assign dist_direct  = dist_entry[5];
     assign dist_symbol  = dist_entry[4:0];
-    assign dist_extra   = extra_of_distance(dist_symbol);
+    assign len_shift    = 6'd1 << length_extra;
+    assign dist_shift   = 14'd1 << dist_extra;
 
     // length and distance bases
     logic [8:0]  length_base;
@@ -271,8 +272,8 @@ module inflate_decoder (
     logic [8:0]  total_count;
     logic [8:0]  first_count;
     logic [4:0]  code_index;
-    logic [4:0]  code_total;
-    logic [8:0]  lit_total;
+    logic [4:0]  code_last;
+    logic [5:0]  len_total;
     logic [8:0]  all_total;
     logic [8:0]  length_index;
     logic [3:0]  previous_length;
@@ -282,7 +283,6 @@ module inflate_decoder (
     logic [8:0]  match_length;
     logic [15:0] stored_remaining;
     logic [16:0] produced;
-    logic [18:0][2:0] code_length;
 
     // code length symbols in header order, 5 bits each
     localparam logic [94:0] CODE_ORDER = {
@@ -308,9 +308,6 @@ module inflate_decoder (
     logic       entry_ready;
     logic [5:0] entry_symbol;
     logic [1:0] entry_table;
-    logic [8:0] len_total;
-
-    assign len_total = lit_total - 9'd256;
 
     // count addresses are registers, set with the step that makes them, so that the
     // read-modify-write of a count starts at a flip-flop
@@ -330,7 +327,7 @@ module inflate_decoder (
     assign limit_length = 4'(limit_count - 5'd1);
 
     always_comb begin
-        entry_table = (9'(entry_symbol) < len_total) ? TABLE_LEN : TABLE_DIST;
+        entry_table = (entry_symbol < len_total) ? TABLE_LEN : TABLE_DIST;
         limit_following = (limit_count == 5'd16) ? 5'd2 : limit_count + 5'd1;
         lit_count_value  = lit_count_valid[count_index]  ? lit_count[count_index]  : 9'd0;
         len_count_value  = len_count_valid[count_index]  ? len_count[count_index]  : 5'd0;
@@ -427,8 +424,8 @@ module inflate_decoder (
     assign run_zero  = 9'(peek[2:0]) + 9'd3;
     assign run_long  = 9'(peek[6:0]) + 9'd11;
     // stored blocks count whole bytes in the buffer themselves
-    assign step = (enough || input_settled || state == STORED_LENGTH || state == STORED_COPY) && !cmd_hold && !fail_pending && !late_fail &&
-                  !draining && !finished;
+    assign step = ((enough || input_settled) && !stale || state == STORED_LENGTH || state == STORED_COPY) &&
+                  !cmd_hold && !fail_pending && !late_fail && !draining && !finished;
 
     // state after a block. Enum choices here and below are if statements rather than
     // conditional operators, which Icarus will not assign to an enum without a cast.
@@ -438,9 +435,11 @@ module inflate_decoder (
         else             block_end = HEADER;
     end
 
+    // a stored step takes 4, 2 or 1 bytes, so the buffer never drops 3
     always_comb begin
         stored_take = (buffer_bytes > 4'd4) ? 3'd4 : buffer_bytes[2:0];
         if (stored_remaining < 16'(stored_take)) stored_take = stored_remaining[2:0];
+        if (stored_take == 3'd3) stored_take = 3'd2;
     end
 
     // shifts known from registers
@@ -523,11 +522,11 @@ module inflate_decoder (
             end
 
             DYNAMIC_HEADER: begin
-                if (peek[4:0] > 5'd29 || peek[9:5] > 5'd29) fail = 1'b1;
+                if (peek[4:1] == 4'b1111 || peek[9:6] == 4'b1111) fail = 1'b1;
                 state_next = CODE_LENGTHS;
             end
 
-            CODE_LENGTHS: if (code_index + 5'd1 == code_total) state_next = LIMITS;
+            CODE_LENGTHS: if (code_index == code_last) state_next = LIMITS;
 
             LIMITS: begin
                 if (limit_count == 5'd16) begin
@@ -600,7 +599,7 @@ module inflate_decoder (
                         push_match  = 1'b1;
                         push_length = match_length;
                         push_data   = {16'd0, dist_base + low_bits(peek, dist_extra)};
-                        if (dist_symbol > 5'd29) fail = 1'b1;
+                        if (dist_symbol[4:1] == 4'b1111) fail = 1'b1;
                     end
                     default: ;
                 endcase
@@ -638,9 +637,10 @@ module inflate_decoder (
     logic [15:0] shift;
     logic        enough_next;
     logic [2:0]  kept_three, kept_two;
-    logic [15:0] bits_peek, byte_peek;
+    logic [15:0] bits_peek;
     logic [2:0]  bits_drop;
     logic [2:0]  bits_offset;
+    logic        bits_enough;
     logic [15:0] peek_next;
     logic [2:0]  offset_next;
     logic [4:0]  drop_select;
@@ -651,14 +651,8 @@ module inflate_decoder (
     // bytes left after dropping 0, 1 or 2 of them
     always_comb begin
         for (int d = 0; d <= 2; d++) begin
-            kept_three[d] = 1'b0;
-            kept_two[d]   = 1'b0;
-            for (int b = 0; b <= 15; b++) begin
-                if (buffer_bytes == 4'(b)) begin
-                    kept_three[d] = 4'(b - d) >= 4'd3;
-                    kept_two[d]   = 4'(b - d) == 4'd2;
-                end
-            end
+            kept_three[d] = buffer_bytes >= 4'(d + 3);
+            kept_two[d]   = buffer_bytes == 4'(d + 2);
         end
     end
 
@@ -675,7 +669,7 @@ module inflate_decoder (
         bits_peek   = '0;
         bits_drop   = '0;
         bits_offset = '0;
-        enough_next = 1'b0;
+        bits_enough = 1'b0;
         for (int k = 0; k <= 15; k++) begin
             logic [1:0] drop;
             logic [2:0] offset;
@@ -690,40 +684,33 @@ module inflate_decoder (
             bits_peek |= {16{shift[k]}} & aligned[k +: 16];
             for (int d = 0; d <= 2; d++) begin
                 bits_drop[d] |= shift[k] && drop == 2'(d);
-                enough_next  |= shift[k] && drop == 2'(d) && (kept_three[d] || kept_two[d] && offset == 3'd0);
+                bits_enough  |= shift[k] && drop == 2'(d) && (kept_three[d] || kept_two[d] && offset == 3'd0);
             end
             bits_offset |= {3{shift[k]}} & offset;
         end
 
-        case (byte_take)
-            3'd1:    byte_peek = buffer[23:8];
-            3'd2:    byte_peek = buffer[31:16];
-            3'd3:    byte_peek = buffer[39:24];
-            3'd4:    byte_peek = buffer[47:32];
-            default: byte_peek = buffer[15:0];
-        endcase
+        // a byte step leaves the peek stale, and the cycle after it refreshes the peek
         if (!step) begin
             drop_select = 5'b00001;
             offset_next = bit_offset;
-            peek_next   = aligned[15:0];
             enough_next = kept_three[0] || kept_two[0] && bit_offset == 3'd0;
         end else if (byte_mode) begin
-            drop_select = 5'b00001 << byte_take;
+            drop_select = {byte_take[2], 1'b0, byte_take[1], byte_take[0], byte_take == 3'd0};
             offset_next = 3'd0;
-            peek_next   = byte_peek;
-            enough_next = buffer_bytes - 4'(byte_take) >= 4'd2;
+            enough_next = 1'b0;
         end else begin
             drop_select = {2'b00, bits_drop};
             offset_next = bits_offset;
-            peek_next   = bits_peek;
+            enough_next = bits_enough;
         end
 
-        consumed = {1'b0, drop_select[2] ? 2'd2 : {1'b0, drop_select[1]}, offset_next};
+        peek_next = (step && !byte_mode) ? bits_peek : aligned[15:0];
+        consumed  = {1'b0, drop_select[2] ? 2'd2 : {1'b0, drop_select[1]}, offset_next};
 
         buffer_next = '0;
         bytes_next  = '0;
         for (int k = 0; k <= 4; k++) begin
-            buffer_next |= {64{drop_select[k]}} & (merged >> (8 * k));
+            if (k != 3) buffer_next |= {64{drop_select[k]}} & (merged >> (8 * k));
             bytes_next  |= {4{drop_select[k]}} & (buffer_bytes + (refill ? {1'b0, in_bytes} : 4'd0) - 4'(k));
         end
     end
@@ -752,7 +739,9 @@ module inflate_decoder (
             input_done   <= 1'b0;
             input_settled <= 1'b0;
             enough       <= 1'b0;
+            stale        <= 1'b0;
         end else begin
+            stale <= step && byte_mode && byte_take != 3'd0;
             if (refill && in_last) input_done <= 1'b1;
             input_settled <= input_done;
             enough <= enough_next;
@@ -810,18 +799,36 @@ module inflate_decoder (
         end
     end
 
-    // tables
+    // Code length code lengths, in header order. The limit steps of the code length code then
+    // clear the positions past the header's count, one a step, so no stale length is sorted.
+    (* ram_style = "distributed" *) logic [2:0] code_lengths [32];
+    logic code_write;
+
+    assign code_write = step && (state == CODE_LENGTHS || state == LIMITS && limit_phase == PHASE_CODES && code_index != 5'd19);
+
     always_ff @(posedge clk) begin
-        if (state == SORT_CODES && dist_count_write)
-            dist_table[dist_count_value] <= code_entry(code_sort_symbol);
-        if (state == SORT && dist_count_write)
-            dist_table[dist_count_value] <= distance_entry(5'(9'(entry_symbol) - len_total));
-        if (state == SORT && len_count_write)
-            len_table[len_count_value] <= length_entry(entry_symbol[4:0]);
-        if (state == LIMITS && fixed_mode && step) begin
-            len_table[fill_index]  <= length_entry(fill_index);
-            dist_table[fill_index] <= distance_entry(fill_index);
-        end
+        if (code_write) code_lengths[CODE_ORDER[5 * code_index +: 5]] <= (state == CODE_LENGTHS) ? peek[2:0] : 3'd0;
+    end
+
+    // tables
+    logic       fill_write;
+    logic [4:0] len_write_addr, dist_write_addr;
+    logic [9:0] dist_write_data;
+
+    // a fixed block fills both tables in symbol order during its limit steps
+    always_comb begin
+        fill_write      = state == LIMITS && fixed_mode && step;
+        len_write_addr  = fill_write ? fill_index : len_count_value;
+        dist_write_addr = fill_write ? fill_index : dist_count_value;
+        if (state == SORT_CODES) dist_write_data = code_entry(code_sort_symbol);
+        else dist_write_data = distance_entry(fill_write ? fill_index : 5'(entry_symbol - len_total));
+    end
+
+    always_ff @(posedge clk) begin
+        if (fill_write || state == SORT && len_count_write)
+            len_table[len_write_addr] <= length_entry(fill_write ? fill_index : entry_symbol[4:0]);
+        if (fill_write || (state == SORT || state == SORT_CODES) && dist_count_write)
+            dist_table[dist_write_addr] <= dist_write_data;
         if (record && record_length != 4'd0 && length_index[8])
             entries[entry_count] <= {6'(length_index), record_length};
     end
@@ -865,7 +872,6 @@ module inflate_decoder (
             entry_index      <= '0;
             entry_ready      <= 1'b0;
             entry_symbol     <= '0;
-            code_length      <= '0;
             limit_phase      <= PHASE_CODES;
             limit_count      <= '0;
             code_sort_length <= '0;
@@ -878,8 +884,8 @@ module inflate_decoder (
             total_count      <= '0;
             first_count      <= '0;
             code_index       <= '0;
-            code_total       <= '0;
-            lit_total        <= '0;
+            code_last        <= '0;
+            len_total        <= '0;
             all_total        <= '0;
             length_index     <= '0;
             remaining_lengths <= '0;
@@ -917,7 +923,7 @@ module inflate_decoder (
                 count_index       <= record_length;
                 count_write_index <= record_length;
                 bump_entry <= length_index[7:0];
-                bump_table <= !length_index[8] ? TABLE_LIT : (length_index < lit_total) ? TABLE_LEN : TABLE_DIST;
+                bump_table <= !length_index[8] ? TABLE_LIT : (length_index[7:0] < 8'(len_total)) ? TABLE_LEN : TABLE_DIST;
             end
             for (int l = 1; l <= 15; l++) begin
                 if (lit_count_write && count_write_index == 4'(l)) lit_count_valid[l] <= 1'b1;
@@ -944,18 +950,16 @@ module inflate_decoder (
                     STORED_COPY: if (buffer_bytes != 4'd0) stored_remaining <= stored_remaining - 16'(stored_take);
 
                     DYNAMIC_HEADER: begin
-                        lit_total        <= 9'(peek[4:0]) + 9'd257;
+                        len_total        <= 6'(peek[4:0]) + 6'd1;
                         all_total        <= 9'(peek[4:0]) + 9'(peek[9:5]) + 9'd258;
-                        code_total       <= 5'(peek[13:10]) + 5'd4;
+                        code_last        <= 5'(peek[13:10]) + 5'd3;
                         code_index       <= '0;
-                        code_length      <= '0;
                         dist_count_valid <= '0;
                     end
 
                     CODE_LENGTHS: begin
-                        code_length[CODE_ORDER[5 * code_index +: 5]] <= peek[2:0];
                         code_index <= code_index + 5'd1;
-                        if (code_index + 5'd1 == code_total) begin
+                        if (code_index == code_last) begin
                             limit_phase <= PHASE_CODES;
                             limit_count <= 5'd0;
                         end
@@ -963,6 +967,7 @@ module inflate_decoder (
 
                     LIMITS: begin
                         fill_index <= fill_index + 5'd1;
+                        if (limit_phase == PHASE_CODES && code_index != 5'd19) code_index <= code_index + 5'd1;
                         if (limit_count >= 5'd2) begin
                             for (int l = 1; l <= 15; l++) begin
                                 if (limit_length == 4'(l)) begin
@@ -998,9 +1003,9 @@ module inflate_decoder (
                     end
 
                     SORT_CODES: begin
-                        code_sort_length  <= code_length[code_index];
-                        count_index       <= 4'(code_length[code_index]);
-                        count_write_index <= 4'(code_length[code_index]);
+                        code_sort_length  <= code_lengths[code_index];
+                        count_index       <= 4'(code_lengths[code_index]);
+                        count_write_index <= 4'(code_lengths[code_index]);
                         code_sort_symbol <= code_index;
                         code_sort_ready  <= 1'b1;
                         if (code_index != 5'd18) code_index <= code_index + 5'd1;

@@ -20,7 +20,7 @@ module inflate_engine
     output logic [31:0] out_size
 );
 
-    typedef enum logic [1:0] {RUN, TAIL, LAST, HANDOFF} finish_t;
+    typedef enum logic [1:0] {RUN, TAIL, LAST} finish_t;
 
     finish_t finish;
     logic    page_clear;
@@ -42,7 +42,6 @@ module inflate_engine
         .done(decode_done), .failed(decode_failed)
     );
 
-    logic        out_full;
     logic        word_valid;
     logic [31:0] word;
     logic        copy_idle;
@@ -54,65 +53,58 @@ module inflate_engine
         .clk(clk), .rst(engine_rst),
         .cmd_valid(cmd_valid), .cmd_match(cmd_match), .cmd_length(cmd_length),
         .cmd_data(cmd_data), .cmd_hold(cmd_hold),
-        .out_hold(out_full), .word_valid(word_valid), .word(word),
+        .out_ready(out_ready), .word_valid(word_valid), .word(word),
         .idle(copy_idle), .tail_data(tail_data), .tail_count(tail_count),
         .byte_count(byte_count)
     );
 
-    // output queue
-    logic [1:0][35:0] queue;
-    logic [1:0]       queue_level;
-    logic             queue_head;
-    logic             push_last;
-    logic             push;
-    logic [35:0]      push_entry;
-    logic             pop;
-
-    assign out_full   = queue_level == 2'd2;
-    assign out_valid  = !rst && queue_level != 2'd0;
-    assign {out_last, out_bytes, out_data} = queue[queue_head];
-    assign pop        = out_valid && out_ready;
-    assign push       = word_valid || push_last;
-    assign push_entry = push_last ? {1'b1, 1'b0, tail_count, 8'd0, tail_data} : {1'b0, 3'd4, word};
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            queue_level <= '0;
-            queue_head  <= '0;
-        end else begin
-            if (push) queue[queue_head ^ queue_level[0]] <= push_entry;
-            if (pop) queue_head <= !queue_head;
-            queue_level <= queue_level + 2'(push) - 2'(pop);
-        end
-    end
-
     // running crc, one cycle behind the packer
+    // The state is kept inverted, so the inversions fold into the update and the result needs
+    // none. A tail byte goes through the word update as the last of four bytes, with the low
+    // state byte beside it and the rest of the state shifted past it.
     logic        crc_pending;
+    logic        crc_byte_step;
     logic [31:0] crc_word;
-    logic [31:0] crc;
+    logic [31:0] crc_inverted;
+    logic [31:0] crc_state;
+    logic [31:0] crc_feed;
+    logic [31:0] crc_carry;
     logic [1:0]  crc_index;
+    logic        last_valid;
 
-    function automatic logic [31:0] crc32_word(logic [31:0] state, logic [31:0] data);
+    function automatic logic [31:0] crc32_word(logic [31:0] data);
         logic [31:0] c;
-        c = state;
+        c = '0;
         for (int i = 0; i < 4; i++) c = crc32_byte(c, data[8*i +: 8]);
         return c;
     endfunction
 
+    always_comb begin
+        crc_state = ~crc_inverted;
+        crc_feed  = crc_word;
+        crc_carry = '0;
+        if (crc_byte_step) begin
+            crc_feed[31:24] = crc_word[31:24] ^ crc_state[7:0];
+            crc_carry       = crc_state >> 8;
+        end else begin
+            crc_feed = crc_word ^ crc_state;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (engine_rst) begin
-            crc_pending <= 1'b0;
-            crc_word    <= '0;
-            crc         <= '1;
-            crc_index   <= '0;
-            finish      <= RUN;
-            push_last   <= 1'b0;
-            page_clear  <= 1'b0;
+            crc_pending   <= 1'b0;
+            crc_byte_step <= 1'b0;
+            crc_word      <= '0;
+            crc_inverted  <= '0;
+            crc_index     <= '0;
+            finish        <= RUN;
+            page_clear    <= 1'b0;
         end else begin
-            crc_pending <= word_valid;
-            crc_word    <= word;
-            if (crc_pending) crc <= crc32_word(crc, crc_word);
-            push_last <= 1'b0;
+            crc_pending   <= word_valid && out_ready;
+            crc_byte_step <= 1'b0;
+            crc_word      <= word;
+            if (crc_pending) crc_inverted <= ~(crc32_word(crc_feed) ^ crc_carry);
 
             case (finish)
                 RUN: if (decode_done && copy_idle && !cmd_valid && !crc_pending && !word_valid) begin
@@ -125,33 +117,30 @@ module inflate_engine
                     if (crc_index == tail_count) begin
                         finish <= LAST;
                     end else begin
-                        crc       <= crc32_byte(crc, tail_data[8*crc_index +: 8]);
-                        crc_index <= crc_index + 2'd1;
+                        crc_pending   <= 1'b1;
+                        crc_byte_step <= 1'b1;
+                        crc_word      <= {tail_data[8*crc_index +: 8], 24'd0};
+                        crc_index     <= crc_index + 2'd1;
                     end
                 end
 
-                LAST: if (!out_full && !push_last) begin
-                    push_last <= 1'b1;
-                    finish    <= HANDOFF;
-                end
-
-                HANDOFF: if (!push_last && queue_level == 2'd0) page_clear <= 1'b1;
+                LAST: if (last_valid && out_ready) page_clear <= 1'b1;
 
                 default: ;
             endcase
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            out_status <= ST_GOOD;
-            out_crc    <= '0;
-            out_size   <= '0;
-        end else if (finish == LAST && !out_full && !push_last) begin
-            out_status <= decode_failed ? ST_BAD_DEFLATE : ST_GOOD;
-            out_crc    <= ~crc;
-            out_size   <= byte_count;
-        end
-    end
+    // output beats: the packed words, then the last partial word with its status
+    assign last_valid = finish == LAST && !crc_pending && !page_clear;
+    assign out_valid  = !rst && (word_valid || last_valid);
+    assign out_last   = finish == LAST;
+    assign out_bytes  = out_last ? {1'b0, tail_count} : 3'd4;
+    assign out_data   = out_last ? {8'd0, tail_data} : word;
+
+    // the results hold until the page is cleared, which waits for the last beat to be taken
+    assign out_status = decode_failed ? ST_BAD_DEFLATE : ST_GOOD;
+    assign out_crc    = crc_inverted;
+    assign out_size   = byte_count;
 
 endmodule
