@@ -96,12 +96,13 @@ module sched_core
     // vc contexts, index i is vc i + 1
     vc_state_t       vc_state [VCS];
     vc_state_t       vc_after [VCS];
-    logic [VCS-1:0]  vc_discard, vc_data_end, vc_empty, vc_sent, vc_length_error;
+    logic [VCS-1:0]  vc_discard, vc_empty, vc_sent;
     logic [4:0]      vc_issue [VCS];
-    logic [4:0]      vc_land [VCS];
+    logic [VCS-1:0]  issue_ending;
     logic [4:0]      vc_row_end [VCS];
-    logic [15:0]     vc_tag [VCS];
-    logic [VCS-1:0]  vc_tag_ok;
+    logic [15:0]     page_tag [VCS];
+    logic            tag_write;
+    logic [2:0]      tag_vc;
     logic [VCS-1:0]  page_deflate, page_has_engine;
     logic [EBITS-1:0] page_engine [VCS];
     logic [24:0]     vc_head [VCS];
@@ -111,17 +112,21 @@ module sched_core
     logic            check_valid, check_first, check_last, check_ok, check_data_end;
     logic            result_valid_q, result_first;
     logic [2:0]      check_vc, result_vc;
+    logic [VCS-1:0]  check_pick;
+    logic [4:0]      check_rows;
     logic [5:0]      check_words, check_body;
     logic [6:0]      check_body_less;
     logic [31:0]     check_remaining, check_next;
+    logic [15:0]     check_tag, check_frame_tag;
     logic [8:0]      check_bytes;
     logic [3:0]      check_tail;
-    logic [4:0]      check_row_end;
     logic [VCS-1:0]  check_request, check_held, check_take, abort_vcs;
 
     // landing row
-    logic [VCS-1:0]  row_last, feed_land, lane_row;
-    logic [4:0]      last_bytes [VCS];
+    logic [VCS-1:0]  lane_row;
+    logic [5:0]      frame_end [VCS];
+    logic [2:0]      landing_context;
+    logic [VCS-1:0]  check_failed;
     logic [VCS-1:0]  grant_feed;
     logic [ENGINES-1:0] feed_issued;
     logic [VCS-1:0]     feed_group [GROUPS];
@@ -269,11 +274,20 @@ module sched_core
         end
     end
 
+    // vc of the landing row
+    always_ff @(posedge clk) begin
+        logic [2:0] landed;
+        landed = '0;
+        for (int i = 0; i < VCS; i++) if (issue_hot[i + 1]) landed = landed | 3'(i);
+        landing_context <= landed;
+    end
+
     always_comb begin
         grant_last = 1'b0;
         grant_desc = 1'b0;
         for (int i = 0; i < VCS; i++) begin
-            if (grant[i + 1] && vc_state[i] == VC_BODY && vc_issue[i] + 5'd1 == vc_row_end[i]) grant_last = 1'b1;
+            issue_ending[i] = vc_issue[i] + 5'd1 == vc_row_end[i];
+            if (grant[i + 1] && vc_state[i] == VC_BODY && issue_ending[i]) grant_last = 1'b1;
             if (grant[i + 1] && vc_state[i] == VC_DESC && vc_issue[i] == 5'd1) grant_desc = 1'b1;
         end
     end
@@ -368,7 +382,7 @@ module sched_core
 
         for (int i = 0; i < VCS; i++) begin
             logic [1:0] c;
-            logic parity, have, gap, first, turn, to_lane;
+            logic parity, have, gap, first, turn, to_lane, more;
             logic [EBITS-1:0] e;
 
             c      = 2'(i / 2);
@@ -378,6 +392,7 @@ module sched_core
             first  = vc_head[i][17];
             e      = page_engine[i];
             to_lane = !page_deflate[i];
+            more    = vc_issue[i] < vc_row_end[i];
             abort_code[i] = ST_DESCRIPTOR;
 
             // a new chunk starting on the head page's own vc waits for that page to leave
@@ -411,28 +426,28 @@ module sched_core
                     end
                 end
 
-                // the frame header tag against the descriptor tag
+                // the check of the first frame, its tag and length
                 VC_TAG: begin
-                    if (!vc_tag_ok[i] || vc_length_error[i]) abort_request[i] = 1'b1;
+                    if (check_failed[i]) abort_request[i] = 1'b1;
                     else enqueue[i] = 1'b1;
                 end
 
                 VC_HEADER: read_request[i + 1] = !vc_sent[i] && feed_room[e];
 
                 VC_BODY: begin
-                    read_request[i + 1] = vc_issue[i] < vc_row_end[i] && (to_lane ? !lane_stalled[c] : feed_room[e]);
+                    read_request[i + 1] = more && (to_lane ? !lane_stalled[c] : feed_room[e]);
                     if (vc_empty[i] && to_lane) lane_empty_beat[i] = can_load[c];
-                    if (!vc_empty[i] && vc_land[i] == vc_row_end[i]) free_request[i + 1] = 1'b1;
+                    if (!vc_empty[i] && !more && !issue_hot[i + 1] && !landing[i + 1]) free_request[i + 1] = 1'b1;
                     if (!vc_empty[i] && landing[i + 1] && landing_last && (lane_accept[i] || !to_lane))
                         early_free[i + 1] = 1'b1;
-                    if (vc_length_error[i]) abort_request[i] = 1'b1;
+                    if (check_failed[i]) abort_request[i] = 1'b1;
                 end
 
                 VC_NEXT: if (have) begin
                     if (gap) begin
                         abort_request[i] = 1'b1;
                         abort_code[i]    = ST_SEQ_GAP;
-                    end else if (first || vc_head[i][15:0] != vc_tag[i]) begin
+                    end else if (first) begin
                         abort_request[i] = 1'b1;
                     end else begin
                         check_request[i] = 1'b1;
@@ -451,7 +466,7 @@ module sched_core
             request_done[i + 1] = abort_start[c] || (issue_hot[i + 1] && !to_lane && vc_state[i] == VC_BODY)
                                   || serializer_taken[i]
                                   || (grant[i + 1] && !(vc_state[i] == VC_BODY && to_lane
-                                                        && vc_issue[i] + 5'd1 < vc_row_end[i]));
+                                                        && more && !issue_ending[i]));
             body_start[i + 1]   = vc_state[i] == VC_NEXT && check_take[i] && to_lane
                                   && vc_head[i][23:18] != 6'd0 && !lane_stalled[c];
         end
@@ -501,27 +516,35 @@ module sched_core
     end
 
     // frame check: the first frame of a page at its descriptor landing, later frames a cycle
-    // after their header is found good, lowest vc first
+    // after their header is found good, lowest vc first. The lowest held vc is picked a cycle
+    // ahead, so the row count of its header is a short path from a register.
     always_ff @(posedge clk) begin
-        if (rst) check_held <= '0;
-        else     check_held <= check_request & ~check_take & ~abort_vcs;
+        logic [VCS-1:0] held;
+        held = check_request & ~check_take & ~abort_vcs;
+        for (int i = 0; i < VCS; i++)
+            check_held[i] <= !rst && held[i] && (held & ((VCS'(1) << i) - VCS'(1))) == '0;
     end
 
     always_comb begin
-        logic [VCS-1:0] lowest;
-        for (int i = 0; i < VCS; i++) lowest[i] = check_held[i] && (check_held & ((VCS'(1) << i) - VCS'(1))) == '0;
+        logic [5:0] words;
         check_first = landing_desc;
+        check_pick  = check_first ? landing[VCS:1] : check_held;
         check_vc    = '0;
+        held_vc     = '0;
+        words       = '0;
         for (int i = 0; i < VCS; i++) begin
             abort_vcs[i] = abort_start[i / 2];
-            if (check_first ? landing[i + 1] : lowest[i]) check_vc = check_vc | 3'(i);
+            if (check_pick[i]) begin
+                check_vc = check_vc | 3'(i);
+                words    = words | vc_head[i][23:18];
+            end
+            if (check_held[i]) held_vc = held_vc | 3'(i);
         end
-        held_vc    = '0;
-        for (int i = 0; i < VCS; i++) begin
-            if (lowest[i]) held_vc = held_vc | 3'(i);
-        end
-        check_take = check_first ? '0 : lowest;
+        check_take  = check_first ? '0 : check_held;
         check_valid = check_first || check_held != '0;
+
+        // rows of the frame, descriptor rows included for a first frame
+        check_rows = check_first ? 5'd2 + 5'((words - 6'd3) >> 1) : 5'((words + 6'd1) >> 1);
     end
 
     always_ff @(posedge clk) begin
@@ -535,6 +558,25 @@ module sched_core
         check_words     <= vc_head[check_vc][23:18];
         check_last      <= vc_head[check_vc][16];
         check_remaining <= check_first ? rxb_rd_data[31:0] : remaining[held_vc];
+        check_tag       <= page_tag[check_vc];
+        check_frame_tag <= vc_head[check_vc][15:0];
+    end
+
+    // the page tag comes from descriptor row 0 as it lands, and every frame header of the page
+    // is checked against it with the frame length
+    always_comb begin
+        tag_write = 1'b0;
+        tag_vc    = '0;
+        for (int i = 0; i < VCS; i++) begin
+            if (landing[i + 1] && vc_state[i] == VC_DESC && !vc_sent[i]) begin
+                tag_write = 1'b1;
+                tag_vc    = tag_vc | 3'(i);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag_write) page_tag[tag_vc] <= rxb_rd_data[47:32];
     end
 
     // the body words of the frame are compared with the bytes left, in whole words, so a last
@@ -551,14 +593,30 @@ module sched_core
         else
             check_ok = !high_zero || check_body <= check_remaining[8:3];
         if (result_first && check_words < 6'd4) check_ok = 1'b0;
+        if (check_frame_tag != check_tag) check_ok = 1'b0;
         check_next     = check_last ? 32'd0 : check_remaining - 32'(check_bytes);
         check_data_end = check_last || (high_zero && check_remaining[8:3] == check_body && check_remaining[2:0] == 3'd0);
         check_tail     = check_last ? check_remaining[3:0] : check_bytes[3:0];
-        check_row_end  = result_first ? 5'd2 + 5'((check_words - 6'd3) >> 1) : 5'((check_words + 6'd1) >> 1);
     end
 
+    // a frame's row count is set as its check starts, because a later frame starts its body
+    // reads at once
     always_ff @(posedge clk) begin
-        if (result_valid_q) remaining[result_vc] <= check_next;
+        for (int i = 0; i < VCS; i++) begin
+            if (rst)                vc_row_end[i] <= '0;
+            else if (check_pick[i]) vc_row_end[i] <= check_rows;
+        end
+    end
+
+    // a failed check aborts the chunk from the state its vc has reached two cycles after the
+    // check, which is the tag state for a first frame and the body state for a later one
+    always_ff @(posedge clk) begin
+        if (result_valid_q) begin
+            remaining[result_vc] <= check_next;
+            frame_end[result_vc] <= {check_data_end, check_tail == 4'd0 ? 5'd16 : {1'b0, check_tail}};
+        end
+        for (int i = 0; i < VCS; i++)
+            check_failed[i] <= !rst && result_valid_q && !check_ok && result_vc == 3'(i);
     end
 
     // a read for an engine feed marks the feed busy a cycle later, and the vc holds its request
@@ -626,26 +684,15 @@ module sched_core
     // the landing row, for the lane or the feed of its vc. A frame that passed its check has
     // every row full but its last.
     always_comb begin
-        for (int i = 0; i < VCS; i++) begin
-            row_last[i] = landing_last && vc_data_end[i];
-        end
-        land_bytes  = '0;
-        land_last   = 1'b0;
+        land_bytes  = landing_last ? frame_end[landing_context][4:0] : 5'd16;
+        land_last   = landing_last && frame_end[landing_context][5];
         lane_accept = '0;
         lane_drop   = '0;
-        feed_land   = '0;
         for (int i = 0; i < VCS; i++) begin
-            logic body;
-            body = landing[i + 1] && vc_state[i] == VC_BODY && !abort_start[i / 2];
-            if (landing[i + 1]) begin
-                land_bytes = land_bytes | (landing_last ? last_bytes[i] : 5'd16);
-                land_last  = land_last | row_last[i];
-            end
             if (lane_row[i] && !abort_start[i / 2]) begin
                 if (can_load[i / 2] && !head_done[i / 2]) lane_accept[i] = 1'b1;
                 else lane_drop[i] = 1'b1;
             end
-            if (body && page_deflate[i]) feed_land[i] = 1'b1;
         end
 
         squash = '0;
@@ -796,6 +843,19 @@ module sched_core
         end
     end
 
+    // marks the one read of a peek or an engine header, and the landing of descriptor row 0.
+    // Only the idle and wait states lead to those states, and neither reads the mark, so it
+    // clears there.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < VCS; i++) begin
+            if (rst || vc_state[i] == VC_IDLE || vc_state[i] == VC_WAIT)
+                vc_sent[i] <= 1'b0;
+            else if (((vc_state[i] == VC_PEEK || vc_state[i] == VC_HEADER) && grant[i + 1])
+                     || (vc_state[i] == VC_DESC && landing[i + 1]))
+                vc_sent[i] <= 1'b1;
+        end
+    end
+
     // vc context state
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -803,31 +863,27 @@ module sched_core
                 vc_state[i]   <= VC_IDLE;
                 vc_after[i]   <= VC_IDLE;
                 vc_issue[i]   <= '0;
-                vc_land[i]    <= '0;
-                vc_row_end[i] <= '0;
             end
             vc_discard      <= '0;
             vc_empty        <= '0;
-            vc_sent         <= '0;
             page_has_engine <= '0;
             page_deflate    <= '0;
         end else begin
             for (int i = 0; i < VCS; i++) begin
                 logic [1:0] c;
-                logic parity, granted;
+                logic parity, granted, drop;
                 c       = 2'(i / 2);
                 parity  = 1'(i % 2);
                 granted = grant[i + 1];
 
-                if ((vc_state[i] == VC_DESC || vc_state[i] == VC_BODY) && granted && !squash[i + 1])
-                    vc_issue[i] <= vc_issue[i] + 5'd1;
+                // a vc keeps no count of landed rows, which are the rows issued less those still
+                // in the two read stages, so a dropped row rewinds past both
+                drop = lane_drop[i] && vc_state[i] == VC_BODY;
+                if (((vc_state[i] == VC_DESC || vc_state[i] == VC_BODY) && granted && !squash[i + 1]) || drop)
+                    vc_issue[i] <= vc_issue[i] + {{4{drop}}, !(drop && issue_hot[i + 1])};
 
                 // frame check results
                 if (result_valid_q && result_vc == 3'(i)) begin
-                    vc_length_error[i] <= !check_ok;
-                    vc_data_end[i]     <= check_data_end;
-                    last_bytes[i]      <= check_tail == 4'd0 ? 5'd16 : {1'b0, check_tail};
-                    vc_row_end[i]      <= check_row_end;
                     // the cast is for Icarus, which takes a conditional of enums as a plain vector
                     vc_after[i]        <= vc_state_t'(check_last ? VC_IDLE : VC_NEXT);
                     if (result_first) vc_empty[i] <= check_remaining == 32'd0;
@@ -838,12 +894,9 @@ module sched_core
                         if (vc_discard[i]) begin
                             if (vc_head[i][24] || !vc_head[i][17]) begin
                             end else if (abort_known[c]) begin
-                                vc_sent[i]  <= 1'b0;
                                 vc_state[i] <= VC_PEEK;
                             end
                         end else if (issue_hot[i + 1]) begin
-                            vc_sent[i]  <= 1'b0;
-                            vc_land[i]  <= '0;
                             vc_issue[i] <= 5'd1;
                             vc_state[i] <= VC_DESC;
                         end
@@ -851,7 +904,6 @@ module sched_core
 
                     // the peeked row is compared as it lands and acted on a cycle later
                     VC_PEEK: begin
-                        if (granted) vc_sent[i] <= 1'b1;
                         if (peek_landed[i]) begin
                             if (peek_match[c]) begin
                                 vc_after[i] <= VC_IDLE;
@@ -863,31 +915,19 @@ module sched_core
                         end
                     end
 
-                    VC_DESC: if (landing[i + 1]) begin
-                        vc_land[i] <= vc_land[i] + 5'd1;
-                        if (vc_land[i] == 5'd1) vc_state[i] <= VC_CHECK;
-                    end
+                    VC_DESC: if (landing[i + 1] && vc_sent[i]) vc_state[i] <= VC_CHECK;
 
-                    VC_CHECK: begin
-                        vc_tag[i]    <= look_low[c][47:32];
-                        vc_tag_ok[i] <= vc_head[i][15:0] == look_low[c][47:32];
-                        if (!abort_request[i]) vc_state[i] <= VC_TAG;
-                    end
+                    VC_CHECK: if (!abort_request[i]) vc_state[i] <= VC_TAG;
 
                     VC_TAG: if (enqueue[i]) begin
                         page_deflate[i]    <= look_low[c][9];
                         page_has_engine[i] <= 1'b0;
-                        vc_issue[i]        <= 5'd2;
-                        vc_land[i]         <= 5'd2;
                         vc_state[i]        <= VC_WAIT;
                     end
 
                     VC_WAIT: begin
                         if (page_deflate[i]) begin
-                            if (page_has_engine[i]) begin
-                                vc_sent[i]  <= 1'b0;
-                                vc_state[i] <= VC_HEADER;
-                            end
+                            if (page_has_engine[i]) vc_state[i] <= VC_HEADER;
                         end else if (col_state[c] == COL_RUN && head_valid[c] && head_ready[c]
                                      && head_parity[c] == parity) begin
                             vc_state[i] <= VC_BODY;
@@ -896,7 +936,6 @@ module sched_core
 
                     // an empty deflate page gets its one-byte last beat from the feed
                     VC_HEADER: begin
-                        if (granted) vc_sent[i] <= 1'b1;
                         if (landing[i + 1] && vc_sent[i]) begin
                             vc_empty[i] <= 1'b0;
                             vc_state[i] <= VC_BODY;
@@ -904,8 +943,6 @@ module sched_core
                     end
 
                     VC_BODY: begin
-                        if (lane_accept[i] || feed_land[i]) vc_land[i] <= vc_land[i] + 5'd1;
-                        if (lane_drop[i]) vc_issue[i] <= vc_land[i];
                         if (lane_empty_beat[i]) vc_empty[i] <= 1'b0;
                         if (free_grant[i + 1]) vc_state[i] <= vc_after[i];
                     end
@@ -914,8 +951,6 @@ module sched_core
                     // aborts the chunk and squashes them
                     VC_NEXT: if (check_take[i]) begin
                         vc_issue[i]   <= 5'd0;
-                        vc_land[i]    <= 5'd0;
-                        vc_row_end[i] <= 5'((vc_head[i][23:18] + 6'd1) >> 1);
                         vc_state[i]   <= VC_BODY;
                     end
 
