@@ -510,10 +510,13 @@ Dictionary pages with ``dictionary in SRAM`` clear go into the lane's two
 on-chip copies, 2,048 entries of 32 bits. A larger on-chip dictionary fails
 the page with status 7.
 
-The lane packs page beats into 16-byte words, then its run parser decodes
-the hybrid's ULEB128 run headers and removes them from the byte stream, so
-that the extractor sees bit-packed payload alone and RLE values once. The
-run descriptors wait in a block RAM FIFO of 512 entries. The issuer applies
+The lane's run parser works on the page beats as they arrive, with the
+current beat and the next one as its window. It decodes one ULEB128 run
+header a cycle and copies the payload between headers, up to 16 bytes a
+cycle, into a buffer of 16 slots of 16 byte lanes, so that the extractor
+sees bit-packed payload alone and RLE values once. A header that runs over
+the end of a beat of fewer than 16 bytes is read a byte a cycle. The run
+descriptors wait in a block RAM FIFO of 512 entries. The issuer applies
 the row rules and lays up to three runs onto each beat of four rows, and the
 extractor takes four fields a cycle from a 288-bit window, shifting the
 window once by the bit pointer and each field a shorter distance, with

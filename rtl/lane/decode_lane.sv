@@ -52,10 +52,9 @@ module decode_lane
 
     // page descriptors, in page order
     page_info_t info_in, info_out;
-    logic       info_in_ready, info_valid, info_ready;
-    logic       align_ready, cfg_ready;
-    logic [4:0] cfg_level;
-    logic       info_room, cfg_room;
+    logic       info_valid, info_ready;
+    logic       parser_ready;
+    logic       info_room;
 
     assign info_in.row_group   = desc.row_group;
     assign info_in.first_row   = desc.first_row;
@@ -68,29 +67,23 @@ module decode_lane
     assign info_in.encoding    = desc.encoding;
     assign info_in.kind        = desc.kind;
 
-    assign pg_ready = !rst && align_ready && info_room && cfg_room;
+    assign pg_ready = !rst && parser_ready && info_room;
 
-    logic [4:0] info_level, row_level;
+    logic [4:0] row_level;
     logic [9:0] run_level;
     logic       row_in_ready;
 
-    lane_fifo #(.WIDTH($bits(page_info_t)), .DEPTH_LOG2(4)) info_fifo (
+    // two descriptors in registers keep the front end a page ahead of the issuer
+    lane_skid #(.WIDTH($bits(page_info_t))) info_queue (
         .clk       (clk),
         .rst       (rst),
         .in_valid  (pg_valid && pg_ready && pg_first),
-        .in_ready  (info_in_ready),
+        .in_ready  (info_room),
         .in_data   (info_in),
         .out_valid (info_valid),
         .out_ready (info_ready),
-        .out_data  (info_out),
-        .level     (info_level)
+        .out_data  (info_out)
     );
-
-    // room for the descriptor of a first beat, registered to keep the page stream's ready short
-    always_ff @(posedge clk) begin
-        info_room <= !rst && info_level < 5'd14;
-        cfg_room  <= !rst && cfg_level < 5'd14;
-    end
 
     // parser settings for the page entering the front end
     logic [1:0] cfg_mode;
@@ -103,75 +96,47 @@ module decode_lane
     end
 
     // front end
-    logic         word_valid, word_ready, word_first, word_last;
-    logic [127:0] word_data;
-    logic [4:0]   word_bytes;
-    logic [3:0]   word_status;
+    logic         run_push, run_valid, run_ready;
+    logic [33:0]  run_stored, run_read;
+    logic [37:0]  run_out;
+    logic         run_space;
+    logic         seg_valid, seg_room, seg_close;
+    logic [127:0] seg_data;
+    logic [3:0]   seg_start, seg_status;
+    logic [4:0]   seg_length;
 
-    lane_realign #(.RING_LOG2(5), .EARLY_READY(1'b0)) aligner (
+    lane_parser parser (
         .clk        (clk),
         .rst        (rst),
-        .in_valid   (pg_valid && info_room && cfg_room),
-        .in_ready   (align_ready),
+        .in_valid   (pg_valid && info_room),
+        .in_ready   (parser_ready),
         .in_data    (pg_data),
         .in_bytes   (pg_bytes),
         .in_first   (pg_first),
         .in_last    (pg_last),
         .in_status  (pg_status),
-        .out_valid  (word_valid),
-        .out_ready  (word_ready),
-        .out_data   (word_data),
-        .out_bytes  (word_bytes),
-        .out_first  (word_first),
-        .out_last   (word_last),
-        .out_status (word_status)
-    );
-
-    logic         run_push, run_valid, run_ready;
-    logic [37:0]  run_in, run_out;
-    logic         run_space;
-    logic         part_valid, part_ready, part_last;
-    logic [127:0] part_data;
-    logic [4:0]   part_bytes;
-    logic [3:0]   part_status;
-
-    lane_parser parser (
-        .clk        (clk),
-        .rst        (rst),
-        .cfg_valid  (pg_valid && pg_ready && pg_first),
-        .cfg_ready  (cfg_ready),
-        .cfg_level  (cfg_level),
-        .cfg_mode   (cfg_mode),
-        .cfg_msb    (desc.msb_first),
-        .cfg_width  (desc.width),
-        .cfg_count  (desc.value_count),
-        .in_valid   (word_valid),
-        .in_ready   (word_ready),
-        .in_data    (word_data),
-        .in_bytes   (word_bytes),
-        .in_first   (word_first),
-        .in_last    (word_last),
-        .in_status  (word_status),
+        .in_mode    (cfg_mode),
+        .in_msb     (desc.msb_first),
+        .in_width   (desc.width),
+        .in_count   (desc.value_count),
         .run_valid  (run_push),
         .run_space  (run_space),
-        .run_data   (run_in),
-        .pay_valid  (part_valid),
-        .pay_ready  (part_ready),
-        .pay_data   (part_data),
-        .pay_bytes  (part_bytes),
-        .pay_last   (part_last),
-        .pay_status (part_status)
+        .run_data   (run_stored),
+        .seg_valid  (seg_valid),
+        .seg_room   (seg_room),
+        .seg_data   (seg_data),
+        .seg_start  (seg_start),
+        .seg_length (seg_length),
+        .seg_close  (seg_close),
+        .seg_status (seg_status)
     );
 
-    // registered, so it allows for one more entry in flight
+    // registered, so it allows for entries in flight
     always_ff @(posedge clk) run_space <= run_level < 10'd500;
 
     // an end marker carries no count, so its status rides in the count field
-    logic [33:0] run_stored, run_read;
-
-    assign run_stored = {run_in[37], run_in[32], run_in[37] ? {28'd0, run_in[36:33]} : run_in[31:0]};
-    assign run_out    = {run_read[33], run_read[33] ? run_read[3:0] : 4'd0, run_read[32],
-                         run_read[33] ? 32'd0 : run_read[31:0]};
+    assign run_out = {run_read[33], run_read[33] ? run_read[3:0] : 4'd0, run_read[32],
+                      run_read[33] ? 32'd0 : run_read[31:0]};
 
     lane_ram_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) run_fifo (
         .clk       (clk),
@@ -190,23 +155,25 @@ module decode_lane
     logic [3:0]   pay_status;
     logic [4:0]   lasts_queued;
 
-    lane_fifo #(.WIDTH(138), .DEPTH_LOG2(4)) payload_fifo (
-        .clk       (clk),
-        .rst       (rst),
-        .in_valid  (part_valid),
-        .in_ready  (part_ready),
-        .in_data   ({part_last, part_status, part_bytes, part_data}),
-        .out_valid (pay_valid),
-        .out_ready (pay_ready),
-        .out_data  ({pay_last, pay_status, pay_bytes, pay_data}),
-        .level     (pay_level)
+    lane_payload payload (
+        .clk          (clk),
+        .rst          (rst),
+        .seg_valid    (seg_valid),
+        .seg_room     (seg_room),
+        .seg_data     (seg_data),
+        .seg_start    (seg_start),
+        .seg_length   (seg_length),
+        .seg_close    (seg_close),
+        .seg_status   (seg_status),
+        .pay_valid    (pay_valid),
+        .pay_ready    (pay_ready),
+        .pay_data     (pay_data),
+        .pay_bytes    (pay_bytes),
+        .pay_last     (pay_last),
+        .pay_status   (pay_status),
+        .pay_level    (pay_level),
+        .lasts_queued (lasts_queued)
     );
-
-    always_ff @(posedge clk) begin
-        if (rst) lasts_queued <= '0;
-        else lasts_queued <= lasts_queued + {4'd0, part_valid && part_ready && part_last}
-                                          - {4'd0, pay_valid && pay_ready && pay_last};
-    end
 
     // issue and extraction
     logic             win_whole, flush_ack, status_clear, out_pop;
@@ -405,7 +372,7 @@ module decode_lane
 
     // room in the run and row FIFOs is reserved ahead, so their ready outputs go unused
     logic unused_lane;
-    assign unused_lane = &{1'b0, info_in_ready, cfg_ready, row_level, row_in_ready,
+    assign unused_lane = &{1'b0, row_level, row_in_ready,
                            desc.zero3, desc.crc, desc.raw_bytes, desc.link_bytes, desc.tag,
                            desc.zero0, desc.deflate, look_beat.base, look_beat.width, look_beat.msb};
 
