@@ -34,7 +34,7 @@ $(BUILD)/constraints/$(TOP).lpf: doc/pins.rst flow/gen_lpf.py doc/clocks.rst
 synth: $(BUILD)/constraints/$(TOP).lpf
 	@mkdir -p $(BUILD)/synth
 	python3 flow/ecp5_cells.py $(BUILD)/synth/ecp5_cells.v
-	$(STAGE) $(BUILD)/synth/stamp --inputs $(RTL) $(BUILD)/synth/ecp5_cells.v flow/synth.ys Makefile \
+	$(STAGE) $(BUILD)/synth/stamp --inputs $(RTL) $(BUILD)/synth/ecp5_cells.v flow/synth.ys \
 	    --outputs $(BUILD)/synth/$(TOP).json -- \
 	    "yosys -q -l $(BUILD)/synth/yosys.log -p 'read_slang $(BUILD)/synth/ecp5_cells.v $(RTL) --top $(TOP); script flow/synth.ys; write_json $(BUILD)/synth/$(TOP).json; tee -o $(BUILD)/synth/stat.txt stat'"
 	python3 flow/check_ports.py $(BUILD)/synth/$(TOP).json $(TOP) $(BUILD)/constraints/$(TOP).lpf
@@ -48,7 +48,7 @@ pack: synth
 pnr: synth
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(STAGE) $(BUILD)/pnr/seed$(SEED)/stamp --inputs $(BUILD)/synth/$(TOP).json $(BUILD)/constraints/$(TOP).lpf \
-	    flow/floorplan.py flow/placement_dump.py Makefile \
+	    flow/floorplan.py flow/placement_dump.py \
 	    --outputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/placement.csv -- \
 	    "PLACEMENT_CSV=$(BUILD)/pnr/seed$(SEED)/placement.csv nextpnr-ecp5 $(DEVICE) \
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(BUILD)/constraints/$(TOP).lpf \
