@@ -12,6 +12,8 @@ module inflate_copy (
     output logic        word_valid,
     output logic [31:0] word,
 
+    output logic        distance_fail,
+
     output logic        idle,
     output logic [23:0] tail_data,
     output logic [1:0]  tail_count,
@@ -101,6 +103,9 @@ module inflate_copy (
     // holds the window bytes whose position is b modulo 4. An output word starts at a
     // multiple of 4, so its byte b is bank b too.
     logic [14:0] position;
+    logic [15:0] position_next;
+    logic        wrapped;
+    logic [15:0] head_source;
     logic [14:0] source;
     logic [2:0]  group_bytes;
     logic [1:0]  group_kind;
@@ -134,6 +139,11 @@ module inflate_copy (
         end
     end
 
+    // a match reaching back past the first byte gives a negative source, until the window has
+    // wrapped once
+    assign head_source   = {1'b0, position} - head_data[15:0];
+    assign position_next = {1'b0, position} + 16'(group_bytes);
+
     always_comb begin
         if (copy_active) begin
             source          = copy_source;
@@ -141,7 +151,7 @@ module inflate_copy (
             group_kind      = copy_short ? KIND_RECENT : KIND_READ;
             group_select    = copy_select;
         end else begin
-            source          = position - head_data[14:0];
+            source          = head_source[14:0];
             group_remaining = head_match ? head_length : 9'(head_length[2:0]);
             group_kind      = !head_match ? KIND_LITERAL : head_short ? KIND_RECENT : KIND_READ;
             group_select    = head_select;
@@ -151,13 +161,16 @@ module inflate_copy (
 
     // each bank reads the row that holds its byte of the group, the next row for banks below
     // the source lane
-    logic [12:0] source_row;
+    logic [14:0] source_next;
+    logic [8:0]  remaining_next;
     logic [3:0][12:0] read_addr;
 
-    assign source_row = source[14:2] + 13'd1;
+    // the row after the source is also the source of the next group
+    assign source_next    = source + 15'd4;
+    assign remaining_next = group_remaining - 9'(group_bytes);
 
     always_comb begin
-        for (int b = 0; b < 4; b++) read_addr[b] = (2'(b) < source[1:0]) ? source_row : source[14:2];
+        for (int b = 0; b < 4; b++) read_addr[b] = (2'(b) < source[1:0]) ? source_next[14:2] : source[14:2];
     end
 
     always_ff @(posedge clk) begin
@@ -170,20 +183,26 @@ module inflate_copy (
             copy_wait_stage <= 1'b0;
             copy_select     <= '0;
             position        <= '0;
-        end else if (issue) begin
-            position <= position + 15'(group_bytes);
-            if (!copy_active && head_match && above_four(head_length)) begin
-                copy_active     <= 1'b1;
-                copy_remaining  <= head_length - 9'd4;
-                copy_source     <= source + 15'd4;
-                copy_short      <= head_short;
-                copy_wait_all   <= head_close;
-                copy_wait_stage <= head_near;
-                copy_select     <= head_select;
-            end else if (copy_active) begin
-                copy_remaining <= copy_remaining - 9'(group_bytes);
-                copy_source    <= copy_source + 15'd4;
-                if (!above_four(copy_remaining)) copy_active <= 1'b0;
+            wrapped         <= 1'b0;
+            distance_fail   <= 1'b0;
+        end else begin
+            distance_fail <= issue && !copy_active && head_match && head_source[15] && !wrapped;
+            if (issue) begin
+                position <= position_next[14:0];
+                if (position_next[15]) wrapped <= 1'b1;
+                if (!copy_active && head_match && above_four(head_length)) begin
+                    copy_active     <= 1'b1;
+                    copy_remaining  <= remaining_next;
+                    copy_source     <= source_next;
+                    copy_short      <= head_short;
+                    copy_wait_all   <= head_close;
+                    copy_wait_stage <= head_near;
+                    copy_select     <= head_select;
+                end else if (copy_active) begin
+                    copy_remaining <= remaining_next;
+                    copy_source    <= source_next;
+                    if (!above_four(copy_remaining)) copy_active <= 1'b0;
+                end
             end
         end
     end
@@ -193,6 +212,7 @@ module inflate_copy (
     logic [1:0]  fetch_kind;
     logic [31:0] fetch_data;
     logic [14:0] fetch_position;
+    logic [12:0] fetch_end_row;
     logic [3:0][1:0] fetch_select;
 
     always_ff @(posedge clk) begin
@@ -204,6 +224,7 @@ module inflate_copy (
             fetch_kind     <= group_kind;
             fetch_data     <= head_data;
             fetch_position <= position;
+            fetch_end_row  <= position_next[14:2];
             fetch_select   <= group_select;
         end
     end
@@ -213,6 +234,7 @@ module inflate_copy (
     logic [1:0]  stage_kind;
     logic [31:0] stage_data;
     logic [14:0] stage_position;
+    logic [12:0] stage_end_row;
     logic [3:0][1:0] stage_select;
     logic [3:0][7:0] stage_read;
     logic [3:0][7:0] read_data;
@@ -226,6 +248,7 @@ module inflate_copy (
             stage_kind     <= fetch_kind;
             stage_data     <= fetch_data;
             stage_position <= fetch_position;
+            stage_end_row  <= fetch_end_row;
             stage_select   <= fetch_select;
             stage_read     <= read_data;
         end
@@ -237,11 +260,11 @@ module inflate_copy (
     logic [3:0][7:0] bank_data;
     logic [3:0]      bank_write;
     logic [1:0]      stage_lane;
-    logic [12:0]     stage_row;
     logic [3:0][12:0] write_addr;
 
+    // A bank below the lane of a group is written only when the group runs into the next row,
+    // so it takes the row in which the group ends.
     assign stage_lane = stage_position[1:0];
-    assign stage_row  = stage_position[14:2] + 13'd1;
 
     always_comb begin
         case (stage_kind)
@@ -252,7 +275,7 @@ module inflate_copy (
         for (int b = 0; b < 4; b++) begin
             bank_data[b]  = source_word[stage_select[b]];
             bank_write[b] = advance && stage_valid && {1'b0, 2'(2'(b) - stage_lane)} < stage_bytes;
-            write_addr[b] = (2'(b) < stage_lane) ? stage_row : stage_position[14:2];
+            write_addr[b] = (2'(b) < stage_lane) ? stage_end_row : stage_position[14:2];
         end
     end
 

@@ -13,6 +13,7 @@ module inflate_decoder (
     output logic [8:0]  cmd_length,
     output logic [31:0] cmd_data,
     input  logic        cmd_hold,
+    input  logic        distance_fail,
 
     output logic        done,
     output logic        failed
@@ -37,7 +38,7 @@ module inflate_decoder (
     state_t state;
     state_t state_update;
     logic   draining, finished;
-    logic   fail, fail_pending, late_fail;
+    logic   fail, fail_pending;
     logic   step;
 
     // byte buffer with a bit offset, and the aligned peek register
@@ -50,23 +51,26 @@ module inflate_decoder (
     logic        enough;
     logic        stale;
     logic        refill;
-    logic [31:0] in_masked;
+    logic [7:0]  in_place;
     logic [63:0] inserted;
     logic [63:0] merged;
     logic [31:0] aligned;
 
 
+    // A refill writes all four bytes of the beat above the buffered ones, whatever the beat's
+    // byte count. Bytes past the count are never consumed, and the next refill overwrites them.
     always_comb begin
-        for (int i = 0; i < 4; i++)
-            in_masked[8*i +: 8] = (in_bytes[2] || in_bytes[1:0] > 2'(i)) ? in_data[8*i +: 8] : 8'd0;
         case (buffer_bytes[2:0])
-            3'd0:    inserted = {32'd0, in_masked};
-            3'd1:    inserted = {24'd0, in_masked, 8'd0};
-            3'd2:    inserted = {16'd0, in_masked, 16'd0};
-            3'd3:    inserted = {8'd0, in_masked, 24'd0};
-            default: inserted = {in_masked, 32'd0};
+            3'd0:    inserted = {32'd0, in_data};
+            3'd1:    inserted = {24'd0, in_data, 8'd0};
+            3'd2:    inserted = {16'd0, in_data, 16'd0};
+            3'd3:    inserted = {8'd0, in_data, 24'd0};
+            default: inserted = {in_data, 32'd0};
         endcase
-        merged  = refill ? buffer | inserted : buffer;
+        for (int j = 0; j < 8; j++)
+            in_place[j] = refill && 4'(j) >= buffer_bytes && 4'(j) < buffer_bytes + 4'd4;
+        for (int j = 0; j < 8; j++)
+            merged[8*j +: 8] = in_place[j] ? inserted[8*j +: 8] : buffer[8*j +: 8];
         aligned = 32'(buffer[38:0] >> bit_offset);
     end
 
@@ -243,21 +247,28 @@ module inflate_decoder (
     assign len_shift    = 6'd1 << length_extra;
     assign dist_shift   = 14'd1 << dist_extra;
 
-    // length and distance bases
+    // length base
     logic [8:0]  length_base;
     logic        length_invalid;
-    logic [15:0] dist_base;
 
     always_comb begin
         length_invalid = len_symbol[4:1] == 4'b1111;
         length_base = '0;
-        dist_base = '0;
         for (int s = 0; s < 32; s++) begin
             if (len_symbol == 5'(s))
                 length_base = (s <= 8) ? 9'(s + 2) : (s == 29) ? 9'd258 : 9'(((4 + (s - 1) % 4) << ((s - 1) / 4 - 1)) + 3);
-            if (dist_symbol == 5'(s))
-                dist_base = (s < 4) ? 16'(s + 1) : 16'(((2 + s % 2) << (s / 2 - 1)) + 1);
         end
+    end
+
+    // Distance less one. Symbol s of 2 and up has a leading one at bit s / 2 with the low
+    // symbol bit below it, and its extra bits fill the bits below that, so the distance is
+    // this pattern with the extra bits in place, plus one.
+    logic [15:0] dist_high;
+
+    always_comb begin
+        for (int j = 0; j < 16; j++)
+            dist_high[j] = dist_symbol[4:1] == 4'(j) && dist_symbol[4:1] != 4'd0 ||
+                           dist_symbol[0] && (5'(dist_symbol[4:1]) == 5'(j + 1) || j == 0 && dist_symbol[4:1] == 4'd0);
     end
 
     function automatic logic [15:0] low_bits(logic [15:0] value, logic [3:0] count);
@@ -269,12 +280,13 @@ module inflate_decoder (
     logic [1:0]  limit_phase;
     logic [16:0] next_code;
     logic [4:0]  len_base;
-    logic [8:0]  total_count;
-    logic [8:0]  first_count;
+    logic        total_none;
+    logic        total_one;
+    logic        first_one;
     logic [4:0]  code_index;
     logic [4:0]  code_last;
     logic [5:0]  len_total;
-    logic [8:0]  all_total;
+    logic [9:0]  all_room;
     logic [8:0]  length_index;
     logic [3:0]  previous_length;
     logic [7:0]  repeat_count;
@@ -282,7 +294,6 @@ module inflate_decoder (
     logic        want_dist;
     logic [8:0]  match_length;
     logic [15:0] stored_remaining;
-    logic [16:0] produced;
 
     // code length symbols in header order, 5 bits each
     localparam logic [94:0] CODE_ORDER = {
@@ -343,10 +354,12 @@ module inflate_decoder (
         fetch_dist <= dist_count_value;
     end
 
-    logic [8:0]  step_lit, step_len, step_count;
+    logic [8:0]  step_lit, step_len;
     logic [16:0] step_limit;
+    logic [16:0] step_below;
     logic [15:0] step_split;
-    logic [8:0]  step_total;
+    logic        step_none, step_single;
+    logic        step_total_none, step_total_one;
 
     always_comb begin
         step_lit = '0;
@@ -368,35 +381,43 @@ module inflate_decoder (
         end else begin
             step_len = 9'(fetch_dist);
         end
-        step_count = step_lit + step_len;
-        step_limit = next_code + 17'(step_count);
-        step_split = next_code[15:0] + 16'(step_lit);
-        step_total = total_count + step_count;
+        step_below = next_code + 17'(step_lit);
+        step_limit = step_below + 17'(step_len);
+        step_split = step_below[15:0];
+
+        // only whether a table has no code or a single one matters
+        step_none       = step_lit == 9'd0 && step_len == 9'd0;
+        step_single     = step_lit == 9'd1 && step_len == 9'd0 || step_lit == 9'd0 && step_len == 9'd1;
+        step_total_none = total_none && step_none;
+        step_total_one  = total_none && step_single || total_one && step_none;
     end
 
     // code checks, one cycle after each limit step
     logic        check_valid;
     logic [16:0] check_limit;
-    logic [3:0]  check_length;
     logic        check_last;
     logic        check_codes;
-    logic [8:0]  check_total;
+    logic        check_none;
+    logic        check_one;
     logic        limit_fail;
 
     always_ff @(posedge clk) begin
         if (rst) check_valid <= 1'b0;
         else check_valid <= step && state == LIMITS && limit_count >= 5'd2;
         check_limit  <= step_limit;
-        check_length <= limit_length;
         check_last   <= limit_count == 5'd16;
         check_codes  <= limit_phase == PHASE_CODES;
-        check_total  <= step_total;
+        check_none   <= step_total_none;
+        check_one    <= step_total_one;
     end
 
+    // An oversubscribed length leaves every later limit above its own code space, so the last
+    // limit is above 0x8000 and only a carry out of 16 bits, which the next code drops, needs a
+    // check at every step.
     assign limit_fail = check_valid &&
-                        (check_limit > (17'd1 << check_length) ||
+                        (check_limit[16] ||
                          (check_last && check_limit != 17'h8000 &&
-                          (check_codes || !(check_total == 9'd0 || (check_total == 9'd1 && first_count == 9'd1)))));
+                          (check_codes || !(check_none || check_one && first_one))));
 
     // step decision
     state_t      state_next;
@@ -415,17 +436,29 @@ module inflate_decoder (
     logic        last_length;
     logic [4:0]  fixed_shift;
 
-    // repeat runs are checked against the lengths still to come before the symbol is known
-    logic [8:0] remaining_lengths;
-    logic [8:0] run_short, run_zero, run_long;
+    // Repeat runs are checked against the lengths still to come before the symbol is known.
+    // The count is kept less 3, so a run's extra bits compare with it directly.
+    logic [9:0] lengths_room;
+    logic [8:0] run_field;
+    logic [8:0] run_select;
+    logic       run_over, run_exact;
 
-    assign last_length = remaining_lengths == 9'd1;
-    assign run_short = 9'(peek[1:0]) + 9'd3;
-    assign run_zero  = 9'(peek[2:0]) + 9'd3;
-    assign run_long  = 9'(peek[6:0]) + 9'd11;
+    assign last_length = lengths_room == 10'h3FE;
+
+    // run lengths of symbols 16, 17 and 18
+    always_comb begin
+        case (dist_symbol[1:0])
+            2'd0:    run_field = 9'(peek[1:0]);
+            2'd1:    run_field = 9'(peek[2:0]);
+            default: run_field = 9'(peek[6:0]) + 9'd8;
+        endcase
+        run_select = run_field + 9'd3;
+        run_over   = lengths_room[9] || run_field > lengths_room[8:0];
+        run_exact  = !lengths_room[9] && run_field == lengths_room[8:0];
+    end
     // stored blocks count whole bytes in the buffer themselves
     assign step = ((enough || input_settled) && !stale || state == STORED_LENGTH || state == STORED_COPY) &&
-                  !cmd_hold && !fail_pending && !late_fail && !draining && !finished;
+                  !cmd_hold && !fail_pending && !distance_fail && !draining && !finished;
 
     // state after a block. Enum choices here and below are if statements rather than
     // conditional operators, which Icarus will not assign to an enum without a cast.
@@ -436,9 +469,13 @@ module inflate_decoder (
     end
 
     // a stored step takes 4, 2 or 1 bytes, so the buffer never drops 3
+    logic stored_few;
+
+    assign stored_few = stored_remaining[15:3] == 13'd0;
+
     always_comb begin
-        stored_take = (buffer_bytes > 4'd4) ? 3'd4 : buffer_bytes[2:0];
-        if (stored_remaining < 16'(stored_take)) stored_take = stored_remaining[2:0];
+        stored_take = (buffer_bytes[3] || buffer_bytes[2] && buffer_bytes[1:0] != 2'd0) ? 3'd4 : buffer_bytes[2:0];
+        if (stored_few && stored_remaining[2:0] < stored_take) stored_take = stored_remaining[2:0];
         if (stored_take == 3'd3) stored_take = 3'd2;
     end
 
@@ -514,7 +551,7 @@ module inflate_decoder (
                     push        = 1'b1;
                     push_length = 9'(stored_take);
                     push_data   = buffer[31:0];
-                    if (stored_remaining == 16'(stored_take))
+                    if (stored_few && stored_remaining[2:0] == stored_take)
                         state_next = block_end;
                 end else if (input_done) begin
                     fail = 1'b1;
@@ -543,27 +580,22 @@ module inflate_decoder (
                     pend_next = PEND_NONE;
                     case (dist_symbol)
                         5'd16: begin
-                            run_length = run_short;
-                            if (length_index == 9'd0 || run_short > remaining_lengths) fail = 1'b1;
+                            run_length = run_select;
+                            if (length_index == 9'd0 || run_over) fail = 1'b1;
                             if (previous_length == 4'd0) zero_run = 1'b1;
                             else state_next = REPEAT;
-                            lengths_done = previous_length == 4'd0 && run_short == remaining_lengths;
+                            lengths_done = previous_length == 4'd0 && run_exact;
                         end
-                        5'd17: begin
-                            run_length   = run_zero;
+                        5'd17, 5'd18: begin
+                            run_length   = run_select;
                             zero_run     = 1'b1;
-                            fail         = run_zero > remaining_lengths;
-                            lengths_done = run_zero == remaining_lengths;
-                        end
-                        5'd18: begin
-                            run_length   = run_long;
-                            zero_run     = 1'b1;
-                            fail         = run_long > remaining_lengths;
-                            lengths_done = run_long == remaining_lengths;
+                            fail         = run_over;
+                            lengths_done = run_exact;
                         end
                         default: begin
                             record        = 1'b1;
                             record_length = dist_symbol[3:0];
+                            run_length    = 9'd1;
                             if (last_length) lengths_done = 1'b1;
                         end
                     endcase
@@ -573,6 +605,7 @@ module inflate_decoder (
             REPEAT: begin
                 record        = 1'b1;
                 record_length = previous_length;
+                run_length    = 9'd1;
                 if (repeat_count == 8'd1) begin
                     if (last_length) lengths_done = 1'b1;
                     else state_next = LENGTHS;
@@ -598,7 +631,7 @@ module inflate_decoder (
                         push        = 1'b1;
                         push_match  = 1'b1;
                         push_length = match_length;
-                        push_data   = {16'd0, dist_base + low_bits(peek, dist_extra)};
+                        push_data   = {16'd0, (dist_high | low_bits(peek, dist_extra)) + 16'd1};
                         if (dist_symbol[4:1] == 4'b1111) fail = 1'b1;
                     end
                     default: ;
@@ -834,7 +867,7 @@ module inflate_decoder (
     end
 
     always_comb begin
-        if ((fail_pending || late_fail) && !finished) state_update = DRAIN;
+        if ((fail_pending || distance_fail) && !finished) state_update = DRAIN;
         else if (draining && input_done) state_update = FINISHED;
         else if (draining) state_update = DRAIN;
         else state_update = state_next;
@@ -881,21 +914,22 @@ module inflate_decoder (
             code_sort_ready  <= 1'b0;
             next_code        <= '0;
             len_base         <= '0;
-            total_count      <= '0;
-            first_count      <= '0;
+            total_none       <= 1'b1;
+            total_one        <= 1'b0;
+            first_one        <= 1'b0;
             code_index       <= '0;
             code_last        <= '0;
             len_total        <= '0;
-            all_total        <= '0;
+            all_room         <= '0;
             length_index     <= '0;
-            remaining_lengths <= '0;
+            lengths_room     <= '0;
             previous_length  <= '0;
             repeat_count     <= '0;
             has_end          <= 1'b0;
             stored_remaining <= '0;
         end else begin
             fail_pending <= fail || limit_fail || overrun;
-            if (fail_pending || late_fail) failed <= 1'b1;
+            if (fail_pending || distance_fail) failed <= 1'b1;
             state    <= state_update;
             draining <= state_update == DRAIN;
             finished <= state_update == FINISHED;
@@ -942,7 +976,8 @@ module inflate_decoder (
                         limit_count <= 5'd0;
                         next_code   <= '0;
                         len_base    <= '0;
-                        total_count <= '0;
+                        total_none  <= 1'b1;
+                        total_one   <= 1'b0;
                     end
 
                     STORED_LENGTH: stored_remaining <= peek;
@@ -951,7 +986,7 @@ module inflate_decoder (
 
                     DYNAMIC_HEADER: begin
                         len_total        <= 6'(peek[4:0]) + 6'd1;
-                        all_total        <= 9'(peek[4:0]) + 9'(peek[9:5]) + 9'd258;
+                        all_room         <= 10'(peek[4:0]) + 10'(peek[9:5]) + 10'd255;
                         code_last        <= 5'(peek[13:10]) + 5'd3;
                         code_index       <= '0;
                         dist_count_valid <= '0;
@@ -981,10 +1016,11 @@ module inflate_decoder (
                                     end
                                 end
                             end
-                            if (limit_length == 4'd1) first_count <= step_count;
+                            if (limit_length == 4'd1) first_one <= step_single;
                             len_base    <= len_base + step_len[4:0];
                             next_code   <= {step_limit[15:0], 1'b0};
-                            total_count <= step_total;
+                            total_none  <= step_total_none;
+                            total_one   <= step_total_one;
                         end
                         limit_count       <= limit_count + 5'd1;
                         count_index       <= (limit_following == 5'd16) ? 4'd1 : limit_following[3:0];
@@ -993,7 +1029,8 @@ module inflate_decoder (
                             limit_count     <= 5'd2;
                             next_code       <= '0;
                             len_base        <= '0;
-                            total_count     <= '0;
+                            total_none      <= 1'b1;
+                            total_one       <= 1'b0;
                             if (limit_phase == PHASE_LIT) limit_phase <= PHASE_DIST;
                             code_index      <= '0;
                             code_sort_ready <= 1'b0;
@@ -1015,7 +1052,7 @@ module inflate_decoder (
                             dist_count_valid <= '0;
                             entry_count      <= '0;
                             length_index     <= '0;
-                            remaining_lengths <= all_total;
+                            lengths_room     <= all_room;
                             previous_length  <= '0;
                             has_end          <= 1'b0;
                         end
@@ -1023,11 +1060,7 @@ module inflate_decoder (
 
                     LENGTHS: begin
                         if (pend != PEND_NONE && dist_symbol == 5'd16) repeat_count <= run_length[7:0];
-                        if (zero_run) begin
-                            length_index      <= length_index + run_length;
-                            remaining_lengths <= remaining_lengths - run_length;
-                            previous_length   <= 4'd0;
-                        end
+                        if (zero_run) previous_length <= 4'd0;
                     end
 
                     REPEAT: repeat_count <= repeat_count - 8'd1;
@@ -1052,9 +1085,11 @@ module inflate_decoder (
                 endcase
 
                 if (record && record_length != 4'd0 && length_index[8]) entry_count <= entry_count + 6'd1;
+                if (record || zero_run) begin
+                    length_index      <= length_index + run_length;
+                    lengths_room      <= lengths_room - 10'(run_length);
+                end
                 if (record) begin
-                    length_index      <= length_index + 9'd1;
-                    remaining_lengths <= remaining_lengths - 9'd1;
                     previous_length   <= record_length;
                     if (record_length != 4'd0 && length_index == 9'd256) has_end <= 1'b1;
                 end
@@ -1064,32 +1099,26 @@ module inflate_decoder (
                     limit_count <= 5'd0;
                     next_code   <= '0;
                     len_base    <= '0;
-                    total_count <= '0;
+                    total_none  <= 1'b1;
+                    total_one   <= 1'b0;
                 end
             end
 
         end
     end
 
-    // command register and distance check
+    // command register
     always_ff @(posedge clk) begin
         if (rst) begin
             cmd_valid  <= 1'b0;
             cmd_match  <= 1'b0;
             cmd_length <= '0;
             cmd_data   <= '0;
-            produced   <= '0;
-            late_fail  <= 1'b0;
         end else begin
             cmd_valid  <= push;
             cmd_match  <= push_match;
             cmd_length <= push_length;
             cmd_data   <= push_data;
-            late_fail  <= 1'b0;
-            if (cmd_valid) begin
-                if (cmd_match && {1'b0, cmd_data[15:0]} > produced) late_fail <= 1'b1;
-                if (!produced[16]) produced <= produced + 17'(cmd_length);
-            end
         end
     end
 

@@ -32,13 +32,14 @@ module inflate_engine
     logic [8:0]  cmd_length;
     logic [31:0] cmd_data;
     logic        decode_done, decode_failed;
+    logic        distance_fail;
 
     inflate_decoder decoder (
         .clk(clk), .rst(engine_rst),
         .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data),
         .in_bytes(in_bytes), .in_last(in_last),
         .cmd_valid(cmd_valid), .cmd_match(cmd_match), .cmd_length(cmd_length),
-        .cmd_data(cmd_data), .cmd_hold(cmd_hold),
+        .cmd_data(cmd_data), .cmd_hold(cmd_hold), .distance_fail(distance_fail),
         .done(decode_done), .failed(decode_failed)
     );
 
@@ -52,7 +53,7 @@ module inflate_engine
     inflate_copy copy (
         .clk(clk), .rst(engine_rst),
         .cmd_valid(cmd_valid), .cmd_match(cmd_match), .cmd_length(cmd_length),
-        .cmd_data(cmd_data), .cmd_hold(cmd_hold),
+        .cmd_data(cmd_data), .cmd_hold(cmd_hold), .distance_fail(distance_fail),
         .out_ready(out_ready), .word_valid(word_valid), .word(word),
         .idle(copy_idle), .tail_data(tail_data), .tail_count(tail_count),
         .byte_count(byte_count)
