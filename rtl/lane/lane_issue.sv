@@ -73,8 +73,8 @@ module lane_issue
     logic        split_go, split_decode, split_pairs;
     logic [1:0]  split_slot;
     logic [31:0] split_left;
-    run_t        fresh;
-    logic        fresh_take;
+    run_t        fresh, fresh_out, piece;
+    logic        fresh_take, fresh_valid, fresh_room;
 
     logic        run_marker, run_flag, run_last;
     logic [3:0]  run_status;
@@ -111,14 +111,13 @@ module lane_issue
     assign frame    = dict_page ? 3'd2 : 3'd4;
     assign cut_long = cut_high != '0;
     assign cut_tail = cut_marker || !cut_long;
-    assign cut_move = cut_valid && (!fresh.valid || fresh_take);
+    assign cut_move = cut_valid && fresh_room;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             split     <= SP_WAIT;
             mid_valid <= 1'b0;
             cut_valid <= 1'b0;
-            fresh     <= '0;
         end else begin
             if (split_go) begin
                 split      <= split_decode ? SP_RUN : SP_DROP;
@@ -171,29 +170,46 @@ module lane_issue
                     cut_high  <= cut_high - 27'd1;
                 end
             end
-
-            if (cut_move) begin
-                logic [2:0] chunks, finish;
-                chunks = cut_long ? 3'd7 : cut_low;
-                finish = cut_long ? frame : {1'b0, cut_end} + 3'd1;
-                fresh.valid     <= 1'b1;
-                fresh.marker    <= cut_marker;
-                fresh.status    <= cut_status;
-                fresh.flag      <= cut_flag;
-                fresh.tail      <= cut_tail;
-                fresh.final_run <= cut_final && cut_tail;
-                fresh.begun     <= 1'b0;
-                fresh.start     <= cut_start;
-                fresh.finish    <= finish;
-                fresh.chunks    <= chunks;
-                fresh.zero      <= chunks == 3'd0;
-                fresh.one       <= chunks == 3'd1;
-                fresh.stop      <= chunks == 3'd0 ? finish : frame;
-                fresh.joins     <= chunks == 3'd0 && finish < frame;
-            end else if (fresh_take) begin
-                fresh.valid <= 1'b0;
-            end
         end
+    end
+
+    // next piece
+    always_comb begin
+        logic [2:0] chunks, finish;
+        chunks          = cut_long ? 3'd7 : cut_low;
+        finish          = cut_long ? frame : {1'b0, cut_end} + 3'd1;
+        piece.valid     = 1'b1;
+        piece.marker    = cut_marker;
+        piece.status    = cut_status;
+        piece.flag      = cut_flag;
+        piece.tail      = cut_tail;
+        piece.final_run = cut_final && cut_tail;
+        piece.begun     = 1'b0;
+        piece.start     = cut_start;
+        piece.finish    = finish;
+        piece.chunks    = chunks;
+        piece.zero      = chunks == 3'd0;
+        piece.one       = chunks == 3'd1;
+        piece.stop      = chunks == 3'd0 ? finish : frame;
+        piece.joins     = chunks == 3'd0 && finish < frame;
+    end
+
+    // two pieces wait ahead of the queue, so that the cut moves on a registered ready and the
+    // queue's refill does not reach back to the run FIFO in the same cycle
+    lane_skid #(.WIDTH($bits(run_t))) fresh_buffer (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (cut_move),
+        .in_ready  (fresh_room),
+        .in_data   (piece),
+        .out_valid (fresh_valid),
+        .out_ready (fresh_take),
+        .out_data  (fresh_out)
+    );
+
+    always_comb begin
+        fresh       = fresh_out;
+        fresh.valid = fresh_valid;
     end
 
     // run queue, head first
@@ -253,14 +269,23 @@ module lane_issue
 
     assign last_count = rows_total == '0 ? 3'd0 : {1'b0, rows_total[1:0] - 2'd1} + 3'd1;
 
-    // the row group ends with the final beat of its last page when a good end marker is already
-    // queued behind the page's last run, which saves the flush and finish steps
+    // The row group ends with the final beat of its last page when a good end marker already
+    // follows the page's last run, which saves the flush and finish steps. Nothing but that
+    // marker can follow the last run, so it may still be in the cut stages behind the queue.
+    logic behind_good;
+
+    always_comb begin
+        if (fresh.valid)    behind_good = fresh.marker && fresh.status == '0;
+        else if (cut_valid) behind_good = cut_marker && cut_status == '0;
+        else                behind_good = mid_valid && mid_marker && mid_status == '0;
+    end
+
     always_comb begin
         marker_good = 1'b0;
         if (end0 && queue[0].final_run)
-            marker_good = queue[1].valid && queue[1].marker && queue[1].status == '0;
+            marker_good = queue[1].valid ? queue[1].marker && queue[1].status == '0 : behind_good;
         else if (end1 && queue[1].final_run)
-            marker_good = queue[2].valid && queue[2].marker && queue[2].status == '0;
+            marker_good = queue[2].valid ? queue[2].marker && queue[2].status == '0 : behind_good;
     end
 
     assign closing = state == S_DATA && group_ends && page_done && marker_good;

@@ -185,9 +185,10 @@ module lane_parser (
 
     // Header bytes at pos, largest step first. The decode loop needs only the continuation bits
     // and the run kind, so those get a narrow shifter of their own on pos. The full bytes take
-    // their steps from an inverted copy of pos, which synthesis keeps apart from pos.
+    // their steps from a copy of pos. Only the copy has a reset, which keeps synthesis from
+    // merging the two without the inverter that an inverted copy needs after the position logic.
     logic [39:0] header;
-    logic [4:0]  pick_inverted;
+    logic [4:0]  pick;
     logic [4:0]  cont;
     logic        rle;
 
@@ -196,7 +197,7 @@ module lane_parser (
         logic [35:0]  marks;
         logic [31:0]  kinds;
         source = {32'd0, next_data, cur_data};
-        for (int k = 4; k >= 0; k--) if (!pick_inverted[k]) source = source >> (8 << k);
+        for (int k = 4; k >= 0; k--) if (pick[k]) source = source >> (8 << k);
         header = source[39:0];
         for (int j = 0; j < 16; j++) begin
             marks[j]      = cur_data[8*j + 7];
@@ -497,16 +498,18 @@ module lane_parser (
         // a decoded header is near, so the upper position bits are zero already
         pos[31:7] <= pos_other[31:7];
         if (taken) begin
-            start         <= after_header;
-            pos[6:0]      <= next_header;
-            pick_inverted <= ~next_header[4:0];
-            near          <= |(term & (rle ? near_rle : near_packed));
+            start    <= after_header;
+            pos[6:0] <= next_header;
+            near     <= |(term & (rle ? near_rle : near_packed));
         end else begin
-            start         <= start_other;
-            pos[6:0]      <= pos_other[6:0];
-            pick_inverted <= ~pos_other[4:0];
-            near          <= near_other;
+            start    <= start_other;
+            pos[6:0] <= pos_other[6:0];
+            near     <= near_other;
         end
+
+        if (rst)        pick <= '0;
+        else if (taken) pick <= next_header[4:0];
+        else            pick <= pos_other[4:0];
 
         if (state == S_START || state == S_SLOW) tentative <= 1'b0;
         else if (go && (state == S_PASS || state == S_HEADER || state == S_SERIAL || state == S_DRAIN))
