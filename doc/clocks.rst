@@ -79,8 +79,12 @@ transmit credit counts from the bridge      rx, tx      12     held, toggle
                                                                handshake
 transmit queue read pointer                 tx, dec     9      Gray, cdc_sync
 transmit queue frame descriptors            dec, tx     12     async FIFO
-engine input FIFOs, six                     dec, inf    36     async FIFO
-engine output FIFOs, six                    inf, dec    40     async FIFO
+engine input FIFO pointers, six             dec, inf    10     Gray, cdc_sync
+engine input FIFO fetch blocks, six         inf, dec    6      Gray, cdc_sync
+engine input FIFO storage, six              dec, inf    36     block RAM
+engine output FIFO pointers, six            both ways   5 + 5  Gray, cdc_sync
+engine output FIFO storage, six             inf, dec    40     block or
+                                                               distributed RAM
 engine-side and scheduler-side resets       inf, dec    1      cdc_sync
 training done, for the link-up frame        rx, tx      1      cdc_sync
 transmit PLL lock                           tx, ctl     1      cdc_sync

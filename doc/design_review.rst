@@ -119,8 +119,9 @@ First review
      - medium
      - The specification derives the skew depth and the RAM type. Up to 17
        block RAMs for combiner and packer.
-     - Packer synthesis: 2 block RAMs and 140 distributed RAM cells for the
-       skew FIFOs (run record of the second packing).
+     - Packer synthesis: 15 block RAMs and 14 distributed RAM cells for the
+       skew FIFOs, 17 block RAMs with the frame buffer (run record of the
+       third packing).
 
 Second review
 -------------
