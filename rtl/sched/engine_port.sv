@@ -130,13 +130,18 @@ module engine_port #(
         end
     end
 
+    logic crc_bad, size_bad;
+
+    assign crc_bad  = |(out_crc ^ expect_crc);
+    assign size_bad = |(out_size ^ expect_size);
+
     // crc is checked ahead of size, as gzip readers do
     always_comb begin
         status = ST_GOOD;
         if (out_last) begin
             if (out_status != ST_GOOD) status = out_status;
-            else if (out_crc != expect_crc) status = ST_CRC;
-            else if (out_size != expect_size) status = ST_ISIZE;
+            else if (crc_bad) status = ST_CRC;
+            else if (size_bad) status = ST_ISIZE;
         end
     end
 

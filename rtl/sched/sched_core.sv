@@ -59,6 +59,9 @@ module sched_core
 
     localparam logic [3:0] KIND_ABORT = 4'd15;
 
+    // vc pairs u < v of the read order
+    localparam int ORDER_BITS = NUM_RX_VCS * (NUM_RX_VCS - 1) / 2;
+
     typedef enum logic [3:0] {
         VC_IDLE, VC_PEEK, VC_DESC, VC_CHECK, VC_TAG, VC_WAIT, VC_HEADER, VC_BODY, VC_NEXT, VC_FREE
     } vc_state_t;
@@ -74,6 +77,7 @@ module sched_core
     logic [3:0]                 grant_vc;
     logic [NUM_RX_VCS-1:0]      grant, chosen, request_held;
     logic [NUM_RX_VCS-1:0]      ahead [NUM_RX_VCS];
+    logic [ORDER_BITS-1:0]      order;
     logic [NUM_RX_VCS-1:0]      issue_hot;
     logic [NUM_RX_VCS-1:0]      squash;
     logic [NUM_RX_VCS-1:0]      landing;
@@ -100,6 +104,7 @@ module sched_core
     logic [4:0]      vc_issue [VCS];
     logic [VCS-1:0]  issue_ending;
     logic [4:0]      vc_row_end [VCS];
+    logic [4:0]      vc_row_last [VCS];
     logic [15:0]     page_tag [VCS];
     logic            tag_write;
     logic [2:0]      tag_vc;
@@ -155,7 +160,7 @@ module sched_core
     logic [ENGINES-1:0] feed_inflight, feed_room, feed_level_ok;
     logic [FEED_LOG2-4:0] level_seen [ENGINES];
     logic [GROUPS-1:0]  group_skip, group_last_row, group_load, group_pending, group_drain, group_flight, group_idle;
-    logic [GROUPS-1:0]  group_beat;
+    logic [GROUPS-1:0]  group_beat, group_close;
     logic [2:0]         group_words [GROUPS];
     logic [4:0]         group_bytes [GROUPS];
     logic [EBITS-1:0]   group_engine [GROUPS];
@@ -220,7 +225,18 @@ module sched_core
 
     // the vcs above the last grant come first, lowest first, then the rest from vc 0. The
     // order is kept as a registered table of which vc goes before which, to keep the grant two
-    // levels deep.
+    // levels deep. Only the pairs below the diagonal are stored, since vc u goes before vc v
+    // exactly when v does not go before u.
+    always_comb begin
+        for (int v = 0; v < NUM_RX_VCS; v++) begin
+            for (int u = 0; u < NUM_RX_VCS; u++) begin
+                if (u < v)      ahead[v][u] = order[v * (v - 1) / 2 + u];
+                else if (u > v) ahead[v][u] = !order[u * (u - 1) / 2 + v];
+                else            ahead[v][u] = 1'b0;
+            end
+        end
+    end
+
     always_comb begin
         grant_vc   = '0;
         rxb_rd_row = '0;
@@ -240,15 +256,13 @@ module sched_core
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            for (int v = 0; v < NUM_RX_VCS; v++) ahead[v] <= (NUM_RX_VCS'(1) << v) - NUM_RX_VCS'(1);
+            order <= '1;
         end else if (grant_valid) begin
             logic [NUM_RX_VCS-1:0] above;
             for (int u = 0; u < NUM_RX_VCS; u++) above[u] = (chosen & ((NUM_RX_VCS'(1) << u) - NUM_RX_VCS'(1))) != '0;
-            for (int v = 0; v < NUM_RX_VCS; v++) begin
-                for (int u = 0; u < NUM_RX_VCS; u++) begin
-                    ahead[v][u] <= u != v && (above[u] == above[v] ? u < v : above[u]);
-                end
-            end
+            for (int v = 1; v < NUM_RX_VCS; v++)
+                for (int u = 0; u < v; u++)
+                    order[v * (v - 1) / 2 + u] <= above[u] || !above[v];
         end
     end
 
@@ -286,7 +300,7 @@ module sched_core
         grant_last = 1'b0;
         grant_desc = 1'b0;
         for (int i = 0; i < VCS; i++) begin
-            issue_ending[i] = vc_issue[i] + 5'd1 == vc_row_end[i];
+            issue_ending[i] = vc_issue[i] == vc_row_last[i];
             if (grant[i + 1] && vc_state[i] == VC_BODY && issue_ending[i]) grant_last = 1'b1;
             if (grant[i + 1] && vc_state[i] == VC_DESC && vc_issue[i] == 5'd1) grant_desc = 1'b1;
         end
@@ -594,7 +608,7 @@ module sched_core
             check_ok = !high_zero || check_body <= check_remaining[8:3];
         if (result_first && check_words < 6'd4) check_ok = 1'b0;
         if (check_frame_tag != check_tag) check_ok = 1'b0;
-        check_next     = check_last ? 32'd0 : check_remaining - 32'(check_bytes);
+        check_next     = check_remaining - 32'(check_bytes);
         check_data_end = check_last || (high_zero && check_remaining[8:3] == check_body && check_remaining[2:0] == 3'd0);
         check_tail     = check_last ? check_remaining[3:0] : check_bytes[3:0];
     end
@@ -603,8 +617,13 @@ module sched_core
     // reads at once
     always_ff @(posedge clk) begin
         for (int i = 0; i < VCS; i++) begin
-            if (rst)                vc_row_end[i] <= '0;
-            else if (check_pick[i]) vc_row_end[i] <= check_rows;
+            if (rst) begin
+                vc_row_end[i]  <= '0;
+                vc_row_last[i] <= '1;
+            end else if (check_pick[i]) begin
+                vc_row_end[i]  <= check_rows;
+                vc_row_last[i] <= check_rows - 5'd1;
+            end
         end
     end
 
@@ -1182,6 +1201,7 @@ module sched_core
             group_target[g] = '0;
             group_pending[g] = 1'b0;
             group_drain[g]   = 1'b0;
+            group_close[g]   = 1'b0;
             drain_pick[g]   = '0;
             for (int e = ENGINES - 1; e >= 0; e--) begin
                 if (e % GROUPS == g) begin
@@ -1193,6 +1213,7 @@ module sched_core
                     if (feed_empty[e] || eng_term[e]) group_pending[g] = 1'b1;
                     if ((feed_empty[e] || eng_term[e]) && feed_level_ok[e]) begin
                         group_drain[g] = 1'b1;
+                        group_close[g] = feed_empty[e] || (eng_written[e] && !eng_input_done[e]);
                         drain_pick[g]  = EBITS'(e);
                     end
                 end
@@ -1258,7 +1279,7 @@ module sched_core
                 // an empty page, or an aborted one, closes its input with a one-byte last beat
                 if (group_idle[g] && group_drain[g]) begin
                     group_engine[g] <= drain_pick[g];
-                    if (feed_empty[drain_pick[g]] || (eng_written[drain_pick[g]] && !eng_input_done[drain_pick[g]])) begin
+                    if (group_close[g]) begin
                         group_words[g]    <= 3'd1;
                         group_bytes[g]    <= 5'd1;
                         group_last_row[g] <= 1'b1;
