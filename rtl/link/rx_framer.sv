@@ -146,6 +146,23 @@ module rx_framer (
     assign trailer_ok = upper_zero && trailer_match == '1;
     assign busy       = state != S_HUNT;
 
+    // a trailer and the header flags that qualify its results are known a cycle
+    // ahead, so that the wide compare meets only a register in the trailer cycle
+    logic trailer_next, ok_next, idle_next;
+    logic expect_ok, expect_data, expect_idle;
+
+    assign trailer_next = !rst && present &&
+                          (state == S_HUNT ? !is_filler && is_header && current[29:24] == 6'd0 :
+                           state == S_BODY && count == count_last);
+    assign ok_next      = state == S_HUNT ? word_ok : header_ok;
+    assign idle_next    = state == S_HUNT ? current[11:8] == RX_TYPE_IDLE : header_idle;
+
+    always_ff @(posedge clk) begin
+        expect_ok   <= arriving && trailer_next && ok_next;
+        expect_data <= arriving && trailer_next && ok_next && !idle_next;
+        expect_idle <= arriving && trailer_next && ok_next && idle_next;
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
             state         <= S_HUNT;
@@ -165,10 +182,10 @@ module rx_framer (
             header_valid  <= 1'b0;
             payload_valid <= 1'b0;
             end_valid     <= 1'b0;
-            end_data      <= 1'b0;
-            end_idle      <= 1'b0;
-            credit_valid  <= 1'b0;
-            crc_error     <= 1'b0;
+            end_data      <= expect_data && trailer_ok;
+            end_idle      <= expect_idle && trailer_ok;
+            credit_valid  <= expect_ok && trailer_ok;
+            crc_error     <= expect_ok && !trailer_ok;
             header_error  <= 1'b0;
 
             if (present) begin
@@ -212,12 +229,8 @@ module rx_framer (
 
                     S_TRAILER: begin
                         end_valid    <= 1'b1;
-                        end_data     <= header_ok && trailer_ok && !header_idle;
-                        end_idle     <= header_ok && trailer_ok && header_idle;
-                        credit_valid <= header_ok && trailer_ok;
                         credit_vc    <= header_credit_vc;
                         credit       <= header_credit;
-                        crc_error    <= header_ok && !trailer_ok;
                         header_error <= !header_ok;
                         crc          <= '1;
                         state        <= S_HUNT;

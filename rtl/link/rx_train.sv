@@ -72,12 +72,12 @@ module rx_train #(
     logic [6:0] best_start [16];
     logic [7:0] best_length [16];
 
-    logic       update, record_clean, better;
+    logic       update, record_clean, record_run_zero, better;
     logic [6:0] record_run_start, record_best_start, run_start_next;
     logic [7:0] record_run_length, record_best_length, run_length_next;
 
     assign run_length_next = record_clean ? record_run_length + 1'b1 : 8'd0;
-    assign run_start_next  = record_run_length == 0 ? step : record_run_start;
+    assign run_start_next  = record_run_zero ? step : record_run_start;
     assign better          = record_clean && record_run_length >= record_best_length;
 
     always_ff @(posedge clk) begin
@@ -86,6 +86,7 @@ module rx_train #(
                 record_clean       <= clean_all[pair];
                 record_run_start   <= step == 0 ? 7'd0 : run_start[pair];
                 record_run_length  <= step == 0 ? 8'd0 : run_length[pair];
+                record_run_zero    <= step == 0 || run_length[pair] == 8'd0;
                 record_best_start  <= step == 0 ? 7'd0 : best_start[pair];
                 record_best_length <= step == 0 ? 8'd0 : best_length[pair];
             end else begin

@@ -129,11 +129,12 @@ module rx_writer (
     // results in the cycles after
     logic [VCS-1:0]      vc_gap, frame_gap_vc, frame_store_vc, frame_inside_vc;
     logic [VCS-1:0][7:0] vc_lost;
-    logic [VCS-1:0][3:0] frame_spare_vc;
+    logic [VCS-1:0][3:0] frame_lost_vc;
     logic [VCS-1:0][3:0] frame_position_vc;
     logic [VCS-1:0]      frame_vc;
     logic                frame_accept, frame_gap, frame_store;
-    logic [5:0]          frame_slot, slot_chosen;
+    logic [5:0]          frame_base;
+    logic [3:0]          frame_position, frame_lost;
 
     // the frames lost ahead of a data frame must be fewer than the VC has
     // slots, else the frame is a protocol error and is dropped
@@ -155,29 +156,38 @@ module rx_writer (
                 frame_vc[v]          <= header_vc == 4'(v);
                 frame_gap_vc[v]      <= vc_gap[v];
                 frame_store_vc[v]    <= header_ok && !header_idle && !stop && (vc_gap[v] ? room_two[v] : room_one[v]);
-                frame_spare_vc[v]    <= 4'(short_difference(8'(vc_lost[v][3:0]), 8'd1));
+                frame_lost_vc[v]     <= vc_lost[v][3:0];
                 frame_inside_vc[v]   <= within_credits(v, vc_lost[v]);
                 frame_position_vc[v] <= vc_gap[v] ? tail_after_now[v] : tail_now[v];
             end
+            frame_base <= slot_base(header_vc);
         end
     end
 
     assign frame_gap   = (frame_vc & frame_gap_vc) != '0;
     assign frame_store = (frame_vc & frame_store_vc) != '0;
 
-    // gaps within the credits lose at most 15 frames, so the spare counts fit in four bits
-    logic [3:0] spare_chosen;
+    // the frame's own slot position and lost count, picked a cycle after the
+    // header; the partition base is added on the way to the RAM, so one sum
+    // serves every VC. Gaps within the credits lose at most 15 frames, so the
+    // spare counts fit in four bits
+    logic [3:0] position_chosen, lost_chosen, spare_chosen;
 
     always_comb begin
-        slot_chosen  = '0;
-        spare_chosen = '0;
+        position_chosen = '0;
+        lost_chosen     = '0;
         for (int v = 0; v < VCS; v++) begin
-            slot_chosen  |= frame_vc[v] ? 6'(short_sum(8'(slot_base(4'(v))), 8'(frame_position_vc[v]), 1'b0)) : 6'd0;
-            spare_chosen |= frame_vc[v] ? frame_spare_vc[v] : 4'd0;
+            position_chosen |= frame_vc[v] ? frame_position_vc[v] : 4'd0;
+            lost_chosen     |= frame_vc[v] ? frame_lost_vc[v] : 4'd0;
         end
     end
 
-    always_ff @(posedge clk) frame_slot <= slot_chosen;
+    always_ff @(posedge clk) begin
+        frame_position <= position_chosen;
+        frame_lost     <= lost_chosen;
+    end
+
+    assign spare_chosen = 4'(short_difference(8'(frame_lost), 8'd1));
 
     // payload into the slot, one cycle behind the framer; a frame that passes
     // its CRC is committed later
@@ -198,7 +208,7 @@ module rx_writer (
 
     assign ram_write_low  = write_valid && write_store && !write_index[0];
     assign ram_write_high = write_valid && write_store && write_index[0];
-    assign ram_address    = {frame_slot, write_index[4:1]};
+    assign ram_address    = {6'(short_sum(8'(frame_base), 8'(frame_position), 1'b0)), write_index[4:1]};
 
     // idle frame payload, compared with the last sequence numbers as it arrives;
     // the lost frames of a VC are the payload's sequence number less the last,
@@ -328,10 +338,12 @@ module rx_writer (
             pending     <= 1'b0;
             meta_data   <= plan_marker ? MARKER : plan_meta;
 
+            // the frame behind a marker was written at its own position, which is
+            // the slot after the marker
             if (plan_two != '0) begin
                 pending         <= 1'b1;
                 pending_vc      <= plan_vc;
-                pending_address <= tail_after[plan_vc];
+                pending_address <= frame_position;
                 pending_meta    <= plan_meta;
             end
 
