@@ -73,17 +73,32 @@ module decode_lane
     logic [9:0] run_level;
     logic       row_in_ready;
 
-    // two descriptors in registers keep the front end a page ahead of the issuer
-    lane_skid #(.WIDTH($bits(page_info_t))) info_queue (
-        .clk       (clk),
-        .rst       (rst),
-        .in_valid  (pg_valid && pg_ready && pg_first),
-        .in_ready  (info_room),
-        .in_data   (info_in),
-        .out_valid (info_valid),
-        .out_ready (info_ready),
-        .out_data  (info_out)
-    );
+    // Two descriptors keep the front end a page ahead of the issuer. They move through a pair of
+    // registers in order, which avoids a read multiplexer, and a new descriptor reaches the issuer
+    // a cycle later than its write.
+    page_info_t info_entry;
+    logic       entry_valid, info_push, info_move;
+
+    assign info_push = pg_valid && pg_ready && pg_first;
+    assign info_move = entry_valid && (!info_valid || info_ready);
+    assign info_room = !rst && !(entry_valid && info_valid);
+
+    always_ff @(posedge clk) begin
+        if (info_push) info_entry <= info_in;
+        if (info_move) info_out <= info_entry;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            entry_valid <= 1'b0;
+            info_valid  <= 1'b0;
+        end else begin
+            if (info_push) entry_valid <= 1'b1;
+            else if (info_move) entry_valid <= 1'b0;
+            if (info_move) info_valid <= 1'b1;
+            else if (info_ready) info_valid <= 1'b0;
+        end
+    end
 
     // parser settings for the page entering the front end
     logic [1:0] cfg_mode;

@@ -16,13 +16,13 @@ module lane_ram_fifo #(
     logic [WIDTH-1:0]      ram_data;
     logic [DEPTH_LOG2:0]   wr_ptr, rd_ptr, written, rd_next;
     logic                  ram_valid, take, head_ready, head_in_ready;
-    logic [1:0]            head_count;
 
     // an entry shows one cycle after its write, because a read on the writing edge returns old data
     assign ram_valid = written != rd_ptr;
     assign take      = ram_valid && head_ready;
     assign rd_next   = rd_ptr + {{DEPTH_LOG2{1'b0}}, take};
-    assign level     = wr_ptr - rd_ptr + {{(DEPTH_LOG2-1){1'b0}}, head_count};
+    // entries already in the head registers have left the block RAM and are not counted
+    assign level     = wr_ptr - rd_ptr;
 
     always_ff @(posedge clk) begin
         if (in_valid) mem[wr_ptr[DEPTH_LOG2-1:0]] <= in_data;
@@ -43,11 +43,6 @@ module lane_ram_fifo #(
         .out_ready (out_ready),
         .out_data  (out_data)
     );
-
-    always_ff @(posedge clk) begin
-        if (rst) head_count <= '0;
-        else head_count <= head_count + {1'b0, take} - {1'b0, out_valid && out_ready};
-    end
 
     always_ff @(posedge clk) begin
         if (rst) begin

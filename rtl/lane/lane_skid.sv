@@ -14,10 +14,10 @@ module lane_skid #(
     // two entries in registers, so that neither ready depends on the other side in the same cycle
     logic [WIDTH-1:0] slot0, slot1;
     logic             wr_slot, rd_slot;
-    logic [1:0]       count;
+    logic [1:0]       full;
 
-    assign in_ready  = !rst && count != 2'd2;
-    assign out_valid = count != 2'd0;
+    assign in_ready  = !rst && !full[wr_slot];
+    assign out_valid = full[rd_slot];
     assign out_data  = rd_slot ? slot1 : slot0;
 
     always_ff @(posedge clk) begin
@@ -29,11 +29,12 @@ module lane_skid #(
         if (rst) begin
             wr_slot <= 1'b0;
             rd_slot <= 1'b0;
-            count   <= '0;
+            full    <= '0;
         end else begin
             if (in_valid && in_ready) wr_slot <= !wr_slot;
             if (out_valid && out_ready) rd_slot <= !rd_slot;
-            count <= count + {1'b0, in_valid && in_ready} - {1'b0, out_valid && out_ready};
+            if (in_valid && in_ready) full[wr_slot] <= 1'b1;
+            if (out_valid && out_ready) full[rd_slot] <= 1'b0;
         end
     end
 
