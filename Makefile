@@ -52,7 +52,7 @@ pnr: synth
 	    --outputs $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/placement.csv -- \
 	    "PLACEMENT_CSV=$(BUILD)/pnr/seed$(SEED)/placement.csv nextpnr-ecp5 $(DEVICE) \
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(BUILD)/constraints/$(TOP).lpf \
-	    --placer static --router router2 --seed $(SEED) --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
+	    --placer static --seed $(SEED) --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
 	    --ignore-rel-clk --detailed-timing-report --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log -q"
 	python3 flow/draw_placement.py $(BUILD)/pnr/seed$(SEED)/placement.csv $(BUILD)/pnr/seed$(SEED)/placement.png

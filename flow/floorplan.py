@@ -3,6 +3,8 @@ import collections
 import re
 
 ENGINE_CELL = re.compile(r"^\\?inflate\[(\d+)\]\.")
+# the engine's own side of its scheduler port drives the engine's enables without a register
+PORT_CELL = re.compile(r"^\\?scheduler\.engine\[(\d+)\]\.port\.")
 
 ram_rows = collections.defaultdict(list)
 for bel in ctx.getBels():
@@ -28,7 +30,7 @@ for index, (x0, y0, x1, y1) in enumerate(regions):
 
 placed = collections.Counter()
 for name, cell in ctx.cells:
-    match = ENGINE_CELL.match(name)
+    match = ENGINE_CELL.match(name) or PORT_CELL.match(name)
     if match:
         engine = int(match.group(1))
         ctx.constrainCellToRegion(name, f"inflate{engine}")
