@@ -8,6 +8,10 @@ from collections import defaultdict
 SKEW_NS = 0.5
 SYNC = re.compile(r"(.*)\.sync_meta")
 STORAGE = re.compile(r"\.mem\b|\.mem\[")
+# a held bus is captured on a synchronized toggle, into one of these registers
+HELD = re.compile(r"(.*\.(?:dst_data|captured))")
+# reset controller outputs, asserted asynchronously into reset synchronizers and gearing
+RESET_HOLD = re.compile(r"^\\?(\w+_hold)$")
 
 
 def period(event, constraints):
@@ -38,6 +42,14 @@ def main():
                 continue
             delay = max(end["delay"])
             match = SYNC.match(end["cell"])
+            held = HELD.match(end["cell"])
+            if not match and held:
+                groups[(held.group(1) + " (held)", source, sink)].append((net["net"], delay))
+                continue
+            hold = RESET_HOLD.match(net["net"])
+            if not match and hold:
+                groups[(hold.group(1) + " (reset)", source, sink)].append((end["cell"], delay))
+                continue
             if not match and STORAGE.search(net.get("driver", "")):
                 # FIFO storage is read only after its write pointer has crossed
                 groups[(net["driver"] + " (storage)", source, sink)].append((net["net"], delay))
@@ -54,7 +66,7 @@ def main():
         if source_period is None or sink_period is None:
             errors.append(f"{instance}: no constraint reported for {source} or {sink}")
             continue
-        if len(bits) > 1 and not instance.endswith("(storage)"):
+        if len(bits) > 1 and not instance.endswith(("(storage)", "(reset)")):
             bound = min(source_period, sink_period) - SKEW_NS
         else:
             bound = sink_period - SKEW_NS
