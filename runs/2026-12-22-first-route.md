@@ -1,0 +1,102 @@
+# First place and route of the whole design
+
+Run on 2026-12-21 and 22 with nextpnr-ecp5 on the netlist of commit e6baa9a
+(75,564 logic cells, 90 % of the LFE5U-85F), using the flow that `make pnr
+SEED=1` runs from commit 3ca5359: `--placer static --seed 1`, the default
+router, the floorplan hook with each engine's scheduler port in the
+engine's region, `--ignore-rel-clk`, every clock constrained from the LPF,
+and no allow-fail or allow-unconstrained option. Placement took about 17
+minutes and routing 59 (`Router1 time 3551.72s`). Routing completed, three
+clocks failed, and nextpnr therefore stopped with an error after writing
+its report and configuration.
+
+![placement](2026-12-22-first-route.png)
+
+The picture shows one tile per 4 by 4 pixels, coloured by the unit with
+most cells in it: inflate engines in reds, oranges and pinks along both
+edges of their three bands, lanes in blues across the middle, predicates in
+green, packer in teal, scheduler in violet and link receive and transmit in
+olive at the left and right. White rows are the block RAM rows.
+
+```
+Info: 	          TRELLIS_IO:      98/    365    26%
+Info: 	              DP16KD:     175/    208    84%
+Info: 	          TRELLIS_FF:   37311/  83640    44%
+Info: 	        TRELLIS_COMB:   75564/  83640    90%
+Info: Routing complete.
+Info: Router1 time 3551.72s
+Info: Max frequency for clock '$glbnet$clk_sram': 964.32 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock   '$glbnet$clk_tx': 193.42 MHz (PASS at 150.01 MHz)
+ERROR: Max frequency for clock  '$glbnet$clk_inf': 71.49 MHz (FAIL at 75.00 MHz)
+ERROR: Max frequency for clock   '$glbnet$clk_rx': 120.83 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock  '$glbnet$clk_ctl': 264.13 MHz (PASS at 50.00 MHz)
+ERROR: Max frequency for clock  '$glbnet$clk_dec': 60.43 MHz (FAIL at 90.00 MHz)
+```
+
+## Utilization per unit
+
+Logic cells and block RAMs placed for each unit, counted by
+`flow/draw_placement.py` from the cell names and source files, against the
+requirements' estimates. About 4,300 cells could not be given to a unit
+(carry cells that nextpnr renames, and logic without a source file), so the
+unit figures are slightly low.
+
+| Unit | Logic cells | Estimate (LUTs) | Block RAMs | Estimate |
+|---|---|---|---|---|
+| Inflate engines (6) | 23,209 | 19,800 | 102 | 96 |
+| Decode lanes (4) | 30,034 | 12,000 | 36 | 32 |
+| Predicate units (4) | 4,825 | 6,000 | 0 | 4 |
+| Page scheduler | 5,232 | 2,500 | 10 | 6 |
+| Combiner and packer | 2,759 | 3,000 | 17 | 6 |
+| Link receive and transmit | 5,225 | 4,000 | 10 | 8 |
+| Not attributed | 4,280 | | | |
+| SRAM path, register bus | not built | 3,800 | | 2 |
+
+## Worst paths
+
+Every failing clock's worst path starts at its domain's reset register. One
+register drives each domain's reset, the reset gates readiness in
+combinational logic, and its net crosses the device before the path's own
+logic starts.
+
+| Clock | Period | Worst path | Logic | Routing |
+|---|---|---|---|---|
+| dec | 11.11 ns | reset, lane 2's parser readiness, scheduler head choice, receive buffer release for VC 2 (12 LUTs) | 2.19 ns | 14.35 ns |
+| inf | 13.33 ns | reset (6.86 ns from column 17 to 116), engine 5's port input valid, decoder bit buffer | 2.02 ns | 11.97 ns |
+| rx | 6.67 ns | reset (3.66 ns), framer header valid, framer state | 1.12 ns | 7.16 ns |
+
+Out of context the same units closed at 92 to 106 MHz (dec and inf units)
+and 195 to 204 MHz (receive core), because there a reset is a port and the
+paths between units are not timed. The dec path also shows a chain with no
+register across three units: the lane's page readiness feeds the
+scheduler's head choice, which feeds the receive buffer's release.
+
+## Checks
+
+`flow/check_crossings.py` on the routed report classified 43 crossings.
+All Gray pointers, handshakes, held buses and FIFO storage are within
+their bounds (worst 3.52 ns against 6.17 ns, the training-done bit into
+tx). It fails on one group: the reset controller's `tx_hold`, which resets
+the transmit gearing and the tx reset synchronizer, arrives 7.91 ns after
+its ctl edge against a bound of 6.17 ns. `ecppack --compress` packs the
+routed configuration into a 1.8 MB bitstream. nextpnr-ecp5 reports no hold
+analysis, so hold was not checked.
+
+## Router attempts
+
+router2 was tried first on this netlist (seeds 1 and 2 with this
+floorplan, seed 1 with the engine ports outside the regions and seed 1 with
+no floorplan) and on the 92 % netlist of commit 6463e45 (seed 2). On every
+run its count of overused wires fell to a minimum of 13,000 to 23,000 after
+7 to 14 iterations and then grew again, so those runs were stopped and
+`make pnr` went back to the default router, which completed here. A run
+with the heap placer was stopped in its fourth routing iteration.
+
+## Next
+
+Give each unit its own registered copy of its domain's reset, so that the
+domain-wide net only reaches one register per unit, and register the
+lanes' page readiness toward the scheduler. Both act on the heads of all
+three failing paths. Not run: seeds 2 to 4 of this netlist to completion,
+and the netlist of the final commit (its seeds were still routing when this
+record was written).
