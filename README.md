@@ -97,23 +97,22 @@ another commit or run.
 
 ### Known issues
 
-1. Routed timing fails on three clocks (dec 60.43, inf 71.49 and rx 120.83
-   MHz against 90, 75 and 150, netlist of commit e6baa9a). Each worst path
-   starts at its domain's single reset register, whose net crosses the
-   device (2.6 to 6.9 ns) before the path's own logic, because resets gate
-   readiness in combinational logic. The dec path then runs without a
-   register from lane 2's page readiness through the scheduler's head choice
-   into the receive buffer's release logic, 12 LUTs and 14.35 ns of routing.
-   Planned fix: a registered reset copy per unit and a registered lane
-   readiness toward the scheduler; not yet built or routed. Yosys merges
-   identical copy registers even when they carry `keep` (seen on a small
-   case), so the copies must differ in structure or be instantiated. The
-   crossing check fails on the reset controller's `tx_hold` into the
-   transmit gearing (7.91 ns against 6.17 ns). At 90 % of the device router2
-   did not converge on any of five runs and the default router took an
-   hour. The
-   design uses 74,961 logic cells (89.6 %) at the final commit, whose
-   netlist has not been routed to completion.
+1. Routed timing fails on three clocks (dec 60.43, inf 71.49 and rx 120.83 MHz
+   against 90, 75 and 150, netlist of commit e6baa9a). Each worst path starts
+   at its domain's single reset register, whose net crosses the device (2.6 to
+   6.9 ns) before the path's own logic, because resets gate readiness in
+   combinational logic. The dec path then runs without a register from lane
+   2's page readiness through the scheduler's head choice into the receive
+   buffer's release logic, 12 LUTs and 14.35 ns of routing. Planned fix: a
+   registered reset copy per unit and a registered lane readiness toward the
+   scheduler; not yet built or routed. Yosys merges identical copy registers
+   even when they carry `keep` (seen on a small case), so the copies must
+   differ in structure or be instantiated. The crossing check fails on the
+   reset controller's `tx_hold` into the transmit gearing (7.91 ns against
+   6.17 ns). At 90 % of the device router2 did not converge on any of five
+   runs and the default router took an hour. The final commit's netlist
+   (74,961 logic cells) has been routed only with timing-driven placement off,
+   which gave dec 52.71, inf 72.71, rx 118.40 and tx 106.86 MHz.
 2. Decode lane area: 7,657 logic cells each against the requirements'
    estimate of 3,000 (commit 7b78081). Attempts: the first structure
    (13,363), a trim (12,472), skipping run headers with the extractor's bit

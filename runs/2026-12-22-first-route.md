@@ -92,11 +92,32 @@ run its count of overused wires fell to a minimum of 13,000 to 23,000 after
 `make pnr` went back to the default router, which completed here. A run
 with the heap placer was stopped in its fourth routing iteration.
 
+## Netlist of the final commit
+
+The netlist of commit 7b78081 (74,961 logic cells, 89.6 %) was routed with
+the same options plus `--no-tmdriv`, which turns off timing-driven
+placement, on seed 1. Routing completed in 53 minutes (`Router1 time
+3178.84s`). Without timing-driven placement every clock came out slower
+than in the first run except inf, and tx failed too:
+
+```
+Info: Max frequency for clock '$glbnet$clk_sram': 363.77 MHz (PASS at 150.01 MHz)
+ERROR: Max frequency for clock   '$glbnet$clk_tx': 106.86 MHz (FAIL at 150.01 MHz)
+ERROR: Max frequency for clock  '$glbnet$clk_inf': 72.71 MHz (FAIL at 75.00 MHz)
+ERROR: Max frequency for clock   '$glbnet$clk_rx': 118.40 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock  '$glbnet$clk_ctl': 261.30 MHz (PASS at 50.00 MHz)
+ERROR: Max frequency for clock  '$glbnet$clk_dec': 52.71 MHz (FAIL at 90.00 MHz)
+```
+
+Its dec path again starts at the dec reset register. The crossing check
+gives the same result (43 crossings, `tx_hold` at 7.37 ns against 6.17 ns).
+The timing-driven runs of this netlist on seeds 1 to 4 had not finished
+routing when this record was written.
+
 ## Next
 
 Give each unit its own registered copy of its domain's reset, so that the
-domain-wide net only reaches one register per unit, and register the
-lanes' page readiness toward the scheduler. Both act on the heads of all
-three failing paths. Not run: seeds 2 to 4 of this netlist to completion,
-and the netlist of the final commit (its seeds were still routing when this
-record was written).
+domain-wide net only reaches one register per unit, and register the lanes'
+page readiness toward the scheduler. Both act on the heads of all three
+failing paths. Not run to completion: seeds 2 to 4 of the first netlist,
+and the timing-driven runs of the final commit's netlist.
