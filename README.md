@@ -85,8 +85,9 @@ another commit or run.
 ### Open
 
 - Timing is not met on the routed design: dec 60.43 MHz against 90, inf
-  71.49 MHz against 75 and rx 120.83 MHz against 150 (run record
-  2026-12-22-first-route). Hold is not analysed, because nextpnr-ecp5
+  71.49 MHz against 75 and rx 120.83 MHz against 150 (netlist of e6baa9a,
+  seed 1), and dec 56.68 and rx 128.19 MHz with inf met at 75.64 (final
+  netlist of 7b78081, seed 4); run record 2026-12-22-first-route. Hold is not analysed, because nextpnr-ecp5
   reports none.
 - Not built: the SRAM controller, dictionary loader and staging, the register
   bus and stream counters, the link supervisor and link recovery, and the
@@ -111,8 +112,10 @@ another commit or run.
    reset controller's `tx_hold` into the transmit gearing (7.91 ns against
    6.17 ns). At 90 % of the device router2 did not converge on any of five
    runs and the default router took an hour. The final commit's netlist
-   (74,961 logic cells) has been routed only with timing-driven placement off,
-   which gave dec 52.71, inf 72.71, rx 118.40 and tx 106.86 MHz.
+   (74,961 logic cells) routed on seed 4 in 69 minutes with dec 56.68 and rx
+   128.19 MHz failing and inf 75.64 MHz meeting its clock, again with the
+   reset at the head of both failing paths; with timing-driven placement off
+   it gave dec 52.71, inf 72.71, rx 118.40 and tx 106.86 MHz.
 2. Decode lane area: 7,657 logic cells each against the requirements'
    estimate of 3,000 (commit 7b78081). Attempts: the first structure
    (13,363), a trim (12,472), skipping run headers with the extractor's bit

@@ -111,8 +111,23 @@ ERROR: Max frequency for clock  '$glbnet$clk_dec': 52.71 MHz (FAIL at 90.00 MHz)
 
 Its dec path again starts at the dec reset register. The crossing check
 gives the same result (43 crossings, `tx_hold` at 7.37 ns against 6.17 ns).
-The timing-driven runs of this netlist on seeds 1 to 4 had not finished
-routing when this record was written.
+
+The same netlist with the `make pnr` options on seed 4 routed in 69 minutes
+(`Router1 time 4124.67s`). inf now meets its clock, and dec and rx still
+fail, their worst paths again starting at the dec and rx reset registers
+(5.27 and 3.86 ns of route to the first load):
+
+```
+Info: Max frequency for clock '$glbnet$clk_sram': 862.81 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock   '$glbnet$clk_tx': 176.90 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock  '$glbnet$clk_inf': 75.64 MHz (PASS at 75.00 MHz)
+ERROR: Max frequency for clock   '$glbnet$clk_rx': 128.19 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock  '$glbnet$clk_ctl': 267.81 MHz (PASS at 50.00 MHz)
+ERROR: Max frequency for clock  '$glbnet$clk_dec': 56.68 MHz (FAIL at 90.00 MHz)
+```
+
+The crossing check again fails only on `tx_hold` (8.15 ns). Seeds 1 to 3 of
+this netlist had not finished routing when this record was written.
 
 ## Next
 
@@ -120,4 +135,4 @@ Give each unit its own registered copy of its domain's reset, so that the
 domain-wide net only reaches one register per unit, and register the lanes'
 page readiness toward the scheduler. Both act on the heads of all three
 failing paths. Not run to completion: seeds 2 to 4 of the first netlist,
-and the timing-driven runs of the final commit's netlist.
+and seeds 1 to 3 of the final commit's netlist.
