@@ -31,14 +31,6 @@ module engine_port #(
 
     import sambar_pkg::*;
 
-    function automatic logic [9:0] gray10(logic [9:0] b);
-        return b ^ (b >> 1);
-    endfunction
-
-    function automatic logic [4:0] gray5(logic [4:0] b);
-        return b ^ (b >> 1);
-    endfunction
-
     // input fifo, one block ram of 512 words
     logic [9:0]  feed_pointer, feed_gray, input_fetch, input_gray, feed_gray_inf;
     logic [5:0]  input_block_gray, input_block, feed_blocks;
@@ -49,8 +41,7 @@ module engine_port #(
     // taken, because a fetched word has left the ram. The writer sees only the upper six bits
     // of the read pointer, which are the gray code of the pointer in blocks of 16 words, so
     // its level is in blocks and reads at most one block high.
-    assign input_block = input_block_gray ^ (input_block_gray >> 1) ^ (input_block_gray >> 2)
-                         ^ (input_block_gray >> 3) ^ (input_block_gray >> 4) ^ (input_block_gray >> 5);
+    assign input_block = 6'(count_of(12'(input_block_gray)));
     assign feed_blocks = feed_pointer[9:4] - input_block;
     assign feed_level  = {feed_blocks, 4'd0};
     assign feed_ready  = !dec_rst && !feed_blocks[5];
@@ -61,7 +52,7 @@ module engine_port #(
             feed_gray    <= '0;
         end else if (feed_valid && feed_ready) begin
             feed_pointer <= feed_pointer + 10'd1;
-            feed_gray    <= gray10(feed_pointer + 10'd1);
+            feed_gray    <= 10'(gray_of(12'(10'(feed_pointer + 10'd1))));
         end
     end
 
@@ -100,7 +91,7 @@ module engine_port #(
             end
             if (input_take) begin
                 input_fetch   <= input_fetch + 10'd1;
-                input_gray    <= gray10(input_fetch + 10'd1);
+                input_gray    <= 10'(gray_of(12'(10'(input_fetch + 10'd1))));
                 input_pending <= 1'b1;
             end else if (!input_valid || input_ready) begin
                 input_pending <= 1'b0;
@@ -195,7 +186,7 @@ module engine_port #(
             result_gray    <= '0;
         end else if (out_valid && out_ready) begin
             result_pointer <= result_pointer + 5'd1;
-            result_gray    <= gray5(result_pointer + 5'd1);
+            result_gray    <= 5'(gray_of(12'(5'(result_pointer + 5'd1))));
         end
     end
 
@@ -221,7 +212,7 @@ module engine_port #(
             end
             if (drain_take) begin
                 drain_fetch   <= drain_fetch + 5'd1;
-                drain_gray    <= gray5(drain_fetch + 5'd1);
+                drain_gray    <= 5'(gray_of(12'(5'(drain_fetch + 5'd1))));
                 drain_pending <= 1'b1;
             end else if (!result_valid || result_ready) begin
                 drain_pending <= 1'b0;
