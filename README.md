@@ -206,9 +206,9 @@ another commit or run.
     about six queued commands' worth of bytes before its last beat, because
     the check now sits in the copy unit. Its status is still 3, and its rows
     are failed with the row group.
-23. The scheduler's engine FIFOs are written inside the engine port instead
-    of using `async_fifo`, so the Gray pointer logic exists in two forms, and
-    the home and shared engines' output FIFOs differ (block against
+23. The scheduler's engine FIFOs are written inside the engine port instead of
+    using `async_fifo`, so the pointer and fetch logic exists in two forms,
+    and the home and shared engines' output FIFOs differ (block against
     distributed RAM). The landed row count is derived on the assumption that
     rows land exactly two cycles after their grant, and a tag mismatch on a
     later frame is aborted 2 to 3 cycles later than before, with the same
