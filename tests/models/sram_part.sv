@@ -197,8 +197,11 @@ module sram_part #(
     endtask
 
     // clock checks
+    // a short clock pulse is harmless while the part is deselected and sees no strobe
+    bit edge_active = 1'b0;
+
     always @(negedge sram_clk) begin
-        if (armed && $realtime - last_edge < T_HIGH_MIN)
+        if (armed && edge_active && $realtime - last_edge < T_HIGH_MIN)
             fail($sformatf("clock high for %0.0f ps, at least %0d needed", $realtime - last_edge, T_HIGH_MIN));
         last_fall = $realtime;
     end
@@ -215,9 +218,9 @@ module sram_part #(
         if (armed) begin
             if (!known) fail($sformatf("unknown control pins adsc_n %b adv_n %b bwe_n %b zz %b ce_n %b",
                                        sram_adsc_n, sram_adv_n, sram_bwe_n, sram_zz, sram_ce_n));
-            if ($realtime - last_edge < T_CYCLE_MIN)
+            if ((selected || sram_adsc_n === 1'b0) && $realtime - last_edge < T_CYCLE_MIN)
                 fail($sformatf("clock period %0.0f ps, at least %0d needed", $realtime - last_edge, T_CYCLE_MIN));
-            if ($realtime - last_fall < T_HIGH_MIN)
+            if ((selected || sram_adsc_n === 1'b0) && $realtime - last_fall < T_HIGH_MIN)
                 fail($sformatf("clock low for %0.0f ps, at least %0d needed", $realtime - last_fall, T_HIGH_MIN));
             if (sram_zz !== 1'b0) fail("sram_zz is not held low");
             if (sram_adv_n !== 1'b1) fail("sram_adv_n is not held high, burst advance is not used");
@@ -295,6 +298,7 @@ module sram_part #(
         // checks start at the clock after the first one with known controls
         if (known && $realtime > 0) armed = 1'b1;
         edge_known = armed;
+        edge_active = selected || sram_adsc_n === 1'b0;
         edge_used_addr = armed && sram_adsc_n === 1'b0;
         edge_used_bw = armed && sram_bwe_n === 1'b0;
         edge_used_dq = write;

@@ -63,7 +63,7 @@ def stamp_of(files, command):
 
 
 def build(jobs, diagnose):
-    files = sources() + [HERE / "top_tb.sv"]
+    files = sources() + [ROOT / "tests" / "models" / "sram_part.sv", HERE / "top_tb.sv"]
     folder = BUILD / ("diagnose" if diagnose else "obj")
     binary = folder / "top_tb"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps",

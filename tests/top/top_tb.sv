@@ -31,6 +31,9 @@ module top_tb;
 
     sambar_top dut (.*);
 
+    // the SRAM part stops the run only at the end, so that the case's other errors are printed too
+    sram_part #(.ERROR_LIMIT(1000)) sram (.*);
+
     // options
     string case_dir, record_path;
     int    credit_delay_ns, timeout_us, stall_us, linkup_us, drain_us;
@@ -710,6 +713,7 @@ module top_tb;
                                v, rx_sent[v], rx_freed[v]));
         if (status_next != status_total)
             fail($sformatf("%0d of %0d status frames received", status_next, status_total));
+        if (sram.errors != 0) fail($sformatf("%0d errors at the SRAM pins", sram.errors));
         $display("link up at %0.1f us, %0d bridge items sent (%0d phantom), %0d bridge idle frames, %0d words held for receive credit",
                  link_up_time / 1.0e6, items_sent, phantoms_sent, bridge_idles, credit_blocked_words);
         $display("transmit frames: %0d result, %0d status, %0d idle, %0d link-up (%0d repeated), %0d training request, %0d realignments",

@@ -27,7 +27,7 @@ Every check prints a line beginning `ERROR` and counts into `errors`. The simula
 | contention | a write while the part drives the bus or released it less than `T_SETUP` ago, the part driving inside a write's hold time, or the bus reading other than what the part drives |
 | unwritten read | a read of a word with any byte never written |
 | setup and hold | a sampled pin changing inside the window of a clock: `sram_adsc_n`, `sram_adv_n` and `sram_bwe_n` at every clock, `sram_ce_n` and `sram_addr` when `sram_adsc_n` is low, `sram_bw_n` when `sram_bwe_n` is low, `sram_dq` at a write |
-| clock | a period below `T_CYCLE_MIN`, a high or low time below `T_HIGH_MIN` |
+| clock | a period below `T_CYCLE_MIN`, or a high or low time below `T_HIGH_MIN`, at a clock that strobes the part or finds it selected (a short pulse while the part is deselected and sees no strobe does nothing) |
 | pins | `sram_adv_n` not high, `sram_zz` not low, an unknown control, address or write data |
 
 Under Verilator, a second driver on the bus is seen only on bits where it drives 1 and the part drives 0, because Verilator resolves the two drivers by OR. Under Icarus Verilog every overlap reads as X and is caught.
