@@ -72,6 +72,11 @@ def build(jobs, diagnose):
                "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1"] + [str(f) for f in files]
     if diagnose:
         command.append("+define+DIAGNOSE")
+    top = (ROOT / "rtl" / "top" / "sambar_top.sv").read_text()
+    if re.search(r"\bstream_valid\b", top):
+        command.append("+define+SAMBAR_STREAMS")
+    if all(re.search(r"\broot_%s\b" % domain, top) for domain in ("rx", "dec", "inf", "tx")):
+        command.append("+define+SAMBAR_ROOTS")
     stamp = folder.with_suffix(".stamp")
     current = stamp_of(files, command)
     if binary.exists() and stamp.exists() and stamp.read_text() == current:

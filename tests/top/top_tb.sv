@@ -34,12 +34,19 @@ module top_tb;
     // the SRAM part stops the run only at the end, so that the case's other errors are printed too
     sram_part #(.ERROR_LIMIT(1000)) sram (.*);
 
+`ifdef SAMBAR_STREAMS
+    localparam bit STREAMS = 1'b1;
+`else
+    localparam bit STREAMS = 1'b0;
+`endif
+
     // options
     string case_dir, record_path;
     int    credit_delay_ns, timeout_us, stall_us, linkup_us, drain_us;
     int    skew_ps, skew_step, offset_ppm, wander_ppm, wander_us, idle_gap, rx_phase_ps;
     int    record_file;
     bit    control_first;
+    int    recovery_limit_us;
 
     initial begin
         if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR given");
@@ -58,6 +65,7 @@ module top_tb;
         if (!$value$plusargs("idle_gap=%d", idle_gap)) idle_gap = 64;
         if (!$value$plusargs("rx_phase_ps=%d", rx_phase_ps)) rx_phase_ps = 1234;
         rx_phase_ps = 2000 + rx_phase_ps % 40000;
+        if (!$value$plusargs("recovery_limit_us=%d", recovery_limit_us)) recovery_limit_us = 1000;
         control_first = 1'b0;
 `ifdef DIAGNOSE
         control_first = $test$plusargs("control_first");
@@ -103,6 +111,9 @@ module top_tb;
     int item_seq [ITEMS_MAX];
     bit item_phantom [ITEMS_MAX];
     int item_next [ITEMS_MAX];
+    int item_gate [ITEMS_MAX];
+    bit item_sent [ITEMS_MAX];
+    int frame_item [ITEMS_MAX];
     int class_head [10];
     int class_tail [10];
 
@@ -115,6 +126,8 @@ module top_tb;
         item_seq[item_total]     = seq;
         item_phantom[item_total] = phantom;
         item_next[item_total]    = -1;
+        item_gate[item_total]    = -1;
+        item_sent[item_total]    = 1'b0;
         if (class_head[class_id] < 0) class_head[class_id] = item_total;
         else item_next[class_tail[class_id]] = item_total;
         class_tail[class_id] = item_total;
@@ -129,6 +142,9 @@ module top_tb;
     bit status_skip [RECORDS_MAX];
     int status_bytes [RECORDS_MAX];
     int status_frames [RECORDS_MAX];
+    int reply_total = 0;
+    int reply_record [RECORDS_MAX];
+    bit discard_group [65536];
     logic [7:0] expected_bytes [longint];
     bit         received_bytes [longint];
 
@@ -137,6 +153,14 @@ module top_tb;
     endfunction
 
     int rx_word_total, file_frames;
+
+    // testbench script: action, condition, argument, value
+    localparam int SCRIPT_MAX = 256;
+    localparam int ACT_HOLD_FRAME = 1, ACT_STOP_CLOCK = 2, ACT_BAD_CRCS = 3, ACT_HOLD_CREDIT = 4,
+                   ACT_CARD_RESET = 5, ACT_NO_RECOVERY = 7, ACT_FIRST_ACCESS = 8;
+    logic [31:0] script [4 * SCRIPT_MAX + 1];
+    int          script_total = 0;
+    bit          script_done [SCRIPT_MAX];
 
     initial begin
         int position, ordinal, last_seen [9], start, words, info, next_start, filler;
@@ -165,6 +189,7 @@ module top_tb;
             vc = info & 15;
             kind = info >> 4 & 15;
             if (start + words > rx_word_total || filler < 0) $fatal(1, "frame %0d lies outside rx_words.hex", f);
+            frame_item[f] = -1;
             if (kind == 1) begin
                 w0 = rx_words[1 + start + 1];
                 w1 = rx_words[1 + start + 2];
@@ -176,6 +201,7 @@ module top_tb;
                         add_item(0, 0, 0, v, last_seen[v], 1'b1);
                     end
                 end
+                frame_item[f] = item_total;
                 add_item(start, words, filler, 9, 0, 1'b0);
             end else begin
                 while ((last_seen[vc] + 1) % 256 != (info >> 8 & 255)) begin
@@ -183,11 +209,33 @@ module top_tb;
                     add_item(0, 0, 0, vc, last_seen[vc], 1'b1);
                 end
                 last_seen[vc] = info >> 8 & 255;
+                frame_item[f] = item_total;
                 add_item(start, words, filler, vc, last_seen[vc], 1'b0);
             end
         end
 
-        // expected records: result bytes by row group ordinal, then one status per row group
+        // script
+        begin
+            int fd;
+            fd = $fopen({case_dir, "/tb_script.hex"}, "r");
+            if (fd != 0) begin
+                $fclose(fd);
+                $readmemh({case_dir, "/tb_script.hex"}, script);
+                script_total = int'(script[0]);
+                if (script_total < 0 || script_total > SCRIPT_MAX) $fatal(1, "bad tb_script.hex");
+            end
+            for (int a = 0; a < script_total; a++) begin
+                script_done[a] = 1'b0;
+                if (int'(script[1 + 4 * a]) == ACT_HOLD_FRAME) begin
+                    int held;
+                    held = int'(script[4 + 4 * a]);
+                    if (held >= file_frames || frame_item[held] < 0) $fatal(1, "script holds frame %0d, not in the case", held);
+                    item_gate[frame_item[held]] = a;
+                end
+            end
+        end
+
+        // expected records: result bytes by row group ordinal, one status per row group, replies apart
         record_total = int'(expected[0]);
         position = 1;
         ordinal = 0;
@@ -207,20 +255,28 @@ module top_tb;
                     status_bytes[ordinal] += 4 * (count - 2);
                     status_frames[ordinal]++;
                 end
-                'h1e: status_skip[ordinal] = 1'b1;
-                'h02, 'h03, 'h12: begin
+                'h1e: begin
+                    discard_group[int'(expected[position + 3][15:0])] = 1'b1;
+                    status_skip[ordinal] = 1'b1;
+                end
+                'h2e: discard_group[int'(expected[position + 3][15:0])] = 1'b1;
+                'h02, 'h12, 'h32: begin
                     status_record[ordinal] = position;
                     status_group[ordinal] = int'(expected[position + 3][15:0]);
                     ordinal++;
                 end
+                'h03, 'h13, 'h23: begin
+                    if (reply_total >= RECORDS_MAX) $fatal(1, "too many expected replies");
+                    reply_record[reply_total++] = position;
+                end
                 default: $fatal(1, "unknown expected record type %0h", kind);
             endcase
-            position += 3 + count + (kind == 'h12 ? count + 1 : 0);
+            position += 3 + count + (kind == 'h12 || kind == 'h13 ? count + 1 : kind == 'h32 ? count + 2 : 0);
             if (position >= EXPECT_MAX) $fatal(1, "tx_expected.hex too long");
         end
         status_total = ordinal;
-        $display("case %s: %0d receive words, %0d frames, %0d bridge items, %0d expected records, %0d row groups",
-                 case_dir, rx_word_total, file_frames, item_total, record_total, status_total);
+        $display("case %s: %0d receive words, %0d frames, %0d bridge items, %0d expected records, %0d row groups, %0d replies, %0d script actions",
+                 case_dir, rx_word_total, file_frames, item_total, record_total, status_total, reply_total, script_total);
     end
 
     // clocks and reset
@@ -244,6 +300,67 @@ module top_tb;
     bit        train_phase = 1'b0;
     int        items_sent = 0, phantoms_sent = 0, bridge_idles = 0, credit_blocked_words = 0;
     realtime   last_progress = 0;
+    int        next_seq [9] = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+    int        corrupt_left = 0, corrupt_run = 0, corrupted_total = 0;
+    bit        credit_held [2] = '{1'b0, 1'b0};
+    int        card_resets = 0, dropped_at_reset = 0;
+
+    // progress seen on the transmit side, which the script conditions test
+    int        status_next = 0, reply_next = 0, results_received = 0, link_ups = 0, training_requests = 0;
+
+    // register messages sent: reads in order, each with the SNAPSHOT write before it
+    int        reads_sent = 0, snapshots_sent = 0;
+    int        read_snapshot [RECORDS_MAX];
+    int        read_address [RECORDS_MAX];
+
+    // faults and recoveries
+    realtime   fault_start = -1, fault_clear = -1, recovery_link_up = -1;
+    bit        recovery_open = 1'b0, passing_scan_open = 1'b0, card_reset_open = 1'b0;
+    int        training_requests_at_fault = 0;
+    int        first_access_stream = -1;
+    int        recoveries_seen = 0;
+    bit        no_recovery = 1'b0;
+    bit        rx_paused = 1'b0;
+    real       rx_offset_ps = 0.0;
+
+    // stream counts: valid, ready, handshake and last per stream
+    int unsigned stream_count [27][4];
+    localparam int SNAPSHOTS_MAX = 64;
+    int unsigned snapshot_low [SNAPSHOTS_MAX][27][4];
+    int unsigned snapshot_high [SNAPSHOTS_MAX][27][4];
+    bit          snapshot_closed [SNAPSHOTS_MAX];
+
+    function automatic bit condition_met(int condition, int argument);
+        case (condition)
+            0: return 1'b1;
+            1: return status_next >= argument;
+            2: return $realtime >= real'(argument) * 1000.0;
+            3: begin
+                if (!STREAMS) begin
+                    fail("the case waits for a stream count, and the design has no stream_valid to count");
+                    return 1'b1;
+                end
+                return stream_count[argument % 256][2] >= argument / 256;
+            end
+            4: return sram.reads >= argument;
+            5: return reply_next >= argument;
+            6: return results_received >= argument;
+            7: return link_ups >= argument;
+            8: return item_sent[frame_item[argument]];
+            default: $fatal(1, "script condition %0d is not known", condition);
+        endcase
+        return 1'b0;
+    endfunction
+
+    function automatic bit gate_open(int item);
+        int a;
+        a = item_gate[item];
+        if (a < 0) return 1'b1;
+        if (!condition_met(int'(script[2 + 4 * a]), int'(script[3 + 4 * a]))) return 1'b0;
+        item_gate[item] = -1;
+        script_done[a] = 1'b1;
+        return 1'b1;
+    endfunction
 
     // transmit frames freed by the bridge, each credit_delay_ns after it arrived
     realtime   tx_arrival [2][$];
@@ -253,7 +370,7 @@ module top_tb;
 
     function automatic void return_tx_credits();
         for (int v = 0; v < 2; v++)
-            while (tx_arrival[v].size() > 0 && tx_arrival[v][0] + credit_delay_ns * 1000.0 <= $realtime) begin
+            while (!credit_held[v] && tx_arrival[v].size() > 0 && tx_arrival[v][0] + credit_delay_ns * 1000.0 <= $realtime) begin
                 void'(tx_arrival[v].pop_front());
                 if (tx_arrived[v] - tx_returned[v] >= 8) tx_limited_time[v] += $realtime - tx_limited_since[v];
                 tx_returned[v]++;
@@ -265,6 +382,7 @@ module top_tb;
     endfunction
 
     function automatic bit may_send(int vc);
+        if (!gate_open(class_head[vc])) return 1'b0;
         return vc == 9 || credit_distance(rx_sent[vc], rx_freed[vc]) < rx_slots[vc];
     endfunction
 
@@ -272,6 +390,12 @@ module top_tb;
     function automatic void finish_frame(logic [31:0] crc_spoil);
         logic [31:0] crc;
         return_tx_credits();
+        if (corrupt_left > 0) begin
+            if (corrupt_left == corrupt_run) open_fault();
+            if (crc_spoil == 0) crc_spoil = 32'h0000_0100;
+            corrupt_left--;
+            corrupted_total++;
+        end
         frame_buffer[0][51:48] = 4'(credit_rotation);
         frame_buffer[0][63:52] = 12'(tx_returned[credit_rotation]);
         credit_rotation = 1 - credit_rotation;
@@ -302,9 +426,11 @@ module top_tb;
             if (best < 0) return 1'b0;
             class_head[item_class[best]] = item_next[best];
             items_sent++;
+            item_sent[best] = 1'b1;
             if (item_class[best] < 9) begin
                 rx_sent[item_class[best]]++;
-                last_sent_seq[item_class[best]] = item_seq[best];
+                last_sent_seq[item_class[best]] = next_seq[item_class[best]];
+                next_seq[item_class[best]] = (next_seq[item_class[best]] + 1) % 256;
             end
             if (item_phantom[best]) begin
                 phantoms_sent++;
@@ -317,11 +443,38 @@ module top_tb;
             for (int j = 0; j < frame_length - 1; j++) crc = crc_word64(crc, frame_buffer[j]);
             crc = frame_buffer[frame_length - 1][31:0] ^ ~crc;
             if (control_first && item_class[best] == 0) frame_buffer[0][30] = 1'b1;
+            if (item_class[best] < 9) frame_buffer[0][23:16] = 8'(last_sent_seq[item_class[best]]);
+            if (item_class[best] == 0) control_sent(frame_buffer[1]);
             if (item_class[best] == 9) build_idle(crc);
             else finish_frame(crc);
             filler_left = item_filler[best];
             last_progress = $realtime;
             return 1'b1;
+        end
+    endfunction
+
+    function automatic void open_fault();
+        fault_start = $realtime;
+        fault_clear = $realtime;
+        recovery_open = 1'b1;
+        training_requests_at_fault = training_requests;
+    endfunction
+
+    // register messages as they leave, for the snapshot bounds of the counters
+    function automatic void control_sent(logic [63:0] message);
+        if (message[7:0] == 8'd1 && message[23:8] == 16'h0007) begin
+            if (snapshots_sent >= SNAPSHOTS_MAX) $fatal(1, "too many SNAPSHOT writes");
+            snapshot_low[snapshots_sent] = stream_count;
+            snapshot_closed[snapshots_sent] = 1'b0;
+            snapshots_sent++;
+        end else if (message[7:0] == 8'd1 && message[23:8] == 16'h0002 && message[35:32] != 0) begin
+            $display("note %0t ps: CONTROL write %0h leaves the bridge", $time, message[35:32]);
+            if (message[35]) open_fault();
+        end else if (message[7:0] == 8'd2) begin
+            if (reads_sent >= RECORDS_MAX) $fatal(1, "too many register reads");
+            read_snapshot[reads_sent] = snapshots_sent - 1;
+            read_address[reads_sent] = int'(message[23:8]);
+            reads_sent++;
         end
     endfunction
 
@@ -373,8 +526,12 @@ module top_tb;
         edge_time = rx_phase_ps;
         bit_time = 0;
         forever begin
+            real offset;
             if (bit_time % 4 == 0) line[(bit_time / 4 + 2) % 16] = next_word();
-            #(edge_time - $realtime);
+            do begin
+                offset = rx_offset_ps;
+                #(edge_time + offset - $realtime);
+            end while (offset != rx_offset_ps);
             rx_clk = !rx_clk;
             edge_time += half_period(bit_time);
             bit_time++;
@@ -390,7 +547,11 @@ module top_tb;
             change_time = rx_phase_ps - half_period(0) / 2.0 + ((p * skew_step) % 16) * skew_ps / 15.0;
             bit_time = 0;
             forever begin
-                #(change_time - $realtime);
+                real offset;
+                do begin
+                    offset = rx_offset_ps;
+                    #(change_time + offset - $realtime);
+                end while (offset != rx_offset_ps);
                 rx_data[p] = line[(bit_time / 4) % 16][16 * (bit_time % 4) + p];
                 change_time += half_period(bit_time) / 2.0 + half_period(bit_time > 0 ? bit_time - 1 : 0) / 2.0;
                 bit_time++;
@@ -436,13 +597,42 @@ module top_tb;
     int          tx_next_seq [2] = '{0, 0};
     bit          tx_seq_known [2] = '{1'b0, 1'b0};
     int          frames_seen [16];
-    int          status_next = 0;
     int          status_received_bytes [RECORDS_MAX];
     int          status_received_frames [RECORDS_MAX];
     int          buffer_next [RECORDS_MAX][5];
     bit          link_up_seen = 1'b0;
     int          link_up_repeats = 0;
     realtime     link_up_time = 0, done_time = 0;
+
+    // a card reset restarts the bridge's link state and drops what it has not sent ahead of a held frame
+    function automatic void bridge_restart();
+        for (int c = 0; c < 10; c++)
+            while (class_head[c] >= 0 && item_gate[class_head[c]] < 0) begin
+                item_sent[class_head[c]] = 1'b1;
+                class_head[c] = item_next[class_head[c]];
+                dropped_at_reset++;
+            end
+        for (int v = 0; v < 9; v++) begin
+            rx_sent[v] = 0;
+            rx_freed[v] = 0;
+            next_seq[v] = 0;
+            last_sent_seq[v] = 255;
+        end
+        for (int v = 0; v < 2; v++) begin
+            tx_arrival[v].delete();
+            tx_returned[v] = 0;
+            tx_arrived[v] = 0;
+            tx_seq_known[v] = 1'b0;
+        end
+        credit_rotation = 0;
+        linked = 1'b0;
+        sending = 1'b0;
+        frame_length = 0;
+        frame_position = 0;
+        filler_left = 0;
+        tx_count = 0;
+        for (int i = 0; i < 27; i++) stream_count[i] = '{0, 0, 0, 0};
+    endfunction
 
     function automatic void take_rx_freed(int vc, int count);
         if (vc > 8) begin
@@ -518,6 +708,10 @@ module top_tb;
             end
             4: begin
                 $display("note %0t ps: training request from the engine", $time);
+                training_requests++;
+                if (link_up_seen && !recovery_open)
+                    fail(no_recovery ? "training request on a healthy link"
+                                     : "training request with no fault, retrain or reset to cause it");
                 linked = 1'b0;
                 sending = 1'b0;
                 frame_length = 0;
@@ -531,7 +725,21 @@ module top_tb;
                     if (!link_up_seen) link_up_time = $realtime;
                     link_up_seen = 1'b1;
                     last_progress = $realtime;
+                    link_ups++;
                     $display("note %0t ps: link up", $time);
+                    if (recovery_open && (training_requests > training_requests_at_fault || card_reset_open)) begin
+                        realtime taken;
+                        taken = $realtime - fault_clear;
+                        recoveries_seen++;
+                        recovery_open = 1'b0;
+                        card_reset_open = 1'b0;
+                        passing_scan_open = 1'b1;
+                        recovery_link_up = $realtime;
+                        $display("recovery %0d: fault at %0.1f us, cleared at %0.1f us, link up %0.1f us later",
+                                 recoveries_seen, fault_start / 1.0e6, fault_clear / 1.0e6, taken / 1.0e6);
+                        if (taken > recovery_limit_us * 1.0e6)
+                            fail($sformatf("recovery took %0.1f us, the limit is %0d us", taken / 1.0e6, recovery_limit_us));
+                    end
                 end
                 if (status[1:0] != 2'b11) fail($sformatf("link-up frame while status pins are %04b", status));
                 linked = 1'b1;
@@ -554,6 +762,14 @@ module top_tb;
         if (tx_arrived[vc] - tx_returned[vc] == 7) tx_limited_since[vc] = $realtime;
         tx_arrived[vc]++;
         tx_arrival[vc].push_back($realtime);
+
+        if (kind == 3) begin
+            tx_reply(length);
+            return;
+        end
+
+        if (kind == 0) results_received++;
+        if (kind == 0 && length >= 2 && discard_group[int'(tx_frame[2][15:0])]) return;
 
         if (status_next >= status_total) begin
             fail($sformatf("transmit frame type %0d after the last expected status frame", kind));
@@ -618,14 +834,27 @@ module top_tb;
             if (length != count) fail($sformatf("type %0d frame of %0d words, expected %0d", kind, length, count));
             for (int j = 0; j < count && j < length; j++) begin
                 logic [31:0] mask;
-                mask = expect_kind == 'h12 ? expected[position + 3 + count + j] : '1;
+                mask = expect_kind == 'h12 || expect_kind == 'h32 ? expected[position + 3 + count + j] : '1;
                 if (((tx_frame[2 + j] ^ expected[position + 3 + j]) & mask) != 0)
                     fail($sformatf("row group %0d status word %0d is %08h, expected %08h mask %08h",
                                    status_group[status_next], j, tx_frame[2 + j], expected[position + 3 + j], mask));
             end
-            if (expect_kind == 'h12 && length >= 1 && !expected[position + 3 + 2 * count][tx_frame[2][23:16]])
+            if ((expect_kind == 'h12 || expect_kind == 'h32) && length >= 1
+                && (tx_frame[2][23:16] > 31 || !expected[position + 3 + 2 * count][tx_frame[2][20:16]]))
                 fail($sformatf("row group %0d status %0d is not among the allowed codes %08h",
                                status_group[status_next], tx_frame[2][23:16], expected[position + 3 + 2 * count]));
+            if (expect_kind == 'h32 && length >= 1) begin
+                logic [3:0] allowed;
+                allowed = expected[position + 4 + 2 * count][3:0];
+                if (tx_frame[2][27:24] == 0 || (tx_frame[2][27:24] & ~allowed) != 0)
+                    fail($sformatf("row group %0d failed column mask %0h, a non-empty part of %0h expected",
+                                   status_group[status_next], tx_frame[2][27:24], allowed));
+            end
+            if (expect_kind == 'h02 && passing_scan_open) begin
+                passing_scan_open = 1'b0;
+                $display("recovery %0d: row group %0d passed %0.1f us after the fault",
+                         recoveries_seen, status_group[status_next], ($realtime - fault_start) / 1.0e6);
+            end
             if (!status_skip[status_next] && status_received_bytes[status_next] != status_bytes[status_next])
                 fail($sformatf("row group %0d: %0d of %0d buffer bytes received before its status frame",
                                status_group[status_next], status_received_bytes[status_next], status_bytes[status_next]));
@@ -639,6 +868,188 @@ module top_tb;
                          status_frames[status_next], status_bytes[status_next]);
             status_next++;
         end
+    endfunction
+
+    // script actions other than held frames
+    initial begin
+        wait (case_dir != "");
+        #1;
+        for (int a = 0; a < script_total; a++) begin
+            if (int'(script[1 + 4 * a]) == ACT_HOLD_CREDIT) credit_held[int'(script[4 + 4 * a]) % 2] = 1'b1;
+            if (int'(script[1 + 4 * a]) == ACT_NO_RECOVERY) begin
+                no_recovery = 1'b1;
+                script_done[a] = 1'b1;
+            end
+        end
+        forever begin
+            #20000;
+            for (int a = 0; a < script_total; a++) begin
+                int action, value;
+                action = int'(script[1 + 4 * a]);
+                value = int'(script[4 + 4 * a]);
+                if (script_done[a] || action == ACT_HOLD_FRAME) continue;
+                if (!condition_met(int'(script[2 + 4 * a]), int'(script[3 + 4 * a]))) continue;
+                script_done[a] = 1'b1;
+                case (action)
+                    ACT_STOP_CLOCK: begin
+                        $display("note %0t ps: forwarded clock stopped for %0d ns", $time, value);
+                        open_fault();
+                        rx_paused = 1'b1;
+                        rx_offset_ps += value * 1000.0;
+                        fork
+                            begin
+                                #(value * 1000.0);
+                                rx_paused = 1'b0;
+                                fault_clear = $realtime;
+                                last_progress = $realtime;
+                            end
+                        join_none
+                    end
+                    ACT_BAD_CRCS: begin
+                        $display("note %0t ps: the next %0d frames get bad CRCs", $time, value);
+                        corrupt_left = value;
+                        corrupt_run = value;
+                    end
+                    ACT_HOLD_CREDIT: begin
+                        $display("note %0t ps: transmit VC %0d credits returned again", $time, value % 2);
+                        credit_held[value % 2] = 1'b0;
+                    end
+                    ACT_CARD_RESET: begin
+                        $display("note %0t ps: bridge reset for %0d ns", $time, value);
+                        open_fault();
+                        card_reset_open = 1'b1;
+                        card_resets++;
+                        bridge_rst_n = 1'b0;
+                        bridge_restart();
+                        fork
+                            begin
+                                #(value * 1000.0);
+                                bridge_rst_n = 1'b1;
+                                fault_clear = $realtime;
+                            end
+                        join_none
+                    end
+                    ACT_FIRST_ACCESS: first_access_stream = value;
+                    default: $fatal(1, "script action %0d is not known", action);
+                endcase
+            end
+        end
+    end
+
+    // stream counts, in each stream's own clock
+`ifdef SAMBAR_STREAMS
+    function automatic void count_streams(int first, int last);
+        for (int i = first; i <= last; i++) begin
+            if (dut.stream_valid[i]) stream_count[i][0]++;
+            if (dut.stream_ready[i]) stream_count[i][1]++;
+            if (dut.stream_valid[i] && dut.stream_ready[i]) stream_count[i][2]++;
+            if (dut.stream_valid[i] && dut.stream_ready[i] && dut.stream_last[i]) stream_count[i][3]++;
+        end
+    endfunction
+
+    always @(posedge dut.clk_rx) count_streams(0, 0);
+    always @(posedge dut.clk_inf) count_streams(1, 6);
+    always @(posedge dut.clk_dec) count_streams(7, 25);
+    always @(posedge dut.clk_tx) count_streams(26, 26);
+`endif
+
+    // the first cycle after a domain leaves reset
+`ifdef SAMBAR_ROOTS
+    bit dec_was_reset = 1'b0, inf_was_reset = 1'b0, rx_was_reset = 1'b0, tx_was_reset = 1'b0;
+
+    function automatic void released(string domain, int first, int last);
+        int moved;
+        moved = 0;
+        for (int i = first; i <= last; i++) if (dut.stream_valid[i] && dut.stream_ready[i]) moved++;
+        $display("note %0t ps: %s leaves reset, %0d streams move a beat in its first cycle", $time, domain, moved);
+        if (first_access_stream >= first && first_access_stream <= last) begin
+            if (!(dut.stream_valid[first_access_stream] && dut.stream_ready[first_access_stream]))
+                fail($sformatf("stream %0d moves no beat in the first cycle after %s leaves reset", first_access_stream, domain));
+            first_access_stream = -1;
+        end
+    endfunction
+
+    always @(posedge dut.clk_dec) begin
+        if (dut.root_dec) dec_was_reset = 1'b1;
+        else if (dec_was_reset) begin
+            dec_was_reset = 1'b0;
+            released("dec", 7, 25);
+        end
+    end
+    always @(posedge dut.clk_inf) begin
+        if (dut.root_inf) inf_was_reset = 1'b1;
+        else if (inf_was_reset) begin
+            inf_was_reset = 1'b0;
+            released("inf", 1, 6);
+        end
+    end
+    always @(posedge dut.clk_rx) begin
+        if (dut.root_rx) rx_was_reset = 1'b1;
+        else if (rx_was_reset) begin
+            rx_was_reset = 1'b0;
+            released("rx", 0, 0);
+        end
+    end
+    always @(posedge dut.clk_tx) begin
+        if (dut.root_tx) tx_was_reset = 1'b1;
+        else if (tx_was_reset) begin
+            tx_was_reset = 1'b0;
+            released("tx", 26, 26);
+        end
+    end
+`else
+    initial begin
+        wait (case_dir != "");
+        #1;
+        for (int a = 0; a < script_total; a++)
+            if (int'(script[1 + 4 * a]) == ACT_FIRST_ACCESS)
+                fail("the case checks the first cycle after a reset, and the design has no domain reset roots to watch");
+    end
+`endif
+
+    // register replies in the order of their reads
+    function automatic void tx_reply(int length);
+        int position, expect_kind, count, snapshot;
+        if (reply_next >= reply_total) begin
+            fail($sformatf("register reply %08h %08h with no read waiting", tx_frame[2], tx_frame[3]));
+            return;
+        end
+        position = reply_record[reply_next];
+        expect_kind = int'(expected[position]);
+        count = int'(expected[position + 2]);
+        snapshot = reply_next < reads_sent ? read_snapshot[reply_next] : -1;
+        if (snapshot >= 0 && !snapshot_closed[snapshot]) begin
+            snapshot_high[snapshot] = stream_count;
+            snapshot_closed[snapshot] = 1'b1;
+        end
+        if (length != count) fail($sformatf("register reply of %0d words, expected %0d", length, count));
+        if (length >= 1 && tx_frame[2][15:0] != expected[position + 3][15:0])
+            fail($sformatf("register reply for address %04h, the read was of %04h", tx_frame[2][15:0], expected[position + 3][15:0]));
+        else if (expect_kind == 'h23 && !STREAMS) fail("counter read, and the design has no stream_valid to count");
+        else if (expect_kind == 'h23 && length >= 2) begin
+            int stream, which;
+            int unsigned low, high, value;
+            stream = (int'(expected[position + 3][15:0]) - 'h100) / 4;
+            which = int'(expected[position + 3][1:0]);
+            value = tx_frame[3];
+            if (snapshot < 0 || stream < 0 || stream > 26) fail($sformatf("counter read of %04h without a SNAPSHOT before it", expected[position + 3][15:0]));
+            else begin
+                low = snapshot_low[snapshot][stream][which];
+                high = snapshot_high[snapshot][stream][which];
+                if (value - low > high - low)
+                    fail($sformatf("counter %04h (stream %0d) reads %0d, the testbench counted %0d to %0d around the SNAPSHOT",
+                                   expected[position + 3][15:0], stream, value, low, high));
+            end
+        end else begin
+            for (int j = 1; j < count && j < length; j++) begin
+                logic [31:0] mask;
+                mask = expect_kind == 'h13 ? expected[position + 3 + count + j] : '1;
+                if (((tx_frame[2 + j] ^ expected[position + 3 + j]) & mask) != 0)
+                    fail($sformatf("register %04h reads %08h, expected %08h mask %08h",
+                                   expected[position + 3][15:0], tx_frame[2 + j], expected[position + 3 + j], mask));
+            end
+        end
+        reply_next++;
     endfunction
 
     // diagnostic build only, it reaches into the design
@@ -696,12 +1107,14 @@ module top_tb;
                                linkup_us, tx_locked, status));
                 finish_case();
             end
+            if (rx_paused) last_progress = $realtime;
             if (link_up_seen && $realtime - last_progress > stall_us * 1.0e6) begin
                 fail($sformatf("no progress for %0d us: %0d of %0d status frames, %0d of %0d bridge items sent",
                                stall_us, status_next, status_total, items_sent, item_total));
                 finish_case();
             end
-            if (status_next == status_total && !items_pending() && done_time == 0) done_time = $realtime;
+            if (status_next == status_total && reply_next == reply_total && !items_pending() && done_time == 0)
+                done_time = $realtime;
             if (done_time != 0 && $realtime - done_time > drain_us * 1.0e6) finish_case();
         end
     end
@@ -713,6 +1126,11 @@ module top_tb;
                                v, rx_sent[v], rx_freed[v]));
         if (status_next != status_total)
             fail($sformatf("%0d of %0d status frames received", status_next, status_total));
+        if (reply_next != reply_total)
+            fail($sformatf("%0d of %0d register replies received", reply_next, reply_total));
+        for (int a = 0; a < script_total; a++)
+            if (!script_done[a]) fail($sformatf("script action %0d (%0d) never ran", a, script[1 + 4 * a]));
+        if (recovery_open) fail("a fault was not followed by a recovery");
         if (sram.errors != 0) fail($sformatf("%0d errors at the SRAM pins", sram.errors));
         $display("link up at %0.1f us, %0d bridge items sent (%0d phantom), %0d bridge idle frames, %0d words held for receive credit",
                  link_up_time / 1.0e6, items_sent, phantoms_sent, bridge_idles, credit_blocked_words);
