@@ -6,7 +6,15 @@ from .lane import LanePage, ST_CRC, ST_RESET
 from .pages import (ENC_BITPACKED, ENC_HYBRID, KIND_DATA, alternating_runs, dictionary_column,
                     make_page, plain_column, random_values)
 from .scan import Predicate, Scan
-from .top import RowGroup, TopCase, build
+from .lane import ST_LINK_DOWN, ST_MISSING, ST_SEQ_GAP
+from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_CARD_RESET, ACT_HOLD_CREDIT, ACT_HOLD_FRAME,
+                  ACT_NO_RECOVERY, ACT_STOP_CLOCK, CONTROL_DEC, CONTROL_INF, CONTROL_RETRAIN,
+                  CONTROL_SRAM, REG_CONTROL, REG_CRC_ERRORS, REG_ID, REG_LAST_STATUS,
+                  REG_RECOVERIES, REG_SNAPSHOT, REG_STATUS, STATUS_CORE_LOCKED,
+                  STATUS_IN_PROGRESS, STATUS_LINK_UP, STATUS_TX_LOCKED, STREAMS, WHEN_LINK_UPS,
+                  WHEN_NOW, WHEN_REPLIES, WHEN_RESULTS, WHEN_SENT, WHEN_SRAM_READS,
+                  WHEN_STATUSES, WHEN_TIME_NS, Expect, RegRead, RegWrite, RowGroup, TopCase,
+                  build, counter_address)
 from .units import LaneGroup, abort_page, inflate_page
 
 
@@ -184,6 +192,291 @@ def drop_last(case):
     # the last frame of column 4's chunk, seen only through the sequence numbers that follow
     last = [n for n, (_, _, f) in enumerate(case.index) if first_group(f) and f.column == 4]
     return {"drop": (last[-1],)}
+
+
+# registers, resets and recovery
+
+def counter_reads():
+    return [RegRead(counter_address(stream, which)) for stream in range(STREAMS) for which in range(4)]
+
+
+def status_word(ordinal):
+    """Word 0 of the status frame of the row group at this ordinal, for LAST_STATUS."""
+    def value(case):
+        outcome, group = case.outcomes[ordinal], case.groups[ordinal]
+        return group.scan.row_group & 0xFFFF | outcome.status << 16 | outcome.failed_mask << 24
+    return value
+
+
+def frame_at(group, fraction):
+    """The page frame a fraction of the way through a row group's frames on the link."""
+    pages = [f for f in group.frames if f.vc != 0]
+    return pages[int(fraction * (len(pages) - 1))]
+
+
+def top_registers():
+    rng = random.Random(41)
+    first = RowGroup(four_column_scan(30, 2000),
+                     four_columns(rng, 2000, 30, page_rows=(500, 600, 700, 2000), dict_entries=100))
+    first.control = [("before", m) for m in [
+        RegRead(REG_ID), RegRead(REG_CONTROL), RegRead(REG_STATUS), RegRead(REG_CRC_ERRORS, 0),
+        RegRead(REG_RECOVERIES, 0), RegRead(REG_LAST_STATUS, 0, mask=0),
+        RegWrite(REG_CONTROL, 0), RegRead(REG_CONTROL), RegWrite(REG_SNAPSHOT)]]
+    first.control += [("before", m) for m in counter_reads()]
+    # a scan is in progress while these run
+    first.control += [(0.5, m) for m in [
+        RegWrite(REG_SNAPSHOT),
+        RegRead(REG_STATUS, STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP | STATUS_IN_PROGRESS, 0x1F),
+        RegWrite(REG_CONTROL, 0), RegRead(REG_CONTROL)]]
+    first.control += [(0.5, RegRead(counter_address(s, w))) for s in (13, 14, 15, 16, 25) for w in range(4)]
+    second = RowGroup(four_column_scan(31, 800),
+                      four_columns(rng, 800, 31, page_rows=(400, 400, 400, 800), dict_entries=50),
+                      hold=(WHEN_STATUSES, 1))
+    second.control = [("before", m) for m in [
+        RegRead(REG_LAST_STATUS, status_word(0)),
+        RegRead(REG_STATUS, STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP, 0x1F),
+        RegRead(REG_CRC_ERRORS, 0), RegRead(REG_RECOVERIES, 0)]]
+    # counters once the engine is quiet
+    trailer = [RegWrite(REG_SNAPSHOT)] + counter_reads() + [RegRead(REG_LAST_STATUS, status_word(1))]
+    case = TopCase([first, second], trailer=trailer, trailer_hold=(WHEN_STATUSES, 2))
+    return "top", build(case), None
+
+
+def fault_pair(rng, first_id, codecs=("none", "dynamic", "none", "fixed"), rows=3000,
+               page_rows=(1000, 1200, 1500, 1000), dict_entries=100):
+    """A row group that a fault hits, and a small one after it that must pass."""
+    hit = RowGroup(four_column_scan(first_id, rows),
+                   four_columns(rng, rows, first_id, codecs=codecs, page_rows=page_rows,
+                                dict_entries=dict_entries))
+    after = RowGroup(four_column_scan(first_id + 1, 600),
+                     four_columns(rng, 600, first_id + 1, page_rows=(300, 300, 600, 600),
+                                  dict_entries=40))
+    return hit, after
+
+
+def reset_dec():
+    rng = random.Random(42)
+    hit, after = fault_pair(rng, 40)
+    hit.control = [(0.4, RegWrite(REG_CONTROL, CONTROL_DEC))]
+    hit.expect = Expect("reset")
+    hit.abandon = True
+    after.hold = (WHEN_STATUSES, 1)
+    after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
+    case = build(TopCase([hit, after]))
+    control = hit.control[0][1].frame
+    case.script.append((ACT_ABANDON, WHEN_SENT, control, 0))
+    return "top", case, None
+
+
+def reset_inf():
+    rng = random.Random(43)
+    hit, after = fault_pair(rng, 44, codecs=("dynamic", "fixed", "dynamic", "huffman"),
+                            page_rows=(3000, 1500, 3000, 3000))
+    hit.control = [(0.3, RegWrite(REG_CONTROL, CONTROL_INF))]
+    hit.expect = Expect("subset", (ST_RESET,), 0xF)
+    after.hold = (WHEN_STATUSES, 1)
+    after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
+    return "top", build(TopCase([hit, after])), None
+
+
+def offchip_pair(rng, first_id, bases=(0x10000, 0x20000), entries=4096, rows=3000):
+    """Columns 1 and 2 look up dictionaries in the SRAM, columns 3 and 4 are plain."""
+    def columns(group_id, count, page_rows):
+        out = {}
+        for c, base in zip((1, 2), bases):
+            dictionary = [rng.getrandbits(32) for _ in range(entries)]
+            indices = [rng.randrange(entries) for _ in range(count)]
+            out[c] = dictionary_column(dictionary, indices, page_rows=page_rows, row_group=group_id)
+        out[3] = plain_column(random_values(count, 11, rng), width=11, encoding=ENC_HYBRID,
+                              page_rows=page_rows, row_group=group_id)
+        out[4] = plain_column([signed32(rng) for _ in range(count)], page_rows=page_rows,
+                              row_group=group_id)
+        return out
+
+    def scan(group_id, count):
+        return Scan(group_id, count, 0xF, truth_table(lambda b1, b2, b3, b4: (b1 and b2) or b3),
+                    {1: Predicate(lower=0x4000_0000, lower_enable=True),
+                     2: Predicate(upper=0xA000_0000, upper_enable=True),
+                     3: Predicate(upper=1500, upper_enable=True),
+                     4: Predicate(lower=0, signed=True, lower_enable=True)},
+                    dict_base=[bases[0], bases[1], 0, 0], staging_base=0x40000, staging_size=0x20000)
+
+    hit = RowGroup(scan(first_id, rows), columns(first_id, rows, 1000))
+    after = RowGroup(scan(first_id + 1, 800), columns(first_id + 1, 800, 400))
+    return hit, after
+
+
+def reset_sram():
+    # lookups outstanding on lanes 1 and 2 when the SRAM domain is reset
+    rng = random.Random(44)
+    hit, after = offchip_pair(rng, 48)
+    hit.control = [(0.3, RegWrite(REG_CONTROL, CONTROL_SRAM))]
+    hit.expect = Expect("subset", (ST_RESET,), 0b0011)
+    after.hold = (WHEN_STATUSES, 1)
+    after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
+    case = build(TopCase([hit, after]))
+    control = hit.control[0][1].frame
+    case.script.append((ACT_HOLD_FRAME, WHEN_SRAM_READS, 1500, control))
+    return "top", case, None
+
+
+def recovered(first_id, seed, action, value, codecs=("none", "dynamic", "none", "fixed"),
+              control=None, recoveries=1):
+    """A fault that takes the link down in the middle of a row group, then a row group that passes."""
+    def make():
+        rng = random.Random(seed)
+        hit, after = fault_pair(rng, first_id, codecs=codecs)
+        hit.expect = Expect("subset", (ST_SEQ_GAP, ST_LINK_DOWN, ST_MISSING), 0xF)
+        if control is not None:
+            hit.control = [(0.4, RegWrite(REG_CONTROL, control))]
+        after.hold = (WHEN_LINK_UPS, 2)
+        after.control = [("before", RegRead(REG_RECOVERIES, recoveries)),
+                         ("before", RegRead(REG_CRC_ERRORS, 0, mask=0)),
+                         ("before", RegRead(REG_STATUS))]
+        case = build(TopCase([hit, after]))
+        if action is not None:
+            case.script.append((action, WHEN_SENT, frame_at(hit, 0.4), value))
+        return "top", case, None
+    return make
+
+
+def reset_ctl():
+    rng = random.Random(45)
+    hit, after = fault_pair(rng, 52)
+    hit.expect = Expect("absent")
+    after.hold = (WHEN_LINK_UPS, 2)
+    after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_RECOVERIES, 0)),
+                     ("before", RegRead(REG_CRC_ERRORS, 0))]
+    case = build(TopCase([hit, after]))
+    case.script.append((ACT_CARD_RESET, WHEN_SENT, frame_at(hit, 0.4), 2000))
+    return "top", case, None
+
+
+def vc0_bypass():
+    # result frames wait for VC 1 credit, which the bridge returns only after a VC 0 status frame
+    rng = random.Random(46)
+    hit = RowGroup(Scan(56, 3000, 0b0001, truth_table(lambda *b: True), values_mode=True,
+                        value_width=2, output_mask=0b0001),
+                   {1: plain_column([signed32(rng) for _ in range(3000)], page_rows=1000, row_group=56)})
+    read = RegRead(REG_ID)
+    reset = RegWrite(REG_CONTROL, CONTROL_DEC)
+    hit.control = [(0.2, read), (0.2, reset)]
+    hit.expect = Expect("reset")
+    hit.abandon = True
+    after = RowGroup(four_column_scan(57, 600),
+                     four_columns(rng, 600, 57, page_rows=(300, 300, 600, 600), dict_entries=40),
+                     hold=(WHEN_STATUSES, 1))
+    case = build(TopCase([hit, after]))
+    case.script += [(ACT_HOLD_CREDIT, WHEN_STATUSES, 1, 1),
+                    (ACT_HOLD_FRAME, WHEN_RESULTS, 4, read.frame),
+                    (ACT_HOLD_FRAME, WHEN_REPLIES, 1, reset.frame),
+                    (ACT_ABANDON, WHEN_SENT, reset.frame, 0)]
+    return "top", case, None
+
+
+def dictionary_base_reuse(entries=16384):
+    """Back-to-back row groups with different SRAM dictionaries for column 1 at one base."""
+    def make():
+        rng = random.Random(47)
+        base = 0x10000
+        groups = []
+        for number, group_id in enumerate((60, 61)):
+            rows = 2000
+            dictionary = [rng.getrandbits(32) for _ in range(entries)]
+            # the last words of the dictionary are looked up first
+            indices = [entries - 1 - (i % 64) for i in range(200)] + \
+                [rng.randrange(entries) for _ in range(rows - 200)]
+            columns = {1: dictionary_column(dictionary, indices, page_rows=1000, row_group=group_id)}
+            for c, other in ((2, 0x30000), (3, 0x50000)):
+                other_dict = [rng.getrandbits(32) for _ in range(4096)]
+                columns[c] = dictionary_column(other_dict, [rng.randrange(4096) for _ in range(rows)],
+                                               page_rows=rows, row_group=group_id)
+            scan = Scan(group_id, rows, 0b0111, truth_table(lambda b1, b2, b3, b4: b1 or (b2 and b3)),
+                        {1: Predicate(lower=0x8000_0000, lower_enable=True),
+                         2: Predicate(upper=0x2000_0000, upper_enable=True),
+                         3: Predicate(upper=0x8000_0000, upper_enable=True)},
+                        dict_base=[base, 0x30000, 0x50000, 0], staging_base=0x60000, staging_size=0x10000)
+            group = RowGroup(scan, columns)
+            if number == 1:
+                # the first data page goes out ahead of its dictionary
+                group.page_order = [(1, 1), (1, 0)]
+            groups.append(group)
+        return "top", build(TopCase(groups)), None
+    return make
+
+
+def late_lookups():
+    """The second scan puts column 1's dictionary where column 2's was, while column 2's last lookups are late."""
+    rng = random.Random(48)
+    base = 0x10000
+    rows = 1500
+    dict_a = [rng.getrandbits(32) for _ in range(4096)]
+    first_columns = {
+        1: plain_column(random_values(rows, 9, rng), width=9, encoding=ENC_HYBRID, page_rows=rows,
+                        row_group=62),
+        2: dictionary_column(dict_a, [rng.randrange(4096) for _ in range(rows)], page_rows=500,
+                             row_group=62)}
+    first = RowGroup(Scan(62, rows, 0b0011, truth_table(lambda b1, b2, b3, b4: b2),
+                          {2: Predicate(lower=0x1000_0000, lower_enable=True)},
+                          values_mode=True, value_width=2, output_mask=0b0010,
+                          dict_base=[0, base, 0, 0], staging_base=0x40000, staging_size=0x10000),
+                     first_columns)
+    dict_b = [rng.getrandbits(32) for _ in range(4096)]
+    second = RowGroup(Scan(63, rows, 0b0001, truth_table(lambda b1, b2, b3, b4: b1),
+                           {1: Predicate(lower=0x1000_0000, lower_enable=True)},
+                           values_mode=True, value_width=2, output_mask=0b0001,
+                           dict_base=[base, 0, 0, 0], staging_base=0x40000, staging_size=0x10000),
+                      {1: dictionary_column(dict_b, [rng.randrange(4096) for _ in range(rows)],
+                                            page_rows=750, row_group=63)})
+    case = build(TopCase([first, second]))
+    late = [f for f in first.frames if f.vc != 0 and f.column == 2 and f.page_index == 3]
+    dictionary = [f for f in second.frames if f.vc != 0 and f.page_index == 0]
+    case.script.append((ACT_HOLD_FRAME, WHEN_SENT, dictionary[min(5, len(dictionary) - 1)], late[0]))
+    return "top", case, None
+
+
+def healthy_link(groups, spacing_us):
+    """Row groups spread over time on a drifting link that must never be recovered."""
+    def make():
+        rng = random.Random(49)
+        spread = []
+        for k in range(groups):
+            group = RowGroup(four_column_scan(70 + k, 400),
+                             four_columns(rng, 400, 70 + k, page_rows=(200, 200, 400, 400),
+                                          dict_entries=30),
+                             hold=(WHEN_TIME_NS, (k + 1) * spacing_us * 1000))
+            spread.append(group)
+        case = build(TopCase(spread, trailer=[RegRead(REG_RECOVERIES, 0)],
+                             trailer_hold=(WHEN_STATUSES, groups)))
+        case.script.append((ACT_NO_RECOVERY, WHEN_NOW, 0, 0))
+        return "top", case, None
+    return make
+
+
+def many_runs(pairs=1500):
+    """One page a column with thousands of runs: 8-value bit-packed runs between short RLE runs."""
+    def make():
+        rng = random.Random(50)
+        lengths = [1 if rng.random() < 0.7 else rng.randrange(2, 6) for _ in range(pairs)]
+        headers = (1, 1, 1, 2, 1, 3, 1, 5)
+        columns = {}
+        for c, width in zip((1, 2, 3), (1, 6, 32)):
+            runs, values = [], []
+            for i, length in enumerate(lengths):
+                packed = [rng.getrandbits(width) for _ in range(8)]
+                value = rng.getrandbits(width)
+                runs.append(parquet.BitPacked(packed, headers[i % len(headers)]))
+                runs.append(parquet.Rle(value, length, headers[(i + 3) % len(headers)]))
+                values += packed + [value] * length
+            columns[c] = plain_column(values, width, ENC_HYBRID, page_rows=[len(values)], runs=[runs],
+                                      row_group=80)
+        rows = len(columns[1].values)
+        scan = Scan(80, rows, 0b0111, truth_table(lambda b1, b2, b3, b4: (b1 and b2) or b3),
+                    {1: Predicate(lower=1, lower_enable=True),
+                     2: Predicate(upper=40, upper_enable=True),
+                     3: Predicate(upper=0x1000_0000, upper_enable=True)})
+        return "top", build(TopCase([RowGroup(scan, columns)])), None
+    return make
 
 
 # decode lane
@@ -447,6 +740,24 @@ CASES = {
     "top_crc_descriptor": (faulted(crc_on_descriptor), "bad CRC on a descriptor frame, then a good row group"),
     "top_crc_idle": (faulted(crc_on_idle, idle_every=9), "bad CRC on an idle frame, no page lost"),
     "top_drop_last": (faulted(drop_last), "last frame of a chunk dropped, seen by the idle frame"),
+    "top_registers": (top_registers, "every register read, CONTROL and SNAPSHOT written, some during a scan, every counter"),
+    "top_reset_dec": (reset_dec, "dec reset by CONTROL in mid-traffic, then a register read and a passing scan"),
+    "top_reset_inf": (reset_inf, "inf reset by CONTROL while engines hold pages, then a passing scan"),
+    "top_reset_sram": (reset_sram, "sram reset with lookups outstanding on two lanes, then a passing scan"),
+    "top_reset_rx": (recovered(64, 51, None, 0, control=CONTROL_RETRAIN), "rx reset by a CONTROL retrain in mid-traffic"),
+    "top_reset_ctl": (reset_ctl, "card reset by the bridge reset pin in mid-traffic, then a passing scan"),
+    "top_clock_stop": (recovered(66, 52, ACT_STOP_CLOCK, 10000), "forwarded clock stopped for 10 us in mid-page"),
+    "top_clock_stop_long": (recovered(66, 52, ACT_STOP_CLOCK, 500000), "forwarded clock stopped for 500 us in mid-page"),
+    "top_bad_crcs": (recovered(68, 53, ACT_BAD_CRCS, 8), "eight bad CRCs in a row"),
+    "top_recovery_deflate": (recovered(74, 54, ACT_BAD_CRCS, 8, codecs=("dynamic", "fixed", "dynamic", "huffman")),
+                             "a recovery during four columns of deflate pages"),
+    "top_vc0_bypass": (vc0_bypass, "a VC 0 reply and status frame while results wait for VC 1 credit"),
+    "top_dict_reuse": (dictionary_base_reuse(), "two row groups' SRAM dictionaries at one base, data page first"),
+    "top_dict_reuse_limit": (dictionary_base_reuse(131072), "as top_dict_reuse with 131,072-entry dictionaries (large)"),
+    "top_late_lookups": (late_lookups, "a dictionary placed where the previous scan's late lookups read"),
+    "top_drift": (healthy_link(3, 120), "a drifting healthy link for 0.5 ms, no recovery"),
+    "top_drift_long": (healthy_link(12, 400), "a drifting healthy link for 5 ms, no recovery"),
+    "top_runs": (many_runs(), "pages of about 3,000 runs at widths 1, 6 and 32"),
     "lane_bitpacked": (lane_bitpacked, "bit-packed widths 1 to 32 in both bit orders"),
     "lane_hybrid": (lane_hybrid, "hybrid widths 1 to 32, 1 to 5-byte headers, single-value runs"),
     "lane_dictionary": (lane_dictionary, "on-chip dictionaries of 2,048, 1, 5 and 300 entries"),

@@ -30,15 +30,20 @@ class Writer:
 
 def write_top(writer, case):
     writer.hex("rx_words.hex", 16, [[w] for w in case.words])
-    frames = []
+    frames, number = [], {}
     for start, count, frame in case.index:
         if start is None:
             continue
+        number[id(frame)] = len(frames)
         info = frame.vc | frame.type << 4 | frame.seq << 8 | int(frame.first) << 16 \
-            | int(frame.last) << 17 | int(frame.bad_crc) << 18
+            | int(frame.last) << 17 | int(frame.bad_crc) << 18 | int(frame.abandon) << 19
         frames.append([start, count, info])
     writer.hex("rx_frames.hex", 8, frames)
     writer.hex("tx_expected.hex", 8, [record_entries(r) for r in case.records])
+    if case.script:
+        def entry(item):
+            return number[id(item)] if hasattr(item, "payload") else item
+        writer.hex("tb_script.hex", 8, [[entry(item) for item in action] for action in case.script])
 
 
 def write_lane(writer, groups, ragged=None):

@@ -48,6 +48,7 @@ class RxFrame:
     row_group: int = None
     page_index: int = None
     key: float = 0.0
+    abandon: bool = False
 
     def header(self):
         return SOF | (self.type & 0xF) << 8 | (self.vc & 0xF) << 12 | (self.seq & 0xFF) << 16 \

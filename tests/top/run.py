@@ -15,6 +15,11 @@ ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
+REGISTERS = "the register bus is not built, so register messages get no reply"
+RESETS = "the per-domain reset control and the register bus are not built"
+SUPERVISOR = "the link supervisor and link recovery are not built"
+SRAM = "the SRAM controller and dictionary loader are not built"
+
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [
     ("top_basic", "top_basic", [], None),
@@ -30,6 +35,22 @@ CI_CASES = [
      "needs the SRAM controller and dictionary loader, which are not built (SRAM pins are tied off)"),
     ("top_deflate4", "top_deflate4", [],
      "one column opens with an SRAM dictionary, and the SRAM path is not built"),
+    ("top_registers", "top_registers", [], REGISTERS),
+    ("top_reset_dec", "top_reset_dec", [], RESETS),
+    ("top_reset_inf", "top_reset_inf", [], RESETS),
+    ("top_reset_sram", "top_reset_sram", [], RESETS + ", and the SRAM path is not built"),
+    ("top_reset_rx", "top_reset_rx", [], SUPERVISOR + ", and " + REGISTERS),
+    ("top_reset_ctl", "top_reset_ctl", [], REGISTERS),
+    ("top_clock_stop", "top_clock_stop", [], SUPERVISOR),
+    ("top_bad_crcs", "top_bad_crcs", [], SUPERVISOR),
+    ("top_recovery_deflate", "top_recovery_deflate", [], SUPERVISOR),
+    ("top_vc0_bypass", "top_vc0_bypass", ["+tx_credit_delay_ns=2000"],
+     "one transmit queue for both VCs, and " + RESETS),
+    ("top_dict_reuse", "top_dict_reuse", [], SRAM),
+    ("top_late_lookups", "top_late_lookups", [], SRAM),
+    ("top_drift", "top_drift", ["+offset_ppm=-250", "+wander_ppm=250", "+wander_us=30", "+skew_step=7"],
+     "reads RECOVERIES at the end, and " + REGISTERS),
+    ("top_runs", "top_runs", [], None),
 ]
 
 FULL_CASES = [
@@ -40,6 +61,11 @@ FULL_CASES = [
      ["+tx_credit_delay_ns=15000", "+offset_ppm=-200", "+skew_ps=600", "+skew_step=13"], None),
     ("top_dict_limit", None, ["+timeout_us=20000"],
      "a 512 KB SRAM dictionary, and the SRAM path is not built"),
+    ("top_clock_stop_long", "top_clock_stop_long", ["+timeout_us=4000"], SUPERVISOR),
+    ("top_drift_long", "top_drift_long",
+     ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+skew_step=9"],
+     "reads RECOVERIES at the end, and " + REGISTERS),
+    ("top_dict_reuse_limit", None, ["+timeout_us=20000"], SRAM),
 ]
 
 SMOKE_REASON = "Icarus Verilog cannot parse the RTL yet, its errors follow"

@@ -112,6 +112,7 @@ module top_tb;
     bit item_phantom [ITEMS_MAX];
     int item_next [ITEMS_MAX];
     int item_gate [ITEMS_MAX];
+    bit item_abandon [ITEMS_MAX];
     bit item_sent [ITEMS_MAX];
     int frame_item [ITEMS_MAX];
     int class_head [10];
@@ -128,6 +129,7 @@ module top_tb;
         item_next[item_total]    = -1;
         item_gate[item_total]    = -1;
         item_sent[item_total]    = 1'b0;
+        item_abandon[item_total] = 1'b0;
         if (class_head[class_id] < 0) class_head[class_id] = item_total;
         else item_next[class_tail[class_id]] = item_total;
         class_tail[class_id] = item_total;
@@ -157,7 +159,7 @@ module top_tb;
     // testbench script: action, condition, argument, value
     localparam int SCRIPT_MAX = 256;
     localparam int ACT_HOLD_FRAME = 1, ACT_STOP_CLOCK = 2, ACT_BAD_CRCS = 3, ACT_HOLD_CREDIT = 4,
-                   ACT_CARD_RESET = 5, ACT_NO_RECOVERY = 7, ACT_FIRST_ACCESS = 8;
+                   ACT_CARD_RESET = 5, ACT_ABANDON = 6, ACT_NO_RECOVERY = 7, ACT_FIRST_ACCESS = 8;
     logic [31:0] script [4 * SCRIPT_MAX + 1];
     int          script_total = 0;
     bit          script_done [SCRIPT_MAX];
@@ -211,6 +213,7 @@ module top_tb;
                 last_seen[vc] = info >> 8 & 255;
                 frame_item[f] = item_total;
                 add_item(start, words, filler, vc, last_seen[vc], 1'b0);
+                item_abandon[item_total - 1] = info[19];
             end
         end
 
@@ -930,6 +933,16 @@ module top_tb;
                         join_none
                     end
                     ACT_FIRST_ACCESS: first_access_stream = value;
+                    ACT_ABANDON: begin
+                        int abandoned;
+                        abandoned = 0;
+                        for (int i = 0; i < item_total; i++)
+                            if (item_abandon[i] && !item_sent[i] && !item_phantom[i]) begin
+                                item_phantom[i] = 1'b1;
+                                abandoned++;
+                            end
+                        $display("note %0t ps: %0d unsent frames of an abandoned row group become sequence gaps", $time, abandoned);
+                    end
                     default: $fatal(1, "script action %0d is not known", action);
                 endcase
             end

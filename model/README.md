@@ -38,6 +38,18 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_crc_descriptor` | top | a bad CRC on the descriptor frame of a column's second page, then a good row group |
 | `top_crc_idle` | top | a bad CRC on an idle frame, which loses no page |
 | `top_drop_last` | top | the last frame of a column chunk dropped, seen only through the final idle frame |
+| `top_registers` | top | every register read, CONTROL and SNAPSHOT written before and during a scan, every counter read after a SNAPSHOT at the start, mid-scan and once the engine is quiet |
+| `top_reset_dec`, `top_reset_inf`, `top_reset_sram` | top | a CONTROL reset of one domain in mid-traffic, then register reads and a row group that must pass; the sram reset comes with lookups outstanding on two lanes |
+| `top_reset_rx` | top | a CONTROL retrain in mid-traffic, which resets rx alone |
+| `top_reset_ctl` | top | the bridge reset pin pulled low for 2 us in mid-traffic, then a row group after the new link-up |
+| `top_clock_stop`, `top_clock_stop_long` | top | the forwarded clock stopped in mid-page for 10 us and for 500 us |
+| `top_bad_crcs`, `top_recovery_deflate` | top | eight bad CRCs in a row, on stored and on deflate pages |
+| `top_vc0_bypass` | top | a register reply and a dec reset's status frame on VC 0 while result frames wait for VC 1 credit that the bridge returns only after that status |
+| `top_dict_reuse` | top | back-to-back row groups with different 16,384-entry SRAM dictionaries for column 1 at one base, the second group's first data page sent before its dictionary, lookups into the last words, two more columns loading the SRAM |
+| `top_dict_reuse_limit` | top | `top_dict_reuse` with 131,072-entry dictionaries, large |
+| `top_late_lookups` | top | the second scan puts column 1's dictionary where the first had column 2's, while column 2's last page is held back |
+| `top_drift`, `top_drift_long` | top | row groups spread over 0.5 ms and 5 ms of a link that must never be recovered |
+| `top_runs` | top | one page a column of 3,000 runs (8-value bit-packed runs between RLE runs, most of length 1) at widths 1, 6 and 32 |
 | `lane_bitpacked` | lane | the width-3 BIT_PACKED example of the Parquet specification, then widths 1 to 32 in both bit orders |
 | `lane_hybrid` | lane | widths 1 to 32, 8-value bit-packed runs alternating with odd-length RLE runs, 1 to 5-byte headers, single-value runs |
 | `lane_dictionary` | lane | on-chip dictionaries of 2,048, 1, 5 and 300 entries, padded run headers |
@@ -61,8 +73,9 @@ Every file is read with `$readmemh`. The first line is a comment naming the gene
 | `rx_words.hex` | 64 | one receive word, in link order |
 | `rx_frames.hex` | 32 | one frame on the link: start word, word count, info |
 | `tx_expected.hex` | 32 | one expected transmit record of variable length |
+| `tb_script.hex` | 32 | one testbench action: action, condition, argument, value (optional file) |
 
-The receive words include the filler words between frames and one idle frame at the end, and the `rx_frames.hex` info entry is `vc | type << 4 | seq << 8 | first << 16 | last << 17 | bad_crc << 18`. Dropped frames are absent from both files but took a sequence number. Each control frame on VC 0 holds one message with the first and last flags clear and tag 0.
+The receive words include the filler words between frames and one idle frame at the end, and the `rx_frames.hex` info entry is `vc | type << 4 | seq << 8 | first << 16 | last << 17 | bad_crc << 18 | abandon << 19`. Dropped frames are absent from both files but took a sequence number. Each control frame on VC 0 holds one message with the first and last flags clear and tag 0. A frame with the abandon bit belongs to a row group that the script may abandon.
 
 A transmit record is `type vc count`, then `count` payload words, without header, sequence number, credit or CRC.
 
@@ -71,7 +84,16 @@ A transmit record is `type vc count`, then `count` payload words, without header
 | `0` | result frame, compared exactly |
 | `2` | status frame of a good row group, compared exactly |
 | `12` | status frame of a failed row group. `count` mask words follow the payload, then one word of allowed status codes. A received word is compared where its mask is 1, and the received row group status must be a code whose bit is set in the allowed word. |
-| `1e` | the next row group (payload word 0) failed: discard its result frames until its status frame |
+| `1e` | the next row group (payload word 0) failed: discard its result frames, whenever they arrive |
+| `2e` | the row group of payload word 0 ends without a status frame (a card reset): discard its result frames |
+| `32` | status frame of a failed row group as for `12`, followed by one more word of columns: the received failed mask must be a non-empty part of it |
+| `3` | register reply, payload word 0 the address and word 1 the data, compared exactly |
+| `13` | register reply compared under `count` mask words, with one unused word after them |
+| `23` | counter reply: word 1 must lie between the testbench's own counts of that stream when the last SNAPSHOT write before the read left the bridge and when the first reply after it arrived |
+
+Register replies are listed after the status frames, in the order of their reads. They are checked in that order and apart from the status frames, because the specification leaves the order between the two free.
+
+The script's actions and the conditions that start them are listed in the top-level testbench's description. A held frame holds every later frame of its VC, and `build` holds the first frame on each VC of a row group that has `hold` set.
 
 Result frames are given 248 bytes at a time, with each buffer's frames in offset order and buffers interleaved in the order that rows complete them. The specification lets the packer split and interleave differently, so a testbench should check each buffer's bytes against their offsets and the frame count only where the packer fills every frame.
 
@@ -81,6 +103,8 @@ The model makes these choices where the specification leaves them open:
 * A row that is failed on any active column is never selected, and its values are not written.
 * A failed row group's result frames are not predicted, because how many rows a failing page delivers depends on timing. Its status frame is compared on row group id, failed column mask and row count, with the status taken from the allowed set. A lost descriptor frame allows status 1 or 8, any other lost frame status 1.
 * The credit field of every receive header alternates between transmit VC 0 and 1 and carries 0. A testbench that returns transmit credits must rewrite the field and the CRC (`crc32_byte` in `sambar_pkg`).
+* A row group that a fault hits has its status predicted from the specification's reset table and link recovery rules: a dec reset gives status 9 with failed mask 15, an inf or sram reset status 9 on a non-empty part of the columns that can hold pages on engines or in the SRAM, and a link recovery status 1, 2 or 8. Its result frames are not predicted.
+* Register values that the specification leaves open are compared under a mask of 0: LAST_STATUS before any row group, CRC_ERRORS after a stopped clock, and STATUS bit 4 where a read can meet the start or end of a scan.
 * Frames of different VCs are merged by the rows they carry, so that the columns advance together. A testbench that holds frames for receive credits (6 slots on VCs 1 to 8, 16 on VC 0) may send another VC's frames first, but must then build its own idle frames, because an idle frame reports the last sequence numbers sent.
 
 ### Decode lane

@@ -18,6 +18,8 @@ The bridge sends the training pattern until a link-up frame arrives, finishes th
 
 Frames are taken from `rx_words.hex` as `rx_frames.hex` lists them, with the filler words that followed each one in the file. Every frame is held in its own VC queue, and the bridge always sends the earliest frame in file order whose VC has credit (16 slots on VC 0, 6 on VCs 1 to 8), so a VC without credit never holds up the others. A dropped frame is rebuilt from the sequence gap it leaves, or from the next idle frame when no later frame of its VC shows the gap. It takes a credit and a sequence number like a sent frame but puts nothing on the pins. Idle frames of the file are replaced in place by idle frames that report the last sequence numbers actually sent. When no frame can go, an idle frame is sent after `idle_gap` words of filler.
 
+The bridge numbers its frames itself, one sequence number a frame per VC from 0, so that it can start again after a card reset. Without a reset the numbers are those of the case files.
+
 The header credit field of every frame carries the bridge's own cumulative count of freed transmit frames, alternating between transmit VC 0 and 1, and the CRC is recomputed. A frame that the case marks with a bad CRC keeps exactly the same error in its new CRC. A transmit frame is freed `tx_credit_delay_ns` after it arrives, which lets the transmit credits run out and stalls the packer and lanes behind them.
 
 ## Transmit link
@@ -34,11 +36,49 @@ Every edge of `tx_clk` starts a bit time, and the pins are sampled a quarter bit
 | link-up | a second link-up frame without a training request between, or status pins 0 and 1 not both high at the link-up frame |
 | results | a byte that differs from the expected buffer at its offset, a byte beyond the expected buffer or sent twice, a frame that does not continue its buffer where the previous one ended, a result frame of a row group other than the one whose status frame is due |
 | status | a word that differs from the expected status frame (under its mask for a failed row group), a row group status outside the allowed codes, a status frame that arrives before all of its row group's buffer bytes |
-| completion | an expected status frame missing, an unsent frame left in a VC queue, a frame after the last expected status frame |
+| completion | an expected status frame or register reply missing, an unsent frame left in a VC queue, a frame after the last expected status frame, a script action that never ran |
+| register replies | a reply that differs from its record (under its mask), a reply with no read waiting, a counter outside the testbench's own counts around its SNAPSHOT |
+| recovery | a training request after link-up with no fault, retrain or reset to cause it, a fault not followed by a link-up frame, a link-up more than `recovery_limit_us` after the fault ends |
+| SRAM | any error of the SRAM part model (`tests/models/README.md`) |
 
-Result frames of a failed row group are discarded until its status frame, as the model's `1e` record asks. The testbench has two conventions where the specification is open. The first idle frame of the transmit link sets the sequence number that each transmit VC starts from, and the payload of a link-up frame is not interpreted beyond its header credit field.
+Result frames of a failed row group are discarded whenever they arrive, as the model's `1e` and `2e` records ask, because the status frame of a dec reset comes from the ctl domain and can overtake result frames that wait for VC 1 credit. Register replies are checked in the order of their reads and apart from status frames. The testbench has two conventions where the specification is open. The first idle frame of the transmit link sets the sequence number that each transmit VC starts from, and the payload of a link-up frame is not interpreted beyond its header credit field.
 
 A case ends with `RESULT PASS` or `RESULT FAIL` once every expected status frame has arrived and the bridge queues are empty, after a further `drain_us` in which no unexpected frame may arrive. It fails with a time-out at `timeout_us`, when no link-up frame has arrived by `linkup_us`, or when neither a transmit data frame nor a receive frame has moved for `stall_us`.
+
+## Script
+
+A case may have a `tb_script.hex` of actions, each started once its condition holds. The script is polled every 20 ns, and a held frame is tested whenever the bridge picks its next frame.
+
+| Action | Value | What it does |
+|---|---|---|
+| 1 hold frame | frame number | the frame, and every later frame of its VC, waits for the condition |
+| 2 stop clock | ns | the forwarded clock and the data pins stand still for that time, and the bridge with them |
+| 3 bad CRCs | count | the next frames sent, idle frames included, get bad CRCs |
+| 4 hold credit | transmit VC | the bridge returns no credit of that VC from the start until the condition |
+| 5 card reset | ns | `bridge_rst_n` low for that time; the bridge drops every unsent frame ahead of a held one and restarts its sequence numbers, credits and link state |
+| 6 abandon | | unsent frames with the abandon bit become sequence gaps, taking their numbers and credits |
+| 7 no recovery | | names the failure of a training request after link-up as a fault on a healthy link |
+| 8 first access | stream | at the next release of that stream's domain, the stream must move a beat in the domain's first cycle out of reset |
+
+| Condition | Argument | Holds when |
+|---|---|---|
+| 0 | | at once |
+| 1 | n | n status frames have arrived |
+| 2 | ns | simulated time has reached it |
+| 3 | `s + 256 n` | stream `s` has moved n beats |
+| 4 | n | the SRAM part has served n reads |
+| 5 | n | n register replies have arrived |
+| 6 | n | n result frames have arrived |
+| 7 | n | n link-up frames have arrived |
+| 8 | frame number | the bridge has started to send that frame |
+
+A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a card reset each open a fault. The next link-up frame after a training request (or after the card reset) closes it, and its time from the end of the fault is printed and compared with `recovery_limit_us`, so a 500 us clock stop is measured from the clock's return. The first good row group after that is printed with its time from the start of the fault. A CONTROL write with a reset bit is printed when it leaves the bridge.
+
+## Streams, counters and resets
+
+When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on its domain's clock (`dut.clk_rx`, `dut.clk_inf`, `dut.clk_dec`, `dut.clk_tx`). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first register reply after it copies them as an upper bound, so a quiet stream's counter is compared exactly. Without the define a counter read or a stream condition fails the case.
+
+When the top level declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench prints at each release of those domain resets how many of the domain's streams moved a beat in its first cycle out of reset. Script action 8 turns this into a check.
 
 ## Plusargs
 
@@ -52,6 +92,8 @@ A case ends with `RESULT PASS` or `RESULT FAIL` once every expected status frame
 | `rx_phase_ps` | 1234 | phase of the forwarded clock against the oscillator |
 | `idle_gap` | 64 | filler words before the bridge sends an idle frame of its own |
 | `timeout_us`, `linkup_us`, `stall_us`, `drain_us` | 2000, 400, 150, 5 | watchdogs |
+| `recovery_limit_us` | 1000 | longest time from the end of a fault to its link-up frame |
+| `sram_flip_parity`, `sram_flip_lane` | none, 0 | parity flip of the SRAM part model |
 | `monitor_us` | off | print the top-level stream handshakes and credit counts at this interval (diagnostic build) |
 | `link_up_pulse`, `control_first` | off | diagnostic patches (diagnostic build), see below |
 
@@ -72,10 +114,25 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_values_stall` | `top_values` | `tx_credit_delay_ns=20000` | |
 | `top_offchip` | `top_offchip` | | SRAM path not built |
 | `top_deflate4` | `top_deflate4` | | SRAM dictionary, SRAM path not built |
+| `top_registers` | `top_registers` | | register bus |
+| `top_reset_dec`, `top_reset_inf` | same | | reset control and register bus |
+| `top_reset_sram` | `top_reset_sram` | | reset control, register bus and SRAM path |
+| `top_reset_rx` | `top_reset_rx` | | link supervisor and register bus |
+| `top_reset_ctl` | `top_reset_ctl` | | register bus |
+| `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | link supervisor |
+| `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | separate VC 0 queue, reset control and register bus |
+| `top_dict_reuse`, `top_late_lookups` | same | | SRAM path |
+| `top_drift` | `top_drift` | -250 ppm offset, 250 ppm wander over 30 us, `skew_step=7` | register bus (RECOVERIES read) |
+| `top_runs` | `top_runs` | | |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
 | `top_basic_stall` (full) | `top_basic` | `tx_credit_delay_ns=20000` | |
 | `top_values_drift` (full) | `top_values` | -200 ppm offset, 0.36 UI skew, `tx_credit_delay_ns=15000` | |
 | `top_dict_limit` (full) | generated in `build/top/cases/` | | SRAM path not built |
+| `top_clock_stop_long` (full) | `top_clock_stop_long` | | link supervisor |
+| `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us | register bus |
+| `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | SRAM path |
+
+No case resets the tx domain alone, because neither a pin nor a register bit of the interface description does that. A case that resets a domain in mid-traffic cannot place a transfer exactly in the first cycle after the reset from the pins, so the reset cases check the register read and the row group that follow the reset, and the first-cycle report shows which streams moved.
 
 `top_short_frames` produces only two transmit frames, fewer than the engine's transmit credits, so its delayed credits never stall the engine. Its stalls are on the receive side, where six-word frames run the VC partitions out of credit. `top_values_stall` is the case in which the transmit credits run out. A listed miss is run like any other case and printed as `MISS` with its reason, but it is not counted in the final line. A listed miss that passes is counted as passed and printed with a note to take it off the list.
 
