@@ -13,8 +13,8 @@ from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_CARD_RESET, ACT_HOLD_CREDIT, AC
                   REG_RECOVERIES, REG_SNAPSHOT, REG_STATUS, STATUS_CORE_LOCKED,
                   STATUS_IN_PROGRESS, STATUS_LINK_UP, STATUS_TX_LOCKED, STREAMS, WHEN_LINK_UPS,
                   WHEN_NOW, WHEN_REPLIES, WHEN_RESULTS, WHEN_SENT, WHEN_SRAM_READS,
-                  WHEN_STATUSES, WHEN_TIME_NS, Expect, RegRead, RegWrite, RowGroup, TopCase,
-                  build, counter_address)
+                  WHEN_STATUSES, WHEN_TIME_NS, RESET_WAIT_US, Expect, RegRead, RegWrite, RowGroup,
+                  TopCase, build, counter_address)
 from .units import LaneGroup, abort_page, inflate_page
 
 
@@ -221,12 +221,16 @@ def top_registers():
     first.control = [("before", m) for m in [
         RegRead(REG_ID), RegRead(REG_CONTROL), RegRead(REG_STATUS), RegRead(REG_CRC_ERRORS, 0),
         RegRead(REG_RECOVERIES, 0), RegRead(REG_LAST_STATUS, 0, mask=0),
-        RegWrite(REG_CONTROL, 0), RegRead(REG_CONTROL), RegWrite(REG_SNAPSHOT)]]
+        RegWrite(REG_CONTROL, 0), RegRead(REG_CONTROL),
+        # addresses outside the table read as 0, and writes to them or to ID change nothing
+        RegRead(0x0001, 0), RegWrite(0x0001, 0x1234_5678), RegRead(0x0001, 0),
+        RegWrite(REG_ID, 0x1234_5678), RegRead(REG_ID), RegRead(0x0008, 0), RegRead(0x01FF, 0),
+        RegWrite(REG_SNAPSHOT)]]
     first.control += [("before", m) for m in counter_reads()]
     # a scan is in progress while these run
     first.control += [(0.5, m) for m in [
         RegWrite(REG_SNAPSHOT),
-        RegRead(REG_STATUS, STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP | STATUS_IN_PROGRESS, 0x1F),
+        RegRead(REG_STATUS, STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP | STATUS_IN_PROGRESS, 0x3F),
         RegWrite(REG_CONTROL, 0), RegRead(REG_CONTROL)]]
     first.control += [(0.5, RegRead(counter_address(s, w))) for s in (13, 14, 15, 16, 25) for w in range(4)]
     second = RowGroup(four_column_scan(31, 800),
@@ -234,7 +238,7 @@ def top_registers():
                       hold=(WHEN_STATUSES, 1))
     second.control = [("before", m) for m in [
         RegRead(REG_LAST_STATUS, status_word(0)),
-        RegRead(REG_STATUS, STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP, 0x1F),
+        RegRead(REG_STATUS, STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP, 0x3F),
         RegRead(REG_CRC_ERRORS, 0), RegRead(REG_RECOVERIES, 0)]]
     # counters once the engine is quiet
     trailer = [RegWrite(REG_SNAPSHOT)] + counter_reads() + [RegRead(REG_LAST_STATUS, status_word(1))]
@@ -260,7 +264,7 @@ def reset_dec():
     hit.control = [(0.4, RegWrite(REG_CONTROL, CONTROL_DEC))]
     hit.expect = Expect("reset")
     hit.abandon = True
-    after.hold = (WHEN_STATUSES, 1)
+    after.hold_after = (hit.control[0][1], RESET_WAIT_US)
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
     case = build(TopCase([hit, after]))
     control = hit.control[0][1].frame
@@ -274,7 +278,7 @@ def reset_inf():
                             page_rows=(3000, 1500, 3000, 3000))
     hit.control = [(0.3, RegWrite(REG_CONTROL, CONTROL_INF))]
     hit.expect = Expect("subset", (ST_RESET,), 0xF)
-    after.hold = (WHEN_STATUSES, 1)
+    after.hold_after = (hit.control[0][1], RESET_WAIT_US)
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
     return "top", build(TopCase([hit, after])), None
 
@@ -312,7 +316,7 @@ def reset_sram():
     hit, after = offchip_pair(rng, 48)
     hit.control = [(0.3, RegWrite(REG_CONTROL, CONTROL_SRAM))]
     hit.expect = Expect("subset", (ST_RESET,), 0b0011)
-    after.hold = (WHEN_STATUSES, 1)
+    after.hold_after = (hit.control[0][1], RESET_WAIT_US)
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
     case = build(TopCase([hit, after]))
     control = hit.control[0][1].frame
@@ -365,7 +369,7 @@ def vc0_bypass():
     hit.abandon = True
     after = RowGroup(four_column_scan(57, 600),
                      four_columns(rng, 600, 57, page_rows=(300, 300, 600, 600), dict_entries=40),
-                     hold=(WHEN_STATUSES, 1))
+                     hold_after=(reset, RESET_WAIT_US))
     case = build(TopCase([hit, after]))
     case.script += [(ACT_HOLD_CREDIT, WHEN_STATUSES, 1, 1),
                     (ACT_HOLD_FRAME, WHEN_RESULTS, 4, read.frame),

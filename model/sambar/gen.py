@@ -42,6 +42,8 @@ def write_top(writer, case):
     writer.hex("tx_expected.hex", 8, [record_entries(r) for r in case.records])
     if case.script:
         def entry(item):
+            if hasattr(item, "microseconds"):
+                return number[id(item.frame)] | item.microseconds << 16
             return number[id(item)] if hasattr(item, "payload") else item
         writer.hex("tb_script.hex", 8, [[entry(item) for item in action] for action in case.script])
 

@@ -22,7 +22,7 @@ REG_RECOVERIES, REG_LAST_STATUS, REG_SNAPSHOT = 0x0005, 0x0006, 0x0007
 ID_VALUE = 0x5346_4345
 CONTROL_DEC, CONTROL_INF, CONTROL_SRAM, CONTROL_RETRAIN = 1, 2, 4, 8
 STATUS_CORE_LOCKED, STATUS_TX_LOCKED, STATUS_LINK_UP = 1, 2, 4
-STATUS_TRAINING_FAILED, STATUS_IN_PROGRESS = 8, 16
+STATUS_TRAINING_FAILED, STATUS_IN_PROGRESS, STATUS_RESET_TIMEOUT = 8, 16, 32
 COUNTER_BASE = 0x0100
 STREAMS = 27
 VALID, READY, HANDSHAKE, LAST = range(4)
@@ -32,7 +32,16 @@ ACT_HOLD_FRAME, ACT_STOP_CLOCK, ACT_BAD_CRCS, ACT_HOLD_CREDIT = 1, 2, 3, 4
 ACT_CARD_RESET, ACT_ABANDON, ACT_NO_RECOVERY, ACT_FIRST_ACCESS = 5, 6, 7, 8
 # and the conditions that start them
 WHEN_NOW, WHEN_STATUSES, WHEN_TIME_NS, WHEN_HANDSHAKES, WHEN_SRAM_READS = 0, 1, 2, 3, 4
-WHEN_REPLIES, WHEN_RESULTS, WHEN_LINK_UPS, WHEN_SENT = 5, 6, 7, 8
+WHEN_REPLIES, WHEN_RESULTS, WHEN_LINK_UPS, WHEN_SENT, WHEN_AFTER_SENT = 5, 6, 7, 8, 9
+# the longest that a dec reset can take is 17 us, after which the host may send again
+RESET_WAIT_US = 20
+
+
+@dataclass
+class AfterSent:
+    """Script argument: a time in microseconds after a frame has started to leave the bridge."""
+    frame: object
+    microseconds: int
 
 
 def counter_address(stream, which):
@@ -76,12 +85,12 @@ class RegRead:
             elif self.address == REG_CONTROL:
                 value = 0
             elif self.address == REG_STATUS:
-                value, mask = STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP, 0x0F
+                value, mask = STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP, 0x2F
             else:
                 raise ValueError("register %04x needs an expected value" % self.address)
         if mask == 0xFFFFFFFF:
             return (TX_REPLY, 0, [self.address, value], None)
-        return (REPLY_LOOSE, 0, [self.address, value], ([0x0000FFFF, mask], 0))
+        return (REPLY_LOOSE, 0, [self.address, value], ([0xFFFFFFFF, mask], 0))
 
 
 @dataclass
@@ -107,6 +116,8 @@ class RowGroup:
     expect: Expect = None
     # the group's first frame on each VC waits for this (condition, argument)
     hold: tuple = None
+    # or until some microseconds after a message of an earlier group has left: (message, us)
+    hold_after: tuple = None
     # the script may drop its unsent frames (they still take their sequence numbers)
     abandon: bool = False
     # page frames in this order of (column, page index) instead of merged by rows
@@ -186,11 +197,10 @@ def build(case):
     # held frames: the first of each VC in a held group
     for group in case.groups:
         if group.hold:
-            heads = {}
-            for frame in group.frames:
-                heads.setdefault(frame.vc, frame)
-            for frame in heads.values():
-                case.script.append((ACT_HOLD_FRAME,) + tuple(group.hold) + (frame,))
+            hold_group(case, group, *group.hold)
+    for group in case.groups:
+        if getattr(group, "hold_after", None):
+            hold_group(case, group, WHEN_AFTER_SENT, AfterSent(group.hold_after[0].frame, group.hold_after[1]))
     if case.trailer_hold and trailer:
         case.script.append((ACT_HOLD_FRAME,) + tuple(case.trailer_hold) + (trailer[0],))
     for group in case.groups:
@@ -245,6 +255,14 @@ def build(case):
                 raise ValueError("a lost register read leaves no reply to predict")
             case.records.append(message.expected(case))
     return case
+
+
+def hold_group(case, group, condition, argument):
+    heads = {}
+    for frame in group.frames:
+        heads.setdefault(frame.vc, frame)
+    for frame in heads.values():
+        case.script.append((ACT_HOLD_FRAME, condition, argument, frame))
 
 
 def control_messages(case):

@@ -114,6 +114,7 @@ module top_tb;
     int item_gate [ITEMS_MAX];
     bit item_abandon [ITEMS_MAX];
     bit item_sent [ITEMS_MAX];
+    realtime item_sent_time [ITEMS_MAX];
     int frame_item [ITEMS_MAX];
     int class_head [10];
     int class_tail [10];
@@ -350,6 +351,11 @@ module top_tb;
             6: return results_received >= argument;
             7: return link_ups >= argument;
             8: return item_sent[frame_item[argument]];
+            9: begin
+                int item;
+                item = frame_item[argument % 65536];
+                return item_sent[item] && $realtime >= item_sent_time[item] + real'(argument / 65536) * 1.0e6;
+            end
             default: $fatal(1, "script condition %0d is not known", condition);
         endcase
         return 1'b0;
@@ -430,6 +436,7 @@ module top_tb;
             class_head[item_class[best]] = item_next[best];
             items_sent++;
             item_sent[best] = 1'b1;
+            item_sent_time[best] = $realtime;
             if (item_class[best] < 9) begin
                 rx_sent[item_class[best]]++;
                 last_sent_seq[item_class[best]] = next_seq[item_class[best]];
@@ -1036,8 +1043,8 @@ module top_tb;
             snapshot_closed[snapshot] = 1'b1;
         end
         if (length != count) fail($sformatf("register reply of %0d words, expected %0d", length, count));
-        if (length >= 1 && tx_frame[2][15:0] != expected[position + 3][15:0])
-            fail($sformatf("register reply for address %04h, the read was of %04h", tx_frame[2][15:0], expected[position + 3][15:0]));
+        if (length >= 1 && tx_frame[2] != {16'd0, expected[position + 3][15:0]})
+            fail($sformatf("register reply word 0 is %08h, the read was of %04h", tx_frame[2], expected[position + 3][15:0]));
         else if (expect_kind == 'h23 && !STREAMS) fail("counter read, and the design has no stream_valid to count");
         else if (expect_kind == 'h23 && length >= 2) begin
             int stream, which;

@@ -71,6 +71,7 @@ A case may have a `tb_script.hex` of actions, each started once its condition ho
 | 6 | n | n result frames have arrived |
 | 7 | n | n link-up frames have arrived |
 | 8 | frame number | the bridge has started to send that frame |
+| 9 | `frame + 65536 us` | us microseconds have passed since the bridge started to send that frame |
 
 A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a card reset each open a fault. The next link-up frame after a training request (or after the card reset) closes it, and its time from the end of the fault is printed and compared with `recovery_limit_us`, so a 500 us clock stop is measured from the clock's return. The first good row group after that is printed with its time from the start of the fault. A CONTROL write with a reset bit is printed when it leaves the bridge.
 
