@@ -54,10 +54,11 @@ pnr: synth
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(BUILD)/constraints/$(TOP).lpf \
 	    --placer static --seed $(SEED) --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
 	    --ignore-rel-clk --detailed-timing-report --report $(BUILD)/pnr/seed$(SEED)/report.json \
-	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log -q"
-	python3 flow/draw_placement.py $(BUILD)/pnr/seed$(SEED)/placement.csv $(BUILD)/pnr/seed$(SEED)/placement.png
-	python3 flow/check_log.py route $(BUILD)/pnr/seed$(SEED)/nextpnr.log
-	python3 flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json
+	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log -q" \
+	    || echo "nextpnr failed, the checks below say why"
+	-python3 flow/draw_placement.py $(BUILD)/pnr/seed$(SEED)/placement.csv $(BUILD)/pnr/seed$(SEED)/placement.png
+	python3 flow/check_log.py route $(BUILD)/pnr/seed$(SEED)/nextpnr.log; route_status=$$?; \
+	    python3 flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json && exit $$route_status
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
 release: synth

@@ -32,6 +32,16 @@ def main():
                 errors.append(f"clock {name} fails: {achieved} MHz against {target} MHz")
         if routed < 0:
             errors.append("routing did not complete")
+
+        # nextpnr prints the hold summary only when a hold path fails, and then stops with an error
+        holds = re.findall(r"(\d+) Hold/min time violations", text)
+        paths = re.findall(r"Hold/min time violation for (?:path|clock) '([^']+)'", text)
+        if holds or paths:
+            count = max([int(n) for n in holds] + [len(set(paths))])
+            print(f"check_log: hold: {count} violations")
+            errors.append(f"{count} hold violations")
+        elif routed >= 0:
+            print("check_log: hold: no violation reported")
     for error in errors:
         print(f"check_log: {error}", file=sys.stderr)
     sys.exit(1 if errors else 0)

@@ -26,6 +26,10 @@ Info: Max frequency for clock '$glbnet$clk_dec': 131.20 MHz (PASS at 90.00 MHz)
 """
 ROUTE_LOG_SLOW = ROUTE_LOG_GOOD.replace("131.20 MHz (PASS", "81.20 MHz (FAIL")
 ROUTE_LOG_UNROUTED = ROUTE_LOG_GOOD.replace("Info: Routing complete.\n", "")
+ROUTE_LOG_HOLD = ROUTE_LOG_GOOD + """Info: 1 Hold/min time violations (showing 10 worst paths):
+Info: Hold/min time violation for path 'posedge a' -> 'posedge b':
+Info:       hold -0.30 -4.74 Source b_TRELLIS_FF_Q.M
+"""
 NETLIST = {"modules": {"top": {"ports": {"a": {"direction": "input", "bits": [2]},
                                          "b": {"direction": "output", "bits": [3, 4]}}}}}
 LPF_GOOD = """LOCATE COMP "a" SITE "A2";\nIOBUF PORT "a" IO_TYPE=LVCMOS25;
@@ -39,7 +43,8 @@ def file_checks():
     """Each flow check on a small input it must pass and on one it must fail."""
     cases = []
     for name, text, expected in (("route_log_good", ROUTE_LOG_GOOD, 0), ("route_log_slow", ROUTE_LOG_SLOW, 1),
-                                 ("route_log_unrouted", ROUTE_LOG_UNROUTED, 1), ("route_log_empty", "", 1)):
+                                 ("route_log_unrouted", ROUTE_LOG_UNROUTED, 1), ("route_log_hold", ROUTE_LOG_HOLD, 1),
+                                 ("route_log_empty", "", 1)):
         path = os.path.join(BUILD, name + ".log")
         open(path, "w").write(text)
         cases.append((name, [sys.executable, "flow/check_log.py", "route", path], expected))
@@ -89,6 +94,29 @@ def main():
         else:
             passed += 1
             print(f"PASS {name}")
+    # nextpnr itself must report the hold failure of a real placed and routed case
+    name = "hold_violation"
+    netlist = os.path.join(BUILD, name + ".json")
+    log = os.path.join(BUILD, name + "_pnr.log")
+    synth = ["yosys", "-q", "-p", f"read_verilog tests/flow/hold_case.v; synth_ecp5 -top hold_case -json {netlist}"]
+    place = ["nextpnr-ecp5", "--85k", "--package", "CABGA756", "--speed", "8", "--json", netlist,
+             "--placer", "static", "--freq", "90", "--ignore-rel-clk", "--log", log, "-q"]
+    check = [sys.executable, "flow/check_log.py", "route", log]
+    problem = None
+    if run(synth, os.path.join(BUILD, name + "_synth.log")) != 0:
+        problem = "synthesis failed"
+    else:
+        run(place, os.path.join(BUILD, name + "_stdout.log"))
+        if not os.path.exists(log) or "Hold/min time violation" not in open(log).read():
+            problem = "nextpnr reported no hold violation"
+        elif run(check, os.path.join(BUILD, name + "_check.log")) == 0:
+            problem = "the route check passed a log with a hold violation"
+    if problem:
+        failed += 1
+        print(f"FAIL {name}: {problem}")
+    else:
+        passed += 1
+        print(f"PASS {name}")
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

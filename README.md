@@ -87,8 +87,10 @@ another commit or run.
 - Timing is not met on the routed design: dec 60.43 MHz against 90, inf
   71.49 MHz against 75 and rx 120.83 MHz against 150 (netlist of e6baa9a,
   seed 1), and dec 56.68 and rx 128.19 MHz with inf met at 75.64 (final
-  netlist of 7b78081, seed 4); run record 2026-12-22-first-route. Hold is
-  not analysed, because nextpnr-ecp5 reports none.
+  netlist of 7b78081, seed 4); run record 2026-12-22-first-route. The hold
+  result of those runs is not known: nextpnr-ecp5 reports hold only when a
+  path fails, and their logs were not kept. The route check now fails on a
+  hold violation (seen on `tests/flow/hold_case.v`) and prints the result.
 - Not built: the SRAM controller, dictionary loader and staging, the register
   bus and stream counters, the link supervisor and link recovery, and the
   per-domain reset control. Their ports are in place.

@@ -79,8 +79,16 @@ their bounds (worst 3.52 ns against 6.17 ns, the training-done bit into
 tx). It fails on one group: the reset controller's `tx_hold`, which resets
 the transmit gearing and the tx reset synchronizer, arrives 7.91 ns after
 its ctl edge against a bound of 6.17 ns. `ecppack --compress` packs the
-routed configuration into a 1.8 MB bitstream. nextpnr-ecp5 reports no hold
-analysis, so hold was not checked.
+routed configuration into a 1.8 MB bitstream.
+
+Correction, made after these runs: the line above first said that
+nextpnr-ecp5 does no hold analysis. It does. After routing it prints
+"N Hold/min time violations" with each failing path and an ERROR line, and
+exits non-zero, but only when N is above zero, so a clean log has no hold
+line at all (shown on the small case `tests/flow/hold_case.v`). The logs of
+these runs were not kept and the route check of the time did not look for
+those lines, so their hold result is not known. The route check now fails on
+any hold line and prints the hold result of every run.
 
 ## Router attempts
 
