@@ -59,15 +59,13 @@ def file_checks():
 
 def main():
     os.makedirs(BUILD, exist_ok=True)
-    passed = failed = 0
+    results = []
     for name, command, expected in file_checks():
         code = run(command, os.path.join(BUILD, name + "_check.log"))
+        problem = None
         if (code != 0) != bool(expected):
-            failed += 1
-            print(f"FAIL {name}: exited {code}, expected {'a failure' if expected else 'a pass'}")
-        else:
-            passed += 1
-            print(f"PASS {name}")
+            problem = f"exited {code}, expected {'a failure' if expected else 'a pass'}"
+        results.append((name, problem))
     for name, defines, expected in CASES:
         netlist = os.path.join(BUILD, name + ".json")
         report = os.path.join(BUILD, name + "_report.json")
@@ -88,12 +86,7 @@ def main():
             code = run(check, os.path.join(BUILD, name + "_check.log"))
             if (code != 0) != bool(expected):
                 problem = f"crossing check exited {code}, expected {'a failure' if expected else 'a pass'}"
-        if problem:
-            failed += 1
-            print(f"FAIL {name}: {problem}")
-        else:
-            passed += 1
-            print(f"PASS {name}")
+        results.append((name, problem))
     # nextpnr itself must report the hold failure of a real placed and routed case
     name = "hold_violation"
     netlist = os.path.join(BUILD, name + ".json")
@@ -111,13 +104,12 @@ def main():
             problem = "nextpnr reported no hold violation"
         elif run(check, os.path.join(BUILD, name + "_check.log")) == 0:
             problem = "the route check passed a log with a hold violation"
-    if problem:
-        failed += 1
-        print(f"FAIL {name}: {problem}")
-    else:
-        passed += 1
-        print(f"PASS {name}")
-    print(f"{passed} passed, {failed} failed")
+    results.append((name, problem))
+
+    for name, problem in results:
+        print(f"FAIL {name}: {problem}" if problem else f"PASS {name}")
+    failed = sum(1 for _, problem in results if problem)
+    print(f"{len(results) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 
