@@ -620,6 +620,41 @@ most 2 cycles in 18 are lost, leaving 133 M accesses a second, of which
 issues two lookups a dec cycle, 180 M a second, so one lane alone can use
 the whole lookup share. Staging yields to lookups.
 
+Logic budget
+------------
+
+The LFE5U-85F has 83,640 logic cells. The first routed design used 90 % of
+them and took about an hour to route, while router2 diverged at that fill.
+Release 1.1 adds definition-level decoding and may grow each lane by a
+tenth on the same device and pins, so the complete release 1.1 design is
+held to 90 % (75,300 cells) and release 1.0 with every unit built to about
+87 % (72,700 cells). A lane of 6,500 cells grows by 650, 2,600 for four lanes.
+The budget below is counted in packed logic cells of each unit placed and
+routed alone, and the whole design's packing report is checked against the
+total.
+
+==========================================  =====  ========  =========
+Unit                                        Count  Each      Total
+==========================================  =====  ========  =========
+decode lane                                 4      6,500     26,000
+inflate engine                              6      4,200     25,200
+page scheduler, reorder and staging         1      3,500     3,500
+combiner and packer                         1      2,800     2,800
+predicate unit                              4      1,175     4,700
+link receive and transmit, supervisor       1      5,000     5,000
+SRAM path, loader, lane lookup pieces       1      2,600     2,600
+register bus and stream counters            1      1,800     1,800
+reset control and reset copies              1      500       500
+top-level synchronizers                     1      300       300
+release 1.0                                                  72,400
+lane growth in release 1.1                  4      650       2,600
+release 1.1                                                  75,000
+==========================================  =====  ========  =========
+
+Area is taken from the units furthest above the requirements' estimates
+(lanes, scheduler, link and inflate engines). No function, width, rate or
+depth is cut to meet the budget.
+
 Link protocol
 -------------
 
