@@ -838,6 +838,51 @@ another domain: it stops the writers into the domain, resets both sides of
 each crossing FIFO of that domain together, and then releases the domain. A
 port into a domain in reset is not ready.
 
+Reset tree
+~~~~~~~~~~
+
+The reset controller (``reset_ctrl``, ctl domain) drives one asynchronous
+hold per domain (``sram_hold``, ``dec_hold``, ``inf_hold``, ``tx_hold``,
+``rx_hold``). In each domain one ``reset_sync`` of three stages takes the
+hold, asserts at once and releases on the domain's clock. Its last stage is
+the domain's root register. The root drives nothing but reset copies
+(``reset_copy``), one registered copy for every unit instance, and each unit
+takes its reset from its own copy only. A copy is an ``FD1S3AY`` primitive,
+because Yosys merges identical inferred registers even when they carry
+``keep``. The root's net then spans the domain once, with a whole clock
+period to reach the copies, and each unit's reset net stays inside the unit.
+
+=====  ==========================  =========================================
+Depth  Register                    Clock edges after the hold
+=====  ==========================  =========================================
+1-3    ``reset_sync`` stages       asserted at once, released on the third
+                                   edge after the hold falls
+3      root register               last stage of ``reset_sync``
+4      copy (``reset_copy``)       one edge after the root
+5      the unit's own registers    take the copy on the next edge
+=====  ==========================  =========================================
+
+A unit therefore leaves reset on the fifth edge of its clock after the hold
+falls, or the sixth when the hold falls close to an edge. Because the copy
+is synchronous, a unit enters reset only on an edge of its own clock. A
+domain whose clock is stopped (rx while the forwarded clock is missing)
+enters and leaves reset when the clock returns, and its copies are then
+high for at least three edges.
+
+A crossing FIFO has a reset input on each side, and both sides are reset
+when either domain is reset. The side in domain A takes a copy whose input
+is A's root or B's hold, synchronized into A by a ``reset_sync`` of its own:
+``reset_copy (clk_A, root_A | peer_B_in_A)``. The receive buffer's counts,
+the transmit queue's committed frames, the freed counts and the stream
+counters are not reset by a single domain. They take the card reset, which
+is the ctl domain's, through a second root per domain (the state root),
+with copies of their own.
+
+``flow/check_reset_copies.py`` reads the synthesized netlist and fails
+unless every copy (a net with the ``reset_copy`` attribute) is driven by a
+flip-flop of its own. Given the expected number of copies, it also fails
+when the count differs.
+
 ======  ======================================================================
 Domain  Outcome of a reset of this domain alone
 ======  ======================================================================

@@ -5,6 +5,9 @@ import sys
 
 CELLS = ["EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DELAYF", "IDDRX2F", "ODDRX2F", "ODDRX1F"]
 
+# flip-flops are declared on one line each in the library's flip-flop file
+FLIP_FLOPS = ["FD1S3AY"]
+
 
 def main():
     if len(sys.argv) != 2:
@@ -19,6 +22,13 @@ def main():
             print(f"ecp5_cells: {cell} not found in the installed cell library", file=sys.stderr)
             sys.exit(1)
         out.append("(* blackbox *)\n" + match.group(0))
+    text = open(f"{share}/ecp5/cells_ff.vh").read()
+    for cell in FLIP_FLOPS:
+        match = re.search(rf"^module {cell}(\(.*?\);) *(parameter [^;]*;)", text, re.M)
+        if not match:
+            print(f"ecp5_cells: {cell} not found in the installed flip-flop library", file=sys.stderr)
+            sys.exit(1)
+        out.append(f"(* blackbox *)\nmodule {cell}{match.group(1)}\n    {match.group(2)}\nendmodule")
     open(sys.argv[1], "w").write("\n\n".join(out) + "\n")
 
 

@@ -52,9 +52,48 @@ def file_checks():
     return cases
 
 
+# the reset copy check must pass primitive copies and fail copies that synthesis merged
+COPY_CASES = [
+    ("reset_copies_separate", [], 0),
+    ("reset_copies_merged", ["-D", "INFERRED"], 1),
+]
+
+
+def reset_copy_checks():
+    cells = os.path.join(BUILD, "ecp5_cells.v")
+    cases = []
+    for name, defines, expected in COPY_CASES:
+        netlist = os.path.join(BUILD, name + ".json")
+        synth = ["yosys", "-q", "-p",
+                 f"read_slang {' '.join(defines)} {cells} rtl/common/reset_copy.sv tests/flow/reset_copy_case.sv "
+                 f"--top reset_copy_case; synth_ecp5 -nowidelut -top reset_copy_case -json {netlist}"]
+        check = [sys.executable, "flow/check_reset_copies.py", netlist, "reset_copy_case", "--expect", "8"]
+        cases.append((name, [sys.executable, "flow/ecp5_cells.py", cells], synth, check, expected))
+    missing = os.path.join(BUILD, "no_such_netlist.json")
+    cases.append(("reset_copies_no_netlist", None, None,
+                  [sys.executable, "flow/check_reset_copies.py", missing, "reset_copy_case"], 1))
+    return cases
+
+
 def main():
     os.makedirs(BUILD, exist_ok=True)
     passed = failed = 0
+    for name, cells, synth, check, expected in reset_copy_checks():
+        problem = None
+        if cells and run(cells, os.path.join(BUILD, name + "_cells.log")) != 0:
+            problem = "cell list failed"
+        elif synth and run(synth, os.path.join(BUILD, name + "_synth.log")) != 0:
+            problem = "synthesis failed"
+        else:
+            code = run(check, os.path.join(BUILD, name + "_check.log"))
+            if (code != 0) != bool(expected):
+                problem = f"reset copy check exited {code}, expected {'a failure' if expected else 'a pass'}"
+        if problem:
+            failed += 1
+            print(f"FAIL {name}: {problem}")
+        else:
+            passed += 1
+            print(f"PASS {name}")
     for name, command, expected in file_checks():
         code = run(command, os.path.join(BUILD, name + "_check.log"))
         if (code != 0) != bool(expected):

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Reset copies, reset controller, register bus and stream counters, each in its own testbench."""
+
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+COMMON = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv", "rtl/common/async_fifo.sv",
+          "rtl/common/reset_sync.sv", "rtl/common/reset_copy.sv", "sim/ecp5/FD1S3AY.sv"]
+
+BENCHES = [
+    ("tb_reset_copy", []),
+]
+
+
+def run_bench(root, build, top, sources, seed):
+    """Build and run one testbench; its own pass and FAIL lines are the results."""
+    obj = build / top
+    command = ["verilator", "--binary", "--timing", "-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", "1ps/1ps", "--top-module", top, "-Mdir", str(obj), "-o", top]
+    command += [str(root / s) for s in COMMON + sources] + [str(HERE / (top + ".sv"))]
+    compiled = subprocess.run(command, capture_output=True, text=True)
+    if compiled.returncode != 0:
+        return [f"FAIL {top}_build: " + (compiled.stdout + compiled.stderr)[-2000:]]
+    try:
+        ran = subprocess.run([str(obj / top), f"+verilator+seed+{seed}"], capture_output=True, text=True,
+                             timeout=600)
+    except subprocess.TimeoutExpired:
+        return [f"FAIL {top}_run: timed out"]
+    lines = [line.strip() for line in ran.stdout.splitlines() if line.startswith(("pass ", "FAIL "))]
+    if ran.returncode != 0 or "done" not in ran.stdout.split():
+        lines.append(f"FAIL {top}_run: exit {ran.returncode}, " + (ran.stdout + ran.stderr)[-1500:])
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", default=str(HERE.parents[2]), help="source tree to test")
+    parser.add_argument("--build", default=None)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("bench", nargs="*", help="testbenches to run, all by default")
+    args = parser.parse_args()
+
+    root = Path(args.root).resolve()
+    build = Path(args.build or HERE.parents[2] / "build" / "ctrl" / "unit").resolve()
+    build.mkdir(parents=True, exist_ok=True)
+
+    passed = failed = 0
+    for top, sources in BENCHES:
+        if args.bench and top not in args.bench:
+            continue
+        for line in run_bench(root, build, top, sources, args.seed):
+            print(line)
+            if line.startswith("pass "):
+                passed += 1
+            else:
+                failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
