@@ -53,7 +53,17 @@ Each domain has its own reset synchronizer (``reset_sync``), asserted
 asynchronously and released on the domain's own clock. The ctl domain leaves
 reset when the core PLL locks and the bridge reset input is high. The reset
 controller then releases the other domains in order: sram, dec and inf
-together, then tx once the transmit PLL has locked, then rx.
+together, then tx once the transmit PLL has locked, then rx. The reset tree,
+the copies and the single-domain sequences are in the specification,
+section "Resets".
+
+Besides its root, a domain can have two more kinds of ``reset_sync``. A
+state root takes only the card reset (core PLL unlocked or bridge reset) and
+serves state that a single-domain reset keeps: credit counts, sequence
+numbers, the scan tracker and the stream counters. A peer synchronizer takes
+the hold of the domain on the other side of a crossing FIFO, so that both
+sides are reset together. The dec domain has peers of inf and sram, and the
+inf and sram domains have peers of dec.
 
 Clock crossings
 ---------------
@@ -89,11 +99,22 @@ engine-side and scheduler-side resets       inf, dec    1      cdc_sync
 training done, for the link-up frame        rx, tx      1      cdc_sync
 transmit PLL lock                           tx, ctl     1      cdc_sync
 domain resets                               ctl, all    1      reset_sync
+receive writer stop request                 ctl, rx     1      cdc_sync
+receive writer stop acknowledge             rx, ctl     1      cdc_sync
+partition flush request                     ctl, dec    1      cdc_sync
+partition flush done                        dec, ctl    1      cdc_sync
+scan start and status frame toggles         dec, ctl    2      cdc_sync
+scan row group, row count, status word      dec, ctl    80     held, toggle
 ==========================================  ==========  =====  =================
 
 A held bus is written, then held unchanged while a toggle crosses and its
 acknowledgement returns, so its bits only need to arrive within a
-destination period. The check applies the tighter Gray bound to every
-multi-bit crossing, held buses included. The status
+destination period. The scan tracker's fields are held without an
+acknowledgement. The next scan can start only after the scheduler has read
+another scan command, 15 receive buffer rows or at least 17 dec cycles
+(9 ctl cycles), while ctl captures the fields within 3 ctl cycles of the
+toggle. A status word is held until the next row group ends. The check
+applies the tighter Gray bound to every multi-bit crossing, held buses
+included. The status
 pins are driven from several domains and are not synchronized, because the
 board samples them asynchronously.

@@ -883,6 +883,53 @@ unless every copy (a net with the ``reset_copy`` attribute) is driven by a
 flip-flop of its own. Given the expected number of copies, it also fails
 when the count differs.
 
+Sequences
+~~~~~~~~~
+
+After the card reset the controller releases the domains in order: sram,
+dec and inf together 32 ctl cycles after ctl, tx 32 ctl cycles after the
+transmit PLL has locked, and rx 32 ctl cycles after tx. A single-domain
+reset is then requested by a CONTROL write (dec, inf, sram) or by the link
+supervisor (rx), each as a one-cycle pulse, and runs as a sequence of ctl
+cycles:
+
+=====================  =======================================================
+Step                   Action
+=====================  =======================================================
+stop (dec only)        The receive writer is asked to stop, and the sequence
+                       waits for its acknowledge, at most 256 cycles.
+hold                   The domain's hold is asserted for 16 cycles (dec also
+                       asserts inf's hold), so that its copies and the
+                       synchronizers of its hold in other domains are set.
+flush (dec only)       The row group in progress is closed (see below). The
+                       receive partitions are flushed while dec is held, and
+                       the sequence waits for flush done, at most 256 cycles.
+settle                 The holds are released, and the sequence waits 16
+                       cycles, by which every copy of the domain has fallen.
+restart (dec only)     The writer's stop request is dropped, and the
+                       sequence waits until both acknowledges are low, at
+                       most 256 cycles.
+=====================  =======================================================
+
+A wait that reaches its limit goes on to the next step and sets the
+sticky time-out bit of STATUS. The writer's acknowledge is missing only
+when the rx clock has stopped, and the writer cannot write then either.
+
+The controller runs one sequence at a time, so a link recovery never
+overlaps a dec flush. Requests are kept as pending flags and served in the
+order rx, dec, inf, sram. A dec sequence also clears a pending inf request,
+since it resets inf. A request for the domain whose sequence is running
+stays pending and runs once more afterwards. The CONTROL bits of dec, inf
+and sram read as 1 while their reset is pending or running.
+
+A unit's ready outputs are registers that its reset clears, so a port is not
+ready while its unit's copy is high and in the first cycle after the copy
+falls. A beat offered in that first cycle is held by its source, as every
+beat is, and moves in the second cycle or later.
+
+Outcomes
+~~~~~~~~
+
 ======  ======================================================================
 Domain  Outcome of a reset of this domain alone
 ======  ======================================================================
@@ -891,24 +938,52 @@ ctl     A full reset: every other domain is reset and released again in
         restart its link state.
 rx      The link is recovered (see below). Frames already in the receive
         buffer stay. A frame being received is lost and is seen later as a
-        sequence gap.
-dec     Every page in the scheduler, lanes, predicates and packer fails.
-        The receive partitions are flushed, and every flushed frame is added
-        to its VC's freed count. The row group in progress ends with a status
-        frame of status 9 and failed mask 15. Credit counts and sequence
-        numbers keep their values.
+        sequence gap. With the rx clock stopped, the rx units take the
+        reset when the clock returns.
+dec     Every page in the scheduler, lanes, predicates and packer fails,
+        and inf is reset with dec. The receive partitions are flushed, and
+        every flushed frame is added to its VC's freed count. Credit counts
+        and sequence numbers keep their values. Frames already committed to
+        the transmit queue are sent, and a frame half written is dropped.
+        The row group in progress ends with a status frame from ctl.
 inf     Every page held by an engine fails with status 9, and with it its
         row group.
 sram    Every page with lookups or staged bytes outstanding fails with
         status 9.
 tx      Frames in the transmit queue are lost. Transmit sequence numbers
         keep their values, so the bridge sees the gap and fails the row
-        group whose frames were lost.
+        group whose frames were lost. Only the card reset resets tx.
 ======  ======================================================================
 
-The ctl domain's reset controller and the single-domain resets from the
-CONTROL register are specified here. Only the power-on sequence is built so
-far.
+Row group at a dec reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ctl domain keeps the row group id and row count of every scan that
+starts, and a row group is in progress from its scan until its status frame
+has been committed to the transmit queue. At the end of the hold step of a
+dec reset the packer has been in reset for at least 14 ctl cycles, so this
+state is final. If a row group is in progress, ctl closes it and sends its
+status frame through the transmit link's ctl frame port:
+
+======  ======  ===============================================
+Word    Bits    Status frame of a dec reset
+======  ======  ===============================================
+0       15:0    row group id of the scan
+0       23:16   9
+0       27:24   15
+1       31:0    row count of the scan
+2       31:0    0
+3       31:0    0
+======  ======  ===============================================
+
+The frame is queued on VC 0 without waiting for the release of dec, and the
+release does not wait for it. Result frames of the failed row group that
+were committed before the reset may therefore be sent after its status
+frame, and the order between this frame and the next row group's status
+frame is free when the ctl frame port is blocked for the length of a scan.
+The bridge matches status frames by row group id. The controller holds one
+such frame at a time, so a second dec reset that closes another row group
+before the first frame has been taken replaces it.
 
 Link recovery
 -------------

@@ -55,11 +55,29 @@ module sambar_top
         .request_dec(1'b0),
         .request_inf(1'b0),
         .request_rx(1'b0),
+        .busy_sram(),
+        .busy_dec(),
+        .busy_inf(),
+        .busy_rx(),
+        .timed_out(),
         .sram_hold,
         .dec_hold,
         .inf_hold,
         .tx_hold,
-        .rx_hold
+        .rx_hold,
+        .link_stop(1'b0),
+        .writer_stop(),
+        .writer_stopped(1'b0),
+        .rxb_flush(),
+        .rxb_flush_done(1'b0),
+        .group_open(1'b0),
+        .group_id('0),
+        .group_rows('0),
+        .group_close(),
+        .abort_valid(),
+        .abort_ready(1'b1),
+        .abort_group(),
+        .abort_rows()
     );
 
     reset_sync sram_reset (.clk(clk_sram), .rst_async(sram_hold), .rst(rst_sram));
