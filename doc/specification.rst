@@ -477,7 +477,34 @@ answer_valid       in    1        lookup answers, in request order
 answer_ready       out   1
 answer_data        in    2 x 32
 answer_error       in    2        parity error of each answer
+answer_abort       in    1        every outstanding lookup is lost
+dict_valid         out   1        SRAM dictionary writes, one word per beat
+dict_ready         in    1
+dict_addr          out   19       word address
+dict_data          out   32       dictionary entry
+dict_last          out   1        last word of the dictionary page
+dict_written       in    1        the write marked last is in the SRAM
+lane_idle          out   1        no lookup outstanding and the row group's
+                                  last row has left the lane
 =================  ====  =======  ============================================
+
+The SRAM ports (lookups, answers and dictionary writes) are in place but not
+yet served. ``lookup_valid`` and ``dict_valid`` stay low and ``lane_idle``
+follows ``scan_ready``.
+
+Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
+``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
+A beat is taken from ``pg_*`` into a two-entry skid buffer whose ready is
+registered. It includes the room of the two-entry descriptor queue in the
+next cycle, so a first beat is only taken when its descriptor has a place.
+``scan_ready`` rises one cycle after the lane has drained its row group and
+falls on the handshake. Row beats pass from the 16-entry row FIFO through an
+output register.
+
+``rst`` acts on the first rising edge where it is high. From that edge on,
+every ready and valid output is low until the first edge after ``rst`` has
+fallen. A beat that moves on the first edge of a reset is lost with the
+lane's state, as is its source's, which is reset on the same edge.
 
 Rows of a lane:
 

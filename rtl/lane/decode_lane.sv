@@ -35,17 +35,34 @@ module decode_lane
     input  logic             answer_valid,
     output logic             answer_ready,
     input  logic [1:0][31:0] answer_data,
-    input  logic [1:0]       answer_error
+    input  logic [1:0]       answer_error,
+    input  logic             answer_abort,
+
+    output logic             dict_valid,
+    input  logic             dict_ready,
+    output logic [18:0]      dict_addr,
+    output logic [31:0]      dict_data,
+    output logic             dict_last,
+    input  logic             dict_written,
+
+    output logic             lane_idle
 );
 
     // the SRAM dictionary path is not served yet, so pages that need it fail with a descriptor status
     assign lookup_valid = 1'b0;
     assign lookup_addr  = '0;
     assign lookup_mask  = '0;
-    assign answer_ready = !rst;
+    assign dict_valid   = 1'b0;
+    assign dict_addr    = '0;
+    assign dict_data    = '0;
+    assign dict_last    = 1'b0;
+    assign lane_idle    = scan_ready;
+
+    always_ff @(posedge clk) answer_ready <= !rst;
 
     logic unused_ports;
-    assign unused_ports = &{1'b0, lookup_ready, answer_valid, answer_data, answer_error};
+    assign unused_ports = &{1'b0, lookup_ready, answer_valid, answer_data, answer_error, answer_abort,
+                            dict_ready, dict_written};
 
     descriptor_t desc;
     assign desc = descriptor_t'(pg_desc);
@@ -67,7 +84,7 @@ module decode_lane
     assign info_in.encoding    = desc.encoding;
     assign info_in.kind        = desc.kind;
 
-    assign pg_ready = !rst && parser_ready && info_room;
+    assign pg_ready = parser_ready;
 
     logic [4:0] row_level;
     logic [9:0] run_level;
@@ -75,13 +92,16 @@ module decode_lane
 
     // Two descriptors keep the front end a page ahead of the issuer. They move through a pair of
     // registers in order, which avoids a read multiplexer, and a new descriptor reaches the issuer
-    // a cycle later than its write.
+    // a cycle later than its write. The pair's room for the next cycle goes into the registered
+    // page readiness.
     page_info_t info_entry;
-    logic       entry_valid, info_push, info_move;
+    logic       entry_valid, info_push, info_move, entry_next, info_next;
 
-    assign info_push = pg_valid && pg_ready && pg_first;
-    assign info_move = entry_valid && (!info_valid || info_ready);
-    assign info_room = !rst && !(entry_valid && info_valid);
+    assign info_push  = pg_valid && pg_ready && pg_first;
+    assign info_move  = entry_valid && (!info_valid || info_ready);
+    assign entry_next = info_push || (entry_valid && !info_move);
+    assign info_next  = info_move || (info_valid && !info_ready);
+    assign info_room  = !(entry_next && info_next);
 
     always_ff @(posedge clk) begin
         if (info_push) info_entry <= info_in;
@@ -93,10 +113,8 @@ module decode_lane
             entry_valid <= 1'b0;
             info_valid  <= 1'b0;
         end else begin
-            if (info_push) entry_valid <= 1'b1;
-            else if (info_move) entry_valid <= 1'b0;
-            if (info_move) info_valid <= 1'b1;
-            else if (info_ready) info_valid <= 1'b0;
+            entry_valid <= entry_next;
+            info_valid  <= info_next;
         end
     end
 
@@ -123,7 +141,8 @@ module decode_lane
     lane_parser parser (
         .clk        (clk),
         .rst        (rst),
-        .in_valid   (pg_valid && info_room),
+        .in_hold    (!info_room),
+        .in_valid   (pg_valid),
         .in_ready   (parser_ready),
         .in_data    (pg_data),
         .in_bytes   (pg_bytes),
@@ -254,10 +273,10 @@ module decode_lane
     );
 
     // dictionary
-    logic [3:0][10:0] dict_address;
-    logic [1:0]       dict_write;
-    logic [3:0][31:0] dict_data;
-    logic [11:0]      dict_count;
+    logic [3:0][10:0] table_address;
+    logic [1:0]       table_write;
+    logic [3:0][31:0] table_data;
+    logic [11:0]      table_count;
     logic             field_write;
     logic [10:0]      write_base;
 
@@ -265,27 +284,27 @@ module decode_lane
     assign write_base  = field_beat.base[10:0];
 
     always_comb begin
-        for (int j = 0; j < 4; j++) dict_address[j] = field_value[j][10:0];
+        for (int j = 0; j < 4; j++) table_address[j] = field_value[j][10:0];
         if (field_write) begin
-            dict_address[0] = write_base;
-            dict_address[1] = write_base + 11'd1;
-            dict_address[2] = write_base;
-            dict_address[3] = write_base + 11'd1;
+            table_address[0] = write_base;
+            table_address[1] = write_base + 11'd1;
+            table_address[2] = write_base;
+            table_address[3] = write_base + 11'd1;
         end
-        dict_write = field_write ? field_beat.slots[1:0] : 2'b00;
+        table_write = field_write ? field_beat.slots[1:0] : 2'b00;
     end
 
     lane_dict dictionary (
         .clk        (clk),
-        .address    (dict_address),
-        .write      (dict_write),
+        .address    (table_address),
+        .write      (table_write),
         .write_data ({field_value[1], field_value[0]}),
-        .read_data  (dict_data)
+        .read_data  (table_data)
     );
 
     always_ff @(posedge clk) begin
-        if (rst) dict_count <= '0;
-        else if (field_valid && field_beat.op == OP_DICT_SET) dict_count <= field_beat.base;
+        if (rst) table_count <= '0;
+        else if (field_valid && field_beat.op == OP_DICT_SET) table_count <= field_beat.base;
     end
 
     logic             look_valid, look_overflow;
@@ -304,7 +323,7 @@ module decode_lane
                 look_overflow        <= field_overflow;
                 look_overflow_status <= field_overflow_status;
                 for (int j = 0; j < 4; j++)
-                    look_in_range[j] <= field_value[j][31:12] == '0 && field_value[j][11:0] < dict_count;
+                    look_in_range[j] <= field_value[j][31:12] == '0 && field_value[j][11:0] < table_count;
             end
         end
     end
@@ -343,7 +362,7 @@ module decode_lane
     always_ff @(posedge clk) begin
         for (int j = 0; j < 4; j++)
             if (value_beat && look_beat.slots[j])
-                beat_value[j] <= merged_failed[j] ? 32'd0 : look_beat.lookup ? dict_data[j] : look_value[j];
+                beat_value[j] <= merged_failed[j] ? 32'd0 : look_beat.lookup ? table_data[j] : look_value[j];
     end
 
     // a complete row beat is written one cycle later, once its values are in the registers
@@ -376,7 +395,7 @@ module decode_lane
     end
 
     logic [135:0] out_data;
-    logic         row_queued;
+    logic         row_queued, row_take;
 
     lane_fifo #(.WIDTH(136), .DEPTH_LOG2(4)) row_fifo (
         .clk       (clk),
@@ -385,14 +404,20 @@ module decode_lane
         .in_ready  (row_in_ready),
         .in_data   ({out_last, out_count, out_failed, beat_value}),
         .out_valid (row_queued),
-        .out_ready (row_ready),
+        .out_ready (row_take),
         .out_data  (out_data),
         .level     (row_level)
     );
 
-    assign {row_end, row_count, row_failed, row_value} = out_data;
-    assign row_valid = row_queued && !rst;
-    assign out_pop   = row_valid && row_ready;
+    // output register, so that row_valid and the row fields leave the lane from flip-flops
+    assign row_take = row_queued && (!row_valid || row_ready);
+    assign out_pop  = row_valid && row_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) row_valid <= 1'b0;
+        else if (!row_valid || row_ready) row_valid <= row_queued;
+        if (row_take) {row_end, row_count, row_failed, row_value} <= out_data;
+    end
 
     // room in the run and row FIFOs is reserved ahead, so their ready outputs go unused
     logic unused_lane;

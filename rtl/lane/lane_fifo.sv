@@ -19,8 +19,8 @@ module lane_fifo #(
     logic [DEPTH_LOG2:0] wr_ptr, rd_ptr;
 
     assign level     = wr_ptr - rd_ptr;
-    assign in_ready  = !rst && (wr_ptr[DEPTH_LOG2] == rd_ptr[DEPTH_LOG2] ||
-                                wr_ptr[DEPTH_LOG2-1:0] != rd_ptr[DEPTH_LOG2-1:0]);
+    assign in_ready  = wr_ptr[DEPTH_LOG2] == rd_ptr[DEPTH_LOG2] ||
+                       wr_ptr[DEPTH_LOG2-1:0] != rd_ptr[DEPTH_LOG2-1:0];
     assign out_valid = wr_ptr != rd_ptr;
     assign out_data  = mem[rd_ptr[DEPTH_LOG2-1:0]];
 

@@ -65,8 +65,13 @@ module lane_issue
     logic [9:0]  max_advance;
     logic [5:0]  rle_bits;
 
-    assign scan_ready   = state == S_IDLE && !rst;
+    // scan_ready is a register that follows S_IDLE a cycle late and falls on the handshake
     assign status_clear = scan_valid && scan_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) scan_ready <= 1'b0;
+        else     scan_ready <= state == S_IDLE && !status_clear;
+    end
 
     // splitter: clips each run of the page and lays it out on row beats
     split_t      split;
@@ -199,6 +204,7 @@ module lane_issue
     lane_skid #(.WIDTH($bits(run_t))) fresh_buffer (
         .clk       (clk),
         .rst       (rst),
+        .hold      (1'b0),
         .in_valid  (cut_move),
         .in_ready  (fresh_room),
         .in_data   (piece),
@@ -416,10 +422,9 @@ module lane_issue
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int i = 0; i < 3; i++) queue[i] <= '0;
-        end else begin
-            for (int i = 0; i < 3; i++) queue[i] <= shifted[i];
+        for (int i = 0; i < 3; i++) begin
+            queue[i] <= shifted[i];
+            if (rst) queue[i].valid <= 1'b0;
         end
     end
 
@@ -445,7 +450,6 @@ module lane_issue
             flush_pending <= 1'b0;
             flush_sent    <= 1'b0;
             reserved      <= '0;
-            next_row      <= '0;
             closed_valid  <= 1'b0;
         end else begin
             if (issue) note <= '0;
@@ -465,7 +469,7 @@ module lane_issue
 
             case (state)
                 S_IDLE: begin
-                    if (scan_valid) begin
+                    if (status_clear) begin
                         rows_total   <= scan_rows;
                         last_beat    <= 30'((scan_rows - 32'd1) >> 2);
                         group        <= scan_group;

@@ -2,6 +2,7 @@ module lane_parser (
     input  logic         clk,
     input  logic         rst,
 
+    input  logic         in_hold,
     input  logic         in_valid,
     output logic         in_ready,
     input  logic [127:0] in_data,
@@ -34,45 +35,29 @@ module lane_parser (
         S_START, S_PLAIN, S_INDEX, S_PASS, S_HEADER, S_SERIAL, S_SLOW, S_MULTIPLY, S_DRAIN
     } state_t;
 
-    // settings of the page whose first beat is on its way, one page at a time
-    logic        pending;
-    logic [1:0]  set_mode;
-    logic        set_msb;
-    logic [5:0]  set_width;
-    logic [31:0] set_count;
-    logic        skid_ready;
-
-    assign in_ready = skid_ready && !pending;
-
-    always_ff @(posedge clk) begin
-        if (in_valid && in_ready && in_first) begin
-            set_mode  <= in_mode;
-            set_msb   <= in_msb;
-            set_width <= in_width;
-            set_count <= in_count;
-        end
-    end
-
-    // skid buffer, next beat, current beat
-    logic         head_valid, head_first, head_last, head_take;
+    // each beat carries its page's settings, which are read when the page's first beat is current
+    logic [40:0]  head_set, next_set, cur_set;
+    logic         head_valid, head_last, head_take;
     logic [3:0]   head_status;
     logic [4:0]   head_bytes;
     logic [127:0] head_data;
-    logic         next_valid, next_first, next_last;
+    logic         next_valid, next_last;
     logic [3:0]   next_status;
     logic [4:0]   next_bytes;
     logic [127:0] next_data;
     logic         load;
 
-    lane_skid #(.WIDTH(139)) beat_skid (
+    // skid buffer, next beat, current beat
+    lane_skid #(.WIDTH(179)) beat_skid (
         .clk       (clk),
         .rst       (rst),
-        .in_valid  (in_valid && !pending),
-        .in_ready  (skid_ready),
-        .in_data   ({in_first, in_last, in_status, in_bytes, in_data}),
+        .hold      (in_hold),
+        .in_valid  (in_valid),
+        .in_ready  (in_ready),
+        .in_data   ({in_mode, in_msb, in_width, in_count, in_last, in_status, in_bytes, in_data}),
         .out_valid (head_valid),
         .out_ready (head_take),
-        .out_data  ({head_first, head_last, head_status, head_bytes, head_data})
+        .out_data  ({head_set, head_last, head_status, head_bytes, head_data})
     );
 
     assign head_take = load || !next_valid;
@@ -81,15 +66,22 @@ module lane_parser (
         if (rst) next_valid <= 1'b0;
         else if (head_take) next_valid <= head_valid;
         if (head_take && head_valid) begin
-            next_first  <= head_first;
             next_last   <= head_last;
             next_status <= head_status;
             next_bytes  <= head_bytes;
             next_data   <= head_data;
+            next_set    <= head_set;
         end
     end
 
     // current beat and page
+    logic [1:0]   set_mode;
+    logic         set_msb;
+    logic [5:0]   set_width;
+    logic [31:0]  set_count;
+
+    assign {set_mode, set_msb, set_width, set_count} = cur_set;
+
     logic         cur_valid, cur_last;
     logic [3:0]   cur_status;
     logic [4:0]   cur_bytes;
@@ -362,19 +354,14 @@ module lane_parser (
                   (state == S_PASS || state == S_HEADER || state == S_SERIAL || state == S_DRAIN));
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            pending   <= 1'b0;
-            cur_valid <= 1'b0;
-        end else begin
-            if (in_valid && in_ready && in_first) pending <= 1'b1;
-            else if (load && next_valid && next_first) pending <= 1'b0;
-            if (load) cur_valid <= next_valid;
-        end
+        if (rst) cur_valid <= 1'b0;
+        else if (load) cur_valid <= next_valid;
         if (load && next_valid) begin
             cur_last   <= next_last;
             cur_status <= next_status;
             cur_bytes  <= next_bytes;
             cur_data   <= next_data;
+            cur_set    <= next_set;
         end
         if (state == S_START && cur_valid) begin
             page_msb    <= set_msb && set_mode == 2'd0;
@@ -571,6 +558,6 @@ module lane_parser (
     end
 
     logic unused_parser;
-    assign unused_parser = &{1'b0, header[39], header[31], header[23], header[15], header[0]};
+    assign unused_parser = &{1'b0, in_first, header[39], header[31], header[23], header[15], header[0]};
 
 endmodule

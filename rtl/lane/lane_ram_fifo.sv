@@ -36,6 +36,7 @@ module lane_ram_fifo #(
     lane_skid #(.WIDTH(WIDTH)) head (
         .clk       (clk),
         .rst       (rst),
+        .hold      (1'b0),
         .in_valid  (take),
         .in_ready  (head_in_ready),
         .in_data   (ram_data),

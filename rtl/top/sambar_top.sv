@@ -258,7 +258,15 @@ module sambar_top
             .answer_valid(1'b0),
             .answer_ready(),
             .answer_data('0),
-            .answer_error('0)
+            .answer_error('0),
+            .answer_abort(1'b0),
+            .dict_valid(),
+            .dict_ready(1'b0),
+            .dict_addr(),
+            .dict_data(),
+            .dict_last(),
+            .dict_written(1'b0),
+            .lane_idle()
         );
 
         predicate_unit predicate (

@@ -34,6 +34,7 @@ module lane_tb;
     logic         answer_ready;
     logic [63:0]  answer_data = '0;
     logic [1:0]   answer_error = '0;
+    logic         dict_valid, lane_idle;
 
     decode_lane dut (
         .clk          (clk),
@@ -64,7 +65,15 @@ module lane_tb;
         .answer_valid (answer_valid),
         .answer_ready (answer_ready),
         .answer_data  (answer_data),
-        .answer_error (answer_error)
+        .answer_error (answer_error),
+        .answer_abort (1'b0),
+        .dict_valid   (dict_valid),
+        .dict_ready   (1'b0),
+        .dict_addr    (),
+        .dict_data    (),
+        .dict_last    (),
+        .dict_written (1'b0),
+        .lane_idle    (lane_idle)
     );
 
     localparam int EXACT = 0;
@@ -364,8 +373,17 @@ module lane_tb;
         if (!loaded) begin
             // nothing to drive before the case is read
         end else if (rst) begin
-            if (cycle > 0 && scan_valid && scan_ready) fail("scan accepted while rst is high");
-            if (cycle > 0 && pg_valid && pg_ready) fail("page beat accepted while rst is high");
+            // The reset acts on the first edge where rst is high, so a beat may still move on that
+            // edge. It is lost with the reset, like every beat taken before it.
+            if (in_reset_window && scan_valid && scan_ready) fail("scan accepted while rst is high");
+            if (in_reset_window && pg_valid && pg_ready) fail("page beat accepted while rst is high");
+            if (in_reset_window && (scan_ready || pg_ready || row_valid))
+                fail("scan_ready, pg_ready or row_valid high after the first edge of the reset");
+            if (!in_reset_window && scan_valid && scan_ready) begin
+                started = 1'b1;
+                scan_taken[scan_next] = 1'b1;
+                scan_next++;
+            end
             if (started && !in_reset_window) reset_drop();
             in_reset_window = 1'b1;
 
@@ -399,7 +417,7 @@ module lane_tb;
                 holding = 1'b0;
             end
 
-            if (lookup_valid) fail("SRAM lookup although every dictionary is on chip");
+            if (lookup_valid || dict_valid) fail("SRAM lookup or write although every dictionary is on chip");
 
             // scan driver
             if (scan_valid && scan_ready) begin
