@@ -552,6 +552,32 @@ pointer and moves each field by whole words, and the next shifts each field
 by its remaining 0 to 31 bits, with bytes and fields reversed for MSB-first
 pages. Each lane uses 9 block RAMs.
 
+The issuer starts a page once six words of payload are ahead of the
+extractor's pointer or the page's last word is in the payload buffer, and
+issues a beat only while four beats at the page's largest advance (512 bits
+at width 32) are ahead or the last word is in. The parser stops when the
+payload buffer holds 11 slots or the run FIFO 500 entries. Neither rule can
+hold the lane for any number of runs in a page:
+
+* Every run entry carries at least one payload byte of its own (an RLE
+  value is at least one byte, and a bit-packed run is whole bytes). An entry
+  still in the run FIFO has not been issued, so its bytes are in the parser's
+  segment stage, the payload buffer or the extractor's two-word window, at
+  most 19 slots or 304 bytes. The FIFO also holds at most three end markers
+  (the issuer's page and the two queued descriptors) and the entry of the
+  header whose payload is being copied. It therefore never holds more than
+  308 entries, and the parser never waits for run space.
+* When the parser waits for the payload buffer, at least 10 slots are ahead
+  of the extractor's read position, 1,280 bits, which covers both the
+  six-word start and the four-beat issue rule. When it waits for page beats,
+  the next beat or the page's last beat, and with it the page's end, arrives
+  from the scheduler without any action of the lane.
+
+The lane's testbench fails a case whose run FIFO ever holds more than 308
+entries. Pages of 4,000 runs at widths 1, 6 and 32 (RLE runs of one value,
+and RLE runs of one to three values alternating with 8-value bit-packed
+runs) reach 199 entries with stalls on both streams.
+
 ``page_scheduler`` (dec domain) issues each scan command it reads from VC 0
 once every lane and the combiner are ready for it (``scan_valid``,
 ``scan``, ``scan_ready``), and hands each column's pages to its lane in page

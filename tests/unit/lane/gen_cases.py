@@ -242,6 +242,25 @@ def long_header_groups(rng):
     return groups
 
 
+def many_run_groups(rng):
+    # thousands of runs in one page, far more than the run FIFO holds, so that the parser stalls on
+    # the payload buffer or the run FIFO while the issuer works through the page
+    groups = []
+    for width in (1, 6, 32):
+        top = (1 << width) - 1
+        runs = []
+        for step in range(2000):
+            runs.append(("rle", 1 + step % 3, rng.randint(0, top), None))
+            runs.append(("packed", random_values(rng, width, 8), None))
+        page, values = hybrid_page(f"alternating_width{width}", runs, width)
+        groups.append(single_page_group(f"alternating_width{width}", 500 + width, page, values))
+
+        runs = [("rle", 1, value, None) for value in random_values(rng, width, 4000)]
+        page, values = hybrid_page(f"single_value_runs_width{width}", runs, width)
+        groups.append(single_page_group(f"single_values_width{width}", 540 + width, page, values))
+    return groups
+
+
 def empty_page_groups(rng):
     groups = []
     values = random_values(rng, 9, 50)
@@ -678,6 +697,7 @@ def main():
         "rle_single_values": rle_one_groups(random.Random(4)),
         "runs_32bit": runs_32bit(random.Random(5)),
         "long_headers": long_header_groups(random.Random(6)),
+        "many_runs": many_run_groups(random.Random(14)),
         "empty_pages": empty_page_groups(random.Random(7)),
         "empty_page_after_rows": empty_last_groups(random.Random(13)),
         "pyarrow_pages": pyarrow_groups(),

@@ -109,6 +109,9 @@ module lane_tb;
     longint reset_at = -1;
     int     reset_len = 6;
     int     idle_limit = 20000;
+    // the specification's bound on run FIFO entries
+    int     run_limit = 308;
+    int     run_most = 0;
     longint cycle_limit = 5000000;
 
     int     errors = 0;
@@ -445,6 +448,11 @@ module lane_tb;
 
         row_ready <= next_random(row_random) % 100 >= 32'(row_gap);
 
+        if (!rst && int'(dut.run_level) > run_most) begin
+            run_most = int'(dut.run_level);
+            if (run_most > run_limit) fail($sformatf("run FIFO holds %0d entries, above %0d", run_most, run_limit));
+        end
+
         if (loaded && cycle - last_progress > idle_limit) begin
             fail($sformatf("no beat moved for %0d cycles, output at row %0d of row group %0d %s, input at byte %0d of page %0d %s",
                            idle_limit, monitor_row, monitor_group,
@@ -470,6 +478,7 @@ module lane_tb;
         if (drive_page < num_pages)
             fail($sformatf("page %0d %s of %s not taken", drive_page, page_label[drive_page],
                            group_label[page_group[drive_page]]));
+        $display("RUNS most %0d", run_most);
         $display("SUMMARY groups %0d ok %0d failed %0d dropped %0d errors %0d cycles %0d",
                  num_groups, groups_ok, groups_failed, groups_dropped, errors, cycle);
         if (errors == 0 && groups_failed == 0) $display("RESULT PASS");
@@ -488,6 +497,7 @@ module lane_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("reset_at=%d", reset_at));
         void'($value$plusargs("reset_len=%d", reset_len));
+        void'($value$plusargs("run_limit=%d", run_limit));
         void'($value$plusargs("idle_limit=%d", idle_limit));
         load_case();
         scan_random = 32'h0BAD_5EED ^ 32'(seed);

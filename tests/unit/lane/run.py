@@ -28,6 +28,8 @@ CASES = [
     ("runs_32bit", "runs_32bit", {}),
     ("long_headers", "long_headers", {"rate": 1}),
     ("long_headers_stalls", "long_headers", dict(STALLS, seed=4)),
+    ("many_runs", "many_runs", {}),
+    ("many_runs_stalls", "many_runs", dict(STALLS, seed=11)),
     ("empty_pages", "empty_pages", {}),
     ("empty_pages_stalls", "empty_pages", dict(STALLS, seed=5)),
     ("empty_page_after_rows", "empty_page_after_rows", {}),

@@ -20,8 +20,9 @@ The runner builds in `build/unit_lane/`, runs three cases at a time, prints one 
 | Scan | a scan is not taken before the previous row group's end beat has moved |
 | Hold | a stalled row beat keeps its count, end, failed bits and good values until it moves |
 | SRAM | `lookup_valid` never rises, since every dictionary in these cases is on chip (`answer_valid` is held low) |
-| Reset | no scan or page beat moves on an edge where `rst` is high, and the next scan is offered in the first cycle after the reset. The reset cases offer beats during the initial reset too, the other cases only after it. |
+| Reset | from the second edge of a reset on, `scan_ready`, `pg_ready` and `row_valid` are low and no beat moves. A beat that moves on the first edge is lost with the reset. The next scan is offered in the first cycle after the reset. The reset cases offer beats during the initial reset too, the other cases only after it. |
 | Progress | a case fails when no beat moves for 20,000 cycles, or when a page is left untaken |
+| Run FIFO | the run FIFO never holds more than 308 entries, the bound of the specification (`+run_limit=N` lowers it, to show the check failing) |
 
 Rows are open (either good or failed) in these places: the values of a page that fails with a status and whose bytes arrived before the failure, the pages after a discarded page or a page index mismatch, and a data page whose on-chip dictionary was too large. Values after the bytes that arrived, gap rows, rows after a chunk abort and rows at or after a bad dictionary index are expected failed.
 
@@ -47,6 +48,7 @@ A row group with a rate floor is measured in a run without stalls. Its figure is
 | `widths_lsb`, `widths_msb` | widths 1 to 32, 37 values in two pages that meet inside a row beat |
 | `hybrid_widths` | widths 1 to 32, random RLE and bit-packed runs, value count ending inside a bit-packed group whose spare values are not zero |
 | `rle_single_values` | widths 1 to 32, every value its own RLE run |
+| `many_runs` | widths 1, 6 and 32, one page each of 2,000 RLE runs of 1 to 3 values alternating with 2,000 8-value bit-packed runs, and one page each of 4,000 single-value RLE runs |
 | `runs_32bit` | width 32 RLE runs of 0xFFFFFFFF and 0x80000000, a 100,000-value RLE run (3-byte header), a PLAIN INT32 page |
 | `empty_pages` | empty pages between, before and after full pages of one row group |
 | `empty_page_after_rows` | a chunk whose last page is empty and comes after the row count is reached. The lane must take it before it ends the row group, or it lands in the next row group. |
