@@ -34,6 +34,7 @@ module lane_tb;
     logic         answer_ready;
     logic [63:0]  answer_data = '0;
     logic [1:0]   answer_error = '0;
+    logic         dict_valid, lane_idle;
 
     decode_lane dut (
         .clk          (clk),
@@ -64,7 +65,15 @@ module lane_tb;
         .answer_valid (answer_valid),
         .answer_ready (answer_ready),
         .answer_data  (answer_data),
-        .answer_error (answer_error)
+        .answer_error (answer_error),
+        .answer_abort (1'b0),
+        .dict_valid   (dict_valid),
+        .dict_ready   (1'b0),
+        .dict_addr    (),
+        .dict_data    (),
+        .dict_last    (),
+        .dict_written (1'b0),
+        .lane_idle    (lane_idle)
     );
 
     localparam int EXACT = 0;
@@ -100,6 +109,9 @@ module lane_tb;
     longint reset_at = -1;
     int     reset_len = 6;
     int     idle_limit = 20000;
+    // the specification's bound on run FIFO entries
+    int     run_limit = 308;
+    int     run_most = 0;
     longint cycle_limit = 5000000;
 
     int     errors = 0;
@@ -364,8 +376,17 @@ module lane_tb;
         if (!loaded) begin
             // nothing to drive before the case is read
         end else if (rst) begin
-            if (cycle > 0 && scan_valid && scan_ready) fail("scan accepted while rst is high");
-            if (cycle > 0 && pg_valid && pg_ready) fail("page beat accepted while rst is high");
+            // The reset acts on the first edge where rst is high, so a beat may still move on that
+            // edge. It is lost with the reset, like every beat taken before it.
+            if (in_reset_window && scan_valid && scan_ready) fail("scan accepted while rst is high");
+            if (in_reset_window && pg_valid && pg_ready) fail("page beat accepted while rst is high");
+            if (in_reset_window && (scan_ready || pg_ready || row_valid))
+                fail("scan_ready, pg_ready or row_valid high after the first edge of the reset");
+            if (!in_reset_window && scan_valid && scan_ready) begin
+                started = 1'b1;
+                scan_taken[scan_next] = 1'b1;
+                scan_next++;
+            end
             if (started && !in_reset_window) reset_drop();
             in_reset_window = 1'b1;
 
@@ -399,7 +420,7 @@ module lane_tb;
                 holding = 1'b0;
             end
 
-            if (lookup_valid) fail("SRAM lookup although every dictionary is on chip");
+            if (lookup_valid || dict_valid) fail("SRAM lookup or write although every dictionary is on chip");
 
             // scan driver
             if (scan_valid && scan_ready) begin
@@ -427,6 +448,11 @@ module lane_tb;
 
         row_ready <= next_random(row_random) % 100 >= 32'(row_gap);
 
+        if (!rst && int'(dut.run_level) > run_most) begin
+            run_most = int'(dut.run_level);
+            if (run_most > run_limit) fail($sformatf("run FIFO holds %0d entries, above %0d", run_most, run_limit));
+        end
+
         if (loaded && cycle - last_progress > idle_limit) begin
             fail($sformatf("no beat moved for %0d cycles, output at row %0d of row group %0d %s, input at byte %0d of page %0d %s",
                            idle_limit, monitor_row, monitor_group,
@@ -452,6 +478,7 @@ module lane_tb;
         if (drive_page < num_pages)
             fail($sformatf("page %0d %s of %s not taken", drive_page, page_label[drive_page],
                            group_label[page_group[drive_page]]));
+        $display("RUNS most %0d", run_most);
         $display("SUMMARY groups %0d ok %0d failed %0d dropped %0d errors %0d cycles %0d",
                  num_groups, groups_ok, groups_failed, groups_dropped, errors, cycle);
         if (errors == 0 && groups_failed == 0) $display("RESULT PASS");
@@ -470,6 +497,7 @@ module lane_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("reset_at=%d", reset_at));
         void'($value$plusargs("reset_len=%d", reset_len));
+        void'($value$plusargs("run_limit=%d", run_limit));
         void'($value$plusargs("idle_limit=%d", idle_limit));
         load_case();
         scan_random = 32'h0BAD_5EED ^ 32'(seed);
