@@ -578,6 +578,17 @@ odd and one for the even engines, move 16 bytes every four dec cycles each,
 720 MB/s of compressed input in all, above the 450 MB/s that the engines can
 emit even on stored deflate blocks.
 
+Scheduler boundaries. Every port of the scheduler is registered on its own
+side. Each lane is fed from a FIFO of 16 beats in distributed RAM behind an
+output register, and the lane's ``pg_ready`` reaches only that FIFO's read
+side. Body reads for a lane stop once 12 beats are held, and at most three
+more rows are then in flight, so a row never meets a full FIFO. A slot
+release reaches the receive buffer a cycle after it is decided, and the
+scheduler treats the released VC as empty for that cycle, which costs one
+cycle a frame on a single busy VC (12.0 bytes a cycle for one column of
+full frames, against 12.6 with a combinational release). The engine ports'
+``in_valid`` and ``out_ready`` are registers of the port.
+
 Results. The transmit link carries one 32-bit word per 150 MHz cycle,
 600 MB/s. A full result frame is 67 words (two header words, 64 payload
 words and the trailer), of which two payload words are the result header,

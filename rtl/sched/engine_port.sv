@@ -44,15 +44,20 @@ module engine_port #(
     assign input_block = 6'(count_of(12'(input_block_gray)));
     assign feed_blocks = feed_pointer[9:4] - input_block;
     assign feed_level  = {feed_blocks, 4'd0};
-    assign feed_ready  = !dec_rst && !feed_blocks[5];
 
+    // The ready is a cycle old. The scheduler's room check keeps the fifo at least two blocks
+    // short of full, so a write on the old ready still finds room.
     always_ff @(posedge dec_clk) begin
         if (dec_rst) begin
             feed_pointer <= '0;
             feed_gray    <= '0;
-        end else if (feed_valid && feed_ready) begin
-            feed_pointer <= feed_pointer + 10'd1;
-            feed_gray    <= 10'(gray_of(12'(10'(feed_pointer + 10'd1))));
+            feed_ready   <= 1'b0;
+        end else begin
+            if (feed_valid && feed_ready) begin
+                feed_pointer <= feed_pointer + 10'd1;
+                feed_gray    <= 10'(gray_of(12'(10'(feed_pointer + 10'd1))));
+            end
+            feed_ready <= !feed_blocks[5];
         end
     end
 
@@ -99,25 +104,39 @@ module engine_port #(
         end
     end
 
-    // each page starts with two header words, the expected size and crc
+    // each page starts with two header words, the expected size and crc. The engine's valid is
+    // its own register, set from the next states of the input stage and the header count.
     logic [3:0]  status;
-    logic [1:0]  header_left;
+    logic [1:0]  header_left, header_next;
     logic [31:0] expect_size, expect_crc;
 
-    assign in_valid    = input_valid && header_left == 2'd0;
     assign in_data     = input_data[31:0];
     assign in_bytes    = input_data[34:32];
     assign in_last     = input_data[35];
     assign input_ready = header_left != 2'd0 || in_ready;
 
+    always_comb begin
+        header_next = header_left;
+        if (input_valid && input_ready) begin
+            if (header_left != 2'd0) header_next = header_left - 2'd1;
+            else if (in_last) header_next = 2'd2;
+        end
+    end
+
+    always_ff @(posedge inf_clk) begin
+        if (input_valid && input_ready) begin
+            if (header_left == 2'd2) expect_size <= input_data[31:0];
+            if (header_left == 2'd1) expect_crc  <= input_data[31:0];
+        end
+    end
+
     always_ff @(posedge inf_clk) begin
         if (inf_rst) begin
             header_left <= 2'd2;
-        end else if (input_valid && input_ready) begin
-            if (header_left == 2'd2) expect_size <= input_data[31:0];
-            if (header_left == 2'd1) expect_crc  <= input_data[31:0];
-            if (header_left != 2'd0) header_left <= header_left - 2'd1;
-            else if (in_last) header_left <= 2'd2;
+            in_valid    <= 1'b0;
+        end else begin
+            header_left <= header_next;
+            in_valid    <= header_next == 2'd0 && (!input_valid || input_ready ? input_pending : input_valid);
         end
     end
 
@@ -177,16 +196,24 @@ module engine_port #(
         end
     end
 
-    // full when the writer is a whole ring ahead, compared in gray code
-    assign out_ready = !inf_rst && result_gray != {~drain_gray_inf[4:3], drain_gray_inf[2:0]};
+    // Full when the writer is a whole ring ahead, compared in gray code. The ready is registered
+    // from the pointer after this cycle's write, against a drain pointer that can only have
+    // moved on since, so it never admits a write into a full ring.
+    logic [4:0] result_gray_next;
+
+    assign result_gray_next = out_valid && out_ready ? 5'(gray_of(12'(5'(result_pointer + 5'd1)))) : result_gray;
 
     always_ff @(posedge inf_clk) begin
         if (inf_rst) begin
             result_pointer <= '0;
             result_gray    <= '0;
-        end else if (out_valid && out_ready) begin
-            result_pointer <= result_pointer + 5'd1;
-            result_gray    <= 5'(gray_of(12'(5'(result_pointer + 5'd1))));
+            out_ready      <= 1'b0;
+        end else begin
+            if (out_valid && out_ready) begin
+                result_pointer <= result_pointer + 5'd1;
+                result_gray    <= result_gray_next;
+            end
+            out_ready <= result_gray_next != {~drain_gray_inf[4:3], drain_gray_inf[2:0]};
         end
     end
 

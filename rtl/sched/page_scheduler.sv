@@ -68,8 +68,8 @@ module page_scheduler
         .clk(inf_clk), .rst(inf_rst), .d(rst), .q(dec_down)
     );
 
-    assign dec_side_rst = rst || inf_down;
-    assign inf_side_rst = inf_rst || dec_down;
+    always_ff @(posedge clk) dec_side_rst <= rst || inf_down;
+    always_ff @(posedge inf_clk) inf_side_rst <= inf_rst || dec_down;
 
     sched_core #(.ENGINES(ENGINES)) core (
         .clk, .rst, .inf_down,

@@ -144,7 +144,7 @@ module sched_core
     // columns
     col_state_t      col_state [COLUMNS];
     logic [COLUMNS-1:0] head_valid, head_ready, head_parity, head_started, head_done;
-    logic [COLUMNS-1:0] look_valid, move_step, chunk_open, group_valid, abort_known, lane_stalled;
+    logic [COLUMNS-1:0] look_valid, move_step, chunk_open, group_valid, abort_known;
     logic [15:0]     next_index [COLUMNS];
     logic [15:0]     col_group [COLUMNS];
     logic [15:0]     abort_group [COLUMNS];
@@ -174,7 +174,7 @@ module sched_core
     logic [COLUMNS-1:0]     index_match, peek_match;
     logic [VCS-1:0]         peek_landed;
     logic [2:0]             held_vc;
-    logic [COLUMNS-1:0]     abort_start, can_load, pop, engine_beat, head_deflate, head_engine_valid;
+    logic [COLUMNS-1:0]     abort_start, pop, engine_beat, head_deflate, head_engine_valid;
     logic [3:0]             col_abort_code [COLUMNS];
     logic [3:0]             raise_code [COLUMNS];
     logic [COLUMNS-1:0]     abort_raise;
@@ -190,10 +190,19 @@ module sched_core
     logic [2:0]             assign_vc, pick_vc, picked_vc;
     logic [EBITS-1:0]       assign_engine, pick_engine, picked_engine;
 
+    // lane fifos
+    logic [COLUMNS-1:0]     push, push_first, push_last, push_engine;
+    logic [4:0]             push_bytes [COLUMNS];
+    logic [3:0]             push_status [COLUMNS];
+    logic [COLUMNS-1:0]     page_full, page_stop, page_idle;
+
+    // slot release, registered toward the receive buffer
+    logic [NUM_RX_VCS-1:0]  release_pending, slot_seen;
+
     // control channel
     sched_control control (
         .clk, .rst,
-        .slots(rxb_slots[0]),
+        .slots(5'(slot_seen[0])),
         .head_gap(rxb_head[0][24]), .head_words(rxb_head[0][23:18]),
         .read_request(control_request), .read_row(control_row),
         .read_grant(grant[0]),
@@ -326,8 +335,21 @@ module sched_core
             if (landing[v]) landing_vc = landing_vc | 4'(v);
             if (lowest[v])  late_vc    = late_vc | 4'(v);
         end
-        rxb_free_valid = early_free != '0 || late_grant != '0;
-        rxb_free_vc    = landing_last ? landing_vc : late_vc;
+    end
+
+    // The release reaches the receive buffer a cycle after its grant, so the head of the vc it
+    // releases is stale for that cycle and the vc is shown empty meanwhile.
+    always_ff @(posedge clk) begin
+        if (rst) rxb_free_valid <= 1'b0;
+        else     rxb_free_valid <= early_free != '0 || late_grant != '0;
+        rxb_free_vc <= landing_last ? landing_vc : late_vc;
+    end
+
+    always_comb begin
+        for (int v = 0; v < NUM_RX_VCS; v++) begin
+            release_pending[v] = rxb_free_valid && rxb_free_vc == 4'(v);
+            slot_seen[v]       = rxb_slots[v] != 5'd0 && !release_pending[v];
+        end
     end
 
     // column view
@@ -338,8 +360,7 @@ module sched_core
             head_deflate[c]      = page_deflate[h];
             head_engine_valid[c] = page_has_engine[h];
             head_engine[c]       = page_engine[h];
-            can_load[c]          = !pg_valid[c] || pg_ready[c];
-            pop[c]               = col_state[c] == COL_RUN && head_done[c] && pg_valid[c] && pg_ready[c];
+            pop[c]               = col_state[c] == COL_RUN && head_done[c] && page_idle[c];
         end
     end
 
@@ -401,7 +422,7 @@ module sched_core
 
             c      = 2'(i / 2);
             parity = 1'(i % 2);
-            have   = rxb_slots[i + 1] != 5'd0;
+            have   = slot_seen[i + 1];
             gap    = vc_head[i][24];
             first  = vc_head[i][17];
             e      = page_engine[i];
@@ -449,8 +470,8 @@ module sched_core
                 VC_HEADER: read_request[i + 1] = !vc_sent[i] && feed_room[e];
 
                 VC_BODY: begin
-                    read_request[i + 1] = more && (to_lane ? !lane_stalled[c] : feed_room[e]);
-                    if (vc_empty[i] && to_lane) lane_empty_beat[i] = can_load[c];
+                    read_request[i + 1] = more && (to_lane ? !page_stop[c] : feed_room[e]);
+                    if (vc_empty[i] && to_lane) lane_empty_beat[i] = !page_full[c];
                     if (!vc_empty[i] && !more && !issue_hot[i + 1] && !landing[i + 1]) free_request[i + 1] = 1'b1;
                     if (!vc_empty[i] && landing[i + 1] && landing_last && (lane_accept[i] || !to_lane))
                         early_free[i + 1] = 1'b1;
@@ -482,7 +503,7 @@ module sched_core
                                   || (grant[i + 1] && !(vc_state[i] == VC_BODY && to_lane
                                                         && more && !issue_ending[i]));
             body_start[i + 1]   = vc_state[i] == VC_NEXT && check_take[i] && to_lane
-                                  && vc_head[i][23:18] != 6'd0 && !lane_stalled[c];
+                                  && vc_head[i][23:18] != 6'd0 && !page_stop[c];
         end
 
         for (int c = 0; c < COLUMNS; c++) begin
@@ -709,7 +730,7 @@ module sched_core
         lane_drop   = '0;
         for (int i = 0; i < VCS; i++) begin
             if (lane_row[i] && !abort_start[i / 2]) begin
-                if (can_load[i / 2] && !head_done[i / 2]) lane_accept[i] = 1'b1;
+                if (!page_full[i / 2] && !head_done[i / 2]) lane_accept[i] = 1'b1;
                 else lane_drop[i] = 1'b1;
             end
         end
@@ -823,8 +844,8 @@ module sched_core
 
     always_comb begin
         for (int c = 0; c < COLUMNS; c++) begin
-            drain_open[c]  = col_state[c] == COL_RUN && !abort_start[c] && head_ready[c] && !head_done[c]
-                             && can_load[c];
+            drain_open[c]  = col_state[c] == COL_RUN && !abort_start[c] && head_valid[c] && head_ready[c] && !head_done[c]
+                             && !page_full[c];
             head_result[c] = '0;
             engine_beat[c] = 1'b0;
             for (int e = 0; e < ENGINES; e++) begin
@@ -909,7 +930,7 @@ module sched_core
                 end
 
                 case (vc_state[i])
-                    VC_IDLE: if (rxb_slots[i + 1] != 5'd0) begin
+                    VC_IDLE: if (slot_seen[i + 1]) begin
                         if (vc_discard[i]) begin
                             if (vc_head[i][24] || !vc_head[i][17]) begin
                             end else if (abort_known[c]) begin
@@ -1019,22 +1040,17 @@ module sched_core
             chunk_open   <= '0;
             group_valid  <= '0;
             abort_known  <= '0;
-            lane_stalled <= '0;
-            pg_valid     <= '0;
         end else begin
             for (int c = 0; c < COLUMNS; c++) begin
                 logic [2:0] i;
-                lane_stalled[c] <= pg_valid[c] && !pg_ready[c];
-                if (pg_valid[c] && pg_ready[c]) pg_valid[c] <= 1'b0;
-
                 // head page leaves
                 if (pop[c]) begin
                     head_done[c]    <= 1'b0;
                     head_started[c] <= 1'b0;
+                    head_ready[c]   <= 1'b0;
                     if (desc_low[c][10]) chunk_open[c] <= 1'b0;
                     if (look_valid[c]) begin
                         head_parity[c] <= !head_parity[c];
-                        head_ready[c]  <= 1'b0;
                         look_valid[c]  <= 1'b0;
                         move_step[c]   <= 1'b0;
                     end else begin
@@ -1043,7 +1059,7 @@ module sched_core
                 end
 
                 // descriptor moves from look-ahead to lane, one half a cycle
-                if (head_valid[c] && !head_ready[c] && !pg_valid[c]) begin
+                if (head_valid[c] && !head_ready[c] && page_idle[c]) begin
                     move_step[c] <= !move_step[c];
                     if (move_step[c]) head_ready[c] <= 1'b1;
                 end
@@ -1071,30 +1087,15 @@ module sched_core
                 for (int k = 0; k < 2; k++) begin
                     i = 3'(2 * c + k);
                     if (lane_accept[i]) begin
-                        pg_valid[c]     <= 1'b1;
-                        pg_bytes[c]     <= land_bytes;
-                        pg_first[c]     <= !head_started[c];
-                        pg_last[c]      <= land_last;
-                        pg_status[c]    <= ST_GOOD;
                         head_started[c] <= 1'b1;
                         if (land_last) head_done[c] <= 1'b1;
                     end
                     if (lane_empty_beat[i]) begin
-                        pg_valid[c]     <= 1'b1;
-                        pg_bytes[c]     <= 5'd0;
-                        pg_first[c]     <= 1'b1;
-                        pg_last[c]      <= 1'b1;
-                        pg_status[c]    <= ST_GOOD;
                         head_started[c] <= 1'b1;
                         head_done[c]    <= 1'b1;
                     end
                 end
                 if (engine_beat[c]) begin
-                    pg_valid[c]     <= 1'b1;
-                    pg_bytes[c]     <= {2'b00, head_result[c][34:32]};
-                    pg_first[c]     <= !head_started[c];
-                    pg_last[c]      <= head_result[c][35];
-                    pg_status[c]    <= head_result[c][39:36];
                     head_started[c] <= 1'b1;
                     if (head_result[c][35]) head_done[c] <= 1'b1;
                 end
@@ -1115,12 +1116,7 @@ module sched_core
                         next_index[c]   <= '0;
                     end
 
-                    COL_FINAL: if (can_load[c]) begin
-                        pg_valid[c]  <= 1'b1;
-                        pg_bytes[c]  <= 5'd0;
-                        pg_first[c]  <= 1'b0;
-                        pg_last[c]   <= 1'b1;
-                        pg_status[c] <= abort_status[c];
+                    COL_FINAL: if (!page_full[c]) begin
                         col_state[c] <= COL_GROUP;
                     end
 
@@ -1137,17 +1133,12 @@ module sched_core
                         end
                     end
 
-                    COL_MARK: if (!pg_valid[c]) begin
+                    COL_MARK: if (page_idle[c]) begin
                         chunk_open[c] <= 1'b0;
                         col_state[c]  <= COL_ABORT;
                     end
 
-                    COL_ABORT: if (!pg_valid[c]) begin
-                        pg_valid[c]  <= 1'b1;
-                        pg_bytes[c]  <= 5'd0;
-                        pg_first[c]  <= 1'b1;
-                        pg_last[c]   <= 1'b1;
-                        pg_status[c] <= abort_status[c];
+                    COL_ABORT: if (page_idle[c]) begin
                         col_state[c] <= COL_RUN;
                     end
 
@@ -1157,12 +1148,49 @@ module sched_core
         end
     end
 
-    // page data
-    for (genvar c = 0; c < COLUMNS; c++) begin : page_data
-        always_ff @(posedge clk) begin
-            if (lane_accept[2 * c] || lane_accept[2 * c + 1]) pg_data[c] <= rxb_rd_data;
-            else if (engine_beat[c]) pg_data[c][31:0] <= head_result[c][31:0];
+    // page beats into the lane fifos
+    always_comb begin
+        for (int c = 0; c < COLUMNS; c++) begin
+            push[c]        = 1'b0;
+            push_engine[c] = 1'b0;
+            push_bytes[c]  = land_bytes;
+            push_first[c]  = !head_started[c];
+            push_last[c]   = land_last;
+            push_status[c] = ST_GOOD;
+            if (lane_accept[2 * c] || lane_accept[2 * c + 1]) push[c] = 1'b1;
+            if (lane_empty_beat[2 * c] || lane_empty_beat[2 * c + 1]) begin
+                push[c]       = 1'b1;
+                push_bytes[c] = 5'd0;
+                push_first[c] = 1'b1;
+                push_last[c]  = 1'b1;
+            end
+            if (engine_beat[c]) begin
+                push[c]        = 1'b1;
+                push_engine[c] = 1'b1;
+                push_bytes[c]  = {2'b00, head_result[c][34:32]};
+                push_last[c]   = head_result[c][35];
+                push_status[c] = head_result[c][39:36];
+            end
+            if ((col_state[c] == COL_FINAL && !page_full[c]) || (col_state[c] == COL_ABORT && page_idle[c])) begin
+                push[c]        = 1'b1;
+                push_bytes[c]  = 5'd0;
+                push_first[c]  = col_state[c] == COL_ABORT;
+                push_last[c]   = 1'b1;
+                push_status[c] = abort_status[c];
+            end
         end
+    end
+
+    for (genvar c = 0; c < COLUMNS; c++) begin : lane_fifo
+        page_fifo #(.WIDTH(139)) fifo (
+            .clk, .rst,
+            .push(push[c]),
+            .push_beat({push_status[c], push_last[c], push_first[c], push_bytes[c], rxb_rd_data[127:32],
+                        push_engine[c] ? head_result[c][31:0] : rxb_rd_data[31:0]}),
+            .full(page_full[c]), .stop(page_stop[c]), .idle(page_idle[c]),
+            .out_valid(pg_valid[c]), .out_ready(pg_ready[c]),
+            .out_beat({pg_status[c], pg_last[c], pg_first[c], pg_bytes[c], pg_data[c]})
+        );
     end
 
     // descriptors: rows land in look_high and shift through look_low, desc_high and desc_low,
@@ -1172,14 +1200,14 @@ module sched_core
             logic load, move;
             load = (landing[2 * c + 1] && vc_state[2 * c] == VC_DESC)
                    || (landing[2 * c + 2] && vc_state[2 * c + 1] == VC_DESC);
-            move = head_valid[c] && !head_ready[c] && !pg_valid[c];
+            move = head_valid[c] && !head_ready[c] && page_idle[c];
             if (load) look_high[c] <= rxb_rd_data;
             if (load || move) look_low[c] <= look_high[c];
             if (move) begin
                 desc_high[c] <= look_low[c];
                 desc_low[c]  <= desc_high[c];
             end
-            if (col_state[c] == COL_MARK && !pg_valid[c]) begin
+            if (col_state[c] == COL_MARK && page_idle[c]) begin
                 desc_low[c][3:0]    <= KIND_ABORT;
                 desc_high[c][111:96] <= abort_group[c];
             end

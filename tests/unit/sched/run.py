@@ -13,7 +13,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 BUILD = ROOT / "build" / "sched"
 SOURCES = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv", "rtl/common/async_fifo.sv",
-           "rtl/sched/sched_control.sv", "rtl/sched/sched_core.sv", "rtl/sched/engine_port.sv",
+           "rtl/sched/sched_control.sv", "rtl/sched/page_fifo.sv", "rtl/sched/sched_core.sv", "rtl/sched/engine_port.sv",
            "rtl/sched/page_scheduler.sv", "tests/unit/sched/sched_tb.sv"]
 
 KIND_ABORT = 15
