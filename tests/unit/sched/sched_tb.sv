@@ -315,6 +315,18 @@ module sched_tb;
         end
     end
 
+    // the read stop of a lane fifo leaves room for every row in flight
+    always @(posedge clk) begin
+        if (!rst) begin
+            for (int i = 0; i < 8; i++) begin
+                if (dut.core.lane_row[i] && dut.core.page_full[i / 2]) begin
+                    $display("ERROR lane %0d row met a full fifo", i / 2);
+                    errors++;
+                end
+            end
+        end
+    end
+
     function automatic logic all_released();
         for (int v = 0; v < NUM_RX_VCS; v++) begin
             if (vc_head[v] != vc_total[v]) return 1'b0;
