@@ -174,36 +174,30 @@ module inflate_copy (
     end
 
     always_ff @(posedge clk) begin
+        distance_fail <= issue && !copy_active && head_match && head_source[15] && !wrapped;
+        if (issue) begin
+            position <= position_next[14:0];
+            if (position_next[15]) wrapped <= 1'b1;
+            if (!copy_active && head_match && above_four(head_length)) begin
+                copy_active     <= 1'b1;
+                copy_remaining  <= remaining_next;
+                copy_source     <= source_next;
+                copy_short      <= head_short;
+                copy_wait_all   <= head_close;
+                copy_wait_stage <= head_near;
+                copy_select     <= head_select;
+            end else if (copy_active) begin
+                copy_remaining <= remaining_next;
+                copy_source    <= source_next;
+                if (!above_four(copy_remaining)) copy_active <= 1'b0;
+            end
+        end
+
         if (rst) begin
             copy_active     <= 1'b0;
-            copy_remaining  <= '0;
-            copy_source     <= '0;
-            copy_short      <= 1'b0;
-            copy_wait_all   <= 1'b0;
-            copy_wait_stage <= 1'b0;
-            copy_select     <= '0;
             position        <= '0;
             wrapped         <= 1'b0;
             distance_fail   <= 1'b0;
-        end else begin
-            distance_fail <= issue && !copy_active && head_match && head_source[15] && !wrapped;
-            if (issue) begin
-                position <= position_next[14:0];
-                if (position_next[15]) wrapped <= 1'b1;
-                if (!copy_active && head_match && above_four(head_length)) begin
-                    copy_active     <= 1'b1;
-                    copy_remaining  <= remaining_next;
-                    copy_source     <= source_next;
-                    copy_short      <= head_short;
-                    copy_wait_all   <= head_close;
-                    copy_wait_stage <= head_near;
-                    copy_select     <= head_select;
-                end else if (copy_active) begin
-                    copy_remaining <= remaining_next;
-                    copy_source    <= source_next;
-                    if (!above_four(copy_remaining)) copy_active <= 1'b0;
-                end
-            end
         end
     end
 
@@ -216,9 +210,7 @@ module inflate_copy (
     logic [3:0][1:0] fetch_select;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            fetch_valid <= 1'b0;
-        end else if (advance) begin
+        if (advance) begin
             fetch_valid    <= issue;
             fetch_bytes    <= group_bytes;
             fetch_kind     <= group_kind;
@@ -227,6 +219,7 @@ module inflate_copy (
             fetch_end_row  <= position_next[14:2];
             fetch_select   <= group_select;
         end
+        if (rst) fetch_valid <= 1'b0;
     end
 
     // write stage, two cycles after the read was issued
@@ -240,9 +233,7 @@ module inflate_copy (
     logic [3:0][7:0] read_data;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            stage_valid <= 1'b0;
-        end else if (advance) begin
+        if (advance) begin
             stage_valid    <= fetch_valid;
             stage_bytes    <= fetch_bytes;
             stage_kind     <= fetch_kind;
@@ -252,6 +243,7 @@ module inflate_copy (
             stage_select   <= fetch_select;
             stage_read     <= read_data;
         end
+        if (rst) stage_valid <= 1'b0;
     end
 
     // the word being filled, which also holds the last byte written to each bank

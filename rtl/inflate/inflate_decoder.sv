@@ -76,7 +76,7 @@ module inflate_decoder (
 
     always_comb begin
         in_ready = 1'b0;
-        if (!rst && !input_done) begin
+        if (!input_done) begin
             if (draining) in_ready = 1'b1;
             else if (!finished) in_ready = buffer_bytes <= 4'd4;
         end
@@ -764,26 +764,24 @@ module inflate_decoder (
     assign overrun = overrun_check && !overrun_bytes[3] && overrun_consumed > {overrun_bytes[2:0], 3'd0};
 
     always_ff @(posedge clk) begin
+        stale <= step && byte_mode && byte_take != 3'd0;
+        if (refill && in_last) input_done <= 1'b1;
+        input_settled <= input_done;
+        enough <= enough_next;
+        if (!draining) begin
+            buffer       <= buffer_next;
+            peek         <= peek_next;
+            bit_offset   <= offset_next;
+            buffer_bytes <= bytes_next;
+        end
+
         if (rst) begin
-            buffer       <= '0;
             buffer_bytes <= '0;
             bit_offset   <= '0;
-            peek         <= '0;
             input_done   <= 1'b0;
             input_settled <= 1'b0;
             enough       <= 1'b0;
             stale        <= 1'b0;
-        end else begin
-            stale <= step && byte_mode && byte_take != 3'd0;
-            if (refill && in_last) input_done <= 1'b1;
-            input_settled <= input_done;
-            enough <= enough_next;
-            if (!draining) begin
-                buffer       <= buffer_next;
-                peek         <= peek_next;
-                bit_offset   <= offset_next;
-                buffer_bytes <= bytes_next;
-            end
         end
     end
 
@@ -874,227 +872,50 @@ module inflate_decoder (
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            state            <= HEADER;
-            draining         <= 1'b0;
-            finished         <= 1'b0;
-            fail_pending     <= 1'b0;
-            failed           <= 1'b0;
-            final_block      <= 1'b0;
-            fixed_mode       <= 1'b0;
-            pend             <= PEND_NONE;
-            pend_lit_addr    <= '0;
-            pend_lit_high    <= 1'b0;
-            want_dist        <= 1'b0;
-            match_length     <= '0;
-            lit_limit        <= '0;
-            lit_split        <= '0;
-            len_offset       <= '0;
-            dist_limit       <= '0;
-            dist_offset      <= '0;
-            lit_count_valid  <= '0;
-            len_count_valid  <= '0;
-            dist_count_valid <= '0;
-            bump_valid       <= 1'b0;
-            bump_place       <= 1'b0;
-            bump_table       <= TABLE_LIT;
-            bump_index       <= '0;
-            bump_entry       <= '0;
-            fill_index       <= '0;
-            entry_count      <= '0;
-            entry_index      <= '0;
-            entry_ready      <= 1'b0;
-            entry_symbol     <= '0;
-            limit_phase      <= PHASE_CODES;
-            limit_count      <= '0;
-            code_sort_length <= '0;
-            count_index      <= '0;
-            count_write_index <= '0;
-            code_sort_symbol <= '0;
-            code_sort_ready  <= 1'b0;
-            next_code        <= '0;
-            len_base         <= '0;
-            total_none       <= 1'b1;
-            total_one        <= 1'b0;
-            first_one        <= 1'b0;
-            code_index       <= '0;
-            code_last        <= '0;
-            len_total        <= '0;
-            all_room         <= '0;
-            length_index     <= '0;
-            lengths_room     <= '0;
-            previous_length  <= '0;
-            repeat_count     <= '0;
-            has_end          <= 1'b0;
-            stored_remaining <= '0;
-        end else begin
-            fail_pending <= fail || limit_fail || overrun;
-            if (fail_pending || distance_fail) failed <= 1'b1;
-            state    <= state_update;
-            draining <= state_update == DRAIN;
-            finished <= state_update == FINISHED;
+        fail_pending <= fail || limit_fail || overrun;
+        if (fail_pending || distance_fail) failed <= 1'b1;
+        state    <= state_update;
+        draining <= state_update == DRAIN;
+        finished <= state_update == FINISHED;
 
-            pend <= pend_next;
-            if (take_lit) begin
-                pend_lit_addr <= lit_addr[7:0];
-                pend_lit_high <= lit_hit[9];
-            end
+        pend <= pend_next;
+        if (take_lit) begin
+            pend_lit_addr <= lit_addr[7:0];
+            pend_lit_high <= lit_hit[9];
+        end
 
-            // delayed count increments
-            bump_valid <= 1'b0;
-            bump_place <= 1'b0;
-            if (step && state == CODE_LENGTHS && peek[2:0] != 3'd0) begin
-                bump_valid <= 1'b1;
-                bump_table <= TABLE_DIST;
-                bump_index <= 4'(peek[2:0]);
-                count_index       <= 4'(peek[2:0]);
-                count_write_index <= 4'(peek[2:0]);
-            end
-            if (record && record_length != 4'd0) begin
-                bump_valid <= 1'b1;
-                bump_place <= !length_index[8];
-                bump_index <= record_length;
-                count_index       <= record_length;
-                count_write_index <= record_length;
-                bump_entry <= length_index[7:0];
-                bump_table <= !length_index[8] ? TABLE_LIT : (length_index[7:0] < 8'(len_total)) ? TABLE_LEN : TABLE_DIST;
-            end
-            for (int l = 1; l <= 15; l++) begin
-                if (lit_count_write && count_write_index == 4'(l)) lit_count_valid[l] <= 1'b1;
-                if (len_count_write && count_write_index == 4'(l)) len_count_valid[l] <= 1'b1;
-                if (dist_count_write && count_write_index == 4'(l)) dist_count_valid[l] <= 1'b1;
-            end
+        // delayed count increments
+        bump_valid <= 1'b0;
+        bump_place <= 1'b0;
+        if (step && state == CODE_LENGTHS && peek[2:0] != 3'd0) begin
+            bump_valid <= 1'b1;
+            bump_table <= TABLE_DIST;
+            bump_index <= 4'(peek[2:0]);
+            count_index       <= 4'(peek[2:0]);
+            count_write_index <= 4'(peek[2:0]);
+        end
+        if (record && record_length != 4'd0) begin
+            bump_valid <= 1'b1;
+            bump_place <= !length_index[8];
+            bump_index <= record_length;
+            count_index       <= record_length;
+            count_write_index <= record_length;
+            bump_entry <= length_index[7:0];
+            bump_table <= !length_index[8] ? TABLE_LIT : (length_index[7:0] < 8'(len_total)) ? TABLE_LEN : TABLE_DIST;
+        end
+        for (int l = 1; l <= 15; l++) begin
+            if (lit_count_write && count_write_index == 4'(l)) lit_count_valid[l] <= 1'b1;
+            if (len_count_write && count_write_index == 4'(l)) len_count_valid[l] <= 1'b1;
+            if (dist_count_write && count_write_index == 4'(l)) dist_count_valid[l] <= 1'b1;
+        end
 
-            if (step) begin
-                case (state)
-                    HEADER: begin
-                        final_block <= peek[0];
-                        want_dist   <= 1'b0;
-                        fixed_mode  <= peek[2:1] == 2'd1;
-                        fill_index  <= '0;
-                        limit_phase <= PHASE_LIT;
-                        limit_count <= 5'd0;
-                        next_code   <= '0;
-                        len_base    <= '0;
-                        total_none  <= 1'b1;
-                        total_one   <= 1'b0;
-                    end
-
-                    STORED_LENGTH: stored_remaining <= peek;
-
-                    STORED_COPY: if (buffer_bytes != 4'd0) stored_remaining <= stored_remaining - 16'(stored_take);
-
-                    DYNAMIC_HEADER: begin
-                        len_total        <= 6'(peek[4:0]) + 6'd1;
-                        all_room         <= 10'(peek[4:0]) + 10'(peek[9:5]) + 10'd255;
-                        code_last        <= 5'(peek[13:10]) + 5'd3;
-                        code_index       <= '0;
-                        dist_count_valid <= '0;
-                    end
-
-                    CODE_LENGTHS: begin
-                        code_index <= code_index + 5'd1;
-                        if (code_index == code_last) begin
-                            limit_phase <= PHASE_CODES;
-                            limit_count <= 5'd0;
-                        end
-                    end
-
-                    LIMITS: begin
-                        fill_index <= fill_index + 5'd1;
-                        if (limit_phase == PHASE_CODES && code_index != 5'd19) code_index <= code_index + 5'd1;
-                        if (limit_count >= 5'd2) begin
-                            for (int l = 1; l <= 15; l++) begin
-                                if (limit_length == 4'(l)) begin
-                                    if (limit_phase == PHASE_LIT) begin
-                                        lit_limit[l]  <= step_limit[15:0];
-                                        lit_split[l]  <= step_split;
-                                        len_offset[l] <= len_base - step_split[4:0];
-                                    end else begin
-                                        dist_limit[l]  <= step_limit[15:0];
-                                        dist_offset[l] <= len_base - next_code[4:0];
-                                    end
-                                end
-                            end
-                            if (limit_length == 4'd1) first_one <= step_single;
-                            len_base    <= len_base + step_len[4:0];
-                            next_code   <= {step_limit[15:0], 1'b0};
-                            total_none  <= step_total_none;
-                            total_one   <= step_total_one;
-                        end
-                        limit_count       <= limit_count + 5'd1;
-                        count_index       <= (limit_following == 5'd16) ? 4'd1 : limit_following[3:0];
-                        count_write_index <= 4'(limit_following - 5'd1);
-                        if (limit_count == 5'd16) begin
-                            limit_count     <= 5'd2;
-                            next_code       <= '0;
-                            len_base        <= '0;
-                            total_none      <= 1'b1;
-                            total_one       <= 1'b0;
-                            if (limit_phase == PHASE_LIT) limit_phase <= PHASE_DIST;
-                            code_index      <= '0;
-                            code_sort_ready <= 1'b0;
-                            entry_index     <= '0;
-                            entry_ready     <= 1'b0;
-                        end
-                    end
-
-                    SORT_CODES: begin
-                        code_sort_length  <= code_lengths[code_index];
-                        count_index       <= 4'(code_lengths[code_index]);
-                        count_write_index <= 4'(code_lengths[code_index]);
-                        code_sort_symbol <= code_index;
-                        code_sort_ready  <= 1'b1;
-                        if (code_index != 5'd18) code_index <= code_index + 5'd1;
-                        if (code_sort_ready && code_sort_symbol == 5'd18) begin
-                            lit_count_valid  <= '0;
-                            len_count_valid  <= '0;
-                            dist_count_valid <= '0;
-                            entry_count      <= '0;
-                            length_index     <= '0;
-                            lengths_room     <= all_room;
-                            previous_length  <= '0;
-                            has_end          <= 1'b0;
-                        end
-                    end
-
-                    LENGTHS: begin
-                        if (pend != PEND_NONE && dist_symbol == 5'd16) repeat_count <= run_length[7:0];
-                        if (zero_run) previous_length <= 4'd0;
-                    end
-
-                    REPEAT: repeat_count <= repeat_count - 8'd1;
-
-                    SORT: begin
-                        entry_symbol      <= entries[entry_index][9:4];
-                        count_index       <= entries[entry_index][3:0];
-                        count_write_index <= entries[entry_index][3:0];
-                        entry_ready <= 1'b1;
-                        if (entry_index != entry_count) entry_index <= entry_index + 6'd1;
-                    end
-
-                    SYMBOLS: begin
-                        if (pend == PEND_LENGTH) begin
-                            match_length <= length_base + 9'(low_bits(peek, 4'(length_extra)));
-                            if (length_extra != 3'd0) want_dist <= 1'b1;
-                        end
-                        if (pend == PEND_DIST && dist_extra != 4'd0) want_dist <= 1'b0;
-                    end
-
-                    default: ;
-                endcase
-
-                if (record && record_length != 4'd0 && length_index[8]) entry_count <= entry_count + 6'd1;
-                if (record || zero_run) begin
-                    length_index      <= length_index + run_length;
-                    lengths_room      <= lengths_room - 10'(run_length);
-                end
-                if (record) begin
-                    previous_length   <= record_length;
-                    if (record_length != 4'd0 && length_index == 9'd256) has_end <= 1'b1;
-                end
-
-                if (lengths_done) begin
+        if (step) begin
+            case (state)
+                HEADER: begin
+                    final_block <= peek[0];
+                    want_dist   <= 1'b0;
+                    fixed_mode  <= peek[2:1] == 2'd1;
+                    fill_index  <= '0;
                     limit_phase <= PHASE_LIT;
                     limit_count <= 5'd0;
                     next_code   <= '0;
@@ -1102,23 +923,160 @@ module inflate_decoder (
                     total_none  <= 1'b1;
                     total_one   <= 1'b0;
                 end
+
+                STORED_LENGTH: stored_remaining <= peek;
+
+                STORED_COPY: if (buffer_bytes != 4'd0) stored_remaining <= stored_remaining - 16'(stored_take);
+
+                DYNAMIC_HEADER: begin
+                    len_total        <= 6'(peek[4:0]) + 6'd1;
+                    all_room         <= 10'(peek[4:0]) + 10'(peek[9:5]) + 10'd255;
+                    code_last        <= 5'(peek[13:10]) + 5'd3;
+                    code_index       <= '0;
+                    dist_count_valid <= '0;
+                end
+
+                CODE_LENGTHS: begin
+                    code_index <= code_index + 5'd1;
+                    if (code_index == code_last) begin
+                        limit_phase <= PHASE_CODES;
+                        limit_count <= 5'd0;
+                    end
+                end
+
+                LIMITS: begin
+                    fill_index <= fill_index + 5'd1;
+                    if (limit_phase == PHASE_CODES && code_index != 5'd19) code_index <= code_index + 5'd1;
+                    if (limit_count >= 5'd2) begin
+                        for (int l = 1; l <= 15; l++) begin
+                            if (limit_length == 4'(l)) begin
+                                if (limit_phase == PHASE_LIT) begin
+                                    lit_limit[l]  <= step_limit[15:0];
+                                    lit_split[l]  <= step_split;
+                                    len_offset[l] <= len_base - step_split[4:0];
+                                end else begin
+                                    dist_limit[l]  <= step_limit[15:0];
+                                    dist_offset[l] <= len_base - next_code[4:0];
+                                end
+                            end
+                        end
+                        if (limit_length == 4'd1) first_one <= step_single;
+                        len_base    <= len_base + step_len[4:0];
+                        next_code   <= {step_limit[15:0], 1'b0};
+                        total_none  <= step_total_none;
+                        total_one   <= step_total_one;
+                    end
+                    limit_count       <= limit_count + 5'd1;
+                    count_index       <= (limit_following == 5'd16) ? 4'd1 : limit_following[3:0];
+                    count_write_index <= 4'(limit_following - 5'd1);
+                    if (limit_count == 5'd16) begin
+                        limit_count     <= 5'd2;
+                        next_code       <= '0;
+                        len_base        <= '0;
+                        total_none      <= 1'b1;
+                        total_one       <= 1'b0;
+                        if (limit_phase == PHASE_LIT) limit_phase <= PHASE_DIST;
+                        code_index      <= '0;
+                        code_sort_ready <= 1'b0;
+                        entry_index     <= '0;
+                        entry_ready     <= 1'b0;
+                    end
+                end
+
+                SORT_CODES: begin
+                    code_sort_length  <= code_lengths[code_index];
+                    count_index       <= 4'(code_lengths[code_index]);
+                    count_write_index <= 4'(code_lengths[code_index]);
+                    code_sort_symbol <= code_index;
+                    code_sort_ready  <= 1'b1;
+                    if (code_index != 5'd18) code_index <= code_index + 5'd1;
+                    if (code_sort_ready && code_sort_symbol == 5'd18) begin
+                        lit_count_valid  <= '0;
+                        len_count_valid  <= '0;
+                        dist_count_valid <= '0;
+                        entry_count      <= '0;
+                        length_index     <= '0;
+                        lengths_room     <= all_room;
+                        previous_length  <= '0;
+                        has_end          <= 1'b0;
+                    end
+                end
+
+                LENGTHS: begin
+                    if (pend != PEND_NONE && dist_symbol == 5'd16) repeat_count <= run_length[7:0];
+                    if (zero_run) previous_length <= 4'd0;
+                end
+
+                REPEAT: repeat_count <= repeat_count - 8'd1;
+
+                SORT: begin
+                    entry_symbol      <= entries[entry_index][9:4];
+                    count_index       <= entries[entry_index][3:0];
+                    count_write_index <= entries[entry_index][3:0];
+                    entry_ready <= 1'b1;
+                    if (entry_index != entry_count) entry_index <= entry_index + 6'd1;
+                end
+
+                SYMBOLS: begin
+                    if (pend == PEND_LENGTH) begin
+                        match_length <= length_base + 9'(low_bits(peek, 4'(length_extra)));
+                        if (length_extra != 3'd0) want_dist <= 1'b1;
+                    end
+                    if (pend == PEND_DIST && dist_extra != 4'd0) want_dist <= 1'b0;
+                end
+
+                default: ;
+            endcase
+
+            if (record && record_length != 4'd0 && length_index[8]) entry_count <= entry_count + 6'd1;
+            if (record || zero_run) begin
+                length_index      <= length_index + run_length;
+                lengths_room      <= lengths_room - 10'(run_length);
+            end
+            if (record) begin
+                previous_length   <= record_length;
+                if (record_length != 4'd0 && length_index == 9'd256) has_end <= 1'b1;
             end
 
+            if (lengths_done) begin
+                limit_phase <= PHASE_LIT;
+                limit_count <= 5'd0;
+                next_code   <= '0;
+                len_base    <= '0;
+                total_none  <= 1'b1;
+                total_one   <= 1'b0;
+            end
+        end
+
+
+        if (rst) begin
+            state            <= HEADER;
+            draining         <= 1'b0;
+            finished         <= 1'b0;
+            fail_pending     <= 1'b0;
+            failed           <= 1'b0;
+            pend             <= PEND_NONE;
+            lit_count_valid  <= '0;
+            len_count_valid  <= '0;
+            dist_count_valid <= '0;
+            bump_valid       <= 1'b0;
+            bump_place       <= 1'b0;
+            entry_ready      <= 1'b0;
+            limit_phase      <= PHASE_CODES;
+            limit_count      <= '0;
+            code_sort_ready  <= 1'b0;
         end
     end
 
     // command register
     always_ff @(posedge clk) begin
+        cmd_valid  <= push;
+        cmd_match  <= push_match;
+        cmd_length <= push_length;
+        cmd_data   <= push_data;
+
         if (rst) begin
             cmd_valid  <= 1'b0;
-            cmd_match  <= 1'b0;
-            cmd_length <= '0;
-            cmd_data   <= '0;
-        end else begin
-            cmd_valid  <= push;
-            cmd_match  <= push_match;
-            cmd_length <= push_length;
-            cmd_data   <= push_data;
         end
     end
 

@@ -20,13 +20,60 @@ module inflate_engine
     output logic [31:0] out_size
 );
 
-    typedef enum logic [1:0] {RUN, TAIL, LAST} finish_t;
+    typedef enum logic [1:0] {RUN, TAIL, LAST, SENT} finish_t;
 
     finish_t finish;
     logic    page_clear;
     logic    engine_rst;
 
     assign engine_rst = rst || page_clear;
+
+    // input skid buffer
+    // in_ready is a register, so a beat may arrive after the buffer has started to fill, and
+    // the spare entry holds it. The buffer closes after a page's last beat until the page's
+    // last output beat has moved.
+    logic        accept;
+    logic        feed_valid, feed_ready, feed_take;
+    logic [35:0] feed_word, spare_word;
+    logic        spare_valid;
+    logic        input_closed;
+    logic        feed_valid_next, spare_valid_next, closed_next;
+
+    assign accept    = in_valid && in_ready;
+    assign feed_take = feed_valid && feed_ready;
+
+    always_comb begin
+        feed_valid_next  = feed_valid;
+        spare_valid_next = spare_valid;
+        if (feed_take) begin
+            feed_valid_next  = spare_valid || accept;
+            spare_valid_next = spare_valid && accept;
+        end else if (accept) begin
+            feed_valid_next  = 1'b1;
+            spare_valid_next = feed_valid;
+        end
+        closed_next = (input_closed || accept && in_last) && !page_clear;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            feed_valid   <= 1'b0;
+            spare_valid  <= 1'b0;
+            input_closed <= 1'b0;
+            in_ready     <= 1'b0;
+        end else begin
+            feed_valid   <= feed_valid_next;
+            spare_valid  <= spare_valid_next;
+            input_closed <= closed_next;
+            in_ready     <= !spare_valid_next && !closed_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (feed_take) feed_word <= spare_valid ? spare_word : {in_last, in_bytes, in_data};
+        else if (accept && !feed_valid) feed_word <= {in_last, in_bytes, in_data};
+        if (accept && (feed_valid && !feed_take || spare_valid)) spare_word <= {in_last, in_bytes, in_data};
+    end
 
     logic        cmd_valid, cmd_match, cmd_hold;
     logic [8:0]  cmd_length;
@@ -36,8 +83,8 @@ module inflate_engine
 
     inflate_decoder decoder (
         .clk(clk), .rst(engine_rst),
-        .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data),
-        .in_bytes(in_bytes), .in_last(in_last),
+        .in_valid(feed_valid), .in_ready(feed_ready), .in_data(feed_word[31:0]),
+        .in_bytes(feed_word[34:32]), .in_last(feed_word[35]),
         .cmd_valid(cmd_valid), .cmd_match(cmd_match), .cmd_length(cmd_length),
         .cmd_data(cmd_data), .cmd_hold(cmd_hold), .distance_fail(distance_fail),
         .done(decode_done), .failed(decode_failed)
@@ -45,6 +92,8 @@ module inflate_engine
 
     logic        word_valid;
     logic [31:0] word;
+    logic        room;
+    logic        out_take;
     logic        copy_idle;
     logic [23:0] tail_data;
     logic [1:0]  tail_count;
@@ -54,7 +103,7 @@ module inflate_engine
         .clk(clk), .rst(engine_rst),
         .cmd_valid(cmd_valid), .cmd_match(cmd_match), .cmd_length(cmd_length),
         .cmd_data(cmd_data), .cmd_hold(cmd_hold), .distance_fail(distance_fail),
-        .out_ready(out_ready), .word_valid(word_valid), .word(word),
+        .out_ready(room), .word_valid(word_valid), .word(word),
         .idle(copy_idle), .tail_data(tail_data), .tail_count(tail_count),
         .byte_count(byte_count)
     );
@@ -93,51 +142,91 @@ module inflate_engine
     end
 
     always_ff @(posedge clk) begin
+        crc_pending   <= word_valid && room;
+        crc_byte_step <= 1'b0;
+        crc_word      <= word;
+        if (crc_pending) crc_inverted <= ~(crc32_word(crc_feed) ^ crc_carry);
+
+        case (finish)
+            RUN: if (decode_done && copy_idle && !cmd_valid && !crc_pending && !word_valid) begin
+                finish    <= TAIL;
+                crc_index <= '0;
+            end
+
+            // the last partial word goes through the crc a byte a cycle
+            TAIL: begin
+                if (crc_index == tail_count) begin
+                    finish <= LAST;
+                end else begin
+                    crc_pending   <= 1'b1;
+                    crc_byte_step <= 1'b1;
+                    crc_word      <= {tail_data[8*crc_index +: 8], 24'd0};
+                    crc_index     <= crc_index + 2'd1;
+                end
+            end
+
+            LAST: if (last_valid && room) finish <= SENT;
+
+            SENT: if (out_take && out_last) page_clear <= 1'b1;
+
+            default: ;
+        endcase
+
         if (engine_rst) begin
             crc_pending   <= 1'b0;
-            crc_byte_step <= 1'b0;
-            crc_word      <= '0;
             crc_inverted  <= '0;
-            crc_index     <= '0;
             finish        <= RUN;
             page_clear    <= 1'b0;
-        end else begin
-            crc_pending   <= word_valid && out_ready;
-            crc_byte_step <= 1'b0;
-            crc_word      <= word;
-            if (crc_pending) crc_inverted <= ~(crc32_word(crc_feed) ^ crc_carry);
-
-            case (finish)
-                RUN: if (decode_done && copy_idle && !cmd_valid && !crc_pending && !word_valid) begin
-                    finish    <= TAIL;
-                    crc_index <= '0;
-                end
-
-                // the last partial word goes through the crc a byte a cycle
-                TAIL: begin
-                    if (crc_index == tail_count) begin
-                        finish <= LAST;
-                    end else begin
-                        crc_pending   <= 1'b1;
-                        crc_byte_step <= 1'b1;
-                        crc_word      <= {tail_data[8*crc_index +: 8], 24'd0};
-                        crc_index     <= crc_index + 2'd1;
-                    end
-                end
-
-                LAST: if (last_valid && out_ready) page_clear <= 1'b1;
-
-                default: ;
-            endcase
         end
     end
 
-    // output beats: the packed words, then the last partial word with its status
-    assign last_valid = finish == LAST && !crc_pending && !page_clear;
-    assign out_valid  = !rst && (word_valid || last_valid);
-    assign out_last   = finish == LAST;
-    assign out_bytes  = out_last ? {1'b0, tail_count} : 3'd4;
-    assign out_data   = out_last ? {8'd0, tail_data} : word;
+    // output skid buffer
+    // The copy unit advances on room, a register, rather than on out_ready, which would reach
+    // every stage enable and window read enable of the copy unit.
+    logic        push_beat;
+    logic [35:0] push_word;
+    logic        out_spare_valid;
+    logic [35:0] out_word, out_spare_word;
+    logic        out_valid_next, out_spare_next;
+
+    assign last_valid = finish == LAST && !crc_pending;
+    assign push_beat  = (word_valid || last_valid) && room;
+    assign push_word  = last_valid ? {1'b1, 1'b0, tail_count, 8'd0, tail_data} : {1'b0, 3'd4, word};
+    assign out_take   = out_valid && out_ready;
+
+    always_comb begin
+        out_valid_next = out_valid;
+        out_spare_next = out_spare_valid;
+        if (out_take) begin
+            out_valid_next = out_spare_valid || push_beat;
+            out_spare_next = out_spare_valid && push_beat;
+        end else if (push_beat) begin
+            out_valid_next = 1'b1;
+            out_spare_next = out_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            out_valid       <= 1'b0;
+            out_spare_valid <= 1'b0;
+            room            <= 1'b0;
+        end else begin
+            out_valid       <= out_valid_next;
+            out_spare_valid <= out_spare_next;
+            room            <= !out_spare_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (out_take) out_word <= out_spare_valid ? out_spare_word : push_word;
+        else if (push_beat && !out_valid) out_word <= push_word;
+        if (push_beat && (out_valid && !out_take || out_spare_valid)) out_spare_word <= push_word;
+    end
+
+    assign out_last  = out_word[35];
+    assign out_bytes = out_word[34:32];
+    assign out_data  = out_word[31:0];
 
     // the results hold until the page is cleared, which waits for the last beat to be taken
     assign out_status = decode_failed ? ST_BAD_DEFLATE : ST_GOOD;
