@@ -55,6 +55,16 @@ reset when the core PLL locks and the bridge reset input is high. The reset
 controller then releases the other domains in order: sram, dec and inf
 together, then tx once the transmit PLL has locked, then rx.
 
+The transmit gearing (``CLKDIVF``, the ``ODDRX2F`` cells and both
+``ECLKSYNCB`` cells) is reset by two ctl registers beside the pads rather
+than by the reset controller's ``tx_hold`` itself. When ``tx_hold`` falls,
+they stop the edge clocks, release the divider and serializer resets two
+ctl cycles later and start the edge clocks three ctl cycles after that.
+The release therefore lands while no edge clock runs, and the tx clock
+starts only once the gearing is out of reset, so the tx reset synchronizer
+releases on its first edges. The crossing check bounds the two registers'
+nets like the reset controller's holds, by the tx period less 0.5 ns.
+
 Clock crossings
 ---------------
 
@@ -89,6 +99,9 @@ engine-side and scheduler-side resets       inf, dec    1      cdc_sync
 training done, for the link-up frame        rx, tx      1      cdc_sync
 transmit PLL lock                           tx, ctl     1      cdc_sync
 domain resets                               ctl, all    1      reset_sync
+transmit gearing reset and edge clock stop  ctl, tx     2      released with the
+                                                               edge clocks
+                                                               stopped
 ==========================================  ==========  =====  =================
 
 A held bus is written, then held unchanged while a toggle crosses and its

@@ -19,10 +19,10 @@ module link_tx #(
     input  logic [3:0]       credit_vc,
     input  logic [11:0]      credit,
 
+    input  logic             ctl_clk,
+    input  logic             tx_hold,
     input  logic             eclk_data,
     input  logic             eclk_clock,
-    input  logic             eclk_stop,
-    input  logic             phy_rst,
     output logic             tx_clk,
     input  logic             tx_rst,
     input  logic [8:0][11:0] rx_freed,
@@ -45,7 +45,7 @@ module link_tx #(
     );
 
     tx_phy phy (
-        .eclk_data, .eclk_clock, .eclk_stop, .phy_rst, .tx_clk,
+        .ctl_clk, .tx_hold, .eclk_data, .eclk_clock, .tx_clk,
         .tx_word, .pad_data, .pad_clock
     );
 

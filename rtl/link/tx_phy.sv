@@ -1,8 +1,8 @@
 module tx_phy (
+    input  logic        ctl_clk,
+    input  logic        tx_hold,
     input  logic        eclk_data,
     input  logic        eclk_clock,
-    input  logic        eclk_stop,
-    input  logic        phy_rst,
     output logic        tx_clk,
 
     input  logic [31:0] tx_word,
@@ -10,18 +10,38 @@ module tx_phy (
     output logic        pad_clock
 );
 
+    // gearing reset sequence: stop the edge clocks, release the divider and the
+    // serializers, start the edge clocks again. The release lands while no edge
+    // clock runs, so it needs no timing, and every gearing cell starts on the
+    // same edge. These registers sit beside the pads instead of at the reset
+    // controller, which keeps the ctl to tx route short.
+    logic [2:0] gearing_step;
+    logic       gearing_reset, gearing_stop;
+
+    always_ff @(posedge ctl_clk or posedge tx_hold) begin
+        if (tx_hold) begin
+            gearing_step  <= '0;
+            gearing_reset <= 1'b1;
+            gearing_stop  <= 1'b0;
+        end else begin
+            if (gearing_step != 3'd7) gearing_step <= gearing_step + 1'b1;
+            gearing_stop  <= gearing_step != 3'd0 && gearing_step < 3'd6;
+            gearing_reset <= gearing_step < 3'd3;
+        end
+    end
+
     logic edge_data, edge_clock;
 
-    ECLKSYNCB data_edge (.ECLKI(eclk_data), .STOP(eclk_stop), .ECLKO(edge_data));
-    ECLKSYNCB clock_edge (.ECLKI(eclk_clock), .STOP(eclk_stop), .ECLKO(edge_clock));
+    ECLKSYNCB data_edge (.ECLKI(eclk_data), .STOP(gearing_stop), .ECLKO(edge_data));
+    ECLKSYNCB clock_edge (.ECLKI(eclk_clock), .STOP(gearing_stop), .ECLKO(edge_clock));
 
     // DIV is left at its default of 2.0
-    CLKDIVF divider (.CLKI(edge_data), .RST(phy_rst), .ALIGNWD(1'b0), .CDIVX(tx_clk));
+    CLKDIVF divider (.CLKI(edge_data), .RST(gearing_reset), .ALIGNWD(1'b0), .CDIVX(tx_clk));
 
     // pair p sends bit 8k + p in bit time k, D0 leaves first
     for (genvar p = 0; p < 8; p++) begin : g_pair
         ODDRX2F serializer (
-            .SCLK(tx_clk), .ECLK(edge_data), .RST(phy_rst),
+            .SCLK(tx_clk), .ECLK(edge_data), .RST(gearing_reset),
             .D0(tx_word[p]), .D1(tx_word[8 + p]), .D2(tx_word[16 + p]), .D3(tx_word[24 + p]),
             .Q(pad_data[p])
         );
@@ -29,7 +49,7 @@ module tx_phy (
 
     // the forwarded clock runs from the second edge clock, which the pll places mid-bit
     ODDRX2F clock_serializer (
-        .SCLK(tx_clk), .ECLK(edge_clock), .RST(phy_rst),
+        .SCLK(tx_clk), .ECLK(edge_clock), .RST(gearing_reset),
         .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
         .Q(pad_clock)
     );

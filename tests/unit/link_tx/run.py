@@ -400,6 +400,9 @@ def run_checks(stream, events, frames, check, after):
           len(patterns) > 100 and all(on < it[1] < off + 64 for it in patterns) and alternating,
           "%d pattern words" % len(patterns))
 
+    releases = [k for s, k, x, y in events if k.startswith("gearing")]
+    check("gearing released while its edge clocks are stopped", releases == ["gearing"], str(releases))
+
     stalls = [x for s, k, x, y in events if k == "stalls"]
     check("the queue pushed back on the writer", bool(stalls) and stalls[0] > 0, str(stalls))
 

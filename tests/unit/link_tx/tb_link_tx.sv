@@ -3,7 +3,7 @@
 module tb_link_tx;
 
     // 300 MHz edge clocks, the clock pair's a quarter period later
-    logic eclk_data = 1'b0, eclk_clock = 1'b0, dec_clk = 1'b0, rx_clk = 1'b0;
+    logic eclk_data = 1'b0, eclk_clock = 1'b0, dec_clk = 1'b0, rx_clk = 1'b0, ctl_clk = 1'b0;
     always #1667 eclk_data = !eclk_data;
     initial begin
         #833;
@@ -11,8 +11,9 @@ module tb_link_tx;
     end
     always #5556 dec_clk = !dec_clk;
     always #3347 rx_clk = !rx_clk;
+    always #10000 ctl_clk = !ctl_clk;
 
-    logic phy_rst = 1'b1, tx_reset_request = 1'b1, dec_rst = 1'b1, rx_rst = 1'b1;
+    logic tx_hold = 1'b1, tx_reset_request = 1'b1, dec_rst = 1'b1, rx_rst = 1'b1;
     logic tx_clk, tx_rst;
 
     reset_sync tx_reset (.clk(tx_clk), .rst_async(tx_reset_request), .rst(tx_rst));
@@ -32,7 +33,7 @@ module tb_link_tx;
         .dec_clk, .dec_rst,
         .txq_valid, .txq_ready, .txq_data, .txq_half, .txq_first, .txq_last, .txq_type, .txq_vc,
         .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit,
-        .eclk_data, .eclk_clock, .eclk_stop(1'b0), .phy_rst, .tx_clk, .tx_rst,
+        .ctl_clk, .tx_hold, .eclk_data, .eclk_clock, .tx_clk, .tx_rst,
         .rx_freed, .train_pattern, .train_request, .link_up,
         .pad_data, .pad_clock
     );
@@ -42,12 +43,15 @@ module tb_link_tx;
     int sample_file, event_file;
 
     always @(pad_clock) begin
-        if (!phy_rst) begin
+        if (!tx_hold) begin
             $fwrite(sample_file, "%02x", pad_data);
             sample_count = sample_count + 1;
             if (sample_count % 64 == 0) $fwrite(sample_file, "\n");
         end
     end
+
+    // the gearing leaves reset only while its edge clocks are stopped
+    always @(negedge dut.phy.gearing_reset) log_event(dut.phy.gearing_stop ? "gearing" : "gearing_running", 0, 0);
 
     // transmit queue writer
     logic [71:0] beat_queue [$];
@@ -85,8 +89,7 @@ module tb_link_tx;
         if (stim == 0 || sample_file == 0 || event_file == 0) $fatal(1, "cannot open files");
 
         #20000;
-        phy_rst = 1'b0;
-        #20000;
+        @(posedge ctl_clk) tx_hold <= 1'b0;
         tx_reset_request = 1'b0;
         @(posedge dec_clk) dec_rst <= 1'b0;
         @(posedge rx_clk) rx_rst <= 1'b0;
