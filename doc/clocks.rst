@@ -65,6 +65,16 @@ the hold of the domain on the other side of a crossing FIFO, so that both
 sides are reset together. The dec domain has peers of inf and sram, and the
 inf and sram domains have peers of dec.
 
+The transmit gearing (``CLKDIVF``, the ``ODDRX2F`` cells and both
+``ECLKSYNCB`` cells) is reset by two ctl registers beside the pads rather
+than by the reset controller's ``tx_hold`` itself. When ``tx_hold`` falls,
+they stop the edge clocks, release the divider and serializer resets two
+ctl cycles later and start the edge clocks three ctl cycles after that.
+The release therefore lands while no edge clock runs, and the tx clock
+starts only once the gearing is out of reset, so the tx reset synchronizer
+releases on its first edges. The crossing check bounds the two registers'
+nets like the reset controller's holds, by the tx period less 0.5 ns.
+
 Clock crossings
 ---------------
 
@@ -105,6 +115,9 @@ partition flush request                     ctl, dec    1      cdc_sync
 partition flush done                        dec, ctl    1      cdc_sync
 scan start and status frame toggles         dec, ctl    2      cdc_sync
 scan row group, row count, status word      dec, ctl    80     held, toggle
+transmit gearing reset and edge clock stop  ctl, tx     2      released with the
+                                                               edge clocks
+                                                               stopped
 ==========================================  ==========  =====  =================
 
 A held bus is written, then held unchanged while a toggle crosses and its
