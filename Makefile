@@ -9,6 +9,8 @@ RTL_PKG    := rtl/common/sambar_pkg.sv $(filter-out rtl/common/sambar_pkg.sv,$(s
 RTL        := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LINT_RULES := $(sort $(wildcard rtl/*/*.vlt)) sim/ecp5/lint.vlt
 SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
+# reset_copy instances of sambar_top, one per unit instance
+RESET_COPIES := 26
 STAGE      := python3 flow/stage.py
 
 .PHONY: all ci lint test synth pack pnr release ooc model mutants clean
@@ -38,6 +40,7 @@ synth: $(BUILD)/constraints/$(TOP).lpf
 	    --outputs $(BUILD)/synth/$(TOP).json -- \
 	    "yosys -q -l $(BUILD)/synth/yosys.log -p 'read_slang $(BUILD)/synth/ecp5_cells.v $(RTL) --top $(TOP); script flow/synth.ys; write_json $(BUILD)/synth/$(TOP).json; tee -o $(BUILD)/synth/stat.txt stat'"
 	python3 flow/check_ports.py $(BUILD)/synth/$(TOP).json $(TOP) $(BUILD)/constraints/$(TOP).lpf
+	python3 flow/check_reset_copies.py $(BUILD)/synth/$(TOP).json $(TOP) --expect $(RESET_COPIES)
 
 pack: synth
 	@mkdir -p $(BUILD)/pack

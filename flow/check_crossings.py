@@ -11,7 +11,7 @@ STORAGE = re.compile(r"\.mem\b|\.mem\[")
 # a held bus is captured on a synchronized toggle, into one of these registers
 HELD = re.compile(r"(.*\.(?:dst_data|captured))")
 # reset controller outputs, asserted asynchronously into reset synchronizers and gearing
-RESET_HOLD = re.compile(r"^\\?(\w+_hold)$")
+RESET_HOLD = re.compile(r"^\\?(\w+_hold|.*\.gearing_(?:reset|stop))$")
 
 
 def period(event, constraints):

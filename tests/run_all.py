@@ -9,12 +9,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 SUITES = [
     ("model", [sys.executable, "-m", "pytest", "-q", "model/tests"]),
+    ("models", [sys.executable, "tests/models/run.py"]),
     ("link_rx", [sys.executable, "tests/unit/link_rx/run.py"]),
     ("link_tx", [sys.executable, "tests/unit/link_tx/run.py"]),
     ("inflate", [sys.executable, "tests/unit/inflate/run.py"]),
     ("lane", [sys.executable, "tests/unit/lane/run.py"]),
     ("sched", [sys.executable, "tests/unit/sched/run.py"]),
     ("pack", [sys.executable, "tests/unit/pack/run.py"]),
+    ("ctrl", [sys.executable, "tests/unit/ctrl/run.py"]),
     ("top", [sys.executable, "tests/top/run.py"]),
     ("flow", [sys.executable, "tests/flow/run.py"]),
 ]

@@ -42,14 +42,18 @@ module sambar_top
     );
 
     // resets
-    logic rst_ctl, rst_sram, rst_dec, rst_inf, rst_tx, rst_rx, rst_rx_state;
+    logic rst_ctl, rst_resets;
     logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
+    logic card_reset;
 
-    reset_sync ctl_reset (.clk(clk_ctl), .rst_async(!core_locked || !bridge_rst_n), .rst(rst_ctl));
+    assign card_reset = !core_locked || !bridge_rst_n;
+
+    reset_sync ctl_reset (.clk(clk_ctl), .rst_async(card_reset), .rst(rst_ctl));
+    reset_copy copy_resets (.clk(clk_ctl), .rst_in(rst_ctl), .rst(rst_resets));
 
     reset_ctrl resets (
         .ctl_clk(clk_ctl),
-        .ctl_rst(rst_ctl),
+        .ctl_rst(rst_resets),
         .tx_locked,
         .request_sram(1'b0),
         .request_dec(1'b0),
@@ -80,14 +84,51 @@ module sambar_top
         .abort_rows()
     );
 
-    reset_sync sram_reset (.clk(clk_sram), .rst_async(sram_hold), .rst(rst_sram));
-    reset_sync dec_reset  (.clk(clk_dec),  .rst_async(dec_hold),  .rst(rst_dec));
-    reset_sync inf_reset  (.clk(clk_inf),  .rst_async(inf_hold),  .rst(rst_inf));
-    reset_sync tx_reset   (.clk(clk_tx),   .rst_async(tx_hold),   .rst(rst_tx));
-    reset_sync rx_reset   (.clk(clk_rx),   .rst_async(rx_hold),   .rst(rst_rx));
+    // domain roots
+    logic root_sram, root_dec, root_inf, root_tx, root_rx;
+
+    reset_sync sram_reset (.clk(clk_sram), .rst_async(sram_hold), .rst(root_sram));
+    reset_sync dec_reset  (.clk(clk_dec),  .rst_async(dec_hold),  .rst(root_dec));
+    reset_sync inf_reset  (.clk(clk_inf),  .rst_async(inf_hold),  .rst(root_inf));
+    reset_sync tx_reset   (.clk(clk_tx),   .rst_async(tx_hold),   .rst(root_tx));
+    reset_sync rx_reset   (.clk(clk_rx),   .rst_async(rx_hold),   .rst(root_rx));
 
     // credit counts and sequence numbers restart only with the whole engine
-    reset_sync rx_state_reset (.clk(clk_rx), .rst_async(!core_locked || !bridge_rst_n), .rst(rst_rx_state));
+    logic state_rx;
+
+    reset_sync rx_state_reset (.clk(clk_rx), .rst_async(card_reset), .rst(state_rx));
+
+    // peer: the engines' side of the scheduler's crossing FIFOs also resets with dec
+    logic dec_in_inf;
+
+    reset_sync dec_peer_inf (.clk(clk_inf), .rst_async(dec_hold), .rst(dec_in_inf));
+
+    // one registered copy per unit instance
+    logic rst_scheduler, rst_scheduler_inf, rst_pack, rst_rx_read, rst_rx_state, rst_rx;
+    logic rst_tx_queue, rst_tx, rst_freed, rst_link_up, rst_sram_clock;
+    logic [ENGINES-1:0] rst_engine;
+    logic [LANES-1:0]   rst_lane, rst_predicate;
+
+    reset_copy copy_scheduler     (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_scheduler));
+    reset_copy copy_scheduler_inf (.clk(clk_inf),  .rst_in(root_inf || dec_in_inf), .rst(rst_scheduler_inf));
+    reset_copy copy_pack          (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_pack));
+    reset_copy copy_rx_read       (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_rx_read));
+    reset_copy copy_rx_state      (.clk(clk_rx),   .rst_in(state_rx),               .rst(rst_rx_state));
+    reset_copy copy_rx            (.clk(clk_rx),   .rst_in(root_rx),                .rst(rst_rx));
+    reset_copy copy_tx_queue      (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_tx_queue));
+    reset_copy copy_tx            (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_tx));
+    reset_copy copy_freed         (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_freed));
+    reset_copy copy_link_up       (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_link_up));
+    reset_copy copy_sram_clock    (.clk(clk_sram), .rst_in(root_sram),              .rst(rst_sram_clock));
+
+    for (genvar k = 0; k < ENGINES; k++) begin : engine_reset
+        reset_copy copy (.clk(clk_inf), .rst_in(root_inf), .rst(rst_engine[k]));
+    end
+
+    for (genvar c = 0; c < LANES; c++) begin : column_reset
+        reset_copy lane_copy      (.clk(clk_dec), .rst_in(root_dec), .rst(rst_lane[c]));
+        reset_copy predicate_copy (.clk(clk_dec), .rst_in(root_dec), .rst(rst_predicate[c]));
+    end
 
     // link receive
     logic                 train_done, train_failed;
@@ -126,7 +167,7 @@ module sambar_top
         .gaps(),
         .heartbeat(),
         .dec_clk(clk_dec),
-        .dec_rst(rst_dec),
+        .dec_rst(rst_rx_read),
         .rxb_flush(1'b0),
         .rxb_flush_done(),
         .rxb_slots,
@@ -138,7 +179,7 @@ module sambar_top
         .rxb_free_valid,
         .rxb_free_vc,
         .tx_clk(clk_tx),
-        .tx_rst(rst_tx),
+        .tx_rst(rst_freed),
         .freed_count
     );
 
@@ -164,9 +205,9 @@ module sambar_top
     // register messages are dropped until the register bus is built
     page_scheduler #(.ENGINES(ENGINES)) scheduler (
         .clk(clk_dec),
-        .rst(rst_dec),
+        .rst(rst_scheduler),
         .inf_clk(clk_inf),
-        .inf_rst(rst_inf),
+        .inf_rst(rst_scheduler_inf),
         .rxb_slots,
         .rxb_head,
         .rxb_rd_valid,
@@ -210,7 +251,7 @@ module sambar_top
     for (genvar k = 0; k < ENGINES; k++) begin : inflate
         inflate_engine engine (
             .clk(clk_inf),
-            .rst(rst_inf),
+            .rst(rst_engine[k]),
             .in_valid(in_valid[k]),
             .in_ready(in_ready[k]),
             .in_data(in_data[k]),
@@ -249,7 +290,7 @@ module sambar_top
     for (genvar c = 0; c < LANES; c++) begin : column
         decode_lane lane (
             .clk(clk_dec),
-            .rst(rst_dec),
+            .rst(rst_lane[c]),
             .scan_valid(scan_valid && scan_all_ready && scan.active_mask[c]),
             .scan_ready(lane_scan_ready[c]),
             .scan_rows(scan.row_count),
@@ -289,7 +330,7 @@ module sambar_top
 
         predicate_unit predicate (
             .clk(clk_dec),
-            .rst(rst_dec),
+            .rst(rst_predicate[c]),
             .scan_valid(scan_valid && scan_all_ready),
             .scan_ready(predicate_scan_ready[c]),
             .scan_predicate(scan_predicate[c]),
@@ -316,7 +357,7 @@ module sambar_top
 
     combine_pack packer (
         .clk(clk_dec),
-        .rst(rst_dec),
+        .rst(rst_pack),
         .scan_valid(scan_valid && scan_all_ready),
         .scan_ready(pack_scan_ready),
         .scan,
@@ -340,11 +381,11 @@ module sambar_top
 
     logic train_done_tx, train_done_seen, link_up_request;
 
-    cdc_sync link_up_crossing (.clk(clk_tx), .rst(rst_tx), .d(train_done), .q(train_done_tx));
+    cdc_sync link_up_crossing (.clk(clk_tx), .rst(rst_link_up), .d(train_done), .q(train_done_tx));
 
     // one link-up frame per completed training
     always_ff @(posedge clk_tx) begin
-        if (rst_tx) train_done_seen <= 1'b0;
+        if (rst_link_up) train_done_seen <= 1'b0;
         else        train_done_seen <= train_done_tx;
     end
 
@@ -353,7 +394,7 @@ module sambar_top
     // the transmit clock pair is forwarded edge-aligned from the same edge clock
     link_tx transmit (
         .dec_clk(clk_dec),
-        .dec_rst(rst_dec),
+        .dec_rst(rst_tx_queue),
         .txq_valid,
         .txq_ready,
         .txq_data,
@@ -382,7 +423,7 @@ module sambar_top
     );
 
     // SRAM port, idle until the SRAM controller is built
-    ODDRX1F sram_clock_out (.SCLK(clk_sram), .RST(rst_sram), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
+    ODDRX1F sram_clock_out (.SCLK(clk_sram), .RST(rst_sram_clock), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
 
     assign sram_addr   = '0;
     assign sram_dq     = 'z;
