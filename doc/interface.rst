@@ -50,7 +50,8 @@ the engine takes no frame.
 Register access
 ---------------
 
-Register messages travel in VC 0 frames, one message a frame.
+Register messages travel in VC 0 frames, one message a frame. Only word 0
+is read, and further words of the frame are ignored.
 
 =======  ======  ============================================================
 Word     Bits    Register write (opcode 1) and read (opcode 2)
@@ -60,14 +61,13 @@ Word     Bits    Register write (opcode 1) and read (opcode 2)
 0        63:32   write data (write only)
 =======  ======  ============================================================
 
-The register bus is specified here but not built yet. Until it is, the
-scheduler reads register messages, releases their slots so that their
-credits return, and drops them, and no reply is sent.
-
-Every read returns one register reply frame (type 3, VC 0) with the address
-in bits 15 to 0 of payload word 0 and the data in word 1. Writes return no
-reply. Messages on VC 0 are executed in sequence order, so a read after a
-write to the same register returns the written value.
+Every read returns one register reply frame (type 3, VC 0) of two payload
+words, the address in bits 15 to 0 of word 0 (bits 31 to 16 zero) and the
+data in word 1. Writes return no reply. Messages on VC 0 are executed one at
+a time in sequence order, and a read's reply is queued before the next
+message runs, so a read after a write to the same register returns the
+written value. A read of an address not in the table returns 0, and a write
+to it, or to a read-only register, is ignored.
 
 Registers
 ---------
@@ -80,14 +80,15 @@ Address        Mode  Name                Meaning
 0x0000         ro    ID                  ``0x5346_4345``
 0x0002         rw    CONTROL             bit 0 reset dec, bit 1 reset inf,
                                          bit 2 reset sram, bit 3 retrain the
-                                         link. Each bit clears itself.
+                                         link
 0x0003         ro    STATUS              bit 0 core PLL locked, bit 1 transmit
                                          PLL locked, bit 2 link up, bit 3
                                          training failed, bit 4 row group in
-                                         progress
+                                         progress, bit 5 reset time-out
 0x0004         ro    CRC_ERRORS          receive frames dropped
 0x0005         ro    RECOVERIES          link recoveries
-0x0006         ro    LAST_STATUS         last row group's status word
+0x0006         ro    LAST_STATUS         word 0 of the last row group's
+                                         status frame
 0x0007         wo    SNAPSHOT            any write copies every stream
                                          counter into its shadow
 0x0100 + 4s    ro    VALID(s)            cycles with valid high, stream s
@@ -96,6 +97,24 @@ Address        Mode  Name                Meaning
 0x0103 + 4s    ro    LAST(s)             beats with last (or end) moved
 =============  ====  ==================  =====================================
 
+A CONTROL write of 1 to bit 0, 1 or 2 requests that domain's reset, and a 1
+in bit 3 asks the link supervisor to retrain. A 0 requests nothing, so the
+bits clear themselves. Bits 0 to 2 read as 1 while that reset is pending or
+running (a dec reset also shows bit 1), and bit 3 reads as 0. STATUS bit 5
+is set when a reset sequence gave up waiting for the receive writer or the
+partition flush (specification, section "Resets"), and only the card reset
+clears it. LAST_STATUS follows each status frame once its last beat is in
+the transmit queue, and the status frame that ctl sends for a dec reset.
+
+A register write takes effect when it runs, whether or not a scan is in
+progress. A CONTROL reset during a scan fails the row group (see the table
+of requests that meet), a SNAPSHOT during a scan takes the counters as they
+are, and writes to the other registers change nothing. The CONTROL write
+that resets dec completes, but every VC 0 message queued behind it, in the
+receive partition or in the register bus, is lost. The host therefore waits
+17 us, the longest that a dec reset can take (805 ctl cycles when every
+wait reaches its limit, about 2 us otherwise), before it sends the next
+message, and can then read CONTROL to see that the reset has ended.
 Counters count modulo 2\ :sup:`32`. Reads return the shadow copies made by
 the last SNAPSHOT write, taken in each stream's own clock domain within four
 ctl cycles of the write.
@@ -134,3 +153,11 @@ Requests that meet
      - The order between lanes and staging is free. Each lane's answers return in its request order.
    * - A register read and a SNAPSHOT write
      - They run in VC 0 sequence order.
+   * - A CONTROL reset is written while another reset is pending or running, or the link supervisor asks for an rx reset during a dec reset
+     - The resets run one after the other, never overlapping. Pending resets are taken in the order rx, dec, inf, sram, and a pending inf reset is served by a dec reset.
+   * - A CONTROL reset is written for a domain whose reset is pending or running
+     - A pending request is merged with the new one. A running reset runs once more after it ends.
+   * - A dec reset closes a row group while register replies are being sent
+     - The row group's status frame is sent after the reply in progress and before the next message runs.
+   * - VC 0 messages follow a CONTROL write that resets dec
+     - They are lost, whether still in the receive partition or already in the register bus.

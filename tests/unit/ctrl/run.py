@@ -14,6 +14,7 @@ COMMON = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv", "rtl/common/asyn
 BENCHES = [
     ("tb_reset_copy", []),
     ("tb_reset_ctrl", ["rtl/ctrl/reset_ctrl.sv", "rtl/ctrl/scan_track.sv"]),
+    ("tb_reg_bus", ["rtl/ctrl/reg_bus.sv"]),
 ]
 
 

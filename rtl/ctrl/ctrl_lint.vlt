@@ -1,0 +1,5 @@
+`verilator_config
+// a register message is word 0 of its frame, the other words are dropped
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/reg_bus.sv" -match "*reg_last*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/reg_bus.sv" -match "*reg_data*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ctrl/reg_bus.sv" -match "*write_data*"
