@@ -922,10 +922,15 @@ since it resets inf. A request for the domain whose sequence is running
 stays pending and runs once more afterwards. The CONTROL bits of dec, inf
 and sram read as 1 while their reset is pending or running.
 
-A unit's ready outputs are registers that its reset clears, so a port is not
-ready while its unit's copy is high and in the first cycle after the copy
-falls. A beat offered in that first cycle is held by its source, as every
-beat is, and moves in the second cycle or later.
+A unit's ready outputs are registers that its reset clears. A ready is
+therefore low from the second cycle in which the unit's copy is high through
+the first cycle after the copy falls. In the first cycle of the copy a ready
+can still be high, but the edge that ends that cycle is a reset edge for the
+unit and for every source in its domain, whose copies come from the same
+root, so the beat moves nowhere. Between domains every port is a crossing
+FIFO whose two sides are reset together. A beat offered in the first cycle
+after a reset is held by its source, as every beat is, and moves in the
+second cycle or later.
 
 Outcomes
 ~~~~~~~~
