@@ -85,7 +85,8 @@ Address        Mode  Name                Meaning
                                          PLL locked, bit 2 link up, bit 3
                                          training failed, bit 4 row group in
                                          progress, bit 5 reset time-out
-0x0004         ro    CRC_ERRORS          receive frames dropped
+0x0004         ro    CRC_ERRORS          receive frames dropped for a bad
+                                         CRC or header
 0x0005         ro    RECOVERIES          link recoveries
 0x0006         ro    LAST_STATUS         word 0 of the last row group's
                                          status frame
@@ -115,9 +116,16 @@ receive partition or in the register bus, is lost. The host therefore waits
 17 us, the longest that a dec reset can take (805 ctl cycles when every
 wait reaches its limit, about 2 us otherwise), before it sends the next
 message, and can then read CONTROL to see that the reset has ended.
-Counters count modulo 2\ :sup:`32`. Reads return the shadow copies made by
-the last SNAPSHOT write, taken in each stream's own clock domain within four
-ctl cycles of the write.
+Counters count modulo 2\ :sup:`32` from the card reset, and a reset of a
+single domain does not clear them. Reads return the shadow copies made by
+the last SNAPSHOT write. The counts in the shadows are taken in every
+stream's own clock domain within 3 ctl cycles of one another, at most
+2.6 us after the write, and a counter read that follows a SNAPSHOT write
+waits until the new shadows are complete. CRC_ERRORS is not a shadow. It
+counts every frame that the receive link dropped for its CRC or its header,
+and lags the link by at most 2.6 us. The counts of a domain whose clock has
+stopped (rx without its forwarded clock) stand still, and its shadows keep
+their values at a SNAPSHOT until the clock returns.
 
 =====  ====================================  ======
 s      Stream                                Clock

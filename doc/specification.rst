@@ -830,6 +830,50 @@ flag that rises when its row group's last row has left the lane.
 
 The SRAM controller, the dictionary loader and staging are not built yet.
 
+Register bus and stream counters
+--------------------------------
+
+The register bus (``reg_bus``, ctl domain) takes word 0 of every register
+message from the scheduler through an asynchronous FIFO of 16 entries, runs
+the messages one at a time and sends read replies and the status frames of
+dec resets through the transmit link's ctl frame port. Both sides of its
+FIFO are reset with dec.
+
+The stream counters (``stream_counters``) keep 109 counts of 32 bits in
+block RAM, four for each of the 27 streams of the interface description and
+one of dropped receive frames, each with its shadow. Each count starts in
+its stream's own domain (``stream_tally``) as a shift register with xnor
+feedback, one logic cell a count instead of a carry chain, 9 bits long in rx
+and tx and 8 bits in inf and dec. The stream wires are registered first.
+The ctl domain folds the counts into the RAM in rounds:
+
+#. A request toggle goes to every domain. Each domain copies its shift
+   registers into held registers and restarts them, taking that cycle's
+   event into the new count, and returns the toggle.
+#. ctl waits for the domains, at most 16 cycles.
+#. ctl walks the held states, one a cycle, looks up each state's position in
+   the sequence from zero (a table in block RAM) and adds it to the count.
+#. Three cycles drain the pipeline.
+
+A round takes at most 130 ctl cycles (2.6 us), so a domain counts at most
+234 events between captures at 90 MHz, 195 at 75 MHz and 390 at 150 MHz,
+inside the 255 and 511 states of the 8-bit and 9-bit registers. A domain
+whose clock has stopped does not answer. It keeps its request, is left out
+of the walk, and is walked at the start of the round after its answer comes,
+so that its next capture also follows within 2.6 us.
+
+A SNAPSHOT write marks the next round, which writes every count it walks
+into the shadow as well. Its captures in the four domains follow one request
+toggle, so they lie within 3 ctl cycles of one another, and counter reads
+wait until that round has ended. Reads use the RAM's read port while ctl
+waits for the domains, so a read waits at most one round.
+
+The counters take 1,479 logic cells, 2,002 flip-flops and 3 block RAMs out
+of context (two for the counts and shadows, one for the position table), and
+the register bus 316 logic cells, 1,795 in all. A multiplexer of 64 inputs
+of 8 bits alone takes 441 cells, so the multiplexer over the 109 held
+states is about half of the counters' cells.
+
 Resets
 ------
 

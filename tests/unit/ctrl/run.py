@@ -15,6 +15,7 @@ BENCHES = [
     ("tb_reset_copy", []),
     ("tb_reset_ctrl", ["rtl/ctrl/reset_ctrl.sv", "rtl/ctrl/scan_track.sv"]),
     ("tb_reg_bus", ["rtl/ctrl/reg_bus.sv"]),
+    ("tb_stream_counters", ["rtl/ctrl/stream_tally.sv", "rtl/ctrl/stream_counters.sv"]),
 ]
 
 
