@@ -781,6 +781,42 @@ A gap marker is never released without a pending loss, because a marker
 swallowed by a drain hid a lost descriptor, and the scheduler waited for it
 while the host waited for the row group's status.
 
+Transmit queues
+~~~~~~~~~~~~~~~
+
+The transmitter takes frames from two queues, and each waits only for the
+credit of its own frame's VC. The packer queue (``txq_*``, dec domain) holds
+result frames and the packer's status frames in the order written, so a
+status frame leaves only after every result frame written before it. The
+ctl queue carries register replies and the status frames that ctl builds
+itself, always on VC 0. It holds one frame on the ctl side and one on the tx
+side, so a reply never waits behind a result frame that has no VC 1 credit.
+When both queues have a frame and its credit, the ctl queue goes first. A
+result frame can still wait behind a packer status frame that has no VC 0
+credit.
+
+=================  ======  ======  ============================================
+Port               Dir     Width   Meaning
+=================  ======  ======  ============================================
+ctl_frame_valid    in      1       payload beat valid
+ctl_frame_ready    out     1       queue can take the beat
+ctl_frame_data     in      64      two payload words, as on ``txq_data``
+ctl_frame_half     in      1       only bits 31 to 0 are valid, last beat only
+ctl_frame_first    in      1       first beat of a frame
+ctl_frame_last     in      1       last beat of a frame
+ctl_frame_type     in      4       frame type, on the first beat
+=================  ======  ======  ============================================
+
+A ctl frame has at most four payload words. Beats after the second are
+taken and not stored. Both ready outputs are registers and are low while
+their side is in reset.
+
+A dec reset alone keeps every packer frame whose last beat was written
+before the reset and drops the frame being written. The queue's pointers
+restart only with the tx domain, through tx's hold synchronized into dec
+(``dec_peer_rst``), and the ctl side of the ctl queue restarts with
+``tx_hold``.
+
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~
 

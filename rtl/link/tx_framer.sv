@@ -17,6 +17,12 @@ module tx_framer
     input  logic [31:0]      word_data,
     input  logic [4:0]       word_count,
 
+    input  logic             ctl_valid,
+    output logic             ctl_taken,
+    input  logic [3:0]       ctl_type,
+    input  logic [2:0]       ctl_length,
+    input  logic [127:0]     ctl_payload,
+
     input  logic [1:0]       can_send,
     output logic [1:0]       frame_sent,
 
@@ -31,14 +37,14 @@ module tx_framer
     typedef enum logic [1:0] {SEND_IDLE, SEND_HEADER, SEND_PAYLOAD, SEND_TRAILER} send_state_t;
 
     typedef enum logic [2:0] {
-        NEXT_FILLER, NEXT_PATTERN, NEXT_REQUEST, NEXT_LINK_UP, NEXT_DATA, NEXT_IDLE
+        NEXT_FILLER, NEXT_PATTERN, NEXT_REQUEST, NEXT_LINK_UP, NEXT_CONTROL, NEXT_DATA, NEXT_IDLE
     } next_t;
 
     localparam int TIMER_BITS = $clog2(IDLE_INTERVAL + 1);
 
     send_state_t     state;
     next_t           next;
-    logic [31:0]     word, data_header;
+    logic [31:0]     word, data_header, control_header;
     logic            word_covered, word_trailer, spoiled;
     logic [31:0]     header_next;
     logic [6:0]      words_left;
@@ -73,16 +79,19 @@ module tx_framer
     always_ff @(posedge clk) begin
         prefetched  <= frame_valid && !spare[7] && (spare[6:3] != 4'd0 || !short_less(8'(spare[2:0]), 8'(frame_length)));
         data_header <= header(frame_type, frame_vc, next_seq[frame_vc], frame_length);
+        control_header <= header(ctl_type, 1'b0, next_seq[0], 7'(ctl_length));
         if (rst)                                              next <= NEXT_FILLER;
         else if (train_pattern)                               next <= NEXT_PATTERN;
         else if (request_pending)                             next <= NEXT_REQUEST;
         else if (link_up_pending)                             next <= NEXT_LINK_UP;
+        else if (ctl_valid && can_send[0])                    next <= NEXT_CONTROL;
         else if (prefetched && can_send[frame_vc])            next <= NEXT_DATA;
         else if (idle_timer == TIMER_BITS'(IDLE_INTERVAL))    next <= NEXT_IDLE;
         else                                                  next <= NEXT_FILLER;
     end
 
     assign frame_ready = state == SEND_IDLE && next == NEXT_DATA;
+    assign ctl_taken   = state == SEND_IDLE && next == NEXT_CONTROL;
     assign word_ready  = state == SEND_PAYLOAD && from_queue && word_valid;
 
     always_ff @(posedge clk) begin
@@ -121,7 +130,7 @@ module tx_framer
                 SEND_IDLE: begin
                     spoiled       <= 1'b0;
                     payload_index <= 2'd0;
-                    idle_payload  <= {4'd0, last_seq[1], last_seq[0], rx_freed};
+                    idle_payload  <= next == NEXT_CONTROL ? ctl_payload : {4'd0, last_seq[1], last_seq[0], rx_freed};
                     header_next   <= {16'd0, rx_freed[credit_vc], credit_vc};
                     from_queue    <= next == NEXT_DATA;
                     if (next == NEXT_PATTERN) pattern_phase <= !pattern_phase;
@@ -131,6 +140,7 @@ module tx_framer
                         NEXT_PATTERN: word <= pattern_phase ? 32'h0000_00FF : 32'h00FF_FFFF;
                         NEXT_REQUEST: word <= header(TX_TYPE_TRAINREQ, 1'b0, 8'd0, 7'd0);
                         NEXT_LINK_UP: word <= header(TX_TYPE_LINKUP, 1'b0, 8'd0, 7'd4);
+                        NEXT_CONTROL: word <= control_header;
                         NEXT_DATA:    word <= data_header;
                         NEXT_IDLE:    word <= header(TX_TYPE_IDLE, 1'b0, 8'd0, 7'd4);
                         default:      word <= TX_FILLER;
@@ -138,6 +148,7 @@ module tx_framer
 
                     case (next)
                         NEXT_REQUEST: words_left <= 7'd0;
+                        NEXT_CONTROL: words_left <= 7'(ctl_length);
                         NEXT_DATA:    words_left <= frame_length;
                         default:      words_left <= 7'd4;
                     endcase
@@ -146,6 +157,11 @@ module tx_framer
                         last_seq[frame_vc]   <= next_seq[frame_vc];
                         next_seq[frame_vc]   <= next_seq[frame_vc] + 8'd1;
                         frame_sent[frame_vc] <= 1'b1;
+                    end
+                    if (next == NEXT_CONTROL) begin
+                        last_seq[0]   <= next_seq[0];
+                        next_seq[0]   <= next_seq[0] + 8'd1;
+                        frame_sent[0] <= 1'b1;
                     end
 
                     if (next != NEXT_FILLER && next != NEXT_PATTERN) begin

@@ -1,6 +1,7 @@
 module tx_queue (
     input  logic        dec_clk,
     input  logic        dec_rst,
+    input  logic        dec_peer_rst,
 
     input  logic        txq_valid,
     output logic        txq_ready,
@@ -41,24 +42,23 @@ module tx_queue (
 
     // write side
     logic [ADDRESS_BITS:0]   write_pointer, read_pointer_dec, read_gray_dec, read_gray;
-    logic [ADDRESS_BITS:0]   used;
-    logic                    space;
+    logic [ADDRESS_BITS:0]   used, frame_start;
+    logic [4:0]              desc_level;
     logic [6:0]              frame_words;
     logic [3:0]              open_type;
     logic                    open_vc;
-    logic                    desc_ready, desc_write, write_fire;
+    logic                    desc_write, write_fire;
     logic [11:0]             desc_in;
     logic [ADDRESS_BITS-1:0] low_address;
     logic [6:0]              beat_words;
 
     cdc_sync #(.WIDTH(ADDRESS_BITS + 1)) read_pointer_crossing (
-        .clk(dec_clk), .rst(dec_rst), .d(read_gray), .q(read_gray_dec)
+        .clk(dec_clk), .rst(dec_peer_rst), .d(read_gray), .q(read_gray_dec)
     );
 
     assign read_pointer_dec = from_gray(read_gray_dec);
     assign used             = write_pointer - read_pointer_dec;
-    assign txq_ready        = !dec_rst && desc_ready && space;
-    assign write_fire       = txq_valid && txq_ready;
+    assign write_fire       = txq_valid && txq_ready && !dec_rst;
     assign desc_write       = write_fire && txq_last;
     assign beat_words       = txq_half ? 7'd1 : 7'd2;
     assign low_address      = write_pointer[ADDRESS_BITS-1:0];
@@ -90,22 +90,33 @@ module tx_queue (
         .read_clk(tx_clk), .read_row(read_row), .read_data(bank_out[1])
     );
 
-    // registered with a beat of margin, because a beat can land while it settles
+    // ready is registered with a beat of margin, because a beat can land while it
+    // settles. A dec reset alone drops only the frame being written, and the
+    // pointers restart only when the tx side restarts too.
     always_ff @(posedge dec_clk) begin
-        space <= used <= (ADDRESS_BITS + 1)'(WORDS - 4);
+        if (dec_peer_rst) begin
+            write_pointer <= '0;
+            frame_start   <= '0;
+            frame_words   <= '0;
+            txq_ready     <= 1'b0;
+        end else if (dec_rst) begin
+            write_pointer <= frame_start;
+            frame_words   <= '0;
+            txq_ready     <= 1'b0;
+        end else begin
+            txq_ready <= used <= (ADDRESS_BITS + 1)'(WORDS - 4) && desc_level <= 5'd14;
+            if (write_fire) begin
+                write_pointer <= write_pointer + (ADDRESS_BITS + 1)'(beat_words);
+                frame_words   <= txq_last ? 7'd0 : 7'(short_sum(8'(frame_words), 8'(beat_words), 1'b0));
+                if (txq_last) frame_start <= write_pointer + (ADDRESS_BITS + 1)'(beat_words);
+            end
+        end
     end
 
     always_ff @(posedge dec_clk) begin
-        if (dec_rst) begin
-            write_pointer <= '0;
-            frame_words   <= '0;
-        end else if (write_fire) begin
-            write_pointer <= write_pointer + (ADDRESS_BITS + 1)'(beat_words);
-            frame_words   <= txq_last ? 7'd0 : 7'(short_sum(8'(frame_words), 8'(beat_words), 1'b0));
-            if (txq_first) begin
-                open_type <= txq_type;
-                open_vc   <= txq_vc;
-            end
+        if (write_fire && txq_first) begin
+            open_type <= txq_type;
+            open_vc   <= txq_vc;
         end
     end
 
@@ -113,11 +124,11 @@ module tx_queue (
     logic        desc_valid, desc_pop;
     logic [11:0] desc_out;
 
-    // the fill level is not needed, wr_ready is enough
+    // the registered ready keeps two entries spare, so the fifo's own ready is not needed
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo #(.WIDTH(12), .DEPTH_LOG2(4)) desc_crossing (
-        .wr_clk(dec_clk), .wr_rst(dec_rst), .wr_valid(desc_write), .wr_ready(desc_ready),
-        .wr_data(desc_in), .wr_level(),
+        .wr_clk(dec_clk), .wr_rst(dec_peer_rst), .wr_valid(desc_write), .wr_ready(),
+        .wr_data(desc_in), .wr_level(desc_level),
         .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(desc_valid), .rd_ready(desc_pop),
         .rd_data(desc_out)
     );

@@ -42,7 +42,7 @@ module sambar_top
     );
 
     // resets
-    logic rst_ctl, rst_sram, rst_dec, rst_inf, rst_tx, rst_rx, rst_rx_state;
+    logic rst_ctl, rst_sram, rst_dec, rst_inf, rst_tx, rst_rx, rst_rx_state, rst_dec_state;
     logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
 
     reset_sync ctl_reset (.clk(clk_ctl), .rst_async(!core_locked || !bridge_rst_n), .rst(rst_ctl));
@@ -70,6 +70,7 @@ module sambar_top
 
     // credit counts and sequence numbers restart only with the whole engine
     reset_sync rx_state_reset (.clk(clk_rx), .rst_async(!core_locked || !bridge_rst_n), .rst(rst_rx_state));
+    reset_sync dec_state_reset (.clk(clk_dec), .rst_async(!core_locked || !bridge_rst_n), .rst(rst_dec_state));
 
     // link receive
     logic                 train_done, train_failed;
@@ -108,7 +109,7 @@ module sambar_top
         .gaps(),
         .heartbeat(),
         .dec_clk(clk_dec),
-        .dec_rst(rst_dec),
+        .dec_rst(rst_dec_state),
         .rxb_flush(1'b0),
         .rxb_flush_done(),
         .rxb_slots,
@@ -312,22 +313,16 @@ module sambar_top
         .txq_vc
     );
 
-    logic train_done_tx, train_done_seen, link_up_request;
+    // the dec side of the transmit queue restarts with the tx side only
+    logic rst_tx_in_dec;
 
-    cdc_sync link_up_crossing (.clk(clk_tx), .rst(rst_tx), .d(train_done), .q(train_done_tx));
-
-    // one link-up frame per completed training
-    always_ff @(posedge clk_tx) begin
-        if (rst_tx) train_done_seen <= 1'b0;
-        else        train_done_seen <= train_done_tx;
-    end
-
-    assign link_up_request = train_done_tx && !train_done_seen;
+    reset_sync tx_dec_reset (.clk(clk_dec), .rst_async(tx_hold), .rst(rst_tx_in_dec));
 
     // the transmit clock pair is forwarded edge-aligned from the same edge clock
     link_tx transmit (
         .dec_clk(clk_dec),
         .dec_rst(rst_dec),
+        .dec_peer_rst(rst_tx_in_dec),
         .txq_valid,
         .txq_ready,
         .txq_data,
@@ -336,21 +331,28 @@ module sambar_top
         .txq_last,
         .txq_type,
         .txq_vc,
+        .ctl_clk(clk_ctl),
+        .ctl_rst(rst_ctl),
+        .tx_hold,
+        .ctl_frame_valid(1'b0),
+        .ctl_frame_ready(),
+        .ctl_frame_data('0),
+        .ctl_frame_half(1'b0),
+        .ctl_frame_first(1'b0),
+        .ctl_frame_last(1'b0),
+        .ctl_frame_type('0),
+        .train_request(1'b0),
         .rx_clk(clk_rx),
         .rx_rst(rst_rx_state),
         .credit_valid,
         .credit_vc,
         .credit,
-        .ctl_clk(clk_ctl),
-        .tx_hold,
+        .rx_trained(train_done),
         .eclk_data(tx_eclk),
         .eclk_clock(tx_eclk),
         .tx_clk(clk_tx),
         .tx_rst(rst_tx),
         .rx_freed(freed_count),
-        .train_pattern(!train_done_tx),
-        .train_request(1'b0),
-        .link_up(link_up_request),
         .pad_data(tx_data),
         .pad_clock(tx_clk)
     );

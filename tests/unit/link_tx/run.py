@@ -19,18 +19,31 @@ IDLE_INTERVAL = 64
 def build_stimulus(rng):
     lines = []
     frames = []
+    controls = []
 
-    def put_frame(kind, vc, words):
-        frames.append((kind, vc, list(words)))
+    def beats(words):
         for i in range(0, len(words), 2):
             pair = words[i:i + 2]
             half = int(len(pair) == 1)
             data = pair[0] | ((pair[1] << 32) if not half else 0)
-            lines.append("put %d %d %d %d %d %x" % (int(i == 0), int(i + 2 >= len(words)), half, vc, kind, data))
+            yield int(i == 0), int(i + 2 >= len(words)), half, data
+
+    def put_frame(kind, vc, words):
+        frames.append((kind, vc, list(words)))
+        for first, last, half, data in beats(words):
+            lines.append("put %d %d %d %d %d %x" % (first, last, half, vc, kind, data))
+
+    def put_control(kind, words):
+        controls.append((kind, 0, list(words)))
+        for first, last, half, data in beats(words):
+            lines.append("cput %d %d %d %d %x" % (first, last, half, kind, data))
 
     def random_words(n):
         return [rng.getrandbits(32) for _ in range(n)]
 
+    # training pattern until the receiver first trains, then link up
+    lines.append("wait 300")
+    lines.append("trained 1")
     lines.append("freed 0 17")
     lines.append("freed 8 4095")
     lines.append("wait 400")
@@ -40,11 +53,14 @@ def build_stimulus(rng):
         put_frame(0, 1, random_words(64 if i % 3 else 2 + 2 * rng.randrange(31)))
         if i % 2:
             put_frame(2, 0, random_words(4))
-        if i % 4 == 1:
-            put_frame(3, 0, random_words(rng.choice((1, 3, 5))))
     for i in range(20):
         put_frame(0, 1, random_words(64))
-    lines.append("wait 3000")
+    lines.append("wait 1500")
+
+    # while VC 1 has no credit, a reply and a ctl status frame pass it
+    put_control(3, random_words(2))
+    put_control(2, random_words(4))
+    lines.append("wait 1500")
     lines.append("freed 3 1000")
     lines.append("credit 1 4")
     lines.append("wait 1500")
@@ -64,11 +80,20 @@ def build_stimulus(rng):
     lines.append("wait 1500")
     lines.append("credit 1 28")
     lines.append("drain")
+    lines.append("wait 1500")
+
+    # a dec reset in the middle of a frame drops only that frame
+    lines.append("rate 40")
+    lines.append("decreset")
+    for i in range(3):
+        put_frame(0, 1, random_words(64))
+    lines.append("drain")
     lines.append("wait 2000")
-    lines.append("train 1")
+
+    # the receiver retrains: link up again, and no pattern
+    lines.append("trained 0")
     lines.append("wait 200")
-    lines.append("train 0")
-    lines.append("linkup")
+    lines.append("trained 1")
     lines.append("rate 100")
     for i in range(6):
         put_frame(0, 1, random_words(64))
@@ -80,15 +105,15 @@ def build_stimulus(rng):
     lines.append("wait 1500")
 
     # short frames written slowly, so the prefetch runs nearly empty
-    lines.append("credit 1 38")
-    lines.append("credit 0 15")
+    lines.append("credit 1 40")
+    lines.append("credit 0 14")
     lines.append("rate 8")
     for i in range(8):
         put_frame(0, 1, random_words(1 + i % 3))
-        put_frame(3, 0, random_words(1 + (i + 1) % 4))
+        put_control(3, random_words(1 + (i + 1) % 4))
     lines.append("drain")
     lines.append("wait 1500")
-    return "\n".join(lines) + "\n", frames
+    return "\n".join(lines) + "\n", frames, controls
 
 
 def parse_samples(path):
@@ -149,12 +174,13 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
 
     rng = random.Random(args.seed)
-    stimulus, frames = build_stimulus(rng)
+    stimulus, frames, controls = build_stimulus(rng)
     (build / "stimulus.txt").write_text(stimulus)
 
     sources = [root / "rtl/common/sambar_pkg.sv", root / "rtl/common/cdc_sync.sv",
                root / "rtl/common/async_fifo.sv", root / "rtl/common/reset_sync.sv",
                root / "rtl/link/tx_queue_bank.sv", root / "rtl/link/tx_queue.sv", root / "rtl/link/tx_credit.sv",
+               root / "rtl/link/tx_ctl_queue.sv",
                root / "rtl/link/tx_framer.sv", root / "rtl/link/tx_core.sv", root / "rtl/link/tx_phy.sv",
                root / "rtl/link/link_tx.sv",
                root / "sim/ecp5/ODDRX2F.sv", root / "sim/ecp5/ECLKSYNCB.sv", root / "sim/ecp5/CLKDIVF.sv",
@@ -199,7 +225,7 @@ def main():
     check("simulation ran to its end", bool(events) and events[-1][1] == "end"
           and not after("timeout")[0] < 1 << 60, "no end event, or the queue never drained")
     try:
-        run_checks(stream, events, frames, check, after)
+        run_checks(stream, events, frames, controls, check, after)
     except Exception as error:
         check("checks completed", False, "%s: %s" % (type(error).__name__, error))
 
@@ -209,7 +235,7 @@ def main():
     return 1 if failed else 0
 
 
-def run_checks(stream, events, frames, check, after):
+def run_checks(stream, events, frames, controls, check, after):
 
     # word alignment: the phase whose frames all pass their crc
     best = None
@@ -271,11 +297,31 @@ def run_checks(stream, events, frames, check, after):
     check("header credit is the receive vc's freed count", not bad_credit_field,
           "%d wrong" % len(bad_credit_field))
 
-    # data frames in queue order with per-vc sequence numbers
+    # the frame a dec reset caught half written is dropped, every other one is sent
+    dropped = [x for s, k, x, y in events if k == "decreset"]
+    check("a dec reset landed inside a frame", len(dropped) == 1, str(dropped))
+    packer = [f for i, f in enumerate(frames) if i not in dropped]
+    committed_at = {x: s for s, k, x, y in events if k == "committed"}
+
+    # data frames: the packer's in queue order, the ctl port's in its own order
     data = [it for it in frame_items if (it[2][0] >> 8) & 15 in (0, 2, 3)]
-    sent = [((it[2][0] >> 8) & 15, (it[2][0] >> 12) & 15, it[2][2:]) for it in data]
-    check("data frames arrive in queue order, unchanged", sent == frames,
-          "%d sent, %d queued" % (len(sent), len(frames)))
+    source = []
+    next_packer = next_control = 0
+    for it in data:
+        sent = ((it[2][0] >> 8) & 15, (it[2][0] >> 12) & 15, it[2][2:])
+        if next_packer < len(packer) and sent == packer[next_packer]:
+            source.append("packer")
+            next_packer += 1
+        elif next_control < len(controls) and sent == controls[next_control]:
+            source.append("control")
+            next_control += 1
+        else:
+            source.append("unknown")
+    check("packer frames arrive in queue order, unchanged, the dropped one excepted",
+          next_packer == len(packer) and "unknown" not in source,
+          "%d of %d sent in order" % (next_packer, len(packer)))
+    check("ctl frames arrive in order, unchanged, on vc 0", next_control == len(controls),
+          "%d of %d sent in order" % (next_control, len(controls)))
     seq_ok = True
     last = {0: 0, 1: 0}
     for it in data:
@@ -283,13 +329,20 @@ def run_checks(stream, events, frames, check, after):
         if seq != (last[vc] + 1) & 255:
             seq_ok = False
         last[vc] = seq
-    check("sequence numbers count from 1 per vc", seq_ok)
+    check("sequence numbers count from 1 per vc, both sources on vc 0", seq_ok)
+
+    no_ready = [x for s, k, x, y in events if k == "ready_in_reset"]
+    check("no port ready while in reset", not no_ready, str(no_ready))
 
     # transmit credits: frame n of a vc only after the bridge freed n - 8
     freed_tx = {0: [], 1: []}
     for sample, kind, x, y in events:
         if kind == "credit" and x in (0, 1):
             freed_tx[x].append((sample, y))
+
+    def count_before(vc, sample, which=None):
+        return sum(1 for it, src in zip(data, source)
+                   if (it[2][0] >> 12) & 15 == vc and it[1] < sample and which in (None, src))
 
     def freed_at(vc, sample):
         best_value = 0
@@ -298,9 +351,6 @@ def run_checks(stream, events, frames, check, after):
             if when < sample and best_value <= value <= count_before(vc, when):
                 best_value = value
         return best_value
-
-    def count_before(vc, sample):
-        return sum(1 for it in data if (it[2][0] >> 12) & 15 == vc and it[1] < sample)
 
     credit_ok = True
     detail = ""
@@ -313,17 +363,33 @@ def run_checks(stream, events, frames, check, after):
             detail = "frame %d of vc %d at sample %d with %d freed" % (number[vc], vc, it[1], freed_at(vc, it[1]))
             break
     check("no frame without a transmit credit", credit_ok, detail)
-    first_credit = min(s for s, k, x, y in events if k == "credit")
-    held = {vc: count_before(vc, first_credit) for vc in (0, 1)}
-    expected = {0: 0, 1: 0}
-    for kind, vc, words in frames:
-        if expected[vc] == INITIAL_CREDIT:
-            break
-        expected[vc] += 1
-    check("the queue stops at the first frame without credit", held == expected,
-          "%s, expected %s" % (held, expected))
 
-    # after every pause, the queue has moved exactly as far as the credits allow
+    def packer_allowed(sample):
+        allowed = {vc: freed_at(vc, sample) + INITIAL_CREDIT for vc in (0, 1)}
+        counts = {0: count_before(0, sample, "control"), 1: 0}
+        expected_count = 0
+        for f_kind, f_vc, words in packer:
+            if counts[f_vc] >= allowed[f_vc]:
+                break
+            counts[f_vc] += 1
+            expected_count += 1
+        return expected_count
+
+    first_credit = min(s for s, k, x, y in events if k == "credit")
+    held = sum(1 for it, src in zip(data, source) if src == "packer" and it[1] < first_credit)
+    check("the packer queue stops at the first frame without credit", held == packer_allowed(first_credit),
+          "%d sent, expected %d" % (held, packer_allowed(first_credit)))
+
+    # the ctl frames written while VC 1 had no credit go before it returns
+    control_events = [(s, x, y) for s, k, x, y in events if k == "control"]
+    control_sent = [it[1] for it, src in zip(data, source) if src == "control"]
+    kinds = [controls[x][0] for s, x, y in control_events if s < first_credit]
+    passed = [when for when in control_sent[:len(kinds)] if when < first_credit]
+    check("a status and a reply frame pass a result frame without VC 1 credit",
+          sorted(kinds) == [2, 3] and len(passed) == 2 and held < len(packer),
+          "kinds %s, sent at %s, first credit at %d" % (kinds, control_sent[:2], first_credit))
+
+    # after every pause, the packer queue has moved exactly as far as the credits allow
     queued_until = after("queued")[0]
     progress_ok, detail = True, ""
     previous = 0
@@ -331,20 +397,12 @@ def run_checks(stream, events, frames, check, after):
     for sample, kind, x, y in events:
         if kind in ("credit", "freed", "trainreq") and sample - previous > 2000 and sample < queued_until:
             points += 1
-            allowed = {vc: freed_at(vc, sample) + INITIAL_CREDIT for vc in (0, 1)}
-            counts = {0: 0, 1: 0}
-            expected_count = 0
-            for f_kind, f_vc, words in frames:
-                if counts[f_vc] == allowed[f_vc]:
-                    break
-                counts[f_vc] += 1
-                expected_count += 1
-            actual = sum(1 for it in data if it[1] < sample)
-            if actual != expected_count:
+            actual = sum(1 for it, src in zip(data, source) if src == "packer" and it[1] < sample)
+            if actual != packer_allowed(sample):
                 progress_ok = False
-                detail = "%d frames before sample %d, expected %d" % (actual, sample, expected_count)
+                detail = "%d frames before sample %d, expected %d" % (actual, sample, packer_allowed(sample))
         previous = sample
-    check("the queue moves as far as the credits allow", progress_ok and points >= 4,
+    check("the packer queue moves as far as the credits allow", progress_ok and points >= 4,
           detail or "%d points checked" % points)
 
     # idle frames: freed counts of all nine receive vcs and the last sequence numbers
@@ -388,16 +446,16 @@ def run_checks(stream, events, frames, check, after):
     requests = [it for it in frame_items if (it[2][0] >> 8) & 15 == 4]
     check("training request frame", len(requests) == 1 and requests[0][1] > after("trainreq")[0]
           and len(requests[0][2]) == 2, "%d seen" % len(requests))
+    trained = [s for s, k, x, y in events if k == "trained" and x == 1]
     links = [it for it in frame_items if (it[2][0] >> 8) & 15 == 5]
-    check("link-up frame", len(links) == 1 and links[0][1] > after("linkup")[0]
-          and len(links[0][2]) == 6, "%d seen" % len(links))
+    check("a link-up frame after every training", len(links) == len(trained) == 2
+          and all(it[1] > when for it, when in zip(links, trained)) and all(len(it[2]) == 6 for it in links),
+          "%d seen" % len(links))
 
-    on, off = [s for s, k, x, y in events if k == "train" and x == 1][0], \
-              [s for s, k, x, y in events if k == "train" and x == 0][0]
     patterns = [it for it in items if it[0] == "pattern"]
     alternating = all(a[2] != b[2] for a, b in zip(patterns, patterns[1:]))
-    check("training pattern only while asked, nibbles alternating",
-          len(patterns) > 100 and all(on < it[1] < off + 64 for it in patterns) and alternating,
+    check("training pattern only until the receiver first trains, nibbles alternating",
+          len(patterns) > 100 and all(it[1] < trained[0] + 64 for it in patterns) and alternating,
           "%d pattern words" % len(patterns))
 
     releases = [k for s, k, x, y in events if k.startswith("gearing")]
@@ -405,7 +463,6 @@ def run_checks(stream, events, frames, check, after):
 
     stalls = [x for s, k, x, y in events if k == "stalls"]
     check("the queue pushed back on the writer", bool(stalls) and stalls[0] > 0, str(stalls))
-
 
 
 if __name__ == "__main__":
