@@ -94,31 +94,38 @@ module sambar_top
     reset_sync rx_reset   (.clk(clk_rx),   .rst_async(rx_hold),   .rst(root_rx));
 
     // credit counts and sequence numbers restart only with the whole engine
-    logic state_rx;
+    logic state_rx, state_dec;
 
-    reset_sync rx_state_reset (.clk(clk_rx), .rst_async(card_reset), .rst(state_rx));
+    reset_sync rx_state_reset  (.clk(clk_rx),  .rst_async(card_reset), .rst(state_rx));
+    reset_sync dec_state_reset (.clk(clk_dec), .rst_async(card_reset), .rst(state_dec));
 
     // peer: the engines' side of the scheduler's crossing FIFOs also resets with dec
     logic dec_in_inf;
 
     reset_sync dec_peer_inf (.clk(clk_inf), .rst_async(dec_hold), .rst(dec_in_inf));
 
+    // peer: the dec side of the transmit queue restarts with the tx side
+    logic tx_in_dec;
+
+    reset_sync tx_peer_dec (.clk(clk_dec), .rst_async(tx_hold), .rst(tx_in_dec));
+
     // one registered copy per unit instance
     logic rst_scheduler, rst_scheduler_inf, rst_pack, rst_rx_read, rst_rx_state, rst_rx;
-    logic rst_tx_queue, rst_tx, rst_freed, rst_link_up, rst_sram_clock;
+    logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_freed, rst_sram_clock;
     logic [ENGINES-1:0] rst_engine;
     logic [LANES-1:0]   rst_lane, rst_predicate;
 
     reset_copy copy_scheduler     (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_scheduler));
     reset_copy copy_scheduler_inf (.clk(clk_inf),  .rst_in(root_inf || dec_in_inf), .rst(rst_scheduler_inf));
     reset_copy copy_pack          (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_pack));
-    reset_copy copy_rx_read       (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_rx_read));
+    reset_copy copy_rx_read       (.clk(clk_dec),  .rst_in(state_dec),              .rst(rst_rx_read));
     reset_copy copy_rx_state      (.clk(clk_rx),   .rst_in(state_rx),               .rst(rst_rx_state));
     reset_copy copy_rx            (.clk(clk_rx),   .rst_in(root_rx),                .rst(rst_rx));
     reset_copy copy_tx_queue      (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_tx_queue));
     reset_copy copy_tx            (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_tx));
     reset_copy copy_freed         (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_freed));
-    reset_copy copy_link_up       (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_link_up));
+    reset_copy copy_tx_peer       (.clk(clk_dec),  .rst_in(tx_in_dec),              .rst(rst_tx_peer));
+    reset_copy copy_tx_ctl        (.clk(clk_ctl),  .rst_in(rst_ctl),                .rst(rst_tx_ctl));
     reset_copy copy_sram_clock    (.clk(clk_sram), .rst_in(root_sram),              .rst(rst_sram_clock));
 
     for (genvar k = 0; k < ENGINES; k++) begin : engine_reset
@@ -379,22 +386,12 @@ module sambar_top
         .txq_vc
     );
 
-    logic train_done_tx, train_done_seen, link_up_request;
-
-    cdc_sync link_up_crossing (.clk(clk_tx), .rst(rst_link_up), .d(train_done), .q(train_done_tx));
-
-    // one link-up frame per completed training
-    always_ff @(posedge clk_tx) begin
-        if (rst_link_up) train_done_seen <= 1'b0;
-        else        train_done_seen <= train_done_tx;
-    end
-
-    assign link_up_request = train_done_tx && !train_done_seen;
 
     // the transmit clock pair is forwarded edge-aligned from the same edge clock
     link_tx transmit (
         .dec_clk(clk_dec),
         .dec_rst(rst_tx_queue),
+        .dec_peer_rst(rst_tx_peer),
         .txq_valid,
         .txq_ready,
         .txq_data,
@@ -403,21 +400,28 @@ module sambar_top
         .txq_last,
         .txq_type,
         .txq_vc,
+        .ctl_clk(clk_ctl),
+        .ctl_rst(rst_tx_ctl),
+        .tx_hold,
+        .ctl_frame_valid(1'b0),
+        .ctl_frame_ready(),
+        .ctl_frame_data('0),
+        .ctl_frame_half(1'b0),
+        .ctl_frame_first(1'b0),
+        .ctl_frame_last(1'b0),
+        .ctl_frame_type('0),
+        .train_request(1'b0),
         .rx_clk(clk_rx),
         .rx_rst(rst_rx_state),
         .credit_valid,
         .credit_vc,
         .credit,
-        .ctl_clk(clk_ctl),
-        .tx_hold,
+        .rx_trained(train_done),
         .eclk_data(tx_eclk),
         .eclk_clock(tx_eclk),
         .tx_clk(clk_tx),
         .tx_rst(rst_tx),
         .rx_freed(freed_count),
-        .train_pattern(!train_done_tx),
-        .train_request(1'b0),
-        .link_up(link_up_request),
         .pad_data(tx_data),
         .pad_clock(tx_clk)
     );
