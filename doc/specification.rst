@@ -783,8 +783,11 @@ descriptor needed, VC draining with pending loss  chunk abort (status 1)
 A chunk abort is the kind 15 page of the specification. It fails the rest of
 the row group, sets the drain on both VCs of the column, and the scheduler
 moves to the next row group once its scan command has been read. A pending
-loss stays until a first frame arrives on its VC. A link down fails the page
-in progress with status 2 and drains its VC. A dec reset aborts the row
+loss stays until a first frame arrives on its VC. When ``link_down`` rises,
+every column whose chunk is open, or whose VCs are inside a page, starts a
+chunk abort with status 2, which fails its pages in flight and drains both
+its VCs. An inf reset, seen as ``inf_peer_rst``, resets the dec side of every
+engine FIFO and aborts every column with a page on an engine with status 9. A dec reset aborts the row
 group in progress with status 9, flushes every partition, and sets the drain
 and a pending loss on every VC.
 

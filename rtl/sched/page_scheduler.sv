@@ -7,6 +7,8 @@ module page_scheduler
     input  logic rst,
     input  logic inf_clk,
     input  logic inf_rst,
+    input  logic inf_peer_rst,
+    input  logic link_down,
 
     input  logic [NUM_RX_VCS-1:0][4:0]  rxb_slots,
     input  logic [NUM_RX_VCS-1:0][24:0] rxb_head,
@@ -60,10 +62,10 @@ module page_scheduler
     logic [ENGINES-1:0][9:0]  feed_level;
     logic [ENGINES-1:0][39:0] result_data;
 
-    // both sides of every engine fifo reset together, whichever domain is reset
-    cdc_sync #(.RESET_VALUE(1'b1)) inf_reset_crossing (
-        .clk(clk), .rst(rst), .d(inf_rst), .q(inf_down)
-    );
+    // both sides of every engine fifo reset together, whichever domain is reset. The inf hold
+    // arrives already synchronized.
+    assign inf_down = inf_peer_rst;
+
     cdc_sync #(.RESET_VALUE(1'b1)) dec_reset_crossing (
         .clk(inf_clk), .rst(inf_rst), .d(rst), .q(dec_down)
     );
@@ -72,7 +74,7 @@ module page_scheduler
     always_ff @(posedge inf_clk) inf_side_rst <= inf_rst || dec_down;
 
     sched_core #(.ENGINES(ENGINES)) core (
-        .clk, .rst, .inf_down,
+        .clk, .rst, .inf_down, .link_down,
         .rxb_slots, .rxb_head, .rxb_rd_valid, .rxb_rd_vc, .rxb_rd_row, .rxb_rd_data,
         .rxb_free_valid, .rxb_free_vc,
         .scan_valid, .scan_ready, .scan, .scan_predicate,

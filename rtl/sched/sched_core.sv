@@ -7,6 +7,7 @@ module sched_core
     input  logic clk,
     input  logic rst,
     input  logic inf_down,
+    input  logic link_down,
 
     input  logic [NUM_RX_VCS-1:0][4:0]  rxb_slots,
     input  logic [NUM_RX_VCS-1:0][24:0] rxb_head,
@@ -195,6 +196,10 @@ module sched_core
     logic [4:0]             push_bytes [COLUMNS];
     logic [3:0]             push_status [COLUMNS];
     logic [COLUMNS-1:0]     page_full, page_stop, page_idle;
+
+    // link recovery
+    logic                   link_was_down, link_lost;
+    logic [COLUMNS-1:0]     in_flight;
 
     // slot release, registered toward the receive buffer
     logic [NUM_RX_VCS-1:0]  release_pending, slot_seen;
@@ -518,6 +523,10 @@ module sched_core
                     abort_raise[c] = 1'b1;
                     raise_code[c]  = abort_code[2 * c];
                 end
+                if (link_lost && in_flight[c]) begin
+                    abort_raise[c] = 1'b1;
+                    raise_code[c]  = ST_LINK_DOWN;
+                end
                 if (inf_down && (page_has_engine[2 * c] || page_has_engine[2 * c + 1])) begin
                     abort_raise[c] = 1'b1;
                     raise_code[c]  = ST_RESET;
@@ -531,6 +540,19 @@ module sched_core
                 lane_empty_beat[i] = 1'b0;
             end
         end
+    end
+
+    // a column whose chunk is open or whose vcs are inside a page when the link goes down fails
+    always_ff @(posedge clk) begin
+        if (rst) link_was_down <= 1'b0;
+        else     link_was_down <= link_down;
+    end
+
+    assign link_lost = link_down && !link_was_down;
+
+    always_comb begin
+        for (int c = 0; c < COLUMNS; c++)
+            in_flight[c] = chunk_open[c] || vc_state[2 * c] != VC_IDLE || vc_state[2 * c + 1] != VC_IDLE;
     end
 
     always_ff @(posedge clk) begin

@@ -17,7 +17,7 @@ SOURCES = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv", "rtl/common/asy
            "rtl/sched/page_scheduler.sv", "tests/unit/sched/sched_tb.sv"]
 
 KIND_ABORT = 15
-ST_GAP, ST_CRC, ST_ISIZE, ST_DESCRIPTOR, ST_MISSING, ST_RESET = 1, 4, 5, 7, 8, 9
+ST_GAP, ST_LINK, ST_CRC, ST_ISIZE, ST_DESCRIPTOR, ST_MISSING, ST_RESET = 1, 2, 4, 5, 7, 8, 9
 
 
 def vc_of(column, index):
@@ -99,9 +99,10 @@ class Case:
         status = None
         if fault:
             kind, page_index, frame_index = fault
-            status = {"gap": ST_GAP, "tag": ST_DESCRIPTOR, "index": ST_MISSING, "reset": ST_RESET}[kind]
-            victim = frames[page_index][frame_index] if kind != "reset" else None
-            if kind == "reset":
+            status = {"gap": ST_GAP, "tag": ST_DESCRIPTOR, "index": ST_MISSING, "reset": ST_RESET,
+                      "link": ST_LINK}[kind]
+            victim = frames[page_index][frame_index] if kind not in ("reset", "link") else None
+            if kind in ("reset", "link"):
                 pass
             elif kind == "gap":
                 frames[page_index][frame_index] = (victim[0], b"", False, False, 0, True)
@@ -226,12 +227,15 @@ def check(case, log):
                 continue
             k = chunk["fault"][1]
             status = chunk["status"]
+            # an inf reset may find a column with no page on an engine, while every column is
+            # inside its chunk when the link goes down and must abort
             if chunk["fault"][0] == "reset":
                 if not any(p[0] == KIND_ABORT for p in seen[:len(want) + 1]):
                     got, seen = seen[:len(want)], seen[len(want):]
                     if not same(got, want):
                         problems.append(f"column {c} group {chunk['group']}: {got} != {want}")
                     continue
+            if chunk["fault"][0] in ("reset", "link"):
                 k = len(want)
             abort = [n for n, p in enumerate(seen) if p[0] == KIND_ABORT]
             if not abort:
@@ -248,7 +252,7 @@ def check(case, log):
                 if partial[1] != len(complete) or partial[5] > len(ref) \
                         or zlib.crc32(ref[:partial[5]]) != partial[6]:
                     problems.append(f"column {c}: bad partial page {partial}")
-            if not same(complete, want[:len(complete)]) or not (k - 1 <= len(complete) <= k or chunk["fault"][0] == "reset"):
+            if not same(complete, want[:len(complete)]) or not (k - 1 <= len(complete) <= k or chunk["fault"][0] in ("reset", "link")):
                 problems.append(f"column {c} group {chunk['group']}: pages before the abort {complete}")
         if seen:
             problems.append(f"column {c}: unexpected pages {seen}")
@@ -391,6 +395,20 @@ def cases():
     c.interleave(first)
     c.interleave(second)
     c.knobs = dict(ready=90, arrive=90, engine=50, inf_reset_at=700)
+    out.append(c)
+
+    # link down in mid-traffic fails the pages in flight with status 2, then a clean row group
+    c = Case("link_down", 14)
+    c.scan_command(19, 5000, 0xF)
+    c.scan_command(20, 5000, 0xF)
+    first, second = [], []
+    for col in range(4):
+        first.append(c.chunk(col, 19, [c.rng.randint(800, 2500) for _ in range(6)], deflate=0.5,
+                             fault=("link", None, None)))
+        second.append(c.chunk(col, 20, [c.rng.randint(100, 1500) for _ in range(3)], deflate=0.5))
+    c.interleave(first)
+    c.interleave(second)
+    c.knobs = dict(ready=90, arrive=90, engine=60, link_down_at=600)
     out.append(c)
 
     # the inflate engine of rtl/inflate, only with --real-engine

@@ -11,6 +11,14 @@ module sched_tb;
 
     assign inf_rst = inf_start || inf_pulse;
 
+    // the inf hold reaches the dec side through two flops, as at the top level
+    logic inf_meta = 1'b1, inf_peer_rst = 1'b1, link_down = 1'b0;
+
+    always @(posedge clk) begin
+        inf_meta     <= inf_rst;
+        inf_peer_rst <= inf_meta;
+    end
+
     always #5556 clk = !clk;
     always #6667 inf_clk = !inf_clk;
 
@@ -40,7 +48,7 @@ module sched_tb;
     page_scheduler #(.ENGINES(ENGINES)) dut (.*);
 
     // knobs
-    int    inf_reset_at = -1, inf_reset_cycles = 0;
+    int    inf_reset_at = -1, inf_reset_cycles = 0, link_down_at = -1;
     int    ready_pct = 100, arrive_pct = 100, engine_pct = 100, couple = 0, timeout = 200000;
     int    total [4];
     int    fd, cycle = 0, errors = 0;
@@ -196,6 +204,9 @@ module sched_tb;
 
 `endif
 
+    // link down for a while, in mid-traffic; the frames themselves keep arriving
+    always @(posedge clk) link_down <= link_down_at >= 0 && cycle >= link_down_at && cycle < link_down_at + 40;
+
     // lane sinks
     int          lane_bytes [4];
     int          page_len [4];
@@ -344,6 +355,7 @@ module sched_tb;
         void'($value$plusargs("couple=%d", couple));
         void'($value$plusargs("timeout=%d", timeout));
         void'($value$plusargs("inf_reset_at=%d", inf_reset_at));
+        void'($value$plusargs("link_down_at=%d", link_down_at));
         for (int c = 0; c < 4; c++) begin
             total[c] = 0;
             void'($value$plusargs($sformatf("total%0d=%%d", c), total[c]));
