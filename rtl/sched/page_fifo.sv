@@ -21,12 +21,14 @@ module page_fifo #(
     // that the scheduler reads is a register.
     logic [WIDTH-1:0] mem [16];
     logic [3:0]       write_pointer, read_pointer;
-    logic [4:0]       level, level_next;
-    logic             take, valid_next;
+    logic [4:0]       level;
+    logic             take, grow, shrink;
 
-    assign take       = level != 5'd0 && (!out_valid || out_ready);
-    assign valid_next = take || (out_valid && !out_ready);
-    assign level_next = level + 5'(push) - 5'(take);
+    // the flags are picked from compares on the registered level, so a late push or take only
+    // selects among them
+    assign take   = level != 5'd0 && (!out_valid || out_ready);
+    assign grow   = push && !take;
+    assign shrink = take && !push;
 
     always_ff @(posedge clk) begin
         if (push) mem[write_pointer] <= push_beat;
@@ -45,11 +47,18 @@ module page_fifo #(
         end else begin
             if (push) write_pointer <= write_pointer + 4'd1;
             if (take) read_pointer <= read_pointer + 4'd1;
-            level     <= level_next;
-            out_valid <= valid_next;
-            full      <= level_next == 5'd16;
-            stop      <= level_next >= 5'(STOP);
-            idle      <= level_next == 5'd0 && !valid_next;
+            if (grow) begin
+                level <= level + 5'd1;
+                full  <= level == 5'd15;
+                stop  <= level >= 5'(STOP - 1);
+            end
+            if (shrink) begin
+                level <= level - 5'd1;
+                full  <= 1'b0;
+                stop  <= level >= 5'(STOP + 1);
+            end
+            out_valid <= take || (out_valid && !out_ready);
+            idle      <= !push && level == 5'd0 && !(out_valid && !out_ready);
         end
     end
 
