@@ -16,49 +16,57 @@ module page_fifo #(
     output logic [WIDTH-1:0] out_beat
 );
 
-    // sixteen beats of distributed ram behind the output register. The ready of the sink
+    // Sixteen beats of distributed ram behind the output register. The ready of the sink
     // reaches only the read pointer, the output register and the level flags, so every flag
-    // that the scheduler reads is a register.
+    // that the scheduler reads is a register. A pushed beat waits a cycle in a stage register
+    // before its ram write, which keeps the late push off the ram's write enables.
     logic [WIDTH-1:0] mem [16];
+    logic [WIDTH-1:0] staged;
+    logic             stage_valid;
     logic [3:0]       write_pointer, read_pointer;
-    logic [4:0]       level;
+    logic [4:0]       level, held;
     logic             take, grow, shrink;
 
-    // the flags are picked from compares on the registered level, so a late push or take only
-    // selects among them
+    // held counts the staged beat with those in the ram, and the flags are picked from
+    // compares on it, so a late push or take only selects among them
     assign take   = level != 5'd0 && (!out_valid || out_ready);
     assign grow   = push && !take;
     assign shrink = take && !push;
 
     always_ff @(posedge clk) begin
-        if (push) mem[write_pointer] <= push_beat;
+        staged <= push_beat;
+        if (stage_valid) mem[write_pointer] <= staged;
         if (take) out_beat <= mem[read_pointer];
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            stage_valid   <= 1'b0;
             write_pointer <= '0;
             read_pointer  <= '0;
             level         <= '0;
+            held          <= '0;
             out_valid     <= 1'b0;
             full          <= 1'b0;
             stop          <= 1'b0;
             idle          <= 1'b1;
         end else begin
-            if (push) write_pointer <= write_pointer + 4'd1;
+            stage_valid <= push;
+            if (stage_valid) write_pointer <= write_pointer + 4'd1;
             if (take) read_pointer <= read_pointer + 4'd1;
+            level <= level + 5'(stage_valid) - 5'(take);
             if (grow) begin
-                level <= level + 5'd1;
-                full  <= level == 5'd15;
-                stop  <= level >= 5'(STOP - 1);
+                held <= held + 5'd1;
+                full <= held == 5'd15;
+                stop <= held >= 5'(STOP - 1);
             end
             if (shrink) begin
-                level <= level - 5'd1;
-                full  <= 1'b0;
-                stop  <= level >= 5'(STOP + 1);
+                held <= held - 5'd1;
+                full <= 1'b0;
+                stop <= held >= 5'(STOP + 1);
             end
             out_valid <= take || (out_valid && !out_ready);
-            idle      <= !push && level == 5'd0 && !(out_valid && !out_ready);
+            idle      <= !push && held == 5'd0 && !(out_valid && !out_ready);
         end
     end
 
