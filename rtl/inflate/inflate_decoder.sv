@@ -42,6 +42,13 @@ module inflate_decoder (
     logic   step;
 
     // byte buffer with a bit offset, and the aligned peek register
+    // The bytes that a step consumes leave the held buffer one cycle later, from the registered
+    // lag, so the decode loop ends at the peek and offset registers instead of reaching the
+    // buffer's byte shifter.
+    logic [63:0] held;
+    logic [3:0]  held_bytes;
+    logic [2:0]  lag;
+    logic [2:0]  lag_next;
     logic [63:0] buffer;
     logic [3:0]  buffer_bytes;
     logic [2:0]  bit_offset;
@@ -56,6 +63,16 @@ module inflate_decoder (
     logic [63:0] merged;
     logic [31:0] aligned;
 
+
+    always_comb begin
+        case (lag)
+            3'd1:    buffer = {8'd0, held[63:8]};
+            3'd2:    buffer = {16'd0, held[63:16]};
+            3'd4:    buffer = {32'd0, held[63:32]};
+            default: buffer = held;
+        endcase
+        buffer_bytes = held_bytes - 4'(lag);
+    end
 
     // A refill writes all four bytes of the beat above the buffered ones, whatever the beat's
     // byte count. Bytes past the count are never consumed, and the next refill overwrites them.
@@ -230,12 +247,17 @@ module inflate_decoder (
 
     assign lit_symbol = fixed_mode ? pend_lit_addr + (pend_lit_high ? 8'd144 : 8'd0) : lit_read;
 
-    // the length and distance tables are read in the cycle that takes the code, so the next
-    // cycle chooses its shift from a register
+    // The length table is read in the cycle after the one that takes the code, from a
+    // registered address, because the literal bank's split address comes too late for a read in
+    // the same cycle. No table is written while an entry is pending.
+    logic [4:0] len_read;
+
     always_ff @(posedge clk) begin
-        if (take_lit) len_entry <= len_table[len_addr];
+        if (take_lit) len_read <= len_addr;
         if (take_dist) dist_entry <= dist_table[dist_addr];
     end
+
+    assign len_entry = len_table[len_read];
 
     assign length_extra = len_entry[9:7];
     assign len_stop     = len_entry[6];
@@ -443,7 +465,9 @@ module inflate_decoder (
     logic [8:0] run_select;
     logic       run_over, run_exact;
 
-    assign last_length = lengths_room == 10'h3FE;
+    logic [9:0] room_after;
+
+    assign room_after = lengths_room - 10'(run_length);
 
     // run lengths of symbols 16, 17 and 18
     always_comb begin
@@ -740,12 +764,9 @@ module inflate_decoder (
         peek_next = (step && !byte_mode) ? bits_peek : aligned[15:0];
         consumed  = {1'b0, drop_select[2] ? 2'd2 : {1'b0, drop_select[1]}, offset_next};
 
-        buffer_next = '0;
-        bytes_next  = '0;
-        for (int k = 0; k <= 4; k++) begin
-            if (k != 3) buffer_next |= {64{drop_select[k]}} & (merged >> (8 * k));
-            bytes_next  |= {4{drop_select[k]}} & (buffer_bytes + (refill ? {1'b0, in_bytes} : 4'd0) - 4'(k));
-        end
+        lag_next    = {drop_select[4], drop_select[2], drop_select[1]};
+        buffer_next = merged;
+        bytes_next  = buffer_bytes + (refill ? {1'b0, in_bytes} : 4'd0);
     end
 
     // a code or field that runs past the end of the input, checked a cycle late
@@ -769,14 +790,16 @@ module inflate_decoder (
         input_settled <= input_done;
         enough <= enough_next;
         if (!draining) begin
-            buffer       <= buffer_next;
+            held         <= buffer_next;
             peek         <= peek_next;
             bit_offset   <= offset_next;
-            buffer_bytes <= bytes_next;
+            held_bytes   <= bytes_next;
+            lag          <= lag_next;
         end
 
         if (rst) begin
-            buffer_bytes <= '0;
+            held_bytes   <= '0;
+            lag          <= '0;
             bit_offset   <= '0;
             input_done   <= 1'b0;
             input_settled <= 1'b0;
@@ -965,6 +988,11 @@ module inflate_decoder (
                         next_code   <= {step_limit[15:0], 1'b0};
                         total_none  <= step_total_none;
                         total_one   <= step_total_one;
+                    end else begin
+                        next_code  <= '0;
+                        len_base   <= '0;
+                        total_none <= 1'b1;
+                        total_one  <= 1'b0;
                     end
                     limit_count       <= limit_count + 5'd1;
                     count_index       <= (limit_following == 5'd16) ? 4'd1 : limit_following[3:0];
@@ -997,6 +1025,7 @@ module inflate_decoder (
                         entry_count      <= '0;
                         length_index     <= '0;
                         lengths_room     <= all_room;
+                        last_length      <= all_room == 10'h3FE;
                         previous_length  <= '0;
                         has_end          <= 1'b0;
                     end
@@ -1031,7 +1060,8 @@ module inflate_decoder (
             if (record && record_length != 4'd0 && length_index[8]) entry_count <= entry_count + 6'd1;
             if (record || zero_run) begin
                 length_index      <= length_index + run_length;
-                lengths_room      <= lengths_room - 10'(run_length);
+                lengths_room      <= room_after;
+                last_length       <= room_after == 10'h3FE;
             end
             if (record) begin
                 previous_length   <= record_length;
@@ -1041,10 +1071,6 @@ module inflate_decoder (
             if (lengths_done) begin
                 limit_phase <= PHASE_LIT;
                 limit_count <= 5'd0;
-                next_code   <= '0;
-                len_base    <= '0;
-                total_none  <= 1'b1;
-                total_one   <= 1'b0;
             end
         end
 
