@@ -5,6 +5,9 @@ import sys
 
 CELLS = ["EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DELAYF", "IDDRX2F", "ODDRX2F", "ODDRX1F"]
 
+# I/O registers and buffers are mapped by synth_ecp5 itself, so only their ports are declared
+MAPPED = ["OFS1P3DX", "OFS1P3BX", "IFS1P3DX", "BB"]
+
 
 def main():
     if len(sys.argv) != 2:
@@ -19,6 +22,14 @@ def main():
             print(f"ecp5_cells: {cell} not found in the installed cell library", file=sys.stderr)
             sys.exit(1)
         out.append("(* blackbox *)\n" + match.group(0))
+    mapped = open(f"{share}/ecp5/cells_ff.vh").read() + open(f"{share}/ecp5/cells_io.vh").read()
+    for cell in MAPPED:
+        match = re.search(rf"^module {cell}\s*\(.*?\);", mapped, re.S | re.M)
+        if not match:
+            print(f"ecp5_cells: {cell} not found in the installed cell library", file=sys.stderr)
+            sys.exit(1)
+        header = re.sub(r"\(\*.*?\*\)", "", match.group(0))
+        out.append("(* blackbox *)\n" + header + "\nendmodule")
     open(sys.argv[1], "w").write("\n\n".join(out) + "\n")
 
 
