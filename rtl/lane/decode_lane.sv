@@ -9,6 +9,7 @@ module decode_lane
     output logic             scan_ready,
     input  logic [31:0]      scan_rows,
     input  logic [15:0]      scan_group,
+    input  logic [18:0]      scan_dict_base,
 
     input  logic             pg_valid,
     output logic             pg_ready,
@@ -35,17 +36,18 @@ module decode_lane
     input  logic             answer_valid,
     output logic             answer_ready,
     input  logic [1:0][31:0] answer_data,
-    input  logic [1:0]       answer_error
+    input  logic [1:0]       answer_error,
+    input  logic             answer_abort,
+
+    output logic             dict_valid,
+    input  logic             dict_ready,
+    output logic [18:0]      dict_addr,
+    output logic [31:0]      dict_data,
+    output logic             dict_last,
+    input  logic             dict_written,
+
+    output logic             lane_idle
 );
-
-    // the SRAM dictionary path is not served yet, so pages that need it fail with a descriptor status
-    assign lookup_valid = 1'b0;
-    assign lookup_addr  = '0;
-    assign lookup_mask  = '0;
-    assign answer_ready = !rst;
-
-    logic unused_ports;
-    assign unused_ports = &{1'b0, lookup_ready, answer_valid, answer_data, answer_error};
 
     descriptor_t desc;
     assign desc = descriptor_t'(pg_desc);
@@ -198,6 +200,15 @@ module decode_lane
     logic [3:0][6:0]  issue_offset;
     logic [7:0]       issue_advance;
 
+    // the SRAM path holds the issuer through its window inputs
+    logic        sram_hold, lookup_hold, loader_hold;
+    logic [11:0] issue_ahead;
+    logic        issue_whole;
+
+    assign sram_hold   = lookup_hold || loader_hold;
+    assign issue_ahead = sram_hold ? 12'd0 : win_ahead;
+    assign issue_whole = win_whole && !sram_hold;
+
     lane_issue issuer (
         .clk             (clk),
         .rst             (rst),
@@ -211,8 +222,8 @@ module decode_lane
         .run_valid       (run_valid),
         .run_ready       (run_ready),
         .run_data        (run_out),
-        .win_ahead       (win_ahead),
-        .win_whole       (win_whole),
+        .win_ahead       (issue_ahead),
+        .win_whole       (issue_whole),
         .run_space       (run_space),
         .flush_ack       (flush_ack),
         .out_pop         (out_pop),
@@ -223,10 +234,10 @@ module decode_lane
         .beat_advance    (issue_advance)
     );
 
-    logic             field_valid, field_overflow;
-    beat_t            field_beat;
-    logic [3:0][31:0] field_value;
-    logic [3:0]       field_overflow_status;
+    logic             extract_valid, extract_overflow;
+    beat_t            extract_beat;
+    logic [3:0][31:0] extract_value;
+    logic [3:0]       extract_overflow_status;
 
     lane_extract extractor (
         .clk                 (clk),
@@ -246,17 +257,94 @@ module decode_lane
         .win_ahead           (win_ahead),
         .win_whole           (win_whole),
         .flush_ack           (flush_ack),
-        .out_valid           (field_valid),
-        .out_beat            (field_beat),
-        .out_value           (field_value),
-        .out_overflow        (field_overflow),
-        .out_overflow_status (field_overflow_status)
+        .out_valid           (extract_valid),
+        .out_beat            (extract_beat),
+        .out_value           (extract_value),
+        .out_overflow        (extract_overflow),
+        .out_overflow_status (extract_overflow_status)
     );
+
+    // SRAM dictionaries: the loader writes them, and the lookup stage puts the answers in the
+    // place of the indices
+    logic [18:0] dict_base;
+    logic [1:0]  table_state;
+    logic [3:0]  table_status;
+    logic [17:0] table_entries;
+    logic        page_take, lookup_idle;
+
+    assign page_take = info_valid && info_ready;
+
+    always_ff @(posedge clk) begin
+        if (scan_valid && scan_ready) dict_base <= scan_dict_base;
+    end
+
+    lane_loader loader (
+        .clk           (clk),
+        .rst           (rst),
+        .scan_start    (status_clear),
+        .page_take     (page_take),
+        .page          (info_out),
+        .dict_base     (dict_base),
+        .in_valid      (extract_valid),
+        .in_beat       (extract_beat),
+        .in_value      (extract_value[1:0]),
+        .in_overflow   (extract_overflow),
+        .dict_valid    (dict_valid),
+        .dict_ready    (dict_ready),
+        .dict_addr     (dict_addr),
+        .dict_data     (dict_data),
+        .dict_last     (dict_last),
+        .dict_written  (dict_written),
+        .answer_abort  (answer_abort),
+        .hold          (loader_hold),
+        .table_state   (table_state),
+        .table_status  (table_status),
+        .table_entries (table_entries)
+    );
+
+    logic             field_valid, field_overflow;
+    beat_t            field_beat;
+    logic [3:0][31:0] field_value;
+    logic [3:0]       field_overflow_status;
+
+    lane_lookup lookup (
+        .clk           (clk),
+        .rst           (rst),
+        .page_take     (page_take),
+        .page          (info_out),
+        .dict_base     (dict_base),
+        .table_state   (table_state),
+        .table_status  (table_status),
+        .table_entries (table_entries),
+        .in_valid      (extract_valid),
+        .in_beat       (extract_beat),
+        .in_value      (extract_value),
+        .in_overflow   (extract_overflow),
+        .in_status     (extract_overflow_status),
+        .out_valid     (field_valid),
+        .out_beat      (field_beat),
+        .out_value     (field_value),
+        .out_overflow  (field_overflow),
+        .out_status    (field_overflow_status),
+        .hold          (lookup_hold),
+        .idle          (lookup_idle),
+        .lookup_valid  (lookup_valid),
+        .lookup_ready  (lookup_ready),
+        .lookup_addr   (lookup_addr),
+        .lookup_mask   (lookup_mask),
+        .answer_valid  (answer_valid),
+        .answer_ready  (answer_ready),
+        .answer_data   (answer_data),
+        .answer_error  (answer_error),
+        .answer_abort  (answer_abort)
+    );
+
+    assign lane_idle = scan_ready && lookup_idle;
 
     // dictionary
     logic [3:0][10:0] dict_address;
     logic [1:0]       dict_write;
-    logic [3:0][31:0] dict_data;
+    logic [3:0][31:0] chip_data;
     logic [11:0]      dict_count;
     logic             field_write;
     logic [10:0]      write_base;
@@ -280,7 +368,7 @@ module decode_lane
         .address    (dict_address),
         .write      (dict_write),
         .write_data ({field_value[1], field_value[0]}),
-        .read_data  (dict_data)
+        .read_data  (chip_data)
     );
 
     always_ff @(posedge clk) begin
@@ -343,7 +431,7 @@ module decode_lane
     always_ff @(posedge clk) begin
         for (int j = 0; j < 4; j++)
             if (value_beat && look_beat.slots[j])
-                beat_value[j] <= merged_failed[j] ? 32'd0 : look_beat.lookup ? dict_data[j] : look_value[j];
+                beat_value[j] <= merged_failed[j] ? 32'd0 : look_beat.lookup ? chip_data[j] : look_value[j];
     end
 
     // a complete row beat is written one cycle later, once its values are in the registers

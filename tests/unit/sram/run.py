@@ -4,6 +4,7 @@ import concurrent.futures
 import hashlib
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -15,7 +16,7 @@ PART = os.path.join(ROOT, "tests", "models", "sram_part.sv")
 
 PRIMITIVES = ["ODDRX1F", "OFS1P3DX", "OFS1P3BX", "IFS1P3DX", "BB"]
 
-# name, testbench case, plusargs
+# name, testbench case, plusargs; the lane cases give a case folder of the reference model
 CASES = [
     ("basic", "basic", {}),
     ("basic_stalls", "basic", {"stall": 60, "seed": 2}),
@@ -27,51 +28,90 @@ CASES = [
     ("rate_one", "rate_one", {}),
     ("rate_four", "rate_four", {}),
     ("rate_staged", "rate_staged", {}),
+    ("lane_dict_sram", "lane:tests/cases/lane_dict_sram", {}),
+    ("lane_dict_sram_stalls", "lane:tests/cases/lane_dict_sram", {"pg_gap": 50, "row_gap": 60}),
 ]
 
+# The issuer decodes an SRAM dictionary page only with this change, which is applied to a copy
+# of the lane sources until rtl/lane carries it.
+ISSUE_PATCH = os.path.join(HERE, "lane_issue.patch")
 
-def sources(part):
+
+def lane_sources():
+    """The lane sources, with the issuer change applied to a copy when the tree lacks it."""
+    lane = os.path.join(ROOT, "rtl", "lane")
+    copy = os.path.join(BUILD, "lane_rtl")
+    if os.path.exists(copy):
+        shutil.rmtree(copy)
+    shutil.copytree(lane, os.path.join(copy, "rtl", "lane"))
+    check = subprocess.run(["patch", "-p1", "--dry-run", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy,
+                           capture_output=True, text=True)
+    if check.returncode == 0:
+        subprocess.run(["patch", "-p1", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy, check=True)
+    else:
+        applied = subprocess.run(["patch", "-p1", "-R", "--dry-run", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy,
+                                 capture_output=True, text=True)
+        if applied.returncode != 0:
+            return None
+    folder = os.path.join(copy, "rtl", "lane")
+    files = sorted(os.path.join(folder, f) for f in os.listdir(folder) if f.endswith(".sv"))
+    files.sort(key=lambda f: not f.endswith("_pkg.sv"))
+    return files
+
+
+def sources(part, top):
     common = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv", "rtl/common/async_fifo.sv"]
     files = [os.path.join(ROOT, f) for f in common]
     unit = os.path.join(ROOT, "rtl", "sram")
     files += sorted(os.path.join(unit, f) for f in os.listdir(unit) if f.endswith(".sv"))
+    if top == "lane_sram_tb":
+        lane = lane_sources()
+        if lane is None:
+            return None
+        files += lane
     files += [os.path.join(ROOT, "sim", "ecp5", p + ".sv") for p in PRIMITIVES]
-    files += [part, os.path.join(HERE, "sram_board.sv"), os.path.join(HERE, "sram_tb.sv")]
+    files += [part, os.path.join(HERE, "sram_board.sv"), os.path.join(HERE, top + ".sv")]
     return files
 
 
-def build(part):
-    files = sources(part)
+def build(part, top):
+    files = sources(part, top)
+    if files is None:
+        return None, "tests/unit/sram/lane_issue.patch applies to rtl/lane/lane_issue.sv neither way"
     missing = [f for f in files if not os.path.exists(f)]
     if missing:
         return None, "missing " + ", ".join(os.path.relpath(f, ROOT) for f in missing)
     os.makedirs(BUILD, exist_ok=True)
-    binary = os.path.join(BUILD, "obj", "sram_tb")
+    binary = os.path.join(BUILD, "obj_" + top, top)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ps/1ps",
-               "--top-module", "sram_tb", "-Mdir", os.path.join(BUILD, "obj"), "-o", "sram_tb", "-j", "4",
+               "--top-module", top, "-Mdir", os.path.join(BUILD, "obj_" + top), "-o", top, "-j", "4",
                "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1"] + files
     digest = hashlib.sha256(" ".join(command).encode())
     for path in files:
         with open(path, "rb") as f:
             digest.update(f.read())
-    stamp = os.path.join(BUILD, "build.stamp")
+    stamp = os.path.join(BUILD, top + ".stamp")
     if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
         return binary, None
     if os.path.exists(stamp):
         os.remove(stamp)
     result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True, timeout=900)
-    with open(os.path.join(BUILD, "build.log"), "w") as f:
+    with open(os.path.join(BUILD, top + ".log"), "w") as f:
         f.write(result.stdout + result.stderr)
     if result.returncode != 0 or not os.path.exists(binary):
         errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
-        return None, "build failed: " + ("; ".join(errors[:3]) or "see build/unit_sram/build.log")
+        return None, "build failed: " + ("; ".join(errors[:3]) or f"see build/unit_sram/{top}.log")
     with open(stamp, "w") as f:
         f.write(digest.hexdigest())
     return binary, None
 
 
-def run_case(binary, name, test_case, options):
-    args = [binary, f"+case={test_case}"] + [f"+{k}={v}" for k, v in options.items()]
+def run_case(binaries, name, test_case, options):
+    top, _, case = test_case.rpartition(":")
+    binary = binaries["lane_sram_tb" if top == "lane" else "sram_tb"]
+    if top == "lane":
+        case = os.path.join(ROOT, case)
+    args = [binary, f"+case={case}"] + [f"+{k}={v}" for k, v in options.items()]
     log = os.path.join(BUILD, "logs", name + ".log")
     os.makedirs(os.path.dirname(log), exist_ok=True)
     try:
@@ -104,16 +144,22 @@ def main():
 
     start = time.time()
     selected = [case for case in CASES if not args.only or case[0] in args.only]
-    binary, problem = build(os.path.abspath(args.part))
+    binaries, problems = {}, {}
+    for top in ("sram_tb", "lane_sram_tb"):
+        binaries[top], problems[top] = build(os.path.abspath(args.part), top)
     passed = failed = 0
-    if binary is None:
-        for name, _, _ in selected:
-            print(f"{name}: FAIL could not run, {problem}")
+    runnable = []
+    for case in selected:
+        top = "lane_sram_tb" if case[1].startswith("lane:") else "sram_tb"
+        if binaries[top] is None:
+            print(f"{case[0]}: FAIL could not run, {problems[top]}")
             failed += 1
-    else:
+        else:
+            runnable.append(case)
+    if runnable:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = [pool.submit(run_case, binary, *case) for case in selected]
-            for (name, _, _), future in zip(selected, futures):
+            futures = [pool.submit(run_case, binaries, *case) for case in runnable]
+            for (name, _, _), future in zip(runnable, futures):
                 ok, detail = future.result()
                 print(f"{name}: {'ok' if ok else 'FAIL'} {detail}", flush=True)
                 passed += ok

@@ -1,0 +1,249 @@
+module lane_lookup
+    import sambar_pkg::*;
+    import lane_pkg::*;
+(
+    input  logic             clk,
+    input  logic             rst,
+
+    input  logic             page_take,
+    input  page_info_t       page,
+    input  logic [18:0]      dict_base,
+    input  logic [1:0]       table_state,
+    input  logic [3:0]       table_status,
+    input  logic [17:0]      table_entries,
+
+    input  logic             in_valid,
+    input  beat_t            in_beat,
+    input  logic [3:0][31:0] in_value,
+    input  logic             in_overflow,
+    input  logic [3:0]       in_status,
+
+    output logic             out_valid,
+    output beat_t            out_beat,
+    output logic [3:0][31:0] out_value,
+    output logic             out_overflow,
+    output logic [3:0]       out_status,
+
+    output logic             hold,
+    output logic             idle,
+
+    output logic             lookup_valid,
+    input  logic             lookup_ready,
+    output logic [1:0][18:0] lookup_addr,
+    output logic [1:0]       lookup_mask,
+    input  logic             answer_valid,
+    output logic             answer_ready,
+    input  logic [1:0][31:0] answer_data,
+    input  logic [1:0]       answer_error,
+    input  logic             answer_abort
+);
+
+    localparam logic [1:0] TABLE_NONE    = 2'd0;
+    localparam logic [1:0] TABLE_LOADING = 2'd1;
+    localparam logic [1:0] TABLE_READY   = 2'd2;
+
+    // a queued beat: its row fields, whether it waits for answers, and a failure of its own
+    typedef struct packed {
+        logic       fail;
+        logic [3:0] fail_status;
+        logic       needs;
+        op_t        op;
+        logic [3:0] slots;
+        logic       page_start;
+        logic       complete;
+        logic       last;
+        logic [2:0] count;
+        logic [3:0] status;
+    } entry_t;
+
+    // the page that the issuer works on, taken once the previous page's beats have left the
+    // extractor
+    logic lookup_page;
+
+    always_ff @(posedge clk) begin
+        if (rst) lookup_page <= 1'b0;
+        else if (page_take) lookup_page <= page.kind == 4'd0 && page.encoding == ENC_DICT_IDX && page.dict_sram;
+    end
+
+    // arriving beats
+    logic       offchip, bad_index, issue;
+    logic [3:0] in_range;
+    entry_t     entry;
+
+    always_comb begin
+        offchip = in_valid && lookup_page && in_beat.op == OP_DATA && in_beat.lookup;
+        for (int j = 0; j < 4; j++)
+            in_range[j] = in_value[j][31:17] == '0 && {1'b0, in_value[j][16:0]} < table_entries;
+        bad_index = (in_beat.slots & ~in_range) != '0;
+        issue     = offchip && !in_overflow && !bad_index && !answer_abort &&
+                    (table_state == TABLE_LOADING || table_state == TABLE_READY) && in_beat.slots != '0;
+
+        entry.fail        = in_overflow || (offchip && !issue && in_beat.slots != '0);
+        entry.fail_status = in_overflow ? in_status : answer_abort ? ST_RESET : bad_index ? ST_BAD_BODY :
+                            table_state == TABLE_NONE ? ST_MISSING : table_status;
+        entry.needs       = issue;
+        entry.op          = in_beat.op;
+        entry.slots       = in_beat.slots;
+        entry.page_start  = in_beat.page_start;
+        entry.complete    = in_beat.complete;
+        entry.last        = in_beat.last;
+        entry.count       = in_beat.count;
+        entry.status      = in_beat.status;
+    end
+
+    // beats in order, from the first off-chip beat until the queue empties again
+    entry_t     head;
+    logic       queue_push, queue_valid, queue_pop;
+    logic [6:0] queue_level;
+    logic       queue_room;
+
+    assign queue_push = in_valid && (queue_valid || offchip);
+
+    lane_fifo #(.WIDTH($bits(entry_t)), .DEPTH_LOG2(6)) queue (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (queue_push),
+        .in_ready  (queue_room),
+        .in_data   (entry),
+        .out_valid (queue_valid),
+        .out_ready (queue_pop),
+        .out_data  (head),
+        .level     (queue_level)
+    );
+
+    // indices waiting to be sent, two a request
+    logic [3:0][16:0] index_head;
+    logic [3:0]       index_slots;
+    logic             index_valid, index_pop, index_room;
+    logic [4:0]       index_level;
+
+    lane_fifo #(.WIDTH(72), .DEPTH_LOG2(4)) indices (
+        .clk       (clk),
+        .rst       (rst || answer_abort),
+        .in_valid  (issue),
+        .in_ready  (index_room),
+        .in_data   ({in_beat.slots, in_value[3][16:0], in_value[2][16:0], in_value[1][16:0], in_value[0][16:0]}),
+        .out_valid (index_valid),
+        .out_ready (index_pop),
+        .out_data  ({index_slots, index_head}),
+        .level     (index_level)
+    );
+
+    // The issuer stops while either queue is deep, with room left for the beats already in its
+    // pipeline. Beats of a page without lookups also wait until every queued beat has left,
+    // because they bypass the queue and would otherwise overtake it.
+    always_ff @(posedge clk) begin
+        hold <= !rst && (queue_level >= 7'd8 || index_level >= 5'd6 || (!lookup_page && queue_valid));
+    end
+
+    // requests, the first pair of a beat and then its second
+    logic second, take_second;
+
+    assign take_second = second || index_slots[1:0] == '0;
+    assign index_pop   = index_valid && table_state == TABLE_READY && (!lookup_valid || lookup_ready) &&
+                         (take_second || index_slots[3:2] == '0);
+
+    always_ff @(posedge clk) begin
+        if (rst || answer_abort) begin
+            lookup_valid <= 1'b0;
+            second       <= 1'b0;
+        end else if (!lookup_valid || lookup_ready) begin
+            lookup_valid <= index_valid && table_state == TABLE_READY;
+            if (index_valid && table_state == TABLE_READY) second <= !index_pop;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!lookup_valid || lookup_ready) begin
+            lookup_mask    <= take_second ? index_slots[3:2] : index_slots[1:0];
+            lookup_addr[0] <= dict_base + {2'd0, take_second ? index_head[2] : index_head[0]};
+            lookup_addr[1] <= dict_base + {2'd0, take_second ? index_head[3] : index_head[1]};
+        end
+    end
+
+    // answers
+    logic [1:0][31:0] pair_data;
+    logic [1:0]       pair_error;
+    logic             pair_valid, pair_pop;
+
+    lane_fifo #(.WIDTH(66), .DEPTH_LOG2(4)) answers (
+        .clk       (clk),
+        .rst       (rst || answer_abort),
+        .in_valid  (answer_valid),
+        .in_ready  (answer_ready),
+        .in_data   ({answer_error, answer_data}),
+        .out_valid (pair_valid),
+        .out_ready (pair_pop),
+        .out_data  ({pair_error, pair_data}),
+        .level     ()
+    );
+
+    // Every beat queued before an abort that still waits for answers fails with the reset status.
+    logic [6:0] abort_left;
+    logic       got_first, first_error;
+    logic [1:0][31:0] first_pair;
+    logic       want_first, want_second, aborted, ready_head, head_error;
+
+    always_comb begin
+        want_first  = head.slots[1:0] != '0;
+        want_second = head.slots[3:2] != '0;
+        aborted     = abort_left != '0;
+        ready_head  = !head.needs || aborted ||
+                      ((got_first || !want_first) && (!want_second || pair_valid));
+        head_error  = (got_first && first_error) || (want_second && (pair_error & head.slots[3:2]) != '0);
+        queue_pop   = queue_valid && ready_head && !answer_abort;
+        pair_pop    = queue_valid && head.needs && !aborted && !answer_abort && pair_valid &&
+                      ((want_first && !got_first) || want_second);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || answer_abort) begin
+            got_first <= 1'b0;
+        end else if (queue_valid && head.needs && !aborted) begin
+            if (want_first && !got_first && pair_valid) got_first <= 1'b1;
+            else if (queue_pop) got_first <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (want_first && !got_first && pair_valid) begin
+            first_pair  <= pair_data;
+            first_error <= (pair_error & head.slots[1:0]) != '0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) abort_left <= '0;
+        else if (answer_abort) abort_left <= queue_level + 7'(queue_push && queue_room);
+        else if (queue_pop && aborted) abort_left <= abort_left - 7'd1;
+    end
+
+    // out, either straight through or from the head of the queue
+    always_comb begin
+        out_valid    = queue_valid ? queue_pop : in_valid && !offchip;
+        out_beat     = in_beat;
+        out_value    = in_value;
+        out_overflow = in_overflow;
+        out_status   = in_status;
+        if (queue_valid) begin
+            out_beat            = '0;
+            out_beat.op         = head.op;
+            out_beat.slots      = head.slots;
+            out_beat.page_start = head.page_start;
+            out_beat.complete   = head.complete;
+            out_beat.last       = head.last;
+            out_beat.count      = head.count;
+            out_beat.status     = head.status;
+            out_value           = {pair_data, first_pair};
+            out_overflow        = head.fail || (head.needs && (aborted || head_error));
+            out_status          = head.fail ? head.fail_status : aborted ? ST_RESET : ST_PARITY;
+        end
+    end
+
+    assign idle = !queue_valid && !index_valid && !lookup_valid;
+
+    // the hold keeps room in both queues, so their ready outputs go unused
+    logic unused_room;
+    assign unused_room = &{1'b0, queue_room, index_room, page};
+
+endmodule
