@@ -81,11 +81,26 @@ module lane_sram_tb;
     logic [3:0]  pin_bw_n;
     wire  [35:0] pin_dq;
 
+    // lanes 1 to 3 may keep the SRAM busy with lookups of a filled region, so that the
+    // dictionary's writes wait behind them
+    int          background = 0;
+    logic [2:0]  other_valid = '0;
+    logic [2:0][1:0][18:0] other_addr = '0;
+
+    always_ff @(posedge dec_clk) begin
+        for (int l = 0; l < 3; l++) begin
+            if (!other_valid[l] || path_lookup_ready[l + 1]) begin
+                other_valid[l] <= background != 0 && started;
+                other_addr[l]  <= {19'h60000 + 19'($urandom_range(255)), 19'h60000 + 19'($urandom_range(255))};
+            end
+        end
+    end
+
     sram_path #(.LANES(LANES)) path (
         .sram_clk, .sram_rst, .dec_clk, .dec_rst(path_dec_rst),
         .scan_valid(scan_valid && scan_ready), .scan('0), .lanes_idle({3'b111, lane_idle}),
-        .lookup_valid({3'b000, lookup_valid}), .lookup_ready(path_lookup_ready),
-        .lookup_addr({{3{38'd0}}, lookup_addr}), .lookup_mask({6'd0, lookup_mask}),
+        .lookup_valid({other_valid, lookup_valid}), .lookup_ready(path_lookup_ready),
+        .lookup_addr({other_addr, lookup_addr}), .lookup_mask({6'b111111, lookup_mask}),
         .answer_valid(path_answer_valid), .answer_ready({3'b111, answer_ready}), .answer_data(path_answer_data),
         .answer_error(path_answer_error), .answer_abort(path_answer_abort),
         .dict_valid({3'b000, dict_valid}), .dict_ready(path_dict_ready), .dict_addr({{3{19'd0}}, dict_addr}),
@@ -229,12 +244,20 @@ module lane_sram_tb;
     // rows against the expectations
     int   row_next = 0, group_next = 0, groups_done = 0;
 
+    int   loose_group = -1, loose_status = 9;
+    longint row_cycles = 0, first_move = -1, last_move = 0, dec_cycle = 0;
+
+    always_ff @(posedge dec_clk) dec_cycle <= dec_cycle + 1;
+
     always_ff @(posedge dec_clk) begin
         if (row_valid && row_ready && !lane_rst) begin
+            if (first_move < 0) first_move <= dec_cycle;
+            last_move <= dec_cycle;
             for (int j = 0; j < 4; j++) begin
                 if (j < row_count) begin
                     logic [33:0] want;
                     want = row_next + j < rows ? row_expect[row_next + j] : 34'h3_0000_0000;
+                    if (groups_done == loose_group) want[33:32] = 2'd2;
                     if (want[33:32] == 2'd0 && (row_failed[j] || row_value[j] !== want[31:0]))
                         fail($sformatf("row %0d: value %08h failed %b, expected %08h", row_next + j, row_value[j],
                                        row_failed[j], want[31:0]));
@@ -247,7 +270,10 @@ module lane_sram_tb;
             end
             row_next <= row_next + int'(row_count);
             if (row_end) begin
-                if (lane_status !== 4'(group_status[groups_done]))
+                if (groups_done == loose_group) begin
+                    if (lane_status !== 4'(loose_status))
+                        fail($sformatf("group %0d: status %0d, expected %0d", groups_done, lane_status, loose_status));
+                end else if (lane_status !== 4'(group_status[groups_done]))
                     fail($sformatf("group %0d: status %0d, expected %0d", groups_done, lane_status,
                                    group_status[groups_done]));
                 groups_done <= groups_done + 1;
@@ -294,8 +320,8 @@ module lane_sram_tb;
         $display("SRAM %0d dictionary words checked", checked);
     endtask
 
-    longint first_row_time, last_row_time;
     int     lookups = 0;
+    bit     reset_done = 1'b0;
 
     always_ff @(posedge dec_clk) if (lookup_valid && lookup_ready) lookups <= lookups + 2;
 
@@ -305,7 +331,17 @@ module lane_sram_tb;
         void'($value$plusargs("pg_gap=%d", pg_gap));
         void'($value$plusargs("row_gap=%d", row_gap));
         void'($value$plusargs("reset_at=%d", reset_at));
+        void'($value$plusargs("loose_group=%d", loose_group));
+        void'($value$plusargs("loose_status=%d", loose_status));
         read_cases();
+        void'($value$plusargs("background=%d", background));
+        #1000;
+        for (int a = 19'h60000; a < 19'h60100; a++) begin
+            part.memory[a] = {4'h0, 32'(a)};
+            part.memory[a][35:32] = {^part.memory[a][31:24], ^part.memory[a][23:16], ^part.memory[a][15:8],
+                                     ^part.memory[a][7:0]};
+            part.written[a] = 4'hF;
+        end
         #100000;
         sram_hold = 1'b0;
         dec_hold = 1'b0;
@@ -316,7 +352,9 @@ module lane_sram_tb;
         while (groups_done < groups && waited < 2000000) begin
             @(posedge dec_clk);
             waited++;
-            if (reset_at != 0 && waited == reset_at) begin
+            // an sram reset alone once this many lookups have been sent
+            if (reset_at != 0 && lookups >= reset_at && !reset_done) begin
+                reset_done = 1'b1;
                 sram_hold <= 1'b1;
                 repeat (10) @(posedge sram_clk);
                 sram_hold <= 1'b0;
@@ -326,7 +364,10 @@ module lane_sram_tb;
         if (row_next != rows) fail($sformatf("%0d rows delivered, %0d expected", row_next, rows));
         if (reset_at == 0) check_sram();
         if (part.errors != 0) fail($sformatf("%0d errors at the SRAM pins", part.errors));
+        if (reset_at != 0 && !reset_done) fail("the SRAM reset was never made");
         $display("SUMMARY rows %0d groups %0d lookups %0d cycles %0d", row_next, groups_done, lookups, waited);
+        $display("RATE %0d rows in %0d cycles from the first row beat to the last", row_next,
+                 last_move - first_move + 1);
         $display("RESULT %s", errors == 0 ? "PASS" : "FAIL");
         $finish;
     end

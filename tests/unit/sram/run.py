@@ -30,6 +30,11 @@ CASES = [
     ("rate_staged", "rate_staged", {}),
     ("lane_dict_sram", "lane:tests/cases/lane_dict_sram", {}),
     ("lane_dict_sram_stalls", "lane:tests/cases/lane_dict_sram", {"pg_gap": 50, "row_gap": 60}),
+    ("lane_two_groups", "lane:tests/cases/sram_two_groups", {"background": 1}),
+    ("lane_index_range", "lane:tests/cases/sram_index_range", {}),
+    ("lane_sram_reset", "lane:tests/cases/sram_two_groups", {"reset_at": 300, "loose_group": 0}),
+    ("lane_parity", "lane:tests/cases/lane_dict_sram", {"sram_flip_parity": "2000", "loose_group": 0, "loose_status": 6}),
+    ("lane_rate", "lane:tests/cases/sram_rate", {"pg_gap": 0, "row_gap": 0, "floor": 1111}),
 ]
 
 # The issuer decodes an SRAM dictionary page only with this change, which is applied to a copy
@@ -111,7 +116,7 @@ def run_case(binaries, name, test_case, options):
     binary = binaries["lane_sram_tb" if top == "lane" else "sram_tb"]
     if top == "lane":
         case = os.path.join(ROOT, case)
-    args = [binary, f"+case={case}"] + [f"+{k}={v}" for k, v in options.items()]
+    args = [binary, f"+case={case}"] + [f"+{k}={v}" for k, v in options.items() if k != "floor"]
     log = os.path.join(BUILD, "logs", name + ".log")
     os.makedirs(os.path.dirname(log), exist_ok=True)
     try:
@@ -131,7 +136,19 @@ def run_case(binaries, name, test_case, options):
         errors = [line for line in lines if line.startswith("ERROR")]
         more = f" (+{len(errors) - 1} more)" if len(errors) > 1 else ""
         return False, (errors[0] if errors else verdict[-1]) + more
+    if "floor" in options:
+        # 100 M values a second at 90 MHz is 1.111 values a cycle
+        rate = [re.match(r"RATE (\d+) rows in (\d+) cycles", line) for line in lines]
+        rate = [m for m in rate if m]
+        if not rate:
+            return False, "no rate line"
+        value = int(rate[-1].group(1)) / int(rate[-1].group(2))
+        note = f"{value:.3f} values a cycle, {value * 90:.1f} M values/s"
+        return value * 1000 >= options["floor"], note + ("" if value * 1000 >= options["floor"] else
+                                                         f", floor {options['floor'] / 1000:.3f}")
     detail = [line for line in lines if line.startswith("RATE ")] or [line for line in lines if line.startswith("SUMMARY ")]
+    if test_case.startswith("lane:"):
+        detail = [line for line in lines if line.startswith("SUMMARY ")]
     return True, detail[-1] if detail else ""
 
 

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Lane cases for the SRAM path, written with the reference model into tests/cases/sram_*/."""
+
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from sambar.gen import Writer, write_lane  # noqa: E402
+from sambar.lane import LanePage  # noqa: E402
+from sambar.pages import dictionary_column  # noqa: E402
+from sambar.units import LaneGroup  # noqa: E402
+
+
+def dictionary_group(rng, row_group, entries, rows, page_rows, base, bad_index=None):
+    dictionary = [rng.getrandbits(32) for _ in range(entries)]
+    indices = [rng.randrange(entries) for _ in range(rows)]
+    # the first and last entries, and the last ones again at the end of the first page
+    indices[:2] = [0, entries - 1]
+    indices[page_rows - 2:page_rows] = [entries - 2, entries - 1]
+    if bad_index is not None:
+        indices[bad_index] = entries
+    width = max(1, entries.bit_length())
+    column = dictionary_column(dictionary, indices, page_rows=page_rows, row_group=row_group, width=width)
+    return LaneGroup(row_group, rows, [LanePage(p) for p in column.pages], dict_base=base), dictionary
+
+
+def write(name, groups, last_dictionary):
+    folder = os.path.join(ROOT, "tests", "cases", name)
+    os.makedirs(folder, exist_ok=True)
+    writer = Writer(name, folder)
+    writer.command = "python3 tests/unit/sram/gen_cases.py"
+    write_lane(writer, groups)
+    # the SRAM holds the last dictionary written at its base
+    base = groups[-1].dict_base
+    writer.hex("lane_sram.hex", 8, [[v] for v in last_dictionary], count=False, addressed=base)
+
+
+def main():
+    rng = random.Random(41)
+
+    # two row groups with their own dictionaries at one base, lookups into the last entries
+    first, _ = dictionary_group(rng, 1, 5000, 1200, 600, 0x3000)
+    second, dictionary = dictionary_group(rng, 2, 5000, 1200, 600, 0x3000)
+    write("sram_two_groups", [first, second], dictionary)
+
+    # one column of random indices into a large dictionary, for the rate
+    rated, dictionary = dictionary_group(rng, 3, 16384, 8192, 4096, 0x10000)
+    write("sram_rate", [rated], dictionary)
+
+    # an index equal to the entry count, then a good row group
+    bad, _ = dictionary_group(rng, 4, 3000, 400, 200, 0x20000, bad_index=250)
+    good, dictionary = dictionary_group(rng, 5, 3000, 400, 200, 0x20000)
+    write("sram_index_range", [bad, good], dictionary)
+
+
+if __name__ == "__main__":
+    main()
