@@ -9,6 +9,7 @@ module decode_lane
     output logic             scan_ready,
     input  logic [31:0]      scan_rows,
     input  logic [15:0]      scan_group,
+    input  logic [18:0]      scan_dict_base,
 
     input  logic             pg_valid,
     output logic             pg_ready,
@@ -47,22 +48,6 @@ module decode_lane
 
     output logic             lane_idle
 );
-
-    // the SRAM dictionary path is not served yet, so pages that need it fail with a descriptor status
-    assign lookup_valid = 1'b0;
-    assign lookup_addr  = '0;
-    assign lookup_mask  = '0;
-    assign dict_valid   = 1'b0;
-    assign dict_addr    = '0;
-    assign dict_data    = '0;
-    assign dict_last    = 1'b0;
-    assign lane_idle    = scan_ready;
-
-    always_ff @(posedge clk) answer_ready <= !rst;
-
-    logic unused_ports;
-    assign unused_ports = &{1'b0, lookup_ready, answer_valid, answer_data, answer_error, answer_abort,
-                            dict_ready, dict_written};
 
     descriptor_t desc;
     assign desc = descriptor_t'(pg_desc);
@@ -217,6 +202,15 @@ module decode_lane
     logic [3:0][6:0]  issue_offset;
     logic [7:0]       issue_advance;
 
+    // the SRAM path holds the issuer through its window inputs
+    logic        sram_hold, lookup_hold, loader_hold;
+    logic [11:0] issue_ahead;
+    logic        issue_whole;
+
+    assign sram_hold   = lookup_hold || loader_hold;
+    assign issue_ahead = sram_hold ? 12'd0 : win_ahead;
+    assign issue_whole = win_whole && !sram_hold;
+
     lane_issue issuer (
         .clk             (clk),
         .rst             (rst),
@@ -230,8 +224,8 @@ module decode_lane
         .run_valid       (run_valid),
         .run_ready       (run_ready),
         .run_data        (run_out),
-        .win_ahead       (win_ahead),
-        .win_whole       (win_whole),
+        .win_ahead       (issue_ahead),
+        .win_whole       (issue_whole),
         .run_space       (run_space),
         .flush_ack       (flush_ack),
         .out_pop         (out_pop),
@@ -242,10 +236,10 @@ module decode_lane
         .beat_advance    (issue_advance)
     );
 
-    logic             field_valid, field_overflow;
-    beat_t            field_beat;
-    logic [3:0][31:0] field_value;
-    logic [3:0]       field_overflow_status;
+    logic             extract_valid, extract_overflow;
+    beat_t            extract_beat;
+    logic [3:0][31:0] extract_value;
+    logic [3:0]       extract_overflow_status;
 
     lane_extract extractor (
         .clk                 (clk),
@@ -265,12 +259,89 @@ module decode_lane
         .win_ahead           (win_ahead),
         .win_whole           (win_whole),
         .flush_ack           (flush_ack),
-        .out_valid           (field_valid),
-        .out_beat            (field_beat),
-        .out_value           (field_value),
-        .out_overflow        (field_overflow),
-        .out_overflow_status (field_overflow_status)
+        .out_valid           (extract_valid),
+        .out_beat            (extract_beat),
+        .out_value           (extract_value),
+        .out_overflow        (extract_overflow),
+        .out_overflow_status (extract_overflow_status)
     );
+
+    // SRAM dictionaries: the loader writes them, and the lookup stage puts the answers in the
+    // place of the indices
+    logic [18:0] dict_base;
+    logic [1:0]  table_state;
+    logic [3:0]  table_status;
+    logic [17:0] table_entries;
+    logic        page_take, lookup_idle;
+
+    assign page_take = info_valid && info_ready;
+
+    always_ff @(posedge clk) begin
+        if (scan_valid && scan_ready) dict_base <= scan_dict_base;
+    end
+
+    lane_loader loader (
+        .clk           (clk),
+        .rst           (rst),
+        .scan_start    (status_clear),
+        .page_take     (page_take),
+        .page          (info_out),
+        .dict_base     (dict_base),
+        .in_valid      (extract_valid),
+        .in_beat       (extract_beat),
+        .in_value      (extract_value[1:0]),
+        .in_overflow   (extract_overflow),
+        .dict_valid    (dict_valid),
+        .dict_ready    (dict_ready),
+        .dict_addr     (dict_addr),
+        .dict_data     (dict_data),
+        .dict_last     (dict_last),
+        .dict_written  (dict_written),
+        .answer_abort  (answer_abort),
+        .hold          (loader_hold),
+        .table_state   (table_state),
+        .table_status  (table_status),
+        .table_entries (table_entries)
+    );
+
+    logic             field_valid, field_overflow;
+    beat_t            field_beat;
+    logic [3:0][31:0] field_value;
+    logic [3:0]       field_overflow_status;
+
+    lane_lookup lookup (
+        .clk           (clk),
+        .rst           (rst),
+        .page_take     (page_take),
+        .page          (info_out),
+        .dict_base     (dict_base),
+        .table_state   (table_state),
+        .table_status  (table_status),
+        .table_entries (table_entries),
+        .in_valid      (extract_valid),
+        .in_beat       (extract_beat),
+        .in_value      (extract_value),
+        .in_overflow   (extract_overflow),
+        .in_status     (extract_overflow_status),
+        .out_valid     (field_valid),
+        .out_beat      (field_beat),
+        .out_value     (field_value),
+        .out_overflow  (field_overflow),
+        .out_status    (field_overflow_status),
+        .hold          (lookup_hold),
+        .idle          (lookup_idle),
+        .lookup_valid  (lookup_valid),
+        .lookup_ready  (lookup_ready),
+        .lookup_addr   (lookup_addr),
+        .lookup_mask   (lookup_mask),
+        .answer_valid  (answer_valid),
+        .answer_ready  (answer_ready),
+        .answer_data   (answer_data),
+        .answer_error  (answer_error),
+        .answer_abort  (answer_abort)
+    );
+
+    assign lane_idle = scan_ready && lookup_idle;
 
     // dictionary
     logic [3:0][10:0] table_address;

@@ -431,7 +431,7 @@ module lane_issue
     // control
     logic [31:0] gap_end, page_rows;
     logic [4:0]  value_bytes;
-    logic        row_below, row_above, row_beyond, dict_large;
+    logic        row_below, row_above, row_beyond, dict_large, sram_large;
     logic        other_group, closed_match, index_match, bad_fields;
 
     assign value_bytes = 5'(({1'b0, page.width} + 7'd7) >> 3);
@@ -492,6 +492,7 @@ module lane_issue
                     row_above  <= !row_offset[32] && row_offset[31:0] != '0;
                     row_beyond <= rows_after[32] || rows_after[31:0] == '0;
                     dict_large <= page.value_count[31:12] != '0 || (page.value_count[11] && page.value_count[10:0] != '0);
+                    sram_large <= page.value_count > 32'd131072;
                     gap_end    <= rows_after[32] ? rows_total : page.first_row;
                     page_rows  <= rows_after[31:0];
                     other_group  <= page.row_group != group;
@@ -523,7 +524,7 @@ module lane_issue
                         split_go <= 1'b1;
                         state    <= S_FLUSH;
                     end else if (bad_fields || other_group ||
-                                 (page.kind == 4'd1 && !page.dict_sram && dict_large) ||
+                                 (page.kind == 4'd1 && (page.dict_sram ? sram_large : dict_large)) ||
                                  (page.kind == 4'd0 && row_below)) begin
                         if (note == '0) note <= ST_DESCRIPTOR;
                         after    <= page.last_page && !other_group ? AFTER_CLOSE : AFTER_NEXT;
@@ -534,18 +535,14 @@ module lane_issue
                         if (!index_match && note == '0) note <= ST_MISSING;
                         after <= page.last_page ? AFTER_CLOSE : AFTER_NEXT;
                         if (page.kind == 4'd1) begin
-                            if (page.dict_sram) begin
-                                dict_state <= DICT_SRAM;
-                                split_go   <= 1'b1;
-                                state      <= S_FLUSH;
-                            end else begin
-                                dict_state <= DICT_CHIP;
-                                dict_fill  <= '0;
-                                page_end   <= next_row + page.value_count;
-                                split_decode <= page.value_count != '0;
-                                split_go   <= 1'b1;
-                                state      <= S_DICT_SET;
-                            end
+                            // an SRAM dictionary is decoded as an on-chip one, and the loader
+                            // takes its entries from the extractor
+                            dict_state   <= page.dict_sram ? DICT_SRAM : DICT_CHIP;
+                            dict_fill    <= '0;
+                            page_end     <= next_row + page.value_count;
+                            split_decode <= page.value_count != '0;
+                            split_go     <= 1'b1;
+                            state        <= S_DICT_SET;
                         end else if (row_above) begin
                             if (note == '0 && index_match) note <= ST_MISSING;
                             pad_end    <= gap_end;
@@ -561,8 +558,8 @@ module lane_issue
                     if (row_beyond)                            page_end <= rows_total;
                     else if (page.value_count < page_rows)     page_end <= page.first_row + page.value_count;
                     else                                       page_end <= rows_total;
-                    if (page.encoding == ENC_DICT_IDX && (page.dict_sram || dict_state != DICT_CHIP)) begin
-                        if (note == '0) note <= page.dict_sram ? ST_DESCRIPTOR : ST_MISSING;
+                    if (page.encoding == ENC_DICT_IDX && dict_state != (page.dict_sram ? DICT_SRAM : DICT_CHIP)) begin
+                        if (note == '0) note <= dict_state == DICT_NONE ? ST_MISSING : ST_DESCRIPTOR;
                         state <= S_PAD_PAGE_SET;
                     end else begin
                         state <= S_DATA_SET;
