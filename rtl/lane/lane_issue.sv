@@ -65,8 +65,13 @@ module lane_issue
     logic [9:0]  max_advance;
     logic [5:0]  rle_bits;
 
-    assign scan_ready   = state == S_IDLE && !rst;
+    // scan_ready is a register that follows S_IDLE a cycle late and falls on the handshake
     assign status_clear = scan_valid && scan_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) scan_ready <= 1'b0;
+        else     scan_ready <= state == S_IDLE && !status_clear;
+    end
 
     // splitter: clips each run of the page and lays it out on row beats
     split_t      split;
@@ -199,6 +204,7 @@ module lane_issue
     lane_skid #(.WIDTH($bits(run_t))) fresh_buffer (
         .clk       (clk),
         .rst       (rst),
+        .hold      (1'b0),
         .in_valid  (cut_move),
         .in_ready  (fresh_room),
         .in_data   (piece),
@@ -416,17 +422,16 @@ module lane_issue
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int i = 0; i < 3; i++) queue[i] <= '0;
-        end else begin
-            for (int i = 0; i < 3; i++) queue[i] <= shifted[i];
+        for (int i = 0; i < 3; i++) begin
+            queue[i] <= shifted[i];
+            if (rst) queue[i].valid <= 1'b0;
         end
     end
 
     // control
     logic [31:0] gap_end, page_rows;
     logic [4:0]  value_bytes;
-    logic        row_below, row_above, row_beyond, dict_large;
+    logic        row_below, row_above, row_beyond, dict_large, sram_large;
     logic        other_group, closed_match, index_match, bad_fields;
 
     assign value_bytes = 5'(({1'b0, page.width} + 7'd7) >> 3);
@@ -445,7 +450,6 @@ module lane_issue
             flush_pending <= 1'b0;
             flush_sent    <= 1'b0;
             reserved      <= '0;
-            next_row      <= '0;
             closed_valid  <= 1'b0;
         end else begin
             if (issue) note <= '0;
@@ -465,7 +469,7 @@ module lane_issue
 
             case (state)
                 S_IDLE: begin
-                    if (scan_valid) begin
+                    if (status_clear) begin
                         rows_total   <= scan_rows;
                         last_beat    <= 30'((scan_rows - 32'd1) >> 2);
                         group        <= scan_group;
@@ -488,6 +492,7 @@ module lane_issue
                     row_above  <= !row_offset[32] && row_offset[31:0] != '0;
                     row_beyond <= rows_after[32] || rows_after[31:0] == '0;
                     dict_large <= page.value_count[31:12] != '0 || (page.value_count[11] && page.value_count[10:0] != '0);
+                    sram_large <= page.value_count > 32'd131072;
                     gap_end    <= rows_after[32] ? rows_total : page.first_row;
                     page_rows  <= rows_after[31:0];
                     other_group  <= page.row_group != group;
@@ -519,7 +524,7 @@ module lane_issue
                         split_go <= 1'b1;
                         state    <= S_FLUSH;
                     end else if (bad_fields || other_group ||
-                                 (page.kind == 4'd1 && !page.dict_sram && dict_large) ||
+                                 (page.kind == 4'd1 && (page.dict_sram ? sram_large : dict_large)) ||
                                  (page.kind == 4'd0 && row_below)) begin
                         if (note == '0) note <= ST_DESCRIPTOR;
                         after    <= page.last_page && !other_group ? AFTER_CLOSE : AFTER_NEXT;
@@ -530,18 +535,14 @@ module lane_issue
                         if (!index_match && note == '0) note <= ST_MISSING;
                         after <= page.last_page ? AFTER_CLOSE : AFTER_NEXT;
                         if (page.kind == 4'd1) begin
-                            if (page.dict_sram) begin
-                                dict_state <= DICT_SRAM;
-                                split_go   <= 1'b1;
-                                state      <= S_FLUSH;
-                            end else begin
-                                dict_state <= DICT_CHIP;
-                                dict_fill  <= '0;
-                                page_end   <= next_row + page.value_count;
-                                split_decode <= page.value_count != '0;
-                                split_go   <= 1'b1;
-                                state      <= S_DICT_SET;
-                            end
+                            // an SRAM dictionary is decoded as an on-chip one, and the loader
+                            // takes its entries from the extractor
+                            dict_state   <= page.dict_sram ? DICT_SRAM : DICT_CHIP;
+                            dict_fill    <= '0;
+                            page_end     <= next_row + page.value_count;
+                            split_decode <= page.value_count != '0;
+                            split_go     <= 1'b1;
+                            state        <= S_DICT_SET;
                         end else if (row_above) begin
                             if (note == '0 && index_match) note <= ST_MISSING;
                             pad_end    <= gap_end;
@@ -557,8 +558,8 @@ module lane_issue
                     if (row_beyond)                            page_end <= rows_total;
                     else if (page.value_count < page_rows)     page_end <= page.first_row + page.value_count;
                     else                                       page_end <= rows_total;
-                    if (page.encoding == ENC_DICT_IDX && (page.dict_sram || dict_state != DICT_CHIP)) begin
-                        if (note == '0) note <= page.dict_sram ? ST_DESCRIPTOR : ST_MISSING;
+                    if (page.encoding == ENC_DICT_IDX && dict_state != (page.dict_sram ? DICT_SRAM : DICT_CHIP)) begin
+                        if (note == '0) note <= dict_state == DICT_NONE ? ST_MISSING : ST_DESCRIPTOR;
                         state <= S_PAD_PAGE_SET;
                     end else begin
                         state <= S_DATA_SET;

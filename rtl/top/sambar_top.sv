@@ -42,34 +42,100 @@ module sambar_top
     );
 
     // resets
-    logic rst_ctl, rst_sram, rst_dec, rst_inf, rst_tx, rst_rx, rst_rx_state;
+    logic rst_ctl, rst_resets;
     logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
+    logic card_reset;
 
-    reset_sync ctl_reset (.clk(clk_ctl), .rst_async(!core_locked || !bridge_rst_n), .rst(rst_ctl));
+    assign card_reset = !core_locked || !bridge_rst_n;
+
+    reset_sync ctl_reset (.clk(clk_ctl), .rst_async(card_reset), .rst(rst_ctl));
+    reset_copy copy_resets (.clk(clk_ctl), .rst_in(rst_ctl), .rst(rst_resets));
 
     reset_ctrl resets (
         .ctl_clk(clk_ctl),
-        .ctl_rst(rst_ctl),
+        .ctl_rst(rst_resets),
         .tx_locked,
         .request_sram(1'b0),
         .request_dec(1'b0),
         .request_inf(1'b0),
         .request_rx(1'b0),
+        .busy_sram(),
+        .busy_dec(),
+        .busy_inf(),
+        .busy_rx(),
+        .timed_out(),
         .sram_hold,
         .dec_hold,
         .inf_hold,
         .tx_hold,
-        .rx_hold
+        .rx_hold,
+        .link_stop(1'b0),
+        .writer_stop(),
+        .writer_stopped(1'b0),
+        .rxb_flush(),
+        .rxb_flush_done(1'b0),
+        .group_open(1'b0),
+        .group_id('0),
+        .group_rows('0),
+        .group_close(),
+        .abort_valid(),
+        .abort_ready(1'b1),
+        .abort_group(),
+        .abort_rows()
     );
 
-    reset_sync sram_reset (.clk(clk_sram), .rst_async(sram_hold), .rst(rst_sram));
-    reset_sync dec_reset  (.clk(clk_dec),  .rst_async(dec_hold),  .rst(rst_dec));
-    reset_sync inf_reset  (.clk(clk_inf),  .rst_async(inf_hold),  .rst(rst_inf));
-    reset_sync tx_reset   (.clk(clk_tx),   .rst_async(tx_hold),   .rst(rst_tx));
-    reset_sync rx_reset   (.clk(clk_rx),   .rst_async(rx_hold),   .rst(rst_rx));
+    // domain roots
+    logic root_sram, root_dec, root_inf, root_tx, root_rx;
+
+    reset_sync sram_reset (.clk(clk_sram), .rst_async(sram_hold), .rst(root_sram));
+    reset_sync dec_reset  (.clk(clk_dec),  .rst_async(dec_hold),  .rst(root_dec));
+    reset_sync inf_reset  (.clk(clk_inf),  .rst_async(inf_hold),  .rst(root_inf));
+    reset_sync tx_reset   (.clk(clk_tx),   .rst_async(tx_hold),   .rst(root_tx));
+    reset_sync rx_reset   (.clk(clk_rx),   .rst_async(rx_hold),   .rst(root_rx));
 
     // credit counts and sequence numbers restart only with the whole engine
-    reset_sync rx_state_reset (.clk(clk_rx), .rst_async(!core_locked || !bridge_rst_n), .rst(rst_rx_state));
+    logic state_rx, state_dec;
+
+    reset_sync rx_state_reset  (.clk(clk_rx),  .rst_async(card_reset), .rst(state_rx));
+    reset_sync dec_state_reset (.clk(clk_dec), .rst_async(card_reset), .rst(state_dec));
+
+    // peer: the engines' side of the scheduler's crossing FIFOs also resets with dec
+    logic dec_in_inf;
+
+    reset_sync dec_peer_inf (.clk(clk_inf), .rst_async(dec_hold), .rst(dec_in_inf));
+
+    // peer: the dec side of the transmit queue restarts with the tx side
+    logic tx_in_dec;
+
+    reset_sync tx_peer_dec (.clk(clk_dec), .rst_async(tx_hold), .rst(tx_in_dec));
+
+    // one registered copy per unit instance
+    logic rst_scheduler, rst_scheduler_inf, rst_pack, rst_rx_read, rst_rx_state, rst_rx;
+    logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_freed, rst_sram_clock;
+    logic [ENGINES-1:0] rst_engine;
+    logic [LANES-1:0]   rst_lane, rst_predicate;
+
+    reset_copy copy_scheduler     (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_scheduler));
+    reset_copy copy_scheduler_inf (.clk(clk_inf),  .rst_in(root_inf || dec_in_inf), .rst(rst_scheduler_inf));
+    reset_copy copy_pack          (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_pack));
+    reset_copy copy_rx_read       (.clk(clk_dec),  .rst_in(state_dec),              .rst(rst_rx_read));
+    reset_copy copy_rx_state      (.clk(clk_rx),   .rst_in(state_rx),               .rst(rst_rx_state));
+    reset_copy copy_rx            (.clk(clk_rx),   .rst_in(root_rx),                .rst(rst_rx));
+    reset_copy copy_tx_queue      (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_tx_queue));
+    reset_copy copy_tx            (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_tx));
+    reset_copy copy_freed         (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_freed));
+    reset_copy copy_tx_peer       (.clk(clk_dec),  .rst_in(tx_in_dec),              .rst(rst_tx_peer));
+    reset_copy copy_tx_ctl        (.clk(clk_ctl),  .rst_in(rst_ctl),                .rst(rst_tx_ctl));
+    reset_copy copy_sram_clock    (.clk(clk_sram), .rst_in(root_sram),              .rst(rst_sram_clock));
+
+    for (genvar k = 0; k < ENGINES; k++) begin : engine_reset
+        reset_copy copy (.clk(clk_inf), .rst_in(root_inf), .rst(rst_engine[k]));
+    end
+
+    for (genvar c = 0; c < LANES; c++) begin : column_reset
+        reset_copy lane_copy      (.clk(clk_dec), .rst_in(root_dec), .rst(rst_lane[c]));
+        reset_copy predicate_copy (.clk(clk_dec), .rst_in(root_dec), .rst(rst_predicate[c]));
+    end
 
     // link receive
     logic                 train_done, train_failed;
@@ -108,7 +174,7 @@ module sambar_top
         .gaps(),
         .heartbeat(),
         .dec_clk(clk_dec),
-        .dec_rst(rst_dec),
+        .dec_rst(rst_rx_read),
         .rxb_flush(1'b0),
         .rxb_flush_done(),
         .rxb_slots,
@@ -120,7 +186,7 @@ module sambar_top
         .rxb_free_valid,
         .rxb_free_vc,
         .tx_clk(clk_tx),
-        .tx_rst(rst_tx),
+        .tx_rst(rst_freed),
         .freed_count
     );
 
@@ -146,9 +212,9 @@ module sambar_top
     // register messages are dropped until the register bus is built
     page_scheduler #(.ENGINES(ENGINES)) scheduler (
         .clk(clk_dec),
-        .rst(rst_dec),
+        .rst(rst_scheduler),
         .inf_clk(clk_inf),
-        .inf_rst(rst_inf),
+        .inf_rst(rst_scheduler_inf),
         .rxb_slots,
         .rxb_head,
         .rxb_rd_valid,
@@ -192,7 +258,7 @@ module sambar_top
     for (genvar k = 0; k < ENGINES; k++) begin : inflate
         inflate_engine engine (
             .clk(clk_inf),
-            .rst(rst_inf),
+            .rst(rst_engine[k]),
             .in_valid(in_valid[k]),
             .in_ready(in_ready[k]),
             .in_data(in_data[k]),
@@ -231,7 +297,7 @@ module sambar_top
     for (genvar c = 0; c < LANES; c++) begin : column
         decode_lane lane (
             .clk(clk_dec),
-            .rst(rst_dec),
+            .rst(rst_lane[c]),
             .scan_valid(scan_valid && scan_all_ready && scan.active_mask[c]),
             .scan_ready(lane_scan_ready[c]),
             .scan_rows(scan.row_count),
@@ -258,12 +324,20 @@ module sambar_top
             .answer_valid(1'b0),
             .answer_ready(),
             .answer_data('0),
-            .answer_error('0)
+            .answer_error('0),
+            .answer_abort(1'b0),
+            .dict_valid(),
+            .dict_ready(1'b0),
+            .dict_addr(),
+            .dict_data(),
+            .dict_last(),
+            .dict_written(1'b0),
+            .lane_idle()
         );
 
         predicate_unit predicate (
             .clk(clk_dec),
-            .rst(rst_dec),
+            .rst(rst_predicate[c]),
             .scan_valid(scan_valid && scan_all_ready),
             .scan_ready(predicate_scan_ready[c]),
             .scan_predicate(scan_predicate[c]),
@@ -290,7 +364,7 @@ module sambar_top
 
     combine_pack packer (
         .clk(clk_dec),
-        .rst(rst_dec),
+        .rst(rst_pack),
         .scan_valid(scan_valid && scan_all_ready),
         .scan_ready(pack_scan_ready),
         .scan,
@@ -312,22 +386,12 @@ module sambar_top
         .txq_vc
     );
 
-    logic train_done_tx, train_done_seen, link_up_request;
-
-    cdc_sync link_up_crossing (.clk(clk_tx), .rst(rst_tx), .d(train_done), .q(train_done_tx));
-
-    // one link-up frame per completed training
-    always_ff @(posedge clk_tx) begin
-        if (rst_tx) train_done_seen <= 1'b0;
-        else        train_done_seen <= train_done_tx;
-    end
-
-    assign link_up_request = train_done_tx && !train_done_seen;
 
     // the transmit clock pair is forwarded edge-aligned from the same edge clock
     link_tx transmit (
         .dec_clk(clk_dec),
-        .dec_rst(rst_dec),
+        .dec_rst(rst_tx_queue),
+        .dec_peer_rst(rst_tx_peer),
         .txq_valid,
         .txq_ready,
         .txq_data,
@@ -336,27 +400,34 @@ module sambar_top
         .txq_last,
         .txq_type,
         .txq_vc,
+        .ctl_clk(clk_ctl),
+        .ctl_rst(rst_tx_ctl),
+        .tx_hold,
+        .ctl_frame_valid(1'b0),
+        .ctl_frame_ready(),
+        .ctl_frame_data('0),
+        .ctl_frame_half(1'b0),
+        .ctl_frame_first(1'b0),
+        .ctl_frame_last(1'b0),
+        .ctl_frame_type('0),
+        .train_request(1'b0),
         .rx_clk(clk_rx),
         .rx_rst(rst_rx_state),
         .credit_valid,
         .credit_vc,
         .credit,
+        .rx_trained(train_done),
         .eclk_data(tx_eclk),
         .eclk_clock(tx_eclk),
-        .eclk_stop(1'b0),
-        .phy_rst(tx_hold),
         .tx_clk(clk_tx),
         .tx_rst(rst_tx),
         .rx_freed(freed_count),
-        .train_pattern(!train_done_tx),
-        .train_request(1'b0),
-        .link_up(link_up_request),
         .pad_data(tx_data),
         .pad_clock(tx_clk)
     );
 
     // SRAM port, idle until the SRAM controller is built
-    ODDRX1F sram_clock_out (.SCLK(clk_sram), .RST(rst_sram), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
+    ODDRX1F sram_clock_out (.SCLK(clk_sram), .RST(rst_sram_clock), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
 
     assign sram_addr   = '0;
     assign sram_dq     = 'z;
