@@ -978,6 +978,7 @@ module top_tb;
     bit dec_was_reset = 1'b0, inf_was_reset = 1'b0, rx_was_reset = 1'b0, tx_was_reset = 1'b0;
 
     function automatic void released(string domain, int first, int last);
+`ifdef SAMBAR_STREAMS
         int moved;
         moved = 0;
         for (int i = first; i <= last; i++) if (dut.stream_valid[i] && dut.stream_ready[i]) moved++;
@@ -987,6 +988,11 @@ module top_tb;
                 fail($sformatf("stream %0d moves no beat in the first cycle after %s leaves reset", first_access_stream, domain));
             first_access_stream = -1;
         end
+`else
+        $display("note %0t ps: %s leaves reset", $time, domain);
+        if (first_access_stream >= first && first_access_stream <= last)
+            fail("the case checks the first cycle after a reset, and the design has no stream_valid to watch");
+`endif
     endfunction
 
     always @(posedge dut.clk_dec) begin
