@@ -89,7 +89,8 @@ def stamp_of(files, command):
 
 
 def build(jobs, diagnose):
-    files = sources() + [ROOT / "tests" / "models" / "sram_part.sv", HERE / "top_tb.sv"]
+    files = sources() + [ROOT / "tests" / "models" / "sram_part.sv", ROOT / "tests" / "unit" / "sram" / "sram_board.sv",
+                         HERE / "top_tb.sv"]
     folder = BUILD / ("diagnose" if diagnose else "obj")
     binary = folder / "top_tb"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps",
@@ -103,6 +104,8 @@ def build(jobs, diagnose):
         command.append("+define+SAMBAR_STREAMS")
     if all(re.search(r"\broot_%s\b" % domain, top) for domain in ("rx", "dec", "inf", "tx")):
         command.append("+define+SAMBAR_ROOTS")
+    if re.search(r"\bsram_dq_drive\b", top):
+        command.append("+define+SAMBAR_SRAM_BOARD")
     stamp = folder.with_suffix(".stamp")
     current = stamp_of(files, command)
     if binary.exists() and stamp.exists() and stamp.read_text() == current:

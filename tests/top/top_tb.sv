@@ -32,7 +32,36 @@ module top_tb;
     sambar_top dut (.*);
 
     // the SRAM part stops the run only at the end, so that the case's other errors are printed too
+`ifdef SAMBAR_SRAM_BOARD
+    // board traces and the FPGA's own pad delays between the pins and the part, with the assumed
+    // figures of the SRAM unit's budget; the top level says where it drives sram_dq
+    logic        part_clk, part_ce_n, part_adsc_n, part_adv_n, part_oe_n, part_bwe_n, part_zz;
+    logic [18:0] part_addr;
+    logic [3:0]  part_bw_n;
+    wire  [35:0] part_dq;
+
+    sram_board board (
+        .fpga_clk(sram_clk), .fpga_addr(sram_addr), .fpga_ce_n(sram_ce_n), .fpga_adsc_n(sram_adsc_n),
+        .fpga_adv_n(sram_adv_n), .fpga_oe_n(sram_oe_n), .fpga_bwe_n(sram_bwe_n), .fpga_bw_n(sram_bw_n),
+        .fpga_zz(sram_zz), .fpga_dq(sram_dq), .fpga_drive(dut.sram_dq_drive), .fpga_value(sram_dq),
+        .sram_clk(part_clk), .sram_addr(part_addr), .sram_ce_n(part_ce_n), .sram_adsc_n(part_adsc_n),
+        .sram_adv_n(part_adv_n), .sram_oe_n(part_oe_n), .sram_bwe_n(part_bwe_n), .sram_bw_n(part_bw_n),
+        .sram_zz(part_zz), .sram_dq(part_dq), .part_drive(sram.driving), .part_value(sram.drive_value)
+    );
+
+    sram_part #(.ERROR_LIMIT(1000)) sram (
+        .sram_clk(part_clk), .sram_addr(part_addr), .sram_dq(part_dq), .sram_ce_n(part_ce_n),
+        .sram_adsc_n(part_adsc_n), .sram_adv_n(part_adv_n), .sram_oe_n(part_oe_n),
+        .sram_bwe_n(part_bwe_n), .sram_bw_n(part_bw_n), .sram_zz(part_zz)
+    );
+
+    // the part's answer reaching the pads while the FPGA still drives them
+    always @(dut.sram_dq_drive or board.in_drive)
+        if (board.in_drive && dut.sram_dq_drive != '0)
+            fail($sformatf("SRAM bus contention at the FPGA pads: drive %09h while the part's data arrives", dut.sram_dq_drive));
+`else
     sram_part #(.ERROR_LIMIT(1000)) sram (.*);
+`endif
 
 `ifdef SAMBAR_STREAMS
     localparam bit STREAMS = 1'b1;

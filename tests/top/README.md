@@ -81,6 +81,10 @@ When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR
 
 When the top level declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench prints at each release of those domain resets how many of the domain's streams moved a beat in its first cycle out of reset. Script action 8 turns this into a check.
 
+## SRAM
+
+The SRAM part model of `tests/models/` sits on the SRAM pins. When the top level declares `sram_dq_drive` (36 bits, 1 where the FPGA drives `sram_dq`), the runner defines `SAMBAR_SRAM_BOARD`, and the board model of the SRAM unit test (`tests/unit/sram/sram_board.sv`) goes between the pins and the part with the assumed pad and trace delays of the SRAM unit's timing budget. The testbench then also fails a case in which the part's read data reaches the FPGA's pads while the FPGA drives any of them. Without that declaration the part is wired to the pins with no delay.
+
 ## Plusargs
 
 | Plusarg | Default | Meaning |
