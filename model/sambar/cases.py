@@ -483,6 +483,39 @@ def many_runs(pairs=1500):
     return make
 
 
+def rate_stored(megabytes=4):
+    """Four stored columns at widths 6 to 16, bit-packed in pages of 20,000 values, for the rate run."""
+    def make():
+        rng = random.Random(90)
+        widths = (6, 8, 12, 16)
+        rows = int(megabytes * 8_000_000 / sum(widths)) // 20000 * 20000
+        columns = {c: plain_column(random_values(rows, w, rng), width=w, page_rows=20000, row_group=90)
+                   for c, w in zip((1, 2, 3, 4), widths)}
+        scan = Scan(90, rows, 0xF, truth_table(lambda b1, b2, b3, b4: (b1 and b2) or (b3 and b4)),
+                    {1: Predicate(upper=40, upper_enable=True), 2: Predicate(lower=100, lower_enable=True),
+                     3: Predicate(upper=2000, upper_enable=True), 4: Predicate(lower=30000, lower_enable=True)})
+        return "top", build(TopCase([RowGroup(scan, columns)])), None
+    return make
+
+
+def rate_deflate(megabytes=4):
+    """Four columns of literal-only deflate pages for the rate run.
+
+    Random 20-bit values as INT32 leave bytes that Huffman coding shrinks, so zlib writes Huffman
+    blocks of literals rather than the stored blocks it picks for incompressible data.
+    """
+    def make():
+        rng = random.Random(91)
+        rows = int(megabytes * 1_000_000 / 16) // 4096 * 4096
+        columns = {c: plain_column([rng.getrandbits(20) for _ in range(rows)], page_rows=4096,
+                                   codec="huffman", row_group=91) for c in (1, 2, 3, 4)}
+        scan = Scan(91, rows, 0xF, truth_table(lambda b1, b2, b3, b4: b1 and b2),
+                    {1: Predicate(upper=0x1000_0000, upper_enable=True)},
+                    staging_base=0, staging_size=0x80000)
+        return "top", build(TopCase([RowGroup(scan, columns)])), None
+    return make
+
+
 # decode lane
 
 def lane_bitpacked():
@@ -762,6 +795,8 @@ CASES = {
     "top_drift": (healthy_link(3, 120), "a drifting healthy link for 0.5 ms, no recovery"),
     "top_drift_long": (healthy_link(12, 400), "a drifting healthy link for 5 ms, no recovery"),
     "top_runs": (many_runs(), "pages of about 3,000 runs at widths 1, 6 and 32"),
+    "top_rate_stored": (rate_stored(), "4 MB of stored pages on four columns at widths 6 to 16 (large)"),
+    "top_rate_deflate": (rate_deflate(), "4 MB of literal-only deflate pages on four columns (large)"),
     "lane_bitpacked": (lane_bitpacked, "bit-packed widths 1 to 32 in both bit orders"),
     "lane_hybrid": (lane_hybrid, "hybrid widths 1 to 32, 1 to 5-byte headers, single-value runs"),
     "lane_dictionary": (lane_dictionary, "on-chip dictionaries of 2,048, 1, 5 and 300 entries"),

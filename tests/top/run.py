@@ -68,6 +68,14 @@ FULL_CASES = [
     ("top_dict_reuse_limit", None, ["+timeout_us=20000"], SRAM),
 ]
 
+# full-length rate runs, with the rate each must reach
+RATE_CASES = [
+    ("top_rate_stored", None, ["+timeout_us=9000", "+stall_us=400", "+min_rate_mbps=1000"], None),
+    ("top_rate_deflate", None, ["+timeout_us=20000", "+stall_us=400", "+min_rate_mbps=450"],
+     "look-ahead pages wait in their engines' output FIFOs until staging in the SRAM is hooked up, "
+     "so four of six engines drain"),
+]
+
 SMOKE_REASON = "Icarus Verilog cannot parse the RTL yet, its errors follow"
 
 
@@ -186,6 +194,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--full", action="store_true", help="add the long and large cases")
     parser.add_argument("--only", nargs="*", help="run these cases only")
+    parser.add_argument("--rate", action="store_true", help="run the full-length rate cases only")
     parser.add_argument("--parallel", type=int, default=3)
     parser.add_argument("--wall", type=int, default=420, help="wall-clock limit per case, seconds")
     parser.add_argument("--no-smoke", action="store_true", help="leave out the Icarus four-state run")
@@ -197,7 +206,7 @@ def main():
     if args.diagnose:
         print("diagnostic run: the design is patched from the testbench, so this is not a verdict")
 
-    cases = CI_CASES + (FULL_CASES if args.full else [])
+    cases = RATE_CASES if args.rate else CI_CASES + (FULL_CASES if args.full else [])
     if args.only:
         cases = [c for c in cases if c[0] in args.only]
     passed = failed = 0
@@ -240,7 +249,7 @@ def main():
                     print(f"    {line}")
             sys.stdout.flush()
 
-    if not args.no_smoke and not args.only:
+    if not args.no_smoke and not args.only and not args.rate:
         if shutil.which("iverilog") is None or shutil.which("vvp") is None:
             failed += 1
             print(f"{'icarus_smoke':20s} FAIL  iverilog or vvp not found")

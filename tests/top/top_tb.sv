@@ -3,8 +3,8 @@
 module top_tb;
     import sambar_pkg::*;
 
-    localparam int WORDS_MAX    = 1 << 18;
-    localparam int ITEMS_MAX    = 1 << 14;
+    localparam int WORDS_MAX    = 1 << 20;
+    localparam int ITEMS_MAX    = 1 << 16;
     localparam int EXPECT_MAX   = 1 << 20;
     localparam int RECORDS_MAX  = 1 << 14;
     localparam int ERRORS_SHOWN = 40;
@@ -76,6 +76,7 @@ module top_tb;
     int    record_file;
     bit    control_first;
     int    recovery_limit_us;
+    real   min_rate_mbps;
 
     initial begin
         if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR given");
@@ -95,6 +96,7 @@ module top_tb;
         if (!$value$plusargs("rx_phase_ps=%d", rx_phase_ps)) rx_phase_ps = 1234;
         rx_phase_ps = 2000 + rx_phase_ps % 40000;
         if (!$value$plusargs("recovery_limit_us=%d", recovery_limit_us)) recovery_limit_us = 1000;
+        if (!$value$plusargs("min_rate_mbps=%f", min_rate_mbps)) min_rate_mbps = 0.0;
         control_first = 1'b0;
 `ifdef DIAGNOSE
         control_first = $test$plusargs("control_first");
@@ -343,6 +345,11 @@ module top_tb;
 
     // register messages sent: reads in order, each with the SNAPSHOT write before it
     int        reads_sent = 0, snapshots_sent = 0;
+
+    // page frame payload sent, and each scan command's time and payload count when it left
+    longint    page_bytes_sent = 0, page_raw_bytes_sent = 0;
+    realtime   scan_sent_time [$];
+    longint    scan_sent_bytes [$], scan_sent_raw [$];
     int        read_snapshot [RECORDS_MAX];
     int        read_address [RECORDS_MAX];
 
@@ -484,6 +491,10 @@ module top_tb;
             if (control_first && item_class[best] == 0) frame_buffer[0][30] = 1'b1;
             if (item_class[best] < 9) frame_buffer[0][23:16] = 8'(last_sent_seq[item_class[best]]);
             if (item_class[best] == 0) control_sent(frame_buffer[1]);
+            if (item_class[best] >= 1 && item_class[best] <= 8) begin
+                page_bytes_sent += 8 * (frame_length - 2);
+                if (frame_buffer[0][30] && frame_length >= 6) page_raw_bytes_sent += longint'(frame_buffer[3][63:32]);
+            end
             if (item_class[best] == 9) build_idle(crc);
             else finish_frame(crc);
             filler_left = item_filler[best];
@@ -509,6 +520,10 @@ module top_tb;
         end else if (message[7:0] == 8'd1 && message[23:8] == 16'h0002 && message[35:32] != 0) begin
             $display("note %0t ps: CONTROL write %0h leaves the bridge", $time, message[35:32]);
             if (message[35]) open_fault();
+        end else if (message[7:0] == 8'd3) begin
+            scan_sent_time.push_back($realtime);
+            scan_sent_bytes.push_back(page_bytes_sent);
+            scan_sent_raw.push_back(page_raw_bytes_sent);
         end else if (message[7:0] == 8'd2) begin
             if (reads_sent >= RECORDS_MAX) $fatal(1, "too many register reads");
             read_snapshot[reads_sent] = snapshots_sent - 1;
@@ -888,6 +903,20 @@ module top_tb;
                 if (tx_frame[2][27:24] == 0 || (tx_frame[2][27:24] & ~allowed) != 0)
                     fail($sformatf("row group %0d failed column mask %0h, a non-empty part of %0h expected",
                                    status_group[status_next], tx_frame[2][27:24], allowed));
+            end
+            // rates from the scan command to the status frame, on the link and of page bodies after inflation
+            if (scan_sent_time.size() > 0) begin
+                realtime span;
+                longint bytes, raw;
+                span = $realtime - scan_sent_time.pop_front();
+                bytes = page_bytes_sent - scan_sent_bytes.pop_front();
+                raw = page_raw_bytes_sent - scan_sent_raw.pop_front();
+                $display("row group %0d: %0.1f us from its scan command, %0d bytes of page frames (%0.1f MB/s), %0d body bytes (%0.1f MB/s)",
+                         status_group[status_next], span / 1.0e6, bytes, real'(bytes) / span * 1.0e6,
+                         raw, real'(raw) / span * 1.0e6);
+                if (min_rate_mbps > 0 && real'(raw) / span * 1.0e6 < min_rate_mbps)
+                    fail($sformatf("row group %0d ran at %0.1f MB/s of page bodies, below %0.1f", status_group[status_next],
+                                   real'(raw) / span * 1.0e6, min_rate_mbps));
             end
             if (expect_kind == 'h02 && passing_scan_open) begin
                 passing_scan_open = 1'b0;

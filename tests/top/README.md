@@ -6,6 +6,7 @@
 python3 tests/top/run.py            # CI cases and the Icarus run
 python3 tests/top/run.py --full     # adds drift, long-stall and large cases
 python3 tests/top/run.py --only top_basic top_values
+python3 tests/top/run.py --rate --wall 2400   # full-length rate runs
 ```
 
 The runner builds into `build/top/obj/` when a source has changed, runs three cases at a time, prints one line per case with its simulated and wall time, and ends with `N passed, N failed`. It exits non-zero when a case has failed. Each case leaves its log and the transmit frames it received in `build/top/`.
@@ -98,6 +99,7 @@ The SRAM part model of `tests/models/` sits on the SRAM pins. When the top level
 | `idle_gap` | 64 | filler words before the bridge sends an idle frame of its own |
 | `timeout_us`, `linkup_us`, `stall_us`, `drain_us` | 2000, 400, 150, 5 | watchdogs |
 | `recovery_limit_us` | 1000 | longest time from the end of a fault to its link-up frame |
+| `min_rate_mbps` | 0 (off) | lowest page body rate of a row group, from its scan command to its status frame |
 | `sram_flip_parity`, `sram_flip_lane` | none, 0 | parity flip of the SRAM part model |
 | `monitor_us` | off | print the top-level stream handshakes and credit counts at this interval (diagnostic build) |
 | `link_up_pulse`, `control_first` | off | diagnostic patches (diagnostic build), see below |
@@ -140,6 +142,17 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 No case resets the tx domain alone, because neither a pin nor a register bit of the interface description does that. A case that resets a domain in mid-traffic cannot place a transfer exactly in the first cycle after the reset from the pins, so the reset cases check the register read and the row group that follow the reset, and the first-cycle report shows which streams moved.
 
 `top_short_frames` produces only two transmit frames, fewer than the engine's transmit credits, so its delayed credits never stall the engine. Its stalls are on the receive side, where six-word frames run the VC partitions out of credit. `top_values_stall` is the case in which the transmit credits run out. A listed miss is run like any other case and printed as `MISS` with its reason, but it is not counted in the final line. A listed miss that passes is counted as passed and printed with a note to take it off the list.
+
+## Rate runs
+
+`run.py --rate` generates two cases of 4 MB of page data into `build/top/cases/` and runs them with `min_rate_mbps`. At each status frame the testbench prints the time from the row group's scan command and the bytes of page frames sent meanwhile, on the link and as page bodies after inflation (the uncompressed size of each page's descriptor), and fails a row group whose body rate is below `min_rate_mbps`.
+
+| Case | Contents | Rate asked |
+|---|---|---|
+| `top_rate_stored` | four stored columns, bit-packed at widths 6, 8, 12 and 16, pages of 20,000 values | 1,000 MB/s |
+| `top_rate_deflate` | four columns of Huffman-only deflate pages of random 20-bit INT32 values, literals only | 450 MB/s |
+
+The rate includes the link's own limit. The bridge sends one filler word after each frame, so a full frame of 32 payload words takes 35 word times and the link carries at most 1,097 MB/s of page frames. Each run takes about 2 to 4 minutes of wall time.
 
 ## Four-state run
 
