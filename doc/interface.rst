@@ -132,7 +132,7 @@ s      Stream                                Clock
 =====  ====================================  ======
 0      frames written to the receive buffer  rx
 1-6    scheduler to inflate engine 1 to 6    inf
-7-12   inflate engine 1 to 6 to scheduler    dec
+7-12   inflate engine 1 to 6 to scheduler    inf
 13-16  page stream to lane 1 to 4            dec
 17-20  rows from lane 1 to 4                 dec
 21-24  rows from predicate unit 1 to 4       dec

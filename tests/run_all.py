@@ -17,6 +17,7 @@ SUITES = [
     ("sched", [sys.executable, "tests/unit/sched/run.py"]),
     ("pack", [sys.executable, "tests/unit/pack/run.py"]),
     ("ctrl", [sys.executable, "tests/unit/ctrl/run.py"]),
+    ("sram", [sys.executable, "tests/unit/sram/run.py"]),
     ("top", [sys.executable, "tests/top/run.py"]),
     ("flow", [sys.executable, "tests/flow/run.py"]),
 ]

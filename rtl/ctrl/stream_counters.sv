@@ -11,19 +11,19 @@ module stream_counters #(
     input  logic        rx_last,
     input  logic        rx_dropped,
 
-    // streams 1 to 6
+    // streams 1 to 12
     input  logic        inf_clk,
     input  logic        inf_rst,
-    input  logic [5:0]  inf_valid,
-    input  logic [5:0]  inf_ready,
-    input  logic [5:0]  inf_last,
+    input  logic [11:0] inf_valid,
+    input  logic [11:0] inf_ready,
+    input  logic [11:0] inf_last,
 
     // streams 7 to 25
     input  logic        dec_clk,
     input  logic        dec_rst,
-    input  logic [18:0] dec_valid,
-    input  logic [18:0] dec_ready,
-    input  logic [18:0] dec_last,
+    input  logic [12:0] dec_valid,
+    input  logic [12:0] dec_ready,
+    input  logic [12:0] dec_last,
 
     // stream 26
     input  logic        tx_clk,
@@ -48,8 +48,8 @@ module stream_counters #(
     // counter k of stream s is 4s + k; the drop count follows the streams
     logic [3:0]                        request, done, done_ctl;
     logic [4:0][FAST_WIDTH-1:0]        rx_held;
-    logic [23:0][SLOW_WIDTH-1:0]       inf_held;
-    logic [75:0][SLOW_WIDTH-1:0]       dec_held;
+    logic [47:0][SLOW_WIDTH-1:0]       inf_held;
+    logic [51:0][SLOW_WIDTH-1:0]       dec_held;
     logic [3:0][FAST_WIDTH-1:0]        tx_held;
 
     stream_tally #(.STREAMS(1), .EVENTS(1), .WIDTH(FAST_WIDTH)) rx_tally (
@@ -58,13 +58,13 @@ module stream_counters #(
         .capture_request(request[0]), .capture_done(done[0]), .held(rx_held)
     );
 
-    stream_tally #(.STREAMS(6), .WIDTH(SLOW_WIDTH)) inf_tally (
+    stream_tally #(.STREAMS(12), .WIDTH(SLOW_WIDTH)) inf_tally (
         .clk(inf_clk), .rst(inf_rst),
         .stream_valid(inf_valid), .stream_ready(inf_ready), .stream_last(inf_last), .event_pulse(1'b0),
         .capture_request(request[1]), .capture_done(done[1]), .held(inf_held)
     );
 
-    stream_tally #(.STREAMS(19), .WIDTH(SLOW_WIDTH)) dec_tally (
+    stream_tally #(.STREAMS(13), .WIDTH(SLOW_WIDTH)) dec_tally (
         .clk(dec_clk), .rst(dec_rst),
         .stream_valid(dec_valid), .stream_ready(dec_ready), .stream_last(dec_last), .event_pulse(1'b0),
         .capture_request(request[2]), .capture_done(done[2]), .held(dec_held)
@@ -85,21 +85,21 @@ module stream_counters #(
     for (genvar k = 0; k < COUNTERS; k++) begin : order
         if (k < 5) begin : rx_slot
             assign held[k] = rx_held[k];
-        end else if (k < 29) begin : inf_slot
+        end else if (k < 53) begin : inf_slot
             assign held[k] = FAST_WIDTH'(inf_held[k-5]);
         end else if (k < 105) begin : dec_slot
-            assign held[k] = FAST_WIDTH'(dec_held[k-29]);
+            assign held[k] = FAST_WIDTH'(dec_held[k-53]);
         end else begin : tx_slot
             assign held[k] = tx_held[k-105];
         end
     end
 
-    localparam logic [3:0][6:0] FIRST_SLOT = {7'd105, 7'd29, 7'd5, 7'd0};
-    localparam logic [3:0][6:0] LAST_SLOT  = {7'd108, 7'd104, 7'd28, 7'd4};
+    localparam logic [3:0][6:0] FIRST_SLOT = {7'd105, 7'd53, 7'd5, 7'd0};
+    localparam logic [3:0][6:0] LAST_SLOT  = {7'd108, 7'd104, 7'd52, 7'd4};
 
     function automatic logic [1:0] domain_of(logic [6:0] slot);
         if (slot < 7'd5)        return 2'd0;
-        else if (slot < 7'd29)  return 2'd1;
+        else if (slot < 7'd53)  return 2'd1;
         else if (slot < 7'd105) return 2'd2;
         else                    return 2'd3;
     endfunction

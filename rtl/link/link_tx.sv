@@ -40,7 +40,9 @@ module link_tx #(
     input  logic [8:0][11:0] rx_freed,
 
     output logic [7:0]       pad_data,
-    output logic             pad_clock
+    output logic             pad_clock,
+    output logic             sent_offer,
+    output logic             sent_take
 );
 
     // the ctl side of the transmit link restarts with the tx side
@@ -61,7 +63,7 @@ module link_tx #(
         .ctl_frame_last, .ctl_frame_type, .train_request,
         .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit, .rx_trained,
         .tx_clk, .tx_rst, .rx_freed,
-        .tx_word
+        .tx_word, .sent_offer, .sent_take
     );
 
     tx_phy phy (

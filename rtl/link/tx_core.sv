@@ -35,7 +35,9 @@ module tx_core #(
     input  logic             tx_clk,
     input  logic             tx_rst,
     input  logic [8:0][11:0] rx_freed,
-    output logic [31:0]      tx_word
+    output logic [31:0]      tx_word,
+    output logic             sent_offer,
+    output logic             sent_take
 );
 
     logic        frame_valid, frame_ready, frame_vc;
@@ -114,5 +116,9 @@ module tx_core #(
         .link_up(trained_tx && !trained_seen),
         .tx_word
     );
+
+    // every frame that the framer takes from either queue, for the stream counters
+    assign sent_offer = frame_valid || control_valid;
+    assign sent_take  = frame_ready || control_taken;
 
 endmodule

@@ -51,37 +51,44 @@ module sambar_top
     reset_sync ctl_reset (.clk(clk_ctl), .rst_async(card_reset), .rst(rst_ctl));
     reset_copy copy_resets (.clk(clk_ctl), .rst_in(rst_ctl), .rst(rst_resets));
 
+    logic request_sram, request_dec, request_inf, busy_sram, busy_dec, busy_inf, reset_timed_out;
+    logic writer_stop_ctl, writer_stop_rx, writer_stopped_rx;
+    logic rxb_flush_ctl, rxb_flush_dec, rxb_flush_done_dec;
+    logic group_open, group_close, abort_valid, abort_ready;
+    logic [15:0] group_id, abort_group;
+    logic [31:0] group_rows, abort_rows;
+
     reset_ctrl resets (
         .ctl_clk(clk_ctl),
         .ctl_rst(rst_resets),
         .tx_locked,
-        .request_sram(1'b0),
-        .request_dec(1'b0),
-        .request_inf(1'b0),
+        .request_sram,
+        .request_dec,
+        .request_inf,
         .request_rx(1'b0),
-        .busy_sram(),
-        .busy_dec(),
-        .busy_inf(),
+        .busy_sram,
+        .busy_dec,
+        .busy_inf,
         .busy_rx(),
-        .timed_out(),
+        .timed_out(reset_timed_out),
         .sram_hold,
         .dec_hold,
         .inf_hold,
         .tx_hold,
         .rx_hold,
         .link_stop(1'b0),
-        .writer_stop(),
-        .writer_stopped(1'b0),
-        .rxb_flush(),
-        .rxb_flush_done(1'b0),
-        .group_open(1'b0),
-        .group_id('0),
-        .group_rows('0),
-        .group_close(),
-        .abort_valid(),
-        .abort_ready(1'b1),
-        .abort_group(),
-        .abort_rows()
+        .writer_stop(writer_stop_ctl),
+        .writer_stopped(writer_stopped_rx),
+        .rxb_flush(rxb_flush_ctl),
+        .rxb_flush_done(rxb_flush_done_dec),
+        .group_open,
+        .group_id,
+        .group_rows,
+        .group_close,
+        .abort_valid,
+        .abort_ready,
+        .abort_group,
+        .abort_rows
     );
 
     // domain roots
@@ -94,15 +101,25 @@ module sambar_top
     reset_sync rx_reset   (.clk(clk_rx),   .rst_async(rx_hold),   .rst(root_rx));
 
     // credit counts and sequence numbers restart only with the whole engine
-    logic state_rx, state_dec;
+    logic state_rx, state_dec, state_inf, state_tx;
 
     reset_sync rx_state_reset  (.clk(clk_rx),  .rst_async(card_reset), .rst(state_rx));
     reset_sync dec_state_reset (.clk(clk_dec), .rst_async(card_reset), .rst(state_dec));
+    reset_sync inf_state_reset (.clk(clk_inf), .rst_async(card_reset), .rst(state_inf));
+    reset_sync tx_state_reset  (.clk(clk_tx),  .rst_async(card_reset), .rst(state_tx));
 
     // peer: the engines' side of the scheduler's crossing FIFOs also resets with dec
     logic dec_in_inf;
 
     reset_sync dec_peer_inf (.clk(clk_inf), .rst_async(dec_hold), .rst(dec_in_inf));
+
+    // peers: both sides of the dec and sram crossing FIFOs reset together, and the
+    // scheduler fails the pages on the engines when inf resets alone
+    logic sram_in_dec, dec_in_sram, inf_in_dec;
+
+    reset_sync sram_peer_dec (.clk(clk_dec),  .rst_async(sram_hold), .rst(sram_in_dec));
+    reset_sync dec_peer_sram (.clk(clk_sram), .rst_async(dec_hold),  .rst(dec_in_sram));
+    reset_sync inf_peer_dec  (.clk(clk_dec),  .rst_async(inf_hold),  .rst(inf_in_dec));
 
     // peer: the dec side of the transmit queue restarts with the tx side
     logic tx_in_dec;
@@ -111,7 +128,10 @@ module sambar_top
 
     // one registered copy per unit instance
     logic rst_scheduler, rst_scheduler_inf, rst_pack, rst_rx_read, rst_rx_state, rst_rx;
-    logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_freed, rst_sram_clock;
+    logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_freed;
+    logic rst_sram_path, rst_sram_path_dec, rst_inf_peer;
+    logic rst_reg_bus, rst_reg_bus_dec, rst_tracker, rst_tracker_ctl, rst_writer_stop, rst_flush;
+    logic rst_counters, rst_counters_rx, rst_counters_inf, rst_counters_dec, rst_counters_tx, rst_status_ctl;
     logic [ENGINES-1:0] rst_engine;
     logic [LANES-1:0]   rst_lane, rst_predicate;
 
@@ -126,7 +146,21 @@ module sambar_top
     reset_copy copy_freed         (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_freed));
     reset_copy copy_tx_peer       (.clk(clk_dec),  .rst_in(tx_in_dec),              .rst(rst_tx_peer));
     reset_copy copy_tx_ctl        (.clk(clk_ctl),  .rst_in(rst_ctl),                .rst(rst_tx_ctl));
-    reset_copy copy_sram_clock    (.clk(clk_sram), .rst_in(root_sram),              .rst(rst_sram_clock));
+    reset_copy copy_sram_path     (.clk(clk_sram), .rst_in(root_sram || dec_in_sram), .rst(rst_sram_path));
+    reset_copy copy_sram_path_dec (.clk(clk_dec),  .rst_in(root_dec || sram_in_dec),  .rst(rst_sram_path_dec));
+    reset_copy copy_reg_bus       (.clk(clk_ctl),  .rst_in(rst_ctl),                  .rst(rst_reg_bus));
+    reset_copy copy_reg_bus_dec   (.clk(clk_dec),  .rst_in(root_dec),                 .rst(rst_reg_bus_dec));
+    reset_copy copy_tracker       (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_tracker));
+    reset_copy copy_tracker_ctl   (.clk(clk_ctl),  .rst_in(rst_ctl),                  .rst(rst_tracker_ctl));
+    reset_copy copy_writer_stop   (.clk(clk_rx),   .rst_in(state_rx),                 .rst(rst_writer_stop));
+    reset_copy copy_flush         (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_flush));
+    reset_copy copy_counters      (.clk(clk_ctl),  .rst_in(rst_ctl),                  .rst(rst_counters));
+    reset_copy copy_counters_rx   (.clk(clk_rx),   .rst_in(state_rx),                 .rst(rst_counters_rx));
+    reset_copy copy_counters_inf  (.clk(clk_inf),  .rst_in(state_inf),                .rst(rst_counters_inf));
+    reset_copy copy_counters_dec  (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_counters_dec));
+    reset_copy copy_counters_tx   (.clk(clk_tx),   .rst_in(state_tx),                 .rst(rst_counters_tx));
+    reset_copy copy_status_ctl    (.clk(clk_ctl),  .rst_in(rst_ctl),                  .rst(rst_status_ctl));
+    reset_copy copy_inf_peer      (.clk(clk_dec),  .rst_in(inf_in_dec),               .rst(rst_inf_peer));
 
     for (genvar k = 0; k < ENGINES; k++) begin : engine_reset
         reset_copy copy (.clk(clk_inf), .rst_in(root_inf), .rst(rst_engine[k]));
@@ -138,7 +172,7 @@ module sambar_top
     end
 
     // link receive
-    logic                 train_done, train_failed;
+    logic                 train_done, train_failed, frame_good, frame_bad;
     logic                 credit_valid;
     logic [3:0]           credit_vc;
     logic [11:0]          credit;
@@ -160,14 +194,14 @@ module sambar_top
         .train_done,
         .train_failed,
         .train_tap(),
-        .writer_stop(1'b0),
-        .writer_stopped(),
+        .writer_stop(writer_stop_rx),
+        .writer_stopped(writer_stopped_rx),
         .protocol_errors(),
         .credit_valid,
         .credit_vc,
         .credit,
-        .frame_good(),
-        .frame_bad(),
+        .frame_good,
+        .frame_bad,
         .crc_errors,
         .header_errors(),
         .overflows(),
@@ -175,8 +209,8 @@ module sambar_top
         .heartbeat(),
         .dec_clk(clk_dec),
         .dec_rst(rst_rx_read),
-        .rxb_flush(1'b0),
-        .rxb_flush_done(),
+        .rxb_flush(rxb_flush_dec),
+        .rxb_flush_done(rxb_flush_done_dec),
         .rxb_slots,
         .rxb_head,
         .rxb_rd_valid,
@@ -191,6 +225,9 @@ module sambar_top
     );
 
     // page scheduler and the inflate engines
+    logic        reg_valid, reg_ready, reg_first, reg_last;
+    logic [63:0] reg_data;
+
     logic             scan_valid, scan_ready;
     scan_t            scan;
     predicate_t [3:0] scan_predicate;
@@ -215,6 +252,8 @@ module sambar_top
         .rst(rst_scheduler),
         .inf_clk(clk_inf),
         .inf_rst(rst_scheduler_inf),
+        .inf_peer_rst(rst_inf_peer),
+        .link_down(1'b0),
         .rxb_slots,
         .rxb_head,
         .rxb_rd_valid,
@@ -227,11 +266,11 @@ module sambar_top
         .scan_ready,
         .scan,
         .scan_predicate,
-        .reg_valid(),
-        .reg_ready(1'b1),
-        .reg_data(),
-        .reg_first(),
-        .reg_last(),
+        .reg_valid,
+        .reg_ready,
+        .reg_data,
+        .reg_first,
+        .reg_last,
         .pg_valid,
         .pg_ready,
         .pg_desc,
@@ -289,6 +328,14 @@ module sambar_top
     logic [LANES-1:0][3:0]       lane_row_failed;
     logic [LANES-1:0][3:0]       lane_status;
 
+    logic [LANES-1:0]                  lookup_valid, lookup_ready, answer_valid, answer_ready, answer_abort;
+    logic [LANES-1:0][1:0][18:0]       lookup_addr;
+    logic [LANES-1:0][1:0]             lookup_mask, answer_error;
+    logic [LANES-1:0][1:0][31:0]       answer_data;
+    logic [LANES-1:0]                  dict_valid, dict_ready, dict_last, dict_written, lane_idle;
+    logic [LANES-1:0][18:0]            dict_addr;
+    logic [LANES-1:0][31:0]            dict_data;
+
     logic [LANES-1:0]            match_valid, match_ready, match_end;
     logic [LANES-1:0][3:0][31:0] match_value;
     logic [LANES-1:0][2:0]       match_count;
@@ -317,22 +364,23 @@ module sambar_top
             .row_failed(lane_row_failed[c]),
             .row_end(lane_row_end[c]),
             .lane_status(lane_status[c]),
-            .lookup_valid(),
-            .lookup_ready(1'b0),
-            .lookup_addr(),
-            .lookup_mask(),
-            .answer_valid(1'b0),
-            .answer_ready(),
-            .answer_data('0),
-            .answer_error('0),
-            .answer_abort(1'b0),
-            .dict_valid(),
-            .dict_ready(1'b0),
-            .dict_addr(),
-            .dict_data(),
-            .dict_last(),
-            .dict_written(1'b0),
-            .lane_idle()
+            .scan_dict_base(scan.dict_base[c]),
+            .lookup_valid(lookup_valid[c]),
+            .lookup_ready(lookup_ready[c]),
+            .lookup_addr(lookup_addr[c]),
+            .lookup_mask(lookup_mask[c]),
+            .answer_valid(answer_valid[c]),
+            .answer_ready(answer_ready[c]),
+            .answer_data(answer_data[c]),
+            .answer_error(answer_error[c]),
+            .answer_abort(answer_abort[c]),
+            .dict_valid(dict_valid[c]),
+            .dict_ready(dict_ready[c]),
+            .dict_addr(dict_addr[c]),
+            .dict_data(dict_data[c]),
+            .dict_last(dict_last[c]),
+            .dict_written(dict_written[c]),
+            .lane_idle(lane_idle[c])
         );
 
         predicate_unit predicate (
@@ -403,13 +451,13 @@ module sambar_top
         .ctl_clk(clk_ctl),
         .ctl_rst(rst_tx_ctl),
         .tx_hold,
-        .ctl_frame_valid(1'b0),
-        .ctl_frame_ready(),
-        .ctl_frame_data('0),
-        .ctl_frame_half(1'b0),
-        .ctl_frame_first(1'b0),
-        .ctl_frame_last(1'b0),
-        .ctl_frame_type('0),
+        .ctl_frame_valid,
+        .ctl_frame_ready,
+        .ctl_frame_data,
+        .ctl_frame_half,
+        .ctl_frame_first,
+        .ctl_frame_last,
+        .ctl_frame_type,
         .train_request(1'b0),
         .rx_clk(clk_rx),
         .rx_rst(rst_rx_state),
@@ -423,21 +471,209 @@ module sambar_top
         .tx_rst(rst_tx),
         .rx_freed(freed_count),
         .pad_data(tx_data),
-        .pad_clock(tx_clk)
+        .pad_clock(tx_clk),
+        .sent_offer,
+        .sent_take
     );
 
-    // SRAM port, idle until the SRAM controller is built
-    ODDRX1F sram_clock_out (.SCLK(clk_sram), .RST(rst_sram_clock), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
+    // control domain: register bus, stream counters and the scan tracker
+    logic        ctl_frame_valid, ctl_frame_ready, ctl_frame_half, ctl_frame_first, ctl_frame_last;
+    logic [63:0] ctl_frame_data;
+    logic [3:0]  ctl_frame_type;
+    logic        snapshot, counter_request, counter_answer;
+    logic [6:0]  counter_index;
+    logic [31:0] counter_value, crc_errors_ctl, last_status;
+    logic        link_up_ctl, train_failed_ctl, tx_locked_ctl, core_locked_ctl;
 
-    assign sram_addr   = '0;
-    assign sram_dq     = 'z;
-    assign sram_ce_n   = 1'b1;
-    assign sram_adsc_n = 1'b1;
-    assign sram_adv_n  = 1'b1;
-    assign sram_oe_n   = 1'b1;
-    assign sram_bwe_n  = 1'b1;
-    assign sram_bw_n   = '1;
-    assign sram_zz     = 1'b0;
+    cdc_sync writer_stop_crossing (.clk(clk_rx),  .rst(rst_writer_stop), .d(writer_stop_ctl), .q(writer_stop_rx));
+    cdc_sync flush_crossing       (.clk(clk_dec), .rst(rst_flush),       .d(rxb_flush_ctl),   .q(rxb_flush_dec));
+    cdc_sync #(.WIDTH(4)) status_crossing (
+        .clk(clk_ctl), .rst(rst_status_ctl),
+        .d({train_done, train_failed, tx_locked, core_locked}),
+        .q({link_up_ctl, train_failed_ctl, tx_locked_ctl, core_locked_ctl})
+    );
+
+    reg_bus registers (
+        .dec_clk(clk_dec),
+        .dec_rst(rst_reg_bus_dec),
+        .reg_valid,
+        .reg_ready,
+        .reg_data,
+        .reg_first,
+        .reg_last,
+        .ctl_clk(clk_ctl),
+        .ctl_rst(rst_reg_bus),
+        .dec_hold,
+        .request_dec,
+        .request_inf,
+        .request_sram,
+        .request_retrain(),
+        .busy_dec,
+        .busy_inf,
+        .busy_sram,
+        .reset_timed_out,
+        .core_locked(core_locked_ctl),
+        .tx_locked(tx_locked_ctl),
+        .link_up(link_up_ctl),
+        .train_failed(train_failed_ctl),
+        .group_open,
+        .crc_errors(crc_errors_ctl),
+        .recoveries('0),
+        .last_status,
+        .snapshot,
+        .counter_request,
+        .counter_index,
+        .counter_answer,
+        .counter_value,
+        .abort_valid,
+        .abort_ready,
+        .abort_group,
+        .abort_rows,
+        .ctl_frame_valid,
+        .ctl_frame_ready,
+        .ctl_frame_data,
+        .ctl_frame_half,
+        .ctl_frame_first,
+        .ctl_frame_last,
+        .ctl_frame_type
+    );
+
+    scan_track tracker (
+        .dec_clk(clk_dec),
+        .dec_rst(rst_tracker),
+        .scan_start(scan_valid && scan_all_ready),
+        .scan_group(scan.row_group),
+        .scan_rows(scan.row_count),
+        .txq_valid,
+        .txq_ready,
+        .txq_first,
+        .txq_last,
+        .txq_type,
+        .txq_word(txq_data[31:0]),
+        .ctl_clk(clk_ctl),
+        .ctl_rst(rst_tracker_ctl),
+        .close(group_close),
+        .open(group_open),
+        .captured_group(group_id),
+        .captured_rows(group_rows),
+        .captured_status(last_status)
+    );
+
+    // stream probes, numbered as in the register map, each in its stream's own clock
+    logic [26:0] stream_valid, stream_ready, stream_last;
+    logic        sent_offer, sent_take;
+
+    assign stream_valid[0] = frame_good;
+    assign stream_ready[0] = 1'b1;
+    assign stream_last[0]  = frame_good;
+
+    for (genvar k = 0; k < ENGINES; k++) begin : engine_probe
+        assign stream_valid[1 + k] = in_valid[k];
+        assign stream_ready[1 + k] = in_ready[k];
+        assign stream_last[1 + k]  = in_last[k];
+        assign stream_valid[7 + k] = out_valid[k];
+        assign stream_ready[7 + k] = out_ready[k];
+        assign stream_last[7 + k]  = out_last[k];
+    end
+
+    for (genvar c = 0; c < LANES; c++) begin : column_probe
+        assign stream_valid[13 + c] = pg_valid[c];
+        assign stream_ready[13 + c] = pg_ready[c];
+        assign stream_last[13 + c]  = pg_last[c];
+        assign stream_valid[17 + c] = lane_row_valid[c];
+        assign stream_ready[17 + c] = lane_row_ready[c];
+        assign stream_last[17 + c]  = lane_row_end[c];
+        assign stream_valid[21 + c] = match_valid[c];
+        assign stream_ready[21 + c] = match_ready[c];
+        assign stream_last[21 + c]  = match_end[c];
+    end
+
+    assign stream_valid[25] = txq_valid;
+    assign stream_ready[25] = txq_ready;
+    assign stream_last[25]  = txq_last;
+    assign stream_valid[26] = sent_offer;
+    assign stream_ready[26] = sent_take;
+    assign stream_last[26]  = sent_take;
+
+    stream_counters stream_counts (
+        .rx_clk(clk_rx),
+        .rx_rst(rst_counters_rx),
+        .rx_valid(stream_valid[0]),
+        .rx_ready(stream_ready[0]),
+        .rx_last(stream_last[0]),
+        .rx_dropped(frame_bad),
+        .inf_clk(clk_inf),
+        .inf_rst(rst_counters_inf),
+        .inf_valid(stream_valid[12:1]),
+        .inf_ready(stream_ready[12:1]),
+        .inf_last(stream_last[12:1]),
+        .dec_clk(clk_dec),
+        .dec_rst(rst_counters_dec),
+        .dec_valid(stream_valid[25:13]),
+        .dec_ready(stream_ready[25:13]),
+        .dec_last(stream_last[25:13]),
+        .tx_clk(clk_tx),
+        .tx_rst(rst_counters_tx),
+        .tx_valid(stream_valid[26]),
+        .tx_ready(stream_ready[26]),
+        .tx_last(stream_last[26]),
+        .ctl_clk(clk_ctl),
+        .ctl_rst(rst_counters),
+        .snapshot,
+        .counter_request,
+        .counter_index,
+        .counter_answer,
+        .counter_value,
+        .crc_errors(crc_errors_ctl)
+    );
+
+    // SRAM path: dictionaries, off-chip lookups and staging
+    sram_path #(.LANES(LANES)) sram (
+        .sram_clk(clk_sram),
+        .sram_rst(rst_sram_path),
+        .dec_clk(clk_dec),
+        .dec_rst(rst_sram_path_dec),
+        .scan_valid(scan_valid && scan_all_ready),
+        .scan,
+        .lanes_idle(lane_idle),
+        .lookup_valid,
+        .lookup_ready,
+        .lookup_addr,
+        .lookup_mask,
+        .answer_valid,
+        .answer_ready,
+        .answer_data,
+        .answer_error,
+        .answer_abort,
+        .dict_valid,
+        .dict_ready,
+        .dict_addr,
+        .dict_data,
+        .dict_last,
+        .dict_written,
+        .stage_wr_valid(1'b0),
+        .stage_wr_ready(),
+        .stage_wr_addr('0),
+        .stage_wr_data('0),
+        .stage_rd_valid(1'b0),
+        .stage_rd_ready(),
+        .stage_rd_addr('0),
+        .stage_ans_valid(),
+        .stage_ans_ready(1'b1),
+        .stage_ans_data(),
+        .stage_ans_error(),
+        .stage_abort(),
+        .sram_clk_pin(sram_clk),
+        .sram_addr,
+        .sram_dq,
+        .sram_ce_n,
+        .sram_adsc_n,
+        .sram_adv_n,
+        .sram_oe_n,
+        .sram_bwe_n,
+        .sram_bw_n,
+        .sram_zz
+    );
 
     // status pins
     logic error_seen;

@@ -21,9 +21,9 @@ module tb_stream_counters;
     stream_counters dut (
         .rx_clk, .rx_rst, .rx_valid(stream_valid[0]), .rx_ready(stream_ready[0]), .rx_last(stream_last[0]),
         .rx_dropped,
-        .inf_clk, .inf_rst, .inf_valid(stream_valid[6:1]), .inf_ready(stream_ready[6:1]), .inf_last(stream_last[6:1]),
-        .dec_clk, .dec_rst, .dec_valid(stream_valid[25:7]), .dec_ready(stream_ready[25:7]),
-        .dec_last(stream_last[25:7]),
+        .inf_clk, .inf_rst, .inf_valid(stream_valid[12:1]), .inf_ready(stream_ready[12:1]), .inf_last(stream_last[12:1]),
+        .dec_clk, .dec_rst, .dec_valid(stream_valid[25:13]), .dec_ready(stream_ready[25:13]),
+        .dec_last(stream_last[25:13]),
         .tx_clk, .tx_rst, .tx_valid(stream_valid[26]), .tx_ready(stream_ready[26]), .tx_last(stream_last[26]),
         .ctl_clk, .ctl_rst, .snapshot, .counter_request, .counter_index, .counter_answer, .counter_value,
         .crc_errors
@@ -42,7 +42,7 @@ module tb_stream_counters;
         logic clk;
         if (s == 0) begin : rx_side
             assign clk = rx_clk;
-        end else if (s < 7) begin : inf_side
+        end else if (s < 13) begin : inf_side
             assign clk = inf_clk;
         end else if (s < 26) begin : dec_side
             assign clk = dec_clk;
@@ -66,7 +66,7 @@ module tb_stream_counters;
 
     function automatic int domain_of(int k);
         if (k < 4 || k == 108) return 0;
-        if (k < 28) return 1;
+        if (k < 52) return 1;
         if (k < 104) return 2;
         return 3;
     endfunction

@@ -1,0 +1,4 @@
+`verilator_config
+// the reset controller's holds are ctl registers: the register bus samples them on the ctl clock
+// and the other domains' reset synchronizers take them asynchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/top/sambar_top.sv" -match "*_hold*"
