@@ -45,11 +45,11 @@ module inflate_decoder (
     // The bytes that a step consumes leave the held buffer one cycle later, from the registered
     // lag, so the decode loop ends at the peek and offset registers instead of reaching the
     // buffer's byte shifter.
-    logic [63:0] held;
+    logic [79:0] held;
     logic [3:0]  held_bytes;
     logic [2:0]  lag;
     logic [2:0]  lag_next;
-    logic [63:0] buffer;
+    logic [79:0] buffer;
     logic [3:0]  buffer_bytes;
     logic [2:0]  bit_offset;
     logic [15:0] peek;
@@ -58,17 +58,17 @@ module inflate_decoder (
     logic        enough;
     logic        stale;
     logic        refill;
-    logic [7:0]  in_place;
-    logic [63:0] inserted;
-    logic [63:0] merged;
-    logic [31:0] aligned;
+    logic [9:0]  in_place;
+    logic [79:0] inserted;
+    logic [79:0] merged;
+    logic [38:0] aligned;
 
 
     always_comb begin
         case (lag)
-            3'd1:    buffer = {8'd0, held[63:8]};
-            3'd2:    buffer = {16'd0, held[63:16]};
-            3'd4:    buffer = {32'd0, held[63:32]};
+            3'd1:    buffer = {8'd0, held[79:8]};
+            3'd2:    buffer = {16'd0, held[79:16]};
+            3'd4:    buffer = {32'd0, held[79:32]};
             default: buffer = held;
         endcase
         buffer_bytes = held_bytes - 4'(lag);
@@ -76,26 +76,22 @@ module inflate_decoder (
 
     // A refill writes all four bytes of the beat above the buffered ones, whatever the beat's
     // byte count. Bytes past the count are never consumed, and the next refill overwrites them.
+    // The buffer takes a beat while it holds 6 bytes or fewer, so a step that drops 2 bytes
+    // still leaves the 3 that the next peek needs, and a pair of codes never waits on a refill.
     always_comb begin
-        case (buffer_bytes[2:0])
-            3'd0:    inserted = {32'd0, in_data};
-            3'd1:    inserted = {24'd0, in_data, 8'd0};
-            3'd2:    inserted = {16'd0, in_data, 16'd0};
-            3'd3:    inserted = {8'd0, in_data, 24'd0};
-            default: inserted = {in_data, 32'd0};
-        endcase
-        for (int j = 0; j < 8; j++)
+        inserted = 80'(in_data) << (8 * buffer_bytes[2:0]);
+        for (int j = 0; j < 10; j++)
             in_place[j] = refill && 4'(j) >= buffer_bytes && 4'(j) < buffer_bytes + 4'd4;
-        for (int j = 0; j < 8; j++)
+        for (int j = 0; j < 10; j++)
             merged[8*j +: 8] = in_place[j] ? inserted[8*j +: 8] : buffer[8*j +: 8];
-        aligned = 32'(buffer[38:0] >> bit_offset);
+        aligned = 39'(buffer[45:0] >> bit_offset);
     end
 
     always_comb begin
         in_ready = 1'b0;
         if (!input_done) begin
             if (draining) in_ready = 1'b1;
-            else if (!finished) in_ready = buffer_bytes <= 4'd4;
+            else if (!finished) in_ready = buffer_bytes <= 4'd6;
         end
     end
 
@@ -167,6 +163,47 @@ module inflate_decoder (
         .below_split(dist_unused_split), .split_addr(dist_unused_addr)
     );
 
+    // Second literal of a cycle. Each block chooses two literal lengths: pair_a, the length of
+    // 1 to 8 bits with the most code space, and pair_b, the next one of any length. A cycle
+    // takes two literals when the first has pair_a bits and the second pair_a or pair_b bits,
+    // tested as ranges of the reversed peek against bounds that the limit passes align. The
+    // step then shifts by one of two block constants of at most 16 bits, so the buffer and its
+    // checks are those of a single code and no second bank or peek is needed.
+    logic [15:0] reversed_peek;
+    logic [15:0] second_peek;
+    logic [3:0]  pair_a, pair_b;
+    logic [16:0] mass_a, mass_b;
+    logic [16:0] a_low, a_high, b_low, b_high;
+    logic [16:0] aa_low, aa_high, ab_low, ab_high;
+    logic [15:0] second_mask;
+    logic [10:0] a_base, b_base;
+    logic        a_down, b_down;
+    logic        ab_on;
+    logic [16:0] shift_aa, shift_ab;
+    logic [3:0]  rank_aa, rank_ab;
+    logic        first_a, second_a, second_b;
+    logic        pair_aa, pair_ab, pair_take, take_pair;
+    logic [10:0] pair_addr;
+
+    always_comb for (int i = 0; i < 16; i++) reversed_peek[15 - i] = peek[i];
+
+    assign second_peek = reversed_peek & second_mask;
+    assign first_a     = {1'b0, reversed_peek} >= a_low && {1'b0, reversed_peek} < a_high;
+    assign second_a    = {1'b0, second_peek} >= aa_low && {1'b0, second_peek} < aa_high;
+    assign second_b    = {1'b0, second_peek} >= ab_low && {1'b0, second_peek} < ab_high && ab_on;
+
+    // Literal table address of the second code: its rank within its length, moved down from
+    // the bound alignment, in its length's region.
+    logic [16:0] offset_aa, offset_ab;
+    logic [7:0]  slot_aa, slot_ab;
+
+    assign offset_aa = {1'b0, second_peek} - aa_low;
+    assign offset_ab = {1'b0, second_peek} - ab_low;
+    assign slot_aa   = 8'(offset_aa >> rank_aa);
+    assign slot_ab   = 8'(offset_ab >> rank_ab);
+    assign pair_addr = pair_ab ? (b_base | {3'd0, b_down ? ~slot_ab : slot_ab})
+                               : (a_base | {3'd0, a_down ? ~slot_aa : slot_aa});
+
     // length, distance and code length tables, written by a sort pass
     (* ram_style = "distributed" *) logic [9:0]  len_table  [32];
     (* ram_style = "distributed" *) logic [9:0]  dist_table [32];
@@ -231,21 +268,31 @@ module inflate_decoder (
     endfunction
 
     // literal table, one block RAM, never read while it is written
+    // The second code's read shares the address of the write port, so both reads fit the two
+    // ports of one block RAM.
     (* no_rw_check *) logic [7:0] lit_table [2048];
-    logic [7:0]  lit_read;
+    logic [7:0]  lit_read, pair_read;
     logic        place_write;
     logic [10:0] place_addr;
+    logic [10:0] pair_port;
     logic        take_lit, take_dist;
+    logic        pend_pair;
+    logic [7:0]  pend_pair_addr;
+    logic [7:0]  pair_symbol;
+
+    assign pair_port = place_write ? place_addr : pair_addr;
 
     always_ff @(posedge clk) begin
-        if (place_write) lit_table[place_addr] <= bump_entry;
+        if (place_write) lit_table[pair_port] <= bump_entry;
+        if (take_pair) pair_read <= lit_table[pair_port];
     end
 
     always_ff @(posedge clk) begin
         if (take_lit) lit_read <= lit_table[lit_addr];
     end
 
-    assign lit_symbol = fixed_mode ? pend_lit_addr + (pend_lit_high ? 8'd144 : 8'd0) : lit_read;
+    assign lit_symbol  = fixed_mode ? pend_lit_addr + (pend_lit_high ? 8'd144 : 8'd0) : lit_read;
+    assign pair_symbol = fixed_mode ? pend_pair_addr : pair_read;
 
     // The length table is read in the cycle after the one that takes the code, from a
     // registered address, because the literal bank's split address comes too late for a read in
@@ -414,6 +461,11 @@ module inflate_decoder (
         step_total_one  = total_none && step_single || total_one && step_none;
     end
 
+    logic better_a, better_b;
+
+    assign better_a = limit_length <= 4'd8 && {8'd0, step_lit} > mass_a;
+    assign better_b = !better_a && {8'd0, step_lit} > mass_b;
+
     // code checks, one cycle after each limit step
     logic        check_valid;
     logic [16:0] check_limit;
@@ -480,6 +532,11 @@ module inflate_decoder (
         run_over   = lengths_room[9] || run_field > lengths_room[8:0];
         run_exact  = !lengths_room[9] && run_field == lengths_room[8:0];
     end
+    // a symbol cycle lost to input bits rather than to the copy unit, counted by the testbench
+    logic symbol_wait;
+
+    assign symbol_wait = state == SYMBOLS && !step && !cmd_hold && !fail_pending && !draining;
+
     // stored blocks count whole bytes in the buffer themselves
     assign step = ((enough || input_settled) && !stale || state == STORED_LENGTH || state == STORED_COPY) &&
                   !cmd_hold && !fail_pending && !distance_fail && !draining && !finished;
@@ -525,6 +582,10 @@ module inflate_decoder (
     assign select_code     = state == LENGTHS && pend != PEND_NONE;
     assign select_fixed    = !(select_lit || select_dist || select_length || select_distance || select_code);
 
+    assign pair_aa   = select_lit && first_a && second_a;
+    assign pair_ab   = select_lit && first_a && second_b;
+    assign pair_take = pair_aa || pair_ab;
+    assign take_pair = step && pair_take;
     assign take_lit  = step && (select_lit || select_distance && dist_direct);
     assign take_dist = step && (select_dist || select_length && len_direct || select_code && dist_direct && !last_length);
 
@@ -642,8 +703,8 @@ module inflate_decoder (
                 case (pend)
                     PEND_LITERAL: begin
                         push        = 1'b1;
-                        push_length = 9'd1;
-                        push_data   = {24'd0, lit_symbol};
+                        push_length = pend_pair ? 9'd2 : 9'd1;
+                        push_data   = {16'd0, pair_symbol, lit_symbol};
                     end
                     PEND_LENGTH: begin
                         pend_next = PEND_NONE;
@@ -665,8 +726,8 @@ module inflate_decoder (
             default: ;
         endcase
 
-        if (take_lit && lit_is_literal) pend_next = PEND_LITERAL;
-        if (take_lit && !lit_is_literal) pend_next = PEND_LENGTH;
+        if (take_lit && (lit_is_literal || take_pair)) pend_next = PEND_LITERAL;
+        if (take_lit && !lit_is_literal && !take_pair) pend_next = PEND_LENGTH;
         if (take_dist) pend_next = PEND_DIST;
         if (take_lit && !lit_valid) fail = 1'b1;
         if (take_dist && !dist_valid) fail = 1'b1;
@@ -691,7 +752,8 @@ module inflate_decoder (
     // shift selection: the takes are one-hot, so the code lengths, extra-bit counts and fixed
     // shifts merge into one one-hot shift before a single selector. The cases are spelled out
     // so that a table entry chooses only at the last gate before the selector.
-    logic [15:0] shift;
+    logic [16:0] shift;
+
     logic        enough_next;
     logic [2:0]  kept_three, kept_two;
     logic [15:0] bits_peek;
@@ -701,7 +763,7 @@ module inflate_decoder (
     logic [15:0] peek_next;
     logic [2:0]  offset_next;
     logic [4:0]  drop_select;
-    logic [63:0] buffer_next;
+    logic [79:0] buffer_next;
     logic [3:0]  bytes_next;
     logic [5:0]  consumed;
 
@@ -714,12 +776,13 @@ module inflate_decoder (
     end
 
     always_comb begin
-        shift = {16{select_fixed}} & (16'd1 << fixed_shift);
+        shift = {17{select_fixed}} & (17'd1 << fixed_shift);
         if (select_length) shift |= len_direct ? {dist_hit, 1'b0} : {10'd0, len_shift};
         if (select_distance) shift |= dist_direct ? {lit_hit, 1'b0} : {2'd0, dist_shift};
         if (select_code) shift |= (dist_direct && !last_length) ? {dist_hit, 1'b0} : {2'd0, dist_shift};
         for (int l = 1; l <= 15; l++)
-            shift[l] |= (select_lit && lit_hit[l]) || (select_dist && dist_hit[l]);
+            shift[l] |= (select_lit && lit_hit[l] && !pair_take) || (select_dist && dist_hit[l]);
+        shift |= {17{pair_aa}} & shift_aa | {17{pair_ab}} & shift_ab;
 
         // drop, offset and the next enough flag of every shift come from registers alone, spelled
         // as tables of the bit offset so that they map to LUTs rather than carry chains
@@ -727,7 +790,7 @@ module inflate_decoder (
         bits_drop   = '0;
         bits_offset = '0;
         bits_enough = 1'b0;
-        for (int k = 0; k <= 15; k++) begin
+        for (int k = 0; k <= 16; k++) begin
             logic [1:0] drop;
             logic [2:0] offset;
             drop   = '0;
@@ -761,7 +824,7 @@ module inflate_decoder (
             enough_next = bits_enough;
         end
 
-        peek_next = (step && !byte_mode) ? bits_peek : aligned[15:0];
+        peek_next  = (step && !byte_mode) ? bits_peek : aligned[15:0];
         consumed  = {1'b0, drop_select[2] ? 2'd2 : {1'b0, drop_select[1]}, offset_next};
 
         lag_next    = {drop_select[4], drop_select[2], drop_select[1]};
@@ -906,6 +969,8 @@ module inflate_decoder (
             pend_lit_addr <= lit_addr[7:0];
             pend_lit_high <= lit_hit[9];
         end
+        if (step) pend_pair <= take_pair;
+        if (take_pair) pend_pair_addr <= pair_addr[7:0];
 
         // delayed count increments
         bump_valid <= 1'b0;
@@ -984,15 +1049,95 @@ module inflate_decoder (
                             end
                         end
                         if (limit_length == 4'd1) first_one <= step_single;
+
+                        // The pair lengths are the two literal lengths with the most code space,
+                        // found by doubling the best counts at every step instead of scaling each
+                        // count. Their first and split codes are doubled the same way, so they end
+                        // the pass aligned to 16 bits.
+                        if (limit_phase == PHASE_LIT) begin
+                            mass_a <= {mass_a[15:0], 1'b0};
+                            mass_b <= {mass_b[15:0], 1'b0};
+                            a_low  <= {a_low[15:0], 1'b0};
+                            a_high <= {a_high[15:0], 1'b0};
+                            b_low  <= {b_low[15:0], 1'b0};
+                            b_high <= {b_high[15:0], 1'b0};
+                            if (better_a && pair_a != 4'd0) begin
+                                pair_b <= pair_a;
+                                mass_b <= {mass_a[15:0], 1'b0};
+                                b_low  <= {a_low[15:0], 1'b0};
+                                b_high <= {a_high[15:0], 1'b0};
+                                b_base <= a_base;
+                                b_down <= a_down;
+                            end
+                            if (better_a || better_b) begin
+                                for (int l = 1; l <= 15; l++) begin
+                                    if (limit_length == 4'(l)) begin
+                                        if (better_a) begin
+                                            a_base <= lit_base(l);
+                                            a_down <= LIT_DOWN[l];
+                                        end else begin
+                                            b_base <= lit_base(l);
+                                            b_down <= LIT_DOWN[l];
+                                        end
+                                    end
+                                end
+                            end
+                            if (better_a) begin
+                                pair_a <= limit_length;
+                                mass_a <= {7'd0, step_lit, 1'b0};
+                                a_low  <= {next_code[15:0], 1'b0};
+                                a_high <= {step_below[15:0], 1'b0};
+                            end
+                            if (better_b) begin
+                                pair_b <= limit_length;
+                                mass_b <= {7'd0, step_lit, 1'b0};
+                                b_low  <= {next_code[15:0], 1'b0};
+                                b_high <= {step_below[15:0], 1'b0};
+                            end
+                        end
+
+                        // The distance pass moves the bounds of the second code down by pair_a, one
+                        // bit a step, and sets the two pair shifts.
+                        if (limit_phase == PHASE_DIST) begin
+                            if (limit_length == 4'd1) begin
+                                aa_low      <= a_low >> 1;
+                                aa_high     <= a_high >> 1;
+                                ab_low      <= b_low >> 1;
+                                ab_high     <= b_high >> 1;
+                                second_mask <= 16'h7FFF;
+                                ab_on       <= pair_b != 4'd0 && 5'(pair_a) + 5'(pair_b) <= 5'd16;
+                                shift_aa    <= 17'd1 << (5'(pair_a) << 1);
+                                shift_ab    <= 17'd1 << (5'(pair_a) + 5'(pair_b));
+                                rank_aa     <= 4'(5'd16 - (5'(pair_a) << 1));
+                                rank_ab     <= 4'(5'd16 - 5'(pair_a) - 5'(pair_b));
+                            end else if (limit_length <= pair_a) begin
+                                aa_low      <= aa_low >> 1;
+                                aa_high     <= aa_high >> 1;
+                                ab_low      <= ab_low >> 1;
+                                ab_high     <= ab_high >> 1;
+                                second_mask <= second_mask >> 1;
+                            end
+                        end
+
                         len_base    <= len_base + step_len[4:0];
                         next_code   <= {step_limit[15:0], 1'b0};
                         total_none  <= step_total_none;
                         total_one   <= step_total_one;
                     end else begin
-                        next_code  <= '0;
-                        len_base   <= '0;
-                        total_none <= 1'b1;
-                        total_one  <= 1'b0;
+                        next_code   <= '0;
+                        len_base    <= '0;
+                        total_none  <= 1'b1;
+                        total_one   <= 1'b0;
+                        if (limit_phase == PHASE_LIT) begin
+                            pair_a <= '0;
+                            pair_b <= '0;
+                            mass_a <= '0;
+                            mass_b <= '0;
+                            a_low  <= '0;
+                            a_high <= '0;
+                            b_low  <= '0;
+                            b_high <= '0;
+                        end
                     end
                     limit_count       <= limit_count + 5'd1;
                     count_index       <= (limit_following == 5'd16) ? 4'd1 : limit_following[3:0];
@@ -1082,6 +1227,7 @@ module inflate_decoder (
             fail_pending     <= 1'b0;
             failed           <= 1'b0;
             pend             <= PEND_NONE;
+            pend_pair        <= 1'b0;
             lit_count_valid  <= '0;
             len_count_valid  <= '0;
             dist_count_valid <= '0;

@@ -296,3 +296,90 @@ def huffman_lengths(freq):
     if max(lengths) > 15:
         raise ValueError("code longer than 15 bits")
     return lengths
+
+
+def pair_length(lit_lengths):
+    """The engine's pair length: the literal length of 1 to 8 bits with the most code space,
+    the shorter on a tie, or 0 when there is none."""
+    best, best_space = 0, 0
+    for length in range(1, 9):
+        space = sum(1 for symbol in range(256) if lit_lengths[symbol] == length) << (8 - length)
+        if space > best_space:
+            best, best_space = length, space
+    return best
+
+
+def pair_counts(data):
+    """Counts the cycles in which the engine's rule takes two literal/length codes: the first a
+    literal of the block's pair length, the second any code that ends within 16 bits of the
+    first's start. A code right after a distance code without extra bits is taken in the
+    distance's cycle and starts no pair. Returns (pairs by kind of the second code, codes)."""
+    reader = BitReader(data)
+    kinds = {"literal": 0, "length": 0, "end": 0}
+    codes = 0
+    while True:
+        final = reader.bits(1)
+        btype = reader.bits(2)
+        if btype == 0:
+            reader.align()
+            length = reader.bits(16)
+            reader.bits(16)
+            reader.pos += 8 * length
+        else:
+            if btype == 1:
+                lit_lengths, dist_lengths = FIXED_LIT, FIXED_DIST + [5, 5]
+            else:
+                lit_lengths, dist_lengths = dynamic_lengths(reader)
+            lit, dist = Decoder(lit_lengths, "literal/length"), Decoder(dist_lengths, "distance")
+            # each code with whether the code after it may start a pair
+            sequence = []
+            while True:
+                symbol = lit.decode(reader)
+                follows = True
+                if 256 < symbol:
+                    reader.bits(LENGTH_EXTRA[symbol - 257])
+                    dsym = dist.decode(reader)
+                    reader.bits(DIST_EXTRA[dsym])
+                    follows = DIST_EXTRA[dsym] != 0
+                sequence.append((symbol, lit_lengths[symbol], follows))
+                if symbol == 256:
+                    break
+            codes += len(sequence)
+            pair = pair_length(lit_lengths)
+            index, may_pair = 0, True
+            while index < len(sequence):
+                symbol, size, follows = sequence[index]
+                if may_pair and symbol < 256 and size == pair and index + 1 < len(sequence) \
+                        and size + sequence[index + 1][1] <= 16:
+                    second = sequence[index + 1][0]
+                    kinds["literal" if second < 256 else "end" if second == 256 else "length"] += 1
+                    index += 1
+                    symbol, size, follows = sequence[index]
+                index += 1
+                may_pair = follows
+        if final:
+            break
+    return kinds, codes
+
+
+def dynamic_lengths(reader):
+    """Code lengths of a dynamic header, as (literal/length, distance) lists."""
+    hlit = reader.bits(5) + 257
+    hdist = reader.bits(5) + 1
+    hclen = reader.bits(4) + 4
+    clen = [0] * 19
+    for i in range(hclen):
+        clen[CLEN_ORDER[i]] = reader.bits(3)
+    clen_code = Decoder(clen, "code length")
+    lengths = []
+    while len(lengths) < hlit + hdist:
+        symbol = clen_code.decode(reader)
+        if symbol < 16:
+            lengths.append(symbol)
+        elif symbol == 16:
+            lengths += [lengths[-1]] * (3 + reader.bits(2))
+        elif symbol == 17:
+            lengths += [0] * (3 + reader.bits(3))
+        else:
+            lengths += [0] * (11 + reader.bits(7))
+    return lengths[:hlit] + [0] * (288 - hlit), lengths[hlit:]

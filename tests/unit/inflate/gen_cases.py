@@ -278,6 +278,73 @@ def huffman_pages(rng):
     return pages
 
 
+def pair_pages(rng):
+    """Pages on which the engine takes a second code in the same cycle, with every kind of
+    second code, and second codes at and one past the 16-bit limit."""
+    pages = []
+    page = Page("pairs_huffman_text", deflate(text(rng, 9000), level=9, strategy=zlib.Z_HUFFMAN_ONLY), blocks=[2])
+    assert ref.pair_counts(page.stream)[0]["literal"] > 1000
+    pages.append(page)
+    page = Page("pairs_fixed_text", deflate(text(rng, 6000), strategy=zlib.Z_FIXED), blocks=[1])
+    assert ref.pair_counts(page.stream)[0]["length"] > 50
+    pages.append(page)
+    page = Page("pairs_dynamic_text", deflate(text(rng, 9000), level=6), blocks=[2])
+    assert ref.pair_counts(page.stream)[0]["length"] > 50
+    pages.append(page)
+
+    # Literals 65 and 66 have 2 bits, so the pair length is 2. Literals 67 to 78 have 4 to 15
+    # bits, so after a 2-bit literal every second-code length from 2 to 15 occurs, 14 filling
+    # the window exactly and 15 one bit past it. End of block, length 3 and length 4 have 3 bits.
+    lit = [0] * 286
+    lit[65] = lit[66] = 2
+    lit[256] = lit[257] = lit[258] = 3
+    for symbol in range(67, 79):
+        lit[symbol] = symbol - 63
+    lit[79] = 15
+    assert ref.kraft_left(lit) == 0 and ref.pair_length(lit) == 2
+    writer = ref.BitWriter()
+    block = ref.dynamic_block(writer, 0, lit, [1])
+    for _ in range(600):
+        block.literal(65)
+        choice = rng.randrange(20)
+        if choice < 16:
+            block.literal(64 + choice if choice >= 1 else 66)
+        elif choice < 18:
+            block.copy(3 + choice - 16, 1)
+        else:
+            block.literal(rng.choice([65, 66, 79]))
+    block.literal(65)
+    block.end()
+    block = ref.dynamic_block(writer, 1, lit, [1])
+    block.literal(66)
+    block.end()
+    page = Page("pairs_every_second_length", writer.data(), blocks=[2])
+    kinds = ref.pair_counts(page.stream)[0]
+    assert kinds["literal"] > 300 and kinds["length"] > 20 and kinds["end"] == 2, kinds
+    pages.append(page)
+    return pages
+
+
+def clustered_words(rng, high, values=256, count=16384):
+    """16-bit values with one high byte, least significant byte first, as a column of
+    dictionary indices of width 16 from a clustered column gives them."""
+    low = [rng.randrange(256) for _ in range(values)] if values < 256 else list(range(256))
+    return b"".join(bytes([rng.choice(low), high]) for _ in range(count))
+
+
+def pair_rate_pages(rng, size):
+    def huffman(label, data):
+        return [Page(label, deflate(data[:size], level=9, strategy=zlib.Z_HUFFMAN_ONLY), check=False, blocks=[2])]
+    skewed = bytes(min(255, int(rng.expovariate(0.05))) for _ in range(size))
+    return {
+        "rate_clustered": huffman("clustered_0x01", clustered_words(rng, 0x01, count=size // 2)),
+        "rate_clustered_high": huffman("clustered_0x42", clustered_words(rng, 0x42, count=size // 2)),
+        "rate_clustered_240": huffman("clustered_240_values", clustered_words(rng, 0x01, 240, size // 2)),
+        "rate_skewed": huffman("skewed", skewed),
+        "rate_int32": huffman("int32_1000_values", int32_page(rng, size // 4, 1000)),
+    }
+
+
 def mixed_pages(rng):
     pages = []
     for index in range(4):
@@ -473,6 +540,8 @@ def main():
     if args.full:
         for name, pages in rate_pages(random.Random(7), 262144).items():
             print(write_case(args.out, name, pages))
+        for name, pages in pair_rate_pages(random.Random(12), 262144).items():
+            print(write_case(args.out, name, pages))
         return
 
     sets = {
@@ -485,7 +554,9 @@ def main():
         "mixed": mixed_pages(random.Random(8)),
         "malformed": malformed_pages(random.Random(9)),
         "reset": reset_pages(random.Random(10)),
+        "pairs": pair_pages(random.Random(11)),
     }
+    sets.update(pair_rate_pages(random.Random(12), 32768))
     sets.update(rate_pages(random.Random(7), 32768))
     for name, pages in sets.items():
         print(write_case(args.out, name, pages))

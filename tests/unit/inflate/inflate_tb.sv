@@ -169,6 +169,7 @@ module inflate_tb;
     logic [31:0] held_size;
 
     bit          started = 1'b0;
+    longint      symbol_waits = 0;
     bit          in_reset_window = 1'b0;
     int          pages_ok = 0;
     int          pages_failed = 0;
@@ -234,8 +235,8 @@ module inflate_tb;
         end
         if (page_errors == 0) begin
             pages_ok++;
-            $display("PAGE %0d %s ok bytes %0d cycles %0d", monitor_page, page_label[monitor_page],
-                     monitor_pos, cycle - first_in_cycle[monitor_page] + 1);
+            $display("PAGE %0d %s ok bytes %0d cycles %0d waits %0d", monitor_page, page_label[monitor_page],
+                     monitor_pos, cycle - first_in_cycle[monitor_page] + 1, symbol_waits);
         end else begin
             pages_failed++;
         end
@@ -243,6 +244,7 @@ module inflate_tb;
         monitor_pos = 0;
         page_errors = 0;
         monitor_crc = 32'hFFFF_FFFF;
+        symbol_waits = 0;
     endtask
 
     task automatic present_beat();
@@ -284,11 +286,18 @@ module inflate_tb;
         holding = 1'b0;
     endtask
 
+    bit rst_seen = 1'b0;
+
+    always @(posedge clk) rst_seen <= rst;
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
 
         if (rst) begin
-            if (cycle > 0 && in_valid && in_ready) fail("input beat accepted while rst is high");
+            // in_ready is a register that the reset clears, so it may still be high on the first
+            // edge of a reset; the beat is dropped with its page, as the sender's is, since the
+            // sender's reset copy rises in the same cycle
+            if (cycle > 0 && rst_seen && in_valid && in_ready) fail("input beat accepted after the first cycle of rst");
             if (started && !in_reset_window) reset_drop();
             in_reset_window = 1'b1;
 
@@ -335,6 +344,9 @@ module inflate_tb;
         end
 
         out_ready <= next_random(monitor_random) % 100 >= 32'(out_gap);
+
+        // symbol cycles lost to input bits, by hierarchical reference
+        if (!rst && dut.decoder.symbol_wait) symbol_waits++;
 
         if (cycle - last_progress > idle_limit) begin
             fail($sformatf("no beat moved for %0d cycles, output at byte %0d of page %0d %s, input at byte %0d of page %0d",

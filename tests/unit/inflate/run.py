@@ -16,6 +16,7 @@ BUILD = os.path.join(ROOT, "build", "unit_inflate")
 RTL = os.path.join(ROOT, "rtl", "inflate")
 TOP = "inflate_tb"
 RATE_FLOOR = 1.0
+WAIT_CEILING = 0.01
 
 CASES = [
     ("empty", "empty", {}),
@@ -28,6 +29,8 @@ CASES = [
     ("dynamic", "dynamic", {}),
     ("dynamic_stalls", "dynamic", {"in_gap": 40, "out_gap": 30, "seed": 6}),
     ("huffman_only", "huffman", {}),
+    ("pairs", "pairs", {}),
+    ("pairs_short_beats_stalls", "pairs", {"short": 1, "in_gap": 20, "out_gap": 30, "seed": 11}),
     ("mixed_blocks", "mixed", {}),
     ("mixed_short_beats_stalls", "mixed", {"short": 1, "in_gap": 25, "out_gap": 25, "seed": 7}),
     ("malformed", "malformed", {}),
@@ -38,6 +41,11 @@ CASES = [
     ("rate_fixed", "rate_fixed", {"rate": 1}),
     ("rate_dynamic", "rate_dynamic", {"rate": 1}),
     ("rate_stored", "rate_stored", {"rate": 1}),
+    ("rate_clustered", "rate_clustered", {"rate": 1}),
+    ("rate_clustered_high", "rate_clustered_high", {"rate": 1}),
+    ("rate_clustered_240", "rate_clustered_240", {"rate": 1}),
+    ("rate_skewed", "rate_skewed", {"rate": 1}),
+    ("rate_int32", "rate_int32", {"rate": 1}),
 ]
 
 
@@ -75,9 +83,9 @@ def run_case(binary, case_dir, name, file, options, timeout):
                 if line.startswith("ERROR") or line.startswith("PAGE ") and " FAIL: " in line]
     rates = []
     for line in lines:
-        match = re.match(r"PAGE \d+ (\S+) ok bytes (\d+) cycles (\d+)", line)
+        match = re.match(r"PAGE \d+ (\S+) ok bytes (\d+) cycles (\d+) waits (\d+)", line)
         if match:
-            rates.append((match.group(1), int(match.group(2)), int(match.group(3))))
+            rates.append((match.group(1), int(match.group(2)), int(match.group(3)), int(match.group(4))))
     fields = dict(re.findall(r"(\w+) (\d+)", summary[-1]))
     expected_ok = int(fields["pages"]) - int(fields["dropped"])
     if result_line[-1] != "RESULT PASS" or failures or int(fields["ok"]) != expected_ok:
@@ -87,10 +95,14 @@ def run_case(binary, case_dir, name, file, options, timeout):
     if options.get("rate"):
         total_bytes = sum(r[1] for r in rates)
         total_cycles = sum(r[2] for r in rates)
+        total_waits = sum(r[3] for r in rates)
         rate = total_bytes / total_cycles
-        note = f"{rate:.3f} bytes per active cycle ({total_bytes} bytes in {total_cycles} cycles)"
+        note = f"{rate:.3f} bytes per active cycle ({total_bytes} bytes in {total_cycles} cycles, " \
+               f"{total_waits} symbol cycles waiting on input)"
         if rate < RATE_FLOOR:
             return False, f"{note}, below {RATE_FLOOR:.1f}", rates
+        if total_waits > WAIT_CEILING * total_cycles:
+            return False, f"{note}, above {WAIT_CEILING:.0%} of the cycles", rates
         return True, note, rates
     return True, f"{fields['ok']} pages" + (f", {fields['dropped']} dropped by reset" if int(fields["dropped"]) else ""), rates
 

@@ -19,7 +19,7 @@ The runner builds in `build/unit_inflate/`, runs three cases at a time, prints o
 | Malformed pages | status 3, and the page's `in_last` beat has moved no later than its last output beat. The bytes before the error are not compared, because the specification leaves them open. |
 | Recovery | the good page after each malformed one inflates correctly |
 | Hold | a stalled output beat keeps `out_valid`, `out_bytes`, `out_last` and its valid bytes until it moves |
-| Reset | no input beat moves on an edge where `rst` is high, and the first page after the reset is offered in the first cycle after it. The reset cases offer beats during the initial reset too, the other cases only after it. |
+| Reset | no input beat moves on an edge where `rst` is high after its first cycle (the registered `in_ready` may still be high on the first edge of a reset, and that beat is dropped with its page), and the first page after the reset is offered in the first cycle after it. The reset cases offer beats during the initial reset too, the other cases only after it. |
 | Progress | a case fails when no beat moves for 20,000 cycles |
 
 The input driver sends 4-byte beats with only the last one short, or with `+short=1` a random count of 1 to 4 on every beat. `+in_gap` and `+out_gap` give the percentage of cycles in which `in_valid` is withheld or `out_ready` is low.
