@@ -628,6 +628,8 @@ module sambar_top
     );
 
     // SRAM path: dictionaries, off-chip lookups and staging
+    logic [35:0] sram_dq_drive;
+
     sram_path #(.LANES(LANES)) sram (
         .sram_clk(clk_sram),
         .sram_rst(rst_sram_path),
@@ -672,7 +674,8 @@ module sambar_top
         .sram_oe_n,
         .sram_bwe_n,
         .sram_bw_n,
-        .sram_zz
+        .sram_zz,
+        .sram_dq_drive
     );
 
     // status pins

@@ -961,8 +961,8 @@ module top_tb;
     endfunction
 
     always @(posedge dut.clk_rx) count_streams(0, 0);
-    always @(posedge dut.clk_inf) count_streams(1, 6);
-    always @(posedge dut.clk_dec) count_streams(7, 25);
+    always @(posedge dut.clk_inf) count_streams(1, 12);
+    always @(posedge dut.clk_dec) count_streams(13, 25);
     always @(posedge dut.clk_tx) count_streams(26, 26);
 `endif
 
@@ -986,14 +986,14 @@ module top_tb;
         if (dut.root_dec) dec_was_reset = 1'b1;
         else if (dec_was_reset) begin
             dec_was_reset = 1'b0;
-            released("dec", 7, 25);
+            released("dec", 13, 25);
         end
     end
     always @(posedge dut.clk_inf) begin
         if (dut.root_inf) inf_was_reset = 1'b1;
         else if (inf_was_reset) begin
             inf_was_reset = 1'b0;
-            released("inf", 1, 6);
+            released("inf", 1, 12);
         end
     end
     always @(posedge dut.clk_rx) begin
