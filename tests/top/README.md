@@ -71,6 +71,7 @@ A case may have a `tb_script.hex` of actions, each started once its condition ho
 | 6 | n | n result frames have arrived |
 | 7 | n | n link-up frames have arrived |
 | 8 | frame number | the bridge has started to send that frame |
+| 9 | `frame + 65536 us` | us microseconds have passed since the bridge started to send that frame |
 
 A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a card reset each open a fault. The next link-up frame after a training request (or after the card reset) closes it, and its time from the end of the fault is printed and compared with `recovery_limit_us`, so a 500 us clock stop is measured from the clock's return. The first good row group after that is printed with its time from the start of the fault. A CONTROL write with a reset bit is printed when it leaves the bridge.
 
@@ -79,6 +80,10 @@ A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a c
 When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on its domain's clock (`dut.clk_rx`, `dut.clk_inf`, `dut.clk_dec`, `dut.clk_tx`). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first register reply after it copies them as an upper bound, so a quiet stream's counter is compared exactly. Without the define a counter read or a stream condition fails the case.
 
 When the top level declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench prints at each release of those domain resets how many of the domain's streams moved a beat in its first cycle out of reset. Script action 8 turns this into a check.
+
+## SRAM
+
+The SRAM part model of `tests/models/` sits on the SRAM pins. When the top level declares `sram_dq_drive` (36 bits, 1 where the FPGA drives `sram_dq`), the runner defines `SAMBAR_SRAM_BOARD`, and the board model of the SRAM unit test (`tests/unit/sram/sram_board.sv`) goes between the pins and the part with the assumed pad and trace delays of the SRAM unit's timing budget. The testbench then also fails a case in which the part's read data reaches the FPGA's pads while the FPGA drives any of them. Without that declaration the part is wired to the pins with no delay.
 
 ## Plusargs
 
