@@ -87,8 +87,14 @@ freed counts of the nine receive VCs        rx, tx      108    held, toggle
                                                                handshake
 transmit credit counts from the bridge      rx, tx      12     held, toggle
                                                                handshake
-transmit queue read pointer                 tx, dec     9      Gray, cdc_sync
+transmit queue read pointer                 tx, dec     11     Gray, cdc_sync
 transmit queue frame descriptors            dec, tx     12     async FIFO
+ctl frame queue frame                       ctl, tx     135    held, toggle
+                                                               handshake
+training request                            ctl, tx     1      toggle, cdc_sync
+receive writer stop                         ctl, rx     1      cdc_sync
+receive writer stop acknowledge, training   rx, ctl     5      cdc_sync
+done and failed, bad frame run, heartbeat
 engine input FIFO pointers, six             dec, inf    10     Gray, cdc_sync
 engine input FIFO fetch blocks, six         inf, dec    6      Gray, cdc_sync
 engine input FIFO storage, six              dec, inf    36     block RAM

@@ -743,7 +743,9 @@ bridge takes a training request     pattern sent, repeats ignored
 bridge takes link up                frames resume, repeats ignored
 ==================================  ==========================================
 
-The engine answers the pattern with link up even while up, because a
+The transmitter sends the training pattern from its own reset until the
+receiver first trains, and frames after that, so a link recovery asks for
+the pattern with training request frames. The engine answers the pattern with link up even while up, because a
 training request delayed past the link up otherwise sends the bridge back to
 the pattern with nothing to end it. Frames lost during the outage are found
 as gaps by the first data or idle frame after link up. Neither side changes
@@ -904,24 +906,67 @@ far.
 Link recovery
 -------------
 
-The link supervisor in the ctl domain takes the link down when eight frames
-in a row fail their checks, or when the rx domain's toggle, which changes
-every 64 rx cycles, has not changed for 64 ctl cycles (1.28 us). Recovery
-then runs these steps, with a budget of 1 ms in all:
+The link supervisor (``link_supervisor``, ctl domain) takes the link down
+when eight frames in a row fail their checks, when the forwarded clock
+stops, or when CONTROL bit 3 is written. A frame with a good CRC ends a run
+of bad ones. The receive clock toggles a heartbeat every 64 rx cycles
+(427 ns at 150 MHz), and the supervisor declares the clock stopped after
+64 ctl cycles (1.28 us) without a change. Allowing three ctl cycles for the
+synchronizer, a running rx clock above 53 MHz never trips it, so drift
+cannot.
 
 =============================================  ==========================
 Step                                           Time
 =============================================  ==========================
 detection, stopped clock                       1.3 us
-stop the receive writer, reset the rx domain   0.5 us
-fail every page in flight with status 2        within the step above
+stop the receive writer, raise ``link_down``   up to 1.3 us
+reset the rx domain                            1.3 us
 training request frame to the bridge           2 us (*assumed* bridge reply)
 eye scan, 128 delay taps of 1.7 us each        218 us
 centring, one pair at a time, up to 127 taps   27 us
 bit and word alignment                         10 us
 link-up frame with the kept credit counts      1 us
-Total                                          260 us, of 1 ms
+Total                                          262 us, of 1 ms
 =============================================  ==========================
 
-No configuration is reloaded. Credit counts and sequence numbers are kept
-through the recovery.
+The supervisor raises ``link_down`` and the writer's stop request at once.
+It waits for the writer's acknowledge, or goes on when the clock is
+stopped, because a stopped writer takes nothing, and after 64 ctl cycles at
+the latest. It then asks the reset controller for an rx reset
+(``request_rx``) and waits 64 ctl cycles. A training request frame goes out
+at once and again every 1,024 ctl cycles (20.5 us) until the receiver has
+trained, which counts only once the training done flag has been seen low
+after the reset. The link-up frame follows every completed training and
+carries the freed counts, which the recovery keeps, as it keeps the credit
+counts and sequence numbers. The supervisor then drops the stop request and
+``link_down``. No configuration is reloaded.
+
+If training fails, or has not finished 16,384 ctl cycles (328 us) after the
+reset, the rx reset and the training repeat. RECOVERIES counts the times
+the link went down, not these repeats. After a ctl reset the supervisor
+waits for the first training without training requests, because the
+transmitter sends the pattern until then, and ``link_down`` is high until
+that training completes. A recovery does not start while a dec reset
+sequence runs (``sequence_busy``), and ``recovering`` tells the dec reset
+sequence to wait for a recovery.
+
+``link_down`` is synchronized into dec, where the scheduler fails every
+page in flight with status 2 when it rises.
+
+=================  ====  =======  ==============================================
+Port               Dir   Domain   Meaning
+=================  ====  =======  ==============================================
+frame_good         in    rx       pulse, a frame passed its checks
+frame_bad          in    rx       pulse, a frame failed its CRC or header check
+train_done         in    rx       receiver trained
+train_failed       in    rx       training found no eye or no word alignment
+writer_stopped     in    rx       the receive writer acknowledges the stop
+retrain            in    ctl      pulse, CONTROL bit 3
+sequence_busy      in    ctl      a dec reset sequence runs
+writer_stop        out   ctl      stop request to the receive writer
+request_rx         out   ctl      pulse, rx reset request to the reset controller
+train_request      out   ctl      pulse, one training request frame
+link_down          out   ctl      level, from detection to the end of recovery
+recovering         out   ctl      a recovery runs
+recoveries         out   ctl      16-bit count of link-down events
+=================  ====  =======  ==============================================

@@ -21,7 +21,6 @@ module link_rx (
     output logic [15:0]       overflows,
     output logic [15:0]       protocol_errors,
     output logic [15:0]       gaps,
-    output logic              heartbeat,
 
     input  logic              dec_clk,
     input  logic              dec_rst,
@@ -74,7 +73,6 @@ module link_rx (
         .overflows(overflows),
         .protocol_errors(protocol_errors),
         .gaps(gaps),
-        .heartbeat(heartbeat),
         .dec_clk(dec_clk),
         .dec_rst(dec_rst),
         .rxb_flush(rxb_flush),

@@ -22,7 +22,6 @@ module rx_core (
     output logic [15:0]       overflows,
     output logic [15:0]       protocol_errors,
     output logic [15:0]       gaps,
-    output logic              heartbeat,
 
     input  logic              dec_clk,
     input  logic              dec_rst,
@@ -113,10 +112,15 @@ module rx_core (
     logic [8:0][11:0] freed;
     logic             gap_seen, overflow, protocol_error;
 
+    // the stop request comes from ctl
+    logic writer_stop_rx;
+
+    cdc_sync stop_crossing (.clk(rx_clk), .rst(rx_state_rst), .d(writer_stop), .q(writer_stop_rx));
+
     rx_writer writer (
         .clk(rx_clk),
         .rst(rx_state_rst),
-        .stop(writer_stop),
+        .stop(writer_stop_rx),
         .stop_done(writer_stopped),
         .framing(framing),
         .next_seq_back(word_seq_back),
@@ -187,8 +191,7 @@ module rx_core (
         .dst_data(freed_count)
     );
 
-    // status; the heartbeat toggles every 1,024 cycles for the clock watchdog
-    logic [9:0] beat;
+    // status
 
     always_ff @(posedge rx_clk) begin
         if (rx_state_rst) begin
@@ -209,8 +212,6 @@ module rx_core (
     always_ff @(posedge rx_clk) begin
         frame_good <= end_data || end_idle;
         frame_bad  <= crc_error || header_error;
-        beat       <= beat + 1'b1;
-        heartbeat  <= beat[9];
     end
 
 endmodule

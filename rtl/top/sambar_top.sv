@@ -44,6 +44,7 @@ module sambar_top
     // resets
     logic rst_ctl, rst_sram, rst_dec, rst_inf, rst_tx, rst_rx, rst_rx_state, rst_dec_state;
     logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
+    logic link_request_rx, link_train_request;
 
     reset_sync ctl_reset (.clk(clk_ctl), .rst_async(!core_locked || !bridge_rst_n), .rst(rst_ctl));
 
@@ -54,7 +55,7 @@ module sambar_top
         .request_sram(1'b0),
         .request_dec(1'b0),
         .request_inf(1'b0),
-        .request_rx(1'b0),
+        .request_rx(link_request_rx),
         .sram_hold,
         .dec_hold,
         .inf_hold,
@@ -74,6 +75,7 @@ module sambar_top
 
     // link receive
     logic                 train_done, train_failed;
+    logic                 writer_stop, writer_stopped, frame_good, frame_bad;
     logic                 credit_valid;
     logic [3:0]           credit_vc;
     logic [11:0]          credit;
@@ -85,6 +87,27 @@ module sambar_top
     logic [8:0][11:0]     freed_count;
     logic [15:0]          crc_errors;
 
+    // link supervisor
+    link_supervisor supervisor (
+        .rx_clk(clk_rx),
+        .rx_rst(rst_rx),
+        .frame_good,
+        .frame_bad,
+        .train_done,
+        .train_failed,
+        .writer_stopped,
+        .ctl_clk(clk_ctl),
+        .ctl_rst(rst_ctl),
+        .retrain(1'b0),
+        .sequence_busy(1'b0),
+        .writer_stop,
+        .request_rx(link_request_rx),
+        .train_request(link_train_request),
+        .link_down(),
+        .recovering(),
+        .recoveries()
+    );
+
     link_rx receive (
         .rx_clk_pad(rx_clk),
         .rx_data_pad(rx_data),
@@ -95,19 +118,18 @@ module sambar_top
         .train_done,
         .train_failed,
         .train_tap(),
-        .writer_stop(1'b0),
-        .writer_stopped(),
+        .writer_stop,
+        .writer_stopped,
         .protocol_errors(),
         .credit_valid,
         .credit_vc,
         .credit,
-        .frame_good(),
-        .frame_bad(),
+        .frame_good,
+        .frame_bad,
         .crc_errors,
         .header_errors(),
         .overflows(),
         .gaps(),
-        .heartbeat(),
         .dec_clk(clk_dec),
         .dec_rst(rst_dec_state),
         .rxb_flush(1'b0),
@@ -341,7 +363,7 @@ module sambar_top
         .ctl_frame_first(1'b0),
         .ctl_frame_last(1'b0),
         .ctl_frame_type('0),
-        .train_request(1'b0),
+        .train_request(link_train_request),
         .rx_clk(clk_rx),
         .rx_rst(rst_rx_state),
         .credit_valid,
