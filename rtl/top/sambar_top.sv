@@ -45,6 +45,9 @@ module sambar_top
     logic rst_ctl, rst_resets;
     logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
     logic card_reset;
+    logic link_request_rx, link_train_request, link_writer_stop, link_down_ctl, link_down_dec;
+    logic link_retrain;
+    logic [15:0] link_recoveries;
 
     assign card_reset = !core_locked || !bridge_rst_n;
 
@@ -65,7 +68,7 @@ module sambar_top
         .request_sram,
         .request_dec,
         .request_inf,
-        .request_rx(1'b0),
+        .request_rx(link_request_rx),
         .busy_sram,
         .busy_dec,
         .busy_inf,
@@ -76,7 +79,7 @@ module sambar_top
         .inf_hold,
         .tx_hold,
         .rx_hold,
-        .link_stop(1'b0),
+        .link_stop(link_writer_stop),
         .writer_stop(writer_stop_ctl),
         .writer_stopped(writer_stopped_rx),
         .rxb_flush(rxb_flush_ctl),
@@ -131,6 +134,7 @@ module sambar_top
     logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_freed;
     logic rst_sram_path, rst_sram_path_dec, rst_inf_peer;
     logic rst_reg_bus, rst_reg_bus_dec, rst_tracker, rst_tracker_ctl, rst_writer_stop, rst_flush;
+    logic rst_supervisor, rst_supervisor_rx, rst_link_down;
     logic rst_counters, rst_counters_rx, rst_counters_inf, rst_counters_dec, rst_counters_tx, rst_status_ctl;
     logic [ENGINES-1:0] rst_engine;
     logic [LANES-1:0]   rst_lane, rst_predicate;
@@ -160,6 +164,9 @@ module sambar_top
     reset_copy copy_counters_dec  (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_counters_dec));
     reset_copy copy_counters_tx   (.clk(clk_tx),   .rst_in(state_tx),                 .rst(rst_counters_tx));
     reset_copy copy_status_ctl    (.clk(clk_ctl),  .rst_in(rst_ctl),                  .rst(rst_status_ctl));
+    reset_copy copy_supervisor    (.clk(clk_ctl),  .rst_in(rst_ctl),                  .rst(rst_supervisor));
+    reset_copy copy_supervisor_rx (.clk(clk_rx),   .rst_in(state_rx),                 .rst(rst_supervisor_rx));
+    reset_copy copy_link_down     (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_link_down));
     reset_copy copy_inf_peer      (.clk(clk_dec),  .rst_in(inf_in_dec),               .rst(rst_inf_peer));
 
     for (genvar k = 0; k < ENGINES; k++) begin : engine_reset
@@ -170,6 +177,31 @@ module sambar_top
         reset_copy lane_copy      (.clk(clk_dec), .rst_in(root_dec), .rst(rst_lane[c]));
         reset_copy predicate_copy (.clk(clk_dec), .rst_in(root_dec), .rst(rst_predicate[c]));
     end
+
+    // link supervisor
+    link_supervisor supervisor (
+        .rx_clk(clk_rx),
+        .rx_rst(rst_supervisor_rx),
+        .frame_good,
+        .frame_bad,
+        .train_done,
+        .train_failed,
+        .writer_stopped(writer_stopped_rx),
+        .ctl_clk(clk_ctl),
+        .ctl_rst(rst_supervisor),
+        .retrain(link_retrain),
+        .sequence_busy(busy_dec || busy_inf || busy_sram),
+        .writer_stop(link_writer_stop),
+        .request_rx(link_request_rx),
+        .train_request(link_train_request),
+        .link_down(link_down_ctl),
+        .recovering(),
+        .recoveries(link_recoveries)
+    );
+
+    cdc_sync #(.RESET_VALUE(1'b1)) link_down_crossing (
+        .clk(clk_dec), .rst(rst_link_down), .d(link_down_ctl), .q(link_down_dec)
+    );
 
     // link receive
     logic                 train_done, train_failed, frame_good, frame_bad;
@@ -206,7 +238,6 @@ module sambar_top
         .header_errors(),
         .overflows(),
         .gaps(),
-        .heartbeat(),
         .dec_clk(clk_dec),
         .dec_rst(rst_rx_read),
         .rxb_flush(rxb_flush_dec),
@@ -253,7 +284,7 @@ module sambar_top
         .inf_clk(clk_inf),
         .inf_rst(rst_scheduler_inf),
         .inf_peer_rst(rst_inf_peer),
-        .link_down(1'b0),
+        .link_down(link_down_dec),
         .rxb_slots,
         .rxb_head,
         .rxb_rd_valid,
@@ -458,7 +489,7 @@ module sambar_top
         .ctl_frame_first,
         .ctl_frame_last,
         .ctl_frame_type,
-        .train_request(1'b0),
+        .train_request(link_train_request),
         .rx_clk(clk_rx),
         .rx_rst(rst_rx_state),
         .credit_valid,
@@ -483,14 +514,14 @@ module sambar_top
     logic        snapshot, counter_request, counter_answer;
     logic [6:0]  counter_index;
     logic [31:0] counter_value, crc_errors_ctl, last_status;
-    logic        link_up_ctl, train_failed_ctl, tx_locked_ctl, core_locked_ctl;
+    logic        train_failed_ctl, tx_locked_ctl, core_locked_ctl;
 
     cdc_sync writer_stop_crossing (.clk(clk_rx),  .rst(rst_writer_stop), .d(writer_stop_ctl), .q(writer_stop_rx));
     cdc_sync flush_crossing       (.clk(clk_dec), .rst(rst_flush),       .d(rxb_flush_ctl),   .q(rxb_flush_dec));
-    cdc_sync #(.WIDTH(4)) status_crossing (
+    cdc_sync #(.WIDTH(3)) status_crossing (
         .clk(clk_ctl), .rst(rst_status_ctl),
-        .d({train_done, train_failed, tx_locked, core_locked}),
-        .q({link_up_ctl, train_failed_ctl, tx_locked_ctl, core_locked_ctl})
+        .d({train_failed, tx_locked, core_locked}),
+        .q({train_failed_ctl, tx_locked_ctl, core_locked_ctl})
     );
 
     reg_bus registers (
@@ -507,18 +538,18 @@ module sambar_top
         .request_dec,
         .request_inf,
         .request_sram,
-        .request_retrain(),
+        .request_retrain(link_retrain),
         .busy_dec,
         .busy_inf,
         .busy_sram,
         .reset_timed_out,
         .core_locked(core_locked_ctl),
         .tx_locked(tx_locked_ctl),
-        .link_up(link_up_ctl),
+        .link_up(!link_down_ctl),
         .train_failed(train_failed_ctl),
         .group_open,
         .crc_errors(crc_errors_ctl),
-        .recoveries('0),
+        .recoveries(32'(link_recoveries)),
         .last_status,
         .snapshot,
         .counter_request,
