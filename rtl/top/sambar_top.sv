@@ -143,12 +143,21 @@ module sambar_top
     logic [ENGINES-1:0][2:0]       out_bytes;
     logic [ENGINES-1:0][3:0]       out_status;
 
+    // the inf reset reaches the scheduler's dec side through two flops
+    logic inf_peer_rst_dec;
+
+    cdc_sync #(.RESET_VALUE(1'b1)) inf_hold_crossing (
+        .clk(clk_dec), .rst(rst_dec), .d(rst_inf), .q(inf_peer_rst_dec)
+    );
+
     // register messages are dropped until the register bus is built
     page_scheduler #(.ENGINES(ENGINES)) scheduler (
         .clk(clk_dec),
         .rst(rst_dec),
         .inf_clk(clk_inf),
         .inf_rst(rst_inf),
+        .inf_peer_rst(inf_peer_rst_dec),
+        .link_down(1'b0),
         .rxb_slots,
         .rxb_head,
         .rxb_rd_valid,
