@@ -277,7 +277,6 @@ module sambar_top
     logic [ENGINES-1:0][2:0]       out_bytes;
     logic [ENGINES-1:0][3:0]       out_status;
 
-    // register messages are dropped until the register bus is built
     page_scheduler #(.ENGINES(ENGINES)) scheduler (
         .clk(clk_dec),
         .rst(rst_scheduler),
