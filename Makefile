@@ -24,6 +24,9 @@ ci: lint
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timescale 1ps/1ps --top-module $(TOP) \
 	    $(LINT_RULES) $(RTL) $(SIM_PRIMS)
+	@mkdir -p $(BUILD)/lint
+	python3 flow/ecp5_cells.py $(BUILD)/lint/ecp5_cells.v
+	yosys -q -l $(BUILD)/lint/elaborate.log -p 'read_slang $(BUILD)/lint/ecp5_cells.v $(RTL) --top $(TOP)'
 
 test:
 	python3 tests/run_all.py

@@ -179,6 +179,8 @@ module sambar_top
     end
 
     // link supervisor
+    logic train_done, train_failed, frame_good, frame_bad;
+
     link_supervisor supervisor (
         .rx_clk(clk_rx),
         .rx_rst(rst_supervisor_rx),
@@ -204,7 +206,6 @@ module sambar_top
     );
 
     // link receive
-    logic                 train_done, train_failed, frame_good, frame_bad;
     logic                 credit_valid;
     logic [3:0]           credit_vc;
     logic [11:0]          credit;
@@ -436,6 +437,10 @@ module sambar_top
     end
 
     // combiner, packer and link transmit
+    logic        ctl_frame_valid, ctl_frame_ready, ctl_frame_half, ctl_frame_first, ctl_frame_last;
+    logic [63:0] ctl_frame_data;
+    logic [3:0]  ctl_frame_type;
+    logic        sent_offer, sent_take;
     logic        txq_valid, txq_ready, txq_half, txq_first, txq_last, txq_vc;
     logic [63:0] txq_data;
     logic [3:0]  txq_type;
@@ -507,9 +512,6 @@ module sambar_top
     );
 
     // control domain: register bus, stream counters and the scan tracker
-    logic        ctl_frame_valid, ctl_frame_ready, ctl_frame_half, ctl_frame_first, ctl_frame_last;
-    logic [63:0] ctl_frame_data;
-    logic [3:0]  ctl_frame_type;
     logic        snapshot, counter_request, counter_answer;
     logic [6:0]  counter_index;
     logic [31:0] counter_value, crc_errors_ctl, last_status;
@@ -591,7 +593,6 @@ module sambar_top
 
     // stream probes, numbered as in the register map, each in its stream's own clock
     logic [26:0] stream_valid, stream_ready, stream_last;
-    logic        sent_offer, sent_take;
 
     assign stream_valid[0] = frame_good;
     assign stream_ready[0] = 1'b1;
