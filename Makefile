@@ -10,7 +10,7 @@ RTL        := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LINT_RULES := $(sort $(wildcard rtl/*/*.vlt)) sim/ecp5/lint.vlt
 SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
 # reset_copy instances of sambar_top, one per unit instance
-RESET_COPIES := 27
+RESET_COPIES := 44
 STAGE      := python3 flow/stage.py
 
 .PHONY: all ci lint test synth pack pnr release ooc model mutants clean
@@ -24,6 +24,9 @@ ci: lint
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timescale 1ps/1ps --top-module $(TOP) \
 	    $(LINT_RULES) $(RTL) $(SIM_PRIMS)
+	@mkdir -p $(BUILD)/lint
+	python3 flow/ecp5_cells.py $(BUILD)/lint/ecp5_cells.v
+	yosys -q -l $(BUILD)/lint/elaborate.log -p 'read_slang $(BUILD)/lint/ecp5_cells.v $(RTL) --top $(TOP)'
 
 test:
 	python3 tests/run_all.py

@@ -12,11 +12,13 @@ SUITES = [
     ("models", [sys.executable, "tests/models/run.py"]),
     ("link_rx", [sys.executable, "tests/unit/link_rx/run.py"]),
     ("link_tx", [sys.executable, "tests/unit/link_tx/run.py"]),
+    ("supervisor", [sys.executable, "tests/unit/supervisor/run.py"]),
     ("inflate", [sys.executable, "tests/unit/inflate/run.py"]),
     ("lane", [sys.executable, "tests/unit/lane/run.py"]),
     ("sched", [sys.executable, "tests/unit/sched/run.py"]),
     ("pack", [sys.executable, "tests/unit/pack/run.py"]),
     ("ctrl", [sys.executable, "tests/unit/ctrl/run.py"]),
+    ("sram", [sys.executable, "tests/unit/sram/run.py"]),
     ("top", [sys.executable, "tests/top/run.py"]),
     ("flow", [sys.executable, "tests/flow/run.py"]),
 ]
