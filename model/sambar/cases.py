@@ -14,7 +14,7 @@ from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_CARD_RESET, ACT_HOLD_CREDIT, AC
                   STATUS_IN_PROGRESS, STATUS_LINK_UP, STATUS_TX_LOCKED, STREAMS, WHEN_LINK_UPS,
                   WHEN_NOW, WHEN_REPLIES, WHEN_RESULTS, WHEN_SENT, WHEN_SRAM_READS,
                   WHEN_STATUSES, WHEN_TIME_NS, RESET_WAIT_US, Expect, RegRead, RegWrite, RowGroup,
-                  TopCase, build, counter_address)
+                  TopCase, build, counter_address, hold_group)
 from .units import LaneGroup, abort_page, inflate_page
 
 
@@ -227,6 +227,9 @@ def top_registers():
         RegWrite(REG_ID, 0x1234_5678), RegRead(REG_ID), RegRead(0x0008, 0), RegRead(0x01FF, 0),
         RegWrite(REG_SNAPSHOT)]]
     first.control += [("before", m) for m in counter_reads()]
+    # the scan starts once the register bus has answered every read before it, so that the reads
+    # placed among its page frames run while it is in progress
+    first.hold = (WHEN_REPLIES, sum(1 for _, m in first.control if isinstance(m, RegRead)), True)
     # a scan is in progress while these run
     first.control += [(0.5, m) for m in [
         RegWrite(REG_SNAPSHOT),
@@ -234,16 +237,20 @@ def top_registers():
         RegWrite(REG_CONTROL, 0), RegRead(REG_CONTROL)]]
     first.control += [(0.5, RegRead(counter_address(s, w))) for s in (13, 14, 15, 16, 25) for w in range(4)]
     second = RowGroup(four_column_scan(31, 800),
-                      four_columns(rng, 800, 31, page_rows=(400, 400, 400, 800), dict_entries=50),
-                      hold=(WHEN_STATUSES, 1))
+                      four_columns(rng, 800, 31, page_rows=(400, 400, 400, 800), dict_entries=50))
     second.control = [("before", m) for m in [
         RegRead(REG_LAST_STATUS, status_word(0)),
         RegRead(REG_STATUS, STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP, 0x3F),
         RegRead(REG_CRC_ERRORS, 0), RegRead(REG_RECOVERIES, 0)]]
+    # the reads wait for the first status, and the second scan for their replies, because the
+    # register bus can still be working through earlier reads when the scan command is read
+    replies = sum(1 for _, m in first.control + second.control if isinstance(m, RegRead))
     # counters once the engine is quiet
     trailer = [RegWrite(REG_SNAPSHOT)] + counter_reads() + [RegRead(REG_LAST_STATUS, status_word(1))]
-    case = TopCase([first, second], trailer=trailer, trailer_hold=(WHEN_STATUSES, 2))
-    return "top", build(case), None
+    case = build(TopCase([first, second], trailer=trailer, trailer_hold=(WHEN_STATUSES, 2)))
+    hold_group(case, second, WHEN_REPLIES, replies, from_scan=True)
+    case.script.append((ACT_HOLD_FRAME, WHEN_STATUSES, 1, second.frames[0]))
+    return "top", case, None
 
 
 def fault_pair(rng, first_id, codecs=("none", "dynamic", "none", "fixed"), rows=3000,
@@ -349,8 +356,9 @@ def reset_ctl():
     hit, after = fault_pair(rng, 52)
     hit.expect = Expect("absent")
     after.hold = (WHEN_LINK_UPS, 2)
+    # the frame that the reset cuts short may be counted as it ends
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_RECOVERIES, 0)),
-                     ("before", RegRead(REG_CRC_ERRORS, 0))]
+                     ("before", RegRead(REG_CRC_ERRORS, 0, mask=0xFFFF_FFFE))]
     case = build(TopCase([hit, after]))
     case.script.append((ACT_CARD_RESET, WHEN_SENT, frame_at(hit, 0.4), 2000))
     return "top", case, None

@@ -71,7 +71,7 @@ class RegRead:
 
     @property
     def counter(self):
-        return self.address >= COUNTER_BASE
+        return COUNTER_BASE <= self.address < COUNTER_BASE + 4 * STREAMS
 
     def expected(self, case=None):
         if self.counter:
@@ -114,7 +114,8 @@ class RowGroup:
     # way through the page frames, or "end" after them
     control: list = field(default_factory=list)
     expect: Expect = None
-    # the group's first frame on each VC waits for this (condition, argument)
+    # the group's first frame on each VC waits for this (condition, argument), from its scan
+    # command on if the third element is true
     hold: tuple = None
     # or until some microseconds after a message of an earlier group has left: (message, us)
     hold_after: tuple = None
@@ -186,6 +187,7 @@ def build(case):
             pages = link.interleave(per_column)
         before, rest = place_control(group, pages)
         group.frames = before + rest
+        group.scan_frames = rest
         if before:
             sections.append(before)
         sections.append(rest)
@@ -197,7 +199,7 @@ def build(case):
     # held frames: the first of each VC in a held group
     for group in case.groups:
         if group.hold:
-            hold_group(case, group, *group.hold)
+            hold_group(case, group, *group.hold[:2], from_scan=len(group.hold) > 2 and group.hold[2])
     for group in case.groups:
         if getattr(group, "hold_after", None):
             hold_group(case, group, WHEN_AFTER_SENT, AfterSent(group.hold_after[0].frame, group.hold_after[1]))
@@ -257,9 +259,9 @@ def build(case):
     return case
 
 
-def hold_group(case, group, condition, argument):
+def hold_group(case, group, condition, argument, from_scan=False):
     heads = {}
-    for frame in group.frames:
+    for frame in group.scan_frames if from_scan else group.frames:
         heads.setdefault(frame.vc, frame)
     for frame in heads.values():
         case.script.append((ACT_HOLD_FRAME, condition, argument, frame))

@@ -15,10 +15,9 @@ ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
-REGISTERS = "the register bus is not built, so register messages get no reply"
-RESETS = "the per-domain reset control and the register bus are not built"
-SUPERVISOR = "the link supervisor and link recovery are not built"
-SRAM = "the SRAM controller and dictionary loader are not built"
+CRC_AT_TRAINING = "CRC_ERRORS counts one dropped frame at the end of every training, before any frame is sent"
+PREDICATE_AFTER_RESET = ("after a dec reset, column 1's predicate matches every value in the next row group, "
+                         "so rows outside its range are selected")
 
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [
@@ -31,25 +30,21 @@ CI_CASES = [
     ("top_empty", "top_empty", [], None),
     ("top_values", "top_values", [], None),
     ("top_values_stall", "top_values", ["+tx_credit_delay_ns=20000"], None),
-    ("top_offchip", "top_offchip", [],
-     "needs the SRAM controller and dictionary loader, which are not built (SRAM pins are tied off)"),
-    ("top_deflate4", "top_deflate4", [],
-     "one column opens with an SRAM dictionary, and the SRAM path is not built"),
-    ("top_registers", "top_registers", [], REGISTERS),
-    ("top_reset_dec", "top_reset_dec", [], RESETS),
-    ("top_reset_inf", "top_reset_inf", [], RESETS),
-    ("top_reset_sram", "top_reset_sram", [], RESETS + ", and the SRAM path is not built"),
-    ("top_reset_rx", "top_reset_rx", [], SUPERVISOR + ", and " + REGISTERS),
-    ("top_reset_ctl", "top_reset_ctl", [], REGISTERS),
-    ("top_clock_stop", "top_clock_stop", [], SUPERVISOR),
-    ("top_bad_crcs", "top_bad_crcs", [], SUPERVISOR),
-    ("top_recovery_deflate", "top_recovery_deflate", [], SUPERVISOR),
-    ("top_vc0_bypass", "top_vc0_bypass", ["+tx_credit_delay_ns=2000"],
-     "one transmit queue for both VCs, and " + RESETS),
-    ("top_dict_reuse", "top_dict_reuse", [], SRAM),
-    ("top_late_lookups", "top_late_lookups", [], SRAM),
-    ("top_drift", "top_drift", ["+offset_ppm=-250", "+wander_ppm=250", "+wander_us=30", "+skew_step=7"],
-     "reads RECOVERIES at the end, and " + REGISTERS),
+    ("top_offchip", "top_offchip", [], None),
+    ("top_deflate4", "top_deflate4", [], None),
+    ("top_registers", "top_registers", [], CRC_AT_TRAINING),
+    ("top_reset_dec", "top_reset_dec", [], PREDICATE_AFTER_RESET),
+    ("top_reset_inf", "top_reset_inf", [], None),
+    ("top_reset_sram", "top_reset_sram", [], None),
+    ("top_reset_rx", "top_reset_rx", [], None),
+    ("top_reset_ctl", "top_reset_ctl", [], None),
+    ("top_clock_stop", "top_clock_stop", [], None),
+    ("top_bad_crcs", "top_bad_crcs", [], None),
+    ("top_recovery_deflate", "top_recovery_deflate", [], None),
+    ("top_vc0_bypass", "top_vc0_bypass", ["+tx_credit_delay_ns=2000"], PREDICATE_AFTER_RESET),
+    ("top_dict_reuse", "top_dict_reuse", [], None),
+    ("top_late_lookups", "top_late_lookups", [], None),
+    ("top_drift", "top_drift", ["+offset_ppm=-250", "+wander_ppm=250", "+wander_us=30", "+skew_step=7"], None),
     ("top_runs", "top_runs", [], None),
 ]
 
@@ -59,13 +54,11 @@ FULL_CASES = [
     ("top_basic_stall", "top_basic", ["+tx_credit_delay_ns=20000"], None),
     ("top_values_drift", "top_values",
      ["+tx_credit_delay_ns=15000", "+offset_ppm=-200", "+skew_ps=600", "+skew_step=13"], None),
-    ("top_dict_limit", None, ["+timeout_us=20000"],
-     "a 512 KB SRAM dictionary, and the SRAM path is not built"),
-    ("top_clock_stop_long", "top_clock_stop_long", ["+timeout_us=4000"], SUPERVISOR),
+    ("top_dict_limit", None, ["+timeout_us=20000"], None),
+    ("top_clock_stop_long", "top_clock_stop_long", ["+timeout_us=4000"], None),
     ("top_drift_long", "top_drift_long",
-     ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+skew_step=9"],
-     "reads RECOVERIES at the end, and " + REGISTERS),
-    ("top_dict_reuse_limit", None, ["+timeout_us=20000"], SRAM),
+     ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+skew_step=9"], None),
+    ("top_dict_reuse_limit", None, ["+timeout_us=20000"], None),
 ]
 
 # full-length rate runs, with the rate each must reach

@@ -732,8 +732,10 @@ module top_tb;
         crc = '1;
         for (int j = 0; j < length + 2; j++) crc = crc_word32(crc, tx_frame[j]);
         if (tx_frame[length + 2] != ~crc) begin
-            fail($sformatf("transmit frame type %0d vc %0d seq %0d: CRC %08h, expected %08h",
-                           kind, vc, seq, tx_frame[length + 2], ~crc));
+            // a card reset may cut the frame being sent
+            if (card_reset_open) $display("note %0t ps: transmit frame cut by the card reset", $time);
+            else fail($sformatf("transmit frame type %0d vc %0d seq %0d: CRC %08h, expected %08h",
+                                kind, vc, seq, tx_frame[length + 2], ~crc));
             return;
         end
         frames_seen[kind]++;
@@ -1102,7 +1104,8 @@ module top_tb;
         expect_kind = int'(expected[position]);
         count = int'(expected[position + 2]);
         snapshot = reply_next < reads_sent ? read_snapshot[reply_next] : -1;
-        if (snapshot >= 0 && !snapshot_closed[snapshot]) begin
+        // only a counter read waits for the new shadows, so the first counter reply closes the bounds
+        if (snapshot >= 0 && !snapshot_closed[snapshot] && expect_kind == 'h23) begin
             snapshot_high[snapshot] = stream_count;
             snapshot_closed[snapshot] = 1'b1;
         end

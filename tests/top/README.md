@@ -78,7 +78,7 @@ A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a c
 
 ## Streams, counters and resets
 
-When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on its domain's clock (`dut.clk_rx`, `dut.clk_inf`, `dut.clk_dec`, `dut.clk_tx`). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first register reply after it copies them as an upper bound, so a quiet stream's counter is compared exactly. Without the define a counter read or a stream condition fails the case.
+When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on its domain's clock (`dut.clk_rx`, `dut.clk_inf`, `dut.clk_dec`, `dut.clk_tx`). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first counter reply after it (a counter read waits for the new shadows) copies them as an upper bound, so a quiet stream's counter is compared exactly. Without the define a counter read or a stream condition fails the case.
 
 When the top level declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench prints at each release of those domain resets how many of the domain's streams moved a beat in its first cycle out of reset. Script action 8 turns this into a check.
 
