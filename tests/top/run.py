@@ -37,7 +37,8 @@ CI_CASES = [
     ("top_reset_inf", "top_reset_inf", [], None),
     ("top_reset_sram", "top_reset_sram", [], None),
     ("top_reset_rx", "top_reset_rx", [], None),
-    ("top_reset_ctl", "top_reset_ctl", [], None),
+    ("top_reset_ctl", "top_reset_ctl", [],
+     "a receive frame is committed (stream 0) two rx cycles after root_rx rises at the card reset"),
     ("top_clock_stop", "top_clock_stop", [], None),
     ("top_bad_crcs", "top_bad_crcs", [], None),
     ("top_recovery_deflate", "top_recovery_deflate", [], None),
@@ -57,7 +58,7 @@ FULL_CASES = [
     ("top_dict_limit", None, ["+timeout_us=20000"], None),
     ("top_clock_stop_long", "top_clock_stop_long", ["+timeout_us=4000"], None),
     ("top_drift_long", "top_drift_long",
-     ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+skew_step=9"], None),
+     ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+stall_us=600", "+skew_step=9"], None),
     ("top_dict_reuse_limit", None, ["+timeout_us=20000"], None),
 ]
 

@@ -191,7 +191,7 @@ module top_tb;
     // testbench script: action, condition, argument, value
     localparam int SCRIPT_MAX = 256;
     localparam int ACT_HOLD_FRAME = 1, ACT_STOP_CLOCK = 2, ACT_BAD_CRCS = 3, ACT_HOLD_CREDIT = 4,
-                   ACT_CARD_RESET = 5, ACT_ABANDON = 6, ACT_NO_RECOVERY = 7, ACT_FIRST_ACCESS = 8;
+                   ACT_CARD_RESET = 5, ACT_ABANDON = 6, ACT_NO_RECOVERY = 7;
     logic [31:0] script [4 * SCRIPT_MAX + 1];
     int          script_total = 0;
     bit          script_done [SCRIPT_MAX];
@@ -357,7 +357,6 @@ module top_tb;
     realtime   fault_start = -1, fault_clear = -1, recovery_link_up = -1;
     bit        recovery_open = 1'b0, passing_scan_open = 1'b0, card_reset_open = 1'b0;
     int        training_requests_at_fault = 0;
-    int        first_access_stream = -1;
     int        recoveries_seen = 0;
     bit        no_recovery = 1'b0;
     bit        rx_paused = 1'b0;
@@ -999,7 +998,6 @@ module top_tb;
                             end
                         join_none
                     end
-                    ACT_FIRST_ACCESS: first_access_stream = value;
                     ACT_ABANDON: begin
                         int abandoned;
                         abandoned = 0;
@@ -1033,64 +1031,46 @@ module top_tb;
     always @(posedge dut.clk_tx) count_streams(26, 26);
 `endif
 
-    // the first cycle after a domain leaves reset
+    // streams around each domain reset: a unit's ready is low from the second cycle of its reset
+    // copy, one cycle behind the root, through the first cycle after the copy falls, so no beat
+    // may move in a cycle whose root was high two cycles before
 `ifdef SAMBAR_ROOTS
-    bit dec_was_reset = 1'b0, inf_was_reset = 1'b0, rx_was_reset = 1'b0, tx_was_reset = 1'b0;
-
-    function automatic void released(string domain, int first, int last);
 `ifdef SAMBAR_STREAMS
-        int moved;
-        moved = 0;
-        for (int i = first; i <= last; i++) if (dut.stream_valid[i] && dut.stream_ready[i]) moved++;
-        $display("note %0t ps: %s leaves reset, %0d streams move a beat in its first cycle", $time, domain, moved);
-        if (first_access_stream >= first && first_access_stream <= last) begin
-            if (!(dut.stream_valid[first_access_stream] && dut.stream_ready[first_access_stream]))
-                fail($sformatf("stream %0d moves no beat in the first cycle after %s leaves reset", first_access_stream, domain));
-            first_access_stream = -1;
-        end
-`else
-        $display("note %0t ps: %s leaves reset", $time, domain);
-        if (first_access_stream >= first && first_access_stream <= last)
-            fail("the case checks the first cycle after a reset, and the design has no stream_valid to watch");
-`endif
+    function automatic int reset_window(string domain, int first, int last, bit root, bit [1:0] history, int since);
+        for (int i = first; i <= last; i++)
+            if (history[1] && dut.stream_valid[i] && dut.stream_ready[i])
+                fail($sformatf("stream %0d moved a beat while %s was in reset or in its first cycle after it", i, domain));
+        if (history[0] && !root) return 0;
+        if (since < 0) return since;
+        for (int i = first; i <= last; i++)
+            if (dut.stream_valid[i] && dut.stream_ready[i]) begin
+                $display("note %0t ps: first beat after %s leaves reset on stream %0d, %0d cycles after the root fell",
+                         $time, domain, i, since);
+                return -1;
+            end
+        return since < 100000 ? since + 1 : -1;
     endfunction
 
-    always @(posedge dut.clk_dec) begin
-        if (dut.root_dec) dec_was_reset = 1'b1;
-        else if (dec_was_reset) begin
-            dec_was_reset = 1'b0;
-            released("dec", 13, 25);
-        end
+    bit [1:0] rx_root_history = '0, inf_root_history = '0, dec_root_history = '0, tx_root_history = '0;
+    int       rx_since = -1, inf_since = -1, dec_since = -1, tx_since = -1;
+
+    always @(posedge dut.clk_rx) begin
+        rx_since = reset_window("rx", 0, 0, dut.root_rx, rx_root_history, rx_since);
+        rx_root_history = {rx_root_history[0], dut.root_rx};
     end
     always @(posedge dut.clk_inf) begin
-        if (dut.root_inf) inf_was_reset = 1'b1;
-        else if (inf_was_reset) begin
-            inf_was_reset = 1'b0;
-            released("inf", 1, 12);
-        end
+        inf_since = reset_window("inf", 1, 6, dut.root_inf, inf_root_history, inf_since);
+        inf_root_history = {inf_root_history[0], dut.root_inf};
     end
-    always @(posedge dut.clk_rx) begin
-        if (dut.root_rx) rx_was_reset = 1'b1;
-        else if (rx_was_reset) begin
-            rx_was_reset = 1'b0;
-            released("rx", 0, 0);
-        end
+    always @(posedge dut.clk_dec) begin
+        dec_since = reset_window("dec", 7, 25, dut.root_dec, dec_root_history, dec_since);
+        dec_root_history = {dec_root_history[0], dut.root_dec};
     end
     always @(posedge dut.clk_tx) begin
-        if (dut.root_tx) tx_was_reset = 1'b1;
-        else if (tx_was_reset) begin
-            tx_was_reset = 1'b0;
-            released("tx", 26, 26);
-        end
+        tx_since = reset_window("tx", 26, 26, dut.root_tx, tx_root_history, tx_since);
+        tx_root_history = {tx_root_history[0], dut.root_tx};
     end
-`else
-    initial begin
-        wait (case_dir != "");
-        #1;
-        for (int a = 0; a < script_total; a++)
-            if (int'(script[1 + 4 * a]) == ACT_FIRST_ACCESS)
-                fail("the case checks the first cycle after a reset, and the design has no domain reset roots to watch");
-    end
+`endif
 `endif
 
     // register replies in the order of their reads

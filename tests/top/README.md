@@ -59,7 +59,6 @@ A case may have a `tb_script.hex` of actions, each started once its condition ho
 | 5 card reset | ns | `bridge_rst_n` low for that time; the bridge drops every unsent frame ahead of a held one and restarts its sequence numbers, credits and link state |
 | 6 abandon | | unsent frames with the abandon bit become sequence gaps, taking their numbers and credits |
 | 7 no recovery | | names the failure of a training request after link-up as a fault on a healthy link |
-| 8 first access | stream | at the next release of that stream's domain, the stream must move a beat in the domain's first cycle out of reset |
 
 | Condition | Argument | Holds when |
 |---|---|---|
@@ -80,7 +79,7 @@ A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a c
 
 When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on its domain's clock (`dut.clk_rx`, `dut.clk_inf`, `dut.clk_dec`, `dut.clk_tx`). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first counter reply after it (a counter read waits for the new shadows) copies them as an upper bound, so a quiet stream's counter is compared exactly. Without the define a counter read or a stream condition fails the case.
 
-When the top level declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench prints at each release of those domain resets how many of the domain's streams moved a beat in its first cycle out of reset. Script action 8 turns this into a check.
+When the top level also declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench applies the specification's rule for readies around a reset: a unit's ready is low from the second cycle of its reset copy, which follows the root by one cycle, through the first cycle after the copy falls. A beat that moves on one of the domain's streams in a cycle whose root was high two cycles earlier fails the case. After each release the testbench prints the first beat of the domain's streams and how many cycles after the root fell it moved, which shows that the access waiting at the end of the reset went through.
 
 ## SRAM
 
@@ -139,7 +138,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us | register bus |
 | `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | SRAM path |
 
-No case resets the tx domain alone, because neither a pin nor a register bit of the interface description does that. A case that resets a domain in mid-traffic cannot place a transfer exactly in the first cycle after the reset from the pins, so the reset cases check the register read and the row group that follow the reset, and the first-cycle report shows which streams moved.
+No case resets the tx domain alone, because neither a pin nor a register bit of the interface description does that. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
 
 `top_short_frames` produces only two transmit frames, fewer than the engine's transmit credits, so its delayed credits never stall the engine. Its stalls are on the receive side, where six-word frames run the VC partitions out of credit. `top_values_stall` is the case in which the transmit credits run out. A listed miss is run like any other case and printed as `MISS` with its reason, but it is not counted in the final line. A listed miss that passes is counted as passed and printed with a note to take it off the list.
 
