@@ -118,25 +118,24 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_empty` | `top_empty` | | |
 | `top_values` | `top_values` | | |
 | `top_values_stall` | `top_values` | `tx_credit_delay_ns=20000` | |
-| `top_offchip` | `top_offchip` | | SRAM path not built |
-| `top_deflate4` | `top_deflate4` | | SRAM dictionary, SRAM path not built |
-| `top_registers` | `top_registers` | | register bus |
-| `top_reset_dec`, `top_reset_inf` | same | | reset control and register bus |
-| `top_reset_sram` | `top_reset_sram` | | reset control, register bus and SRAM path |
-| `top_reset_rx` | `top_reset_rx` | | link supervisor and register bus |
-| `top_reset_ctl` | `top_reset_ctl` | | register bus |
-| `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | link supervisor |
-| `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | separate VC 0 queue, reset control and register bus |
-| `top_dict_reuse`, `top_late_lookups` | same | | SRAM path |
-| `top_drift` | `top_drift` | -250 ppm offset, 250 ppm wander over 30 us, `skew_step=7` | register bus (RECOVERIES read) |
+| `top_offchip` | `top_offchip` | | |
+| `top_deflate4` | `top_deflate4` | | |
+| `top_registers` | `top_registers` | | CRC_ERRORS counts a frame at the end of training |
+| `top_reset_dec` | `top_reset_dec` | | column 1's predicate matches every value after a dec reset |
+| `top_reset_inf`, `top_reset_sram`, `top_reset_rx` | same | | |
+| `top_reset_ctl` | `top_reset_ctl` | | a receive frame is committed while rx is in reset |
+| `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | |
+| `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | as `top_reset_dec` |
+| `top_dict_reuse`, `top_late_lookups` | same | | |
+| `top_drift` | `top_drift` | -250 ppm offset, 250 ppm wander over 30 us, `skew_step=7` | |
 | `top_runs` | `top_runs` | | |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
 | `top_basic_stall` (full) | `top_basic` | `tx_credit_delay_ns=20000` | |
 | `top_values_drift` (full) | `top_values` | -200 ppm offset, 0.36 UI skew, `tx_credit_delay_ns=15000` | |
-| `top_dict_limit` (full) | generated in `build/top/cases/` | | SRAM path not built |
-| `top_clock_stop_long` (full) | `top_clock_stop_long` | | link supervisor |
-| `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us | register bus |
-| `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | SRAM path |
+| `top_dict_limit` (full) | generated in `build/top/cases/` | | |
+| `top_clock_stop_long` (full) | `top_clock_stop_long` | | |
+| `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us, `stall_us=600` | |
+| `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | |
 
 No case resets the tx domain alone, because neither a pin nor a register bit of the interface description does that. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
 
