@@ -1205,6 +1205,10 @@ module top_tb;
                  frames_seen[0], frames_seen[2], frames_seen[1], frames_seen[5], link_up_repeats, frames_seen[4], tx_relocks);
         $display("transmit credit: returned after %0d ns, engine at its limit for %0.1f us on VC 0 and %0.1f us on VC 1",
                  credit_delay_ns, tx_limited_time[0] / 1.0e6, tx_limited_time[1] / 1.0e6);
+        if (STREAMS)
+            for (int i = 0; i < 27; i++)
+                $display("stream %0d: %0d valid, %0d ready, %0d beats, %0d last", i,
+                         stream_count[i][0], stream_count[i][1], stream_count[i][2], stream_count[i][3]);
         $display("simulated %0.1f us", $realtime / 1.0e6);
         if (record_file != 0) $fclose(record_file);
         if (errors == 0) $display("RESULT PASS %s", case_dir);
