@@ -13,7 +13,8 @@ from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_CARD_RESET, ACT_HOLD_CREDIT, AC
                   REG_RECOVERIES, REG_SNAPSHOT, REG_STATUS, STATUS_CORE_LOCKED,
                   STATUS_IN_PROGRESS, STATUS_LINK_UP, STATUS_TX_LOCKED, STREAMS, WHEN_LINK_UPS,
                   WHEN_NOW, WHEN_REPLIES, WHEN_RESULTS, WHEN_SENT, WHEN_SRAM_READS,
-                  WHEN_STATUSES, WHEN_TIME_NS, RESET_WAIT_US, Expect, RegRead, RegWrite, RowGroup,
+                  WHEN_AFTER_SENT, WHEN_STATUSES, WHEN_TIME_NS, RESET_WAIT_US, AfterSent, Expect,
+                  RegRead, RegWrite, RowGroup,
                   TopCase, build, counter_address, hold_group)
 from .units import LaneGroup, abort_page, inflate_page
 
@@ -265,6 +266,24 @@ def fault_pair(rng, first_id, codecs=("none", "dynamic", "none", "fixed"), rows=
     return hit, after
 
 
+def scan_after_pages(case, group, microseconds=3):
+    """Hold a row group's scan command until its first page frame on every VC has left.
+
+    A dec reset leaves a pending loss on every VC, and the scheduler fails a column whose
+    descriptor is needed while its VC still drains with a pending loss (specification, "Limits
+    of the check"). A first frame ends the pending loss, so the pages go out ahead of the scan.
+    """
+    heads = {}
+    for frame in group.frames:
+        if frame.vc != 0:
+            heads.setdefault(frame.vc, frame)
+    order = {id(f): n for n, (_, _, f) in enumerate(case.index)}
+    last = max(heads.values(), key=lambda f: order[id(f)])
+    scan = group.scan_frames[0]
+    case.script[:] = [a for a in case.script if not (a[0] == ACT_HOLD_FRAME and a[3] is scan)]
+    case.script.append((ACT_HOLD_FRAME, WHEN_AFTER_SENT, AfterSent(last, microseconds), scan))
+
+
 def reset_dec():
     rng = random.Random(42)
     hit, after = fault_pair(rng, 40)
@@ -273,9 +292,11 @@ def reset_dec():
     hit.abandon = True
     after.hold_after = (hit.control[0][1], RESET_WAIT_US)
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
+    after.control = [("after", m) for _, m in after.control]
     case = build(TopCase([hit, after]))
     control = hit.control[0][1].frame
     case.script.append((ACT_ABANDON, WHEN_SENT, control, 0))
+    scan_after_pages(case, after)
     return "top", case, None
 
 
@@ -380,9 +401,10 @@ def vc0_bypass():
                      hold_after=(reset, RESET_WAIT_US))
     case = build(TopCase([hit, after]))
     case.script += [(ACT_HOLD_CREDIT, WHEN_STATUSES, 1, 1),
-                    (ACT_HOLD_FRAME, WHEN_RESULTS, 4, read.frame),
                     (ACT_HOLD_FRAME, WHEN_REPLIES, 1, reset.frame),
                     (ACT_ABANDON, WHEN_SENT, reset.frame, 0)]
+    case.script.append((ACT_HOLD_FRAME, WHEN_RESULTS, 4, read.frame))
+    scan_after_pages(case, after)
     return "top", case, None
 
 

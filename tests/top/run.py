@@ -16,8 +16,8 @@ BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
 CRC_AT_TRAINING = "CRC_ERRORS counts one dropped frame at the end of every training, before any frame is sent"
-PREDICATE_AFTER_RESET = ("after a dec reset, column 1's predicate matches every value in the next row group, "
-                         "so rows outside its range are selected")
+PREDICATE_AFTER_RESET = ("after a dec reset, the next row group ends with status 1 on column 1 although none of its "
+                         "frames was lost, and selects rows as if column 1 matched every value")
 
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [

@@ -121,7 +121,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_offchip` | `top_offchip` | | |
 | `top_deflate4` | `top_deflate4` | | |
 | `top_registers` | `top_registers` | | CRC_ERRORS counts a frame at the end of training |
-| `top_reset_dec` | `top_reset_dec` | | column 1's predicate matches every value after a dec reset |
+| `top_reset_dec` | `top_reset_dec` | | the next row group fails on column 1 after a dec reset |
 | `top_reset_inf`, `top_reset_sram`, `top_reset_rx` | same | | |
 | `top_reset_ctl` | `top_reset_ctl` | | a receive frame is committed while rx is in reset |
 | `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | |
