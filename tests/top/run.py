@@ -66,8 +66,7 @@ FULL_CASES = [
 RATE_CASES = [
     ("top_rate_stored", None, ["+timeout_us=9000", "+stall_us=400", "+min_rate_mbps=1000"], None),
     ("top_rate_deflate", None, ["+timeout_us=20000", "+stall_us=400", "+min_rate_mbps=450"],
-     "look-ahead pages wait in their engines' output FIFOs until staging in the SRAM is hooked up, "
-     "so four of six engines drain"),
+     "four columns of literal-only deflate pages run at 370.1 MB/s of page bodies against 450"),
 ]
 
 SMOKE_REASON = "Icarus Verilog cannot parse the RTL yet, its errors follow"
