@@ -115,7 +115,11 @@ that resets dec completes, but every VC 0 message queued behind it, in the
 receive partition or in the register bus, is lost. The host therefore waits
 17 us, the longest that a dec reset can take (805 ctl cycles when every
 wait reaches its limit, about 2 us otherwise), before it sends the next
-message, and can then read CONTROL to see that the reset has ended.
+message, and can then read CONTROL to see that the reset has ended. The bridge
+sends no data frame after a CONTROL write that resets dec until the status
+frame of the reset row group has arrived. It withdraws the frames of that row
+group that it has not sent, and they take no sequence number, because a gap
+in a VC's sequence numbers would fail the next row group on that VC.
 Counters count modulo 2\ :sup:`32` from the card reset, and a reset of a
 single domain does not clear them. Reads return the shadow copies made by
 the last SNAPSHOT write. The counts in the shadows are taken in every

@@ -142,6 +142,7 @@ module top_tb;
     int item_next [ITEMS_MAX];
     int item_gate [ITEMS_MAX];
     bit item_abandon [ITEMS_MAX];
+    bit item_withdrawn [ITEMS_MAX];
     bit item_sent [ITEMS_MAX];
     realtime item_sent_time [ITEMS_MAX];
     int frame_item [ITEMS_MAX];
@@ -160,6 +161,7 @@ module top_tb;
         item_gate[item_total]    = -1;
         item_sent[item_total]    = 1'b0;
         item_abandon[item_total] = 1'b0;
+        item_withdrawn[item_total] = 1'b0;
         if (class_head[class_id] < 0) class_head[class_id] = item_total;
         else item_next[class_tail[class_id]] = item_total;
         class_tail[class_id] = item_total;
@@ -465,6 +467,7 @@ module top_tb;
             class_head[item_class[best]] = item_next[best];
             items_sent++;
             item_sent[best] = 1'b1;
+            if (item_withdrawn[best]) continue;
             item_sent_time[best] = $realtime;
             if (item_class[best] < 9) begin
                 rx_sent[item_class[best]]++;
@@ -974,10 +977,10 @@ module top_tb;
                         abandoned = 0;
                         for (int i = 0; i < item_total; i++)
                             if (item_abandon[i] && !item_sent[i] && !item_phantom[i]) begin
-                                item_phantom[i] = 1'b1;
+                                item_withdrawn[i] = 1'b1;
                                 abandoned++;
                             end
-                        $display("note %0t ps: %0d unsent frames of an abandoned row group become sequence gaps", $time, abandoned);
+                        $display("note %0t ps: %0d unsent frames of an abandoned row group are withdrawn", $time, abandoned);
                     end
                     default: $fatal(1, "script action %0d is not known", action);
                 endcase
