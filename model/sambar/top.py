@@ -71,7 +71,7 @@ class RegRead:
 
     @property
     def counter(self):
-        return self.address >= COUNTER_BASE
+        return COUNTER_BASE <= self.address < COUNTER_BASE + 4 * STREAMS
 
     def expected(self, case=None):
         if self.counter:

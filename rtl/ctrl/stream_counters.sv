@@ -151,8 +151,8 @@ module stream_counters #(
     logic [FAST_WIDTH-1:0] position_rom [2**(FAST_WIDTH+1)];
     initial position_rom = POSITIONS;
 
-    // wide counters and their shadows
-    (* no_rw_check *) logic [63:0] counters [128];
+    // wide counters
+    (* no_rw_check *) logic [31:0] counters [128];
 
     // fold rounds: capture, wait for the domains, walk their counters
     typedef enum logic [1:0] {
@@ -254,7 +254,7 @@ module stream_counters #(
     logic [FAST_WIDTH-1:0] captured_state, position;
     logic [6:0]            index_a, index_b;
     logic                  fast_a, fold_a, fold_b, clear_a, clear_b;
-    logic [63:0]           counter_q;
+    logic [31:0]           counter_q;
     logic [31:0]           total;
 
     always_ff @(posedge ctl_clk) begin
@@ -269,14 +269,18 @@ module stream_counters #(
         position       <= position_rom[{fast_a, captured_state}];
     end
 
-    // register reads use the read port while no walk is running
-    logic       read_pending, read_now, read_b;
-    logic [6:0] read_index;
+    // Register reads come from a copy of the shadows of their own, so that a
+    // read never waits for the walk, only for a snapshot round to finish.
+    logic        read_pending, read_now, read_b;
+    logic [6:0]  read_index;
+    logic [31:0] shadows [128];
+    logic [31:0] shadow_q;
 
-    assign read_now = read_pending && round == WAIT && !snapshot_pending && !snapshot_round;
+    assign read_now = read_pending && !snapshot_pending && !snapshot_round;
 
     always_ff @(posedge ctl_clk) begin
-        counter_q <= counters[read_now ? read_index : index_a];
+        counter_q <= counters[index_a];
+        shadow_q  <= shadows[read_index];
     end
 
     always_ff @(posedge ctl_clk) begin
@@ -296,13 +300,14 @@ module stream_counters #(
         end
     end
 
-    always_ff @(posedge ctl_clk) if (read_b) counter_value <= counter_q[63:32];
+    always_ff @(posedge ctl_clk) if (read_b) counter_value <= shadow_q;
 
     // after the card reset each domain's first walk writes its counts afresh
-    assign total = (clear_b ? 32'd0 : counter_q[31:0]) + 32'(position);
+    assign total = (clear_b ? 32'd0 : counter_q) + 32'(position);
 
     always_ff @(posedge ctl_clk) begin
-        if (fold_b) counters[index_b] <= {snapshot_round ? total : clear_b ? 32'd0 : counter_q[63:32], total};
+        if (fold_b) counters[index_b] <= total;
+        if (fold_b && (snapshot_round || clear_b)) shadows[index_b] <= snapshot_round ? total : 32'd0;
     end
 
     always_ff @(posedge ctl_clk) begin

@@ -1076,7 +1076,8 @@ module top_tb;
         expect_kind = int'(expected[position]);
         count = int'(expected[position + 2]);
         snapshot = reply_next < reads_sent ? read_snapshot[reply_next] : -1;
-        if (snapshot >= 0 && !snapshot_closed[snapshot]) begin
+        // the window closes at the first counter reply, since only counter reads wait for the shadows
+        if (snapshot >= 0 && !snapshot_closed[snapshot] && expect_kind == 'h23) begin
             snapshot_high[snapshot] = stream_count;
             snapshot_closed[snapshot] = 1'b1;
         end
