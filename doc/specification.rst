@@ -848,16 +848,17 @@ and tx and 8 bits in inf and dec. The stream wires are registered first.
 The ctl domain folds the counts into the RAM in rounds:
 
 #. A request toggle goes to every domain. Each domain copies its shift
-   registers into held registers and restarts them, taking that cycle's
-   event into the new count, and returns the toggle.
+   registers into held registers and returns the toggle.
 #. ctl waits for the domains, at most 16 cycles.
-#. ctl walks the held states, one a cycle, looks up each state's position in
-   the sequence from zero (a table in block RAM) and adds it to the count.
-#. Three cycles drain the pipeline.
+#. ctl walks the held states, one a cycle. It looks up each state's position
+   in the sequence from zero (a table in block RAM), takes the distance from
+   the position it saw at the previous walk, modulo 511 or 255, and adds it
+   to the count. The last position is kept beside the count.
+#. Four cycles drain the pipeline.
 
 A round takes at most 130 ctl cycles (2.6 us), so a domain counts at most
 234 events between captures at 90 MHz, 195 at 75 MHz and 390 at 150 MHz,
-inside the 255 and 511 states of the 8-bit and 9-bit registers. A domain
+below the 255 and 511 states of the 8-bit and 9-bit registers. A domain
 whose clock has stopped does not answer. It keeps its request, is left out
 of the walk, and is walked at the start of the round after its answer comes,
 so that its next capture also follows within 2.6 us.
@@ -868,11 +869,11 @@ toggle, so they lie within 3 ctl cycles of one another, and counter reads
 wait until that round has ended. Reads use the RAM's read port while ctl
 waits for the domains, so a read waits at most one round.
 
-The counters take 1,479 logic cells, 2,002 flip-flops and 3 block RAMs out
+The counters take 1,340 logic cells, 2,113 flip-flops and 3 block RAMs out
 of context (two for the counts and shadows, one for the position table), and
-the register bus 316 logic cells, 1,795 in all. A multiplexer of 64 inputs
-of 8 bits alone takes 441 cells, so the multiplexer over the 109 held
-states is about half of the counters' cells.
+the register bus 316 logic cells, 1,656 in all. The shift registers take
+about 165 cells. Most of the rest is the multiplexer over the 109 held
+states (a multiplexer of 64 inputs of 8 bits alone takes 441 cells).
 
 Resets
 ------

@@ -151,8 +151,9 @@ module stream_counters #(
     logic [FAST_WIDTH-1:0] position_rom [2**(FAST_WIDTH+1)];
     initial position_rom = POSITIONS;
 
-    // wide counters and their shadows
-    (* no_rw_check *) logic [63:0] counters [128];
+    // shadow, count and the low bits of the last position seen, per counter;
+    // the ninth position bit of the nine fast counters is kept in flip-flops
+    (* no_rw_check *) logic [71:0] counters [128];
 
     // fold rounds: capture, wait for the domains, walk their counters
     typedef enum logic [1:0] {
@@ -237,7 +238,7 @@ module stream_counters #(
 
                 DRAIN: begin
                     drain_count <= drain_count + 1'b1;
-                    if (drain_count == 2'd2) begin
+                    if (drain_count == 2'd3) begin
                         walked         <= walked | walk_mask;
                         snapshot_round <= 1'b0;
                         round          <= REQUEST;
@@ -250,24 +251,49 @@ module stream_counters #(
     end
 
     // walk pipeline: select the held state, look up its position and read the
-    // counter, then add and write back
-    logic [FAST_WIDTH-1:0] captured_state, position;
-    logic [6:0]            index_a, index_b;
-    logic                  fast_a, fold_a, fold_b, clear_a, clear_b;
-    logic [63:0]           counter_q;
+    // counter, take the distance from the last position, add and write back
+    logic [FAST_WIDTH-1:0] captured_state, position, position_c, last;
+    logic [6:0]            index_a, index_b, index_c;
+    logic [3:0]            fast_a, fast_b, fast_c;
+    logic                  fold_a, fold_b, fold_c, clear_a, clear_b, clear_c;
+    logic [71:0]           counter_q;
+    logic [63:0]           counter_c;
+    logic [FAST_WIDTH:0]   distance;
+    logic [FAST_WIDTH-1:0] step;
+    logic [8:0]            last_high;
     logic [31:0]           total;
+
+    // fast counters 0 to 8 are rx slots 0 to 4 and tx slots 105 to 108
+    function automatic logic [3:0] fast_of(logic [6:0] slot);
+        if (slot < 7'd5)         return 4'(slot);
+        else if (slot >= 7'd105) return 4'(slot - 7'd100);
+        else                     return 4'hF;
+    endfunction
 
     always_ff @(posedge ctl_clk) begin
         captured_state <= held[walk_index];
         index_a        <= address_of(walk_index);
-        fast_a         <= walk_domain == 2'd0 || walk_domain == 2'd3;
+        fast_a         <= fast_of(walk_index);
         fold_a         <= round == WALK;
         clear_a        <= !cleared[walk_domain];
         index_b        <= index_a;
+        fast_b         <= fast_a;
         fold_b         <= fold_a;
         clear_b        <= clear_a;
-        position       <= position_rom[{fast_a, captured_state}];
+        position       <= position_rom[{fast_a != 4'hF, captured_state}];
+        index_c        <= index_b;
+        fast_c         <= fast_b;
+        fold_c         <= fold_b;
+        clear_c        <= clear_b;
+        position_c     <= position;
+        counter_c      <= counter_q[71:8];
+        step           <= distance[FAST_WIDTH] ? distance[FAST_WIDTH-1:0] + (fast_b != 4'hF ? 9'd511 : 9'd255)
+                                               : distance[FAST_WIDTH-1:0];
     end
+
+    // positions count modulo the sequence length, 511 or 255
+    assign last     = clear_b ? '0 : {fast_b != 4'hF && last_high[fast_b], counter_q[7:0]};
+    assign distance = {1'b0, position} - {1'b0, last};
 
     // register reads use the read port while no walk is running
     logic       read_pending, read_now, read_b;
@@ -296,13 +322,21 @@ module stream_counters #(
         end
     end
 
-    always_ff @(posedge ctl_clk) if (read_b) counter_value <= counter_q[63:32];
+    always_ff @(posedge ctl_clk) if (read_b) counter_value <= counter_q[71:40];
 
     // after the card reset each domain's first walk writes its counts afresh
-    assign total = (clear_b ? 32'd0 : counter_q[31:0]) + 32'(position);
+    assign total = (clear_c ? 32'd0 : counter_c[31:0]) + 32'(step);
 
     always_ff @(posedge ctl_clk) begin
-        if (fold_b) counters[index_b] <= {snapshot_round ? total : clear_b ? 32'd0 : counter_q[63:32], total};
+        if (fold_c) begin
+            counters[index_c] <= {snapshot_round ? total : clear_c ? 32'd0 : counter_c[63:32], total,
+                                  position_c[7:0]};
+        end
+    end
+
+    always_ff @(posedge ctl_clk) begin
+        if (ctl_rst) last_high <= '0;
+        else if (fold_c && fast_c != 4'hF) last_high[fast_c] <= position_c[8];
     end
 
     always_ff @(posedge ctl_clk) begin
@@ -310,8 +344,8 @@ module stream_counters #(
             cleared    <= '0;
             crc_errors <= '0;
         end else begin
-            if (round == DRAIN && drain_count == 2'd2) cleared <= cleared | walk_mask;
-            if (fold_b && index_b == 7'(DROPS)) crc_errors <= total;
+            if (round == DRAIN && drain_count == 2'd3) cleared <= cleared | walk_mask;
+            if (fold_c && index_c == 7'(DROPS)) crc_errors <= total;
         end
     end
 

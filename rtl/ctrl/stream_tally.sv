@@ -76,21 +76,14 @@ module stream_tally #(
     end
 
     // Each counter is a shift register with xnor feedback, one logic cell
-    // instead of a carry chain. A capture copies the state and restarts the
-    // register, taking that cycle's event into the new count, so the state
-    // held is the number of events since the previous capture, coded as a
-    // position in the sequence that starts at zero.
+    // instead of a carry chain, and its state stands for its position in the
+    // sequence from zero. ctl keeps the position it saw last.
     for (genvar k = 0; k < COUNTERS; k++) begin : counter
         logic [WIDTH-1:0] state;
 
         always_ff @(posedge clk) begin
-            if (rst) begin
-                state <= '0;
-            end else if (capture) begin
-                state <= {{(WIDTH-1){1'b0}}, counted[k]};
-            end else if (counted[k]) begin
-                state <= {state[WIDTH-2:0], ~^(state & TAPS)};
-            end
+            if (rst)             state <= '0;
+            else if (counted[k]) state <= {state[WIDTH-2:0], ~^(state & TAPS)};
         end
 
         always_ff @(posedge clk) begin
