@@ -16,6 +16,8 @@ BENCHES = [
     ("tb_reset_ctrl", ["rtl/ctrl/reset_ctrl.sv", "rtl/ctrl/scan_track.sv"]),
     ("tb_reg_bus", ["rtl/ctrl/reg_bus.sv"]),
     ("tb_stream_counters", ["rtl/ctrl/stream_tally.sv", "rtl/ctrl/stream_counters.sv"]),
+    ("tb_ctrl_path", ["rtl/ctrl/reset_ctrl.sv", "rtl/ctrl/scan_track.sv", "rtl/ctrl/reg_bus.sv",
+                      "rtl/ctrl/stream_tally.sv", "rtl/ctrl/stream_counters.sv"]),
 ]
 
 
