@@ -120,10 +120,10 @@ Counters count modulo 2\ :sup:`32` from the card reset, and a reset of a
 single domain does not clear them. Reads return the shadow copies made by
 the last SNAPSHOT write. The counts in the shadows are taken in every
 stream's own clock domain within 3 ctl cycles of one another, at most
-2.6 us after the write, and a counter read that follows a SNAPSHOT write
+2.7 us after the write, and a counter read that follows a SNAPSHOT write
 waits until the new shadows are complete. CRC_ERRORS is not a shadow. It
 counts every frame that the receive link dropped for its CRC or its header,
-and lags the link by at most 2.6 us. The counts of a domain whose clock has
+and lags the link by at most 2.7 us. The counts of a domain whose clock has
 stopped (rx without its forwarded clock) stand still, and its shadows keep
 their values at a SNAPSHOT until the clock returns.
 

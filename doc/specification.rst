@@ -856,12 +856,14 @@ The ctl domain folds the counts into the RAM in rounds:
    to the count. The last position is kept beside the count.
 #. Four cycles drain the pipeline.
 
-A round takes at most 130 ctl cycles (2.6 us), so a domain counts at most
-234 events between captures at 90 MHz, 195 at 75 MHz and 390 at 150 MHz,
-below the 255 and 511 states of the 8-bit and 9-bit registers. A domain
-whose clock has stopped does not answer. It keeps its request, is left out
-of the walk, and is walked at the start of the round after its answer comes,
-so that its next capture also follows within 2.6 us.
+A domain whose clock has stopped does not answer. It keeps its request, is
+left out of the walk, and is walked on its own before the next round once
+its answer has come. A round in which every domain answers takes at most
+1 + 8 + 109 + 4 = 122 ctl cycles, and one in which rx does not answer at
+most 1 + 16 + 104 + 4 = 125, followed by 10 cycles of rx's own walk. Two
+captures of a domain are therefore at most 135 ctl cycles (2.7 us) apart, in
+which it counts at most 243 events at 90 MHz, 203 at 75 MHz and 405 at
+150 MHz, below the 255 and 511 states of the 8-bit and 9-bit registers.
 
 A SNAPSHOT write marks the next round, which writes every count it walks
 into the shadow as well. Its captures in the four domains follow one request

@@ -145,7 +145,20 @@ module tb_stream_counters;
         return x[31:0];
     endfunction
 
-    int catch_ups = 0;
+    int catch_ups = 0, longest_wait = 0, longest_period = 0, since_capture = 0;
+
+    // every domain answers within 8 cycles, and dec is captured at least every 135
+    always @(posedge ctl_clk) begin
+        if (dut.round == dut.WAIT && dut.done_ctl == dut.request && int'(dut.wait_count) + 1 > longest_wait)
+            longest_wait = int'(dut.wait_count) + 1;
+    end
+    always @(posedge dec_clk) begin
+        since_capture++;
+        if (dut.dec_tally.capture) begin
+            if (since_capture > longest_period) longest_period = since_capture;
+            since_capture = 0;
+        end
+    end
 
     always @(posedge ctl_clk) if (dut.round == dut.REQUEST && dut.late != 0) catch_ups++;
 
@@ -240,6 +253,9 @@ module tb_stream_counters;
         take_snapshot();
         compare_all("rx counts resume with its clock");
         check("late captures walked at once", catch_ups >= 3);
+        $display("longest wait %0d ctl cycles, longest dec period %0d dec cycles", longest_wait, longest_period);
+        check("domains answer within 8 cycles", longest_wait <= 8);
+        check("dec captured at least every 243 dec cycles", longest_period <= 243);
 
         // the position table is a maximal sequence for both widths
         check("position tables", table_ok(9) && table_ok(8));
