@@ -958,8 +958,11 @@ restart (dec only)     The writer's stop request is dropped, and the
                        most 256 cycles.
 =====================  =======================================================
 
-A wait that reaches its limit goes on to the next step and sets the
-sticky time-out bit of STATUS. The writer's acknowledge is missing only
+The writers into inf and sram are in dec, and they stop through the peer
+synchronizers of the hold. The dec side of each crossing FIFO is reset with
+the hold, and the scheduler and the lanes fail their pages in flight with
+status 9. A wait that reaches its limit goes on to the next step and sets
+the sticky time-out bit of STATUS. The writer's acknowledge is missing only
 when the rx clock has stopped, and the writer cannot write then either.
 
 The controller runs one sequence at a time, so a link recovery never
