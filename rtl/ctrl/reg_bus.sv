@@ -13,7 +13,7 @@ module reg_bus
 
     input  logic        ctl_clk,
     input  logic        ctl_rst,
-    input  logic        dec_hold,
+    input  logic        dec_in_reset,
 
     // CONTROL and the reset controller
     output logic        request_dec,
@@ -93,7 +93,7 @@ module reg_bus
     logic        fifo_rd_rst, message_valid, message_take;
     logic [48:0] message;
 
-    always_ff @(posedge ctl_clk) fifo_rd_rst <= ctl_rst || dec_hold;
+    always_ff @(posedge ctl_clk) fifo_rd_rst <= ctl_rst || dec_in_reset;
 
     async_fifo #(.WIDTH(49), .DEPTH_LOG2(4)) messages (
         .wr_clk(dec_clk),

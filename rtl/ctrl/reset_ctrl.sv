@@ -23,6 +23,7 @@ module reset_ctrl #(
     output logic        inf_hold,
     output logic        tx_hold,
     output logic        rx_hold,
+    output logic        dec_in_reset,
 
     // receive writer stop and partition flush for a dec reset
     input  logic        link_stop,
@@ -246,6 +247,8 @@ module reset_ctrl #(
         end
     end
 
+    // dec_in_reset follows dec_hold for logic in ctl, since the hold itself
+    // is an asynchronous reset
     logic hold_dec, hold_inf, hold_sram, hold_rx;
 
     assign hold_dec  = hold_now && domain == DOMAIN_DEC;
@@ -260,6 +263,7 @@ module reset_ctrl #(
             inf_hold    <= 1'b1;
             tx_hold     <= 1'b1;
             rx_hold     <= 1'b1;
+            dec_in_reset <= 1'b1;
             writer_stop <= 1'b0;
             busy_rx     <= 1'b0;
             busy_dec    <= 1'b0;
@@ -271,6 +275,7 @@ module reset_ctrl #(
             inf_hold    <= phase == CORE_WAIT || hold_inf;
             tx_hold     <= phase == CORE_WAIT || phase == TX_WAIT;
             rx_hold     <= phase != RUNNING || hold_rx;
+            dec_in_reset <= phase == CORE_WAIT || hold_dec;
             writer_stop <= stop_now || link_stop;
             busy_rx     <= pending_rx || request_rx || step != IDLE && domain == DOMAIN_RX;
             busy_dec    <= pending_dec || request_dec || step != IDLE && domain == DOMAIN_DEC;

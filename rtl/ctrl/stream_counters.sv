@@ -153,7 +153,7 @@ module stream_counters #(
 
     // shadow, count and the low bits of the last position seen, per counter;
     // the ninth position bit of the nine fast counters is kept in flip-flops
-    (* no_rw_check *) logic [71:0] counters [128];
+    (* no_rw_check *) logic [71:0] count_ram [128];
 
     // fold rounds: capture, wait for the domains, walk their counters
     typedef enum logic [1:0] {
@@ -302,7 +302,7 @@ module stream_counters #(
     assign read_now = read_pending && round == WAIT && !snapshot_pending && !snapshot_round;
 
     always_ff @(posedge ctl_clk) begin
-        counter_q <= counters[read_now ? read_index : index_a];
+        counter_q <= count_ram[read_now ? read_index : index_a];
     end
 
     always_ff @(posedge ctl_clk) begin
@@ -329,7 +329,7 @@ module stream_counters #(
 
     always_ff @(posedge ctl_clk) begin
         if (fold_c) begin
-            counters[index_c] <= {snapshot_round ? total : clear_c ? 32'd0 : counter_c[63:32], total,
+            count_ram[index_c] <= {snapshot_round ? total : clear_c ? 32'd0 : counter_c[63:32], total,
                                   position_c[7:0]};
         end
     end

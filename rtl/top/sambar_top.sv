@@ -65,6 +65,7 @@ module sambar_top
         .inf_hold,
         .tx_hold,
         .rx_hold,
+        .dec_in_reset(),
         .link_stop(1'b0),
         .writer_stop(),
         .writer_stopped(1'b0),

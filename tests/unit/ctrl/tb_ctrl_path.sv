@@ -17,7 +17,7 @@ module tb_ctrl_path;
 
     logic request_dec, request_inf, request_sram, request_retrain;
     logic busy_dec, busy_inf, busy_sram, busy_rx, timed_out;
-    logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
+    logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold, dec_in_reset;
     logic writer_stop, writer_stopped, rxb_flush, rxb_flush_done;
     logic group_open, group_close, abort_valid, abort_ready;
     logic [15:0] group_id, abort_group;
@@ -59,7 +59,7 @@ module tb_ctrl_path;
         .ctl_clk, .ctl_rst(rst_resets), .tx_locked(1'b1),
         .request_sram, .request_dec, .request_inf, .request_rx(1'b0),
         .busy_sram, .busy_dec, .busy_inf, .busy_rx, .timed_out,
-        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold,
+        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold, .dec_in_reset,
         .link_stop(1'b0), .writer_stop, .writer_stopped, .rxb_flush, .rxb_flush_done,
         .group_open, .group_id, .group_rows, .group_close,
         .abort_valid, .abort_ready, .abort_group, .abort_rows
@@ -96,7 +96,7 @@ module tb_ctrl_path;
 
     reg_bus registers (
         .dec_clk, .dec_rst(rst_reg_bus_dec), .reg_valid, .reg_ready, .reg_data, .reg_first, .reg_last,
-        .ctl_clk, .ctl_rst(rst_reg_bus), .dec_hold,
+        .ctl_clk, .ctl_rst(rst_reg_bus), .dec_in_reset,
         .request_dec, .request_inf, .request_sram, .request_retrain,
         .busy_dec, .busy_inf, .busy_sram, .reset_timed_out(timed_out),
         .core_locked(1'b1), .tx_locked(1'b1), .link_up(1'b1), .train_failed(1'b0), .group_open,

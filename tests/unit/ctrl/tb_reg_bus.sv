@@ -29,7 +29,7 @@ module tb_reg_bus;
 
     reg_bus dut (
         .dec_clk, .dec_rst, .reg_valid, .reg_ready, .reg_data, .reg_first, .reg_last,
-        .ctl_clk, .ctl_rst, .dec_hold,
+        .ctl_clk, .ctl_rst, .dec_in_reset(dec_hold),
         .request_dec, .request_inf, .request_sram, .request_retrain,
         .busy_dec, .busy_inf, .busy_sram, .reset_timed_out(1'b0),
         .core_locked(1'b1), .tx_locked(1'b1), .link_up(1'b1), .train_failed(1'b0), .group_open,

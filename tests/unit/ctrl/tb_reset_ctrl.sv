@@ -25,7 +25,7 @@ module tb_reset_ctrl;
         .ctl_clk, .ctl_rst, .tx_locked,
         .request_sram, .request_dec, .request_inf, .request_rx,
         .busy_sram, .busy_dec, .busy_inf, .busy_rx, .timed_out,
-        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold,
+        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold, .dec_in_reset(),
         .link_stop, .writer_stop, .writer_stopped, .rxb_flush, .rxb_flush_done,
         .group_open, .group_id, .group_rows, .group_close,
         .abort_valid, .abort_ready, .abort_group, .abort_rows

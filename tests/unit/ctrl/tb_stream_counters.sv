@@ -226,7 +226,7 @@ module tb_stream_counters;
         repeat (400) @(posedge ctl_clk);
         wait (dut.round == dut.WAIT);
         offset = 64'hFFFF_FFF0 - (reference[30] & 64'hFFFF_FFFF);
-        dut.counters[30][39:8] = dut.counters[30][39:8] + offset[31:0];
+        dut.count_ram[30][39:8] = dut.count_ram[30][39:8] + offset[31:0];
         reference[30] += offset;
         traffic = 1'b1;
         repeat (3000) @(posedge ctl_clk);
