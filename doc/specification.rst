@@ -871,9 +871,9 @@ toggle, so they lie within 3 ctl cycles of one another, and counter reads
 wait until that round has ended. Reads use the RAM's read port while ctl
 waits for the domains, so a read waits at most one round.
 
-The counters take 1,340 logic cells, 2,113 flip-flops and 3 block RAMs out
+The counters take 1,329 logic cells, 2,113 flip-flops and 3 block RAMs out
 of context (two for the counts and shadows, one for the position table), and
-the register bus 316 logic cells, 1,656 in all. The shift registers take
+the register bus 316 logic cells, 1,645 in all. The shift registers take
 about 165 cells. Most of the rest is the multiplexer over the 109 held
 states (a multiplexer of 64 inputs of 8 bits alone takes 441 cells).
 

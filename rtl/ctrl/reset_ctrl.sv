@@ -216,7 +216,8 @@ module reset_ctrl #(
                     count <= count - 1'b1;
                     if (count_done) begin
                         stop_now <= 1'b0;
-                        step     <= domain == DOMAIN_DEC ? UNSTOP : IDLE;
+                        if (domain == DOMAIN_DEC) step <= UNSTOP;
+                        else                      step <= IDLE;
                     end
                 end
 

@@ -94,8 +94,23 @@ module stream_counters #(
         end
     end
 
-    localparam logic [3:0][6:0] FIRST_SLOT = {7'd105, 7'd29, 7'd5, 7'd0};
-    localparam logic [3:0][6:0] LAST_SLOT  = {7'd108, 7'd104, 7'd28, 7'd4};
+    function automatic logic [6:0] first_slot(logic [1:0] domain);
+        case (domain)
+            2'd0:    return 7'd0;
+            2'd1:    return 7'd5;
+            2'd2:    return 7'd29;
+            default: return 7'd105;
+        endcase
+    endfunction
+
+    function automatic logic [6:0] last_slot(logic [1:0] domain);
+        case (domain)
+            2'd0:    return 7'd4;
+            2'd1:    return 7'd28;
+            2'd2:    return 7'd104;
+            default: return 7'd108;
+        endcase
+    endfunction
 
     function automatic logic [1:0] domain_of(logic [6:0] slot);
         if (slot < 7'd5)        return 2'd0;
@@ -116,27 +131,6 @@ module stream_counters #(
         if ((mask >> from) == 4'd0) next_domain = 3'd4;
     endfunction
 
-    // sequence position of every state, fast widths at {1, state} and slow
-    // ones at {0, state}
-    typedef logic [FAST_WIDTH-1:0] position_table_t [2**(FAST_WIDTH+1)];
-
-    function automatic position_table_t positions();
-        position_table_t table_out;
-        logic [FAST_WIDTH-1:0] state;
-        for (int i = 0; i < 2**(FAST_WIDTH+1); i++) table_out[i] = '0;
-        state = '0;
-        for (int k = 0; k < 2**FAST_WIDTH - 1; k++) begin
-            table_out[{1'b1, state}] = FAST_WIDTH'(k);
-            state = {state[FAST_WIDTH-2:0], ~^(state & tally_taps(FAST_WIDTH))};
-        end
-        state = '0;
-        for (int k = 0; k < 2**SLOW_WIDTH - 1; k++) begin
-            table_out[{1'b0, state}] = FAST_WIDTH'(k);
-            state = FAST_WIDTH'({state[SLOW_WIDTH-2:0], ~^(state[SLOW_WIDTH-1:0] & SLOW_WIDTH'(tally_taps(SLOW_WIDTH)))});
-        end
-        return table_out;
-    endfunction
-
     function automatic logic [FAST_WIDTH-1:0] tally_taps(int width);
         case (width)
             8:       return FAST_WIDTH'(8'b1011_1000);
@@ -146,10 +140,24 @@ module stream_counters #(
         endcase
     endfunction
 
-    localparam position_table_t POSITIONS = positions();
-
+    // sequence position of every state, fast widths at {1, state} and slow
+    // ones at {0, state}
     logic [FAST_WIDTH-1:0] position_rom [2**(FAST_WIDTH+1)];
-    initial position_rom = POSITIONS;
+
+    initial begin
+        logic [FAST_WIDTH-1:0] state;
+        for (int i = 0; i < 2**(FAST_WIDTH+1); i++) position_rom[i] = '0;
+        state = '0;
+        for (int k = 0; k < 2**FAST_WIDTH - 1; k++) begin
+            position_rom[{1'b1, state}] = FAST_WIDTH'(k);
+            state = {state[FAST_WIDTH-2:0], ~^(state & tally_taps(FAST_WIDTH))};
+        end
+        state = '0;
+        for (int k = 0; k < 2**SLOW_WIDTH - 1; k++) begin
+            position_rom[{1'b0, state}] = FAST_WIDTH'(k);
+            state = FAST_WIDTH'({state[SLOW_WIDTH-2:0], ~^(state[SLOW_WIDTH-1:0] & SLOW_WIDTH'(tally_taps(SLOW_WIDTH)))});
+        end
+    end
 
     // shadow, count and the low bits of the last position seen, per counter;
     // the ninth position bit of the nine fast counters is kept in flip-flops
@@ -199,7 +207,7 @@ module stream_counters #(
                 REQUEST: begin
                     if (late != 4'd0) begin
                         walk_mask  <= late;
-                        walk_index <= FIRST_SLOT[first_domain[1:0]];
+                        walk_index <= first_slot(first_domain[1:0]);
                         round      <= WALK;
                     end else begin
                         for (int d = 0; d < 4; d++) begin
@@ -219,16 +227,20 @@ module stream_counters #(
                     wait_count <= wait_count + 1'b1;
                     if (done_ctl == request || wait_count == 5'(ACK_LIMIT - 1)) begin
                         walk_mask  <= late;
-                        walk_index <= FIRST_SLOT[first_domain[1:0]];
-                        round      <= late == 4'd0 ? REQUEST : WALK;
-                        if (late == 4'd0) snapshot_round <= 1'b0;
+                        walk_index <= first_slot(first_domain[1:0]);
+                        if (late == 4'd0) begin
+                            snapshot_round <= 1'b0;
+                            round          <= REQUEST;
+                        end else begin
+                            round <= WALK;
+                        end
                     end
                 end
 
                 WALK: begin
                     walk_index <= walk_index + 1'b1;
-                    if (walk_index == LAST_SLOT[walk_domain]) begin
-                        walk_index <= FIRST_SLOT[following_domain[1:0]];
+                    if (walk_index == last_slot(walk_domain)) begin
+                        walk_index <= first_slot(following_domain[1:0]);
                         if (following_domain[2]) begin
                             drain_count <= '0;
                             round       <= DRAIN;

@@ -20,6 +20,28 @@ BENCHES = [
                       "rtl/ctrl/stream_tally.sv", "rtl/ctrl/stream_counters.sv"]),
 ]
 
+# also run under Icarus Verilog, where an unknown control value shows
+FOUR_STATE = ["tb_reset_copy", "tb_reset_ctrl", "tb_reg_bus", "tb_ctrl_path"]
+
+
+def run_icarus(root, build, top, sources):
+    """The same testbench under Icarus Verilog, four-state, with its checks renamed."""
+    binary = build / (top + ".vvp")
+    command = ["iverilog", "-g2012", "-o", str(binary), "-s", top]
+    command += [str(root / s) for s in COMMON + sources] + [str(HERE / (top + ".sv"))]
+    compiled = subprocess.run(command, capture_output=True, text=True)
+    if compiled.returncode != 0:
+        return [f"FAIL {top}_icarus_build: " + (compiled.stdout + compiled.stderr)[-2000:]]
+    try:
+        ran = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True, timeout=600)
+    except subprocess.TimeoutExpired:
+        return [f"FAIL {top}_icarus_run: timed out"]
+    lines = [line.strip().replace(" ", " icarus: ", 1) for line in ran.stdout.splitlines()
+             if line.startswith(("pass ", "FAIL "))]
+    if ran.returncode != 0 or "done" not in ran.stdout.split():
+        lines.append(f"FAIL {top}_icarus_run: exit {ran.returncode}, " + (ran.stdout + ran.stderr)[-1500:])
+    return lines
+
 
 def run_bench(root, build, top, sources, seed):
     """Build and run one testbench; its own pass and FAIL lines are the results."""
@@ -57,7 +79,10 @@ def main():
     for top, sources in BENCHES:
         if args.bench and top not in args.bench:
             continue
-        for line in run_bench(root, build, top, sources, args.seed):
+        lines = run_bench(root, build, top, sources, args.seed)
+        if top in FOUR_STATE:
+            lines += run_icarus(root, build, top, sources)
+        for line in lines:
             print(line)
             if line.startswith("pass "):
                 passed += 1

@@ -151,9 +151,11 @@ module tb_ctrl_path;
 
     task automatic read(logic [15:0] address, output logic [31:0] value);
         int n = replies.size();
+        logic [47:0] reply;
         message(OP_REG_READ, address, 32'd0);
         while (replies.size() == n) @(posedge ctl_clk);
-        value = replies[n][31:0];
+        reply = replies[n];
+        value = reply[31:0];
     endtask
 
     int dec_copies = 0, inf_copies = 0, sram_copies = 0, rx_copies = 0;
@@ -161,6 +163,21 @@ module tb_ctrl_path;
     always @(posedge inf_clk)  inf_copies  += int'(rst_inf);
     always @(posedge sram_clk) sram_copies += int'(rst_sram);
     always @(posedge rx_clk)   rx_copies   += int'(rst_rx);
+
+    // four-state run: no control output is unknown once the card reset has ended
+    int unknown = 0;
+
+    always @(posedge ctl_clk) begin
+        if (!card_reset && !rst_ctl) begin
+            if ($isunknown({sram_hold, dec_hold, inf_hold, tx_hold, rx_hold, dec_in_reset, writer_stop, rxb_flush,
+                            busy_dec, busy_inf, busy_sram, timed_out, group_open, abort_valid, request_dec,
+                            request_inf, request_sram, request_retrain, ctl_frame_valid, snapshot,
+                            counter_request, counter_answer}))
+                unknown++;
+        end
+    end
+
+    always @(posedge dec_clk) if (!rst_reg_bus_dec && $isunknown(reg_ready)) unknown++;
 
     logic [31:0] value;
     int          d0, i0, s0, r0;
@@ -227,6 +244,7 @@ module tb_ctrl_path;
         check("HANDSHAKE(7) after SNAPSHOT", value == 50);
         read(16'h0100 + 16'(4 * 8), value);
         check("idle stream reads 0", value == 0);
+        check("no unknown control output after reset", unknown == 0);
 
         $display("done");
         $finish;

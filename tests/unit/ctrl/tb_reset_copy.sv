@@ -20,6 +20,7 @@ module tb_reset_copy;
     int edges, root_edge, copy_edge;
 
     initial begin
+        #1;
         check("copies power up set", copies === 4'hF);
         repeat (5) @(posedge clk);
 

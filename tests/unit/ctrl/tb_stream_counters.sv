@@ -166,7 +166,7 @@ module tb_stream_counters;
         logic [511:0] seen = '0;
         int top = width == 9 ? 512 : 0;
         for (int state = 0; state < (1 << width) - 1; state++) begin
-            int p = int'(dut.POSITIONS[top + state]);
+            int p = int'(dut.position_rom[top + state]);
             if (p >= (1 << width) - 1 || seen[p]) return 1'b0;
             seen[p] = 1'b1;
         end
