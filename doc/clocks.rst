@@ -105,6 +105,10 @@ partition flush request                     ctl, dec    1      cdc_sync
 partition flush done                        dec, ctl    1      cdc_sync
 scan start and status frame toggles         dec, ctl    2      cdc_sync
 scan row group, row count, status word      dec, ctl    80     held, toggle
+register messages                           dec, ctl    49     async FIFO
+stream counter capture toggles              ctl, each   2 x 4  cdc_sync
+stream counter held states                  each, ctl   881    held, toggle
+PLL locks and training failed, for STATUS   any, ctl    3      cdc_sync
 ==========================================  ==========  =====  =================
 
 A held bus is written, then held unchanged while a toggle crosses and its
