@@ -117,7 +117,10 @@ destination period. The scan tracker's fields are held without an
 acknowledgement. The next scan can start only after the scheduler has read
 another scan command, 15 receive buffer rows or at least 17 dec cycles
 (9 ctl cycles), while ctl captures the fields within 3 ctl cycles of the
-toggle. A status word is held until the next row group ends. The check
+toggle. A status word is held until the next row group ends. The stream
+counters' held states in rx, inf, dec and tx change only at a capture,
+which follows ctl's request toggle, and ctl reads them after the returned
+toggle has crossed back and until it sends the next request. The check
 applies the tighter Gray bound to every multi-bit crossing, held buses
 included. The status
 pins are driven from several domains and are not synchronized, because the
