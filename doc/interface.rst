@@ -116,6 +116,7 @@ receive partition or in the register bus, is lost. The host therefore waits
 17 us, the longest that a dec reset can take (805 ctl cycles when every
 wait reaches its limit, about 2 us otherwise), before it sends the next
 message, and can then read CONTROL to see that the reset has ended.
+
 Counters count modulo 2\ :sup:`32` from the card reset, and a reset of a
 single domain does not clear them. Reads return the shadow copies made by
 the last SNAPSHOT write. The counts in the shadows are taken in every
