@@ -170,3 +170,5 @@ Requests that meet
      - The row group's status frame is sent after the reply in progress and before the next message runs.
    * - VC 0 messages follow a CONTROL write that resets dec
      - They are lost, whether still in the receive partition or already in the register bus.
+   * - A scan command has been read but its row group has not started when dec is reset
+     - The command is lost and no status frame is sent for it. Only the row group that had started gets the status frame of the dec reset.
