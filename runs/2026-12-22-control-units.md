@@ -54,7 +54,7 @@ held states is therefore the larger part of the counters in either form.
 Every other clock of these units passes above 200 MHz. The register bus and
 counters take 1,645 cells of their 1,800, and the reset controller and scan
 tracker 228 of 500. The crossing check, run on a placed wrapper of the
-counters and the scan tracker, classifies every held bus; the longest net is
+counters and the scan tracker, classifies every held bus. The longest net is
 6.49 ns from dec (10.6 ns allowed with the real clocks) and 4.06 ns from tx
 (6.17 ns allowed).
 
