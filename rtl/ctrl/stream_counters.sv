@@ -45,7 +45,7 @@ module stream_counters #(
     localparam int COUNTERS = 109;
     localparam int DROPS    = 108;
 
-    // counter k of stream s is 4s + k; the drop count follows the streams
+    // counter k of stream s is 4s + k, and the drop count follows the streams
     logic [3:0]                        request, done, done_ctl;
     logic [4:0][FAST_WIDTH-1:0]        rx_held;
     logic [23:0][SLOW_WIDTH-1:0]       inf_held;

@@ -53,9 +53,6 @@ module stream_tally #(
         end
 
         assign counted[COUNTERS-1:4*STREAMS] = event_q;
-    end else begin : no_extra
-        logic unused;
-        assign unused = event_pulse[0];
     end
 
     // capture on each request toggle
