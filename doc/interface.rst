@@ -120,14 +120,15 @@ sends no data frame after a CONTROL write that resets dec until the status
 frame of the reset row group has arrived. It withdraws the frames of that row
 group that it has not sent, and they take no sequence number, because a gap
 in a VC's sequence numbers would fail the next row group on that VC.
+
 Counters count modulo 2\ :sup:`32` from the card reset, and a reset of a
 single domain does not clear them. Reads return the shadow copies made by
 the last SNAPSHOT write. The counts in the shadows are taken in every
 stream's own clock domain within 3 ctl cycles of one another, at most
-2.6 us after the write, and a counter read that follows a SNAPSHOT write
+2.7 us after the write, and a counter read that follows a SNAPSHOT write
 waits until the new shadows are complete. CRC_ERRORS is not a shadow. It
 counts every frame that the receive link dropped for its CRC or its header,
-and lags the link by at most 2.6 us. The counts of a domain whose clock has
+and lags the link by at most 2.7 us. The counts of a domain whose clock has
 stopped (rx without its forwarded clock) stand still, and its shadows keep
 their values at a SNAPSHOT until the clock returns.
 
@@ -173,3 +174,5 @@ Requests that meet
      - The row group's status frame is sent after the reply in progress and before the next message runs.
    * - VC 0 messages follow a CONTROL write that resets dec
      - They are lost, whether still in the receive partition or already in the register bus.
+   * - A scan command has been read but its row group has not started when dec is reset
+     - The command is lost and no status frame is sent for it. Only the row group that had started gets the status frame of the dec reset.

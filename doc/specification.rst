@@ -988,19 +988,22 @@ and tx and 8 bits in inf and dec. The stream wires are registered first.
 The ctl domain folds the counts into the RAM in rounds:
 
 #. A request toggle goes to every domain. Each domain copies its shift
-   registers into held registers and restarts them, taking that cycle's
-   event into the new count, and returns the toggle.
+   registers into held registers and returns the toggle.
 #. ctl waits for the domains, at most 16 cycles.
-#. ctl walks the held states, one a cycle, looks up each state's position in
-   the sequence from zero (a table in block RAM) and adds it to the count.
-#. Three cycles drain the pipeline.
+#. ctl walks the held states, one a cycle. It looks up each state's position
+   in the sequence from zero (a table in block RAM), takes the distance from
+   the position it saw at the previous walk, modulo 511 or 255, and adds it
+   to the count. The last position is kept beside the count.
+#. Four cycles drain the pipeline.
 
-A round takes at most 130 ctl cycles (2.6 us), so a domain counts at most
-234 events between captures at 90 MHz, 195 at 75 MHz and 390 at 150 MHz,
-inside the 255 and 511 states of the 8-bit and 9-bit registers. A domain
-whose clock has stopped does not answer. It keeps its request, is left out
-of the walk, and is walked at the start of the round after its answer comes,
-so that its next capture also follows within 2.6 us.
+A domain whose clock has stopped does not answer. It keeps its request, is
+left out of the walk, and is walked on its own before the next round once
+its answer has come. A round in which every domain answers takes at most
+1 + 8 + 109 + 4 = 122 ctl cycles, and one in which rx does not answer at
+most 1 + 16 + 104 + 4 = 125, followed by 10 cycles of rx's own walk. Two
+captures of a domain are therefore at most 135 ctl cycles (2.7 us) apart, in
+which it counts at most 243 events at 90 MHz, 203 at 75 MHz and 405 at
+150 MHz, below the 255 and 511 states of the 8-bit and 9-bit registers.
 
 A SNAPSHOT write marks the next round, which writes every count it walks
 into the shadow as well. Its captures in the four domains follow one request
@@ -1008,11 +1011,11 @@ toggle, so they lie within 3 ctl cycles of one another, and counter reads
 wait until that round has ended. Reads use the RAM's read port while ctl
 waits for the domains, so a read waits at most one round.
 
-The counters take 1,479 logic cells, 2,002 flip-flops and 3 block RAMs out
+The counters take 1,329 logic cells, 2,113 flip-flops and 3 block RAMs out
 of context (two for the counts and shadows, one for the position table), and
-the register bus 316 logic cells, 1,795 in all. A multiplexer of 64 inputs
-of 8 bits alone takes 441 cells, so the multiplexer over the 109 held
-states is about half of the counters' cells.
+the register bus 316 logic cells, 1,645 in all. The shift registers take
+about 165 cells. Most of the rest is the multiplexer over the 109 held
+states (a multiplexer of 64 inputs of 8 bits alone takes 441 cells).
 
 Resets
 ------
@@ -1095,8 +1098,11 @@ restart (dec only)     The writer's stop request is dropped, and the
                        most 256 cycles.
 =====================  =======================================================
 
-A wait that reaches its limit goes on to the next step and sets the
-sticky time-out bit of STATUS. The writer's acknowledge is missing only
+The writers into inf and sram are in dec, and they stop through the peer
+synchronizers of the hold. The dec side of each crossing FIFO is reset with
+the hold, and the scheduler and the lanes fail their pages in flight with
+status 9. A wait that reaches its limit goes on to the next step and sets
+the sticky time-out bit of STATUS. The writer's acknowledge is missing only
 when the rx clock has stopped, and the writer cannot write then either.
 
 The controller runs one sequence at a time, so a link recovery never

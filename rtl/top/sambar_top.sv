@@ -55,6 +55,7 @@ module sambar_top
     reset_copy copy_resets (.clk(clk_ctl), .rst_in(rst_ctl), .rst(rst_resets));
 
     logic request_sram, request_dec, request_inf, busy_sram, busy_dec, busy_inf, reset_timed_out;
+    logic dec_in_reset_ctl;
     logic writer_stop_ctl, writer_stop_rx, writer_stopped_rx;
     logic rxb_flush_ctl, rxb_flush_dec, rxb_flush_done_dec;
     logic group_open, group_close, abort_valid, abort_ready;
@@ -79,6 +80,7 @@ module sambar_top
         .inf_hold,
         .tx_hold,
         .rx_hold,
+        .dec_in_reset(dec_in_reset_ctl),
         .link_stop(link_writer_stop),
         .writer_stop(writer_stop_ctl),
         .writer_stopped(writer_stopped_rx),
@@ -535,7 +537,7 @@ module sambar_top
         .reg_last,
         .ctl_clk(clk_ctl),
         .ctl_rst(rst_reg_bus),
-        .dec_hold,
+        .dec_in_reset(dec_in_reset_ctl),
         .request_dec,
         .request_inf,
         .request_sram,

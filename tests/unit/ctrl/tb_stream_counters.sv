@@ -145,7 +145,27 @@ module tb_stream_counters;
         return x[31:0];
     endfunction
 
-    int catch_ups = 0;
+    localparam int ACK_WAIT = 16;
+
+    int catch_ups = 0, longest_wait = 0, longest_period = 0, since_capture = 0;
+
+    // every domain answers within 8 cycles, and dec is captured at least every 135
+    // a wait that the rx clock's return ends is not a running domain's answer
+    int rx_running_for = 0;
+
+    always @(posedge ctl_clk) begin
+        rx_running_for = rx_running ? rx_running_for + 1 : 0;
+        if (dut.round == dut.WAIT && dut.done_ctl == dut.request && rx_running_for > 2 * ACK_WAIT &&
+            int'(dut.wait_count) + 1 > longest_wait)
+            longest_wait = int'(dut.wait_count) + 1;
+    end
+    always @(posedge dec_clk) begin
+        since_capture++;
+        if (dut.dec_tally.capture) begin
+            if (since_capture > longest_period) longest_period = since_capture;
+            since_capture = 0;
+        end
+    end
 
     always @(posedge ctl_clk) if (dut.round == dut.REQUEST && dut.late != 0) catch_ups++;
 
@@ -153,7 +173,7 @@ module tb_stream_counters;
         logic [511:0] seen = '0;
         int top = width == 9 ? 512 : 0;
         for (int state = 0; state < (1 << width) - 1; state++) begin
-            int p = int'(dut.POSITIONS[top + state]);
+            int p = int'(dut.position_rom[top + state]);
             if (p >= (1 << width) - 1 || seen[p]) return 1'b0;
             seen[p] = 1'b1;
         end
@@ -213,7 +233,7 @@ module tb_stream_counters;
         repeat (400) @(posedge ctl_clk);
         wait (dut.round == dut.WAIT);
         offset = 64'hFFFF_FFF0 - (reference[30] & 64'hFFFF_FFFF);
-        dut.counters[30][31:0] = dut.counters[30][31:0] + offset[31:0];
+        dut.count_ram[30][39:8] = dut.count_ram[30][39:8] + offset[31:0];
         reference[30] += offset;
         traffic = 1'b1;
         repeat (3000) @(posedge ctl_clk);
@@ -240,6 +260,9 @@ module tb_stream_counters;
         take_snapshot();
         compare_all("rx counts resume with its clock");
         check("late captures walked at once", catch_ups >= 3);
+        $display("longest wait %0d ctl cycles, longest dec period %0d dec cycles", longest_wait, longest_period);
+        check("domains answer within 8 cycles", longest_wait <= 8);
+        check("dec captured at least every 243 dec cycles", longest_period <= 243);
 
         // the position table is a maximal sequence for both widths
         check("position tables", table_ok(9) && table_ok(8));
