@@ -627,8 +627,9 @@ The receive link carries no replay. Every data frame that the bridge sends
 holds one credit of its VC until the engine returns it in the cumulative freed
 count, whether the frame was stored, lost, dropped or flushed. Sequence
 numbers, freed counts and the bridge's credits are never restarted, not even
-by a link recovery or a dec reset. The rules below were checked with the
-Murphi models in ``formal/murphi`` before the RTL was written.
+by a link recovery or a dec reset. The rules below are checked with the
+Murphi models in ``formal/murphi``, whose limits are listed at the end of
+this section.
 
 Receive counters
 ~~~~~~~~~~~~~~~~
@@ -642,21 +643,24 @@ Counter             Domain  Meaning
 ==================  ======  ==================================================
 expected            rx      next sequence number accepted, 8 bits
 write count         rx      slots committed, gap markers included
-gap count           rx      credits freed without a slot, 12 bits
-gap pending         rx      credits of a gap not yet in the gap count
+gap count           rx      credits freed without a slot
 read count          dec     slots released, gap markers included
-freed count         tx      read count plus gap count, modulo 4096
+freed count         rx      synchronized read count plus gap count, modulo
+                            4096, held for tx
 ==================  ======  ==================================================
 
-The write, read and gap counts cross their domains as Gray code, so each of
-them moves by at most one per cycle of its own clock. The write and read
-counts are free-running counters of a power-of-two modulus of at least twice
-the partition's slots, and the slot index is kept beside them, because a
-ring of 6 slots does not wrap a Gray code. The tx domain adds the two
-synchronized counts, so the freed count never needs a crossing of its own.
-Every accepted sequence number is then in a slot or freed::
+The write and read counts cross their domains as Gray code, so each of them
+moves by at most one per cycle of its own clock. They are free-running
+counters of a power-of-two modulus of at least twice the partition's slots,
+and the slot index is kept beside them, because a ring of 6 slots does not
+wrap a Gray code. The gap count never crosses. The rx domain adds it to the
+synchronized read count, and the sum crosses to tx as a held value with a
+toggle handshake, a new copy each time tx has taken the last one. tx
+therefore sees the freed counts only while the rx clock runs, and they stand
+still during a link outage. Every accepted sequence number is in a slot or
+freed::
 
-    expected = write count + gap count + gap pending
+    expected = write count + gap count
 
 Writer
 ~~~~~~
@@ -673,11 +677,10 @@ Event                           Action
 ==============================  =============================================
 data frame, ``N`` = 0           commit the frame, ``expected`` + 1
 data frame, ``N`` > 0           commit a gap marker, ``expected`` + ``N``,
-                                gap pending + ``N`` - 1, then on the next rx
+                                gap count + ``N`` - 1, then on the next rx
                                 cycle commit the frame, ``expected`` + 1
 idle frame, ``N`` > 0 on a VC   commit a gap marker, ``expected`` + ``N``,
-                                gap pending + ``N`` - 1
-gap pending above 0             gap count + 1, gap pending - 1, every cycle
+                                gap count + ``N`` - 1
 frame dropped                   nothing, it returns later as a gap
 ==============================  =============================================
 
@@ -691,16 +694,15 @@ reading. An idle frame's gap that finds no free slot in this view is left
 for the next idle frame.
 
 The marker and its frame are committed on consecutive cycles so that the
-write count moves by one a cycle. ``expected`` counts the frame only at its
-own commit, so an rx reset between the two commits leaves the frame to be
-found as a gap of its own. Frames that arrive while the writer is stopped
+write count moves by one a cycle. Frames that arrive while the writer is stopped
 are not accepted either. They are returned through a gap marker once the
 writer restarts, so that the scheduler learns of them. Freeing them at once
 without a marker would let a lost descriptor go unseen.
 
-After an rx reset the writer takes no frame for at least two rx cycles,
-because the read count synchronizer restarts at zero. Training covers this.
-The writer acknowledges a stop request once no frame is half committed (no
+An rx reset restarts the framer and training only. The frame being received
+is lost, and the writer, its synchronizers, its stop request and the freed
+counts keep running, so a frame waiting behind its marker is still
+committed. The writer acknowledges a stop request once no frame is half committed (no
 header in progress and no frame waiting behind its marker), and holds the
 acknowledge until the request drops.
 
@@ -708,10 +710,12 @@ Reader and flush
 ~~~~~~~~~~~~~~~~
 
 The reader releases at most one slot a dec cycle, gap markers included, and
-every release adds one to the read count. A flush walks the read count up to
-the synchronized write count in the same way, one slot a cycle, so that every
-flushed frame is counted as freed and the Gray code stays valid. The read and
-write counts and their synchronizers are outside the dec reset.
+every release adds one to the read count. A flush walks the read count of
+every VC up to its synchronized write count at once, one slot per VC a dec
+cycle, so that every flushed frame is counted as freed and each Gray code
+stays valid. The VCs share no count. The read and write counts and their
+synchronizers are outside the dec reset (``link_rx`` takes the card reset
+synchronized into dec).
 
 The ctl domain runs one reset sequence at a time. A dec reset runs as
 follows:
@@ -723,10 +727,10 @@ follows:
 #. ctl waits until both acknowledges are low before the next sequence.
 
 A link recovery waits for a running dec reset to end and the other way
-round, because an rx reset in the middle of a flush clears the writer's
-stop. The return to zero is needed because a second dec reset would
-otherwise take the late acknowledge of the first and flush while the writer
-is still running.
+round, because both use the writer's one stop request and its acknowledge.
+The return to zero is needed because a second dec reset would otherwise take
+the late acknowledge of the first and flush while the writer is still
+running.
 
 Training and link up
 ~~~~~~~~~~~~~~~~~~~~
@@ -737,8 +741,11 @@ Event                               Action
 engine link down                    rx reset, training requests sent until the
                                     pattern is seen, every frame received in
                                     reset or in training is lost
-engine sees the pattern, training   link up sent until a good frame arrives
-engine sees the pattern, up         link up sent again
+engine sees the pattern, training   link up sent when training completes and
+                                    every 1,024 tx cycles until a good frame
+                                    arrives
+engine sees the pattern, up         eight pattern words in a row, link up sent
+                                    again until a good frame arrives
 bridge takes a training request     pattern sent, repeats ignored
 bridge takes link up                frames resume, repeats ignored
 ==================================  ==========================================
@@ -824,15 +831,24 @@ Limits of the check
 
 The models run at two slots per VC, pages of two frames, two pages a chunk
 and counts modulo 4. The messages model has two VCs of one column, and the
-credit model has one VC. They leave out VC 0 and its scan commands, several
-columns, a corrupted VC field and the synchronizers of the ctl handshake.
-The host is assumed to keep at most one row group ahead of the scheduler on
-a column.
+credit model has one VC, so it checks the flush walk of each VC alone. They
+leave out VC 0 and its scan commands, several columns, a corrupted VC field
+and the synchronizers of the ctl handshake. The host is assumed to keep at
+most one row group ahead of the scheduler on a column.
 
-At these sizes a gap frees at most one credit at once, so the stepping of
-gap credits is a rule that the models build in without showing it needed. A
-marker can also cover the descriptors of only one row group. With 6 slots
-and short pages one marker can cover two, and the second row group is then
+The credit model takes the freed count's toggle handshake as one flag. rx
+makes a new copy once tx has taken the last one, and tx takes it at any
+later step, which covers every delay of the handshake. A copy torn by the
+crossing is left out, because the held value does not change while tx
+samples it (clock and reset plan). The messages model gives the bridge the
+engine's current count at any moment, which covers the older copies that
+the held count delivers and its standstill during an outage. In the credit
+model a link recovery loses the frame being received and restarts training
+while the writer keeps running, as in the RTL.
+
+At these sizes a gap frees at most one credit ahead of its marker. A marker
+can also cover the descriptors of only one row group. With 6 slots and
+short pages one marker can cover two, and the second row group is then
 failed only when a later frame of its VC or a page index check reveals the
 loss. After a pending loss the chunk abort can also fail the next row group
 when its scan command is already read and its descriptor has not yet
@@ -842,14 +858,9 @@ received whole.
 Implementation status
 ~~~~~~~~~~~~~~~~~~~~~
 
-The receive link follows the writer, reader and flush rules above, with two
-differences. The freed counts are summed in the rx domain and passed to tx as
-a held value with a toggle handshake instead of two Gray counts added in tx.
-The values are the same, but tx sees releases only while the rx clock runs,
-so the freed counts stand still during a link outage. A flush releases one
-slot per VC per cycle on all VCs at once rather than one slot a cycle in
-all. The models have not been rerun for either difference. The ctl stop and
-flush sequence, the link supervisor and link recovery are not built yet.
+The receive and transmit links and the link supervisor follow the rules
+above. The ctl stop and flush sequence of a dec reset belongs to the reset
+controller and is not built yet, so a dec reset alone does not run yet.
 
 
 SRAM

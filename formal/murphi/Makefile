@@ -25,9 +25,12 @@ planted:
 	    link_messages.m > $(BUILD)/planted_messages.m
 	sed '/commit_marker(f.seq);/,/commit_pending := true;/s/expected := f.seq;/expected := plus(f.seq, 1);/' \
 	    link_credits.m > $(BUILD)/planted_credits.m
+	sed 's/gap_count := plus(gap_count, header_gap - 1);/gap_count := plus(gap_count, header_gap);/' \
+	    link_credits.m > $(BUILD)/planted_gap.m
 	! cmp -s link_messages.m $(BUILD)/planted_messages.m
 	! cmp -s link_credits.m $(BUILD)/planted_credits.m
-	for name in planted_messages planted_credits; do \
+	! cmp -s link_credits.m $(BUILD)/planted_gap.m
+	for name in planted_messages planted_credits planted_gap; do \
 	    rumur --threads $(THREADS) $(BUILD)/$$name.m --output $(BUILD)/$$name.c || exit 1; \
 	    cc $(CFLAGS) $(BUILD)/$$name.c -o $(BUILD)/$$name -lpthread || exit 1; \
 	    timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log; \

@@ -6,7 +6,6 @@ const
 
 type
   count_t: 0..MODULUS-1;
-  used_t: 0..SLOTS;
   slot_index_t: 0..SLOTS-1;
 
   kind_t: enum { DATA, IDLE };
@@ -47,7 +46,6 @@ var
   expected: count_t;
   write_count: count_t;
   gap_count: count_t;
-  gap_pending: used_t;
 
   -- rx: read count synchronizer
   read_sync: array [0..1] of count_t;
@@ -59,9 +57,11 @@ var
   flush_done: boolean;
   reader_next: count_t;
 
-  -- tx
-  tx_read_sync: array [0..1] of count_t;
-  tx_gap_sync: array [0..1] of count_t;
+  -- freed count, summed in rx and held until tx has taken it; the toggle
+  -- handshake is one flag, because the clock rules already cover every delay
+  hold: count_t;
+  offered: boolean;
+  tx_count: count_t;
 
   -- ctl
   ctl_state: ctl_state_t;
@@ -83,7 +83,7 @@ end;
 
 function tx_freed(): count_t;
 begin
-  return plus(tx_read_sync[1], tx_gap_sync[1]);
+  return tx_count;
 end;
 
 procedure link_pop();
@@ -143,7 +143,6 @@ begin
   expected := 0;
   write_count := 0;
   gap_count := 0;
-  gap_pending := 0;
   read_sync[0] := 0;
   read_sync[1] := 0;
   read_count := 0;
@@ -153,10 +152,9 @@ begin
   flush_sync[1] := false;
   flush_done := false;
   reader_next := 0;
-  tx_read_sync[0] := 0;
-  tx_read_sync[1] := 0;
-  tx_gap_sync[0] := 0;
-  tx_gap_sync[1] := 0;
+  hold := 0;
+  offered := false;
+  tx_count := 0;
   ctl_state := CTL_RUN;
   undefine ring;
   for i: slot_index_t do
@@ -214,7 +212,7 @@ ruleset seq: count_t do
   end;
 end;
 
--- rx clock edge: frame commit, trailer, header, gap credits, synchronizers
+-- rx clock edge: frame commit, trailer, header, freed count, synchronizers
 
 rule "rx clock edge"
   true
@@ -224,10 +222,8 @@ var
   f: frame_t;
   n: count_t;
   written: 0..2;
-  start_gap: count_t;
 begin
   written := 0;
-  start_gap := gap_count;
 
   -- frame commit, one cycle after its marker
   if commit_pending then
@@ -246,7 +242,7 @@ begin
     if f.good & !header_drop then
       if header_gap > 0 then
         written := written + 1;
-        gap_pending := gap_pending + header_gap - 1;
+        gap_count := plus(gap_count, header_gap - 1);
         if f.kind = DATA then
           commit_marker(f.seq);
           expected := f.seq;
@@ -305,10 +301,11 @@ begin
     end;
   end;
 
-  -- gap credits, one a cycle
-  if gap_pending > 0 then
-    gap_count := plus(gap_count, 1);
-    gap_pending := gap_pending - 1;
+  -- the freed count is the synchronized read count plus the gap credits,
+  -- copied into the held value whenever the last copy has been taken
+  if !offered then
+    hold := plus(read_sync[1], gap_count);
+    offered := true;
   end;
 
   -- stop from ctl, acknowledged once no frame is half committed
@@ -324,14 +321,12 @@ begin
   read_sync[0] := read_count;
 
   assert written <= 1 "write count crosses as Gray code and moves twice in a cycle";
-  assert distance(start_gap, gap_count) <= 1 "gap count crosses as Gray code and moves twice in a cycle";
 end;
 
--- link recovery: everything but the per-VC state is reset, and training
--- holds the writer until its synchronizers have refilled. ctl runs one
--- reset sequence at a time, because an rx reset in the middle of a dec
--- reset drops the stop acknowledge and its refill is then taken as the
--- acknowledge of the next request
+-- link recovery: the framer and training restart, and the frame being
+-- received is lost. The writer, its synchronizers and the freed count are
+-- kept, so a marker's frame is still committed. ctl runs one reset sequence
+-- at a time
 rule "rx reset"
   !calm & ctl_state = CTL_RUN
 ==>
@@ -340,13 +335,6 @@ begin
   undefine header;
   undefine header_gap;
   undefine header_drop;
-  commit_pending := false;
-  undefine commit_seq;
-  stop_sync[0] := false;
-  stop_sync[1] := false;
-  stopped := false;
-  read_sync[0] := 0;
-  read_sync[1] := 0;
   training := TRAINING_CYCLES;
 end;
 
@@ -422,10 +410,10 @@ rule "tx clock edge"
   true
 ==>
 begin
-  tx_read_sync[1] := tx_read_sync[0];
-  tx_read_sync[0] := read_count;
-  tx_gap_sync[1] := tx_gap_sync[0];
-  tx_gap_sync[0] := gap_count;
+  if offered then
+    tx_count := hold;
+    offered := false;
+  end;
 end;
 
 -- ctl: dec reset sequence
@@ -459,7 +447,7 @@ end;
 -- properties
 
 invariant "every accepted frame is in a slot or freed"
-  (write_count + gap_count + gap_pending) % MODULUS = expected;
+  (write_count + gap_count) % MODULUS = expected;
 
 invariant "slots in use never exceed the partition"
   distance(read_count, write_count) <= SLOTS;
@@ -468,7 +456,7 @@ invariant "bridge never exceeds its credits"
   distance(bridge_freed, bridge_sent) <= SLOTS;
 
 invariant "freed count never runs ahead of frames sent"
-  distance(plus(read_count, gap_count + gap_pending), bridge_sent) <= SLOTS;
+  distance(plus(read_count, gap_count), bridge_sent) <= SLOTS;
 
 cover "marker and frame committed back to back"
   commit_pending;

@@ -32,6 +32,7 @@ module link_tx #(
     input  logic [3:0]       credit_vc,
     input  logic [11:0]      credit,
     input  logic             rx_trained,
+    input  logic             bridge_waiting,
 
     input  logic             eclk_data,
     input  logic             eclk_clock,
@@ -59,7 +60,7 @@ module link_tx #(
         .ctl_clk, .ctl_rst(control_rst),
         .ctl_frame_valid, .ctl_frame_ready, .ctl_frame_data, .ctl_frame_half, .ctl_frame_first,
         .ctl_frame_last, .ctl_frame_type, .train_request,
-        .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit, .rx_trained,
+        .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit, .rx_trained, .bridge_waiting,
         .tx_clk, .tx_rst, .rx_freed,
         .tx_word
     );

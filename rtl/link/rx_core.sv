@@ -15,6 +15,7 @@ module rx_core (
     output logic              credit_valid,
     output logic [3:0]        credit_vc,
     output logic [11:0]       credit,
+    output logic              bridge_waiting,
     output logic              frame_good,
     output logic              frame_bad,
     output logic [15:0]       crc_errors,
@@ -212,6 +213,26 @@ module rx_core (
     always_ff @(posedge rx_clk) begin
         frame_good <= end_data || end_idle;
         frame_bad  <= crc_error || header_error;
+    end
+
+    // the bridge's pattern after training means that it lost the link-up frame
+    // or took a late training request, so the link waits for a good frame again
+    logic       pattern_word, waiting;
+    logic [2:0] pattern_run;
+
+    always_ff @(posedge rx_clk) begin
+        pattern_word <= word_valid && word[15:0] == '1 && word[63:48] == '0 &&
+                        (word[47:16] == '1 || word[47:16] == '0);
+        if (rx_rst) begin
+            pattern_run <= '0;
+            waiting     <= 1'b1;
+        end else begin
+            if (!pattern_word)           pattern_run <= '0;
+            else if (pattern_run != '1)  pattern_run <= pattern_run + 1'b1;
+            if (pattern_run == '1)       waiting <= 1'b1;
+            else if (end_data || end_idle) waiting <= 1'b0;
+        end
+        bridge_waiting <= train_done && waiting;
     end
 
 endmodule

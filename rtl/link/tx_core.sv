@@ -31,6 +31,7 @@ module tx_core #(
     input  logic [3:0]       credit_vc,
     input  logic [11:0]      credit,
     input  logic             rx_trained,
+    input  logic             bridge_waiting,
 
     input  logic             tx_clk,
     input  logic             tx_rst,
@@ -84,19 +85,25 @@ module tx_core #(
     cdc_sync request_crossing (.clk(tx_clk), .rst(tx_rst), .d(request_toggle), .q(request_toggle_tx));
 
     // the pattern is sent from tx reset until the receiver first trains, and a
-    // link-up frame after every completed training
-    logic trained_tx, trained_seen, ever_trained;
+    // link-up frame after every completed training and then every 1,024 cycles
+    // until the bridge's first good frame
+    logic       trained_tx, trained_seen, ever_trained, waiting_tx;
+    logic [9:0] repeat_timer;
 
-    cdc_sync trained_crossing (.clk(tx_clk), .rst(tx_rst), .d(rx_trained), .q(trained_tx));
+    cdc_sync #(.WIDTH(2)) trained_crossing (
+        .clk(tx_clk), .rst(tx_rst), .d({rx_trained, bridge_waiting}), .q({trained_tx, waiting_tx})
+    );
 
     always_ff @(posedge tx_clk) begin
         if (tx_rst) begin
             request_seen <= 1'b0;
             trained_seen <= 1'b0;
+            repeat_timer <= 10'd1;
             ever_trained <= 1'b0;
         end else begin
             request_seen <= request_toggle_tx;
             trained_seen <= trained_tx;
+            repeat_timer <= waiting_tx ? repeat_timer + 1'b1 : 10'd1;
             if (trained_tx) ever_trained <= 1'b1;
         end
     end
@@ -111,7 +118,7 @@ module tx_core #(
         .rx_freed,
         .train_pattern(!ever_trained),
         .train_request(request_toggle_tx != request_seen),
-        .link_up(trained_tx && !trained_seen),
+        .link_up(trained_tx && !trained_seen || waiting_tx && repeat_timer == '0),
         .tx_word
     );
 

@@ -75,7 +75,7 @@ module sambar_top
 
     // link receive
     logic                 train_done, train_failed;
-    logic                 writer_stop, writer_stopped, frame_good, frame_bad;
+    logic                 writer_stop, writer_stopped, frame_good, frame_bad, bridge_waiting;
     logic                 credit_valid;
     logic [3:0]           credit_vc;
     logic [11:0]          credit;
@@ -124,6 +124,7 @@ module sambar_top
         .credit_valid,
         .credit_vc,
         .credit,
+        .bridge_waiting,
         .frame_good,
         .frame_bad,
         .crc_errors,
@@ -370,6 +371,7 @@ module sambar_top
         .credit_vc,
         .credit,
         .rx_trained(train_done),
+        .bridge_waiting,
         .eclk_data(tx_eclk),
         .eclk_clock(tx_eclk),
         .tx_clk(clk_tx),

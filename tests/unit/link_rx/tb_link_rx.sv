@@ -29,7 +29,7 @@ module tb_link_rx;
     logic              credit_valid;
     logic [3:0]        credit_vc;
     logic [11:0]       credit;
-    logic              frame_good, frame_bad, heartbeat;
+    logic              frame_good, frame_bad, bridge_waiting;
     logic [15:0]       crc_errors, header_errors, overflows, protocol_errors, gaps;
     logic              writer_stopped, rxb_flush_done;
     logic [8:0][4:0]   rxb_slots;
@@ -418,6 +418,8 @@ module tb_link_rx;
         join_any
         check("training_done", train_done && !train_failed,
               $sformatf("done %0b failed %0b", train_done, train_failed));
+        repeat (4) @(posedge rx_clk);
+        check("waiting_for_bridge_after_training", bridge_waiting, "no wait for the first good frame");
         begin
             automatic string detail = "";
             for (int p = 0; p < 16; p++) begin
@@ -695,6 +697,22 @@ module tb_link_rx;
                   freed_count[6] == freed_before,
                   $sformatf("errors %0d slots %0d freed %0d/%0d", int'(protocol_errors) - errors_before,
                             rxb_slots[6], freed_count[6], freed_before));
+        end
+
+        // the bridge's pattern while up: the link waits for a good frame again
+        begin
+            automatic bit waiting_before = bridge_waiting;
+            drain_link();
+            training_pattern = 1'b1;
+            repeat (40) @(posedge rx_clk);
+            training_pattern = 1'b0;
+            repeat (8) @(posedge rx_clk);
+            check("pattern_while_up", !waiting_before && bridge_waiting && train_done,
+                  $sformatf("before %0b after %0b trained %0b", waiting_before, bridge_waiting, train_done));
+            send_idle(1'b0);
+            drain_link();
+            repeat (8) @(posedge rx_clk);
+            check("good_frame_ends_wait", !bridge_waiting, "still waiting");
         end
 
         check("slot_counts_throughout", slot_violations == 0,

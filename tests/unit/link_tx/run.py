@@ -44,6 +44,9 @@ def build_stimulus(rng):
     # training pattern until the receiver first trains, then link up
     lines.append("wait 300")
     lines.append("trained 1")
+    lines.append("waiting 1")
+    lines.append("wait 100")
+    lines.append("waiting 0")
     lines.append("freed 0 17")
     lines.append("freed 8 4095")
     lines.append("wait 400")
@@ -94,6 +97,15 @@ def build_stimulus(rng):
     lines.append("trained 0")
     lines.append("wait 200")
     lines.append("trained 1")
+    lines.append("waiting 1")
+    lines.append("wait 100")
+    lines.append("waiting 0")
+
+    # the bridge sends its pattern while the link is up: link up repeats until a good frame
+    lines.append("wait 300")
+    lines.append("waiting 1")
+    lines.append("wait 2000")
+    lines.append("waiting 0")
     lines.append("rate 100")
     for i in range(6):
         put_frame(0, 1, random_words(64))
@@ -448,9 +460,24 @@ def run_checks(stream, events, frames, controls, check, after):
           and len(requests[0][2]) == 2, "%d seen" % len(requests))
     trained = [s for s, k, x, y in events if k == "trained" and x == 1]
     links = [it for it in frame_items if (it[2][0] >> 8) & 15 == 5]
-    check("a link-up frame after every training", len(links) == len(trained) == 2
-          and all(it[1] > when for it, when in zip(links, trained)) and all(len(it[2]) == 6 for it in links),
-          "%d seen" % len(links))
+    first_links = [min((it[1] for it in links if it[1] > when), default=None) for when in trained]
+    check("a link-up frame after every training", len(trained) == 2
+          and all(at is not None and at - when < 200 for at, when in zip(first_links, trained))
+          and all(len(it[2]) == 6 for it in links), "first link-up frames at %s" % first_links)
+    windows = []
+    start_wait = None
+    for sample, kind, x, y in events:
+        if kind == "waiting":
+            if x == 1:
+                start_wait = sample
+            elif start_wait is not None:
+                windows.append((start_wait, sample))
+                start_wait = None
+    repeats = [it[1] for it in links if it[1] not in first_links]
+    inside = [at for at in repeats if any(a < at < b + 200 for a, b in windows)]
+    long_window = [at for at in repeats if windows and windows[-1][0] < at < windows[-1][1] + 200]
+    check("link up repeats only while the bridge has sent no good frame",
+          inside == repeats and len(long_window) >= 2, "repeats at %s, windows %s" % (repeats, windows))
 
     patterns = [it for it in items if it[0] == "pattern"]
     alternating = all(a[2] != b[2] for a, b in zip(patterns, patterns[1:]))

@@ -25,7 +25,7 @@ module tb_link_tx;
     logic        ctl_frame_valid = 1'b0, ctl_frame_ready, ctl_frame_half, ctl_frame_first, ctl_frame_last;
     logic [63:0] ctl_frame_data;
     logic [3:0]  ctl_frame_type;
-    logic        train_request = 1'b0, rx_trained = 1'b0;
+    logic        train_request = 1'b0, rx_trained = 1'b0, bridge_waiting = 1'b0;
     logic        credit_valid = 1'b0;
     logic [3:0]  credit_vc = '0;
     logic [11:0] credit = '0;
@@ -39,7 +39,7 @@ module tb_link_tx;
         .ctl_clk, .ctl_rst, .tx_hold,
         .ctl_frame_valid, .ctl_frame_ready, .ctl_frame_data, .ctl_frame_half, .ctl_frame_first,
         .ctl_frame_last, .ctl_frame_type, .train_request,
-        .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit, .rx_trained,
+        .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit, .rx_trained, .bridge_waiting,
         .eclk_data, .eclk_clock, .tx_clk, .tx_rst,
         .rx_freed,
         .pad_data, .pad_clock
@@ -205,6 +205,11 @@ module tb_link_tx;
                 @(posedge rx_clk);
                 rx_trained <= a0[0];
                 log_event("trained", a0, 0);
+            end else if (word == "waiting") begin
+                fields = $fscanf(stim, "%d", a0);
+                @(posedge rx_clk);
+                bridge_waiting <= a0[0];
+                log_event("waiting", a0, 0);
             end else if (word == "trainreq") begin
                 @(posedge ctl_clk);
                 train_request <= 1'b1;

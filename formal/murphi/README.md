@@ -8,8 +8,8 @@ logs go to `build/murphi/`.
 
 | Model | Scope | States | Time, idle machine | Time, loaded machine |
 |---|---|---|---|---|
-| `link_messages.m` | bridge, lossy link both ways, training and link up, receive buffer, scheduler | 7,920,480 | 150 s | 201 s |
-| `link_credits.m` | one VC cycle by cycle in the rx, dec, tx and ctl domains | 8,196,032 | 115 s | 126 s |
+| `link_messages.m` | bridge, lossy link both ways, training and link up, receive buffer, scheduler | 7,920,480 | 150 s | 201 to 206 s |
+| `link_credits.m` | one VC cycle by cycle in the rx, dec, tx and ctl domains | 7,778,240 | not run | 108 s |
 
 Times are with four verifier threads. Most of the messages model's time goes
 to the deadlock check, which runs on one thread, so its margin to the limit
@@ -55,17 +55,21 @@ not modelled while the bridge is behind the scheduler.
 
 One VC is followed cycle by cycle. Each clock domain is one rule, fired in any
 order, so any ratio of the rx, dec, tx and ctl clocks is covered. Every
-crossing is a two-flop synchronizer, which gives a latency of two to three
-destination cycles. The rx writer takes a header, then a trailer, commits a
-gap marker and its frame on consecutive cycles, and steps the gap credits
-into the gap count one a cycle. The dec reader releases at most one slot a
-cycle. The tx domain adds the synchronized read count and gap count into the
-freed count that goes to the bridge. ctl runs the dec reset sequence (stop,
-flush, release), and an rx reset models link recovery. A frame's CRC can fail
-and its header then carries any sequence number.
+Gray-coded crossing is a two-flop synchronizer, which gives a latency of two
+to three destination cycles. The rx writer takes a header, then a trailer,
+commits a gap marker and its frame on consecutive cycles, and adds a gap's
+spare credits to the gap count at once. The dec reader releases at most one
+slot a cycle. The rx domain adds the synchronized read count and the gap
+count into the freed count and holds a copy until tx has taken it, as the
+RTL's toggle handshake does; the handshake is one flag, since the clock rules
+already give it every delay. ctl runs the dec reset sequence (stop, flush,
+release). An rx reset models link recovery: the frame being received is
+lost and training restarts, while the writer and its synchronizers keep
+running, as in the RTL. A frame's CRC can fail and its header then carries
+any sequence number.
 
 The checks are those of the messages model, plus: no committed slot and no
-payload write lands in a slot the reader still owns, the write, read and gap
+payload write lands in a slot the reader still owns, the write and read
 counts move at most one step per source cycle (they cross as Gray code), a
 flush leaves the partition empty, and the reader sees no frame missing
 without a marker ahead of it.
@@ -73,9 +77,11 @@ without a marker ahead of it.
 Sizes: two slots, counts modulo 4, two frames in flight, training shortened
 to two rx cycles. What it leaves out: more than one VC, a corrupted VC field,
 the synchronizers of the ctl handshake (ctl reads the acknowledges directly),
-and slot rings whose size is not a power of two. At two slots a gap frees at
-most one credit at once, so the rule that gap credits step one a cycle is
-built in but not shown to be needed.
+slot rings whose size is not a power of two, and a copy of the freed count
+torn by its crossing. The RTL walks every VC's read count at once in a
+flush, one slot per VC a cycle; the model's one VC checks that walk for each
+VC alone, and the VCs share no count. At two slots a gap frees at most one
+credit ahead of its marker.
 
 ## Planted bugs
 
@@ -86,6 +92,7 @@ verifier catches it.
 |---|---|---|
 | messages | a dec reset flushes a partition without adding its frames to the freed count | "every accepted frame is in a slot or freed", after three steps |
 | credits | the marker commit also accepts the frame behind it, one cycle before the frame's slot is committed | "every accepted frame is in a slot or freed", as soon as a marker is committed |
+| gap | a gap of N frames adds N credits to the gap count instead of N - 1, counting its marker twice | "every accepted frame is in a slot or freed", as soon as a gap is seen |
 
 ## Scenarios for RTL tests
 
@@ -139,4 +146,8 @@ Each counterexample that the models found is a directed test.
 Scenarios 1 to 3 come from the messages model (deadlock check), 4 and 5 from
 the credit model's flush check, 6 and 7 from its slot ownership check, and 8
 and 9 from its Gray code checks, the last four shown on copies of the model
-with the rule removed.
+with the rule removed. Scenarios 4 and 6 were found when an rx reset still
+cleared the writer's stop and its read count synchronizer. The RTL keeps
+both through an rx reset, and the model now does too, so they can no longer
+occur; the link supervisor still holds a recovery back while a dec reset
+runs.
