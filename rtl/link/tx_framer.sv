@@ -49,13 +49,12 @@ module tx_framer
     logic [31:0]     header_next;
     logic [6:0]      words_left;
     logic            from_queue;
-    logic [1:0]      payload_index;
     logic [127:0]    idle_payload;
     logic [1:0][7:0] last_seq, next_seq;
     logic [3:0]      credit_vc;
     logic            pattern_phase;
     logic            request_pending, link_up_pending;
-    logic            prefetched;
+    logic            prefetched, queue_payload;
     logic [TIMER_BITS-1:0] idle_timer;
 
     function automatic logic [31:0] header(logic [3:0] kind, logic vc, logic [7:0] seq, logic [6:0] length);
@@ -110,7 +109,7 @@ module tx_framer
     always_ff @(posedge clk) begin
         if (rst) begin
             state         <= SEND_IDLE;
-            word          <= TX_FILLER;
+            queue_payload <= 1'b0;
             word_covered  <= 1'b0;
             word_trailer  <= 1'b0;
             spoiled       <= 1'b0;
@@ -129,22 +128,11 @@ module tx_framer
             case (state)
                 SEND_IDLE: begin
                     spoiled       <= 1'b0;
-                    payload_index <= 2'd0;
                     idle_payload  <= next == NEXT_CONTROL ? ctl_payload : {4'd0, last_seq[1], last_seq[0], rx_freed};
                     header_next   <= {16'd0, rx_freed[credit_vc], credit_vc};
                     from_queue    <= next == NEXT_DATA;
                     if (next == NEXT_PATTERN) pattern_phase <= !pattern_phase;
                     else                      pattern_phase <= 1'b0;
-
-                    case (next)
-                        NEXT_PATTERN: word <= pattern_phase ? 32'h0000_00FF : 32'h00FF_FFFF;
-                        NEXT_REQUEST: word <= header(TX_TYPE_TRAINREQ, 1'b0, 8'd0, 7'd0);
-                        NEXT_LINK_UP: word <= header(TX_TYPE_LINKUP, 1'b0, 8'd0, 7'd4);
-                        NEXT_CONTROL: word <= control_header;
-                        NEXT_DATA:    word <= data_header;
-                        NEXT_IDLE:    word <= header(TX_TYPE_IDLE, 1'b0, 8'd0, 7'd4);
-                        default:      word <= TX_FILLER;
-                    endcase
 
                     case (next)
                         NEXT_REQUEST: words_left <= 7'd0;
@@ -172,8 +160,8 @@ module tx_framer
                 end
 
                 SEND_HEADER: begin
-                    word         <= header_next;
-                    word_covered <= 1'b1;
+                    word_covered  <= 1'b1;
+                    queue_payload <= words_left != 7'd0 && from_queue;
                     if (words_left == 7'd0) state <= SEND_TRAILER;
                     else                    state <= SEND_PAYLOAD;
                 end
@@ -181,17 +169,14 @@ module tx_framer
                 SEND_PAYLOAD: begin
                     word_covered <= 1'b1;
                     words_left   <= 7'(short_difference(8'(words_left), 8'd1));
-                    if (words_left == 7'd1) state <= SEND_TRAILER;
-                    if (!from_queue) begin
-                        word          <= idle_payload[32 * payload_index +: 32];
-                        payload_index <= 2'(short_sum(8'(payload_index), 8'd0, 1'b1));
-                    end else if (word_valid) begin
-                        word <= word_data;
-                    end else begin
-                        // the queue was flushed under the frame, so its crc is spoiled on purpose
-                        word    <= 32'd0;
-                        spoiled <= 1'b1;
+                    if (words_left == 7'd1) begin
+                        state         <= SEND_TRAILER;
+                        queue_payload <= 1'b0;
                     end
+                    if (!from_queue) idle_payload <= idle_payload >> 32;
+
+                    // the queue was flushed under the frame, so its crc is spoiled on purpose
+                    if (from_queue && !word_valid) spoiled <= 1'b1;
                 end
 
                 default: begin
@@ -201,6 +186,35 @@ module tx_framer
                 end
             endcase
         end
+    end
+
+    // the queue's word passes a single gate on its way to the word register, and
+    // every other source is chosen beside it from registers
+    logic [31:0] side_word;
+
+    always_comb begin
+        case (state)
+            SEND_IDLE: begin
+                case (next)
+                    NEXT_PATTERN: side_word = pattern_phase ? 32'h0000_00FF : 32'h00FF_FFFF;
+                    NEXT_REQUEST: side_word = header(TX_TYPE_TRAINREQ, 1'b0, 8'd0, 7'd0);
+                    NEXT_LINK_UP: side_word = header(TX_TYPE_LINKUP, 1'b0, 8'd0, 7'd4);
+                    NEXT_CONTROL: side_word = control_header;
+                    NEXT_DATA:    side_word = data_header;
+                    NEXT_IDLE:    side_word = header(TX_TYPE_IDLE, 1'b0, 8'd0, 7'd4);
+                    default:      side_word = TX_FILLER;
+                endcase
+            end
+            SEND_HEADER:  side_word = header_next;
+            default:      side_word = idle_payload[31:0];
+        endcase
+    end
+
+    // the word is held through the trailer cycle
+    always_ff @(posedge clk) begin
+        if (rst)                         word <= TX_FILLER;
+        else if (queue_payload)          word <= word_valid ? word_data : 32'd0;
+        else if (state != SEND_TRAILER)  word <= side_word;
     end
 
     // crc and output register
