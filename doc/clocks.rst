@@ -102,7 +102,8 @@ engine output FIFO pointers, six            both ways   5 + 5  Gray, cdc_sync
 engine output FIFO storage, six             inf, dec    40     block or
                                                                distributed RAM
 engine-side and scheduler-side resets       inf, dec    1      cdc_sync
-training done, for the link-up frame        rx, tx      1      cdc_sync
+training done and bridge waiting, for the  rx, tx      2      cdc_sync
+link-up frames
 transmit PLL lock                           tx, ctl     1      cdc_sync
 domain resets                               ctl, all    1      reset_sync
 transmit gearing reset and edge clock stop  ctl, tx     2      released with the

@@ -25,16 +25,21 @@ module link_supervisor #(
     output logic [15:0] recoveries
 );
 
-    // heartbeat, a toggle every HEARTBEAT_CYCLES rx cycles; it runs through rx
-    // resets, because only the clock matters
+    // heartbeat, a toggle every HEARTBEAT_CYCLES rx cycles; an rx reset only
+    // comes while the supervisor is not watching it
     localparam int BEAT_BITS = $clog2(HEARTBEAT_CYCLES);
 
     logic [BEAT_BITS-1:0] beat;
     logic                 heartbeat;
 
     always_ff @(posedge rx_clk) begin
-        beat <= beat + 1'b1;
-        if (beat == '1) heartbeat <= !heartbeat;
+        if (rx_rst) begin
+            beat      <= '0;
+            heartbeat <= 1'b0;
+        end else begin
+            beat <= beat + 1'b1;
+            if (beat == '1) heartbeat <= !heartbeat;
+        end
     end
 
     // bad frames in a row, counted in rx

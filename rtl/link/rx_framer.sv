@@ -92,6 +92,7 @@ module rx_framer (
 
     // each word is classified a cycle before the frame state machine takes it
     logic        present, is_header, is_filler, word_ok, upper_zero, trailer_ok;
+    logic        length_zero, length_one, type_idle, last_word;
     logic [7:0]  seq_back;
     logic [3:0]  checked_vc;
     logic [63:0] current;
@@ -113,6 +114,9 @@ module rx_framer (
         is_filler  <= incoming == RX_FILLER;
         upper_zero <= incoming[63:32] == '0;
         is_header  <= incoming[7:0] == SOF && incoming[29:24] <= 6'(RX_MAX_WORDS);
+        length_zero <= incoming[29:24] == 6'd0;
+        length_one  <= incoming[29:24] == 6'd1;
+        type_idle   <= incoming[11:8] == RX_TYPE_IDLE;
         word_ok    <= (incoming[11:8] == RX_TYPE_DATA && incoming[15:12] <= 4'(NUM_RX_VCS - 1)) ||
                       (incoming[11:8] == RX_TYPE_IDLE && incoming[15:12] == 4'd0 && incoming[29:24] == 6'd2);
         checked_vc <= incoming[11:8] == RX_TYPE_DATA && incoming[15:12] <= 4'(NUM_RX_VCS - 1) ? incoming[15:12] : 4'd0;
@@ -152,10 +156,16 @@ module rx_framer (
     logic expect_ok, expect_data, expect_idle;
 
     assign trailer_next = !rst && present &&
-                          (state == S_HUNT ? !is_filler && is_header && current[29:24] == 6'd0 :
-                           state == S_BODY && count == count_last);
+                          (state == S_HUNT ? !is_filler && is_header && length_zero :
+                           state == S_BODY && last_word);
     assign ok_next      = state == S_HUNT ? word_ok : header_ok;
-    assign idle_next    = state == S_HUNT ? current[11:8] == RX_TYPE_IDLE : header_idle;
+    assign idle_next    = state == S_HUNT ? type_idle : header_idle;
+
+    // the body's last word is known a word ahead
+    always_ff @(posedge clk) begin
+        if (present && state == S_HUNT) last_word <= length_one;
+        else if (present && state == S_BODY) last_word <= 5'(count + 1'b1) == count_last;
+    end
 
     always_ff @(posedge clk) begin
         expect_ok   <= arriving && trailer_next && ok_next;
@@ -197,7 +207,7 @@ module rx_framer (
                             junk             <= 1'b0;
                             header_valid     <= 1'b1;
                             header_ok        <= word_ok;
-                            header_idle      <= current[11:8] == RX_TYPE_IDLE;
+                            header_idle      <= type_idle;
                             header_vc        <= checked_vc;
                             header_seq       <= current[23:16];
                             header_length    <= current[29:24];
@@ -209,8 +219,8 @@ module rx_framer (
                             count            <= '0;
                             count_last       <= 5'(current[29:24] - 1'b1);
                             crc              <= crc_next;
-                            if (current[29:24] == 0) state <= S_TRAILER;
-                            else                     state <= S_BODY;
+                            if (length_zero) state <= S_TRAILER;
+                            else             state <= S_BODY;
                         end else begin
                             // one count per run of words that are neither filler nor a usable header
                             junk         <= 1'b1;
