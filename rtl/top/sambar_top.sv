@@ -208,6 +208,7 @@ module sambar_top
     );
 
     // link receive
+    logic                 bridge_waiting;
     logic                 credit_valid;
     logic [3:0]           credit_vc;
     logic [11:0]          credit;
@@ -235,6 +236,7 @@ module sambar_top
         .credit_valid,
         .credit_vc,
         .credit,
+        .bridge_waiting,
         .frame_good,
         .frame_bad,
         .crc_errors,
@@ -502,6 +504,7 @@ module sambar_top
         .credit_vc,
         .credit,
         .rx_trained(train_done),
+        .bridge_waiting,
         .eclk_data(tx_eclk),
         .eclk_clock(tx_eclk),
         .tx_clk(clk_tx),
