@@ -97,3 +97,70 @@ destination period. The check applies the tighter Gray bound to every
 multi-bit crossing, held buses included. The status
 pins are driven from several domains and are not synchronized, because the
 board samples them asynchronously.
+
+SRAM interface timing
+---------------------
+
+The SRAM clock pin is the sram clock inverted by an ``ODDRX1F``, and every
+other SRAM pin is driven or captured by an I/O register clocked by the sram
+clock (``OFS1P3DX``, ``OFS1P3BX``, ``IFS1P3DX``), so the budget below does
+not depend on the placement of the fabric. A command launched on an edge is
+sampled by the part half a cycle later, and its read data is captured on the
+third edge after the launch. Figures marked *assumed* come from neither a
+data sheet of the chosen part nor a board measurement. The part's figures
+are those of a 200 MHz speed grade, and they are the ones of the testbench's
+part model.
+
+==================================================  ==========  =========
+Figure                                              Value (ns)  Source
+==================================================  ==========  =========
+sram clock period T                                 6.667       clock plan
+half period, with 0.2 ns of duty-cycle error        3.133       *assumed*
+I/O register to pin, clock and other pins alike     2.5 to 4.0  *assumed*
+skew between the clock pin and any other SRAM pin   0.5         *assumed*
+trace, either way                                   0.3 to 0.7  *assumed*
+trace mismatch between the clock and a signal       0.2         *assumed*
+pin to capture register, setup and hold             1.0, 0.5    *assumed*
+part setup and hold, every sampled pin              1.4, 0.4    *assumed*
+part clock to read data valid, data held            3.0, 1.3    *assumed*
+part clock to output released                       3.0         *assumed*
+==================================================  ==========  =========
+
+Commands and write data reach the part with the launch-to-clock distance of
+half a period, less the skew and the trace mismatch:
+
+==========================  ==================================  ===========
+Check at the part           Arithmetic (ns)                     Margin (ns)
+==========================  ==================================  ===========
+setup                       3.133 - 0.5 - 0.2 - 1.4             1.03
+hold                        3.133 - 0.5 - 0.2 - 0.4             2.03
+==========================  ==================================  ===========
+
+Read data of an address launched at 0 is valid at the engine's pins from
+1.5 T plus the slowest clock output, two traces and the part's clock to
+output, until 2.5 T plus the fastest of each and the part's hold. The
+capture edge is at 3 T = 20.0 ns.
+
+==========================  ==================================  ===========
+Check at the capture        Arithmetic (ns)                     Margin (ns)
+==========================  ==================================  ===========
+setup                       20.0 - (10.0 + 4.0 + 1.4 + 3.0)     0.60
+                            - 1.0
+hold                        (16.667 + 2.5 + 0.6 + 1.3) - 20.0   0.57
+                            - 0.5
+==========================  ==================================  ===========
+
+The two margins add up to the window left by the spread of the output delay
+and of the traces, so a board whose loop delay lies outside the assumed
+range needs the input delay of the data pins set to move the window, and
+the capture edge cannot be judged before the loop delay has been measured.
+
+A write after a read must find the bus released. The part drives the last
+read word until 2.5 T plus the slowest clock output, trace and release time
+(16.667 + 4.0 + 0.7 + 3.0 = 24.37 ns at its pins). With three deselect
+cycles the write is launched at 4 T and its data reaches the part at the
+earliest at 26.667 + 2.5 + 0.3 = 29.47 ns, 5.1 ns later. With two the data
+would arrive at 22.80 ns, while the part still drives, which is why the
+controller waits three. A read after a write needs no gap on the bus,
+because the part drives a read word only from the second clock after its
+address, long after the engine has released the pins.

@@ -817,18 +817,216 @@ flush sequence, the link supervisor and link recovery are not built yet.
 SRAM
 ----
 
-The SRAM holds the off-chip dictionaries of a scan at the bases that the scan
-command gives, and uses the rest of the staging area for look-ahead pages.
-Its words are 32 data bits and four byte-parity bits, and every read checks
-parity. A parity error fails the page that made the read with status 6.
+The SRAM is an 18 Mbit pipelined synchronous SRAM of 512K words, each of 32
+data bits and four parity bits. It holds the off-chip dictionaries of a scan
+at the bases that the scan command gives, and the staging area holds the
+output of look-ahead pages. The SRAM path (``sram_path``) runs its
+controller and arbiter in the sram domain and meets the lanes and the
+scheduler through crossing FIFOs whose other side is in the dec domain. The
+lane side of the path is ``lane_lookup`` and ``lane_loader`` in each decode
+lane.
+
+Words and parity
+~~~~~~~~~~~~~~~~
+
+=======  ==========  ===================================================
+Pins     Bits        Contents
+=======  ==========  ===================================================
+dq 31:0  data        the value, byte ``j`` in bits ``8j + 7`` to ``8j``
+dq 35:32 parity      bit ``32 + j`` is the XOR of byte ``j`` (even parity)
+=======  ==========  ===================================================
+
+Every write stores the parity of its word, and every read checks it. A
+lookup answer with a parity error carries ``answer_error`` for its slot, and
+the lane fails the page with status 6 from the beat that made the read. A
+staged read with a parity error carries ``stage_ans_error``.
+
+Accesses
+~~~~~~~~
+
+The controller issues one access a sram cycle, a single read or write
+started by ``sram_adsc_n``. A cycle without an access is a deselect
+(``sram_ce_n`` high with the strobe low), because a cycle without the strobe
+would repeat the last access. Bursts and sleep are not used. The read data
+of an address launched on one edge is captured on the third edge after it,
+as the interface timing budget in the clock and reset plan derives, and
+checked a cycle later.
+
+Reads follow one another with no gap. A write after a read waits for three
+deselect cycles, so that the part has released the bus before the engine
+drives it, and a read after a write waits for one cycle, in which the
+arbiter turns the bus. A run of writes between two runs of reads therefore
+costs four idle cycles.
+
+Arbitration
+~~~~~~~~~~~
+
+The read sources are the lookups of each lane and the staged reads. They
+take turns round robin, one access at a time, except that the two lookups of
+one request are read back to back. A source is served only while its answer
+FIFO has room for the answer, counting the reads already in the pipeline, so
+an answer never waits in the controller. Writes (dictionary and staging)
+share one FIFO and yield to reads: a write waits while up to 16 reads are
+made, then the bus turns and up to 16 writes follow while reads are waiting,
+or all of them while none are. A staged read waits until every staged write
+taken before it has been made, so the scheduler may read a ring word in the
+cycle after it wrote it. Lookups need no such rule, because a lane sends no
+lookup of a dictionary before its last word has been written.
+
+Lookups
+~~~~~~~
+
+Each lane sends up to two lookups a dec cycle as one request
+(``lookup_addr``, ``lookup_mask``) and takes the answers as one pair, in
+request order. A request FIFO and an answer FIFO of 16 pairs each join the
+lane to the sram domain, so a lane can have up to 64 lookups between its
+request register and its answer queue. The lane holds its issuer when 8
+beats wait for answers or 6 beats wait to be sent, which leaves room for
+the beats already in its pipeline.
+
+A beat of a dictionary-index page with ``dictionary in SRAM`` set is looked
+up in the SRAM. Its address is the scan's dictionary base of the column plus
+the index. An index at or above the dictionary's entry count fails the page
+with status 10 and is not looked up. Beats of other pages pass the lookup
+stage at once, except that the issuer is held at a page without lookups
+until every queued beat has left, so that no beat overtakes another.
+
+Dictionary loading
+~~~~~~~~~~~~~~~~~~
+
+A dictionary page with ``dictionary in SRAM`` set, stored or deflate, is
+decoded like an on-chip dictionary page, two entries a beat, and the loader
+writes each entry ``i`` to the scan's dictionary base of the column plus
+``i``, one word a dec cycle. The write of the last entry carries
+``dict_last``, and the SRAM path answers it with a ``dict_written`` pulse
+once it has been made. A page of up to 131,072 entries (512 KB) is taken.
+On-chip dictionaries of up to 2,048 entries are not written to the SRAM.
+
+=========  =================================================================
+State      Lookups of the row group's data pages
+=========  =================================================================
+none       no SRAM dictionary was taken, the beats fail with status 8
+loading    the beats wait, with their lookups queued but not sent
+ready      sent; the state is entered on the ``dict_written`` of the last word
+broken     the beats fail at once: status 7 for a page above 131,072
+           entries, 10 for a page that ended short, 9 when an sram reset
+           came while the dictionary was being written
+=========  =================================================================
+
+``dict_written`` pulses of an earlier dictionary that arrive while a new one
+is loading are counted off, so only the pulse of the new dictionary's last
+word makes it ready.
+
+Scan write hold
+~~~~~~~~~~~~~~~
 
 A new scan may place its dictionaries and staging slots where the previous
-scan had another column's dictionary. The loader and the staging writer
-therefore hold every SRAM write of a scan until every lane has answered all
-lookups and staged reads of the previous scan. Each lane reports this with a
-flag that rises when its row group's last row has left the lane.
+scan had another column's dictionary. The SRAM path therefore takes no
+write after a scan's ``scan_valid`` until every lane has shown ``lane_idle``
+at or after that cycle. A lane is idle when its issuer waits for a scan and
+no lookup is queued or outstanding. The write FIFO's ready outputs stay low
+meanwhile.
 
-The SRAM controller, the dictionary loader and staging are not built yet.
+Staging ports
+~~~~~~~~~~~~~
+
+The scheduler writes and reads staging words through ports of its own
+(``stage_wr_*``, ``stage_rd_*``, ``stage_ans_*``), 19-bit word addresses
+and 32-bit words. Staged reads are answered in request order from a FIFO of
+16 words. The SRAM path does not check that a staging address lies inside
+the scan's staging area.
+
+Resets
+~~~~~~
+
+Both sides of every crossing FIFO of the SRAM path are reset when the dec or
+the sram domain is. An sram reset alone clears the dec side too, and for
+every cycle of that reset the path raises ``answer_abort`` to every lane and
+``stage_abort`` to the scheduler. A lane then fails every queued beat that
+waits for answers with status 9, clears its request and answer queues, and
+goes on with the next beat. Its later beats of the same page fail with it. A
+dictionary being written at the reset becomes broken with status 9, while a
+dictionary already written stays ready, because the part keeps its contents.
+Writes taken before the reset may be lost.
+
+Rates
+~~~~~
+
+The part takes 150 M accesses a second. A lane sends up to 180 M lookups a
+second through its two-wide request FIFO, so one column alone can use every
+access, and several off-chip columns share them. A row needs one lookup for
+each off-chip column, so the values returned per second equal the lookups
+per second whatever the number of such columns, and stay above the required
+100 M values a second. Measured in the unit testbench: one lane alone at
+150 M lookups a second through the SRAM path, and one decode lane with its
+SRAM path at 1.445 values a dec cycle (130 M values a second) on random
+indices into a 16,384-entry dictionary.
+
+With writes present, let ``L`` be the lookups a second and ``W`` the
+staging writes and ``R`` the staged reads a second. A run of writes follows
+every 16 reads and costs 4 idle cycles, so the part is busy for
+
+    L + R + W + 4 (L + R) / 16 = 1.25 (L + R) + W
+
+cycles a second, which must stay below 150 M.
+
+Deflate pages of one column of random 17-bit indices into a 512 KB
+dictionary need 2.125 bytes of index data a value. The column's home engine
+delivers 75 MB/s directly, and the rest comes from look-ahead engines
+through staging, ``S = 2.125 L - 75`` MB/s, so ``W = R = S / 4`` words a
+second. Then 1.25 (1.53125 L - 18.75 M) + 0.53125 L - 18.75 M <= 150 M gives
+``L`` <= 78.6 M values a second. The required 100 M values a second with an
+off-chip dictionary and the 450 MB/s of six engines on deflate pages
+therefore contradict each other for such a column. The specification keeps
+both figures, and this case reaches 78.6 M values a second. It holds 100 M
+on stored pages and on deflate pages whose index data compresses, so that
+the home engine's copies carry it.
+
+Two look-ahead engines staging 150 MB/s (37.5 M writes and 37.5 M reads a
+second) leave up to 52.5 M lookups a second. When off-chip dictionaries
+fill the SRAM, as four 512 KB dictionaries do, the staging area is empty,
+look-ahead pages cannot start, and a four-column deflate scan runs on its
+four home engines at 300 MB/s on literal-only pages instead of 450 MB/s.
+
+Ports
+~~~~~
+
+``sram_path`` (dec and sram domains), ``n`` = 0 to 3 for the lanes:
+
+==========================  ====  ===========  ======================================
+Port                        Dir   Width        Meaning
+==========================  ====  ===========  ======================================
+sram_clk, sram_rst          in    1            sram clock, unit reset
+dec_clk, dec_rst            in    1            dec clock, reset of the dec side
+scan_valid                  in    1            one cycle at each scan handshake
+scan                        in    scan_t       the scan command (bases), not used yet
+lanes_idle                  in    4            ``lane_idle`` of each lane
+lookup_valid, lookup_ready  in,   n            lookup request of lane ``n``
+                            out
+lookup_addr, lookup_mask    in    n x 2 x 19,  two word addresses and which are valid
+                                  n x 2
+answer_valid, answer_ready  out,  n            answer pair of lane ``n``
+                            in
+answer_data, answer_error   out   n x 2 x 32,  words and parity errors
+                                  n x 2
+answer_abort                out   n            the lane's outstanding lookups are gone
+dict_valid, dict_ready      in,   n            dictionary write of lane ``n``
+                            out
+dict_addr, dict_data        in    n x 19,      word address and entry
+                                  n x 32
+dict_last                   in    n            last entry of the dictionary page
+dict_written                out   n            pulse: the write marked last was made
+stage_wr_*                  in    19, 32       staging write (``ready`` out)
+stage_rd_*                  in    19           staging read (``ready`` out)
+stage_ans_*                 out   32, 1        staged word and parity error
+                                               (``ready`` in)
+stage_abort                 out   1            every staged read outstanding is lost
+sram_*                      pins               as in the interface description
+==========================  ====  ===========  ======================================
+
+Every ready output is a register or a function of the FIFO pointers alone.
+The dec side of the path is reset with the dec domain and with an sram
+reset, the sram side with the sram domain and with a dec reset.
 
 Resets
 ------

@@ -69,11 +69,13 @@ module sram_ctrl #(
             room[s] <= !rst && ({1'b0, level[s]} + {2'd0, in_flight[s]}) < 6'(ANSWER_DEPTH - 1);
     end
 
-    // staged writes performed, against the stamp of the staged read
+    // Staged writes performed, against the stamp of the staged read. The comparison is a cycle
+    // old, so it is made only for a read that was already at the head in that cycle.
     logic [7:0] stage_writes;
     logic       stage_waits;
 
-    assign stage_waits = 8'(stage_writes - stage_stamp) >= 8'd128;
+    always_ff @(posedge clk)
+        stage_waits <= rst || !stage_valid || stage_pop || 8'(stage_writes - stage_stamp) >= 8'd128;
 
     logic [SOURCES-1:0] ready_source;
 
@@ -85,14 +87,15 @@ module sram_ctrl #(
     // round robin over the read sources
     logic [2:0] last_grant, pick;
 
+    // the first ready source above the last one served, else the first ready source
+    logic [SOURCES-1:0] above;
+
     always_comb begin
+        for (int s = 0; s < SOURCES; s++) above[s] = ready_source[s] && 3'(s) > last_grant;
         pick = last_grant;
-        for (int offset = SOURCES; offset >= 1; offset--) begin
-            logic [3:0] source;
-            source = {1'b0, last_grant} + 4'(offset);
-            if (source >= 4'(SOURCES)) source = source - 4'(SOURCES);
-            if (ready_source[source[2:0]]) pick = source[2:0];
-        end
+        for (int s = SOURCES - 1; s >= 0; s--) if (ready_source[s]) pick = 3'(s);
+        if (above != '0)
+            for (int s = SOURCES - 1; s >= 0; s--) if (above[s]) pick = 3'(s);
     end
 
     // bus state
