@@ -72,8 +72,11 @@ module lane_lookup
 
     always_comb begin
         offchip = in_valid && lookup_page && in_beat.op == OP_DATA && in_beat.lookup;
-        for (int j = 0; j < 4; j++)
-            in_range[j] = in_value[j][31:17] == '0 && {1'b0, in_value[j][16:0]} < table_entries;
+        for (int j = 0; j < 4; j++) begin
+            logic [31:0] index;
+            index       = in_value[j];
+            in_range[j] = index[31:17] == '0 && {1'b0, index[16:0]} < table_entries;
+        end
         bad_index = (in_beat.slots & ~in_range) != '0;
         issue     = offchip && !in_overflow && !bad_index && !answer_abort &&
                     (table_state == TABLE_LOADING || table_state == TABLE_READY) && in_beat.slots != '0;

@@ -54,7 +54,63 @@ module sram_ctrl #(
         return {^data[31:24], ^data[23:16], ^data[15:8], ^data[7:0], data};
     endfunction
 
-    // answer room, one cycle old, so one entry is kept back for a start in that cycle
+    typedef enum logic {M_READ, M_WRITE} mode_t;
+
+    mode_t      mode;
+    logic [1:0] turn;
+    logic [4:0] write_age, write_run;
+    logic       locked;
+
+    // Each source's next request waits in a head register, loaded from its FIFO while the head
+    // is empty, so that the FIFOs' read side never waits for the arbiter's choice.
+    logic [SOURCES-1:0] head_valid, head_done, head_pair, head_late;
+    logic [LANES-1:0]   lane_pair, lane_late;
+    logic [18:0]        head_start [SOURCES];
+    logic [18:0]        head_second [SOURCES];
+    logic [7:0]         stage_head_stamp;
+
+    // staged reads are single
+    assign head_pair = {1'b0, lane_pair};
+    assign head_late = {1'b0, lane_late};
+
+    always_comb begin
+        for (int s = 0; s < LANES; s++) lookup_pop[s] = lookup_valid[s] && !head_valid[s];
+        stage_pop = stage_valid && !head_valid[STAGE];
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            head_valid <= '0;
+        end else begin
+            for (int s = 0; s < LANES; s++)
+                if (lookup_pop[s]) head_valid[s] <= 1'b1;
+                else if (head_done[s]) head_valid[s] <= 1'b0;
+            if (stage_pop) head_valid[STAGE] <= 1'b1;
+            else if (head_done[STAGE]) head_valid[STAGE] <= 1'b0;
+        end
+    end
+
+    // a head keeps its first read's address and slot and whether a second read follows
+    for (genvar s = 0; s < LANES; s++) begin : head
+        always_ff @(posedge clk) begin
+            if (lookup_pop[s]) begin
+                head_start[s]  <= lookup_mask[s][0] ? lookup_addr[s][0] : lookup_addr[s][1];
+                head_second[s] <= lookup_addr[s][1];
+                lane_pair[s]   <= lookup_mask[s] == 2'b11;
+                lane_late[s]   <= !lookup_mask[s][0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_pop) begin
+            head_start[STAGE]  <= stage_addr;
+            head_second[STAGE] <= stage_addr;
+            stage_head_stamp   <= stage_stamp;
+        end
+    end
+
+    // answer room, one cycle old, so one entry is kept back for a grant in that cycle
     logic [SOURCES-1:0]      room;
     logic [SOURCES-1:0][3:0] in_flight;
     logic [SOURCES-1:0][4:0] level;
@@ -75,19 +131,17 @@ module sram_ctrl #(
     logic       stage_waits;
 
     always_ff @(posedge clk)
-        stage_waits <= rst || !stage_valid || stage_pop || 8'(stage_writes - stage_stamp) >= 8'd128;
+        stage_waits <= rst || !head_valid[STAGE] || head_done[STAGE] || 8'(stage_writes - stage_head_stamp) >= 8'd128;
 
     logic [SOURCES-1:0] ready_source;
 
     always_comb begin
-        for (int s = 0; s < LANES; s++) ready_source[s] = lookup_valid[s] && room[s];
-        ready_source[STAGE] = stage_valid && room[STAGE] && !stage_waits;
+        for (int s = 0; s < LANES; s++) ready_source[s] = head_valid[s] && room[s];
+        ready_source[STAGE] = head_valid[STAGE] && room[STAGE] && !stage_waits;
     end
 
-    // round robin over the read sources
-    logic [2:0] last_grant, pick;
-
-    // the first ready source above the last one served, else the first ready source
+    // round robin: the first ready source above the last one granted, else the first ready one
+    logic [2:0]         last_grant, pick;
     logic [SOURCES-1:0] above;
 
     always_comb begin
@@ -98,49 +152,58 @@ module sram_ctrl #(
             for (int s = SOURCES - 1; s >= 0; s--) if (above[s]) pick = 3'(s);
     end
 
-    // bus state
-    typedef enum logic {M_READ, M_WRITE} mode_t;
-
-    mode_t      mode;
-    logic [1:0] turn;
-    logic [4:0] write_age, write_run;
-    logic       locked;
-    logic [2:0] locked_source;
-    logic       any_read, write_due;
-
-    assign any_read  = |ready_source;
-    assign write_due = write_valid && (!any_read || write_age >= 5'(WRITE_WAIT - 1));
+    // The granted request waits in a register of its own for the bus, so that the choice among
+    // the sources and the command to the pins are a cycle apart.
+    logic        grant_valid, grant_pair, grant_late, grant_free, granting;
+    logic [2:0]  grant_source;
+    logic [18:0] grant_first, grant_second;
 
     // one command a cycle
     typedef enum logic [1:0] {DO_IDLE, DO_READ, DO_SECOND, DO_WRITE} action_t;
 
-    action_t    action;
-    logic [1:0] first_mask;
-    logic [2:0] read_source;
-    logic       read_slot, read_last;
+    action_t     action;
+    logic        any_read, write_due;
+    logic        read_slot, read_last;
     logic [18:0] read_addr;
+
+    assign any_read  = grant_valid || ready_source != '0;
+    assign write_due = write_valid && (!any_read || write_age >= 5'(WRITE_WAIT - 1));
 
     always_comb begin
         action = DO_IDLE;
         if (turn != '0)                                                 action = DO_IDLE;
         else if (locked)                                                action = DO_SECOND;
-        else if (mode == M_READ && !write_due && any_read)              action = DO_READ;
+        else if (mode == M_READ && !write_due && grant_valid)           action = DO_READ;
         else if (mode == M_WRITE && write_valid &&
                  !(any_read && write_run >= 5'(WRITE_RUN - 1)))         action = DO_WRITE;
 
-        read_source = locked ? locked_source : pick;
-        first_mask  = read_source == 3'(STAGE) ? 2'b01 : lookup_mask[read_source[1:0]];
-        read_slot   = locked || !first_mask[0];
-        read_last   = locked || !(first_mask[0] && first_mask[1]);
-        read_addr   = read_source == 3'(STAGE) ? stage_addr : lookup_addr[read_source[1:0]][read_slot];
+        read_slot  = locked || grant_late;
+        read_last  = locked || !grant_pair;
+        read_addr  = locked ? grant_second : grant_first;
+        grant_free = !grant_valid || action == DO_SECOND || (action == DO_READ && !grant_pair);
+        granting   = grant_free && ready_source != '0;
+        for (int s = 0; s < SOURCES; s++) head_done[s] = granting && pick == 3'(s);
+        write_pop  = action == DO_WRITE;
     end
 
-    always_comb begin
-        lookup_pop = '0;
-        for (int s = 0; s < LANES; s++)
-            lookup_pop[s] = (action == DO_READ || action == DO_SECOND) && read_last && read_source == 3'(s);
-        stage_pop = action == DO_READ && read_source == 3'(STAGE);
-        write_pop = action == DO_WRITE;
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            grant_valid <= 1'b0;
+            last_grant  <= '0;
+        end else if (grant_free) begin
+            grant_valid <= granting;
+            if (granting) last_grant <= pick;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (granting) begin
+            grant_source <= pick;
+            grant_first  <= head_start[pick];
+            grant_second <= head_second[pick];
+            grant_pair   <= head_pair[pick];
+            grant_late   <= head_late[pick];
+        end
     end
 
     // read tags travel beside the command until the captured word is in the fabric
@@ -160,7 +223,6 @@ module sram_ctrl #(
             write_age     <= '0;
             write_run     <= '0;
             locked        <= 1'b0;
-            last_grant    <= '0;
             cmd_access    <= 1'b0;
             cmd_write     <= 1'b0;
             cmd_oe_n      <= 1'b0;
@@ -175,11 +237,7 @@ module sram_ctrl #(
             else if (mode == M_WRITE)                                write_age <= '0;
 
             case (action)
-                DO_READ: begin
-                    last_grant    <= pick;
-                    locked        <= !read_last;
-                    locked_source <= pick;
-                end
+                DO_READ:   locked <= grant_pair;
                 DO_SECOND: locked <= 1'b0;
                 DO_WRITE:  write_run <= write_run + 5'd1;
                 default: begin
@@ -206,8 +264,7 @@ module sram_ctrl #(
             if (action == DO_WRITE && write_last && !write_stage) written[write_lane] <= !written[write_lane];
             if (action == DO_WRITE && write_stage) stage_writes <= stage_writes + 8'd1;
 
-            tags[0] <= '{read: action == DO_READ || action == DO_SECOND, source: read_source, slot: read_slot,
-                         last: read_last};
+            tags[0] <= {action == DO_READ || action == DO_SECOND, grant_source, read_slot, read_last};
             for (int i = 1; i < CAPTURE_DELAY; i++) tags[i] <= tags[i-1];
         end
     end
@@ -217,7 +274,7 @@ module sram_ctrl #(
         cmd_data <= with_parity(write_data);
     end
 
-    // pairs in flight per source, from the start of the first read to the answer's write
+    // pairs in flight per source, from the grant to the answer's write
     tag_t        done;
     logic [35:0] word;
     logic [31:0] first_data;
@@ -236,7 +293,7 @@ module sram_ctrl #(
             in_flight <= '0;
         end else begin
             for (int s = 0; s < SOURCES; s++)
-                in_flight[s] <= in_flight[s] + 4'(action == DO_READ && pick == 3'(s))
+                in_flight[s] <= in_flight[s] + 4'(head_done[s])
                                              - 4'(done.read && done.last && done.source == 3'(s));
         end
     end

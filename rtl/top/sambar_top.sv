@@ -223,6 +223,15 @@ module sambar_top
     logic [LANES-1:0][3:0]       lane_row_failed;
     logic [LANES-1:0][3:0]       lane_status;
 
+    // SRAM dictionaries
+    logic [LANES-1:0]            lookup_valid, lookup_ready, answer_valid, answer_ready, answer_abort;
+    logic [LANES-1:0][1:0][18:0] lookup_addr;
+    logic [LANES-1:0][1:0]       lookup_mask, answer_error;
+    logic [LANES-1:0][1:0][31:0] answer_data;
+    logic [LANES-1:0]            dict_valid, dict_ready, dict_last, dict_written, lane_idle;
+    logic [LANES-1:0][18:0]      dict_addr;
+    logic [LANES-1:0][31:0]      dict_data;
+
     logic [LANES-1:0]            match_valid, match_ready, match_end;
     logic [LANES-1:0][3:0][31:0] match_value;
     logic [LANES-1:0][2:0]       match_count;
@@ -236,6 +245,7 @@ module sambar_top
             .scan_ready(lane_scan_ready[c]),
             .scan_rows(scan.row_count),
             .scan_group(scan.row_group),
+            .scan_dict_base(scan.dict_base[c]),
             .pg_valid(pg_valid[c]),
             .pg_ready(pg_ready[c]),
             .pg_desc(pg_desc[c]),
@@ -251,14 +261,22 @@ module sambar_top
             .row_failed(lane_row_failed[c]),
             .row_end(lane_row_end[c]),
             .lane_status(lane_status[c]),
-            .lookup_valid(),
-            .lookup_ready(1'b0),
-            .lookup_addr(),
-            .lookup_mask(),
-            .answer_valid(1'b0),
-            .answer_ready(),
-            .answer_data('0),
-            .answer_error('0)
+            .lookup_valid(lookup_valid[c]),
+            .lookup_ready(lookup_ready[c]),
+            .lookup_addr(lookup_addr[c]),
+            .lookup_mask(lookup_mask[c]),
+            .answer_valid(answer_valid[c]),
+            .answer_ready(answer_ready[c]),
+            .answer_data(answer_data[c]),
+            .answer_error(answer_error[c]),
+            .answer_abort(answer_abort[c]),
+            .dict_valid(dict_valid[c]),
+            .dict_ready(dict_ready[c]),
+            .dict_addr(dict_addr[c]),
+            .dict_data(dict_data[c]),
+            .dict_last(dict_last[c]),
+            .dict_written(dict_written[c]),
+            .lane_idle(lane_idle[c])
         );
 
         predicate_unit predicate (
@@ -355,18 +373,62 @@ module sambar_top
         .pad_clock(tx_clk)
     );
 
-    // SRAM port, idle until the SRAM controller is built
-    ODDRX1F sram_clock_out (.SCLK(clk_sram), .RST(rst_sram), .D0(1'b1), .D1(1'b0), .Q(sram_clk));
+    // SRAM path: each side of its crossings is reset with either domain
+    logic sram_hold_dec, dec_hold_sram, sram_side_rst, dec_side_rst;
 
-    assign sram_addr   = '0;
-    assign sram_dq     = 'z;
-    assign sram_ce_n   = 1'b1;
-    assign sram_adsc_n = 1'b1;
-    assign sram_adv_n  = 1'b1;
-    assign sram_oe_n   = 1'b1;
-    assign sram_bwe_n  = 1'b1;
-    assign sram_bw_n   = '1;
-    assign sram_zz     = 1'b0;
+    reset_sync sram_hold_in_dec (.clk(clk_dec),  .rst_async(sram_hold), .rst(sram_hold_dec));
+    reset_sync dec_hold_in_sram (.clk(clk_sram), .rst_async(dec_hold),  .rst(dec_hold_sram));
+
+    always_ff @(posedge clk_dec)  dec_side_rst  <= rst_dec || sram_hold_dec;
+    always_ff @(posedge clk_sram) sram_side_rst <= rst_sram || dec_hold_sram;
+
+    // the scheduler's staging ports are tied off until it drives them
+    sram_path #(.LANES(LANES)) sram (
+        .sram_clk(clk_sram),
+        .sram_rst(sram_side_rst),
+        .dec_clk(clk_dec),
+        .dec_rst(dec_side_rst),
+        .scan_valid(scan_valid && scan_all_ready),
+        .scan,
+        .lanes_idle(lane_idle),
+        .lookup_valid,
+        .lookup_ready,
+        .lookup_addr,
+        .lookup_mask,
+        .answer_valid,
+        .answer_ready,
+        .answer_data,
+        .answer_error,
+        .answer_abort,
+        .dict_valid,
+        .dict_ready,
+        .dict_addr,
+        .dict_data,
+        .dict_last,
+        .dict_written,
+        .stage_wr_valid(1'b0),
+        .stage_wr_ready(),
+        .stage_wr_addr('0),
+        .stage_wr_data('0),
+        .stage_rd_valid(1'b0),
+        .stage_rd_ready(),
+        .stage_rd_addr('0),
+        .stage_ans_valid(),
+        .stage_ans_ready(1'b1),
+        .stage_ans_data(),
+        .stage_ans_error(),
+        .stage_abort(),
+        .sram_clk_pin(sram_clk),
+        .sram_addr,
+        .sram_dq,
+        .sram_ce_n,
+        .sram_adsc_n,
+        .sram_adv_n,
+        .sram_oe_n,
+        .sram_bwe_n,
+        .sram_bw_n,
+        .sram_zz
+    );
 
     // status pins
     logic error_seen;
