@@ -110,14 +110,16 @@ module sram_ctrl #(
         end
     end
 
-    // answer room, one cycle old, so one entry is kept back for a grant in that cycle
+    // Answer room from the FIFO levels of two cycles ago and the pairs in flight of one cycle
+    // ago. A level only falls in that time and one grant a cycle can be missed, so one entry is
+    // kept back.
     logic [SOURCES-1:0]      room;
     logic [SOURCES-1:0][3:0] in_flight;
     logic [SOURCES-1:0][4:0] level;
 
-    always_comb begin
-        for (int s = 0; s < LANES; s++) level[s] = answer_level[s];
-        level[STAGE] = stage_level;
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < LANES; s++) level[s] <= answer_level[s];
+        level[STAGE] <= stage_level;
     end
 
     always_ff @(posedge clk) begin
@@ -131,7 +133,7 @@ module sram_ctrl #(
     logic       stage_waits;
 
     always_ff @(posedge clk)
-        stage_waits <= rst || !head_valid[STAGE] || head_done[STAGE] || 8'(stage_writes - stage_head_stamp) >= 8'd128;
+        stage_waits <= rst || !head_valid[STAGE] || 8'(stage_writes - stage_head_stamp) >= 8'd128;
 
     logic [SOURCES-1:0] ready_source;
 
@@ -166,15 +168,42 @@ module sram_ctrl #(
     logic        read_slot, read_last;
     logic [18:0] read_addr;
 
-    assign any_read  = grant_valid || ready_source != '0;
-    assign write_due = write_valid && (!any_read || write_age >= 5'(WRITE_WAIT - 1));
+    // The write FIFO's head waits in registers too, and the bus looks only at registered
+    // requests, so that its choice of access does not reach into any FIFO.
+    logic        wr_head_valid, wr_head_last, wr_head_stage, wr_head_done;
+    logic [1:0]  wr_head_lane;
+    logic [18:0] wr_head_addr;
+    logic [35:0] wr_head_data;
+
+    assign write_pop = write_valid && !wr_head_valid;
+
+    always_ff @(posedge clk) begin
+        if (rst) wr_head_valid <= 1'b0;
+        else if (write_pop) wr_head_valid <= 1'b1;
+        else if (wr_head_done) wr_head_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_pop) begin
+            wr_head_addr  <= write_addr;
+            wr_head_data  <= with_parity(write_data);
+            wr_head_last  <= write_last;
+            wr_head_stage <= write_stage;
+            wr_head_lane  <= write_lane;
+        end
+    end
+
+    logic write_waited;
+
+    assign any_read  = grant_valid;
+    assign write_due = wr_head_valid && (!any_read || write_waited);
 
     always_comb begin
         action = DO_IDLE;
         if (turn != '0)                                                 action = DO_IDLE;
         else if (locked)                                                action = DO_SECOND;
         else if (mode == M_READ && !write_due && grant_valid)           action = DO_READ;
-        else if (mode == M_WRITE && write_valid &&
+        else if (mode == M_WRITE && wr_head_valid &&
                  !(any_read && write_run >= 5'(WRITE_RUN - 1)))         action = DO_WRITE;
 
         read_slot  = locked || grant_late;
@@ -183,7 +212,7 @@ module sram_ctrl #(
         grant_free = !grant_valid || action == DO_SECOND || (action == DO_READ && !grant_pair);
         granting   = grant_free && ready_source != '0;
         for (int s = 0; s < SOURCES; s++) head_done[s] = granting && pick == 3'(s);
-        write_pop  = action == DO_WRITE;
+        wr_head_done = action == DO_WRITE;
     end
 
     always_ff @(posedge clk) begin
@@ -221,6 +250,7 @@ module sram_ctrl #(
             mode          <= M_READ;
             turn          <= '0;
             write_age     <= '0;
+            write_waited  <= 1'b0;
             write_run     <= '0;
             locked        <= 1'b0;
             cmd_access    <= 1'b0;
@@ -232,9 +262,14 @@ module sram_ctrl #(
         end else begin
             if (turn != '0) turn <= turn - 2'd1;
 
-            // a write waits for at most WRITE_WAIT cycles of reads before the bus turns
-            if (mode == M_READ && write_valid && action == DO_READ) write_age <= write_age + 5'd1;
-            else if (mode == M_WRITE)                                write_age <= '0;
+            // a write waits for at most WRITE_WAIT reads before the bus turns
+            if (mode == M_READ && wr_head_valid && action == DO_READ) begin
+                write_age    <= write_age + 5'd1;
+                write_waited <= write_age >= 5'(WRITE_WAIT - 2);
+            end else if (mode == M_WRITE) begin
+                write_age    <= '0;
+                write_waited <= 1'b0;
+            end
 
             case (action)
                 DO_READ:   locked <= grant_pair;
@@ -261,8 +296,8 @@ module sram_ctrl #(
             if (mode == M_WRITE) cmd_oe_n <= turn <= 2'd1 && !(action == DO_IDLE && turn == '0 && !locked && any_read);
             else                 cmd_oe_n <= 1'b0;
 
-            if (action == DO_WRITE && write_last && !write_stage) written[write_lane] <= !written[write_lane];
-            if (action == DO_WRITE && write_stage) stage_writes <= stage_writes + 8'd1;
+            if (action == DO_WRITE && wr_head_last && !wr_head_stage) written[wr_head_lane] <= !written[wr_head_lane];
+            if (action == DO_WRITE && wr_head_stage) stage_writes <= stage_writes + 8'd1;
 
             tags[0] <= {action == DO_READ || action == DO_SECOND, grant_source, read_slot, read_last};
             for (int i = 1; i < CAPTURE_DELAY; i++) tags[i] <= tags[i-1];
@@ -270,8 +305,8 @@ module sram_ctrl #(
     end
 
     always_ff @(posedge clk) begin
-        cmd_addr <= action == DO_WRITE ? write_addr : read_addr;
-        cmd_data <= with_parity(write_data);
+        cmd_addr <= action == DO_WRITE ? wr_head_addr : read_addr;
+        cmd_data <= wr_head_data;
     end
 
     // pairs in flight per source, from the grant to the answer's write

@@ -8,6 +8,7 @@ module sram_io (
     input  logic [18:0] cmd_addr,
     input  logic [35:0] cmd_data,
     output logic [35:0] capture,
+    output logic [35:0] dq_drive,
 
     output logic        sram_clk,
     output logic [18:0] sram_addr,
@@ -45,7 +46,8 @@ module sram_io (
     assign sram_adv_n  = 1'b1;
     assign sram_zz     = 1'b0;
 
-    // data: output, output enable and capture registers of each pin
+    // data: output, output enable and capture registers of each pin. dq_drive shows which pins
+    // the engine drives, for the testbench's board model, and is left open in the design.
     for (genvar i = 0; i < 36; i++) begin : data
         logic drive_data, release_pin, pin_in;
 
@@ -53,6 +55,8 @@ module sram_io (
         OFS1P3BX tristate (.SCLK(clk), .SP(1'b1), .PD(rst), .D(!(cmd_access && cmd_write)), .Q(release_pin));
         BB       pad      (.I(drive_data), .T(release_pin), .O(pin_in), .B(sram_dq[i]));
         IFS1P3DX data_in  (.SCLK(clk), .SP(1'b1), .CD(rst), .D(pin_in), .Q(capture[i]));
+
+        assign dq_drive[i] = !release_pin;
     end
 
 endmodule

@@ -51,7 +51,8 @@ module sram_path
     output logic                        sram_oe_n,
     output logic                        sram_bwe_n,
     output logic [3:0]                  sram_bw_n,
-    output logic                        sram_zz
+    output logic                        sram_zz,
+    output logic [35:0]                 dq_drive
 );
 
     // the core is everything but the pins, so that it can be placed out of context
@@ -111,6 +112,7 @@ module sram_path
         .cmd_addr    (cmd_addr),
         .cmd_data    (cmd_data),
         .capture     (capture),
+        .dq_drive    (dq_drive),
         .sram_clk    (sram_clk_pin),
         .sram_addr   (sram_addr),
         .sram_dq     (sram_dq),

@@ -373,8 +373,10 @@ module sambar_top
         .pad_clock(tx_clk)
     );
 
-    // SRAM path: each side of its crossings is reset with either domain
-    logic sram_hold_dec, dec_hold_sram, sram_side_rst, dec_side_rst;
+    // SRAM path: each side of its crossings is reset with either domain. sram_dq_drive is read
+    // by the testbench's board model only.
+    logic        sram_hold_dec, dec_hold_sram, sram_side_rst, dec_side_rst;
+    logic [35:0] sram_dq_drive;
 
     reset_sync sram_hold_in_dec (.clk(clk_dec),  .rst_async(sram_hold), .rst(sram_hold_dec));
     reset_sync dec_hold_in_sram (.clk(clk_sram), .rst_async(dec_hold),  .rst(dec_hold_sram));
@@ -427,8 +429,12 @@ module sambar_top
         .sram_oe_n,
         .sram_bwe_n,
         .sram_bw_n,
-        .sram_zz
+        .sram_zz,
+        .dq_drive(sram_dq_drive)
     );
+
+    logic unused_dq_drive;
+    assign unused_dq_drive = &{1'b0, sram_dq_drive};
 
     // status pins
     logic error_seen;

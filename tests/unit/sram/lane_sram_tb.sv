@@ -110,7 +110,7 @@ module lane_sram_tb;
         .stage_ans_valid, .stage_ans_ready(1'b1), .stage_ans_data, .stage_ans_error, .stage_abort,
         .sram_clk_pin(pin_clk), .sram_addr(pin_addr), .sram_dq(pin_dq), .sram_ce_n(pin_ce_n),
         .sram_adsc_n(pin_adsc_n), .sram_adv_n(pin_adv_n), .sram_oe_n(pin_oe_n), .sram_bwe_n(pin_bwe_n),
-        .sram_bw_n(pin_bw_n), .sram_zz(pin_zz)
+        .sram_bw_n(pin_bw_n), .sram_zz(pin_zz), .dq_drive()
     );
 
     assign lookup_ready = path_lookup_ready[0];
