@@ -880,9 +880,12 @@ Each lane sends up to two lookups a dec cycle as one request
 (``lookup_addr``, ``lookup_mask``) and takes the answers as one pair, in
 request order. A request FIFO and an answer FIFO of 16 pairs each join the
 lane to the sram domain, so a lane can have up to 64 lookups between its
-request register and its answer queue. The lane holds its issuer when 8
-beats wait for answers or 6 beats wait to be sent, which leaves room for
-the beats already in its pipeline.
+request register and its answer queue. Every beat that arrives while a
+beat waits for answers is queued behind it in a block RAM of 512 entries,
+so the queue never fills. The lane holds its issuer when 8 beats are queued
+or 6 beats wait to be sent, which leaves room for the beats already in its
+pipeline, and the lookup stage's output is registered, one cycle more for
+every beat. The off-chip path uses one block RAM a lane.
 
 A beat of a dictionary-index page with ``dictionary in SRAM`` set is looked
 up in the SRAM. Its address is the scan's dictionary base of the column plus
@@ -940,7 +943,11 @@ Resets
 ~~~~~~
 
 Both sides of every crossing FIFO of the SRAM path are reset when the dec or
-the sram domain is. An sram reset alone clears the dec side too, and for
+the sram domain is. The two sides' resets can start a cycle of either clock
+apart, so each side stops at once and clears its pointer only in the fourth
+cycle of its own reset, when the other side has stopped too. Every reset of
+either domain lasts longer than that. An sram reset alone clears the dec
+side too, and for
 every cycle of that reset the path raises ``answer_abort`` to every lane and
 ``stage_abort`` to the scheduler. A lane then fails every queued beat that
 waits for answers with status 9, clears its request and answer queues, and

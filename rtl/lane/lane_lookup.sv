@@ -94,25 +94,30 @@ module lane_lookup
         entry.status      = in_beat.status;
     end
 
-    // beats in order, from the first off-chip beat until the queue empties again
+    // Beats in order, from the first off-chip beat until the queue empties again. The queue is a
+    // block RAM, deep enough for every beat that the issuer can have in flight.
     entry_t     head;
-    logic       queue_push, queue_valid, queue_pop;
-    logic [6:0] queue_level;
-    logic       queue_room;
+    logic       queue_push, queue_valid, queue_pop, queued;
+    logic [9:0] queue_level, entries;
 
-    assign queue_push = in_valid && (queue_valid || offchip);
+    assign queued     = entries != '0;
+    assign queue_push = in_valid && (queued || offchip);
 
-    lane_fifo #(.WIDTH($bits(entry_t)), .DEPTH_LOG2(6)) queue (
+    lane_ram_fifo #(.WIDTH($bits(entry_t)), .DEPTH_LOG2(9)) queue (
         .clk       (clk),
         .rst       (rst),
         .in_valid  (queue_push),
-        .in_ready  (queue_room),
         .in_data   (entry),
         .out_valid (queue_valid),
         .out_ready (queue_pop),
         .out_data  (head),
         .level     (queue_level)
     );
+
+    always_ff @(posedge clk) begin
+        if (rst) entries <= '0;
+        else entries <= entries + 10'(queue_push) - 10'(queue_pop);
+    end
 
     // indices waiting to be sent, two a request
     logic [3:0][16:0] index_head;
@@ -136,7 +141,7 @@ module lane_lookup
     // pipeline. Beats of a page without lookups also wait until every queued beat has left,
     // because they bypass the queue and would otherwise overtake it.
     always_ff @(posedge clk) begin
-        hold <= !rst && (queue_level >= 7'd8 || index_level >= 5'd6 || (!lookup_page && queue_valid));
+        hold <= !rst && (entries >= 10'd8 || index_level >= 5'd6 || (!lookup_page && queued));
     end
 
     // requests, the first pair of a beat and then its second
@@ -182,7 +187,7 @@ module lane_lookup
     );
 
     // Every beat queued before an abort that still waits for answers fails with the reset status.
-    logic [6:0] abort_left;
+    logic [9:0] abort_left;
     logic       got_first, first_error;
     logic [1:0][31:0] first_pair;
     logic       want_first, want_second, aborted, ready_head, head_error;
@@ -217,36 +222,53 @@ module lane_lookup
 
     always_ff @(posedge clk) begin
         if (rst) abort_left <= '0;
-        else if (answer_abort) abort_left <= queue_level + 7'(queue_push && queue_room);
-        else if (queue_pop && aborted) abort_left <= abort_left - 7'd1;
+        else if (answer_abort) abort_left <= entries + 10'(queue_push);
+        else if (queue_pop && aborted) abort_left <= abort_left - 10'd1;
     end
 
-    // out, either straight through or from the head of the queue
+    // out, either straight through or from the head of the queue, into registers so that the
+    // on-chip dictionary's address does not wait for the queue
+    logic             next_valid, next_overflow;
+    beat_t            next_beat;
+    logic [3:0][31:0] next_value;
+    logic [3:0]       next_status;
+
     always_comb begin
-        out_valid    = queue_valid ? queue_pop : in_valid && !offchip;
-        out_beat     = in_beat;
-        out_value    = in_value;
-        out_overflow = in_overflow;
-        out_status   = in_status;
-        if (queue_valid) begin
-            out_beat            = '0;
-            out_beat.op         = head.op;
-            out_beat.slots      = head.slots;
-            out_beat.page_start = head.page_start;
-            out_beat.complete   = head.complete;
-            out_beat.last       = head.last;
-            out_beat.count      = head.count;
-            out_beat.status     = head.status;
-            out_value           = {pair_data, first_pair};
-            out_overflow        = head.fail || (head.needs && (aborted || head_error));
-            out_status          = head.fail ? head.fail_status : aborted ? ST_RESET : ST_PARITY;
+        next_valid    = queued ? queue_pop : in_valid && !offchip;
+        next_beat     = in_beat;
+        next_value    = in_value;
+        next_overflow = in_overflow;
+        next_status   = in_status;
+        if (queued) begin
+            next_beat            = '0;
+            next_beat.op         = head.op;
+            next_beat.slots      = head.slots;
+            next_beat.page_start = head.page_start;
+            next_beat.complete   = head.complete;
+            next_beat.last       = head.last;
+            next_beat.count      = head.count;
+            next_beat.status     = head.status;
+            next_value           = {pair_data, first_pair};
+            next_overflow        = head.fail || (head.needs && (aborted || head_error));
+            next_status          = head.fail ? head.fail_status : aborted ? ST_RESET : ST_PARITY;
         end
     end
 
-    assign idle = !queue_valid && !index_valid && !lookup_valid;
+    always_ff @(posedge clk) begin
+        if (rst) out_valid <= 1'b0;
+        else     out_valid <= next_valid;
+        if (next_valid) begin
+            out_beat     <= next_beat;
+            out_value    <= next_value;
+            out_overflow <= next_overflow;
+            out_status   <= next_status;
+        end
+    end
 
-    // the hold keeps room in both queues, so their ready outputs go unused
+    assign idle = !queued && !index_valid && !lookup_valid && !out_valid;
+
+    // the hold keeps room in the index queue, so its ready output goes unused
     logic unused_room;
-    assign unused_room = &{1'b0, queue_room, index_room, page};
+    assign unused_room = &{1'b0, index_room, queue_level, page};
 
 endmodule

@@ -78,11 +78,10 @@ module sram_core
             else lookup_ready[l] <= request_level[l] + 5'(lookup_valid[l] && lookup_ready[l]) < 5'd16;
         end
 
-        async_fifo #(.WIDTH(40), .DEPTH_LOG2(4)) requests (
+        sram_fifo #(.WIDTH(40), .DEPTH_LOG2(4), .REGISTERED(0)) requests (
             .wr_clk   (dec_clk),
             .wr_rst   (dec_rst),
             .wr_valid (lookup_valid[l] && lookup_ready[l]),
-            .wr_ready (),
             .wr_data  ({lookup_mask[l], lookup_addr[l]}),
             .wr_level (request_level[l]),
             .rd_clk   (sram_clk),
@@ -92,11 +91,10 @@ module sram_core
             .rd_data  ({request_mask[l], request_addr[l]})
         );
 
-        async_fifo #(.WIDTH(66), .DEPTH_LOG2(4)) answers (
+        sram_fifo #(.WIDTH(66), .DEPTH_LOG2(4), .REGISTERED(1)) answers (
             .wr_clk   (sram_clk),
             .wr_rst   (sram_rst),
             .wr_valid (answer_push[l]),
-            .wr_ready (),
             .wr_data  ({read_error, read_data}),
             .wr_level (answer_level[l]),
             .rd_clk   (dec_clk),
@@ -119,11 +117,10 @@ module sram_core
         else stage_rd_ready <= stage_request_level + 5'(stage_rd_valid && stage_rd_ready) < 5'd16;
     end
 
-    async_fifo #(.WIDTH(27), .DEPTH_LOG2(4)) stage_requests (
+    sram_fifo #(.WIDTH(27), .DEPTH_LOG2(4), .REGISTERED(0)) stage_requests (
         .wr_clk   (dec_clk),
         .wr_rst   (dec_rst),
         .wr_valid (stage_rd_valid && stage_rd_ready),
-        .wr_ready (),
         .wr_data  ({stage_writes + 8'(stage_wr_valid && stage_wr_ready), stage_rd_addr}),
         .wr_level (stage_request_level),
         .rd_clk   (sram_clk),
@@ -133,11 +130,10 @@ module sram_core
         .rd_data  ({stage_stamp, stage_addr})
     );
 
-    async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) stage_answers (
+    sram_fifo #(.WIDTH(33), .DEPTH_LOG2(4), .REGISTERED(1)) stage_answers (
         .wr_clk   (sram_clk),
         .wr_rst   (sram_rst),
         .wr_valid (stage_push),
-        .wr_ready (),
         .wr_data  ({read_error[0], read_data[0]}),
         .wr_level (stage_answer_level),
         .rd_clk   (dec_clk),
@@ -222,11 +218,10 @@ module sram_core
     logic [31:0] write_data;
     logic [LANES-1:0] written;
 
-    async_fifo #(.WIDTH(55), .DEPTH_LOG2(4)) writes (
+    sram_fifo #(.WIDTH(55), .DEPTH_LOG2(4), .REGISTERED(0)) writes (
         .wr_clk   (dec_clk),
         .wr_rst   (dec_rst),
         .wr_valid (|move),
-        .wr_ready (),
         .wr_data  (write_entry),
         .wr_level (write_level),
         .rd_clk   (sram_clk),

@@ -28,8 +28,8 @@ module lane_sram_tb;
 
     always_ff @(posedge sram_clk or posedge sram_hold) sram_sync <= sram_hold ? '1 : {sram_sync[1:0], 1'b0};
     always_ff @(posedge dec_clk or posedge dec_hold)   dec_sync  <= dec_hold ? '1 : {dec_sync[1:0], 1'b0};
-    always_ff @(posedge dec_clk)  sram_in_dec <= {sram_in_dec[1:0], sram_hold};
-    always_ff @(posedge sram_clk) dec_in_sram <= {dec_in_sram[1:0], dec_hold};
+    always_ff @(posedge dec_clk or posedge sram_hold)  sram_in_dec <= sram_hold ? '1 : {sram_in_dec[1:0], 1'b0};
+    always_ff @(posedge sram_clk or posedge dec_hold)  dec_in_sram <= dec_hold ? '1 : {dec_in_sram[1:0], 1'b0};
     always_ff @(posedge sram_clk) sram_rst <= sram_sync[2] || dec_in_sram[2];
     always_ff @(posedge dec_clk)  lane_rst <= dec_sync[2];
     always_ff @(posedge dec_clk)  path_dec_rst <= dec_sync[2] || sram_in_dec[2];

@@ -65,7 +65,7 @@ def lane_sources():
 
 
 def sources(part, top):
-    common = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv", "rtl/common/async_fifo.sv"]
+    common = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv"]
     files = [os.path.join(ROOT, f) for f in common]
     unit = os.path.join(ROOT, "rtl", "sram")
     files += sorted(os.path.join(unit, f) for f in os.listdir(unit) if f.endswith(".sv"))
