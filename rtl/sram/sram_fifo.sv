@@ -36,14 +36,14 @@ module sram_fifo #(
     // after the other's. A side therefore stops at once and clears its pointer only in the fourth
     // cycle of its reset, when the other side has stopped too and cannot take the cleared
     // pointer for new entries.
-    logic [3:0] wr_resetting, rd_resetting;
+    logic [2:0] wr_resetting, rd_resetting;
     logic       wr_clear, rd_clear;
 
-    always_ff @(posedge wr_clk) wr_resetting <= {wr_resetting[2:0], wr_rst};
-    always_ff @(posedge rd_clk) rd_resetting <= {rd_resetting[2:0], rd_rst};
+    always_ff @(posedge wr_clk) wr_resetting <= {wr_resetting[1:0], wr_rst};
+    always_ff @(posedge rd_clk) rd_resetting <= {rd_resetting[1:0], rd_rst};
 
-    assign wr_clear = wr_rst && &wr_resetting[2:0];
-    assign rd_clear = rd_rst && &rd_resetting[2:0];
+    assign wr_clear = wr_rst && &wr_resetting;
+    assign rd_clear = rd_rst && &rd_resetting;
 
     // write side; the writer keeps to the level, so a full FIFO is never written
     logic [DEPTH_LOG2:0] wr_ptr, wr_ptr_gray, rd_ptr_gray_wr;
