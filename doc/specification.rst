@@ -1035,6 +1035,15 @@ Every ready output is a register or a function of the FIFO pointers alone.
 The dec side of the path is reset with the dec domain and with an sram
 reset, the sram side with the sram domain and with a dec reset.
 
+Implementation status
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM path, the lookup stage and the loader are built and tested in the
+unit testbench of ``tests/unit/sram`` against the SRAM part model behind the
+board delays of the timing budget, with SRAM dictionaries of 4,096 to
+131,072 entries. The scheduler does not drive the staging ports yet, so the
+staging rates above are derived, not measured.
+
 Resets
 ------
 

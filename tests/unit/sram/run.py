@@ -35,7 +35,11 @@ CASES = [
     ("lane_sram_reset", "lane:tests/cases/sram_two_groups", {"reset_at": 300, "loose_group": 0}),
     ("lane_parity", "lane:tests/cases/lane_dict_sram", {"sram_flip_parity": "2000", "loose_group": 0, "loose_status": 6}),
     ("lane_rate", "lane:tests/cases/sram_rate", {"pg_gap": 0, "row_gap": 0, "floor": 1111}),
+    ("lane_dict_limit", "lane:build/unit_sram/cases/lane_dict_limit", {"pg_gap": 0, "row_gap": 0}),
 ]
+
+# cases too large to commit, written by the reference model before the run
+GENERATED = {"lane_dict_limit"}
 
 # The issuer decodes an SRAM dictionary page only with this change, which is applied to a copy
 # of the lane sources until rtl/lane carries it.
@@ -161,6 +165,13 @@ def main():
 
     start = time.time()
     selected = [case for case in CASES if not args.only or case[0] in args.only]
+    for name in sorted(GENERATED & {case[0] for case in selected}):
+        folder = os.path.join(BUILD, "cases", name)
+        os.makedirs(folder, exist_ok=True)
+        env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
+        subprocess.run([sys.executable, "-m", "sambar.gen", name, folder], cwd=ROOT, env=env,
+                       capture_output=True, text=True)
+
     binaries, problems = {}, {}
     for top in ("sram_tb", "lane_sram_tb"):
         binaries[top], problems[top] = build(os.path.abspath(args.part), top)
