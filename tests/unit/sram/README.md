@@ -1,0 +1,44 @@
+# SRAM path unit test
+
+Two testbenches run under Verilator with `--binary --timing`. `sram_tb.sv` drives `sram_path` as four lanes and the scheduler would, and `lane_sram_tb.sv` runs one `decode_lane` with its SRAM path on the reference model's lane case files. Both put `sram_board.sv` between the engine's SRAM pins and the part model `tests/models/sram_part.sv`, so that the pins see the assumed output, trace and input delays of the interface timing budget (clock and reset plan, "SRAM interface timing").
+
+```
+python3 tests/unit/sram/run.py
+python3 tests/unit/sram/run.py --only sram_reset lane_rate
+python3 tests/unit/sram/run.py --part PATH    # another copy of the part model
+```
+
+The runner builds both testbenches in `build/unit_sram/`, runs three cases at a time and ends with `N passed, N failed`. A missing source or part model, a build error and a run that ends without `RESULT` are failures. The issuer decodes SRAM dictionary pages only with the change in `lane_issue.patch`; the runner applies it to a copy of `rtl/lane` when the tree does not carry it yet, and fails when it applies neither way.
+
+## Checks
+
+| Check | Rule |
+|---|---|
+| Answers | every lookup answer returns in request order with the word last written at its address, and `answer_error` exactly where the test flipped a parity bit |
+| Staged reads | every staged answer, in order, is the word last written at its address |
+| Pins | the part model reports no contention, setup, hold, clock or unwritten-read error |
+| Written | one `dict_written` pulse for each dictionary's last word, after which a lookup of that word returns it |
+| Scan hold | no write is taken after `scan_valid` until every lane has been idle |
+| Resets | `answer_abort` and `stage_abort` reach every lane and the scheduler, outstanding requests are dropped, and a request in the first cycle after the reset is answered |
+| Lane rows | rows, failures and `lane_status` against the model's expectations, and the SRAM words against the model's dictionary |
+| Rate | values a dec cycle over the whole run (SRAM path) or from the first row beat to the last (lane) |
+
+## Cases
+
+| Case | Contents |
+|---|---|
+| `basic`, `basic_stalls` | four dictionaries loaded, then lookups from four lanes with random masks and a staging ring, with and without stalls |
+| `order` | a lookup of a dictionary's last words in the cycle that brings `dict_written`, with staging writes queued |
+| `parity` | lookups of words whose parity bit the part model flipped |
+| `sram_reset`, `dec_reset` | a reset of one domain in mid-traffic, then traffic again |
+| `scan_hold` | a scan while two lanes are busy, with dictionary and staging writes waiting |
+| `rate_one`, `rate_four`, `rate_staged` | one or four lanes without stalls, the last with a staging ring |
+| `lane_dict_sram`, `lane_dict_sram_stalls` | the model's 4,096-entry SRAM dictionary case |
+| `lane_two_groups` | two row groups with their own 5,000-entry dictionaries at one base, lookups of the last entries, three other lanes keeping the SRAM busy; it fails when the lane sends lookups before `dict_written` |
+| `lane_index_range` | an index equal to the entry count (status 10), then a good row group |
+| `lane_sram_reset` | an sram reset after 300 lookups (status 9), then a good row group |
+| `lane_parity` | a flipped parity bit in the first dictionary word (status 6) |
+| `lane_rate` | 8,192 random indices into 16,384 entries, floor 100 M values a second |
+| `lane_dict_limit` | the model's 131,072-entry dictionary, written into `build/` before the run |
+
+`gen_cases.py` writes the `sram_*` case folders in `tests/cases/` with the reference model.
