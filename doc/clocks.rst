@@ -154,6 +154,9 @@ The two margins add up to the window left by the spread of the output delay
 and of the traces, so a board whose loop delay lies outside the assumed
 range needs the input delay of the data pins set to move the window, and
 the capture edge cannot be judged before the loop delay has been measured.
+The testbenches put a board model between the pins and the part model with
+one point of these ranges: 3.0 ns from register to pin, 0.5 ns of trace and
+1.0 ns from pin to capture register.
 
 A write after a read must find the bus released. The part drives the last
 read word until 2.5 T plus the slowest clock output, trace and release time
