@@ -46,7 +46,8 @@ module sram_io (
     assign sram_adv_n  = 1'b1;
     assign sram_zz     = 1'b0;
 
-    // data: output, output enable and capture registers of each pin
+    // data: output, output enable and capture registers of each pin. dq_drive shows which pins
+    // the engine drives, for the testbench's board model, and is left open in the design.
     for (genvar i = 0; i < 36; i++) begin : data
         logic drive_data, release_pin, pin_in;
 

@@ -384,6 +384,7 @@ module sambar_top
             .scan_ready(lane_scan_ready[c]),
             .scan_rows(scan.row_count),
             .scan_group(scan.row_group),
+            .scan_dict_base(scan.dict_base[c]),
             .pg_valid(pg_valid[c]),
             .pg_ready(pg_ready[c]),
             .pg_desc(pg_desc[c]),
@@ -399,7 +400,6 @@ module sambar_top
             .row_failed(lane_row_failed[c]),
             .row_end(lane_row_end[c]),
             .lane_status(lane_status[c]),
-            .scan_dict_base(scan.dict_base[c]),
             .lookup_valid(lookup_valid[c]),
             .lookup_ready(lookup_ready[c]),
             .lookup_addr(lookup_addr[c]),
@@ -711,7 +711,7 @@ module sambar_top
         .sram_bwe_n,
         .sram_bw_n,
         .sram_zz,
-        .sram_dq_drive
+        .dq_drive(sram_dq_drive)
     );
 
     // status pins
