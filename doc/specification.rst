@@ -543,8 +543,25 @@ current beat and the next one as its window. It decodes one ULEB128 run
 header a cycle and copies the payload between headers, up to 16 bytes a
 cycle, into a buffer of 16 slots of 16 byte lanes, so that the extractor
 sees bit-packed payload alone and RLE values once. A header that runs over
-the end of a beat of fewer than 16 bytes is read a byte a cycle. The run
-descriptors wait in a block RAM FIFO of 512 entries. The issuer applies
+the end of a beat of fewer than 16 bytes is read a byte a cycle. The header
+length at each byte of the window comes from the continuation bits alone,
+and the window's room only decides whether the header is taken.
+
+A bit-packed run's payload length is its group count times the width. For up
+to four groups the parser adds it in the cycle after the header. A longer run
+with a header of one or two bytes, or with a longer header once the parser
+has read it a byte at a time, is summed by shift and add beside the walk
+when it holds at least 160 payload bytes (the walk passes at most 16 bytes a
+cycle for at most eight cycles of summing, with 32 bytes of window ahead).
+Until the sum is added, the next header counts as far and whole beats are
+copied. A shorter long run stops the walk for the shift and add, one cycle
+per bit of the width, which costs nothing at widths where the page stream is
+not full.
+
+The run descriptors wait in a block RAM FIFO of 512 entries. An entry
+written while the block RAM holds none goes straight to the FIFO's two head
+registers, which brings a run to the issuer two cycles sooner. The issuer
+applies
 the row rules, cuts each run into pieces of at most eight beats and lays up
 to three pieces onto each beat of four rows. The extractor takes four fields
 a cycle from a 288-bit window. One stage selects five 32-bit words at the bit
@@ -609,6 +626,14 @@ four lanes, which meets 1.0 GB/s at 6 bits and up when the columns share the
 link evenly. At 32 bits a lane needs 16 bytes a cycle, the width of the page
 stream. The receive buffer is read 16 bytes a cycle at 90 MHz, 1.44 GB/s,
 above the link's 1.129 GB/s.
+
+A hybrid page at 32 bits whose RLE runs leave it just under 16 bytes per
+four values fills the page stream, so every cycle that the parser loses at a
+run boundary is lost to the row stream too. The lane's rate case of 2,048
+values that repeat the previous one with a chance of 0.6 (11 runs, six of
+them bit-packed runs of 17 to 97 groups, 8,000 bytes, 500 cycles of page
+stream) runs at four values a cycle because long runs are summed beside the
+walk and runs bypass the empty run FIFO.
 
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page

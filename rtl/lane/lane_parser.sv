@@ -206,10 +206,17 @@ module lane_parser (
         rle  = !kinds[0];
     end
 
+    // at least 160 payload bytes
+    function automatic logic long_groups(logic [5:0] groups, logic [5:0] size);
+        return (groups[5] && size >= 6'd5) || (|groups[5:3] && size >= 6'd20) ||
+               (groups >= 6'd6 && size >= 6'd27) || (groups >= 6'd5 && size == 6'd32);
+    endfunction
+
     // header length, class and value
     logic [4:0] seen, term, zero_low;
     logic [2:0] header_length;
-    logic       found, bad, upper_zero, fast_rle, fast_packed;
+    logic       found, bad, upper_zero, fast_rle, fast_packed, fast_long;
+    logic [12:0] long_count;
     logic [2:0] groups;
     logic [34:0] assembled;
 
@@ -238,6 +245,11 @@ module lane_parser (
         groups      = header[3:1];
         fast_rle    = rle && !(upper_zero && header[6:1] == 6'd0);
         fast_packed = !rle && upper_zero && header[6:4] == 3'd0 && groups != 3'd0 && groups <= 3'd4;
+        // a one- or two-byte header of a long bit-packed run, whose length is summed beside the
+        // walker
+        long_count  = term[1] ? {header[14:8], header[6:1]} : {7'd0, header[6:1]};
+        fast_long   = !rle && (term[0] || term[1]) &&
+                      (|long_count[12:8] || (|long_count[7:6] && width >= 6'd3) || long_groups(long_count[5:0], width));
         assembled   = {header[38:32], header[30:24], header[22:16], header[14:8], header[6:0]};
         for (int k = 1; k < 5; k++) begin
             logic keep;
@@ -257,43 +269,50 @@ module lane_parser (
     assign after_header = base + {3'd0, header_length};
     assign next_header  = (rle ? base_rle : base_packed) + {4'd0, header_length};
 
-    // next header still near, for each header length
-    logic [4:0] near_rle, near_packed;
-    logic [6:0] slack_rle, slack_packed;
-
-    function automatic logic [4:0] still_near(logic [6:0] slack);
-        logic [4:0] over;
-        over[0] = |slack[2:0];
-        over[1] = slack[2] || slack[1];
-        over[2] = slack[2] || &slack[1:0];
-        over[3] = slack[2];
-        over[4] = slack[2] && |slack[1:0];
-        return slack[6] ? 5'd0 : |slack[5:3] ? 5'h1F : over;
-    endfunction
-
-    assign slack_rle    = 7'd31 - base_rle;
-    assign slack_packed = 7'd31 - base_packed;
-    assign near_rle     = still_near(slack_rle);
-    assign near_packed  = still_near(slack_packed);
-
     logic [6:0] rle_end;
 
     assign rle_end = {1'b0, start} + {4'd0, value_bytes};
 
+    // length of a long bit-packed run, summed beside the walk
+    logic        long_run, pending, merge;
+    logic [31:0] extra;
+
     // Position on cycles without a decoded header. A correction or a serial step only happens
     // while the header is near, so those sums are short, and a far position only counts down.
-    logic [7:0]  step;
-    logic [31:0] moved, lowered;
+    // Every step is summed both ways, so that done, which comes late from the window compares,
+    // only selects.
+    logic [7:0]  step_tent, step_serial, drop_tent, drop_serial;
+    logic [5:0]  moved;
+    logic [31:0] lowered;
 
-    assign lowered = pos - {27'd0, cur_bytes};
+    assign lowered     = pos - {27'd0, cur_bytes};
+    assign step_tent   = pos[7:0] + correction;
+    assign step_serial = pos[7:0] + 8'd1;
+    assign drop_tent   = step_tent - {3'd0, cur_bytes};
+    assign drop_serial = lowered[7:0] + 8'd1;
+
+    logic [31:0] moved_done, moved_kept;
 
     always_comb begin
-        step = pos[7:0];
-        if (tentative) step = pos[7:0] + correction;
-        if (state == S_SERIAL && pos[5:0] < limit) step = pos[7:0] + 8'd1;
-        if (done) step = step - {3'd0, cur_bytes};
-        if (tentative || state == S_SERIAL) moved = {24'd0, step};
-        else                                moved = done ? lowered : pos;
+        logic [7:0] step_done, step_kept;
+        if (state == S_SERIAL && pos[5:0] < limit) begin
+            step_done = drop_serial;
+            step_kept = step_serial;
+        end else if (tentative) begin
+            step_done = drop_tent;
+            step_kept = step_tent;
+        end else begin
+            step_done = lowered[7:0];
+            step_kept = pos[7:0];
+        end
+        if (tentative || state == S_SERIAL) begin
+            moved_done = {24'd0, step_done};
+            moved_kept = {24'd0, step_kept};
+        end else begin
+            moved_done = merge ? lowered + extra : lowered;
+            moved_kept = merge ? pos + extra : pos;
+        end
+        moved = done ? moved_done[5:0] : moved_kept[5:0];
     end
 
     // lanes below start from the next beat, bits reversed on MSB-first pages
@@ -389,7 +408,32 @@ module lane_parser (
 
     assign taken = go && state == S_HEADER && decode && found;
 
-    always_ff @(posedge clk) held_slow <= !rst && taken && !(fast_rle || fast_packed);
+    always_ff @(posedge clk) held_slow <= !rst && taken && !(fast_rle || fast_packed || fast_long);
+
+    // the walking states take the moved position, selected last by done
+    logic        walking;
+    logic [31:0] pos_later;
+
+    logic        near_later;
+
+    assign walking    = go && (state == S_PASS || state == S_HEADER || state == S_SERIAL || state == S_DRAIN);
+    assign pos_later  = !walking ? pos_other : done ? moved_done : moved_kept;
+    assign near_later = pending && !merge ? 1'b0 : !walking ? near_other :
+                        done ? moved_done[31:5] == '0 : moved_kept[31:5] == '0;
+
+    // A bit-packed run of at least 160 payload bytes lets the walker copy on while its length is
+    // summed beside it, because the walker cannot pass 160 bytes in that time. Until the sum is
+    // added to pos, the next header counts as far. Shorter runs stop the walker for the sum.
+    assign long_run = |value[34:9] || (|value[8:7] && width >= 6'd3) || long_groups(value[6:1], width);
+    assign merge    = pending && steps == '0;
+
+    always_ff @(posedge clk) begin
+        if (rst || state == S_START || merge) pending <= 1'b0;
+        else if ((state == S_SLOW && run_space && value[0] && value[34:1] != '0 && long_run) || (taken && fast_long))
+            pending <= 1'b1;
+        if (state == S_SLOW || taken) extra <= '0;
+        else if (pending && steps[0]) extra <= extra + multiplier;
+    end
 
     always_comb begin
         state_other = state;
@@ -427,8 +471,6 @@ module lane_parser (
             S_PASS, S_HEADER, S_SERIAL, S_DRAIN: begin
                 if (go) begin
                     start_other = start_moved;
-                    pos_other   = moved;
-                    near_other  = moved[31:5] == '0;
                     if (done && cur_last) state_other = S_START;
                     if (state == S_HEADER && decode && !found) begin
                         if (bad || page_end)      state_other = S_DRAIN;
@@ -436,7 +478,7 @@ module lane_parser (
                     end
                     if (state == S_SERIAL) begin
                         if (pos[5:0] < limit) begin
-                            start_other = moved[5:0];
+                            start_other = moved;
                             if (!header[7])                state_other = S_SLOW;
                             else if (serial_count == 3'd4) state_other = S_DRAIN;
                         end else if (page_end) begin
@@ -457,6 +499,9 @@ module lane_parser (
                     end else if (value[34:1] == '0) begin
                         near_other  = !start[5];
                         state_other = S_HEADER;
+                    end else if (long_run) begin
+                        near_other  = 1'b0;
+                        state_other = S_HEADER;
                     end else begin
                         state_other = S_MULTIPLY;
                     end
@@ -475,6 +520,10 @@ module lane_parser (
 
             default: ;
         endcase
+        if (merge) begin
+            pos_other  = pos + extra;
+            near_other = pos_other[31:5] == '0;
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -482,35 +531,38 @@ module lane_parser (
         else if (held_slow) state <= S_SLOW;
         else state <= state_other;
 
-        // a decoded header is near, so the upper position bits are zero already
-        pos[31:7] <= pos_other[31:7];
+        // A decoded header is near, so the upper position bits are zero already. The low bits
+        // are an AND-OR of both sources, which keeps synthesis from moving taken in front of
+        // the header adder.
+        pos[31:7] <= pos_later[31:7];
+        pos[6:0]  <= (next_header & {7{taken}}) | (pos_later[6:0] & {7{!taken}});
         if (taken) begin
-            start    <= after_header;
-            pos[6:0] <= next_header;
-            near     <= |(term & (rle ? near_rle : near_packed));
+            start <= after_header;
+            near  <= next_header[6:5] == 2'd0 && !fast_long;
         end else begin
-            start    <= start_other;
-            pos[6:0] <= pos_other[6:0];
-            near     <= near_other;
+            start <= start_other;
+            near  <= near_later;
         end
 
-        if (rst)        pick <= '0;
-        else if (taken) pick <= next_header[4:0];
-        else            pick <= pos_other[4:0];
+        if (rst) pick <= '0;
+        else     pick <= (next_header[4:0] & {5{taken}}) | (pos_later[4:0] & {5{!taken}});
 
         if (state == S_START || state == S_SLOW) tentative <= 1'b0;
         else if (go && (state == S_PASS || state == S_HEADER || state == S_SERIAL || state == S_DRAIN))
-            tentative <= taken && !rle && groups != 3'd1;
+            tentative <= taken && !rle && groups != 3'd1 && !fast_long;
         if (taken)
             correction <= groups == 3'd2 ? {2'd0, width} : groups == 3'd3 ? {1'b0, width, 1'b0} : three_width;
 
         if (state == S_HEADER) serial_count <= '0;
         else if (state == S_SERIAL && go && pos[5:0] < limit) serial_count <= serial_count + 3'd1;
 
-        if (state == S_SLOW) begin
+        if (taken) begin
+            multiplier <= {19'd0, long_count - 13'd1};
+            steps      <= width;
+        end else if (state == S_SLOW) begin
             multiplier <= {6'd0, |value[34:27] ? 26'h3FF_FFFF : value[26:1]};
             steps      <= width;
-        end else if (state == S_MULTIPLY) begin
+        end else if (state == S_MULTIPLY || pending) begin
             multiplier <= multiplier << 1;
             steps      <= steps >> 1;
         end

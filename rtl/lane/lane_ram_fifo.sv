@@ -15,7 +15,7 @@ module lane_ram_fifo #(
     logic [WIDTH-1:0]      mem [1 << DEPTH_LOG2];
     logic [WIDTH-1:0]      ram_data;
     logic [DEPTH_LOG2:0]   wr_ptr, rd_ptr, written, rd_next;
-    logic                  ram_valid, take, head_ready, head_in_ready;
+    logic                  ram_valid, take, head_ready, head_in_ready, bypass;
 
     // an entry shows one cycle after its write, because a read on the writing edge returns old data
     assign ram_valid = written != rd_ptr;
@@ -25,7 +25,7 @@ module lane_ram_fifo #(
     assign level     = wr_ptr - rd_ptr;
 
     always_ff @(posedge clk) begin
-        if (in_valid) mem[wr_ptr[DEPTH_LOG2-1:0]] <= in_data;
+        if (in_valid && !bypass) mem[wr_ptr[DEPTH_LOG2-1:0]] <= in_data;
         ram_data <= mem[rd_next[DEPTH_LOG2-1:0]];
     end
 
@@ -33,13 +33,17 @@ module lane_ram_fifo #(
     // entries wait in a register pair whose ready is a register
     assign head_ready = head_in_ready;
 
+    // an entry written while the block RAM holds none goes straight to the head registers,
+    // which saves the write and read cycles
+    assign bypass = in_valid && wr_ptr == rd_ptr && head_in_ready;
+
     lane_skid #(.WIDTH(WIDTH)) head (
         .clk       (clk),
         .rst       (rst),
         .hold      (1'b0),
-        .in_valid  (take),
+        .in_valid  (take || bypass),
         .in_ready  (head_in_ready),
-        .in_data   (ram_data),
+        .in_data   (bypass ? in_data : ram_data),
         .out_valid (out_valid),
         .out_ready (out_ready),
         .out_data  (out_data)
@@ -51,7 +55,7 @@ module lane_ram_fifo #(
             rd_ptr    <= '0;
             written   <= '0;
         end else begin
-            if (in_valid) wr_ptr <= wr_ptr + 1'b1;
+            if (in_valid && !bypass) wr_ptr <= wr_ptr + 1'b1;
             written <= wr_ptr;
             rd_ptr  <= rd_next;
         end

@@ -261,6 +261,27 @@ def many_run_groups(rng):
     return groups
 
 
+def long_packed_groups(rng):
+    # bit-packed runs around the lengths at which the parser sums a run's length beside its
+    # walk, with one- and two-byte headers and padded ones, and pages that end inside such a run
+    groups = []
+    sizes = [5, 6, 8, 31, 32, 63, 64, 65, 256]
+    for width in (1, 2, 3, 5, 19, 20, 26, 27, 32):
+        top = (1 << width) - 1
+        runs = []
+        for step, size in enumerate(sizes):
+            runs.append(("packed", random_values(rng, width, 8 * size), None if step % 3 else 5))
+            runs.append(("rle", 1 + step, rng.randint(0, top), None if step % 2 else 3))
+        page, expected = hybrid_page(f"long_packed_width{width}", runs, width)
+        groups.append(single_page_group(f"width{width}", 700 + width, page, expected))
+        # the value count ends 100 values into the last run, of 256 groups
+        _, values = hybrid_body(runs[:-1], width)
+        page, expected = hybrid_page(f"long_packed_cut_width{width}", runs[:-1], width,
+                                     count=len(values) - 8 * 256 + 100)
+        groups.append(single_page_group(f"cut_width{width}", 740 + width, page, expected))
+    return groups
+
+
 def empty_page_groups(rng):
     groups = []
     values = random_values(rng, 9, 50)
@@ -620,6 +641,28 @@ def row_rule_cases(rng):
     return out
 
 
+def planned_runs(values, min_repeat=8):
+    runs, pending, i = [], [], 0
+    while i < len(values):
+        j = i
+        while j < len(values) and values[j] == values[i]:
+            j += 1
+        # a repeat starts only at a group boundary of the pending values
+        if j - i >= min_repeat and len(pending) % 8 == 0:
+            if pending:
+                runs.append(("packed", pending, None))
+                pending = []
+            runs.append(("rle", j - i, values[i], None))
+            i = j
+        else:
+            pending.append(values[i])
+            i += 1
+    if pending:
+        pending += [0] * (-len(pending) % 8)
+        runs.append(("packed", pending, None))
+    return runs
+
+
 def rate_groups(rng, width):
     groups = []
     count = 2048
@@ -632,6 +675,13 @@ def rate_groups(rng, width):
     values = random_values(rng, width, count)
     page, values = hybrid_page("hybrid", [("packed", values, None)], width)
     groups.append(single_page_group("hybrid_one_run", 580 + width, page, values, rate_floor=4.0))
+    # values that repeat the previous one with a chance of 0.6, planned as common writers do:
+    # RLE for eight repeats or more, bit-packed runs of many groups in between
+    values = [rng.randint(0, (1 << width) - 1)]
+    while len(values) < count:
+        values.append(values[-1] if rng.random() < 0.6 else rng.randint(0, (1 << width) - 1))
+    page, values = hybrid_page("hybrid_runs", planned_runs(values), width, count=count)
+    groups.append(single_page_group("hybrid_runs", 600 + width, page, values, rate_floor=4.0))
     if width <= 11:
         entries = random_values(rng, 32, 1 << width)
         group, indices, _ = dictionary_group(rng, "dictionary", 620 + width, entries, width, count)
@@ -698,6 +748,7 @@ def main():
         "runs_32bit": runs_32bit(random.Random(5)),
         "long_headers": long_header_groups(random.Random(6)),
         "many_runs": many_run_groups(random.Random(14)),
+        "long_packed_runs": long_packed_groups(random.Random(15)),
         "empty_pages": empty_page_groups(random.Random(7)),
         "empty_page_after_rows": empty_last_groups(random.Random(13)),
         "pyarrow_pages": pyarrow_groups(),

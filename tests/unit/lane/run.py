@@ -30,6 +30,8 @@ CASES = [
     ("long_headers_stalls", "long_headers", dict(STALLS, seed=4)),
     ("many_runs", "many_runs", {}),
     ("many_runs_stalls", "many_runs", dict(STALLS, seed=11)),
+    ("long_packed_runs", "long_packed_runs", {}),
+    ("long_packed_runs_stalls", "long_packed_runs", dict(STALLS, seed=12)),
     ("empty_pages", "empty_pages", {}),
     ("empty_pages_stalls", "empty_pages", dict(STALLS, seed=5)),
     ("empty_page_after_rows", "empty_page_after_rows", {}),

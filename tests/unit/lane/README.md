@@ -34,8 +34,9 @@ A row group with a rate floor is measured in a run without stalls. Its figure is
 
 | Case | Row groups, 2,048 rows each |
 |---|---|
-| `rate_width6`, `rate_width8` | bit-packed LSB first, bit-packed MSB first, one hybrid bit-packed run, dictionary indices into 64 or 256 entries |
-| `rate_width17`, `rate_width32` | bit-packed LSB first, bit-packed MSB first, one hybrid bit-packed run |
+| `rate_width6`, `rate_width8` | bit-packed LSB first, bit-packed MSB first, one hybrid bit-packed run, hybrid runs as a writer plans them, dictionary indices into 64 or 256 entries |
+| `rate_width17`, `rate_width32` | bit-packed LSB first, bit-packed MSB first, one hybrid bit-packed run, hybrid runs as a writer plans them |
+| hybrid runs | values that repeat the previous one with a chance of 0.6, RLE for eight repeats or more and bit-packed runs between. At width 32 the page (8,000 bytes, 11 runs) fills the page stream to 500 of 512 cycles, so a lost cycle at a run boundary shows. |
 | `long_headers` | widths 23 to 32, 8-value bit-packed runs alternating with RLE runs of 1 to 15 values, headers padded to 1 to 5 bytes. Each page carries more than five values per 16 bytes, so the page stream does not limit the rate. |
 
 ## Cases
@@ -49,6 +50,7 @@ A row group with a rate floor is measured in a run without stalls. Its figure is
 | `hybrid_widths` | widths 1 to 32, random RLE and bit-packed runs, value count ending inside a bit-packed group whose spare values are not zero |
 | `rle_single_values` | widths 1 to 32, every value its own RLE run |
 | `many_runs` | widths 1, 6 and 32, one page each of 2,000 RLE runs of 1 to 3 values alternating with 2,000 8-value bit-packed runs, and one page each of 4,000 single-value RLE runs |
+| `long_packed_runs` | widths 1 to 32 in nine steps, bit-packed runs of 5 to 256 groups around the lengths at which the parser sums a run's length beside its walk, headers of one, two and five bytes, and pages whose value count ends 100 values into a 256-group run |
 | `runs_32bit` | width 32 RLE runs of 0xFFFFFFFF and 0x80000000, a 100,000-value RLE run (3-byte header), a PLAIN INT32 page |
 | `empty_pages` | empty pages between, before and after full pages of one row group |
 | `empty_page_after_rows` | a chunk whose last page is empty and comes after the row count is reached. The lane must take it before it ends the row group, or it lands in the next row group. |
