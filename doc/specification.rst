@@ -573,8 +573,12 @@ The issuer starts a page once six words of payload are ahead of the
 extractor's pointer or the page's last word is in the payload buffer, and
 issues a beat only while four beats at the page's largest advance (512 bits
 at width 32) are ahead or the last word is in. The parser stops when the
-payload buffer holds 11 slots or the run FIFO 500 entries. Neither rule can
-hold the lane for any number of runs in a page:
+payload buffer holds 12 slots or the run FIFO 500 entries. Room in the
+payload buffer is seen two cycles late, so up to two more segments arrive
+after the stop, and the writer fills the slot at its position and the next
+one. Twelve is therefore the largest stop level that never writes the slot
+being read (14 slots in use at most), and the testbench checks that bound.
+Neither rule can hold the lane for any number of runs in a page:
 
 * Every run entry carries at least one payload byte of its own (an RLE
   value is at least one byte, and a bit-packed run is whole bytes). An entry

@@ -274,8 +274,8 @@ module lane_parser (
     assign rle_end = {1'b0, start} + {4'd0, value_bytes};
 
     // length of a long bit-packed run, summed beside the walk
-    logic        long_run, pending, merge;
-    logic [31:0] extra;
+    logic        long_run, pending, summing;
+    logic [31:0] sum_pos;
 
     // Position on cycles without a decoded header. A correction or a serial step only happens
     // while the header is near, so those sums are short, and a far position only counts down.
@@ -285,7 +285,10 @@ module lane_parser (
     logic [5:0]  moved;
     logic [31:0] lowered;
 
-    assign lowered     = pos - {27'd0, cur_bytes};
+    // the shift and add of a run's length goes into pos here, ahead of the walk's own step
+    assign summing     = (pending || state == S_MULTIPLY) && steps[0];
+    assign sum_pos     = pos + (summing ? multiplier : 32'd0);
+    assign lowered     = sum_pos - {27'd0, cur_bytes};
     assign step_tent   = pos[7:0] + correction;
     assign step_serial = pos[7:0] + 8'd1;
     assign drop_tent   = step_tent - {3'd0, cur_bytes};
@@ -309,8 +312,8 @@ module lane_parser (
             moved_done = {24'd0, step_done};
             moved_kept = {24'd0, step_kept};
         end else begin
-            moved_done = merge ? lowered + extra : lowered;
-            moved_kept = merge ? pos + extra : pos;
+            moved_done = lowered;
+            moved_kept = sum_pos;
         end
         moved = done ? moved_done[5:0] : moved_kept[5:0];
     end
@@ -418,27 +421,25 @@ module lane_parser (
 
     assign walking    = go && (state == S_PASS || state == S_HEADER || state == S_SERIAL || state == S_DRAIN);
     assign pos_later  = !walking ? pos_other : done ? moved_done : moved_kept;
-    assign near_later = pending && !merge ? 1'b0 : !walking ? near_other :
+    assign near_later = pending && steps != '0 ? 1'b0 : !walking ? near_other :
                         done ? moved_done[31:5] == '0 : moved_kept[31:5] == '0;
 
     // A bit-packed run of at least 160 payload bytes lets the walker copy on while its length is
-    // summed beside it, because the walker cannot pass 160 bytes in that time. Until the sum is
-    // added to pos, the next header counts as far. Shorter runs stop the walker for the sum.
+    // summed into pos, because the walker cannot pass 160 bytes in that time. Until the sum is
+    // complete, the next header counts as far. Shorter runs stop the walker for the sum.
     assign long_run = |value[34:9] || (|value[8:7] && width >= 6'd3) || long_groups(value[6:1], width);
-    assign merge    = pending && steps == '0;
 
     always_ff @(posedge clk) begin
-        if (rst || state == S_START || merge) pending <= 1'b0;
+        if (rst || state == S_START) pending <= 1'b0;
         else if ((state == S_SLOW && run_space && value[0] && value[34:1] != '0 && long_run) || (taken && fast_long))
             pending <= 1'b1;
-        if (state == S_SLOW || taken) extra <= '0;
-        else if (pending && steps[0]) extra <= extra + multiplier;
+        else if (steps == '0) pending <= 1'b0;
     end
 
     always_comb begin
         state_other = state;
         start_other = start;
-        pos_other   = pos;
+        pos_other   = sum_pos;
         near_other  = near;
         case (state)
             S_START: begin
@@ -513,17 +514,13 @@ module lane_parser (
                 if (steps == '0) begin
                     near_other  = pos[31:5] == '0;
                     state_other = S_HEADER;
-                end else if (steps[0]) begin
-                    pos_other = pos + multiplier;
+                end else begin
+                    pos_other = sum_pos;
                 end
             end
 
             default: ;
         endcase
-        if (merge) begin
-            pos_other  = pos + extra;
-            near_other = pos_other[31:5] == '0;
-        end
     end
 
     always_ff @(posedge clk) begin

@@ -155,7 +155,7 @@ module lane_payload (
                 end
             end
             if (pay_valid && pay_ready) read_slot <= read_slot + 5'd1;
-            seg_room <= slot - read_slot < 5'd11;
+            seg_room <= slot - read_slot < 5'd12;
         end
     end
 

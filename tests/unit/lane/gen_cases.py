@@ -675,13 +675,15 @@ def rate_groups(rng, width):
     values = random_values(rng, width, count)
     page, values = hybrid_page("hybrid", [("packed", values, None)], width)
     groups.append(single_page_group("hybrid_one_run", 580 + width, page, values, rate_floor=4.0))
-    # values that repeat the previous one with a chance of 0.6, planned as common writers do:
-    # RLE for eight repeats or more, bit-packed runs of many groups in between
-    values = [rng.randint(0, (1 << width) - 1)]
-    while len(values) < count:
-        values.append(values[-1] if rng.random() < 0.6 else rng.randint(0, (1 << width) - 1))
-    page, values = hybrid_page("hybrid_runs", planned_runs(values), width, count=count)
-    groups.append(single_page_group("hybrid_runs", 600 + width, page, values, rate_floor=4.0))
+    # values that repeat the previous one with a chance of 0.6 (and 0.8 at width 32), planned as
+    # common writers do: RLE for eight repeats or more, bit-packed runs in between
+    for number, repeat in enumerate((0.6, 0.8) if width == 32 else (0.6,)):
+        values = [rng.randint(0, (1 << width) - 1)]
+        while len(values) < count:
+            values.append(values[-1] if rng.random() < repeat else rng.randint(0, (1 << width) - 1))
+        label = f"hybrid_runs{int(repeat * 100)}"
+        page, values = hybrid_page(label, planned_runs(values), width, count=count)
+        groups.append(single_page_group(label, 600 + width + 40 * number, page, values, rate_floor=4.0))
     if width <= 11:
         entries = random_values(rng, 32, 1 << width)
         group, indices, _ = dictionary_group(rng, "dictionary", 620 + width, entries, width, count)

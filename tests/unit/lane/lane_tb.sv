@@ -112,6 +112,7 @@ module lane_tb;
     // the specification's bound on run FIFO entries
     int     run_limit = 308;
     int     run_most = 0;
+    int     slot_limit = 14;
     longint cycle_limit = 5000000;
 
     int     errors = 0;
@@ -448,6 +449,11 @@ module lane_tb;
 
         row_ready <= next_random(row_random) % 100 >= 32'(row_gap);
 
+        // the writer fills the slot at its position and the one after, which must not be the
+        // slot being read
+        if (!rst && 5'(dut.payload.slot - dut.payload.read_slot) > 5'(slot_limit))
+            fail($sformatf("payload buffer at %0d slots, above %0d", 5'(dut.payload.slot - dut.payload.read_slot), slot_limit));
+
         if (!rst && int'(dut.run_level) > run_most) begin
             run_most = int'(dut.run_level);
             if (run_most > run_limit) fail($sformatf("run FIFO holds %0d entries, above %0d", run_most, run_limit));
@@ -498,6 +504,7 @@ module lane_tb;
         void'($value$plusargs("reset_at=%d", reset_at));
         void'($value$plusargs("reset_len=%d", reset_len));
         void'($value$plusargs("run_limit=%d", run_limit));
+        void'($value$plusargs("slot_limit=%d", slot_limit));
         void'($value$plusargs("idle_limit=%d", idle_limit));
         load_case();
         scan_random = 32'h0BAD_5EED ^ 32'(seed);

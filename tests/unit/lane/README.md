@@ -23,6 +23,7 @@ The runner builds in `build/unit_lane/`, runs three cases at a time, prints one 
 | Reset | from the second edge of a reset on, `scan_ready`, `pg_ready` and `row_valid` are low and no beat moves. A beat that moves on the first edge is lost with the reset. The next scan is offered in the first cycle after the reset. The reset cases offer beats during the initial reset too, the other cases only after it. |
 | Progress | a case fails when no beat moves for 20,000 cycles, or when a page is left untaken |
 | Run FIFO | the run FIFO never holds more than 308 entries, the bound of the specification (`+run_limit=N` lowers it, to show the check failing) |
+| Payload buffer | at most 14 of the payload buffer's 16 slots are in use (`+slot_limit=N` changes the bound). A stop level of 13 instead of 12 fails this check. |
 
 Rows are open (either good or failed) in these places: the values of a page that fails with a status and whose bytes arrived before the failure, the pages after a discarded page or a page index mismatch, and a data page whose on-chip dictionary was too large. Values after the bytes that arrived, gap rows, rows after a chunk abort and rows at or after a bad dictionary index are expected failed.
 
@@ -36,7 +37,7 @@ A row group with a rate floor is measured in a run without stalls. Its figure is
 |---|---|
 | `rate_width6`, `rate_width8` | bit-packed LSB first, bit-packed MSB first, one hybrid bit-packed run, hybrid runs as a writer plans them, dictionary indices into 64 or 256 entries |
 | `rate_width17`, `rate_width32` | bit-packed LSB first, bit-packed MSB first, one hybrid bit-packed run, hybrid runs as a writer plans them |
-| hybrid runs | values that repeat the previous one with a chance of 0.6, RLE for eight repeats or more and bit-packed runs between. At width 32 the page (8,000 bytes, 11 runs) fills the page stream to 500 of 512 cycles, so a lost cycle at a run boundary shows. |
+| hybrid runs | values that repeat the previous one with a chance of 0.6, and at width 32 also 0.8, RLE for eight repeats or more and bit-packed runs between. At width 32 these pages fill the page stream to about 500 of 512 cycles or hold up to about 90 runs, so a cycle lost at a run boundary shows. |
 | `long_headers` | widths 23 to 32, 8-value bit-packed runs alternating with RLE runs of 1 to 15 values, headers padded to 1 to 5 bytes. Each page carries more than five values per 16 bytes, so the page stream does not limit the rate. |
 
 ## Cases
