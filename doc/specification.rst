@@ -597,7 +597,7 @@ Neither rule can hold the lane for any number of runs in a page:
 The lane's testbench fails a case whose run FIFO ever holds more than 308
 entries. Pages of 4,000 runs at widths 1, 6 and 32 (RLE runs of one value,
 and RLE runs of one to three values alternating with 8-value bit-packed
-runs) reach 199 entries with stalls on both streams.
+runs) reach 214 entries with stalls on both streams.
 
 ``page_scheduler`` (dec domain) issues each scan command it reads from VC 0
 once every lane and the combiner are ready for it (``scan_valid``,
