@@ -32,8 +32,8 @@ module lane_issue
 );
 
     typedef enum logic [4:0] {
-        S_IDLE, S_PAGE, S_PREP, S_CHECK, S_START, S_DATA, S_DICT_SET, S_DICT,
-        S_DATA_SET, S_PAD_PAGE_SET, S_PAD_SET, S_PAD, S_FLUSH, S_CLOSE_SET, S_FINISH, S_DRAIN
+        S_IDLE, S_PAGE, S_CHECK, S_START, S_DATA, S_DICT_SET, S_DICT,
+        S_PAD_PAGE_SET, S_PAD_SET, S_PAD, S_FLUSH, S_CLOSE_SET, S_FINISH, S_DRAIN
     } state_t;
 
     typedef enum logic [1:0] {SP_WAIT, SP_RUN, SP_DROP} split_t;
@@ -344,7 +344,7 @@ module lane_issue
                 next_beat.base = page.value_count[11:0];
             end
             S_FLUSH: begin
-                if (!flush_sent) begin
+                if (!flush_sent && !flush_pending) begin
                     issue        = 1'b1;
                     next_beat.op = OP_FLUSH;
                 end
@@ -439,8 +439,8 @@ module lane_issue
     // page placement against the lane's next row and the row count
     logic [32:0] row_offset, rows_after;
 
-    assign row_offset = {1'b0, page.first_row} - {1'b0, next_row};
-    assign rows_after = {1'b0, rows_total} - {1'b0, page.first_row};
+    assign row_offset = {1'b0, info.first_row} - {1'b0, next_row};
+    assign rows_after = {1'b0, rows_total} - {1'b0, info.first_row};
 
     always_ff @(posedge clk) begin
         split_go      <= 1'b0;
@@ -480,27 +480,24 @@ module lane_issue
                     end
                 end
 
+                // the page's placement is worked out from the descriptor as it is taken
                 S_PAGE: begin
-                    if (info_valid && !flush_pending) begin
-                        page  <= info;
-                        state <= S_PREP;
+                    if (info_valid) begin
+                        page       <= info;
+                        row_below  <= row_offset[32];
+                        row_above  <= !row_offset[32] && row_offset[31:0] != '0;
+                        row_beyond <= rows_after[32] || rows_after[31:0] == '0;
+                        dict_large <= info.value_count[31:12] != '0 || (info.value_count[11] && info.value_count[10:0] != '0);
+                        gap_end    <= rows_after[32] ? rows_total : info.first_row;
+                        page_rows  <= rows_after[31:0];
+                        other_group  <= info.row_group != group;
+                        closed_match <= closed_valid && info.row_group == closed_group;
+                        index_match  <= info.page_index == expect_index;
+                        bad_fields   <= info.kind > 4'd1 || info.encoding > 4'd2 || info.width == '0 ||
+                                        info.width > 6'd32 || (info.msb && info.encoding != ENC_BITPACKED) ||
+                                        (info.kind == 4'd1 && (info.encoding != ENC_BITPACKED || info.msb));
+                        state      <= S_CHECK;
                     end
-                end
-
-                S_PREP: begin
-                    row_below  <= row_offset[32];
-                    row_above  <= !row_offset[32] && row_offset[31:0] != '0;
-                    row_beyond <= rows_after[32] || rows_after[31:0] == '0;
-                    dict_large <= page.value_count[31:12] != '0 || (page.value_count[11] && page.value_count[10:0] != '0);
-                    gap_end    <= rows_after[32] ? rows_total : page.first_row;
-                    page_rows  <= rows_after[31:0];
-                    other_group  <= page.row_group != group;
-                    closed_match <= closed_valid && page.row_group == closed_group;
-                    index_match  <= page.page_index == expect_index;
-                    bad_fields   <= page.kind > 4'd1 || page.encoding > 4'd2 || page.width == '0 ||
-                                    page.width > 6'd32 || (page.msb && page.encoding != ENC_BITPACKED) ||
-                                    (page.kind == 4'd1 && (page.encoding != ENC_BITPACKED || page.msb));
-                    state      <= S_CHECK;
                 end
 
                 S_CHECK: begin
@@ -530,6 +527,10 @@ module lane_issue
                         split_go <= 1'b1;
                         state    <= S_FLUSH;
                     end else begin
+                        // a data page's end does not depend on the gap rows padded before it
+                        if (row_beyond)                        page_end <= rows_total;
+                        else if (page.value_count < page_rows) page_end <= page.first_row + page.value_count;
+                        else                                   page_end <= rows_total;
                         expect_index <= page.page_index + 16'd1;
                         if (!index_match && note == '0) note <= ST_MISSING;
                         after <= page.last_page ? AFTER_CLOSE : AFTER_NEXT;
@@ -558,22 +559,15 @@ module lane_issue
                 end
 
                 S_START: begin
-                    if (row_beyond)                            page_end <= rows_total;
-                    else if (page.value_count < page_rows)     page_end <= page.first_row + page.value_count;
-                    else                                       page_end <= rows_total;
                     if (page.encoding == ENC_DICT_IDX && (page.dict_sram || dict_state != DICT_CHIP)) begin
                         if (note == '0) note <= page.dict_sram ? ST_DESCRIPTOR : ST_MISSING;
                         state <= S_PAD_PAGE_SET;
                     end else begin
-                        state <= S_DATA_SET;
+                        group_ends   <= page.last_page && page_end == rows_total;
+                        split_decode <= page_end != next_row;
+                        split_go     <= 1'b1;
+                        state        <= page_end != next_row ? S_DATA : S_FLUSH;
                     end
-                end
-
-                S_DATA_SET: begin
-                    group_ends   <= page.last_page && page_end == rows_total;
-                    split_decode <= page_end != next_row;
-                    split_go     <= 1'b1;
-                    state        <= page_end != next_row ? S_DATA : S_FLUSH;
                 end
 
                 S_PAD_PAGE_SET: begin
@@ -643,7 +637,7 @@ module lane_issue
         end
     end
 
-    assign info_ready  = state == S_PAGE && !flush_pending;
+    assign info_ready  = state == S_PAGE;
     assign split_pairs = dict_page;
 
     // offsets of each slot
@@ -655,7 +649,7 @@ module lane_issue
 
     always_ff @(posedge clk) begin
         if (rst) page_first_beat <= 1'b0;
-        else if (state == S_DATA_SET) page_first_beat <= 1'b1;
+        else if (state == S_START) page_first_beat <= 1'b1;
         else if (decode_go) page_first_beat <= 1'b0;
     end
 
@@ -691,10 +685,16 @@ module lane_issue
     always_ff @(posedge clk)
         window_ok <= win_whole || win_ahead >= {max_advance, 2'b00};
 
-    // a page starts with six words in hand, so that a run of header-heavy words later on does
-    // not starve the extractor. A parser out of run space starts it at once.
+    // A page starts with six words in hand, so that a run of header-heavy words later on does
+    // not starve the extractor. A parser out of run space starts it at once. The next page is set
+    // up while the previous page's flush is on its way, and the window figures of the extractor
+    // count for the new page two cycles after the flush is acknowledged.
+    logic flush_lag;
+
+    always_ff @(posedge clk) flush_lag <= flush_pending;
+
     always_ff @(posedge clk) begin
-        if (state == S_DATA_SET || state == S_DICT_SET) primed <= 1'b0;
+        if (state == S_START || state == S_DICT_SET || flush_pending || flush_lag) primed <= 1'b0;
         else if (win_whole || win_ahead >= 12'd768 || !run_space) primed <= 1'b1;
     end
 
@@ -708,5 +708,9 @@ module lane_issue
             beat_advance <= advance;
         end
     end
+
+    // the row group is checked on the descriptor as it is taken
+    logic unused_issue;
+    assign unused_issue = &{1'b0, page.row_group};
 
 endmodule
