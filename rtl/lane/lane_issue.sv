@@ -25,6 +25,8 @@ module lane_issue
     input  logic              out_pop,
 
     output logic              status_clear,
+    output logic              page_apply,
+    output page_info_t        taken_page,
     output logic              beat_valid,
     output beat_t             beat,
     output logic [3:0][6:0]   beat_offset,
@@ -57,7 +59,7 @@ module lane_issue
     logic [1:0]  dict_state, after;
     logic [11:0] dict_fill;
     logic [3:0]  note, close_status;
-    logic        flush_pending, flush_sent, dict_page, silent, closed_valid, group_ends, ended;
+    logic        flush_pending, flush_lag, flush_sent, dict_page, silent, closed_valid, group_ends, ended;
     logic [15:0] closed_group;
     logic [4:0]  reserved;
 
@@ -339,7 +341,7 @@ module lane_issue
                 end
             end
             S_DICT_SET: begin
-                issue          = 1'b1;
+                issue          = !flush_pending && !flush_lag;
                 next_beat.op   = OP_DICT_SET;
                 next_beat.base = page.value_count[11:0];
             end
@@ -431,7 +433,7 @@ module lane_issue
     // control
     logic [31:0] gap_end, page_rows;
     logic [4:0]  value_bytes;
-    logic        row_below, row_above, row_beyond, dict_large;
+    logic        row_below, row_above, row_beyond, dict_large, sram_large;
     logic        other_group, closed_match, index_match, bad_fields;
 
     assign value_bytes = 5'(({1'b0, page.width} + 7'd7) >> 3);
@@ -488,6 +490,7 @@ module lane_issue
                         row_above  <= !row_offset[32] && row_offset[31:0] != '0;
                         row_beyond <= rows_after[32] || rows_after[31:0] == '0;
                         dict_large <= info.value_count[31:12] != '0 || (info.value_count[11] && info.value_count[10:0] != '0);
+                        sram_large <= info.value_count > 32'd131072;
                         gap_end    <= rows_after[32] ? rows_total : info.first_row;
                         page_rows  <= rows_after[31:0];
                         other_group  <= info.row_group != group;
@@ -520,7 +523,7 @@ module lane_issue
                         split_go <= 1'b1;
                         state    <= S_FLUSH;
                     end else if (bad_fields || other_group ||
-                                 (page.kind == 4'd1 && !page.dict_sram && dict_large) ||
+                                 (page.kind == 4'd1 && (page.dict_sram ? sram_large : dict_large)) ||
                                  (page.kind == 4'd0 && row_below)) begin
                         if (note == '0) note <= ST_DESCRIPTOR;
                         after    <= page.last_page && !other_group ? AFTER_CLOSE : AFTER_NEXT;
@@ -535,18 +538,14 @@ module lane_issue
                         if (!index_match && note == '0) note <= ST_MISSING;
                         after <= page.last_page ? AFTER_CLOSE : AFTER_NEXT;
                         if (page.kind == 4'd1) begin
-                            if (page.dict_sram) begin
-                                dict_state <= DICT_SRAM;
-                                split_go   <= 1'b1;
-                                state      <= S_FLUSH;
-                            end else begin
-                                dict_state <= DICT_CHIP;
-                                dict_fill  <= '0;
-                                page_end   <= next_row + page.value_count;
-                                split_decode <= page.value_count != '0;
-                                split_go   <= 1'b1;
-                                state      <= S_DICT_SET;
-                            end
+                            // an SRAM dictionary is decoded as an on-chip one, and the loader
+                            // takes its entries from the extractor
+                            dict_state   <= page.dict_sram ? DICT_SRAM : DICT_CHIP;
+                            dict_fill    <= '0;
+                            page_end     <= next_row + page.value_count;
+                            split_decode <= page.value_count != '0;
+                            split_go     <= 1'b1;
+                            state        <= S_DICT_SET;
                         end else if (row_above) begin
                             if (note == '0 && index_match) note <= ST_MISSING;
                             pad_end    <= gap_end;
@@ -559,8 +558,8 @@ module lane_issue
                 end
 
                 S_START: begin
-                    if (page.encoding == ENC_DICT_IDX && (page.dict_sram || dict_state != DICT_CHIP)) begin
-                        if (note == '0) note <= page.dict_sram ? ST_DESCRIPTOR : ST_MISSING;
+                    if (page.encoding == ENC_DICT_IDX && dict_state != (page.dict_sram ? DICT_SRAM : DICT_CHIP)) begin
+                        if (note == '0) note <= dict_state == DICT_NONE ? ST_MISSING : ST_DESCRIPTOR;
                         state <= S_PAD_PAGE_SET;
                     end else begin
                         group_ends   <= page.last_page && page_end == rows_total;
@@ -577,7 +576,7 @@ module lane_issue
                     state      <= S_PAD_SET;
                 end
 
-                S_DICT_SET: state <= page.value_count != '0 ? S_DICT : S_FLUSH;
+                S_DICT_SET: if (!flush_pending && !flush_lag) state <= page.value_count != '0 ? S_DICT : S_FLUSH;
 
                 S_DATA, S_DICT: begin
                     if (decode_go && page_done) begin
@@ -638,6 +637,20 @@ module lane_issue
     end
 
     assign info_ready  = state == S_PAGE;
+
+    // The next page is set up while the previous page's flush is on its way. The lookup stage and
+    // the loader switch to it once the flush has reached the extractor, and no beat of the page
+    // that needs the extractor leaves before that.
+    logic apply_due;
+
+    always_ff @(posedge clk) begin
+        if (rst) apply_due <= 1'b0;
+        else if (state == S_PAGE && info_valid) apply_due <= 1'b1;
+        else if (page_apply) apply_due <= 1'b0;
+    end
+
+    assign page_apply = apply_due && !flush_pending && !flush_lag;
+    assign taken_page = page;
     assign split_pairs = dict_page;
 
     // offsets of each slot
@@ -660,7 +673,8 @@ module lane_issue
             issued_valid <= issue;
             if (issue) begin
                 issued            <= next_beat;
-                issued.page_start <= state == S_DICT_SET || (state == S_DATA && page_first_beat);
+                issued.page_start <= (state == S_DICT_SET && next_beat.op == OP_DICT_SET) ||
+                                     (state == S_DATA && page_first_beat);
                 issued_packed     <= next_packed;
                 issued_rle_end    <= next_rle_end;
             end
@@ -689,8 +703,6 @@ module lane_issue
     // not starve the extractor. A parser out of run space starts it at once. The next page is set
     // up while the previous page's flush is on its way, and the window figures of the extractor
     // count for the new page two cycles after the flush is acknowledged.
-    logic flush_lag;
-
     always_ff @(posedge clk) flush_lag <= flush_pending;
 
     always_ff @(posedge clk) begin
