@@ -464,6 +464,7 @@ scan_valid         in    1        start a row group
 scan_ready         out   1        the previous row group has ended
 scan_rows          in    32       row count
 scan_group         in    16       row group id
+scan_dict_base     in    19       SRAM dictionary base of the column, words
 pg_*               in             page stream (desc, data, bytes, first,
                                   last, status), ``pg_ready`` out
 row_*              out            row stream (value, count, failed, end),
@@ -488,9 +489,17 @@ lane_idle          out   1        no lookup outstanding and the row group's
                                   last row has left the lane
 =================  ====  =======  ============================================
 
-The SRAM ports (lookups, answers and dictionary writes) are in place but not
-yet served. ``lookup_valid`` and ``dict_valid`` stay low and ``lane_idle``
-follows ``scan_ready``.
+A dictionary page with ``dictionary in SRAM`` set is decoded like an on-chip
+one, and the loader writes its entries from ``scan_dict_base`` up, one word
+a beat. A data page of that dictionary sends its indices as lookups, two a
+beat, and puts the answers, which come in request order, in place of the
+indices. No lookup leaves before ``dict_written`` has answered the write of
+the dictionary's last word (DR-12). ``answer_abort`` fails the page with
+status 9 (DR-13), an answer with ``answer_error`` set fails it with status
+6. ``lane_idle`` is high while ``scan_ready`` is and no lookup is
+outstanding. The lookup stage and the loader switch to a page once the
+issuer has taken it and the previous page's flush has reached the
+extractor, so the previous page's last beats pass them first.
 
 Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
 ``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
@@ -528,9 +537,11 @@ Rows of a lane:
 * A row group of more than 0 rows ends after a page with the last-page flag,
   or an abort, has been taken. ``lane_status`` is final when the end beat is
   offered, and ``scan_ready`` returns after the end beat has moved. An abort
-  with status 0 fails the remaining rows with status 8. A dictionary page
-  with ``dictionary in SRAM`` set counts as page 0 and its body is
-  discarded until the loader is built.
+  with status 0 fails the remaining rows with status 8.
+* A dictionary page in SRAM of more than 131,072 entries fails with status
+  7. A dictionary-index page whose ``dictionary in SRAM`` bit differs from
+  the row group's dictionary fails with status 8 when the row group has no
+  dictionary and with status 7 otherwise.
 * Row ``4k + j`` of a beat is in bits ``32j + 31`` to ``32j`` of
   ``row_value`` and in bit ``j`` of ``row_failed``.
 
@@ -638,6 +649,14 @@ values that repeat the previous one with a chance of 0.6 (11 runs, six of
 them bit-packed runs of 17 to 97 groups, 8,000 bytes, 500 cycles of page
 stream) runs at four values a cycle because long runs are summed beside the
 walk and runs bypass the empty run FIFO.
+
+Page boundaries. The issuer flushes the extractor after each page's last
+beat and issues the next page's first beat 9 cycles later (the flush, the
+descriptor checks, which run while the flush is on its way, and the first
+run's way through the splitter). A row group of 2,048-row pages therefore
+runs at 2,048 values in 521 cycles, 3.93 values a cycle, below the four
+values a cycle of the requirements. The lane case ``rate_pages`` measures
+3.948 over four pages and is a listed miss.
 
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page

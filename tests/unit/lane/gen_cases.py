@@ -693,6 +693,21 @@ def rate_groups(rng, width):
     return groups
 
 
+def rate_page_groups(rng):
+    # row groups of four 2,048-row pages, where every page boundary costs the lane its flush and
+    # the next page's setup
+    groups = []
+    for width in (6, 32):
+        group = Group(f"four_pages_width{width}", 8192, 660 + width, rate_floor=4.0)
+        values = random_values(rng, width, 8192)
+        for k in range(4):
+            group.add(bitpacked_page(f"p{k}", values[2048 * k:2048 * (k + 1)], width, first_row=2048 * k,
+                                     index=k, last=k == 3))
+        group.exact(0, values)
+        groups.append(group)
+    return groups
+
+
 def deflate_codec_groups(rng):
     values = random_values(rng, 14, 200)
     group = Group("inflated_bodies", 200, 700)
@@ -762,6 +777,7 @@ def main():
     cases.update(row_rule_cases(random.Random(12)))
     for width in (6, 8, 17, 32):
         cases[f"rate_width{width}"] = rate_groups(random.Random(20 + width), width)
+    cases["rate_pages"] = rate_page_groups(random.Random(16))
     for name, groups in cases.items():
         write_case(args.out, name, groups)
         print(os.path.join(args.out, name + ".txt"))

@@ -67,6 +67,7 @@ CASES = [
     ("rate_width8", "rate_width8", {"rate": 1}),
     ("rate_width17", "rate_width17", {"rate": 1}),
     ("rate_width32", "rate_width32", {"rate": 1}),
+    ("rate_pages", "rate_pages", {"rate": 1}),
     ("reset_mid_group", "reset", {"reset_at": 400, "row_gap": 50, "seed": 10}),
     ("reset_dictionary_load", "reset_dictionary", {"reset_at": 150}),
 ]
