@@ -572,9 +572,10 @@ not full.
 The run descriptors wait in a block RAM FIFO of 512 entries. An entry
 written while the block RAM holds none goes straight to the FIFO's two head
 registers, which brings a run to the issuer two cycles sooner. The issuer
-applies
-the row rules, cuts each run into pieces of at most eight beats and lays up
-to three pieces onto each beat of four rows. The extractor takes four fields
+applies the row rules, cuts each run into pieces of at most eight beats and
+lays up to three pieces onto each beat of four rows. It checks the next
+page's descriptor while the previous page's flush travels to the extractor.
+The extractor takes four fields
 a cycle from a 288-bit window. One stage selects five 32-bit words at the bit
 pointer and moves each field by whole words, and the next shifts each field
 by its remaining 0 to 31 bits, with bytes and fields reversed for MSB-first
