@@ -464,6 +464,7 @@ scan_valid         in    1        start a row group
 scan_ready         out   1        the previous row group has ended
 scan_rows          in    32       row count
 scan_group         in    16       row group id
+scan_dict_base     in    19       SRAM dictionary base of the column, words
 pg_*               in             page stream (desc, data, bytes, first,
                                   last, status), ``pg_ready`` out
 row_*              out            row stream (value, count, failed, end),
@@ -488,9 +489,17 @@ lane_idle          out   1        no lookup outstanding and the row group's
                                   last row has left the lane
 =================  ====  =======  ============================================
 
-The SRAM ports (lookups, answers and dictionary writes) are in place but not
-yet served. ``lookup_valid`` and ``dict_valid`` stay low and ``lane_idle``
-follows ``scan_ready``.
+A dictionary page with ``dictionary in SRAM`` set is decoded like an on-chip
+one, and the loader writes its entries from ``scan_dict_base`` up, one word
+a beat. A data page of that dictionary sends its indices as lookups, two a
+beat, and puts the answers, which come in request order, in place of the
+indices. No lookup leaves before ``dict_written`` has answered the write of
+the dictionary's last word (DR-12). ``answer_abort`` fails the page with
+status 9 (DR-13), an answer with ``answer_error`` set fails it with status
+6. ``lane_idle`` is high while ``scan_ready`` is and no lookup is
+outstanding. The lookup stage and the loader switch to a page once the
+issuer has taken it and the previous page's flush has reached the
+extractor, so the previous page's last beats pass them first.
 
 Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
 ``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
@@ -528,9 +537,11 @@ Rows of a lane:
 * A row group of more than 0 rows ends after a page with the last-page flag,
   or an abort, has been taken. ``lane_status`` is final when the end beat is
   offered, and ``scan_ready`` returns after the end beat has moved. An abort
-  with status 0 fails the remaining rows with status 8. A dictionary page
-  with ``dictionary in SRAM`` set counts as page 0 and its body is
-  discarded until the loader is built.
+  with status 0 fails the remaining rows with status 8.
+* A dictionary page in SRAM of more than 131,072 entries fails with status
+  7. A dictionary-index page whose ``dictionary in SRAM`` bit differs from
+  the row group's dictionary fails with status 8 when the row group has no
+  dictionary and with status 7 otherwise.
 * Row ``4k + j`` of a beat is in bits ``32j + 31`` to ``32j`` of
   ``row_value`` and in bit ``j`` of ``row_failed``.
 
@@ -543,10 +554,28 @@ current beat and the next one as its window. It decodes one ULEB128 run
 header a cycle and copies the payload between headers, up to 16 bytes a
 cycle, into a buffer of 16 slots of 16 byte lanes, so that the extractor
 sees bit-packed payload alone and RLE values once. A header that runs over
-the end of a beat of fewer than 16 bytes is read a byte a cycle. The run
-descriptors wait in a block RAM FIFO of 512 entries. The issuer applies
-the row rules, cuts each run into pieces of at most eight beats and lays up
-to three pieces onto each beat of four rows. The extractor takes four fields
+the end of a beat of fewer than 16 bytes is read a byte a cycle. The header
+length at each byte of the window comes from the continuation bits alone,
+and the window's room only decides whether the header is taken.
+
+A bit-packed run's payload length is its group count times the width. For up
+to four groups the parser adds it in the cycle after the header. A longer run
+with a header of one or two bytes, or with a longer header once the parser
+has read it a byte at a time, is summed by shift and add beside the walk
+when it holds at least 160 payload bytes (the walk passes at most 16 bytes a
+cycle for at most eight cycles of summing, with 32 bytes of window ahead).
+Until the sum is added, the next header counts as far and whole beats are
+copied. A shorter long run stops the walk for the shift and add, one cycle
+per bit of the width, which costs nothing at widths where the page stream is
+not full.
+
+The run descriptors wait in a block RAM FIFO of 512 entries. An entry
+written while the block RAM holds none goes straight to the FIFO's two head
+registers, which brings a run to the issuer two cycles sooner. The issuer
+applies the row rules, cuts each run into pieces of at most eight beats and
+lays up to three pieces onto each beat of four rows. It checks the next
+page's descriptor while the previous page's flush travels to the extractor.
+The extractor takes four fields
 a cycle from a 288-bit window. One stage selects five 32-bit words at the bit
 pointer and moves each field by whole words, and the next shifts each field
 by its remaining 0 to 31 bits, with bytes and fields reversed for MSB-first
@@ -556,8 +585,12 @@ The issuer starts a page once six words of payload are ahead of the
 extractor's pointer or the page's last word is in the payload buffer, and
 issues a beat only while four beats at the page's largest advance (512 bits
 at width 32) are ahead or the last word is in. The parser stops when the
-payload buffer holds 11 slots or the run FIFO 500 entries. Neither rule can
-hold the lane for any number of runs in a page:
+payload buffer holds 12 slots or the run FIFO 500 entries. Room in the
+payload buffer is seen two cycles late, so up to two more segments arrive
+after the stop, and the writer fills the slot at its position and the next
+one. Twelve is therefore the largest stop level that never writes the slot
+being read (14 slots in use at most), and the testbench checks that bound.
+Neither rule can hold the lane for any number of runs in a page:
 
 * Every run entry carries at least one payload byte of its own (an RLE
   value is at least one byte, and a bit-packed run is whole bytes). An entry
@@ -576,7 +609,7 @@ hold the lane for any number of runs in a page:
 The lane's testbench fails a case whose run FIFO ever holds more than 308
 entries. Pages of 4,000 runs at widths 1, 6 and 32 (RLE runs of one value,
 and RLE runs of one to three values alternating with 8-value bit-packed
-runs) reach 199 entries with stalls on both streams.
+runs) reach 214 entries with stalls on both streams.
 
 ``page_scheduler`` (dec domain) issues each scan command it reads from VC 0
 once every lane and the combiner are ready for it (``scan_valid``,
@@ -609,6 +642,22 @@ four lanes, which meets 1.0 GB/s at 6 bits and up when the columns share the
 link evenly. At 32 bits a lane needs 16 bytes a cycle, the width of the page
 stream. The receive buffer is read 16 bytes a cycle at 90 MHz, 1.44 GB/s,
 above the link's 1.129 GB/s.
+
+A hybrid page at 32 bits whose RLE runs leave it just under 16 bytes per
+four values fills the page stream, so every cycle that the parser loses at a
+run boundary is lost to the row stream too. The lane's rate case of 2,048
+values that repeat the previous one with a chance of 0.6 (11 runs, six of
+them bit-packed runs of 17 to 97 groups, 8,000 bytes, 500 cycles of page
+stream) runs at four values a cycle because long runs are summed beside the
+walk and runs bypass the empty run FIFO.
+
+Page boundaries. The issuer flushes the extractor after each page's last
+beat and issues the next page's first beat 9 cycles later (the flush, the
+descriptor checks, which run while the flush is on its way, and the first
+run's way through the splitter). A row group of 2,048-row pages therefore
+runs at 2,048 values in 521 cycles, 3.93 values a cycle, below the four
+values a cycle of the requirements. The lane case ``rate_pages`` measures
+3.948 over four pages and is a listed miss.
 
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page

@@ -195,6 +195,8 @@ module decode_lane
     );
 
     // issue and extraction
+    logic             page_apply;
+    page_info_t       taken_page;
     logic             win_whole, flush_ack, status_clear, out_pop;
     logic [11:0]      win_ahead;
     logic             issue_valid;
@@ -230,6 +232,8 @@ module decode_lane
         .flush_ack       (flush_ack),
         .out_pop         (out_pop),
         .status_clear    (status_clear),
+        .page_apply      (page_apply),
+        .taken_page      (taken_page),
         .beat_valid      (issue_valid),
         .beat            (issue_beat),
         .beat_offset     (issue_offset),
@@ -272,9 +276,8 @@ module decode_lane
     logic [1:0]  table_state;
     logic [3:0]  table_status;
     logic [17:0] table_entries;
-    logic        page_take, lookup_idle;
+    logic        lookup_idle;
 
-    assign page_take = info_valid && info_ready;
 
     always_ff @(posedge clk) begin
         if (scan_valid && scan_ready) dict_base <= scan_dict_base;
@@ -284,8 +287,8 @@ module decode_lane
         .clk           (clk),
         .rst           (rst),
         .scan_start    (status_clear),
-        .page_take     (page_take),
-        .page          (info_out),
+        .page_take     (page_apply),
+        .page          (taken_page),
         .dict_base     (dict_base),
         .in_valid      (extract_valid),
         .in_beat       (extract_beat),
@@ -312,8 +315,8 @@ module decode_lane
     lane_lookup lookup (
         .clk           (clk),
         .rst           (rst),
-        .page_take     (page_take),
-        .page          (info_out),
+        .page_take     (page_apply),
+        .page          (taken_page),
         .dict_base     (dict_base),
         .table_state   (table_state),
         .table_status  (table_status),
