@@ -419,8 +419,16 @@ before the start of the page. After an error the engine discards input up to
 ``in_last`` before the last output beat. ``in_ready`` stays low from the beat
 with ``in_last`` until the page's last output beat has been taken.
 
+``in_ready`` and ``out_valid`` are registers. The engine takes its input
+through a skid buffer of two beats and offers its output from another, so the
+copy unit advances on a registered flag rather than on ``out_ready``. The
+reset clears ``in_ready``, which can therefore still be high on the first
+edge of a reset. A beat taken on that edge is dropped with its page, whose
+sender is reset on the same edge.
+
 The engine resolves one Huffman code a cycle with canonical first-code
-comparators on a bit-reversed peek of the input. The literal table is a
+comparators on a bit-reversed 16-bit peek of the input, and two literals in
+one cycle where the block's code lengths allow it. The literal table is a
 block RAM filled as the code lengths are decoded, two code lengths to a
 region filling from either end. Length and distance tables are in
 distributed RAM, filled by a short pass of one cycle per used symbol. The
@@ -431,6 +439,22 @@ data. Copies at distances 1 to 4 therefore come from a register that holds
 the last byte written to each bank, and copies at distances 5 to 11 wait
 until the bytes they read have reached the window. An engine uses 17 block
 RAMs.
+
+Each block chooses two pair lengths during its literal limit pass: ``a``,
+the literal length of 1 to 8 bits whose literals hold the most code space
+(count times 2 to the power of minus the length), and ``b``, the literal
+length of any size that holds the next most, the shorter length on a tie. A
+cycle that decodes a literal of ``a`` bits also takes the next code when it
+is a literal of ``a`` bits, or of ``b`` bits when ``a + b`` is at most 16.
+Both tests are ranges of the peek against bounds that the limit passes
+align, and the step then shifts by ``2a`` or ``a + b``, so two codes never
+take more than the 16-bit peek. The second literal is read through the
+literal table's second port. Any other pair of codes takes one code a cycle.
+
+The bit buffer holds 10 bytes and takes an input beat while it holds 6 or
+fewer, so a step that drops 2 bytes still leaves the 3 that the next peek
+needs. Bytes leave the buffer in the cycle after the step that consumed
+them.
 
 =============  ====  =====  ==================================================
 Port           Dir   Width  Meaning
@@ -559,7 +583,16 @@ above the link's 1.129 GB/s.
 
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page
-that is not stalled, 450 MB/s for six. An engine's input FIFO is one block
+that is not stalled, 450 MB/s for six. Literal-only pages need the second
+literal of a cycle. zlib's Huffman-only strategy closes a dynamic block after
+16,383 literals, and the block's end code and the next header's table work
+(about 125 cycles for text, about 450 for a block that codes every byte
+value) come on top, so one code a cycle gives 0.97 to 0.99 bytes a cycle. A
+block therefore needs pairs in about 0.8 % of its literals for text and
+2.8 % for full alphabets. The unit test's 32 KB Huffman-only pages reach
+1.23 bytes a cycle on text, 1.24 on skewed bytes, 1.46 on INT32 values, 1.82
+on 16-bit values with a constant high byte and 1.22 on the same values with
+240 low bytes. An engine's input FIFO is one block
 RAM of 512 words of 4 bytes, 2 KB. Its output FIFO holds 16 beats, in a block
 RAM for the four home engines and in distributed RAM for the two shared ones,
 so the scheduler uses 10 block RAMs. With two VCs per column, the next page of

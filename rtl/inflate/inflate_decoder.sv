@@ -169,40 +169,51 @@ module inflate_decoder (
     // tested as ranges of the reversed peek against bounds that the limit passes align. The
     // step then shifts by one of two block constants of at most 16 bits, so the buffer and its
     // checks are those of a single code and no second bank or peek is needed.
-    logic [15:0] reversed_peek;
+    logic [7:0]  first_byte;
     logic [15:0] second_peek;
     logic [3:0]  pair_a, pair_b;
     logic [16:0] mass_a, mass_b;
     logic [16:0] a_low, a_high, b_low, b_high;
-    logic [16:0] aa_low, aa_high, ab_low, ab_high;
+    logic [16:0] aa_low, aa_high;
     logic [15:0] second_mask;
     logic [10:0] a_base, b_base;
     logic        a_down, b_down;
     logic        ab_on;
     logic [16:0] shift_aa, shift_ab;
+    logic [15:1] a_select;
     logic [3:0]  rank_aa, rank_ab;
     logic        first_a, second_a, second_b;
     logic        pair_aa, pair_ab, pair_take, take_pair;
     logic [10:0] pair_addr;
 
-    always_comb for (int i = 0; i < 16; i++) reversed_peek[15 - i] = peek[i];
+    // The second code's tests read a copy of the peek, reversed and with the first pair_a bits
+    // cleared, so that the peek's fanout to both banks stays off the loop and the mask costs
+    // no logic level. Its bits load also while draining.
+    always_comb for (int i = 0; i < 8; i++) first_byte[7 - i] = peek[i];
 
-    assign second_peek = reversed_peek & second_mask;
-    assign first_a     = {1'b0, reversed_peek} >= a_low && {1'b0, reversed_peek} < a_high;
+    assign first_a     = {1'b0, first_byte} >= a_low[16:8] && {1'b0, first_byte} < a_high[16:8];
     assign second_a    = {1'b0, second_peek} >= aa_low && {1'b0, second_peek} < aa_high;
-    assign second_b    = {1'b0, second_peek} >= ab_low && {1'b0, second_peek} < ab_high && ab_on;
+    assign second_b    = {1'b0, second_peek} >= b_low && {1'b0, second_peek} < b_high && ab_on;
 
-    // Literal table address of the second code: its rank within its length, moved down from
-    // the bound alignment, in its length's region.
-    logic [16:0] offset_aa, offset_ab;
-    logic [7:0]  slot_aa, slot_ab;
+    // Literal table address of the second code: the code moved down to its last bit, less the
+    // first code of its length, in its length's region. Ranks of 8 bits or fewer need only the
+    // code's low 8 bits.
+    logic [7:0] code_aa, code_ab;
+    logic [7:0] mask_aa, mask_ab;
+    logic [7:0] first_neg_a, first_neg_b;
+    logic [7:0] slot_aa, slot_ab;
 
-    assign offset_aa = {1'b0, second_peek} - aa_low;
-    assign offset_ab = {1'b0, second_peek} - ab_low;
-    assign slot_aa   = 8'(offset_aa >> rank_aa);
-    assign slot_ab   = 8'(offset_ab >> rank_ab);
-    assign pair_addr = pair_ab ? (b_base | {3'd0, b_down ? ~slot_ab : slot_ab})
-                               : (a_base | {3'd0, a_down ? ~slot_aa : slot_aa});
+    assign code_aa = 8'(second_peek >> rank_aa) & mask_aa;
+    assign code_ab = 8'(second_peek >> rank_ab) & mask_ab;
+    assign slot_aa = code_aa + first_neg_a;
+    assign slot_ab = code_ab + first_neg_b;
+    // The two candidate addresses are formed side by side and picked with an AND-OR rather
+    // than a multiplexer, so that synthesis does not share one adder behind the late pick.
+    logic [10:0] address_aa, address_ab;
+
+    assign address_aa = a_base | {3'd0, slot_aa ^ {8{a_down}}};
+    assign address_ab = b_base | {3'd0, slot_ab ^ {8{b_down}}};
+    assign pair_addr  = {11{second_a}} & address_aa | {11{!second_a}} & address_ab;
 
     // length, distance and code length tables, written by a sort pass
     (* ram_style = "distributed" *) logic [9:0]  len_table  [32];
@@ -461,10 +472,6 @@ module inflate_decoder (
         step_total_one  = total_none && step_single || total_one && step_none;
     end
 
-    logic better_a, better_b;
-
-    assign better_a = limit_length <= 4'd8 && {8'd0, step_lit} > mass_a;
-    assign better_b = !better_a && {8'd0, step_lit} > mass_b;
 
     // code checks, one cycle after each limit step
     logic        check_valid;
@@ -533,7 +540,9 @@ module inflate_decoder (
         run_exact  = !lengths_room[9] && run_field == lengths_room[8:0];
     end
     // a symbol cycle lost to input bits rather than to the copy unit, counted by the testbench
+    /* verilator lint_off UNUSEDSIGNAL */
     logic symbol_wait;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign symbol_wait = state == SYMBOLS && !step && !cmd_hold && !fail_pending && !draining;
 
@@ -754,15 +763,49 @@ module inflate_decoder (
     // so that a table entry chooses only at the last gate before the selector.
     logic [16:0] shift;
 
+    // Peek, dropped bytes, offset and next enough flag after a one-hot shift. Drop,
+    // offset and enough come from registers alone, spelled as tables of the bit offset so that
+    // they map to LUTs rather than carry chains.
+    function automatic logic [21:0] step_after(logic [16:0] onehot, logic [38:0] window,
+                                               logic [2:0] from, logic [2:0] three, logic [2:0] two);
+        logic [15:0] bits;
+        logic [1:0]  drops;
+        logic [2:0]  place;
+        logic        full;
+        bits  = '0;
+        drops = '0;
+        place = '0;
+        full  = 1'b0;
+        for (int k = 0; k <= 16; k++) begin
+            logic [1:0] drop;
+            logic [2:0] offset;
+            drop   = '0;
+            offset = '0;
+            for (int o = 0; o < 8; o++) begin
+                if (from == 3'(o)) begin
+                    drop   = 2'((o + k) / 8);
+                    offset = 3'((o + k) % 8);
+                end
+            end
+            bits |= {16{onehot[k]}} & window[k +: 16];
+            for (int d = 0; d <= 2; d++) begin
+                if (d != 0) drops[d - 1] |= onehot[k] && drop == 2'(d);
+                full |= onehot[k] && drop == 2'(d) && (three[d] || two[d] && offset == 3'd0);
+            end
+            place |= {3{onehot[k]}} & offset;
+        end
+        return {full, place, drops, bits};
+    endfunction
+
     logic        enough_next;
     logic [2:0]  kept_three, kept_two;
     logic [15:0] bits_peek;
-    logic [2:0]  bits_drop;
+    logic [1:0]  bits_drop;
     logic [2:0]  bits_offset;
     logic        bits_enough;
     logic [15:0] peek_next;
     logic [2:0]  offset_next;
-    logic [4:0]  drop_select;
+    logic [2:0]  drop_select;
     logic [79:0] buffer_next;
     logic [3:0]  bytes_next;
     logic [5:0]  consumed;
@@ -777,57 +820,34 @@ module inflate_decoder (
 
     always_comb begin
         shift = {17{select_fixed}} & (17'd1 << fixed_shift);
-        if (select_length) shift |= len_direct ? {dist_hit, 1'b0} : {10'd0, len_shift};
-        if (select_distance) shift |= dist_direct ? {lit_hit, 1'b0} : {2'd0, dist_shift};
-        if (select_code) shift |= (dist_direct && !last_length) ? {dist_hit, 1'b0} : {2'd0, dist_shift};
+        if (select_length) shift |= len_direct ? {1'b0, dist_hit, 1'b0} : {11'd0, len_shift};
+        if (select_distance) shift |= dist_direct ? {1'b0, lit_hit, 1'b0} : {3'd0, dist_shift};
+        if (select_code) shift |= (dist_direct && !last_length) ? {1'b0, dist_hit, 1'b0} : {3'd0, dist_shift};
+        // a pair moves the first code's shift, which has pair_a bits, to one of two constants
         for (int l = 1; l <= 15; l++)
-            shift[l] |= (select_lit && lit_hit[l] && !pair_take) || (select_dist && dist_hit[l]);
+            shift[l] |= (select_lit && lit_hit[l] && !(a_select[l] && pair_take)) || (select_dist && dist_hit[l]);
         shift |= {17{pair_aa}} & shift_aa | {17{pair_ab}} & shift_ab;
-
-        // drop, offset and the next enough flag of every shift come from registers alone, spelled
-        // as tables of the bit offset so that they map to LUTs rather than carry chains
-        bits_peek   = '0;
-        bits_drop   = '0;
-        bits_offset = '0;
-        bits_enough = 1'b0;
-        for (int k = 0; k <= 16; k++) begin
-            logic [1:0] drop;
-            logic [2:0] offset;
-            drop   = '0;
-            offset = '0;
-            for (int o = 0; o < 8; o++) begin
-                if (bit_offset == 3'(o)) begin
-                    drop   = 2'((o + k) / 8);
-                    offset = 3'((o + k) % 8);
-                end
-            end
-            bits_peek |= {16{shift[k]}} & aligned[k +: 16];
-            for (int d = 0; d <= 2; d++) begin
-                bits_drop[d] |= shift[k] && drop == 2'(d);
-                bits_enough  |= shift[k] && drop == 2'(d) && (kept_three[d] || kept_two[d] && offset == 3'd0);
-            end
-            bits_offset |= {3{shift[k]}} & offset;
-        end
+        {bits_enough, bits_offset, bits_drop, bits_peek} = step_after(shift, aligned, bit_offset, kept_three, kept_two);
 
         // a byte step leaves the peek stale, and the cycle after it refreshes the peek
         if (!step) begin
-            drop_select = 5'b00001;
+            drop_select = 3'd0;
             offset_next = bit_offset;
             enough_next = kept_three[0] || kept_two[0] && bit_offset == 3'd0;
         end else if (byte_mode) begin
-            drop_select = {byte_take[2], 1'b0, byte_take[1], byte_take[0], byte_take == 3'd0};
+            drop_select = byte_take;
             offset_next = 3'd0;
             enough_next = 1'b0;
         end else begin
-            drop_select = {2'b00, bits_drop};
+            drop_select = {1'b0, bits_drop[1] ? 2'd2 : {1'b0, bits_drop[0]}};
             offset_next = bits_offset;
             enough_next = bits_enough;
         end
 
         peek_next  = (step && !byte_mode) ? bits_peek : aligned[15:0];
-        consumed  = {1'b0, drop_select[2] ? 2'd2 : {1'b0, drop_select[1]}, offset_next};
+        consumed  = {1'b0, drop_select[1:0], offset_next};
 
-        lag_next    = {drop_select[4], drop_select[2], drop_select[1]};
+        lag_next    = drop_select;
         buffer_next = merged;
         bytes_next  = buffer_bytes + (refill ? {1'b0, in_bytes} : 4'd0);
     end
@@ -852,6 +872,7 @@ module inflate_decoder (
         if (refill && in_last) input_done <= 1'b1;
         input_settled <= input_done;
         enough <= enough_next;
+        for (int i = 0; i < 16; i++) second_peek[15 - i] <= peek_next[i] && second_mask[15 - i];
         if (!draining) begin
             held         <= buffer_next;
             peek         <= peek_next;
@@ -868,6 +889,121 @@ module inflate_decoder (
             input_settled <= 1'b0;
             enough       <= 1'b0;
             stale        <= 1'b0;
+        end
+    end
+
+    // Pair lengths, one cycle behind each limit step, from registers, so that the choice and
+    // its wide captures are off the limit pass's own path.
+    logic        candidate_valid, candidate_start, candidate_dist;
+    logic [3:0]  candidate_length;
+    logic [8:0]  candidate_count;
+    logic [15:0] candidate_first, candidate_split;
+
+    always_ff @(posedge clk) begin
+        candidate_valid  <= step && state == LIMITS && limit_count >= 5'd2 && limit_phase != PHASE_CODES;
+        candidate_start  <= step && state == LIMITS && limit_count < 5'd2 && limit_phase == PHASE_LIT;
+        candidate_dist   <= limit_phase == PHASE_DIST;
+        candidate_length <= limit_length;
+        candidate_count  <= step_lit;
+        candidate_first  <= next_code[15:0];
+        candidate_split  <= step_below[15:0];
+        if (rst) begin
+            candidate_valid <= 1'b0;
+            candidate_start <= 1'b0;
+        end
+    end
+
+    logic better_a, better_b;
+
+    assign better_a = candidate_length <= 4'd8 && {8'd0, candidate_count} > mass_a;
+    assign better_b = !better_a && {8'd0, candidate_count} > mass_b;
+
+    always_ff @(posedge clk) begin
+        if (candidate_start) begin
+            pair_a <= '0;
+            pair_b <= '0;
+            mass_a <= '0;
+            mass_b <= '0;
+            a_low  <= '0;
+            a_high <= '0;
+            b_low  <= '0;
+            b_high <= '0;
+        end
+        if (candidate_valid) begin
+            // The pair lengths are the two literal lengths with the most code space,
+            // found by doubling the best counts at every step instead of scaling each
+            // count. Their first and split codes are doubled the same way, so they end
+            // the pass aligned to 16 bits.
+            if (!candidate_dist) begin
+                mass_a <= {mass_a[15:0], 1'b0};
+                mass_b <= {mass_b[15:0], 1'b0};
+                a_low  <= {a_low[15:0], 1'b0};
+                a_high <= {a_high[15:0], 1'b0};
+                b_low  <= {b_low[15:0], 1'b0};
+                b_high <= {b_high[15:0], 1'b0};
+                if (better_a && pair_a != 4'd0) begin
+                    pair_b <= pair_a;
+                    mass_b <= {mass_a[15:0], 1'b0};
+                    b_low  <= {a_low[15:0], 1'b0};
+                    b_high <= {a_high[15:0], 1'b0};
+                    b_base <= a_base;
+                    b_down <= a_down;
+                    first_neg_b <= first_neg_a;
+                end
+                if (better_a || better_b) begin
+                    for (int l = 1; l <= 15; l++) begin
+                        if (candidate_length == 4'(l)) begin
+                            if (better_a) begin
+                                a_base <= lit_base(l);
+                                a_down <= LIT_DOWN[l];
+                            end else begin
+                                b_base <= lit_base(l);
+                                b_down <= LIT_DOWN[l];
+                            end
+                        end
+                    end
+                end
+                if (better_a) begin
+                    pair_a <= candidate_length;
+                    first_neg_a <= -candidate_first[7:0];
+                    mass_a <= {7'd0, candidate_count, 1'b0};
+                    a_low  <= {candidate_first, 1'b0};
+                    a_high <= {candidate_split, 1'b0};
+                end
+                if (better_b) begin
+                    pair_b <= candidate_length;
+                    first_neg_b <= -candidate_first[7:0];
+                    mass_b <= {7'd0, candidate_count, 1'b0};
+                    b_low  <= {candidate_first, 1'b0};
+                    b_high <= {candidate_split, 1'b0};
+                end
+            end
+
+            // The distance pass moves the bounds of the second code down by pair_a, one
+            // bit a step, those of pair_b in place, and sets the two pair shifts.
+            if (candidate_dist) begin
+                if (candidate_length == 4'd1) begin
+                    aa_low      <= a_low >> 1;
+                    aa_high     <= a_high >> 1;
+                    b_low       <= b_low >> 1;
+                    b_high      <= b_high >> 1;
+                    second_mask <= 16'h7FFF;
+                    ab_on       <= pair_b != 4'd0 && 5'(pair_a) + 5'(pair_b) <= 5'd16;
+                    shift_aa    <= 17'd1 << (5'(pair_a) << 1);
+                    a_select    <= 15'(16'd1 << pair_a >> 1);
+                    shift_ab    <= 17'd1 << (5'(pair_a) + 5'(pair_b));
+                    rank_aa     <= 4'(5'd16 - (5'(pair_a) << 1));
+                    rank_ab     <= 4'(5'd16 - 5'(pair_a) - 5'(pair_b));
+                    mask_aa     <= 8'(9'h1FF >> (4'd9 - (pair_a > 4'd8 ? 4'd8 : pair_a)));
+                    mask_ab     <= 8'(9'h1FF >> (4'd9 - (pair_b > 4'd8 ? 4'd8 : pair_b)));
+                end else if (candidate_length <= pair_a) begin
+                    aa_low      <= aa_low >> 1;
+                    aa_high     <= aa_high >> 1;
+                    b_low       <= b_low >> 1;
+                    b_high      <= b_high >> 1;
+                    second_mask <= second_mask >> 1;
+                end
+            end
         end
     end
 
@@ -1050,75 +1186,6 @@ module inflate_decoder (
                         end
                         if (limit_length == 4'd1) first_one <= step_single;
 
-                        // The pair lengths are the two literal lengths with the most code space,
-                        // found by doubling the best counts at every step instead of scaling each
-                        // count. Their first and split codes are doubled the same way, so they end
-                        // the pass aligned to 16 bits.
-                        if (limit_phase == PHASE_LIT) begin
-                            mass_a <= {mass_a[15:0], 1'b0};
-                            mass_b <= {mass_b[15:0], 1'b0};
-                            a_low  <= {a_low[15:0], 1'b0};
-                            a_high <= {a_high[15:0], 1'b0};
-                            b_low  <= {b_low[15:0], 1'b0};
-                            b_high <= {b_high[15:0], 1'b0};
-                            if (better_a && pair_a != 4'd0) begin
-                                pair_b <= pair_a;
-                                mass_b <= {mass_a[15:0], 1'b0};
-                                b_low  <= {a_low[15:0], 1'b0};
-                                b_high <= {a_high[15:0], 1'b0};
-                                b_base <= a_base;
-                                b_down <= a_down;
-                            end
-                            if (better_a || better_b) begin
-                                for (int l = 1; l <= 15; l++) begin
-                                    if (limit_length == 4'(l)) begin
-                                        if (better_a) begin
-                                            a_base <= lit_base(l);
-                                            a_down <= LIT_DOWN[l];
-                                        end else begin
-                                            b_base <= lit_base(l);
-                                            b_down <= LIT_DOWN[l];
-                                        end
-                                    end
-                                end
-                            end
-                            if (better_a) begin
-                                pair_a <= limit_length;
-                                mass_a <= {7'd0, step_lit, 1'b0};
-                                a_low  <= {next_code[15:0], 1'b0};
-                                a_high <= {step_below[15:0], 1'b0};
-                            end
-                            if (better_b) begin
-                                pair_b <= limit_length;
-                                mass_b <= {7'd0, step_lit, 1'b0};
-                                b_low  <= {next_code[15:0], 1'b0};
-                                b_high <= {step_below[15:0], 1'b0};
-                            end
-                        end
-
-                        // The distance pass moves the bounds of the second code down by pair_a, one
-                        // bit a step, and sets the two pair shifts.
-                        if (limit_phase == PHASE_DIST) begin
-                            if (limit_length == 4'd1) begin
-                                aa_low      <= a_low >> 1;
-                                aa_high     <= a_high >> 1;
-                                ab_low      <= b_low >> 1;
-                                ab_high     <= b_high >> 1;
-                                second_mask <= 16'h7FFF;
-                                ab_on       <= pair_b != 4'd0 && 5'(pair_a) + 5'(pair_b) <= 5'd16;
-                                shift_aa    <= 17'd1 << (5'(pair_a) << 1);
-                                shift_ab    <= 17'd1 << (5'(pair_a) + 5'(pair_b));
-                                rank_aa     <= 4'(5'd16 - (5'(pair_a) << 1));
-                                rank_ab     <= 4'(5'd16 - 5'(pair_a) - 5'(pair_b));
-                            end else if (limit_length <= pair_a) begin
-                                aa_low      <= aa_low >> 1;
-                                aa_high     <= aa_high >> 1;
-                                ab_low      <= ab_low >> 1;
-                                ab_high     <= ab_high >> 1;
-                                second_mask <= second_mask >> 1;
-                            end
-                        end
-
                         len_base    <= len_base + step_len[4:0];
                         next_code   <= {step_limit[15:0], 1'b0};
                         total_none  <= step_total_none;
@@ -1128,16 +1195,6 @@ module inflate_decoder (
                         len_base    <= '0;
                         total_none  <= 1'b1;
                         total_one   <= 1'b0;
-                        if (limit_phase == PHASE_LIT) begin
-                            pair_a <= '0;
-                            pair_b <= '0;
-                            mass_a <= '0;
-                            mass_b <= '0;
-                            a_low  <= '0;
-                            a_high <= '0;
-                            b_low  <= '0;
-                            b_high <= '0;
-                        end
                     end
                     limit_count       <= limit_count + 5'd1;
                     count_index       <= (limit_following == 5'd16) ? 4'd1 : limit_following[3:0];

@@ -298,24 +298,30 @@ def huffman_lengths(freq):
     return lengths
 
 
-def pair_length(lit_lengths):
-    """The engine's pair length: the literal length of 1 to 8 bits with the most code space,
-    the shorter on a tie, or 0 when there is none."""
-    best, best_space = 0, 0
-    for length in range(1, 9):
-        space = sum(1 for symbol in range(256) if lit_lengths[symbol] == length) << (8 - length)
-        if space > best_space:
-            best, best_space = length, space
-    return best
+def pair_lengths(lit_lengths):
+    """The engine's two pair lengths: a, the literal length of 1 to 8 bits with the most code
+    space, and b, the next one of any length, each the shorter on a tie, 0 when there is none.
+    Pairs of a and b are taken only when a + b is at most 16."""
+    a = b = 0
+    space_a = space_b = 0
+    for length in range(1, 16):
+        space = sum(1 for symbol in range(256) if lit_lengths[symbol] == length) << (15 - length)
+        if length <= 8 and space > space_a:
+            if a:
+                b, space_b = a, space_a
+            a, space_a = length, space
+        elif space > space_b:
+            b, space_b = length, space
+    return a, b
 
 
 def pair_counts(data):
-    """Counts the cycles in which the engine's rule takes two literal/length codes: the first a
-    literal of the block's pair length, the second any code that ends within 16 bits of the
-    first's start. A code right after a distance code without extra bits is taken in the
-    distance's cycle and starts no pair. Returns (pairs by kind of the second code, codes)."""
+    """Counts the cycles in which the engine takes two literals: the first of pair length a,
+    the second of length a or b. A code right after a distance code without extra bits is taken
+    in the distance's cycle and starts no pair. Returns ({"same": pairs a a, "next": pairs a b},
+    literal/length codes)."""
     reader = BitReader(data)
-    kinds = {"literal": 0, "length": 0, "end": 0}
+    kinds = {"same": 0, "next": 0}
     codes = 0
     while True:
         final = reader.bits(1)
@@ -345,16 +351,16 @@ def pair_counts(data):
                 if symbol == 256:
                     break
             codes += len(sequence)
-            pair = pair_length(lit_lengths)
+            a, b = pair_lengths(lit_lengths)
             index, may_pair = 0, True
             while index < len(sequence):
                 symbol, size, follows = sequence[index]
-                if may_pair and symbol < 256 and size == pair and index + 1 < len(sequence) \
-                        and size + sequence[index + 1][1] <= 16:
-                    second = sequence[index + 1][0]
-                    kinds["literal" if second < 256 else "end" if second == 256 else "length"] += 1
-                    index += 1
-                    symbol, size, follows = sequence[index]
+                if may_pair and symbol < 256 and size == a and index + 1 < len(sequence):
+                    second, second_size, second_follows = sequence[index + 1]
+                    if second < 256 and (second_size == a or second_size == b and a + b <= 16):
+                        kinds["same" if second_size == a else "next"] += 1
+                        index += 1
+                        follows = second_follows
                 index += 1
                 may_pair = follows
         if final:

@@ -279,29 +279,31 @@ def huffman_pages(rng):
 
 
 def pair_pages(rng):
-    """Pages on which the engine takes a second code in the same cycle, with every kind of
-    second code, and second codes at and one past the 16-bit limit."""
+    """Pages on which the engine takes two literals in one cycle, of the block's two pair
+    lengths, next to pairs that it must not take."""
     pages = []
     page = Page("pairs_huffman_text", deflate(text(rng, 9000), level=9, strategy=zlib.Z_HUFFMAN_ONLY), blocks=[2])
-    assert ref.pair_counts(page.stream)[0]["literal"] > 1000
+    kinds = ref.pair_counts(page.stream)[0]
+    assert kinds["same"] > 300 and kinds["next"] > 300, kinds
     pages.append(page)
     page = Page("pairs_fixed_text", deflate(text(rng, 6000), strategy=zlib.Z_FIXED), blocks=[1])
-    assert ref.pair_counts(page.stream)[0]["length"] > 50
+    assert ref.pair_counts(page.stream)[0]["same"] > 50
     pages.append(page)
     page = Page("pairs_dynamic_text", deflate(text(rng, 9000), level=6), blocks=[2])
-    assert ref.pair_counts(page.stream)[0]["length"] > 50
+    assert sum(ref.pair_counts(page.stream)[0].values()) > 50
     pages.append(page)
 
-    # Literals 65 and 66 have 2 bits, so the pair length is 2. Literals 67 to 78 have 4 to 15
-    # bits, so after a 2-bit literal every second-code length from 2 to 15 occurs, 14 filling
-    # the window exactly and 15 one bit past it. End of block, length 3 and length 4 have 3 bits.
+    # Literals 65 and 66 have 2 bits and literal 67 has 4, so the pair lengths are 2 and 4.
+    # Literals 68 to 78 have 5 to 15 bits, so after a 2-bit literal every other second-code
+    # length occurs, 14 filling the 16-bit window exactly and 15 one bit past it, as do end of
+    # block and two length codes of 3 bits, none of which may pair.
     lit = [0] * 286
     lit[65] = lit[66] = 2
     lit[256] = lit[257] = lit[258] = 3
     for symbol in range(67, 79):
         lit[symbol] = symbol - 63
     lit[79] = 15
-    assert ref.kraft_left(lit) == 0 and ref.pair_length(lit) == 2
+    assert ref.kraft_left(lit) == 0 and ref.pair_lengths(lit) == (2, 4)
     writer = ref.BitWriter()
     block = ref.dynamic_block(writer, 0, lit, [1])
     for _ in range(600):
@@ -320,7 +322,19 @@ def pair_pages(rng):
     block.end()
     page = Page("pairs_every_second_length", writer.data(), blocks=[2])
     kinds = ref.pair_counts(page.stream)[0]
-    assert kinds["literal"] > 300 and kinds["length"] > 20 and kinds["end"] == 2, kinds
+    assert kinds["same"] > 50 and kinds["next"] > 20, kinds
+    pages.append(page)
+
+    # pair length 8, so a pair fills the 16-bit window, in a block of 8-bit literals
+    lit = [8] * 255 + [9, 9] + [0] * 29
+    assert ref.kraft_left(lit) == 0
+    writer = ref.BitWriter()
+    block = ref.dynamic_block(writer, 1, lit, [0])
+    for _ in range(2000):
+        block.literal(rng.randrange(256))
+    block.end()
+    page = Page("pairs_eight_and_eight", writer.data(), blocks=[2])
+    assert ref.pair_counts(page.stream)[0]["same"] > 500
     pages.append(page)
     return pages
 
