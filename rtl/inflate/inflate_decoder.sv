@@ -79,7 +79,7 @@ module inflate_decoder (
     // The buffer takes a beat while it holds 6 bytes or fewer, so a step that drops 2 bytes
     // still leaves the 3 that the next peek needs, and a pair of codes never waits on a refill.
     always_comb begin
-        inserted = 80'(in_data) << (8 * buffer_bytes[2:0]);
+        for (int j = 0; j < 10; j++) inserted[8*j +: 8] = in_data[8 * 2'(4'(j) - buffer_bytes) +: 8];
         for (int j = 0; j < 10; j++)
             in_place[j] = refill && 4'(j) >= buffer_bytes && 4'(j) < buffer_bytes + 4'd4;
         for (int j = 0; j < 10; j++)
