@@ -163,12 +163,10 @@ module inflate_decoder (
         .below_split(dist_unused_split), .split_addr(dist_unused_addr)
     );
 
-    // Second literal of a cycle. Each block chooses two literal lengths: pair_a, the length of
-    // 1 to 8 bits with the most code space, and pair_b, the next one of any length. A cycle
-    // takes two literals when the first has pair_a bits and the second pair_a or pair_b bits,
-    // tested as ranges of the reversed peek against bounds that the limit passes align. The
-    // step then shifts by one of two block constants of at most 16 bits, so the buffer and its
-    // checks are those of a single code and no second bank or peek is needed.
+    // second literal of a cycle
+    // A literal of pair_a bits followed by one of pair_a or pair_b bits is taken as a pair. The
+    // tests are ranges against bounds that the limit passes align, and the pair's shift is one
+    // of two block constants of at most 16 bits, so no second bank or wider window is needed.
     logic [7:0]  first_byte;
     logic [15:0] second_peek;
     logic [3:0]  pair_a, pair_b;
@@ -186,9 +184,6 @@ module inflate_decoder (
     logic        pair_aa, pair_ab, pair_take, take_pair;
     logic [10:0] pair_addr;
 
-    // The second code's tests read a copy of the peek, reversed and with the first pair_a bits
-    // cleared, so that the peek's fanout to both banks stays off the loop and the mask costs
-    // no logic level. Its bits load also while draining.
     always_comb for (int i = 0; i < 8; i++) first_byte[7 - i] = peek[i];
 
     assign first_a     = {1'b0, first_byte} >= a_low[16:8] && {1'b0, first_byte} < a_high[16:8];
@@ -207,6 +202,7 @@ module inflate_decoder (
     assign code_ab = 8'(second_peek >> rank_ab) & mask_ab;
     assign slot_aa = code_aa + first_neg_a;
     assign slot_ab = code_ab + first_neg_b;
+
     // The two candidate addresses are formed side by side and picked with an AND-OR rather
     // than a multiplexer, so that synthesis does not share one adder behind the late pick.
     logic [10:0] address_aa, address_ab;
@@ -872,6 +868,9 @@ module inflate_decoder (
         if (refill && in_last) input_done <= 1'b1;
         input_settled <= input_done;
         enough <= enough_next;
+        // The second code's tests read a copy of the peek, reversed and with the first pair_a
+        // bits cleared, so the mask costs no logic level on the loop. The copy loads also while
+        // draining, so that synthesis keeps it apart from the peek.
         for (int i = 0; i < 16; i++) second_peek[15 - i] <= peek_next[i] && second_mask[15 - i];
         if (!draining) begin
             held         <= buffer_next;

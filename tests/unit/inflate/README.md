@@ -26,7 +26,7 @@ The input driver sends 4-byte beats with only the last one short, or with `+shor
 
 ## Rate
 
-A rate case has one page, no stalls and `out_ready` held high. Its figure is the page's inflated bytes divided by the cycles from the edge that moves the first input beat to the edge that moves the last output beat, both included. The requirement is at least 1.0 byte per cycle for every class, and a class below it fails.
+A rate case has one page, no stalls and `out_ready` held high. Its figure is the page's inflated bytes divided by the cycles from the edge that moves the first input beat to the edge that moves the last output beat, both included. The requirement is at least 1.0 byte per cycle for every class, and a class below it fails. The testbench also counts the cycles in which the decoder is in a block's symbols, neither stepping nor held by the copy unit, because its peek lacks input bits (`symbol_wait`, read by hierarchical reference). A rate case fails when they exceed 1 % of its cycles.
 
 | Case | Stream |
 |---|---|
@@ -34,6 +34,11 @@ A rate case has one page, no stalls and `out_ready` held high. Its figure is the
 | `rate_fixed` | the same text, level 6, `Z_FIXED` |
 | `rate_dynamic` | the same text, level 6 |
 | `rate_stored` | 32 KB of random bytes, level 0 |
+| `rate_clustered` | 32 KB of 16-bit values 0x0100 to 0x01FF, low byte first, level 9, `Z_HUFFMAN_ONLY` |
+| `rate_clustered_high` | the same with high byte 0x42 |
+| `rate_clustered_240` | the same with 240 distinct low bytes |
+| `rate_skewed` | 32 KB of exponentially skewed bytes, level 9, `Z_HUFFMAN_ONLY` |
+| `rate_int32` | 32 KB of INT32 values, 1,000 distinct, level 9, `Z_HUFFMAN_ONLY` |
 
 ## Cases
 
@@ -47,6 +52,7 @@ A rate case has one page, no stalls and `out_ready` held high. Its figure is the
 | `fixed` | zlib `Z_FIXED` on text, repeated INT32 values, random bytes and zeros |
 | `dynamic` | zlib levels 1, 6 and 9, INT32 pages, periodic data that gives copies at distances 1 to 12, small symbol buffers (many blocks), codes of 1 to 15 bits with one 1-bit distance code, a block with no distance code |
 | `huffman` | `Z_HUFFMAN_ONLY` on text, skewed and uniform bytes, one and two symbols |
+| `pairs` | pages on which the engine takes two literals in a cycle (Huffman-only, fixed and dynamic text), a hand-made block with pair lengths 2 and 4 where every other second-code length, end of block and length codes follow a 2-bit literal, and a block of 8-bit literals whose pairs fill the 16-bit peek. `deflate_ref.pair_counts` applies the engine's pair rule, and the generator asserts the pairs of each kind. |
 | `mixed` | zlib streams spliced at sync flushes so that stored, fixed and dynamic blocks share a page; sync, full and block flushes |
 | `malformed` | reserved block type, LEN/NLEN mismatch, distances before the page (also into the page before), streams cut short, over-subscribed and incomplete codes, codes 286 and 30, too many literal codes, a repeat with no previous length, no end-of-block code; each followed by a good page |
 | `reset` | a 16 KB page interrupted by a reset, then two pages |
