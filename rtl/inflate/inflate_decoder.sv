@@ -804,7 +804,6 @@ module inflate_decoder (
     logic [2:0]  drop_select;
     logic [79:0] buffer_next;
     logic [3:0]  bytes_next;
-    logic [5:0]  consumed;
 
     // bytes left after dropping 0, 1 or 2 of them
     always_comb begin
@@ -835,33 +834,31 @@ module inflate_decoder (
             offset_next = 3'd0;
             enough_next = 1'b0;
         end else begin
-            drop_select = {1'b0, bits_drop[1] ? 2'd2 : {1'b0, bits_drop[0]}};
+            drop_select = {1'b0, bits_drop};
             offset_next = bits_offset;
             enough_next = bits_enough;
         end
 
         peek_next  = (step && !byte_mode) ? bits_peek : aligned[15:0];
-        consumed  = {1'b0, drop_select[1:0], offset_next};
 
         lag_next    = drop_select;
         buffer_next = merged;
         bytes_next  = buffer_bytes + (refill ? {1'b0, in_bytes} : 4'd0);
     end
 
-    // a code or field that runs past the end of the input, checked a cycle late
+    // A code or field that runs past the end of the input, checked a cycle late from the lag
+    // and offset that its step registered.
     logic       overrun_check;
-    logic [5:0] overrun_consumed;
     logic [3:0] overrun_bytes;
     logic       overrun;
 
     always_ff @(posedge clk) begin
         if (rst) overrun_check <= 1'b0;
         else overrun_check <= step && !byte_mode;
-        overrun_consumed <= consumed;
-        overrun_bytes    <= buffer_bytes;
+        overrun_bytes <= buffer_bytes;
     end
 
-    assign overrun = overrun_check && !overrun_bytes[3] && overrun_consumed > {overrun_bytes[2:0], 3'd0};
+    assign overrun = overrun_check && !overrun_bytes[3] && {1'b0, lag[1:0], bit_offset} > {overrun_bytes[2:0], 3'd0};
 
     always_ff @(posedge clk) begin
         stale <= step && byte_mode && byte_take != 3'd0;
