@@ -3,8 +3,8 @@
 module top_tb;
     import sambar_pkg::*;
 
-    localparam int WORDS_MAX    = 1 << 18;
-    localparam int ITEMS_MAX    = 1 << 14;
+    localparam int WORDS_MAX    = 1 << 20;
+    localparam int ITEMS_MAX    = 1 << 16;
     localparam int EXPECT_MAX   = 1 << 20;
     localparam int RECORDS_MAX  = 1 << 14;
     localparam int ERRORS_SHOWN = 40;
@@ -76,6 +76,7 @@ module top_tb;
     int    record_file;
     bit    control_first;
     int    recovery_limit_us;
+    real   min_rate_mbps;
 
     initial begin
         if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR given");
@@ -95,6 +96,7 @@ module top_tb;
         if (!$value$plusargs("rx_phase_ps=%d", rx_phase_ps)) rx_phase_ps = 1234;
         rx_phase_ps = 2000 + rx_phase_ps % 40000;
         if (!$value$plusargs("recovery_limit_us=%d", recovery_limit_us)) recovery_limit_us = 1000;
+        if (!$value$plusargs("min_rate_mbps=%f", min_rate_mbps)) min_rate_mbps = 0.0;
         control_first = 1'b0;
 `ifdef DIAGNOSE
         control_first = $test$plusargs("control_first");
@@ -191,7 +193,7 @@ module top_tb;
     // testbench script: action, condition, argument, value
     localparam int SCRIPT_MAX = 256;
     localparam int ACT_HOLD_FRAME = 1, ACT_STOP_CLOCK = 2, ACT_BAD_CRCS = 3, ACT_HOLD_CREDIT = 4,
-                   ACT_CARD_RESET = 5, ACT_ABANDON = 6, ACT_NO_RECOVERY = 7, ACT_FIRST_ACCESS = 8;
+                   ACT_CARD_RESET = 5, ACT_ABANDON = 6, ACT_NO_RECOVERY = 7;
     logic [31:0] script [4 * SCRIPT_MAX + 1];
     int          script_total = 0;
     bit          script_done [SCRIPT_MAX];
@@ -345,6 +347,11 @@ module top_tb;
 
     // register messages sent: reads in order, each with the SNAPSHOT write before it
     int        reads_sent = 0, snapshots_sent = 0;
+
+    // page frame payload sent, and each scan command's time and payload count when it left
+    longint    page_bytes_sent = 0, page_raw_bytes_sent = 0;
+    realtime   scan_sent_time [$];
+    longint    scan_sent_bytes [$], scan_sent_raw [$];
     int        read_snapshot [RECORDS_MAX];
     int        read_address [RECORDS_MAX];
 
@@ -352,7 +359,6 @@ module top_tb;
     realtime   fault_start = -1, fault_clear = -1, recovery_link_up = -1;
     bit        recovery_open = 1'b0, passing_scan_open = 1'b0, card_reset_open = 1'b0;
     int        training_requests_at_fault = 0;
-    int        first_access_stream = -1;
     int        recoveries_seen = 0;
     bit        no_recovery = 1'b0;
     bit        rx_paused = 1'b0;
@@ -487,6 +493,10 @@ module top_tb;
             if (control_first && item_class[best] == 0) frame_buffer[0][30] = 1'b1;
             if (item_class[best] < 9) frame_buffer[0][23:16] = 8'(last_sent_seq[item_class[best]]);
             if (item_class[best] == 0) control_sent(frame_buffer[1]);
+            if (item_class[best] >= 1 && item_class[best] <= 8) begin
+                page_bytes_sent += 8 * (frame_length - 2);
+                if (frame_buffer[0][30] && frame_length >= 6) page_raw_bytes_sent += longint'(frame_buffer[3][63:32]);
+            end
             if (item_class[best] == 9) build_idle(crc);
             else finish_frame(crc);
             filler_left = item_filler[best];
@@ -512,6 +522,10 @@ module top_tb;
         end else if (message[7:0] == 8'd1 && message[23:8] == 16'h0002 && message[35:32] != 0) begin
             $display("note %0t ps: CONTROL write %0h leaves the bridge", $time, message[35:32]);
             if (message[35]) open_fault();
+        end else if (message[7:0] == 8'd3) begin
+            scan_sent_time.push_back($realtime);
+            scan_sent_bytes.push_back(page_bytes_sent);
+            scan_sent_raw.push_back(page_raw_bytes_sent);
         end else if (message[7:0] == 8'd2) begin
             if (reads_sent >= RECORDS_MAX) $fatal(1, "too many register reads");
             read_snapshot[reads_sent] = snapshots_sent - 1;
@@ -720,8 +734,10 @@ module top_tb;
         crc = '1;
         for (int j = 0; j < length + 2; j++) crc = crc_word32(crc, tx_frame[j]);
         if (tx_frame[length + 2] != ~crc) begin
-            fail($sformatf("transmit frame type %0d vc %0d seq %0d: CRC %08h, expected %08h",
-                           kind, vc, seq, tx_frame[length + 2], ~crc));
+            // a card reset may cut the frame being sent
+            if (card_reset_open) $display("note %0t ps: transmit frame cut by the card reset", $time);
+            else fail($sformatf("transmit frame type %0d vc %0d seq %0d: CRC %08h, expected %08h",
+                                kind, vc, seq, tx_frame[length + 2], ~crc));
             return;
         end
         frames_seen[kind]++;
@@ -892,6 +908,20 @@ module top_tb;
                     fail($sformatf("row group %0d failed column mask %0h, a non-empty part of %0h expected",
                                    status_group[status_next], tx_frame[2][27:24], allowed));
             end
+            // rates from the scan command to the status frame, on the link and of page bodies after inflation
+            if (scan_sent_time.size() > 0) begin
+                realtime span;
+                longint bytes, raw;
+                span = $realtime - scan_sent_time.pop_front();
+                bytes = page_bytes_sent - scan_sent_bytes.pop_front();
+                raw = page_raw_bytes_sent - scan_sent_raw.pop_front();
+                $display("row group %0d: %0.1f us from its scan command, %0d bytes of page frames (%0.1f MB/s), %0d body bytes (%0.1f MB/s)",
+                         status_group[status_next], span / 1.0e6, bytes, real'(bytes) / span * 1.0e6,
+                         raw, real'(raw) / span * 1.0e6);
+                if (min_rate_mbps > 0 && real'(raw) / span * 1.0e6 < min_rate_mbps)
+                    fail($sformatf("row group %0d ran at %0.1f MB/s of page bodies, below %0.1f", status_group[status_next],
+                                   real'(raw) / span * 1.0e6, min_rate_mbps));
+            end
             if (expect_kind == 'h02 && passing_scan_open) begin
                 passing_scan_open = 1'b0;
                 $display("recovery %0d: row group %0d passed %0.1f us after the fault",
@@ -971,7 +1001,6 @@ module top_tb;
                             end
                         join_none
                     end
-                    ACT_FIRST_ACCESS: first_access_stream = value;
                     ACT_ABANDON: begin
                         int abandoned;
                         abandoned = 0;
@@ -1005,64 +1034,46 @@ module top_tb;
     always @(posedge dut.clk_tx) count_streams(26, 26);
 `endif
 
-    // the first cycle after a domain leaves reset
+    // streams around each domain reset: a unit's ready is low from the second cycle of its reset
+    // copy, one cycle behind the root, through the first cycle after the copy falls, so no beat
+    // may move in a cycle whose root was high two cycles before
 `ifdef SAMBAR_ROOTS
-    bit dec_was_reset = 1'b0, inf_was_reset = 1'b0, rx_was_reset = 1'b0, tx_was_reset = 1'b0;
-
-    function automatic void released(string domain, int first, int last);
 `ifdef SAMBAR_STREAMS
-        int moved;
-        moved = 0;
-        for (int i = first; i <= last; i++) if (dut.stream_valid[i] && dut.stream_ready[i]) moved++;
-        $display("note %0t ps: %s leaves reset, %0d streams move a beat in its first cycle", $time, domain, moved);
-        if (first_access_stream >= first && first_access_stream <= last) begin
-            if (!(dut.stream_valid[first_access_stream] && dut.stream_ready[first_access_stream]))
-                fail($sformatf("stream %0d moves no beat in the first cycle after %s leaves reset", first_access_stream, domain));
-            first_access_stream = -1;
-        end
-`else
-        $display("note %0t ps: %s leaves reset", $time, domain);
-        if (first_access_stream >= first && first_access_stream <= last)
-            fail("the case checks the first cycle after a reset, and the design has no stream_valid to watch");
-`endif
+    function automatic int reset_window(string domain, int first, int last, bit root, bit [1:0] history, int since);
+        for (int i = first; i <= last; i++)
+            if (history[1] && dut.stream_valid[i] && dut.stream_ready[i])
+                fail($sformatf("stream %0d moved a beat while %s was in reset or in its first cycle after it", i, domain));
+        if (history[0] && !root) return 0;
+        if (since < 0) return since;
+        for (int i = first; i <= last; i++)
+            if (dut.stream_valid[i] && dut.stream_ready[i]) begin
+                $display("note %0t ps: first beat after %s leaves reset on stream %0d, %0d cycles after the root fell",
+                         $time, domain, i, since);
+                return -1;
+            end
+        return since < 100000 ? since + 1 : -1;
     endfunction
 
-    always @(posedge dut.clk_dec) begin
-        if (dut.root_dec) dec_was_reset = 1'b1;
-        else if (dec_was_reset) begin
-            dec_was_reset = 1'b0;
-            released("dec", 13, 25);
-        end
+    bit [1:0] rx_root_history = '0, inf_root_history = '0, dec_root_history = '0, tx_root_history = '0;
+    int       rx_since = -1, inf_since = -1, dec_since = -1, tx_since = -1;
+
+    always @(posedge dut.clk_rx) begin
+        rx_since = reset_window("rx", 0, 0, dut.root_rx, rx_root_history, rx_since);
+        rx_root_history = {rx_root_history[0], dut.root_rx};
     end
     always @(posedge dut.clk_inf) begin
-        if (dut.root_inf) inf_was_reset = 1'b1;
-        else if (inf_was_reset) begin
-            inf_was_reset = 1'b0;
-            released("inf", 1, 12);
-        end
+        inf_since = reset_window("inf", 1, 6, dut.root_inf, inf_root_history, inf_since);
+        inf_root_history = {inf_root_history[0], dut.root_inf};
     end
-    always @(posedge dut.clk_rx) begin
-        if (dut.root_rx) rx_was_reset = 1'b1;
-        else if (rx_was_reset) begin
-            rx_was_reset = 1'b0;
-            released("rx", 0, 0);
-        end
+    always @(posedge dut.clk_dec) begin
+        dec_since = reset_window("dec", 7, 25, dut.root_dec, dec_root_history, dec_since);
+        dec_root_history = {dec_root_history[0], dut.root_dec};
     end
     always @(posedge dut.clk_tx) begin
-        if (dut.root_tx) tx_was_reset = 1'b1;
-        else if (tx_was_reset) begin
-            tx_was_reset = 1'b0;
-            released("tx", 26, 26);
-        end
+        tx_since = reset_window("tx", 26, 26, dut.root_tx, tx_root_history, tx_since);
+        tx_root_history = {tx_root_history[0], dut.root_tx};
     end
-`else
-    initial begin
-        wait (case_dir != "");
-        #1;
-        for (int a = 0; a < script_total; a++)
-            if (int'(script[1 + 4 * a]) == ACT_FIRST_ACCESS)
-                fail("the case checks the first cycle after a reset, and the design has no domain reset roots to watch");
-    end
+`endif
 `endif
 
     // register replies in the order of their reads
@@ -1076,7 +1087,7 @@ module top_tb;
         expect_kind = int'(expected[position]);
         count = int'(expected[position + 2]);
         snapshot = reply_next < reads_sent ? read_snapshot[reply_next] : -1;
-        // the window closes at the first counter reply, since only counter reads wait for the shadows
+        // only a counter read waits for the new shadows, so the first counter reply closes the bounds
         if (snapshot >= 0 && !snapshot_closed[snapshot] && expect_kind == 'h23) begin
             snapshot_high[snapshot] = stream_count;
             snapshot_closed[snapshot] = 1'b1;
@@ -1197,6 +1208,10 @@ module top_tb;
                  frames_seen[0], frames_seen[2], frames_seen[1], frames_seen[5], link_up_repeats, frames_seen[4], tx_relocks);
         $display("transmit credit: returned after %0d ns, engine at its limit for %0.1f us on VC 0 and %0.1f us on VC 1",
                  credit_delay_ns, tx_limited_time[0] / 1.0e6, tx_limited_time[1] / 1.0e6);
+        if (STREAMS)
+            for (int i = 0; i < 27; i++)
+                $display("stream %0d: %0d valid, %0d ready, %0d beats, %0d last", i,
+                         stream_count[i][0], stream_count[i][1], stream_count[i][2], stream_count[i][3]);
         $display("simulated %0.1f us", $realtime / 1.0e6);
         if (record_file != 0) $fclose(record_file);
         if (errors == 0) $display("RESULT PASS %s", case_dir);

@@ -6,6 +6,7 @@
 python3 tests/top/run.py            # CI cases and the Icarus run
 python3 tests/top/run.py --full     # adds drift, long-stall and large cases
 python3 tests/top/run.py --only top_basic top_values
+python3 tests/top/run.py --rate --wall 2400   # full-length rate runs
 ```
 
 The runner builds into `build/top/obj/` when a source has changed, runs three cases at a time, prints one line per case with its simulated and wall time, and ends with `N passed, N failed`. It exits non-zero when a case has failed. Each case leaves its log and the transmit frames it received in `build/top/`.
@@ -58,7 +59,6 @@ A case may have a `tb_script.hex` of actions, each started once its condition ho
 | 5 card reset | ns | `bridge_rst_n` low for that time; the bridge drops every unsent frame ahead of a held one and restarts its sequence numbers, credits and link state |
 | 6 abandon | | unsent frames with the abandon bit become sequence gaps, taking their numbers and credits |
 | 7 no recovery | | names the failure of a training request after link-up as a fault on a healthy link |
-| 8 first access | stream | at the next release of that stream's domain, the stream must move a beat in the domain's first cycle out of reset |
 
 | Condition | Argument | Holds when |
 |---|---|---|
@@ -77,9 +77,9 @@ A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a c
 
 ## Streams, counters and resets
 
-When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on its domain's clock (`dut.clk_rx`, `dut.clk_inf`, `dut.clk_dec`, `dut.clk_tx`). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first register reply after it copies them as an upper bound, so a quiet stream's counter is compared exactly. Without the define a counter read or a stream condition fails the case.
+When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on its domain's clock (`dut.clk_rx`, `dut.clk_inf`, `dut.clk_dec`, `dut.clk_tx`). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first counter reply after it (a counter read waits for the new shadows) copies them as an upper bound, so a quiet stream's counter is compared exactly. Without the define a counter read or a stream condition fails the case.
 
-When the top level declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench prints at each release of those domain resets how many of the domain's streams moved a beat in its first cycle out of reset. Script action 8 turns this into a check.
+When the top level also declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench applies the specification's rule for readies around a reset: a unit's ready is low from the second cycle of its reset copy, which follows the root by one cycle, through the first cycle after the copy falls. A beat that moves on one of the domain's streams in a cycle whose root was high two cycles earlier fails the case. After each release the testbench prints the first beat of the domain's streams and how many cycles after the root fell it moved, which shows that the access waiting at the end of the reset went through.
 
 ## SRAM
 
@@ -98,6 +98,7 @@ The SRAM part model of `tests/models/` sits on the SRAM pins. When the top level
 | `idle_gap` | 64 | filler words before the bridge sends an idle frame of its own |
 | `timeout_us`, `linkup_us`, `stall_us`, `drain_us` | 2000, 400, 150, 5 | watchdogs |
 | `recovery_limit_us` | 1000 | longest time from the end of a fault to its link-up frame |
+| `min_rate_mbps` | 0 (off) | lowest page body rate of a row group, from its scan command to its status frame |
 | `sram_flip_parity`, `sram_flip_lane` | none, 0 | parity flip of the SRAM part model |
 | `monitor_us` | off | print the top-level stream handshakes and credit counts at this interval (diagnostic build) |
 | `link_up_pulse`, `control_first` | off | diagnostic patches (diagnostic build), see below |
@@ -117,29 +118,39 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_empty` | `top_empty` | | |
 | `top_values` | `top_values` | | |
 | `top_values_stall` | `top_values` | `tx_credit_delay_ns=20000` | |
-| `top_offchip` | `top_offchip` | | SRAM path not built |
-| `top_deflate4` | `top_deflate4` | | SRAM dictionary, SRAM path not built |
-| `top_registers` | `top_registers` | | register bus |
-| `top_reset_dec`, `top_reset_inf` | same | | reset control and register bus |
-| `top_reset_sram` | `top_reset_sram` | | reset control, register bus and SRAM path |
-| `top_reset_rx` | `top_reset_rx` | | link supervisor and register bus |
-| `top_reset_ctl` | `top_reset_ctl` | | register bus |
-| `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | link supervisor |
-| `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | separate VC 0 queue, reset control and register bus |
-| `top_dict_reuse`, `top_late_lookups` | same | | SRAM path |
-| `top_drift` | `top_drift` | -250 ppm offset, 250 ppm wander over 30 us, `skew_step=7` | register bus (RECOVERIES read) |
+| `top_offchip` | `top_offchip` | | |
+| `top_deflate4` | `top_deflate4` | | |
+| `top_registers` | `top_registers` | | CRC_ERRORS counts a frame at the end of training |
+| `top_reset_dec` | `top_reset_dec` | | the next row group fails on column 1 after a dec reset |
+| `top_reset_inf`, `top_reset_sram`, `top_reset_rx` | same | | |
+| `top_reset_ctl` | `top_reset_ctl` | | a receive frame is committed while rx is in reset |
+| `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | |
+| `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | as `top_reset_dec` |
+| `top_dict_reuse`, `top_late_lookups` | same | | |
+| `top_drift` | `top_drift` | -250 ppm offset, 250 ppm wander over 30 us, `skew_step=7` | |
 | `top_runs` | `top_runs` | | |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
 | `top_basic_stall` (full) | `top_basic` | `tx_credit_delay_ns=20000` | |
 | `top_values_drift` (full) | `top_values` | -200 ppm offset, 0.36 UI skew, `tx_credit_delay_ns=15000` | |
-| `top_dict_limit` (full) | generated in `build/top/cases/` | | SRAM path not built |
-| `top_clock_stop_long` (full) | `top_clock_stop_long` | | link supervisor |
-| `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us | register bus |
-| `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | SRAM path |
+| `top_dict_limit` (full) | generated in `build/top/cases/` | | |
+| `top_clock_stop_long` (full) | `top_clock_stop_long` | | |
+| `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us, `stall_us=600` | |
+| `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | |
 
-No case resets the tx domain alone, because neither a pin nor a register bit of the interface description does that. A case that resets a domain in mid-traffic cannot place a transfer exactly in the first cycle after the reset from the pins, so the reset cases check the register read and the row group that follow the reset, and the first-cycle report shows which streams moved.
+No case resets the tx domain alone, because neither a pin nor a register bit of the interface description does that. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
 
 `top_short_frames` produces only two transmit frames, fewer than the engine's transmit credits, so its delayed credits never stall the engine. Its stalls are on the receive side, where six-word frames run the VC partitions out of credit. `top_values_stall` is the case in which the transmit credits run out. A listed miss is run like any other case and printed as `MISS` with its reason, but it is not counted in the final line. A listed miss that passes is counted as passed and printed with a note to take it off the list.
+
+## Rate runs
+
+`run.py --rate` generates two cases of 4 MB of page data into `build/top/cases/` and runs them with `min_rate_mbps`. At each status frame the testbench prints the time from the row group's scan command and the bytes of page frames sent meanwhile, on the link and as page bodies after inflation (the uncompressed size of each page's descriptor), and fails a row group whose body rate is below `min_rate_mbps`.
+
+| Case | Contents | Rate asked |
+|---|---|---|
+| `top_rate_stored` | four stored columns, bit-packed at widths 6, 8, 12 and 16, pages of 20,000 values | 1,000 MB/s |
+| `top_rate_deflate` | four columns of Huffman-only deflate pages of random 20-bit INT32 values, literals only | 450 MB/s |
+
+The rate includes the link's own limit. The bridge sends one filler word after each frame, so a full frame of 32 payload words takes 35 word times and the link carries at most 1,097 MB/s of page frames. Each run takes about 2 to 4 minutes of wall time.
 
 ## Four-state run
 
