@@ -98,25 +98,32 @@ def offchip(megabytes=4.2, groups=2, entries=131072):
     return out
 
 
-def deflate4(megabytes=4.2, groups=2):
-    """Four deflate columns, literal-heavy and typical pages, 8,192-row pages."""
-    rng = random.Random(400)
+def deflate(codec, megabytes=4.2, groups=2, page_rows=8192):
+    """Four PLAIN INT32 deflate columns of equal size, so that no column sets the row rate.
+
+    Huffman-only pages of 20-bit values are literal-only dynamic blocks. Dynamic pages of
+    values drawn from 1,000 with repeats hold literals and copies.
+    """
+    rng = random.Random(400 if codec == "huffman" else 410)
+    rows = rows_for(megabytes, 32, 4, groups, page_rows)
+    table = truth_table(lambda b1, b2, b3, b4: b1)
     out = []
-    rows = rows_for(megabytes, 16, 4, groups, 8192)
-    table = truth_table(lambda b1, b2, b3, b4: b1 or b4)
     for g in range(groups):
-        columns = {
-            1: plain_column(random_values(rows, 32, rng, repeat=0.2), page_rows=8192, codec="dynamic",
-                            row_group=70 + g),
-            2: plain_column(random_values(rows, 13, rng, repeat=0.5), width=13, encoding=ENC_HYBRID,
-                            page_rows=8192, codec="huffman", row_group=70 + g),
-            3: plain_column(random_values(rows, 6, rng), width=6, page_rows=8192, codec="fixed",
-                            row_group=70 + g),
-            4: plain_column(random_values(rows, 13, rng), width=13, page_rows=8192, codec="huffman",
-                            row_group=70 + g),
-        }
-        predicates = {1: Predicate(upper=0x4000_0000, upper_enable=True), 4: Predicate(upper=100, upper_enable=True)}
-        out.append(RowGroup(Scan(70 + g, rows, 0xF, table, predicates), columns))
+        columns = {}
+        for number in range(1, 5):
+            if codec == "huffman":
+                column_values = random_values(rows, 20, rng)
+            else:
+                pool = [rng.getrandbits(32) for _ in range(1000)]
+                column_values = []
+                for _ in range(rows):
+                    repeat = column_values and rng.random() < 0.3
+                    column_values.append(column_values[-1] if repeat else rng.choice(pool))
+            columns[number] = plain_column(column_values, page_rows=page_rows, codec=codec,
+                                           row_group=70 + g)
+        predicates = {1: Predicate(lower=0x8_0000, upper=0x7FFF_FFFF, lower_enable=True, upper_enable=True)}
+        out.append(RowGroup(Scan(70 + g, rows, 0xF, table, predicates, values_mode=True, value_width=2,
+                                 output_mask=0b0001), columns))
     return out
 
 
@@ -198,7 +205,8 @@ for _width in WIDTHS:
         f"2,048-row pages, no stalls",
         [("values_per_cycle", 4.0, "values/cycle")],
         miss="page boundaries cost 5 to 10 cycles each, about 3.9 values a cycle in row groups of "
-             "2,048-value pages (known issue 18)")
+             "2,048-value pages (known issue 18)"
+             + (", and hybrid pages with a run every 160 values lose about 6 cycles a run" if _width == 32 else ""))
 CASES["values_w32"] = Case(
     "top", lambda: top_case(values()),
     "two stored width-32 columns, every row selected, values mode with 32-bit outputs, credits held 800 us",
@@ -209,9 +217,13 @@ CASES["offchip_values"] = Case(
     "credits held 800 us",
     [("result_rate_mb_s", 400.0, "MB/s")] + STALLED, HOLD,
     miss="the SRAM path is not built, so the dictionary page fails with status 7")
-CASES["deflate4"] = Case(
-    "top", lambda: top_case(deflate4()),
-    "four deflate columns (dynamic, Huffman-only, fixed, Huffman-only), 8,192-row pages, credits held 800 us",
-    [("inflated_rate_mb_s", 450.0, "MB/s")] + [(f"engine{k}.bytes_per_unblocked_cycle", 1.0, "bytes/cycle")
-                                               for k in range(1, 7)] + STALLED, HOLD, counted="inflated",
-    miss="SRAM staging is not built, so only the four head engines drain into the lanes")
+ENGINE_FLOORS = [(f"engine{k}.bytes_per_unblocked_cycle", 1.0, "bytes/cycle") for k in range(1, 7)]
+for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
+                      ("dynamic", "zlib default, literals and copies")):
+    CASES[f"deflate_{_codec}"] = Case(
+        "top", (lambda c: lambda: top_case(deflate(c)))(_codec),
+        f"four PLAIN INT32 deflate columns ({_text}), 8,192-row pages, values mode on column 1, "
+        f"credits held 800 us",
+        [("inflated_rate_mb_s", 450.0, "MB/s")] + ENGINE_FLOORS + STALLED, HOLD, counted="inflated",
+        miss="SRAM staging is not built, so a look-ahead page stalls its engine and only the four "
+             "head engines drain into the lanes")

@@ -246,7 +246,8 @@ def main():
             print(f"{name:18s} {label.split('  ')[0]:5s} {times}  {label[6:] if '  ' in label else ''}".rstrip())
             for line in lines + failures:
                 print(f"    {line}")
-            record = [f"case {name}: {cases.CASES[name].text}", f"verdict {label}", times]
+            record = [f"written by python3 tests/rates/run.py on {time.strftime('%Y-%m-%d', time.gmtime())}",
+                      f"case {name}: {cases.CASES[name].text}", f"verdict {label}", times]
             record += lines + failures
             record += [line for line in output.splitlines() if line.startswith(("probe ", "row group", "transmit", "link up", "simulated", "RESULT", "GROUP", "SUMMARY"))][:80]
             (RUNS / f"{name}.txt").write_text("\n".join(record) + "\n")
