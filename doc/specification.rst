@@ -477,7 +477,34 @@ answer_valid       in    1        lookup answers, in request order
 answer_ready       out   1
 answer_data        in    2 x 32
 answer_error       in    2        parity error of each answer
+answer_abort       in    1        every outstanding lookup is lost
+dict_valid         out   1        SRAM dictionary writes, one word per beat
+dict_ready         in    1
+dict_addr          out   19       word address
+dict_data          out   32       dictionary entry
+dict_last          out   1        last word of the dictionary page
+dict_written       in    1        the write marked last is in the SRAM
+lane_idle          out   1        no lookup outstanding and the row group's
+                                  last row has left the lane
 =================  ====  =======  ============================================
+
+The SRAM ports (lookups, answers and dictionary writes) are in place but not
+yet served. ``lookup_valid`` and ``dict_valid`` stay low and ``lane_idle``
+follows ``scan_ready``.
+
+Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
+``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
+A beat is taken from ``pg_*`` into a two-entry skid buffer whose ready is
+registered. It includes the room of the two-entry descriptor queue in the
+next cycle, so a first beat is only taken when its descriptor has a place.
+``scan_ready`` rises one cycle after the lane has drained its row group and
+falls on the handshake. Row beats pass from the 16-entry row FIFO through an
+output register.
+
+``rst`` acts on the first rising edge where it is high. From that edge on,
+every ready and valid output is low until the first edge after ``rst`` has
+fallen. A beat that moves on the first edge of a reset is lost with the
+lane's state, as is its source's, which is reset on the same edge.
 
 Rows of a lane:
 
@@ -524,6 +551,32 @@ a cycle from a 288-bit window. One stage selects five 32-bit words at the bit
 pointer and moves each field by whole words, and the next shifts each field
 by its remaining 0 to 31 bits, with bytes and fields reversed for MSB-first
 pages. Each lane uses 9 block RAMs.
+
+The issuer starts a page once six words of payload are ahead of the
+extractor's pointer or the page's last word is in the payload buffer, and
+issues a beat only while four beats at the page's largest advance (512 bits
+at width 32) are ahead or the last word is in. The parser stops when the
+payload buffer holds 11 slots or the run FIFO 500 entries. Neither rule can
+hold the lane for any number of runs in a page:
+
+* Every run entry carries at least one payload byte of its own (an RLE
+  value is at least one byte, and a bit-packed run is whole bytes). An entry
+  still in the run FIFO has not been issued, so its bytes are in the parser's
+  segment stage, the payload buffer or the extractor's two-word window, at
+  most 19 slots or 304 bytes. The FIFO also holds at most three end markers
+  (the issuer's page and the two queued descriptors) and the entry of the
+  header whose payload is being copied. It therefore never holds more than
+  308 entries, and the parser never waits for run space.
+* When the parser waits for the payload buffer, at least 10 slots are ahead
+  of the extractor's read position, 1,280 bits, which covers both the
+  six-word start and the four-beat issue rule. When it waits for page beats,
+  the next beat or the page's last beat, and with it the page's end, arrives
+  from the scheduler without any action of the lane.
+
+The lane's testbench fails a case whose run FIFO ever holds more than 308
+entries. Pages of 4,000 runs at widths 1, 6 and 32 (RLE runs of one value,
+and RLE runs of one to three values alternating with 8-value bit-packed
+runs) reach 199 entries with stalls on both streams.
 
 ``page_scheduler`` (dec domain) issues each scan command it reads from VC 0
 once every lane and the combiner are ready for it (``scan_valid``,
@@ -577,6 +630,17 @@ has left that engine or is on a shared one. Two feed serializers, one for the
 odd and one for the even engines, move 16 bytes every four dec cycles each,
 720 MB/s of compressed input in all, above the 450 MB/s that the engines can
 emit even on stored deflate blocks.
+
+Scheduler boundaries. Every port of the scheduler is registered on its own
+side. Each lane is fed from a FIFO of 16 beats in distributed RAM behind an
+output register, and the lane's ``pg_ready`` reaches only that FIFO's read
+side. Body reads for a lane stop once 12 beats are held, and at most three
+more rows are then in flight, so a row never meets a full FIFO. A slot
+release reaches the receive buffer a cycle after it is decided, and the
+scheduler treats the released VC as empty for that cycle, which costs one
+cycle a frame on a single busy VC (12.0 bytes a cycle for one column of
+full frames, against 12.6 with a combinational release). The engine ports'
+``in_valid`` and ``out_ready`` are registers of the port.
 
 Results. The transmit link carries one 32-bit word per 150 MHz cycle,
 600 MB/s. A full result frame is 67 words (two header words, 64 payload
@@ -807,14 +871,53 @@ descriptor needed, VC draining with pending loss  chunk abort (status 1)
 A chunk abort is the kind 15 page of the specification. It fails the rest of
 the row group, sets the drain on both VCs of the column, and the scheduler
 moves to the next row group once its scan command has been read. A pending
-loss stays until a first frame arrives on its VC. A link down fails the page
-in progress with status 2 and drains its VC. A dec reset aborts the row
+loss stays until a first frame arrives on its VC. When ``link_down`` rises,
+every column whose chunk is open, or whose VCs are inside a page, starts a
+chunk abort with status 2, which fails its pages in flight and drains both
+its VCs. An inf reset, seen as ``inf_peer_rst``, resets the dec side of every
+engine FIFO and aborts every column with a page on an engine with status 9. A dec reset aborts the row
 group in progress with status 9, flushes every partition, and sets the drain
 and a pending loss on every VC.
 
 A gap marker is never released without a pending loss, because a marker
 swallowed by a drain hid a lost descriptor, and the scheduler waited for it
 while the host waited for the row group's status.
+
+Transmit queues
+~~~~~~~~~~~~~~~
+
+The transmitter takes frames from two queues, and each waits only for the
+credit of its own frame's VC. The packer queue (``txq_*``, dec domain) holds
+result frames and the packer's status frames in the order written, so a
+status frame leaves only after every result frame written before it. The
+ctl queue carries register replies and the status frames that ctl builds
+itself, always on VC 0. It holds one frame on the ctl side and one on the tx
+side, so a reply never waits behind a result frame that has no VC 1 credit.
+When both queues have a frame and its credit, the ctl queue goes first. A
+result frame can still wait behind a packer status frame that has no VC 0
+credit.
+
+=================  ======  ======  ============================================
+Port               Dir     Width   Meaning
+=================  ======  ======  ============================================
+ctl_frame_valid    in      1       payload beat valid
+ctl_frame_ready    out     1       queue can take the beat
+ctl_frame_data     in      64      two payload words, as on ``txq_data``
+ctl_frame_half     in      1       only bits 31 to 0 are valid, last beat only
+ctl_frame_first    in      1       first beat of a frame
+ctl_frame_last     in      1       last beat of a frame
+ctl_frame_type     in      4       frame type, on the first beat
+=================  ======  ======  ============================================
+
+A ctl frame has at most four payload words. Beats after the second are
+taken and not stored. Both ready outputs are registers and are low while
+their side is in reset.
+
+A dec reset alone keeps every packer frame whose last beat was written
+before the reset and drops the frame being written. The queue's pointers
+restart only with the tx domain, through tx's hold synchronized into dec
+(``dec_peer_rst``), and the ctl side of the ctl queue restarts with
+``tx_hold``.
 
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~
@@ -865,6 +968,50 @@ flag that rises when its row group's last row has left the lane.
 
 The SRAM controller, the dictionary loader and staging are not built yet.
 
+Register bus and stream counters
+--------------------------------
+
+The register bus (``reg_bus``, ctl domain) takes word 0 of every register
+message from the scheduler through an asynchronous FIFO of 16 entries, runs
+the messages one at a time and sends read replies and the status frames of
+dec resets through the transmit link's ctl frame port. Both sides of its
+FIFO are reset with dec.
+
+The stream counters (``stream_counters``) keep 109 counts of 32 bits in
+block RAM, four for each of the 27 streams of the interface description and
+one of dropped receive frames, each with its shadow. Each count starts in
+its stream's own domain (``stream_tally``) as a shift register with xnor
+feedback, one logic cell a count instead of a carry chain, 9 bits long in rx
+and tx and 8 bits in inf and dec. The stream wires are registered first.
+The ctl domain folds the counts into the RAM in rounds:
+
+#. A request toggle goes to every domain. Each domain copies its shift
+   registers into held registers and restarts them, taking that cycle's
+   event into the new count, and returns the toggle.
+#. ctl waits for the domains, at most 16 cycles.
+#. ctl walks the held states, one a cycle, looks up each state's position in
+   the sequence from zero (a table in block RAM) and adds it to the count.
+#. Three cycles drain the pipeline.
+
+A round takes at most 130 ctl cycles (2.6 us), so a domain counts at most
+234 events between captures at 90 MHz, 195 at 75 MHz and 390 at 150 MHz,
+inside the 255 and 511 states of the 8-bit and 9-bit registers. A domain
+whose clock has stopped does not answer. It keeps its request, is left out
+of the walk, and is walked at the start of the round after its answer comes,
+so that its next capture also follows within 2.6 us.
+
+A SNAPSHOT write marks the next round, which writes every count it walks
+into the shadow as well. Its captures in the four domains follow one request
+toggle, so they lie within 3 ctl cycles of one another, and counter reads
+wait until that round has ended. Reads use the RAM's read port while ctl
+waits for the domains, so a read waits at most one round.
+
+The counters take 1,479 logic cells, 2,002 flip-flops and 3 block RAMs out
+of context (two for the counts and shadows, one for the position table), and
+the register bus 316 logic cells, 1,795 in all. A multiplexer of 64 inputs
+of 8 bits alone takes 441 cells, so the multiplexer over the 109 held
+states is about half of the counters' cells.
+
 Resets
 ------
 
@@ -872,6 +1019,103 @@ Each domain has its own reset. The ctl domain sequences every reset of
 another domain: it stops the writers into the domain, resets both sides of
 each crossing FIFO of that domain together, and then releases the domain. A
 port into a domain in reset is not ready.
+
+Reset tree
+~~~~~~~~~~
+
+The reset controller (``reset_ctrl``, ctl domain) drives one asynchronous
+hold per domain (``sram_hold``, ``dec_hold``, ``inf_hold``, ``tx_hold``,
+``rx_hold``). In each domain one ``reset_sync`` of three stages takes the
+hold, asserts at once and releases on the domain's clock. Its last stage is
+the domain's root register. The root drives nothing but reset copies
+(``reset_copy``), one registered copy for every unit instance, and each unit
+takes its reset from its own copy only. A copy is an ``FD1S3AY`` primitive,
+because Yosys merges identical inferred registers even when they carry
+``keep``. The root's net then spans the domain once, with a whole clock
+period to reach the copies, and each unit's reset net stays inside the unit.
+
+=====  ==========================  =========================================
+Depth  Register                    Clock edges after the hold
+=====  ==========================  =========================================
+1-3    ``reset_sync`` stages       asserted at once, released on the third
+                                   edge after the hold falls
+3      root register               last stage of ``reset_sync``
+4      copy (``reset_copy``)       one edge after the root
+5      the unit's own registers    take the copy on the next edge
+=====  ==========================  =========================================
+
+A unit therefore leaves reset on the fifth edge of its clock after the hold
+falls, or the sixth when the hold falls close to an edge. Because the copy
+is synchronous, a unit enters reset only on an edge of its own clock. A
+domain whose clock is stopped (rx while the forwarded clock is missing)
+enters and leaves reset when the clock returns, and its copies are then
+high for at least three edges.
+
+A crossing FIFO has a reset input on each side, and both sides are reset
+when either domain is reset. The side in domain A takes a copy whose input
+is A's root or B's hold, synchronized into A by a ``reset_sync`` of its own:
+``reset_copy (clk_A, root_A | peer_B_in_A)``. The receive buffer's counts,
+the transmit queue's committed frames, the freed counts and the stream
+counters are not reset by a single domain. They take the card reset, which
+is the ctl domain's, through a second root per domain (the state root),
+with copies of their own.
+
+``flow/check_reset_copies.py`` reads the synthesized netlist and fails
+unless every copy (a net with the ``reset_copy`` attribute) is driven by a
+flip-flop of its own. Given the expected number of copies, it also fails
+when the count differs.
+
+Sequences
+~~~~~~~~~
+
+After the card reset the controller releases the domains in order: sram,
+dec and inf together 32 ctl cycles after ctl, tx 32 ctl cycles after the
+transmit PLL has locked, and rx 32 ctl cycles after tx. A single-domain
+reset is then requested by a CONTROL write (dec, inf, sram) or by the link
+supervisor (rx), each as a one-cycle pulse, and runs as a sequence of ctl
+cycles:
+
+=====================  =======================================================
+Step                   Action
+=====================  =======================================================
+stop (dec only)        The receive writer is asked to stop, and the sequence
+                       waits for its acknowledge, at most 256 cycles.
+hold                   The domain's hold is asserted for 16 cycles (dec also
+                       asserts inf's hold), so that its copies and the
+                       synchronizers of its hold in other domains are set.
+flush (dec only)       The row group in progress is closed (see below). The
+                       receive partitions are flushed while dec is held, and
+                       the sequence waits for flush done, at most 256 cycles.
+settle                 The holds are released, and the sequence waits 16
+                       cycles, by which every copy of the domain has fallen.
+restart (dec only)     The writer's stop request is dropped, and the
+                       sequence waits until both acknowledges are low, at
+                       most 256 cycles.
+=====================  =======================================================
+
+A wait that reaches its limit goes on to the next step and sets the
+sticky time-out bit of STATUS. The writer's acknowledge is missing only
+when the rx clock has stopped, and the writer cannot write then either.
+
+The controller runs one sequence at a time, so a link recovery never
+overlaps a dec flush. Requests are kept as pending flags and served in the
+order rx, dec, inf, sram. A dec sequence also clears a pending inf request,
+since it resets inf. A request for the domain whose sequence is running
+stays pending and runs once more afterwards. The CONTROL bits of dec, inf
+and sram read as 1 while their reset is pending or running.
+
+A unit's ready outputs are registers that its reset clears. A ready is
+therefore low from the second cycle in which the unit's copy is high through
+the first cycle after the copy falls. In the first cycle of the copy a ready
+can still be high, but the edge that ends that cycle is a reset edge for the
+unit and for every source in its domain, whose copies come from the same
+root, so the beat moves nowhere. Between domains every port is a crossing
+FIFO whose two sides are reset together. A beat offered in the first cycle
+after a reset is held by its source, as every beat is, and moves in the
+second cycle or later.
+
+Outcomes
+~~~~~~~~
 
 ======  ======================================================================
 Domain  Outcome of a reset of this domain alone
@@ -881,24 +1125,52 @@ ctl     A full reset: every other domain is reset and released again in
         restart its link state.
 rx      The link is recovered (see below). Frames already in the receive
         buffer stay. A frame being received is lost and is seen later as a
-        sequence gap.
-dec     Every page in the scheduler, lanes, predicates and packer fails.
-        The receive partitions are flushed, and every flushed frame is added
-        to its VC's freed count. The row group in progress ends with a status
-        frame of status 9 and failed mask 15. Credit counts and sequence
-        numbers keep their values.
+        sequence gap. With the rx clock stopped, the rx units take the
+        reset when the clock returns.
+dec     Every page in the scheduler, lanes, predicates and packer fails,
+        and inf is reset with dec. The receive partitions are flushed, and
+        every flushed frame is added to its VC's freed count. Credit counts
+        and sequence numbers keep their values. Frames already committed to
+        the transmit queue are sent, and a frame half written is dropped.
+        The row group in progress ends with a status frame from ctl.
 inf     Every page held by an engine fails with status 9, and with it its
         row group.
 sram    Every page with lookups or staged bytes outstanding fails with
         status 9.
 tx      Frames in the transmit queue are lost. Transmit sequence numbers
         keep their values, so the bridge sees the gap and fails the row
-        group whose frames were lost.
+        group whose frames were lost. Only the card reset resets tx.
 ======  ======================================================================
 
-The ctl domain's reset controller and the single-domain resets from the
-CONTROL register are specified here. Only the power-on sequence is built so
-far.
+Row group at a dec reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ctl domain keeps the row group id and row count of every scan that
+starts, and a row group is in progress from its scan until its status frame
+has been committed to the transmit queue. At the end of the hold step of a
+dec reset the packer has been in reset for at least 14 ctl cycles, so this
+state is final. If a row group is in progress, ctl closes it and sends its
+status frame through the transmit link's ctl frame port:
+
+======  ======  ===============================================
+Word    Bits    Status frame of a dec reset
+======  ======  ===============================================
+0       15:0    row group id of the scan
+0       23:16   9
+0       27:24   15
+1       31:0    row count of the scan
+2       31:0    0
+3       31:0    0
+======  ======  ===============================================
+
+The frame is queued on VC 0 without waiting for the release of dec, and the
+release does not wait for it. Result frames of the failed row group that
+were committed before the reset may therefore be sent after its status
+frame, and the order between this frame and the next row group's status
+frame is free when the ctl frame port is blocked for the length of a scan.
+The bridge matches status frames by row group id. The controller holds one
+such frame at a time, so a second dec reset that closes another row group
+before the first frame has been taken replaces it.
 
 Link recovery
 -------------
