@@ -204,8 +204,8 @@ for _width in WIDTHS:
         f"one decode lane at width {_width}, row groups of bit-packed (both orders) and hybrid "
         f"2,048-row pages, no stalls",
         [("values_per_cycle", 4.0, "values/cycle")],
-        miss="page boundaries cost 5 to 10 cycles each, about 3.9 values a cycle in row groups of "
-             "2,048-value pages (known issue 18)"
+        miss="each page costs about 15 cycles, 3.886 values a cycle in row groups of 2,048-value "
+             "pages (known issue 18)"
              + (", and hybrid pages with a run every 160 values lose about 6 cycles a run" if _width == 32 else ""))
 CASES["values_w32"] = Case(
     "top", lambda: top_case(values()),

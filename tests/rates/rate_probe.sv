@@ -6,7 +6,6 @@ module rate_probe #(
     parameter int ENGINES = 6
 ) (
     input logic                         clk_dec,
-    input logic                         rst_dec,
     input logic                         clk_inf,
     input logic [LANES-1:0]             pg_valid,
     input logic [LANES-1:0]             pg_ready,
@@ -78,7 +77,7 @@ module rate_probe #(
             if (last_edge != 0) free_time += $realtime - last_edge;
         end else held_cycles++;
         last_edge = $realtime;
-        if (!rst_dec) begin
+        begin
             for (int c = 0; c < LANES; c++) begin
                 if (pg_valid[c] && pg_ready[c]) begin
                     if (first_page_free < 0) begin
@@ -198,7 +197,6 @@ endmodule
 
 bind sambar_top rate_probe probe (
     .clk_dec(clk_dec),
-    .rst_dec(rst_dec),
     .clk_inf(clk_inf),
     .pg_valid(pg_valid),
     .pg_ready(pg_ready),

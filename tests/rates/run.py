@@ -64,27 +64,14 @@ def testbench_copy():
 
 
 def build(jobs):
-    files = top_run.sources() + [testbench_copy(), HERE / "rate_probe.sv"]
-    folder = BUILD / "obj"
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "top_tb",
-               "--Mdir", str(folder), "-o", "top_tb", "-j", str(jobs),
-               "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O1"] + [str(f) for f in files]
-    stamp = folder.with_suffix(".stamp")
-    current = top_run.stamp_of(files, command)
-    binary = folder / "top_tb"
-    if binary.exists() and stamp.exists() and stamp.read_text() == current:
-        return binary
-    if stamp.exists():
-        stamp.unlink()
-    start = time.time()
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    folder.with_suffix(".log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0 or not binary.exists():
-        errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
-        raise SystemExit("verilator build failed:\n" + "\n".join(errors[:20]))
-    stamp.write_text(current)
-    print(f"verilator model built in {time.time() - start:.0f} s", flush=True)
+    """The top-level runner's own build, on the copied testbench and with the probe added."""
+    original = top_run.sources
+    top_run.sources = lambda: original() + [HERE / "rate_probe.sv"]
+    top_run.HERE = testbench_copy().parent
+    top_run.BUILD = BUILD / "top"
+    binary = top_run.build(jobs, False)
+    if binary is None:
+        raise SystemExit(f"verilator build failed, see {BUILD / 'top' / 'obj.log'}")
     return binary
 
 
