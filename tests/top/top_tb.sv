@@ -32,7 +32,36 @@ module top_tb;
     sambar_top dut (.*);
 
     // the SRAM part stops the run only at the end, so that the case's other errors are printed too
+`ifdef SAMBAR_SRAM_BOARD
+    // board traces and the FPGA's own pad delays between the pins and the part, with the assumed
+    // figures of the SRAM unit's budget; the top level says where it drives sram_dq
+    logic        part_clk, part_ce_n, part_adsc_n, part_adv_n, part_oe_n, part_bwe_n, part_zz;
+    logic [18:0] part_addr;
+    logic [3:0]  part_bw_n;
+    wire  [35:0] part_dq;
+
+    sram_board board (
+        .fpga_clk(sram_clk), .fpga_addr(sram_addr), .fpga_ce_n(sram_ce_n), .fpga_adsc_n(sram_adsc_n),
+        .fpga_adv_n(sram_adv_n), .fpga_oe_n(sram_oe_n), .fpga_bwe_n(sram_bwe_n), .fpga_bw_n(sram_bw_n),
+        .fpga_zz(sram_zz), .fpga_dq(sram_dq), .fpga_drive(dut.sram_dq_drive), .fpga_value(sram_dq),
+        .sram_clk(part_clk), .sram_addr(part_addr), .sram_ce_n(part_ce_n), .sram_adsc_n(part_adsc_n),
+        .sram_adv_n(part_adv_n), .sram_oe_n(part_oe_n), .sram_bwe_n(part_bwe_n), .sram_bw_n(part_bw_n),
+        .sram_zz(part_zz), .sram_dq(part_dq), .part_drive(sram.driving), .part_value(sram.drive_value)
+    );
+
+    sram_part #(.ERROR_LIMIT(1000)) sram (
+        .sram_clk(part_clk), .sram_addr(part_addr), .sram_dq(part_dq), .sram_ce_n(part_ce_n),
+        .sram_adsc_n(part_adsc_n), .sram_adv_n(part_adv_n), .sram_oe_n(part_oe_n),
+        .sram_bwe_n(part_bwe_n), .sram_bw_n(part_bw_n), .sram_zz(part_zz)
+    );
+
+    // the part's answer reaching the pads while the FPGA still drives them
+    always @(dut.sram_dq_drive or board.in_drive)
+        if (board.in_drive && dut.sram_dq_drive != '0)
+            fail($sformatf("SRAM bus contention at the FPGA pads: drive %09h while the part's data arrives", dut.sram_dq_drive));
+`else
     sram_part #(.ERROR_LIMIT(1000)) sram (.*);
+`endif
 
 `ifdef SAMBAR_STREAMS
     localparam bit STREAMS = 1'b1;
@@ -114,6 +143,7 @@ module top_tb;
     int item_gate [ITEMS_MAX];
     bit item_abandon [ITEMS_MAX];
     bit item_sent [ITEMS_MAX];
+    realtime item_sent_time [ITEMS_MAX];
     int frame_item [ITEMS_MAX];
     int class_head [10];
     int class_tail [10];
@@ -350,6 +380,11 @@ module top_tb;
             6: return results_received >= argument;
             7: return link_ups >= argument;
             8: return item_sent[frame_item[argument]];
+            9: begin
+                int item;
+                item = frame_item[argument % 65536];
+                return item_sent[item] && $realtime >= item_sent_time[item] + real'(argument / 65536) * 1.0e6;
+            end
             default: $fatal(1, "script condition %0d is not known", condition);
         endcase
         return 1'b0;
@@ -430,6 +465,7 @@ module top_tb;
             class_head[item_class[best]] = item_next[best];
             items_sent++;
             item_sent[best] = 1'b1;
+            item_sent_time[best] = $realtime;
             if (item_class[best] < 9) begin
                 rx_sent[item_class[best]]++;
                 last_sent_seq[item_class[best]] = next_seq[item_class[best]];
@@ -961,8 +997,8 @@ module top_tb;
     endfunction
 
     always @(posedge dut.clk_rx) count_streams(0, 0);
-    always @(posedge dut.clk_inf) count_streams(1, 6);
-    always @(posedge dut.clk_dec) count_streams(7, 25);
+    always @(posedge dut.clk_inf) count_streams(1, 12);
+    always @(posedge dut.clk_dec) count_streams(13, 25);
     always @(posedge dut.clk_tx) count_streams(26, 26);
 `endif
 
@@ -971,6 +1007,7 @@ module top_tb;
     bit dec_was_reset = 1'b0, inf_was_reset = 1'b0, rx_was_reset = 1'b0, tx_was_reset = 1'b0;
 
     function automatic void released(string domain, int first, int last);
+`ifdef SAMBAR_STREAMS
         int moved;
         moved = 0;
         for (int i = first; i <= last; i++) if (dut.stream_valid[i] && dut.stream_ready[i]) moved++;
@@ -980,20 +1017,25 @@ module top_tb;
                 fail($sformatf("stream %0d moves no beat in the first cycle after %s leaves reset", first_access_stream, domain));
             first_access_stream = -1;
         end
+`else
+        $display("note %0t ps: %s leaves reset", $time, domain);
+        if (first_access_stream >= first && first_access_stream <= last)
+            fail("the case checks the first cycle after a reset, and the design has no stream_valid to watch");
+`endif
     endfunction
 
     always @(posedge dut.clk_dec) begin
         if (dut.root_dec) dec_was_reset = 1'b1;
         else if (dec_was_reset) begin
             dec_was_reset = 1'b0;
-            released("dec", 7, 25);
+            released("dec", 13, 25);
         end
     end
     always @(posedge dut.clk_inf) begin
         if (dut.root_inf) inf_was_reset = 1'b1;
         else if (inf_was_reset) begin
             inf_was_reset = 1'b0;
-            released("inf", 1, 6);
+            released("inf", 1, 12);
         end
     end
     always @(posedge dut.clk_rx) begin
@@ -1036,8 +1078,8 @@ module top_tb;
             snapshot_closed[snapshot] = 1'b1;
         end
         if (length != count) fail($sformatf("register reply of %0d words, expected %0d", length, count));
-        if (length >= 1 && tx_frame[2][15:0] != expected[position + 3][15:0])
-            fail($sformatf("register reply for address %04h, the read was of %04h", tx_frame[2][15:0], expected[position + 3][15:0]));
+        if (length >= 1 && tx_frame[2] != {16'd0, expected[position + 3][15:0]})
+            fail($sformatf("register reply word 0 is %08h, the read was of %04h", tx_frame[2], expected[position + 3][15:0]));
         else if (expect_kind == 'h23 && !STREAMS) fail("counter read, and the design has no stream_valid to count");
         else if (expect_kind == 'h23 && length >= 2) begin
             int stream, which;
