@@ -215,8 +215,7 @@ CASES["offchip_values"] = Case(
     "top", lambda: top_case(offchip()),
     "one column of 17-bit indices into a 131,072-entry SRAM dictionary, every row returned, "
     "credits held 800 us",
-    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED, HOLD,
-    miss="the SRAM path is not built, so the dictionary page fails with status 7")
+    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED, HOLD)
 ENGINE_FLOORS = [(f"engine{k}.bytes_per_unblocked_cycle", 1.0, "bytes/cycle") for k in range(1, 7)]
 for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
                       ("dynamic", "zlib default, literals and copies")):
@@ -226,4 +225,4 @@ for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
         f"credits held 800 us",
         [("inflated_rate_mb_s", 450.0, "MB/s")] + ENGINE_FLOORS + STALLED, HOLD, counted="inflated",
         miss="SRAM staging is not built, so a look-ahead page stalls its engine and only the four "
-             "head engines drain into the lanes")
+             "head engines drain into the lanes" if _codec == "huffman" else None)
