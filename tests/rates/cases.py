@@ -1,6 +1,7 @@
 import random
 from dataclasses import dataclass, field
 
+from sambar import parquet
 from sambar.lane import LanePage, lane_rows
 from sambar.pages import (ENC_BITPACKED, ENC_HYBRID, dictionary_column, plain_column, random_values,
                           tag_pages)
@@ -82,7 +83,7 @@ def values(megabytes=4.2, groups=4):
     return out
 
 
-def offchip(megabytes=4.2, groups=2, entries=131072):
+def offchip(megabytes=4.2, groups=2, entries=131072, codec="none"):
     """One column of 17-bit indices into a 512 KB dictionary in the SRAM, every row returned."""
     rng = random.Random(300)
     rows = rows_for(megabytes, 17, 1, groups)
@@ -91,7 +92,8 @@ def offchip(megabytes=4.2, groups=2, entries=131072):
     out = []
     for g in range(groups):
         column = dictionary_column(dictionary, [rng.randrange(entries) for _ in range(rows)],
-                                   page_rows=PAGE_ROWS, row_group=60 + g)
+                                   page_rows=PAGE_ROWS if codec == "none" else 8192, codec=codec,
+                                   row_group=60 + g)
         scan = Scan(60 + g, rows, 0b0001, table, values_mode=True, value_width=2, output_mask=0b0001,
                     dict_base=[0, 0, 0, 0], staging_base=0x20000, staging_size=0x60000)
         out.append(RowGroup(scan, {1: column}))
@@ -145,17 +147,26 @@ class LaneGroup:
     pages: list
 
 
+def runs_of(values, length):
+    """Bit-packed runs of length values, as writers that flush a run every length values."""
+    return [parquet.BitPacked(values[i:i + length]) for i in range(0, len(values), length)]
+
+
 def lane_stored(width, megabytes=4.2):
-    """One lane: row groups of bit-packed LSB first, bit-packed MSB first and hybrid pages."""
+    """One lane: row groups of bit-packed pages in both bit orders and of hybrid pages."""
     rng = random.Random(500 + width)
-    kinds = [("bit_packed_lsb", ENC_BITPACKED, False, 0.0), ("bit_packed_msb", ENC_BITPACKED, True, 0.0),
-             ("hybrid", ENC_HYBRID, False, 0.3), ("hybrid_runs", ENC_HYBRID, False, 0.6)]
+    kinds = [("bit_packed_lsb", ENC_BITPACKED, False, 0.0, None),
+             ("bit_packed_msb", ENC_BITPACKED, True, 0.0, None),
+             ("hybrid", ENC_HYBRID, False, 0.3, None),
+             ("hybrid_runs", ENC_HYBRID, False, 0.6, None),
+             ("hybrid_runs_of_128", ENC_HYBRID, False, 0.0, 128)]
     rows = rows_for(megabytes, width, 1, len(kinds))
     out = []
-    for number, (label, encoding, msb_first, repeat) in enumerate(kinds):
-        column = plain_column(random_values(rows, width, rng, repeat=repeat), width=width,
-                              encoding=encoding, page_rows=PAGE_ROWS, msb_first=msb_first,
-                              row_group=80 + number)
+    for number, (label, encoding, msb_first, repeat, length) in enumerate(kinds):
+        values = random_values(rows, width, rng, repeat=repeat)
+        runs = [runs_of(values[i:i + PAGE_ROWS], length) for i in range(0, rows, PAGE_ROWS)] if length else None
+        column = plain_column(values, width=width, encoding=encoding, page_rows=PAGE_ROWS,
+                              msb_first=msb_first, row_group=80 + number, runs=runs)
         tag_pages([column], 0x100 * (number + 1))
         out.append(LaneGroup(f"{label}_w{width}", rows, 80 + number, column.pages))
     return out
@@ -198,15 +209,15 @@ for _width in WIDTHS:
         f"four stored columns at width {_width} (1 and 3 bit-packed, 3 most significant bit first, "
         f"2 and 4 hybrid), four row groups of 2,048-row pages, bitmap mode, credits held 800 us",
         PAGE_FLOOR + STALLED, HOLD)
-for _width in WIDTHS:
+for _width in WIDTHS + (24, 28):
     CASES[f"lane_w{_width}"] = Case(
         "lane", (lambda w: lambda: lane_stored(w))(_width),
         f"one decode lane at width {_width}, row groups of bit-packed (both orders) and hybrid "
-        f"2,048-row pages, no stalls",
+        f"2,048-row pages, the last of bit-packed runs of 128 values, no stalls",
         [("values_per_cycle", 4.0, "values/cycle")],
         miss="each page costs about 15 cycles, 3.886 values a cycle in row groups of 2,048-value "
              "pages (known issue 18)"
-             + (", and hybrid pages with a run every 160 values lose about 6 cycles a run" if _width == 32 else ""))
+             + (", and at 24 bits and up each bit-packed run boundary costs 3 to 11 cycles" if _width >= 24 else ""))
 CASES["values_w32"] = Case(
     "top", lambda: top_case(values()),
     "two stored width-32 columns, every row selected, values mode with 32-bit outputs, credits held 800 us",
@@ -226,3 +237,9 @@ for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
         [("inflated_rate_mb_s", 450.0, "MB/s")] + ENGINE_FLOORS + STALLED, HOLD, counted="inflated",
         miss="SRAM staging is not built, so a look-ahead page stalls its engine and only the four "
              "head engines drain into the lanes" if _codec == "huffman" else None)
+CASES["offchip_deflate"] = Case(
+    "top", lambda: top_case(offchip(codec="dynamic")),
+    "offchip_values with the dictionary and index pages deflated (zlib default), 8,192-row pages",
+    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED, [a for a in HOLD if not a.startswith("+timeout_us")] + ["+timeout_us=150000"],
+    miss="near-random 17-bit indices do not compress, so index bytes come from one engine a page "
+         "at about a byte a cycle, and staging is not built (the contradiction of DR-15)")
