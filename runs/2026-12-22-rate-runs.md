@@ -19,7 +19,8 @@ values a cycle above 6 bits. Each case's figures are in `runs/rates/`.
 | stored_w17 | 1,086 MB/s | 1,000 MB/s | met |
 | stored_w32 | 1,092 MB/s | 1,000 MB/s | met |
 | lane_w6, w8, w13, w17 | 3.886 values a cycle in every encoding | 4.0 | missed (listed) |
-| lane_w32 | 3.887 bit-packed, 3.873 hybrid, 3.417 hybrid with runs | 4.0 | missed (listed) |
+| lane_w24, w28 | 3.89 one run a page, 3.594 and 3.166 with 128-value runs | 4.0 | missed (listed) |
+| lane_w32 | 3.887 bit-packed, 3.877 hybrid, 3.434 hybrid with runs, 3.085 with 128-value runs | 4.0 | missed (listed) |
 | values_w32 | 555.6 MB/s of selected values | 500 MB/s | met |
 | offchip_values | 450.2 MB/s, 112.5 M values a second | 400 MB/s | met |
 | deflate_dynamic | 474.8 MB/s, engines at 1.60 to 1.63 bytes a cycle | 450 MB/s, 1.0 | met |
@@ -44,11 +45,15 @@ cycle, which leaves 5 % of margin. The lane's multi-page estimate of 3.9 is
 measured at 3.886: each 2,048-value page costs about 15 cycles beyond its 512
 (377,844 cycles for 717 pages), not the 5 to 10 that the README gives, so
 four values a cycle per lane is missed in row groups of many pages at every
-width. At width 32 hybrid pages with a run about every 160 values (random
-values with a 0.6 chance of repeating, 13 runs a page) fall to 3.417, about
-6 cycles lost a run. There the payload fills the 16-byte page stream, so a
-lost cycle is never made up; the same pages at 6 to 17 bits lose nothing,
-and no lane unit case measures it.
+width. From 24 bits up every boundary between two bit-packed runs costs cycles:
+pages of 128-value runs run at 3.594 values a cycle at 24 bits, 3.166 at 28
+and 3.085 at 32, about 3 to 9 cycles a boundary, although at 24 bits the
+page stream needs only 12 of its 16 bytes a cycle. Hybrid pages with a run
+about every 160 values (a 0.6 chance of repeating the previous value, 13
+runs a page) fall to 3.434 at 32 bits. The same pages at 6 to 17 bits lose
+nothing. The lane's test of DR-6 alternates 8-value runs with RLE runs,
+whose values give many rows from few bytes, so no lane unit case measured
+this.
 
 Deflate pages on four balanced columns reach 474.8 MB/s with zlib's default
 strategy, where copies lift every engine above 1.6 bytes a cycle. On

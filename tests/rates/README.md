@@ -26,7 +26,7 @@ The lane cases run the decode lane's unit testbench (`tests/unit/lane/lane_tb.sv
 | Case | Level | Contents | Floor |
 |---|---|---|---|
 | `stored_w6` to `stored_w32` | top | four stored columns at widths 6, 8, 13, 17 and 32 (1 and 3 bit-packed, 3 most significant bit first, 2 and 4 hybrid), four row groups of 2,048-row pages, bitmap mode | 1,000 MB/s of page data |
-| `lane_w6` to `lane_w32` | lane | one column at the same widths, a row group each of bit-packed pages in both bit orders and of hybrid pages with 0.3 and 0.6 chance of repeats | 4.0 values a cycle |
+| `lane_w6` to `lane_w32` | lane | one column at the same widths and at 24 and 28, a row group each of bit-packed pages in both bit orders, of hybrid pages with 0.3 and 0.6 chance of repeats and of hybrid pages in bit-packed runs of 128 values | 4.0 values a cycle |
 | `values_w32` | top | two stored columns at width 32, every row selected, 32-bit values | 500 MB/s of results |
 | `deflate_huffman`, `deflate_dynamic` | top | four PLAIN INT32 deflate columns of equal size, Huffman-only or zlib default, values mode | 450 MB/s inflated, 1.0 byte per unstalled engine cycle |
 | `offchip_values` | top | 17-bit indices into a 131,072-entry SRAM dictionary, every row returned | 400 MB/s of results (100 M values a second) |
