@@ -72,6 +72,14 @@ it, the same case returned zeros.
 | offchip_values | failed, values returned as zero (no SRAM path) | 450.2 MB/s |
 | stored_w6 to w32, values_w32, lanes | as above | unchanged |
 
+The runner's own checks were each seen to fail once. The CI case top_crc_data,
+which passes its testbench, fails the runner on its one CRC error and one
+gap (`receive link lost frames: 1.0 CRC errors, 1.0 gaps`) and on its 9,379
+bytes of page data. A first unbalanced deflate case, whose bitmap results
+were too few to fill the transmit queue during the hold, failed on
+`results.txq_stalled_cycles 0`, and a run whose probe lines the runner did
+not parse failed with no figures rather than passing.
+
 The top-level testbench simulated 42 us a second on the first commit and 18
 to 28 us a second on the merged design with the machine loaded, so a stored
 case takes about 4 minutes and the whole set about 25 minutes on three
