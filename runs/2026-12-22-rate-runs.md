@@ -39,7 +39,7 @@ lane_w32:  GROUP 3 hybrid_runs_w32 ok rows 276480 cycles 81027 floor 4000
 ```
 
 Stored pages meet 1.0 GB/s at every width. Above 6 bits the link sets the
-rate (1.07 to 1.09 GB/s of the 1.13 GB/s it can carry, descriptors and idle
+rate (1.07 to 1.09 GB/s of the 1.13 GB/s it can carry, descriptors, short last frames and idle
 frames taking the rest), and at 6 bits the lanes do, at 3.884 values a
 cycle, which leaves 5 % of margin. The lane's multi-page estimate of 3.9 is
 measured at 3.886: each 2,048-value page costs about 15 cycles beyond its 512
