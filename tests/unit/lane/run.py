@@ -30,6 +30,8 @@ CASES = [
     ("long_headers_stalls", "long_headers", dict(STALLS, seed=4)),
     ("many_runs", "many_runs", {}),
     ("many_runs_stalls", "many_runs", dict(STALLS, seed=11)),
+    ("long_packed_runs", "long_packed_runs", {}),
+    ("long_packed_runs_stalls", "long_packed_runs", dict(STALLS, seed=12)),
     ("empty_pages", "empty_pages", {}),
     ("empty_pages_stalls", "empty_pages", dict(STALLS, seed=5)),
     ("empty_page_after_rows", "empty_page_after_rows", {}),
@@ -65,6 +67,7 @@ CASES = [
     ("rate_width8", "rate_width8", {"rate": 1}),
     ("rate_width17", "rate_width17", {"rate": 1}),
     ("rate_width32", "rate_width32", {"rate": 1}),
+    ("rate_pages", "rate_pages", {"rate": 1}),
     ("reset_mid_group", "reset", {"reset_at": 400, "row_gap": 50, "seed": 10}),
     ("reset_dictionary_load", "reset_dictionary", {"reset_at": 150}),
 ]

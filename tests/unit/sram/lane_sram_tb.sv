@@ -28,8 +28,8 @@ module lane_sram_tb;
 
     always_ff @(posedge sram_clk or posedge sram_hold) sram_sync <= sram_hold ? '1 : {sram_sync[1:0], 1'b0};
     always_ff @(posedge dec_clk or posedge dec_hold)   dec_sync  <= dec_hold ? '1 : {dec_sync[1:0], 1'b0};
-    always_ff @(posedge dec_clk)  sram_in_dec <= {sram_in_dec[1:0], sram_hold};
-    always_ff @(posedge sram_clk) dec_in_sram <= {dec_in_sram[1:0], dec_hold};
+    always_ff @(posedge dec_clk or posedge sram_hold)  sram_in_dec <= sram_hold ? '1 : {sram_in_dec[1:0], 1'b0};
+    always_ff @(posedge sram_clk or posedge dec_hold)  dec_in_sram <= dec_hold ? '1 : {dec_in_sram[1:0], 1'b0};
     always_ff @(posedge sram_clk) sram_rst <= sram_sync[2] || dec_in_sram[2];
     always_ff @(posedge dec_clk)  lane_rst <= dec_sync[2];
     always_ff @(posedge dec_clk)  path_dec_rst <= dec_sync[2] || sram_in_dec[2];
@@ -110,7 +110,7 @@ module lane_sram_tb;
         .stage_ans_valid, .stage_ans_ready(1'b1), .stage_ans_data, .stage_ans_error, .stage_abort,
         .sram_clk_pin(pin_clk), .sram_addr(pin_addr), .sram_dq(pin_dq), .sram_ce_n(pin_ce_n),
         .sram_adsc_n(pin_adsc_n), .sram_adv_n(pin_adv_n), .sram_oe_n(pin_oe_n), .sram_bwe_n(pin_bwe_n),
-        .sram_bw_n(pin_bw_n), .sram_zz(pin_zz)
+        .sram_bw_n(pin_bw_n), .sram_zz(pin_zz), .dq_drive()
     );
 
     assign lookup_ready = path_lookup_ready[0];
