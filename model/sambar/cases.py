@@ -7,7 +7,7 @@ from .pages import (ENC_BITPACKED, ENC_HYBRID, KIND_DATA, alternating_runs, dict
                     make_page, plain_column, random_values)
 from .scan import Predicate, Scan
 from .lane import ST_LINK_DOWN, ST_MISSING, ST_SEQ_GAP
-from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_CARD_RESET, ACT_HOLD_CREDIT, ACT_HOLD_FRAME,
+from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_DROP, ACT_CARD_RESET, ACT_HOLD_CREDIT, ACT_HOLD_FRAME,
                   ACT_NO_RECOVERY, ACT_STOP_CLOCK, CONTROL_DEC, CONTROL_INF, CONTROL_RETRAIN,
                   CONTROL_SRAM, REG_CONTROL, REG_CRC_ERRORS, REG_ID, REG_LAST_STATUS,
                   REG_RECOVERIES, REG_SNAPSHOT, REG_STATUS, STATUS_CORE_LOCKED,
@@ -284,7 +284,7 @@ def scan_after_pages(case, group, microseconds=3):
     case.script.append((ACT_HOLD_FRAME, WHEN_AFTER_SENT, AfterSent(last, microseconds), scan))
 
 
-def reset_dec():
+def reset_dec(abandon=ACT_ABANDON):
     rng = random.Random(42)
     hit, after = fault_pair(rng, 40)
     hit.control = [(0.4, RegWrite(REG_CONTROL, CONTROL_DEC))]
@@ -295,9 +295,14 @@ def reset_dec():
     after.control = [("after", m) for _, m in after.control]
     case = build(TopCase([hit, after]))
     control = hit.control[0][1].frame
-    case.script.append((ACT_ABANDON, WHEN_SENT, control, 0))
+    case.script.append((abandon, WHEN_SENT, control, 0))
     scan_after_pages(case, after)
     return "top", case, None
+
+
+def reset_dec_gaps():
+    # the reset row group's unsent frames keep their sequence numbers, as if lost on the link
+    return reset_dec(ACT_DROP)
 
 
 def reset_inf():
@@ -809,6 +814,7 @@ CASES = {
     "top_drop_last": (faulted(drop_last), "last frame of a chunk dropped, seen by the idle frame"),
     "top_registers": (top_registers, "every register read, CONTROL and SNAPSHOT written, some during a scan, every counter"),
     "top_reset_dec": (reset_dec, "dec reset by CONTROL in mid-traffic, then a register read and a passing scan"),
+    "top_reset_dec_gaps": (reset_dec_gaps, "as top_reset_dec, the reset row group's unsent frames lost as sequence gaps"),
     "top_reset_inf": (reset_inf, "inf reset by CONTROL while engines hold pages, then a passing scan"),
     "top_reset_sram": (reset_sram, "sram reset with lookups outstanding on two lanes, then a passing scan"),
     "top_reset_rx": (recovered(64, 51, None, 0, control=CONTROL_RETRAIN), "rx reset by a CONTROL retrain in mid-traffic"),

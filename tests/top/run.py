@@ -15,9 +15,9 @@ ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
-CRC_AT_TRAINING = "CRC_ERRORS counts one dropped frame at the end of every training, before any frame is sent"
-PREDICATE_AFTER_RESET = ("after a dec reset, the next row group ends with status 1 on column 1 although none of its "
-                         "frames was lost, and selects rows as if column 1 matched every value")
+PREDICATE_AFTER_RESET = ("after a dec reset and sequence gaps of the reset row group, the next row group ends with "
+                         "status 1 on column 1 although none of its frames was lost, and selects rows as if column 1 "
+                         "matched every value")
 
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [
@@ -32,8 +32,9 @@ CI_CASES = [
     ("top_values_stall", "top_values", ["+tx_credit_delay_ns=20000"], None),
     ("top_offchip", "top_offchip", [], None),
     ("top_deflate4", "top_deflate4", [], None),
-    ("top_registers", "top_registers", [], CRC_AT_TRAINING),
-    ("top_reset_dec", "top_reset_dec", [], PREDICATE_AFTER_RESET),
+    ("top_registers", "top_registers", [], None),
+    ("top_reset_dec", "top_reset_dec", [], None),
+    ("top_reset_dec_gaps", "top_reset_dec_gaps", [], PREDICATE_AFTER_RESET),
     ("top_reset_inf", "top_reset_inf", [], None),
     ("top_reset_sram", "top_reset_sram", [], None),
     ("top_reset_rx", "top_reset_rx", [], None),
@@ -42,7 +43,7 @@ CI_CASES = [
     ("top_clock_stop", "top_clock_stop", [], None),
     ("top_bad_crcs", "top_bad_crcs", [], None),
     ("top_recovery_deflate", "top_recovery_deflate", [], None),
-    ("top_vc0_bypass", "top_vc0_bypass", ["+tx_credit_delay_ns=2000"], PREDICATE_AFTER_RESET),
+    ("top_vc0_bypass", "top_vc0_bypass", ["+tx_credit_delay_ns=2000"], None),
     ("top_dict_reuse", "top_dict_reuse", [], None),
     ("top_late_lookups", "top_late_lookups", [], None),
     ("top_drift", "top_drift", ["+offset_ppm=-250", "+wander_ppm=250", "+wander_us=30", "+skew_step=7"], None),

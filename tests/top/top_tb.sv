@@ -193,7 +193,7 @@ module top_tb;
     // testbench script: action, condition, argument, value
     localparam int SCRIPT_MAX = 256;
     localparam int ACT_HOLD_FRAME = 1, ACT_STOP_CLOCK = 2, ACT_BAD_CRCS = 3, ACT_HOLD_CREDIT = 4,
-                   ACT_CARD_RESET = 5, ACT_ABANDON = 6, ACT_NO_RECOVERY = 7;
+                   ACT_CARD_RESET = 5, ACT_ABANDON = 6, ACT_NO_RECOVERY = 7, ACT_DROP = 9;
     logic [31:0] script [4 * SCRIPT_MAX + 1];
     int          script_total = 0;
     bit          script_done [SCRIPT_MAX];
@@ -365,10 +365,11 @@ module top_tb;
     real       rx_offset_ps = 0.0;
 
     // stream counts: valid, ready, handshake and last per stream
-    int unsigned stream_count [27][4];
+    // valid, ready, handshake and last, then the cycles in which the stream's domain was in reset
+    int unsigned stream_count [27][5];
     localparam int SNAPSHOTS_MAX = 64;
-    int unsigned snapshot_low [SNAPSHOTS_MAX][27][4];
-    int unsigned snapshot_high [SNAPSHOTS_MAX][27][4];
+    int unsigned snapshot_low [SNAPSHOTS_MAX][27][5];
+    int unsigned snapshot_high [SNAPSHOTS_MAX][27][5];
     bit          snapshot_closed [SNAPSHOTS_MAX];
 
     function automatic bit condition_met(int condition, int argument);
@@ -687,7 +688,7 @@ module top_tb;
         frame_position = 0;
         filler_left = 0;
         tx_count = 0;
-        for (int i = 0; i < 27; i++) stream_count[i] = '{0, 0, 0, 0};
+        for (int i = 0; i < 27; i++) stream_count[i] = '{0, 0, 0, 0, 0};
     endfunction
 
     function automatic void take_rx_freed(int vc, int count);
@@ -1011,6 +1012,16 @@ module top_tb;
                             end
                         $display("note %0t ps: %0d unsent frames of an abandoned row group are withdrawn", $time, abandoned);
                     end
+                    ACT_DROP: begin
+                        int dropped;
+                        dropped = 0;
+                        for (int i = 0; i < item_total; i++)
+                            if (item_abandon[i] && !item_sent[i] && !item_phantom[i]) begin
+                                item_phantom[i] = 1'b1;
+                                dropped++;
+                            end
+                        $display("note %0t ps: %0d unsent frames of an abandoned row group become sequence gaps", $time, dropped);
+                    end
                     default: $fatal(1, "script action %0d is not known", action);
                 endcase
             end
@@ -1019,8 +1030,9 @@ module top_tb;
 
     // stream counts, in each stream's own clock
 `ifdef SAMBAR_STREAMS
-    function automatic void count_streams(int first, int last);
+    function automatic void count_streams(int first, int last, bit in_reset);
         for (int i = first; i <= last; i++) begin
+            if (in_reset) stream_count[i][4]++;
             if (dut.stream_valid[i]) stream_count[i][0]++;
             if (dut.stream_ready[i]) stream_count[i][1]++;
             if (dut.stream_valid[i] && dut.stream_ready[i]) stream_count[i][2]++;
@@ -1028,10 +1040,17 @@ module top_tb;
         end
     endfunction
 
-    always @(posedge dut.clk_rx) count_streams(0, 0);
-    always @(posedge dut.clk_inf) count_streams(1, 12);
-    always @(posedge dut.clk_dec) count_streams(13, 25);
-    always @(posedge dut.clk_tx) count_streams(26, 26);
+`ifdef SAMBAR_ROOTS
+    always @(posedge dut.clk_rx) count_streams(0, 0, dut.root_rx);
+    always @(posedge dut.clk_inf) count_streams(1, 12, dut.root_inf);
+    always @(posedge dut.clk_dec) count_streams(13, 25, dut.root_dec);
+    always @(posedge dut.clk_tx) count_streams(26, 26, dut.root_tx);
+`else
+    always @(posedge dut.clk_rx) count_streams(0, 0, 1'b0);
+    always @(posedge dut.clk_inf) count_streams(1, 12, 1'b0);
+    always @(posedge dut.clk_dec) count_streams(13, 25, 1'b0);
+    always @(posedge dut.clk_tx) count_streams(26, 26, 1'b0);
+`endif
 `endif
 
     // streams around each domain reset: a unit's ready is low from the second cycle of its reset
@@ -1062,11 +1081,11 @@ module top_tb;
         rx_root_history = {rx_root_history[0], dut.root_rx};
     end
     always @(posedge dut.clk_inf) begin
-        inf_since = reset_window("inf", 1, 6, dut.root_inf, inf_root_history, inf_since);
+        inf_since = reset_window("inf", 1, 12, dut.root_inf, inf_root_history, inf_since);
         inf_root_history = {inf_root_history[0], dut.root_inf};
     end
     always @(posedge dut.clk_dec) begin
-        dec_since = reset_window("dec", 7, 25, dut.root_dec, dec_root_history, dec_since);
+        dec_since = reset_window("dec", 13, 25, dut.root_dec, dec_root_history, dec_since);
         dec_root_history = {dec_root_history[0], dut.root_dec};
     end
     always @(posedge dut.clk_tx) begin
@@ -1106,6 +1125,8 @@ module top_tb;
             else begin
                 low = snapshot_low[snapshot][stream][which];
                 high = snapshot_high[snapshot][stream][which];
+                // a valid or ready held high while the domain is in reset may or may not be counted
+                if (which < 2) low -= snapshot_low[snapshot][stream][4];
                 if (value - low > high - low)
                     fail($sformatf("counter %04h (stream %0d) reads %0d, the testbench counted %0d to %0d around the SNAPSHOT",
                                    expected[position + 3][15:0], stream, value, low, high));

@@ -40,6 +40,7 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_drop_last` | top | the last frame of a column chunk dropped, seen only through the final idle frame |
 | `top_registers` | top | every register read, CONTROL and SNAPSHOT written before and during a scan, every counter read after a SNAPSHOT at the start, mid-scan and once the engine is quiet |
 | `top_reset_dec`, `top_reset_inf`, `top_reset_sram` | top | a CONTROL reset of one domain in mid-traffic, then register reads and a row group that must pass; the sram reset comes with lookups outstanding on two lanes |
+| `top_reset_dec_gaps` | top | `top_reset_dec` with the reset row group's unsent frames lost as sequence gaps |
 | `top_reset_rx` | top | a CONTROL retrain in mid-traffic, which resets rx alone |
 | `top_reset_ctl` | top | the bridge reset pin pulled low for 2 us in mid-traffic, then a row group after the new link-up |
 | `top_clock_stop`, `top_clock_stop_long` | top | the forwarded clock stopped in mid-page for 10 us and for 500 us |
@@ -107,7 +108,7 @@ The model makes these choices where the specification leaves them open:
 * The credit field of every receive header alternates between transmit VC 0 and 1 and carries 0. A testbench that returns transmit credits must rewrite the field and the CRC (`crc32_byte` in `sambar_pkg`).
 * A row group that a fault hits has its status predicted from the specification's reset table and link recovery rules: a dec reset gives status 9 with failed mask 15, an inf or sram reset status 9 on a non-empty part of the columns that can hold pages on engines or in the SRAM, and a link recovery status 1, 2 or 8. Its result frames are not predicted.
 * Register values that the specification leaves open are compared under a mask of 0: LAST_STATUS before any row group, CRC_ERRORS after a link recovery, and STATUS bit 4 where a read can meet the start or end of a scan.
-* After a CONTROL reset, the next row group's frames wait until 20 us after the CONTROL write has left, because a dec reset can take up to 17 us and loses every VC 0 message behind it. A reset row group's unsent frames are dropped as sequence gaps after a dec reset.
+* After a CONTROL reset, the next row group's frames wait until 20 us after the CONTROL write has left, because a dec reset can take up to 17 us and loses every VC 0 message behind it. A reset row group's unsent frames are withdrawn after a dec reset (in `top_reset_dec_gaps` they are lost as sequence gaps instead).
 * Frames of different VCs are merged by the rows they carry, so that the columns advance together. A testbench that holds frames for receive credits (6 slots on VCs 1 to 8, 16 on VC 0) may send another VC's frames first, but must then build its own idle frames, because an idle frame reports the last sequence numbers sent.
 
 ### Decode lane

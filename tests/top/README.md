@@ -57,8 +57,9 @@ A case may have a `tb_script.hex` of actions, each started once its condition ho
 | 3 bad CRCs | count | the next frames sent, idle frames included, get bad CRCs |
 | 4 hold credit | transmit VC | the bridge returns no credit of that VC from the start until the condition |
 | 5 card reset | ns | `bridge_rst_n` low for that time; the bridge drops every unsent frame ahead of a held one and restarts its sequence numbers, credits and link state |
-| 6 abandon | | unsent frames with the abandon bit become sequence gaps, taking their numbers and credits |
+| 6 abandon | | unsent frames with the abandon bit are withdrawn: never sent and never numbered |
 | 7 no recovery | | names the failure of a training request after link-up as a fault on a healthy link |
+| 9 drop | | unsent frames with the abandon bit become sequence gaps, taking their numbers and credits as frames lost on the link do |
 
 | Condition | Argument | Holds when |
 |---|---|---|
@@ -77,7 +78,7 @@ A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a c
 
 ## Streams, counters and resets
 
-When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on its domain's clock (`dut.clk_rx`, `dut.clk_inf`, `dut.clk_dec`, `dut.clk_tx`). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first counter reply after it (a counter read waits for the new shadows) copies them as an upper bound, so a quiet stream's counter is compared exactly. Without the define a counter read or a stream condition fails the case.
+When `rtl/top/sambar_top.sv` declares `stream_valid`, the runner defines `SAMBAR_STREAMS`, and the testbench counts valid, ready, handshake and last of the 27 streams by hierarchical reference to `dut.stream_valid`, `dut.stream_ready` and `dut.stream_last`, each on the clock that the interface description gives it (`dut.clk_rx` for stream 0, `dut.clk_inf` for 1 to 12, `dut.clk_dec` for 13 to 25, `dut.clk_tx` for 26). A card reset clears these counts. Each SNAPSHOT write that leaves the bridge copies the counts as a lower bound, and the first counter reply after it (a counter read waits for the new shadows) copies them as an upper bound, so a quiet stream's counter is compared exactly. A VALID or READY counter may leave out the cycles in which its domain's root was high, because a wire held high there (stream 0's ready is tied high) is not a port that accepts anything. Without the define a counter read or a stream condition fails the case.
 
 When the top level also declares `root_rx`, `root_dec`, `root_inf` and `root_tx`, the runner defines `SAMBAR_ROOTS`, and the testbench applies the specification's rule for readies around a reset: a unit's ready is low from the second cycle of its reset copy, which follows the root by one cycle, through the first cycle after the copy falls. A beat that moves on one of the domain's streams in a cycle whose root was high two cycles earlier fails the case. After each release the testbench prints the first beat of the domain's streams and how many cycles after the root fell it moved, which shows that the access waiting at the end of the reset went through.
 
@@ -120,12 +121,13 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_values_stall` | `top_values` | `tx_credit_delay_ns=20000` | |
 | `top_offchip` | `top_offchip` | | |
 | `top_deflate4` | `top_deflate4` | | |
-| `top_registers` | `top_registers` | | CRC_ERRORS counts a frame at the end of training |
-| `top_reset_dec` | `top_reset_dec` | | the next row group fails on column 1 after a dec reset |
+| `top_registers` | `top_registers` | | |
+| `top_reset_dec` | `top_reset_dec` | | |
+| `top_reset_dec_gaps` | `top_reset_dec_gaps` | | the next row group fails on column 1 after a dec reset and sequence gaps |
 | `top_reset_inf`, `top_reset_sram`, `top_reset_rx` | same | | |
 | `top_reset_ctl` | `top_reset_ctl` | | a receive frame is committed while rx is in reset |
 | `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | |
-| `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | as `top_reset_dec` |
+| `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | |
 | `top_dict_reuse`, `top_late_lookups` | same | | |
 | `top_drift` | `top_drift` | -250 ppm offset, 250 ppm wander over 30 us, `skew_step=7` | |
 | `top_runs` | `top_runs` | | |
