@@ -1,8 +1,7 @@
 `timescale 1ps / 1ps
 
-// 512K x 36 pipelined synchronous burst SRAM with single-cycle deselect, as seen at its pins.
-// There is no ADSP or GW pin, so every access starts with sram_adsc_n. The burst counter is
-// not modelled because the engine holds sram_adv_n high.
+// the board has no adsp or gw pin, so every access starts with sram_adsc_n, and the burst
+// counter is left out because the engine holds sram_adv_n high
 module sram_part #(
     // every figure below is assumed, taken as those of a 200 MHz speed grade run at 150 MHz
     parameter int T_CYCLE_MIN = 5000,  // clock period
@@ -48,7 +47,7 @@ module sram_part #(
         if (errors >= ERROR_LIMIT) $fatal(1, "sram_part: %0d errors", errors);
     endfunction
 
-    // Icarus Verilog 13 gives $isunknown of a concatenation as 1, so a reduction is used instead
+    // icarus verilog 13 gives $isunknown of a concatenation as 1, so a reduction is used instead
     function automatic bit unknown(logic [63:0] value);
         return (^value) === 1'bx;
     endfunction
