@@ -6,7 +6,7 @@ from .lane import LanePage, ST_CRC, ST_RESET
 from .pages import (ENC_BITPACKED, ENC_HYBRID, KIND_DATA, alternating_runs, dictionary_column,
                     make_page, plain_column, random_values)
 from .scan import Predicate, Scan
-from .lane import ST_LINK_DOWN, ST_MISSING, ST_SEQ_GAP
+from .lane import ST_LINK_DOWN, ST_MISSING, ST_PARITY, ST_SEQ_GAP
 from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_DROP, ACT_CARD_RESET, ACT_HOLD_CREDIT, ACT_HOLD_FRAME,
                   ACT_NO_RECOVERY, ACT_STOP_CLOCK, CONTROL_DEC, CONTROL_INF, CONTROL_RETRAIN,
                   CONTROL_SRAM, REG_CONTROL, REG_CRC_ERRORS, REG_ID, REG_LAST_STATUS,
@@ -375,6 +375,38 @@ def recovered(first_id, seed, action, value, codecs=("none", "dynamic", "none", 
             case.script.append((action, WHEN_SENT, frame_at(hit, 0.4), value))
         return "top", case, None
     return make
+
+
+PARITY_BASE, PARITY_INDEX = 0x10000, 4000
+
+
+def parity_error():
+    """A parity error on one dictionary word fails column 1's page midway, then a row group passes.
+
+    The runner flips a parity bit of word PARITY_BASE + PARITY_INDEX after every write to it, and
+    only rows from 1,000 on look that entry up.
+    """
+    rng = random.Random(55)
+    rows = 2000
+    dictionary = [rng.getrandbits(32) for _ in range(4096)]
+    indices = [rng.randrange(PARITY_INDEX) for _ in range(rows)]
+    indices[1000] = indices[1500] = PARITY_INDEX
+    hit = RowGroup(Scan(58, rows, 0b0011, truth_table(lambda b1, b2, b3, b4: b1 or b2),
+                        {1: Predicate(lower=0x8000_0000, lower_enable=True),
+                         2: Predicate(upper=100, upper_enable=True)},
+                        dict_base=[PARITY_BASE, 0, 0, 0], staging_base=0x40000, staging_size=0x10000),
+                   {1: dictionary_column(dictionary, indices, page_rows=700, row_group=58),
+                    2: plain_column(random_values(rows, 10, rng), width=10, encoding=ENC_HYBRID,
+                                    page_rows=rows, row_group=58)})
+    hit.expect = Expect("subset", (ST_PARITY,), 0b0001)
+    other = [rng.getrandbits(32) for _ in range(4096)]
+    after = RowGroup(Scan(59, 800, 0b0001, truth_table(lambda b1, b2, b3, b4: b1),
+                          {1: Predicate(lower=0x8000_0000, lower_enable=True)},
+                          values_mode=True, value_width=2, output_mask=0b0001,
+                          dict_base=[0x20000, 0, 0, 0], staging_base=0x40000, staging_size=0x10000),
+                     {1: dictionary_column(other, [rng.randrange(4096) for _ in range(800)],
+                                           page_rows=400, row_group=59)})
+    return "top", build(TopCase([hit, after])), None
 
 
 def reset_ctl():
@@ -818,6 +850,7 @@ CASES = {
     "top_reset_inf": (reset_inf, "inf reset by CONTROL while engines hold pages, then a passing scan"),
     "top_reset_sram": (reset_sram, "sram reset with lookups outstanding on two lanes, then a passing scan"),
     "top_reset_rx": (recovered(64, 51, None, 0, control=CONTROL_RETRAIN), "rx reset by a CONTROL retrain in mid-traffic"),
+    "top_parity": (parity_error, "a parity error on a dictionary word fails column 1's page midway, then a row group passes"),
     "top_reset_ctl": (reset_ctl, "card reset by the bridge reset pin in mid-traffic, then a passing scan"),
     "top_clock_stop": (recovered(66, 52, ACT_STOP_CLOCK, 10000), "forwarded clock stopped for 10 us in mid-page"),
     "top_clock_stop_long": (recovered(66, 52, ACT_STOP_CLOCK, 500000), "forwarded clock stopped for 500 us in mid-page"),

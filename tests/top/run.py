@@ -38,6 +38,7 @@ CI_CASES = [
     ("top_reset_inf", "top_reset_inf", [], None),
     ("top_reset_sram", "top_reset_sram", [], None),
     ("top_reset_rx", "top_reset_rx", [], None),
+    ("top_parity", "top_parity", ["+sram_flip_parity=10fa0", "+sram_flip_lane=2"], None),
     ("top_reset_ctl", "top_reset_ctl", [],
      "a receive frame is committed (stream 0) two rx cycles after root_rx rises at the card reset"),
     ("top_clock_stop", "top_clock_stop", [], None),

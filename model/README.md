@@ -42,6 +42,7 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_reset_dec`, `top_reset_inf`, `top_reset_sram` | top | a CONTROL reset of one domain in mid-traffic, then register reads and a row group that must pass; the sram reset comes with lookups outstanding on two lanes |
 | `top_reset_dec_gaps` | top | `top_reset_dec` with the reset row group's unsent frames lost as sequence gaps |
 | `top_reset_rx` | top | a CONTROL retrain in mid-traffic, which resets rx alone |
+| `top_parity` | top | a parity error on one SRAM dictionary word (flipped by the part model from the runner's plusargs) fails column 1's page midway, then a values-mode row group with another dictionary passes |
 | `top_reset_ctl` | top | the bridge reset pin pulled low for 2 us in mid-traffic, then a row group after the new link-up |
 | `top_clock_stop`, `top_clock_stop_long` | top | the forwarded clock stopped in mid-page for 10 us and for 500 us |
 | `top_bad_crcs`, `top_recovery_deflate` | top | eight bad CRCs in a row, on stored and on deflate pages |
