@@ -4,7 +4,6 @@ import concurrent.futures
 import hashlib
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -41,28 +40,8 @@ CASES = [
 # cases too large to commit, written by the reference model before the run
 GENERATED = {"lane_dict_limit"}
 
-# The issuer decodes an SRAM dictionary page only with this change, which is applied to a copy
-# of the lane sources until rtl/lane carries it.
-ISSUE_PATCH = os.path.join(HERE, "lane_issue.patch")
-
-
 def lane_sources():
-    """The lane sources, with the issuer change applied to a copy when the tree lacks it."""
-    lane = os.path.join(ROOT, "rtl", "lane")
-    copy = os.path.join(BUILD, "lane_rtl")
-    if os.path.exists(copy):
-        shutil.rmtree(copy)
-    shutil.copytree(lane, os.path.join(copy, "rtl", "lane"))
-    check = subprocess.run(["patch", "-p1", "--dry-run", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy,
-                           capture_output=True, text=True)
-    if check.returncode == 0:
-        subprocess.run(["patch", "-p1", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy, check=True)
-    else:
-        applied = subprocess.run(["patch", "-p1", "-R", "--dry-run", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy,
-                                 capture_output=True, text=True)
-        if applied.returncode != 0:
-            return None
-    folder = os.path.join(copy, "rtl", "lane")
+    folder = os.path.join(ROOT, "rtl", "lane")
     files = sorted(os.path.join(folder, f) for f in os.listdir(folder) if f.endswith(".sv"))
     files.sort(key=lambda f: not f.endswith("_pkg.sv"))
     return files
@@ -74,10 +53,7 @@ def sources(part, top):
     unit = os.path.join(ROOT, "rtl", "sram")
     files += sorted(os.path.join(unit, f) for f in os.listdir(unit) if f.endswith(".sv"))
     if top == "lane_sram_tb":
-        lane = lane_sources()
-        if lane is None:
-            return None
-        files += lane
+        files += lane_sources()
     files += [os.path.join(ROOT, "sim", "ecp5", p + ".sv") for p in PRIMITIVES]
     files += [part, os.path.join(HERE, "sram_board.sv"), os.path.join(HERE, top + ".sv")]
     return files
@@ -85,8 +61,6 @@ def sources(part, top):
 
 def build(part, top):
     files = sources(part, top)
-    if files is None:
-        return None, "tests/unit/sram/lane_issue.patch applies to rtl/lane/lane_issue.sv neither way"
     missing = [f for f in files if not os.path.exists(f)]
     if missing:
         return None, "missing " + ", ".join(os.path.relpath(f, ROOT) for f in missing)
