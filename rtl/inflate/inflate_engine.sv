@@ -218,10 +218,12 @@ module inflate_engine
         end
     end
 
+    // the last flag and byte count are cleared by the reset, so no qualifier is unknown
     always_ff @(posedge clk) begin
         if (out_take) out_word <= out_spare_valid ? out_spare_word : push_word;
         else if (push_beat && !out_valid) out_word <= push_word;
         if (push_beat && (out_valid && !out_take || out_spare_valid)) out_spare_word <= push_word;
+        if (rst) out_word[35:32] <= '0;
     end
 
     assign out_last  = out_word[35];
