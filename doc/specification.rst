@@ -586,10 +586,10 @@ to four bytes a cycle, so an engine delivers at least 75 MB/s on any page
 that is not stalled, 450 MB/s for six. Literal-only pages need the second
 literal of a cycle. zlib's Huffman-only strategy closes a dynamic block after
 16,383 literals, and the block's end code and the next header's table work
-(about 125 cycles for text, about 450 for a block that codes every byte
+(about 170 cycles for text, about 450 for a block that codes every byte
 value) come on top, so one code a cycle gives 0.97 to 0.99 bytes a cycle. A
-block therefore needs pairs in about 0.8 % of its literals for text and
-2.8 % for full alphabets. The unit test's 32 KB Huffman-only pages reach
+block therefore needs pairs in about 1 % of its literals for text and 2.8 %
+for full alphabets. The unit test's 32 KB Huffman-only pages reach
 1.23 bytes a cycle on text, 1.24 on skewed bytes, 1.46 on INT32 values, 1.82
 on 16-bit values with a constant high byte and 1.22 on the same values with
 240 low bytes. An engine's input FIFO is one block
