@@ -45,8 +45,8 @@ First review
      - medium
      - The literal table is filled while the code lengths are decoded.
        Length and distance tables keep a short sort pass.
-     - Inflate unit rate cases: fixed 2.63, dynamic 2.59 and stored 3.99
-       bytes a cycle pass. Huffman-only at 0.989 is a listed miss (R2-6).
+     - Inflate unit rate cases pass: fixed 2.69, dynamic 2.63, stored 3.99
+       and Huffman-only 1.23 bytes a cycle (R2-6).
    * - DR-4
      - A repeated INT32 deflates to copies at distance 4. The read of bytes
        p to p+3 is issued on the edge that writes them and returns stale
@@ -192,11 +192,12 @@ Second review
        258 code lengths. At one code a cycle the header costs about 260 cycles,
        0.984 bytes a cycle, 443 MB/s for six engines.
      - medium
-     - Planned: decode a second literal in the same cycle when both codes
-       are short. Not built, so the case is open.
-     - Inflate unit test rate_huffman_only: 0.989 bytes a cycle, a listed
-       miss. At one literal a cycle the literals and end codes alone exceed
-       the bytes, so only a second literal a cycle can close it.
+     - A second literal in the same cycle when the first has the block's
+       pair length a and the second a or b (see R4-1), both within 16 bits.
+     - Inflate unit rate cases on 32 KB Huffman-only pages: text 1.23,
+       skewed bytes 1.24, INT32 values 1.46, clustered 16-bit values 1.82
+       and 1.22 bytes a cycle, floor 1.0 (0.97 to 0.99 with one code a
+       cycle).
 
 Change review
 -------------
@@ -236,3 +237,60 @@ save area, and the change was worked through the same way.
        margin fell from six serializers' 2.1 GB/s.
      - Scheduler unit test, rate_deflate (7.05 bytes a cycle with
        pass-through engines).
+
+Review of the second literal
+----------------------------
+
+The second literal of a cycle was proposed as a second comparator bank at one
+fixed offset and reviewed the same way before its RTL was written. The built
+engine follows the fixes below, and R4-1's fix differs from the proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - A Huffman-only page of 16-bit values with a constant high byte, so the
+       bytes alternate between a random value and 0x01. Every block codes all
+       256 byte values and spends about 450 cycles on its tables, 0x01 has a
+       1-bit code, and a second code limited to 8 bits pairs it only with the
+       few 8-bit bytes: 507 pairs on the page, 0.988 bytes a cycle.
+     - high
+     - Each block chooses two pair lengths, a (1 to 8 bits, the most code
+       space) and b (the next most, any length). The second literal may have
+       a bits, or b bits when a + b is at most 16.
+     - Inflate unit rate cases rate_clustered (1.82 bytes a cycle),
+       rate_clustered_high (1.81) and rate_clustered_240 (1.22), floor 1.0.
+       The engine of commit a82b586 gives 0.973, 0.973 and 0.979 on them.
+   * - R4-2
+     - Two codes in a cycle often drop 2 bytes, and the next peek's check
+       ignored the beat refilled in the same cycle, so the following cycle
+       was lost: 414, 1,459 and 4,834 lost symbol cycles on 32 KB
+       Huffman-only pages of skewed bytes, clustered 16-bit values and INT32
+       values, and 153 on the fixed-block rate page.
+     - medium
+     - The bit buffer holds 10 bytes and takes a beat while it holds 6 or
+       fewer, so a 2-byte drop always leaves the 3 bytes of the next peek.
+     - Every inflate rate case counts symbol cycles that wait on input and
+       fails above 1 % of its cycles. All nine count 0. The counts above are
+       from a copy of the engine that refills at 4 bytes.
+   * - R4-3
+     - A second read port of the literal table with its own address makes
+       Yosys build a second block RAM per engine, 181 of 208 in the design.
+     - low
+     - The second literal is read through the port that writes the table,
+       with the write address when the table is filled.
+     - ``make ooc UNIT=inflate_engine``: 17 DP16KD per engine.
+   * - R4-4
+     - The second literal was estimated at 550 cells, and about 660 by the
+       review, on an engine of 4,338 against a budget of 4,200.
+     - medium
+     - None complete. The engine is listed over its budget with the
+       measured figure (known issues).
+     - ``make ooc UNIT=inflate_engine``: 5,268 logic cells
+       (commit 2270966).
