@@ -565,8 +565,8 @@ RAM for the four home engines and in distributed RAM for the two shared ones,
 so the scheduler uses 10 block RAMs. With two VCs per column, the next page of
 a column can start on a second engine while the first still runs, so all
 six engines can be busy on four columns. The output of a look-ahead page
-waits in its engine's output FIFO until staging in SRAM is built, which
-stalls that engine.
+is staged in the SRAM (see "Staging" below), so a look-ahead engine runs on
+instead of waiting for its lane.
 
 Engine assignment. Column ``c`` has a home engine, engine ``c``, and the
 columns share engines 5 and 6. A page takes the column's home engine when it
@@ -842,7 +842,66 @@ therefore hold every SRAM write of a scan until every lane has answered all
 lookups and staged reads of the previous scan. Each lane reports this with a
 flag that rises when its row group's last row has left the lane.
 
-The SRAM controller, the dictionary loader and staging are not built yet.
+The SRAM controller and the dictionary loader are not built yet.
+
+Staging
+~~~~~~~
+
+The staging area of a scan is cut into six rings, one per engine, of
+``floor(staging size / 6)`` words each, ring ``e`` starting at the staging
+base plus ``e`` times the ring size. The scheduler divides the size after the
+scan handshake, and a ring still used by a page of the previous scan keeps
+its old place until every ring is idle. A ring of fewer than 4 words turns
+staging off.
+
+An engine whose page is not its column's head page, and whose page belongs to
+the row group of the last scan taken, sends its output into its ring instead
+of waiting. Its bytes are packed into whole words and written one word a
+write. When the page reaches the head, its lane is fed with the ring's words
+in order, four bytes a beat, while the engine still writes behind them. Once
+the reads have caught up, the bytes left in the packer go through the ring as
+one short word, and the lane then takes the engine's output directly. A page
+whose last byte was staged ends with its last word. A full ring stops only
+its own engine, through that engine's output FIFO.
+
+A staged read is issued only after the write of its word has been accepted,
+and at most 8 reads a lane are outstanding, while its lane FIFO holds fewer
+than 8 beats. The SRAM unit must answer staged reads in request order, with
+the data of every staged write accepted before the read.
+
+==================  ===  =====  ===============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ===============================================
+stage_wr_valid      out  1      staged word to write
+stage_wr_ready      in   1
+stage_wr_addr       out  19     word address inside the staging area
+stage_wr_data       out  32     four bytes, the first in bits 7 to 0
+stage_rd_valid      out  1      staged word to read
+stage_rd_ready      in   1
+stage_rd_addr       out  19
+stage_ans_valid     in   1      answer to the oldest read
+stage_ans_ready     out  1      always high
+stage_ans_data      in   32
+stage_ans_error     in   1      parity error, the page fails with status 6
+stage_abort         in   1      pulse: the SRAM unit was reset, outstanding
+                                reads are lost
+==================  ===  =====  ===============================================
+
+A parity error on a staged word, or ``stage_abort`` while an engine's page
+has staged words, starts a chunk abort of that page's column with status 6 or
+9. Answers still due for an aborted page are discarded.
+
+Ring size. Six engines at 75 MB/s on four columns put two engines on
+look-ahead pages on average, so 150 MB/s is written and 150 MB/s read back
+(75 M of the SRAM's 150 M accesses a second). An engine never stops on a full
+ring while its ring holds the page's whole uncompressed size, so a staging
+area of ``6 x P`` bytes holds the rate for pages of up to ``P`` bytes: 2 MB
+(the largest area, 512K words) gives rings of 87,381 words, 341 KB. Larger
+pages are still correct, and their engines run at the pace of their lanes
+once the ring fills. The unit testbench runs six engines at exactly one byte
+a 75 MHz cycle on four columns of 12,000-byte pages with 43,690-byte rings,
+and measures 453 MB/s into the lanes between a fifth and four fifths of the
+bytes, against 294 MB/s with no staging area.
 
 Resets
 ------

@@ -51,7 +51,20 @@ module page_scheduler
     input  logic [ENGINES-1:0]       out_last,
     input  logic [ENGINES-1:0][3:0]  out_status,
     input  logic [ENGINES-1:0][31:0] out_crc,
-    input  logic [ENGINES-1:0][31:0] out_size
+    input  logic [ENGINES-1:0][31:0] out_size,
+
+    output logic        stage_wr_valid,
+    input  logic        stage_wr_ready,
+    output logic [18:0] stage_wr_addr,
+    output logic [31:0] stage_wr_data,
+    output logic        stage_rd_valid,
+    input  logic        stage_rd_ready,
+    output logic [18:0] stage_rd_addr,
+    input  logic        stage_ans_valid,
+    output logic        stage_ans_ready,
+    input  logic [31:0] stage_ans_data,
+    input  logic        stage_ans_error,
+    input  logic        stage_abort
 );
 
     logic inf_down, dec_down;
@@ -81,7 +94,10 @@ module page_scheduler
         .reg_valid, .reg_ready, .reg_data, .reg_first, .reg_last,
         .pg_valid, .pg_ready, .pg_desc, .pg_data, .pg_bytes, .pg_first, .pg_last, .pg_status,
         .feed_valid, .feed_ready, .feed_data, .feed_level,
-        .result_valid, .result_ready, .result_data
+        .result_valid, .result_ready, .result_data,
+        .stage_wr_valid, .stage_wr_ready, .stage_wr_addr, .stage_wr_data,
+        .stage_rd_valid, .stage_rd_ready, .stage_rd_addr,
+        .stage_ans_valid, .stage_ans_ready, .stage_ans_data, .stage_ans_error, .stage_abort
     );
 
     // the result fifos of the home engines take a block ram each, the shared engines' stay in

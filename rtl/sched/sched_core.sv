@@ -47,7 +47,20 @@ module sched_core
     input  logic [ENGINES-1:0][FEED_LOG2:0] feed_level,
     input  logic [ENGINES-1:0]              result_valid,
     output logic [ENGINES-1:0]              result_ready,
-    input  logic [ENGINES-1:0][39:0]        result_data
+    input  logic [ENGINES-1:0][39:0]        result_data,
+
+    output logic        stage_wr_valid,
+    input  logic        stage_wr_ready,
+    output logic [18:0] stage_wr_addr,
+    output logic [31:0] stage_wr_data,
+    output logic        stage_rd_valid,
+    input  logic        stage_rd_ready,
+    output logic [18:0] stage_rd_addr,
+    input  logic        stage_ans_valid,
+    output logic        stage_ans_ready,
+    input  logic [31:0] stage_ans_data,
+    input  logic        stage_ans_error,
+    input  logic        stage_abort
 );
 
     localparam int COLUMNS = 4;
@@ -195,7 +208,18 @@ module sched_core
     logic [COLUMNS-1:0]     push, push_first, push_last, push_engine;
     logic [4:0]             push_bytes [COLUMNS];
     logic [3:0]             push_status [COLUMNS];
-    logic [COLUMNS-1:0]     page_full, page_stop, page_idle;
+    logic [COLUMNS-1:0]     page_full, page_stop, page_half, page_idle;
+
+    // staging of look-ahead pages
+    logic [ENGINES-1:0]       stage_permit, stage_head, stage_open, stage_drop, staging, stage_take, answer_done;
+    logic [ENGINES-1:0][1:0]  stage_column;
+    logic [3:0]               answer_push, stage_fail;
+    logic [31:0]              answer_data;
+    logic [2:0]               answer_bytes;
+    logic                     answer_last;
+    logic [3:0]               answer_status;
+    logic [3:0]               stage_code [4];
+    logic [COLUMNS-1:0]       push_answer;
 
     // link recovery
     logic                   link_was_down, link_lost;
@@ -522,6 +546,10 @@ module sched_core
                 if (abort_request[2 * c]) begin
                     abort_raise[c] = 1'b1;
                     raise_code[c]  = abort_code[2 * c];
+                end
+                if (stage_fail[c]) begin
+                    abort_raise[c] = 1'b1;
+                    raise_code[c]  = stage_code[c];
                 end
                 if (link_lost && in_flight[c]) begin
                     abort_raise[c] = 1'b1;
@@ -873,7 +901,7 @@ module sched_core
             for (int e = 0; e < ENGINES; e++) begin
                 if ((e == c || e >= COLUMNS) && drain_select[c][e]) begin
                     head_result[c] = head_result[c] | result_data[e];
-                    if (result_valid[e] && !eng_discard[e]) engine_beat[c] = drain_open[c];
+                    if (result_valid[e] && !eng_discard[e] && !staging[e]) engine_beat[c] = drain_open[c];
                 end
             end
         end
@@ -881,9 +909,9 @@ module sched_core
             logic wanted;
             wanted = eng_discard[e];
             for (int c = 0; c < COLUMNS; c++) begin
-                if ((e == c || e >= COLUMNS) && drain_select[c][e] && drain_open[c]) wanted = 1'b1;
+                if ((e == c || e >= COLUMNS) && drain_select[c][e] && drain_open[c] && !staging[e]) wanted = 1'b1;
             end
-            result_take[e] = result_valid[e] && wanted;
+            result_take[e] = result_valid[e] && (wanted || stage_take[e]);
         end
     end
 
@@ -892,6 +920,34 @@ module sched_core
     for (genvar e = 0; e < ENGINES; e++) begin : engine_last
         assign result_last[e] = result_data[e][35];
     end
+
+    // look-ahead pages stage their output in the scan's staging area
+    always_comb begin
+        for (int e = 0; e < ENGINES; e++) begin
+            stage_head[e] = 1'b0;
+            for (int c = 0; c < COLUMNS; c++)
+                if ((e == c || e >= COLUMNS) && drain_select[c][e]) stage_head[e] = 1'b1;
+            stage_column[e] = eng_col[e];
+            stage_open[e]   = stage_head[e] && drain_open[eng_col[e]];
+            stage_drop[e]   = !eng_busy[e] || eng_discard[e] || abort_start[eng_col[e]];
+            stage_permit[e] = eng_busy[e] && !eng_discard[e] && scan_seen && col_group[eng_col[e]] == scan_group;
+        end
+    end
+
+    sched_stage #(.ENGINES(ENGINES)) stage (
+        .clk, .rst,
+        .scan_take(scan_valid && scan_ready),
+        .staging_base(scan.staging_base), .staging_size(scan.staging_size),
+        .permit(stage_permit), .head(stage_head), .open(stage_open), .column(stage_column),
+        .drop(stage_drop), .lane_half(page_half),
+        .result_valid, .result_data,
+        .staging, .take(stage_take),
+        .answer_push, .answer_data, .answer_bytes, .answer_last, .answer_status, .answer_done,
+        .fail(stage_fail), .fail_code(stage_code),
+        .stage_wr_valid, .stage_wr_ready, .stage_wr_addr, .stage_wr_data,
+        .stage_rd_valid, .stage_rd_ready, .stage_rd_addr,
+        .stage_ans_valid, .stage_ans_ready, .stage_ans_data, .stage_ans_error, .stage_abort
+    );
 
     // feed beats
     always_comb begin
@@ -1117,6 +1173,10 @@ module sched_core
                         head_done[c]    <= 1'b1;
                     end
                 end
+                if (answer_push[c]) begin
+                    head_started[c] <= 1'b1;
+                    if (answer_last) head_done[c] <= 1'b1;
+                end
                 if (engine_beat[c]) begin
                     head_started[c] <= 1'b1;
                     if (head_result[c][35]) head_done[c] <= 1'b1;
@@ -1186,6 +1246,13 @@ module sched_core
                 push_first[c] = 1'b1;
                 push_last[c]  = 1'b1;
             end
+            push_answer[c] = answer_push[c];
+            if (answer_push[c]) begin
+                push[c]        = 1'b1;
+                push_bytes[c]  = {2'b00, answer_bytes};
+                push_last[c]   = answer_last;
+                push_status[c] = answer_last ? answer_status : ST_GOOD;
+            end
             if (engine_beat[c]) begin
                 push[c]        = 1'b1;
                 push_engine[c] = 1'b1;
@@ -1208,8 +1275,8 @@ module sched_core
             .clk, .rst,
             .push(push[c]),
             .push_beat({push_status[c], push_last[c], push_first[c], push_bytes[c], rxb_rd_data[127:32],
-                        push_engine[c] ? head_result[c][31:0] : rxb_rd_data[31:0]}),
-            .full(page_full[c]), .stop(page_stop[c]), .idle(page_idle[c]),
+                        push_engine[c] ? head_result[c][31:0] : push_answer[c] ? answer_data : rxb_rd_data[31:0]}),
+            .full(page_full[c]), .stop(page_stop[c]), .half(page_half[c]), .idle(page_idle[c]),
             .out_valid(pg_valid[c]), .out_ready(pg_ready[c]),
             .out_beat({pg_status[c], pg_last[c], pg_first[c], pg_bytes[c], pg_data[c]})
         );
@@ -1359,7 +1426,7 @@ module sched_core
                 end
 
                 // output finished
-                if (result_take[e] && result_last[e]) begin
+                if ((result_take[e] && result_last[e] && !staging[e]) || answer_done[e]) begin
                     eng_busy[e]    <= 1'b0;
                     eng_discard[e] <= 1'b0;
                 end

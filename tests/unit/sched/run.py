@@ -13,11 +13,11 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 BUILD = ROOT / "build" / "sched"
 SOURCES = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv", "rtl/common/async_fifo.sv",
-           "rtl/sched/sched_control.sv", "rtl/sched/page_fifo.sv", "rtl/sched/sched_core.sv", "rtl/sched/engine_port.sv",
+           "rtl/sched/sched_control.sv", "rtl/sched/page_fifo.sv", "rtl/sched/sched_stage.sv", "rtl/sched/sched_core.sv", "rtl/sched/engine_port.sv",
            "rtl/sched/page_scheduler.sv", "tests/unit/sched/sched_tb.sv"]
 
 KIND_ABORT = 15
-ST_GAP, ST_LINK, ST_CRC, ST_ISIZE, ST_DESCRIPTOR, ST_MISSING, ST_RESET = 1, 2, 4, 5, 7, 8, 9
+ST_GAP, ST_LINK, ST_CRC, ST_ISIZE, ST_PARITY, ST_DESCRIPTOR, ST_MISSING, ST_RESET = 1, 2, 4, 5, 6, 7, 8, 9
 
 
 def vc_of(column, index):
@@ -100,9 +100,9 @@ class Case:
         if fault:
             kind, page_index, frame_index = fault
             status = {"gap": ST_GAP, "tag": ST_DESCRIPTOR, "index": ST_MISSING, "reset": ST_RESET,
-                      "link": ST_LINK}[kind]
-            victim = frames[page_index][frame_index] if kind not in ("reset", "link") else None
-            if kind in ("reset", "link"):
+                      "link": ST_LINK, "parity": ST_PARITY}[kind]
+            victim = frames[page_index][frame_index] if kind not in ("reset", "link", "parity") else None
+            if kind in ("reset", "link", "parity"):
                 pass
             elif kind == "gap":
                 frames[page_index][frame_index] = (victim[0], b"", False, False, 0, True)
@@ -126,7 +126,7 @@ class Case:
             vc_, payload, first, last, tag, *gap = queues[vc].pop(0)
             self.frame(vc_, payload, first, last, tag, bool(gap and gap[0]))
 
-    def scan_command(self, group, rows, active):
+    def scan_command(self, group, rows, active, staging=None):
         preds = []
         words = [3 | active << 8 | 0x5 << 12 | group << 16 | rows << 32, 1 | 2 << 1 | 0xBEEF << 16]
         for c in range(4):
@@ -140,6 +140,8 @@ class Case:
             for k in range(4):
                 words.append(p["sets"][2 * k] | p["sets"][2 * k + 1] << 32)
         bases = [self.rng.getrandbits(19) for _ in range(6)]
+        if staging is not None:
+            bases[4:6] = staging
         words.append(bases[0] | bases[1] << 32)
         words.append(bases[2] | bases[3] << 32)
         words.append(bases[4] | bases[5] << 32)
@@ -198,7 +200,7 @@ def check(case, log):
             preds.append(tuple(map(int, fields[1:])))
         elif fields[0] == "REG":
             regs.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
-        elif fields[0] not in ("RATE", "END"):
+        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE"):
             problems.append(f"unparsed line: {line}")
 
     want_scans = [(s["group"], s["rows"], s["active"], 5, 1, 2, 0xBEEF, s["bases"][3], s["bases"][4],
@@ -235,7 +237,7 @@ def check(case, log):
                     if not same(got, want):
                         problems.append(f"column {c} group {chunk['group']}: {got} != {want}")
                     continue
-            if chunk["fault"][0] in ("reset", "link"):
+            if chunk["fault"][0] in ("reset", "link", "parity"):
                 k = len(want)
             abort = [n for n, p in enumerate(seen) if p[0] == KIND_ABORT]
             if not abort:
@@ -252,7 +254,7 @@ def check(case, log):
                 if partial[1] != len(complete) or partial[5] > len(ref) \
                         or zlib.crc32(ref[:partial[5]]) != partial[6]:
                     problems.append(f"column {c}: bad partial page {partial}")
-            if not same(complete, want[:len(complete)]) or not (k - 1 <= len(complete) <= k or chunk["fault"][0] in ("reset", "link")):
+            if not same(complete, want[:len(complete)]) or not (k - 1 <= len(complete) <= k or chunk["fault"][0] in ("reset", "link", "parity")):
                 problems.append(f"column {c} group {chunk['group']}: pages before the abort {complete}")
         if seen:
             problems.append(f"column {c}: unexpected pages {seen}")
@@ -439,6 +441,50 @@ def cases():
     c.interleave([c.chunk(col, 18, [4096] * 4, deflate=1.0) for col in range(4)])
     c.knobs = dict(ready=100, arrive=100, engine=100)
     out.append(c)
+    # staging through rings of 100 words, so that full rings stall their engines
+    c = Case("stage_small", 16)
+    c.scan_command(22, 5000, 0xF, staging=(0x7FF00, 600))
+    c.interleave([c.chunk(col, 22, [c.rng.randint(500, 4000) for _ in range(5)], deflate=0.9) for col in range(4)])
+    c.knobs = dict(ready=70, arrive=90, engine=80, stage=60)
+    out.append(c)
+
+    # a parity error on a staged word fails its page with status 6; only column 1 stages
+    c = Case("stage_parity", 17)
+    c.scan_command(23, 5000, 0xF, staging=(0x100, 0x8000))
+    c.scan_command(24, 5000, 0xF, staging=(0x100, 0x8000))
+    first, second = [], []
+    for col in range(4):
+        first.append(c.chunk(col, 23, [c.rng.randint(1500, 3000) for _ in range(5)], deflate=float(col == 0),
+                             fault=("parity", None, None) if col == 0 else None))
+        second.append(c.chunk(col, 24, [c.rng.randint(100, 900) for _ in range(3)], deflate=0.5))
+    c.interleave(first)
+    c.interleave(second)
+    c.knobs = dict(ready=90, arrive=90, engine=70, parity_at=20)
+    out.append(c)
+
+    # the SRAM unit is reset with staged words outstanding: their pages fail with status 9
+    c = Case("stage_abort", 18)
+    c.scan_command(25, 5000, 0xF, staging=(0x40000, 0x8000))
+    c.scan_command(26, 5000, 0xF, staging=(0x40000, 0x8000))
+    first, second = [], []
+    for col in range(4):
+        first.append(c.chunk(col, 25, [c.rng.randint(1500, 3000) for _ in range(5)], deflate=1.0,
+                             fault=("reset", None, None)))
+        second.append(c.chunk(col, 26, [c.rng.randint(100, 900) for _ in range(3)], deflate=0.5))
+    c.interleave(first)
+    c.interleave(second)
+    c.knobs = dict(ready=90, arrive=90, engine=70, stage_abort_at=900)
+    out.append(c)
+
+    # Six engines at one byte a cycle of the inf clock on four columns of long pages: 450 MB/s is
+    # 5.0 bytes a dec cycle, which needs the two look-ahead engines to stage. Without a staging area
+    # only the four head engines drain, 3.33 bytes a cycle.
+    for name, size in (("rate_stage", 0x10000), ("rate_unstaged", 0)):
+        c = Case(name, 15)
+        c.scan_command(21, 5000, 0xF, staging=(0x2000, size))
+        c.interleave([c.chunk(col, 21, [12000] * 6, deflate=1.0) for col in range(4)])
+        c.knobs = dict(ready=100, arrive=100, engine=100, literal=1, grand=4 * 6 * 12000)
+        out.append(c)
     return out
 
 
@@ -511,6 +557,24 @@ def main():
                 problems.append("four stored lanes below 14 bytes a cycle together")
             else:
                 print(f"  rate_four: {total / span:.2f} bytes a cycle together")
+        text = log.read_text() if log.exists() else ""
+        staged = [l.split() for l in text.splitlines() if l.startswith("STAGE")]
+        if case.name.startswith("stage_") or case.name == "rate_stage":
+            if not staged or int(staged[0][1]) == 0:
+                problems.append("nothing was staged")
+        if case.name == "stage_abort" and not any(
+                l.split()[2] == str(KIND_ABORT) and l.split()[5] == str(ST_RESET)
+                for l in text.splitlines() if l.startswith("PAGE")):
+            problems.append("no column failed with status 9 at the staging abort")
+        if case.name in ("rate_stage", "rate_unstaged"):
+            window = [l.split() for l in log.read_text().splitlines() if l.startswith("WINDOW")] if log.exists() else []
+            if not window or not int(window[0][2]):
+                problems.append("no rate window")
+            else:
+                rate = int(window[0][1]) / int(window[0][2])
+                print(f"  {case.name}: {rate:.2f} bytes a cycle, {rate * 90:.0f} MB/s between a fifth and four fifths")
+                if case.name == "rate_stage" and rate < 450 / 90:
+                    problems.append("six staging engines below 450 MB/s")
         if case.name == "rate_deflate":
             # four engines at one byte a cycle of the 75 MHz clock, 300 MB/s, are 3.33 bytes a
             # cycle of the 90 MHz clock

@@ -45,10 +45,16 @@ module sched_tb;
     logic [ENGINES-1:0][2:0]  in_bytes, out_bytes;
     logic [ENGINES-1:0][3:0]  out_status;
 
+    logic        stage_wr_valid, stage_wr_ready, stage_rd_valid, stage_rd_ready;
+    logic        stage_ans_valid, stage_ans_ready, stage_ans_error, stage_abort;
+    logic [18:0] stage_wr_addr, stage_rd_addr;
+    logic [31:0] stage_wr_data, stage_ans_data;
+
     page_scheduler #(.ENGINES(ENGINES)) dut (.*);
 
     // knobs
     int    inf_reset_at = -1, inf_reset_cycles = 0, link_down_at = -1;
+    int    stage_pct = 100, stage_abort_at = -1, parity_at = -1, literal = 0, grand = 0;
     int    ready_pct = 100, arrive_pct = 100, engine_pct = 100, couple = 0, timeout = 200000;
     int    total [4];
     int    fd, cycle = 0, errors = 0;
@@ -165,6 +171,7 @@ module sched_tb;
                     count = ends.size() > 0 ? ends[0] - given : held.size();
                     if (count > held.size()) count = held.size();
                     if (count > 4) count = int'($urandom_range(4, 1));
+                    if (literal != 0 && count > 1) count = 1;
                     last = ends.size() > 0 && ends[0] == given + count;
                     if (count > 0 || last) begin
                         word = '0;
@@ -206,6 +213,72 @@ module sched_tb;
 
     // link down for a while, in mid-traffic; the frames themselves keep arriving
     always @(posedge clk) link_down <= link_down_at >= 0 && cycle >= link_down_at && cycle < link_down_at + 40;
+
+    // staging ports of the SRAM unit: writes take effect when accepted, reads are answered in
+    // order after 3 to 12 cycles with the data of every write accepted before them
+    logic [31:0] staged_word [1 << 19];
+    bit          staged_known [1 << 19];
+    logic [31:0] answer_queue [$];
+    int          answer_due [$];
+    int          answers = 0, stage_writes = 0, stage_reads = 0;
+    logic [18:0] area_base = '0, area_size = '0, last_base = '0, last_size = '0;
+
+    always @(negedge clk) begin
+        stage_wr_ready  <= !rst && $urandom_range(99) < stage_pct;
+        stage_rd_ready  <= !rst && $urandom_range(99) < stage_pct;
+    end
+
+    always @(posedge clk) begin
+        stage_abort <= stage_abort_at >= 0 && cycle == stage_abort_at;
+        if (!rst && scan_valid && scan_ready) begin
+            area_base <= scan.staging_base;
+            area_size <= scan.staging_size;
+            last_base <= area_base;
+            last_size <= area_size;
+        end
+        if (rst) begin
+            stage_ans_valid <= 1'b0;
+        end else begin
+            if (stage_wr_valid && stage_wr_ready) begin
+                // pages of the previous scan may still use its area
+                if (19'(stage_wr_addr - area_base) >= area_size && 19'(stage_wr_addr - last_base) >= last_size) begin
+                    $display("ERROR staging write at %05x outside the area %05x + %05x", stage_wr_addr, area_base, area_size);
+                    errors++;
+                end
+                staged_word[stage_wr_addr]  = stage_wr_data;
+                staged_known[stage_wr_addr] = 1'b1;
+                stage_writes++;
+            end
+            if (stage_ans_valid && stage_ans_ready) begin
+                void'(answer_queue.pop_front());
+                void'(answer_due.pop_front());
+                answers++;
+            end
+            if (stage_rd_valid && stage_rd_ready) begin
+                int due;
+                if (!staged_known[stage_rd_addr]) begin
+                    $display("ERROR staging read at %05x before any write", stage_rd_addr);
+                    errors++;
+                end
+                due = cycle + int'($urandom_range(12, 3));
+                if (answer_due.size() > 0 && answer_due[answer_due.size() - 1] > due) due = answer_due[answer_due.size() - 1];
+                answer_queue.push_back(staged_word[stage_rd_addr]);
+                answer_due.push_back(due);
+                stage_reads++;
+            end
+            if (stage_abort_at >= 0 && cycle == stage_abort_at) begin
+                answer_queue.delete();
+                answer_due.delete();
+            end
+            stage_ans_valid <= 1'b0;
+            stage_ans_error <= 1'b0;
+            if (answer_queue.size() > 0 && answer_due[0] <= cycle) begin
+                stage_ans_valid <= 1'b1;
+                stage_ans_data  <= answer_queue[0];
+                stage_ans_error <= answers == parity_at;
+            end
+        end
+    end
 
     // lane sinks
     int          lane_bytes [4];
@@ -273,9 +346,33 @@ module sched_tb;
         end
     end
 
-    // scan and register requests
+    // scan and register requests. As with the lanes, a scan is taken only after every active
+    // column has ended the previous row group with its last page or a chunk abort.
+    // The sinks take pages of any row group, so a group may end before its scan is taken.
+    bit         group_ended [4][int];
+    logic [3:0] open_active = '0;
+    int         open_group = -1;
+
+    always @(posedge clk) begin
+        if (!rst && scan_valid && scan_ready) begin
+            open_active <= scan.active_mask;
+            open_group  <= int'(scan.row_group);
+        end
+        if (!rst)
+            for (int c = 0; c < 4; c++)
+                if (pg_valid[c] && pg_ready[c] && pg_last[c] && (pg_desc[c].last_page || pg_desc[c].kind == 4'd15))
+                    group_ended[c][int'(pg_desc[c].row_group)] = 1'b1;
+    end
+
+    function automatic logic previous_ended();
+        if (open_group < 0) return 1'b1;
+        for (int c = 0; c < 4; c++)
+            if (open_active[c] && !group_ended[c].exists(open_group)) return 1'b0;
+        return 1'b1;
+    endfunction
+
     always @(negedge clk) begin
-        scan_ready <= !rst && $urandom_range(99) < 50;
+        scan_ready <= !rst && previous_ended() && $urandom_range(99) < 50;
         reg_ready  <= !rst && $urandom_range(99) < 50;
     end
 
@@ -334,6 +431,28 @@ module sched_tb;
                     $display("ERROR lane %0d row met a full fifo", i / 2);
                     errors++;
                 end
+                if (i < 4 && dut.core.answer_push[i] && dut.core.page_full[i]) begin
+                    $display("ERROR lane %0d staged word met a full fifo", i);
+                    errors++;
+                end
+            end
+        end
+    end
+
+    // aggregate rate between a fifth and four fifths of every lane byte
+    int window_start = -1, window_end = -1, window_low = 0, window_high = 0;
+
+    always @(posedge clk) begin
+        if (!rst && grand > 0) begin
+            int sum;
+            sum = lane_bytes[0] + lane_bytes[1] + lane_bytes[2] + lane_bytes[3];
+            if (window_start < 0 && sum >= grand / 5) begin
+                window_start = cycle;
+                window_low   = sum;
+            end
+            if (window_end < 0 && sum >= grand * 4 / 5) begin
+                window_end  = cycle;
+                window_high = sum;
             end
         end
     end
@@ -356,6 +475,11 @@ module sched_tb;
         void'($value$plusargs("timeout=%d", timeout));
         void'($value$plusargs("inf_reset_at=%d", inf_reset_at));
         void'($value$plusargs("link_down_at=%d", link_down_at));
+        void'($value$plusargs("stage=%d", stage_pct));
+        void'($value$plusargs("stage_abort_at=%d", stage_abort_at));
+        void'($value$plusargs("parity_at=%d", parity_at));
+        void'($value$plusargs("literal=%d", literal));
+        void'($value$plusargs("grand=%d", grand));
         for (int c = 0; c < 4; c++) begin
             total[c] = 0;
             void'($value$plusargs($sformatf("total%0d=%%d", c), total[c]));
@@ -396,6 +520,8 @@ module sched_tb;
         end
         for (int c = 0; c < 4; c++)
             $fdisplay(fd, "RATE %0d %0d %0d", c, lane_bytes[c], last_cycle[c] - first_cycle[c] + 1);
+        if (grand > 0) $fdisplay(fd, "WINDOW %0d %0d", window_high - window_low, window_end - window_start);
+        $fdisplay(fd, "STAGE %0d %0d", stage_writes, stage_reads);
         $fdisplay(fd, "END %0d %0d", errors, cycle);
         $fclose(fd);
         $finish;
