@@ -1,7 +1,8 @@
 module page_scheduler
     import sambar_pkg::*;
 #(
-    parameter int ENGINES = 6
+    parameter int ENGINES = 6,
+    parameter bit STAGING = 1'b1
 ) (
     input  logic clk,
     input  logic rst,
@@ -86,7 +87,7 @@ module page_scheduler
     always_ff @(posedge clk) dec_side_rst <= rst || inf_down;
     always_ff @(posedge inf_clk) inf_side_rst <= inf_rst || dec_down;
 
-    sched_core #(.ENGINES(ENGINES)) core (
+    sched_core #(.ENGINES(ENGINES), .STAGING(STAGING)) core (
         .clk, .rst, .inf_down, .link_down,
         .rxb_slots, .rxb_head, .rxb_rd_valid, .rxb_rd_vc, .rxb_rd_row, .rxb_rd_data,
         .rxb_free_valid, .rxb_free_vc,

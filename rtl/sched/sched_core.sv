@@ -2,7 +2,8 @@ module sched_core
     import sambar_pkg::*;
 #(
     parameter int ENGINES   = 6,
-    parameter int FEED_LOG2 = 9
+    parameter int FEED_LOG2 = 9,
+    parameter bit STAGING   = 1'b1
 ) (
     input  logic clk,
     input  logic rst,
@@ -934,7 +935,7 @@ module sched_core
         end
     end
 
-    sched_stage #(.ENGINES(ENGINES)) stage (
+    sched_stage #(.ENGINES(ENGINES), .STAGING(STAGING)) stage (
         .clk, .rst,
         .scan_take(scan_valid && scan_ready),
         .staging_base(scan.staging_base), .staging_size(scan.staging_size),

@@ -1,7 +1,8 @@
 module sched_stage
     import sambar_pkg::*;
 #(
-    parameter int ENGINES = 6
+    parameter int ENGINES = 6,
+    parameter bit STAGING = 1'b1
 ) (
     input  logic clk,
     input  logic rst,
@@ -100,7 +101,7 @@ module sched_stage
             ring_end[base_index] <= ring_base[base_index] + ring_words;
             if (base_index == EBITS'(ENGINES - 1)) begin
                 base_busy  <= 1'b0;
-                ring_ready <= ring_words >= 19'd4;
+                ring_ready <= STAGING && ring_words >= 19'd4;
             end else begin
                 ring_base[base_index + 1'b1] <= ring_base[base_index] + ring_words;
                 base_index <= base_index + 1'b1;

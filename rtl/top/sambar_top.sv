@@ -150,8 +150,9 @@ module sambar_top
         .clk(clk_dec), .rst(rst_dec), .d(rst_inf), .q(inf_peer_rst_dec)
     );
 
-    // register messages are dropped until the register bus is built
-    page_scheduler #(.ENGINES(ENGINES)) scheduler (
+    // Register messages are dropped until the register bus is built. Staging stays off until the
+    // SRAM unit answers the staging ports.
+    page_scheduler #(.ENGINES(ENGINES), .STAGING(1'b0)) scheduler (
         .clk(clk_dec),
         .rst(rst_dec),
         .inf_clk(clk_inf),
@@ -195,7 +196,19 @@ module sambar_top
         .out_last,
         .out_status,
         .out_crc,
-        .out_size
+        .out_size,
+        .stage_wr_valid(),
+        .stage_wr_ready(1'b0),
+        .stage_wr_addr(),
+        .stage_wr_data(),
+        .stage_rd_valid(),
+        .stage_rd_ready(1'b0),
+        .stage_rd_addr(),
+        .stage_ans_valid(1'b0),
+        .stage_ans_ready(),
+        .stage_ans_data('0),
+        .stage_ans_error(1'b0),
+        .stage_abort(1'b0)
     );
 
     for (genvar k = 0; k < ENGINES; k++) begin : inflate
