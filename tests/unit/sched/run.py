@@ -200,7 +200,7 @@ def check(case, log):
             preds.append(tuple(map(int, fields[1:])))
         elif fields[0] == "REG":
             regs.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
-        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE"):
+        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT"):
             problems.append(f"unparsed line: {line}")
 
     want_scans = [(s["group"], s["rows"], s["active"], 5, 1, 2, 0xBEEF, s["bases"][3], s["bases"][4],
@@ -441,6 +441,36 @@ def cases():
     c.interleave([c.chunk(col, 18, [4096] * 4, deflate=1.0) for col in range(4)])
     c.knobs = dict(ready=100, arrive=100, engine=100)
     out.append(c)
+    # a drain after a lost frame frees slots while other vcs' last rows land, lanes stalling
+    c = Case("discard_race", 19)
+    c.scan_command(27, 5000, 0xF)
+    c.scan_command(28, 5000, 0xF)
+    first, second = [], []
+    for col in range(4):
+        fault = [("gap", 1, 1), None, ("gap", 2, 0), None][col]
+        first.append(c.chunk(col, 27, [c.rng.randint(200, 900) for _ in range(6)], deflate=0.3, fault=fault,
+                             full=False))
+        second.append(c.chunk(col, 28, [c.rng.randint(100, 700) for _ in range(4)], deflate=0.3, full=False))
+    c.interleave(first)
+    c.interleave(second)
+    c.knobs = dict(ready=60, arrive=80, engine=70)
+    out.append(c)
+
+    # four stored columns of short frames, descriptor landings beside later-frame checks, and a
+    # wrong tag on one column
+    c = Case("short_frames", 20)
+    c.scan_command(29, 5000, 0xF)
+    c.scan_command(30, 5000, 0xF)
+    first, second = [], []
+    for col in range(4):
+        first.append(c.chunk(col, 29, [c.rng.randint(300, 1200) for _ in range(5)], full=False,
+                             fault=("tag", 2, 1) if col == 1 else None))
+        second.append(c.chunk(col, 30, [c.rng.randint(100, 600) for _ in range(3)], full=False))
+    c.interleave(first)
+    c.interleave(second)
+    c.knobs = dict(ready=85, arrive=95)
+    out.append(c)
+
     # staging through rings of 100 words, so that full rings stall their engines
     c = Case("stage_small", 16)
     c.scan_command(22, 5000, 0xF, staging=(0x7FF00, 600))
@@ -566,6 +596,11 @@ def main():
                 l.split()[2] == str(KIND_ABORT) and l.split()[5] == str(ST_RESET)
                 for l in text.splitlines() if l.startswith("PAGE")):
             problems.append("no column failed with status 9 at the staging abort")
+        if case.name in ("rate_four", "short_frames"):
+            wait = [l.split() for l in text.splitlines() if l.startswith("WAIT")]
+            print(f"  {case.name}: longest frame check wait {wait[0][1] if wait else '?'} cycles")
+            if not wait:
+                problems.append("no WAIT line")
         if case.name in ("rate_stage", "rate_unstaged"):
             window = [l.split() for l in log.read_text().splitlines() if l.startswith("WINDOW")] if log.exists() else []
             if not window or not int(window[0][2]):

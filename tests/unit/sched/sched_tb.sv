@@ -457,6 +457,25 @@ module sched_tb;
         end
     end
 
+    // longest wait of a later frame from its check request to its check
+    int check_since [8], check_wait = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            for (int i = 0; i < 8; i++) check_since[i] = -1;
+        end else begin
+            for (int i = 0; i < 8; i++) begin
+                if (dut.core.check_take[i] && check_since[i] >= 0) begin
+                    if (cycle - check_since[i] > check_wait) check_wait = cycle - check_since[i];
+                    check_since[i] = -1;
+                end else if (dut.core.check_request[i] && check_since[i] < 0) begin
+                    check_since[i] = cycle;
+                end
+                if (!dut.core.check_request[i] && !dut.core.check_take[i]) check_since[i] = -1;
+            end
+        end
+    end
+
     function automatic logic all_released();
         for (int v = 0; v < NUM_RX_VCS; v++) begin
             if (vc_head[v] != vc_total[v]) return 1'b0;
@@ -522,6 +541,7 @@ module sched_tb;
             $fdisplay(fd, "RATE %0d %0d %0d", c, lane_bytes[c], last_cycle[c] - first_cycle[c] + 1);
         if (grand > 0) $fdisplay(fd, "WINDOW %0d %0d", window_high - window_low, window_end - window_start);
         $fdisplay(fd, "STAGE %0d %0d", stage_writes, stage_reads);
+        $fdisplay(fd, "WAIT %0d", check_wait);
         $fdisplay(fd, "END %0d %0d", errors, cycle);
         $fclose(fd);
         $finish;
