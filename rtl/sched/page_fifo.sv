@@ -1,6 +1,7 @@
 module page_fifo #(
     parameter int WIDTH = 139,
-    parameter int STOP  = 12
+    parameter int STOP  = 12,
+    parameter bit BLOCK = 1'b1
 ) (
     input  logic             clk,
     input  logic             rst,
@@ -17,11 +18,11 @@ module page_fifo #(
     output logic [WIDTH-1:0] out_beat
 );
 
-    // Sixteen beats of distributed ram behind the output register. The ready of the sink
-    // reaches only the read pointer, the output register and the level flags, so every flag
-    // that the scheduler reads is a register. A pushed beat waits a cycle in a stage register
-    // before its ram write, which keeps the late push off the ram's write enables.
-    logic [WIDTH-1:0] mem [16];
+    // Sixteen beats of ram, whose read register is the output. The ready of the sink reaches
+    // only the read pointer, the read enable and the level flags, so every flag that the
+    // scheduler reads is a register. A pushed beat waits a cycle in a stage register before
+    // its ram write, which keeps the late push off the ram's write enables. In block ram the
+    // beat costs four DP16KD and no logic cells, in distributed ram 35 DPR16X4.
     logic [WIDTH-1:0] staged;
     logic             stage_valid;
     logic [3:0]       write_pointer, read_pointer;
@@ -34,10 +35,24 @@ module page_fifo #(
     assign grow   = push && !take;
     assign shrink = take && !push;
 
-    always_ff @(posedge clk) begin
-        staged <= push_beat;
-        if (stage_valid) mem[write_pointer] <= staged;
-        if (take) out_beat <= mem[read_pointer];
+    always_ff @(posedge clk) staged <= push_beat;
+
+    if (BLOCK) begin : block_ram
+        // the read never meets the write of its own entry, so the bypass that synthesis would
+        // build around a block ram's read and write of one address is left out
+        (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] mem [16];
+
+        always_ff @(posedge clk) begin
+            if (stage_valid) mem[write_pointer] <= staged;
+            if (take) out_beat <= mem[read_pointer];
+        end
+    end else begin : distributed_ram
+        logic [WIDTH-1:0] mem [16];
+
+        always_ff @(posedge clk) begin
+            if (stage_valid) mem[write_pointer] <= staged;
+            if (take) out_beat <= mem[read_pointer];
+        end
     end
 
     always_ff @(posedge clk) begin

@@ -476,6 +476,17 @@ module sched_tb;
         end
     end
 
+    // the lane fifo's block ram is built without a read-write bypass
+    for (genvar c = 0; c < 4; c++) begin : fifo_check
+        always @(posedge clk) begin
+            if (!rst && dut.core.lane_fifo[c].fifo.stage_valid && dut.core.lane_fifo[c].fifo.take
+                && dut.core.lane_fifo[c].fifo.write_pointer == dut.core.lane_fifo[c].fifo.read_pointer) begin
+                $display("ERROR lane %0d fifo reads the entry it writes", c);
+                errors++;
+            end
+        end
+    end
+
     function automatic logic all_released();
         for (int v = 0; v < NUM_RX_VCS; v++) begin
             if (vc_head[v] != vc_total[v]) return 1'b0;
