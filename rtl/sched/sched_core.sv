@@ -940,7 +940,7 @@ module sched_core
         .scan_take(scan_valid && scan_ready),
         .staging_base(scan.staging_base), .staging_size(scan.staging_size),
         .permit(stage_permit), .head(stage_head), .open(stage_open), .column(stage_column),
-        .drop(stage_drop), .lane_half(page_half),
+        .drop(stage_drop), .lane_half(page_half), .lane_full(page_full),
         .result_valid, .result_data,
         .staging, .take(stage_take),
         .answer_push, .answer_data, .answer_bytes, .answer_last, .answer_status, .answer_done,

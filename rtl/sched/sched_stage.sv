@@ -17,6 +17,7 @@ module sched_stage
     input  logic [ENGINES-1:0][1:0]  column,
     input  logic [ENGINES-1:0]       drop,
     input  logic [3:0]              lane_half,
+    input  logic [3:0]              lane_full,
     input  logic [ENGINES-1:0]       result_valid,
     input  logic [ENGINES-1:0][39:0] result_data,
     output logic [ENGINES-1:0]       staging,
@@ -47,6 +48,9 @@ module sched_stage
 
     localparam int EBITS = $clog2(ENGINES);
 
+    // a ring is at most a sixth of 2^19 words
+    localparam int RBITS = 17;
+
     typedef enum logic [1:0] {
         RING_OFF, RING_WRITE, RING_DRAIN
     } ring_state_t;
@@ -54,17 +58,17 @@ module sched_stage
     // Ring geometry: the staging area is cut into one ring per engine, size / ENGINES words each,
     // divided bit by bit after the scan handshake. A ring still in use by a page of the previous
     // scan keeps its geometry until every ring is idle.
-    logic [18:0] ring_words, dividend;
-    logic [4:0]  divide_step;
-    logic [2:0]  remainder_bits;
-    logic [18:0] ring_base [ENGINES];
-    logic [18:0] ring_end [ENGINES];
+    logic [18:0]      dividend, area_base, area_size;
+    logic [RBITS-1:0] ring_words;
+    logic [4:0]       divide_step;
+    logic [2:0]       remainder_bits;
+    logic [18:0]      ring_base [ENGINES];
     logic [EBITS-1:0] base_index;
-    logic        base_busy, ring_ready, geometry_pending;
-    logic [18:0] area_base, area_size;
+    logic             base_busy, ring_ready, geometry_pending, geometry_new;
 
     always_ff @(posedge clk) begin
         logic [3:0] partial;
+        geometry_new <= 1'b0;
         if (rst) begin
             divide_step      <= '0;
             base_busy        <= 1'b0;
@@ -91,63 +95,69 @@ module sched_stage
             divide_step <= divide_step - 5'd1;
             if (partial >= 4'(ENGINES)) begin
                 remainder_bits <= 3'(partial - 4'(ENGINES));
-                ring_words     <= {ring_words[17:0], 1'b1};
+                ring_words     <= {ring_words[RBITS-2:0], 1'b1};
             end else begin
                 remainder_bits <= partial[2:0];
-                ring_words     <= {ring_words[17:0], 1'b0};
+                ring_words     <= {ring_words[RBITS-2:0], 1'b0};
             end
             if (divide_step == 5'd1) base_busy <= 1'b1;
         end else if (base_busy) begin
-            ring_end[base_index] <= ring_base[base_index] + ring_words;
             if (base_index == EBITS'(ENGINES - 1)) begin
-                base_busy  <= 1'b0;
-                ring_ready <= STAGING && ring_words >= 19'd4;
+                base_busy    <= 1'b0;
+                geometry_new <= 1'b1;
+                ring_ready   <= STAGING && ring_words >= RBITS'(4);
             end else begin
-                ring_base[base_index + 1'b1] <= ring_base[base_index] + ring_words;
+                ring_base[base_index + 1'b1] <= ring_base[base_index] + 19'(ring_words);
                 base_index <= base_index + 1'b1;
             end
         end
     end
 
-    // per engine ring pointers, absolute word addresses: written, read and answered
+    function automatic logic [RBITS-1:0] step(logic [RBITS-1:0] offset);
+        return offset + 1'b1 == ring_words ? '0 : offset + 1'b1;
+    endfunction
+
+    // Per engine ring offsets: the next write and the one after it, the next read and the next
+    // answer. Only their differences matter, so a ring empties wherever they stand.
     ring_state_t      state [ENGINES];
-    logic [18:0]      write_at [ENGINES];
-    logic [18:0]      read_at [ENGINES];
-    logic [18:0]      answer_at [ENGINES];
-    logic [ENGINES-1:0] ring_full, generation, unread, caught_up;
+    logic [RBITS-1:0] write_at [ENGINES];
+    logic [RBITS-1:0] write_after [ENGINES];
+    logic [RBITS-1:0] read_at [ENGINES];
+    logic [RBITS-1:0] answer_at [ENGINES];
+    logic [ENGINES-1:0] generation, unread, caught_up, ring_full, written;
 
     // packers: up to three bytes wait for the rest of their word
     logic [23:0]      pack_bytes [ENGINES];
     logic [1:0]       pack_count [ENGINES];
-    logic [ENGINES-1:0] pack_last, pack_flush, word_full, word_last, tail_pending;
+    logic [ENGINES-1:0] pack_last, pack_flush, word_full, word_last, tail_pending, tail_last;
     logic [31:0]      word [ENGINES];
     logic [2:0]       word_size [ENGINES];
     logic [2:0]       tail_size [ENGINES];
-    logic [ENGINES-1:0] tail_last;
     logic [3:0]       page_status [ENGINES];
 
-    // shared ports
+    // shared ports, each picked a cycle before it is used
     logic [EBITS-1:0] write_engine, read_engine;
-    logic             write_pick, read_pick, write_free, read_free, write_moves, read_moves;
+    logic             write_picked, write_issue, read_issue;
     logic [ENGINES-1:0] write_candidate, read_candidate;
-    logic [18:0]      write_next, write_after, read_next;
-    logic             write_wrap, write_wrap_after, read_wrap;
+    logic [RBITS-1:0] read_next, answer_next, write_next;
+    logic [3:0][3:0]  column_reads;
 
     // answer owners, in request order
     logic [EBITS-1:0] owner_engine [16];
-    logic [15:0]      owner_generation;
+    logic [15:0]      owner_generation, owner_last;
     logic [2:0]       owner_size [16];
-    logic [15:0]      owner_last;
     logic [3:0]       owner_head, owner_tail;
-    logic [3:0][3:0]  column_reads;
     logic [EBITS-1:0] answer_engine;
-    logic             answer_valid_here, answer_keep;
-    logic [ENGINES-1:0] in_flight_write;
+    logic             answer_here, answer_keep, tail_go;
+    logic [EBITS-1:0] tail_engine;
+    logic [ENGINES-1:0] settled;
 
     always_comb begin
         for (int e = 0; e < ENGINES; e++) begin
             unread[e]    = read_at[e] != write_at[e];
-            caught_up[e] = !unread[e] && answer_at[e] == read_at[e] && !word_full[e] && !in_flight_write[e];
+            ring_full[e] = write_after[e] == answer_at[e];
+            caught_up[e] = !unread[e] && !word_full[e] && !written[e];
+            settled[e]   = caught_up[e] && answer_at[e] == read_at[e];
             staging[e]   = state[e] != RING_OFF;
         end
     end
@@ -164,50 +174,49 @@ module sched_stage
         end
     end
 
-    // write port: lowest engine with a word, whose ring has room
+    // write port: lowest engine with a word whose ring has room
     always_comb begin
-        write_pick   = 1'b0;
-        write_engine = '0;
-        for (int e = ENGINES - 1; e >= 0; e--) begin
-            write_candidate[e] = word_full[e] && !ring_full[e] && !in_flight_write[e] && !drop[e];
-            if (write_candidate[e]) begin
-                write_pick   = 1'b1;
-                write_engine = EBITS'(e);
-            end
-        end
-        write_free       = !stage_wr_valid || stage_wr_ready;
-        write_moves      = write_pick && write_free;
-        write_wrap       = write_at[write_engine] + 19'd1 == ring_end[write_engine];
-        write_next       = write_wrap ? ring_base[write_engine] : write_at[write_engine] + 19'd1;
-        write_wrap_after = write_next + 19'd1 == ring_end[write_engine];
-        write_after      = write_wrap_after ? ring_base[write_engine] : write_next + 19'd1;
+        for (int e = 0; e < ENGINES; e++)
+            write_candidate[e] = word_full[e] && !ring_full[e] && !written[e] && !drop[e]
+                                 && !(write_picked && write_engine == EBITS'(e));
+        write_issue = write_picked && (!stage_wr_valid || stage_wr_ready) && word_full[write_engine]
+                      && !drop[write_engine] && !stage_abort;
+        write_next  = step(write_after[write_engine]);
     end
 
-    // read port: lowest draining engine with an unread word, while its lane has room for every
-    // answer in flight (fewer than 8 beats held and fewer than 8 answers due)
+    // Read port: lowest draining engine with an unread, written word, while its lane has room for
+    // every answer in flight (fewer than 8 beats held and at most 8 answers due). The read is
+    // picked and issued in one cycle, because the port carries most of a staged page.
     always_comb begin
-        read_pick   = 1'b0;
         read_engine = '0;
         for (int e = ENGINES - 1; e >= 0; e--) begin
-            read_candidate[e] = state[e] == RING_DRAIN && unread[e] && !in_flight_write[e] && open[e]
-                                && !lane_half[column[e]] && !column_reads[column[e]][3] && !drop[e];
-            if (read_candidate[e]) begin
-                read_pick   = 1'b1;
-                read_engine = EBITS'(e);
+            read_candidate[e] = state[e] == RING_DRAIN && unread[e] && !written[e] && open[e] && !drop[e]
+                                && !lane_half[column[e]] && !column_reads[column[e]][3];
+            if (read_candidate[e]) read_engine = EBITS'(e);
+        end
+        read_issue = read_candidate != '0 && (!stage_rd_valid || stage_rd_ready) && owner_tail + 4'd1 != owner_head
+                     && !stage_abort;
+        read_next  = step(read_at[read_engine]);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_picked <= 1'b0;
+        end else begin
+            if (!write_picked || write_issue || drop[write_engine]) begin
+                write_picked <= write_candidate != '0;
+                for (int e = ENGINES - 1; e >= 0; e--) if (write_candidate[e]) write_engine <= EBITS'(e);
             end
         end
-        read_free  = !stage_rd_valid || stage_rd_ready;
-        read_moves = read_pick && read_free && owner_tail + 4'd1 != owner_head;
-        read_wrap  = read_at[read_engine] + 19'd1 == ring_end[read_engine];
-        read_next  = read_wrap ? ring_base[read_engine] : read_at[read_engine] + 19'd1;
     end
 
     // answers
-    assign answer_engine     = owner_engine[owner_head];
-    assign stage_ans_ready   = 1'b1;
-    assign answer_valid_here = stage_ans_valid && owner_head != owner_tail;
-    assign answer_keep       = answer_valid_here && owner_generation[owner_head] == generation[answer_engine]
-                               && !drop[answer_engine];
+    assign answer_engine = owner_engine[owner_head];
+    assign stage_ans_ready = 1'b1;
+    assign answer_here   = stage_ans_valid && owner_head != owner_tail;
+    assign answer_keep   = answer_here && owner_generation[owner_head] == generation[answer_engine]
+                           && !drop[answer_engine];
+    assign answer_next   = step(answer_at[answer_engine]);
 
     always_comb begin
         answer_push   = '0;
@@ -229,37 +238,54 @@ module sched_stage
         if (stage_abort) begin
             for (int e = 0; e < ENGINES; e++) if (staging[e]) fail[column[e]] = 1'b1;
         end
+
+        // the bytes a held packer keeps go to the lane directly, in a cycle without an answer
+        tail_go     = 1'b0;
+        tail_engine = '0;
+        for (int e = ENGINES - 1; e >= 0; e--) begin
+            if (state[e] == RING_DRAIN && pack_flush[e] && !pack_last[e] && pack_count[e] != 2'd0 && settled[e]
+                && open[e] && !lane_full[column[e]] && !answer_here) begin
+                tail_go     = 1'b1;
+                tail_engine = EBITS'(e);
+            end
+        end
+        if (tail_go) begin
+            answer_push[column[tail_engine]] = 1'b1;
+            answer_data  = {8'd0, pack_bytes[tail_engine]};
+            answer_bytes = {1'b0, pack_count[tail_engine]};
+            answer_last  = 1'b0;
+        end
     end
 
     // ports
     always_ff @(posedge clk) begin
         if (rst || stage_abort) begin
-            stage_wr_valid  <= 1'b0;
-            stage_rd_valid  <= 1'b0;
-            in_flight_write <= '0;
+            stage_wr_valid <= 1'b0;
+            stage_rd_valid <= 1'b0;
+            written        <= '0;
         end else begin
             if (stage_wr_valid && stage_wr_ready) begin
-                stage_wr_valid  <= 1'b0;
-                in_flight_write <= '0;
+                stage_wr_valid <= 1'b0;
+                written        <= '0;
             end
-            if (write_moves) begin
-                stage_wr_valid                <= 1'b1;
-                in_flight_write               <= '0;
-                in_flight_write[write_engine] <= 1'b1;
+            if (write_issue) begin
+                stage_wr_valid <= 1'b1;
+                written        <= '0;
+                written[write_engine] <= 1'b1;
             end
             if (stage_rd_valid && stage_rd_ready) stage_rd_valid <= 1'b0;
-            if (read_moves) stage_rd_valid <= 1'b1;
+            if (read_issue) stage_rd_valid <= 1'b1;
         end
-        if (write_moves) begin
-            stage_wr_addr <= write_at[write_engine];
+        if (write_issue) begin
+            stage_wr_addr <= ring_base[write_engine] + 19'(write_at[write_engine]);
             stage_wr_data <= word[write_engine];
         end
-        if (read_moves) stage_rd_addr <= read_at[read_engine];
+        if (read_issue) stage_rd_addr <= ring_base[read_engine] + 19'(read_at[read_engine]);
     end
 
     // owner queue and answers outstanding per lane
     always_ff @(posedge clk) begin
-        if (read_moves) begin
+        if (read_issue) begin
             owner_engine[owner_tail]     <= read_engine;
             owner_generation[owner_tail] <= generation[read_engine];
             owner_size[owner_tail]       <= tail_pending[read_engine] && read_next == write_at[read_engine]
@@ -275,112 +301,105 @@ module sched_stage
             owner_tail   <= '0;
             column_reads <= '0;
         end else begin
-            if (read_moves) owner_tail <= owner_tail + 4'd1;
-            if (answer_valid_here) owner_head <= owner_head + 4'd1;
+            if (read_issue) owner_tail <= owner_tail + 4'd1;
+            if (answer_here) owner_head <= owner_head + 4'd1;
             for (int c = 0; c < 4; c++) begin
                 logic up, down;
-                up   = read_moves && column[read_engine] == 2'(c);
-                down = answer_valid_here && column[answer_engine] == 2'(c);
+                up   = read_issue && column[read_engine] == 2'(c);
+                down = answer_here && column[answer_engine] == 2'(c);
                 if (up && !down) column_reads[c] <= column_reads[c] + 4'd1;
                 if (down && !up) column_reads[c] <= column_reads[c] - 4'd1;
             end
         end
     end
 
-    // rings and packers
+    // ring offsets
+    for (genvar e = 0; e < ENGINES; e++) begin : ring
+        always_ff @(posedge clk) begin
+            if (rst || stage_abort || drop[e] || geometry_new) begin
+                write_at[e]    <= '0;
+                write_after[e] <= RBITS'(1);
+                read_at[e]     <= '0;
+                answer_at[e]   <= '0;
+            end else begin
+                if (write_issue && write_engine == EBITS'(e)) begin
+                    write_at[e]    <= write_after[e];
+                    write_after[e] <= write_next;
+                end
+                if (read_issue && read_engine == EBITS'(e)) read_at[e] <= read_next;
+                if (answer_here && answer_engine == EBITS'(e) && owner_generation[owner_head] == generation[e])
+                    answer_at[e] <= answer_next;
+            end
+        end
+    end
+
+    // ring states and packers
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENGINES; e++) begin
-            logic [55:0] merged;
-            logic [31:0] data_mask;
-            logic [23:0] keep_mask;
+            logic [31:0] rotated, lanes;
             logic [3:0]  total;
-            logic [2:0]  count;
-            logic        last, reset_ring;
+            logic        last, rest;
 
-            reset_ring = rst || stage_abort || drop[e];
-            count  = result_data[e][34:32];
-            last   = result_data[e][35];
-            // bytes above each count are not defined, so both sides are masked before the merge
-            data_mask = ~(32'hFFFF_FFFF << (8 * count));
-            keep_mask = ~(24'hFF_FFFF << (8 * pack_count[e]));
-            merged    = 56'(result_data[e][31:0] & data_mask) << (8 * pack_count[e]) | 56'(pack_bytes[e] & keep_mask);
-            total  = 4'(pack_count[e]) + 4'(count);
+            // The beat is rotated by the bytes already held, so that byte k of the word is either
+            // a held byte (k below the count) or byte k of the rotated beat, and the bytes past the
+            // word are the low bytes of the rotated beat. The rest after a last beat is packed as a
+            // beat of no bytes.
+            rest    = !take[e] && !word_full[e] && pack_count[e] != 2'd0 && pack_last[e];
+            for (int k = 0; k < 4; k++) rotated[8 * k +: 8] = result_data[e][8 * ((k - int'(pack_count[e])) & 3) +: 8];
+            lanes   = rotated;
+            for (int k = 0; k < 3; k++)
+                if (k < int'(pack_count[e])) lanes[8 * k +: 8] = pack_bytes[e][8 * k +: 8];
+            total = 4'(pack_count[e]) + (take[e] ? 4'(result_data[e][34:32]) : 4'd0);
+            last  = result_data[e][35];
 
-            if (reset_ring) begin
+            if (rst || stage_abort || drop[e]) begin
                 state[e]        <= RING_OFF;
-                write_at[e]     <= ring_base[e];
-                read_at[e]      <= ring_base[e];
-                answer_at[e]    <= ring_base[e];
-                ring_full[e]    <= 1'b0;
                 pack_count[e]   <= '0;
                 pack_last[e]    <= 1'b0;
                 pack_flush[e]   <= 1'b0;
                 word_full[e]    <= 1'b0;
                 tail_pending[e] <= 1'b0;
-                if (rst || stage_abort || drop[e]) generation[e] <= rst ? 1'b0 : !generation[e];
+                if (rst) generation[e] <= 1'b0;
+                else     generation[e] <= !generation[e];
             end else begin
-                // an idle ring is empty and follows the bases of the current scan
-                if (state[e] == RING_OFF) begin
-                    write_at[e]  <= ring_base[e];
-                    read_at[e]   <= ring_base[e];
-                    answer_at[e] <= ring_base[e];
-                    ring_full[e] <= 1'b0;
-                end
-
                 case (state[e])
                     RING_OFF: if (permit[e] && !head[e] && result_valid[e] && ring_ready) state[e] <= RING_WRITE;
                     RING_WRITE: if (head[e]) state[e] <= RING_DRAIN;
-                    // once the reads have caught up, what the packer holds goes out as a short
-                    // word, and after its answer the engine drains directly
-                    RING_DRAIN: if (caught_up[e] && !tail_pending[e]) begin
-                        if (pack_count[e] != 2'd0 && !pack_flush[e]) begin
-                            pack_flush[e] <= 1'b1;
-                        end else if (pack_count[e] == 2'd0 && !pack_last[e] && !take[e]) begin
+                    // Once every written word has been read, the packer holds its bytes while the
+                    // engine's output waits in its FIFO. When the last answer is in, the held
+                    // bytes go to the lane and the engine drains directly.
+                    RING_DRAIN: if (!pack_last[e]) begin
+                        if (caught_up[e] && !take[e]) pack_flush[e] <= 1'b1;
+                        if (pack_flush[e] && settled[e]
+                            && (pack_count[e] == 2'd0 || (tail_go && tail_engine == EBITS'(e)))) begin
                             state[e]      <= RING_OFF;
                             pack_flush[e] <= 1'b0;
+                            pack_count[e] <= '0;
                         end
                     end
                     default: state[e] <= RING_OFF;
                 endcase
 
                 // a beat into the packer
-                if (take[e]) begin
-                    if (last) begin
-                        pack_last[e]   <= 1'b1;
-                        page_status[e] <= result_data[e][39:36];
-                    end
-                    if (total >= 4'd4) begin
-                        word_full[e]  <= 1'b1;
-                        word[e]       <= merged[31:0];
-                        word_size[e]  <= 3'd4;
-                        word_last[e]  <= last && total == 4'd4;
-                        pack_bytes[e] <= merged[55:32];
-                        pack_count[e] <= 2'(total - 4'd4);
-                    end else begin
-                        pack_bytes[e] <= merged[23:0];
-                        pack_count[e] <= 2'(total);
-                        if (last) begin
-                            word_full[e] <= 1'b1;
-                            word[e]      <= {8'd0, merged[23:0]};
-                            word_size[e] <= 3'(total);
-                            word_last[e] <= 1'b1;
-                            pack_count[e] <= '0;
-                        end
-                    end
-                end else if (!word_full[e] && pack_count[e] != 2'd0 && (pack_last[e] || pack_flush[e])) begin
-                    // the rest after a last beat, or a flush
-                    word_full[e]  <= 1'b1;
-                    word[e]       <= {8'd0, pack_bytes[e]};
-                    word_size[e]  <= {1'b0, pack_count[e]};
-                    word_last[e]  <= pack_last[e];
-                    pack_count[e] <= '0;
+                if (take[e] && last) begin
+                    pack_last[e]   <= 1'b1;
+                    page_status[e] <= result_data[e][39:36];
                 end
+                if (take[e]) begin
+                    pack_bytes[e] <= total >= 4'd4 ? rotated[23:0] : lanes[23:0];
+                    pack_count[e] <= total >= 4'd4 ? 2'(total - 4'd4) : last ? 2'd0 : 2'(total);
+                end
+                if ((take[e] && (total >= 4'd4 || last)) || rest) begin
+                    word_full[e] <= 1'b1;
+                    word[e]      <= lanes;
+                    word_size[e] <= total >= 4'd4 ? 3'd4 : 3'(total);
+                    word_last[e] <= rest || (last && total <= 4'd4);
+                end
+                if (rest) pack_count[e] <= '0;
 
-                // the word goes to the write port
-                if (write_moves && write_engine == EBITS'(e)) begin
+                // the word leaves for the write port
+                if (write_issue && write_engine == EBITS'(e)) begin
                     word_full[e] <= 1'b0;
-                    write_at[e]  <= write_next;
-                    ring_full[e] <= write_after == answer_at[e];
                     if (word_size[e] != 3'd4 || word_last[e]) begin
                         tail_pending[e] <= 1'b1;
                         tail_size[e]    <= word_size[e];
@@ -388,20 +407,13 @@ module sched_stage
                     end
                 end
 
-                if (read_moves && read_engine == EBITS'(e)) begin
-                    read_at[e] <= read_next;
-                    if (tail_pending[e] && read_next == write_at[e]) tail_pending[e] <= 1'b0;
-                end
+                if (read_issue && read_engine == EBITS'(e) && tail_pending[e] && read_next == write_at[e])
+                    tail_pending[e] <= 1'b0;
 
-                if (answer_valid_here && answer_engine == EBITS'(e) && owner_generation[owner_head] == generation[e]) begin
-                    answer_at[e]  <= answer_at[e] + 19'd1 == ring_end[e] ? ring_base[e] : answer_at[e] + 19'd1;
-                    ring_full[e]  <= 1'b0;
+                if (answer_here && answer_engine == EBITS'(e) && owner_generation[owner_head] == generation[e]) begin
                     if (owner_last[owner_head]) begin
                         state[e]     <= RING_OFF;
                         pack_last[e] <= 1'b0;
-                    end else if (owner_size[owner_head] != 3'd4) begin
-                        pack_flush[e] <= 1'b0;
-                        state[e]      <= RING_OFF;
                     end
                 end
             end
