@@ -859,15 +859,23 @@ the row group of the last scan taken, sends its output into its ring instead
 of waiting. Its bytes are packed into whole words and written one word a
 write. When the page reaches the head, its lane is fed with the ring's words
 in order, four bytes a beat, while the engine still writes behind them. Once
-the reads have caught up, the bytes left in the packer go through the ring as
-one short word, and the lane then takes the engine's output directly. A page
-whose last byte was staged ends with its last word. A full ring stops only
-its own engine, through that engine's output FIFO.
+every written word has been read, the packer holds its last zero to three
+bytes and takes no more output. When the last answer is in, those bytes go to
+the lane as one beat, and the lane then takes the engine's output directly.
+The engine's output FIFO holds what the engine emits meanwhile, about ten
+cycles. A page whose last byte was staged ends with its last word, which may
+be short. A full ring stops only its own engine, through that engine's output
+FIFO.
 
 A staged read is issued only after the write of its word has been accepted,
 and at most 8 reads a lane are outstanding, while its lane FIFO holds fewer
 than 8 beats. The SRAM unit must answer staged reads in request order, with
-the data of every staged write accepted before the read.
+the data of every staged write accepted before the read. The write port is
+picked a cycle ahead, and the read port is picked and issued in the same
+cycle, because once a page is staged its whole remainder can pass through
+the ring: with fewer reads a cycle the rings do not catch up and the rate
+falls (427 MB/s in the rate case below with the read also picked a cycle
+ahead).
 
 ==================  ===  =====  ===============================================
 Port                Dir  Width  Meaning
