@@ -129,7 +129,9 @@ module sched_stage
     // packers: up to three bytes wait for the rest of their word
     logic [23:0]      pack_bytes [ENGINES];
     logic [1:0]       pack_count [ENGINES];
-    logic [ENGINES-1:0] pack_last, pack_flush, word_full, word_last, tail_pending, tail_last;
+    logic [ENGINES-1:0] pack_last, pack_flush, word_full, word_last, tail_pending, tail_last, tail_next;
+    logic [RBITS-1:0] read_after [ENGINES];
+    logic [RBITS-1:0] tail_at [ENGINES];
     logic [31:0]      word [ENGINES];
     logic [2:0]       word_size [ENGINES];
     logic [2:0]       tail_size [ENGINES];
@@ -196,7 +198,7 @@ module sched_stage
         end
         read_issue = read_candidate != '0 && (!stage_rd_valid || stage_rd_ready) && owner_tail + 4'd1 != owner_head
                      && !stage_abort;
-        read_next  = step(read_at[read_engine]);
+        read_next  = step(read_after[read_engine]);
     end
 
     always_ff @(posedge clk) begin
@@ -288,10 +290,8 @@ module sched_stage
         if (read_issue) begin
             owner_engine[owner_tail]     <= read_engine;
             owner_generation[owner_tail] <= generation[read_engine];
-            owner_size[owner_tail]       <= tail_pending[read_engine] && read_next == write_at[read_engine]
-                                            ? tail_size[read_engine] : 3'd4;
-            owner_last[owner_tail]       <= tail_pending[read_engine] && read_next == write_at[read_engine]
-                                            && tail_last[read_engine];
+            owner_size[owner_tail]       <= tail_next[read_engine] ? tail_size[read_engine] : 3'd4;
+            owner_last[owner_tail]       <= tail_next[read_engine] && tail_last[read_engine];
         end
     end
 
@@ -320,13 +320,17 @@ module sched_stage
                 write_at[e]    <= '0;
                 write_after[e] <= RBITS'(1);
                 read_at[e]     <= '0;
+                read_after[e]  <= RBITS'(1);
                 answer_at[e]   <= '0;
             end else begin
                 if (write_issue && write_engine == EBITS'(e)) begin
                     write_at[e]    <= write_after[e];
                     write_after[e] <= write_next;
                 end
-                if (read_issue && read_engine == EBITS'(e)) read_at[e] <= read_next;
+                if (read_issue && read_engine == EBITS'(e)) begin
+                    read_at[e]    <= read_after[e];
+                    read_after[e] <= read_next;
+                end
                 if (answer_here && answer_engine == EBITS'(e) && owner_generation[owner_head] == generation[e])
                     answer_at[e] <= answer_next;
             end
@@ -337,6 +341,7 @@ module sched_stage
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENGINES; e++) begin
             logic [31:0] rotated, lanes;
+            logic        tail_write;
             logic [3:0]  total;
             logic        last, rest;
 
@@ -350,6 +355,7 @@ module sched_stage
             for (int k = 0; k < 3; k++)
                 if (k < int'(pack_count[e])) lanes[8 * k +: 8] = pack_bytes[e][8 * k +: 8];
             total = 4'(pack_count[e]) + (take[e] ? 4'(result_data[e][34:32]) : 4'd0);
+            tail_write = write_issue && write_engine == EBITS'(e) && (word_size[e] != 3'd4 || word_last[e]);
             last  = result_data[e][35];
 
             if (rst || stage_abort || drop[e]) begin
@@ -359,6 +365,7 @@ module sched_stage
                 pack_flush[e]   <= 1'b0;
                 word_full[e]    <= 1'b0;
                 tail_pending[e] <= 1'b0;
+                tail_next[e]    <= 1'b0;
                 if (rst) generation[e] <= 1'b0;
                 else     generation[e] <= !generation[e];
             end else begin
@@ -402,13 +409,20 @@ module sched_stage
                     word_full[e] <= 1'b0;
                     if (word_size[e] != 3'd4 || word_last[e]) begin
                         tail_pending[e] <= 1'b1;
+                        tail_next[e]    <= !unread[e];
+                        tail_at[e]      <= write_at[e];
                         tail_size[e]    <= word_size[e];
                         tail_last[e]    <= word_last[e];
                     end
                 end
 
-                if (read_issue && read_engine == EBITS'(e) && tail_pending[e] && read_next == write_at[e])
-                    tail_pending[e] <= 1'b0;
+                // the tail is the last word written, so it is next once the reads reach its offset,
+                // which may be written in this same cycle
+                if (read_issue && read_engine == EBITS'(e)) begin
+                    if (tail_write) tail_next[e] <= read_after[e] == write_at[e];
+                    else            tail_next[e] <= tail_pending[e] && !tail_next[e] && read_after[e] == tail_at[e];
+                    if (tail_next[e]) tail_pending[e] <= 1'b0;
+                end
 
                 if (answer_here && answer_engine == EBITS'(e) && owner_generation[owner_head] == generation[e]) begin
                     if (owner_last[owner_head]) begin
