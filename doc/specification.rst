@@ -561,8 +561,8 @@ Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page
 that is not stalled, 450 MB/s for six. An engine's input FIFO is one block
 RAM of 512 words of 4 bytes, 2 KB. Its output FIFO holds 16 beats, in a block
-RAM for the four home engines and in distributed RAM for the two shared ones,
-so the scheduler uses 10 block RAMs. With two VCs per column, the next page of
+RAM for the four home engines and in distributed RAM for the two shared ones.
+With the lane FIFOs the scheduler uses 26 block RAMs. With two VCs per column, the next page of
 a column can start on a second engine while the first still runs, so all
 six engines can be busy on four columns. The output of a look-ahead page
 is staged in the SRAM (see "Staging" below), so a look-ahead engine runs on
@@ -579,9 +579,11 @@ odd and one for the even engines, move 16 bytes every four dec cycles each,
 emit even on stored deflate blocks.
 
 Scheduler boundaries. Every port of the scheduler is registered on its own
-side. Each lane is fed from a FIFO of 16 beats in distributed RAM behind an
-output register, and the lane's ``pg_ready`` reaches only that FIFO's read
-side. Body reads for a lane stop once 12 beats are held, and at most three
+side. Each lane is fed from a FIFO of 16 beats in four block RAMs, whose read
+register drives the page stream, and the lane's ``pg_ready`` reaches only
+that FIFO's read side. A beat is 139 bits (data, bytes, first, last and
+status), so the four FIFOs take 16 DP16KD against about 1,100 logic cells
+in distributed RAM. Body reads for a lane stop once 12 beats are held, and at most three
 more rows are then in flight, so a row never meets a full FIFO. A slot
 release reaches the receive buffer a cycle after it is decided, and the
 scheduler treats the released VC as empty for that cycle, which costs one
