@@ -890,7 +890,7 @@ stage_rd_valid      out  1      staged word to read
 stage_rd_ready      in   1
 stage_rd_addr       out  19
 stage_ans_valid     in   1      answer to the oldest read
-stage_ans_ready     out  1      always high
+stage_ans_ready     out  1      high in every cycle out of reset
 stage_ans_data      in   32
 stage_ans_error     in   1      parity error, the page fails with status 6
 stage_abort         in   1      pulse: the SRAM unit was reset, outstanding

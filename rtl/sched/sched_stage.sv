@@ -214,8 +214,10 @@ module sched_stage
 
     // answers
     assign answer_engine = owner_engine[owner_head];
-    assign stage_ans_ready = 1'b1;
-    assign answer_here   = stage_ans_valid && owner_head != owner_tail;
+    assign answer_here   = stage_ans_valid && stage_ans_ready && owner_head != owner_tail;
+
+    // answers are taken in every cycle out of reset
+    always_ff @(posedge clk) stage_ans_ready <= !rst;
     assign answer_keep   = answer_here && owner_generation[owner_head] == generation[answer_engine]
                            && !drop[answer_engine];
     assign answer_next   = step(answer_at[answer_engine]);
