@@ -141,7 +141,12 @@ module sched_stage
     logic [EBITS-1:0] write_engine, read_engine;
     logic             write_picked, write_issue, read_issue;
     logic [ENGINES-1:0] write_candidate, read_candidate;
-    logic [RBITS-1:0] read_next, answer_next, write_next;
+    logic [RBITS-1:0] write_next;
+    logic [RBITS-1:0] read_step [ENGINES];
+    logic [RBITS-1:0] answer_step [ENGINES];
+    logic             read_waiting, read_moves;
+    logic [EBITS-1:0] waiting_engine;
+    logic [RBITS-1:0] waiting_offset;
     logic [3:0][3:0]  column_reads;
 
     // answer owners, in request order
@@ -196,9 +201,17 @@ module sched_stage
                                 && !lane_half[column[e]] && !column_reads[column[e]][3];
             if (read_candidate[e]) read_engine = EBITS'(e);
         end
-        read_issue = read_candidate != '0 && (!stage_rd_valid || stage_rd_ready) && owner_tail + 4'd1 != owner_head
+        read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
+        read_issue = read_candidate != '0 && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
                      && !stage_abort;
-        read_next  = step(read_after[read_engine]);
+    end
+
+    // each engine steps its own offsets, so that a read or an answer only enables the load
+    always_comb begin
+        for (int e = 0; e < ENGINES; e++) begin
+            read_step[e]   = step(read_after[e]);
+            answer_step[e] = step(answer_at[e]);
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -220,7 +233,6 @@ module sched_stage
     always_ff @(posedge clk) stage_ans_ready <= !rst;
     assign answer_keep   = answer_here && owner_generation[owner_head] == generation[answer_engine]
                            && !drop[answer_engine];
-    assign answer_next   = step(answer_at[answer_engine]);
 
     always_comb begin
         answer_push   = '0;
@@ -278,13 +290,27 @@ module sched_stage
                 written[write_engine] <= 1'b1;
             end
             if (stage_rd_valid && stage_rd_ready) stage_rd_valid <= 1'b0;
-            if (read_issue) stage_rd_valid <= 1'b1;
+            if (read_moves) stage_rd_valid <= 1'b1;
         end
         if (write_issue) begin
             stage_wr_addr <= ring_base[write_engine] + 19'(write_at[write_engine]);
             stage_wr_data <= word[write_engine];
         end
-        if (read_issue) stage_rd_addr <= ring_base[read_engine] + 19'(read_at[read_engine]);
+        if (read_moves) stage_rd_addr <= ring_base[waiting_engine] + 19'(waiting_offset);
+    end
+
+    // an issued read waits a cycle for its address sum
+    always_ff @(posedge clk) begin
+        if (rst || stage_abort) begin
+            read_waiting <= 1'b0;
+        end else begin
+            if (read_moves) read_waiting <= 1'b0;
+            if (read_issue) read_waiting <= 1'b1;
+        end
+        if (read_issue) begin
+            waiting_engine <= read_engine;
+            waiting_offset <= read_at[read_engine];
+        end
     end
 
     // owner queue and answers outstanding per lane
@@ -331,10 +357,10 @@ module sched_stage
                 end
                 if (read_issue && read_engine == EBITS'(e)) begin
                     read_at[e]    <= read_after[e];
-                    read_after[e] <= read_next;
+                    read_after[e] <= read_step[e];
                 end
                 if (answer_here && answer_engine == EBITS'(e) && owner_generation[owner_head] == generation[e])
-                    answer_at[e] <= answer_next;
+                    answer_at[e] <= answer_step[e];
             end
         end
     end
