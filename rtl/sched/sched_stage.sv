@@ -137,7 +137,7 @@ module sched_stage
     logic [2:0]       tail_size [ENGINES];
     logic [3:0]       page_status [ENGINES];
 
-    // shared ports, each picked a cycle before it is used
+    // shared ports
     logic [EBITS-1:0] write_engine, read_engine;
     logic             write_picked, write_issue, read_issue;
     logic [ENGINES-1:0] write_candidate, read_candidate;
