@@ -157,7 +157,7 @@ module sched_stage
     logic [EBITS-1:0] answer_engine;
     logic             answer_here, answer_keep, tail_go;
     logic [EBITS-1:0] tail_engine;
-    logic [ENGINES-1:0] settled;
+    logic [ENGINES-1:0] settled, held_settled;
 
     always_comb begin
         for (int e = 0; e < ENGINES; e++) begin
@@ -259,8 +259,7 @@ module sched_stage
         tail_go     = 1'b0;
         tail_engine = '0;
         for (int e = ENGINES - 1; e >= 0; e--) begin
-            if (state[e] == RING_DRAIN && pack_flush[e] && !pack_last[e] && pack_count[e] != 2'd0 && settled[e]
-                && open[e] && !lane_full[column[e]] && !answer_here) begin
+            if (held_settled[e] && pack_count[e] != 2'd0 && open[e] && !lane_full[column[e]] && !answer_here) begin
                 tail_go     = 1'b1;
                 tail_engine = EBITS'(e);
             end
@@ -341,6 +340,15 @@ module sched_stage
         end
     end
 
+    // A held packer whose answers are all in stays so until its bytes leave, because it takes no
+    // beat and has nothing to read, so its flag is registered.
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < ENGINES; e++)
+            held_settled[e] <= !rst && !stage_abort && !drop[e] && state[e] == RING_DRAIN && pack_flush[e] && !pack_last[e]
+                               && settled[e] && !(held_settled[e] && (pack_count[e] == 2'd0
+                                                                      || (tail_go && tail_engine == EBITS'(e))));
+    end
+
     // ring offsets
     for (genvar e = 0; e < ENGINES; e++) begin : ring
         always_ff @(posedge clk) begin
@@ -405,8 +413,7 @@ module sched_stage
                     // bytes go to the lane and the engine drains directly.
                     RING_DRAIN: if (!pack_last[e]) begin
                         if (caught_up[e] && !take[e]) pack_flush[e] <= 1'b1;
-                        if (pack_flush[e] && settled[e]
-                            && (pack_count[e] == 2'd0 || (tail_go && tail_engine == EBITS'(e)))) begin
+                        if (held_settled[e] && (pack_count[e] == 2'd0 || (tail_go && tail_engine == EBITS'(e)))) begin
                             state[e]      <= RING_OFF;
                             pack_flush[e] <= 1'b0;
                             pack_count[e] <= '0;
