@@ -158,6 +158,8 @@ module sched_stage
     logic             answer_here, answer_keep, tail_go;
     logic [EBITS-1:0] tail_engine;
     logic [ENGINES-1:0] settled, held_settled;
+    logic             answer_valid, answer_error, aborted;
+    logic [31:0]      answer_word;
 
     always_comb begin
         for (int e = 0; e < ENGINES; e++) begin
@@ -187,7 +189,7 @@ module sched_stage
             write_candidate[e] = word_full[e] && !ring_full[e] && !written[e] && !drop[e]
                                  && !(write_picked && write_engine == EBITS'(e));
         write_issue = write_picked && (!stage_wr_valid || stage_wr_ready) && word_full[write_engine]
-                      && !drop[write_engine] && !stage_abort;
+                      && !drop[write_engine] && !aborted;
         write_next  = step(write_after[write_engine]);
     end
 
@@ -203,7 +205,7 @@ module sched_stage
         end
         read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
         read_issue = read_candidate != '0 && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
-                     && !stage_abort;
+                     && !aborted;
     end
 
     // each engine steps its own offsets, so that a read or an answer only enables the load
@@ -227,31 +229,38 @@ module sched_stage
 
     // answers
     assign answer_engine = owner_engine[owner_head];
-    assign answer_here   = stage_ans_valid && stage_ans_ready && owner_head != owner_tail;
+    assign answer_here   = answer_valid && owner_head != owner_tail;
 
-    // answers are taken in every cycle out of reset
-    always_ff @(posedge clk) stage_ans_ready <= !rst;
+    // Answers are taken in every cycle out of reset and acted on a cycle later, as is the SRAM
+    // unit's abort, so that neither input drives logic before a register.
+    always_ff @(posedge clk) begin
+        stage_ans_ready <= !rst;
+        answer_valid    <= !rst && stage_ans_valid && stage_ans_ready;
+        aborted         <= !rst && stage_abort;
+        answer_word     <= stage_ans_data;
+        answer_error    <= stage_ans_error;
+    end
     assign answer_keep   = answer_here && owner_generation[owner_head] == generation[answer_engine]
                            && !drop[answer_engine];
 
     always_comb begin
         answer_push   = '0;
         answer_done   = '0;
-        answer_data   = stage_ans_data;
+        answer_data   = answer_word;
         answer_bytes  = owner_size[owner_head];
         answer_last   = owner_last[owner_head];
         answer_status = page_status[answer_engine];
         fail          = '0;
         for (int c = 0; c < 4; c++) fail_code[c] = ST_RESET;
-        if (answer_keep && !stage_ans_error) begin
+        if (answer_keep && !answer_error) begin
             answer_push[column[answer_engine]] = 1'b1;
             answer_done[answer_engine]        = owner_last[owner_head];
         end
-        if (answer_keep && stage_ans_error) begin
+        if (answer_keep && answer_error) begin
             fail[column[answer_engine]]      = 1'b1;
             fail_code[column[answer_engine]] = ST_PARITY;
         end
-        if (stage_abort) begin
+        if (aborted) begin
             for (int e = 0; e < ENGINES; e++) if (staging[e]) fail[column[e]] = 1'b1;
         end
 
@@ -274,7 +283,7 @@ module sched_stage
 
     // ports
     always_ff @(posedge clk) begin
-        if (rst || stage_abort) begin
+        if (rst || aborted) begin
             stage_wr_valid <= 1'b0;
             stage_rd_valid <= 1'b0;
             written        <= '0;
@@ -300,7 +309,7 @@ module sched_stage
 
     // an issued read waits a cycle for its address sum
     always_ff @(posedge clk) begin
-        if (rst || stage_abort) begin
+        if (rst || aborted) begin
             read_waiting <= 1'b0;
         end else begin
             if (read_moves) read_waiting <= 1'b0;
@@ -323,7 +332,7 @@ module sched_stage
     end
 
     always_ff @(posedge clk) begin
-        if (rst || stage_abort) begin
+        if (rst || aborted) begin
             owner_head   <= '0;
             owner_tail   <= '0;
             column_reads <= '0;
@@ -344,7 +353,7 @@ module sched_stage
     // beat and has nothing to read, so its flag is registered.
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENGINES; e++)
-            held_settled[e] <= !rst && !stage_abort && !drop[e] && state[e] == RING_DRAIN && pack_flush[e] && !pack_last[e]
+            held_settled[e] <= !rst && !aborted && !drop[e] && state[e] == RING_DRAIN && pack_flush[e] && !pack_last[e]
                                && settled[e] && !(held_settled[e] && (pack_count[e] == 2'd0
                                                                       || (tail_go && tail_engine == EBITS'(e))));
     end
@@ -352,7 +361,7 @@ module sched_stage
     // ring offsets
     for (genvar e = 0; e < ENGINES; e++) begin : ring
         always_ff @(posedge clk) begin
-            if (rst || stage_abort || drop[e] || geometry_new) begin
+            if (rst || aborted || drop[e] || geometry_new) begin
                 write_at[e]    <= '0;
                 write_after[e] <= RBITS'(1);
                 read_at[e]     <= '0;
@@ -394,7 +403,7 @@ module sched_stage
             tail_write = write_issue && write_engine == EBITS'(e) && (word_size[e] != 3'd4 || word_last[e]);
             last  = result_data[e][35];
 
-            if (rst || stage_abort || drop[e]) begin
+            if (rst || aborted || drop[e]) begin
                 state[e]        <= RING_OFF;
                 pack_count[e]   <= '0;
                 pack_last[e]    <= 1'b0;
