@@ -1105,9 +1105,6 @@ module sched_core
             for (int c = 0; c < COLUMNS; c++) begin
                 col_state[c]    <= COL_RUN;
                 next_index[c]   <= '0;
-                col_group[c]    <= '0;
-                abort_group[c]  <= '0;
-                abort_status[c] <= '0;
             end
             head_valid   <= '0;
             head_ready   <= '0;
@@ -1355,8 +1352,6 @@ module sched_core
             group_last_row <= '0;
             for (int g = 0; g < GROUPS; g++) begin
                 group_words[g]  <= '0;
-                group_bytes[g]  <= '0;
-                group_engine[g] <= '0;
             end
         end else begin
             for (int g = 0; g < GROUPS; g++) begin
