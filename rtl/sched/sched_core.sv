@@ -902,7 +902,7 @@ module sched_core
             for (int e = 0; e < ENGINES; e++) begin
                 if ((e == c || e >= COLUMNS) && drain_select[c][e]) begin
                     head_result[c] = head_result[c] | result_data[e];
-                    if (result_valid[e] && !eng_discard[e] && !staging[e]) engine_beat[c] = drain_open[c];
+                    if (result_valid[e] && !eng_discard[e] && !staging[e]) engine_beat[c] = drain_open[c] && !answer_push[c];
                 end
             end
         end
@@ -910,7 +910,9 @@ module sched_core
             logic wanted;
             wanted = eng_discard[e];
             for (int c = 0; c < COLUMNS; c++) begin
-                if ((e == c || e >= COLUMNS) && drain_select[c][e] && drain_open[c] && !staging[e]) wanted = 1'b1;
+                // a staged beat still on its way to the lane goes first
+                if ((e == c || e >= COLUMNS) && drain_select[c][e] && drain_open[c] && !staging[e] && !answer_push[c])
+                    wanted = 1'b1;
             end
             result_take[e] = result_valid[e] && (wanted || stage_take[e]);
         end

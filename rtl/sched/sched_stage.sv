@@ -158,7 +158,11 @@ module sched_stage
     logic             answer_here, answer_keep, tail_go;
     logic [EBITS-1:0] tail_engine;
     logic [ENGINES-1:0] settled, held_settled;
-    logic             answer_valid, answer_error, aborted;
+    logic             answer_valid, answer_error, aborted, last_now;
+    logic [3:0]       push_now, status_now;
+    logic [ENGINES-1:0] done_now;
+    logic [31:0]      data_now;
+    logic [2:0]       bytes_now;
     logic [31:0]      answer_word;
 
     always_comb begin
@@ -194,7 +198,8 @@ module sched_stage
     end
 
     // Read port: lowest draining engine with an unread, written word, while its lane has room for
-    // every answer in flight (fewer than 8 beats held and at most 8 answers due). The read is
+    // every answer in flight: at most 7 beats held, 8 answers due and one answer on its way into
+    // the lane FIFO fill its 16 beats exactly. The read is
     // picked and issued in one cycle, because the port carries most of a staged page.
     always_comb begin
         read_engine = '0;
@@ -244,17 +249,17 @@ module sched_stage
                            && !drop[answer_engine];
 
     always_comb begin
-        answer_push   = '0;
-        answer_done   = '0;
-        answer_data   = answer_word;
-        answer_bytes  = owner_size[owner_head];
-        answer_last   = owner_last[owner_head];
-        answer_status = page_status[answer_engine];
+        push_now   = '0;
+        done_now   = '0;
+        data_now      = answer_word;
+        bytes_now  = owner_size[owner_head];
+        last_now   = owner_last[owner_head];
+        status_now = page_status[answer_engine];
         fail          = '0;
         for (int c = 0; c < 4; c++) fail_code[c] = ST_RESET;
         if (answer_keep && !answer_error) begin
-            answer_push[column[answer_engine]] = 1'b1;
-            answer_done[answer_engine]        = owner_last[owner_head];
+            push_now[column[answer_engine]] = 1'b1;
+            done_now[answer_engine]        = owner_last[owner_head];
         end
         if (answer_keep && answer_error) begin
             fail[column[answer_engine]]      = 1'b1;
@@ -274,11 +279,26 @@ module sched_stage
             end
         end
         if (tail_go) begin
-            answer_push[column[tail_engine]] = 1'b1;
-            answer_data  = {8'd0, pack_bytes[tail_engine]};
-            answer_bytes = {1'b0, pack_count[tail_engine]};
-            answer_last  = 1'b0;
+            push_now[column[tail_engine]] = 1'b1;
+            data_now  = {8'd0, pack_bytes[tail_engine]};
+            bytes_now = {1'b0, pack_count[tail_engine]};
+            last_now  = 1'b0;
         end
+    end
+
+    // the beat for the lane leaves from registers
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            answer_push <= '0;
+            answer_done <= '0;
+        end else begin
+            answer_push <= push_now;
+            answer_done <= done_now;
+        end
+        answer_data   <= data_now;
+        answer_bytes  <= bytes_now;
+        answer_last   <= last_now;
+        answer_status <= status_now;
     end
 
     // ports
