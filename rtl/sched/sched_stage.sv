@@ -139,7 +139,8 @@ module sched_stage
 
     // shared ports
     logic [EBITS-1:0] write_engine, read_engine;
-    logic             write_picked, write_issue, read_issue;
+    logic             write_picked, read_picked, write_issue, read_issue;
+    logic [ENGINES-1:0] readable;
     logic [ENGINES-1:0] write_candidate, read_candidate;
     logic [RBITS-1:0] write_next;
     logic [RBITS-1:0] read_step [ENGINES];
@@ -202,15 +203,23 @@ module sched_stage
     // the lane FIFO fill its 16 beats exactly. The read is
     // picked and issued in one cycle, because the port carries most of a staged page.
     always_comb begin
-        read_engine = '0;
-        for (int e = ENGINES - 1; e >= 0; e--) begin
-            read_candidate[e] = state[e] == RING_DRAIN && unread[e] && !written[e] && open[e] && !drop[e]
-                                && !lane_half[column[e]] && !column_reads[column[e]][3];
-            if (read_candidate[e]) read_engine = EBITS'(e);
+        for (int e = 0; e < ENGINES; e++) begin
+            readable[e]       = unread[e] && (!written[e] || read_after[e] != write_at[e]);
+            read_candidate[e] = state[e] == RING_DRAIN && readable[e] && open[e] && !drop[e]
+                                && !lane_half[column[e]] && column_reads[column[e]] < 4'd7;
         end
         read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
-        read_issue = read_candidate != '0 && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
-                     && !aborted;
+        read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
+                     && readable[read_engine] && !drop[read_engine] && !aborted;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_picked <= 1'b0;
+        end else if (!read_picked || read_issue || !readable[read_engine] || drop[read_engine]) begin
+            read_picked <= read_candidate != '0;
+            for (int e = ENGINES - 1; e >= 0; e--) if (read_candidate[e]) read_engine <= EBITS'(e);
+        end
     end
 
     // each engine steps its own offsets, so that a read or an answer only enables the load
