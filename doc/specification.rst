@@ -871,13 +871,14 @@ FIFO.
 
 A staged read is issued only after the write of its word has been accepted,
 and at most 8 reads a lane are outstanding, while its lane FIFO holds fewer
-than 8 beats. The SRAM unit must answer staged reads in request order, with
-the data of every staged write accepted before the read. The write port is
-picked a cycle ahead, and the read port is picked and issued in the same
-cycle, because once a page is staged its whole remainder can pass through
-the ring: with fewer reads a cycle the rings do not catch up and the rate
-falls (427 MB/s in the rate case below with the read also picked a cycle
-ahead).
+than 8 beats, so that the answers due, the one on its way and the beats held
+fill the 16 beats of the lane FIFO at most. The SRAM unit must answer staged
+reads in request order, with the data of every staged write accepted before
+the read. Both ports are picked a cycle ahead. Once a page is staged, its
+whole remainder can pass through the ring, so the read port must carry close
+to one word a cycle: when a read also waited for the latest write of its
+ring to be accepted, the rings did not catch up and the rate case below fell
+to 427 MB/s.
 
 ==================  ===  =====  ===============================================
 Port                Dir  Width  Meaning
@@ -890,7 +891,8 @@ stage_rd_valid      out  1      staged word to read
 stage_rd_ready      in   1
 stage_rd_addr       out  19
 stage_ans_valid     in   1      answer to the oldest read
-stage_ans_ready     out  1      high in every cycle out of reset
+stage_ans_ready     out  1      high in every cycle out of reset, answers
+                                are acted on a cycle later
 stage_ans_data      in   32
 stage_ans_error     in   1      parity error, the page fails with status 6
 stage_abort         in   1      pulse: the SRAM unit was reset, outstanding
