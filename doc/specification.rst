@@ -912,7 +912,7 @@ area of ``6 x P`` bytes holds the rate for pages of up to ``P`` bytes: 2 MB
 pages are still correct, and their engines run at the pace of their lanes
 once the ring fills. The unit testbench runs six engines at exactly one byte
 a 75 MHz cycle on four columns of 12,000-byte pages with 43,690-byte rings,
-and measures 453 MB/s into the lanes between a fifth and four fifths of the
+and measures 451 MB/s into the lanes between a fifth and four fifths of the
 bytes, against 294 MB/s with no staging area.
 
 Resets
