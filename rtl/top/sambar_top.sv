@@ -282,6 +282,12 @@ module sambar_top
     logic [ENGINES-1:0][2:0]       out_bytes;
     logic [ENGINES-1:0][3:0]       out_status;
 
+    // staging: look-ahead pages through the SRAM path
+    logic        stage_wr_valid, stage_wr_ready, stage_rd_valid, stage_rd_ready;
+    logic        stage_ans_valid, stage_ans_ready, stage_ans_error, stage_abort;
+    logic [18:0] stage_wr_addr, stage_rd_addr;
+    logic [31:0] stage_wr_data, stage_ans_data;
+
     page_scheduler #(.ENGINES(ENGINES)) scheduler (
         .clk(clk_dec),
         .rst(rst_scheduler),
@@ -326,7 +332,19 @@ module sambar_top
         .out_last,
         .out_status,
         .out_crc,
-        .out_size
+        .out_size,
+        .stage_wr_valid,
+        .stage_wr_ready,
+        .stage_wr_addr,
+        .stage_wr_data,
+        .stage_rd_valid,
+        .stage_rd_ready,
+        .stage_rd_addr,
+        .stage_ans_valid,
+        .stage_ans_ready,
+        .stage_ans_data,
+        .stage_ans_error,
+        .stage_abort
     );
 
     for (genvar k = 0; k < ENGINES; k++) begin : inflate
@@ -689,18 +707,18 @@ module sambar_top
         .dict_data,
         .dict_last,
         .dict_written,
-        .stage_wr_valid(1'b0),
-        .stage_wr_ready(),
-        .stage_wr_addr('0),
-        .stage_wr_data('0),
-        .stage_rd_valid(1'b0),
-        .stage_rd_ready(),
-        .stage_rd_addr('0),
-        .stage_ans_valid(),
-        .stage_ans_ready(1'b1),
-        .stage_ans_data(),
-        .stage_ans_error(),
-        .stage_abort(),
+        .stage_wr_valid,
+        .stage_wr_ready,
+        .stage_wr_addr,
+        .stage_wr_data,
+        .stage_rd_valid,
+        .stage_rd_ready,
+        .stage_rd_addr,
+        .stage_ans_valid,
+        .stage_ans_ready,
+        .stage_ans_data,
+        .stage_ans_error,
+        .stage_abort,
         .sram_clk_pin(sram_clk),
         .sram_addr,
         .sram_dq,
