@@ -145,6 +145,10 @@ s      Stream                                Clock
 26     frames sent on the transmit link      tx
 =====  ====================================  ======
 
+Stream 0 has no ready of its own, because the receive buffer takes every frame
+that arrives, so its READY count equals its beats. Each stream counts a frame
+or beat once, with its last flag on the frame's end.
+
 Requests that meet
 ------------------
 

@@ -211,8 +211,13 @@ module rx_core (
     end
 
     always_ff @(posedge rx_clk) begin
-        frame_good <= end_data || end_idle;
-        frame_bad  <= crc_error || header_error;
+        if (rx_rst) begin
+            frame_good <= 1'b0;
+            frame_bad  <= 1'b0;
+        end else begin
+            frame_good <= end_data || end_idle;
+            frame_bad  <= crc_error || header_error;
+        end
     end
 
     // the bridge's pattern after training means that it lost the link-up frame

@@ -618,7 +618,7 @@ module sambar_top
     logic [26:0] stream_valid, stream_ready, stream_last;
 
     assign stream_valid[0] = frame_good;
-    assign stream_ready[0] = 1'b1;
+    assign stream_ready[0] = frame_good;
     assign stream_last[0]  = frame_good;
 
     for (genvar k = 0; k < ENGINES; k++) begin : engine_probe
