@@ -688,20 +688,20 @@ to four bytes a cycle, so an engine delivers at least 75 MB/s on any page
 that is not stalled, 450 MB/s for six. Literal-only pages need the second
 literal of a cycle. zlib's Huffman-only strategy closes a dynamic block after
 16,383 literals, and the block's end code and the next header's table work
-(about 125 cycles for text, about 450 for a block that codes every byte
+(about 170 cycles for text, about 450 for a block that codes every byte
 value) come on top, so one code a cycle gives 0.97 to 0.99 bytes a cycle. A
-block therefore needs pairs in about 0.8 % of its literals for text and
-2.8 % for full alphabets. The unit test's 32 KB Huffman-only pages reach
+block therefore needs pairs in about 1 % of its literals for text and 2.8 %
+for full alphabets. The unit test's 32 KB Huffman-only pages reach
 1.23 bytes a cycle on text, 1.24 on skewed bytes, 1.46 on INT32 values, 1.82
 on 16-bit values with a constant high byte and 1.22 on the same values with
 240 low bytes. An engine's input FIFO is one block
 RAM of 512 words of 4 bytes, 2 KB. Its output FIFO holds 16 beats, in a block
-RAM for the four home engines and in distributed RAM for the two shared ones,
-so the scheduler uses 10 block RAMs. With two VCs per column, the next page of
+RAM for the four home engines and in distributed RAM for the two shared ones.
+With the lane FIFOs the scheduler uses 26 block RAMs. With two VCs per column, the next page of
 a column can start on a second engine while the first still runs, so all
 six engines can be busy on four columns. The output of a look-ahead page
-waits in its engine's output FIFO until staging in SRAM is built, which
-stalls that engine.
+is staged in the SRAM (see "Staging" below), so a look-ahead engine runs on
+instead of waiting for its lane.
 
 Engine assignment. Column ``c`` has a home engine, engine ``c``, and the
 columns share engines 5 and 6. A page takes the column's home engine when it
@@ -714,9 +714,11 @@ odd and one for the even engines, move 16 bytes every four dec cycles each,
 emit even on stored deflate blocks.
 
 Scheduler boundaries. Every port of the scheduler is registered on its own
-side. Each lane is fed from a FIFO of 16 beats in distributed RAM behind an
-output register, and the lane's ``pg_ready`` reaches only that FIFO's read
-side. Body reads for a lane stop once 12 beats are held, and at most three
+side. Each lane is fed from a FIFO of 16 beats in four block RAMs, whose read
+register drives the page stream, and the lane's ``pg_ready`` reaches only
+that FIFO's read side. A beat is 139 bits (data, bytes, first, last and
+status), so the four FIFOs take 16 DP16KD against about 1,100 logic cells
+in distributed RAM. Body reads for a lane stop once 12 beats are held, and at most three
 more rows are then in flight, so a row never meets a full FIFO. A slot
 release reaches the receive buffer a cycle after it is decided, and the
 scheduler treats the released VC as empty for that cycle, which costs one
@@ -1233,7 +1235,7 @@ Ports
 
 ``sram_path`` (dec and sram domains), ``n`` = 0 to 3 for the lanes:
 
-==========================  ====  ===========  ======================================
+==========================  ====  ===========  ===============================
 Port                        Dir   Width        Meaning
 ==========================  ====  ===========  ======================================
 sram_clk, sram_rst          in    1            sram clock, unit reset
@@ -1323,6 +1325,75 @@ of context (two for the counts and shadows, one for the position table), and
 the register bus 316 logic cells, 1,645 in all. The shift registers take
 about 165 cells. Most of the rest is the multiplexer over the 109 held
 states (a multiplexer of 64 inputs of 8 bits alone takes 441 cells).
+=======
+Staging
+~~~~~~~
+
+The staging area of a scan is cut into six rings, one per engine, of
+``floor(staging size / 6)`` words each, ring ``e`` starting at the staging
+base plus ``e`` times the ring size. The scheduler divides the size after the
+scan handshake, and a ring still used by a page of the previous scan keeps
+its old place until every ring is idle. A ring of fewer than 4 words turns
+staging off.
+
+An engine whose page is not its column's head page, and whose page belongs to
+the row group of the last scan taken, sends its output into its ring instead
+of waiting. Its bytes are packed into whole words and written one word a
+write. When the page reaches the head, its lane is fed with the ring's words
+in order, four bytes a beat, while the engine still writes behind them. Once
+every written word has been read, the packer holds its last zero to three
+bytes and takes no more output. When the last answer is in, those bytes go to
+the lane as one beat, and the lane then takes the engine's output directly.
+The engine's output FIFO holds what the engine emits meanwhile, about ten
+cycles. A page whose last byte was staged ends with its last word, which may
+be short. A full ring stops only its own engine, through that engine's output
+FIFO.
+
+A staged read is issued only after the write of its word has been accepted,
+and at most 8 reads a lane are outstanding, while its lane FIFO holds fewer
+than 8 beats, so that the answers due, the one on its way and the beats held
+fill the 16 beats of the lane FIFO at most. The SRAM unit must answer staged
+reads in request order, with the data of every staged write accepted before
+the read. Both ports are picked a cycle ahead. Once a page is staged, its
+whole remainder can pass through the ring, so the read port must carry close
+to one word a cycle: when a read also waited for the latest write of its
+ring to be accepted, the rings did not catch up and the rate case below fell
+to 427 MB/s.
+
+==================  ===  =====  ===============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ===============================================
+stage_wr_valid      out  1      staged word to write
+stage_wr_ready      in   1
+stage_wr_addr       out  19     word address inside the staging area
+stage_wr_data       out  32     four bytes, the first in bits 7 to 0
+stage_rd_valid      out  1      staged word to read
+stage_rd_ready      in   1
+stage_rd_addr       out  19
+stage_ans_valid     in   1      answer to the oldest read
+stage_ans_ready     out  1      high in every cycle out of reset, answers
+                                are acted on a cycle later
+stage_ans_data      in   32
+stage_ans_error     in   1      parity error, the page fails with status 6
+stage_abort         in   1      pulse: the SRAM unit was reset, outstanding
+                                reads are lost
+==================  ===  =====  ===============================================
+
+A parity error on a staged word, or ``stage_abort`` while an engine's page
+has staged words, starts a chunk abort of that page's column with status 6 or
+9. Answers still due for an aborted page are discarded.
+
+Ring size. Six engines at 75 MB/s on four columns put two engines on
+look-ahead pages on average, so 150 MB/s is written and 150 MB/s read back
+(75 M of the SRAM's 150 M accesses a second). An engine never stops on a full
+ring while its ring holds the page's whole uncompressed size, so a staging
+area of ``6 x P`` bytes holds the rate for pages of up to ``P`` bytes: 2 MB
+(the largest area, 512K words) gives rings of 87,381 words, 341 KB. Larger
+pages are still correct, and their engines run at the pace of their lanes
+once the ring fills. The unit testbench runs six engines at exactly one byte
+a 75 MHz cycle on four columns of 12,000-byte pages with 43,690-byte rings,
+and measures 451 MB/s into the lanes between a fifth and four fifths of the
+bytes, against 294 MB/s with no staging area.
 
 Resets
 ------
