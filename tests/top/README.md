@@ -126,7 +126,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_reset_dec_gaps` | `top_reset_dec_gaps` | | the next row group fails on column 1 after a dec reset and sequence gaps |
 | `top_reset_inf`, `top_reset_sram`, `top_reset_rx` | same | | |
 | `top_parity` | `top_parity` | `sram_flip_parity=10fa0`, `sram_flip_lane=2` | |
-| `top_reset_ctl` | `top_reset_ctl` | | a receive frame is committed while rx is in reset |
+| `top_reset_ctl` | `top_reset_ctl` | | |
 | `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | |
 | `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | |
 | `top_dict_reuse`, `top_late_lookups` | same | | |
