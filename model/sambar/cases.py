@@ -583,6 +583,35 @@ def rate_deflate(megabytes=4):
     return make
 
 
+def rate_deflate_typical(megabytes=4):
+    """Four INT32 columns of dynamic deflate pages of typical content, for the rate run.
+
+    Every column carries 4 bytes a row, so the columns share the engines evenly, as the rate
+    target assumes: values of a small range, values that repeat, slowly rising values like
+    timestamps, and 24-bit values.
+    """
+    def make():
+        rng = random.Random(92)
+        rows = int(megabytes * 1_000_000 / 16) // 8192 * 8192
+        rising, step = [], 1_700_000_000
+        for _ in range(rows):
+            step += rng.randrange(0, 40)
+            rising.append(step)
+        sources = [[rng.randrange(100_000) for _ in range(rows)],
+                   random_values(rows, 32, rng, repeat=0.6),
+                   rising,
+                   [rng.getrandbits(24) for _ in range(rows)]]
+        columns = {c: plain_column(values, page_rows=8192, codec="dynamic", row_group=92)
+                   for c, values in zip((1, 2, 3, 4), sources)}
+        scan = Scan(92, rows, 0xF, truth_table(lambda b1, b2, b3, b4: b1 and (b2 or b3 or b4)),
+                    {1: Predicate(upper=5000, upper_enable=True), 2: Predicate(upper=100, upper_enable=True),
+                     3: Predicate(lower=1_700_100_000, lower_enable=True),
+                     4: Predicate(upper=3, upper_enable=True)},
+                    staging_base=0, staging_size=0x80000)
+        return "top", build(TopCase([RowGroup(scan, columns)])), None
+    return make
+
+
 # decode lane
 
 def lane_bitpacked():
@@ -866,6 +895,7 @@ CASES = {
     "top_runs": (many_runs(), "pages of about 3,000 runs at widths 1, 6 and 32"),
     "top_rate_stored": (rate_stored(), "4 MB of stored pages on four columns at widths 6 to 16 (large)"),
     "top_rate_deflate": (rate_deflate(), "4 MB of literal-only deflate pages on four columns (large)"),
+    "top_rate_deflate_typical": (rate_deflate_typical(), "4 MB of typical dynamic deflate pages on four columns (large)"),
     "lane_bitpacked": (lane_bitpacked, "bit-packed widths 1 to 32 in both bit orders"),
     "lane_hybrid": (lane_hybrid, "hybrid widths 1 to 32, 1 to 5-byte headers, single-value runs"),
     "lane_dictionary": (lane_dictionary, "on-chip dictionaries of 2,048, 1, 5 and 300 entries"),

@@ -53,6 +53,7 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_drift`, `top_drift_long` | top | row groups spread over 0.5 ms and 5 ms of a link that must never be recovered |
 | `top_rate_stored` | top | 4 MB of stored pages on four columns at widths 6, 8, 12 and 16, large |
 | `top_rate_deflate` | top | 4 MB of Huffman-only deflate pages (literals only) on four columns, large |
+| `top_rate_deflate_typical` | top | 4 MB of dynamic deflate pages of typical INT32 content (a small range, repeats, rising values, 24-bit values) on four columns, large |
 | `top_runs` | top | one page a column of 3,000 runs (8-value bit-packed runs between RLE runs, most of length 1) at widths 1, 6 and 32 |
 | `lane_bitpacked` | lane | the width-3 BIT_PACKED example of the Parquet specification, then widths 1 to 32 in both bit orders |
 | `lane_hybrid` | lane | widths 1 to 32, 8-value bit-packed runs alternating with odd-length RLE runs, 1 to 5-byte headers, single-value runs |

@@ -152,8 +152,9 @@ No case resets the tx domain alone, because neither a pin nor a register bit of 
 |---|---|---|
 | `top_rate_stored` | four stored columns, bit-packed at widths 6, 8, 12 and 16, pages of 20,000 values | 1,000 MB/s |
 | `top_rate_deflate` | four columns of Huffman-only deflate pages of random 20-bit INT32 values, literals only | 450 MB/s |
+| `top_rate_deflate_typical` | four INT32 columns of dynamic deflate pages: values below 100,000, repeated values, rising values, 24-bit values | 450 MB/s |
 
-On the merged design of this writing, `top_rate_stored` reaches 1,094.7 MB/s in 3.7 ms of simulated time (197 s of wall time) and `top_rate_deflate` 370.8 MB/s in 10.9 ms (503 s) with look-ahead pages staged in the SRAM, a listed miss. The rate includes the link's own limit. The bridge sends one filler word after each frame, so a full frame of 32 payload words takes 35 word times and the link carries at most 1,097 MB/s of page frames.
+On the merged design of this writing, `top_rate_stored` reaches 1,094.7 MB/s in 3.7 ms of simulated time (197 s of wall time) `top_rate_deflate` 370.8 MB/s in 10.9 ms (503 s) with look-ahead pages staged in the SRAM, and `top_rate_deflate_typical` 312.2 MB/s in 12.7 ms (553 s), both listed misses. The rate includes the link's own limit. The bridge sends one filler word after each frame, so a full frame of 32 payload words takes 35 word times and the link carries at most 1,097 MB/s of page frames.
 
 ## Four-state run
 
