@@ -9,6 +9,8 @@ RTL_PKG    := rtl/common/sambar_pkg.sv $(filter-out rtl/common/sambar_pkg.sv,$(s
 RTL        := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LINT_RULES := $(sort $(wildcard rtl/*/*.vlt)) sim/ecp5/lint.vlt
 SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
+# reset_copy instances of sambar_top, one per unit instance
+RESET_COPIES := 44
 STAGE      := python3 flow/stage.py
 
 .PHONY: all ci lint test synth pack pnr release ooc model mutants clean
@@ -22,6 +24,9 @@ ci: lint
 lint:
 	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --timescale 1ps/1ps --top-module $(TOP) \
 	    $(LINT_RULES) $(RTL) $(SIM_PRIMS)
+	@mkdir -p $(BUILD)/lint
+	python3 flow/ecp5_cells.py $(BUILD)/lint/ecp5_cells.v
+	yosys -q -l $(BUILD)/lint/elaborate.log -p 'read_slang $(BUILD)/lint/ecp5_cells.v $(RTL) --top $(TOP)'
 
 test:
 	python3 tests/run_all.py
@@ -38,6 +43,7 @@ synth: $(BUILD)/constraints/$(TOP).lpf
 	    --outputs $(BUILD)/synth/$(TOP).json -- \
 	    "yosys -q -l $(BUILD)/synth/yosys.log -p 'read_slang $(BUILD)/synth/ecp5_cells.v $(RTL) --top $(TOP); script flow/synth.ys; write_json $(BUILD)/synth/$(TOP).json; tee -o $(BUILD)/synth/stat.txt stat'"
 	python3 flow/check_ports.py $(BUILD)/synth/$(TOP).json $(TOP) $(BUILD)/constraints/$(TOP).lpf
+	python3 flow/check_reset_copies.py $(BUILD)/synth/$(TOP).json $(TOP) --expect $(RESET_COPIES)
 
 pack: synth
 	@mkdir -p $(BUILD)/pack
@@ -54,10 +60,11 @@ pnr: synth
 	    --json $(BUILD)/synth/$(TOP).json --lpf $(BUILD)/constraints/$(TOP).lpf \
 	    --placer static --seed $(SEED) --pre-place flow/floorplan.py --post-route flow/placement_dump.py \
 	    --ignore-rel-clk --detailed-timing-report --report $(BUILD)/pnr/seed$(SEED)/report.json \
-	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log -q"
-	python3 flow/draw_placement.py $(BUILD)/pnr/seed$(SEED)/placement.csv $(BUILD)/pnr/seed$(SEED)/placement.png
-	python3 flow/check_log.py route $(BUILD)/pnr/seed$(SEED)/nextpnr.log
-	python3 flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json
+	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config --log $(BUILD)/pnr/seed$(SEED)/nextpnr.log -q" \
+	    || echo "nextpnr failed, the checks below say why"
+	-python3 flow/draw_placement.py $(BUILD)/pnr/seed$(SEED)/placement.csv $(BUILD)/pnr/seed$(SEED)/placement.png
+	python3 flow/check_log.py route $(BUILD)/pnr/seed$(SEED)/nextpnr.log; route_status=$$?; \
+	    python3 flow/check_crossings.py $(BUILD)/pnr/seed$(SEED)/report.json && exit $$route_status
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
 release: synth

@@ -65,6 +65,16 @@ the hold of the domain on the other side of a crossing FIFO, so that both
 sides are reset together. The dec domain has peers of inf and sram, and the
 inf and sram domains have peers of dec.
 
+The transmit gearing (``CLKDIVF``, the ``ODDRX2F`` cells and both
+``ECLKSYNCB`` cells) is reset by two ctl registers beside the pads rather
+than by the reset controller's ``tx_hold`` itself. When ``tx_hold`` falls,
+they stop the edge clocks, release the divider and serializer resets two
+ctl cycles later and start the edge clocks three ctl cycles after that.
+The release therefore lands while no edge clock runs, and the tx clock
+starts only once the gearing is out of reset, so the tx reset synchronizer
+releases on its first edges. The crossing check bounds the two registers'
+nets like the reset controller's holds, by the tx period less 0.5 ns.
+
 Clock crossings
 ---------------
 
@@ -87,8 +97,14 @@ freed counts of the nine receive VCs        rx, tx      108    held, toggle
                                                                handshake
 transmit credit counts from the bridge      rx, tx      12     held, toggle
                                                                handshake
-transmit queue read pointer                 tx, dec     9      Gray, cdc_sync
+transmit queue read pointer                 tx, dec     11     Gray, cdc_sync
 transmit queue frame descriptors            dec, tx     12     async FIFO
+ctl frame queue frame                       ctl, tx     135    held, toggle
+                                                               handshake
+training request                            ctl, tx     1      toggle, cdc_sync
+receive writer stop                         ctl, rx     1      cdc_sync
+receive writer stop acknowledge, training   rx, ctl     5      cdc_sync
+done and failed, bad frame run, heartbeat
 engine input FIFO pointers, six             dec, inf    10     Gray, cdc_sync
 engine input FIFO fetch blocks, six         inf, dec    6      Gray, cdc_sync
 engine input FIFO storage, six              dec, inf    36     block RAM
@@ -105,6 +121,9 @@ partition flush request                     ctl, dec    1      cdc_sync
 partition flush done                        dec, ctl    1      cdc_sync
 scan start and status frame toggles         dec, ctl    2      cdc_sync
 scan row group, row count, status word      dec, ctl    80     held, toggle
+transmit gearing reset and edge clock stop  ctl, tx     2      released with the
+                                                               edge clocks
+                                                               stopped
 register messages                           dec, ctl    49     async FIFO
 stream counter capture toggles              ctl, each   2 x 4  cdc_sync
 stream counter held states                  each, ctl   881    held, toggle

@@ -115,7 +115,11 @@ that resets dec completes, but every VC 0 message queued behind it, in the
 receive partition or in the register bus, is lost. The host therefore waits
 17 us, the longest that a dec reset can take (805 ctl cycles when every
 wait reaches its limit, about 2 us otherwise), before it sends the next
-message, and can then read CONTROL to see that the reset has ended.
+message, and can then read CONTROL to see that the reset has ended. The bridge
+sends no data frame after a CONTROL write that resets dec until the status
+frame of the reset row group has arrived. It withdraws the frames of that row
+group that it has not sent, and they take no sequence number, because a gap
+in a VC's sequence numbers would fail the next row group on that VC.
 
 Counters count modulo 2\ :sup:`32` from the card reset, and a reset of a
 single domain does not clear them. Reads return the shadow copies made by
@@ -133,7 +137,7 @@ s      Stream                                Clock
 =====  ====================================  ======
 0      frames written to the receive buffer  rx
 1-6    scheduler to inflate engine 1 to 6    inf
-7-12   inflate engine 1 to 6 to scheduler    dec
+7-12   inflate engine 1 to 6 to scheduler    inf
 13-16  page stream to lane 1 to 4            dec
 17-20  rows from lane 1 to 4                 dec
 21-24  rows from predicate unit 1 to 4       dec

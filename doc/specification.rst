@@ -477,7 +477,34 @@ answer_valid       in    1        lookup answers, in request order
 answer_ready       out   1
 answer_data        in    2 x 32
 answer_error       in    2        parity error of each answer
+answer_abort       in    1        every outstanding lookup is lost
+dict_valid         out   1        SRAM dictionary writes, one word per beat
+dict_ready         in    1
+dict_addr          out   19       word address
+dict_data          out   32       dictionary entry
+dict_last          out   1        last word of the dictionary page
+dict_written       in    1        the write marked last is in the SRAM
+lane_idle          out   1        no lookup outstanding and the row group's
+                                  last row has left the lane
 =================  ====  =======  ============================================
+
+The SRAM ports (lookups, answers and dictionary writes) are in place but not
+yet served. ``lookup_valid`` and ``dict_valid`` stay low and ``lane_idle``
+follows ``scan_ready``.
+
+Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
+``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
+A beat is taken from ``pg_*`` into a two-entry skid buffer whose ready is
+registered. It includes the room of the two-entry descriptor queue in the
+next cycle, so a first beat is only taken when its descriptor has a place.
+``scan_ready`` rises one cycle after the lane has drained its row group and
+falls on the handshake. Row beats pass from the 16-entry row FIFO through an
+output register.
+
+``rst`` acts on the first rising edge where it is high. From that edge on,
+every ready and valid output is low until the first edge after ``rst`` has
+fallen. A beat that moves on the first edge of a reset is lost with the
+lane's state, as is its source's, which is reset on the same edge.
 
 Rows of a lane:
 
@@ -524,6 +551,32 @@ a cycle from a 288-bit window. One stage selects five 32-bit words at the bit
 pointer and moves each field by whole words, and the next shifts each field
 by its remaining 0 to 31 bits, with bytes and fields reversed for MSB-first
 pages. Each lane uses 9 block RAMs.
+
+The issuer starts a page once six words of payload are ahead of the
+extractor's pointer or the page's last word is in the payload buffer, and
+issues a beat only while four beats at the page's largest advance (512 bits
+at width 32) are ahead or the last word is in. The parser stops when the
+payload buffer holds 11 slots or the run FIFO 500 entries. Neither rule can
+hold the lane for any number of runs in a page:
+
+* Every run entry carries at least one payload byte of its own (an RLE
+  value is at least one byte, and a bit-packed run is whole bytes). An entry
+  still in the run FIFO has not been issued, so its bytes are in the parser's
+  segment stage, the payload buffer or the extractor's two-word window, at
+  most 19 slots or 304 bytes. The FIFO also holds at most three end markers
+  (the issuer's page and the two queued descriptors) and the entry of the
+  header whose payload is being copied. It therefore never holds more than
+  308 entries, and the parser never waits for run space.
+* When the parser waits for the payload buffer, at least 10 slots are ahead
+  of the extractor's read position, 1,280 bits, which covers both the
+  six-word start and the four-beat issue rule. When it waits for page beats,
+  the next beat or the page's last beat, and with it the page's end, arrives
+  from the scheduler without any action of the lane.
+
+The lane's testbench fails a case whose run FIFO ever holds more than 308
+entries. Pages of 4,000 runs at widths 1, 6 and 32 (RLE runs of one value,
+and RLE runs of one to three values alternating with 8-value bit-packed
+runs) reach 199 entries with stalls on both streams.
 
 ``page_scheduler`` (dec domain) issues each scan command it reads from VC 0
 once every lane and the combiner are ready for it (``scan_valid``,
@@ -578,6 +631,17 @@ odd and one for the even engines, move 16 bytes every four dec cycles each,
 720 MB/s of compressed input in all, above the 450 MB/s that the engines can
 emit even on stored deflate blocks.
 
+Scheduler boundaries. Every port of the scheduler is registered on its own
+side. Each lane is fed from a FIFO of 16 beats in distributed RAM behind an
+output register, and the lane's ``pg_ready`` reaches only that FIFO's read
+side. Body reads for a lane stop once 12 beats are held, and at most three
+more rows are then in flight, so a row never meets a full FIFO. A slot
+release reaches the receive buffer a cycle after it is decided, and the
+scheduler treats the released VC as empty for that cycle, which costs one
+cycle a frame on a single busy VC (12.0 bytes a cycle for one column of
+full frames, against 12.6 with a combinational release). The engine ports'
+``in_valid`` and ``out_ready`` are registers of the port.
+
 Results. The transmit link carries one 32-bit word per 150 MHz cycle,
 600 MB/s. A full result frame is 67 words (two header words, 64 payload
 words and the trailer), of which two payload words are the result header,
@@ -619,6 +683,41 @@ most 2 cycles in 18 are lost, leaving 133 M accesses a second, of which
 100 M are lookups and 33 M words (133 MB/s) are staging traffic. Each lane
 issues two lookups a dec cycle, 180 M a second, so one lane alone can use
 the whole lookup share. Staging yields to lookups.
+
+Logic budget
+------------
+
+The LFE5U-85F has 83,640 logic cells. The first routed design used 90 % of
+them and took about an hour to route, while router2 diverged at that fill.
+Release 1.1 adds definition-level decoding and may grow each lane by a
+tenth on the same device and pins, so the complete release 1.1 design is
+held to 90 % (75,300 cells) and release 1.0 with every unit built to about
+87 % (72,700 cells). A lane of 6,500 cells grows by 650, 2,600 for four lanes.
+The budget below is counted in packed logic cells of each unit placed and
+routed alone, and the whole design's packing report is checked against the
+total.
+
+==========================================  =====  ========  =========
+Unit                                        Count  Each      Total
+==========================================  =====  ========  =========
+decode lane                                 4      6,500     26,000
+inflate engine                              6      4,200     25,200
+page scheduler, reorder and staging         1      3,500     3,500
+combiner and packer                         1      2,800     2,800
+predicate unit                              4      1,175     4,700
+link receive and transmit, supervisor       1      5,000     5,000
+SRAM path, loader, lane lookup pieces       1      2,600     2,600
+register bus and stream counters            1      1,800     1,800
+reset control and reset copies              1      500       500
+top-level synchronizers                     1      300       300
+release 1.0                                                  72,400
+lane growth in release 1.1                  4      650       2,600
+release 1.1                                                  75,000
+==========================================  =====  ========  =========
+
+Area is taken from the units furthest above the requirements' estimates
+(lanes, scheduler, link and inflate engines). No function, width, rate or
+depth is cut to meet the budget.
 
 Link protocol
 -------------
@@ -743,7 +842,9 @@ bridge takes a training request     pattern sent, repeats ignored
 bridge takes link up                frames resume, repeats ignored
 ==================================  ==========================================
 
-The engine answers the pattern with link up even while up, because a
+The transmitter sends the training pattern from its own reset until the
+receiver first trains, and frames after that, so a link recovery asks for
+the pattern with training request frames. The engine answers the pattern with link up even while up, because a
 training request delayed past the link up otherwise sends the bridge back to
 the pattern with nothing to end it. Frames lost during the outage are found
 as gaps by the first data or idle frame after link up. Neither side changes
@@ -772,14 +873,53 @@ descriptor needed, VC draining with pending loss  chunk abort (status 1)
 A chunk abort is the kind 15 page of the specification. It fails the rest of
 the row group, sets the drain on both VCs of the column, and the scheduler
 moves to the next row group once its scan command has been read. A pending
-loss stays until a first frame arrives on its VC. A link down fails the page
-in progress with status 2 and drains its VC. A dec reset aborts the row
+loss stays until a first frame arrives on its VC. When ``link_down`` rises,
+every column whose chunk is open, or whose VCs are inside a page, starts a
+chunk abort with status 2, which fails its pages in flight and drains both
+its VCs. An inf reset, seen as ``inf_peer_rst``, resets the dec side of every
+engine FIFO and aborts every column with a page on an engine with status 9. A dec reset aborts the row
 group in progress with status 9, flushes every partition, and sets the drain
 and a pending loss on every VC.
 
 A gap marker is never released without a pending loss, because a marker
 swallowed by a drain hid a lost descriptor, and the scheduler waited for it
 while the host waited for the row group's status.
+
+Transmit queues
+~~~~~~~~~~~~~~~
+
+The transmitter takes frames from two queues, and each waits only for the
+credit of its own frame's VC. The packer queue (``txq_*``, dec domain) holds
+result frames and the packer's status frames in the order written, so a
+status frame leaves only after every result frame written before it. The
+ctl queue carries register replies and the status frames that ctl builds
+itself, always on VC 0. It holds one frame on the ctl side and one on the tx
+side, so a reply never waits behind a result frame that has no VC 1 credit.
+When both queues have a frame and its credit, the ctl queue goes first. A
+result frame can still wait behind a packer status frame that has no VC 0
+credit.
+
+=================  ======  ======  ============================================
+Port               Dir     Width   Meaning
+=================  ======  ======  ============================================
+ctl_frame_valid    in      1       payload beat valid
+ctl_frame_ready    out     1       queue can take the beat
+ctl_frame_data     in      64      two payload words, as on ``txq_data``
+ctl_frame_half     in      1       only bits 31 to 0 are valid, last beat only
+ctl_frame_first    in      1       first beat of a frame
+ctl_frame_last     in      1       last beat of a frame
+ctl_frame_type     in      4       frame type, on the first beat
+=================  ======  ======  ============================================
+
+A ctl frame has at most four payload words. Beats after the second are
+taken and not stored. Both ready outputs are registers and are low while
+their side is in reset.
+
+A dec reset alone keeps every packer frame whose last beat was written
+before the reset and drops the frame being written. The queue's pointers
+restart only with the tx domain, through tx's hold synchronized into dec
+(``dec_peer_rst``), and the ctl side of the ctl queue restarts with
+``tx_hold``.
 
 Limits of the check
 ~~~~~~~~~~~~~~~~~~~
@@ -866,16 +1006,19 @@ which it counts at most 243 events at 90 MHz, 203 at 75 MHz and 405 at
 150 MHz, below the 255 and 511 states of the 8-bit and 9-bit registers.
 
 A SNAPSHOT write marks the next round, which writes every count it walks
-into the shadow as well. Its captures in the four domains follow one request
-toggle, so they lie within 3 ctl cycles of one another, and counter reads
-wait until that round has ended. Reads use the RAM's read port while ctl
-waits for the domains, so a read waits at most one round.
+into its shadow as well. Its captures in the four domains follow one request
+toggle, so they lie within 3 ctl cycles of one another. The shadows are a
+block RAM of their own with a read port for the register bus, so a counter
+read waits only while a SNAPSHOT is pending or its round runs.
 
-The counters take 1,329 logic cells, 2,113 flip-flops and 3 block RAMs out
-of context (two for the counts and shadows, one for the position table), and
-the register bus 316 logic cells, 1,645 in all. The shift registers take
-about 165 cells. Most of the rest is the multiplexer over the 109 held
-states (a multiplexer of 64 inputs of 8 bits alone takes 441 cells).
+The counters take 1,325 logic cells, 2,081 flip-flops and 4 block RAMs out
+of context (two for the counts with their last positions, one for the
+shadows and one for the position table), and the register bus 316 logic
+cells, 1,641 in all. The shift registers take about 165 cells. Most of the
+rest is the multiplexer over the 109 held states (a multiplexer of 64 inputs
+of 8 bits alone takes 441 cells). Restarting each shift register at its
+capture instead of keeping the last position saves the fourth block RAM but
+costs about 155 logic cells.
 
 Resets
 ------
@@ -1043,24 +1186,67 @@ before the first frame has been taken replaces it.
 Link recovery
 -------------
 
-The link supervisor in the ctl domain takes the link down when eight frames
-in a row fail their checks, or when the rx domain's toggle, which changes
-every 64 rx cycles, has not changed for 64 ctl cycles (1.28 us). Recovery
-then runs these steps, with a budget of 1 ms in all:
+The link supervisor (``link_supervisor``, ctl domain) takes the link down
+when eight frames in a row fail their checks, when the forwarded clock
+stops, or when CONTROL bit 3 is written. A frame with a good CRC ends a run
+of bad ones. The receive clock toggles a heartbeat every 64 rx cycles
+(427 ns at 150 MHz), and the supervisor declares the clock stopped after
+64 ctl cycles (1.28 us) without a change. Allowing three ctl cycles for the
+synchronizer, a running rx clock above 53 MHz never trips it, so drift
+cannot.
 
 =============================================  ==========================
 Step                                           Time
 =============================================  ==========================
 detection, stopped clock                       1.3 us
-stop the receive writer, reset the rx domain   0.5 us
-fail every page in flight with status 2        within the step above
+stop the receive writer, raise ``link_down``   up to 1.3 us
+reset the rx domain                            1.3 us
 training request frame to the bridge           2 us (*assumed* bridge reply)
 eye scan, 128 delay taps of 1.7 us each        218 us
 centring, one pair at a time, up to 127 taps   27 us
 bit and word alignment                         10 us
 link-up frame with the kept credit counts      1 us
-Total                                          260 us, of 1 ms
+Total                                          262 us, of 1 ms
 =============================================  ==========================
 
-No configuration is reloaded. Credit counts and sequence numbers are kept
-through the recovery.
+The supervisor raises ``link_down`` and the writer's stop request at once.
+It waits for the writer's acknowledge, or goes on when the clock is
+stopped, because a stopped writer takes nothing, and after 64 ctl cycles at
+the latest. It then asks the reset controller for an rx reset
+(``request_rx``) and waits 64 ctl cycles. A training request frame goes out
+at once and again every 1,024 ctl cycles (20.5 us) until the receiver has
+trained, which counts only once the training done flag has been seen low
+after the reset. The link-up frame follows every completed training and
+carries the freed counts, which the recovery keeps, as it keeps the credit
+counts and sequence numbers. The supervisor then drops the stop request and
+``link_down``. No configuration is reloaded.
+
+If training fails, or has not finished 16,384 ctl cycles (328 us) after the
+reset, the rx reset and the training repeat. RECOVERIES counts the times
+the link went down, not these repeats. After a ctl reset the supervisor
+waits for the first training without training requests, because the
+transmitter sends the pattern until then, and ``link_down`` is high until
+that training completes. A recovery does not start while a dec reset
+sequence runs (``sequence_busy``), and ``recovering`` tells the dec reset
+sequence to wait for a recovery.
+
+``link_down`` is synchronized into dec, where the scheduler fails every
+page in flight with status 2 when it rises.
+
+=================  ====  =======  ==============================================
+Port               Dir   Domain   Meaning
+=================  ====  =======  ==============================================
+frame_good         in    rx       pulse, a frame passed its checks
+frame_bad          in    rx       pulse, a frame failed its CRC or header check
+train_done         in    rx       receiver trained
+train_failed       in    rx       training found no eye or no word alignment
+writer_stopped     in    rx       the receive writer acknowledges the stop
+retrain            in    ctl      pulse, CONTROL bit 3
+sequence_busy      in    ctl      a dec reset sequence runs
+writer_stop        out   ctl      stop request to the receive writer
+request_rx         out   ctl      pulse, rx reset request to the reset controller
+train_request      out   ctl      pulse, one training request frame
+link_down          out   ctl      level, from detection to the end of recovery
+recovering         out   ctl      a recovery runs
+recoveries         out   ctl      16-bit count of link-down events
+=================  ====  =======  ==============================================

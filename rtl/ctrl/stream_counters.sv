@@ -11,19 +11,19 @@ module stream_counters #(
     input  logic        rx_last,
     input  logic        rx_dropped,
 
-    // streams 1 to 6
+    // streams 1 to 12
     input  logic        inf_clk,
     input  logic        inf_rst,
-    input  logic [5:0]  inf_valid,
-    input  logic [5:0]  inf_ready,
-    input  logic [5:0]  inf_last,
+    input  logic [11:0] inf_valid,
+    input  logic [11:0] inf_ready,
+    input  logic [11:0] inf_last,
 
-    // streams 7 to 25
+    // streams 13 to 25
     input  logic        dec_clk,
     input  logic        dec_rst,
-    input  logic [18:0] dec_valid,
-    input  logic [18:0] dec_ready,
-    input  logic [18:0] dec_last,
+    input  logic [12:0] dec_valid,
+    input  logic [12:0] dec_ready,
+    input  logic [12:0] dec_last,
 
     // stream 26
     input  logic        tx_clk,
@@ -48,8 +48,8 @@ module stream_counters #(
     // counter k of stream s is 4s + k, and the drop count follows the streams
     logic [3:0]                        request, done, done_ctl;
     logic [4:0][FAST_WIDTH-1:0]        rx_held;
-    logic [23:0][SLOW_WIDTH-1:0]       inf_held;
-    logic [75:0][SLOW_WIDTH-1:0]       dec_held;
+    logic [47:0][SLOW_WIDTH-1:0]       inf_held;
+    logic [51:0][SLOW_WIDTH-1:0]       dec_held;
     logic [3:0][FAST_WIDTH-1:0]        tx_held;
 
     stream_tally #(.STREAMS(1), .EVENTS(1), .WIDTH(FAST_WIDTH)) rx_tally (
@@ -58,13 +58,13 @@ module stream_counters #(
         .capture_request(request[0]), .capture_done(done[0]), .held(rx_held)
     );
 
-    stream_tally #(.STREAMS(6), .WIDTH(SLOW_WIDTH)) inf_tally (
+    stream_tally #(.STREAMS(12), .WIDTH(SLOW_WIDTH)) inf_tally (
         .clk(inf_clk), .rst(inf_rst),
         .stream_valid(inf_valid), .stream_ready(inf_ready), .stream_last(inf_last), .event_pulse(1'b0),
         .capture_request(request[1]), .capture_done(done[1]), .held(inf_held)
     );
 
-    stream_tally #(.STREAMS(19), .WIDTH(SLOW_WIDTH)) dec_tally (
+    stream_tally #(.STREAMS(13), .WIDTH(SLOW_WIDTH)) dec_tally (
         .clk(dec_clk), .rst(dec_rst),
         .stream_valid(dec_valid), .stream_ready(dec_ready), .stream_last(dec_last), .event_pulse(1'b0),
         .capture_request(request[2]), .capture_done(done[2]), .held(dec_held)
@@ -85,10 +85,10 @@ module stream_counters #(
     for (genvar k = 0; k < COUNTERS; k++) begin : order
         if (k < 5) begin : rx_slot
             assign held[k] = rx_held[k];
-        end else if (k < 29) begin : inf_slot
+        end else if (k < 53) begin : inf_slot
             assign held[k] = FAST_WIDTH'(inf_held[k-5]);
         end else if (k < 105) begin : dec_slot
-            assign held[k] = FAST_WIDTH'(dec_held[k-29]);
+            assign held[k] = FAST_WIDTH'(dec_held[k-53]);
         end else begin : tx_slot
             assign held[k] = tx_held[k-105];
         end
@@ -98,7 +98,7 @@ module stream_counters #(
         case (domain)
             2'd0:    return 7'd0;
             2'd1:    return 7'd5;
-            2'd2:    return 7'd29;
+            2'd2:    return 7'd53;
             default: return 7'd105;
         endcase
     endfunction
@@ -106,7 +106,7 @@ module stream_counters #(
     function automatic logic [6:0] last_slot(logic [1:0] domain);
         case (domain)
             2'd0:    return 7'd4;
-            2'd1:    return 7'd28;
+            2'd1:    return 7'd52;
             2'd2:    return 7'd104;
             default: return 7'd108;
         endcase
@@ -114,7 +114,7 @@ module stream_counters #(
 
     function automatic logic [1:0] domain_of(logic [6:0] slot);
         if (slot < 7'd5)        return 2'd0;
-        else if (slot < 7'd29)  return 2'd1;
+        else if (slot < 7'd53)  return 2'd1;
         else if (slot < 7'd105) return 2'd2;
         else                    return 2'd3;
     endfunction
@@ -159,9 +159,9 @@ module stream_counters #(
         end
     end
 
-    // shadow, count and the low bits of the last position seen, per counter;
-    // the ninth position bit of the nine fast counters is kept in flip-flops
-    (* no_rw_check *) logic [71:0] count_ram [128];
+    // count and the low bits of the last position seen, per counter; the
+    // ninth position bit of the nine fast counters is kept in flip-flops
+    (* no_rw_check *) logic [39:0] count_ram [128];
 
     // fold rounds: capture, wait for the domains, walk their counters
     typedef enum logic [1:0] {
@@ -268,8 +268,8 @@ module stream_counters #(
     logic [6:0]            index_a, index_b, index_c;
     logic [3:0]            fast_a, fast_b, fast_c;
     logic                  fold_a, fold_b, fold_c, clear_a, clear_b, clear_c;
-    logic [71:0]           counter_q;
-    logic [63:0]           counter_c;
+    logic [39:0]           counter_q;
+    logic [31:0]           counter_c;
     logic [FAST_WIDTH:0]   distance;
     logic [FAST_WIDTH-1:0] step;
     logic [8:0]            last_high;
@@ -298,7 +298,7 @@ module stream_counters #(
         fold_c         <= fold_b;
         clear_c        <= clear_b;
         position_c     <= position;
-        counter_c      <= counter_q[71:8];
+        counter_c      <= counter_q[39:8];
         step           <= distance[FAST_WIDTH] ? distance[FAST_WIDTH-1:0] + (fast_b != 4'hF ? 9'd511 : 9'd255)
                                                : distance[FAST_WIDTH-1:0];
     end
@@ -307,14 +307,19 @@ module stream_counters #(
     assign last     = clear_b ? '0 : {fast_b != 4'hF && last_high[fast_b], counter_q[7:0]};
     assign distance = {1'b0, position} - {1'b0, last};
 
-    // register reads use the read port while no walk is running
-    logic       read_pending, read_now, read_b;
-    logic [6:0] read_index;
+    // Register reads come from a copy of the shadows of their own, so that a
+    // read never waits for the walk, only for a snapshot round to finish.
+    logic        read_pending, read_now, read_b;
+    logic [6:0]  read_index;
+    logic [31:0] shadow_q;
 
-    assign read_now = read_pending && round == WAIT && !snapshot_pending && !snapshot_round;
+    (* no_rw_check *) logic [31:0] shadows [128];
+
+    assign read_now = read_pending && !snapshot_pending && !snapshot_round;
 
     always_ff @(posedge ctl_clk) begin
-        counter_q <= count_ram[read_now ? read_index : index_a];
+        counter_q <= count_ram[index_a];
+        shadow_q  <= shadows[read_index];
     end
 
     always_ff @(posedge ctl_clk) begin
@@ -334,16 +339,14 @@ module stream_counters #(
         end
     end
 
-    always_ff @(posedge ctl_clk) if (read_b) counter_value <= counter_q[71:40];
+    always_ff @(posedge ctl_clk) if (read_b) counter_value <= shadow_q;
 
     // after the card reset each domain's first walk writes its counts afresh
-    assign total = (clear_c ? 32'd0 : counter_c[31:0]) + 32'(step);
+    assign total = (clear_c ? 32'd0 : counter_c) + 32'(step);
 
     always_ff @(posedge ctl_clk) begin
-        if (fold_c) begin
-            count_ram[index_c] <= {snapshot_round ? total : clear_c ? 32'd0 : counter_c[63:32], total,
-                                  position_c[7:0]};
-        end
+        if (fold_c) count_ram[index_c] <= {total, position_c[7:0]};
+        if (fold_c && (snapshot_round || clear_c)) shadows[index_c] <= snapshot_round ? total : 32'd0;
     end
 
     always_ff @(posedge ctl_clk) begin

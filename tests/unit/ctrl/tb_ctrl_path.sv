@@ -17,7 +17,7 @@ module tb_ctrl_path;
 
     logic request_dec, request_inf, request_sram, request_retrain;
     logic busy_dec, busy_inf, busy_sram, busy_rx, timed_out;
-    logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold, dec_in_reset;
+    logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
     logic writer_stop, writer_stopped, rxb_flush, rxb_flush_done;
     logic group_open, group_close, abort_valid, abort_ready;
     logic [15:0] group_id, abort_group;
@@ -59,7 +59,7 @@ module tb_ctrl_path;
         .ctl_clk, .ctl_rst(rst_resets), .tx_locked(1'b1),
         .request_sram, .request_dec, .request_inf, .request_rx(1'b0),
         .busy_sram, .busy_dec, .busy_inf, .busy_rx, .timed_out,
-        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold, .dec_in_reset,
+        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold,
         .link_stop(1'b0), .writer_stop, .writer_stopped, .rxb_flush, .rxb_flush_done,
         .group_open, .group_id, .group_rows, .group_close,
         .abort_valid, .abort_ready, .abort_group, .abort_rows
@@ -96,7 +96,7 @@ module tb_ctrl_path;
 
     reg_bus registers (
         .dec_clk, .dec_rst(rst_reg_bus_dec), .reg_valid, .reg_ready, .reg_data, .reg_first, .reg_last,
-        .ctl_clk, .ctl_rst(rst_reg_bus), .dec_in_reset,
+        .ctl_clk, .ctl_rst(rst_reg_bus), .dec_hold,
         .request_dec, .request_inf, .request_sram, .request_retrain,
         .busy_dec, .busy_inf, .busy_sram, .reset_timed_out(timed_out),
         .core_locked(1'b1), .tx_locked(1'b1), .link_up(1'b1), .train_failed(1'b0), .group_open,
@@ -113,10 +113,10 @@ module tb_ctrl_path;
     stream_counters counters (
         .rx_clk, .rx_rst(rst_counters_rx), .rx_valid(stream_valid[0]), .rx_ready(stream_ready[0]),
         .rx_last(stream_last[0]), .rx_dropped(1'b0),
-        .inf_clk, .inf_rst(rst_counters_inf), .inf_valid(stream_valid[6:1]), .inf_ready(stream_ready[6:1]),
-        .inf_last(stream_last[6:1]),
-        .dec_clk, .dec_rst(rst_counters_dec), .dec_valid(stream_valid[25:7]), .dec_ready(stream_ready[25:7]),
-        .dec_last(stream_last[25:7]),
+        .inf_clk, .inf_rst(rst_counters_inf), .inf_valid(stream_valid[12:1]), .inf_ready(stream_ready[12:1]),
+        .inf_last(stream_last[12:1]),
+        .dec_clk, .dec_rst(rst_counters_dec), .dec_valid(stream_valid[25:13]), .dec_ready(stream_ready[25:13]),
+        .dec_last(stream_last[25:13]),
         .tx_clk, .tx_rst(rst_counters_tx), .tx_valid(stream_valid[26]), .tx_ready(stream_ready[26]),
         .tx_last(stream_last[26]),
         .ctl_clk, .ctl_rst(rst_counters), .snapshot, .counter_request, .counter_index, .counter_answer,
@@ -169,7 +169,7 @@ module tb_ctrl_path;
 
     always @(posedge ctl_clk) begin
         if (!card_reset && !rst_ctl) begin
-            if ($isunknown({sram_hold, dec_hold, inf_hold, tx_hold, rx_hold, dec_in_reset, writer_stop, rxb_flush,
+            if ($isunknown({sram_hold, dec_hold, inf_hold, tx_hold, rx_hold, writer_stop, rxb_flush,
                             busy_dec, busy_inf, busy_sram, timed_out, group_open, abort_valid, request_dec,
                             request_inf, request_sram, request_retrain, ctl_frame_valid, snapshot,
                             counter_request, counter_answer}))
@@ -231,18 +231,18 @@ module tb_ctrl_path;
 
         // counters read through the register bus after a snapshot
         @(posedge dec_clk);
-        stream_valid[7] <= 1'b1;
-        stream_ready[7] <= 1'b1;
+        stream_valid[13] <= 1'b1;
+        stream_ready[13] <= 1'b1;
         repeat (50) @(posedge dec_clk);
-        stream_valid[7] <= 1'b0;
-        stream_ready[7] <= 1'b0;
+        stream_valid[13] <= 1'b0;
+        stream_ready[13] <= 1'b0;
         repeat (20) @(posedge ctl_clk);
         message(OP_REG_WRITE, 16'h0007, 32'd0);
-        read(16'h0100 + 16'(4 * 7), value);
-        check("VALID(7) after SNAPSHOT", value == 50);
-        read(16'h0100 + 16'(4 * 7 + 2), value);
-        check("HANDSHAKE(7) after SNAPSHOT", value == 50);
-        read(16'h0100 + 16'(4 * 8), value);
+        read(16'h0100 + 16'(4 * 13), value);
+        check("VALID(13) after SNAPSHOT", value == 50);
+        read(16'h0100 + 16'(4 * 13 + 2), value);
+        check("HANDSHAKE(13) after SNAPSHOT", value == 50);
+        read(16'h0100 + 16'(4 * 14), value);
         check("idle stream reads 0", value == 0);
         check("no unknown control output after reset", unknown == 0);
 
