@@ -11,14 +11,14 @@ module stream_counters #(
     input  logic        rx_last,
     input  logic        rx_dropped,
 
-    // streams 1 to 6
+    // streams 1 to 12
     input  logic        inf_clk,
     input  logic        inf_rst,
     input  logic [11:0] inf_valid,
     input  logic [11:0] inf_ready,
     input  logic [11:0] inf_last,
 
-    // streams 7 to 25
+    // streams 13 to 25
     input  logic        dec_clk,
     input  logic        dec_rst,
     input  logic [12:0] dec_valid,
@@ -162,11 +162,6 @@ module stream_counters #(
     // count and the low bits of the last position seen, per counter; the
     // ninth position bit of the nine fast counters is kept in flip-flops
     (* no_rw_check *) logic [39:0] count_ram [128];
-
-    // The shadows have a block RAM of their own, so that a register read never
-    // waits for the walk, only for a snapshot round to finish.
-    logic [31:0] shadows [128];
-    logic [31:0] shadow_q;
 
     // fold rounds: capture, wait for the domains, walk their counters
     typedef enum logic [1:0] {
@@ -312,8 +307,13 @@ module stream_counters #(
     assign last     = clear_b ? '0 : {fast_b != 4'hF && last_high[fast_b], counter_q[7:0]};
     assign distance = {1'b0, position} - {1'b0, last};
 
-    logic       read_pending, read_now, read_b;
-    logic [6:0] read_index;
+    // Register reads come from a copy of the shadows of their own, so that a
+    // read never waits for the walk, only for a snapshot round to finish.
+    logic        read_pending, read_now, read_b;
+    logic [6:0]  read_index;
+    logic [31:0] shadow_q;
+
+    (* no_rw_check *) logic [31:0] shadows [128];
 
     assign read_now = read_pending && !snapshot_pending && !snapshot_round;
 

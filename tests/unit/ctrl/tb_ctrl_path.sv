@@ -242,7 +242,7 @@ module tb_ctrl_path;
         check("VALID(13) after SNAPSHOT", value == 50);
         read(16'h0100 + 16'(4 * 13 + 2), value);
         check("HANDSHAKE(13) after SNAPSHOT", value == 50);
-        read(16'h0100 + 16'(4 * 8), value);
+        read(16'h0100 + 16'(4 * 14), value);
         check("idle stream reads 0", value == 0);
         check("no unknown control output after reset", unknown == 0);
 

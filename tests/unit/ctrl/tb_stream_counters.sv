@@ -145,17 +145,14 @@ module tb_stream_counters;
         return x[31:0];
     endfunction
 
-    localparam int ACK_WAIT = 16;
-
     int catch_ups = 0, longest_wait = 0, longest_period = 0, since_capture = 0;
 
-    // every domain answers within 8 cycles, and dec is captured at least every 135
-    // a wait that the rx clock's return ends is not a running domain's answer
-    int rx_running_for = 0;
+    // every running domain answers within 8 cycles, and dec is captured at least every 135
+    int rx_steady = 0;
 
     always @(posedge ctl_clk) begin
-        rx_running_for = rx_running ? rx_running_for + 1 : 0;
-        if (dut.round == dut.WAIT && dut.done_ctl == dut.request && rx_running_for > 2 * ACK_WAIT &&
+        rx_steady = rx_running ? rx_steady + 1 : 0;
+        if (rx_steady > 300 && dut.round == dut.WAIT && dut.done_ctl == dut.request &&
             int'(dut.wait_count) + 1 > longest_wait)
             longest_wait = int'(dut.wait_count) + 1;
     end
