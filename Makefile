@@ -13,7 +13,7 @@ SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
 RESET_COPIES := 44
 STAGE      := python3 flow/stage.py
 
-.PHONY: all ci lint test synth pack pnr release ooc model mutants clean
+.PHONY: all ci lint test synth pack pnr release ooc model rates mutants clean
 
 all: ci
 
@@ -100,6 +100,10 @@ ooc:
 
 model:
 	$(MAKE) -C formal/murphi
+
+# full-length rate runs, outside CI (about 25 minutes on three cores)
+rates:
+	python3 tests/rates/run.py
 
 mutants:
 	python3 tests/mutants/run.py
