@@ -265,7 +265,7 @@ module sram_ctrl #(
             // a write waits for at most WRITE_WAIT reads before the bus turns
             if (mode == M_READ && wr_head_valid && action == DO_READ) begin
                 write_age    <= write_age + 5'd1;
-                write_waited <= write_age >= 5'(WRITE_WAIT - 2);
+                write_waited <= write_age >= 5'(WRITE_WAIT - 1);
             end else if (mode == M_WRITE) begin
                 write_age    <= '0;
                 write_waited <= 1'b0;
