@@ -829,12 +829,12 @@ lane.
 Words and parity
 ~~~~~~~~~~~~~~~~
 
-=======  ==========  ===================================================
-Pins     Bits        Contents
-=======  ==========  ===================================================
-dq 31:0  data        the value, byte ``j`` in bits ``8j + 7`` to ``8j``
-dq 35:32 parity      bit ``32 + j`` is the XOR of byte ``j`` (even parity)
-=======  ==========  ===================================================
+==========  ==========  ===================================================
+Pins        Bits        Contents
+==========  ==========  ===================================================
+dq 31:0     data        the value, byte ``j`` in bits ``8j + 7`` to ``8j``
+dq 35:32    parity      bit ``32 + j`` is the XOR of byte ``j`` (even parity)
+==========  ==========  ===================================================
 
 Every write stores the parity of its word, and every read checks it. A
 lookup answer with a parity error carries ``answer_error`` for its slot, and
@@ -971,7 +971,7 @@ indices into a 16,384-entry dictionary.
 
 With writes present, let ``L`` be the lookups a second and ``W`` the
 staging writes and ``R`` the staged reads a second. A run of writes follows
-every 16 reads and costs 4 idle cycles, so the part is busy for
+every 16 reads and costs 4 idle cycles, so the part is busy for::
 
     L + R + W + 4 (L + R) / 16 = 1.25 (L + R) + W
 
