@@ -55,6 +55,13 @@ def main():
     good, dictionary = dictionary_group(rng, 5, 3000, 400, 200, 0x20000)
     write("sram_index_range", [bad, good], dictionary)
 
+    # a dictionary page cut short with a CRC status, then a good row group at the same base
+    cut, _ = dictionary_group(rng, 6, 3000, 400, 200, 0x30000)
+    dictionary_page = cut.pages[0].page
+    cut.pages[0] = LanePage(dictionary_page, 4, len(dictionary_page.body) // 2)
+    whole, dictionary = dictionary_group(rng, 7, 3000, 400, 200, 0x30000)
+    write("sram_dictionary_cut", [cut, whole], dictionary)
+
 
 if __name__ == "__main__":
     main()

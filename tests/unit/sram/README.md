@@ -36,6 +36,7 @@ The runner builds both testbenches in `build/unit_sram/`, runs three cases at a 
 | `lane_dict_sram`, `lane_dict_sram_stalls` | the model's 4,096-entry SRAM dictionary case |
 | `lane_two_groups` | two row groups with their own 5,000-entry dictionaries at one base, lookups of the last entries, three other lanes keeping the SRAM busy; it fails when the lane sends lookups before `dict_written` |
 | `lane_index_range` | an index equal to the entry count (status 10), then a good row group |
+| `lane_dictionary_cut` | an SRAM dictionary page cut short with status 4, its data pages failed, then a good row group at the same base |
 | `lane_sram_reset` | an sram reset after 300 lookups (status 9), then a good row group |
 | `lane_parity` | a flipped parity bit in the first dictionary word (status 6) |
 | `lane_rate` | 8,192 random indices into 16,384 entries, floor 100 M values a second |
