@@ -142,16 +142,31 @@ module sram_ctrl #(
         ready_source[STAGE] = head_valid[STAGE] && room[STAGE] && !stage_waits;
     end
 
-    // round robin: the first ready source above the last one granted, else the first ready one
-    logic [2:0]         last_grant, pick;
-    logic [SOURCES-1:0] above;
+    // The next source to grant is chosen a cycle ahead and kept until it is granted, so that the
+    // grant only selects the chosen head. A lane's head that its FIFO refills in this cycle is a
+    // candidate already, which lets one lane's pairs follow each other without a gap. A choice
+    // whose head is not ready when its turn comes is made again.
+    logic [LANES-1:0]   filled;
+    logic [SOURCES-1:0] candidate, above, pick_hot, pick_next;
+    logic [2:0]         pick, pick_index;
+    logic               pick_ready, repick;
+
+    always_ff @(posedge clk) filled <= lookup_valid;
 
     always_comb begin
-        for (int s = 0; s < SOURCES; s++) above[s] = ready_source[s] && 3'(s) > last_grant;
-        pick = last_grant;
-        for (int s = SOURCES - 1; s >= 0; s--) if (ready_source[s]) pick = 3'(s);
+        candidate = ready_source;
+        for (int s = 0; s < LANES; s++) candidate[s] = ready_source[s] || (!head_valid[s] && filled[s] && room[s]);
+
+        // round robin: the first candidate after the current choice, else the first candidate
+        for (int s = 0; s < SOURCES; s++) above[s] = candidate[s] && 3'(s) > pick;
+        pick_index = '0;
+        for (int s = SOURCES - 1; s >= 0; s--) if (candidate[s]) pick_index = 3'(s);
         if (above != '0)
-            for (int s = SOURCES - 1; s >= 0; s--) if (above[s]) pick = 3'(s);
+            for (int s = SOURCES - 1; s >= 0; s--) if (above[s]) pick_index = 3'(s);
+        pick_next = '0;
+        pick_next[pick_index] = candidate != '0;
+
+        pick_ready = (pick_hot & ready_source) != '0;
     end
 
     // The granted request waits in a register of its own for the bus, so that the choice among
@@ -193,7 +208,7 @@ module sram_ctrl #(
         end
     end
 
-    logic write_waited;
+    logic write_waited, run_full;
 
     assign any_read  = grant_valid;
     assign write_due = wr_head_valid && (!any_read || write_waited);
@@ -203,25 +218,29 @@ module sram_ctrl #(
         if (turn != '0)                                                 action = DO_IDLE;
         else if (locked)                                                action = DO_SECOND;
         else if (mode == M_READ && !write_due && grant_valid)           action = DO_READ;
-        else if (mode == M_WRITE && wr_head_valid &&
-                 !(any_read && write_run >= 5'(WRITE_RUN - 1)))         action = DO_WRITE;
+        else if (mode == M_WRITE && wr_head_valid && !(any_read && run_full)) action = DO_WRITE;
 
         read_slot  = locked || grant_late;
         read_last  = locked || !grant_pair;
         read_addr  = locked ? grant_second : grant_first;
         grant_free = !grant_valid || action == DO_SECOND || (action == DO_READ && !grant_pair);
-        granting   = grant_free && ready_source != '0;
-        for (int s = 0; s < SOURCES; s++) head_done[s] = granting && pick == 3'(s);
+        granting   = grant_free && pick_ready;
+        repick     = granting || !pick_ready;
+        for (int s = 0; s < SOURCES; s++) head_done[s] = granting && pick_hot[s];
         wr_head_done = action == DO_WRITE;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             grant_valid <= 1'b0;
-            last_grant  <= '0;
-        end else if (grant_free) begin
-            grant_valid <= granting;
-            if (granting) last_grant <= pick;
+            pick_hot    <= '0;
+            pick        <= '0;
+        end else begin
+            if (grant_free) grant_valid <= granting;
+            if (repick) begin
+                pick_hot <= pick_next;
+                if (candidate != '0) pick <= pick_index;
+            end
         end
     end
 
@@ -252,6 +271,7 @@ module sram_ctrl #(
             write_age     <= '0;
             write_waited  <= 1'b0;
             write_run     <= '0;
+            run_full      <= 1'b0;
             locked        <= 1'b0;
             cmd_access    <= 1'b0;
             cmd_write     <= 1'b0;
@@ -274,7 +294,10 @@ module sram_ctrl #(
             case (action)
                 DO_READ:   locked <= grant_pair;
                 DO_SECOND: locked <= 1'b0;
-                DO_WRITE:  write_run <= write_run + 5'd1;
+                DO_WRITE: begin
+                    write_run <= write_run + 5'd1;
+                    run_full  <= write_run >= 5'(WRITE_RUN - 1);
+                end
                 default: begin
                     if (turn == '0 && !locked) begin
                         if (mode == M_READ && write_due) begin
@@ -284,6 +307,7 @@ module sram_ctrl #(
                             mode      <= M_READ;
                             turn      <= 2'(WRITE_TURN - 1);
                             write_run <= '0;
+                            run_full  <= 1'b0;
                         end
                     end
                 end
