@@ -82,6 +82,7 @@ OOC_FREQ_combine_pack    := 120
 OOC_FREQ_predicate_unit  := 120
 OOC_FREQ_rx_core         := 200
 OOC_FREQ_tx_core         := 200
+OOC_FREQ_sram_core       := 200
 OOC_FREQ_stream_counters := 67
 OOC_FREQ_reg_bus         := 67
 OOC_FREQ_reset_ctrl      := 67

@@ -129,6 +129,12 @@ register messages                           dec, ctl    49     async FIFO
 stream counter capture toggles              ctl, each   2 x 4  cdc_sync
 stream counter held states                  each, ctl   881    held, toggle
 PLL locks and training failed, for STATUS   any, ctl    3      cdc_sync
+SRAM lookup requests, four lanes            dec, sram   40     async FIFO
+SRAM lookup answers, four lanes             sram, dec   66     async FIFO
+staged read requests and answers            both ways   27,33  async FIFO
+SRAM writes, dictionaries and staging       dec, sram   55     async FIFO
+dictionary written toggles                  sram, dec   4      cdc_sync
+sram and dec holds for the SRAM path        ctl, both   1      reset_sync
 ==========================================  ==========  =====  =================
 
 A held bus is written, then held unchanged while a toggle crosses and its

@@ -25,7 +25,8 @@ sram_clk           out     1       LVCMOS25  SRAM clock, 150 MHz
 sram_addr          out     19      LVCMOS25  SRAM word address
 sram_dq            inout   36      LVCMOS25  32 data bits and 4 byte parity bits
 sram_ce_n          out     1       LVCMOS25  chip enable
-sram_adsc_n        out     1       LVCMOS25  address strobe
+sram_adsc_n        out     1       LVCMOS25  address strobe, low in every cycle
+                                             (an idle cycle is a deselect)
 sram_adv_n         out     1       LVCMOS25  burst advance, held high
 sram_oe_n          out     1       LVCMOS25  output enable
 sram_bwe_n         out     1       LVCMOS25  byte write enable
@@ -170,6 +171,13 @@ Requests that meet
      - The order between lanes and staging is free. Each lane's answers return in its request order.
    * - A register read and a SNAPSHOT write
      - They run in VC 0 sequence order.
+   * - A lookup of a dictionary whose last words are still being written
+     - The lane sends no lookup of the dictionary before its last word has
+       been written. Other lanes' lookups go on.
+   * - An SRAM write of a new scan and a lookup of the previous scan
+     - The write waits until every lane has been idle since the scan began.
+   * - A staged read of a word whose staged write is still queued
+     - The read waits until the write has been made.
    * - A CONTROL reset is written while another reset is pending or running, or the link supervisor asks for an rx reset during a dec reset
      - The resets run one after the other, never overlapping. Pending resets are taken in the order rx, dec, inf, sram, and a pending inf reset is served by a dec reset.
    * - A CONTROL reset is written for a domain whose reset is pending or running

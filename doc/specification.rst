@@ -759,14 +759,7 @@ the transmit link carries, and the buffer is read one word a cycle while a
 frame is sent. A column stalls the combiner once 61 of its words are
 unsent. The stall acts two cycles later, so at most 63 words are held.
 
-Off-chip lookups. The SRAM takes one access per 150 MHz cycle. A run of
-reads costs no turnaround, and a change between reads and writes costs two
-idle cycles (*assumed* for the pipelined SRAM, from its read latency of two
-cycles). With lookups in runs of at least 16 between staging writes, at
-most 2 cycles in 18 are lost, leaving 133 M accesses a second, of which
-100 M are lookups and 33 M words (133 MB/s) are staging traffic. Each lane
-issues two lookups a dec cycle, 180 M a second, so one lane alone can use
-the whole lookup share. Staging yields to lookups.
+Off-chip lookups. The SRAM section derives them.
 
 Logic budget
 ------------
