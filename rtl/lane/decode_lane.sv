@@ -307,10 +307,10 @@ module decode_lane
         .table_entries (table_entries)
     );
 
-    logic             field_valid, field_overflow;
-    beat_t            field_beat;
-    logic [3:0][31:0] field_value;
-    logic [3:0]       field_overflow_status;
+    logic             answered_valid, answered_overflow;
+    beat_t            answered_beat;
+    logic [3:0][31:0] answered_value;
+    logic [3:0]       answered_status;
 
     lane_lookup lookup (
         .clk           (clk),
@@ -326,11 +326,11 @@ module decode_lane
         .in_value      (extract_value),
         .in_overflow   (extract_overflow),
         .in_status     (extract_overflow_status),
-        .out_valid     (field_valid),
-        .out_beat      (field_beat),
-        .out_value     (field_value),
-        .out_overflow  (field_overflow),
-        .out_status    (field_overflow_status),
+        .out_valid     (answered_valid),
+        .out_beat      (answered_beat),
+        .out_value     (answered_value),
+        .out_overflow  (answered_overflow),
+        .out_status    (answered_status),
         .hold          (lookup_hold),
         .idle          (lookup_idle),
         .lookup_valid  (lookup_valid),
@@ -345,6 +345,22 @@ module decode_lane
     );
 
     assign lane_idle = scan_ready && lookup_idle;
+
+    // The lookup stage's beats are registered before the on-chip dictionary, because its queue
+    // is a block RAM read without an output register, 4.1 ns before any logic.
+    logic             field_valid, field_overflow;
+    beat_t            field_beat;
+    logic [3:0][31:0] field_value;
+    logic [3:0]       field_overflow_status;
+
+    always_ff @(posedge clk) begin
+        if (rst) field_valid <= 1'b0;
+        else     field_valid <= answered_valid;
+        field_beat            <= answered_beat;
+        field_value           <= answered_value;
+        field_overflow        <= answered_overflow;
+        field_overflow_status <= answered_status;
+    end
 
     // dictionary
     logic [3:0][10:0] table_address;

@@ -101,6 +101,7 @@ module lane_parser (
     logic [34:0]  value;
     logic [31:0]  multiplier;
     logic [5:0]   steps;
+    logic [7:0]   long_min;
 
     // window of the current beat and, when that is whole, the next one
     logic       span, page_end, window_ok, go, go_page;
@@ -206,10 +207,12 @@ module lane_parser (
         rle  = !kinds[0];
     end
 
-    // at least 160 payload bytes
-    function automatic logic long_groups(logic [5:0] groups, logic [5:0] size);
-        return (groups[5] && size >= 6'd5) || (|groups[5:3] && size >= 6'd20) ||
-               (groups >= 6'd6 && size >= 6'd27) || (groups >= 6'd5 && size == 6'd32);
+    // fewest groups of at least 160 payload bytes, for each width
+    function automatic logic [7:0] fewest_long(logic [5:0] size);
+        logic [7:0] groups;
+        groups = 8'd160;
+        for (int w = 2; w <= 32; w++) if (size == 6'(w)) groups = 8'((160 + w - 1) / w);
+        return groups;
     endfunction
 
     // header length, class and value
@@ -248,8 +251,7 @@ module lane_parser (
         // a one- or two-byte header of a long bit-packed run, whose length is summed beside the
         // walker
         long_count  = term[1] ? {header[14:8], header[6:1]} : {7'd0, header[6:1]};
-        fast_long   = !rle && (term[0] || term[1]) &&
-                      (|long_count[12:8] || (|long_count[7:6] && width >= 6'd3) || long_groups(long_count[5:0], width));
+        fast_long   = !rle && (term[0] || term[1]) && long_count >= {5'd0, long_min};
         assembled   = {header[38:32], header[30:24], header[22:16], header[14:8], header[6:0]};
         for (int k = 1; k < 5; k++) begin
             logic keep;
@@ -390,6 +392,7 @@ module lane_parser (
             width       <= set_width;
             value_bytes <= 3'((set_width + 6'd7) >> 3);
             three_width <= {2'd0, set_width} + {1'b0, set_width, 1'b0};
+            long_min    <= fewest_long(set_width);
             page_count  <= set_count;
         end
     end
@@ -427,7 +430,7 @@ module lane_parser (
     // A bit-packed run of at least 160 payload bytes lets the walker copy on while its length is
     // summed into pos, because the walker cannot pass 160 bytes in that time. Until the sum is
     // complete, the next header counts as far. Shorter runs stop the walker for the sum.
-    assign long_run = |value[34:9] || (|value[8:7] && width >= 6'd3) || long_groups(value[6:1], width);
+    assign long_run = value[34:1] >= {26'd0, long_min};
 
     always_ff @(posedge clk) begin
         if (rst || state == S_START) pending <= 1'b0;
