@@ -652,12 +652,13 @@ stream) runs at four values a cycle because long runs are summed beside the
 walk and runs bypass the empty run FIFO.
 
 Page boundaries. The issuer flushes the extractor after each page's last
-beat and issues the next page's first beat 9 cycles later (the flush, the
-descriptor checks, which run while the flush is on its way, and the first
-run's way through the splitter). A row group of 2,048-row pages therefore
-runs at 2,048 values in 521 cycles, 3.93 values a cycle, below the four
-values a cycle of the requirements. The lane case ``rate_pages`` measures
-3.948 over four pages and is a listed miss.
+beat and issues the next page's first beat 7 cycles later. The descriptor
+is taken in the flush's last cycle and checked while the flush travels to
+the extractor, and the page's first run then needs five cycles through the
+splitter. A row group of 2,048-row pages therefore runs at 2,048 values in
+519 cycles, 3.95 values a cycle, below the four values a cycle of the
+requirements. The lane case ``rate_pages`` measures 3.959 over four pages
+and is a listed miss.
 
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page

@@ -267,7 +267,7 @@ module lane_issue
     end
 
     // issue decision
-    logic        issue, decode_go, pad_go;
+    logic        issue, decode_go, pad_go, take_page;
     logic [1:0]  consumed;
     logic        flush_done;
     beat_t       next_beat;
@@ -350,7 +350,8 @@ module lane_issue
                     issue        = 1'b1;
                     next_beat.op = OP_FLUSH;
                 end
-                if (queue[0].valid) begin
+                // the marker waits at the head until this page's flush has been issued
+                if (queue[0].valid && (!queue[0].marker || flush_sent || issue)) begin
                     consumed   = 2'd1;
                     flush_done = queue[0].marker;
                 end
@@ -440,6 +441,10 @@ module lane_issue
 
     // page placement against the lane's next row and the row count
     logic [32:0] row_offset, rows_after;
+    logic [31:0] page_end_now;
+
+    assign page_end_now = row_beyond ? rows_total : page.value_count < page_rows ? page.first_row + page.value_count :
+                          rows_total;
 
     assign row_offset = {1'b0, info.first_row} - {1'b0, next_row};
     assign rows_after = {1'b0, rows_total} - {1'b0, info.first_row};
@@ -482,26 +487,7 @@ module lane_issue
                     end
                 end
 
-                // the page's placement is worked out from the descriptor as it is taken
-                S_PAGE: begin
-                    if (info_valid) begin
-                        page       <= info;
-                        row_below  <= row_offset[32];
-                        row_above  <= !row_offset[32] && row_offset[31:0] != '0;
-                        row_beyond <= rows_after[32] || rows_after[31:0] == '0;
-                        dict_large <= info.value_count[31:12] != '0 || (info.value_count[11] && info.value_count[10:0] != '0);
-                        sram_large <= info.value_count > 32'd131072;
-                        gap_end    <= rows_after[32] ? rows_total : info.first_row;
-                        page_rows  <= rows_after[31:0];
-                        other_group  <= info.row_group != group;
-                        closed_match <= closed_valid && info.row_group == closed_group;
-                        index_match  <= info.page_index == expect_index;
-                        bad_fields   <= info.kind > 4'd1 || info.encoding > 4'd2 || info.width == '0 ||
-                                        info.width > 6'd32 || (info.msb && info.encoding != ENC_BITPACKED) ||
-                                        (info.kind == 4'd1 && (info.encoding != ENC_BITPACKED || info.msb));
-                        state      <= S_CHECK;
-                    end
-                end
+                S_PAGE: if (take_page) state <= S_CHECK;
 
                 S_CHECK: begin
                     flush_sent  <= 1'b0;
@@ -531,9 +517,7 @@ module lane_issue
                         state    <= S_FLUSH;
                     end else begin
                         // a data page's end does not depend on the gap rows padded before it
-                        if (row_beyond)                        page_end <= rows_total;
-                        else if (page.value_count < page_rows) page_end <= page.first_row + page.value_count;
-                        else                                   page_end <= rows_total;
+                        page_end     <= page_end_now;
                         expect_index <= page.page_index + 16'd1;
                         if (!index_match && note == '0) note <= ST_MISSING;
                         after <= page.last_page ? AFTER_CLOSE : AFTER_NEXT;
@@ -551,8 +535,16 @@ module lane_issue
                             pad_end    <= gap_end;
                             pad_return <= S_START;
                             state      <= S_PAD_SET;
+                        end else if (page.encoding == ENC_DICT_IDX &&
+                                     dict_state != (page.dict_sram ? DICT_SRAM : DICT_CHIP)) begin
+                            if (note == '0 && index_match) note <= dict_state == DICT_NONE ? ST_MISSING : ST_DESCRIPTOR;
+                            state <= S_PAD_PAGE_SET;
                         end else begin
-                            state <= S_START;
+                            // without a gap the page starts here, as S_START would start it
+                            group_ends   <= page.last_page && page_end_now == rows_total;
+                            split_decode <= page_end_now != next_row;
+                            split_go     <= 1'b1;
+                            state        <= page_end_now != next_row ? S_DATA : S_FLUSH;
                         end
                     end
                 end
@@ -611,7 +603,7 @@ module lane_issue
                             close_status <= ST_MISSING;
                             if (ended)                    state <= S_DRAIN;
                             else if (after == AFTER_CLOSE) state <= S_CLOSE_SET;
-                            else                          state <= S_PAGE;
+                            else                          state <= take_page ? S_CHECK : S_PAGE;
                         end
                     end
                 end
@@ -636,7 +628,29 @@ module lane_issue
         end
     end
 
-    assign info_ready  = state == S_PAGE;
+    // the page's placement is worked out from the descriptor as it is taken
+    always_ff @(posedge clk) begin
+        if (take_page) begin
+            page         <= info;
+            row_below    <= row_offset[32];
+            row_above    <= !row_offset[32] && row_offset[31:0] != '0;
+            row_beyond   <= rows_after[32] || rows_after[31:0] == '0;
+            dict_large   <= info.value_count[31:12] != '0 || (info.value_count[11] && info.value_count[10:0] != '0);
+            sram_large   <= info.value_count > 32'd131072;
+            gap_end      <= rows_after[32] ? rows_total : info.first_row;
+            page_rows    <= rows_after[31:0];
+            other_group  <= info.row_group != group;
+            closed_match <= closed_valid && info.row_group == closed_group;
+            index_match  <= info.page_index == expect_index;
+            bad_fields   <= info.kind > 4'd1 || info.encoding > 4'd2 || info.width == '0 ||
+                            info.width > 6'd32 || (info.msb && info.encoding != ENC_BITPACKED) ||
+                            (info.kind == 4'd1 && (info.encoding != ENC_BITPACKED || info.msb));
+        end
+    end
+
+    // a page is taken in S_PAGE, or in the last cycle of the previous page's flush
+    assign info_ready = state == S_PAGE || (state == S_FLUSH && flush_done && after == AFTER_NEXT && !ended);
+    assign take_page  = info_ready && info_valid;
 
     // The next page is set up while the previous page's flush is on its way. The lookup stage and
     // the loader switch to it once the flush has reached the extractor, and no beat of the page
@@ -645,7 +659,7 @@ module lane_issue
 
     always_ff @(posedge clk) begin
         if (rst) apply_due <= 1'b0;
-        else if (state == S_PAGE && info_valid) apply_due <= 1'b1;
+        else if (take_page) apply_due <= 1'b1;
         else if (page_apply) apply_due <= 1'b0;
     end
 
@@ -662,7 +676,7 @@ module lane_issue
 
     always_ff @(posedge clk) begin
         if (rst) page_first_beat <= 1'b0;
-        else if (state == S_START) page_first_beat <= 1'b1;
+        else if (state == S_CHECK || state == S_START) page_first_beat <= 1'b1;
         else if (decode_go) page_first_beat <= 1'b0;
     end
 
@@ -706,7 +720,7 @@ module lane_issue
     always_ff @(posedge clk) flush_lag <= flush_pending;
 
     always_ff @(posedge clk) begin
-        if (state == S_START || state == S_DICT_SET || flush_pending || flush_lag) primed <= 1'b0;
+        if (state == S_CHECK || state == S_START || state == S_DICT_SET || flush_pending || flush_lag) primed <= 1'b0;
         else if (win_whole || win_ahead >= 12'd768 || !run_space) primed <= 1'b1;
     end
 

@@ -38,7 +38,7 @@ A row group with a rate floor is measured in a run without stalls. Its figure is
 | `rate_width6`, `rate_width8` | bit-packed LSB first, bit-packed MSB first, one hybrid bit-packed run, hybrid runs as a writer plans them, dictionary indices into 64 or 256 entries |
 | `rate_width17`, `rate_width32` | bit-packed LSB first, bit-packed MSB first, one hybrid bit-packed run, hybrid runs as a writer plans them |
 | hybrid runs | values that repeat the previous one with a chance of 0.6, and at width 32 also 0.8, RLE for eight repeats or more and bit-packed runs between. At width 32 these pages fill the page stream to about 500 of 512 cycles or hold up to about 90 runs, so a cycle lost at a run boundary shows. |
-| `rate_pages` | widths 6 and 32, a row group of four 2,048-row bit-packed pages. Every page boundary costs the lane 9 cycles, so this case is below the floor (3.948 values a cycle) and a listed miss. |
+| `rate_pages` | widths 6 and 32, a row group of four 2,048-row bit-packed pages. Every page boundary costs the lane 7 cycles, so this case is below the floor (3.959 values a cycle) and a listed miss. |
 | `long_headers` | widths 23 to 32, 8-value bit-packed runs alternating with RLE runs of 1 to 15 values, headers padded to 1 to 5 bytes. Each page carries more than five values per 16 bytes, so the page stream does not limit the rate. |
 
 ## Cases
