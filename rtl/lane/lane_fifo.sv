@@ -15,7 +15,9 @@ module lane_fifo #(
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
 
-    logic [WIDTH-1:0]      mem [DEPTH];
+    // The read is asynchronous, so the memory stays in LUT RAM. In a block RAM the read would
+    // start with 4.1 ns of clock to output inside the reader's pop loop.
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [DEPTH];
     logic [DEPTH_LOG2:0] wr_ptr, rd_ptr;
 
     assign level     = wr_ptr - rd_ptr;

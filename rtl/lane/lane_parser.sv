@@ -251,7 +251,8 @@ module lane_parser (
         // a one- or two-byte header of a long bit-packed run, whose length is summed beside the
         // walker
         long_count  = term[1] ? {header[14:8], header[6:1]} : {7'd0, header[6:1]};
-        fast_long   = !rle && (term[0] || term[1]) && long_count >= {5'd0, long_min};
+        fast_long   = !rle && ((term[0] && {2'd0, header[6:1]} >= long_min) ||
+                               (term[1] && {header[14:8], header[6:1]} >= {5'd0, long_min}));
         assembled   = {header[38:32], header[30:24], header[22:16], header[14:8], header[6:0]};
         for (int k = 1; k < 5; k++) begin
             logic keep;
@@ -276,8 +277,8 @@ module lane_parser (
     assign rle_end = {1'b0, start} + {4'd0, value_bytes};
 
     // length of a long bit-packed run, summed beside the walk
-    logic        long_run, pending, summing;
-    logic [31:0] sum_pos;
+    logic        long_run, pending, summing, late;
+    logic [31:0] sum_pos, addend;
 
     // Position on cycles without a decoded header. A correction or a serial step only happens
     // while the header is near, so those sums are short, and a far position only counts down.
@@ -289,7 +290,7 @@ module lane_parser (
 
     // the shift and add of a run's length goes into pos here, ahead of the walk's own step
     assign summing     = (pending || state == S_MULTIPLY) && steps[0];
-    assign sum_pos     = pos + (summing ? multiplier : 32'd0);
+    assign sum_pos     = pos + addend;
     assign lowered     = sum_pos - {27'd0, cur_bytes};
     assign step_tent   = pos[7:0] + correction;
     assign step_serial = pos[7:0] + 8'd1;
@@ -424,7 +425,7 @@ module lane_parser (
 
     assign walking    = go && (state == S_PASS || state == S_HEADER || state == S_SERIAL || state == S_DRAIN);
     assign pos_later  = !walking ? pos_other : done ? moved_done : moved_kept;
-    assign near_later = pending && steps != '0 ? 1'b0 : !walking ? near_other :
+    assign near_later = (pending && steps != '0) || late ? 1'b0 : !walking ? near_other :
                         done ? moved_done[31:5] == '0 : moved_kept[31:5] == '0;
 
     // A bit-packed run of at least 160 payload bytes lets the walker copy on while its length is
@@ -437,6 +438,13 @@ module lane_parser (
         else if ((state == S_SLOW && run_space && value[0] && value[34:1] != '0 && long_run) || (taken && fast_long))
             pending <= 1'b1;
         else if (steps == '0) pending <= 1'b0;
+    end
+
+    // each partial product is added to pos in the cycle after its step, from a register
+    always_ff @(posedge clk) begin
+        addend <= summing ? multiplier : 32'd0;
+        if (rst) late <= 1'b0;
+        else     late <= summing;
     end
 
     always_comb begin
@@ -514,7 +522,7 @@ module lane_parser (
 
             // payload of a long bit-packed run, groups times width by shift and add
             S_MULTIPLY: begin
-                if (steps == '0) begin
+                if (steps == '0 && !late) begin
                     near_other  = pos[31:5] == '0;
                     state_other = S_HEADER;
                 end else begin
