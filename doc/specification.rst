@@ -501,8 +501,10 @@ outstanding. The lookup stage and the loader switch to a page once the
 issuer has taken it and the previous page's flush has reached the
 extractor, so the previous page's last beats pass them first.
 
-Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
-``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
+The lane's ``scan_ready``, ``pg_ready``, ``row_valid``, ``lookup_valid``
+and ``dict_valid`` are flip-flops, and so are the row fields.
+``answer_ready`` is the room of the answer FIFO, a compare of its two
+pointer registers, which is high during a reset.
 A beat is taken from ``pg_*`` into a two-entry skid buffer whose ready is
 registered. It includes the room of the two-entry descriptor queue in the
 next cycle, so a first beat is only taken when its descriptor has a place.
