@@ -525,8 +525,10 @@ outstanding. The lookup stage and the loader switch to a page once the
 issuer has taken it and the previous page's flush has reached the
 extractor, so the previous page's last beats pass them first.
 
-Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
-``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
+The lane's ``scan_ready``, ``pg_ready``, ``row_valid``, ``lookup_valid``
+and ``dict_valid`` are flip-flops, and so are the row fields.
+``answer_ready`` is the room of the answer FIFO, a compare of its two
+pointer registers, which is high during a reset.
 A beat is taken from ``pg_*`` into a two-entry skid buffer whose ready is
 registered. It includes the room of the two-entry descriptor queue in the
 next cycle, so a first beat is only taken when its descriptor has a place.
@@ -676,12 +678,13 @@ stream) runs at four values a cycle because long runs are summed beside the
 walk and runs bypass the empty run FIFO.
 
 Page boundaries. The issuer flushes the extractor after each page's last
-beat and issues the next page's first beat 9 cycles later (the flush, the
-descriptor checks, which run while the flush is on its way, and the first
-run's way through the splitter). A row group of 2,048-row pages therefore
-runs at 2,048 values in 521 cycles, 3.93 values a cycle, below the four
-values a cycle of the requirements. The lane case ``rate_pages`` measures
-3.948 over four pages and is a listed miss.
+beat and issues the next page's first beat 7 cycles later. The descriptor
+is taken in the flush's last cycle and checked while the flush travels to
+the extractor, and the page's first run then needs five cycles through the
+splitter. A row group of 2,048-row pages therefore runs at 2,048 values in
+519 cycles, 3.95 values a cycle, below the four values a cycle of the
+requirements. The lane case ``rate_pages`` measures 3.959 over four pages
+and is a listed miss.
 
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page
