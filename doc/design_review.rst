@@ -30,15 +30,18 @@ First review
        the active columns whose head page has none.
      - Scheduler unit test grant_rule, four deflate columns with different
        page sizes, passes. Top-level case top_deflate4, one column opening
-       with an SRAM dictionary, is a listed miss until the SRAM path is
-       built.
+       with an SRAM dictionary, passes.
    * - DR-2
      - Lanes take pages in order, so only four of six engines drain. Literal-only
        pages on four columns give 4 x 75 = 300 MB/s against 450 MB/s.
      - high
      - Look-ahead pages stage their output in SRAM rings and drain when they
        reach the head.
-     - Not built yet (SRAM staging). Full-length rate run planned.
+     - Staging is built. Scheduler unit case rate_stage, six engines at one
+       byte a cycle on four columns through a behavioural model of the
+       staging ports: 451 MB/s (294 MB/s without a staging area). The
+       full-length rate run deflate_huffman on the whole design was run
+       before staging was wired and gave 368.2 MB/s; it has not been rerun.
    * - DR-3
      - zlib closes a dynamic block every 16,383 symbols. A separate table pass
        of about 300 cycles gives 0.98 bytes a cycle on literal-only blocks.
@@ -81,7 +84,9 @@ First review
      - high
      - Per-lane request and response FIFOs, two entries wide on the dec side,
        at least 16 lookups in flight, arbitration in the sram domain.
-     - Not built yet (SRAM path). Rate run planned.
+     - SRAM unit case lane_rate: one lane with the SRAM path, 135 M values/s
+       on random indices. Full-length rate run offchip_values on the whole
+       design: 112.5 M values/s.
    * - DR-8
      - A frame on VC 1 fails its CRC. The bridge counted it as sent, it is
        never stored or freed, and VC 1 loses a credit for good. A dropped last
@@ -100,8 +105,9 @@ First review
      - The ctl domain stops the writers and resets both sides of each
        crossing together. Credits and sequence numbers live outside dec's
        reset. An sram reset fails pages with outstanding lookups.
-     - Murphi messages model. Top-level reset tests not built yet (reset
-       control).
+     - Murphi messages model. Top-level cases top_reset_dec, top_reset_inf,
+       top_reset_sram, top_reset_rx and top_reset_ctl, each a reset in
+       mid-traffic followed by a passing row group, pass.
    * - DR-10
      - The descriptor frame of a page is dropped. The page is discarded
        silently, the lane is short by its rows, and the combiner pairs rows
@@ -111,8 +117,10 @@ First review
        page indices, missing rows are delivered failed, page tags are checked,
        and the row group fails whole.
      - Lane unit test (gaps, page index), scheduler unit test (gap markers,
-       tag errors), top-level top_crc_descriptor, all passing. The parity
-       and link recovery cases wait for the SRAM path and the supervisor.
+       tag errors), top-level top_crc_descriptor, all passing. SRAM unit case
+       lane_parity fails a page midway with status 6, and top-level
+       top_recovery_deflate fails the pages in flight at a recovery with
+       status 2, both with the lanes kept aligned.
    * - DR-11
      - Value skew FIFOs for four columns of four 32-bit values need 512 bits a
        cycle, 16 block RAMs, against 6 planned.
@@ -294,3 +302,163 @@ engine follows the fixes below, and R4-1's fix differs from the proposal.
        measured figure (known issues).
      - ``make ooc UNIT=inflate_engine``: 5,268 logic cells
        (commit 2270966).
+
+Review of the SRAM path, register bus, recovery and resets
+----------------------------------------------------------
+
+The parts built after the first routed design were reviewed the same way
+before their RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - Row groups A and B have their own large dictionaries for column 1 at
+       one base. Lane 1 starts B's first data page while the loader's last
+       words of B's dictionary are still queued, and its lookups return A's
+       entries with good parity.
+     - high
+     - A lane starts a data page's lookups only after the SRAM path reports
+       the write of its column's last dictionary word done.
+     - SRAM unit case lane_two_groups (fails with the gate removed).
+       Top-level top_dict_reuse passes, and top_dict_reuse_limit with
+       131,072-entry dictionaries passes in the full set.
+   * - DR-13
+     - An sram reset alone clears both sides of the lookup crossings while a
+       lane waits for answers, and the scan hangs.
+     - high
+     - Every cycle of an sram reset raises answer_abort to every lane, which
+       fails its waiting beats with status 9 and clears its queues.
+     - SRAM unit case lane_sram_reset. Top-level top_reset_sram: lookups
+       outstanding on two lanes, a lookup right after the reset and a
+       passing row group.
+   * - DR-14
+     - The design fills 90 % of the device before the SRAM path, register
+       bus, supervisor and reset control are built, and release 1.1 grows
+       every lane.
+     - high
+     - A logic budget per unit (specification, section "Logic budget"),
+       cheap counters, area taken from the units furthest over.
+     - Not met. The complete design packs at 92,046 logic cells of 83,640
+       (110 %), so it cannot be placed. The units and their figures are in
+       the README's known issues.
+   * - DR-15
+     - One column with a 512 KB dictionary on deflate pages of near-random
+       indices needs more SRAM accesses than the part has, and a write run
+       between two read runs costs two turnarounds.
+     - medium
+     - The specification counts both turnarounds and records the
+       contradiction between the deflate and the off-chip rate.
+     - Arithmetic in the specification, section "SRAM": 78.6 M values/s in
+       that case. Derived, not measured.
+   * - DR-16
+     - The heartbeat changed every 512 rx cycles while the supervisor was to
+       trip after 64 ctl cycles without a change, so a healthy link would
+       retrain without end.
+     - high
+     - Heartbeat period and detection window given once in the
+       specification, with margin for the slowest rx clock.
+     - Top-level top_drift (0.5 ms of drift, no recovery allowed) passes in
+       CI and top_drift_long (5 ms) in the full set. top_clock_stop and
+       top_clock_stop_long detect stops of 10 us and 500 us.
+   * - R2-5
+     - A new scan puts a dictionary where the previous scan had another
+       column's, while that column's last lookups are late.
+     - high
+     - Every SRAM write of a scan waits until every lane has been idle since
+       the scan began.
+     - Top-level top_late_lookups passes.
+
+Review of the byte-addressed lane
+---------------------------------
+
+A lane that reads values by byte address from a page buffer was proposed to
+save area and was reviewed before its RTL. It was not adopted, because the
+corrected estimate was no smaller than the present lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BA-1
+     - A row beat that ends a 9-value page (one run of two groups, seven
+       values unused) and starts the next page spans bytes 33 to 108, 76
+       bytes against one 32-byte read.
+     - medium
+     - Close the beat at a page end when the next page's fields are outside
+       the span. The structure was not adopted.
+     - Not built. The present lane's cases widths_lsb and widths_msb hold
+       pages that meet inside a beat.
+   * - BA-2
+     - The estimate counted a 32-byte rotation that the lane order of the
+       read makes unnecessary (3,419 against 2,280 LUT4 for the field stage).
+     - low
+     - Corrected total about 7,700 to 8,100 logic cells, above the budget of
+       6,500 and above the present lane, so the present lane stays.
+     - Yosys synthesis of both field stages, as sketches.
+   * - BA-3
+     - Present lane, width 32, hybrid pages with long bit-packed runs: 3.587
+       values a cycle, because each long run stopped the parser while the
+       page stream was full.
+     - medium
+     - Long runs are summed beside the parser's walk and runs bypass an empty
+       run FIFO.
+     - Lane unit cases rate_width32 (4.000 values a cycle) and
+       long_packed_runs.
+
+Review of the time-shared scheduler
+-----------------------------------
+
+A scheduler with one frame processor serving every VC in turn was proposed to
+save area and reviewed before its RTL. The review put its saving at about 130
+cells once the faults below are fixed, so it was not built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TS-1
+     - An empty page's frame, or a slot after a peek match, leaves only by a
+       late release that has no event and whose one-shot request is lost
+       when a last row lands in the same cycle, so the column hangs.
+     - high
+     - Keep the late release per VC as a level, with the phase change on the
+       grant.
+     - Not built. Scheduler unit cases empty, gaps and tags and top_empty
+       cover the present scheduler.
+   * - TS-2
+     - A later frame's failed tag or length check has no event, so the frame
+       reaches the lane as good.
+     - high
+     - Keep the abort on a failed check per VC.
+     - Not built. Scheduler unit case tags.
+   * - TS-3
+     - One context table with one write and one read a cycle cannot take the
+       tag write, the check result, the abort and the landing's read in the
+       same cycle.
+     - medium
+     - Three tables and the flags in registers.
+     - Not built.
+   * - TS-4
+     - VCs waiting in IDLE keep their event raised, so events wait up to 7
+       cycles instead of 3.
+     - low
+     - Raise the IDLE event only when the VC can act.
+     - Not built.
+
