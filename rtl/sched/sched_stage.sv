@@ -158,7 +158,7 @@ module sched_stage
     logic [EBITS-1:0] answer_engine;
     logic             answer_here, answer_keep, tail_go;
     logic [EBITS-1:0] tail_engine;
-    logic [ENGINES-1:0] settled, held_settled;
+    logic [ENGINES-1:0] settled, held_settled, tail_sent;
     logic             answer_valid, answer_error, aborted, last_now;
     logic [3:0]       push_now, status_now;
     logic [ENGINES-1:0] done_now;
@@ -282,7 +282,8 @@ module sched_stage
         tail_go     = 1'b0;
         tail_engine = '0;
         for (int e = ENGINES - 1; e >= 0; e--) begin
-            if (held_settled[e] && pack_count[e] != 2'd0 && open[e] && !lane_full[column[e]] && !answer_here) begin
+            if (held_settled[e] && pack_count[e] != 2'd0 && !tail_sent[e] && open[e] && !lane_full[column[e]]
+                && !answer_here) begin
                 tail_go     = 1'b1;
                 tail_engine = EBITS'(e);
             end
@@ -383,8 +384,9 @@ module sched_stage
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENGINES; e++)
             held_settled[e] <= !rst && !aborted && !drop[e] && state[e] == RING_DRAIN && pack_flush[e] && !pack_last[e]
-                               && settled[e] && !(held_settled[e] && (pack_count[e] == 2'd0
-                                                                      || (tail_go && tail_engine == EBITS'(e))));
+                               && settled[e] && !(held_settled[e] && (pack_count[e] == 2'd0 || tail_sent[e]));
+        for (int e = 0; e < ENGINES; e++)
+            tail_sent[e] <= !rst && tail_go && tail_engine == EBITS'(e);
     end
 
     // ring offsets
@@ -451,7 +453,7 @@ module sched_stage
                     // bytes go to the lane and the engine drains directly.
                     RING_DRAIN: if (!pack_last[e]) begin
                         if (caught_up[e] && !take[e]) pack_flush[e] <= 1'b1;
-                        if (held_settled[e] && (pack_count[e] == 2'd0 || (tail_go && tail_engine == EBITS'(e)))) begin
+                        if (held_settled[e] && (pack_count[e] == 2'd0 || tail_sent[e])) begin
                             state[e]      <= RING_OFF;
                             pack_flush[e] <= 1'b0;
                             pack_count[e] <= '0;
