@@ -156,6 +156,9 @@ module sched_stage
     logic [2:0]       owner_size [16];
     logic [3:0]       owner_head, owner_tail;
     logic [EBITS-1:0] answer_engine;
+    logic             answer_generation, answer_tail_last;
+    logic [2:0]       answer_size;
+    logic [ENGINES-1:0] tail_ready;
     logic             answer_here, answer_keep, tail_go;
     logic [EBITS-1:0] tail_engine;
     logic [ENGINES-1:0] settled, held_settled, tail_sent;
@@ -246,33 +249,37 @@ module sched_stage
     end
 
     // answers
-    assign answer_engine = owner_engine[owner_head];
     assign answer_here   = answer_valid && owner_head != owner_tail;
 
     // Answers are taken in every cycle out of reset and acted on a cycle later, as is the SRAM
-    // unit's abort, so that neither input drives logic before a register.
+    // unit's abort, so that neither input drives logic before a register. The owner of an answer
+    // is read as the answer arrives.
     always_ff @(posedge clk) begin
         stage_ans_ready <= !rst;
         answer_valid    <= !rst && stage_ans_valid && stage_ans_ready;
+        answer_engine     <= owner_engine[owner_head + 4'(answer_here)];
+        answer_generation <= owner_generation[owner_head + 4'(answer_here)];
+        answer_size       <= owner_size[owner_head + 4'(answer_here)];
+        answer_tail_last  <= owner_last[owner_head + 4'(answer_here)];
         aborted         <= !rst && stage_abort;
         answer_word     <= stage_ans_data;
         answer_error    <= stage_ans_error;
     end
-    assign answer_keep   = answer_here && owner_generation[owner_head] == generation[answer_engine]
+    assign answer_keep   = answer_here && answer_generation == generation[answer_engine]
                            && !drop[answer_engine];
 
     always_comb begin
         push_now   = '0;
         done_now   = '0;
         data_now      = answer_word;
-        bytes_now  = owner_size[owner_head];
-        last_now   = owner_last[owner_head];
+        bytes_now  = answer_size;
+        last_now   = answer_tail_last;
         status_now = page_status[answer_engine];
         fail          = '0;
         for (int c = 0; c < 4; c++) fail_code[c] = ST_RESET;
         if (answer_keep && !answer_error) begin
             push_now[column[answer_engine]] = 1'b1;
-            done_now[answer_engine]        = owner_last[owner_head];
+            done_now[answer_engine]        = answer_tail_last;
         end
         if (answer_keep && answer_error) begin
             fail[column[answer_engine]]      = 1'b1;
@@ -286,8 +293,7 @@ module sched_stage
         tail_go     = 1'b0;
         tail_engine = '0;
         for (int e = ENGINES - 1; e >= 0; e--) begin
-            if (held_settled[e] && pack_count[e] != 2'd0 && !tail_sent[e] && open[e] && !lane_full[column[e]]
-                && !answer_here) begin
+            if (tail_ready[e] && !tail_sent[e] && !drop[e] && !answer_here) begin
                 tail_go     = 1'b1;
                 tail_engine = EBITS'(e);
             end
@@ -391,6 +397,12 @@ module sched_stage
                                && settled[e] && !(held_settled[e] && (pack_count[e] == 2'd0 || tail_sent[e]));
         for (int e = 0; e < ENGINES; e++)
             tail_sent[e] <= !rst && tail_go && tail_engine == EBITS'(e);
+
+        // A settled packer's column has nothing else on its way into its lane FIFO, so a room flag
+        // a cycle old still holds when the bytes are pushed.
+        for (int e = 0; e < ENGINES; e++)
+            tail_ready[e] <= held_settled[e] && pack_count[e] != 2'd0 && !tail_sent[e] && open[e]
+                             && !lane_full[column[e]];
     end
 
     // ring offsets
@@ -411,7 +423,7 @@ module sched_stage
                     read_at[e]    <= read_after[e];
                     read_after[e] <= read_step[e];
                 end
-                if (answer_here && answer_engine == EBITS'(e) && owner_generation[owner_head] == generation[e])
+                if (answer_here && answer_engine == EBITS'(e) && answer_generation == generation[e])
                     answer_at[e] <= answer_step[e];
             end
         end
@@ -503,8 +515,8 @@ module sched_stage
                     if (tail_next[e]) tail_pending[e] <= 1'b0;
                 end
 
-                if (answer_here && answer_engine == EBITS'(e) && owner_generation[owner_head] == generation[e]) begin
-                    if (owner_last[owner_head]) begin
+                if (answer_here && answer_engine == EBITS'(e) && answer_generation == generation[e]) begin
+                    if (answer_tail_last) begin
                         state[e]     <= RING_OFF;
                         pack_last[e] <= 1'b0;
                     end
