@@ -140,7 +140,7 @@ module sched_stage
     // shared ports
     logic [EBITS-1:0] write_engine, read_engine;
     logic             write_picked, read_picked, write_issue, read_issue;
-    logic [ENGINES-1:0] readable, readable_two;
+    logic [ENGINES-1:0] readable;
     logic [ENGINES-1:0] write_candidate, read_candidate;
     logic [RBITS-1:0] write_next;
     logic [RBITS-1:0] read_step [ENGINES];
@@ -205,19 +205,17 @@ module sched_stage
     // every answer in flight: at most 7 beats held, 8 answers due and one answer on its way into
     // the lane FIFO fill its 16 beats exactly. The read is
     // picked and issued in one cycle, because the port carries most of a staged page.
-    // An engine whose read leaves in this cycle is picked again only if a second word is readable,
-    // so a picked read is always there when it issues.
+    // the picked engine may have been picked again as its previous read left, so its word is
+    // checked once more
     always_comb begin
-        read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
-        read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
-                     && !drop[read_engine] && !aborted;
         for (int e = 0; e < ENGINES; e++) begin
             readable[e]       = unread[e] && (!written[e] || read_after[e] != write_at[e]);
-            readable_two[e]   = read_after[e] != write_at[e] && !(written[e] && read_step[e] == write_at[e]);
             read_candidate[e] = state[e] == RING_DRAIN && readable[e] && open[e] && !drop[e]
-                                && !lane_half[column[e]] && column_reads[column[e]] < 4'd7
-                                && (!(read_issue && read_engine == EBITS'(e)) || readable_two[e]);
+                                && !lane_half[column[e]] && column_reads[column[e]] < 4'd7;
         end
+        read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
+        read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
+                     && readable[read_engine] && !drop[read_engine] && !aborted;
     end
 
     always_ff @(posedge clk) begin
