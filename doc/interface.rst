@@ -64,10 +64,13 @@ Word     Bits    Register write (opcode 1) and read (opcode 2)
 
 Every read returns one register reply frame (type 3, VC 0) of two payload
 words, the address in bits 15 to 0 of word 0 (bits 31 to 16 zero) and the
-data in word 1. Writes return no reply. Messages on VC 0 are executed one at
-a time in sequence order, and a read's reply is queued before the next
-message runs, so a read after a write to the same register returns the
-written value. A read of an address not in the table returns 0, and a write
+data in word 1. Writes return no reply. Register messages are executed one
+at a time in VC 0 sequence order, and a read's reply is queued before the
+next register message runs, so a read after a write to the same register
+returns the written value. A scan command is not a register message: it can
+start while register messages sent before it still wait in the register bus,
+so a host that needs a value from before a scan waits for the read's reply
+before it sends the scan command. A read of an address not in the table returns 0, and a write
 to it, or to a read-only register, is ignored.
 
 Registers
