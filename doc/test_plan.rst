@@ -16,38 +16,61 @@ Suite                  Contents
 model                  ``model/tests``: the reference model against pyarrow
                        and zlib, the Parquet specification's examples, the
                        link rules and every committed case
+models                 the SRAM part model's own checks, each shown catching
+                       a planted controller fault
 link_rx                receive pins driven bit by bit with skew and jitter,
                        training, good and bad frames, gaps, idle frames, full
                        partitions, writer stop and flush, freed counts
 link_tx                transmit pins deserialized, CRC, header fields,
                        rotating credits, credit stalls, idle and link-up
-                       frames, training request and pattern
+                       frames, training request and pattern, the ctl frame
+                       queue beside the packer's, a dec reset that keeps the
+                       committed frames
+supervisor             stopped forwarded clock, runs of bad frames, retrain,
+                       the recovery sequence and its time limit
 inflate                zlib streams of every block type, copies at distances 1
-                       to 12, malformed streams, stalls, resets, rates per
-                       stream class
+                       to 12, malformed streams, stalls, resets, second-literal
+                       pairs, rates per stream class including five
+                       Huffman-only pages
 lane                   the BIT_PACKED example, widths 1 to 32 in both bit
-                       orders, hybrid runs with 1 to 5-byte headers,
-                       dictionaries at the limit, row rules, resets, rates
+                       orders, hybrid runs with 1 to 5-byte headers, 4,000
+                       runs a page, dictionaries at the limit, row rules,
+                       resets, rates
 sched                  page order, the engine grant rule, gaps and tag errors,
                        empty pages, control frames, row groups back to back,
-                       an inf reset, rates
+                       inf resets, link_down, staging with parity errors and
+                       aborts, rates with and without staging
 pack                   predicate edges, truth tables, bitmap and value
                        buffers at every width, padding, row counts, failed
                        rows, back-pressure, values rates of eight mixes
+ctrl                   reset copies, the reset controller's sequences, the
+                       register bus, the stream counters against their own
+                       reference counts, the four units together, and a
+                       four-state run of them under Icarus Verilog
+sram                   the SRAM path against the part model through assumed
+                       board delays, and a lane with its lookups and loader:
+                       dictionary reuse at one base, index range, parity,
+                       sram reset, 131,072 entries, lookup rate
 top                    the whole engine at its pins: training, four columns of
-                       stored and deflate pages, short frames, credit stalls,
-                       bad CRCs on data, descriptor and idle frames, a lost
-                       last frame, empty pages, values mode, and a four-state
-                       run under Icarus Verilog
-flow                   the routed crossing check on a two-clock case, passing
-                       a synchronized crossing and failing a bare one; the
-                       route log and port checks on passing and failing inputs
+                       stored and deflate pages, off-chip dictionaries, short
+                       frames, credit stalls, bad CRCs, a lost last frame,
+                       empty pages, values mode, every register and counter,
+                       each single-domain reset and the card reset in
+                       mid-traffic, forwarded-clock stops and bad-CRC runs
+                       with recovery, drift, 3,000-run pages, and a
+                       four-state run under Icarus Verilog
+flow                   the routed crossing check on a two-clock case, the
+                       route log check on hold and setup failures, a routed
+                       case on which nextpnr reports a hold violation, the
+                       port check, and the reset copy check
 =====================  ========================================================
+
+``make rates`` runs the full-length rate runs outside CI (tests/rates), and
+``tests/top/run.py --full`` adds the long top-level cases (500 us clock stop,
+5 ms of drift, 131,072-entry dictionaries).
 
 Planned cases
 -------------
-
-These cases are specified but wait for parts that are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -55,19 +78,7 @@ These cases are specified but wait for parts that are not built yet.
 
    * - Case
      - Waits for
-   * - Each domain reset alone in mid-traffic, then an access in the first cycle after it ends
-     - reset control and register bus
-   * - A dec reset with eight frames in a partition: the bridge gets all eight credits back
-     - reset control
-   * - Link recovery from a stopped forwarded clock and from a run of CRC errors, within 1 ms, with pages in flight failed
-     - link supervisor
-   * - Off-chip dictionaries on one and four lanes, values mode, every row selected, at least 100 M values/s
-     - SRAM controller and dictionary loader
-   * - Scan 2 places column 1's dictionary where scan 1 had column 2's, while lane 2 still looks up scan 1 rows: every lookup returns scan 1's value
-     - SRAM controller and dictionary loader
-   * - Four deflate columns of literal-only pages, six engines busy, at least 450 MB/s
-     - SRAM staging and the full-length rate run
-   * - A parity error on an SRAM read fails its page
-     - SRAM controller
-   * - Register reads of every stream counter
-     - register bus
+   * - A reset of the tx domain alone in mid-traffic
+     - a trigger for it (CONTROL has no tx bit)
+   * - Four deflate columns of literal-only pages, six engines busy, at least 450 MB/s, on the whole design with staging
+     - a rerun of the full-length rate run since staging was wired
