@@ -13,7 +13,7 @@ SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
 RESET_COPIES := 44
 STAGE      := python3 flow/stage.py
 
-.PHONY: all ci lint test synth pack pnr release ooc model mutants clean
+.PHONY: all ci lint test synth pack pnr release ooc model rates mutants clean
 
 all: ci
 
@@ -82,6 +82,11 @@ OOC_FREQ_combine_pack    := 120
 OOC_FREQ_predicate_unit  := 120
 OOC_FREQ_rx_core         := 200
 OOC_FREQ_tx_core         := 200
+OOC_FREQ_sram_core       := 200
+OOC_FREQ_stream_counters := 67
+OOC_FREQ_reg_bus         := 67
+OOC_FREQ_reset_ctrl      := 67
+OOC_FREQ_scan_track      := 67
 FREQ       ?= $(OOC_FREQ_$(UNIT))
 
 ooc:
@@ -96,6 +101,10 @@ ooc:
 
 model:
 	$(MAKE) -C formal/murphi
+
+# full-length rate runs, outside CI (about 25 minutes on three cores)
+rates:
+	python3 tests/rates/run.py
 
 mutants:
 	python3 tests/mutants/run.py

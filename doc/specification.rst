@@ -525,8 +525,10 @@ outstanding. The lookup stage and the loader switch to a page once the
 issuer has taken it and the previous page's flush has reached the
 extractor, so the previous page's last beats pass them first.
 
-Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
-``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
+The lane's ``scan_ready``, ``pg_ready``, ``row_valid``, ``lookup_valid``
+and ``dict_valid`` are flip-flops, and so are the row fields.
+``answer_ready`` is the room of the answer FIFO, a compare of its two
+pointer registers, which is high during a reset.
 A beat is taken from ``pg_*`` into a two-entry skid buffer whose ready is
 registered. It includes the room of the two-entry descriptor queue in the
 next cycle, so a first beat is only taken when its descriptor has a place.
@@ -676,12 +678,13 @@ stream) runs at four values a cycle because long runs are summed beside the
 walk and runs bypass the empty run FIFO.
 
 Page boundaries. The issuer flushes the extractor after each page's last
-beat and issues the next page's first beat 9 cycles later (the flush, the
-descriptor checks, which run while the flush is on its way, and the first
-run's way through the splitter). A row group of 2,048-row pages therefore
-runs at 2,048 values in 521 cycles, 3.93 values a cycle, below the four
-values a cycle of the requirements. The lane case ``rate_pages`` measures
-3.948 over four pages and is a listed miss.
+beat and issues the next page's first beat 7 cycles later. The descriptor
+is taken in the flush's last cycle and checked while the flush travels to
+the extractor, and the page's first run then needs five cycles through the
+splitter. A row group of 2,048-row pages therefore runs at 2,048 values in
+519 cycles, 3.95 values a cycle, below the four values a cycle of the
+requirements. The lane case ``rate_pages`` measures 3.959 over four pages
+and is a listed miss.
 
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page
@@ -759,14 +762,7 @@ the transmit link carries, and the buffer is read one word a cycle while a
 frame is sent. A column stalls the combiner once 61 of its words are
 unsent. The stall acts two cycles later, so at most 63 words are held.
 
-Off-chip lookups. The SRAM takes one access per 150 MHz cycle. A run of
-reads costs no turnaround, and a change between reads and writes costs two
-idle cycles (*assumed* for the pipelined SRAM, from its read latency of two
-cycles). With lookups in runs of at least 16 between staging writes, at
-most 2 cycles in 18 are lost, leaving 133 M accesses a second, of which
-100 M are lookups and 33 M words (133 MB/s) are staging traffic. Each lane
-issues two lookups a dec cycle, 180 M a second, so one lane alone can use
-the whole lookup share. Staging yields to lookups.
+Off-chip lookups. The SRAM section derives them.
 
 Logic budget
 ------------
@@ -1064,12 +1060,12 @@ lane.
 Words and parity
 ~~~~~~~~~~~~~~~~
 
-=======  ==========  ===================================================
-Pins     Bits        Contents
-=======  ==========  ===================================================
-dq 31:0  data        the value, byte ``j`` in bits ``8j + 7`` to ``8j``
-dq 35:32 parity      bit ``32 + j`` is the XOR of byte ``j`` (even parity)
-=======  ==========  ===================================================
+==========  ==========  ===================================================
+Pins        Bits        Contents
+==========  ==========  ===================================================
+dq 31:0     data        the value, byte ``j`` in bits ``8j + 7`` to ``8j``
+dq 35:32    parity      bit ``32 + j`` is the XOR of byte ``j`` (even parity)
+==========  ==========  ===================================================
 
 Every write stores the parity of its word, and every read checks it. A
 lookup answer with a parity error carries ``answer_error`` for its slot, and
@@ -1174,6 +1170,75 @@ and 32-bit words. Staged reads are answered in request order from a FIFO of
 16 words. The SRAM path does not check that a staging address lies inside
 the scan's staging area.
 
+Staging
+~~~~~~~
+
+The staging area of a scan is cut into six rings, one per engine, of
+``floor(staging size / 6)`` words each, ring ``e`` starting at the staging
+base plus ``e`` times the ring size. The scheduler divides the size after the
+scan handshake, and a ring still used by a page of the previous scan keeps
+its old place until every ring is idle. A ring of fewer than 4 words turns
+staging off.
+
+An engine whose page is not its column's head page, and whose page belongs to
+the row group of the last scan taken, sends its output into its ring instead
+of waiting. Its bytes are packed into whole words and written one word a
+write. When the page reaches the head, its lane is fed with the ring's words
+in order, four bytes a beat, while the engine still writes behind them. Once
+every written word has been read, the packer holds its last zero to three
+bytes and takes no more output. When the last answer is in, those bytes go to
+the lane as one beat, and the lane then takes the engine's output directly.
+The engine's output FIFO holds what the engine emits meanwhile, about ten
+cycles. A page whose last byte was staged ends with its last word, which may
+be short. A full ring stops only its own engine, through that engine's output
+FIFO.
+
+A staged read is issued only after the write of its word has been accepted,
+and at most 8 reads a lane are outstanding, while its lane FIFO holds fewer
+than 8 beats, so that the answers due, the one on its way and the beats held
+fill the 16 beats of the lane FIFO at most. The SRAM unit must answer staged
+reads in request order, with the data of every staged write accepted before
+the read. Both ports are picked a cycle ahead. Once a page is staged, its
+whole remainder can pass through the ring, so the read port must carry close
+to one word a cycle: when a read also waited for the latest write of its
+ring to be accepted, the rings did not catch up and the rate case below fell
+to 427 MB/s.
+
+==================  ===  =====  ===============================================
+Port                Dir  Width  Meaning
+==================  ===  =====  ===============================================
+stage_wr_valid      out  1      staged word to write
+stage_wr_ready      in   1
+stage_wr_addr       out  19     word address inside the staging area
+stage_wr_data       out  32     four bytes, the first in bits 7 to 0
+stage_rd_valid      out  1      staged word to read
+stage_rd_ready      in   1
+stage_rd_addr       out  19
+stage_ans_valid     in   1      answer to the oldest read
+stage_ans_ready     out  1      high in every cycle out of reset, answers
+                                are acted on a cycle later
+stage_ans_data      in   32
+stage_ans_error     in   1      parity error, the page fails with status 6
+stage_abort         in   1      pulse: the SRAM unit was reset, outstanding
+                                reads are lost
+==================  ===  =====  ===============================================
+
+A parity error on a staged word, or ``stage_abort`` while an engine's page
+has staged words, starts a chunk abort of that page's column with status 6 or
+9. Answers still due for an aborted page are discarded.
+
+Ring size. Six engines at 75 MB/s on four columns put two engines on
+look-ahead pages on average, so 150 MB/s is written and 150 MB/s read back
+(75 M of the SRAM's 150 M accesses a second). An engine never stops on a full
+ring while its ring holds the page's whole uncompressed size, so a staging
+area of ``6 x P`` bytes holds the rate for pages of up to ``P`` bytes: 2 MB
+(the largest area, 512K words) gives rings of 87,381 words, 341 KB. Larger
+pages are still correct, and their engines run at the pace of their lanes
+once the ring fills. The unit testbench runs six engines at exactly one byte
+a 75 MHz cycle on four columns of 12,000-byte pages with 43,690-byte rings,
+and measures 451 MB/s into the lanes between a fifth and four fifths of the
+bytes, against 294 MB/s with no staging area.
+
 Resets
 ~~~~~~
 
@@ -1206,7 +1271,7 @@ indices into a 16,384-entry dictionary.
 
 With writes present, let ``L`` be the lookups a second and ``W`` the
 staging writes and ``R`` the staged reads a second. A run of writes follows
-every 16 reads and costs 4 idle cycles, so the part is busy for
+every 16 reads and costs 4 idle cycles, so the part is busy for::
 
     L + R + W + 4 (L + R) / 16 = 1.25 (L + R) + W
 
@@ -1315,85 +1380,19 @@ which it counts at most 243 events at 90 MHz, 203 at 75 MHz and 405 at
 150 MHz, below the 255 and 511 states of the 8-bit and 9-bit registers.
 
 A SNAPSHOT write marks the next round, which writes every count it walks
-into the shadow as well. Its captures in the four domains follow one request
-toggle, so they lie within 3 ctl cycles of one another, and counter reads
-wait until that round has ended. Reads use the RAM's read port while ctl
-waits for the domains, so a read waits at most one round.
+into its shadow as well. Its captures in the four domains follow one request
+toggle, so they lie within 3 ctl cycles of one another. The shadows are a
+block RAM of their own with a read port for the register bus, so a counter
+read waits only while a SNAPSHOT is pending or its round runs.
 
-The counters take 1,329 logic cells, 2,113 flip-flops and 3 block RAMs out
-of context (two for the counts and shadows, one for the position table), and
-the register bus 316 logic cells, 1,645 in all. The shift registers take
-about 165 cells. Most of the rest is the multiplexer over the 109 held
-states (a multiplexer of 64 inputs of 8 bits alone takes 441 cells).
-=======
-Staging
-~~~~~~~
-
-The staging area of a scan is cut into six rings, one per engine, of
-``floor(staging size / 6)`` words each, ring ``e`` starting at the staging
-base plus ``e`` times the ring size. The scheduler divides the size after the
-scan handshake, and a ring still used by a page of the previous scan keeps
-its old place until every ring is idle. A ring of fewer than 4 words turns
-staging off.
-
-An engine whose page is not its column's head page, and whose page belongs to
-the row group of the last scan taken, sends its output into its ring instead
-of waiting. Its bytes are packed into whole words and written one word a
-write. When the page reaches the head, its lane is fed with the ring's words
-in order, four bytes a beat, while the engine still writes behind them. Once
-every written word has been read, the packer holds its last zero to three
-bytes and takes no more output. When the last answer is in, those bytes go to
-the lane as one beat, and the lane then takes the engine's output directly.
-The engine's output FIFO holds what the engine emits meanwhile, about ten
-cycles. A page whose last byte was staged ends with its last word, which may
-be short. A full ring stops only its own engine, through that engine's output
-FIFO.
-
-A staged read is issued only after the write of its word has been accepted,
-and at most 8 reads a lane are outstanding, while its lane FIFO holds fewer
-than 8 beats, so that the answers due, the one on its way and the beats held
-fill the 16 beats of the lane FIFO at most. The SRAM unit must answer staged
-reads in request order, with the data of every staged write accepted before
-the read. Both ports are picked a cycle ahead. Once a page is staged, its
-whole remainder can pass through the ring, so the read port must carry close
-to one word a cycle: when a read also waited for the latest write of its
-ring to be accepted, the rings did not catch up and the rate case below fell
-to 427 MB/s.
-
-==================  ===  =====  ===============================================
-Port                Dir  Width  Meaning
-==================  ===  =====  ===============================================
-stage_wr_valid      out  1      staged word to write
-stage_wr_ready      in   1
-stage_wr_addr       out  19     word address inside the staging area
-stage_wr_data       out  32     four bytes, the first in bits 7 to 0
-stage_rd_valid      out  1      staged word to read
-stage_rd_ready      in   1
-stage_rd_addr       out  19
-stage_ans_valid     in   1      answer to the oldest read
-stage_ans_ready     out  1      high in every cycle out of reset, answers
-                                are acted on a cycle later
-stage_ans_data      in   32
-stage_ans_error     in   1      parity error, the page fails with status 6
-stage_abort         in   1      pulse: the SRAM unit was reset, outstanding
-                                reads are lost
-==================  ===  =====  ===============================================
-
-A parity error on a staged word, or ``stage_abort`` while an engine's page
-has staged words, starts a chunk abort of that page's column with status 6 or
-9. Answers still due for an aborted page are discarded.
-
-Ring size. Six engines at 75 MB/s on four columns put two engines on
-look-ahead pages on average, so 150 MB/s is written and 150 MB/s read back
-(75 M of the SRAM's 150 M accesses a second). An engine never stops on a full
-ring while its ring holds the page's whole uncompressed size, so a staging
-area of ``6 x P`` bytes holds the rate for pages of up to ``P`` bytes: 2 MB
-(the largest area, 512K words) gives rings of 87,381 words, 341 KB. Larger
-pages are still correct, and their engines run at the pace of their lanes
-once the ring fills. The unit testbench runs six engines at exactly one byte
-a 75 MHz cycle on four columns of 12,000-byte pages with 43,690-byte rings,
-and measures 451 MB/s into the lanes between a fifth and four fifths of the
-bytes, against 294 MB/s with no staging area.
+The counters take 1,325 logic cells, 2,081 flip-flops and 4 block RAMs out
+of context (two for the counts with their last positions, one for the
+shadows and one for the position table), and the register bus 316 logic
+cells, 1,641 in all. The shift registers take about 165 cells. Most of the
+rest is the multiplexer over the 109 held states (a multiplexer of 64 inputs
+of 8 bits alone takes 441 cells). Restarting each shift register at its
+capture instead of keeping the last position saves the fourth block RAM but
+costs about 155 logic cells.
 
 Resets
 ------
