@@ -60,17 +60,20 @@ section "Resets".
 Besides its root, a domain can have two more kinds of ``reset_sync``. A
 state root takes only the card reset (core PLL unlocked or bridge reset) and
 serves state that a single-domain reset keeps: credit counts, sequence
-numbers, the scan tracker and the stream counters. A peer synchronizer takes
+numbers, freed counts, the transmitter's training state, the scan tracker and
+the stream counters. A peer synchronizer takes
 the hold of the domain on the other side of a crossing FIFO, so that both
 sides are reset together. The dec domain has peers of inf and sram, and the
 inf and sram domains have peers of dec.
 
 The transmit gearing (``CLKDIVF``, the ``ODDRX2F`` cells and both
 ``ECLKSYNCB`` cells) is reset by two ctl registers beside the pads rather
-than by the reset controller's ``tx_hold`` itself. When ``tx_hold`` falls,
-they stop the edge clocks, release the divider and serializer resets two
-ctl cycles later and start the edge clocks three ctl cycles after that.
-The release therefore lands while no edge clock runs, and the tx clock
+than by the reset controller's ``gearing_hold`` itself. That hold is
+asserted only from the card reset until the transmit PLL has locked, unlike
+``tx_hold``, so a tx reset alone leaves the forwarded clock running. When
+``gearing_hold`` falls, they stop the edge clocks, release the divider and
+serializer resets two ctl cycles later and start the edge clocks three ctl
+cycles after that. The release therefore lands while no edge clock runs, and the tx clock
 starts only once the gearing is out of reset, so the tx reset synchronizer
 releases on its first edges. The crossing check bounds the two registers'
 nets like the reset controller's holds, by the tx period less 0.5 ns.

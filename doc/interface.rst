@@ -80,7 +80,7 @@ Address        Mode  Name                Meaning
 0x0000         ro    ID                  ``0x5346_4345``
 0x0002         rw    CONTROL             bit 0 reset dec, bit 1 reset inf,
                                          bit 2 reset sram, bit 3 retrain the
-                                         link
+                                         link, bit 4 reset tx
 0x0003         ro    STATUS              bit 0 core PLL locked, bit 1 transmit
                                          PLL locked, bit 2 link up, bit 3
                                          training failed, bit 4 row group in
@@ -98,10 +98,10 @@ Address        Mode  Name                Meaning
 0x0103 + 4s    ro    LAST(s)             beats with last (or end) moved
 =============  ====  ==================  =====================================
 
-A CONTROL write of 1 to bit 0, 1 or 2 requests that domain's reset, and a 1
-in bit 3 asks the link supervisor to retrain. A 0 requests nothing, so the
-bits clear themselves. Bits 0 to 2 read as 1 while that reset is pending or
-running (a dec reset also shows bit 1), and bit 3 reads as 0. STATUS bit 5
+A CONTROL write of 1 to bit 0, 1, 2 or 4 requests that domain's reset, and a
+1 in bit 3 asks the link supervisor to retrain. A 0 requests nothing, so the
+bits clear themselves. Bits 0 to 2 and 4 read as 1 while that reset is
+pending or running (a dec reset also shows bit 1), and bit 3 reads as 0. STATUS bit 5
 is set when a reset sequence gave up waiting for the receive writer or the
 partition flush (specification, section "Resets"), and only the card reset
 clears it. LAST_STATUS follows each status frame once its last beat is in
@@ -120,6 +120,17 @@ sends no data frame after a CONTROL write that resets dec until the status
 frame of the reset row group has arrived. It withdraws the frames of that row
 group that it has not sent, and they take no sequence number, because a gap
 in a VC's sequence numbers would fail the next row group on that VC.
+
+A tx reset (bit 4) loses every transmit frame not yet sent, and the frame
+being sent, but the link stays up and nothing else is reset. The first frame
+after it, under 1 us after its reset sequence starts, is an idle frame that shows a
+sequence gap of at least one frame on both transmit VCs, because the engine
+skips one number on each. The bridge returns the credits of the missing
+numbers, as for any transmit gap, and fails every row group whose scan
+command it has sent and whose status frame has not arrived. It discards the
+later result and status frames of those row groups and sends them again once
+it has seen the gap. A register reply lost with the queue is not sent again,
+so the host repeats the read.
 
 Counters count modulo 2\ :sup:`32` from the card reset, and a reset of a
 single domain does not clear them. Reads return the shadow copies made by
@@ -159,7 +170,7 @@ Requests that meet
    * - Case
      - Outcome
    * - A CONTROL reset bit is written during a scan
-     - The domain is reset at once. Every page it holds fails with status 9 and the row group fails.
+     - The domain is reset at once. Every page it holds fails with status 9 and the row group fails. A tx reset fails no page, and the bridge fails the row group at the transmit gap.
    * - A dictionary page arrives while the lane still decodes data pages of the previous chunk
      - It waits until the lane has delivered the previous row group's last row.
    * - Two scan commands arrive back to back
@@ -171,7 +182,7 @@ Requests that meet
    * - A register read and a SNAPSHOT write
      - They run in VC 0 sequence order.
    * - A CONTROL reset is written while another reset is pending or running, or the link supervisor asks for an rx reset during a dec reset
-     - The resets run one after the other, never overlapping. Pending resets are taken in the order rx, dec, inf, sram, and a pending inf reset is served by a dec reset.
+     - The resets run one after the other, never overlapping. Pending resets are taken in the order rx, dec, inf, sram, tx, and a pending inf reset is served by a dec reset.
    * - A CONTROL reset is written for a domain whose reset is pending or running
      - A pending request is merged with the new one. A running reset runs once more after it ends.
    * - A dec reset closes a row group while register replies are being sent

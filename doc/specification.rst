@@ -1441,10 +1441,10 @@ A crossing FIFO has a reset input on each side, and both sides are reset
 when either domain is reset. The side in domain A takes a copy whose input
 is A's root or B's hold, synchronized into A by a ``reset_sync`` of its own:
 ``reset_copy (clk_A, root_A | peer_B_in_A)``. The receive buffer's counts,
-the transmit queue's committed frames, the freed counts and the stream
-counters are not reset by a single domain. They take the card reset, which
-is the ctl domain's, through a second root per domain (the state root),
-with copies of their own.
+the transmit sequence numbers and credit counts, the freed counts, the
+transmitter's training state and the stream counters are not reset by a
+single domain. They take the card reset, which is the ctl domain's, through a
+second root per domain (the state root), with copies of their own.
 
 ``flow/check_reset_copies.py`` reads the synthesized netlist and fails
 unless every copy (a net with the ``reset_copy`` attribute) is driven by a
@@ -1457,8 +1457,8 @@ Sequences
 After the card reset the controller releases the domains in order: sram,
 dec and inf together 32 ctl cycles after ctl, tx 32 ctl cycles after the
 transmit PLL has locked, and rx 32 ctl cycles after tx. A single-domain
-reset is then requested by a CONTROL write (dec, inf, sram) or by the link
-supervisor (rx), each as a one-cycle pulse, and runs as a sequence of ctl
+reset is then requested by a CONTROL write (dec, inf, sram, tx) or by the
+link supervisor (rx), each as a one-cycle pulse, and runs as a sequence of ctl
 cycles:
 
 =====================  =======================================================
@@ -1480,7 +1480,11 @@ restart (dec only)     The writer's stop request is dropped, and the
 =====================  =======================================================
 
 The writers into inf and sram are in dec, and they stop through the peer
-synchronizers of the hold. The dec side of each crossing FIFO is reset with
+synchronizers of the hold. The writers into tx stop the same way: the
+packer through tx's hold synchronized into dec, which resets the dec side of
+the transmit queue and holds its ready low, and the register bus through the
+ctl side of the ctl queue, which resets with ``tx_hold`` itself. A tx
+sequence therefore has only the hold and settle steps. The dec side of each crossing FIFO is reset with
 the hold, and the scheduler and the lanes fail their pages in flight with
 status 9. A wait that reaches its limit goes on to the next step and sets
 the sticky time-out bit of STATUS. The writer's acknowledge is missing only
@@ -1488,10 +1492,10 @@ when the rx clock has stopped, and the writer cannot write then either.
 
 The controller runs one sequence at a time, so a link recovery never
 overlaps a dec flush. Requests are kept as pending flags and served in the
-order rx, dec, inf, sram. A dec sequence also clears a pending inf request,
+order rx, dec, inf, sram, tx. A dec sequence also clears a pending inf request,
 since it resets inf. A request for the domain whose sequence is running
-stays pending and runs once more afterwards. The CONTROL bits of dec, inf
-and sram read as 1 while their reset is pending or running.
+stays pending and runs once more afterwards. The CONTROL bits of dec, inf,
+sram and tx read as 1 while their reset is pending or running.
 
 A unit's ready outputs are registers that its reset clears. A ready is
 therefore low from the second cycle in which the unit's copy is high through
@@ -1526,9 +1530,11 @@ inf     Every page held by an engine fails with status 9, and with it its
         row group.
 sram    Every page with lookups or staged bytes outstanding fails with
         status 9.
-tx      Frames in the transmit queue are lost. Transmit sequence numbers
-        keep their values, so the bridge sees the gap and fails the row
-        group whose frames were lost. Only the card reset resets tx.
+tx      Every frame in both transmit queues and the frame on the pins are
+        lost. Sequence numbers, transmit credit counts and the freed counts
+        keep their values, and one sequence number is skipped on each VC,
+        so the bridge sees a gap on both VCs and fails every row group
+        whose status frame has not arrived. The link stays up (see below).
 ======  ======================================================================
 
 Row group at a dec reset
@@ -1560,6 +1566,62 @@ frame is free when the ctl frame port is blocked for the length of a scan.
 The bridge matches status frames by row group id. The controller holds one
 such frame at a time, so a second dec reset that closes another row group
 before the first frame has been taken replaces it.
+
+Transmit link at a tx reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tx reset alone (CONTROL bit 4) holds ``tx_hold`` for 16 ctl cycles and
+waits 16 more. The transmit gearing does not take ``tx_hold``. It has its
+own hold (``gearing_hold``), which the controller asserts only from the card
+reset until the transmit PLL has locked, so the edge clocks, the tx clock and
+the forwarded clock pair run on through a tx reset, and the bridge keeps its
+bit and word alignment.
+
+==========================  ==================================================
+Item                        At a tx reset alone
+==========================  ==================================================
+packer queue, dec side      Pointers restart and ``txq_ready`` is low while
+                            tx's hold is synchronized into dec. The packer is
+                            not reset, so the queue takes and drops the rest
+                            of the frame it was writing, up to the next first
+                            beat.
+packer queue, tx side       Every committed frame is lost.
+ctl queue                   The frame held on either side is lost. The ctl
+                            side drops beats up to the next first beat, so a
+                            status frame cut between its two beats is lost
+                            whole. A beat that the register bus still offers
+                            waits and is taken after the release.
+frame on the pins           Cut. Filler words follow from the second tx cycle
+                            of the reset.
+sequence numbers            Kept, on the state root. At the end of the reset
+                            the transmitter counts one frame as sent on each
+                            VC without sending it, so the next number on each
+                            VC is one higher.
+transmit credit counts      Kept, on the state root. The skipped frame takes
+                            a credit, which the bridge returns by its gap
+                            rule.
+freed counts of receive     Kept, on the state root, so the counts that tx
+VCs                         reports never run backwards.
+training state              Kept, on the state root. No training pattern and
+                            no link-up frame follow a tx reset. A training
+                            request or link-up frame not yet sent is lost and
+                            repeats on its own timer.
+first frame after it        An idle frame, which carries the last sequence
+                            number of both VCs and so shows both gaps at once.
+==========================  ==================================================
+
+Nothing outside tx is reset. The engine goes on with the row groups in
+progress and sends their later result and status frames. LAST_STATUS and
+STATUS bit 4 follow the packer's frames as they enter the queue, so a status
+frame lost by a tx reset still shows there.
+
+The bridge sees a gap on each transmit VC at the idle frame, at least one
+frame and more when numbered frames were cut or lost on the link. It adds the
+missing frames to its freed count and fails every row group whose scan
+command it has sent and whose status frame has not arrived. Later result and
+status frames of those row groups are discarded, and the host sends them
+again after the gap. A register reply lost with the queue is not repeated,
+so a read is sent again.
 
 Link recovery
 -------------
