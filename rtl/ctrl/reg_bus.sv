@@ -20,9 +20,11 @@ module reg_bus
     output logic        request_inf,
     output logic        request_sram,
     output logic        request_retrain,
+    output logic        request_tx,
     input  logic        busy_dec,
     input  logic        busy_inf,
     input  logic        busy_sram,
+    input  logic        busy_tx,
     input  logic        reset_timed_out,
 
     // STATUS and the plain registers
@@ -141,7 +143,7 @@ module reg_bus
     always_comb begin
         case (address)
             ADDR_ID:          read_value = ID_VALUE;
-            ADDR_CONTROL:     read_value = {29'd0, busy_sram, busy_inf, busy_dec};
+            ADDR_CONTROL:     read_value = {27'd0, busy_tx, 1'b0, busy_sram, busy_inf, busy_dec};
             ADDR_STATUS:      read_value = {26'd0, reset_timed_out, group_open, train_failed_ctl, link_up,
                                             tx_locked_ctl, core_locked_ctl};
             ADDR_CRC_ERRORS:  read_value = crc_errors;
@@ -162,6 +164,7 @@ module reg_bus
             request_inf     <= 1'b0;
             request_sram    <= 1'b0;
             request_retrain <= 1'b0;
+            request_tx      <= 1'b0;
             snapshot        <= 1'b0;
             counter_request <= 1'b0;
             ctl_frame_valid <= 1'b0;
@@ -170,6 +173,7 @@ module reg_bus
             request_inf     <= 1'b0;
             request_sram    <= 1'b0;
             request_retrain <= 1'b0;
+            request_tx      <= 1'b0;
             snapshot        <= 1'b0;
             counter_request <= 1'b0;
 
@@ -190,6 +194,7 @@ module reg_bus
                             request_inf     <= write_data[1];
                             request_sram    <= write_data[2];
                             request_retrain <= write_data[3];
+                            request_tx      <= write_data[4];
                         end
                         snapshot <= address == ADDR_SNAPSHOT;
                         state    <= IDLE;

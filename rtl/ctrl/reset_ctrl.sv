@@ -12,10 +12,12 @@ module reset_ctrl #(
     input  logic        request_dec,
     input  logic        request_inf,
     input  logic        request_rx,
+    input  logic        request_tx,
     output logic        busy_sram,
     output logic        busy_dec,
     output logic        busy_inf,
     output logic        busy_rx,
+    output logic        busy_tx,
     output logic        timed_out,
 
     output logic        sram_hold,
@@ -23,6 +25,7 @@ module reset_ctrl #(
     output logic        inf_hold,
     output logic        tx_hold,
     output logic        rx_hold,
+    output logic        gearing_hold,
     output logic        dec_in_reset,
 
     // receive writer stop and partition flush for a dec reset
@@ -59,11 +62,12 @@ module reset_ctrl #(
         UNSTOP
     } step_t;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         DOMAIN_RX,
         DOMAIN_DEC,
         DOMAIN_INF,
-        DOMAIN_SRAM
+        DOMAIN_SRAM,
+        DOMAIN_TX
     } domain_t;
 
     phase_t     phase;
@@ -101,7 +105,7 @@ module reset_ctrl #(
     end
 
     // pending requests
-    logic       pending_rx, pending_dec, pending_inf, pending_sram;
+    logic       pending_rx, pending_dec, pending_inf, pending_sram, pending_tx;
     step_t      step;
     domain_t    domain;
     logic [8:0] count;
@@ -111,13 +115,14 @@ module reset_ctrl #(
     assign count_done = count == 9'd0;
     assign wait_over  = count == 9'(WAIT_LIMIT - 1);
     assign start      = phase == RUNNING && step == IDLE &&
-                        (pending_rx || pending_dec || pending_inf || pending_sram);
+                        (pending_rx || pending_dec || pending_inf || pending_sram || pending_tx);
 
     always_comb begin
         if (pending_rx)       next_domain = DOMAIN_RX;
         else if (pending_dec) next_domain = DOMAIN_DEC;
         else if (pending_inf) next_domain = DOMAIN_INF;
-        else                  next_domain = DOMAIN_SRAM;
+        else if (pending_sram) next_domain = DOMAIN_SRAM;
+        else                  next_domain = DOMAIN_TX;
     end
 
     always_ff @(posedge ctl_clk) begin
@@ -126,6 +131,7 @@ module reset_ctrl #(
             pending_dec  <= 1'b0;
             pending_inf  <= 1'b0;
             pending_sram <= 1'b0;
+            pending_tx   <= 1'b0;
         end else begin
             // a dec sequence also serves an inf request that waited for it
             if (start) begin
@@ -136,13 +142,15 @@ module reset_ctrl #(
                         pending_inf <= 1'b0;
                     end
                     DOMAIN_INF:  pending_inf <= 1'b0;
-                    default:     pending_sram <= 1'b0;
+                    DOMAIN_SRAM: pending_sram <= 1'b0;
+                    default:     pending_tx <= 1'b0;
                 endcase
             end
             if (request_rx)   pending_rx   <= 1'b1;
             if (request_dec)  pending_dec  <= 1'b1;
             if (request_inf)  pending_inf  <= 1'b1;
             if (request_sram) pending_sram <= 1'b1;
+            if (request_tx)   pending_tx   <= 1'b1;
         end
     end
 
@@ -250,12 +258,13 @@ module reset_ctrl #(
 
     // dec_in_reset follows dec_hold for logic in ctl, since the hold itself
     // is an asynchronous reset
-    logic hold_dec, hold_inf, hold_sram, hold_rx;
+    logic hold_dec, hold_inf, hold_sram, hold_rx, hold_tx;
 
     assign hold_dec  = hold_now && domain == DOMAIN_DEC;
     assign hold_inf  = hold_now && (domain == DOMAIN_INF || domain == DOMAIN_DEC);
     assign hold_sram = hold_now && domain == DOMAIN_SRAM;
     assign hold_rx   = hold_now && domain == DOMAIN_RX;
+    assign hold_tx   = hold_now && domain == DOMAIN_TX;
 
     always_ff @(posedge ctl_clk) begin
         if (ctl_rst) begin
@@ -264,18 +273,22 @@ module reset_ctrl #(
             inf_hold    <= 1'b1;
             tx_hold     <= 1'b1;
             rx_hold     <= 1'b1;
+            gearing_hold <= 1'b1;
             dec_in_reset <= 1'b1;
             writer_stop <= 1'b0;
             busy_rx     <= 1'b0;
             busy_dec    <= 1'b0;
             busy_inf    <= 1'b0;
             busy_sram   <= 1'b0;
+            busy_tx     <= 1'b0;
         end else begin
             sram_hold   <= phase == CORE_WAIT || hold_sram;
             dec_hold    <= phase == CORE_WAIT || hold_dec;
             inf_hold    <= phase == CORE_WAIT || hold_inf;
-            tx_hold     <= phase == CORE_WAIT || phase == TX_WAIT;
+            tx_hold     <= phase == CORE_WAIT || phase == TX_WAIT || hold_tx;
             rx_hold     <= phase != RUNNING || hold_rx;
+            // a tx reset alone leaves the gearing, and so the forwarded clock, running
+            gearing_hold <= phase == CORE_WAIT || phase == TX_WAIT;
             dec_in_reset <= phase == CORE_WAIT || hold_dec;
             writer_stop <= stop_now || link_stop;
             busy_rx     <= pending_rx || request_rx || step != IDLE && domain == DOMAIN_RX;
@@ -283,6 +296,7 @@ module reset_ctrl #(
             busy_inf    <= pending_inf || request_inf ||
                            step != IDLE && (domain == DOMAIN_INF || domain == DOMAIN_DEC);
             busy_sram   <= pending_sram || request_sram || step != IDLE && domain == DOMAIN_SRAM;
+            busy_tx     <= pending_tx || request_tx || step != IDLE && domain == DOMAIN_TX;
         end
     end
 

@@ -17,6 +17,7 @@ module link_tx #(
     input  logic             ctl_clk,
     input  logic             ctl_rst,
     input  logic             tx_hold,
+    input  logic             gearing_hold,
     input  logic             ctl_frame_valid,
     output logic             ctl_frame_ready,
     input  logic [63:0]      ctl_frame_data,
@@ -38,6 +39,7 @@ module link_tx #(
     input  logic             eclk_clock,
     output logic             tx_clk,
     input  logic             tx_rst,
+    input  logic             tx_state_rst,
     input  logic [8:0][11:0] rx_freed,
 
     output logic [7:0]       pad_data,
@@ -63,12 +65,12 @@ module link_tx #(
         .ctl_frame_valid, .ctl_frame_ready, .ctl_frame_data, .ctl_frame_half, .ctl_frame_first,
         .ctl_frame_last, .ctl_frame_type, .train_request,
         .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit, .rx_trained, .bridge_waiting,
-        .tx_clk, .tx_rst, .rx_freed,
+        .tx_clk, .tx_rst, .tx_state_rst, .rx_freed,
         .tx_word, .sent_offer, .sent_take
     );
 
     tx_phy phy (
-        .ctl_clk, .tx_hold, .eclk_data, .eclk_clock, .tx_clk,
+        .ctl_clk, .tx_hold(gearing_hold), .eclk_data, .eclk_clock, .tx_clk,
         .tx_word, .pad_data, .pad_clock
     );
 

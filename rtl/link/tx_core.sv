@@ -35,6 +35,7 @@ module tx_core #(
 
     input  logic             tx_clk,
     input  logic             tx_rst,
+    input  logic             tx_state_rst,
     input  logic [8:0][11:0] rx_freed,
     output logic [31:0]      tx_word,
     output logic             sent_offer,
@@ -73,7 +74,7 @@ module tx_core #(
 
     tx_credit #(.INITIAL_CREDIT(INITIAL_CREDIT)) credits (
         .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit,
-        .tx_clk, .tx_rst, .frame_sent, .can_send
+        .tx_clk, .tx_rst(tx_state_rst), .frame_sent, .can_send
     );
 
     // training request from the link supervisor, as a toggle
@@ -86,24 +87,28 @@ module tx_core #(
 
     cdc_sync request_crossing (.clk(tx_clk), .rst(tx_rst), .d(request_toggle), .q(request_toggle_tx));
 
-    // the pattern is sent from tx reset until the receiver first trains, and a
+    // the pattern is sent from the card reset until the receiver first trains, and a
     // link-up frame after every completed training and then every 1,024 cycles
-    // until the bridge's first good frame
+    // until the bridge's first good frame. A tx reset alone keeps this state, so
+    // the link stays up through it.
     logic       trained_tx, trained_seen, ever_trained, waiting_tx;
     logic [9:0] repeat_timer;
 
     cdc_sync #(.WIDTH(2)) trained_crossing (
-        .clk(tx_clk), .rst(tx_rst), .d({rx_trained, bridge_waiting}), .q({trained_tx, waiting_tx})
+        .clk(tx_clk), .rst(tx_state_rst), .d({rx_trained, bridge_waiting}), .q({trained_tx, waiting_tx})
     );
 
     always_ff @(posedge tx_clk) begin
-        if (tx_rst) begin
-            request_seen <= 1'b0;
+        if (tx_rst) request_seen <= 1'b0;
+        else        request_seen <= request_toggle_tx;
+    end
+
+    always_ff @(posedge tx_clk) begin
+        if (tx_state_rst) begin
             trained_seen <= 1'b0;
             repeat_timer <= 10'd1;
             ever_trained <= 1'b0;
         end else begin
-            request_seen <= request_toggle_tx;
             trained_seen <= trained_tx;
             repeat_timer <= waiting_tx ? repeat_timer + 1'b1 : 10'd1;
             if (trained_tx) ever_trained <= 1'b1;
@@ -111,7 +116,7 @@ module tx_core #(
     end
 
     tx_framer #(.IDLE_INTERVAL(IDLE_INTERVAL)) framer (
-        .clk(tx_clk), .rst(tx_rst),
+        .clk(tx_clk), .rst(tx_rst), .state_rst(tx_state_rst),
         .frame_valid, .frame_ready, .frame_type, .frame_vc, .frame_length,
         .word_valid, .word_ready, .word_data, .word_count,
         .ctl_valid(control_valid), .ctl_taken(control_taken), .ctl_type(control_type),

@@ -24,9 +24,10 @@ module tx_ctl_queue (
     logic [2:0]   hold_length;
     logic [1:0]   beats;
     logic         hold_full, request, acknowledge_ctl;
-    logic         accept, full_next;
+    logic         accept, full_next, dropping;
 
-    assign accept    = ctl_frame_valid && ctl_frame_ready;
+    // after a reset the beats up to the next first beat belong to a frame already lost
+    assign accept    = ctl_frame_valid && ctl_frame_ready && (ctl_frame_first || !dropping);
     assign full_next = accept && ctl_frame_last || hold_full && request != acknowledge_ctl;
 
     // beats past the second are not stored
@@ -46,7 +47,9 @@ module tx_ctl_queue (
             hold_full       <= 1'b0;
             request         <= 1'b0;
             ctl_frame_ready <= 1'b0;
+            dropping        <= 1'b1;
         end else begin
+            if (accept) dropping <= 1'b0;
             if (accept) beats <= ctl_frame_last ? 2'd0 : beats == 2'd2 ? 2'd2 : beats + 1'b1;
             if (accept && ctl_frame_last) request <= !request;
             hold_full       <= full_next;

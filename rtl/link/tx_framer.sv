@@ -5,6 +5,7 @@ module tx_framer
 ) (
     input  logic             clk,
     input  logic             rst,
+    input  logic             state_rst,
 
     input  logic             frame_valid,
     output logic             frame_ready,
@@ -51,6 +52,7 @@ module tx_framer
     logic            from_queue;
     logic [127:0]    idle_payload;
     logic [1:0][7:0] last_seq, next_seq;
+    logic            ran;
     logic [3:0]      credit_vc;
     logic            pattern_phase;
     logic            request_pending, link_up_pending;
@@ -113,16 +115,13 @@ module tx_framer
             word_covered  <= 1'b0;
             word_trailer  <= 1'b0;
             spoiled       <= 1'b0;
-            last_seq      <= '0;
-            next_seq      <= {8'd1, 8'd1};
             credit_vc     <= '0;
             pattern_phase <= 1'b0;
-            idle_timer    <= '0;
-            frame_sent    <= '0;
+            // an idle frame goes first, so the bridge sees both sequence numbers at once
+            idle_timer    <= TIMER_BITS'(IDLE_INTERVAL);
         end else begin
             word_covered <= 1'b0;
             word_trailer <= 1'b0;
-            frame_sent   <= '0;
             if (idle_timer != TIMER_BITS'(IDLE_INTERVAL)) idle_timer <= idle_timer + 1'b1;
 
             case (state)
@@ -140,17 +139,6 @@ module tx_framer
                         NEXT_DATA:    words_left <= frame_length;
                         default:      words_left <= 7'd4;
                     endcase
-
-                    if (next == NEXT_DATA) begin
-                        last_seq[frame_vc]   <= next_seq[frame_vc];
-                        next_seq[frame_vc]   <= next_seq[frame_vc] + 8'd1;
-                        frame_sent[frame_vc] <= 1'b1;
-                    end
-                    if (next == NEXT_CONTROL) begin
-                        last_seq[0]   <= next_seq[0];
-                        next_seq[0]   <= next_seq[0] + 8'd1;
-                        frame_sent[0] <= 1'b1;
-                    end
 
                     if (next != NEXT_FILLER && next != NEXT_PATTERN) begin
                         credit_vc    <= credit_vc == 4'd8 ? 4'd0 : 4'(short_sum(8'(credit_vc), 8'd0, 1'b1));
@@ -185,6 +173,38 @@ module tx_framer
                     state        <= SEND_IDLE;
                 end
             endcase
+        end
+    end
+
+    // sequence numbers and the frames counted for credit take only the card reset. A tx
+    // reset alone counts one frame on each VC without sending it, so that the bridge always
+    // sees a gap for the frames that the reset lost.
+    always_ff @(posedge clk) begin
+        if (state_rst) begin
+            last_seq   <= '0;
+            next_seq   <= {8'd1, 8'd1};
+            frame_sent <= '0;
+            ran        <= 1'b0;
+        end else if (rst) begin
+            frame_sent <= {2{ran}};
+            if (ran) begin
+                last_seq <= next_seq;
+                next_seq <= {next_seq[1] + 8'd1, next_seq[0] + 8'd1};
+            end
+            ran <= 1'b0;
+        end else begin
+            frame_sent <= '0;
+            ran        <= 1'b1;
+            if (state == SEND_IDLE && next == NEXT_DATA) begin
+                last_seq[frame_vc]   <= next_seq[frame_vc];
+                next_seq[frame_vc]   <= next_seq[frame_vc] + 8'd1;
+                frame_sent[frame_vc] <= 1'b1;
+            end
+            if (state == SEND_IDLE && next == NEXT_CONTROL) begin
+                last_seq[0]   <= next_seq[0];
+                next_seq[0]   <= next_seq[0] + 8'd1;
+                frame_sent[0] <= 1'b1;
+            end
         end
     end
 

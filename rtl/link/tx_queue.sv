@@ -47,7 +47,7 @@ module tx_queue (
     logic [6:0]              frame_words;
     logic [3:0]              open_type;
     logic                    open_vc;
-    logic                    desc_write, write_fire;
+    logic                    desc_write, write_fire, dropping;
     logic [11:0]             desc_in;
     logic [ADDRESS_BITS-1:0] low_address;
     logic [6:0]              beat_words;
@@ -58,7 +58,7 @@ module tx_queue (
 
     assign read_pointer_dec = from_gray(read_gray_dec);
     assign used             = write_pointer - read_pointer_dec;
-    assign write_fire       = txq_valid && txq_ready && !dec_rst;
+    assign write_fire       = txq_valid && txq_ready && !dec_rst && (txq_first || !dropping);
     assign desc_write       = write_fire && txq_last;
     assign beat_words       = txq_half ? 7'd1 : 7'd2;
     assign low_address      = write_pointer[ADDRESS_BITS-1:0];
@@ -118,6 +118,12 @@ module tx_queue (
             open_type <= txq_type;
             open_vc   <= txq_vc;
         end
+    end
+
+    // a tx reset alone leaves the packer in mid-frame, so the rest of that frame is dropped
+    always_ff @(posedge dec_clk) begin
+        if (dec_peer_rst)              dropping <= 1'b1;
+        else if (write_fire && txq_first) dropping <= 1'b0;
     end
 
     // frames cross once their last word is written

@@ -43,7 +43,7 @@ module sambar_top
 
     // resets
     logic rst_ctl, rst_resets;
-    logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
+    logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold, gearing_hold;
     logic card_reset;
     logic link_request_rx, link_train_request, link_writer_stop, link_down_ctl, link_down_dec;
     logic link_retrain;
@@ -55,6 +55,7 @@ module sambar_top
     reset_copy copy_resets (.clk(clk_ctl), .rst_in(rst_ctl), .rst(rst_resets));
 
     logic request_sram, request_dec, request_inf, busy_sram, busy_dec, busy_inf, reset_timed_out;
+    logic request_tx, busy_tx;
     logic dec_in_reset_ctl;
     logic writer_stop_ctl, writer_stop_rx, writer_stopped_rx;
     logic rxb_flush_ctl, rxb_flush_dec, rxb_flush_done_dec;
@@ -70,16 +71,19 @@ module sambar_top
         .request_dec,
         .request_inf,
         .request_rx(link_request_rx),
+        .request_tx,
         .busy_sram,
         .busy_dec,
         .busy_inf,
         .busy_rx(),
+        .busy_tx,
         .timed_out(reset_timed_out),
         .sram_hold,
         .dec_hold,
         .inf_hold,
         .tx_hold,
         .rx_hold,
+        .gearing_hold,
         .dec_in_reset(dec_in_reset_ctl),
         .link_stop(link_writer_stop),
         .writer_stop(writer_stop_ctl),
@@ -133,7 +137,7 @@ module sambar_top
 
     // one registered copy per unit instance
     logic rst_scheduler, rst_scheduler_inf, rst_pack, rst_rx_read, rst_rx_state, rst_rx;
-    logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_freed;
+    logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_tx_state, rst_freed;
     logic rst_sram_path, rst_sram_path_dec, rst_inf_peer;
     logic rst_reg_bus, rst_reg_bus_dec, rst_tracker, rst_tracker_ctl, rst_writer_stop, rst_flush;
     logic rst_supervisor, rst_supervisor_rx, rst_link_down;
@@ -149,7 +153,8 @@ module sambar_top
     reset_copy copy_rx            (.clk(clk_rx),   .rst_in(root_rx),                .rst(rst_rx));
     reset_copy copy_tx_queue      (.clk(clk_dec),  .rst_in(root_dec),               .rst(rst_tx_queue));
     reset_copy copy_tx            (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_tx));
-    reset_copy copy_freed         (.clk(clk_tx),   .rst_in(root_tx),                .rst(rst_freed));
+    reset_copy copy_tx_state      (.clk(clk_tx),   .rst_in(state_tx),               .rst(rst_tx_state));
+    reset_copy copy_freed         (.clk(clk_tx),   .rst_in(state_tx),               .rst(rst_freed));
     reset_copy copy_tx_peer       (.clk(clk_dec),  .rst_in(tx_in_dec),              .rst(rst_tx_peer));
     reset_copy copy_tx_ctl        (.clk(clk_ctl),  .rst_in(rst_ctl),                .rst(rst_tx_ctl));
     reset_copy copy_sram_path     (.clk(clk_sram), .rst_in(root_sram || dec_in_sram), .rst(rst_sram_path));
@@ -508,6 +513,7 @@ module sambar_top
         .ctl_clk(clk_ctl),
         .ctl_rst(rst_tx_ctl),
         .tx_hold,
+        .gearing_hold,
         .ctl_frame_valid,
         .ctl_frame_ready,
         .ctl_frame_data,
@@ -527,6 +533,7 @@ module sambar_top
         .eclk_clock(tx_eclk),
         .tx_clk(clk_tx),
         .tx_rst(rst_tx),
+        .tx_state_rst(rst_tx_state),
         .rx_freed(freed_count),
         .pad_data(tx_data),
         .pad_clock(tx_clk),
@@ -563,9 +570,11 @@ module sambar_top
         .request_inf,
         .request_sram,
         .request_retrain(link_retrain),
+        .request_tx,
         .busy_dec,
         .busy_inf,
         .busy_sram,
+        .busy_tx,
         .reset_timed_out,
         .core_locked(core_locked_ctl),
         .tx_locked(tx_locked_ctl),

@@ -15,8 +15,8 @@ module tb_ctrl_path;
     logic card_reset = 1'b1, rst_ctl;
     reset_sync ctl_reset (.clk(ctl_clk), .rst_async(card_reset), .rst(rst_ctl));
 
-    logic request_dec, request_inf, request_sram, request_retrain;
-    logic busy_dec, busy_inf, busy_sram, busy_rx, timed_out;
+    logic request_dec, request_inf, request_sram, request_retrain, request_tx;
+    logic busy_dec, busy_inf, busy_sram, busy_rx, busy_tx, timed_out;
     logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold, dec_in_reset;
     logic writer_stop, writer_stopped, rxb_flush, rxb_flush_done;
     logic group_open, group_close, abort_valid, abort_ready;
@@ -57,9 +57,9 @@ module tb_ctrl_path;
 
     reset_ctrl resets (
         .ctl_clk, .ctl_rst(rst_resets), .tx_locked(1'b1),
-        .request_sram, .request_dec, .request_inf, .request_rx(1'b0),
-        .busy_sram, .busy_dec, .busy_inf, .busy_rx, .timed_out,
-        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold, .dec_in_reset,
+        .request_sram, .request_dec, .request_inf, .request_rx(1'b0), .request_tx,
+        .busy_sram, .busy_dec, .busy_inf, .busy_rx, .busy_tx, .timed_out,
+        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold, .gearing_hold(), .dec_in_reset,
         .link_stop(1'b0), .writer_stop, .writer_stopped, .rxb_flush, .rxb_flush_done,
         .group_open, .group_id, .group_rows, .group_close,
         .abort_valid, .abort_ready, .abort_group, .abort_rows
@@ -97,8 +97,8 @@ module tb_ctrl_path;
     reg_bus registers (
         .dec_clk, .dec_rst(rst_reg_bus_dec), .reg_valid, .reg_ready, .reg_data, .reg_first, .reg_last,
         .ctl_clk, .ctl_rst(rst_reg_bus), .dec_in_reset,
-        .request_dec, .request_inf, .request_sram, .request_retrain,
-        .busy_dec, .busy_inf, .busy_sram, .reset_timed_out(timed_out),
+        .request_dec, .request_inf, .request_sram, .request_retrain, .request_tx,
+        .busy_dec, .busy_inf, .busy_sram, .busy_tx, .reset_timed_out(timed_out),
         .core_locked(1'b1), .tx_locked(1'b1), .link_up(1'b1), .train_failed(1'b0), .group_open,
         .crc_errors, .recoveries(32'd0), .last_status,
         .snapshot, .counter_request, .counter_index, .counter_answer, .counter_value,

@@ -14,8 +14,8 @@ module tb_reg_bus;
 
     logic        reg_valid = 0, reg_ready, reg_first = 0, reg_last = 0;
     logic [63:0] reg_data = 0;
-    logic        request_dec, request_inf, request_sram, request_retrain;
-    logic        busy_dec = 0, busy_inf = 0, busy_sram = 0;
+    logic        request_dec, request_inf, request_sram, request_retrain, request_tx;
+    logic        busy_dec = 0, busy_inf = 0, busy_sram = 0, busy_tx = 0;
     logic        group_open = 0;
     logic        snapshot, counter_request, counter_answer = 0;
     logic [6:0]  counter_index;
@@ -30,8 +30,8 @@ module tb_reg_bus;
     reg_bus dut (
         .dec_clk, .dec_rst, .reg_valid, .reg_ready, .reg_data, .reg_first, .reg_last,
         .ctl_clk, .ctl_rst, .dec_in_reset(dec_hold),
-        .request_dec, .request_inf, .request_sram, .request_retrain,
-        .busy_dec, .busy_inf, .busy_sram, .reset_timed_out(1'b0),
+        .request_dec, .request_inf, .request_sram, .request_retrain, .request_tx,
+        .busy_dec, .busy_inf, .busy_sram, .busy_tx, .reset_timed_out(1'b0),
         .core_locked(1'b1), .tx_locked(1'b1), .link_up(1'b1), .train_failed(1'b0), .group_open,
         .crc_errors(32'hC0DE_0001), .recoveries(32'd7), .last_status(32'h0300_0012),
         .snapshot, .counter_request, .counter_index, .counter_answer, .counter_value,
@@ -127,7 +127,7 @@ module tb_reg_bus;
     end
 
     // pulse counts, and the busy flag of a requested reset
-    int dec_requests = 0, inf_requests = 0, sram_requests = 0, retrain_requests = 0, snapshots = 0;
+    int dec_requests = 0, inf_requests = 0, sram_requests = 0, retrain_requests = 0, tx_requests = 0, snapshots = 0;
     int aborts_taken = 0;
 
     always @(posedge ctl_clk) begin
@@ -135,8 +135,10 @@ module tb_reg_bus;
         inf_requests     += int'(request_inf);
         sram_requests    += int'(request_sram);
         retrain_requests += int'(request_retrain);
+        tx_requests      += int'(request_tx);
         snapshots        += int'(snapshot);
         if (request_dec) busy_dec <= 1'b1;
+        if (request_tx) busy_tx <= 1'b1;
         if (abort_valid && abort_ready) begin
             aborts_taken++;
             abort_valid <= 1'b0;
@@ -195,9 +197,21 @@ module tb_reg_bus;
         check("write to a read-only register is ignored", reply_errors == 0);
         check("CONTROL write requests the dec reset once", dec_requests == 1);
         check("CONTROL reads back the reset in progress", reply_errors == 0 && replies == 10);
-        check("CONTROL bits 1 to 3", inf_requests == 1 && sram_requests == 1 && retrain_requests == 1 && dec_requests == 1);
+        check("CONTROL bits 1 to 3", inf_requests == 1 && sram_requests == 1 && retrain_requests == 1 && dec_requests == 1 && tx_requests == 0);
         check("SNAPSHOT write", snapshots == 1);
         busy_dec = 0;
+
+        // CONTROL bit 4 requests the tx reset alone and reads back while it runs
+        send(OP_REG_WRITE, 16'h0002, 32'h0000_0010);
+        read(16'h0002, 32'h0000_0010);
+        drain(2000);
+        check("CONTROL bit 4 requests the tx reset once", tx_requests == 1 && dec_requests == 1 &&
+              inf_requests == 1 && sram_requests == 1 && retrain_requests == 1);
+        check("CONTROL bit 4 reads back the reset in progress", reply_errors == 0 && replies == 11);
+        busy_tx = 0;
+        read(16'h0002, 32'h0000_0000);
+        drain(2000);
+        check("CONTROL bit 4 clears when the reset ends", reply_errors == 0 && replies == 12);
 
         // stream counters in message order, after a snapshot
         send(OP_REG_WRITE, 16'h0007, 32'h0);

@@ -13,9 +13,9 @@ module tb_reset_ctrl;
     always #3347 if (rx_running) rx_clk = !rx_clk;
 
     logic ctl_rst = 1'b1, tx_locked = 1'b0;
-    logic request_sram = 0, request_dec = 0, request_inf = 0, request_rx = 0, link_stop = 0;
-    logic busy_sram, busy_dec, busy_inf, busy_rx, timed_out;
-    logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold;
+    logic request_sram = 0, request_dec = 0, request_inf = 0, request_rx = 0, request_tx = 0, link_stop = 0;
+    logic busy_sram, busy_dec, busy_inf, busy_rx, busy_tx, timed_out;
+    logic sram_hold, dec_hold, inf_hold, tx_hold, rx_hold, gearing_hold;
     logic writer_stop, writer_stopped, rxb_flush, rxb_flush_done;
     logic group_open, group_close, abort_valid, abort_ready = 1'b0;
     logic [15:0] group_id, abort_group;
@@ -23,9 +23,9 @@ module tb_reset_ctrl;
 
     reset_ctrl dut (
         .ctl_clk, .ctl_rst, .tx_locked,
-        .request_sram, .request_dec, .request_inf, .request_rx,
-        .busy_sram, .busy_dec, .busy_inf, .busy_rx, .timed_out,
-        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold, .dec_in_reset(),
+        .request_sram, .request_dec, .request_inf, .request_rx, .request_tx,
+        .busy_sram, .busy_dec, .busy_inf, .busy_rx, .busy_tx, .timed_out,
+        .sram_hold, .dec_hold, .inf_hold, .tx_hold, .rx_hold, .gearing_hold, .dec_in_reset(),
         .link_stop, .writer_stop, .writer_stopped, .rxb_flush, .rxb_flush_done,
         .group_open, .group_id, .group_rows, .group_close,
         .abort_valid, .abort_ready, .abort_group, .abort_rows
@@ -94,14 +94,16 @@ module tb_reset_ctrl;
     );
 
     // observers
-    int  errors_overlap = 0, errors_order = 0, aborts = 0;
+    int  errors_overlap = 0, errors_order = 0, aborts = 0, gearing_rises = 0;
+    logic gearing_seen;
     logic [15:0] seen_group;
     logic [31:0] seen_rows;
     logic        dec_copy_seen, inf_copy_seen, sram_copy_seen, rx_copy_seen, tx_copy_seen;
 
     always @(posedge ctl_clk) begin
         if (!ctl_rst && dut.phase == dut.RUNNING) begin
-            if ((dec_hold + sram_hold + rx_hold) > 1) errors_overlap++;
+            if ((dec_hold + sram_hold + rx_hold + tx_hold) > 1) errors_overlap++;
+            if (gearing_hold) gearing_rises++;
             if (inf_hold && sram_hold || inf_hold && rx_hold) errors_overlap++;
             // a dec hold never starts before the writer stops, and the flush runs inside it
             if (rxb_flush && !dec_hold) errors_order++;
@@ -131,13 +133,14 @@ module tb_reset_ctrl;
         $display("%s %s", ok ? "pass" : "FAIL", name);
     endtask
 
-    // 0 sram, 1 dec, 2 inf, 3 rx
+    // 0 sram, 1 dec, 2 inf, 3 rx, 4 tx
     task automatic pulse(int which);
         @(posedge ctl_clk);
         case (which)
             0: request_sram <= 1'b1;
             1: request_dec  <= 1'b1;
             2: request_inf  <= 1'b1;
+            4: request_tx   <= 1'b1;
             default: request_rx <= 1'b1;
         endcase
         @(posedge ctl_clk);
@@ -145,13 +148,14 @@ module tb_reset_ctrl;
         request_dec  <= 1'b0;
         request_inf  <= 1'b0;
         request_rx   <= 1'b0;
+        request_tx   <= 1'b0;
     endtask
 
     task automatic wait_idle(int limit);
         int n = 0;
         @(posedge ctl_clk);
         @(posedge ctl_clk);
-        while ((busy_dec || busy_inf || busy_sram || busy_rx) && n < limit) begin
+        while ((busy_dec || busy_inf || busy_sram || busy_rx || busy_tx) && n < limit) begin
             @(posedge ctl_clk);
             n++;
         end
@@ -188,9 +192,10 @@ module tb_reset_ctrl;
         wait (!dec_hold);
         check("dec, inf and sram released together", !sram_hold && !inf_hold && tx_hold && rx_hold);
         repeat (100) @(posedge ctl_clk);
-        check("tx waits for the transmit PLL", tx_hold && rx_hold);
+        check("tx waits for the transmit PLL", tx_hold && rx_hold && gearing_hold);
         tx_locked = 1'b1;
         wait (!tx_hold);
+        check("gearing released with tx", !gearing_hold);
         check("rx held after tx is released", rx_hold);
         wait (!rx_hold);
         repeat (10) @(posedge ctl_clk);
@@ -225,6 +230,21 @@ module tb_reset_ctrl;
         pulse(3);
         wait_idle(500);
         check("rx reset alone", rx_copy_seen && !dec_copy_seen && !sram_copy_seen && !inf_copy_seen && !tx_copy_seen);
+
+        // tx alone: hold and settle only, the gearing left running
+        clear_seen();
+        pulse(4);
+        @(posedge ctl_clk);
+        check("tx request shows busy", busy_tx);
+        wait (tx_hold);
+        t_hold = $time;
+        check("tx reset starts with no writer stop", !writer_stop);
+        wait (!tx_hold);
+        hold_cycles = int'(($time - t_hold) / 20000);
+        check("tx hold lasts 16 cycles", hold_cycles >= 15 && hold_cycles <= 17);
+        wait_idle(500);
+        check("tx reset alone", tx_copy_seen && !dec_copy_seen && !sram_copy_seen && !inf_copy_seen && !rx_copy_seen);
+        check("tx reset leaves the gearing running", gearing_rises == 0 && !busy_tx);
 
         // dec reset with no row group open: no status frame
         clear_seen();
@@ -267,23 +287,27 @@ module tb_reset_ctrl;
         wait_idle(1000);
         check("second dec reset sends nothing", aborts == 1);
 
-        // requests that meet: rx during dec, inf waiting behind dec, sram behind both
+        // requests that meet: rx during dec, inf waiting behind dec, sram behind both, tx last
         clear_seen();
         pulse(1);
         repeat (3) @(posedge ctl_clk);
         request_rx <= 1'b1;
         request_inf <= 1'b1;
         request_sram <= 1'b1;
+        request_tx <= 1'b1;
         @(posedge ctl_clk);
         request_rx <= 1'b0;
         request_inf <= 1'b0;
         request_sram <= 1'b0;
+        request_tx <= 1'b0;
         wait (dec_hold);
         wait (!dec_hold);
         wait (rx_hold);
         check("rx runs after the dec reset", !dec_hold && !sram_hold && !writer_stop);
         wait (sram_hold);
-        check("sram runs after rx", !rx_hold);
+        check("sram runs after rx", !rx_hold && busy_tx);
+        wait (tx_hold);
+        check("tx runs after sram", !sram_hold);
         wait_idle(2000);
         check("inf request served by the dec reset", !busy_inf && dut.pending_inf == 0);
         check("holds never overlap", errors_overlap == 0);

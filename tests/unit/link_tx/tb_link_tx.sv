@@ -14,10 +14,12 @@ module tb_link_tx;
     always #10000 ctl_clk = !ctl_clk;
 
     logic tx_hold = 1'b1, tx_reset_request = 1'b1, rx_rst = 1'b1, ctl_rst = 1'b1;
+    logic gearing_hold = 1'b1, card_reset = 1'b1;
     logic dec_rst = 1'b1, dec_peer_rst = 1'b1;
-    logic tx_clk, tx_rst;
+    logic tx_clk, tx_rst, tx_state_rst;
 
     reset_sync tx_reset (.clk(tx_clk), .rst_async(tx_reset_request), .rst(tx_rst));
+    reset_sync tx_state_reset (.clk(tx_clk), .rst_async(card_reset), .rst(tx_state_rst));
 
     logic        txq_valid = 1'b0, txq_ready, txq_half, txq_first, txq_last, txq_vc;
     logic [63:0] txq_data;
@@ -36,11 +38,11 @@ module tb_link_tx;
     link_tx #(.INITIAL_CREDIT(8), .IDLE_INTERVAL(64)) dut (
         .dec_clk, .dec_rst, .dec_peer_rst,
         .txq_valid, .txq_ready, .txq_data, .txq_half, .txq_first, .txq_last, .txq_type, .txq_vc,
-        .ctl_clk, .ctl_rst, .tx_hold,
+        .ctl_clk, .ctl_rst, .tx_hold, .gearing_hold,
         .ctl_frame_valid, .ctl_frame_ready, .ctl_frame_data, .ctl_frame_half, .ctl_frame_first,
         .ctl_frame_last, .ctl_frame_type, .train_request,
         .rx_clk, .rx_rst, .credit_valid, .credit_vc, .credit, .rx_trained, .bridge_waiting,
-        .eclk_data, .eclk_clock, .tx_clk, .tx_rst,
+        .eclk_data, .eclk_clock, .tx_clk, .tx_rst, .tx_state_rst,
         .rx_freed,
         .pad_data, .pad_clock
     );
@@ -154,8 +156,10 @@ module tb_link_tx;
 
         #20000;
         @(posedge ctl_clk) tx_hold <= 1'b0;
+        gearing_hold <= 1'b0;
         ctl_rst <= 1'b0;
         tx_reset_request = 1'b0;
+        card_reset = 1'b0;
         @(posedge dec_clk);
         dec_rst <= 1'b0;
         dec_peer_rst <= 1'b0;
