@@ -125,6 +125,27 @@ def build_stimulus(rng):
         put_control(3, random_words(1 + (i + 1) % 4))
     lines.append("drain")
     lines.append("wait 1500")
+
+    # a tx reset alone while the packer writes and the pads send: checked on its own after
+    # the segment mark, with every credit returned
+    lines.append("creditall 0")
+    lines.append("creditall 1")
+    lines.append("wait 200")
+    lines.append("segment")
+    lines.append("rate 100")
+    for i in range(6):
+        put_frame(0, 1, random_words(64))
+    lines.append("wait 150")
+    lines.append("txreset")
+    lines.append("wait 100")
+    for i in range(3):
+        put_frame(0, 1, random_words(64))
+    put_frame(2, 0, random_words(4))
+    lines.append("wait 600")
+    lines.append("creditall 0")
+    lines.append("creditall 1")
+    lines.append("drain")
+    lines.append("wait 1500")
     return "\n".join(lines) + "\n", frames, controls
 
 
@@ -145,10 +166,12 @@ def parse_events(path):
     return events
 
 
-def split_stream(stream, phase):
-    """Words and the sample index of each, or an error on an unknown word."""
+def split_stream(stream, phase, begin=0):
+    """Words and the sample index of each, or an error on an unknown word. A frame cut off
+    by the end of the stream is given as a partial one."""
     words = []
-    for i in range(phase, len(stream) - 3, 4):
+    first = begin + (phase - begin) % 4
+    for i in range(first, len(stream) - 3, 4):
         words.append((i, int.from_bytes(stream[i:i + 4], "little")))
     items = []
     k = 0
@@ -163,6 +186,7 @@ def split_stream(stream, phase):
         elif w & 0xFF == SOF:
             length = (w >> 24) & 0x7F
             if k + 2 + length + 1 > len(words):
+                items.append(("partial", index, [x for _, x in words[k:k + 2]]))
                 break
             body = [x for _, x in words[k:k + 2 + length]]
             trailer = words[k + 2 + length][1]
@@ -236,8 +260,13 @@ def main():
 
     check("simulation ran to its end", bool(events) and events[-1][1] == "end"
           and not after("timeout")[0] < 1 << 60, "no end event, or the queue never drained")
+    segment = [(s, x) for s, k, x, y in events if k == "segment"]
+    check("tx reset segment reached", len(segment) == 1, str(segment))
+    if len(segment) != 1:
+        segment = [(len(stream), len(frames))]
     try:
-        run_checks(stream, events, frames, controls, check, after)
+        phase = run_checks(stream[:segment[0][0]], events, frames[:segment[0][1]], controls, check, after)
+        tx_reset_checks(stream, phase, events, frames, segment[0], check)
     except Exception as error:
         check("checks completed", False, "%s: %s" % (type(error).__name__, error))
 
@@ -490,6 +519,65 @@ def run_checks(stream, events, frames, controls, check, after):
 
     stalls = [x for s, k, x, y in events if k == "stalls"]
     check("the queue pushed back on the writer", bool(stalls) and stalls[0] > 0, str(stalls))
+    return phase
+
+
+def header_fields(body):
+    return (body[0] >> 8) & 15, (body[0] >> 12) & 15, (body[0] >> 16) & 255
+
+
+def tx_reset_checks(stream, phase, events, frames, segment, check):
+    start = [s for s, k, x, y in events if k == "txreset"]
+    end = [s for s, k, x, y in events if k == "txreset_end"]
+    check("one tx reset", len(start) == 1 and len(end) == 1, "%s %s" % (start, end))
+    start, end = start[0], end[0]
+    check("the forwarded clock runs through a tx reset", end - start > 150,
+          "%d samples from hold to release" % (end - start))
+
+    # last sequence number put on the pads before the reset, a cut frame included
+    last = {0: 0, 1: 0}
+    before = split_stream(stream[:start], phase)
+    for it in before:
+        if it[0] in ("frame", "partial") and header_fields(it[2])[0] in (0, 2, 3):
+            kind, vc, seq = header_fields(it[2])
+            last[vc] = seq
+    cut = before[-1][0] == "partial" if before else False
+    check("the tx reset cut a frame on the pads", cut, str(before[-1][:2]) if before else "")
+
+    after = split_stream(stream, phase, end)
+    frames_after = [it for it in after if it[0] == "frame"]
+    check("no pattern, training request or link-up frame after a tx reset",
+          not any(it[0] == "pattern" for it in after)
+          and not any(header_fields(it[2])[0] in (4, 5) for it in frames_after))
+    check("no stray words or bad trailers after a tx reset",
+          not any(it[0] == "unknown" for it in after)
+          and all(zlib.crc32(b"".join(x.to_bytes(4, "little") for x in it[2])) == it[3] for it in frames_after))
+
+    first = frames_after[0] if frames_after else None
+    idle_ok = first is not None and header_fields(first[2])[0] == 1
+    check("the first frame after a tx reset is an idle frame", idle_ok)
+    if idle_ok:
+        payload = sum(w << (32 * i) for i, w in enumerate(first[2][2:]))
+        reported = {0: (payload >> 108) & 255, 1: (payload >> 116) & 255}
+        check("one sequence number skipped on each vc",
+              all(reported[v] == (last[v] + 1) & 255 for v in (0, 1)),
+              "idle reports %s, last sent %s" % (reported, last))
+        last = reported
+
+    # frames begun after the release arrive, in order, numbered on from the skip
+    begun = {x: s for s, k, x, y in events if k == "begun" and x >= segment[1]}
+    expected = [frames[i] for i in sorted(begun) if begun[i] >= end]
+    lost = [i for i in sorted(begun) if begun[i] < end]
+    data = [it for it in frames_after if header_fields(it[2])[0] in (0, 2, 3)]
+    sent = [(header_fields(it[2])[0], header_fields(it[2])[1], it[2][2:]) for it in data]
+    check("frames queued before the release are lost, later ones arrive unchanged",
+          sent == expected and len(lost) >= 3, "%d of %d arrived, %d lost" % (len(sent), len(expected), len(lost)))
+    seq_ok = True
+    for it in data:
+        kind, vc, seq = header_fields(it[2])
+        seq_ok = seq_ok and seq == (last[vc] + 1) & 255
+        last[vc] = seq
+    check("sequence numbers continue after the skip", seq_ok and bool(data))
 
 
 if __name__ == "__main__":

@@ -52,7 +52,7 @@ module tb_link_tx;
     int sample_file, event_file;
 
     always @(pad_clock) begin
-        if (!tx_hold) begin
+        if (!gearing_hold) begin
             $fwrite(sample_file, "%02x", pad_data);
             sample_count = sample_count + 1;
             if (sample_count % 64 == 0) $fwrite(sample_file, "\n");
@@ -83,6 +83,7 @@ module tb_link_tx;
         end else if (!txq_valid || txq_ready) begin
             if (txq_valid && txq_ready) begin
                 void'(beat_queue.pop_front());
+                if (txq_first) log_event("begun", 64'(packer_frames), 0);
                 in_frame = !txq_last;
                 if (txq_last) begin
                     log_event("committed", 64'(packer_frames), 0);
@@ -134,11 +135,13 @@ module tb_link_tx;
         if (ctl_rst && ctl_frame_ready) log_event("ready_in_reset", 0, 0);
     end
 
-    logic dec_rst_seen = 1'b1;
+    logic dec_rst_seen = 1'b1, dec_peer_seen = 1'b1;
 
     always @(posedge dec_clk) begin
         dec_rst_seen <= dec_rst;
+        dec_peer_seen <= dec_peer_rst;
         if (dec_rst && dec_rst_seen && txq_ready) log_event("ready_in_reset", 1, 0);
+        if (dec_peer_rst && dec_peer_seen && txq_ready) log_event("ready_in_reset", 2, 0);
     end
 
     string word, sample_path, event_path, stim_path;
@@ -214,6 +217,31 @@ module tb_link_tx;
                 @(posedge rx_clk);
                 bridge_waiting <= a0[0];
                 log_event("waiting", a0, 0);
+            end else if (word == "segment") begin
+                log_event("segment", 64'(packer_frames), 0);
+            end else if (word == "creditall") begin
+                // the bridge returns every frame numbered so far, lost ones included
+                fields = $fscanf(stim, "%d", a0);
+                @(posedge rx_clk);
+                credit_valid <= 1'b1;
+                credit_vc    <= a0[3:0];
+                credit       <= dut.core.credits.sent[a0[0]];
+                @(posedge rx_clk);
+                credit_valid <= 1'b0;
+                log_event("credit", a0, 64'(dut.core.credits.sent[a0[0]]));
+            end else if (word == "txreset") begin
+                // tx alone: its hold, tx's root and the peer in dec, the gearing left running
+                @(posedge ctl_clk);
+                tx_hold <= 1'b1;
+                tx_reset_request = 1'b1;
+                log_event("txreset", 64'(packer_frames), 0);
+                @(posedge dec_clk) dec_peer_rst <= 1'b1;
+                repeat (16) @(posedge ctl_clk);
+                tx_hold <= 1'b0;
+                tx_reset_request = 1'b0;
+                repeat (3) @(posedge dec_clk);
+                dec_peer_rst <= 1'b0;
+                log_event("txreset_end", 64'(packer_frames), 0);
             end else if (word == "trainreq") begin
                 @(posedge ctl_clk);
                 train_request <= 1'b1;
