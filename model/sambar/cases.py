@@ -9,7 +9,7 @@ from .scan import Predicate, Scan
 from .lane import ST_LINK_DOWN, ST_MISSING, ST_SEQ_GAP
 from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_CARD_RESET, ACT_HOLD_CREDIT, ACT_HOLD_FRAME,
                   ACT_NO_RECOVERY, ACT_STOP_CLOCK, CONTROL_DEC, CONTROL_INF, CONTROL_RETRAIN,
-                  CONTROL_SRAM, REG_CONTROL, REG_CRC_ERRORS, REG_ID, REG_LAST_STATUS,
+                  CONTROL_SRAM, CONTROL_TX, REG_CONTROL, REG_CRC_ERRORS, REG_ID, REG_LAST_STATUS,
                   REG_RECOVERIES, REG_SNAPSHOT, REG_STATUS, STATUS_CORE_LOCKED,
                   STATUS_IN_PROGRESS, STATUS_LINK_UP, STATUS_TX_LOCKED, STREAMS, WHEN_LINK_UPS,
                   WHEN_NOW, WHEN_REPLIES, WHEN_RESULTS, WHEN_SENT, WHEN_SRAM_READS,
@@ -309,6 +309,25 @@ def reset_inf():
     after.hold_after = (hit.control[0][1], RESET_WAIT_US)
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
     return "top", build(TopCase([hit, after])), None
+
+
+def reset_tx():
+    # values of every row, so that result frames flow through the whole row group
+    rng = random.Random(47)
+    hit = RowGroup(four_column_scan(60, 3000, values_mode=True, value_width=2, output_mask=0b0001),
+                   four_columns(rng, 3000, 60, dict_entries=100))
+    hit.scan.truth_table = truth_table(lambda *b: True)
+    reset = RegWrite(REG_CONTROL, CONTROL_TX)
+    hit.control = [(0.2, reset)]
+    hit.expect = Expect("gap")
+    after = RowGroup(four_column_scan(61, 600),
+                     four_columns(rng, 600, 61, page_rows=(300, 300, 600, 600), dict_entries=40),
+                     hold_after=(reset, RESET_WAIT_US))
+    after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
+    case = build(TopCase([hit, after]))
+    # the reset lands while the packer writes result frames and the link sends them
+    case.script.append((ACT_HOLD_FRAME, WHEN_RESULTS, 8, reset.frame))
+    return "top", case, None
 
 
 def offchip_pair(rng, first_id, bases=(0x10000, 0x20000), entries=4096, rows=3000):
@@ -811,6 +830,7 @@ CASES = {
     "top_reset_dec": (reset_dec, "dec reset by CONTROL in mid-traffic, then a register read and a passing scan"),
     "top_reset_inf": (reset_inf, "inf reset by CONTROL while engines hold pages, then a passing scan"),
     "top_reset_sram": (reset_sram, "sram reset with lookups outstanding on two lanes, then a passing scan"),
+    "top_reset_tx": (reset_tx, "tx reset by CONTROL while result frames flow, then a register read and a passing scan"),
     "top_reset_rx": (recovered(64, 51, None, 0, control=CONTROL_RETRAIN), "rx reset by a CONTROL retrain in mid-traffic"),
     "top_reset_ctl": (reset_ctl, "card reset by the bridge reset pin in mid-traffic, then a passing scan"),
     "top_clock_stop": (recovered(66, 52, ACT_STOP_CLOCK, 10000), "forwarded clock stopped for 10 us in mid-page"),

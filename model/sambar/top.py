@@ -11,6 +11,7 @@ SKIP_RESULTS = 0x1E
 DISCARD_RESULTS = 0x2E
 STATUS_LOOSE = LOOSE | TX_STATUS
 STATUS_SUBSET = 0x32
+BRIDGE_FAILED = 0x4E
 TX_REPLY = 3
 REPLY_LOOSE = LOOSE | TX_REPLY
 REPLY_COUNTER = 0x23
@@ -20,7 +21,7 @@ OP_WRITE, OP_READ = 1, 2
 REG_ID, REG_CONTROL, REG_STATUS, REG_CRC_ERRORS = 0x0000, 0x0002, 0x0003, 0x0004
 REG_RECOVERIES, REG_LAST_STATUS, REG_SNAPSHOT = 0x0005, 0x0006, 0x0007
 ID_VALUE = 0x5346_4345
-CONTROL_DEC, CONTROL_INF, CONTROL_SRAM, CONTROL_RETRAIN = 1, 2, 4, 8
+CONTROL_DEC, CONTROL_INF, CONTROL_SRAM, CONTROL_RETRAIN, CONTROL_TX = 1, 2, 4, 8, 16
 STATUS_CORE_LOCKED, STATUS_TX_LOCKED, STATUS_LINK_UP = 1, 2, 4
 STATUS_TRAINING_FAILED, STATUS_IN_PROGRESS, STATUS_RESET_TIMEOUT = 8, 16, 32
 COUNTER_BASE = 0x0100
@@ -100,6 +101,8 @@ class Expect:
     mode "reset": status 9 with failed mask 15, as the ctl domain sends it at a dec reset.
     mode "subset": a status from codes and a non-empty failed mask inside columns.
     mode "absent": no status frame at all (a card reset), results discarded.
+    mode "gap": the bridge fails it at the transmit sequence gap of a tx reset, and discards its
+    result and status frames.
     """
     mode: str
     codes: tuple = ()
@@ -278,6 +281,8 @@ def expect_records(group):
     scan, expect = group.scan, group.expect
     if expect.mode == "absent":
         return [(DISCARD_RESULTS, 1, [scan.row_group], None)]
+    if expect.mode == "gap":
+        return [(BRIDGE_FAILED, 0, [scan.row_group], None)]
     words = [scan.row_group & 0xFFFF, scan.row_count & 0xFFFFFFFF, 0, 0]
     skip = (SKIP_RESULTS, 1, [scan.row_group], None)
     if expect.mode == "reset":

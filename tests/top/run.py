@@ -36,6 +36,7 @@ CI_CASES = [
     ("top_reset_dec", "top_reset_dec", [], PREDICATE_AFTER_RESET),
     ("top_reset_inf", "top_reset_inf", [], None),
     ("top_reset_sram", "top_reset_sram", [], None),
+    ("top_reset_tx", "top_reset_tx", [], None),
     ("top_reset_rx", "top_reset_rx", [], None),
     ("top_reset_ctl", "top_reset_ctl", [],
      "a receive frame is committed (stream 0) two rx cycles after root_rx rises at the card reset"),
@@ -108,6 +109,8 @@ def build(jobs, diagnose):
         command.append("+define+SAMBAR_ROOTS")
     if re.search(r"\bsram_dq_drive\b", top):
         command.append("+define+SAMBAR_SRAM_BOARD")
+    if re.search(r"\btx_in_dec\b", top):
+        command.append("+define+SAMBAR_TX_PEER")
     stamp = folder.with_suffix(".stamp")
     current = stamp_of(files, command)
     if binary.exists() and stamp.exists() and stamp.read_text() == current:

@@ -181,6 +181,9 @@ module top_tb;
     int reply_total = 0;
     int reply_record [RECORDS_MAX];
     bit discard_group [65536];
+    // row groups that the bridge fails at the transmit gap of a tx reset: expected, and done
+    bit gap_expected [RECORDS_MAX];
+    bit gap_failed_group [65536];
     logic [7:0] expected_bytes [longint];
     bit         received_bytes [longint];
 
@@ -297,6 +300,14 @@ module top_tb;
                     status_skip[ordinal] = 1'b1;
                 end
                 'h2e: discard_group[int'(expected[position + 3][15:0])] = 1'b1;
+                'h4e: begin
+                    discard_group[int'(expected[position + 3][15:0])] = 1'b1;
+                    status_record[ordinal] = position;
+                    status_group[ordinal] = int'(expected[position + 3][15:0]);
+                    status_skip[ordinal] = 1'b1;
+                    gap_expected[ordinal] = 1'b1;
+                    ordinal++;
+                end
                 'h02, 'h12, 'h32: begin
                     status_record[ordinal] = position;
                     status_group[ordinal] = int'(expected[position + 3][15:0]);
@@ -341,6 +352,9 @@ module top_tb;
     int        corrupt_left = 0, corrupt_run = 0, corrupted_total = 0;
     bit        credit_held [2] = '{1'b0, 1'b0};
     int        card_resets = 0, dropped_at_reset = 0;
+    // from a CONTROL write of the tx reset until the transmit gaps it leaves
+    bit        tx_reset_open = 1'b0, tx_gap_seen = 1'b0;
+    int        tx_filler_run = 0;
 
     // progress seen on the transmit side, which the script conditions test
     int        status_next = 0, reply_next = 0, results_received = 0, link_ups = 0, training_requests = 0;
@@ -519,9 +533,10 @@ module top_tb;
             snapshot_low[snapshots_sent] = stream_count;
             snapshot_closed[snapshots_sent] = 1'b0;
             snapshots_sent++;
-        end else if (message[7:0] == 8'd1 && message[23:8] == 16'h0002 && message[35:32] != 0) begin
-            $display("note %0t ps: CONTROL write %0h leaves the bridge", $time, message[35:32]);
+        end else if (message[7:0] == 8'd1 && message[23:8] == 16'h0002 && message[36:32] != 0) begin
+            $display("note %0t ps: CONTROL write %0h leaves the bridge", $time, message[36:32]);
             if (message[35]) open_fault();
+            if (message[36]) tx_reset_open = 1'b1;
         end else if (message[7:0] == 8'd3) begin
             scan_sent_time.push_back($realtime);
             scan_sent_bytes.push_back(page_bytes_sent);
@@ -706,6 +721,7 @@ module top_tb;
             if (word[7:0] == SOF) begin
                 tx_frame[0] = word;
                 tx_count = 1;
+                tx_filler_run = 0;
                 tx_expect_words = 3 + int'(word[30:24]);
                 if (word[30:24] > 7'(TX_MAX_WORDS) || word[31]) begin
                     fail($sformatf("transmit header %08h has a bad length or bit 31", word));
@@ -715,6 +731,14 @@ module top_tb;
                 tx_junk++;
                 if (linked) fail($sformatf("transmit word %08h outside a frame", word));
             end
+            return;
+        end
+        // a tx reset cuts the frame on the pins and sends filler while it lasts
+        tx_filler_run = word == TX_FILLER ? tx_filler_run + 1 : 0;
+        if (tx_reset_open && tx_filler_run >= 4) begin
+            $display("note %0t ps: transmit frame cut by the tx reset after %0d words", $time, tx_count);
+            tx_count = 0;
+            tx_filler_run = 0;
             return;
         end
         tx_frame[tx_count++] = word;
@@ -736,6 +760,7 @@ module top_tb;
         if (tx_frame[length + 2] != ~crc) begin
             // a card reset may cut the frame being sent
             if (card_reset_open) $display("note %0t ps: transmit frame cut by the card reset", $time);
+            else if (tx_reset_open) $display("note %0t ps: transmit frame cut by the tx reset", $time);
             else fail($sformatf("transmit frame type %0d vc %0d seq %0d: CRC %08h, expected %08h",
                                 kind, vc, seq, tx_frame[length + 2], ~crc));
             return;
@@ -756,13 +781,21 @@ module top_tb;
                 if (vc != 0 || length != 4 || seq != 0) fail($sformatf("idle frame vc %0d length %0d seq %0d", vc, length, seq));
                 payload = {tx_frame[5], tx_frame[4], tx_frame[3], tx_frame[2]};
                 for (int v = 0; v < 9; v++) take_rx_freed(v, int'(payload[12 * v +: 12]));
+                tx_gap_seen = 1'b0;
                 for (int v = 0; v < 2; v++)
                     if (!tx_seq_known[v]) begin
                         tx_next_seq[v] = (int'(payload[108 + 8 * v +: 8]) + 1) % 256;
                         tx_seq_known[v] = 1'b1;
-                    end else if (int'(payload[108 + 8 * v +: 8]) != (tx_next_seq[v] + 255) % 256)
-                        fail($sformatf("idle frame reports last seq %0d on transmit VC %0d, %0d received",
-                                       payload[108 + 8 * v +: 8], v, (tx_next_seq[v] + 255) % 256));
+                    end else if (int'(payload[108 + 8 * v +: 8]) != (tx_next_seq[v] + 255) % 256) begin
+                        if (!tx_reset_open)
+                            fail($sformatf("idle frame reports last seq %0d on transmit VC %0d, %0d received",
+                                           payload[108 + 8 * v +: 8], v, (tx_next_seq[v] + 255) % 256));
+                        else begin
+                            transmit_gap(v, (int'(payload[108 + 8 * v +: 8]) + 1 - tx_next_seq[v] + 256) % 256);
+                            tx_next_seq[v] = (int'(payload[108 + 8 * v +: 8]) + 1) % 256;
+                        end
+                    end
+                if (tx_reset_open && tx_gap_seen) tx_reset_open = 1'b0;
             end
             4: begin
                 $display("note %0t ps: training request from the engine", $time);
@@ -807,14 +840,49 @@ module top_tb;
         endcase
     endfunction
 
+    // the bridge's side of a transmit gap: the missing frames are freed like received ones, and
+    // every row group whose scan has left and whose status frame has not arrived is failed
+    function automatic void close_open_group();
+        status_next++;
+        if (scan_sent_time.size() > 0) begin
+            void'(scan_sent_time.pop_front());
+            void'(scan_sent_bytes.pop_front());
+            void'(scan_sent_raw.pop_front());
+        end
+    endfunction
+
+    function automatic void transmit_gap(int vc, int missing);
+        int open;
+        tx_gap_seen = 1'b1;
+        $display("note %0t ps: %0d frames missing on transmit VC %0d", $time, missing, vc);
+        for (int k = 0; k < missing; k++) begin
+            tx_arrived[vc]++;
+            tx_arrival[vc].push_back($realtime);
+        end
+        open = scan_sent_time.size();
+        for (int k = 0; k < open && status_next < status_total; k++) begin
+            if (!gap_expected[status_next])
+                fail($sformatf("row group %0d failed by the bridge at a transmit gap", status_group[status_next]));
+            else
+                $display("row group %0d: failed by the bridge at the transmit gap", status_group[status_next]);
+            gap_failed_group[status_group[status_next]] = 1'b1;
+            close_open_group();
+        end
+    endfunction
+
     function automatic void tx_data_frame(int kind, int vc, int seq, int length);
         last_progress = $realtime;
         if (vc != (kind == 0 ? 1 : 0)) begin
             fail($sformatf("frame type %0d on transmit VC %0d", kind, vc));
             return;
         end
-        if (tx_seq_known[vc] && seq != tx_next_seq[vc])
-            fail($sformatf("transmit VC %0d seq %0d, expected %0d", vc, seq, tx_next_seq[vc]));
+        if (tx_seq_known[vc] && seq != tx_next_seq[vc]) begin
+            if (!tx_reset_open) fail($sformatf("transmit VC %0d seq %0d, expected %0d", vc, seq, tx_next_seq[vc]));
+            else begin
+                transmit_gap(vc, (seq - tx_next_seq[vc] + 256) % 256);
+                tx_reset_open = 1'b0;
+            end
+        end
         tx_seq_known[vc] = 1'b1;
         tx_next_seq[vc] = (seq + 1) % 256;
         if (tx_arrived[vc] - tx_returned[vc] == 7) tx_limited_since[vc] = $realtime;
@@ -828,6 +896,11 @@ module top_tb;
 
         if (kind == 0) results_received++;
         if (kind == 0 && length >= 2 && discard_group[int'(tx_frame[2][15:0])]) return;
+
+        if (kind == 2 && length >= 1 && gap_failed_group[int'(tx_frame[2][15:0])]) begin
+            $display("row group %0d: status %08h after the transmit gap, discarded", tx_frame[2][15:0], tx_frame[2]);
+            return;
+        end
 
         if (status_next >= status_total) begin
             fail($sformatf("transmit frame type %0d after the last expected status frame", kind));
@@ -880,6 +953,12 @@ module top_tb;
         end
 
         // status frames and register replies in VC 0 order
+        if (gap_expected[status_next]) begin
+            fail($sformatf("status frame of row group %0d before the transmit gap that should fail it",
+                           status_group[status_next]));
+            close_open_group();
+            return;
+        end
         begin
             int position, expect_kind, count;
             position = status_record[status_next];
@@ -1073,6 +1152,16 @@ module top_tb;
         tx_since = reset_window("tx", 26, 26, dut.root_tx, tx_root_history, tx_since);
         tx_root_history = {tx_root_history[0], dut.root_tx};
     end
+`ifdef SAMBAR_TX_PEER
+    // the packer's port into the transmit queue follows tx's hold synchronized into dec
+    bit [1:0] tx_peer_history = '0;
+    int       tx_peer_since = -1;
+
+    always @(posedge dut.clk_dec) begin
+        tx_peer_since = reset_window("tx (packer port)", 25, 25, dut.tx_in_dec, tx_peer_history, tx_peer_since);
+        tx_peer_history = {tx_peer_history[0], dut.tx_in_dec};
+    end
+`endif
 `endif
 `endif
 

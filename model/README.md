@@ -88,6 +88,7 @@ A transmit record is `type vc count`, then `count` payload words, without header
 | `12` | status frame of a failed row group. `count` mask words follow the payload, then one word of allowed status codes. A received word is compared where its mask is 1, and the received row group status must be a code whose bit is set in the allowed word. |
 | `1e` | the next row group (payload word 0) failed: discard its result frames, whenever they arrive |
 | `2e` | the row group of payload word 0 ends without a status frame (a card reset): discard its result frames |
+| `4e` | the next row group (payload word 0) is failed by the bridge at the transmit sequence gap of a tx reset: discard its result frames, and its status frame if one arrives after the gap |
 | `32` | status frame of a failed row group as for `12`, followed by one more word of columns: the received failed mask must be a non-empty part of it |
 | `3` | register reply, payload word 0 the address and word 1 the data, compared exactly |
 | `13` | register reply compared under `count` mask words, with one unused word after them |

@@ -32,7 +32,7 @@ Every edge of `tx_clk` starts a bit time, and the pins are sampled a quarter bit
 | framing | a word outside a frame that is neither filler nor training pattern, after link-up |
 | CRC | the trailer is not the CRC-32 of header and payload |
 | header | bit 31 or bits 63 to 48 set, a length above 64, a reserved type, a frame type on the wrong VC |
-| sequence | a result, status or register reply frame out of sequence on its VC, or an idle frame whose last sequence numbers disagree with the frames received |
+| sequence | a result, status or register reply frame out of sequence on its VC, or an idle frame whose last sequence numbers disagree with the frames received, except for the gaps of a tx reset |
 | receive credit | a freed count that runs backwards or beyond the frames sent on its VC, or names a VC above 8 |
 | link-up | a second link-up frame without a training request between, or status pins 0 and 1 not both high at the link-up frame |
 | results | a byte that differs from the expected buffer at its offset, a byte beyond the expected buffer or sent twice, a frame that does not continue its buffer where the previous one ended, a result frame of a row group other than the one whose status frame is due |
@@ -41,6 +41,8 @@ Every edge of `tx_clk` starts a bit time, and the pins are sampled a quarter bit
 | register replies | a reply that differs from its record (under its mask), a reply with no read waiting, a counter outside the testbench's own counts around its SNAPSHOT |
 | recovery | a training request after link-up with no fault, retrain or reset to cause it, a fault not followed by a link-up frame, a link-up more than `recovery_limit_us` after the fault ends |
 | SRAM | any error of the SRAM part model (`tests/models/README.md`) |
+
+A CONTROL write with the tx reset bit opens a window that ends at the first transmit frame showing a sequence gap. In that window a frame cut short (four filler words in a row inside it, or a bad CRC) is noted and dropped, and a gap is the bridge's: the missing frames count as received for the transmit credits, and every row group whose scan command has left the bridge and whose status frame has not arrived is failed. Such a row group must have the model's `4e` record, and its later result and status frames are discarded. A `4e` row group whose status frame arrives before any gap fails the case.
 
 Result frames of a failed row group are discarded whenever they arrive, as the model's `1e` and `2e` records ask, because the status frame of a dec reset comes from the ctl domain and can overtake result frames that wait for VC 1 credit. Register replies are checked in the order of their reads and apart from status frames. The testbench has two conventions where the specification is open. The first idle frame of the transmit link sets the sequence number that each transmit VC starts from, and the payload of a link-up frame is not interpreted beyond its header credit field.
 
@@ -123,6 +125,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_registers` | `top_registers` | | CRC_ERRORS counts a frame at the end of training |
 | `top_reset_dec` | `top_reset_dec` | | the next row group fails on column 1 after a dec reset |
 | `top_reset_inf`, `top_reset_sram`, `top_reset_rx` | same | | |
+| `top_reset_tx` | `top_reset_tx` | | |
 | `top_reset_ctl` | `top_reset_ctl` | | a receive frame is committed while rx is in reset |
 | `top_clock_stop`, `top_bad_crcs`, `top_recovery_deflate` | same | | |
 | `top_vc0_bypass` | `top_vc0_bypass` | `tx_credit_delay_ns=2000` | as `top_reset_dec` |
@@ -137,7 +140,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us, `stall_us=600` | |
 | `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | |
 
-No case resets the tx domain alone, because neither a pin nor a register bit of the interface description does that. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
+`top_reset_tx` writes CONTROL bit 4 once eight result frames of a values-mode row group have arrived, so the packer is writing result frames and the link is sending them when tx is reset. When the top level declares `tx_in_dec`, the runner defines `SAMBAR_TX_PEER`, and the reset window above also applies to the packer's port into the transmit queue (stream 25) with `tx_in_dec` as its root, which shows the result frame beat that waited through the reset. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
 
 `top_short_frames` produces only two transmit frames, fewer than the engine's transmit credits, so its delayed credits never stall the engine. Its stalls are on the receive side, where six-word frames run the VC partitions out of credit. `top_values_stall` is the case in which the transmit credits run out. A listed miss is run like any other case and printed as `MISS` with its reason, but it is not counted in the final line. A listed miss that passes is counted as passed and printed with a note to take it off the list.
 
