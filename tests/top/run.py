@@ -37,6 +37,7 @@ CI_CASES = [
     ("top_reset_dec_gaps", "top_reset_dec_gaps", [], PREDICATE_AFTER_RESET),
     ("top_reset_inf", "top_reset_inf", [], None),
     ("top_reset_sram", "top_reset_sram", [], None),
+    ("top_reset_tx", "top_reset_tx", [], None),
     ("top_reset_rx", "top_reset_rx", [], None),
     ("top_parity", "top_parity", ["+sram_flip_parity=10fa0", "+sram_flip_lane=2"], None),
     ("top_reset_ctl", "top_reset_ctl", [], None),
@@ -110,6 +111,8 @@ def build(jobs, diagnose):
         command.append("+define+SAMBAR_ROOTS")
     if re.search(r"\bsram_dq_drive\b", top):
         command.append("+define+SAMBAR_SRAM_BOARD")
+    if re.search(r"\btx_in_dec\b", top):
+        command.append("+define+SAMBAR_TX_PEER")
     stamp = folder.with_suffix(".stamp")
     current = stamp_of(files, command)
     if binary.exists() and stamp.exists() and stamp.read_text() == current:
