@@ -37,9 +37,10 @@ module inflate_code_match #(
 
     // The rank of a code within its length is the code minus the first code of that length,
     // kept to the bits that the region of the length holds. A region filled downward takes
-    // the rank inverted. A bank without NARROW adds an offset of full width and gives a
-    // canonical index. With FROM_LIMIT the first code of a length is twice the limit of the
-    // length below, so the rank needs no offset register.
+    // the rank inverted. A bank without FROM_LIMIT adds an offset after the select and gives a
+    // canonical index, which is below 2 ** l for a code of length l, so the narrow sum is
+    // exact. With FROM_LIMIT the first code of a length is twice the limit of the length
+    // below, so the rank needs no offset register.
     for (genvar l = 1; l <= 15; l++) begin : g_length
         localparam int WIDTH = (NARROW && l < RANK_BITS) ? l : RANK_BITS;
         localparam int SPLIT_WIDTH = (l < SPLIT_BITS) ? l : SPLIT_BITS;
@@ -56,7 +57,7 @@ module inflate_code_match #(
         end else if (FROM_LIMIT) begin : g_limit
             assign rank = WIDTH'(code) - {limit[l-1][WIDTH-2:0], 1'b0};
         end else begin : g_offset
-            assign rank = WIDTH'(code) + offset[l][WIDTH-1:0];
+            assign rank = WIDTH'(code);
         end
         assign slot = DOWN[l] ? ~rank : rank;
         assign candidate[l] = region[l] | ADDR_BITS'(slot);
@@ -64,7 +65,7 @@ module inflate_code_match #(
         if (SPLIT) begin : g_split
             logic [SPLIT_WIDTH-1:0] split_rank;
             assign lower[l] = {1'b0, code} < split_limit[l][l:0];
-            assign split_rank = code[SPLIT_WIDTH-1:0] + split_offset[l][SPLIT_WIDTH-1:0];
+            assign split_rank = code[SPLIT_WIDTH-1:0];
             assign split_candidate[l] = SPLIT_BITS'(split_rank);
         end else begin : g_whole
             assign lower[l] = 1'b1;
@@ -72,16 +73,26 @@ module inflate_code_match #(
         end
     end
 
-    // one-hot select of the matching length
+    // One-hot select of the matching length. Offsets are selected beside the code and added
+    // once, after the select, rather than in one adder per length.
+    logic [ADDR_BITS-1:0]  addr_code, addr_offset;
+    logic [SPLIT_BITS-1:0] split_code, split_add;
+
     always_comb begin
-        addr = '0;
-        split_addr = '0;
+        addr_code   = '0;
+        addr_offset = '0;
+        split_code  = '0;
+        split_add   = '0;
         below_split = 1'b0;
         for (int l = 1; l <= 15; l++) begin
-            addr |= {ADDR_BITS{hit[l]}} & candidate[l];
-            split_addr |= {SPLIT_BITS{hit[l]}} & split_candidate[l];
+            addr_code |= {ADDR_BITS{hit[l]}} & candidate[l];
+            if (!FROM_LIMIT) addr_offset |= {ADDR_BITS{hit[l]}} & ADDR_BITS'(offset[l]);
+            split_code |= {SPLIT_BITS{hit[l]}} & split_candidate[l];
+            split_add |= {SPLIT_BITS{hit[l]}} & split_offset[l];
             below_split |= hit[l] && lower[l];
         end
+        addr       = addr_code + addr_offset;
+        split_addr = split_code + split_add;
     end
 
     assign valid = below[15];
