@@ -192,14 +192,14 @@ module inflate_decoder (
 
     // Literal table address of the second code: the code moved down to its last bit, less the
     // first code of its length, in its length's region. Ranks of 8 bits or fewer need only the
-    // code's low 8 bits.
+    // code's low 8 bits. The copy of the peek has the first code's bits cleared, so the moved
+    // code needs no mask.
     logic [7:0] code_aa, code_ab;
-    logic [7:0] mask_aa, mask_ab;
     logic [7:0] first_neg_a, first_neg_b;
     logic [7:0] slot_aa, slot_ab;
 
-    assign code_aa = 8'(second_peek >> rank_aa) & mask_aa;
-    assign code_ab = 8'(second_peek >> rank_ab) & mask_ab;
+    assign code_aa = 8'(second_peek >> rank_aa);
+    assign code_ab = 8'(second_peek >> rank_ab);
     assign slot_aa = code_aa + first_neg_a;
     assign slot_ab = code_ab + first_neg_b;
 
@@ -990,8 +990,6 @@ module inflate_decoder (
                     shift_ab    <= 17'd1 << (5'(pair_a) + 5'(pair_b));
                     rank_aa     <= 4'(5'd16 - (5'(pair_a) << 1));
                     rank_ab     <= 4'(5'd16 - 5'(pair_a) - 5'(pair_b));
-                    mask_aa     <= 8'(9'h1FF >> (4'd9 - (pair_a > 4'd8 ? 4'd8 : pair_a)));
-                    mask_ab     <= 8'(9'h1FF >> (4'd9 - (pair_b > 4'd8 ? 4'd8 : pair_b)));
                 end else if (candidate_length <= pair_a) begin
                     aa_low      <= aa_low >> 1;
                     aa_high     <= aa_high >> 1;
