@@ -203,6 +203,24 @@ module inflate_decoder (
     assign slot_aa = code_aa + first_neg_a;
     assign slot_ab = code_ab + first_neg_b;
 
+    // regions of the two pair lengths
+    always_comb begin
+        a_base = '0;
+        b_base = '0;
+        a_down = 1'b0;
+        b_down = 1'b0;
+        for (int l = 1; l <= 15; l++) begin
+            if (pair_a == 4'(l)) begin
+                a_base = lit_base(l);
+                a_down = LIT_DOWN[l];
+            end
+            if (pair_b == 4'(l)) begin
+                b_base = lit_base(l);
+                b_down = LIT_DOWN[l];
+            end
+        end
+    end
+
     // The two candidate addresses are formed side by side and picked with an AND-OR rather
     // than a multiplexer, so that synthesis does not share one adder behind the late pick.
     logic [10:0] address_aa, address_ab;
@@ -942,22 +960,7 @@ module inflate_decoder (
                     mass_b <= {mass_a[15:0], 1'b0};
                     b_low  <= {a_low[15:0], 1'b0};
                     b_high <= {a_high[15:0], 1'b0};
-                    b_base <= a_base;
-                    b_down <= a_down;
                     first_neg_b <= first_neg_a;
-                end
-                if (better_a || better_b) begin
-                    for (int l = 1; l <= 15; l++) begin
-                        if (candidate_length == 4'(l)) begin
-                            if (better_a) begin
-                                a_base <= lit_base(l);
-                                a_down <= LIT_DOWN[l];
-                            end else begin
-                                b_base <= lit_base(l);
-                                b_down <= LIT_DOWN[l];
-                            end
-                        end
-                    end
                 end
                 if (better_a) begin
                     pair_a <= candidate_length;
