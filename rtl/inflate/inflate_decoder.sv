@@ -186,22 +186,22 @@ module inflate_decoder (
 
     always_comb for (int i = 0; i < 8; i++) first_byte[7 - i] = peek[i];
 
-    assign first_a     = {1'b0, first_byte} >= a_low[16:8] && {1'b0, first_byte} < a_high[16:8];
-    assign second_a    = {1'b0, second_peek} >= aa_low && {1'b0, second_peek} < aa_high;
-    assign second_b    = {1'b0, second_peek} >= b_low && {1'b0, second_peek} < b_high && ab_on;
+    assign first_a = {1'b0, first_byte} >= a_low[16:8] && {1'b0, first_byte} < a_high[16:8];
 
-    // Literal table address of the second code: the code moved down to its last bit, less the
-    // first code of its length, in its length's region. Ranks of 8 bits or fewer need only the
-    // code's low 8 bits. The copy of the peek has the first code's bits cleared, so the moved
-    // code needs no mask.
-    logic [7:0] code_aa, code_ab;
-    logic [7:0] first_neg_a, first_neg_b;
-    logic [7:0] slot_aa, slot_ab;
+    // Literal table address of the second code: the code less the first code of its length,
+    // moved down to its last bit, in its length's region. The low bound is that first code in
+    // place, so one subtraction both tests the bound and gives the rank. The copy of the peek
+    // has the first code's bits cleared, so the rank needs no mask, and a literal's rank is
+    // below 256, so its low 8 bits suffice.
+    logic [16:0] above_aa, above_b;
+    logic [7:0]  slot_aa, slot_ab;
 
-    assign code_aa = 8'(second_peek >> rank_aa);
-    assign code_ab = 8'(second_peek >> rank_ab);
-    assign slot_aa = code_aa + first_neg_a;
-    assign slot_ab = code_ab + first_neg_b;
+    assign above_aa = {1'b0, second_peek} - aa_low;
+    assign above_b  = {1'b0, second_peek} - b_low;
+    assign second_a = !above_aa[16] && {1'b0, second_peek} < aa_high;
+    assign second_b = !above_b[16] && {1'b0, second_peek} < b_high && ab_on;
+    assign slot_aa  = 8'(above_aa[15:0] >> rank_aa);
+    assign slot_ab  = 8'(above_b[15:0] >> rank_ab);
 
     // regions of the two pair lengths
     always_comb begin
@@ -960,18 +960,15 @@ module inflate_decoder (
                     mass_b <= {mass_a[15:0], 1'b0};
                     b_low  <= {a_low[15:0], 1'b0};
                     b_high <= {a_high[15:0], 1'b0};
-                    first_neg_b <= first_neg_a;
                 end
                 if (better_a) begin
                     pair_a <= candidate_length;
-                    first_neg_a <= -candidate_first[7:0];
                     mass_a <= {7'd0, candidate_count, 1'b0};
                     a_low  <= {candidate_first, 1'b0};
                     a_high <= {candidate_split, 1'b0};
                 end
                 if (better_b) begin
                     pair_b <= candidate_length;
-                    first_neg_b <= -candidate_first[7:0];
                     mass_b <= {7'd0, candidate_count, 1'b0};
                     b_low  <= {candidate_first, 1'b0};
                     b_high <= {candidate_split, 1'b0};
