@@ -186,22 +186,40 @@ module inflate_decoder (
 
     always_comb for (int i = 0; i < 8; i++) first_byte[7 - i] = peek[i];
 
-    assign first_a     = {1'b0, first_byte} >= a_low[16:8] && {1'b0, first_byte} < a_high[16:8];
-    assign second_a    = {1'b0, second_peek} >= aa_low && {1'b0, second_peek} < aa_high;
-    assign second_b    = {1'b0, second_peek} >= b_low && {1'b0, second_peek} < b_high && ab_on;
+    assign first_a = {1'b0, first_byte} >= a_low[16:8] && {1'b0, first_byte} < a_high[16:8];
 
-    // Literal table address of the second code: the code moved down to its last bit, less the
-    // first code of its length, in its length's region. Ranks of 8 bits or fewer need only the
-    // code's low 8 bits.
-    logic [7:0] code_aa, code_ab;
-    logic [7:0] mask_aa, mask_ab;
-    logic [7:0] first_neg_a, first_neg_b;
-    logic [7:0] slot_aa, slot_ab;
+    // Literal table address of the second code: the code less the first code of its length,
+    // moved down to its last bit, in its length's region. The low bound is that first code in
+    // place, so one subtraction both tests the bound and gives the rank. The copy of the peek
+    // has the first code's bits cleared, so the rank needs no mask, and a literal's rank is
+    // below 256, so its low 8 bits suffice.
+    logic [16:0] above_aa, above_b;
+    logic [7:0]  slot_aa, slot_ab;
 
-    assign code_aa = 8'(second_peek >> rank_aa) & mask_aa;
-    assign code_ab = 8'(second_peek >> rank_ab) & mask_ab;
-    assign slot_aa = code_aa + first_neg_a;
-    assign slot_ab = code_ab + first_neg_b;
+    assign above_aa = {1'b0, second_peek} - aa_low;
+    assign above_b  = {1'b0, second_peek} - b_low;
+    assign second_a = !above_aa[16] && {1'b0, second_peek} < aa_high;
+    assign second_b = !above_b[16] && {1'b0, second_peek} < b_high && ab_on;
+    assign slot_aa  = 8'(above_aa[15:0] >> rank_aa);
+    assign slot_ab  = 8'(above_b[15:0] >> rank_ab);
+
+    // regions of the two pair lengths
+    always_comb begin
+        a_base = '0;
+        b_base = '0;
+        a_down = 1'b0;
+        b_down = 1'b0;
+        for (int l = 1; l <= 15; l++) begin
+            if (pair_a == 4'(l)) begin
+                a_base = lit_base(l);
+                a_down = LIT_DOWN[l];
+            end
+            if (pair_b == 4'(l)) begin
+                b_base = lit_base(l);
+                b_down = LIT_DOWN[l];
+            end
+        end
+    end
 
     // The two candidate addresses are formed side by side and picked with an AND-OR rather
     // than a multiplexer, so that synthesis does not share one adder behind the late pick.
@@ -942,33 +960,15 @@ module inflate_decoder (
                     mass_b <= {mass_a[15:0], 1'b0};
                     b_low  <= {a_low[15:0], 1'b0};
                     b_high <= {a_high[15:0], 1'b0};
-                    b_base <= a_base;
-                    b_down <= a_down;
-                    first_neg_b <= first_neg_a;
-                end
-                if (better_a || better_b) begin
-                    for (int l = 1; l <= 15; l++) begin
-                        if (candidate_length == 4'(l)) begin
-                            if (better_a) begin
-                                a_base <= lit_base(l);
-                                a_down <= LIT_DOWN[l];
-                            end else begin
-                                b_base <= lit_base(l);
-                                b_down <= LIT_DOWN[l];
-                            end
-                        end
-                    end
                 end
                 if (better_a) begin
                     pair_a <= candidate_length;
-                    first_neg_a <= -candidate_first[7:0];
                     mass_a <= {7'd0, candidate_count, 1'b0};
                     a_low  <= {candidate_first, 1'b0};
                     a_high <= {candidate_split, 1'b0};
                 end
                 if (better_b) begin
                     pair_b <= candidate_length;
-                    first_neg_b <= -candidate_first[7:0];
                     mass_b <= {7'd0, candidate_count, 1'b0};
                     b_low  <= {candidate_first, 1'b0};
                     b_high <= {candidate_split, 1'b0};
@@ -990,8 +990,6 @@ module inflate_decoder (
                     shift_ab    <= 17'd1 << (5'(pair_a) + 5'(pair_b));
                     rank_aa     <= 4'(5'd16 - (5'(pair_a) << 1));
                     rank_ab     <= 4'(5'd16 - 5'(pair_a) - 5'(pair_b));
-                    mask_aa     <= 8'(9'h1FF >> (4'd9 - (pair_a > 4'd8 ? 4'd8 : pair_a)));
-                    mask_ab     <= 8'(9'h1FF >> (4'd9 - (pair_b > 4'd8 ? 4'd8 : pair_b)));
                 end else if (candidate_length <= pair_a) begin
                     aa_low      <= aa_low >> 1;
                     aa_high     <= aa_high >> 1;
