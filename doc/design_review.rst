@@ -300,8 +300,8 @@ engine follows the fixes below, and R4-1's fix differs from the proposal.
      - medium
      - None complete. The engine is listed over its budget with the
        measured figure (known issues).
-     - ``make ooc UNIT=inflate_engine``: 5,268 logic cells
-       (commit 2270966).
+     - ``make ooc UNIT=inflate_engine``: 5,043 logic cells
+       (commit d58f167).
 
 Review of the SRAM path, register bus, recovery and resets
 ----------------------------------------------------------
