@@ -284,12 +284,13 @@ def scan_after_pages(case, group, microseconds=3):
     case.script.append((ACT_HOLD_FRAME, WHEN_AFTER_SENT, AfterSent(last, microseconds), scan))
 
 
-def reset_dec(abandon=ACT_ABANDON):
+def reset_dec(abandon=ACT_ABANDON, after_expect=None):
     rng = random.Random(42)
     hit, after = fault_pair(rng, 40)
     hit.control = [(0.4, RegWrite(REG_CONTROL, CONTROL_DEC))]
     hit.expect = Expect("reset")
     hit.abandon = True
+    after.expect = after_expect
     after.hold_after = (hit.control[0][1], RESET_WAIT_US)
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
     after.control = [("after", m) for _, m in after.control]
@@ -301,8 +302,10 @@ def reset_dec(abandon=ACT_ABANDON):
 
 
 def reset_dec_gaps():
-    # the reset row group's unsent frames keep their sequence numbers, as if lost on the link
-    return reset_dec(ACT_DROP)
+    # The reset row group's unsent frames keep their sequence numbers, as if lost on the link,
+    # against the interface's rule for the bridge. The gaps then fail the next row group on
+    # their VCs with status 1, as a lost descriptor would.
+    return reset_dec(ACT_DROP, Expect("subset", (ST_SEQ_GAP,), 0xF))
 
 
 def reset_inf():
@@ -894,7 +897,7 @@ CASES = {
     "top_drop_last": (faulted(drop_last), "last frame of a chunk dropped, seen by the idle frame"),
     "top_registers": (top_registers, "every register read, CONTROL and SNAPSHOT written, some during a scan, every counter"),
     "top_reset_dec": (reset_dec, "dec reset by CONTROL in mid-traffic, then a register read and a passing scan"),
-    "top_reset_dec_gaps": (reset_dec_gaps, "as top_reset_dec, the reset row group's unsent frames lost as sequence gaps"),
+    "top_reset_dec_gaps": (reset_dec_gaps, "as top_reset_dec with the unsent frames lost as gaps, which fail the next row group"),
     "top_reset_inf": (reset_inf, "inf reset by CONTROL while engines hold pages, then a passing scan"),
     "top_reset_sram": (reset_sram, "sram reset with lookups outstanding on two lanes, then a passing scan"),
     "top_reset_tx": (reset_tx, "tx reset by CONTROL while result frames flow, then a register read and a passing scan"),

@@ -15,9 +15,6 @@ ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
-PREDICATE_AFTER_RESET = ("after a dec reset and sequence gaps of the reset row group, the next row group ends with "
-                         "status 1 on column 1 although none of its frames was lost, and selects rows as if column 1 "
-                         "matched every value")
 
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [
@@ -34,7 +31,7 @@ CI_CASES = [
     ("top_deflate4", "top_deflate4", [], None),
     ("top_registers", "top_registers", [], None),
     ("top_reset_dec", "top_reset_dec", [], None),
-    ("top_reset_dec_gaps", "top_reset_dec_gaps", [], PREDICATE_AFTER_RESET),
+    ("top_reset_dec_gaps", "top_reset_dec_gaps", [], None),
     ("top_reset_inf", "top_reset_inf", [], None),
     ("top_reset_sram", "top_reset_sram", [], None),
     ("top_reset_tx", "top_reset_tx", [], None),
