@@ -43,8 +43,10 @@ Link bring-up
 
 After reset the engine sends the training pattern on the transmit link and
 expects the training pattern on the receive link. When every receive pair
-has trained, the engine sends a link-up frame (type 5) and the bridge may
-start sending frames. A training request frame (type 4) from the engine asks
+has trained, the engine sends a link-up frame (type 5), and repeats it every
+1,024 tx cycles until the bridge's first good frame arrives, and the bridge
+may start sending frames. The engine does the same when it sees the bridge's
+training pattern while the link is up. A training request frame (type 4) from the engine asks
 the bridge to send the training pattern again. Until the receive link is up
 the engine takes no frame.
 

@@ -24,7 +24,8 @@ Predicate unit (4)                            dec 90 MHz  ``rtl/pred``
 Combiner and Arrow packer                     dec 90 MHz  ``rtl/pack``
 Link transmit                                 tx 150 MHz  ``rtl/link``
 SRAM controller and dictionary loader         sram 150    ``rtl/sram``
-Register bus, counters, link supervisor       ctl 50 MHz  ``rtl/ctrl``
+Register bus, counters, reset control         ctl 50 MHz  ``rtl/ctrl``
+Link supervisor                               ctl 50 MHz  ``rtl/link``
 ============================================  ==========  ===================
 
 Every unit has one clock and one synchronous, active-high reset from the
@@ -377,8 +378,11 @@ txq_type           in      4       frame type, on the first beat
 txq_vc             in      1       transmit VC, on the first beat
 =================  ======  ======  ============================================
 
-There is one queue, so a status frame on VC 0 waits behind a result frame
-that has no VC 1 credit.
+Frames from the ctl domain (register replies and the status frame of a dec
+reset) have a queue of their own, so they never wait behind a result frame
+that has no VC 1 credit. The packer's status frames keep their order behind
+its result frames, so a result frame can wait behind a packer status frame
+that has no VC 0 credit.
 
 Sequence numbers
 ----------------

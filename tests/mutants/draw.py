@@ -22,6 +22,9 @@ CHECKS = {
     "rtl/link/link_rx": "python3 tests/unit/link_rx/run.py",
     "rtl/link/tx_": "python3 tests/unit/link_tx/run.py",
     "rtl/link/link_tx": "python3 tests/unit/link_tx/run.py",
+    "rtl/link/link_supervisor": "python3 tests/unit/supervisor/run.py",
+    "rtl/ctrl/": "python3 tests/unit/ctrl/run.py",
+    "rtl/sram/": "python3 tests/unit/sram/run.py",
     "doc/pins.rst": "make build/constraints/sambar_top.lpf",
     "flow/gen_lpf.py": "make build/constraints/sambar_top.lpf",
 }
