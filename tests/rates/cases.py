@@ -91,7 +91,11 @@ def offchip(megabytes=4.2, groups=2, entries=131072, codec="none"):
     dictionary = [rng.getrandbits(32) for _ in range(entries)]
     out = []
     for g in range(groups):
-        column = dictionary_column(dictionary, [rng.randrange(entries) for _ in range(rows)],
+        if codec == "none":
+            indices = [rng.randrange(entries) for _ in range(rows)]
+        else:
+            indices = [min(entries - 1, int(rng.expovariate(1 / 4096))) for _ in range(rows)]
+        column = dictionary_column(dictionary, indices,
                                    page_rows=PAGE_ROWS if codec == "none" else 8192, codec=codec,
                                    row_group=60 + g)
         scan = Scan(60 + g, rows, 0b0001, table, values_mode=True, value_width=2, output_mask=0b0001,
@@ -238,8 +242,10 @@ for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
         miss="SRAM staging is not built, so a look-ahead page stalls its engine and only the four "
              "head engines drain into the lanes" if _codec == "huffman" else None)
 CASES["offchip_deflate"] = Case(
-    "top", lambda: top_case(offchip(codec="dynamic")),
-    "offchip_values with the dictionary and index pages deflated (zlib default), 8,192-row pages",
-    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED, [a for a in HOLD if not a.startswith("+timeout_us")] + ["+timeout_us=150000"],
-    miss="near-random 17-bit indices do not compress, so index bytes come from one engine a page "
-         "at about a byte a cycle, and staging is not built (the contradiction of DR-15)")
+    "top", lambda: top_case(offchip(megabytes=3.2, codec="huffman")),
+    "17-bit indices with an exponential spread into a 131,072-entry SRAM dictionary, dictionary and "
+    "index pages Huffman-only, 8,192-row pages, every row returned, credits held 800 us",
+    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED,
+    ["+tx_hold_from_us=5000", "+tx_hold_us=800", "+timeout_us=150000", "+stall_us=1500"],
+    miss="index bytes come from one engine at a time at about a byte a cycle, because staging is "
+         "not built (the case of DR-15)")
