@@ -419,8 +419,16 @@ before the start of the page. After an error the engine discards input up to
 ``in_last`` before the last output beat. ``in_ready`` stays low from the beat
 with ``in_last`` until the page's last output beat has been taken.
 
+``in_ready`` and ``out_valid`` are registers. The engine takes its input
+through a skid buffer of two beats and offers its output from another, so the
+copy unit advances on a registered flag rather than on ``out_ready``. The
+reset clears ``in_ready``, which can therefore still be high on the first
+edge of a reset. A beat taken on that edge is dropped with its page, whose
+sender is reset on the same edge.
+
 The engine resolves one Huffman code a cycle with canonical first-code
-comparators on a bit-reversed peek of the input. The literal table is a
+comparators on a bit-reversed 16-bit peek of the input, and two literals in
+one cycle where the block's code lengths allow it. The literal table is a
 block RAM filled as the code lengths are decoded, two code lengths to a
 region filling from either end. Length and distance tables are in
 distributed RAM, filled by a short pass of one cycle per used symbol. The
@@ -431,6 +439,22 @@ data. Copies at distances 1 to 4 therefore come from a register that holds
 the last byte written to each bank, and copies at distances 5 to 11 wait
 until the bytes they read have reached the window. An engine uses 17 block
 RAMs.
+
+Each block chooses two pair lengths during its literal limit pass: ``a``,
+the literal length of 1 to 8 bits whose literals hold the most code space
+(count times 2 to the power of minus the length), and ``b``, the literal
+length of any size that holds the next most, the shorter length on a tie. A
+cycle that decodes a literal of ``a`` bits also takes the next code when it
+is a literal of ``a`` bits, or of ``b`` bits when ``a + b`` is at most 16.
+Both tests are ranges of the peek against bounds that the limit passes
+align, and the step then shifts by ``2a`` or ``a + b``, so two codes never
+take more than the 16-bit peek. The second literal is read through the
+literal table's second port. Any other pair of codes takes one code a cycle.
+
+The bit buffer holds 10 bytes and takes an input beat while it holds 6 or
+fewer, so a step that drops 2 bytes still leaves the 3 that the next peek
+needs. Bytes leave the buffer in the cycle after the step that consumed
+them.
 
 =============  ====  =====  ==================================================
 Port           Dir   Width  Meaning
@@ -464,6 +488,7 @@ scan_valid         in    1        start a row group
 scan_ready         out   1        the previous row group has ended
 scan_rows          in    32       row count
 scan_group         in    16       row group id
+scan_dict_base     in    19       SRAM dictionary base of the column, words
 pg_*               in             page stream (desc, data, bytes, first,
                                   last, status), ``pg_ready`` out
 row_*              out            row stream (value, count, failed, end),
@@ -488,9 +513,17 @@ lane_idle          out   1        no lookup outstanding and the row group's
                                   last row has left the lane
 =================  ====  =======  ============================================
 
-The SRAM ports (lookups, answers and dictionary writes) are in place but not
-yet served. ``lookup_valid`` and ``dict_valid`` stay low and ``lane_idle``
-follows ``scan_ready``.
+A dictionary page with ``dictionary in SRAM`` set is decoded like an on-chip
+one, and the loader writes its entries from ``scan_dict_base`` up, one word
+a beat. A data page of that dictionary sends its indices as lookups, two a
+beat, and puts the answers, which come in request order, in place of the
+indices. No lookup leaves before ``dict_written`` has answered the write of
+the dictionary's last word (DR-12). ``answer_abort`` fails the page with
+status 9 (DR-13), an answer with ``answer_error`` set fails it with status
+6. ``lane_idle`` is high while ``scan_ready`` is and no lookup is
+outstanding. The lookup stage and the loader switch to a page once the
+issuer has taken it and the previous page's flush has reached the
+extractor, so the previous page's last beats pass them first.
 
 Every ready and valid output of the lane (``scan_ready``, ``pg_ready``,
 ``row_valid``, ``answer_ready``) is a flip-flop, and so are the row fields.
@@ -528,9 +561,11 @@ Rows of a lane:
 * A row group of more than 0 rows ends after a page with the last-page flag,
   or an abort, has been taken. ``lane_status`` is final when the end beat is
   offered, and ``scan_ready`` returns after the end beat has moved. An abort
-  with status 0 fails the remaining rows with status 8. A dictionary page
-  with ``dictionary in SRAM`` set counts as page 0 and its body is
-  discarded until the loader is built.
+  with status 0 fails the remaining rows with status 8.
+* A dictionary page in SRAM of more than 131,072 entries fails with status
+  7. A dictionary-index page whose ``dictionary in SRAM`` bit differs from
+  the row group's dictionary fails with status 8 when the row group has no
+  dictionary and with status 7 otherwise.
 * Row ``4k + j`` of a beat is in bits ``32j + 31`` to ``32j`` of
   ``row_value`` and in bit ``j`` of ``row_failed``.
 
@@ -543,10 +578,28 @@ current beat and the next one as its window. It decodes one ULEB128 run
 header a cycle and copies the payload between headers, up to 16 bytes a
 cycle, into a buffer of 16 slots of 16 byte lanes, so that the extractor
 sees bit-packed payload alone and RLE values once. A header that runs over
-the end of a beat of fewer than 16 bytes is read a byte a cycle. The run
-descriptors wait in a block RAM FIFO of 512 entries. The issuer applies
-the row rules, cuts each run into pieces of at most eight beats and lays up
-to three pieces onto each beat of four rows. The extractor takes four fields
+the end of a beat of fewer than 16 bytes is read a byte a cycle. The header
+length at each byte of the window comes from the continuation bits alone,
+and the window's room only decides whether the header is taken.
+
+A bit-packed run's payload length is its group count times the width. For up
+to four groups the parser adds it in the cycle after the header. A longer run
+with a header of one or two bytes, or with a longer header once the parser
+has read it a byte at a time, is summed by shift and add beside the walk
+when it holds at least 160 payload bytes (the walk passes at most 16 bytes a
+cycle for at most eight cycles of summing, with 32 bytes of window ahead).
+Until the sum is added, the next header counts as far and whole beats are
+copied. A shorter long run stops the walk for the shift and add, one cycle
+per bit of the width, which costs nothing at widths where the page stream is
+not full.
+
+The run descriptors wait in a block RAM FIFO of 512 entries. An entry
+written while the block RAM holds none goes straight to the FIFO's two head
+registers, which brings a run to the issuer two cycles sooner. The issuer
+applies the row rules, cuts each run into pieces of at most eight beats and
+lays up to three pieces onto each beat of four rows. It checks the next
+page's descriptor while the previous page's flush travels to the extractor.
+The extractor takes four fields
 a cycle from a 288-bit window. One stage selects five 32-bit words at the bit
 pointer and moves each field by whole words, and the next shifts each field
 by its remaining 0 to 31 bits, with bytes and fields reversed for MSB-first
@@ -556,8 +609,12 @@ The issuer starts a page once six words of payload are ahead of the
 extractor's pointer or the page's last word is in the payload buffer, and
 issues a beat only while four beats at the page's largest advance (512 bits
 at width 32) are ahead or the last word is in. The parser stops when the
-payload buffer holds 11 slots or the run FIFO 500 entries. Neither rule can
-hold the lane for any number of runs in a page:
+payload buffer holds 12 slots or the run FIFO 500 entries. Room in the
+payload buffer is seen two cycles late, so up to two more segments arrive
+after the stop, and the writer fills the slot at its position and the next
+one. Twelve is therefore the largest stop level that never writes the slot
+being read (14 slots in use at most), and the testbench checks that bound.
+Neither rule can hold the lane for any number of runs in a page:
 
 * Every run entry carries at least one payload byte of its own (an RLE
   value is at least one byte, and a bit-packed run is whole bytes). An entry
@@ -576,7 +633,7 @@ hold the lane for any number of runs in a page:
 The lane's testbench fails a case whose run FIFO ever holds more than 308
 entries. Pages of 4,000 runs at widths 1, 6 and 32 (RLE runs of one value,
 and RLE runs of one to three values alternating with 8-value bit-packed
-runs) reach 199 entries with stalls on both streams.
+runs) reach 214 entries with stalls on both streams.
 
 ``page_scheduler`` (dec domain) issues each scan command it reads from VC 0
 once every lane and the combiner are ready for it (``scan_valid``,
@@ -610,9 +667,34 @@ link evenly. At 32 bits a lane needs 16 bytes a cycle, the width of the page
 stream. The receive buffer is read 16 bytes a cycle at 90 MHz, 1.44 GB/s,
 above the link's 1.129 GB/s.
 
+A hybrid page at 32 bits whose RLE runs leave it just under 16 bytes per
+four values fills the page stream, so every cycle that the parser loses at a
+run boundary is lost to the row stream too. The lane's rate case of 2,048
+values that repeat the previous one with a chance of 0.6 (11 runs, six of
+them bit-packed runs of 17 to 97 groups, 8,000 bytes, 500 cycles of page
+stream) runs at four values a cycle because long runs are summed beside the
+walk and runs bypass the empty run FIFO.
+
+Page boundaries. The issuer flushes the extractor after each page's last
+beat and issues the next page's first beat 9 cycles later (the flush, the
+descriptor checks, which run while the flush is on its way, and the first
+run's way through the splitter). A row group of 2,048-row pages therefore
+runs at 2,048 values in 521 cycles, 3.93 values a cycle, below the four
+values a cycle of the requirements. The lane case ``rate_pages`` measures
+3.948 over four pages and is a listed miss.
+
 Deflate pages. Each engine resolves one code a cycle at 75 MHz and copies up
 to four bytes a cycle, so an engine delivers at least 75 MB/s on any page
-that is not stalled, 450 MB/s for six. An engine's input FIFO is one block
+that is not stalled, 450 MB/s for six. Literal-only pages need the second
+literal of a cycle. zlib's Huffman-only strategy closes a dynamic block after
+16,383 literals, and the block's end code and the next header's table work
+(about 125 cycles for text, about 450 for a block that codes every byte
+value) come on top, so one code a cycle gives 0.97 to 0.99 bytes a cycle. A
+block therefore needs pairs in about 0.8 % of its literals for text and
+2.8 % for full alphabets. The unit test's 32 KB Huffman-only pages reach
+1.23 bytes a cycle on text, 1.24 on skewed bytes, 1.46 on INT32 values, 1.82
+on 16-bit values with a constant high byte and 1.22 on the same values with
+240 low bytes. An engine's input FIFO is one block
 RAM of 512 words of 4 bytes, 2 KB. Its output FIFO holds 16 beats, in a block
 RAM for the four home engines and in distributed RAM for the two shared ones,
 so the scheduler uses 10 block RAMs. With two VCs per column, the next page of
@@ -726,8 +808,9 @@ The receive link carries no replay. Every data frame that the bridge sends
 holds one credit of its VC until the engine returns it in the cumulative freed
 count, whether the frame was stored, lost, dropped or flushed. Sequence
 numbers, freed counts and the bridge's credits are never restarted, not even
-by a link recovery or a dec reset. The rules below were checked with the
-Murphi models in ``formal/murphi`` before the RTL was written.
+by a link recovery or a dec reset. The rules below are checked with the
+Murphi models in ``formal/murphi``, whose limits are listed at the end of
+this section.
 
 Receive counters
 ~~~~~~~~~~~~~~~~
@@ -741,21 +824,24 @@ Counter             Domain  Meaning
 ==================  ======  ==================================================
 expected            rx      next sequence number accepted, 8 bits
 write count         rx      slots committed, gap markers included
-gap count           rx      credits freed without a slot, 12 bits
-gap pending         rx      credits of a gap not yet in the gap count
+gap count           rx      credits freed without a slot
 read count          dec     slots released, gap markers included
-freed count         tx      read count plus gap count, modulo 4096
+freed count         rx      synchronized read count plus gap count, modulo
+                            4096, held for tx
 ==================  ======  ==================================================
 
-The write, read and gap counts cross their domains as Gray code, so each of
-them moves by at most one per cycle of its own clock. The write and read
-counts are free-running counters of a power-of-two modulus of at least twice
-the partition's slots, and the slot index is kept beside them, because a
-ring of 6 slots does not wrap a Gray code. The tx domain adds the two
-synchronized counts, so the freed count never needs a crossing of its own.
-Every accepted sequence number is then in a slot or freed::
+The write and read counts cross their domains as Gray code, so each of them
+moves by at most one per cycle of its own clock. They are free-running
+counters of a power-of-two modulus of at least twice the partition's slots,
+and the slot index is kept beside them, because a ring of 6 slots does not
+wrap a Gray code. The gap count never crosses. The rx domain adds it to the
+synchronized read count, and the sum crosses to tx as a held value with a
+toggle handshake, a new copy each time tx has taken the last one. tx
+therefore sees the freed counts only while the rx clock runs, and they stand
+still during a link outage. Every accepted sequence number is in a slot or
+freed::
 
-    expected = write count + gap count + gap pending
+    expected = write count + gap count
 
 Writer
 ~~~~~~
@@ -772,11 +858,10 @@ Event                           Action
 ==============================  =============================================
 data frame, ``N`` = 0           commit the frame, ``expected`` + 1
 data frame, ``N`` > 0           commit a gap marker, ``expected`` + ``N``,
-                                gap pending + ``N`` - 1, then on the next rx
+                                gap count + ``N`` - 1, then on the next rx
                                 cycle commit the frame, ``expected`` + 1
 idle frame, ``N`` > 0 on a VC   commit a gap marker, ``expected`` + ``N``,
-                                gap pending + ``N`` - 1
-gap pending above 0             gap count + 1, gap pending - 1, every cycle
+                                gap count + ``N`` - 1
 frame dropped                   nothing, it returns later as a gap
 ==============================  =============================================
 
@@ -790,16 +875,15 @@ reading. An idle frame's gap that finds no free slot in this view is left
 for the next idle frame.
 
 The marker and its frame are committed on consecutive cycles so that the
-write count moves by one a cycle. ``expected`` counts the frame only at its
-own commit, so an rx reset between the two commits leaves the frame to be
-found as a gap of its own. Frames that arrive while the writer is stopped
+write count moves by one a cycle. Frames that arrive while the writer is stopped
 are not accepted either. They are returned through a gap marker once the
 writer restarts, so that the scheduler learns of them. Freeing them at once
 without a marker would let a lost descriptor go unseen.
 
-After an rx reset the writer takes no frame for at least two rx cycles,
-because the read count synchronizer restarts at zero. Training covers this.
-The writer acknowledges a stop request once no frame is half committed (no
+An rx reset restarts the framer and training only. The frame being received
+is lost, and the writer, its synchronizers, its stop request and the freed
+counts keep running, so a frame waiting behind its marker is still
+committed. The writer acknowledges a stop request once no frame is half committed (no
 header in progress and no frame waiting behind its marker), and holds the
 acknowledge until the request drops.
 
@@ -807,10 +891,12 @@ Reader and flush
 ~~~~~~~~~~~~~~~~
 
 The reader releases at most one slot a dec cycle, gap markers included, and
-every release adds one to the read count. A flush walks the read count up to
-the synchronized write count in the same way, one slot a cycle, so that every
-flushed frame is counted as freed and the Gray code stays valid. The read and
-write counts and their synchronizers are outside the dec reset.
+every release adds one to the read count. A flush walks the read count of
+every VC up to its synchronized write count at once, one slot per VC a dec
+cycle, so that every flushed frame is counted as freed and each Gray code
+stays valid. The VCs share no count. The read and write counts and their
+synchronizers are outside the dec reset (``link_rx`` takes the card reset
+synchronized into dec).
 
 The ctl domain runs one reset sequence at a time. A dec reset runs as
 follows:
@@ -822,10 +908,10 @@ follows:
 #. ctl waits until both acknowledges are low before the next sequence.
 
 A link recovery waits for a running dec reset to end and the other way
-round, because an rx reset in the middle of a flush clears the writer's
-stop. The return to zero is needed because a second dec reset would
-otherwise take the late acknowledge of the first and flush while the writer
-is still running.
+round, because both use the writer's one stop request and its acknowledge.
+The return to zero is needed because a second dec reset would otherwise take
+the late acknowledge of the first and flush while the writer is still
+running.
 
 Training and link up
 ~~~~~~~~~~~~~~~~~~~~
@@ -836,8 +922,11 @@ Event                               Action
 engine link down                    rx reset, training requests sent until the
                                     pattern is seen, every frame received in
                                     reset or in training is lost
-engine sees the pattern, training   link up sent until a good frame arrives
-engine sees the pattern, up         link up sent again
+engine sees the pattern, training   link up sent when training completes and
+                                    every 1,024 tx cycles until a good frame
+                                    arrives
+engine sees the pattern, up         eight pattern words in a row, link up sent
+                                    again until a good frame arrives
 bridge takes a training request     pattern sent, repeats ignored
 bridge takes link up                frames resume, repeats ignored
 ==================================  ==========================================
@@ -926,15 +1015,24 @@ Limits of the check
 
 The models run at two slots per VC, pages of two frames, two pages a chunk
 and counts modulo 4. The messages model has two VCs of one column, and the
-credit model has one VC. They leave out VC 0 and its scan commands, several
-columns, a corrupted VC field and the synchronizers of the ctl handshake.
-The host is assumed to keep at most one row group ahead of the scheduler on
-a column.
+credit model has one VC, so it checks the flush walk of each VC alone. They
+leave out VC 0 and its scan commands, several columns, a corrupted VC field
+and the synchronizers of the ctl handshake. The host is assumed to keep at
+most one row group ahead of the scheduler on a column.
 
-At these sizes a gap frees at most one credit at once, so the stepping of
-gap credits is a rule that the models build in without showing it needed. A
-marker can also cover the descriptors of only one row group. With 6 slots
-and short pages one marker can cover two, and the second row group is then
+The credit model takes the freed count's toggle handshake as one flag. rx
+makes a new copy once tx has taken the last one, and tx takes it at any
+later step, which covers every delay of the handshake. A copy torn by the
+crossing is left out, because the held value does not change while tx
+samples it (clock and reset plan). The messages model gives the bridge the
+engine's current count at any moment, which covers the older copies that
+the held count delivers and its standstill during an outage. In the credit
+model a link recovery loses the frame being received and restarts training
+while the writer keeps running, as in the RTL.
+
+At these sizes a gap frees at most one credit ahead of its marker. A marker
+can also cover the descriptors of only one row group. With 6 slots and
+short pages one marker can cover two, and the second row group is then
 failed only when a later frame of its VC or a page index check reveals the
 loss. After a pending loss the chunk abort can also fail the next row group
 when its scan command is already read and its descriptor has not yet
@@ -944,31 +1042,240 @@ received whole.
 Implementation status
 ~~~~~~~~~~~~~~~~~~~~~
 
-The receive link follows the writer, reader and flush rules above, with two
-differences. The freed counts are summed in the rx domain and passed to tx as
-a held value with a toggle handshake instead of two Gray counts added in tx.
-The values are the same, but tx sees releases only while the rx clock runs,
-so the freed counts stand still during a link outage. A flush releases one
-slot per VC per cycle on all VCs at once rather than one slot a cycle in
-all. The models have not been rerun for either difference. The ctl stop and
-flush sequence, the link supervisor and link recovery are not built yet.
+The receive and transmit links and the link supervisor follow the rules
+above. The ctl stop and flush sequence of a dec reset belongs to the reset
+controller and is not built yet, so a dec reset alone does not run yet.
 
 
 SRAM
 ----
 
-The SRAM holds the off-chip dictionaries of a scan at the bases that the scan
-command gives, and uses the rest of the staging area for look-ahead pages.
-Its words are 32 data bits and four byte-parity bits, and every read checks
-parity. A parity error fails the page that made the read with status 6.
+The SRAM is an 18 Mbit pipelined synchronous SRAM of 512K words, each of 32
+data bits and four parity bits. It holds the off-chip dictionaries of a scan
+at the bases that the scan command gives, and the staging area holds the
+output of look-ahead pages. The SRAM path (``sram_path``) runs its
+controller and arbiter in the sram domain and meets the lanes and the
+scheduler through crossing FIFOs whose other side is in the dec domain. The
+lane side of the path is ``lane_lookup`` and ``lane_loader`` in each decode
+lane.
+
+Words and parity
+~~~~~~~~~~~~~~~~
+
+=======  ==========  ===================================================
+Pins     Bits        Contents
+=======  ==========  ===================================================
+dq 31:0  data        the value, byte ``j`` in bits ``8j + 7`` to ``8j``
+dq 35:32 parity      bit ``32 + j`` is the XOR of byte ``j`` (even parity)
+=======  ==========  ===================================================
+
+Every write stores the parity of its word, and every read checks it. A
+lookup answer with a parity error carries ``answer_error`` for its slot, and
+the lane fails the page with status 6 from the beat that made the read. A
+staged read with a parity error carries ``stage_ans_error``.
+
+Accesses
+~~~~~~~~
+
+The controller issues one access a sram cycle, a single read or write
+started by ``sram_adsc_n``. A cycle without an access is a deselect
+(``sram_ce_n`` high with the strobe low), because a cycle without the strobe
+would repeat the last access. Bursts and sleep are not used. The read data
+of an address launched on one edge is captured on the third edge after it,
+as the interface timing budget in the clock and reset plan derives, and
+checked a cycle later.
+
+Reads follow one another with no gap. A write after a read waits for three
+deselect cycles, so that the part has released the bus before the engine
+drives it, and a read after a write waits for one cycle, in which the
+arbiter turns the bus. A run of writes between two runs of reads therefore
+costs four idle cycles.
+
+Arbitration
+~~~~~~~~~~~
+
+The read sources are the lookups of each lane and the staged reads. They
+take turns round robin, one access at a time, except that the two lookups of
+one request are read back to back. A source is served only while its answer
+FIFO has room for the answer, counting the reads already in the pipeline, so
+an answer never waits in the controller. Writes (dictionary and staging)
+share one FIFO and yield to reads: a write waits while up to 16 reads are
+made, then the bus turns and up to 16 writes follow while reads are waiting,
+or all of them while none are. A staged read waits until every staged write
+taken before it has been made, so the scheduler may read a ring word in the
+cycle after it wrote it. Lookups need no such rule, because a lane sends no
+lookup of a dictionary before its last word has been written.
+
+Lookups
+~~~~~~~
+
+Each lane sends up to two lookups a dec cycle as one request
+(``lookup_addr``, ``lookup_mask``) and takes the answers as one pair, in
+request order. A request FIFO and an answer FIFO of 16 pairs each join the
+lane to the sram domain, so a lane can have up to 64 lookups between its
+request register and its answer queue. Every beat that arrives while a
+beat waits for answers is queued behind it in a block RAM of 512 entries,
+so the queue never fills. The lane holds its issuer when 8 beats are queued
+or 6 beats wait to be sent, which leaves room for the beats already in its
+pipeline, and the lookup stage's output is registered, one cycle more for
+every beat. The off-chip path uses one block RAM a lane.
+
+A beat of a dictionary-index page with ``dictionary in SRAM`` set is looked
+up in the SRAM. Its address is the scan's dictionary base of the column plus
+the index. An index at or above the dictionary's entry count fails the page
+with status 10 and is not looked up. Beats of other pages pass the lookup
+stage at once, except that the issuer is held at a page without lookups
+until every queued beat has left, so that no beat overtakes another.
+
+Dictionary loading
+~~~~~~~~~~~~~~~~~~
+
+A dictionary page with ``dictionary in SRAM`` set, stored or deflate, is
+decoded like an on-chip dictionary page, two entries a beat, and the loader
+writes each entry ``i`` to the scan's dictionary base of the column plus
+``i``, one word a dec cycle. The write of the last entry carries
+``dict_last``, and the SRAM path answers it with a ``dict_written`` pulse
+once it has been made. A page of up to 131,072 entries (512 KB) is taken.
+On-chip dictionaries of up to 2,048 entries are not written to the SRAM.
+
+=========  =================================================================
+State      Lookups of the row group's data pages
+=========  =================================================================
+none       no SRAM dictionary was taken, the beats fail with status 8
+loading    the beats wait, with their lookups queued but not sent
+ready      sent; the state is entered on the ``dict_written`` of the last word
+broken     the beats fail at once: status 7 for a page above 131,072
+           entries, 10 for a page that ended short, 9 when an sram reset
+           came while the dictionary was being written
+=========  =================================================================
+
+``dict_written`` pulses of an earlier dictionary that arrive while a new one
+is loading are counted off, so only the pulse of the new dictionary's last
+word makes it ready.
+
+Scan write hold
+~~~~~~~~~~~~~~~
 
 A new scan may place its dictionaries and staging slots where the previous
-scan had another column's dictionary. The loader and the staging writer
-therefore hold every SRAM write of a scan until every lane has answered all
-lookups and staged reads of the previous scan. Each lane reports this with a
-flag that rises when its row group's last row has left the lane.
+scan had another column's dictionary. The SRAM path therefore takes no
+write after a scan's ``scan_valid`` until every lane has shown ``lane_idle``
+at or after that cycle. A lane is idle when its issuer waits for a scan and
+no lookup is queued or outstanding. The write FIFO's ready outputs stay low
+meanwhile.
 
-The SRAM controller, the dictionary loader and staging are not built yet.
+Staging ports
+~~~~~~~~~~~~~
+
+The scheduler writes and reads staging words through ports of its own
+(``stage_wr_*``, ``stage_rd_*``, ``stage_ans_*``), 19-bit word addresses
+and 32-bit words. Staged reads are answered in request order from a FIFO of
+16 words. The SRAM path does not check that a staging address lies inside
+the scan's staging area.
+
+Resets
+~~~~~~
+
+Both sides of every crossing FIFO of the SRAM path are reset when the dec or
+the sram domain is. The two sides' resets can start a cycle of either clock
+apart, so each side stops at once and clears its pointer only in the fourth
+cycle of its own reset, when the other side has stopped too. Every reset of
+either domain lasts longer than that. An sram reset alone clears the dec
+side too, and for
+every cycle of that reset the path raises ``answer_abort`` to every lane and
+``stage_abort`` to the scheduler. A lane then fails every queued beat that
+waits for answers with status 9, clears its request and answer queues, and
+goes on with the next beat. Its later beats of the same page fail with it. A
+dictionary being written at the reset becomes broken with status 9, while a
+dictionary already written stays ready, because the part keeps its contents.
+Writes taken before the reset may be lost.
+
+Rates
+~~~~~
+
+The part takes 150 M accesses a second. A lane sends up to 180 M lookups a
+second through its two-wide request FIFO, so one column alone can use every
+access, and several off-chip columns share them. A row needs one lookup for
+each off-chip column, so the values returned per second equal the lookups
+per second whatever the number of such columns, and stay above the required
+100 M values a second. Measured in the unit testbench: one lane alone at
+150 M lookups a second through the SRAM path, and one decode lane with its
+SRAM path at 1.445 values a dec cycle (130 M values a second) on random
+indices into a 16,384-entry dictionary.
+
+With writes present, let ``L`` be the lookups a second and ``W`` the
+staging writes and ``R`` the staged reads a second. A run of writes follows
+every 16 reads and costs 4 idle cycles, so the part is busy for
+
+    L + R + W + 4 (L + R) / 16 = 1.25 (L + R) + W
+
+cycles a second, which must stay below 150 M.
+
+Deflate pages of one column of random 17-bit indices into a 512 KB
+dictionary need 2.125 bytes of index data a value. The column's home engine
+delivers 75 MB/s directly, and the rest comes from look-ahead engines
+through staging, ``S = 2.125 L - 75`` MB/s, so ``W = R = S / 4`` words a
+second. Then 1.25 (1.53125 L - 18.75 M) + 0.53125 L - 18.75 M <= 150 M gives
+``L`` <= 78.6 M values a second. The required 100 M values a second with an
+off-chip dictionary and the 450 MB/s of six engines on deflate pages
+therefore contradict each other for such a column. The specification keeps
+both figures, and this case reaches 78.6 M values a second. It holds 100 M
+on stored pages and on deflate pages whose index data compresses, so that
+the home engine's copies carry it.
+
+Two look-ahead engines staging 150 MB/s (37.5 M writes and 37.5 M reads a
+second) leave up to 52.5 M lookups a second. When off-chip dictionaries
+fill the SRAM, as four 512 KB dictionaries do, the staging area is empty,
+look-ahead pages cannot start, and a four-column deflate scan runs on its
+four home engines at 300 MB/s on literal-only pages instead of 450 MB/s.
+
+Ports
+~~~~~
+
+``sram_path`` (dec and sram domains), ``n`` = 0 to 3 for the lanes:
+
+==========================  ====  ===========  ======================================
+Port                        Dir   Width        Meaning
+==========================  ====  ===========  ======================================
+sram_clk, sram_rst          in    1            sram clock, unit reset
+dec_clk, dec_rst            in    1            dec clock, reset of the dec side
+scan_valid                  in    1            one cycle at each scan handshake
+scan                        in    scan_t       the scan command (bases), not used yet
+lanes_idle                  in    4            ``lane_idle`` of each lane
+lookup_valid, lookup_ready  in,   n            lookup request of lane ``n``
+                            out
+lookup_addr, lookup_mask    in    n x 2 x 19,  two word addresses and which are valid
+                                  n x 2
+answer_valid, answer_ready  out,  n            answer pair of lane ``n``
+                            in
+answer_data, answer_error   out   n x 2 x 32,  words and parity errors
+                                  n x 2
+answer_abort                out   n            the lane's outstanding lookups are gone
+dict_valid, dict_ready      in,   n            dictionary write of lane ``n``
+                            out
+dict_addr, dict_data        in    n x 19,      word address and entry
+                                  n x 32
+dict_last                   in    n            last entry of the dictionary page
+dict_written                out   n            pulse: the write marked last was made
+stage_wr_*                  in    19, 32       staging write (``ready`` out)
+stage_rd_*                  in    19           staging read (``ready`` out)
+stage_ans_*                 out   32, 1        staged word and parity error
+                                               (``ready`` in)
+stage_abort                 out   1            every staged read outstanding is lost
+sram_*                      pins               as in the interface description
+==========================  ====  ===========  ======================================
+
+Every ready output is a register or a function of the FIFO pointers alone.
+The dec side of the path is reset with the dec domain and with an sram
+reset, the sram side with the sram domain and with a dec reset.
+
+Implementation status
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM path, the lookup stage and the loader are built and tested in the
+unit testbench of ``tests/unit/sram`` against the SRAM part model behind the
+board delays of the timing budget, with SRAM dictionaries of 4,096 to
+131,072 entries. The scheduler does not drive the staging ports yet, so the
+staging rates above are derived, not measured.
 
 Register bus and stream counters
 --------------------------------
@@ -988,19 +1295,22 @@ and tx and 8 bits in inf and dec. The stream wires are registered first.
 The ctl domain folds the counts into the RAM in rounds:
 
 #. A request toggle goes to every domain. Each domain copies its shift
-   registers into held registers and restarts them, taking that cycle's
-   event into the new count, and returns the toggle.
+   registers into held registers and returns the toggle.
 #. ctl waits for the domains, at most 16 cycles.
-#. ctl walks the held states, one a cycle, looks up each state's position in
-   the sequence from zero (a table in block RAM) and adds it to the count.
-#. Three cycles drain the pipeline.
+#. ctl walks the held states, one a cycle. It looks up each state's position
+   in the sequence from zero (a table in block RAM), takes the distance from
+   the position it saw at the previous walk, modulo 511 or 255, and adds it
+   to the count. The last position is kept beside the count.
+#. Four cycles drain the pipeline.
 
-A round takes at most 130 ctl cycles (2.6 us), so a domain counts at most
-234 events between captures at 90 MHz, 195 at 75 MHz and 390 at 150 MHz,
-inside the 255 and 511 states of the 8-bit and 9-bit registers. A domain
-whose clock has stopped does not answer. It keeps its request, is left out
-of the walk, and is walked at the start of the round after its answer comes,
-so that its next capture also follows within 2.6 us.
+A domain whose clock has stopped does not answer. It keeps its request, is
+left out of the walk, and is walked on its own before the next round once
+its answer has come. A round in which every domain answers takes at most
+1 + 8 + 109 + 4 = 122 ctl cycles, and one in which rx does not answer at
+most 1 + 16 + 104 + 4 = 125, followed by 10 cycles of rx's own walk. Two
+captures of a domain are therefore at most 135 ctl cycles (2.7 us) apart, in
+which it counts at most 243 events at 90 MHz, 203 at 75 MHz and 405 at
+150 MHz, below the 255 and 511 states of the 8-bit and 9-bit registers.
 
 A SNAPSHOT write marks the next round, which writes every count it walks
 into the shadow as well. Its captures in the four domains follow one request
@@ -1008,11 +1318,11 @@ toggle, so they lie within 3 ctl cycles of one another, and counter reads
 wait until that round has ended. Reads use the RAM's read port while ctl
 waits for the domains, so a read waits at most one round.
 
-The counters take 1,479 logic cells, 2,002 flip-flops and 3 block RAMs out
+The counters take 1,329 logic cells, 2,113 flip-flops and 3 block RAMs out
 of context (two for the counts and shadows, one for the position table), and
-the register bus 316 logic cells, 1,795 in all. A multiplexer of 64 inputs
-of 8 bits alone takes 441 cells, so the multiplexer over the 109 held
-states is about half of the counters' cells.
+the register bus 316 logic cells, 1,645 in all. The shift registers take
+about 165 cells. Most of the rest is the multiplexer over the 109 held
+states (a multiplexer of 64 inputs of 8 bits alone takes 441 cells).
 
 Resets
 ------
@@ -1095,8 +1405,11 @@ restart (dec only)     The writer's stop request is dropped, and the
                        most 256 cycles.
 =====================  =======================================================
 
-A wait that reaches its limit goes on to the next step and sets the
-sticky time-out bit of STATUS. The writer's acknowledge is missing only
+The writers into inf and sram are in dec, and they stop through the peer
+synchronizers of the hold. The dec side of each crossing FIFO is reset with
+the hold, and the scheduler and the lanes fail their pages in flight with
+status 9. A wait that reaches its limit goes on to the next step and sets
+the sticky time-out bit of STATUS. The writer's acknowledge is missing only
 when the rx clock has stopped, and the writer cannot write then either.
 
 The controller runs one sequence at a time, so a link recovery never

@@ -13,8 +13,9 @@ from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_CARD_RESET, ACT_HOLD_CREDIT, AC
                   REG_RECOVERIES, REG_SNAPSHOT, REG_STATUS, STATUS_CORE_LOCKED,
                   STATUS_IN_PROGRESS, STATUS_LINK_UP, STATUS_TX_LOCKED, STREAMS, WHEN_LINK_UPS,
                   WHEN_NOW, WHEN_REPLIES, WHEN_RESULTS, WHEN_SENT, WHEN_SRAM_READS,
-                  WHEN_STATUSES, WHEN_TIME_NS, RESET_WAIT_US, Expect, RegRead, RegWrite, RowGroup,
-                  TopCase, build, counter_address)
+                  WHEN_AFTER_SENT, WHEN_STATUSES, WHEN_TIME_NS, RESET_WAIT_US, AfterSent, Expect,
+                  RegRead, RegWrite, RowGroup,
+                  TopCase, build, counter_address, hold_group)
 from .units import LaneGroup, abort_page, inflate_page
 
 
@@ -227,6 +228,9 @@ def top_registers():
         RegWrite(REG_ID, 0x1234_5678), RegRead(REG_ID), RegRead(0x0008, 0), RegRead(0x01FF, 0),
         RegWrite(REG_SNAPSHOT)]]
     first.control += [("before", m) for m in counter_reads()]
+    # the scan starts once the register bus has answered every read before it, so that the reads
+    # placed among its page frames run while it is in progress
+    first.hold = (WHEN_REPLIES, sum(1 for _, m in first.control if isinstance(m, RegRead)), True)
     # a scan is in progress while these run
     first.control += [(0.5, m) for m in [
         RegWrite(REG_SNAPSHOT),
@@ -234,16 +238,20 @@ def top_registers():
         RegWrite(REG_CONTROL, 0), RegRead(REG_CONTROL)]]
     first.control += [(0.5, RegRead(counter_address(s, w))) for s in (13, 14, 15, 16, 25) for w in range(4)]
     second = RowGroup(four_column_scan(31, 800),
-                      four_columns(rng, 800, 31, page_rows=(400, 400, 400, 800), dict_entries=50),
-                      hold=(WHEN_STATUSES, 1))
+                      four_columns(rng, 800, 31, page_rows=(400, 400, 400, 800), dict_entries=50))
     second.control = [("before", m) for m in [
         RegRead(REG_LAST_STATUS, status_word(0)),
         RegRead(REG_STATUS, STATUS_CORE_LOCKED | STATUS_TX_LOCKED | STATUS_LINK_UP, 0x3F),
         RegRead(REG_CRC_ERRORS, 0), RegRead(REG_RECOVERIES, 0)]]
+    # the reads wait for the first status, and the second scan for their replies, because the
+    # register bus can still be working through earlier reads when the scan command is read
+    replies = sum(1 for _, m in first.control + second.control if isinstance(m, RegRead))
     # counters once the engine is quiet
     trailer = [RegWrite(REG_SNAPSHOT)] + counter_reads() + [RegRead(REG_LAST_STATUS, status_word(1))]
-    case = TopCase([first, second], trailer=trailer, trailer_hold=(WHEN_STATUSES, 2))
-    return "top", build(case), None
+    case = build(TopCase([first, second], trailer=trailer, trailer_hold=(WHEN_STATUSES, 2)))
+    hold_group(case, second, WHEN_REPLIES, replies, from_scan=True)
+    case.script.append((ACT_HOLD_FRAME, WHEN_STATUSES, 1, second.frames[0]))
+    return "top", case, None
 
 
 def fault_pair(rng, first_id, codecs=("none", "dynamic", "none", "fixed"), rows=3000,
@@ -258,6 +266,24 @@ def fault_pair(rng, first_id, codecs=("none", "dynamic", "none", "fixed"), rows=
     return hit, after
 
 
+def scan_after_pages(case, group, microseconds=3):
+    """Hold a row group's scan command until its first page frame on every VC has left.
+
+    A dec reset leaves a pending loss on every VC, and the scheduler fails a column whose
+    descriptor is needed while its VC still drains with a pending loss (specification, "Limits
+    of the check"). A first frame ends the pending loss, so the pages go out ahead of the scan.
+    """
+    heads = {}
+    for frame in group.frames:
+        if frame.vc != 0:
+            heads.setdefault(frame.vc, frame)
+    order = {id(f): n for n, (_, _, f) in enumerate(case.index)}
+    last = max(heads.values(), key=lambda f: order[id(f)])
+    scan = group.scan_frames[0]
+    case.script[:] = [a for a in case.script if not (a[0] == ACT_HOLD_FRAME and a[3] is scan)]
+    case.script.append((ACT_HOLD_FRAME, WHEN_AFTER_SENT, AfterSent(last, microseconds), scan))
+
+
 def reset_dec():
     rng = random.Random(42)
     hit, after = fault_pair(rng, 40)
@@ -266,9 +292,11 @@ def reset_dec():
     hit.abandon = True
     after.hold_after = (hit.control[0][1], RESET_WAIT_US)
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
+    after.control = [("after", m) for _, m in after.control]
     case = build(TopCase([hit, after]))
     control = hit.control[0][1].frame
     case.script.append((ACT_ABANDON, WHEN_SENT, control, 0))
+    scan_after_pages(case, after)
     return "top", case, None
 
 
@@ -349,8 +377,9 @@ def reset_ctl():
     hit, after = fault_pair(rng, 52)
     hit.expect = Expect("absent")
     after.hold = (WHEN_LINK_UPS, 2)
+    # the frame that the reset cuts short may be counted as it ends
     after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_RECOVERIES, 0)),
-                     ("before", RegRead(REG_CRC_ERRORS, 0))]
+                     ("before", RegRead(REG_CRC_ERRORS, 0, mask=0xFFFF_FFFE))]
     case = build(TopCase([hit, after]))
     case.script.append((ACT_CARD_RESET, WHEN_SENT, frame_at(hit, 0.4), 2000))
     return "top", case, None
@@ -372,9 +401,10 @@ def vc0_bypass():
                      hold_after=(reset, RESET_WAIT_US))
     case = build(TopCase([hit, after]))
     case.script += [(ACT_HOLD_CREDIT, WHEN_STATUSES, 1, 1),
-                    (ACT_HOLD_FRAME, WHEN_RESULTS, 4, read.frame),
                     (ACT_HOLD_FRAME, WHEN_REPLIES, 1, reset.frame),
                     (ACT_ABANDON, WHEN_SENT, reset.frame, 0)]
+    case.script.append((ACT_HOLD_FRAME, WHEN_RESULTS, 4, read.frame))
+    scan_after_pages(case, after)
     return "top", case, None
 
 
@@ -479,6 +509,39 @@ def many_runs(pairs=1500):
                     {1: Predicate(lower=1, lower_enable=True),
                      2: Predicate(upper=40, upper_enable=True),
                      3: Predicate(upper=0x1000_0000, upper_enable=True)})
+        return "top", build(TopCase([RowGroup(scan, columns)])), None
+    return make
+
+
+def rate_stored(megabytes=4):
+    """Four stored columns at widths 6 to 16, bit-packed in pages of 20,000 values, for the rate run."""
+    def make():
+        rng = random.Random(90)
+        widths = (6, 8, 12, 16)
+        rows = int(megabytes * 8_000_000 / sum(widths)) // 20000 * 20000
+        columns = {c: plain_column(random_values(rows, w, rng), width=w, page_rows=20000, row_group=90)
+                   for c, w in zip((1, 2, 3, 4), widths)}
+        scan = Scan(90, rows, 0xF, truth_table(lambda b1, b2, b3, b4: (b1 and b2) or (b3 and b4)),
+                    {1: Predicate(upper=40, upper_enable=True), 2: Predicate(lower=100, lower_enable=True),
+                     3: Predicate(upper=2000, upper_enable=True), 4: Predicate(lower=30000, lower_enable=True)})
+        return "top", build(TopCase([RowGroup(scan, columns)])), None
+    return make
+
+
+def rate_deflate(megabytes=4):
+    """Four columns of literal-only deflate pages for the rate run.
+
+    Random 20-bit values as INT32 leave bytes that Huffman coding shrinks, so zlib writes Huffman
+    blocks of literals rather than the stored blocks it picks for incompressible data.
+    """
+    def make():
+        rng = random.Random(91)
+        rows = int(megabytes * 1_000_000 / 16) // 4096 * 4096
+        columns = {c: plain_column([rng.getrandbits(20) for _ in range(rows)], page_rows=4096,
+                                   codec="huffman", row_group=91) for c in (1, 2, 3, 4)}
+        scan = Scan(91, rows, 0xF, truth_table(lambda b1, b2, b3, b4: b1 and b2),
+                    {1: Predicate(upper=0x1000_0000, upper_enable=True)},
+                    staging_base=0, staging_size=0x80000)
         return "top", build(TopCase([RowGroup(scan, columns)])), None
     return make
 
@@ -762,6 +825,8 @@ CASES = {
     "top_drift": (healthy_link(3, 120), "a drifting healthy link for 0.5 ms, no recovery"),
     "top_drift_long": (healthy_link(12, 400), "a drifting healthy link for 5 ms, no recovery"),
     "top_runs": (many_runs(), "pages of about 3,000 runs at widths 1, 6 and 32"),
+    "top_rate_stored": (rate_stored(), "4 MB of stored pages on four columns at widths 6 to 16 (large)"),
+    "top_rate_deflate": (rate_deflate(), "4 MB of literal-only deflate pages on four columns (large)"),
     "lane_bitpacked": (lane_bitpacked, "bit-packed widths 1 to 32 in both bit orders"),
     "lane_hybrid": (lane_hybrid, "hybrid widths 1 to 32, 1 to 5-byte headers, single-value runs"),
     "lane_dictionary": (lane_dictionary, "on-chip dictionaries of 2,048, 1, 5 and 300 entries"),

@@ -11,7 +11,7 @@ module stream_counters #(
     input  logic        rx_last,
     input  logic        rx_dropped,
 
-    // streams 1 to 12
+    // streams 1 to 6
     input  logic        inf_clk,
     input  logic        inf_rst,
     input  logic [11:0] inf_valid,
@@ -45,7 +45,7 @@ module stream_counters #(
     localparam int COUNTERS = 109;
     localparam int DROPS    = 108;
 
-    // counter k of stream s is 4s + k; the drop count follows the streams
+    // counter k of stream s is 4s + k, and the drop count follows the streams
     logic [3:0]                        request, done, done_ctl;
     logic [4:0][FAST_WIDTH-1:0]        rx_held;
     logic [47:0][SLOW_WIDTH-1:0]       inf_held;
@@ -94,8 +94,23 @@ module stream_counters #(
         end
     end
 
-    localparam logic [3:0][6:0] FIRST_SLOT = {7'd105, 7'd53, 7'd5, 7'd0};
-    localparam logic [3:0][6:0] LAST_SLOT  = {7'd108, 7'd104, 7'd52, 7'd4};
+    function automatic logic [6:0] first_slot(logic [1:0] domain);
+        case (domain)
+            2'd0:    return 7'd0;
+            2'd1:    return 7'd5;
+            2'd2:    return 7'd53;
+            default: return 7'd105;
+        endcase
+    endfunction
+
+    function automatic logic [6:0] last_slot(logic [1:0] domain);
+        case (domain)
+            2'd0:    return 7'd4;
+            2'd1:    return 7'd52;
+            2'd2:    return 7'd104;
+            default: return 7'd108;
+        endcase
+    endfunction
 
     function automatic logic [1:0] domain_of(logic [6:0] slot);
         if (slot < 7'd5)        return 2'd0;
@@ -116,27 +131,6 @@ module stream_counters #(
         if ((mask >> from) == 4'd0) next_domain = 3'd4;
     endfunction
 
-    // sequence position of every state, fast widths at {1, state} and slow
-    // ones at {0, state}
-    typedef logic [FAST_WIDTH-1:0] position_table_t [2**(FAST_WIDTH+1)];
-
-    function automatic position_table_t positions();
-        position_table_t table_out;
-        logic [FAST_WIDTH-1:0] state;
-        for (int i = 0; i < 2**(FAST_WIDTH+1); i++) table_out[i] = '0;
-        state = '0;
-        for (int k = 0; k < 2**FAST_WIDTH - 1; k++) begin
-            table_out[{1'b1, state}] = FAST_WIDTH'(k);
-            state = {state[FAST_WIDTH-2:0], ~^(state & tally_taps(FAST_WIDTH))};
-        end
-        state = '0;
-        for (int k = 0; k < 2**SLOW_WIDTH - 1; k++) begin
-            table_out[{1'b0, state}] = FAST_WIDTH'(k);
-            state = FAST_WIDTH'({state[SLOW_WIDTH-2:0], ~^(state[SLOW_WIDTH-1:0] & SLOW_WIDTH'(tally_taps(SLOW_WIDTH)))});
-        end
-        return table_out;
-    endfunction
-
     function automatic logic [FAST_WIDTH-1:0] tally_taps(int width);
         case (width)
             8:       return FAST_WIDTH'(8'b1011_1000);
@@ -146,13 +140,33 @@ module stream_counters #(
         endcase
     endfunction
 
-    localparam position_table_t POSITIONS = positions();
-
+    // sequence position of every state, fast widths at {1, state} and slow
+    // ones at {0, state}
     logic [FAST_WIDTH-1:0] position_rom [2**(FAST_WIDTH+1)];
-    initial position_rom = POSITIONS;
 
-    // wide counters and their shadows
-    (* no_rw_check *) logic [63:0] counters [128];
+    initial begin
+        logic [FAST_WIDTH-1:0] state;
+        for (int i = 0; i < 2**(FAST_WIDTH+1); i++) position_rom[i] = '0;
+        state = '0;
+        for (int k = 0; k < 2**FAST_WIDTH - 1; k++) begin
+            position_rom[{1'b1, state}] = FAST_WIDTH'(k);
+            state = {state[FAST_WIDTH-2:0], ~^(state & tally_taps(FAST_WIDTH))};
+        end
+        state = '0;
+        for (int k = 0; k < 2**SLOW_WIDTH - 1; k++) begin
+            position_rom[{1'b0, state}] = FAST_WIDTH'(k);
+            state = FAST_WIDTH'({state[SLOW_WIDTH-2:0], ~^(state[SLOW_WIDTH-1:0] & SLOW_WIDTH'(tally_taps(SLOW_WIDTH)))});
+        end
+    end
+
+    // count and the low bits of the last position seen, per counter; the
+    // ninth position bit of the nine fast counters is kept in flip-flops
+    (* no_rw_check *) logic [39:0] count_ram [128];
+
+    // The shadows have a block RAM of their own, so that a register read never
+    // waits for the walk, only for a snapshot round to finish.
+    logic [31:0] shadows [128];
+    logic [31:0] shadow_q;
 
     // fold rounds: capture, wait for the domains, walk their counters
     typedef enum logic [1:0] {
@@ -198,7 +212,7 @@ module stream_counters #(
                 REQUEST: begin
                     if (late != 4'd0) begin
                         walk_mask  <= late;
-                        walk_index <= FIRST_SLOT[first_domain[1:0]];
+                        walk_index <= first_slot(first_domain[1:0]);
                         round      <= WALK;
                     end else begin
                         for (int d = 0; d < 4; d++) begin
@@ -218,16 +232,20 @@ module stream_counters #(
                     wait_count <= wait_count + 1'b1;
                     if (done_ctl == request || wait_count == 5'(ACK_LIMIT - 1)) begin
                         walk_mask  <= late;
-                        walk_index <= FIRST_SLOT[first_domain[1:0]];
-                        round      <= late == 4'd0 ? REQUEST : WALK;
-                        if (late == 4'd0) snapshot_round <= 1'b0;
+                        walk_index <= first_slot(first_domain[1:0]);
+                        if (late == 4'd0) begin
+                            snapshot_round <= 1'b0;
+                            round          <= REQUEST;
+                        end else begin
+                            round <= WALK;
+                        end
                     end
                 end
 
                 WALK: begin
                     walk_index <= walk_index + 1'b1;
-                    if (walk_index == LAST_SLOT[walk_domain]) begin
-                        walk_index <= FIRST_SLOT[following_domain[1:0]];
+                    if (walk_index == last_slot(walk_domain)) begin
+                        walk_index <= first_slot(following_domain[1:0]);
                         if (following_domain[2]) begin
                             drain_count <= '0;
                             round       <= DRAIN;
@@ -237,7 +255,7 @@ module stream_counters #(
 
                 DRAIN: begin
                     drain_count <= drain_count + 1'b1;
-                    if (drain_count == 2'd2) begin
+                    if (drain_count == 2'd3) begin
                         walked         <= walked | walk_mask;
                         snapshot_round <= 1'b0;
                         round          <= REQUEST;
@@ -250,33 +268,58 @@ module stream_counters #(
     end
 
     // walk pipeline: select the held state, look up its position and read the
-    // counter, then add and write back
-    logic [FAST_WIDTH-1:0] captured_state, position;
-    logic [6:0]            index_a, index_b;
-    logic                  fast_a, fold_a, fold_b, clear_a, clear_b;
-    logic [63:0]           counter_q;
+    // counter, take the distance from the last position, add and write back
+    logic [FAST_WIDTH-1:0] captured_state, position, position_c, last;
+    logic [6:0]            index_a, index_b, index_c;
+    logic [3:0]            fast_a, fast_b, fast_c;
+    logic                  fold_a, fold_b, fold_c, clear_a, clear_b, clear_c;
+    logic [39:0]           counter_q;
+    logic [31:0]           counter_c;
+    logic [FAST_WIDTH:0]   distance;
+    logic [FAST_WIDTH-1:0] step;
+    logic [8:0]            last_high;
     logic [31:0]           total;
+
+    // fast counters 0 to 8 are rx slots 0 to 4 and tx slots 105 to 108
+    function automatic logic [3:0] fast_of(logic [6:0] slot);
+        if (slot < 7'd5)         return 4'(slot);
+        else if (slot >= 7'd105) return 4'(slot - 7'd100);
+        else                     return 4'hF;
+    endfunction
 
     always_ff @(posedge ctl_clk) begin
         captured_state <= held[walk_index];
         index_a        <= address_of(walk_index);
-        fast_a         <= walk_domain == 2'd0 || walk_domain == 2'd3;
+        fast_a         <= fast_of(walk_index);
         fold_a         <= round == WALK;
         clear_a        <= !cleared[walk_domain];
         index_b        <= index_a;
+        fast_b         <= fast_a;
         fold_b         <= fold_a;
         clear_b        <= clear_a;
-        position       <= position_rom[{fast_a, captured_state}];
+        position       <= position_rom[{fast_a != 4'hF, captured_state}];
+        index_c        <= index_b;
+        fast_c         <= fast_b;
+        fold_c         <= fold_b;
+        clear_c        <= clear_b;
+        position_c     <= position;
+        counter_c      <= counter_q[39:8];
+        step           <= distance[FAST_WIDTH] ? distance[FAST_WIDTH-1:0] + (fast_b != 4'hF ? 9'd511 : 9'd255)
+                                               : distance[FAST_WIDTH-1:0];
     end
 
-    // register reads use the read port while no walk is running
+    // positions count modulo the sequence length, 511 or 255
+    assign last     = clear_b ? '0 : {fast_b != 4'hF && last_high[fast_b], counter_q[7:0]};
+    assign distance = {1'b0, position} - {1'b0, last};
+
     logic       read_pending, read_now, read_b;
     logic [6:0] read_index;
 
-    assign read_now = read_pending && round == WAIT && !snapshot_pending && !snapshot_round;
+    assign read_now = read_pending && !snapshot_pending && !snapshot_round;
 
     always_ff @(posedge ctl_clk) begin
-        counter_q <= counters[read_now ? read_index : index_a];
+        counter_q <= count_ram[index_a];
+        shadow_q  <= shadows[read_index];
     end
 
     always_ff @(posedge ctl_clk) begin
@@ -296,13 +339,19 @@ module stream_counters #(
         end
     end
 
-    always_ff @(posedge ctl_clk) if (read_b) counter_value <= counter_q[63:32];
+    always_ff @(posedge ctl_clk) if (read_b) counter_value <= shadow_q;
 
     // after the card reset each domain's first walk writes its counts afresh
-    assign total = (clear_b ? 32'd0 : counter_q[31:0]) + 32'(position);
+    assign total = (clear_c ? 32'd0 : counter_c) + 32'(step);
 
     always_ff @(posedge ctl_clk) begin
-        if (fold_b) counters[index_b] <= {snapshot_round ? total : clear_b ? 32'd0 : counter_q[63:32], total};
+        if (fold_c) count_ram[index_c] <= {total, position_c[7:0]};
+        if (fold_c && (snapshot_round || clear_c)) shadows[index_c] <= snapshot_round ? total : 32'd0;
+    end
+
+    always_ff @(posedge ctl_clk) begin
+        if (ctl_rst) last_high <= '0;
+        else if (fold_c && fast_c != 4'hF) last_high[fast_c] <= position_c[8];
     end
 
     always_ff @(posedge ctl_clk) begin
@@ -310,8 +359,8 @@ module stream_counters #(
             cleared    <= '0;
             crc_errors <= '0;
         end else begin
-            if (round == DRAIN && drain_count == 2'd2) cleared <= cleared | walk_mask;
-            if (fold_b && index_b == 7'(DROPS)) crc_errors <= total;
+            if (round == DRAIN && drain_count == 2'd3) cleared <= cleared | walk_mask;
+            if (fold_c && index_c == 7'(DROPS)) crc_errors <= total;
         end
     end
 

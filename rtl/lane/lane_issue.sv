@@ -25,6 +25,8 @@ module lane_issue
     input  logic              out_pop,
 
     output logic              status_clear,
+    output logic              page_apply,
+    output page_info_t        taken_page,
     output logic              beat_valid,
     output beat_t             beat,
     output logic [3:0][6:0]   beat_offset,
@@ -32,8 +34,8 @@ module lane_issue
 );
 
     typedef enum logic [4:0] {
-        S_IDLE, S_PAGE, S_PREP, S_CHECK, S_START, S_DATA, S_DICT_SET, S_DICT,
-        S_DATA_SET, S_PAD_PAGE_SET, S_PAD_SET, S_PAD, S_FLUSH, S_CLOSE_SET, S_FINISH, S_DRAIN
+        S_IDLE, S_PAGE, S_CHECK, S_START, S_DATA, S_DICT_SET, S_DICT,
+        S_PAD_PAGE_SET, S_PAD_SET, S_PAD, S_FLUSH, S_CLOSE_SET, S_FINISH, S_DRAIN
     } state_t;
 
     typedef enum logic [1:0] {SP_WAIT, SP_RUN, SP_DROP} split_t;
@@ -57,7 +59,7 @@ module lane_issue
     logic [1:0]  dict_state, after;
     logic [11:0] dict_fill;
     logic [3:0]  note, close_status;
-    logic        flush_pending, flush_sent, dict_page, silent, closed_valid, group_ends, ended;
+    logic        flush_pending, flush_lag, flush_sent, dict_page, silent, closed_valid, group_ends, ended;
     logic [15:0] closed_group;
     logic [4:0]  reserved;
 
@@ -339,12 +341,12 @@ module lane_issue
                 end
             end
             S_DICT_SET: begin
-                issue          = 1'b1;
+                issue          = !flush_pending && !flush_lag;
                 next_beat.op   = OP_DICT_SET;
                 next_beat.base = page.value_count[11:0];
             end
             S_FLUSH: begin
-                if (!flush_sent) begin
+                if (!flush_sent && !flush_pending) begin
                     issue        = 1'b1;
                     next_beat.op = OP_FLUSH;
                 end
@@ -439,8 +441,8 @@ module lane_issue
     // page placement against the lane's next row and the row count
     logic [32:0] row_offset, rows_after;
 
-    assign row_offset = {1'b0, page.first_row} - {1'b0, next_row};
-    assign rows_after = {1'b0, rows_total} - {1'b0, page.first_row};
+    assign row_offset = {1'b0, info.first_row} - {1'b0, next_row};
+    assign rows_after = {1'b0, rows_total} - {1'b0, info.first_row};
 
     always_ff @(posedge clk) begin
         split_go      <= 1'b0;
@@ -480,28 +482,25 @@ module lane_issue
                     end
                 end
 
+                // the page's placement is worked out from the descriptor as it is taken
                 S_PAGE: begin
-                    if (info_valid && !flush_pending) begin
-                        page  <= info;
-                        state <= S_PREP;
+                    if (info_valid) begin
+                        page       <= info;
+                        row_below  <= row_offset[32];
+                        row_above  <= !row_offset[32] && row_offset[31:0] != '0;
+                        row_beyond <= rows_after[32] || rows_after[31:0] == '0;
+                        dict_large <= info.value_count[31:12] != '0 || (info.value_count[11] && info.value_count[10:0] != '0);
+                        sram_large <= info.value_count > 32'd131072;
+                        gap_end    <= rows_after[32] ? rows_total : info.first_row;
+                        page_rows  <= rows_after[31:0];
+                        other_group  <= info.row_group != group;
+                        closed_match <= closed_valid && info.row_group == closed_group;
+                        index_match  <= info.page_index == expect_index;
+                        bad_fields   <= info.kind > 4'd1 || info.encoding > 4'd2 || info.width == '0 ||
+                                        info.width > 6'd32 || (info.msb && info.encoding != ENC_BITPACKED) ||
+                                        (info.kind == 4'd1 && (info.encoding != ENC_BITPACKED || info.msb));
+                        state      <= S_CHECK;
                     end
-                end
-
-                S_PREP: begin
-                    row_below  <= row_offset[32];
-                    row_above  <= !row_offset[32] && row_offset[31:0] != '0;
-                    row_beyond <= rows_after[32] || rows_after[31:0] == '0;
-                    dict_large <= page.value_count[31:12] != '0 || (page.value_count[11] && page.value_count[10:0] != '0);
-                    sram_large <= page.value_count > 32'd131072;
-                    gap_end    <= rows_after[32] ? rows_total : page.first_row;
-                    page_rows  <= rows_after[31:0];
-                    other_group  <= page.row_group != group;
-                    closed_match <= closed_valid && page.row_group == closed_group;
-                    index_match  <= page.page_index == expect_index;
-                    bad_fields   <= page.kind > 4'd1 || page.encoding > 4'd2 || page.width == '0 ||
-                                    page.width > 6'd32 || (page.msb && page.encoding != ENC_BITPACKED) ||
-                                    (page.kind == 4'd1 && (page.encoding != ENC_BITPACKED || page.msb));
-                    state      <= S_CHECK;
                 end
 
                 S_CHECK: begin
@@ -531,6 +530,10 @@ module lane_issue
                         split_go <= 1'b1;
                         state    <= S_FLUSH;
                     end else begin
+                        // a data page's end does not depend on the gap rows padded before it
+                        if (row_beyond)                        page_end <= rows_total;
+                        else if (page.value_count < page_rows) page_end <= page.first_row + page.value_count;
+                        else                                   page_end <= rows_total;
                         expect_index <= page.page_index + 16'd1;
                         if (!index_match && note == '0) note <= ST_MISSING;
                         after <= page.last_page ? AFTER_CLOSE : AFTER_NEXT;
@@ -555,22 +558,15 @@ module lane_issue
                 end
 
                 S_START: begin
-                    if (row_beyond)                            page_end <= rows_total;
-                    else if (page.value_count < page_rows)     page_end <= page.first_row + page.value_count;
-                    else                                       page_end <= rows_total;
                     if (page.encoding == ENC_DICT_IDX && dict_state != (page.dict_sram ? DICT_SRAM : DICT_CHIP)) begin
                         if (note == '0) note <= dict_state == DICT_NONE ? ST_MISSING : ST_DESCRIPTOR;
                         state <= S_PAD_PAGE_SET;
                     end else begin
-                        state <= S_DATA_SET;
+                        group_ends   <= page.last_page && page_end == rows_total;
+                        split_decode <= page_end != next_row;
+                        split_go     <= 1'b1;
+                        state        <= page_end != next_row ? S_DATA : S_FLUSH;
                     end
-                end
-
-                S_DATA_SET: begin
-                    group_ends   <= page.last_page && page_end == rows_total;
-                    split_decode <= page_end != next_row;
-                    split_go     <= 1'b1;
-                    state        <= page_end != next_row ? S_DATA : S_FLUSH;
                 end
 
                 S_PAD_PAGE_SET: begin
@@ -580,7 +576,7 @@ module lane_issue
                     state      <= S_PAD_SET;
                 end
 
-                S_DICT_SET: state <= page.value_count != '0 ? S_DICT : S_FLUSH;
+                S_DICT_SET: if (!flush_pending && !flush_lag) state <= page.value_count != '0 ? S_DICT : S_FLUSH;
 
                 S_DATA, S_DICT: begin
                     if (decode_go && page_done) begin
@@ -640,7 +636,21 @@ module lane_issue
         end
     end
 
-    assign info_ready  = state == S_PAGE && !flush_pending;
+    assign info_ready  = state == S_PAGE;
+
+    // The next page is set up while the previous page's flush is on its way. The lookup stage and
+    // the loader switch to it once the flush has reached the extractor, and no beat of the page
+    // that needs the extractor leaves before that.
+    logic apply_due;
+
+    always_ff @(posedge clk) begin
+        if (rst) apply_due <= 1'b0;
+        else if (state == S_PAGE && info_valid) apply_due <= 1'b1;
+        else if (page_apply) apply_due <= 1'b0;
+    end
+
+    assign page_apply = apply_due && !flush_pending && !flush_lag;
+    assign taken_page = page;
     assign split_pairs = dict_page;
 
     // offsets of each slot
@@ -652,7 +662,7 @@ module lane_issue
 
     always_ff @(posedge clk) begin
         if (rst) page_first_beat <= 1'b0;
-        else if (state == S_DATA_SET) page_first_beat <= 1'b1;
+        else if (state == S_START) page_first_beat <= 1'b1;
         else if (decode_go) page_first_beat <= 1'b0;
     end
 
@@ -663,7 +673,8 @@ module lane_issue
             issued_valid <= issue;
             if (issue) begin
                 issued            <= next_beat;
-                issued.page_start <= state == S_DICT_SET || (state == S_DATA && page_first_beat);
+                issued.page_start <= (state == S_DICT_SET && next_beat.op == OP_DICT_SET) ||
+                                     (state == S_DATA && page_first_beat);
                 issued_packed     <= next_packed;
                 issued_rle_end    <= next_rle_end;
             end
@@ -688,10 +699,14 @@ module lane_issue
     always_ff @(posedge clk)
         window_ok <= win_whole || win_ahead >= {max_advance, 2'b00};
 
-    // a page starts with six words in hand, so that a run of header-heavy words later on does
-    // not starve the extractor. A parser out of run space starts it at once.
+    // A page starts with six words in hand, so that a run of header-heavy words later on does
+    // not starve the extractor. A parser out of run space starts it at once. The next page is set
+    // up while the previous page's flush is on its way, and the window figures of the extractor
+    // count for the new page two cycles after the flush is acknowledged.
+    always_ff @(posedge clk) flush_lag <= flush_pending;
+
     always_ff @(posedge clk) begin
-        if (state == S_DATA_SET || state == S_DICT_SET) primed <= 1'b0;
+        if (state == S_START || state == S_DICT_SET || flush_pending || flush_lag) primed <= 1'b0;
         else if (win_whole || win_ahead >= 12'd768 || !run_space) primed <= 1'b1;
     end
 
@@ -705,5 +720,9 @@ module lane_issue
             beat_advance <= advance;
         end
     end
+
+    // the row group is checked on the descriptor as it is taken
+    logic unused_issue;
+    assign unused_issue = &{1'b0, page.row_group};
 
 endmodule

@@ -55,6 +55,7 @@ module sambar_top
     reset_copy copy_resets (.clk(clk_ctl), .rst_in(rst_ctl), .rst(rst_resets));
 
     logic request_sram, request_dec, request_inf, busy_sram, busy_dec, busy_inf, reset_timed_out;
+    logic dec_in_reset_ctl;
     logic writer_stop_ctl, writer_stop_rx, writer_stopped_rx;
     logic rxb_flush_ctl, rxb_flush_dec, rxb_flush_done_dec;
     logic group_open, group_close, abort_valid, abort_ready;
@@ -79,6 +80,7 @@ module sambar_top
         .inf_hold,
         .tx_hold,
         .rx_hold,
+        .dec_in_reset(dec_in_reset_ctl),
         .link_stop(link_writer_stop),
         .writer_stop(writer_stop_ctl),
         .writer_stopped(writer_stopped_rx),
@@ -179,6 +181,8 @@ module sambar_top
     end
 
     // link supervisor
+    logic train_done, train_failed, frame_good, frame_bad;
+
     link_supervisor supervisor (
         .rx_clk(clk_rx),
         .rx_rst(rst_supervisor_rx),
@@ -204,7 +208,7 @@ module sambar_top
     );
 
     // link receive
-    logic                 train_done, train_failed, frame_good, frame_bad;
+    logic                 bridge_waiting;
     logic                 credit_valid;
     logic [3:0]           credit_vc;
     logic [11:0]          credit;
@@ -232,6 +236,7 @@ module sambar_top
         .credit_valid,
         .credit_vc,
         .credit,
+        .bridge_waiting,
         .frame_good,
         .frame_bad,
         .crc_errors,
@@ -379,6 +384,7 @@ module sambar_top
             .scan_ready(lane_scan_ready[c]),
             .scan_rows(scan.row_count),
             .scan_group(scan.row_group),
+            .scan_dict_base(scan.dict_base[c]),
             .pg_valid(pg_valid[c]),
             .pg_ready(pg_ready[c]),
             .pg_desc(pg_desc[c]),
@@ -394,7 +400,6 @@ module sambar_top
             .row_failed(lane_row_failed[c]),
             .row_end(lane_row_end[c]),
             .lane_status(lane_status[c]),
-            .scan_dict_base(scan.dict_base[c]),
             .lookup_valid(lookup_valid[c]),
             .lookup_ready(lookup_ready[c]),
             .lookup_addr(lookup_addr[c]),
@@ -436,6 +441,10 @@ module sambar_top
     end
 
     // combiner, packer and link transmit
+    logic        ctl_frame_valid, ctl_frame_ready, ctl_frame_half, ctl_frame_first, ctl_frame_last;
+    logic [63:0] ctl_frame_data;
+    logic [3:0]  ctl_frame_type;
+    logic        sent_offer, sent_take;
     logic        txq_valid, txq_ready, txq_half, txq_first, txq_last, txq_vc;
     logic [63:0] txq_data;
     logic [3:0]  txq_type;
@@ -495,6 +504,7 @@ module sambar_top
         .credit_vc,
         .credit,
         .rx_trained(train_done),
+        .bridge_waiting,
         .eclk_data(tx_eclk),
         .eclk_clock(tx_eclk),
         .tx_clk(clk_tx),
@@ -507,9 +517,6 @@ module sambar_top
     );
 
     // control domain: register bus, stream counters and the scan tracker
-    logic        ctl_frame_valid, ctl_frame_ready, ctl_frame_half, ctl_frame_first, ctl_frame_last;
-    logic [63:0] ctl_frame_data;
-    logic [3:0]  ctl_frame_type;
     logic        snapshot, counter_request, counter_answer;
     logic [6:0]  counter_index;
     logic [31:0] counter_value, crc_errors_ctl, last_status;
@@ -533,7 +540,7 @@ module sambar_top
         .reg_last,
         .ctl_clk(clk_ctl),
         .ctl_rst(rst_reg_bus),
-        .dec_hold,
+        .dec_in_reset(dec_in_reset_ctl),
         .request_dec,
         .request_inf,
         .request_sram,
@@ -591,7 +598,6 @@ module sambar_top
 
     // stream probes, numbered as in the register map, each in its stream's own clock
     logic [26:0] stream_valid, stream_ready, stream_last;
-    logic        sent_offer, sent_take;
 
     assign stream_valid[0] = frame_good;
     assign stream_ready[0] = 1'b1;
@@ -705,7 +711,7 @@ module sambar_top
         .sram_bwe_n,
         .sram_bw_n,
         .sram_zz,
-        .sram_dq_drive
+        .dq_drive(sram_dq_drive)
     );
 
     // status pins

@@ -15,10 +15,9 @@ ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
-REGISTERS = "the register bus is not built, so register messages get no reply"
-RESETS = "the per-domain reset control and the register bus are not built"
-SUPERVISOR = "the link supervisor and link recovery are not built"
-SRAM = "the SRAM controller and dictionary loader are not built"
+CRC_AT_TRAINING = "CRC_ERRORS counts one dropped frame at the end of every training, before any frame is sent"
+PREDICATE_AFTER_RESET = ("after a dec reset, the next row group ends with status 1 on column 1 although none of its "
+                         "frames was lost, and selects rows as if column 1 matched every value")
 
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [
@@ -31,25 +30,22 @@ CI_CASES = [
     ("top_empty", "top_empty", [], None),
     ("top_values", "top_values", [], None),
     ("top_values_stall", "top_values", ["+tx_credit_delay_ns=20000"], None),
-    ("top_offchip", "top_offchip", [],
-     "needs the SRAM controller and dictionary loader, which are not built (SRAM pins are tied off)"),
-    ("top_deflate4", "top_deflate4", [],
-     "one column opens with an SRAM dictionary, and the SRAM path is not built"),
-    ("top_registers", "top_registers", [], REGISTERS),
-    ("top_reset_dec", "top_reset_dec", [], RESETS),
-    ("top_reset_inf", "top_reset_inf", [], RESETS),
-    ("top_reset_sram", "top_reset_sram", [], RESETS + ", and the SRAM path is not built"),
-    ("top_reset_rx", "top_reset_rx", [], SUPERVISOR + ", and " + REGISTERS),
-    ("top_reset_ctl", "top_reset_ctl", [], REGISTERS),
-    ("top_clock_stop", "top_clock_stop", [], SUPERVISOR),
-    ("top_bad_crcs", "top_bad_crcs", [], SUPERVISOR),
-    ("top_recovery_deflate", "top_recovery_deflate", [], SUPERVISOR),
-    ("top_vc0_bypass", "top_vc0_bypass", ["+tx_credit_delay_ns=2000"],
-     "one transmit queue for both VCs, and " + RESETS),
-    ("top_dict_reuse", "top_dict_reuse", [], SRAM),
-    ("top_late_lookups", "top_late_lookups", [], SRAM),
-    ("top_drift", "top_drift", ["+offset_ppm=-250", "+wander_ppm=250", "+wander_us=30", "+skew_step=7"],
-     "reads RECOVERIES at the end, and " + REGISTERS),
+    ("top_offchip", "top_offchip", [], None),
+    ("top_deflate4", "top_deflate4", [], None),
+    ("top_registers", "top_registers", [], CRC_AT_TRAINING),
+    ("top_reset_dec", "top_reset_dec", [], PREDICATE_AFTER_RESET),
+    ("top_reset_inf", "top_reset_inf", [], None),
+    ("top_reset_sram", "top_reset_sram", [], None),
+    ("top_reset_rx", "top_reset_rx", [], None),
+    ("top_reset_ctl", "top_reset_ctl", [],
+     "a receive frame is committed (stream 0) two rx cycles after root_rx rises at the card reset"),
+    ("top_clock_stop", "top_clock_stop", [], None),
+    ("top_bad_crcs", "top_bad_crcs", [], None),
+    ("top_recovery_deflate", "top_recovery_deflate", [], None),
+    ("top_vc0_bypass", "top_vc0_bypass", ["+tx_credit_delay_ns=2000"], PREDICATE_AFTER_RESET),
+    ("top_dict_reuse", "top_dict_reuse", [], None),
+    ("top_late_lookups", "top_late_lookups", [], None),
+    ("top_drift", "top_drift", ["+offset_ppm=-250", "+wander_ppm=250", "+wander_us=30", "+skew_step=7"], None),
     ("top_runs", "top_runs", [], None),
 ]
 
@@ -59,13 +55,19 @@ FULL_CASES = [
     ("top_basic_stall", "top_basic", ["+tx_credit_delay_ns=20000"], None),
     ("top_values_drift", "top_values",
      ["+tx_credit_delay_ns=15000", "+offset_ppm=-200", "+skew_ps=600", "+skew_step=13"], None),
-    ("top_dict_limit", None, ["+timeout_us=20000"],
-     "a 512 KB SRAM dictionary, and the SRAM path is not built"),
-    ("top_clock_stop_long", "top_clock_stop_long", ["+timeout_us=4000"], SUPERVISOR),
+    ("top_dict_limit", None, ["+timeout_us=20000"], None),
+    ("top_clock_stop_long", "top_clock_stop_long", ["+timeout_us=4000"], None),
     ("top_drift_long", "top_drift_long",
-     ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+skew_step=9"],
-     "reads RECOVERIES at the end, and " + REGISTERS),
-    ("top_dict_reuse_limit", None, ["+timeout_us=20000"], SRAM),
+     ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+stall_us=600", "+skew_step=9"], None),
+    ("top_dict_reuse_limit", None, ["+timeout_us=20000"], None),
+]
+
+# full-length rate runs, with the rate each must reach
+RATE_CASES = [
+    ("top_rate_stored", None, ["+timeout_us=9000", "+stall_us=400", "+min_rate_mbps=1000"], None),
+    ("top_rate_deflate", None, ["+timeout_us=20000", "+stall_us=400", "+min_rate_mbps=450"],
+     "look-ahead pages wait in their engines' output FIFOs until staging in the SRAM is hooked up, "
+     "so four of six engines drain"),
 ]
 
 SMOKE_REASON = "Icarus Verilog cannot parse the RTL yet, its errors follow"
@@ -186,6 +188,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--full", action="store_true", help="add the long and large cases")
     parser.add_argument("--only", nargs="*", help="run these cases only")
+    parser.add_argument("--rate", action="store_true", help="run the full-length rate cases only")
     parser.add_argument("--parallel", type=int, default=3)
     parser.add_argument("--wall", type=int, default=420, help="wall-clock limit per case, seconds")
     parser.add_argument("--no-smoke", action="store_true", help="leave out the Icarus four-state run")
@@ -197,7 +200,7 @@ def main():
     if args.diagnose:
         print("diagnostic run: the design is patched from the testbench, so this is not a verdict")
 
-    cases = CI_CASES + (FULL_CASES if args.full else [])
+    cases = RATE_CASES if args.rate else CI_CASES + (FULL_CASES if args.full else [])
     if args.only:
         cases = [c for c in cases if c[0] in args.only]
     passed = failed = 0
@@ -240,7 +243,7 @@ def main():
                     print(f"    {line}")
             sys.stdout.flush()
 
-    if not args.no_smoke and not args.only:
+    if not args.no_smoke and not args.only and not args.rate:
         if shutil.which("iverilog") is None or shutil.which("vvp") is None:
             failed += 1
             print(f"{'icarus_smoke':20s} FAIL  iverilog or vvp not found")

@@ -4,7 +4,6 @@ import concurrent.futures
 import hashlib
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -35,45 +34,26 @@ CASES = [
     ("lane_sram_reset", "lane:tests/cases/sram_two_groups", {"reset_at": 300, "loose_group": 0}),
     ("lane_parity", "lane:tests/cases/lane_dict_sram", {"sram_flip_parity": "2000", "loose_group": 0, "loose_status": 6}),
     ("lane_rate", "lane:tests/cases/sram_rate", {"pg_gap": 0, "row_gap": 0, "floor": 1111}),
+    ("lane_dict_limit", "lane:build/unit_sram/cases/lane_dict_limit", {"pg_gap": 0, "row_gap": 0}),
 ]
 
-# The issuer decodes an SRAM dictionary page only with this change, which is applied to a copy
-# of the lane sources until rtl/lane carries it.
-ISSUE_PATCH = os.path.join(HERE, "lane_issue.patch")
-
+# cases too large to commit, written by the reference model before the run
+GENERATED = {"lane_dict_limit"}
 
 def lane_sources():
-    """The lane sources, with the issuer change applied to a copy when the tree lacks it."""
-    lane = os.path.join(ROOT, "rtl", "lane")
-    copy = os.path.join(BUILD, "lane_rtl")
-    if os.path.exists(copy):
-        shutil.rmtree(copy)
-    shutil.copytree(lane, os.path.join(copy, "rtl", "lane"))
-    check = subprocess.run(["patch", "-p1", "--dry-run", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy,
-                           capture_output=True, text=True)
-    if check.returncode == 0:
-        subprocess.run(["patch", "-p1", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy, check=True)
-    else:
-        applied = subprocess.run(["patch", "-p1", "-R", "--dry-run", "-s", "-f", "-i", ISSUE_PATCH], cwd=copy,
-                                 capture_output=True, text=True)
-        if applied.returncode != 0:
-            return None
-    folder = os.path.join(copy, "rtl", "lane")
+    folder = os.path.join(ROOT, "rtl", "lane")
     files = sorted(os.path.join(folder, f) for f in os.listdir(folder) if f.endswith(".sv"))
     files.sort(key=lambda f: not f.endswith("_pkg.sv"))
     return files
 
 
 def sources(part, top):
-    common = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv", "rtl/common/async_fifo.sv"]
+    common = ["rtl/common/sambar_pkg.sv", "rtl/common/cdc_sync.sv"]
     files = [os.path.join(ROOT, f) for f in common]
     unit = os.path.join(ROOT, "rtl", "sram")
     files += sorted(os.path.join(unit, f) for f in os.listdir(unit) if f.endswith(".sv"))
     if top == "lane_sram_tb":
-        lane = lane_sources()
-        if lane is None:
-            return None
-        files += lane
+        files += lane_sources()
     files += [os.path.join(ROOT, "sim", "ecp5", p + ".sv") for p in PRIMITIVES]
     files += [part, os.path.join(HERE, "sram_board.sv"), os.path.join(HERE, top + ".sv")]
     return files
@@ -81,8 +61,6 @@ def sources(part, top):
 
 def build(part, top):
     files = sources(part, top)
-    if files is None:
-        return None, "tests/unit/sram/lane_issue.patch applies to rtl/lane/lane_issue.sv neither way"
     missing = [f for f in files if not os.path.exists(f)]
     if missing:
         return None, "missing " + ", ".join(os.path.relpath(f, ROOT) for f in missing)
@@ -161,6 +139,13 @@ def main():
 
     start = time.time()
     selected = [case for case in CASES if not args.only or case[0] in args.only]
+    for name in sorted(GENERATED & {case[0] for case in selected}):
+        folder = os.path.join(BUILD, "cases", name)
+        os.makedirs(folder, exist_ok=True)
+        env = dict(os.environ, PYTHONPATH=os.path.join(ROOT, "model"))
+        subprocess.run([sys.executable, "-m", "sambar.gen", name, folder], cwd=ROOT, env=env,
+                       capture_output=True, text=True)
+
     binaries, problems = {}, {}
     for top in ("sram_tb", "lane_sram_tb"):
         binaries[top], problems[top] = build(os.path.abspath(args.part), top)
