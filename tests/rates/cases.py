@@ -219,9 +219,8 @@ for _width in WIDTHS + (24, 28):
         f"one decode lane at width {_width}, row groups of bit-packed (both orders) and hybrid "
         f"2,048-row pages, the last of bit-packed runs of 128 values, no stalls",
         [("values_per_cycle", 4.0, "values/cycle")],
-        miss="each page costs about 15 cycles, 3.886 values a cycle in row groups of 2,048-value "
-             "pages (known issue 18)"
-             + (", and at 24 bits and up each bit-packed run boundary costs 3 to 11 cycles" if _width >= 24 else ""))
+        miss="each 2,048-value page costs about 9 cycles beyond its 512, 3.93 values a cycle in row "
+             "groups of many pages (known issue 18)")
 CASES["values_w32"] = Case(
     "top", lambda: top_case(values()),
     "two stored width-32 columns, every row selected, values mode with 32-bit outputs, credits held 800 us",

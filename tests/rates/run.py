@@ -188,7 +188,15 @@ def judge(name, output, page_bytes):
         if not ok:
             failures.append(f"{key} {value:.4g} below {floor:g} {unit}")
     lines += [f"{key} {value:.4f}" for key, value in probe.items() if key.endswith("values_per_cycle") and "." in key]
-    return ("PASS" if not failures else "FAIL"), lines, failures
+    # a listed miss covers missed floors only, never a failing testbench or a lost frame
+    floor_misses = [f for f in failures if " below " in f and not f.startswith(("only ", "results.txq_stalled"))]
+    if not failures:
+        verdict = "PASS"
+    elif len(floor_misses) == len(failures):
+        verdict = "SLOW"
+    else:
+        verdict = "FAIL"
+    return verdict, lines, failures
 
 
 def main():
@@ -222,7 +230,7 @@ def main():
             if verdict == "PASS":
                 passed += 1
                 label = "PASS" + ("  (listed as a miss, now passes)" if reason else "")
-            elif reason:
+            elif reason and verdict == "SLOW":
                 missed += 1
                 label = f"MISS  expected miss: {reason}"
             else:
