@@ -228,8 +228,9 @@ CASES["values_w32"] = Case(
 CASES["offchip_values"] = Case(
     "top", lambda: top_case(offchip()),
     "one column of 17-bit indices into a 131,072-entry SRAM dictionary, every row returned, "
-    "credits held 800 us",
-    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED, HOLD)
+    "credits held 800 us after the first dictionary load",
+    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED,
+    ["+tx_hold_from_us=5000", "+tx_hold_us=800", "+timeout_us=60000", "+stall_us=1500"])
 ENGINE_FLOORS = [(f"engine{k}.bytes_per_unblocked_cycle", 1.0, "bytes/cycle") for k in range(1, 7)]
 for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
                       ("dynamic", "zlib default, literals and copies")):

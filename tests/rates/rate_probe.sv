@@ -57,6 +57,7 @@ module rate_probe #(
     longint page_bytes [LANES], free_bytes [LANES], pages [LANES], bad_pages [LANES];
     longint rows [LANES], free_rows [LANES], row_beats [LANES], first_row_free [LANES], last_row_free_of [LANES];
     longint row_stalled [LANES], page_waiting [LANES], open_cycles [LANES];
+    realtime first_row_time [LANES];
     bit     group_open [LANES];
     longint result_bytes = 0, free_result_bytes = 0, result_frames = 0, txq_stalled = 0, txq_beats = 0;
     bit     result_frame = 1'b0;
@@ -99,7 +100,10 @@ module rate_probe #(
                 end
                 if (row_valid[c] && !row_ready[c]) row_stalled[c]++;
                 if (row_valid[c] && row_ready[c]) begin
-                    if (first_row_free[c] < 0) first_row_free[c] = free_cycles;
+                    if (first_row_free[c] < 0) begin
+                        first_row_free[c] = free_cycles;
+                        first_row_time[c] = $realtime;
+                    end
                     last_row_free_of[c] = free_cycles;
                     rows[c] += row_count[c];
                     if (free) free_rows[c] += row_count[c];
@@ -169,6 +173,8 @@ module rate_probe #(
         engine_all = 0;
         for (int c = 0; c < LANES; c++) all_bytes += free_bytes[c];
         for (int k = 0; k < ENGINES; k++) engine_all += engine_bytes[k];
+        $display("probe first_page_us %0.1f", first_page_time / 1.0e6);
+        $display("probe first_row_us %0.1f", first_row_time[0] / 1.0e6);
         $display("probe window_us %0.1f", (last_row_time - first_page_time) / 1.0e6);
         $display("probe held_us %0.1f", (last_row_time - first_page_time) / 1.0e6 - ns / 1000.0);
         $display("probe window_free_dec_cycles %0d", last_row_free - first_page_free + 1);
