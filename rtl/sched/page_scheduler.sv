@@ -1,7 +1,8 @@
 module page_scheduler
     import sambar_pkg::*;
 #(
-    parameter int ENGINES = 6
+    parameter int ENGINES = 6,
+    parameter bit STAGING = 1'b1
 ) (
     input  logic clk,
     input  logic rst,
@@ -51,7 +52,20 @@ module page_scheduler
     input  logic [ENGINES-1:0]       out_last,
     input  logic [ENGINES-1:0][3:0]  out_status,
     input  logic [ENGINES-1:0][31:0] out_crc,
-    input  logic [ENGINES-1:0][31:0] out_size
+    input  logic [ENGINES-1:0][31:0] out_size,
+
+    output logic        stage_wr_valid,
+    input  logic        stage_wr_ready,
+    output logic [18:0] stage_wr_addr,
+    output logic [31:0] stage_wr_data,
+    output logic        stage_rd_valid,
+    input  logic        stage_rd_ready,
+    output logic [18:0] stage_rd_addr,
+    input  logic        stage_ans_valid,
+    output logic        stage_ans_ready,
+    input  logic [31:0] stage_ans_data,
+    input  logic        stage_ans_error,
+    input  logic        stage_abort
 );
 
     logic inf_down, dec_down;
@@ -73,7 +87,7 @@ module page_scheduler
     always_ff @(posedge clk) dec_side_rst <= rst || inf_down;
     always_ff @(posedge inf_clk) inf_side_rst <= inf_rst || dec_down;
 
-    sched_core #(.ENGINES(ENGINES)) core (
+    sched_core #(.ENGINES(ENGINES), .STAGING(STAGING)) core (
         .clk, .rst, .inf_down, .link_down,
         .rxb_slots, .rxb_head, .rxb_rd_valid, .rxb_rd_vc, .rxb_rd_row, .rxb_rd_data,
         .rxb_free_valid, .rxb_free_vc,
@@ -81,7 +95,10 @@ module page_scheduler
         .reg_valid, .reg_ready, .reg_data, .reg_first, .reg_last,
         .pg_valid, .pg_ready, .pg_desc, .pg_data, .pg_bytes, .pg_first, .pg_last, .pg_status,
         .feed_valid, .feed_ready, .feed_data, .feed_level,
-        .result_valid, .result_ready, .result_data
+        .result_valid, .result_ready, .result_data,
+        .stage_wr_valid, .stage_wr_ready, .stage_wr_addr, .stage_wr_data,
+        .stage_rd_valid, .stage_rd_ready, .stage_rd_addr,
+        .stage_ans_valid, .stage_ans_ready, .stage_ans_data, .stage_ans_error, .stage_abort
     );
 
     // the result fifos of the home engines take a block ram each, the shared engines' stay in

@@ -37,6 +37,12 @@ counts in flip-flops).
 | restart at capture | 1,479 | 2,002 | 3 | 110.2 MHz |
 | last position kept in ctl | 1,329 | 2,113 | 3 | 111.0 MHz |
 
+Merged with the separate shadow RAM that gives register reads a port of
+their own, the second version takes 1,325 cells and 4 block RAMs against
+1,480 cells and 3 block RAMs for the first (both out of context, seed 1,
+ctl at 112.0 and 121.3 MHz), because the last positions then need a count
+RAM wider than one block RAM.
+
 Binary counters were not built. Synthesized alone, 64 counters of 8 bits
 with a read multiplexer took 1,210 cells, 64 shift registers with the same
 multiplexer 505, and the multiplexer alone 441. The multiplexer over the
