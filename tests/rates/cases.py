@@ -129,7 +129,7 @@ def deflate(codec, megabytes=4.2, groups=2, page_rows=8192):
                                            row_group=70 + g)
         predicates = {1: Predicate(lower=0x8_0000, upper=0x7FFF_FFFF, lower_enable=True, upper_enable=True)}
         out.append(RowGroup(Scan(70 + g, rows, 0xF, table, predicates, values_mode=True, value_width=2,
-                                 output_mask=0b0001), columns))
+                                 output_mask=0b0001, staging_base=0, staging_size=0x70000), columns))
     return out
 
 
@@ -239,13 +239,11 @@ for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
         f"four PLAIN INT32 deflate columns ({_text}), 8,192-row pages, values mode on column 1, "
         f"credits held 800 us",
         [("inflated_rate_mb_s", 450.0, "MB/s")] + ENGINE_FLOORS + STALLED, HOLD, counted="inflated",
-        miss="SRAM staging is not built, so a look-ahead page stalls its engine and only the four "
-             "head engines drain into the lanes" if _codec == "huffman" else None)
+        miss=None)
 CASES["offchip_deflate"] = Case(
     "top", lambda: top_case(offchip(megabytes=3.2, codec="huffman")),
     "17-bit indices with an exponential spread into a 131,072-entry SRAM dictionary, dictionary and "
     "index pages Huffman-only, 8,192-row pages, every row returned, credits held 800 us",
     [("result_rate_mb_s", 400.0, "MB/s")] + STALLED,
     ["+tx_hold_from_us=5000", "+tx_hold_us=800", "+timeout_us=150000", "+stall_us=1500"],
-    miss="index bytes come from one engine at a time at about a byte a cycle, because staging is "
-         "not built (the case of DR-15)")
+    miss="the case of DR-15: index bytes and lookups share the SRAM with staging")
