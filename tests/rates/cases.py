@@ -219,7 +219,7 @@ for _width in WIDTHS + (24, 28):
         f"one decode lane at width {_width}, row groups of bit-packed (both orders) and hybrid "
         f"2,048-row pages, the last of bit-packed runs of 128 values, no stalls",
         [("values_per_cycle", 4.0, "values/cycle")],
-        miss="each 2,048-value page costs about 9 cycles beyond its 512, 3.93 values a cycle in row "
+        miss="each 2,048-value page costs about 7 cycles beyond its 512, 3.946 values a cycle in row "
              "groups of many pages (known issue 18)")
 CASES["values_w32"] = Case(
     "top", lambda: top_case(values()),

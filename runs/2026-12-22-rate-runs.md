@@ -1,9 +1,10 @@
 # First full-length rate runs
 
 Run on 2026-12-22 with `python3 tests/rates/run.py --parallel 4` on commit
-b545b25 (main at cec9e9a with the rate runs merged; the off-chip and lane
-cases again on fbd6515, whose probe also reports the first row's time),
-and on two earlier merges, cfb8e42 (main at c183f3b) and the rate runs'
+098c25a (main at 57256ab, with staging and the lane's 7-cycle page boundary,
+merged into the rate runs) and 95999da for the deflate cases, whose scan
+commands give a staging area from that commit on. Earlier passes ran on
+b545b25 (main at cec9e9a), cfb8e42 (main at c183f3b) and the rate runs'
 first commit over e8ca8d9. Every case carries at least 4 MB of page data.
 Top-level cases run the top-level testbench under Verilator with every
 transmitted frame checked against the reference model, and the bridge holds
@@ -15,18 +16,18 @@ at four values a cycle above 6 bits. Each case's figures are in `runs/rates/`.
 
 | Case | Measured | Floor | Result |
 |---|---|---|---|
-| stored_w6 | 1,061 MB/s, lanes at 3.93 values a cycle | 1,000 MB/s | met |
+| stored_w6 | 1,062 MB/s, lanes at 3.93 values a cycle | 1,000 MB/s | met |
 | stored_w8 | 1,071 MB/s, lanes at 2.97 (link) | 1,000 MB/s | met |
 | stored_w13 | 1,082 MB/s | 1,000 MB/s | met |
 | stored_w17 | 1,086 MB/s | 1,000 MB/s | met |
 | stored_w32 | 1,092 MB/s | 1,000 MB/s | met |
-| lane_w8 to lane_w32 (with 24 and 28) | 3.930 to 3.931 values a cycle in every encoding | 4.0 | missed (listed) |
-| lane_w6 | 3.931 values a cycle, payload bound check fails | 4.0 | failed |
+| lane_w8 to lane_w32 (with 24 and 28) | 3.944 to 3.946 values a cycle in every encoding | 4.0 | missed (listed) |
+| lane_w6 | 3.946 values a cycle, payload bound check fails | 4.0 | failed |
 | values_w32 | 555.6 MB/s of selected values | 500 MB/s | met |
-| offchip_values | 439.2 MB/s, 109.8 M values a second | 400 MB/s | met |
-| deflate_dynamic | 475.2 MB/s, engines at 1.59 to 1.63 bytes a cycle | 450 MB/s, 1.0 | met |
-| deflate_huffman | 368.0 MB/s, engines at 1.22 to 1.23 bytes a cycle | 450 MB/s, 1.0 | missed (listed) |
-| offchip_deflate | 142.3 MB/s, 35.6 M values a second | 400 MB/s | missed (listed, DR-15) |
+| offchip_values | 428.1 MB/s, 107.0 M values a second | 400 MB/s | met |
+| deflate_dynamic | 215.3 MB/s with a staging area (475.2 without) | 450 MB/s | failed |
+| deflate_huffman | 214.8 MB/s with a staging area (368.0 without) | 450 MB/s | failed |
+| offchip_deflate | 142.3 MB/s, 35.6 M values a second (b545b25) | 400 MB/s | missed (listed, DR-15) |
 
 Every top-level case passed its testbench with the hold: no frame was
 dropped (no CRC error or sequence gap in the receive link, every result byte
@@ -44,27 +45,35 @@ lane_w32:       GROUP 3 hybrid_runs_w32 ok rows 276480 cycles 81027 floor 4000  
 Stored pages meet 1.0 GB/s at every width. Above 6 bits the link sets the
 rate (1.07 to 1.09 GB/s of the 1.13 GB/s it can carry, descriptors, short
 last frames and idle frames taking the rest), and at 6 bits the lanes do.
-The lane's multi-page rate is 3.931 values a cycle on main, each 2,048-value
-page costing about 9 cycles beyond its 512, so four values a cycle per lane
-is missed in row groups of many pages at every width (listed). On cfb8e42 it
+The lane's multi-page rate is 3.946 values a cycle on main, each 2,048-value
+page costing about 7 cycles beyond its 512 (9 and 3.931 on b545b25), so four
+values a cycle per lane is missed in row groups of many pages at every width
+(listed). On cfb8e42 it
 was 3.886, about 15 cycles a page, and from 24 bits up every boundary between
 two bit-packed runs cost 3 to 9 cycles (pages of 128-value runs at 3.594 at
 24 bits, 3.166 at 28 and 3.085 at 32), although at 24 bits the page stream
 needs only 12 of its 16 bytes a cycle. The lane's test of DR-6 alternates
 8-value runs with RLE runs, whose values give many rows from few bytes, so
 no lane unit case had measured it; the lane merged since runs these pages
-at 3.93. The same lane fails its own payload bound check on hybrid pages at
-6 bits (15 slots against a bound of 14, 21 times in about 1.2 M cycles,
-rows still right), so lane_w6 fails until the bound or its derivation is
+at 3.93 and up. The same lane fails its own payload bound check on hybrid pages at
+6 bits (15 slots against a bound of 14, 21 times in about 1.2 M cycles on
+b545b25 and still on 098c25a, rows right), so lane_w6 fails until the bound or its derivation is
 fixed.
 
 Deflate pages on four balanced columns reach 475.2 MB/s with zlib's default
-strategy, where copies lift every engine above 1.6 bytes a cycle. On
-Huffman-only pages the engines run at 1.22 bytes a cycle since the second
-literal a cycle was merged (0.968 before, on the same INT32 pages), and the
-scan reaches 368.0 MB/s, four engines' worth: without SRAM staging a
-look-ahead page holds its engine until it becomes the head (DR-2), so the
-case stays a listed miss until staging is merged.
+strategy when the scan gives no staging area, where copies lift every engine
+above 1.6 bytes a cycle. On Huffman-only pages the engines run at 1.22 bytes
+a cycle since the second literal a cycle was merged (0.968 before, on the
+same INT32 pages), and the scan reaches 368.0 MB/s, four engines' worth,
+because a look-ahead page holds its engine until it becomes the head (DR-2).
+With staging merged and a staging area of 0x70000 words in the scan command,
+both cases fall to about 215 MB/s, with every result still right. The lanes
+wait for page beats in 53 to 58 % of their open cycles while the engines are
+blocked on their output in 50 to 76 % of their busy cycles, so the staged
+path through the SRAM carries far less than the 150 MB/s written and read
+back that the plan assumes. Both cases fail; the scheduler's unit case
+rate_stage, which reaches 451 MB/s, uses a behavioural model of the staging
+ports, not the SRAM path.
 
 The DR-15 case, 17-bit indices with an exponential spread into a 512 KB
 dictionary on Huffman-only pages, returns 35.6 M values a second: a column's
@@ -73,22 +82,23 @@ engine, 98 pages each), 99.2 MB/s of inflated bytes, because a look-ahead page
 waits for staging. DR-15 records this case as a contradiction between the
 deflate and off-chip rates, and it is a listed miss with this figure.
 
-The off-chip case on stored pages returns 109.8 M values a second over both row groups,
-121 M a second while rows flow (1.345 values a cycle). Each row group first
+The off-chip case on stored pages returns 107.0 M values a second over both
+row groups (109.8 M on fbd6515, where 1.345 values a cycle, 121 M a second,
+while rows flow). Each row group first
 loads its 512 KB dictionary, which now takes 1.75 ms (first page beat at
 77.1 us, first row at 1,825.2 us), about 75 M words a second, so the hold
 was moved to 5 ms; at 1 ms it fell inside the load and stalled nothing, and
 the runner failed the case for it. On cfb8e42 rows already flowed inside
 the hold.
 
-| Case | e8ca8d9 | cfb8e42 | b545b25 and fbd6515 |
-|---|---|---|---|
-| stored_w6 | 1,049 MB/s | 1,049 MB/s | 1,061 MB/s |
-| lanes, 2,048-value pages | 3.886 | 3.886 | 3.931 |
-| lane, 128-value runs at 32 bits | | 3.085 | 3.931 |
-| deflate_huffman | 292.1 MB/s, engines 0.968 | 368.2 MB/s, engines 1.22 | 368.0 MB/s, engines 1.22 |
-| deflate_dynamic | 469.7 MB/s | 474.8 MB/s | 475.2 MB/s |
-| offchip_values | zeros returned (no SRAM path) | 450.2 MB/s | 439.2 MB/s |
+| Case | e8ca8d9 | cfb8e42 | b545b25 and fbd6515 | 098c25a and 95999da |
+|---|---|---|---|---|
+| stored_w6 | 1,049 MB/s | 1,049 MB/s | 1,061 MB/s | 1,062 MB/s |
+| lanes, 2,048-value pages | 3.886 | 3.886 | 3.931 | 3.946 |
+| lane, 128-value runs at 32 bits | | 3.085 | 3.931 | 3.946 |
+| deflate_huffman | 292.1 MB/s, engines 0.968 | 368.2 MB/s, engines 1.22 | 368.0 MB/s, engines 1.22 | 214.8 MB/s with staging |
+| deflate_dynamic | 469.7 MB/s | 474.8 MB/s | 475.2 MB/s | 215.3 MB/s with staging |
+| offchip_values | zeros returned (no SRAM path) | 450.2 MB/s | 439.2 MB/s | 428.1 MB/s |
 
 The runner's own checks were each seen to fail once. The CI case
 top_crc_data, which passes its testbench, fails the runner on its one CRC
@@ -104,8 +114,7 @@ to 28 us a second on the merged design with the machine loaded, so a stored
 case takes about 4 to 5 minutes, an off-chip case 15, and the whole set
 about 40 minutes on four cores.
 
-Not checked: the DR-15 case and Huffman-only deflate with staging, which is
-not merged; stalls other than the transmit credits (only the default 200 ppm
+Not checked: the DR-15 case with staging (the run on 57256ab had not ended when this was written); stalls other than the transmit credits (only the default 200 ppm
 wander of the forwarded clock); the rate of selected values at the transmit
 pins rather than at the transmit queue's input (555.6 MB/s against the
 link's 555.2 MB/s, within the queue's depth over the run); the lanes above
