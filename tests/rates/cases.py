@@ -246,4 +246,4 @@ CASES["offchip_deflate"] = Case(
     "index pages Huffman-only, 8,192-row pages, every row returned, credits held 800 us",
     [("result_rate_mb_s", 400.0, "MB/s")] + STALLED,
     ["+tx_hold_from_us=5000", "+tx_hold_us=800", "+timeout_us=150000", "+stall_us=1500"],
-    miss="the case of DR-15: index bytes and lookups share the SRAM with staging")
+    miss="the case of DR-15: one column's index pages reach at most two engines, 38.9 M values a second")

@@ -27,7 +27,7 @@ at four values a cycle above 6 bits. Each case's figures are in `runs/rates/`.
 | offchip_values | 428.1 MB/s, 107.0 M values a second | 400 MB/s | met |
 | deflate_dynamic | 215.3 MB/s with a staging area (475.2 without) | 450 MB/s | failed |
 | deflate_huffman | 214.8 MB/s with a staging area (368.0 without) | 450 MB/s | failed |
-| offchip_deflate | 142.3 MB/s, 35.6 M values a second (b545b25) | 400 MB/s | missed (listed, DR-15) |
+| offchip_deflate | 155.7 MB/s, 38.9 M values a second (35.6 M on b545b25) | 400 MB/s | missed (listed, DR-15) |
 
 Every top-level case passed its testbench with the hold: no frame was
 dropped (no CRC error or sequence gap in the receive link, every result byte
@@ -76,11 +76,14 @@ rate_stage, which reaches 451 MB/s, uses a behavioural model of the staging
 ports, not the SRAM path.
 
 The DR-15 case, 17-bit indices with an exponential spread into a 512 KB
-dictionary on Huffman-only pages, returns 35.6 M values a second: a column's
-index pages pass through one engine at a time (its home engine and one shared
-engine, 98 pages each), 99.2 MB/s of inflated bytes, because a look-ahead page
-waits for staging. DR-15 records this case as a contradiction between the
-deflate and off-chip rates, and it is a listed miss with this figure.
+dictionary on Huffman-only pages, returns 38.9 M values a second on main
+with a staging area (35.6 M without staging on b545b25). A column's index
+pages pass through two engines only, its home engine and one shared engine,
+98 pages each, because the scheduler holds one look-ahead page a column;
+DR-15's arithmetic counted two look-ahead engines. The two engines inflate
+108.3 MB/s together and are busy 52 to 60 % of the run. DR-15 records this
+case as a contradiction between the deflate and off-chip rates, and it is a
+listed miss with this figure.
 
 The off-chip case on stored pages returns 107.0 M values a second over both
 row groups (109.8 M on fbd6515, where 1.345 values a cycle, 121 M a second,
@@ -114,7 +117,7 @@ to 28 us a second on the merged design with the machine loaded, so a stored
 case takes about 4 to 5 minutes, an off-chip case 15, and the whole set
 about 40 minutes on four cores.
 
-Not checked: the DR-15 case with staging (the run on 57256ab had not ended when this was written); stalls other than the transmit credits (only the default 200 ppm
+Not checked: why the engines of the DR-15 case idle for 40 to 48 % of the run; stalls other than the transmit credits (only the default 200 ppm
 wander of the forwarded clock); the rate of selected values at the transmit
 pins rather than at the transmit queue's input (555.6 MB/s against the
 link's 555.2 MB/s, within the queue's depth over the run); the lanes above
