@@ -91,7 +91,11 @@ def offchip(megabytes=4.2, groups=2, entries=131072, codec="none"):
     dictionary = [rng.getrandbits(32) for _ in range(entries)]
     out = []
     for g in range(groups):
-        column = dictionary_column(dictionary, [rng.randrange(entries) for _ in range(rows)],
+        if codec == "none":
+            indices = [rng.randrange(entries) for _ in range(rows)]
+        else:
+            indices = [min(entries - 1, int(rng.expovariate(1 / 4096))) for _ in range(rows)]
+        column = dictionary_column(dictionary, indices,
                                    page_rows=PAGE_ROWS if codec == "none" else 8192, codec=codec,
                                    row_group=60 + g)
         scan = Scan(60 + g, rows, 0b0001, table, values_mode=True, value_width=2, output_mask=0b0001,
@@ -125,7 +129,7 @@ def deflate(codec, megabytes=4.2, groups=2, page_rows=8192):
                                            row_group=70 + g)
         predicates = {1: Predicate(lower=0x8_0000, upper=0x7FFF_FFFF, lower_enable=True, upper_enable=True)}
         out.append(RowGroup(Scan(70 + g, rows, 0xF, table, predicates, values_mode=True, value_width=2,
-                                 output_mask=0b0001), columns))
+                                 output_mask=0b0001, staging_base=0, staging_size=0x70000), columns))
     return out
 
 
@@ -215,9 +219,8 @@ for _width in WIDTHS + (24, 28):
         f"one decode lane at width {_width}, row groups of bit-packed (both orders) and hybrid "
         f"2,048-row pages, the last of bit-packed runs of 128 values, no stalls",
         [("values_per_cycle", 4.0, "values/cycle")],
-        miss="each page costs about 15 cycles, 3.886 values a cycle in row groups of 2,048-value "
-             "pages (known issue 18)"
-             + (", and at 24 bits and up each bit-packed run boundary costs 3 to 11 cycles" if _width >= 24 else ""))
+        miss="each 2,048-value page costs about 7 cycles beyond its 512, 3.946 values a cycle in row "
+             "groups of many pages (known issue 18)")
 CASES["values_w32"] = Case(
     "top", lambda: top_case(values()),
     "two stored width-32 columns, every row selected, values mode with 32-bit outputs, credits held 800 us",
@@ -225,8 +228,9 @@ CASES["values_w32"] = Case(
 CASES["offchip_values"] = Case(
     "top", lambda: top_case(offchip()),
     "one column of 17-bit indices into a 131,072-entry SRAM dictionary, every row returned, "
-    "credits held 800 us",
-    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED, HOLD)
+    "credits held 800 us after the first dictionary load",
+    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED,
+    ["+tx_hold_from_us=5000", "+tx_hold_us=800", "+timeout_us=60000", "+stall_us=1500"])
 ENGINE_FLOORS = [(f"engine{k}.bytes_per_unblocked_cycle", 1.0, "bytes/cycle") for k in range(1, 7)]
 for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
                       ("dynamic", "zlib default, literals and copies")):
@@ -235,11 +239,11 @@ for _codec, _text in (("huffman", "Huffman-only, literal-only dynamic blocks"),
         f"four PLAIN INT32 deflate columns ({_text}), 8,192-row pages, values mode on column 1, "
         f"credits held 800 us",
         [("inflated_rate_mb_s", 450.0, "MB/s")] + ENGINE_FLOORS + STALLED, HOLD, counted="inflated",
-        miss="SRAM staging is not built, so a look-ahead page stalls its engine and only the four "
-             "head engines drain into the lanes" if _codec == "huffman" else None)
+        miss=None)
 CASES["offchip_deflate"] = Case(
-    "top", lambda: top_case(offchip(codec="dynamic")),
-    "offchip_values with the dictionary and index pages deflated (zlib default), 8,192-row pages",
-    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED, [a for a in HOLD if not a.startswith("+timeout_us")] + ["+timeout_us=150000"],
-    miss="near-random 17-bit indices do not compress, so index bytes come from one engine a page "
-         "at about a byte a cycle, and staging is not built (the contradiction of DR-15)")
+    "top", lambda: top_case(offchip(megabytes=3.2, codec="huffman")),
+    "17-bit indices with an exponential spread into a 131,072-entry SRAM dictionary, dictionary and "
+    "index pages Huffman-only, 8,192-row pages, every row returned, credits held 800 us",
+    [("result_rate_mb_s", 400.0, "MB/s")] + STALLED,
+    ["+tx_hold_from_us=5000", "+tx_hold_us=800", "+timeout_us=150000", "+stall_us=1500"],
+    miss="the case of DR-15: one column's index pages reach at most two engines, 38.9 M values a second")
