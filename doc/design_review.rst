@@ -39,9 +39,11 @@ First review
        reach the head.
      - Staging is built. Scheduler unit case rate_stage, six engines at one
        byte a cycle on four columns through a behavioural model of the
-       staging ports: 451 MB/s (294 MB/s without a staging area). The
-       full-length rate run deflate_huffman on the whole design was run
-       before staging was wired and gave 368.2 MB/s; it has not been rerun.
+       staging ports: 451 MB/s (294 MB/s without a staging area). On the
+       whole design the full-length rate runs fail: with a staging area in
+       the scan, deflate_dynamic reaches 215.3 MB/s and deflate_huffman
+       214.8 MB/s (475.2 and 368.0 without one), because the lanes wait for
+       staged words about 55 % of the time.
    * - DR-3
      - zlib closes a dynamic block every 16,383 symbols. A separate table pass
        of about 300 cycles gives 0.98 bytes a cycle on literal-only blocks.
@@ -86,7 +88,7 @@ First review
        at least 16 lookups in flight, arbitration in the sram domain.
      - SRAM unit case lane_rate: one lane with the SRAM path, 135 M values/s
        on random indices. Full-length rate run offchip_values on the whole
-       design: 112.5 M values/s.
+       design: 107.0 M values/s.
    * - DR-8
      - A frame on VC 1 fails its CRC. The bridge counted it as sent, it is
        never stored or freed, and VC 1 loses a credit for good. A dropped last
@@ -356,7 +358,11 @@ before their RTL was written.
      - The specification counts both turnarounds and records the
        contradiction between the deflate and the off-chip rate.
      - Arithmetic in the specification, section "SRAM": 78.6 M values/s in
-       that case. Derived, not measured.
+       that case. The full-length rate run offchip_deflate measures 38.9 M
+       values/s, a listed miss: one column's pages use two engines, because
+       the scheduler holds one look-ahead page a column where the arithmetic
+       assumed three, and the engines idle 40 to 48 % of the run for a
+       reason not found.
    * - DR-16
      - The heartbeat changed every 512 rx cycles while the supervisor was to
        trip after 64 ctl cycles without a change, so a healthy link would
