@@ -3,6 +3,17 @@ import re
 import sys
 
 
+def known_overfull():
+    """Resources listed in tests/known_misses.txt as device misses, with their reasons."""
+    listed = {}
+    path = __file__.rsplit("/flow/", 1)[0] + "/tests/known_misses.txt"
+    for line in open(path):
+        fields = line.split(None, 2)
+        if len(fields) == 3 and fields[0] == "device":
+            listed[fields[1]] = fields[2].strip()
+    return listed
+
+
 def main():
     if len(sys.argv) != 3 or sys.argv[1] not in ("pack", "route"):
         print("usage: check_log.py pack|route NEXTPNR.log", file=sys.stderr)
@@ -19,6 +30,17 @@ def main():
             errors.append("no packing step in the log")
         if "Device utilisation" not in text:
             errors.append("no utilisation report in the log")
+        else:
+            report = text[text.index("Device utilisation"):]
+            overfull = known_overfull()
+            for name, used, total in re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)", report, re.M):
+                if int(used) <= int(total):
+                    continue
+                line = f"{name} {used} of {total} ({100 * int(used) // int(total)} %) exceeds the device"
+                if name in overfull:
+                    print(f"check_log: listed miss: {line}: {overfull[name]}")
+                else:
+                    errors.append(line)
     else:
         # the placer prints an estimate first, so only the report after routing counts
         routed = text.rfind("Routing complete")

@@ -32,6 +32,12 @@ Info:       hold -0.30 -4.74 Source b_TRELLIS_FF_Q.M
 """
 NETLIST = {"modules": {"top": {"ports": {"a": {"direction": "input", "bits": [2]},
                                          "b": {"direction": "output", "bits": [3, 4]}}}}}
+PACK_LOG = """Info: Packing IOs..
+Info: Device utilisation:
+Info: 	              DP16KD:     182/    208    87%
+Info: 	        TRELLIS_COMB:   74961/  83640    89%
+"""
+PACK_LOG_OVERFULL = PACK_LOG.replace("182/    208", "216/    208")
 LPF_GOOD = """LOCATE COMP "a" SITE "A2";\nIOBUF PORT "a" IO_TYPE=LVCMOS25;
 LOCATE COMP "b[0]" SITE "A3";\nIOBUF PORT "b[0]" IO_TYPE=LVCMOS25;
 LOCATE COMP "b[1]" SITE "A4";\nIOBUF PORT "b[1]" IO_TYPE=LVCMOS25;
@@ -48,6 +54,10 @@ def file_checks():
         path = os.path.join(BUILD, name + ".log")
         open(path, "w").write(text)
         cases.append((name, [sys.executable, "flow/check_log.py", "route", path], expected))
+    for name, text, expected in (("pack_log_good", PACK_LOG, 0), ("pack_log_overfull", PACK_LOG_OVERFULL, 1)):
+        path = os.path.join(BUILD, name + ".log")
+        open(path, "w").write(text)
+        cases.append((name, [sys.executable, "flow/check_log.py", "pack", path], expected))
     netlist = os.path.join(BUILD, "ports.json")
     json.dump(NETLIST, open(netlist, "w"))
     for name, text, expected in (("ports_good", LPF_GOOD, 0), ("ports_missing_standard", LPF_MISSING, 1)):
