@@ -36,8 +36,18 @@ control, 1,700 the lanes' own rate and boundary changes, and the rest the
 link's new functions. The tx reset alone (CONTROL bit 4, merged later) adds
 58 and the inflate trims of d58f167 take off about 1,350.
 
-The design can therefore not be placed: a `make pnr SEED=1` on this netlist
-starts placement at 97 % overlap of the logic cells. The specification's
+The design can therefore not be placed. A `make pnr SEED=1` on this netlist
+(static placer, floorplan hook) ran its analytic placement for 28 minutes,
+and the logic cells' overlap stayed at about 20 % through more than 1,000
+iterations and two strict legalisations, as it must with 14 % more cells than
+sites:
+
+```
+Info: overlap: COMB=19.9%, FF=1.7%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 98607 cells...
+```
+
+The run was stopped there. The specification's
 logic budget (72,400 for release 1.0) is missed by about 23,000 cells. Each
 unit's attempts and what limits it are in the README's known issues. No
 function, width, rate or depth was cut to save area, and the units were not
