@@ -615,11 +615,18 @@ The issuer starts a page once six words of payload are ahead of the
 extractor's pointer or the page's last word is in the payload buffer, and
 issues a beat only while four beats at the page's largest advance (512 bits
 at width 32) are ahead or the last word is in. The parser stops when the
-payload buffer holds 12 slots or the run FIFO 500 entries. Room in the
-payload buffer is seen two cycles late, so up to two more segments arrive
-after the stop, and the writer fills the slot at its position and the next
-one. Twelve is therefore the largest stop level that never writes the slot
-being read (14 slots in use at most), and the testbench checks that bound.
+payload buffer holds 12 slots or the run FIFO 500 entries. The buffer's room
+is registered from the write position that follows the segment being
+written, so a segment is sent with at most 11 slots in use and one earlier
+segment still on its way to the writer. A segment moves the position by at
+most one slot, except a page's last segment, which can finish a partly
+written slot, spill into the next and close it, a move of two. It leaves the
+writer at the start of an empty slot, so two segments in a row move the
+position by at most three slots and at most 14 slots are in use. The writer
+fills the slot at its position and the next one, so it never writes the slot
+being read, and the testbench checks the bound of 14. Room taken from the
+position before the segment being written would let a third segment through
+and reach 15 slots at such a page end.
 Neither rule can hold the lane for any number of runs in a page:
 
 * Every run entry carries at least one payload byte of its own (an RLE

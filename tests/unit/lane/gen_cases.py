@@ -708,6 +708,28 @@ def rate_page_groups(rng):
     return groups
 
 
+def page_end_groups(rng):
+    # Width 6 hybrid pages of writer-planned runs keep the payload buffer at its stop level, and a
+    # page's last segment that fills a partly written slot and spills into the next moves the
+    # write position by two slots.
+    groups = []
+    width = 6
+    for number, (pages, count) in enumerate(((100, 512), (120, 300))):
+        group = Group(f"pages_of_{count}", pages * count, 680 + number)
+        expected = []
+        for k in range(pages):
+            values = [rng.randint(0, (1 << width) - 1)]
+            while len(values) < count:
+                values.append(values[-1] if rng.random() < 0.6 else rng.randint(0, (1 << width) - 1))
+            page, values = hybrid_page(f"p{k}", planned_runs(values), width, count=count, first_row=count * k,
+                                       index=k, last=k == pages - 1)
+            group.add(page)
+            expected += values
+        group.exact(0, expected)
+        groups.append(group)
+    return groups
+
+
 def deflate_codec_groups(rng):
     values = random_values(rng, 14, 200)
     group = Group("inflated_bodies", 200, 700)
@@ -778,6 +800,7 @@ def main():
     for width in (6, 8, 17, 32):
         cases[f"rate_width{width}"] = rate_groups(random.Random(20 + width), width)
     cases["rate_pages"] = rate_page_groups(random.Random(16))
+    cases["payload_page_ends"] = page_end_groups(random.Random(17))
     for name, groups in cases.items():
         write_case(args.out, name, groups)
         print(os.path.join(args.out, name + ".txt"))

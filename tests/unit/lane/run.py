@@ -68,6 +68,8 @@ CASES = [
     ("rate_width17", "rate_width17", {"rate": 1}),
     ("rate_width32", "rate_width32", {"rate": 1}),
     ("rate_pages", "rate_pages", {"rate": 1}),
+    ("payload_page_ends", "payload_page_ends", {}),
+    ("payload_page_ends_stalls", "payload_page_ends", dict(STALLS, seed=13)),
     ("reset_mid_group", "reset", {"reset_at": 400, "row_gap": 50, "seed": 10}),
     ("reset_dictionary_load", "reset_dictionary", {"reset_at": 150}),
 ]

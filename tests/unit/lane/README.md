@@ -23,7 +23,7 @@ The runner builds in `build/unit_lane/`, runs three cases at a time, prints one 
 | Reset | from the second edge of a reset on, `scan_ready`, `pg_ready` and `row_valid` are low and no beat moves. A beat that moves on the first edge is lost with the reset. The next scan is offered in the first cycle after the reset. The reset cases offer beats during the initial reset too, the other cases only after it. |
 | Progress | a case fails when no beat moves for 20,000 cycles, or when a page is left untaken |
 | Run FIFO | the run FIFO never holds more than 308 entries, the bound of the specification (`+run_limit=N` lowers it, to show the check failing) |
-| Payload buffer | at most 14 of the payload buffer's 16 slots are in use (`+slot_limit=N` changes the bound). A stop level of 13 instead of 12 fails this check. |
+| Payload buffer | at most 14 of the payload buffer's 16 slots are in use (`+slot_limit=N` changes the bound). A stop level of 13 instead of 12 fails this check in `payload_page_ends`, and so does room taken from the write position before the segment being written. |
 
 Rows are open (either good or failed) in these places: the values of a page that fails with a status and whose bytes arrived before the failure, the pages after a discarded page or a page index mismatch, and a data page whose on-chip dictionary was too large. Values after the bytes that arrived, gap rows, rows after a chunk abort and rows at or after a bad dictionary index are expected failed.
 
@@ -64,6 +64,7 @@ A row group with a rate floor is measured in a run without stalls. Its figure is
 | `dictionary_reload` | row groups with dictionaries of 2,048, 1, 5, 300 and 40 entries, the last one 17 bits wide |
 | `dictionary_index_width` | an index-width byte that differs from the descriptor (status 10) |
 | `rows_*` | first-row gap, page index gap, wrong page index, first row below the next row, foreign row group, invalid descriptors (width 0 and 33, encoding 3, kind 2), missing and stale dictionary, chunk aborts, pages cut short with a status, statuses 3 to 5 on a whole page, row counts 1 to 9 and 1,023, row groups of 0 rows, surplus values, malformed hybrid bodies |
+| `payload_page_ends` | width 6 hybrid pages of 512 and of 300 writer-planned values (a chance of 0.6 of repeating the previous one), which keep the payload buffer at its stop level while page ends that spill into a new slot arrive. Also run with stalls. |
 | `reset`, `reset_dictionary` | a reset in the middle of a row group and in the middle of a dictionary load, then row groups that must decode as if the lane were new |
 
 ## Case file format
