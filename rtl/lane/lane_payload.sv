@@ -136,17 +136,11 @@ module lane_payload (
     // segment can move it two slots and the parser sees room a cycle late. The level is compared
     // with one threshold for each advance so that the compares do not wait for the adder.
     logic [4:0] level;
-    logic [1:0] advance;
+    logic       advance, advance_two;
 
-    assign level = slot - read_slot;
-
-    always_comb begin
-        advance = '0;
-        if (seg_valid && seg_close)
-            advance = {1'b0, total[4]} + {1'b0, total[3:0] != '0 || !(seg_length != '0 || held)};
-        else if (seg_valid && seg_length != '0)
-            advance = {1'b0, total[4]};
-    end
+    assign level       = slot - read_slot;
+    assign advance     = seg_valid && (total[4] || (seg_close && !(held && seg_length == '0)));
+    assign advance_two = seg_valid && seg_close && total[4] && total[3:0] != '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -171,7 +165,7 @@ module lane_payload (
                 end
             end
             if (pay_valid && pay_ready) read_slot <= read_slot + 5'd1;
-            seg_room <= advance == 2'd0 ? level < 5'd12 : advance == 2'd1 ? level < 5'd11 : level < 5'd10;
+            seg_room <= advance_two ? level < 5'd10 : advance ? level < 5'd11 : level < 5'd12;
         end
     end
 
