@@ -102,9 +102,10 @@ ooc:
 model:
 	$(MAKE) -C formal/murphi
 
-# full-length rate runs, outside CI (about 25 minutes on three cores)
+# full-length rate runs, outside CI (about an hour on three cores)
 rates:
 	python3 tests/rates/run.py
+	python3 tests/top/run.py --rate --wall 2400
 
 mutants:
 	python3 tests/mutants/run.py
