@@ -422,6 +422,16 @@ corrected estimate was no smaller than the present lane.
        run FIFO.
      - Lane unit cases rate_width32 (4.000 values a cycle) and
        long_packed_runs.
+   * - BA-4
+     - Present lane, width-6 hybrid pages of writer-planned runs: the payload
+       buffer reached 15 slots against the derived bound of 14 (rows right),
+       because a page's last segment can finish a partly written slot and
+       spill into the next, a move of two slots.
+     - medium
+     - Room is registered from the write position after the segment being
+       written, so at most 14 slots are ever in use.
+     - Lane unit case payload_page_ends, with and without stalls; rate run
+       lane_w6.
 
 Review of the time-shared scheduler
 -----------------------------------

@@ -35,7 +35,8 @@ inflate                zlib streams of every block type, copies at distances 1
 lane                   the BIT_PACKED example, widths 1 to 32 in both bit
                        orders, hybrid runs with 1 to 5-byte headers, 4,000
                        runs a page, dictionaries at the limit, row rules,
-                       resets, rates
+                       resets, the payload buffer at its stop level across
+                       page ends, rates
 sched                  page order, the engine grant rule, gaps and tag errors,
                        empty pages, control frames, row groups back to back,
                        inf resets, link_down, staging with parity errors and
