@@ -45,6 +45,7 @@ module sram_ctrl #(
 
     localparam int SOURCES = LANES + 1;
     localparam int STAGE   = LANES;
+    localparam int LANE_BITS = $clog2(LANES);
 
     // the command register, the I/O register, three cycles to the capture register and one
     // more into the fabric
@@ -61,32 +62,56 @@ module sram_ctrl #(
     logic [4:0] write_age, write_run;
     logic       locked;
 
-    // Each source's next request waits in a head register, loaded from its FIFO while the head
+    // Each lane's next request waits in a head register, loaded from its FIFO while the head
     // is empty, so that the FIFOs' read side never waits for the arbiter's choice.
     logic [SOURCES-1:0] head_valid, head_done, head_pair, head_late;
-    logic [LANES-1:0]   lane_pair, lane_late;
-    logic [18:0]        head_start [SOURCES];
-    logic [18:0]        head_second [SOURCES];
-    logic [7:0]         stage_head_stamp;
+    logic [LANES-1:0]   lane_valid, lane_pair, lane_late;
+    logic [18:0]        head_start [LANES];
+    logic [18:0]        head_second [LANES];
+
+    // Staged reads wait in a queue of two, refilled while a slot is free, so that one staged
+    // read a cycle can be granted while the next one is loaded behind it.
+    logic [1:0]  stage_slot_valid, stage_slot_waits;
+    logic [18:0] stage_slot_addr [2];
+    logic [7:0]  stage_slot_stamp [2];
+    logic        stage_fill, stage_head;
 
     // staged reads are single
-    assign head_pair = {1'b0, lane_pair};
-    assign head_late = {1'b0, lane_late};
+    assign head_valid = {stage_slot_valid[stage_head], lane_valid};
+    assign head_pair  = {1'b0, lane_pair};
+    assign head_late  = {1'b0, lane_late};
 
     always_comb begin
-        for (int s = 0; s < LANES; s++) lookup_pop[s] = lookup_valid[s] && !head_valid[s];
-        stage_pop = stage_valid && !head_valid[STAGE];
+        for (int s = 0; s < LANES; s++) lookup_pop[s] = lookup_valid[s] && !lane_valid[s];
+        stage_pop = stage_valid && !(&stage_slot_valid);
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            head_valid <= '0;
+            lane_valid <= '0;
         end else begin
             for (int s = 0; s < LANES; s++)
-                if (lookup_pop[s]) head_valid[s] <= 1'b1;
-                else if (head_done[s]) head_valid[s] <= 1'b0;
-            if (stage_pop) head_valid[STAGE] <= 1'b1;
-            else if (head_done[STAGE]) head_valid[STAGE] <= 1'b0;
+                if (lookup_pop[s]) lane_valid[s] <= 1'b1;
+                else if (head_done[s]) lane_valid[s] <= 1'b0;
+        end
+    end
+
+    // a slot is filled only while it is free, and the head slot empties only while it is full,
+    // so the two never meet in one slot
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stage_slot_valid <= '0;
+            stage_fill       <= 1'b0;
+            stage_head       <= 1'b0;
+        end else begin
+            if (stage_pop) begin
+                stage_slot_valid[stage_fill] <= 1'b1;
+                stage_fill <= !stage_fill;
+            end
+            if (head_done[STAGE]) begin
+                stage_slot_valid[stage_head] <= 1'b0;
+                stage_head <= !stage_head;
+            end
         end
     end
 
@@ -104,9 +129,8 @@ module sram_ctrl #(
 
     always_ff @(posedge clk) begin
         if (stage_pop) begin
-            head_start[STAGE]  <= stage_addr;
-            head_second[STAGE] <= stage_addr;
-            stage_head_stamp   <= stage_stamp;
+            stage_slot_addr[stage_fill]  <= stage_addr;
+            stage_slot_stamp[stage_fill] <= stage_stamp;
         end
     end
 
@@ -127,19 +151,24 @@ module sram_ctrl #(
             room[s] <= !rst && ({1'b0, level[s]} + {2'd0, in_flight[s]}) < 6'(ANSWER_DEPTH - 1);
     end
 
-    // Staged writes performed, against the stamp of the staged read. The comparison is a cycle
-    // old, so it is made only for a read that was already at the head in that cycle.
+    // Staged writes performed, against the stamp of each queued staged read. The comparison is a
+    // cycle old, which can only hold a read a cycle longer. A slot being filled is compared with
+    // the stamp arriving from the FIFO.
     logic [7:0] stage_writes;
-    logic       stage_waits;
 
-    always_ff @(posedge clk)
-        stage_waits <= rst || !head_valid[STAGE] || 8'(stage_writes - stage_head_stamp) >= 8'd128;
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++) begin
+            logic [7:0] stamp;
+            stamp = stage_pop && stage_fill == 1'(i) ? stage_stamp : stage_slot_stamp[i];
+            stage_slot_waits[i] <= rst || 8'(stage_writes - stamp) >= 8'd128;
+        end
+    end
 
     logic [SOURCES-1:0] ready_source;
 
     always_comb begin
         for (int s = 0; s < LANES; s++) ready_source[s] = head_valid[s] && room[s];
-        ready_source[STAGE] = head_valid[STAGE] && room[STAGE] && !stage_waits;
+        ready_source[STAGE] = head_valid[STAGE] && room[STAGE] && !stage_slot_waits[stage_head];
     end
 
     // The next source to grant is chosen a cycle ahead and kept until it is granted, so that the
@@ -184,13 +213,14 @@ module sram_ctrl #(
     logic [18:0] read_addr;
 
     // The write FIFO's head waits in registers too, and the bus looks only at registered
-    // requests, so that its choice of access does not reach into any FIFO.
+    // requests. Its choice of access reaches only the write FIFO's read pointer.
     logic        wr_head_valid, wr_head_last, wr_head_stage, wr_head_done;
     logic [1:0]  wr_head_lane;
     logic [18:0] wr_head_addr;
     logic [35:0] wr_head_data;
 
-    assign write_pop = write_valid && !wr_head_valid;
+    // The head is refilled in the cycle its write is made, so that a run of writes has no gaps.
+    assign write_pop = write_valid && (!wr_head_valid || wr_head_done);
 
     always_ff @(posedge clk) begin
         if (rst) wr_head_valid <= 1'b0;
@@ -247,8 +277,13 @@ module sram_ctrl #(
     always_ff @(posedge clk) begin
         if (granting) begin
             grant_source <= pick;
-            grant_first  <= head_start[pick];
-            grant_second <= head_second[pick];
+            if (pick == 3'(STAGE)) begin
+                grant_first  <= stage_slot_addr[stage_head];
+                grant_second <= stage_slot_addr[stage_head];
+            end else begin
+                grant_first  <= head_start[LANE_BITS'(pick)];
+                grant_second <= head_second[LANE_BITS'(pick)];
+            end
             grant_pair   <= head_pair[pick];
             grant_late   <= head_late[pick];
         end
