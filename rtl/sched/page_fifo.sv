@@ -10,7 +10,7 @@ module page_fifo #(
     input  logic [WIDTH-1:0] push_beat,
     output logic             full,
     output logic             stop,
-    output logic             half,
+    output logic [4:0]       count,
     output logic             idle,
 
     output logic             out_valid,
@@ -32,6 +32,7 @@ module page_fifo #(
     // held counts the staged beat with those in the ram, and the flags are picked from
     // compares on it, so a late push or take only selects among them
     assign take   = level != 5'd0 && (!out_valid || out_ready);
+    assign count  = held;
     assign grow   = push && !take;
     assign shrink = take && !push;
 
@@ -65,7 +66,6 @@ module page_fifo #(
             out_valid     <= 1'b0;
             full          <= 1'b0;
             stop          <= 1'b0;
-            half          <= 1'b0;
             idle          <= 1'b1;
         end else begin
             stage_valid <= push;
@@ -76,13 +76,11 @@ module page_fifo #(
                 held <= held + 5'd1;
                 full <= held == 5'd15;
                 stop <= held >= 5'(STOP - 1);
-                half <= held >= 5'd7;
             end
             if (shrink) begin
                 held <= held - 5'd1;
                 full <= 1'b0;
                 stop <= held >= 5'(STOP + 1);
-                half <= held >= 5'd9;
             end
             out_valid <= take || (out_valid && !out_ready);
             idle      <= !push && held == 5'd0 && !(out_valid && !out_ready);

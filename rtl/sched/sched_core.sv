@@ -209,7 +209,8 @@ module sched_core
     logic [COLUMNS-1:0]     push, push_first, push_last, push_engine;
     logic [4:0]             push_bytes [COLUMNS];
     logic [3:0]             push_status [COLUMNS];
-    logic [COLUMNS-1:0]     page_full, page_stop, page_half, page_idle;
+    logic [COLUMNS-1:0]     page_full, page_stop, page_idle;
+    logic [COLUMNS-1:0][4:0] page_count;
 
     // staging of look-ahead pages
     logic [ENGINES-1:0]       stage_permit, stage_head, stage_open, stage_drop, staging, stage_take, answer_done;
@@ -942,7 +943,7 @@ module sched_core
         .scan_take(scan_valid && scan_ready),
         .staging_base(scan.staging_base), .staging_size(scan.staging_size),
         .permit(stage_permit), .head(stage_head), .open(stage_open), .column(stage_column),
-        .drop(stage_drop), .lane_half(page_half), .lane_full(page_full),
+        .drop(stage_drop), .lane_held(page_count), .lane_full(page_full),
         .result_valid, .result_data,
         .staging, .take(stage_take),
         .answer_push, .answer_data, .answer_bytes, .answer_last, .answer_status, .answer_done,
@@ -1276,7 +1277,7 @@ module sched_core
             .push(push[c]),
             .push_beat({push_status[c], push_last[c], push_first[c], push_bytes[c], rxb_rd_data[127:32],
                         push_engine[c] ? head_result[c][31:0] : push_answer[c] ? answer_data : rxb_rd_data[31:0]}),
-            .full(page_full[c]), .stop(page_stop[c]), .half(page_half[c]), .idle(page_idle[c]),
+            .full(page_full[c]), .stop(page_stop[c]), .count(page_count[c]), .idle(page_idle[c]),
             .out_valid(pg_valid[c]), .out_ready(pg_ready[c]),
             .out_beat({pg_status[c], pg_last[c], pg_first[c], pg_bytes[c], pg_data[c]})
         );

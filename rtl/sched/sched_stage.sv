@@ -16,7 +16,7 @@ module sched_stage
     input  logic [ENGINES-1:0]       open,
     input  logic [ENGINES-1:0][1:0]  column,
     input  logic [ENGINES-1:0]       drop,
-    input  logic [3:0]              lane_half,
+    input  logic [3:0][4:0]         lane_held,
     input  logic [3:0]              lane_full,
     input  logic [ENGINES-1:0]       result_valid,
     input  logic [ENGINES-1:0][39:0] result_data,
@@ -149,6 +149,7 @@ module sched_stage
     logic [EBITS-1:0] waiting_engine;
     logic [RBITS-1:0] waiting_offset;
     logic [3:0][3:0]  column_reads;
+    logic [3:0]       read_room;
 
     // answer owners, in request order
     logic [EBITS-1:0] owner_engine [16];
@@ -202,16 +203,17 @@ module sched_stage
     end
 
     // Read port: lowest draining engine with an unread, written word, while its lane has room for
-    // every answer in flight: at most 7 beats held, 8 answers due and one answer on its way into
-    // the lane FIFO fill its 16 beats exactly. The read is
-    // picked and issued in one cycle, because the port carries most of a staged page.
+    // every answer in flight. The beats held, the answers due and the answer on its way into the
+    // lane FIFO are summed into a register, the read is picked from it a cycle later and issued
+    // a cycle or more after that. A read may issue in the cycle of the sum and in the cycle of the
+    // pick, so the sum leaves room for three reads to keep within the 16 beats of the lane FIFO.
     // the picked engine may have been picked again as its previous read left, so its word is
     // checked once more
     always_comb begin
         for (int e = 0; e < ENGINES; e++) begin
             readable[e]       = unread[e] && (!written[e] || read_after[e] != write_at[e]);
             read_candidate[e] = state[e] == RING_DRAIN && readable[e] && open[e] && !drop[e]
-                                && !lane_half[column[e]] && column_reads[column[e]] < 4'd7;
+                                && read_room[column[e]];
         end
         read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
         read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
@@ -386,6 +388,10 @@ module sched_stage
             end
         end
     end
+
+    always_ff @(posedge clk)
+        for (int c = 0; c < 4; c++)
+            read_room[c] <= !rst && 6'(column_reads[c]) + 6'(lane_held[c]) + 6'(answer_push[c]) <= 6'd13;
 
     // A held packer whose answers are all in stays so until its bytes leave, because it takes no
     // beat and has nothing to read, so its flag is registered.
