@@ -1198,9 +1198,12 @@ be short. A full ring stops only its own engine, through that engine's output
 FIFO.
 
 A staged read is issued only after the write of its word has been accepted,
-and at most 8 reads a lane are outstanding, while its lane FIFO holds fewer
-than 8 beats, so that the answers due, the one on its way and the beats held
-fill the 16 beats of the lane FIFO at most. The SRAM unit must answer staged
+and only while the beats held in its lane FIFO, the answers due for the lane
+and the answer on its way into the FIFO number 13 or fewer. That sum is
+registered and the read is picked a cycle after it, so up to three reads can
+follow it, and the 16 beats of the lane FIFO are never exceeded. A lane that
+the FIFO drains at once can therefore have 13 reads outstanding, enough to
+cover the round trip through the SRAM path of about 20 dec cycles. The SRAM unit must answer staged
 reads in request order, with the data of every staged write accepted before
 the read. Both ports are picked a cycle ahead. Once a page is staged, its
 whole remainder can pass through the ring, so the read port must carry close
