@@ -148,14 +148,14 @@ module sched_stage
     logic             read_waiting, read_moves;
     logic [EBITS-1:0] waiting_engine;
     logic [RBITS-1:0] waiting_offset;
-    logic [3:0][3:0]  column_reads;
+    logic [3:0][4:0]  column_reads;
     logic [3:0]       read_room;
 
     // answer owners, in request order
-    logic [EBITS-1:0] owner_engine [16];
-    logic [15:0]      owner_generation, owner_last;
-    logic [2:0]       owner_size [16];
-    logic [3:0]       owner_head, owner_tail;
+    logic [EBITS-1:0] owner_engine [32];
+    logic [31:0]      owner_generation, owner_last;
+    logic [2:0]       owner_size [32];
+    logic [4:0]       owner_head, owner_tail;
     logic [EBITS-1:0] answer_engine;
     logic             answer_generation, answer_tail_last;
     logic [2:0]       answer_size;
@@ -216,7 +216,7 @@ module sched_stage
                                 && read_room[column[e]];
         end
         read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
-        read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
+        read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 5'd1 != owner_head
                      && readable[read_engine] && !drop[read_engine] && !aborted;
     end
 
@@ -257,10 +257,10 @@ module sched_stage
     always_ff @(posedge clk) begin
         stage_ans_ready <= !rst;
         answer_valid    <= !rst && stage_ans_valid && stage_ans_ready;
-        answer_engine     <= owner_engine[owner_head + 4'(answer_here)];
-        answer_generation <= owner_generation[owner_head + 4'(answer_here)];
-        answer_size       <= owner_size[owner_head + 4'(answer_here)];
-        answer_tail_last  <= owner_last[owner_head + 4'(answer_here)];
+        answer_engine     <= owner_engine[owner_head + 5'(answer_here)];
+        answer_generation <= owner_generation[owner_head + 5'(answer_here)];
+        answer_size       <= owner_size[owner_head + 5'(answer_here)];
+        answer_tail_last  <= owner_last[owner_head + 5'(answer_here)];
         aborted         <= !rst && stage_abort;
         answer_word     <= stage_ans_data;
         answer_error    <= stage_ans_error;
@@ -377,14 +377,14 @@ module sched_stage
             owner_tail   <= '0;
             column_reads <= '0;
         end else begin
-            if (read_issue) owner_tail <= owner_tail + 4'd1;
-            if (answer_here) owner_head <= owner_head + 4'd1;
+            if (read_issue) owner_tail <= owner_tail + 5'd1;
+            if (answer_here) owner_head <= owner_head + 5'd1;
             for (int c = 0; c < 4; c++) begin
                 logic up, down;
                 up   = read_issue && column[read_engine] == 2'(c);
                 down = answer_here && column[answer_engine] == 2'(c);
-                if (up && !down) column_reads[c] <= column_reads[c] + 4'd1;
-                if (down && !up) column_reads[c] <= column_reads[c] - 4'd1;
+                if (up && !down) column_reads[c] <= column_reads[c] + 5'd1;
+                if (down && !up) column_reads[c] <= column_reads[c] - 5'd1;
             end
         end
     end
