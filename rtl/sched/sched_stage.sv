@@ -192,10 +192,11 @@ module sched_stage
         end
     end
 
-    // write port: lowest engine with a word whose ring has room
+    // Write port: lowest engine with a word whose ring has room. An engine whose last word still
+    // waits in the port may be picked, because its next word issues only as the port takes it.
     always_comb begin
         for (int e = 0; e < ENGINES; e++)
-            write_candidate[e] = word_full[e] && !ring_full[e] && !written[e] && !drop[e]
+            write_candidate[e] = word_full[e] && !ring_full[e] && !drop[e]
                                  && !(write_picked && write_engine == EBITS'(e));
         write_issue = write_picked && (!stage_wr_valid || stage_wr_ready) && word_full[write_engine]
                       && !drop[write_engine] && !aborted;
