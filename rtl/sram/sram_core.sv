@@ -204,6 +204,11 @@ module sram_core
                 grant[pick] <= 1'b1;
                 last_writer <= pick;
             end
+
+            // With no writer waiting the staging port is granted ahead, so that a staged word is
+            // taken in the cycle it arrives rather than a cycle later.
+            if (!found && !write_hold && !scan_valid && write_level + 5'(|move) < 5'd16)
+                grant[LANES] <= 1'b1;
         end
     end
 
