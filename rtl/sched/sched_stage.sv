@@ -16,7 +16,7 @@ module sched_stage
     input  logic [ENGINES-1:0]       open,
     input  logic [ENGINES-1:0][1:0]  column,
     input  logic [ENGINES-1:0]       drop,
-    input  logic [3:0]              lane_half,
+    input  logic [3:0][4:0]         lane_held,
     input  logic [3:0]              lane_full,
     input  logic [ENGINES-1:0]       result_valid,
     input  logic [ENGINES-1:0][39:0] result_data,
@@ -148,13 +148,14 @@ module sched_stage
     logic             read_waiting, read_moves;
     logic [EBITS-1:0] waiting_engine;
     logic [RBITS-1:0] waiting_offset;
-    logic [3:0][3:0]  column_reads;
+    logic [3:0][4:0]  column_reads;
+    logic [3:0]       read_room;
 
     // answer owners, in request order
-    logic [EBITS-1:0] owner_engine [16];
-    logic [15:0]      owner_generation, owner_last;
-    logic [2:0]       owner_size [16];
-    logic [3:0]       owner_head, owner_tail;
+    logic [EBITS-1:0] owner_engine [32];
+    logic [31:0]      owner_generation, owner_last;
+    logic [2:0]       owner_size [32];
+    logic [4:0]       owner_head, owner_tail;
     logic [EBITS-1:0] answer_engine;
     logic             answer_generation, answer_tail_last;
     logic [2:0]       answer_size;
@@ -191,10 +192,11 @@ module sched_stage
         end
     end
 
-    // write port: lowest engine with a word whose ring has room
+    // Write port: lowest engine with a word whose ring has room. An engine whose last word still
+    // waits in the port may be picked, because its next word issues only as the port takes it.
     always_comb begin
         for (int e = 0; e < ENGINES; e++)
-            write_candidate[e] = word_full[e] && !ring_full[e] && !written[e] && !drop[e]
+            write_candidate[e] = word_full[e] && !ring_full[e] && !drop[e]
                                  && !(write_picked && write_engine == EBITS'(e));
         write_issue = write_picked && (!stage_wr_valid || stage_wr_ready) && word_full[write_engine]
                       && !drop[write_engine] && !aborted;
@@ -202,19 +204,20 @@ module sched_stage
     end
 
     // Read port: lowest draining engine with an unread, written word, while its lane has room for
-    // every answer in flight: at most 7 beats held, 8 answers due and one answer on its way into
-    // the lane FIFO fill its 16 beats exactly. The read is
-    // picked and issued in one cycle, because the port carries most of a staged page.
+    // every answer in flight. The beats held, the answers due and the answer on its way into the
+    // lane FIFO are summed into a register, the read is picked from it a cycle later and issued
+    // a cycle or more after that. A read may issue in the cycle of the sum and in the cycle of the
+    // pick, so the sum leaves room for three reads to keep within the 16 beats of the lane FIFO.
     // the picked engine may have been picked again as its previous read left, so its word is
     // checked once more
     always_comb begin
         for (int e = 0; e < ENGINES; e++) begin
             readable[e]       = unread[e] && (!written[e] || read_after[e] != write_at[e]);
             read_candidate[e] = state[e] == RING_DRAIN && readable[e] && open[e] && !drop[e]
-                                && !lane_half[column[e]] && column_reads[column[e]] < 4'd7;
+                                && read_room[column[e]];
         end
         read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
-        read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 4'd1 != owner_head
+        read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 5'd1 != owner_head
                      && readable[read_engine] && !drop[read_engine] && !aborted;
     end
 
@@ -255,10 +258,10 @@ module sched_stage
     always_ff @(posedge clk) begin
         stage_ans_ready <= !rst;
         answer_valid    <= !rst && stage_ans_valid && stage_ans_ready;
-        answer_engine     <= owner_engine[owner_head + 4'(answer_here)];
-        answer_generation <= owner_generation[owner_head + 4'(answer_here)];
-        answer_size       <= owner_size[owner_head + 4'(answer_here)];
-        answer_tail_last  <= owner_last[owner_head + 4'(answer_here)];
+        answer_engine     <= owner_engine[owner_head + 5'(answer_here)];
+        answer_generation <= owner_generation[owner_head + 5'(answer_here)];
+        answer_size       <= owner_size[owner_head + 5'(answer_here)];
+        answer_tail_last  <= owner_last[owner_head + 5'(answer_here)];
         aborted         <= !rst && stage_abort;
         answer_word     <= stage_ans_data;
         answer_error    <= stage_ans_error;
@@ -375,17 +378,21 @@ module sched_stage
             owner_tail   <= '0;
             column_reads <= '0;
         end else begin
-            if (read_issue) owner_tail <= owner_tail + 4'd1;
-            if (answer_here) owner_head <= owner_head + 4'd1;
+            if (read_issue) owner_tail <= owner_tail + 5'd1;
+            if (answer_here) owner_head <= owner_head + 5'd1;
             for (int c = 0; c < 4; c++) begin
                 logic up, down;
                 up   = read_issue && column[read_engine] == 2'(c);
                 down = answer_here && column[answer_engine] == 2'(c);
-                if (up && !down) column_reads[c] <= column_reads[c] + 4'd1;
-                if (down && !up) column_reads[c] <= column_reads[c] - 4'd1;
+                if (up && !down) column_reads[c] <= column_reads[c] + 5'd1;
+                if (down && !up) column_reads[c] <= column_reads[c] - 5'd1;
             end
         end
     end
+
+    always_ff @(posedge clk)
+        for (int c = 0; c < 4; c++)
+            read_room[c] <= !rst && 6'(column_reads[c]) + 6'(lane_held[c]) + 6'(answer_push[c]) <= 6'd13;
 
     // A held packer whose answers are all in stays so until its bytes leave, because it takes no
     // beat and has nothing to read, so its flag is registered.
