@@ -40,10 +40,10 @@ First review
      - Staging is built. Scheduler unit case rate_stage, six engines at one
        byte a cycle on four columns through a behavioural model of the
        staging ports: 451 MB/s (294 MB/s without a staging area). On the
-       whole design the full-length rate runs fail: with a staging area in
-       the scan, deflate_dynamic reaches 215.3 MB/s and deflate_huffman
-       214.8 MB/s (475.2 and 368.0 without one), because the lanes wait for
-       staged words about 55 % of the time.
+       whole design with a staging area, the full-length rate run
+       deflate_dynamic reaches 473.7 MB/s and deflate_huffman 334.6 MB/s,
+       a listed miss (215.3 and 214.8 before the SRAM write head and the
+       staged reads were fixed).
    * - DR-3
      - zlib closes a dynamic block every 16,383 symbols. A separate table pass
        of about 300 cycles gives 0.98 bytes a cycle on literal-only blocks.

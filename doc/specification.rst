@@ -813,8 +813,8 @@ depth is cut to meet the budget.
 The design as built is above this budget and above the device. Its packing
 gives 94,428 logic cells and 199 block RAMs, against 72,400 and the device's
 83,640. Out of context, a lane takes 9,316 cells with its SRAM lookup and
-loader, an inflate engine 5,043, the scheduler with staging 9,560, the link
-cores and supervisor 6,045, the SRAM core 2,268, the register bus and
+loader, an inflate engine 5,043, the scheduler with staging 9,740, the link
+cores and supervisor 6,045, the SRAM core 2,364, the register bus and
 counters 1,657 and the reset control 235, while the packer and the predicate
 units are within their lines.
 

@@ -35,6 +35,7 @@ Icarus Verilog, rumur and Python 3 with pytest, numpy and pyarrow.
 | `make ooc UNIT=m SEED=n` | one unit alone, placed and routed out of context at a third above its clock |
 | `make release` | `make pnr` on seeds 1 to 4 side by side |
 | `make model` | both Murphi models of the link protocol (outside CI) |
+| `make rates` | full-length rate runs in Verilator, figures in runs/rates/ (outside CI) |
 
 Test command: `make ci`
 
@@ -43,182 +44,219 @@ inputs changes, not their dates.
 
 ## Status
 
-Figures come from commit 6f73e82, whose `.ci/run` passed on a fresh clone
+Figures come from commit 8b54802, whose `.ci/run` passed on a fresh clone
 with an empty HOME, and from the runs recorded in runs/, unless a line names
-another commit or run.
+another commit or run. The commits after it add the lane's payload room
+rule (known issue 4), the staging fixes of known issue 5 and documents.
 
 ### Met
 
-- The whole main path runs end to end at full width: 16 receive pairs driven
-  bit by bit at 600 Mb/s with per-pair skew and a drifting forwarded clock,
-  training, four columns mixing stored and deflate pages through six inflate
-  engines and four lanes at four values a cycle, predicates, combine, packing
-  and the 8-pair transmit link. The top-level testbench passes 9 cases
-  against the reference model, credit stalls and bad CRCs included.
-- `make ci` passes on a fresh clone of 6f73e82 with an empty HOME in
-  11 min 17 s: lint, 495 test cases passed with one listed miss, synthesis,
-  nextpnr packing, and six planted faults, each caught, with one more shown
-  equivalent.
-- The design fits the device: 74,961 logic cells of 83,640 (89.6 %), 37,309
-  flip-flops and 175 of 208 block RAMs (packing of commit 7b78081, run
-  record of the third packing for the per-unit figures).
-- The whole design has been placed and routed once on the LFE5U-85F-8 in
-  CABGA756 (netlist of commit e6baa9a, the `make pnr SEED=1` flow of commit
-  3ca5359, every clock constrained, no allow-fail option): routing
-  completed in 59 minutes, the ctl, sram and tx clocks meet their targets,
-  43 clock crossings are classified with all but one group inside their
-  bounds, and the routed configuration packs into a bitstream (run record
-  2026-12-22-first-route, with the placement picture).
-- `make model` runs both Murphi models of the link protocol: the messages
-  model in 228 s (7,920,480 states) and the credit pipeline model in 135 s
-  (8,196,032 states) on a loaded machine, each under the five-minute limit
-  (commit 50f0293; the models do not read the RTL).
+- Every unit of the requirements is built at full size and runs through
+  `sambar_top`'s pins under the top-level testbench: the 16-pair receive link
+  with training, the page scheduler with staging of look-ahead deflate pages
+  in SRAM rings, six inflate engines, four decode lanes with on-chip and
+  off-chip dictionaries, four predicate units, the combiner and packer, the
+  8-pair transmit link, the SRAM controller with the dictionary loader and
+  per-lane lookup FIFOs, the register bus with 27 streams of valid, ready,
+  handshake and last counters, the link supervisor, and the reset controller
+  with a reset of each domain alone.
+- The top-level testbench passes 28 cases against the reference model
+  in CI: stored and deflate pages, off-chip dictionaries, credit stalls, bad
+  CRCs, a lost last frame, every register and counter (counters checked
+  against the testbench's own counts), a reset of each of the six domains
+  alone in mid-traffic followed by a register read and a passing row group,
+  forwarded-clock stops of 10 us (and 500 us in the full set) and eight bad
+  CRCs recovered within the 1 ms limit, a recovery during deflate pages,
+  VC 0 frames passing stalled result frames, DR-12, DR-13, R2-5, an SRAM
+  parity error, drift for 0.5 ms (4.8 ms in the full set) with no recovery,
+  and pages of 3,000 runs.
+- `make ci` passes on a fresh clone of 8b54802 with an empty HOME in
+  17 min 52 s: lint with a Yosys elaboration, 804 test cases passed with one
+  listed miss, synthesis, the reset copy and port checks, nextpnr packing
+  (with the device overfill as a listed miss), and six planted faults, each
+  caught, with one more shown equivalent.
+- Huffman-only deflate pages run at 1.23 bytes a cycle (second literal a
+  cycle), fixed 2.69, dynamic 2.63 and stored 3.99 (inflate unit rate cases,
+  run record 2026-12-22-inflate-second-literal).
+- Full-length rate runs (`make rates`, run record 2026-12-22-rate-runs):
+  stored pages 1,049 to 1,092 MB/s at widths 6 to 32, 555.6 MB/s of selected
+  values, 107 M off-chip dictionary values a second and 473.7 MB/s on
+  default-strategy deflate pages with SRAM staging, each with the transmit
+  credits held for part of the run and every frame checked against the
+  model.
+- Every unit has its own registered copy of its domain's reset (45 copies,
+  checked in the synthesized netlist), and every valid and ready between
+  units starts at a flip-flop. The transmit gearing is reset beside its pads,
+  and the crossing check passes it.
+- The route check fails on a hold violation and prints the hold result of
+  every run, shown on a routed case on which nextpnr reports one.
+- `make model` runs both Murphi models with the credit rules that the RTL
+  follows (freed counts summed in rx and held for tx): 206 s and 108 s, no
+  error, and each planted protocol bug caught.
 - Every port of `sambar_top` has a pin and an I/O standard from the pin
   plan, checked against the Trellis database.
-- Out-of-context timing at a third above the clock (`make ooc`): scheduler
-  122 to 129 MHz, packer 135 to 142 MHz and predicates 243 to 249 MHz
-  against 120 (seeds 1 to 3, predicates 1 and 2).
-- Selected values return at 580 MB/s or more in every values-mode mix that
-  the lanes can feed at 500 MB/s, and keep pace with the lanes in the others
-  (packer unit test, eight rate cases).
 
 ### Open
 
-- Timing is not met on the routed design: dec 60.43 MHz against 90, inf
-  71.49 MHz against 75 and rx 120.83 MHz against 150 (netlist of e6baa9a,
-  seed 1), and dec 56.68 and rx 128.19 MHz with inf met at 75.64 (final
-  netlist of 7b78081, seed 4); run record 2026-12-22-first-route. The hold
-  result of those runs is not known: nextpnr-ecp5 reports hold only when a
-  path fails, and their logs were not kept. The route check now fails on a
-  hold violation (seen on `tests/flow/hold_case.v`) and prints the result.
-- Not built: the SRAM controller, dictionary loader and staging, the register
-  bus and stream counters, the link supervisor and link recovery, and the
-  per-domain reset control. Their ports are in place.
-- Release items not yet run: full-length rate runs, line coverage, the
-  netlist smoke test, the four-state run under Icarus Verilog, and the
-  routed run on four seeds with every clock met.
+- The complete design does not fit the device: it packs at 94,428 logic
+  cells of 83,640 (112 %) and 199 of 208 block RAMs (commit 8b54802),
+  against the specification's logic budget of 72,400 for release 1.0 and
+  75,000 for release 1.1. It can therefore not be placed or routed, and no
+  clock of the complete design has been timed. Known issue 1 gives the
+  units and what limits them.
+- Routed timing: no routed figure exists for the current design. The last
+  netlist that fits (commit 6eb04c5, 91 %) was placed on two seeds, but its
+  routing had not finished after two hours (known issue 2).
+- Release items not run: routed closure on four seeds, line coverage, the
+  netlist smoke test, and the four-state run under Icarus Verilog (Icarus
+  still cannot parse the lane, the inflate decoder's always blocks and the
+  receive writer).
 
 ### Known issues
 
-1. Routed timing fails on three clocks (dec 60.43, inf 71.49 and rx 120.83 MHz
-   against 90, 75 and 150, netlist of commit e6baa9a). Each worst path starts
-   at its domain's single reset register, whose net crosses the device (2.6 to
-   6.9 ns) before the path's own logic, because resets gate readiness in
-   combinational logic. The dec path then runs without a register from lane
-   2's page readiness through the scheduler's head choice into the receive
-   buffer's release logic, 12 LUTs and 14.35 ns of routing. Planned fix: a
-   registered reset copy per unit and a registered lane readiness toward the
-   scheduler; not yet built or routed. Yosys merges identical copy registers
-   even when they carry `keep` (seen on a small case), so the copies must
-   differ in structure or be instantiated. The crossing check fails on the
-   reset controller's `tx_hold` into the transmit gearing (7.91 ns against
-   6.17 ns). At 90 % of the device router2 did not converge on any of five
-   runs and the default router took an hour. The final commit's netlist
-   (74,961 logic cells) routed on seed 4 in 69 minutes with dec 56.68 and rx
-   128.19 MHz failing and inf 75.64 MHz meeting its clock, again with the
-   reset at the head of both failing paths; with timing-driven placement off
-   it gave dec 52.71, inf 72.71, rx 118.40 and tx 106.86 MHz.
-2. Decode lane area: 7,657 logic cells each against the requirements'
-   estimate of 3,000 (commit 7b78081). Attempts: the first structure
-   (13,363), a trim (12,472), skipping run headers with the extractor's bit
-   pointer (prototyped larger), and the rework of both halves (7,657). The
-   four fields of any width at any bit position need shift networks of about
-   1,700 LUT4 alone, the one-header-a-cycle parser about 3,000 cells and the
-   issuer about 1,700.
-3. Inflate engine area: 4,338 logic cells each against 3,300 (commit 72fda09),
-   after three passes from 7,735 (to 5,623, 4,627 and 4,338). What remains is
-   mostly the comparator banks (about 980), the bit buffer and peek selector
-   (about 800), the copy unit (about 600) and the CRC-32 (about 290). Reaching
-   the estimate needs another structure for the decode loop.
-4. Scheduler area: 5,361 logic cells against 2,500, after four passes from
-   7,396 (to 6,740, 6,015, 5,561 and 5,361). A time-shared frame processor is
-   not built, because the read arbiter needs every VC's request each cycle and
-   one more cycle of turnaround would lower the one-column rate (12.64 bytes a
-   cycle). The six engine ports take about 970 LUTs.
-5. Link area: receive core 4,354 and transmit core 1,278 logic cells, 5,632
-   against the estimate of 4,000 for the whole link. `make ooc` measures the
-   cores, because the pin primitives cannot be packed out of context.
-6. Out-of-context timing misses: decode lane 104.1 to 104.9 MHz against 120
-   (commit 7b78081), inflate engine 92.2 to 95.5 MHz against 100 (commit
-   72fda09), receive core 199.2 and 199.5 MHz on seeds 2 and 3 against 200
-   (203.6 on seed 1), transmit core 198.1 MHz on seed 1 against 200 (209.8
-   and 213.5 on seeds 2 and 3). All close above their own clocks alone, but
-   out of context neither resets nor the paths between units are timed
-   (known issue 1). The lane's
-   worst path is the parser's header walk (position, header bytes, header
-   length, next position), about 70 % routing. The inflate engine's is the
-   peek through the literal comparators into the length table.
-7. Huffman-only deflate pages run at 0.989 bytes a cycle against at least 1.0
-   (listed miss `rate_huffman_only`). One literal a cycle cannot reach it, and
-   the second-literal decode is not built.
-8. Block RAMs: 175 against the estimate of 154. Inflate engines use 17 each
-   (literal table), lanes 9 (run FIFO), the packer 17 (skew FIFO values) and
-   the scheduler 10 (the four home engines' output FIFOs), against 16, 8, 6
-   and 6 planned.
-9. The freed counts cross to tx as a held snapshot, not as the two Gray counts
-   that the Murphi model checked, so they stand still during a link outage,
-   and a flush releases one slot per VC a cycle. The models were not rerun for
-   these differences.
-10. The Murphi messages model took 228 s of its 300 s limit on a loaded
-    machine, so it can time out on a busier one. The models leave out VC 0,
-    several columns and corrupted VC fields (formal/murphi/README.md).
-11. Resets: no per-domain reset sequencing yet. A dec reset alone would break
-    the transmit queue, whose tx side resets only with the tx domain, and
-    would not reset the engines. Reset tests in mid-traffic wait for the reset
-    control. The receive writer's registered slot position is not cleared by
-    the writer's own reset, which matters only if that reset could come in
-    the middle of a frame while the framer runs.
-12. One transmit queue: a status frame on VC 0 waits behind a result frame
-    that has no VC 1 credit.
-13. Icarus Verilog does not yet run the lane: the parser has index errors,
-    and the issuer stops at an enum assignment and an internal assertion on
-    its queue, so the four-state smoke run is a listed miss of the top-level
-    runner. The extractor's streaming concatenation that stopped it before
-    is gone. The inflate decoder's rewrite for Icarus was not proven
-    equivalent; its unit tests give the same results cycle for cycle.
-14. The ECP5 primitive models in sim/ecp5/ follow the vendor's documented
+1. The design is 13 % larger than the device (94,428 logic cells of 83,640,
+   commit 8b54802; 95,753 at 57256ab before the inflate trims), and release
+   1.1's lane growth is not possible on it (run record
+   2026-12-22-complete-pack, listed as the `device TRELLIS_COMB` miss of the
+   packing check). Out-of-context cells per unit against the specification's
+   budget:
+
+   | Unit | Cells each | Budget each | What limits it |
+   |---|---|---|---|
+   | decode lane (4) | 9,316 with its SRAM lookup and loader (about 8,200 without) | 6,500 | four fields of any width at any bit (about 2,400), the one-header-a-cycle parser (about 2,000), the issuer's 32-bit row arithmetic (about 1,800), the payload buffer (about 1,070), the lookup and loader (about 1,250) |
+   | inflate engine (6) | 5,043 | 4,200 | the second literal a cycle (818); without it 4,225, but Huffman-only pages fall below one byte a cycle |
+   | page scheduler | 9,740 and 26 block RAMs (commit f02e8a3) | 3,500 | staging (about 2,700, six packers and ring pointers), six engine ports (about 1,100), per-VC frame logic |
+   | link cores and supervisor | 6,045 | 5,000 | the receive writer's per-VC arithmetic (about 430), new functions (about 380) |
+   | SRAM core | 2,364 (commit f02e8a3) | 2,600 with the lanes' pieces | eleven crossing FIFOs of 16 entries; with the lanes' pieces about 7,300 |
+   | register bus and counters | 1,657 | 1,800 | met |
+   | reset control and scan tracker | 235 | 500 | met |
+
+   Attempts: the lane was reworked three times before this round (13,363,
+   12,472 and 7,657 cells) and a byte-addressed lane was proposed and
+   reviewed at 7,700 to 8,100, so it was not built; the scheduler had four
+   passes before staging, a time-shared frame processor was reviewed at
+   about 130 cells saved and not built, and its lane FIFOs moved to block
+   RAM (about 700 cells for 16 block RAMs); the inflate engine had three
+   passes before the second literal, a full second comparator bank (6,092
+   cells, 74 to 78 MHz) and four trims after it (5,268 to 5,043). Block RAMs
+   (199) are above the requirements' estimate of 154.
+2. Routed timing is unknown for the current design, which cannot be placed.
+   The first route (netlist e6baa9a, 90 %) failed dec at 60.43 MHz, inf at
+   71.49 and rx at 120.83, each worst path starting at its domain's single
+   reset register (run record 2026-12-22-first-route). The reset copies and
+   registered boundaries that address this were routed on the netlist of
+   6eb04c5 (91 %, seeds 1 and 2), but routing had 13,271 and 33,514 arcs left
+   after two hours on a loaded machine and was stopped, so no routed clock,
+   worst path, hold result or crossing check exists for it; the placer
+   estimated dec at 52 to 54 MHz, rx at 60 to 77, inf at 78 (run record
+   2026-12-22-second-route). A link branch routed without the reset copies
+   met tx at 194.1 MHz and passed every crossing, the transmit gearing reset
+   at 3.44 ns against 6.17 ns. The hold result of the first route's runs is
+   not known (their logs were not kept); the route check now reports it.
+3. Out-of-context timing misses (`make ooc`, a third above each clock):
+   decode lane 97.98 to 101.75 MHz against 120 (seeds 1 to 4, commit
+   15969ba), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
+   d58f167), scheduler 102.8 and 104.9 against 120, SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
+   198.3 on two of three seeds against 200 (209.2 on the third). The
+   transmit core (204.1 to 208.5), packer, predicates and ctl units meet
+   theirs. The lane's worst path is the parser's header walk, the inflate
+   engine's the second-literal pair loop (peek, pair range test, shift
+   choice, next peek), the scheduler's the staged-read pick, the SRAM core's
+   the bus choice, the receive core's the framer's CRC into the trailer
+   compare, each 60 to 75 % routing.
+4. Lane rate: row groups of four 2,048-row pages run at 3.959 values a cycle
+   against four (listed miss `lane rate_pages`), because each page boundary
+   costs the issuer 7 cycles that it does not overlap with the previous
+   page's last beats. The full-length lane rate runs measured 3.944 to 3.946
+   at every width. The payload buffer reached 15 of its 16 slots on width-6
+   hybrid pages in the full-length rate run lane_w6 against the derived bound
+   of 14; the room rule now counts the write position after the segment
+   being written (lane case payload_page_ends fails without it), and lane_w6
+   passes its bound check with it.
+5. Deflate rate on Huffman-only pages: 334.6 MB/s on four columns with a
+   staging area against 450 (368.0 with none), while default-strategy deflate
+   pages reach 473.7 MB/s with staging (full-length rate runs deflate_huffman
+   and deflate_dynamic at f02e8a3, run record 2026-12-22-rate-runs). A
+   look-ahead engine stays with its page until the page has drained from its
+   ring, so on literal-only pages the engines' 1.22 bytes a cycle cannot all
+   be used. Before the staging fixes of this session (the SRAM write head
+   refilled every other cycle, so the bus turned about once every two staged
+   writes, and staged reads issued one every four cycles) both cases ran at
+   215 MB/s with a staging area. The scheduler's unit case reaches 451 MB/s
+   through a behavioural model of the staging ports. The top-level rate cases
+   top_rate_deflate (370.8 MB/s) and top_rate_deflate_typical (312.2) were
+   measured before those fixes and not rerun. One stored column alone runs at
+   12.0 bytes a cycle since the slot release became a register (12.64
+   before).
+6. DR-15: one column with a 512 KB dictionary on deflate pages of near-random
+   indices reaches 78.6 M values a second by the SRAM section's arithmetic,
+   against 100 M. This is recorded as a contradiction between the deflate and
+   the off-chip rates, derived and not measured.
+7. The SRAM read capture edge (third edge after the address, three deselect
+   cycles between a read and a write) rests on assumed part, board and I/O
+   delays with about 0.6 ns of margin each way (clock plan, SRAM interface
+   timing). The loop delay must be measured on the board.
+8. A registered ready that a reset clears can still be high on the first
+   edge of the reset, so a beat can move on that edge. The receiving unit
+   drops it with its page and the sender is reset on the same edge, so the
+   rule that no port accepts a transfer while the logic behind it is in
+   reset holds from the second reset cycle. The lane's `answer_ready` is the
+   answer FIFO's pointer compare and is high during reset (registering it
+   broke `lane_sram_reset`).
+9. `async_fifo` clears its pointers in the first cycle of its reset, so a
+   crossing whose two sides enter reset a cycle apart can read a stale entry.
+   The SRAM path's own crossing FIFO waits until the fourth cycle and avoids
+   this; the other users of `async_fifo` do not.
+10. Stream counters: a count can reach 243 events between two captures
+    against its 8-bit limit of 255 when rx's clock returns late. The lanes'
+    lookup and answer streams and the SRAM unit's streams are not counted
+    (about 330 cells more). A second dec reset that closes a row group before
+    the first one's status frame has been sent replaces that frame.
+11. Transmit: a packer result frame can wait behind a packer status frame
+    that has no VC 0 credit. A ctl frame holds at most four words. A lost
+    register reply is not sent again. A tx reset skips one sequence number on
+    each VC and holds one credit a VC until the bridge sees the gap, and the
+    bridge then fails every row group whose scan was sent and whose status has
+    not arrived, including scans not yet started.
+12. A dec reset leaves the VCs of the reset row group with pending losses if
+    the bridge lets its unsent frames become sequence gaps, and the next row
+    group then fails with status 1 on those VCs (top_reset_dec_gaps). The
+    interface therefore has the bridge withdraw those frames unnumbered.
+13. Staging: `stage_abort` fails every column with a staging engine, even one
+    whose staged words were all read. Only the identity engine has run in the
+    scheduler's staging rate case.
+14. Icarus Verilog does not run the whole design: it cannot parse the lane,
+    the receive writer and parts of the inflate decoder, so the four-state
+    smoke run is a listed miss of the top-level runner. The control units and
+    the SRAM part model run under Icarus in their own suites.
+15. The ECP5 primitive models in sim/ecp5/ follow the vendor's documented
     behaviour as read here and are not checked against hardware. Training
     assumes every pair arrives within four bit times of pair 0 after its
-    delay, and the pattern cannot detect an 8-bit misalignment. Training now
-    centres one pair at a time and takes 76 us in the testbench (at most
-    about 90 us), inside the recovery budget of 1 ms.
-15. The transmit clock pair is forwarded edge-aligned, so the bridge must
+    delay, cannot detect an 8-bit misalignment, and takes 76 us in the
+    testbench, inside the recovery budget of 1 ms.
+16. The transmit clock pair is forwarded edge-aligned, so the bridge must
     centre it with its own delay.
-16. SRAM dictionary pages and the top-level cases top_offchip and
-    top_deflate4 fail with status 7 until the SRAM path is built; they are
-    listed misses of the top-level runner.
-17. The reference model checks MSB-first bit packing only against its own
+17. The Murphi messages model takes about 206 s of its 300 s limit. The models
+    leave out VC 0, several columns and corrupted VC fields
+    (formal/murphi/README.md).
+18. The reference model checks MSB-first bit packing only against its own
     decoder (pyarrow reads BIT_PACKED least significant bit first), and its
     hybrid cross-check with pyarrow covers values below 2^20.
-18. Each lane page costs 5 to 10 cycles of setup and flush, one more at its
-    start since the parser works on page beats, and the lane takes no page
-    beat for a cycle after each page's first beat. Multi-page row groups of
-    2,048-value pages are estimated at about 3.9 values a cycle. No test
-    measures a multi-page row group's rate.
-19. The lane's readiness rule is free of deadlock only while about 55 runs
-    fit its run FIFO, shown by reasoning for the earlier front end and not
-    redone for the current one, and no test puts more than 41 runs in a page.
-20. The lane's row-group close at width 32 has two cycles of margin: the
-    issuer finds the page's end marker in the stages behind its run queue,
-    and this depends on the parser running about five words ahead.
-21. In a row group's last beat, value slots past the row count keep stale
-    values instead of zero. The specification leaves them undefined and no
-    test checks them.
-22. A deflate page that fails on a distance before its start can emit up to
-    about six queued commands' worth of bytes before its last beat, because
-    the check now sits in the copy unit. Its status is still 3, and its rows
-    are failed with the row group.
-23. The scheduler's engine FIFOs are written inside the engine port instead of
-    using `async_fifo`, so the pointer and fetch logic exists in two forms,
-    and the home and shared engines' output FIFOs differ (block against
-    distributed RAM). The landed row count is derived on the assumption that
-    rows land exactly two cycles after their grant, and a tag mismatch on a
-    later frame is aborted 2 to 3 cycles later than before, with the same
-    status.
-24. The inflate engine's copy unit takes the scheduler FIFO's ready without
-    a register, on about 150 loads including the 16 window RAM enables. The
-    floorplan keeps each engine's port in the engine's region for this path.
-25. The packer writes one frame buffer word a cycle, so a complete piece can
-    wait up to 3 cycles while four columns' words are written (580 MB/s in
-    the slowest case that needs 500, against 611 before). The F2 planted
-    fault line keeps an explicit `[5:0]` slice on a 6-bit pointer.
+19. The lane's row-group close at width 32 has two cycles of margin, and value
+    slots past the row count keep stale values (the specification leaves
+    them undefined).
+20. A deflate page that fails on a distance before its start can emit up to
+    about six queued commands' worth of bytes before its last beat. Its
+    status is still 3, and its rows are failed with the row group.
+21. The scheduler's engine FIFOs are written inside the engine port instead
+    of using `async_fifo`, and the landed row count assumes rows land two
+    cycles after their grant. The dec-to-inf reset crossing sits inside the
+    scheduler, the inf-to-dec one in the top level.
+22. The packer writes one frame buffer word a cycle (580 MB/s in the slowest
+    case that needs 500, against 611 before). The F2 planted fault line keeps
+    an explicit `[5:0]` slice on a 6-bit pointer.
+23. The top-level testbench refers to names inside `sambar_top` (`clk_*`,
+    `root_*`, `stream_*`, `sram_dq_drive`), so renaming one drops its checks
+    instead of failing the build. An access exactly in the first cycle after
+    a reset cannot be placed from the pins; the testbench checks the
+    specification's window and prints the first beat after each release.

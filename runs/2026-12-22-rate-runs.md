@@ -124,3 +124,11 @@ link's 555.2 MB/s, within the queue's depth over the run); the lanes above
 6 bits at the top level, where the link limits them. The top-level
 testbench is built from a copy with larger arrays and the credit hold added,
 until the testbench carries both.
+
+With the staging fixes of the SRAM controller and the scheduler (commit
+f02e8a3: the SRAM write head refilled in the cycle its write is made, staged
+reads queued two deep, up to 32 staged reads outstanding across the lanes,
+the staging write port granted ahead), the two deflate cases with a staging
+area give deflate_dynamic 473.7 MB/s (met, 215.3 before) and deflate_huffman
+334.6 MB/s (missed, 214.8 before, 368.0 with no staging area).
+
