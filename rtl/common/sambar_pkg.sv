@@ -5,6 +5,10 @@ package sambar_pkg;
     localparam logic [63:0] RX_FILLER    = 64'hBCBC_BCBC_BCBC_BCBC;
     localparam logic [31:0] TX_FILLER    = 32'hBCBC_BCBC;
     localparam logic [7:0]  TRAIN_BYTE   = 8'b0001_0111;
+
+    // the training pattern as it arrives in received words, bit k of every pair in bits 16k+15:16k
+    localparam logic [63:0] RX_TRAIN_LOW  = {{16{TRAIN_BYTE[3]}}, {16{TRAIN_BYTE[2]}}, {16{TRAIN_BYTE[1]}}, {16{TRAIN_BYTE[0]}}};
+    localparam logic [63:0] RX_TRAIN_HIGH = {{16{TRAIN_BYTE[7]}}, {16{TRAIN_BYTE[6]}}, {16{TRAIN_BYTE[5]}}, {16{TRAIN_BYTE[4]}}};
     localparam int          RX_MAX_WORDS = 32;
     localparam int          TX_MAX_WORDS = 64;
     localparam int          NUM_RX_VCS   = 9;

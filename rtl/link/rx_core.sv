@@ -226,8 +226,7 @@ module rx_core (
     logic [2:0] pattern_run;
 
     always_ff @(posedge rx_clk) begin
-        pattern_word <= word_valid && word[15:0] == '1 && word[63:48] == '0 &&
-                        (word[47:16] == '1 || word[47:16] == '0);
+        pattern_word <= word_valid && (word == sambar_pkg::RX_TRAIN_LOW || word == sambar_pkg::RX_TRAIN_HIGH);
         if (rx_rst) begin
             pattern_run <= '0;
             waiting     <= 1'b1;

@@ -94,10 +94,6 @@ module rx_framer (
     logic        present, is_header, is_filler, word_ok, upper_zero, trailer_ok;
     logic        length_zero, length_one, type_idle, last_word;
 
-    // the bridge keeps sending the training pattern until it sees the link-up
-    // frame, so its two words count as filler rather than as junk headers
-    localparam logic [63:0] TRAIN_LOW  = {{16{TRAIN_BYTE[3]}}, {16{TRAIN_BYTE[2]}}, {16{TRAIN_BYTE[1]}}, {16{TRAIN_BYTE[0]}}};
-    localparam logic [63:0] TRAIN_HIGH = {{16{TRAIN_BYTE[7]}}, {16{TRAIN_BYTE[6]}}, {16{TRAIN_BYTE[5]}}, {16{TRAIN_BYTE[4]}}};
     logic [7:0]  seq_back;
     logic [3:0]  checked_vc;
     logic [63:0] current;
@@ -116,7 +112,9 @@ module rx_framer (
         present    <= arriving;
         current    <= incoming;
         seq_back   <= incoming[23:16] - 1'b1;
-        is_filler  <= incoming == RX_FILLER || incoming == TRAIN_LOW || incoming == TRAIN_HIGH;
+        // the bridge keeps sending the training pattern until it sees the link-up
+        // frame, so its two words count as filler rather than as junk headers
+        is_filler  <= incoming == RX_FILLER || incoming == RX_TRAIN_LOW || incoming == RX_TRAIN_HIGH;
         upper_zero <= incoming[63:32] == '0;
         is_header  <= incoming[7:0] == SOF && incoming[29:24] <= 6'(RX_MAX_WORDS);
         length_zero <= incoming[29:24] == 6'd0;
