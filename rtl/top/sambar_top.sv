@@ -57,7 +57,7 @@ module sambar_top
     logic request_sram, request_dec, request_inf, busy_sram, busy_dec, busy_inf, reset_timed_out;
     logic request_tx, busy_tx;
     logic dec_in_reset_ctl;
-    logic writer_stop_ctl, writer_stop_rx, writer_stopped_rx;
+    logic writer_stop_ctl, writer_stopped_rx;
     logic rxb_flush_ctl, rxb_flush_dec, rxb_flush_done_dec;
     logic group_open, group_close, abort_valid, abort_ready;
     logic [15:0] group_id, abort_group;
@@ -139,7 +139,7 @@ module sambar_top
     logic rst_scheduler, rst_scheduler_inf, rst_pack, rst_rx_read, rst_rx_state, rst_rx;
     logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_tx_state, rst_freed;
     logic rst_sram_path, rst_sram_path_dec, rst_inf_peer;
-    logic rst_reg_bus, rst_reg_bus_dec, rst_tracker, rst_tracker_ctl, rst_writer_stop, rst_flush;
+    logic rst_reg_bus, rst_reg_bus_dec, rst_tracker, rst_tracker_ctl, rst_flush;
     logic rst_supervisor, rst_supervisor_rx, rst_link_down;
     logic rst_counters, rst_counters_rx, rst_counters_inf, rst_counters_dec, rst_counters_tx, rst_status_ctl;
     logic [ENGINES-1:0] rst_engine;
@@ -163,7 +163,6 @@ module sambar_top
     reset_copy copy_reg_bus_dec   (.clk(clk_dec),  .rst_in(root_dec),                 .rst(rst_reg_bus_dec));
     reset_copy copy_tracker       (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_tracker));
     reset_copy copy_tracker_ctl   (.clk(clk_ctl),  .rst_in(rst_ctl),                  .rst(rst_tracker_ctl));
-    reset_copy copy_writer_stop   (.clk(clk_rx),   .rst_in(state_rx),                 .rst(rst_writer_stop));
     reset_copy copy_flush         (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_flush));
     reset_copy copy_counters      (.clk(clk_ctl),  .rst_in(rst_ctl),                  .rst(rst_counters));
     reset_copy copy_counters_rx   (.clk(clk_rx),   .rst_in(state_rx),                 .rst(rst_counters_rx));
@@ -235,7 +234,7 @@ module sambar_top
         .train_done,
         .train_failed,
         .train_tap(),
-        .writer_stop(writer_stop_rx),
+        .writer_stop(writer_stop_ctl),
         .writer_stopped(writer_stopped_rx),
         .protocol_errors(),
         .credit_valid,
@@ -547,7 +546,6 @@ module sambar_top
     logic [31:0] counter_value, crc_errors_ctl, last_status;
     logic        train_failed_ctl, tx_locked_ctl, core_locked_ctl;
 
-    cdc_sync writer_stop_crossing (.clk(clk_rx),  .rst(rst_writer_stop), .d(writer_stop_ctl), .q(writer_stop_rx));
     cdc_sync flush_crossing       (.clk(clk_dec), .rst(rst_flush),       .d(rxb_flush_ctl),   .q(rxb_flush_dec));
     cdc_sync #(.WIDTH(3)) status_crossing (
         .clk(clk_ctl), .rst(rst_status_ctl),

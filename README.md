@@ -84,7 +84,7 @@ rule (known issue 4), the staging fixes of known issue 5 and documents.
   default-strategy deflate pages with SRAM staging, each with the transmit
   credits held for part of the run and every frame checked against the
   model.
-- Every unit has its own registered copy of its domain's reset (45 copies,
+- Every unit has its own registered copy of its domain's reset (44 copies,
   checked in the synthesized netlist), and every valid and ready between
   units starts at a flip-flop. The transmit gearing is reset beside its pads,
   and the crossing check passes it.
