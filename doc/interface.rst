@@ -218,8 +218,9 @@ Requests that meet
        in progress ends.
    * - A scan command is lost on the link, and its row group's pages arrive
      - The pages are drained. The row group gets a status frame with status
-       1, the columns whose pages have reached the scheduler in the failed
-       column mask, row count 1, selected 0 and bytes 0, and no result
+       1, one or more of the columns whose pages have reached the scheduler
+       (those that have found the loss when its scan is taken) in the
+       failed column mask, row count 1, selected 0 and bytes 0, and no result
        frame, once the next scan command has been read. A bridge that has
        nothing else to send sends the next scan command, with no active
        column if need be, to end it. The status frame comes before that scan

@@ -312,8 +312,9 @@ status       4       page status, meaningful on the last beat
 ===========  ======  ========================================================
 
 An empty page is one beat with ``bytes`` 0 and both ``first`` and ``last``.
-A page that fails ends early with its last beat carrying the status. The
-consumer then treats every row of the page as failed.
+A page that fails ends early with its last beat carrying the status. Rows
+that the page delivered before its last beat stay as delivered, and its
+remaining rows are failed.
 
 Inflate input (scheduler to engine, through the engine's input FIFO, inf
 domain): ``data`` 32 bits, ``bytes`` 3 bits (1 to 4), ``last``. Inflate
@@ -566,9 +567,11 @@ Rows of a lane:
   page, then 1, 2 and so on, or 0, 1, 2 for a chunk without a dictionary)
   sets status 8. A dictionary-index page of a row group whose dictionary
   page was not received fails with status 8.
-* A page whose ``first row`` is below the next row, whose row group is not
-  the lane's, or whose descriptor is otherwise invalid is discarded whole
-  with status 7. Two cases are discarded without a status: a chunk abort for
+* A page whose ``first row`` is below the next row, or whose descriptor is
+  otherwise invalid, is discarded whole with status 7. A page of another
+  row group never reaches the lane from the link, because the scheduler
+  checks the row group of every descriptor, and the chunk that misses a
+  page fails with status 8 (see "Scheduler"). Two cases are discarded without a status: a chunk abort for
   a row group that is not the lane's, and a page of a 0-row row group, which
   ends at once and so sees its pages arrive during the next row group.
 * A page with a non-good status delivers its rows failed. Rows it delivered
@@ -1860,7 +1863,8 @@ link went down, not these repeats. After a ctl reset the supervisor waits
 for the first training without training requests, because the transmitter
 sends the pattern until then, and ``link_down`` is high until that training
 completes. A recovery does not start while a dec, inf or sram reset is
-pending or runs (``sequence_busy``). A dec reset sequence can run during a
+pending or runs (``sequence_busy``). A run of bad frames that a good frame
+ends meanwhile starts no recovery. A dec reset sequence can run during a
 recovery. It then finds the writer stopped by the supervisor's request, and
 its restart step does not wait for the acknowledge to fall while that
 request stands.

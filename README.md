@@ -278,10 +278,8 @@ another commit or run.
 24. Rows that a page delivered before it failed stay selectable, for
     example most rows of a deflate page whose CRC-32 or ISIZE mismatch
     (status 4 or 5) arrives with its last beat. The row group fails, but its
-    bitmap and values can hold those rows. The specification's page stream
-    says that the consumer treats every row of a failing page as failed, and
-    its rows of a lane say that rows delivered before the failure are
-    delivered as they were; the two disagree. Only top_gap_rows and
+    bitmap and values can hold those rows, as the specification's page
+    stream and rows of a lane state. Only top_gap_rows and
     top_parity_rows compare a failed row group exactly, and the timing of the
     skew FIFO's count and end, now read from block RAM, has not been checked.
 25. Decode lane: index pages of an on-chip dictionary page that was cut
