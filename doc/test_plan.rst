@@ -107,7 +107,11 @@ top                    the whole engine at its pins: training, four columns of
                        selected and compared exactly (top_gap_rows,
                        top_parity_rows), a page cut inside an RLE run, held in
                        an engine at an inf reset and ended by a malformed
-                       stream (top_inf_reset_index, top_bad_deflate_values), a
+                       stream (top_inf_reset_index, top_bad_deflate_values),
+                       deflate pages that fail inside a row beat shared with
+                       good or delivered rows, whose later rows are failed and
+                       never selected (top_bad_deflate_rows and its _hybrid
+                       and _packed variants), a
                        bad-CRC run followed by silence, recovered once
                        (top_bad_crcs_quiet), a clock stop after an idle link
                        (top_idle_stop), card resets with the forwarded clock

@@ -19,6 +19,7 @@ from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_DROP, ACT_CARD_RESET, ACT_HOLD_
 from .units import LaneGroup, abort_page, inflate_page
 from . import cases_faults as faults
 from . import cases_scheduler as scheduler
+from . import cases_rows
 
 
 def truth_table(function):
@@ -930,6 +931,9 @@ CASES = {
     "top_reset_ctl_powerup": (faults.card_reset_stopped(True), "the forwarded clock stopped from power-up through a card reset"),
     "top_inf_reset_index": (faults.inf_reset_index, "an inf reset while an engine holds an index page cut inside an RLE value, status 9"),
     "top_bad_deflate_values": (faults.malformed_deflate, "deflate streams cut inside an RLE value of a hybrid and of an index page, status 3"),
+    "top_bad_deflate_rows": (cases_rows.bad_deflate_rows, "a hybrid deflate page that delivers no byte from row 102, its rows failed exactly"),
+    "top_bad_deflate_rows_hybrid": (cases_rows.bad_deflate_rows_hybrid, "a hybrid deflate page of rows 85 to 143 that delivers 56 values, its other rows failed exactly"),
+    "top_bad_deflate_rows_packed": (cases_rows.bad_deflate_rows_packed, "a bit-packed deflate page of rows 9 to 173 that delivers 94 values, its other rows failed exactly"),
     "top_rate_stored": (rate_stored(), "4 MB of stored pages on four columns at widths 6 to 16 (large)"),
     "top_rate_deflate": (rate_deflate(), "4 MB of literal-only deflate pages on four columns (large)"),
     "top_rate_deflate_typical": (rate_deflate_typical(), "4 MB of typical dynamic deflate pages on four columns (large)"),

@@ -279,9 +279,10 @@ another commit or run.
     example most rows of a deflate page whose CRC-32 or ISIZE mismatch
     (status 4 or 5) arrives with its last beat. The row group fails, but its
     bitmap and values can hold those rows, as the specification's page
-    stream and rows of a lane state. Only top_gap_rows and
-    top_parity_rows compare a failed row group exactly, and the timing of the
-    skew FIFO's count and end, now read from block RAM, has not been checked.
+    stream and rows of a lane state. Only top_gap_rows, top_parity_rows and
+    the three top_bad_deflate_rows cases compare a failed row group exactly,
+    and the timing of the skew FIFO's count and end, now read from block RAM,
+    has not been checked.
 25. Decode lane: index pages of an on-chip dictionary page that was cut
     short decode against the partial table, and their rows come back good. A
     page whose last payload word reaches the extractor after its flush keeps

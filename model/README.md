@@ -12,6 +12,7 @@ The reference model is a Python 3 package, `sambar`, in this folder. It builds P
 | `scan.py` | scan command, predicates, truth table, selection, Arrow buffers, result and status frames |
 | `top.py` | a scan at the link pins: receive words in, expected transmit records out |
 | `cases_faults.py` | the top-level cases of lane, packer and link faults: plain pages behind SRAM lookups, surplus bit-packed groups before an empty page, failed rows whose outcome is exact, pages cut inside an RLE run in an inflate engine, bad CRCs on a quiet link, an idle link, card resets with the forwarded clock stopped |
+| `cases_rows.py` | the top-level cases of deflate pages that fail after a known number of inflated bytes, with the model's failed rows checked against the page layout |
 | `units.py`, `cases.py`, `gen.py` | unit stimulus, the named cases and the file writer |
 | `parquet_file.py` | a minimal Parquet file writer (thrift compact protocol), so that pyarrow can decode the model's pages |
 
@@ -66,6 +67,7 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_reset_ctl_powerup` | top | the forwarded clock stopped for 100 us from power-up, the bridge reset pin low for 2 us at 20 us, then the reads and row group of `top_reset_ctl_stopped` |
 | `top_inf_reset_index` | top | an index page of a 751-entry on-chip dictionary in stored deflate blocks, held at the bridge after its first frame, whose bytes, in the whole words that a lane takes, end just after the header of a 40-row RLE run; a CONTROL inf reset 5 us later fails the row group with status 9, and the next row group must pass |
 | `top_bad_deflate_values` | top | stored deflate streams that end after the header of a 40-row RLE run, in the second page of a hybrid column (its first run, so the row group is compared exactly) and in an index page of a 751-entry on-chip dictionary, both status 3, then a good row group |
+| `top_bad_deflate_rows`, `top_bad_deflate_rows_hybrid`, `top_bad_deflate_rows_packed` | top | page 1 of a deflate column ends with status 3 after a fixed block of literals and literal/length code 287, in bitmap and in values mode: hybrid width 9 with no byte delivered from row 102, hybrid width 11 of rows 85 to 143 after 56 values, bit-packed width 8 of rows 9 to 173 after 94 values; column 2 selects every row except those the page delivered, so the row groups are compared exactly |
 | `top_sched_drain_gap` | top | a frame lost inside column 1's page 1 aborts the chunk and drains both of its VCs, then the next row group's column 1 page 0 opens a run of eight bad CRCs while VC 1 still drains, then a row group and register reads that must pass |
 | `top_sched_stolen_page` | top | an abort drains column 1's VCs, a row group with only page 0 on column 1 leaves VC 2 draining, then a row group loses its column 1 page 1 descriptor to a bad CRC while the next row group's page 1 follows on VC 2 |
 | `top_sched_lookahead_chunk` | top | column 2's last page held back so that lane 1 stalls in its last page while the next row group's page 0 is enqueued behind it, that row group without page 1 on column 1 and its page 3 held until the first status frame, then a row group that must pass |
@@ -134,7 +136,7 @@ The model makes these choices where the specification leaves them open:
 
 * Sequence numbers start at 0 on every VC, so an idle frame sent before any data frame on a VC reports 255 for it.
 * A row that is failed on any active column is never selected, and its values are not written.
-* A failed row group's result frames are not predicted, because how many rows a failing page delivers depends on timing. A case can fix every row's outcome instead (rows that no page holds, a page whose first row fails, a page cut after its first run's header), and such a row group's result and status frames are compared as a good one's are. Otherwise its status frame is compared on row group id, failed column mask and row count, with the status taken from the allowed set. A lost descriptor frame allows status 1 or 8, any other lost frame status 1.
+* A failed row group's result frames are not predicted, because how many rows a failing page delivers depends on timing. A case can fix every row's outcome instead (rows that no page holds, a page whose first row fails, a page cut after its first run's header, or rows that a failing page delivered when another column's predicate never selects them), and such a row group's result and status frames are compared as a good one's are. Otherwise its status frame is compared on row group id, failed column mask and row count, with the status taken from the allowed set. A lost descriptor frame allows status 1 or 8, any other lost frame status 1.
 * The credit field of every receive header alternates between transmit VC 0 and 1 and carries 0. A testbench that returns transmit credits must rewrite the field and the CRC (`crc32_byte` in `sambar_pkg`).
 * A row group that a fault hits has its status predicted from the specification's reset table and link recovery rules: a dec reset gives status 9 with failed mask 15, an inf or sram reset status 9 on a non-empty part of the columns that can hold pages on engines or in the SRAM, and a link recovery status 1, 2 or 8. Its result frames are not predicted.
 * A lost scan command leaves no scan to predict, so `build` refuses one. The scheduler cases spoil the CRC of a scan command after the build and expect the status frame that the scheduler sends for the lost row group: its row group id, status 1 (or 2 across a link recovery), a failed mask within its active columns, row count 1, no selected row and no bytes.

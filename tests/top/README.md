@@ -150,6 +150,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_reset_ctl_stopped` | `top_reset_ctl_stopped` | | |
 | `top_reset_ctl_powerup` | `top_reset_ctl_powerup` | `+verilator+rand+reset+2`, `+verilator+seed+5` | |
 | `top_inf_reset_index`, `top_bad_deflate_values` | same | | |
+| `top_bad_deflate_rows`, `top_bad_deflate_rows_hybrid`, `top_bad_deflate_rows_packed` | same | | |
 | `top_sched_drain_gap` | `top_sched_drain_gap` | | |
 | `top_sched_stolen_page` | `top_sched_stolen_page` | | |
 | `top_sched_lookahead_chunk` | `top_sched_lookahead_chunk` | | |
@@ -181,6 +182,8 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 `top_bad_crcs_quiet` sends eight bad CRCs on an idle link and then only filler words, so that no good frame can reach the engine between the eighth bad frame and its training request, which makes the moment of the recovery fixed. `top_idle_stop` leaves the link idle for 33 us after link-up and stops the forwarded clock for 10 us after its first row group. `top_reset_ctl_stopped` stops the forwarded clock once a row group has completed, pulls the bridge reset pin low for 2 us 10 us later and starts the clock again 250 us after that. `top_reset_ctl_powerup` keeps the clock stopped from power-up through a card reset at 20 us, and Verilator starts every register at a random value (seed 5), because a register that no reset reaches holds whatever it powered up with. With zero initial values that case cannot tell a register that missed the card reset from one that took it.
 
 `top_inf_reset_index` and `top_bad_deflate_values` cut a page after the header of a 40-row RLE run, so that its value never arrives. Their pages are stored deflate blocks, which the engine passes through byte for byte. In `top_inf_reset_index` the rest of an index page is held back at the bridge until 5 us after the CONTROL write with the inf reset bit has left, and in `top_bad_deflate_values` the stream itself ends there, once in an index page and once in the second page of a hybrid column. That hybrid page is cut after its first run's header, so every row of it fails and its row group is compared exactly, as those of `top_gap_rows` are.
+
+`top_bad_deflate_rows` and its `_hybrid` and `_packed` variants end page 1 of a column with a fixed block of literals followed by literal/length code 287, so the engine delivers a known number of bytes and then status 3. The page starts or stops inside a row beat that holds rows which stay good or were delivered: rows 102 to 359 at width 9 with no byte delivered, rows 85 to 143 at width 11 with 56 values delivered, and rows 9 to 173 at width 8 with 94 values delivered. Every row past the delivered values must come back failed. The delivered rows may come back either way, so the predicate of column 2 never selects them, and it selects every other row. A row past the delivered bytes that is not failed therefore shows in the bitmap, the values buffers and the selected count. Each case has one row group in bitmap mode and one in values mode, both compared exactly.
 
 `top_short_frames` produces only two transmit frames, fewer than the engine's transmit credits, so its delayed credits never stall the engine. Its stalls are on the receive side, where six-word frames run the VC partitions out of credit. `top_values_stall` is the case in which the transmit credits run out. A listed miss is run like any other case and printed as `MISS` with its reason, but it is not counted in the final line. A listed miss that passes is counted as passed and printed with a note to take it off the list.
 
