@@ -130,6 +130,9 @@ top                    the whole engine at its pins: training, four columns of
                        top_sched_lost_register_outage), a dec reset and a
                        register read behind a scan command that waits
                        (top_vc0_reset_behind_scan, top_vc0_read_behind_scan),
+                       a head page staged as a look-ahead page that waits for
+                       the staging write port behind other engines, with a
+                       rate check of 450 MB/s (top_stage_head_wait),
                        and a four-state run under Icarus Verilog. Every case checks the idle frame
                        spacing, the link-up pin during a recovery, that no
                        link-up frame leaves while the forwarded clock is

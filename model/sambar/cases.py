@@ -637,6 +637,35 @@ def rate_deflate_typical(megabytes=4):
     return make
 
 
+UNEVEN_PAGES = {1: [5_489, 28_213, 4_427, 9_871], 2: [1_367, 18_292, 16_056, 12_285],
+                3: [5_046, 776, 12_536, 29_642], 4: [1_700, 19_142, 14_490, 12_668]}
+
+
+def rate_deflate_uneven(divide=1):
+    """Four columns of 32-bit values below 256 in four dynamic deflate pages each, of unequal sizes.
+
+    With these page sizes and the staging area at word 200,000, a head page that was staged while
+    it was a look-ahead page waits for the SRAM write port while lower engines deliver into their
+    rings. divide shrinks every page for a shorter case.
+    """
+    def make():
+        rng = random.Random(93)
+        rows = 48_000 // divide
+        columns = {}
+        for c, sizes in UNEVEN_PAGES.items():
+            pages = [round(size / divide) for size in sizes]
+            if sum(pages) != rows:
+                raise ValueError("column %d pages hold %d rows" % (c, sum(pages)))
+            columns[c] = plain_column(random_values(rows, 8, rng, repeat=0.3), page_rows=pages, codec="dynamic",
+                                      row_group=93)
+        scan = Scan(93, rows, 0xF, truth_table(lambda b1, b2, b3, b4: (b1 or b2) and (b3 or b4)),
+                    {1: Predicate(upper=60, upper_enable=True), 2: Predicate(lower=200, lower_enable=True),
+                     3: Predicate(upper=127, upper_enable=True), 4: Predicate(lower=128, lower_enable=True)},
+                    staging_base=200_000, staging_size=240_000)
+        return "top", build(TopCase([RowGroup(scan, columns)])), None
+    return make
+
+
 # decode lane
 
 def lane_bitpacked():
@@ -937,6 +966,8 @@ CASES = {
     "top_rate_stored": (rate_stored(), "4 MB of stored pages on four columns at widths 6 to 16 (large)"),
     "top_rate_deflate": (rate_deflate(), "4 MB of literal-only deflate pages on four columns (large)"),
     "top_rate_deflate_typical": (rate_deflate_typical(), "4 MB of typical dynamic deflate pages on four columns (large)"),
+    "top_rate_deflate_uneven": (rate_deflate_uneven(), "768 KB of dynamic deflate pages of unequal sizes on four columns (large)"),
+    "top_stage_head_wait": (rate_deflate_uneven(4), "a quarter of top_rate_deflate_uneven, 192 KB"),
     "top_sched_drain_gap": (scheduler.drain_gap, "a drain from an abort meets the next row group's lost descriptor"),
     "top_sched_stolen_page": (scheduler.stolen_page, "the next row group's page 1 where a lost page 1 descriptor left a drain"),
     "top_sched_lookahead_chunk": (scheduler.lookahead_chunk, "a chunk ends while the next row group's page 0 waits as look-ahead"),

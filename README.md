@@ -351,3 +351,13 @@ another commit or run.
     link-down charge runs only at the top level. Each descriptor check now
     takes one cycle more for its registered compares, which no rate run has
     measured yet.
+32. Staging write port: a head page that was staged while it was a
+    look-ahead page can wait for the write port behind lower engines that
+    deliver into their rings. Once its lane has read every staged word, its
+    next packed word is full and waits for the port, which takes the lowest
+    engine with a word, so its lane gets no beat and through the combiner
+    every lane stops. On four columns of unequal deflate pages this runs at
+    398.5 MB/s against 450 (top_rate_deflate_uneven, 48,000 rows) and
+    393.0 MB/s at a quarter of the page sizes (top_stage_head_wait, listed
+    miss of the CI cases), where the same pages with no staging area run at
+    560.7 MB/s (commit 0620901).

@@ -56,6 +56,8 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_rate_stored` | top | 4 MB of stored pages on four columns at widths 6, 8, 12 and 16, large |
 | `top_rate_deflate` | top | 4 MB of Huffman-only deflate pages (literals only) on four columns, large |
 | `top_rate_deflate_typical` | top | 4 MB of dynamic deflate pages of typical INT32 content (a small range, repeats, rising values, 24-bit values) on four columns, large |
+| `top_rate_deflate_uneven` | top | 768 KB of dynamic deflate pages of INT32 values below 256 on four columns, four pages a column of unequal sizes, staging area of 240,000 words at word 200,000, large |
+| `top_stage_head_wait` | top | `top_rate_deflate_uneven` at a quarter of its page sizes, 12,000 rows |
 | `top_runs` | top | one page a column of 3,000 runs (8-value bit-packed runs between RLE runs, most of length 1) at widths 1, 6 and 32 |
 | `top_lookup_plain_hybrid`, `top_lookup_plain_packed` | top | a column of a 2,100-entry SRAM dictionary whose plain 32-bit fallback page follows its index pages: one 55-row index page and a hybrid page of 345 rows, or two 400-row index pages and a bit-packed page of 200 rows |
 | `top_surplus_empty`, `top_surplus_empty_dict` | top | a 5-row hybrid page whose one bit-packed run holds six width-20 groups, then an empty last page, then a 100-row row group of two bit-packed pages or of a 500-entry on-chip dictionary |

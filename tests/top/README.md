@@ -151,6 +151,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_reset_ctl_powerup` | `top_reset_ctl_powerup` | `+verilator+rand+reset+2`, `+verilator+seed+5` | |
 | `top_inf_reset_index`, `top_bad_deflate_values` | same | | |
 | `top_bad_deflate_rows`, `top_bad_deflate_rows_hybrid`, `top_bad_deflate_rows_packed` | same | | |
+| `top_stage_head_wait` | `top_stage_head_wait` | `stall_us=400`, `min_rate_mbps=450` | a staged head page waits for the staging write port, 393.0 MB/s |
 | `top_sched_drain_gap` | `top_sched_drain_gap` | | |
 | `top_sched_stolen_page` | `top_sched_stolen_page` | | |
 | `top_sched_lookahead_chunk` | `top_sched_lookahead_chunk` | | |
@@ -185,19 +186,22 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 
 `top_bad_deflate_rows` and its `_hybrid` and `_packed` variants end page 1 of a column with a fixed block of literals followed by literal/length code 287, so the engine delivers a known number of bytes and then status 3. The page starts or stops inside a row beat that holds rows which stay good or were delivered: rows 102 to 359 at width 9 with no byte delivered, rows 85 to 143 at width 11 with 56 values delivered, and rows 9 to 173 at width 8 with 94 values delivered. Every row past the delivered values must come back failed. The delivered rows may come back either way, so the predicate of column 2 never selects them, and it selects every other row. A row past the delivered bytes that is not failed therefore shows in the bitmap, the values buffers and the selected count. Each case has one row group in bitmap mode and one in values mode, both compared exactly.
 
+`top_stage_head_wait` is a row group of 12,000 rows on four columns of 32-bit values below 256, four dynamic deflate pages a column of unequal sizes (a quarter of those of `top_rate_deflate_uneven`), a staging area of 240,000 words at word 200,000 and no transmit credit delay. Column 2's head page runs on engine 6 and was staged while it was a look-ahead page. Once its lane has read every staged word, its next word waits for the write port while engines 2, 4 and 5 deliver into their rings and keep the port busy, so for about 100 us no lane receives a page beat and the combiner stops all four. The case fails when the row group's page bodies arrive at less than 450 MB/s from its scan command to its status frame. It runs at 393.0 MB/s in 489 us, against 560.7 MB/s for the same pages with no staging area.
+
 `top_short_frames` produces only two transmit frames, fewer than the engine's transmit credits, so its delayed credits never stall the engine. Its stalls are on the receive side, where six-word frames run the VC partitions out of credit. `top_values_stall` is the case in which the transmit credits run out. A listed miss is run like any other case and printed as `MISS` with its reason, but it is not counted in the final line. A listed miss that passes is counted as passed and printed with a note to take it off the list.
 
 ## Rate runs
 
-`run.py --rate` generates two cases of 4 MB of page data into `build/top/cases/` and runs them with `min_rate_mbps`. At each status frame the testbench prints the time from the row group's scan command and the bytes of page frames sent meanwhile, on the link and as page bodies after inflation (the uncompressed size of each page's descriptor), and fails a row group whose body rate is below `min_rate_mbps`.
+`run.py --rate` generates its cases into `build/top/cases/` and runs them with `min_rate_mbps`. At each status frame the testbench prints the time from the row group's scan command and the bytes of page frames sent meanwhile, on the link and as page bodies after inflation (the uncompressed size of each page's descriptor), and fails a row group whose body rate is below `min_rate_mbps`.
 
 | Case | Contents | Rate asked |
 |---|---|---|
 | `top_rate_stored` | four stored columns, bit-packed at widths 6, 8, 12 and 16, pages of 20,000 values | 1,000 MB/s |
 | `top_rate_deflate` | four columns of Huffman-only deflate pages of random 20-bit INT32 values, literals only | 450 MB/s |
 | `top_rate_deflate_typical` | four INT32 columns of dynamic deflate pages: values below 100,000, repeated values, rising values, 24-bit values | 450 MB/s |
+| `top_rate_deflate_uneven` | 48,000 rows on four INT32 columns of values below 256 (0.3 chance of repeating the previous one), four dynamic deflate pages a column of 776 to 29,642 values, staging area of 240,000 words at word 200,000 | 450 MB/s |
 
-On the merged design of this writing, `top_rate_stored` reaches 1,094.7 MB/s in 3.7 ms of simulated time (197 s of wall time) `top_rate_deflate` 370.8 MB/s in 10.9 ms (503 s) with look-ahead pages staged in the SRAM, and `top_rate_deflate_typical` 312.2 MB/s in 12.7 ms (553 s), both listed misses. The rate includes the link's own limit. The bridge sends one filler word after each frame, so a full frame of 32 payload words takes 35 word times and the link carries at most 1,097 MB/s of page frames.
+On the merged design of this writing, `top_rate_stored` reaches 1,094.7 MB/s in 3.7 ms of simulated time (197 s of wall time) `top_rate_deflate` 370.8 MB/s in 10.9 ms (503 s) with look-ahead pages staged in the SRAM, and `top_rate_deflate_typical` 312.2 MB/s in 12.7 ms (553 s), both listed misses. `top_rate_deflate_uneven` runs at 398.5 MB/s in 1.93 ms (56 s), also a listed miss, and its page streams into the lanes stand still for about 450 us while engines 2, 4 and 5 write 5,490 staged words every 61 us, as in `top_stage_head_wait`. The rate includes the link's own limit. The bridge sends one filler word after each frame, so a full frame of 32 payload words takes 35 word times and the link carries at most 1,097 MB/s of page frames.
 
 ## Four-state run
 
