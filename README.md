@@ -360,4 +360,6 @@ another commit or run.
     398.5 MB/s against 450 (top_rate_deflate_uneven, 48,000 rows) and
     393.0 MB/s at a quarter of the page sizes (top_stage_head_wait, listed
     miss of the CI cases), where the same pages with no staging area run at
-    560.7 MB/s (commit 0620901).
+    560.7 MB/s (commit 0620901). A probe of the staging unit found no such
+    wait in top_rate_deflate or top_rate_deflate_typical, whose causes are
+    those of known issue 5.
