@@ -279,9 +279,10 @@ another commit or run.
     example most rows of a deflate page whose CRC-32 or ISIZE mismatch
     (status 4 or 5) arrives with its last beat. The row group fails, but its
     bitmap and values can hold those rows, as the specification's page
-    stream and rows of a lane state. Only top_gap_rows and
-    top_parity_rows compare a failed row group exactly, and the timing of the
-    skew FIFO's count and end, now read from block RAM, has not been checked.
+    stream and rows of a lane state. Only top_gap_rows, top_parity_rows and
+    the three top_bad_deflate_rows cases compare a failed row group exactly,
+    and the timing of the skew FIFO's count and end, now read from block RAM,
+    has not been checked.
 25. Decode lane: index pages of an on-chip dictionary page that was cut
     short decode against the partial table, and their rows come back good. A
     page whose last payload word reaches the extractor after its flush keeps
@@ -350,3 +351,15 @@ another commit or run.
     link-down charge runs only at the top level. Each descriptor check now
     takes one cycle more for its registered compares, which no rate run has
     measured yet.
+32. Staging write port: a head page that was staged while it was a
+    look-ahead page can wait for the write port behind lower engines that
+    deliver into their rings. Once its lane has read every staged word, its
+    next packed word is full and waits for the port, which takes the lowest
+    engine with a word, so its lane gets no beat and through the combiner
+    every lane stops. On four columns of unequal deflate pages this runs at
+    398.5 MB/s against 450 (top_rate_deflate_uneven, 48,000 rows) and
+    393.0 MB/s at a quarter of the page sizes (top_stage_head_wait, listed
+    miss of the CI cases), where the same pages with no staging area run at
+    560.7 MB/s (commit 0620901). A probe of the staging unit found no such
+    wait in top_rate_deflate or top_rate_deflate_typical, whose causes are
+    those of known issue 5.
