@@ -16,16 +16,20 @@ PREDICATES = {1: Predicate(lower=0x4000_0000, lower_enable=True),
 
 
 def stored_group(rng, row_group, rows, page_rows, codec="none"):
-    """Columns keyed by number, INT32 on odd columns and hybrid width 11 on even ones."""
+    """Columns keyed by number, INT32 on odd columns and hybrid width 11 on even ones.
+
+    codec is one for every column, or a codec for each column number.
+    """
     columns = {}
     for number, split in page_rows.items():
+        page_codec = codec.get(number, "none") if isinstance(codec, dict) else codec
         if number % 2:
             values = [rng.getrandbits(32) for _ in range(rows)]
-            columns[number] = plain_column(values, page_rows=split, codec=codec, row_group=row_group)
+            columns[number] = plain_column(values, page_rows=split, codec=page_codec, row_group=row_group)
         else:
             values = random_values(rows, 11, rng, repeat=0.3)
             columns[number] = plain_column(values, width=11, encoding=ENC_HYBRID, page_rows=split,
-                                           codec=codec, row_group=row_group)
+                                           codec=page_codec, row_group=row_group)
     mask = sum(1 << (number - 1) for number in columns)
     table = cases.truth_table(lambda b1, b2, b3, b4: (b1 and b2) or b3 or b4)
     scan = Scan(row_group, rows, mask, table, {number: PREDICATES[number] for number in columns})

@@ -12,6 +12,7 @@ DISCARD_RESULTS = 0x2E
 STATUS_LOOSE = LOOSE | TX_STATUS
 STATUS_SUBSET = 0x32
 BRIDGE_FAILED = 0x4E
+PASS_OR_FAIL = 0x5E
 TX_REPLY = 3
 REPLY_LOOSE = LOOSE | TX_REPLY
 REPLY_COUNTER = 0x23
@@ -34,6 +35,7 @@ ACT_CARD_RESET, ACT_ABANDON, ACT_NO_RECOVERY, ACT_DROP, ACT_BAD_CRCS_QUIET = 5, 
 # and the conditions that start them
 WHEN_NOW, WHEN_STATUSES, WHEN_TIME_NS, WHEN_HANDSHAKES, WHEN_SRAM_READS = 0, 1, 2, 3, 4
 WHEN_REPLIES, WHEN_RESULTS, WHEN_LINK_UPS, WHEN_SENT, WHEN_AFTER_SENT, WHEN_AFTER_ACTION = 5, 6, 7, 8, 9, 10
+WHEN_LINK_DOWNS = 11
 # the longest that a dec reset can take is 17 us, after which the host may send again
 RESET_WAIT_US = 20
 
@@ -105,6 +107,8 @@ class Expect:
     result and status frames.
     mode "exact": every row's outcome is known, so its result and status frames are compared as
     those of a good row group are, status and failed mask included.
+    mode "either": it passes as the model predicts, or fails as in mode "subset", where the
+    specification leaves both open.
     """
     mode: str
     codes: tuple = ()
@@ -249,7 +253,13 @@ def build(case):
         outcome = row_group_outcome(group.scan, rows_for(group.scan, rows), statuses)
         case.outcomes.append(outcome)
         exact = group.expect is not None and group.expect.mode == "exact"
-        if group.expect is not None and not exact:
+        either = group.expect is not None and group.expect.mode == "either"
+        if either:
+            if not outcome.good:
+                raise ValueError("row group %d may fail, but the model does not see it pass" % group.scan.row_group)
+            case.records.append((PASS_OR_FAIL, 0, [group.scan.row_group, sum(1 << code for code in group.expect.codes),
+                                                   group.expect.columns], None))
+        if group.expect is not None and not exact and not either:
             case.records += expect_records(group)
         elif outcome.good or exact:
             case.records += [(kind, vc, words, None) for kind, vc, words in outcome.frames]

@@ -184,6 +184,13 @@ module top_tb;
     // row groups that the bridge fails at the transmit gap of a tx reset: expected, and done
     bit gap_expected [RECORDS_MAX];
     bit gap_failed_group [65536];
+    // row groups that may pass or fail, with the codes and columns allowed if they fail and the
+    // result faults held until their status frame
+    bit either_group [RECORDS_MAX];
+    int either_codes [RECORDS_MAX];
+    int either_columns [RECORDS_MAX];
+    int either_faults [RECORDS_MAX];
+    string either_first [RECORDS_MAX];
     logic [7:0] expected_bytes [longint];
     bit         received_bytes [longint];
 
@@ -302,6 +309,11 @@ module top_tb;
                     status_skip[ordinal] = 1'b1;
                 end
                 'h2e: discard_group[int'(expected[position + 3][15:0])] = 1'b1;
+                'h5e: begin
+                    either_group[ordinal] = 1'b1;
+                    either_codes[ordinal] = int'(expected[position + 4]);
+                    either_columns[ordinal] = int'(expected[position + 5]);
+                end
                 'h4e: begin
                     discard_group[int'(expected[position + 3][15:0])] = 1'b1;
                     status_record[ordinal] = position;
@@ -390,6 +402,10 @@ module top_tb;
     int unsigned snapshot_high [SNAPSHOTS_MAX][27][5];
     bit          snapshot_closed [SNAPSHOTS_MAX];
 
+    // falls of the link-up pin after the first link-up frame, each a link-down that the engine has detected
+    int link_pin_falls = 0;
+    always @(negedge status[1]) if (link_ups > 0) link_pin_falls++;
+
     function automatic bit condition_met(int condition, int argument);
         case (condition)
             0: return 1'b1;
@@ -413,6 +429,7 @@ module top_tb;
                 return item_sent[item] && $realtime >= item_sent_time[item] + real'(argument / 65536) * 1.0e6;
             end
             10: return script_done[argument % 65536] && $realtime >= script_time[argument % 65536] + real'(argument / 65536) * 1.0e6;
+            11: return link_pin_falls >= argument;
             default: $fatal(1, "script condition %0d is not known", condition);
         endcase
         return 1'b0;
@@ -915,6 +932,11 @@ module top_tb;
         end
     endfunction
 
+    function automatic void result_fault(string text);
+        if (!either_group[status_next]) fail(text);
+        else if (either_faults[status_next]++ == 0) either_first[status_next] = text;
+    endfunction
+
     function automatic void tx_data_frame(int kind, int vc, int seq, int length);
         last_progress = $realtime;
         if (vc != (kind == 0 ? 1 : 0)) begin
@@ -968,12 +990,12 @@ module top_tb;
             end
             if (status_skip[status_next]) return;
             if (tx_frame[2][31:20] != 0 || buffer > 4) begin
-                fail($sformatf("result word 0 %08h", tx_frame[2]));
+                result_fault($sformatf("result word 0 %08h", tx_frame[2]));
                 return;
             end
             if (offset != buffer_next[status_next][buffer])
-                fail($sformatf("row group %0d buffer %0d frame starts at byte %0d, the previous one ended at %0d",
-                               group, buffer, offset, buffer_next[status_next][buffer]));
+                result_fault($sformatf("row group %0d buffer %0d frame starts at byte %0d, the previous one ended at %0d",
+                                       group, buffer, offset, buffer_next[status_next][buffer]));
             buffer_next[status_next][buffer] = offset + 4 * (length - 2);
             status_received_frames[status_next]++;
             for (int i = 0; i < 4 * (length - 2); i++) begin
@@ -982,13 +1004,13 @@ module top_tb;
                 key = byte_key(status_next, buffer, offset + i);
                 value = tx_frame[4 + i / 4][8 * (i % 4) +: 8];
                 if (!expected_bytes.exists(key))
-                    fail($sformatf("row group %0d buffer %0d byte %0d is beyond the expected buffer",
-                                   group, buffer, offset + i));
+                    result_fault($sformatf("row group %0d buffer %0d byte %0d is beyond the expected buffer",
+                                           group, buffer, offset + i));
                 else if (received_bytes.exists(key))
-                    fail($sformatf("row group %0d buffer %0d byte %0d sent twice", group, buffer, offset + i));
+                    result_fault($sformatf("row group %0d buffer %0d byte %0d sent twice", group, buffer, offset + i));
                 else if (expected_bytes[key] != value)
-                    fail($sformatf("row group %0d buffer %0d byte %0d is %02h, expected %02h",
-                                   group, buffer, offset + i, value, expected_bytes[key]));
+                    result_fault($sformatf("row group %0d buffer %0d byte %0d is %02h, expected %02h",
+                                           group, buffer, offset + i, value, expected_bytes[key]));
                 if (expected_bytes.exists(key) && !received_bytes.exists(key)) begin
                     received_bytes[key] = 1'b1;
                     status_received_bytes[status_next]++;
@@ -1009,6 +1031,13 @@ module top_tb;
             position = status_record[status_next];
             expect_kind = int'(expected[position]);
             count = int'(expected[position + 2]);
+            if (either_group[status_next] && kind == 2 && length >= 2 && tx_frame[2][23:16] != 0) begin
+                either_failed(position);
+                return;
+            end
+            if (either_group[status_next] && either_faults[status_next] > 0)
+                fail($sformatf("%s, and the row group passed (%0d result faults)", either_first[status_next],
+                               either_faults[status_next]));
             if (kind != (expect_kind & 15)) begin
                 fail($sformatf("frame type %0d where type %0d is expected", kind, expect_kind & 15));
                 return;
@@ -1064,6 +1093,29 @@ module top_tb;
                          status_frames[status_next], status_bytes[status_next]);
             status_next++;
         end
+    endfunction
+
+    // a row group that may pass or fail has failed: its id, row count, status and columns are checked
+    function automatic void either_failed(int position);
+        int group;
+        group = status_group[status_next];
+        if (tx_frame[2][15:0] != 16'(group) || tx_frame[3] != expected[position + 4])
+            fail($sformatf("row group %0d status words %08h %08h, expected row group %0d of %0d rows",
+                           group, tx_frame[2], tx_frame[3], group, expected[position + 4]));
+        if (tx_frame[2][23:16] > 31 || !either_codes[status_next][tx_frame[2][20:16]])
+            fail($sformatf("row group %0d status %0d is not among the allowed codes %08h",
+                           group, tx_frame[2][23:16], either_codes[status_next]));
+        if (tx_frame[2][27:24] == 0 || (tx_frame[2][27:24] & ~either_columns[status_next][3:0]) != 0)
+            fail($sformatf("row group %0d failed column mask %0h, a non-empty part of %0h expected",
+                           group, tx_frame[2][27:24], either_columns[status_next]));
+        if (scan_sent_time.size() > 0) begin
+            void'(scan_sent_time.pop_front());
+            void'(scan_sent_bytes.pop_front());
+            void'(scan_sent_raw.pop_front());
+        end
+        $display("row group %0d: status %08h %08h %08h %08h, failed where it may pass or fail, result frames not compared",
+                 group, tx_frame[2], tx_frame[3], tx_frame[4], tx_frame[5]);
+        status_next++;
     endfunction
 
     // script actions other than held frames

@@ -120,6 +120,7 @@ A transmit record is `type vc count`, then `count` payload words, without header
 | `2e` | the row group of payload word 0 ends without a status frame (a card reset): discard its result frames |
 | `4e` | the next row group (payload word 0) is failed by the bridge at the transmit sequence gap of a tx reset: discard its result frames, and its status frame if one arrives after the gap |
 | `32` | status frame of a failed row group as for `12`, followed by one more word of columns: the received failed mask must be a non-empty part of it |
+| `5e` | the next row group (payload word 0) may pass or fail: word 1 holds the allowed status codes and word 2 the columns. Its result and status records follow as for a good row group, and they hold if it passes. If it fails, its status frame is checked as for a `32` record on row group id and row count, and its result frames are not compared |
 | `3` | register reply, payload word 0 the address and word 1 the data, compared exactly |
 | `13` | register reply compared under `count` mask words, with one unused word after them |
 | `23` | counter reply: word 1 must lie between the testbench's own counts of that stream when the last SNAPSHOT write before the read left the bridge and when the first reply after it arrived |
@@ -138,6 +139,7 @@ The model makes these choices where the specification leaves them open:
 * The credit field of every receive header alternates between transmit VC 0 and 1 and carries 0. A testbench that returns transmit credits must rewrite the field and the CRC (`crc32_byte` in `sambar_pkg`).
 * A row group that a fault hits has its status predicted from the specification's reset table and link recovery rules: a dec reset gives status 9 with failed mask 15, an inf or sram reset status 9 on a non-empty part of the columns that can hold pages on engines or in the SRAM, and a link recovery status 1, 2 or 8. Its result frames are not predicted.
 * A lost scan command leaves no scan to predict, so `build` refuses one. The scheduler cases spoil the CRC of a scan command after the build and expect the status frame that the scheduler sends for the lost row group: its row group id, status 1 (or 2 across a link recovery), a failed mask within its active columns, row count 1, no selected row and no bytes.
+* A row group that the specification lets pass or fail (`Expect` mode `either`) gets the `5e` record ahead of the records of a good row group, so `build` refuses one that the model does not see pass.
 * Register values that the specification leaves open are compared under a mask of 0: LAST_STATUS before any row group, CRC_ERRORS after a link recovery, and STATUS bit 4 where a read can meet the start or end of a scan.
 * After a CONTROL reset, the next row group's frames wait until 20 us after the CONTROL write has left, because a dec reset can take up to 17 us and loses every VC 0 message behind it. A reset row group's unsent frames are withdrawn after a dec reset (in `top_reset_dec_gaps` they are lost as sequence gaps instead).
 * Frames of different VCs are merged by the rows they carry, so that the columns advance together. A testbench that holds frames for receive credits (6 slots on VCs 1 to 8, 16 on VC 0) may send another VC's frames first, but must then build its own idle frames, because an idle frame reports the last sequence numbers sent.

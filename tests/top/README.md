@@ -39,6 +39,7 @@ Every edge of `tx_clk` starts a bit time, and the pins are sampled a quarter bit
 | idle spacing | an idle frame that starts fewer than 64 words after the trailer of an idle frame |
 | results | a byte that differs from the expected buffer at its offset, a byte beyond the expected buffer or sent twice, a frame that does not continue its buffer where the previous one ended, a result frame of a row group other than the one whose status frame is due |
 | status | a word that differs from the expected status frame (under its mask for a failed row group), a row group status outside the allowed codes, a status frame that arrives before all of its row group's buffer bytes |
+| pass or fail | for a row group that may pass or fail, a status of 0 after a result byte that the results check refuses, or a failed status whose row group id, row count, code or failed mask is not allowed |
 | completion | an expected status frame or register reply missing, an unsent frame left in a VC queue, a frame after the last expected status frame, a script action that never ran |
 | register replies | a reply that differs from its record (under its mask), a reply with no read waiting, a counter outside the testbench's own counts around its SNAPSHOT |
 | recovery | a training request after link-up with no fault, retrain or reset to cause it, a fault not followed by a link-up frame, a link-up more than `recovery_limit_us` after the fault ends |
@@ -47,6 +48,8 @@ Every edge of `tx_clk` starts a bit time, and the pins are sampled a quarter bit
 The link pin may rise as the link-up frame leaves the engine, some words before the frame has reached the testbench, which the 1 us allowance covers. The idle spacing check fails a case once, at the first idle frame that comes too early, and the end of the case prints how many did.
 
 A CONTROL write with the tx reset bit opens a window that ends at the first transmit frame showing a sequence gap. In that window a frame cut short (four filler words in a row inside it, or a bad CRC) is noted and dropped, and a gap is the bridge's: the missing frames count as received for the transmit credits, and every row group whose scan command has left the bridge and whose status frame has not arrived is failed. Such a row group must have the model's `4e` record, and its later result and status frames are discarded. A `4e` row group whose status frame arrives before any gap fails the case.
+
+A row group with the model's `5e` record may pass or fail, where the specification leaves both open. Its result frames are checked as they arrive, but a fault they show is held until the status frame. A status of 0 then fails the case on the first such fault, and the status frame is compared exactly. A failed status is compared as for a `32` record, on the row group id, the row count, the allowed codes and a failed mask within the allowed columns, and the held faults are dropped.
 
 Result frames of a failed row group are discarded whenever they arrive, as the model's `1e` and `2e` records ask, because the status frame of a dec reset comes from the ctl domain and can overtake result frames that wait for VC 1 credit. Register replies are checked in the order of their reads and apart from status frames. The testbench has two conventions where the specification is open. The first idle frame of the transmit link sets the sequence number that each transmit VC starts from, and the last sequence numbers in the payload of a link-up frame are not checked.
 
@@ -81,6 +84,7 @@ A case may have a `tb_script.hex` of actions, each started once its condition ho
 | 8 | frame number | the bridge has started to send that frame |
 | 9 | `frame + 65536 us` | us microseconds have passed since the bridge started to send that frame |
 | 10 | `action + 65536 us` | us microseconds have passed since that script action ran (actions count from 0 in file order) |
+| 11 | n | status pin 1 (link up) has fallen n times since the first link-up frame, each time at a link-down that the engine has detected |
 
 A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a card reset each open a fault. The next link-up frame after a training request (or after the card reset) closes it, and its time from the end of the fault is printed and compared with `recovery_limit_us`, so a 500 us clock stop is measured from the clock's return. The first good row group after that is printed with its time from the start of the fault. A CONTROL write with a reset bit is printed when it leaves the bridge.
 
