@@ -121,8 +121,16 @@ top                    the whole engine at its pins: training, four columns of
                        lost scan commands, each ended by a later scan command
                        with a status frame of status 1 (top_sched_lost_scan and
                        its _late, _ids, _pair, _link, _drain, _read and _queue
-                       variants), lost register messages that must fail no row
-                       group (top_sched_lost_register,
+                       variants), a lost scan command whose page 0
+                       descriptor is lost in the same burst, ended with its
+                       status frame ahead of the next row group's
+                       (top_sched_lost_scan_descriptor and its _page2
+                       variant), a descriptor of a row group in flight lost in
+                       a link outage after eight bad CRCs, a retrain write or a
+                       clock stop, each row group ended by a status frame
+                       (top_recovery_lost_descriptor and its _retrain and
+                       _stop variants), lost register messages that must fail
+                       no row group (top_sched_lost_register,
                        top_sched_lost_register_outage), a dec reset and a
                        register read behind a scan command that waits
                        (top_vc0_reset_behind_scan, top_vc0_read_behind_scan),

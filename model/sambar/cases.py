@@ -19,6 +19,7 @@ from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_DROP, ACT_CARD_RESET, ACT_HOLD_
 from .units import LaneGroup, abort_page, inflate_page
 from . import cases_faults as faults
 from . import cases_scheduler as scheduler
+from . import cases_recovery as recovery
 
 
 def truth_table(function):
@@ -949,6 +950,11 @@ CASES = {
     "top_sched_lost_scan_read": (scheduler.lost_scan_read, "a lost scan command's pages arrive after the next scan command is read"),
     "top_sched_lost_scan_queue": (scheduler.lost_scan_queue, "a scan command lost between two that wait"),
     "top_sched_lost_register_outage": (scheduler.lost_register_outage, "as top_sched_lost_register with a link recovery before the scan command"),
+    "top_recovery_lost_descriptor": (recovery.lost_descriptor, "eight bad CRCs and the outage after them take a descriptor of the third of three row groups in flight"),
+    "top_recovery_lost_descriptor_retrain": (recovery.lost_descriptor_retrain, "as top_recovery_lost_descriptor with a CONTROL retrain in place of the bad CRCs"),
+    "top_recovery_lost_descriptor_stop": (recovery.lost_descriptor_stop, "as top_recovery_lost_descriptor with the forwarded clock stopped for 10 us as the descriptor leaves"),
+    "top_sched_lost_scan_descriptor": (recovery.lost_scan_page1, "a scan command and its page 0 descriptor lost in one burst, page 1 whole, then a row group 30 us later"),
+    "top_sched_lost_scan_descriptor_page2": (recovery.lost_scan_page2, "as top_sched_lost_scan_descriptor with a page 2 on VC 1 behind the gap"),
     "lane_bitpacked": (lane_bitpacked, "bit-packed widths 1 to 32 in both bit orders"),
     "lane_hybrid": (lane_hybrid, "hybrid widths 1 to 32, 1 to 5-byte headers, single-value runs"),
     "lane_dictionary": (lane_dictionary, "on-chip dictionaries of 2,048, 1, 5 and 300 entries"),

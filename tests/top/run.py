@@ -15,6 +15,9 @@ ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
+OUTAGE_REASON = ("the drain releases the outage's gap marker with no pending loss, so the row group whose "
+                 "descriptor the outage took waits for it and gets no status frame")
+
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [
     ("top_basic", "top_basic", [], None),
@@ -73,6 +76,13 @@ CI_CASES = [
     ("top_sched_lost_register_outage", "top_sched_lost_register_outage", [], None),
     ("top_sched_lost_scan_read", "top_sched_lost_scan_read", [], None),
     ("top_sched_lost_scan_queue", "top_sched_lost_scan_queue", [], None),
+    ("top_recovery_lost_descriptor", "top_recovery_lost_descriptor", [], OUTAGE_REASON),
+    ("top_recovery_lost_descriptor_retrain", "top_recovery_lost_descriptor_retrain", [], OUTAGE_REASON),
+    ("top_recovery_lost_descriptor_stop", "top_recovery_lost_descriptor_stop", [], OUTAGE_REASON),
+    ("top_sched_lost_scan_descriptor", "top_sched_lost_scan_descriptor", [],
+     "a lost row group whose page 0 descriptor was lost too gets no status frame, and its gap fails the next one"),
+    ("top_sched_lost_scan_descriptor_page2", "top_sched_lost_scan_descriptor_page2", [],
+     "a lost row group found only from its page 2 descriptor gets its status frame after the next row group's"),
 ]
 
 FULL_CASES = [

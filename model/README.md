@@ -11,6 +11,7 @@ The reference model is a Python 3 package, `sambar`, in this folder. It builds P
 | `lane.py` | rows that a decode lane delivers, with the row rules for gaps, missing pages, discarded pages, failed pages and chunk aborts |
 | `scan.py` | scan command, predicates, truth table, selection, Arrow buffers, result and status frames |
 | `top.py` | a scan at the link pins: receive words in, expected transmit records out |
+| `cases_recovery.py` | the top-level cases of descriptors lost with their row group's scan command or in a link outage: bad CRCs, a retrain write and a clock stop taking a descriptor of a row group in flight, and a scan command lost in one burst with its page 0 descriptor |
 | `cases_faults.py` | the top-level cases of lane, packer and link faults: plain pages behind SRAM lookups, surplus bit-packed groups before an empty page, failed rows whose outcome is exact, pages cut inside an RLE run in an inflate engine, bad CRCs on a quiet link, an idle link, card resets with the forwarded clock stopped |
 | `units.py`, `cases.py`, `gen.py` | unit stimulus, the named cases and the file writer |
 | `parquet_file.py` | a minimal Parquet file writer (thrift compact protocol), so that pyarrow can decode the model's pages |
@@ -82,6 +83,10 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_sched_lost_scan_read` | top | a lost scan command whose pages are held until the next scan command has left, while the row group before runs with its last page on column 2 held |
 | `top_sched_lost_scan_queue` | top | three scan commands sent while a row group runs with its last page on column 2 held, the middle one lost |
 | `top_sched_lost_register_outage` | top | `top_sched_lost_register` with the forwarded clock stopped for 10 us between the second row group's first page frame and its scan command, the second row group allowed to fail with status 1, 2 or 8 and any row count, the third sent after its status frame |
+| `top_recovery_lost_descriptor` | top | three row groups of 600 rows on four columns of 2 to 4 stored and deflate pages, sent back to back, the first one's last page on column 4 held until the link is back; eight bad CRCs follow the third one's column 2 page 1 on VC 4, its page 0 descriptor on VC 3 leaves during the outage and the rest of that page after it, then a RECOVERIES read and a row group sent after the third status frame, which must pass |
+| `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop` | top | `top_recovery_lost_descriptor` with a CONTROL retrain write in place of the bad CRCs, or with the forwarded clock stopped for 10 us as the descriptor leaves |
+| `top_sched_lost_scan_descriptor` | top | a row group of 200 rows on one bit-packed INT32 column whose scan command and one-frame page 0 have bad CRCs, page 1 whole on VC 2, then a row group on the same column 30 us later that may pass or fail with status 1 |
+| `top_sched_lost_scan_descriptor_page2` | top | `top_sched_lost_scan_descriptor` with three pages, page 2 whole on VC 1 behind the gap of page 0 |
 | `lane_bitpacked` | lane | the width-3 BIT_PACKED example of the Parquet specification, then widths 1 to 32 in both bit orders |
 | `lane_hybrid` | lane | widths 1 to 32, 8-value bit-packed runs alternating with odd-length RLE runs, 1 to 5-byte headers, single-value runs |
 | `lane_dictionary` | lane | on-chip dictionaries of 2,048, 1, 5 and 300 entries, padded run headers |
@@ -139,7 +144,7 @@ The model makes these choices where the specification leaves them open:
 * The credit field of every receive header alternates between transmit VC 0 and 1 and carries 0. A testbench that returns transmit credits must rewrite the field and the CRC (`crc32_byte` in `sambar_pkg`).
 * A row group that a fault hits has its status predicted from the specification's reset table and link recovery rules: a dec reset gives status 9 with failed mask 15, an inf or sram reset status 9 on a non-empty part of the columns that can hold pages on engines or in the SRAM, and a link recovery status 1, 2 or 8. Its result frames are not predicted.
 * A lost scan command leaves no scan to predict, so `build` refuses one. The scheduler cases spoil the CRC of a scan command after the build and expect the status frame that the scheduler sends for the lost row group: its row group id, status 1 (or 2 across a link recovery), a failed mask within its active columns, row count 1, no selected row and no bytes.
-* A row group that the specification lets pass or fail (`Expect` mode `either`) gets the `5e` record ahead of the records of a good row group, so `build` refuses one that the model does not see pass.
+* A row group that the specification lets pass or fail (`Expect` mode `either`) gets the `5e` record ahead of the records of a good row group, so `build` refuses one that the model does not see pass. The lost scan cases with a lost page 0 descriptor give it to the row group after the lost one, whose page 0 follows the gap.
 * Register values that the specification leaves open are compared under a mask of 0: LAST_STATUS before any row group, CRC_ERRORS after a link recovery, and STATUS bit 4 where a read can meet the start or end of a scan.
 * After a CONTROL reset, the next row group's frames wait until 20 us after the CONTROL write has left, because a dec reset can take up to 17 us and loses every VC 0 message behind it. A reset row group's unsent frames are withdrawn after a dec reset (in `top_reset_dec_gaps` they are lost as sequence gaps instead).
 * Frames of different VCs are merged by the rows they carry, so that the columns advance together. A testbench that holds frames for receive credits (6 slots on VCs 1 to 8, 16 on VC 0) may send another VC's frames first, but must then build its own idle frames, because an idle frame reports the last sequence numbers sent.
