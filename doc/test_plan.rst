@@ -129,8 +129,9 @@ top                    the whole engine at its pins: training, four columns of
                        a link outage after eight bad CRCs, a retrain write or a
                        clock stop, each row group ended by a status frame
                        (top_recovery_lost_descriptor and its _retrain and
-                       _stop variants), lost register messages that must fail
-                       no row group (top_sched_lost_register,
+                       _stop variants, and _stop_long in the full set), lost
+                       register messages that must fail no row group
+                       (top_sched_lost_register,
                        top_sched_lost_register_outage), a dec reset and a
                        register read behind a scan command that waits
                        (top_vc0_reset_behind_scan, top_vc0_read_behind_scan),

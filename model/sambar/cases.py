@@ -953,6 +953,7 @@ CASES = {
     "top_recovery_lost_descriptor": (recovery.lost_descriptor, "eight bad CRCs and the outage after them take a descriptor of the third of three row groups in flight"),
     "top_recovery_lost_descriptor_retrain": (recovery.lost_descriptor_retrain, "as top_recovery_lost_descriptor with a CONTROL retrain in place of the bad CRCs"),
     "top_recovery_lost_descriptor_stop": (recovery.lost_descriptor_stop, "as top_recovery_lost_descriptor with the forwarded clock stopped for 10 us as the descriptor leaves"),
+    "top_recovery_lost_descriptor_stop_long": (recovery.lost_descriptor_stop_long, "as top_recovery_lost_descriptor_stop with a clock stop of 500 us"),
     "top_sched_lost_scan_descriptor": (recovery.lost_scan_page1, "a scan command and its page 0 descriptor lost in one burst, page 1 whole, then a row group 30 us later"),
     "top_sched_lost_scan_descriptor_page2": (recovery.lost_scan_page2, "as top_sched_lost_scan_descriptor with a page 2 on VC 1 behind the gap"),
     "lane_bitpacked": (lane_bitpacked, "bit-packed widths 1 to 32 in both bit orders"),

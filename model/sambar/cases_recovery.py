@@ -10,7 +10,7 @@ from .top import (ACT_BAD_CRCS, ACT_HOLD_FRAME, ACT_STOP_CLOCK, CONTROL_RETRAIN,
 IN_FLIGHT = (ST_SEQ_GAP, ST_LINK_DOWN, ST_MISSING)
 
 
-def outage(first_id, fault):
+def outage(first_id, fault, stop_ns=10_000):
     """Three row groups in flight at a link outage that takes the first frame of the third one's column 2 page 0.
 
     Stored and deflate pages, 600 rows on four columns. The first row group's last page on
@@ -42,7 +42,7 @@ def outage(first_id, fault):
     case.script.append((ACT_HOLD_FRAME, WHEN_LINK_UPS, 2, rest))
     if fault == "stop":
         case.script.append((ACT_HOLD_FRAME, WHEN_SENT, ahead, descriptor))
-        case.script.append((ACT_STOP_CLOCK, WHEN_SENT, descriptor, 10_000))
+        case.script.append((ACT_STOP_CLOCK, WHEN_SENT, descriptor, stop_ns))
         return "top", case, None
     if fault == "retrain":
         case.script.append((ACT_HOLD_FRAME, WHEN_SENT, ahead, retrain.frame))
@@ -62,6 +62,10 @@ def lost_descriptor_retrain():
 
 def lost_descriptor_stop():
     return outage(420, "stop")
+
+
+def lost_descriptor_stop_long():
+    return outage(450, "stop", 500_000)
 
 
 def lost_scan_descriptor(first_id, page_rows):

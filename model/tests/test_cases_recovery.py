@@ -35,7 +35,7 @@ def test_scan_command_and_page0_lost_in_one_burst(name, lost):
 
 
 @pytest.mark.parametrize("name", ["top_recovery_lost_descriptor", "top_recovery_lost_descriptor_retrain",
-                                  "top_recovery_lost_descriptor_stop"])
+                                  "top_recovery_lost_descriptor_stop", "top_recovery_lost_descriptor_stop_long"])
 def test_outage_takes_third_descriptor(name):
     case = built(name)
     third = case.groups[2]
@@ -43,7 +43,7 @@ def test_outage_takes_third_descriptor(name):
     assert descriptor.vc == 3 and descriptor.first and not rest.first
     held = {id(a[3]): a[1:3] for a in case.script if a[0] == ACT_HOLD_FRAME}
     assert held[id(rest)] == (WHEN_LINK_UPS, 2)
-    if not name.endswith("_stop"):
+    if "_stop" not in name:
         assert held[id(descriptor)] == (WHEN_LINK_DOWNS, 1)
     assert not any(f.bad_crc or f.dropped for _, _, f in case.index)
     later = [f for f in case.groups[3].frames if f.vc == 3]

@@ -96,6 +96,8 @@ FULL_CASES = [
     ("top_drift_long", "top_drift_long",
      ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+stall_us=600", "+skew_step=9"], None),
     ("top_dict_reuse_limit", None, ["+timeout_us=20000"], None),
+    ("top_recovery_lost_descriptor_stop_long", "top_recovery_lost_descriptor_stop_long", ["+timeout_us=4000"],
+     OUTAGE_REASON),
 ]
 
 # full-length rate runs, with the rate each must reach

@@ -84,7 +84,7 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_sched_lost_scan_queue` | top | three scan commands sent while a row group runs with its last page on column 2 held, the middle one lost |
 | `top_sched_lost_register_outage` | top | `top_sched_lost_register` with the forwarded clock stopped for 10 us between the second row group's first page frame and its scan command, the second row group allowed to fail with status 1, 2 or 8 and any row count, the third sent after its status frame |
 | `top_recovery_lost_descriptor` | top | three row groups of 600 rows on four columns of 2 to 4 stored and deflate pages, sent back to back, the first one's last page on column 4 held until the link is back; eight bad CRCs follow the third one's column 2 page 1 on VC 4, its page 0 descriptor on VC 3 leaves during the outage and the rest of that page after it, then a RECOVERIES read and a row group sent after the third status frame, which must pass |
-| `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop` | top | `top_recovery_lost_descriptor` with a CONTROL retrain write in place of the bad CRCs, or with the forwarded clock stopped for 10 us as the descriptor leaves |
+| `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop`, `top_recovery_lost_descriptor_stop_long` | top | `top_recovery_lost_descriptor` with a CONTROL retrain write in place of the bad CRCs, or with the forwarded clock stopped for 10 us or 500 us as the descriptor leaves |
 | `top_sched_lost_scan_descriptor` | top | a row group of 200 rows on one bit-packed INT32 column whose scan command and one-frame page 0 have bad CRCs, page 1 whole on VC 2, then a row group on the same column 30 us later that may pass or fail with status 1 |
 | `top_sched_lost_scan_descriptor_page2` | top | `top_sched_lost_scan_descriptor` with three pages, page 2 whole on VC 1 behind the gap of page 0 |
 | `lane_bitpacked` | lane | the width-3 BIT_PACKED example of the Parquet specification, then widths 1 to 32 in both bit orders |

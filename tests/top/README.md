@@ -180,6 +180,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_clock_stop_long` (full) | `top_clock_stop_long` | | |
 | `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us, `stall_us=600` | |
 | `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | |
+| `top_recovery_lost_descriptor_stop_long` (full) | `top_recovery_lost_descriptor_stop_long` | `timeout_us=4000` | a row group whose descriptor a link outage took gets no status frame |
 
 `top_reset_tx` writes CONTROL bit 4 once eight result frames of a values-mode row group have arrived, so the packer is writing result frames and the link is sending them when tx is reset. When the top level declares `tx_in_dec`, the runner defines `SAMBAR_TX_PEER`, and the reset window above also applies to the packer's port into the transmit queue (stream 25) with `tx_in_dec` as its root, which shows the result frame beat that waited through the reset. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
 
