@@ -124,8 +124,8 @@ top                    the whole engine at its pins: training, four columns of
                        variants), a lost scan command whose page 0
                        descriptor is lost in the same burst, ended with its
                        status frame ahead of the next row group's
-                       (top_sched_lost_scan_descriptor and its _page2
-                       variant), a descriptor of a row group in flight lost in
+                       (top_sched_lost_scan_descriptor and its _page2 and
+                       _split variants), a descriptor of a row group in flight lost in
                        a link outage after eight bad CRCs, a retrain write or a
                        clock stop, each row group ended by a status frame
                        (top_recovery_lost_descriptor and its _retrain and

@@ -956,6 +956,7 @@ CASES = {
     "top_recovery_lost_descriptor_stop_long": (recovery.lost_descriptor_stop_long, "as top_recovery_lost_descriptor_stop with a clock stop of 500 us"),
     "top_sched_lost_scan_descriptor": (recovery.lost_scan_page1, "a scan command and its page 0 descriptor lost in one burst, page 1 whole, then a row group 30 us later"),
     "top_sched_lost_scan_descriptor_page2": (recovery.lost_scan_page2, "as top_sched_lost_scan_descriptor with a page 2 on VC 1 behind the gap"),
+    "top_sched_lost_scan_descriptor_split": (recovery.lost_scan_split, "as top_sched_lost_scan_descriptor with page 0 in two frames, the second whole"),
     "lane_bitpacked": (lane_bitpacked, "bit-packed widths 1 to 32 in both bit orders"),
     "lane_hybrid": (lane_hybrid, "hybrid widths 1 to 32, 1 to 5-byte headers, single-value runs"),
     "lane_dictionary": (lane_dictionary, "on-chip dictionaries of 2,048, 1, 5 and 300 entries"),

@@ -68,12 +68,12 @@ def lost_descriptor_stop_long():
     return outage(450, "stop", 500_000)
 
 
-def lost_scan_descriptor(first_id, page_rows):
-    """A scan command and its only page 0 frame lost in one burst of two bad CRCs, then a row group 30 us later.
+def lost_scan_descriptor(first_id, page_rows, page_frames=1):
+    """A scan command and its page 0 descriptor frame lost in one burst of two bad CRCs, then a row group 30 us later.
 
-    Row group A has one bit-packed INT32 column whose page 0 fits in its descriptor frame, and its
-    other pages arrive whole (page 2, if any, on VC 1 behind the gap). Row group B on the same
-    column may pass or fail with status 1.
+    Row group A has one bit-packed INT32 column. Its other pages arrive whole (page 2, if any, on
+    VC 1 behind the gap), and so does the second frame of page 0 when the page takes two. Row
+    group B on the same column may pass or fail with status 1.
     """
     rng = random.Random(first_id)
     lost = scheduler.stored_group(rng, first_id, sum(page_rows), {1: page_rows})
@@ -85,8 +85,8 @@ def lost_scan_descriptor(first_id, page_rows):
     hold_group(case, after, WHEN_AFTER_SENT, AfterSent(scheduler.last_page_frame(lost), 30))
 
     page = scheduler.page_frames(lost, 1, 0)
-    if len(page) != 1:
-        raise ValueError("page 0 of the lost row group takes %d frames, not one" % len(page))
+    if len(page) != page_frames:
+        raise ValueError("page 0 of the lost row group takes %d frames, not %d" % (len(page), page_frames))
     scheduler.spoil_crc(case, page[0])
     scheduler.lose_scan(case, lost)
     return "top", case, None
@@ -98,3 +98,7 @@ def lost_scan_page1():
 
 def lost_scan_page2():
     return lost_scan_descriptor(440, [40, 100, 100])
+
+
+def lost_scan_split():
+    return lost_scan_descriptor(460, [80, 120], page_frames=2)

@@ -14,7 +14,8 @@ def built(name):
 
 
 @pytest.mark.parametrize("name, lost", [("top_sched_lost_scan_descriptor", 430),
-                                        ("top_sched_lost_scan_descriptor_page2", 440)])
+                                        ("top_sched_lost_scan_descriptor_page2", 440),
+                                        ("top_sched_lost_scan_descriptor_split", 460)])
 def test_scan_command_and_page0_lost_in_one_burst(name, lost):
     case = built(name)
     receiver = link.RxReceiver()
@@ -22,7 +23,7 @@ def test_scan_command_and_page0_lost_in_one_burst(name, lost):
     assert receiver.dropped == 2
     bad = [f for _, _, f in case.index if f.bad_crc]
     assert [(f.vc, f.first) for f in bad] == [(0, False), (1, True)]
-    assert page_frames(case.groups[0], 1, 0) == bad[1:]
+    assert page_frames(case.groups[0], 1, 0)[0] is bad[1]
     frames = [f for _, _, f in case.index]
     assert frames.index(bad[1]) == frames.index(bad[0]) + 1
 

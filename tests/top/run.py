@@ -83,6 +83,8 @@ CI_CASES = [
      "a lost row group whose page 0 descriptor was lost too gets no status frame, and its gap fails the next one"),
     ("top_sched_lost_scan_descriptor_page2", "top_sched_lost_scan_descriptor_page2", [],
      "a lost row group found only from its page 2 descriptor gets its status frame after the next row group's"),
+    ("top_sched_lost_scan_descriptor_split", "top_sched_lost_scan_descriptor_split", [],
+     "a lost row group whose page 0 descriptor was lost too gets no status frame, and its gap fails the next one"),
 ]
 
 FULL_CASES = [

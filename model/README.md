@@ -87,6 +87,7 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop`, `top_recovery_lost_descriptor_stop_long` | top | `top_recovery_lost_descriptor` with a CONTROL retrain write in place of the bad CRCs, or with the forwarded clock stopped for 10 us or 500 us as the descriptor leaves |
 | `top_sched_lost_scan_descriptor` | top | a row group of 200 rows on one bit-packed INT32 column whose scan command and one-frame page 0 have bad CRCs, page 1 whole on VC 2, then a row group on the same column 30 us later that may pass or fail with status 1 |
 | `top_sched_lost_scan_descriptor_page2` | top | `top_sched_lost_scan_descriptor` with three pages, page 2 whole on VC 1 behind the gap of page 0 |
+| `top_sched_lost_scan_descriptor_split` | top | `top_sched_lost_scan_descriptor` with a page 0 of 80 rows in two frames, the second one whole |
 | `lane_bitpacked` | lane | the width-3 BIT_PACKED example of the Parquet specification, then widths 1 to 32 in both bit orders |
 | `lane_hybrid` | lane | widths 1 to 32, 8-value bit-packed runs alternating with odd-length RLE runs, 1 to 5-byte headers, single-value runs |
 | `lane_dictionary` | lane | on-chip dictionaries of 2,048, 1, 5 and 300 entries, padded run headers |

@@ -173,6 +173,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_recovery_lost_descriptor`, `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop` | same | | a row group whose descriptor a link outage took gets no status frame |
 | `top_sched_lost_scan_descriptor` | `top_sched_lost_scan_descriptor` | | a lost row group whose page 0 descriptor was lost too gets no status frame |
 | `top_sched_lost_scan_descriptor_page2` | `top_sched_lost_scan_descriptor_page2` | | the lost row group's status frame comes after the next row group's |
+| `top_sched_lost_scan_descriptor_split` | `top_sched_lost_scan_descriptor_split` | | a lost row group whose page 0 descriptor was lost too gets no status frame |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
 | `top_basic_stall` (full) | `top_basic` | `tx_credit_delay_ns=20000` | |
 | `top_values_drift` (full) | `top_values` | -200 ppm offset, 0.36 UI skew, `tx_credit_delay_ns=15000` | |
