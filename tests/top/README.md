@@ -39,6 +39,7 @@ Every edge of `tx_clk` starts a bit time, and the pins are sampled a quarter bit
 | idle spacing | an idle frame that starts fewer than 64 words after the trailer of an idle frame |
 | results | a byte that differs from the expected buffer at its offset, a byte beyond the expected buffer or sent twice, a frame that does not continue its buffer where the previous one ended, a result frame of a row group other than the one whose status frame is due |
 | status | a word that differs from the expected status frame (under its mask for a failed row group), a row group status outside the allowed codes, a status frame that arrives before all of its row group's buffer bytes |
+| pass or fail | for a row group that may pass or fail, a status of 0 after a result byte that the results check refuses, or a failed status whose row group id, row count, code or failed mask is not allowed |
 | completion | an expected status frame or register reply missing, an unsent frame left in a VC queue, a frame after the last expected status frame, a script action that never ran |
 | register replies | a reply that differs from its record (under its mask), a reply with no read waiting, a counter outside the testbench's own counts around its SNAPSHOT |
 | recovery | a training request after link-up with no fault, retrain or reset to cause it, a fault not followed by a link-up frame, a link-up more than `recovery_limit_us` after the fault ends |
@@ -47,6 +48,8 @@ Every edge of `tx_clk` starts a bit time, and the pins are sampled a quarter bit
 The link pin may rise as the link-up frame leaves the engine, some words before the frame has reached the testbench, which the 1 us allowance covers. The idle spacing check fails a case once, at the first idle frame that comes too early, and the end of the case prints how many did.
 
 A CONTROL write with the tx reset bit opens a window that ends at the first transmit frame showing a sequence gap. In that window a frame cut short (four filler words in a row inside it, or a bad CRC) is noted and dropped, and a gap is the bridge's: the missing frames count as received for the transmit credits, and every row group whose scan command has left the bridge and whose status frame has not arrived is failed. Such a row group must have the model's `4e` record, and its later result and status frames are discarded. A `4e` row group whose status frame arrives before any gap fails the case.
+
+A row group with the model's `5e` record may pass or fail, where the specification leaves both open. Its result frames are checked as they arrive, but a fault they show is held until the status frame. A status of 0 then fails the case on the first such fault, and the status frame is compared exactly. A failed status is compared as for a `32` record, on the row group id, the row count, the allowed codes and a failed mask within the allowed columns, and the held faults are dropped.
 
 Result frames of a failed row group are discarded whenever they arrive, as the model's `1e` and `2e` records ask, because the status frame of a dec reset comes from the ctl domain and can overtake result frames that wait for VC 1 credit. Register replies are checked in the order of their reads and apart from status frames. The testbench has two conventions where the specification is open. The first idle frame of the transmit link sets the sequence number that each transmit VC starts from, and the last sequence numbers in the payload of a link-up frame are not checked.
 
@@ -81,6 +84,7 @@ A case may have a `tb_script.hex` of actions, each started once its condition ho
 | 8 | frame number | the bridge has started to send that frame |
 | 9 | `frame + 65536 us` | us microseconds have passed since the bridge started to send that frame |
 | 10 | `action + 65536 us` | us microseconds have passed since that script action ran (actions count from 0 in file order) |
+| 11 | n | status pin 1 (link up) has fallen n times since the first link-up frame, each time at a link-down that the engine has detected |
 
 A stopped clock, a run of bad CRCs, a CONTROL write with the retrain bit and a card reset each open a fault. The next link-up frame after a training request (or after the card reset) closes it, and its time from the end of the fault is printed and compared with `recovery_limit_us`, so a 500 us clock stop is measured from the clock's return. The first good row group after that is printed with its time from the start of the fault. A CONTROL write with a reset bit is printed when it leaves the bridge.
 
@@ -168,6 +172,10 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_sched_lost_register_outage` | `top_sched_lost_register_outage` | | |
 | `top_sched_lost_scan_read` | `top_sched_lost_scan_read` | | |
 | `top_sched_lost_scan_queue` | `top_sched_lost_scan_queue` | | |
+| `top_recovery_lost_descriptor`, `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop` | same | | a row group whose descriptor a link outage took gets no status frame |
+| `top_sched_lost_scan_descriptor` | `top_sched_lost_scan_descriptor` | | a lost row group whose page 0 descriptor was lost too gets no status frame |
+| `top_sched_lost_scan_descriptor_page2` | `top_sched_lost_scan_descriptor_page2` | | the lost row group's status frame comes after the next row group's |
+| `top_sched_lost_scan_descriptor_split` | `top_sched_lost_scan_descriptor_split` | | a lost row group whose page 0 descriptor was lost too gets no status frame |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
 | `top_basic_stall` (full) | `top_basic` | `tx_credit_delay_ns=20000` | |
 | `top_values_drift` (full) | `top_values` | -200 ppm offset, 0.36 UI skew, `tx_credit_delay_ns=15000` | |
@@ -175,12 +183,15 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_clock_stop_long` (full) | `top_clock_stop_long` | | |
 | `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us, `stall_us=600` | |
 | `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | |
+| `top_recovery_lost_descriptor_stop_long` (full) | `top_recovery_lost_descriptor_stop_long` | `timeout_us=4000` | a row group whose descriptor a link outage took gets no status frame |
 
 `top_reset_tx` writes CONTROL bit 4 once eight result frames of a values-mode row group have arrived, so the packer is writing result frames and the link is sending them when tx is reset. When the top level declares `tx_in_dec`, the runner defines `SAMBAR_TX_PEER`, and the reset window above also applies to the packer's port into the transmit queue (stream 25) with `tx_in_dec` as its root, which shows the result frame beat that waited through the reset. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
 
 `top_gap_rows` and `top_parity_rows` fail a known set of rows, rows 16 to 31 of 64 that no page holds and every row of the page whose first lookup fails parity. Their row groups carry the model's ordinary result and status records, with the status code and failed mask in the status frame, so the selection, the values and the selected count are compared exactly although the row group fails.
 
 `top_bad_crcs_quiet` sends eight bad CRCs on an idle link and then only filler words, so that no good frame can reach the engine between the eighth bad frame and its training request, which makes the moment of the recovery fixed. `top_idle_stop` leaves the link idle for 33 us after link-up and stops the forwarded clock for 10 us after its first row group. `top_reset_ctl_stopped` stops the forwarded clock once a row group has completed, pulls the bridge reset pin low for 2 us 10 us later and starts the clock again 250 us after that. `top_reset_ctl_powerup` keeps the clock stopped from power-up through a card reset at 20 us, and Verilator starts every register at a random value (seed 5), because a register that no reset reaches holds whatever it powered up with. With zero initial values that case cannot tell a register that missed the card reset from one that took it.
+
+The `top_recovery_lost_descriptor` cases hold the first row group's last page on column 4 until the link is back, in place of slow deflate pages, so that it still runs while the third row group's frames leave. The third row group's column 2 page 0 descriptor goes out on VC 3 once the link-up pin has fallen, after the eight bad CRCs or the retrain write, so it reaches an engine whose receive writer is stopped. With the clock stop, the clock stops as that frame starts, which cuts it. The rest of the page waits for the new link-up frame, and nothing else is sent on VC 3 until the third row group's status frame has arrived. The row group after them waits for that status frame and must pass.
 
 `top_inf_reset_index` and `top_bad_deflate_values` cut a page after the header of a 40-row RLE run, so that its value never arrives. Their pages are stored deflate blocks, which the engine passes through byte for byte. In `top_inf_reset_index` the rest of an index page is held back at the bridge until 5 us after the CONTROL write with the inf reset bit has left, and in `top_bad_deflate_values` the stream itself ends there, once in an index page and once in the second page of a hybrid column. That hybrid page is cut after its first run's header, so every row of it fails and its row group is compared exactly, as those of `top_gap_rows` are.
 
