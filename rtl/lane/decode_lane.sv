@@ -203,7 +203,7 @@ module decode_lane
     beat_t            issue_beat;
     logic [3:0][6:0]  issue_offset;
     logic [7:0]       issue_advance;
-    logic             issue_open;
+    logic [3:0][7:0]  issue_end;
 
     // the SRAM path holds the issuer through its window inputs
     logic        sram_hold, lookup_hold, loader_hold;
@@ -239,12 +239,13 @@ module decode_lane
         .beat            (issue_beat),
         .beat_offset     (issue_offset),
         .beat_advance    (issue_advance),
-        .beat_open       (issue_open)
+        .beat_end        (issue_end)
     );
 
-    logic             extract_valid, extract_overflow;
+    logic             extract_valid;
     beat_t            extract_beat;
     logic [3:0][31:0] extract_value;
+    logic [3:0]       extract_overflow;
     logic [3:0]       extract_overflow_status;
 
     lane_extract extractor (
@@ -254,7 +255,7 @@ module decode_lane
         .beat                (issue_beat),
         .beat_offset         (issue_offset),
         .beat_advance        (issue_advance),
-        .beat_open           (issue_open),
+        .beat_end            (issue_end),
         .pay_valid           (pay_valid),
         .pay_ready           (pay_ready),
         .pay_data            (pay_data),
@@ -296,7 +297,7 @@ module decode_lane
         .in_valid      (extract_valid),
         .in_beat       (extract_beat),
         .in_value      (extract_value[1:0]),
-        .in_overflow   (extract_overflow),
+        .in_overflow   (extract_overflow != '0),
         .dict_valid    (dict_valid),
         .dict_ready    (dict_ready),
         .dict_addr     (dict_addr),
@@ -310,10 +311,10 @@ module decode_lane
         .table_entries (table_entries)
     );
 
-    logic             answered_valid, answered_overflow;
+    logic             answered_valid;
     beat_t            answered_beat;
     logic [3:0][31:0] answered_value;
-    logic [3:0]       answered_status;
+    logic [3:0]       answered_overflow, answered_status;
 
     lane_lookup lookup (
         .clk           (clk),
@@ -351,10 +352,10 @@ module decode_lane
 
     // The lookup stage's beats are registered before the on-chip dictionary, because its queue
     // is a block RAM read without an output register, 4.1 ns before any logic.
-    logic             field_valid, field_overflow;
+    logic             field_valid;
     beat_t            field_beat;
     logic [3:0][31:0] field_value;
-    logic [3:0]       field_overflow_status;
+    logic [3:0]       field_overflow, field_overflow_status;
 
     always_ff @(posedge clk) begin
         if (rst) field_valid <= 1'b0;
@@ -400,10 +401,10 @@ module decode_lane
         else if (field_valid && field_beat.op == OP_DICT_SET) table_count <= field_beat.base;
     end
 
-    logic             look_valid, look_overflow;
+    logic             look_valid;
     beat_t            look_beat;
     logic [3:0][31:0] look_value;
-    logic [3:0]       look_in_range, look_overflow_status;
+    logic [3:0]       look_overflow, look_in_range, look_overflow_status;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -428,7 +429,7 @@ module decode_lane
     logic [3:0]       merged_failed, bad_index;
     logic             data_beat, value_beat;
     logic [3:0]       event_status;
-    logic             body_fault, body_pending, page_done;
+    logic             body_fault, body_pending, page_done, overflow;
 
     assign data_beat  = look_beat.op == OP_DATA;
     assign value_beat = look_valid && (data_beat || look_beat.op == OP_PAD);
@@ -436,22 +437,24 @@ module decode_lane
     always_comb begin
         logic seen;
         logic sticky;
-        sticky = page_failed && !look_beat.page_start;
-        seen   = 1'b0;
+        sticky   = page_failed && !look_beat.page_start;
+        seen     = 1'b0;
+        overflow = look_overflow != '0;
         for (int j = 0; j < 4; j++) begin
-            bad_index[j] = data_beat && look_beat.lookup && look_beat.slots[j] && !look_in_range[j];
+            bad_index[j] = data_beat && look_beat.lookup && look_beat.slots[j] && !look_overflow[j] &&
+                           !look_in_range[j];
             seen = seen || bad_index[j];
             merged_failed[j] = hold_failed[j];
             if (look_beat.slots[j])
-                merged_failed[j] = look_beat.op == OP_PAD || (data_beat && (sticky || look_overflow || seen));
+                merged_failed[j] = look_beat.op == OP_PAD || (data_beat && (sticky || look_overflow[j] || seen));
         end
         // A malformed body (status 10) is recorded once the page's own status is known, at its
         // flush or at the row group's last beat, and only if that status is good. Bytes that a
         // failing page delivered before its last beat can hold anything.
-        body_fault = (look_overflow && look_overflow_status == ST_BAD_BODY) || bad_index != '0;
+        body_fault = (overflow && look_overflow_status == ST_BAD_BODY) || bad_index != '0;
         page_done  = look_beat.op == OP_FLUSH || look_beat.last;
         if (look_beat.status != ST_GOOD)                    event_status = look_beat.status;
-        else if (look_overflow && !body_fault)              event_status = look_overflow_status;
+        else if (overflow && !body_fault)                   event_status = look_overflow_status;
         else if (page_done && (body_fault || body_pending)) event_status = ST_BAD_BODY;
         else                                                event_status = ST_GOOD;
     end
@@ -484,7 +487,7 @@ module decode_lane
             out_push <= look_valid && look_beat.complete;
             if (look_valid) begin
                 if (data_beat)
-                    page_failed <= (page_failed && !look_beat.page_start) || look_overflow || bad_index != '0;
+                    page_failed <= (page_failed && !look_beat.page_start) || overflow || bad_index != '0;
                 hold_failed <= look_beat.complete ? 4'd0 : merged_failed;
             end
         end

@@ -9,7 +9,7 @@ module lane_extract
     input  beat_t             beat,
     input  logic [3:0][6:0]   beat_offset,
     input  logic [7:0]        beat_advance,
-    input  logic              beat_open,
+    input  logic [3:0][7:0]   beat_end,
 
     input  logic              pay_valid,
     output logic              pay_ready,
@@ -27,7 +27,7 @@ module lane_extract
     output logic              out_valid,
     output beat_t             out_beat,
     output logic [3:0][31:0]  out_value,
-    output logic              out_overflow,
+    output logic [3:0]        out_overflow,
     output logic [3:0]        out_overflow_status
 );
 
@@ -37,7 +37,7 @@ module lane_extract
     beat_t            ptr_beat;
     logic [2:0]       ptr_word;
     logic [3:0][6:0]  ptr_at;
-    logic [7:0]       ptr_end;
+    logic [3:0][7:0]  ptr_end;
 
     logic             moves;
     logic [7:0]       sum, base;
@@ -56,9 +56,11 @@ module lane_extract
             if (beat_valid) begin
                 ptr_beat  <= beat;
                 ptr_shift <= moves && sum[7];
-                ptr_end   <= sum[7:0] + (beat_open ? {2'd0, beat.width} : 8'd0);
                 ptr_word  <= base[7:5];
-                for (int j = 0; j < 4; j++) ptr_at[j] <= {2'd0, base[4:0]} + beat_offset[j];
+                for (int j = 0; j < 4; j++) begin
+                    ptr_at[j]  <= {2'd0, base[4:0]} + beat_offset[j];
+                    ptr_end[j] <= {1'b0, pointer} + beat_end[j];
+                end
                 if (beat.op == OP_FLUSH) pointer <= '0;
                 else if (moves) pointer <= sum[6:0];
             end
@@ -188,7 +190,8 @@ module lane_extract
     endfunction
 
     // word select
-    logic             coarse_valid, coarse_overflow;
+    logic             coarse_valid;
+    logic [3:0]       coarse_overflow;
     beat_t            coarse_beat;
     logic [159:0]     selected;
     logic [3:0][62:0] coarse;
@@ -205,8 +208,9 @@ module lane_extract
             if (ptr_valid) begin
                 coarse_beat     <= ptr_beat;
                 if (flush && tail && page_moved && ptr_beat.status == ST_GOOD) coarse_beat.status <= tail_status;
-                coarse_overflow <= (ptr_beat.op == OP_DATA || ptr_beat.op == OP_DICT) &&
-                                   {1'b0, ptr_end} > have_bits;
+                for (int j = 0; j < 4; j++)
+                    coarse_overflow[j] <= (ptr_beat.op == OP_DATA || ptr_beat.op == OP_DICT) && ptr_beat.slots[j] &&
+                                          {1'b0, ptr_end[j]} > have_bits;
                 coarse_status   <= tail_status != ST_GOOD ? tail_status : ST_BAD_BODY;
                 for (int j = 0; j < 4; j++) begin
                     coarse[j] <= slot_shift(selected, ptr_at[j][6:5], j);

@@ -31,7 +31,7 @@ module lane_issue
     output beat_t             beat,
     output logic [3:0][6:0]   beat_offset,
     output logic [7:0]        beat_advance,
-    output logic              beat_open
+    output logic [3:0][7:0]   beat_end
 );
 
     typedef enum logic [4:0] {
@@ -698,12 +698,11 @@ module lane_issue
 
     // a packed slot takes the page's width, the last slot of an RLE run takes its value bytes
     logic [3:0][5:0] size;
-    logic            open;
+    logic [3:0][7:0] value_end;
 
-    // An RLE run that goes on into the next beat leaves its value ahead of the advance, so the
-    // extractor is told to check that the value's bits are there.
-    assign open = |(issued.slots & ~issued_packed & ~issued_rle_end & ~{1'b0, issued.slots[3:1]});
-
+    // A slot's value ends at its offset plus the width, or plus the value bytes in an RLE run. Only
+    // a run's last slot advances, so every slot of the run finds the value at its own offset, also
+    // where the run goes on into the next beat.
     always_comb begin
         for (int j = 0; j < 4; j++)
             size[j] = (issued_packed[j] ? page.width : 6'd0) | (issued_rle_end[j] ? rle_bits : 6'd0);
@@ -712,6 +711,8 @@ module lane_issue
         offset[2] = {1'b0, size[0]} + {1'b0, size[1]};
         offset[3] = offset[2] + {1'b0, size[2]};
         advance   = {1'b0, offset[2]} + {2'd0, size[2]} + {2'd0, size[3]};
+        for (int j = 0; j < 4; j++)
+            value_end[j] = {1'b0, offset[j]} + {2'd0, issued_packed[j] ? page.width : rle_bits};
     end
 
     // the payload count is two cycles old, so it must cover the three beats issued since and this
@@ -738,7 +739,7 @@ module lane_issue
             beat         <= issued;
             beat_offset  <= offset;
             beat_advance <= advance;
-            beat_open    <= open;
+            beat_end     <= value_end;
         end
     end
 

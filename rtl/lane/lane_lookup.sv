@@ -15,13 +15,13 @@ module lane_lookup
     input  logic             in_valid,
     input  beat_t            in_beat,
     input  logic [3:0][31:0] in_value,
-    input  logic             in_overflow,
+    input  logic [3:0]       in_overflow,
     input  logic [3:0]       in_status,
 
     output logic             out_valid,
     output beat_t            out_beat,
     output logic [3:0][31:0] out_value,
-    output logic             out_overflow,
+    output logic [3:0]       out_overflow,
     output logic [3:0]       out_status,
 
     output logic             hold,
@@ -44,9 +44,10 @@ module lane_lookup
 
     // a queued beat: its row fields, whether it waits for answers, and a failure of its own
     typedef struct packed {
-        logic       fail;
+        logic [3:0] fail;
         logic [3:0] fail_status;
         logic       needs;
+        logic [3:0] wanted;
         op_t        op;
         logic [3:0] slots;
         logic       page_start;
@@ -67,26 +68,36 @@ module lane_lookup
         else if (page_take) lookup_page <= page_lookups;
     end
 
-    // arriving beats
-    logic       offchip, bad_index, issue;
-    logic [3:0] in_range;
+    // Arriving beats. Slots past the page's bytes and slots from an index out of range on are
+    // failed, and only the slots before them are looked up.
+    logic       offchip, bad_index, issue, rejected;
+    logic [3:0] in_range, present, beyond, wanted;
     entry_t     entry;
 
     always_comb begin
+        logic seen;
         offchip = in_valid && lookup_page && in_beat.op == OP_DATA && in_beat.lookup;
+        present = in_beat.slots & ~in_overflow;
+        seen    = 1'b0;
         for (int j = 0; j < 4; j++) begin
             logic [31:0] index;
             index       = in_value[j];
             in_range[j] = index[31:17] == '0 && {1'b0, index[16:0]} < table_entries;
+            seen        = seen || (present[j] && !in_range[j]);
+            beyond[j]   = seen;
         end
-        bad_index = (in_beat.slots & ~in_range) != '0;
-        issue     = offchip && !in_overflow && !bad_index && !answer_abort &&
-                    (table_state == TABLE_LOADING || table_state == TABLE_READY) && in_beat.slots != '0;
+        bad_index = seen;
+        wanted    = present & ~beyond;
+        issue     = offchip && !answer_abort && (table_state == TABLE_LOADING || table_state == TABLE_READY) &&
+                    wanted != '0;
+        rejected  = offchip && !issue && present != '0 &&
+                    (answer_abort || (table_state != TABLE_LOADING && table_state != TABLE_READY));
 
-        entry.fail        = in_overflow || (offchip && !issue && in_beat.slots != '0);
-        entry.fail_status = in_overflow ? in_status : answer_abort ? ST_RESET : bad_index ? ST_BAD_BODY :
-                            table_state == TABLE_NONE ? ST_MISSING : table_status;
+        entry.fail        = rejected ? 4'hF : in_overflow | (offchip ? beyond & in_beat.slots : 4'd0);
+        entry.fail_status = rejected && answer_abort ? ST_RESET : offchip && bad_index ? ST_BAD_BODY :
+                            !rejected ? in_status : table_state == TABLE_NONE ? ST_MISSING : table_status;
         entry.needs       = issue;
+        entry.wanted      = wanted;
         entry.op          = in_beat.op;
         entry.slots       = in_beat.slots;
         entry.page_start  = in_beat.page_start;
@@ -132,7 +143,7 @@ module lane_lookup
         .rst       (rst || answer_abort),
         .in_valid  (issue),
         .in_ready  (index_room),
-        .in_data   ({in_beat.slots, in_value[3][16:0], in_value[2][16:0], in_value[1][16:0], in_value[0][16:0]}),
+        .in_data   ({wanted, in_value[3][16:0], in_value[2][16:0], in_value[1][16:0], in_value[0][16:0]}),
         .out_valid (index_valid),
         .out_ready (index_pop),
         .out_data  ({index_slots, index_head}),
@@ -196,12 +207,12 @@ module lane_lookup
     logic       want_first, want_second, aborted, ready_head, head_error;
 
     always_comb begin
-        want_first  = head.slots[1:0] != '0;
-        want_second = head.slots[3:2] != '0;
+        want_first  = head.wanted[1:0] != '0;
+        want_second = head.wanted[3:2] != '0;
         aborted     = abort_left != '0;
         ready_head  = !head.needs || aborted ||
                       ((got_first || !want_first) && (!want_second || pair_valid));
-        head_error  = (got_first && first_error) || (want_second && (pair_error & head.slots[3:2]) != '0);
+        head_error  = (got_first && first_error) || (want_second && (pair_error & head.wanted[3:2]) != '0);
         queue_pop   = queue_valid && ready_head && !answer_abort;
         pair_pop    = queue_valid && head.needs && !aborted && !answer_abort && pair_valid &&
                       ((want_first && !got_first) || want_second);
@@ -219,7 +230,7 @@ module lane_lookup
     always_ff @(posedge clk) begin
         if (want_first && !got_first && pair_valid) begin
             first_pair  <= pair_data;
-            first_error <= (pair_error & head.slots[1:0]) != '0;
+            first_error <= (pair_error & head.wanted[1:0]) != '0;
         end
     end
 
@@ -231,10 +242,10 @@ module lane_lookup
 
     // out, either straight through or from the head of the queue, into registers so that the
     // on-chip dictionary's address does not wait for the queue
-    logic             next_valid, next_overflow;
+    logic             next_valid, answer_failed;
     beat_t            next_beat;
     logic [3:0][31:0] next_value;
-    logic [3:0]       next_status;
+    logic [3:0]       next_overflow, next_status;
 
     always_comb begin
         next_valid    = queued ? queue_pop : in_valid && !offchip;
@@ -242,6 +253,7 @@ module lane_lookup
         next_value    = in_value;
         next_overflow = in_overflow;
         next_status   = in_status;
+        answer_failed = 1'b0;
         if (queued) begin
             next_beat            = '0;
             next_beat.op         = head.op;
@@ -252,8 +264,9 @@ module lane_lookup
             next_beat.count      = head.count;
             next_beat.status     = head.status;
             next_value           = {pair_data, first_pair};
-            next_overflow        = head.fail || (head.needs && (aborted || head_error));
-            next_status          = head.fail ? head.fail_status : aborted ? ST_RESET : ST_PARITY;
+            answer_failed        = head.needs && (aborted || head_error);
+            next_overflow        = answer_failed ? 4'hF : head.fail;
+            next_status          = !answer_failed ? head.fail_status : aborted ? ST_RESET : ST_PARITY;
         end
     end
 

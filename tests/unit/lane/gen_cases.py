@@ -597,7 +597,7 @@ def row_rule_cases(rng):
     page.sent = page.body[:37]
     whole = 37 * 8 // 13
     group.exact(0, values[:50])
-    group.either(50, values[50:50 + whole])
+    group.exact(50, values[50:50 + whole])
     group.failed(50 + whole, 50 - whole)
     abort = Group("cut_then_abort", 100, 73, status=2)
     values = random_values(rng, 7, 100)
@@ -608,7 +608,7 @@ def row_rule_cases(rng):
     abort.add(Page("abort", b"", 0, 10, kind=ABORT, first_row=40, index=2, status=2))
     whole = 9 * 8 // 7
     abort.exact(0, values[:40])
-    abort.either(40, values[40:40 + whole])
+    abort.exact(40, values[40:40 + whole])
     abort.failed(40 + whole, 60 - whole)
     out["rows_failed_page_cut"] = [group, abort]
 
@@ -619,7 +619,7 @@ def row_rule_cases(rng):
         page = group.add(bitpacked_page("p1", values[50:], width, first_row=50, index=1, last=True, deflate=True))
         page.status = status
         group.exact(0, values[:50])
-        group.either(50, values[50:])
+        group.exact(50, values[50:])
         groups.append(group)
     out["rows_failed_page_whole"] = groups
 
@@ -710,7 +710,7 @@ def cut_page_groups(rng):
             group.add(Page("indices_cut", page.body, len(indices), 10, encoding=DICT_INDEX, index=1, last=True,
                            deflate=True, status=status, sent=page.body[:cut]))
             whole = sum(1 for end in ends if end + 1 <= cut)
-            group.either(0, [entries[i] for i in indices[:whole]])
+            group.exact(0, [entries[i] for i in indices[:whole]])
             group.failed(whole, len(indices) - whole)
             groups.append(group)
     # whole index pages with an index out of range early on and a failing status on the last beat
@@ -723,7 +723,7 @@ def cut_page_groups(rng):
         group = Group(f"index_range_status{status}", 400, 1800 + status, status=status)
         group.add(dictionary_page("dictionary", entries))
         group.add(page)
-        group.either(0, [entries[i] for i in indices[:41]])
+        group.exact(0, [entries[i] for i in indices[:41]])
         group.failed(41, 400 - 41)
         groups.append(group)
     # A page cut inside the first bytes of a bit-packed run long enough to be summed beside the
@@ -743,7 +743,7 @@ def cut_page_groups(rng):
                            sent=page.body[:cut]))
             group.add(after_page)
             whole = (cut - 1) * 8 // width
-            group.either(0, expected[:whole])
+            group.exact(0, expected[:whole])
             group.failed(whole, len(values) - whole)
             group.exact(len(values), after_expected)
             groups.append(group)
@@ -756,11 +756,95 @@ def cut_page_groups(rng):
         group.add(Page("hybrid_cut", body, len(values), 9, encoding=HYBRID, last=True, deflate=True, status=status,
                        sent=body[:cut]))
         whole = sum(1 for end in ends if end <= cut)
-        group.either(0, values[:whole])
+        group.exact(0, values[:whole])
         group.failed(whole, len(values) - whole)
         groups.append(group)
     return groups
 
+
+
+def delivered_groups(rng):
+    # A failing page after a page of 0 to 9 rows, with which it often shares a row beat, cut at a
+    # random byte, at its first byte and one byte into a run header. Rows whose value lies wholly
+    # in the bytes sent are exact.
+    groups = []
+    kinds = [("bit_packed", width) for width in range(1, 33)] + [("msb_first", width) for width in range(1, 33)]
+    kinds += [("hybrid", width) for width in range(1, 33)] + [("indices", width) for width in range(1, 12)]
+    for number, (kind, width) in enumerate(kinds):
+        entries = random_values(rng, 32, 1 << width) if kind == "indices" else None
+
+        def page_values(count):
+            if entries:
+                return [rng.randrange(len(entries)) for _ in range(count)]
+            return random_values(rng, width, count)
+
+        def shown(values):
+            return [entries[i] for i in values] if entries else values
+
+        def good_page(label, values, first_row, index, last=False):
+            if entries:
+                runs = [("packed", values + [0] * (-len(values) % 8), None)]
+                return hybrid_page(label, runs, width, count=len(values), dictionary=True, first_row=first_row,
+                                   index=index, last=last)[0]
+            return bitpacked_page(label, values, width, first_row=first_row, index=index, last=last)
+
+        count = rng.randint(20, 90)
+        if kind in ("bit_packed", "msb_first"):
+            values = page_values(count)
+            body = pack_bits(values, width, kind == "msb_first")
+            ends = [((i + 1) * width + 7) // 8 for i in range(count)]
+            header_cuts = []
+        else:
+            runs = random_runs(rng, width, count)
+            if entries:
+                runs = [(run[0], run[1], rng.randrange(len(entries)), run[3]) if run[0] == "rle" else
+                        (run[0], page_values(len(run[1])), run[2]) for run in runs]
+            body, values = hybrid_body(runs, width)
+            ends = decode_hybrid(body, width, count)[1]
+            values = values[:count]
+            # a cut one byte into each header of two bytes or more
+            header_cuts, position = [], 0
+            for run in runs:
+                size = len(rle_run(run[1], run[2], width, run[3]) if run[0] == "rle" else packed_run(run[1], width, run[2]))
+                header = size - ((width + 7) // 8 if run[0] == "rle" else len(run[1]) * width // 8)
+                if header > 1:
+                    header_cuts.append(position + 1)
+                position += size
+            if entries:
+                body = bytes([width]) + body
+                ends = [end + 1 for end in ends]
+                header_cuts = [cut + 1 for cut in header_cuts]
+        cuts = [rng.randrange(len(body)), 0 if number % 8 == 0 else rng.randrange(len(body))]
+        if header_cuts:
+            cuts.append(rng.choice(header_cuts))
+        for step, cut in enumerate(cuts):
+            status = (3, 9, 1)[(number + step) % 3]
+            first = rng.randint(0, 9)
+            after = rng.randint(0, 6)
+            group = Group(f"{kind}_width{width}_cut{cut}", first + count + after, 2000 + 4 * number + step, status=status)
+            index = 0
+            if entries:
+                group.add(dictionary_page("dictionary", entries))
+                index = 1
+            if first:
+                before = page_values(first)
+                group.add(good_page("before", before, 0, index))
+                group.exact(0, shown(before))
+                index += 1
+            encoding = BIT_PACKED if kind in ("bit_packed", "msb_first") else DICT_INDEX if entries else HYBRID
+            group.add(Page("cut", body, count, width, first_row=first, index=index, encoding=encoding,
+                           msb_first=kind == "msb_first", deflate=True, status=status, sent=body[:cut]))
+            whole = sum(1 for end in ends if end <= cut)
+            group.exact(first, shown(values[:whole]))
+            group.failed(first + whole, count - whole)
+            following = page_values(after)
+            if after:
+                group.add(good_page("after", following, first + count, index + 1, last=True))
+            else:
+                group.add(Page("after", b"", 0, width, first_row=first + count, index=index + 1, last=True))
+            group.exact(first + count, shown(following))
+            groups.append(group)
+    return groups
 
 def planned_runs(values, min_repeat=8):
     runs, pending, i = [], [], 0
@@ -920,6 +1004,7 @@ def main():
     cases.update(dictionary_groups(random.Random(11)))
     cases.update(row_rule_cases(random.Random(12)))
     cases["rows_cut_page_status"] = cut_page_groups(random.Random(19))
+    cases["rows_cut_delivered"] = delivered_groups(random.Random(21))
     for width in (6, 8, 17, 32):
         cases[f"rate_width{width}"] = rate_groups(random.Random(20 + width), width)
     cases["rate_pages"] = rate_page_groups(random.Random(16))

@@ -105,6 +105,7 @@ module lane_tb;
     int     pg_gap = 0;
     int     row_gap = 0;
     int     short_beats = 0;
+    int     engine_beats = 0;
     int     seed = 1;
     longint reset_at = -1;
     int     reset_len = 6;
@@ -336,6 +337,7 @@ module lane_tb;
     task automatic present_beat();
         int count;
         int remaining;
+        bit apart;
 
         if (drive_page >= num_pages || !scan_taken[page_group[drive_page]] ||
             next_random(page_random) % 100 < 32'(pg_gap)) begin
@@ -343,15 +345,18 @@ module lane_tb;
             return;
         end
         remaining = page_bytes[drive_page] - drive_pos;
-        count = short_beats != 0 ? 1 + int'(next_random(page_random) % 16) : 16;
+        // an inflate engine's port sends whole words, then the last 0 to 3 bytes with the status
+        count = engine_beats != 0 ? 4 : short_beats != 0 ? 1 + int'(next_random(page_random) % 16) : 16;
         if (count > remaining) count = remaining;
+        apart = engine_beats != 0 && remaining == 4;
         for (int b = 0; b < 16; b++)
-            pg_data[8*b +: 8] <= b < count ? page_mem[page_start[drive_page] + drive_pos + b] : 8'h00;
+            pg_data[8*b +: 8] <= b < count ? page_mem[page_start[drive_page] + drive_pos + b] :
+                                 engine_beats != 0 ? 8'(next_random(page_random)) : 8'h00;
         pg_desc <= page_desc[drive_page];
         pg_bytes <= 5'(count);
         pg_first <= drive_pos == 0;
-        pg_last <= count == remaining;
-        pg_status <= count == remaining ? 4'(page_status[drive_page]) : 4'd0;
+        pg_last <= count == remaining && !apart;
+        pg_status <= count == remaining && !apart ? 4'(page_status[drive_page]) : 4'd0;
         pg_valid <= 1'b1;
     endtask
 
@@ -500,6 +505,7 @@ module lane_tb;
         void'($value$plusargs("pg_gap=%d", pg_gap));
         void'($value$plusargs("row_gap=%d", row_gap));
         void'($value$plusargs("short=%d", short_beats));
+        void'($value$plusargs("engine=%d", engine_beats));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("reset_at=%d", reset_at));
         void'($value$plusargs("reset_len=%d", reset_len));
@@ -511,8 +517,8 @@ module lane_tb;
         page_random = 32'h1234_5678 ^ (32'(seed) << 3);
         row_random = 32'h9E37_79B9 ^ (32'(seed) << 7);
         for (int g = 0; g < num_groups; g++) scan_taken.push_back(1'b0);
-        $display("CASE %s groups %0d pages %0d pg_gap %0d row_gap %0d short %0d seed %0d",
-                 case_path, num_groups, num_pages, pg_gap, row_gap, short_beats, seed);
+        $display("CASE %s groups %0d pages %0d pg_gap %0d row_gap %0d short %0d engine %0d seed %0d",
+                 case_path, num_groups, num_pages, pg_gap, row_gap, short_beats, engine_beats, seed);
         loaded = 1'b1;
     end
 

@@ -25,9 +25,9 @@ The runner builds in `build/unit_lane/`, runs three cases at a time, prints one 
 | Run FIFO | the run FIFO never holds more than 308 entries, the bound of the specification (`+run_limit=N` lowers it, to show the check failing) |
 | Payload buffer | at most 14 of the payload buffer's 16 slots are in use (`+slot_limit=N` changes the bound). A stop level of 13 instead of 12 fails this check in `payload_page_ends`, and so does room taken from the write position before the segment being written. |
 
-Rows are open (either good or failed) in these places: the values of a page that fails with a status and whose bytes arrived before the failure, the pages after a discarded page or a page index mismatch, and a data page whose on-chip dictionary was too large. Values after the bytes that arrived, gap rows, rows after a chunk abort and rows at or after a bad dictionary index are expected failed.
+Rows are open (either good or failed) in these places: the pages after a discarded page or a page index mismatch, a data page whose on-chip dictionary was too large, and the rows before a malformed run or a bad dictionary index of a page whose own status is good. A page that fails with a status delivers exactly the rows whose value lies wholly in the bytes that arrived. Values after those bytes, gap rows, rows after a chunk abort and rows at or after a bad dictionary index are expected failed.
 
-The page driver sends 16-byte beats with only the last one short, or with `+short=1` a random count of 1 to 16 on every beat. The status of a page is given on its last beat only. `+pg_gap` and `+row_gap` give the percentage of cycles in which `pg_valid` is withheld or `row_ready` is low.
+The page driver sends 16-byte beats with only the last one short, or with `+short=1` a random count of 1 to 16 on every beat. With `+engine=1` it sends beats as an inflate engine's port does: 4 bytes each, then a last beat with the page's last 0 to 3 bytes, so a page of whole words ends with a beat of 0 bytes, and the bytes beyond `pg_bytes` are random. The status of a page is given on its last beat only. `+pg_gap` and `+row_gap` give the percentage of cycles in which `pg_valid` is withheld or `row_ready` is low.
 
 ## Rate
 
@@ -65,7 +65,8 @@ A row group with a rate floor is measured in a run without stalls. Its figure is
 | `dictionary_reload` | row groups with dictionaries of 2,048, 1, 5, 300 and 40 entries, the last one 17 bits wide |
 | `dictionary_index_width` | an index-width byte that differs from the descriptor (status 10) |
 | `rows_*` | first-row gap, page index gap, wrong page index, first row below the next row, foreign row group, invalid descriptors (width 0 and 33, encoding 3, kind 2), missing and stale dictionary, chunk aborts, pages cut short with a status, statuses 3 to 5 on a whole page, row counts 1 to 9 and 1,023, row groups of 0 rows, surplus values, malformed hybrid bodies |
-| `rows_cut_page_status` | an index page into a 751-entry on-chip dictionary and a width-9 hybrid page, each cut at every byte of its body with status 9 or 3 (one row group per cut), two whole index pages with an index out of range at row 41 and status 3 or 9 on their last beat, and pages at widths 8, 20 and 32 cut 2 to 40 bytes into a bit-packed run long enough to be summed beside the parser's walk, each followed by a hybrid page of the same row group whose rows must be exact. In one of the two dictionaries of the cut pages every entry above 63 is all ones, so bytes past the cut read as indices out of range. The row group's status must be the failing page's own. Also run with stalls. |
+| `rows_cut_page_status` | an index page into a 751-entry on-chip dictionary and a width-9 hybrid page, each cut at every byte of its body with status 9 or 3 (one row group per cut), two whole index pages with an index out of range at row 41 and status 3 or 9 on their last beat, and pages at widths 8, 20 and 32 cut 2 to 40 bytes into a bit-packed run long enough to be summed beside the parser's walk, each followed by a hybrid page of the same row group whose rows must be exact. In one of the two dictionaries of the cut pages every entry above 63 is all ones, so bytes past the cut read as indices out of range. The row group's status must be the failing page's own, and the rows before each cut are exact. Also run with stalls and with `+engine=1`. |
+| `rows_cut_delivered` | a failing page (status 1, 3 or 9) between two good pages of its row group, for bit-packed pages in both bit orders and hybrid pages at widths 1 to 32 and index pages of on-chip dictionaries at widths 1 to 11. The page before it holds 0 to 9 rows, so that the two pages often share a row beat, and the failing page is cut at a random byte, at its first byte in every eighth row group and, on hybrid and index pages, one byte into a run header of two bytes or more. Rows whose value lies wholly in the bytes sent must be exact and the page's later rows failed. Also run with `+short=1` and `+engine=1`, with and without stalls. |
 | `payload_page_ends` | width 6 hybrid pages of 512 and of 300 writer-planned values (a chance of 0.6 of repeating the previous one), which keep the payload buffer at its stop level while page ends that spill into a new slot arrive. Also run with stalls. |
 | `reset`, `reset_dictionary` | a reset in the middle of a row group and in the middle of a dictionary load, then row groups that must decode as if the lane were new |
 
