@@ -52,6 +52,8 @@ module sched_stage
     // a ring is at most a sixth of 2^19 words
     localparam int RBITS = 17;
 
+    localparam int AHEAD_PASSES = 7;
+
     typedef enum logic [1:0] {
         RING_OFF, RING_WRITE, RING_DRAIN
     } ring_state_t;
@@ -118,6 +120,23 @@ module sched_stage
         return offset + 1'b1 == ring_words ? '0 : offset + 1'b1;
     endfunction
 
+    // round robin: the first requester above the last one picked, else the lowest
+    function automatic logic [EBITS-1:0] after(logic [ENGINES-1:0] request, logic [EBITS-1:0] last);
+        logic [EBITS-1:0] lowest, above;
+        logic             found;
+        lowest = '0;
+        above  = '0;
+        found  = 1'b0;
+        for (int e = ENGINES - 1; e >= 0; e--) begin
+            if (request[e]) lowest = EBITS'(e);
+            if (request[e] && e > int'(last)) begin
+                above = EBITS'(e);
+                found = 1'b1;
+            end
+        end
+        return found ? above : lowest;
+    endfunction
+
     // Per engine ring offsets: the next write and the one after it, the next read and the next
     // answer. Only their differences matter, so a ring empties wherever they stand.
     ring_state_t      state [ENGINES];
@@ -143,6 +162,9 @@ module sched_stage
     logic             write_picked, read_picked, write_issue, read_issue;
     logic [ENGINES-1:0] readable;
     logic [ENGINES-1:0] write_candidate, read_candidate;
+    logic [ENGINES-1:0] write_draining, write_ahead, write_class;
+    logic [2:0]       ahead_passed;
+    logic             ahead_due, ahead_turn;
     logic [RBITS-1:0] write_next;
     logic [RBITS-1:0] read_step [ENGINES];
     logic [RBITS-1:0] answer_step [ENGINES];
@@ -193,12 +215,20 @@ module sched_stage
         end
     end
 
-    // Write port: lowest engine with a word whose ring has room. An engine whose last word still
-    // waits in the port may be picked, because its next word issues only as the port takes it.
+    // Write port: an engine with a word whose ring has room. An engine whose last word still waits
+    // in the port may be picked, because its next word issues only as the port takes it.
     always_comb begin
-        for (int e = 0; e < ENGINES; e++)
+        for (int e = 0; e < ENGINES; e++) begin
             write_candidate[e] = word_full[e] && !ring_full[e] && !drop[e]
                                  && !(write_picked && write_engine == EBITS'(e));
+            write_draining[e]  = write_candidate[e] && state[e] == RING_DRAIN;
+        end
+        write_ahead = write_candidate & ~write_draining;
+
+        // Rings that drain to a lane go first, so that a head page's word never waits behind
+        // look-ahead pages. A look-ahead word is taken after AHEAD_PASSES draining words.
+        ahead_turn  = write_draining == '0 || (ahead_due && write_ahead != '0);
+        write_class = ahead_turn ? write_ahead : write_draining;
         write_issue = write_picked && (!stage_wr_valid || stage_wr_ready) && word_full[write_engine]
                       && !drop[write_engine] && !aborted;
         write_next  = step(write_after[write_engine]);
@@ -242,13 +272,16 @@ module sched_stage
     always_ff @(posedge clk) begin
         if (rst) begin
             write_picked <= 1'b0;
-        end else begin
-            if (!write_picked || write_issue || drop[write_engine]) begin
-                write_picked <= write_candidate != '0;
-                for (int e = ENGINES - 1; e >= 0; e--) if (write_candidate[e]) write_engine <= EBITS'(e);
-            end
+            write_engine <= '0;
+            ahead_passed <= '0;
+        end else if (!write_picked || write_issue || drop[write_engine]) begin
+            write_picked <= write_candidate != '0;
+            if (write_candidate != '0) write_engine <= after(write_class, write_engine);
+            if (ahead_turn || write_ahead == '0) ahead_passed <= '0;
+            else if (!ahead_due) ahead_passed <= ahead_passed + 1'b1;
         end
     end
+    assign ahead_due = ahead_passed == 3'(AHEAD_PASSES);
 
     // answers
     assign answer_here   = answer_valid && owner_head != owner_tail;
