@@ -508,11 +508,13 @@ module sched_stage
                 case (state[e])
                     RING_OFF: if (permit[e] && !head[e] && result_valid[e] && ring_ready) state[e] <= RING_WRITE;
                     RING_WRITE: if (head[e]) state[e] <= RING_DRAIN;
-                    // Once every written word has been read, the packer holds its bytes while the
-                    // engine's output waits in its FIFO. When the last answer is in, the held
-                    // bytes go to the lane and the engine drains directly.
+                    // Once every written word has been read, the packer takes no more beats, a
+                    // word it has finished is still written and read, and the engine's output
+                    // waits in its FIFO. When the last answer is in, the held bytes go to the lane
+                    // and the engine drains directly. A last beat taken in that cycle ends the
+                    // page through the ring instead.
                     RING_DRAIN: if (!pack_last[e]) begin
-                        if (caught_up[e] && !take[e]) pack_flush[e] <= 1'b1;
+                        if (!unread[e] && !written[e] && !(take[e] && last)) pack_flush[e] <= 1'b1;
                         if (held_settled[e] && (pack_count[e] == 2'd0 || tail_sent[e])) begin
                             state[e]      <= RING_OFF;
                             pack_flush[e] <= 1'b0;
