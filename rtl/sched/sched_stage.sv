@@ -234,11 +234,13 @@ module sched_stage
         write_next  = step(write_after[write_engine]);
     end
 
-    // Read port: lowest draining engine with an unread, written word, while its lane has room for
-    // every answer in flight. The beats held, the answers due and the answer on its way into the
-    // lane FIFO are summed into a register, the read is picked from it a cycle later and issued
-    // a cycle or more after that. A read may issue in the cycle of the sum and in the cycle of the
-    // pick, so the sum leaves room for three reads to keep within the 16 beats of the lane FIFO.
+    // Read port: draining engines in turn, each with an unread, written word and a lane with room
+    // for every answer in flight. Every head page feeds the combiner, so a fixed order would hold
+    // back the lane of a higher engine. The beats held, the answers due and the answer on its way
+    // into the lane FIFO are summed into a register, the read is picked from it a cycle later and
+    // issued a cycle or more after that. A read may issue in the cycle of the sum and in the cycle
+    // of the pick, so the sum leaves room for three reads to keep within the 16 beats of the lane
+    // FIFO.
     // the picked engine may have been picked again as its previous read left, so its word is
     // checked once more
     always_comb begin
@@ -255,9 +257,10 @@ module sched_stage
     always_ff @(posedge clk) begin
         if (rst) begin
             read_picked <= 1'b0;
+            read_engine <= '0;
         end else if (!read_picked || read_issue || !readable[read_engine] || drop[read_engine]) begin
             read_picked <= read_candidate != '0;
-            for (int e = ENGINES - 1; e >= 0; e--) if (read_candidate[e]) read_engine <= EBITS'(e);
+            if (read_candidate != '0) read_engine <= after(read_candidate, read_engine);
         end
     end
 
