@@ -68,7 +68,9 @@ sched                  page order, the engine grant rule, gaps and tag errors,
                        and staged pages freed at an abort (charge_other,
                        staged_abort), random row groups with losses, inf
                        resets, link_down, staging with parity errors and
-                       aborts, rates with and without staging, and the VC 0
+                       aborts, rates with and without staging, head pages
+                       draining from their rings behind look-ahead writes
+                       (stage_head_first), and the VC 0
                        reader alone on random ports with order and progress
                        checks
 pack                   predicate edges, truth tables, bitmap and value buffers

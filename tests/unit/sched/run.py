@@ -69,7 +69,7 @@ class Case:
                 for k, p in enumerate(pieces)]
 
     def chunk(self, column, group, sizes, deflate=0.0, dictionary=False, full=True, fault=None, bad_crc=(),
-              bad_size=(), compress=False, also=()):
+              bad_size=(), compress=False, also=(), expand=1):
         pages = []
         for index, size in enumerate(sizes):
             if compress:
@@ -94,6 +94,11 @@ class Case:
             if compress and page["deflate"]:
                 packer = zlib.compressobj(6, zlib.DEFLATED, -15)
                 page["link"] = packer.compress(body) + packer.flush()
+            # the identity engine repeats every byte expand times, as an inflate engine outruns its input
+            if expand > 1 and page["deflate"]:
+                page["link"] = body
+                page["body"] = bytes(b for b in body for _ in range(expand))
+                page["raw"], page["crc"] = len(page["body"]), zlib.crc32(page["body"])
             pages.append(page)
         frames = []
         for page in pages:
@@ -215,7 +220,7 @@ def check(case, log):
             preds.append(tuple(map(int, fields[1:])))
         elif fields[0] == "REG":
             regs.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
-        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT"):
+        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT", "QUIET"):
             problems.append(f"unparsed line: {line}")
 
     # the scan of a lost row group has one row on some of its columns, values mode without an
@@ -645,6 +650,19 @@ def cases():
         c.knobs = dict(ready=100, arrive=100, engine=100, literal=1, grand=4 * 6 * 12000)
         out.append(c)
 
+    # Four deflate columns with the uneven page splits of a 48,000-row group, at a quarter of its
+    # size, and the lanes coupled as the combiner couples them. The identity engines repeat every
+    # byte four times, so that the staging engines offer more words than the write port takes.
+    c = Case("stage_head_first", 40)
+    splits = [[5489, 28213, 4427, 9871], [1367, 18292, 16056, 12285], [5046, 776, 12536, 29642],
+              [1700, 19142, 14490, 12668]]
+    splits = [[values // 4 for values in split] for split in splits]
+    c.scan_command(96, 5000, 0xF, staging=(50000, 60000))
+    c.interleave([c.chunk(col, 96, split, deflate=1.0, expand=4) for col, split in enumerate(splits)])
+    c.knobs = dict(ready=100, arrive=100, engine=100, couple=256, expand=4, grand=4 * sum(map(sum, splits)),
+                   **{f"total{col}": 4 * sum(split) for col, split in enumerate(splits)})
+    out.append(c)
+
     # A chunk abort leaves both vcs of column 1 draining, and the descriptor frame of the next row
     # group's page 1 is lost on the vc that is still draining: the marker is a pending loss, and
     # the descriptor needed then aborts the row group with status 1.
@@ -997,15 +1015,21 @@ def main():
             print(f"  {case.name}: longest frame check wait {wait[0][1] if wait else '?'} cycles")
             if not wait:
                 problems.append("no WAIT line")
-        if case.name in ("rate_stage", "rate_unstaged"):
+        if case.name in ("rate_stage", "rate_unstaged", "stage_head_first"):
             window = [l.split() for l in log.read_text().splitlines() if l.startswith("WINDOW")] if log.exists() else []
             if not window or not int(window[0][2]):
                 problems.append("no rate window")
             else:
                 rate = int(window[0][1]) / int(window[0][2])
                 print(f"  {case.name}: {rate:.2f} bytes a cycle, {rate * 90:.0f} MB/s between a fifth and four fifths")
-                if case.name == "rate_stage" and rate < 450 / 90:
+                if case.name in ("rate_stage", "stage_head_first") and rate < 450 / 90:
                     problems.append("six staging engines below 450 MB/s")
+        # the lanes stop together only while the lagging lane waits for a staged read
+        if case.name == "stage_head_first":
+            quiet = [l.split() for l in text.splitlines() if l.startswith("QUIET")]
+            print(f"  {case.name}: every lane stopped for at most {quiet[0][1] if quiet else '?'} cycles")
+            if not quiet or int(quiet[0][1]) > 16:
+                problems.append("every lane stopped for more than 16 cycles")
         if case.name == "rate_deflate":
             # four engines at one byte a cycle of the 75 MHz clock, 300 MB/s, are 3.33 bytes a
             # cycle of the 90 MHz clock

@@ -54,7 +54,7 @@ module sched_tb;
 
     // knobs
     int    inf_reset_at = -1, inf_reset_cycles = 0, link_down_at = -1;
-    int    stage_pct = 100, stage_abort_at = -1, parity_at = -1, literal = 0, grand = 0;
+    int    stage_pct = 100, stage_abort_at = -1, parity_at = -1, literal = 0, expand = 1, grand = 0;
     int    ready_pct = 100, arrive_pct = 100, engine_pct = 100, couple = 0, timeout = 200000;
     int    hold_mask = 0, hold_from = 0, hold_until = 0;
     int    control_pct = -1;
@@ -172,8 +172,9 @@ module sched_tb;
                 out_valid[e] <= 1'b0;
             end else begin
                 if (in_valid[e] && in_ready[e]) begin
-                    for (int b = 0; b < int'(in_bytes[e]); b++) held.push_back(in_data[e][8 * b +: 8]);
-                    taken += int'(in_bytes[e]);
+                    for (int b = 0; b < int'(in_bytes[e]); b++)
+                        repeat (expand) held.push_back(in_data[e][8 * b +: 8]);
+                    taken += int'(in_bytes[e]) * expand;
                     if (in_last[e]) ends.push_back(taken);
                 end
                 if (out_valid[e] && out_ready[e]) out_valid[e] <= 1'b0;
@@ -476,6 +477,45 @@ module sched_tb;
         end
     end
 
+    // longest stop of every lane, between a fifth and four fifths of the bytes
+    int quiet = 0, quiet_longest = 0;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            logic moved;
+            moved = 1'b0;
+            for (int c = 0; c < 4; c++) if (pg_valid[c] && pg_ready[c] && pg_bytes[c] != 0) moved = 1'b1;
+            if (moved) begin
+                if (quiet > quiet_longest) quiet_longest = quiet;
+                quiet = 0;
+            end else if (window_start >= 0 && window_end < 0) begin
+                quiet++;
+            end
+        end
+    end
+
+    // A head page's finished word is passed over by at most 8 staged writes of other rings while
+    // its ring has room: the word written before it, the one already picked, three other head
+    // pages and one look-ahead word, with a margin for the cycle in which the page becomes the head.
+    int head_passed [ENGINES];
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            for (int e = 0; e < ENGINES; e++) begin
+                if (dut.core.stage.staging[e] && dut.core.stage.head[e] && dut.core.stage.word_full[e]
+                    && !dut.core.stage.ring_full[e] && !dut.core.stage.drop[e]) begin
+                    if (stage_wr_valid && stage_wr_ready) head_passed[e]++;
+                    if (head_passed[e] == 9) begin
+                        $display("ERROR head page of engine %0d waits behind 9 staged writes", e);
+                        errors++;
+                    end
+                end else begin
+                    head_passed[e] = 0;
+                end
+            end
+        end
+    end
+
     // longest wait of a later frame from its check request to its check
     int check_since [8], check_wait = 0;
 
@@ -532,6 +572,7 @@ module sched_tb;
         void'($value$plusargs("stage_abort_at=%d", stage_abort_at));
         void'($value$plusargs("parity_at=%d", parity_at));
         void'($value$plusargs("literal=%d", literal));
+        void'($value$plusargs("expand=%d", expand));
         void'($value$plusargs("grand=%d", grand));
         for (int c = 0; c < 4; c++) begin
             total[c] = 0;
@@ -574,6 +615,7 @@ module sched_tb;
         for (int c = 0; c < 4; c++)
             $fdisplay(fd, "RATE %0d %0d %0d", c, lane_bytes[c], last_cycle[c] - first_cycle[c] + 1);
         if (grand > 0) $fdisplay(fd, "WINDOW %0d %0d", window_high - window_low, window_end - window_start);
+        if (grand > 0) $fdisplay(fd, "QUIET %0d", quiet_longest);
         $fdisplay(fd, "STAGE %0d %0d", stage_writes, stage_reads);
         $fdisplay(fd, "WAIT %0d", check_wait);
         $fdisplay(fd, "END %0d %0d", errors, cycle);
