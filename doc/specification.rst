@@ -1343,9 +1343,10 @@ the row group of the last scan taken, sends its output into its ring instead
 of waiting. Its bytes are packed into whole words and written one word a
 write. When the page reaches the head, its lane is fed with the ring's words
 in order, four bytes a beat, while the engine still writes behind them. Once
-every written word has been read, the packer holds its last zero to three
-bytes and takes no more output. When the last answer is in, those bytes go to
-the lane as one beat, and the lane then takes the engine's output directly.
+every written word has been read, the packer takes no more output. A word it
+has already finished is still written and read, and its last zero to three
+bytes are held. When the last answer is in, those bytes go to the lane as one
+beat, and the lane then takes the engine's output directly.
 The engine's output FIFO holds what the engine emits meanwhile, about ten
 cycles. A page whose last byte was staged ends with its last word, which may
 be short. A full ring stops only its own engine, through that engine's output
@@ -1359,11 +1360,22 @@ follow it, and the 16 beats of the lane FIFO are never exceeded. A lane that
 the FIFO drains at once can therefore have 13 reads outstanding, enough to
 cover the round trip through the SRAM path of about 20 dec cycles. The SRAM unit must answer staged
 reads in request order, with the data of every staged write accepted before
-the read. Both ports are picked a cycle ahead. Once a page is staged, its
-whole remainder can pass through the ring, so the read port must carry close
-to one word a cycle: when a read also waited for the latest write of its
-ring to be accepted, the rings did not catch up and the rate case below fell
-to 427 MB/s.
+the read. Once a page is staged, its remainder passes through the ring until
+the reads catch up with the writes, so the read port must carry close to one
+word a cycle: when a read also waited for the latest write of its ring to be
+accepted, the rings did not catch up and the rate case below fell to
+427 MB/s.
+
+Both ports are picked a cycle ahead into registers. The write port serves
+the rings that drain to a lane (those of head pages) first, in turn, and the
+rings of look-ahead pages when no draining ring has a word. A look-ahead word
+that has waited while seven draining words were picked is picked next, so a
+look-ahead engine is never held for good. While its ring has room, a head
+page's finished word is therefore passed over by at most eight writes: the
+word before it, the word already picked, one word of each other head page,
+one look-ahead word and one more for the cycle in which the page reaches the
+head. The read port serves the draining rings in turn, because the combiner
+needs a beat from every head page's lane in the same cycle.
 
 ==================  ===  =====  ===============================================
 Port                Dir  Width  Meaning
@@ -1393,12 +1405,15 @@ look-ahead pages on average, so 150 MB/s is written and 150 MB/s read back
 (75 M of the SRAM's 150 M accesses a second). An engine never stops on a full
 ring while its ring holds the page's whole uncompressed size, so a staging
 area of ``6 x P`` bytes holds the rate for pages of up to ``P`` bytes: 2 MB
-(the largest area, 512K words) gives rings of 87,381 words, 341 KB. Larger
+(the largest area, 524,287 words) gives rings of 87,381 words, 341 KB. Larger
 pages are still correct, and their engines run at the pace of their lanes
 once the ring fills. The unit testbench runs six engines at exactly one byte
 a 75 MHz cycle on four columns of 12,000-byte pages with 43,690-byte rings,
-and measures 451 MB/s into the lanes between a fifth and four fifths of the
-bytes, against 294 MB/s with no staging area.
+and measures 458 MB/s into the lanes between a fifth and four fifths of the
+bytes, against 294 MB/s with no staging area. On four columns of uneven page
+splits, with engines that offer more words than the write port takes, it
+measures 700 MB/s, and every lane stops at once for at most 16 cycles
+(4 measured).
 
 Resets
 ~~~~~~
