@@ -604,7 +604,7 @@ def rate_deflate(megabytes=4):
                                    codec="huffman", row_group=91) for c in (1, 2, 3, 4)}
         scan = Scan(91, rows, 0xF, truth_table(lambda b1, b2, b3, b4: b1 and b2),
                     {1: Predicate(upper=0x1000_0000, upper_enable=True)},
-                    staging_base=0, staging_size=0x80000)
+                    staging_base=0, staging_size=0x7FFFF)
         return "top", build(TopCase([RowGroup(scan, columns)])), None
     return make
 
@@ -633,7 +633,7 @@ def rate_deflate_typical(megabytes=4):
                     {1: Predicate(upper=5000, upper_enable=True), 2: Predicate(upper=100, upper_enable=True),
                      3: Predicate(lower=1_700_100_000, lower_enable=True),
                      4: Predicate(upper=3, upper_enable=True)},
-                    staging_base=0, staging_size=0x80000)
+                    staging_base=0, staging_size=0x7FFFF)
         return "top", build(TopCase([RowGroup(scan, columns)])), None
     return make
 

@@ -62,6 +62,8 @@ class Scan:
         w[1] = int(self.values_mode) | (self.value_width & 3) << 1 | (self.truth_table & 0xFFFF) << 16
         for c in range(1, 5):
             w[2 + 6 * (c - 1):8 + 6 * (c - 1)] = self.predicates.get(c, Predicate()).words()
+        if not (0 <= self.staging_base <= 0x7FFFF and 0 <= self.staging_size <= 0x7FFFF):
+            raise ValueError("staging area base or size does not fit its 19-bit field")
         base = [b & 0x7FFFF for b in self.dict_base]
         w[26] = base[0] | base[1] << 32
         w[27] = base[2] | base[3] << 32

@@ -63,9 +63,7 @@ CI_CASES = [
     ("top_bad_deflate_rows", "top_bad_deflate_rows", [], None),
     ("top_bad_deflate_rows_hybrid", "top_bad_deflate_rows_hybrid", [], None),
     ("top_bad_deflate_rows_packed", "top_bad_deflate_rows_packed", [], None),
-    ("top_stage_head_wait", "top_stage_head_wait", ["+stall_us=400", "+min_rate_mbps=450"],
-     "a staged head page waits about 100 us for the staging write port behind lower engines, "
-     "393.0 MB/s of page bodies against 450"),
+    ("top_stage_head_wait", "top_stage_head_wait", ["+stall_us=400", "+min_rate_mbps=450"], None),
     ("top_sched_drain_gap", "top_sched_drain_gap", [], None),
     ("top_sched_stolen_page", "top_sched_stolen_page", [], None),
     ("top_sched_lookahead_chunk", "top_sched_lookahead_chunk", [], None),
@@ -115,9 +113,7 @@ RATE_CASES = [
      "four columns of literal-only deflate pages run at 370.8 MB/s of page bodies against 450, with staging"),
     ("top_rate_deflate_typical", None, ["+timeout_us=30000", "+stall_us=400", "+min_rate_mbps=450"],
      "four INT32 columns of typical dynamic deflate pages run at 312.2 MB/s of page bodies against 450"),
-    ("top_rate_deflate_uneven", None, ["+timeout_us=6000", "+stall_us=400", "+min_rate_mbps=450"],
-     "unequal deflate pages run at 398.5 MB/s of page bodies against 450, a staged head page waiting for the "
-     "staging write port"),
+    ("top_rate_deflate_uneven", None, ["+timeout_us=6000", "+stall_us=400", "+min_rate_mbps=450"], None),
 ]
 
 SMOKE_REASON = "Icarus Verilog cannot parse the RTL yet, its errors follow"

@@ -155,7 +155,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_reset_ctl_powerup` | `top_reset_ctl_powerup` | `+verilator+rand+reset+2`, `+verilator+seed+5` | |
 | `top_inf_reset_index`, `top_bad_deflate_values` | same | | |
 | `top_bad_deflate_rows`, `top_bad_deflate_rows_hybrid`, `top_bad_deflate_rows_packed` | same | | |
-| `top_stage_head_wait` | `top_stage_head_wait` | `stall_us=400`, `min_rate_mbps=450` | a staged head page waits for the staging write port, 393.0 MB/s |
+| `top_stage_head_wait` | `top_stage_head_wait` | `stall_us=400`, `min_rate_mbps=450` | |
 | `top_sched_drain_gap` | `top_sched_drain_gap` | | |
 | `top_sched_stolen_page` | `top_sched_stolen_page` | | |
 | `top_sched_lookahead_chunk` | `top_sched_lookahead_chunk` | | |
@@ -197,7 +197,7 @@ The `top_recovery_lost_descriptor` cases hold the first row group's last page on
 
 `top_bad_deflate_rows` and its `_hybrid` and `_packed` variants end page 1 of a column with a fixed block of literals followed by literal/length code 287, so the engine delivers a known number of bytes and then status 3. The page starts or stops inside a row beat that holds rows which stay good or were delivered: rows 102 to 359 at width 9 with no byte delivered, rows 85 to 143 at width 11 with 56 values delivered, and rows 9 to 173 at width 8 with 94 values delivered. Every row past the delivered values must come back failed. The delivered rows may come back either way, so the predicate of column 2 never selects them, and it selects every other row. A row past the delivered bytes that is not failed therefore shows in the bitmap, the values buffers and the selected count. Each case has one row group in bitmap mode and one in values mode, both compared exactly.
 
-`top_stage_head_wait` is a row group of 12,000 rows on four columns of 32-bit values below 256, four dynamic deflate pages a column of unequal sizes (a quarter of those of `top_rate_deflate_uneven`), a staging area of 240,000 words at word 200,000 and no transmit credit delay. Column 2's head page runs on engine 6 and was staged while it was a look-ahead page. Once its lane has read every staged word, its next word waits for the write port while engines 2, 4 and 5 deliver into their rings and keep the port busy, so for about 100 us no lane receives a page beat and the combiner stops all four. The case fails when the row group's page bodies arrive at less than 450 MB/s from its scan command to its status frame. It runs at 393.0 MB/s in 489 us, against 560.7 MB/s for the same pages with no staging area.
+`top_stage_head_wait` is a row group of 12,000 rows on four columns of 32-bit values below 256, four dynamic deflate pages a column of unequal sizes (a quarter of those of `top_rate_deflate_uneven`), a staging area of 240,000 words at word 200,000 and no transmit credit delay. Column 2's head page runs on engine 6 and was staged while it was a look-ahead page, while engines 2, 4 and 5 deliver into their rings and would keep the write port busy if it took the lowest engine first. The case fails when the row group's page bodies arrive at less than 450 MB/s from its scan command to its status frame. With the lowest-first write port it ran at 393.0 MB/s in 489 us (commit 0620901), with no lane receiving a page beat for about 100 us. With the staging rules of commit eca6511 it runs at 533.9 MB/s in 360 us, against 560.7 MB/s for the same pages with no staging area (commit 0620901).
 
 `top_short_frames` produces only two transmit frames, fewer than the engine's transmit credits, so its delayed credits never stall the engine. Its stalls are on the receive side, where six-word frames run the VC partitions out of credit. `top_values_stall` is the case in which the transmit credits run out. A listed miss is run like any other case and printed as `MISS` with its reason, but it is not counted in the final line. A listed miss that passes is counted as passed and printed with a note to take it off the list.
 
