@@ -216,7 +216,8 @@ Requests that meet
        partition onwards keep their slots until it starts. When they fill
        the 16 slots, the next VC 0 frame waits for credit until the row group
        in progress ends.
-   * - A scan command is lost on the link, and its row group's pages arrive
+   * - A scan command is lost on the link, and descriptors of its row group
+       arrive
      - The pages are drained. The row group gets a status frame with status
        1, one or more of the columns whose pages have reached the scheduler
        (those that have found the loss when its scan is taken) in the
@@ -225,9 +226,26 @@ Requests that meet
        nothing else to send sends the next scan command, with no active
        column if need be, to end it. The status frame comes before that scan
        command's own, unless the lost row group's pages arrive only after
-       that scan has started. This needs the bridge to increase row group
-       ids from one scan command to the next (by less than 32,768, modulo
-       65,536).
+       that scan has started. When page 0 of a column was lost as well, the
+       next row group on that column can fail with status 1. This needs the
+       bridge to increase row group ids from one scan command to the next
+       (by less than 32,768, modulo 65,536).
+   * - The link goes down while row groups are in flight
+     - Every page in flight fails with status 2, and the frames sent during
+       the outage are lost. A row group whose scan command reached the engine
+       and whose descriptor was lost fails with status 1 once its column has
+       needed that descriptor for 170 to 182 us with the link up and the
+       descriptor's VC empty. After a recovery the bridge must therefore
+       deliver the first frame of each data VC's next page within 170 us of
+       the moment its column needs it, which it does when it sends a row
+       group's first frames soon after its scan command, as it normally does.
+       A row group of which nothing reached the engine, neither its scan
+       command nor any frame, is unknown to the engine and gets no status
+       frame. The bridge knows of the outage from the training request, and
+       sends a scan command with no active column after the link-up. Once
+       that scan command's status frame has arrived, the bridge fails every
+       row group sent before it that still has no status frame, and discards
+       any later result or status frame of it.
    * - Two engines complete pages of one column
      - The lane takes them in page index order. The later page's engine holds its output until then.
    * - SRAM lookups of several lanes meet staging traffic

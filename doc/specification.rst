@@ -997,13 +997,16 @@ a sequence number, a freed count or a credit during recovery.
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps two flags per VC. A drain releases every slot at the
+The scheduler keeps three flags per VC. A drain releases every slot at the
 head of the VC until a first frame of a row group other than the column's
 last two aborted ones, which ends the drain and stays. The previous abort's
 row group counts because one VC can still hold its frames when the other
 VC's loss aborts the next row group. A pending loss records a gap marker
 released by a drain, whose lost frames may include the descriptor of a later
-page. A VC's turn comes when its column needs the VC's next descriptor.
+page. An outage loss records the same for a marker whose frames may also be
+ones that an abort has already failed, so it waits for the outage bound
+before it fails a row group. A VC's turn comes when its column needs the
+VC's next descriptor.
 
 ================================================  ===========================
 Head of the VC                                    Action
@@ -1020,6 +1023,9 @@ frame whose tag or length does not fit its page   page fails (status 7), chunk
 frame of no page, or a first frame inside a page  chunk abort (status 7)
 descriptor needed, VC draining with pending loss  chunk abort (status 1),
 and empty                                         once the VC is empty
+descriptor needed, VC empty with an outage loss   chunk abort (status 1),
+                                                  once the VC has stayed so
+                                                  for the outage bound
 ================================================  ===========================
 
 The expected page inside a chunk has the column's next page index and the
@@ -1034,7 +1040,8 @@ scan waits at the check until its scan command is read, or until its row
 group is found lost (see below). A page left out of a chunk is found when
 the next descriptor arrives on its VC. A descriptor of an earlier row group
 than the chunk's is left over from a loss before it, and its page is drained
-without failing the chunk. A gap marker outside a page waits at the head of
+without failing the chunk, once it has been recorded as a lost row group if
+it names one (see below). A gap marker outside a page waits at the head of
 its VC until the VC's turn.
 
 A chunk abort is the kind 15 page of the specification. It fails the rest of
@@ -1054,20 +1061,30 @@ that is not its own, so an abort for a row group that has already ended has
 no effect.
 
 A pending loss is cleared by any first frame that reaches the head of its VC
-after the marker, because the lost frames came before that frame's page, and
-by every chunk abort of the column, so a second loss on the VC that hid the
-next row group's descriptor is found only by a later frame of that VC or a
-page index check. An abort is charged with the gap marker that raised it, so
-the release of that marker during the abort's drain records no pending loss.
-The abort of a link recovery is charged with the next marker on each of its
-column's VCs, the one that the first frame after the outage brings, unless a
-frame that arrived after the frames held when the link went down comes
-first. The drain meets that marker before any frame sent after the outage,
-and a row group sent after the outage would otherwise fail whenever its
-descriptor was needed before it had arrived. A descriptor lost in the
-outage, or in the first frame after it, shares that marker, so its row group
-fails only when a later frame of its VC or a page index check reveals the
-loss.
+after the marker, because the lost frames came before that frame's page. A
+chunk abort of the column turns it into an outage loss, because the same
+marker can also have hidden the next row group's descriptor. An abort is
+charged with the gap marker that raised it. The abort of a link recovery is
+charged with the next marker on each of its column's VCs, the one that the
+first frame after the outage brings, unless a frame that arrived after the
+frames held when the link went down comes first. The drain meets that
+marker before any frame sent after the outage, and under the pending-loss
+rule a row group sent after the outage would fail whenever its descriptor
+was needed before it had arrived. The release of a charged marker therefore
+records an outage loss. An outage loss is cleared only by a first frame that
+reaches the head of its VC. It outlasts every chunk abort, the one that it
+raises included, so a marker that stands for the descriptors of two row
+groups fails both.
+
+The outage bound is 15 to 16 steps of 1,024 dec cycles (15,361 to 16,384
+cycles, 170.7 to 182.0 us at 90 MHz). It counts only while ``link_down`` is
+low, and starts again whenever the VC is not empty at its turn. A recovery
+takes 97 us (see "Link recovery"), so a row group whose descriptor an
+outage took, and whose column needs that descriptor at the link-up, gets
+its status frame within about 285 us of the detection, inside the 1 ms of
+the requirements. The bound leaves the bridge 170 us to send the first frame
+of a page after its column needs it (interface description, "Requests that
+meet").
 
 When ``link_down`` rises, every column whose chunk is open, or whose VCs are
 inside a page, starts a chunk abort with status 2 for the row group of its
@@ -1080,22 +1097,41 @@ oldest page. A dec reset clears the scheduler's flags and flushes every
 partition, and the ctl domain sends the status frame of the row group in
 progress.
 
-A gap marker is never released without a pending loss or a chunk abort
-charged with it, because a marker swallowed by a drain hid a lost
-descriptor, and the scheduler waited for it while the host waited for the
-row group's status.
+A gap marker is never released without recording a pending or an outage
+loss, because a marker swallowed by a drain hid a lost descriptor, and the
+scheduler waited for it while the host waited for the row group's status.
 
 Lost scan command. The ids of successive scan commands increase by less than
-32,768, modulo 65,536. A descriptor that opens a chunk of a row group
-without a known scan waits at the check, and belongs to a lost scan command
-once its id precedes the id of the scan taken last or of the one read and
-waiting. A lost scan command is therefore found when the next scan command
+32,768, modulo 65,536. A descriptor belongs to a lost scan command, whatever
+its page index, when its row group has no known scan, its id precedes the id
+of the scan taken last or of the one read and waiting, and its row group is
+neither one of the column's last two aborted row groups nor a recorded lost
+row group. A lost scan command is therefore found when the next scan command
 has been read, and a bridge with nothing else to send sends one, with no
-active column if need be. The column aborts that row group with status 1,
-which only drains the row group's frames from both VCs. The scheduler
-records one lost row group at a time, and keeps the one before it, so that
-later pages of either are drained without a second status. It offers a scan
-of its own ahead of the control channel's:
+active column if need be. The check looks for such a descriptor in three
+places:
+
+* At a VC's turn between chunks. A descriptor of a row group without a known
+  scan waits at the check until its row group is known or found lost.
+* At the head of the column's other VC (the VC of page 1) between chunks,
+  while the column owes the scan in progress no chunk, the check is free
+  and the VC of page 0 has no descriptor to read. Such a descriptor takes
+  the lost path alone and never fails an index check. It waits at the check
+  as above, and it leaves the check and stays at the head of its VC when its
+  row group is known or the column comes to owe a chunk. It is read again
+  once a scan has been taken, the column has started an abort or the VC has
+  released a slot.
+* At a VC's turn inside a chunk, where a descriptor of an earlier row group
+  than the chunk's is drained. The lost row group is recorded without an
+  abort, and the chunk goes on.
+
+Between chunks the column aborts a lost row group with status 1, which only
+drains the row group's frames from both VCs. A descriptor of one of the
+column's last two aborted row groups that precedes the scan is drained
+between chunks without a status. The
+scheduler records one lost row group at a time, and keeps the one before it,
+so that later pages of either are drained without a second status. It offers
+a scan of its own ahead of the control channel's:
 
 ===============  ==========================================================
 Field            Value
@@ -1113,20 +1149,25 @@ because a lane discards the abort of a row group that is not its own. Until
 then the column opens no chunk but one of the scan in progress. Each active
 lane fails its row with the abort, so the packer sends one status frame with
 status 1, the columns in the failed column mask, row count 1, selected 0 and
-bytes 0, and no result frame. The control channel's scan is offered one
-cycle after it has been read, and is held while a descriptor that opens a
-chunk is on its way to the check or names a lost row group, so the lost row
-group's status frame comes first unless its pages arrive only after that
-scan has been taken. A second lost row group is recorded only once the first
-one's scan has been taken and its kind 15 pages sent. Until then, a
-descriptor of another lost row group waits at the check, unless its column
-owes the scan in progress its chunk, in which case that column drains the
+bytes 0, and no result frame. A column that found the row group inside a
+chunk sends its kind 15 page once that chunk has ended. The control
+channel's scan is offered one cycle after it has been read, and is held
+while a descriptor is on its way to the check of a column between chunks,
+or is in it and names a lost row group, so the lost row group's status
+frame comes first unless its pages arrive only after that scan has been
+taken. A second lost row group is recorded only once the first one's scan
+has been taken and its kind 15 pages sent. Until then, a descriptor of
+another lost row group waits at the check, unless its column owes the scan
+in progress its chunk or has it open, in which case that column drains the
 row group without a status of its own, and the row group gets its status
 frame only from a column where it waited. A record lapses once scan commands
-have moved a quarter of the id range past it. A lost row group none of whose
-descriptors opens a chunk, because its page 0 descriptors were lost as well,
-gets no status frame, and the gap of its page 0 fails the next row group on
-that column.
+have moved a quarter of the id range past it.
+
+A lost row group gets no status frame only when none of its descriptors
+reaches the scheduler. When its page 0 descriptors were lost with the scan
+command, a later descriptor finds it. The next row group on that column is
+then whole if the lost row group was found before its scan was taken, and
+otherwise fails with status 1 on the gap of the lost page 0.
 
 Transmit queues
 ~~~~~~~~~~~~~~~
@@ -1186,9 +1227,8 @@ while the writer keeps running, as in the RTL.
 
 At these sizes a gap frees at most one credit ahead of its marker. A marker
 can also cover the descriptors of only one row group. With 6 slots and
-short pages one marker can cover two, and the second row group is then
-failed only when a later frame of its VC or a page index check reveals the
-loss. After a pending loss the chunk abort can also fail the next row group
+short pages one marker can cover two, and the second row group then fails
+through the outage loss, which the model leaves out. After a pending loss the chunk abort can also fail the next row group
 when its scan command is already read and its descriptor has not yet
 arrived, so a second loss close to the first can fail a row group that was
 received whole.

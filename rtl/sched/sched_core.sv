@@ -129,6 +129,7 @@ module sched_core
     vc_state_t       vc_state [VCS];
     vc_state_t       vc_after [VCS];
     logic [VCS-1:0]  vc_discard, vc_pending, vc_charged, vc_failed, vc_empty, vc_sent;
+    logic [VCS-1:0]  vc_outage;
     logic [2:0]      charge_left [VCS];
     logic [4:0]      vc_issue [VCS];
     logic [VCS-1:0]  issue_ending;
@@ -217,6 +218,8 @@ module sched_core
     logic [COLUMNS-1:0]     checking, look_load, look_move, flags_fresh;
     logic [COLUMNS-1:0]     look_is_scan, look_before_scan, look_is_offer, look_before_offer;
     logic [COLUMNS-1:0]     look_is_lost, look_is_earlier, look_is_column, look_before_column, look_index_ok;
+    logic [COLUMNS-1:0]     look_is_aborted, aborted_late, lost_quiet, lost_busy;
+    logic [COLUMNS-1:0]     other_go, other_claim, other_seen, other_release;
     logic                   scan_apart, lost_record;
     logic [15:0]            record_group;
     logic [VCS-1:0]         peek_landed;
@@ -258,6 +261,9 @@ module sched_core
     // link recovery
     logic                   link_was_down, link_lost;
     logic [COLUMNS-1:0]     in_flight;
+    logic [9:0]             outage_tick;
+    logic [COLUMNS-1:0]     outage_wait, outage_due, outage_empty;
+    logic [4:0]             outage_count [COLUMNS];
 
     // slot release, registered toward the receive buffer
     logic [NUM_RX_VCS-1:0]  release_pending, slot_seen;
@@ -499,6 +505,8 @@ module sched_core
             look_is_column[c]     <= look_group[c] == col_group[c];
             look_before_column[c] <= precedes(look_group[c], col_group[c]);
             look_index_ok[c]      <= look_low[c][63:48] == next_index[c];
+            look_is_aborted[c]    <= abort_seen[c] && (look_group[c] == abort_group[c]
+                                                       || (prior_valid[c] && look_group[c] == prior_group[c]));
             flags_fresh[c]        <= !rst && !look_load[c] && !look_move[c] && !(scan_valid && scan_ready)
                                      && lost_new == '0 && !enqueue[2 * c] && !enqueue[2 * c + 1]
                                      && !abort_start[c] && col_state[c] == COL_RUN;
@@ -514,15 +522,18 @@ module sched_core
             group_late[c]  = (scan_seen && look_before_scan[c]) || (control_valid && look_before_offer[c]);
         end
         // A new lost row group is recorded a cycle after its descriptor was found lost, from
-        // the lowest such column, which keeps the group compares out of the abort's path.
+        // the lowest such column, which keeps the group compares out of the abort's path. Inside
+        // a chunk only a descriptor of an earlier row group than the chunk's can be lost.
         for (int c = 0; c < COLUMNS; c++) begin
-            lost_check[c] = checking[c] && flags_fresh[c]
-                            && new_chunk[c] && !group_lost[c] && !group_known[c] && group_late[c];
-            lost_new[c]   = lost_seen[c] && checking[c] && flags_fresh[c]
-                            && !lost_owed && lost_push == '0 && (lost_seen & ((COLUMNS'(1) << c) - COLUMNS'(1))) == '0;
-            lost_join[c]  = lost_new[c] || (lost_owed && !scan_ready && look_is_lost[c]);
-            chunk_held[c] = lost_push[c] && !(scan_seen && look_is_scan[c] && scan_apart);
-            stale[c]      = look_before_column[c];
+            stale[c]        = look_before_column[c];
+            lost_busy[c]    = lost_owed || lost_push != '0;
+            aborted_late[c] = look_is_aborted[c] && group_late[c] && !group_known[c] && !group_lost[c];
+            lost_check[c]   = checking[c] && flags_fresh[c] && (new_chunk[c] || stale[c]) && !look_is_aborted[c]
+                              && !group_lost[c] && !group_known[c] && group_late[c];
+            lost_new[c]     = lost_seen[c] && checking[c] && flags_fresh[c]
+                              && !lost_busy[c] && (lost_seen & ((COLUMNS'(1) << c) - COLUMNS'(1))) == '0;
+            lost_join[c]    = lost_new[c] || (lost_owed && !scan_ready && look_is_lost[c]);
+            chunk_held[c]   = lost_push[c] && !(scan_seen && look_is_scan[c] && scan_apart);
         end
     end
 
@@ -561,6 +572,16 @@ module sched_core
                               : vc_state[i] == VC_IDLE ? 4'd0 : vc_issue[i][3:0];
     end
 
+    // The other vc of a column between chunks, the one of page 1, gets no turn, so a descriptor
+    // at its head is read for the lost path while the column owes no chunk and the check is
+    // free. The vc of page 0 waits for its turn meanwhile, and a read it has started goes first.
+    always_comb begin
+        for (int c = 0; c < COLUMNS; c++)
+            other_claim[c] = vc_state[2 * c + 1] == VC_DESC || vc_state[2 * c + 1] == VC_CHECK
+                             || (vc_state[2 * c + 1] == VC_IDLE && !vc_discard[2 * c + 1]
+                                 && (request_held[2 * c + 2] || issue_hot[2 * c + 2]));
+    end
+
     // vc contexts
     always_comb begin
         read_request    = '0;
@@ -579,6 +600,9 @@ module sched_core
         check_pass      = '0;
         abort_lost      = '0;
         hold_next       = 1'b0;
+        other_go        = '0;
+        other_release   = '0;
+        outage_empty    = '0;
 
         for (int i = 0; i < VCS; i++) begin
             logic [1:0] c;
@@ -600,12 +624,20 @@ module sched_core
 
             // a new chunk starting on the head page's own vc waits for that page to leave
             turn = col_state[c] == COL_RUN && next_index[c][0] == parity && !look_valid[c]
-                   && !(head_valid[c] && (!head_ready[c] || head_parity[c] == parity));
+                   && !(head_valid[c] && (!head_ready[c] || head_parity[c] == parity))
+                   && !(!parity && other_claim[c]);
 
-            // the scan offer waits while a descriptor that opens a chunk is on its way to the
-            // check, or is in it and names a lost row group
+            if (parity)
+                other_go[c] = col_state[c] == COL_RUN && new_chunk[c] && !owes_chunk[c] && !look_valid[c]
+                              && !head_valid[c] && !other_seen[c] && !vc_discard[i]
+                              && vc_state[2 * c] == VC_IDLE && !read_request[2 * c + 1] && !request_held[2 * c + 1]
+                              && !issue_hot[2 * c + 1];
+
+            // the scan offer waits while a descriptor of a column between chunks is on its way to
+            // the check, or is in it and names a lost row group
             if (new_chunk[c] && (vc_state[i] == VC_DESC || vc_state[i] == VC_PEEK
-                                 || (vc_state[i] == VC_IDLE && !vc_discard[i] && turn && have && first && !gap)
+                                 || (vc_state[i] == VC_IDLE && !vc_discard[i] && (turn || (other_go[c] && parity))
+                                     && have && first && !gap)
                                  || (vc_state[i] == VC_CHECK
                                      && (!flags_fresh[c] || (!group_known[c] && (group_lost[c] || group_late[c]))))))
                 hold_next = 1'b1;
@@ -623,15 +655,20 @@ module sched_core
                         end else begin
                             read_request[i + 1] = 1'b1;
                         end
+                    end else if (have && parity && other_go[c] && first && !gap) begin
+                        read_request[i + 1] = 1'b1;
                     end
 
                     // The descriptor needed may have been lost while the vc drained. The vc must be
                     // empty, counting a slot still being released, because the frame behind a
-                    // marker clears the pending loss once it reaches the head.
-                    if (vc_discard[i] && vc_pending[i] && turn && rxb_slots[i + 1] == 5'd0) begin
+                    // marker clears the pending loss once it reaches the head. An outage loss
+                    // waits for its bound, since the frames sent after the recovery may still come.
+                    if (((vc_discard[i] && vc_pending[i]) || (vc_outage[i] && outage_due[c]))
+                        && turn && rxb_slots[i + 1] == 5'd0) begin
                         abort_request[i] = needed_known[c];
                         abort_code[i]    = ST_SEQ_GAP;
                     end
+                    if (vc_outage[i] && turn && rxb_slots[i + 1] == 5'd0 && needed_known[c]) outage_empty[c] = 1'b1;
                     abort_vc_group[i] = needed_group[c];
                 end
 
@@ -647,6 +684,16 @@ module sched_core
                         abort_vc_group[i] = col_group[c];
                         check_pass[c]     = look_index_ok[c] && look_is_column[c];
                         abort_request[i]  = !check_pass[c] && !stale[c];
+                    end else if (parity) begin
+                        // the other vc between chunks takes the lost path alone, and gives the check
+                        // back for a row group it cannot find lost
+                        if (group_lost[c] || lost_new[c]) begin
+                            abort_request[i] = 1'b1;
+                            abort_code[i]    = ST_SEQ_GAP;
+                            abort_lost[i]    = 1'b1;
+                        end else begin
+                            other_release[c] = !aborted_late[c] && (owes_chunk[c] || group_known[c]);
+                        end
                     end else if (owes_chunk[c] && !look_is_scan[c] && !look_before_scan[c]) begin
                         // the chunk of the scan in progress is missing on this column
                         abort_request[i]  = 1'b1;
@@ -799,6 +846,35 @@ module sched_core
                            || !(vc_state[2 * c + 1] == VC_IDLE || (vc_state[2 * c + 1] == VC_CHECK && new_chunk[c]));
     end
 
+    // An outage loss fails the row group that needs the vc's next descriptor once the vc has been
+    // empty at its turn for 15 to 16 steps of 1,024 cycles with the link up, so that the frames
+    // sent after the recovery can arrive first.
+    always_ff @(posedge clk) begin
+        if (rst) outage_tick <= '0;
+        else     outage_tick <= outage_tick + 10'd1;
+        for (int c = 0; c < COLUMNS; c++) begin
+            outage_wait[c] <= !rst && !link_down && outage_empty[c];
+            if (!outage_wait[c])
+                outage_count[c] <= '0;
+            else if (outage_tick == '1 && !outage_due[c])
+                outage_count[c] <= outage_count[c] + 5'd1;
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < COLUMNS; c++) outage_due[c] = outage_count[c][4];
+    end
+
+    // a descriptor that the other vc gave back is read again only once its head or the scans move
+    always_ff @(posedge clk) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+            if (rst || abort_start[c] || (scan_valid && scan_ready) || free_grant[2 * c + 2])
+                other_seen[c] <= 1'b0;
+            else if (other_release[c])
+                other_seen[c] <= 1'b1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int c = 0; c < COLUMNS; c++)
             peek_match[c] <= rxb_rd_data[111:96] == abort_group[c] || (prior_valid[c] && rxb_rd_data[111:96] == prior_group[c]);
@@ -847,8 +923,9 @@ module sched_core
         lost_record  = 1'b0;
         record_group = '0;
         for (int c = 0; c < COLUMNS; c++) begin
+            lost_quiet[c] = lost_new[c] && !new_chunk[c];
             if (lost_new[c]) record_group = record_group | look_group[c];
-            if (raise_lost[c] && !abort_start[c] && lost_new[c]) lost_record = 1'b1;
+            if ((raise_lost[c] && !abort_start[c] && lost_new[c]) || lost_quiet[c]) lost_record = 1'b1;
         end
     end
 
@@ -870,7 +947,8 @@ module sched_core
                 if (16'(control_scan.row_group - earlier_group) >= 16'h4000) earlier_valid <= 1'b0;
             end
             for (int c = 0; c < COLUMNS; c++)
-                if (abort_raise[c] && !abort_start[c] && raise_lost[c] && lost_join[c]) lost_mask[c] <= 1'b1;
+                if ((abort_raise[c] && !abort_start[c] && raise_lost[c] && lost_join[c]) || lost_quiet[c])
+                    lost_mask[c] <= 1'b1;
             if (lost_record) begin
                 lost_group    <= record_group;
                 lost_valid    <= 1'b1;
@@ -1269,6 +1347,7 @@ module sched_core
             vc_discard      <= '0;
             vc_pending      <= '0;
             vc_charged      <= '0;
+            vc_outage       <= '0;
             for (int i = 0; i < VCS; i++) charge_left[i] <= '0;
             vc_failed       <= '0;
             vc_empty        <= '0;
@@ -1277,10 +1356,11 @@ module sched_core
         end else begin
             for (int i = 0; i < VCS; i++) begin
                 logic [1:0] c;
-                logic parity, granted, drop;
+                logic parity, granted, drop, marker_gone;
                 c       = 2'(i / 2);
                 parity  = 1'(i % 2);
                 granted = grant[i + 1];
+                marker_gone = (vc_state[i] == VC_IDLE || vc_state[i] == VC_FREE) && free_grant[i + 1] && vc_head[i][24];
 
                 // a vc keeps no count of landed rows, which are the rows issued less those still
                 // in the two read stages, so a dropped row rewinds past both
@@ -1298,12 +1378,15 @@ module sched_core
                 if (check_failed[i]) vc_failed[i] <= 1'b1;
 
                 // A gap marker released while draining records a pending loss, unless an abort
-                // has already been charged with it. Any first frame that follows clears it, since
-                // the lost frames came before that frame's page on the vc. A link recovery's
-                // charge lapses at the first frame behind the frames held when the link went down.
+                // has already been charged with it. A charged marker records an outage loss
+                // instead, because it can also stand for later descriptors. Any first frame that
+                // follows clears both, since the lost frames came before that frame's page on the
+                // vc. A link recovery's charge lapses at the first frame behind the frames held
+                // when the link went down.
                 if ((vc_state[i] == VC_IDLE || vc_state[i] == VC_FREE) && free_grant[i + 1]) begin
                     if (vc_head[i][24]) begin
                         if (!vc_charged[i]) vc_pending[i] <= 1'b1;
+                        else                vc_outage[i]  <= 1'b1;
                         vc_charged[i] <= 1'b0;
                     end else if (charge_left[i] == 3'd0) begin
                         vc_charged[i] <= 1'b0;
@@ -1316,6 +1399,7 @@ module sched_core
                         if (vc_discard[i]) begin
                             if (vc_head[i][17] && !vc_head[i][24]) begin
                                 vc_pending[i] <= 1'b0;
+                                vc_outage[i]  <= 1'b0;
                                 vc_state[i]   <= VC_PEEK;
                             end
                         end else if (issue_hot[i + 1]) begin
@@ -1342,15 +1426,21 @@ module sched_core
 
                     VC_DESC: if (landing[i + 1] && vc_sent[i]) vc_state[i] <= VC_CHECK;
 
-                    // a page of an earlier row group inside a chunk is left over from a loss
-                    // before it, and is drained without failing the chunk
+                    // A page of an earlier row group inside a chunk is left over from a loss
+                    // before it, and is drained without failing the chunk, once a lost row group
+                    // that it names has been recorded. A page of a row group that the column
+                    // aborted is drained as well.
                     VC_CHECK: begin
                         if (check_pass[c]) begin
                             vc_state[i] <= VC_TAG;
-                        end else if (flags_fresh[c] && !new_chunk[c] && stale[c]) begin
+                        end else if (flags_fresh[c] && ((!new_chunk[c] && stale[c]
+                                                         && (!lost_check[c] || lost_new[c] || lost_busy[c]))
+                                                        || (new_chunk[c] && aborted_late[c]))) begin
                             vc_discard[i] <= 1'b1;
                             vc_after[i]   <= VC_IDLE;
                             vc_state[i]   <= VC_FREE;
+                        end else if (parity && other_release[c]) begin
+                            vc_state[i] <= VC_IDLE;
                         end
                     end
 
@@ -1405,11 +1495,14 @@ module sched_core
 
                 // The abort is charged with the marker that raised it. A link recovery's abort is
                 // charged with the marker that the first frame after the outage brings on each
-                // vc, which the drain meets before any frame sent after the outage.
+                // vc, which the drain meets before any frame sent after the outage. The abort
+                // turns a pending loss into an outage loss, and an outage loss outlasts every
+                // abort, because one loss can take the descriptors of two row groups on one vc.
                 if (vc_abort[i]) begin
                     vc_state[i]        <= VC_IDLE;
                     vc_discard[i]      <= 1'b1;
                     vc_pending[i]      <= 1'b0;
+                    vc_outage[i]       <= vc_outage[i] || vc_pending[i] || marker_gone;
                     vc_charged[i]      <= (abort_request[i] && slot_seen[i + 1] && vc_head[i][24])
                                           || col_abort_code[c] == ST_LINK_DOWN;
                     charge_left[i]     <= col_abort_code[c] == ST_LINK_DOWN
@@ -1587,6 +1680,8 @@ module sched_core
 
                     default: col_state[c] <= COL_RUN;
                 endcase
+
+                if (lost_quiet[c]) lost_push[c] <= 1'b1;
             end
         end
     end

@@ -102,9 +102,11 @@ class Case:
         if fault:
             kind, page_index, frame_index = fault
             status = {"gap": ST_GAP, "tag": ST_DESCRIPTOR, "index": ST_MISSING, "reset": ST_RESET,
-                      "link": ST_LINK, "parity": ST_PARITY, "lost": ST_GAP, "charged": ST_GAP}[kind]
-            victim = frames[page_index][frame_index] if kind not in ("reset", "link", "parity", "lost", "charged") else None
-            if kind in ("reset", "link", "parity", "lost", "charged"):
+                      "link": ST_LINK, "parity": ST_PARITY, "lost": ST_GAP, "charged": ST_GAP,
+                      "either": ST_GAP}[kind]
+            quiet = ("reset", "link", "parity", "lost", "charged", "either")
+            victim = frames[page_index][frame_index] if kind not in quiet else None
+            if kind in quiet:
                 pass
             elif kind == "gap":
                 frames[page_index][frame_index] = (victim[0], b"", False, False, 0, True)
@@ -215,7 +217,7 @@ def check(case, log):
             preds.append(tuple(map(int, fields[1:])))
         elif fields[0] == "REG":
             regs.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
-        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT"):
+        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT", "LOST"):
             problems.append(f"unparsed line: {line}")
 
     # the scan of a lost row group has one row on some of its columns, values mode without an
@@ -246,7 +248,9 @@ def check(case, log):
         seen = list(pages[c])
         for chunk in case.chunks.get(c, []):
             want = expected_pages(chunk)
-            if chunk["fault"] is None:
+            # a row group that may end whole or with a chunk abort of status 1
+            whole = chunk["fault"] is None or chunk["fault"][0] == "either"
+            if whole and (chunk["fault"] is None or same(seen[:len(want)], want)):
                 got, seen = seen[:len(want)], seen[len(want):]
                 if not same(got, want):
                     problems.append(f"column {c} group {chunk['group']}: {got} != {want}")
@@ -813,20 +817,64 @@ def cases():
     c.knobs = dict(ready=70, arrive=70, hold_mask=0b1, hold_from=2, hold_until=1000)
     out.append(c)
 
-    # Row group 83's scan command and its page 0 descriptor are lost. The gap is charged to row group
-    # 84, whose scan is taken next, and row group 83's page 1, left at the head of vc 2, is drained
-    # when row group 85's chunk needs its page 1, so rows groups 85 and 86 are whole. Row group 83
-    # gets no status, because no descriptor of it ever opens a chunk.
+    # Row group 83's scan command and its page 0 descriptor are lost. Its page 1 descriptor on vc 2
+    # names it lost, and it gets its status. Row group 84 is whole when that happens before its
+    # scan is taken, and otherwise fails on the gap of row group 83's page 0. Row groups 85 and 86
+    # are whole.
     c = Case("lost_scan_gap", 35)
     c.scan_command(83, 150, 0x1, lost=True)
     for group in (84, 85, 86):
         c.scan_command(group, 150, 0x1)
     c.interleave([c.chunk(0, 83, [c.rng.randint(300, 600) for _ in range(2)], fault=("gap", 0, 0))])
     c.chunks[0][-1]["fault"] = ("lost", None, None)
-    c.interleave([c.chunk(0, 84, [c.rng.randint(300, 600) for _ in range(2)], fault=("charged", 0, None))])
+    c.interleave([c.chunk(0, 84, [c.rng.randint(300, 600) for _ in range(2)], fault=("either", 0, None))])
     c.interleave([c.chunk(0, group, [c.rng.randint(300, 600) for _ in range(3)]) for group in (85, 86)])
-    c.scans = c.scans[1:]
     c.knobs = dict(ready=70, arrive=70)
+    out.append(c)
+
+    # Row group 121's scan command and the one frame of its page 0 are lost, so nothing of it opens
+    # a chunk. Its page 1 descriptor waits on vc 2 until row group 122's scan command arrives 30 us
+    # later, and then names it lost. Row group 122 is whole.
+    c = Case("lost_scan_page1", 40)
+    c.scan_command(121, 150, 0x1, lost=True)
+    c.scan_command(122, 150, 0x1)
+    c.interleave([c.chunk(0, 121, [c.rng.randint(100, 180), c.rng.randint(300, 600)], fault=("gap", 0, 0))])
+    c.chunks[0][-1]["fault"] = ("lost", None, None)
+    c.interleave([c.chunk(0, 122, [c.rng.randint(300, 600) for _ in range(2)])])
+    c.knobs = dict(ready=70, arrive=70, hold_mask=0b111, hold_from=1, hold_until=2700)
+    out.append(c)
+
+    # Row group 130 fails on a wrong tag, and its drain of vc 1 takes the gap that stands for row
+    # group 131's lost page 0 as a pending loss, which row group 132's page 0 clears. Row group
+    # 131's scan command is lost as well, and its page 1 reaches vc 2 only once row group 132's
+    # chunk is open: the chunk finds row group 131 lost and goes on whole, and row group 131's
+    # status follows row group 132's.
+    c = Case("lost_scan_chunk", 41)
+    c.scan_command(130, 5000, 0x1)
+    c.scan_command(131, 150, 0x1, lost=True)
+    c.scan_command(132, 5000, 0x1)
+    c.interleave([c.chunk(0, 130, [c.rng.randint(300, 600) for _ in range(2)], fault=("tag", 0, 0))])
+    c.interleave([c.chunk(0, 131, [c.rng.randint(100, 180), c.rng.randint(300, 600)], fault=("gap", 0, 0))])
+    c.interleave([c.chunk(0, 132, [3000, c.rng.randint(300, 600)])])
+    c.chunks[0][1]["fault"] = ("lost", None, None)
+    c.chunks[0] = [c.chunks[0][0], c.chunks[0][2], c.chunks[0][1]]
+    c.scans = [c.scans[0], c.scans[2], c.scans[1]]
+    c.knobs = dict(ready=40, arrive=70, hold_mask=0b100, hold_from=2, hold_until=3000)
+    out.append(c)
+
+    # A link recovery fails row group 110 with status 2. The frames that the bridge sent during
+    # the outage held the descriptor of row group 111's page 0 and the whole of row group 112's
+    # page 0 on vc 1, so the first frame after the outage brings a gap marker there, the one that
+    # the recovery's abort is charged with. Only the later frames of row group 111's page 0 follow,
+    # and both row groups end with status 1 once column 1 has waited for the bound each time.
+    c = Case("outage_descriptors", 42)
+    for group in (110, 111, 112):
+        c.scan_command(group, 5000, 0x1)
+    c.interleave([c.chunk(0, 110, [1300, 3000], fault=("link", None, None))])
+    second = c.chunk(0, 111, [600, 600], fault=("charged", 0, None))
+    third = c.chunk(0, 112, [300, 300], fault=("charged", 0, None))
+    c.interleave([[[(vc_of(0, 0), b"", False, False, 0, True)] + second[0][1:], second[1], third[1]]])
+    c.knobs = dict(ready=15, arrive=90, link_down_at=400, hold_mask=0b10, hold_from=6, hold_until=600)
     out.append(c)
 
     # As late_scan, with row group 88's scan command 25 us behind its pages and a link recovery
@@ -899,6 +947,35 @@ def cases():
         c.loose = True
         out.append(c)
 
+    # Random row groups back to back with link outages that lose every frame sent meanwhile, and
+    # lost scan commands that lose their page 0 descriptor on one column too. Every row group must
+    # end, whatever the outage took. A last row group on every column takes up what a lost row
+    # group left on a column of its own. Each of these seeds loses frames.
+    for seed in [s for s in range(101, 123) if s not in (104, 121)]:
+        rng = random.Random(seed)
+        c = Case(f"outage{seed}", seed)
+        groups = list(range(200, 200 + rng.randint(4, 8)))
+        masks = [rng.choice([1, 3, 5, 6, 7, 9, 12, 15]) for _ in groups] + [15]
+        lost = {g for g in groups[:-1] if rng.random() < 0.25}
+        groups.append(groups[-1] + 1)
+        for group, mask in zip(groups, masks):
+            c.scan_command(group, 5000, mask, lost=group in lost)
+        c.scan_command(groups[-1] + 1, 0, 0)
+        for group, mask in zip(groups, masks):
+            columns = [col for col in range(4) if mask >> col & 1]
+            victim = rng.choice(columns)
+            streams = []
+            for col in columns:
+                sizes = [rng.randint(50, 1500) for _ in range(rng.randint(1, 4))]
+                fault = ("gap", 0, 0) if group in lost and col == victim else None
+                streams.append(c.chunk(col, group, sizes, deflate=rng.choice([0.0, 0.5]), fault=fault,
+                                       full=rng.random() < 0.5))
+            c.interleave(streams)
+        c.knobs = dict(ready=rng.randint(20, 100), arrive=rng.randint(30, 100), engine=rng.randint(40, 100),
+                       link_down_at=rng.randint(200, 2500), outage=rng.randint(100, 3000), lose=1)
+        c.loose = True
+        out.append(c)
+
     # a register message is lost on vc 0: no row group fails
     c = Case("lost_register", 27)
     c.register([1 | 0x40 << 32, 5])
@@ -965,6 +1042,9 @@ def main():
             problems.append("no log")
         else:
             problems += check(case, log.read_text())
+            lost = [l.split() for l in log.read_text().splitlines() if l.startswith("LOST")]
+            if case.knobs.get("lose") and (not lost or int(lost[0][1]) == 0):
+                problems.append("no frame was lost in the outage")
             for line in log.read_text().splitlines():
                 if line.startswith("RATE") and case.name.startswith("rate"):
                     _, col, count, cycles = line.split()

@@ -53,7 +53,7 @@ module sched_tb;
     page_scheduler #(.ENGINES(ENGINES)) dut (.*);
 
     // knobs
-    int    inf_reset_at = -1, inf_reset_cycles = 0, link_down_at = -1;
+    int    inf_reset_at = -1, inf_reset_cycles = 0, link_down_at = -1, outage = 40, lose = 0;
     int    stage_pct = 100, stage_abort_at = -1, parity_at = -1, literal = 0, grand = 0;
     int    ready_pct = 100, arrive_pct = 100, engine_pct = 100, couple = 0, timeout = 200000;
     int    hold_mask = 0, hold_from = 0, hold_until = 0;
@@ -62,14 +62,21 @@ module sched_tb;
     int    fd, cycle = 0, errors = 0;
     string frames_path, log_path;
 
-    // receive buffer model
+    // receive buffer model. With +lose=1 the frames that arrive while the link is down are lost,
+    // and a gap marker (the last frame of frame_mem) takes the first slot of each vc that lost
+    // any once the link is back, as the first idle or data frame after the recovery brings it.
+    localparam int MARKER = MAX_FRAMES - 1;
+
     logic [127:0] frame_mem [MAX_FRAMES * 17];
     int vc_list [NUM_RX_VCS][MAX_FRAMES];
+    int vc_arrived [NUM_RX_VCS][MAX_FRAMES];
     int vc_total [NUM_RX_VCS];
     int vc_next [NUM_RX_VCS];
+    int vc_count [NUM_RX_VCS];
     int vc_visible [NUM_RX_VCS];
     int vc_head [NUM_RX_VCS];
-    int frame_count = 0;
+    bit vc_lost [NUM_RX_VCS];
+    int frame_count = 0, frames_lost = 0;
     logic [127:0] read_stage;
     logic [NUM_RX_VCS-1:0][24:0] head_word;
 
@@ -93,7 +100,7 @@ module sched_tb;
                     $display("ERROR read of empty vc %0d", rxb_rd_vc);
                     errors++;
                 end else begin
-                    f = vc_list[rxb_rd_vc][vc_head[rxb_rd_vc] + offset];
+                    f = vc_arrived[rxb_rd_vc][vc_head[rxb_rd_vc] + offset];
                     if (frame_mem[f * 17][4]) begin
                         $display("ERROR read of a gap marker on vc %0d", rxb_rd_vc);
                         errors++;
@@ -117,16 +124,28 @@ module sched_tb;
                 end
                 // frames of the vcs in hold_mask from their frame hold_from on arrive from cycle
                 // hold_until on
-                if (vc_next[v] < vc_total[v] && visible < capacity(v)
-                    && !(hold_mask >> v & 1 && vc_next[v] >= hold_from && cycle < hold_until)
-                    && $urandom_range(99) < (v == 0 && control_pct >= 0 ? control_pct : arrive_pct)) begin
-                    vc_next[v] <= vc_next[v] + 1;
+                if (lose != 0 && !link_down && vc_lost[v] && visible < capacity(v)) begin
+                    vc_arrived[v][vc_count[v]] = MARKER;
+                    vc_count[v]++;
+                    vc_lost[v] = 1'b0;
                     visible++;
+                end else if (vc_next[v] < vc_total[v] && visible < capacity(v)
+                             && !(hold_mask >> v & 1 && vc_next[v] >= hold_from && cycle < hold_until)
+                             && $urandom_range(99) < (v == 0 && control_pct >= 0 ? control_pct : arrive_pct)) begin
+                    if (lose != 0 && link_down) begin
+                        vc_lost[v] = 1'b1;
+                        frames_lost++;
+                    end else begin
+                        vc_arrived[v][vc_count[v]] = vc_list[v][vc_next[v]];
+                        vc_count[v]++;
+                        visible++;
+                    end
+                    vc_next[v] <= vc_next[v] + 1;
                 end
                 vc_visible[v] <= visible;
                 vc_head[v]    <= head;
                 rxb_slots[v]  <= 5'(visible);
-                head_word[v]  <= visible > 0 ? header_of(vc_list[v][head]) : '0;
+                head_word[v]  <= visible > 0 ? header_of(vc_arrived[v][head]) : '0;
             end
         end else begin
             rxb_slots <= '0;
@@ -137,7 +156,7 @@ module sched_tb;
     // VC 0 is shown rxb_skip slots after its head
     always_comb begin
         rxb_head    = head_word;
-        rxb_head[0] = vc_visible[0] > int'(rxb_skip) ? header_of(vc_list[0][vc_head[0] + int'(rxb_skip)]) : '0;
+        rxb_head[0] = vc_visible[0] > int'(rxb_skip) ? header_of(vc_arrived[0][vc_head[0] + int'(rxb_skip)]) : '0;
     end
 
 `ifdef REAL_ENGINE
@@ -224,8 +243,8 @@ module sched_tb;
 
 `endif
 
-    // link down for a while, in mid-traffic; the frames themselves keep arriving
-    always @(posedge clk) link_down <= link_down_at >= 0 && cycle >= link_down_at && cycle < link_down_at + 40;
+    // link down for a while, in mid-traffic
+    always @(posedge clk) link_down <= link_down_at >= 0 && cycle >= link_down_at && cycle < link_down_at + outage;
 
     // staging ports of the SRAM unit: writes take effect when accepted, reads are answered in
     // order after 3 to 12 cycles with the data of every write accepted before them
@@ -508,7 +527,7 @@ module sched_tb;
 
     function automatic logic all_released();
         for (int v = 0; v < NUM_RX_VCS; v++) begin
-            if (vc_head[v] != vc_total[v]) return 1'b0;
+            if (vc_next[v] != vc_total[v] || vc_head[v] != vc_count[v] || vc_lost[v]) return 1'b0;
         end
         return 1'b1;
     endfunction
@@ -528,6 +547,8 @@ module sched_tb;
         void'($value$plusargs("timeout=%d", timeout));
         void'($value$plusargs("inf_reset_at=%d", inf_reset_at));
         void'($value$plusargs("link_down_at=%d", link_down_at));
+        void'($value$plusargs("outage=%d", outage));
+        void'($value$plusargs("lose=%d", lose));
         void'($value$plusargs("stage=%d", stage_pct));
         void'($value$plusargs("stage_abort_at=%d", stage_abort_at));
         void'($value$plusargs("parity_at=%d", parity_at));
@@ -540,7 +561,8 @@ module sched_tb;
         fd = $fopen(log_path, "w");
         for (int v = 0; v < NUM_RX_VCS; v++) vc_total[v] = 0;
         $readmemh(frames_path, frame_mem);
-        for (int f = 0; f < MAX_FRAMES; f++) begin
+        frame_mem[MARKER * 17] = 128'h10;
+        for (int f = 0; f < MARKER; f++) begin
             if (frame_mem[f * 17][3:0] == 4'hF) break;
             vc_list[frame_mem[f * 17][3:0]][vc_total[frame_mem[f * 17][3:0]]] = f;
             vc_total[frame_mem[f * 17][3:0]]++;
@@ -548,8 +570,10 @@ module sched_tb;
         end
         for (int v = 0; v < NUM_RX_VCS; v++) begin
             vc_next[v]    = 0;
+            vc_count[v]   = 0;
             vc_visible[v] = 0;
             vc_head[v]    = 0;
+            vc_lost[v]    = 1'b0;
         end
 
         repeat (5) @(posedge inf_clk);
@@ -568,7 +592,8 @@ module sched_tb;
         if (done < 50) begin
             $display("ERROR time-out at cycle %0d", cycle);
             for (int v = 0; v < NUM_RX_VCS; v++)
-                $display("  vc %0d released %0d of %0d, visible %0d", v, vc_head[v], vc_total[v], vc_visible[v]);
+                $display("  vc %0d released %0d of %0d arrived, %0d of %0d sent, visible %0d", v, vc_head[v], vc_count[v],
+                         vc_next[v], vc_total[v], vc_visible[v]);
             errors++;
         end
         for (int c = 0; c < 4; c++)
@@ -576,6 +601,7 @@ module sched_tb;
         if (grand > 0) $fdisplay(fd, "WINDOW %0d %0d", window_high - window_low, window_end - window_start);
         $fdisplay(fd, "STAGE %0d %0d", stage_writes, stage_reads);
         $fdisplay(fd, "WAIT %0d", check_wait);
+        $fdisplay(fd, "LOST %0d", frames_lost);
         $fdisplay(fd, "END %0d %0d", errors, cycle);
         $fclose(fd);
         $finish;

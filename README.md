@@ -335,18 +335,20 @@ another commit or run.
     read, so a bridge with nothing else to send must send one, and the frame
     comes after a later row group's status when the lost row group's pages
     arrive only after that scan has started. Row group ids must increase by
-    less than 32,768 from one scan command to the next. Double faults are
-    not all handled: a lost scan command whose page 0 descriptor is lost too
-    gets no status frame and its gap fails the next row group on that
-    column; a loss right after a link outage shares the outage's gap marker
-    and is found only by a later frame on its VC; two losses on one VC that
-    hide descriptors of two row groups leave the second to a later frame;
-    when several scan commands are lost at once, a row group in the way of
-    the scan in progress is drained with no status on that column.
-    Column-wide aborts (link-down, inf reset, staging) still fail the next
-    row group's look-ahead page. The Murphi messages model keeps the old
-    pending-loss rule, so the new rules are not model-checked, and the
-    scheduler's unit testbench loses no frames at a link-down, so the
-    link-down charge runs only at the top level. Each descriptor check now
-    takes one cycle more for its registered compares, which no rate run has
-    measured yet.
+    less than 32,768 from one scan command to the next. A lost row group none
+    of whose descriptors reaches the engine gets no status frame, nor does a
+    row group of which an outage took everything, and the bridge must fail
+    those itself. When the page 0 descriptor of a lost row group is lost as
+    well, the next row group on that column fails unless a later descriptor
+    finds the loss before its scan is taken, and a gap left at the head of a
+    column that no later scan uses stays until one does and then fails that
+    row group. An outage loss (a marker that an abort was charged with, or a
+    pending loss that an abort cleared) fails a row group whose next
+    descriptor reaches the engine more than 170 us after its column needs
+    it. When several scan commands are lost at once, a row group in the way
+    of the scan in progress, or met inside a chunk, is drained with no
+    status on that column. Column-wide aborts (link-down, inf reset,
+    staging) still fail the next row group's look-ahead page. The Murphi
+    messages model keeps the old pending-loss rule, so the new rules are not
+    model-checked. Each descriptor check now takes one cycle more for its
+    registered compares, which no rate run has measured yet.
