@@ -1114,13 +1114,13 @@ places:
 * At a VC's turn between chunks. A descriptor of a row group without a known
   scan waits at the check until its row group is known or found lost.
 * At the head of the column's other VC (the VC of page 1) between chunks,
-  while the column owes the scan in progress no chunk, the check is free
-  and the VC of page 0 has no descriptor to read. Such a descriptor takes
-  the lost path alone and never fails an index check. It waits at the check
-  as above, and it leaves the check and stays at the head of its VC when its
-  row group is known or the column comes to owe a chunk. It is read again
-  once a scan has been taken, the column has started an abort or the VC has
-  released a slot.
+  while the column holds no page, owes the scan in progress no chunk, and
+  the VC of page 0 is idle with no descriptor to read. Such a descriptor
+  takes the lost path alone and never fails an index check. It waits at the
+  check as above, and it leaves the check and stays at the head of its VC
+  when its row group is known or the column comes to owe a chunk. It is read
+  again once a scan has been taken, the column has started an abort or the
+  VC has released a slot.
 * At a VC's turn inside a chunk, where a descriptor of an earlier row group
   than the chunk's is drained. The lost row group is recorded without an
   abort, and the chunk goes on.
@@ -1128,18 +1128,18 @@ places:
 Between chunks the column aborts a lost row group with status 1, which only
 drains the row group's frames from both VCs. A descriptor of one of the
 column's last two aborted row groups that precedes the scan is drained
-between chunks without a status. The
-scheduler records one lost row group at a time, and keeps the one before it,
-so that later pages of either are drained without a second status. It offers
-a scan of its own ahead of the control channel's:
+between chunks without a status. The scheduler records one lost row group at
+a time, and keeps the one before it, so that later pages of either are
+drained without a second status. It offers a scan of its own ahead of the
+control channel's:
 
 ===============  ==========================================================
 Field            Value
 ===============  ==========================================================
 row group id     the lost row group
 row count        1
-active columns   every column that has aborted the row group before this
-                 scan is taken
+active columns   every column that has aborted or recorded the row group
+                 before this scan is taken
 output           values mode, no output column, truth table 0
 other fields     those of the control channel's scan register
 ===============  ==========================================================
