@@ -233,9 +233,9 @@ Requests that meet
    * - The link goes down while row groups are in flight
      - Every page in flight fails with status 2, and the frames sent during
        the outage are lost. A row group whose scan command reached the engine
-       and whose descriptor was lost fails with status 1 once its column has
-       needed that descriptor for 170 to 182 us with the link up and the
-       descriptor's VC empty. After a recovery the bridge must therefore
+       and whose descriptor was lost fails with status 1 or 8, at the latest
+       once its column has needed that descriptor for 170 to 182 us with the
+       link up and the descriptor's VC empty. After a recovery the bridge must therefore
        deliver the first frame of each data VC's next page within 170 us of
        the moment its column needs it, which it does when it sends a row
        group's first frames soon after its scan command, as it normally does.

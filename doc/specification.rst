@@ -1003,10 +1003,11 @@ last two aborted ones, which ends the drain and stays. The previous abort's
 row group counts because one VC can still hold its frames when the other
 VC's loss aborts the next row group. A pending loss records a gap marker
 released by a drain, whose lost frames may include the descriptor of a later
-page. An outage loss records the same for a marker whose frames may also be
-ones that an abort has already failed, so it waits for the outage bound
-before it fails a row group. A VC's turn comes when its column needs the
-VC's next descriptor.
+page. An outage loss records a marker that a chunk abort has been charged
+with, or a pending loss that an abort has cleared. Its lost frames may
+belong to the aborted row group, so it waits for the outage bound before it
+fails a row group. A VC's turn comes when its column needs the VC's next
+descriptor.
 
 ================================================  ===========================
 Head of the VC                                    Action
@@ -1081,8 +1082,8 @@ cycles, 170.7 to 182.0 us at 90 MHz). It counts only while ``link_down`` is
 low, and starts again whenever the VC is not empty at its turn. A recovery
 takes 97 us (see "Link recovery"), so a row group whose descriptor an
 outage took, and whose column needs that descriptor at the link-up, gets
-its status frame within about 285 us of the detection, inside the 1 ms of
-the requirements. The bound leaves the bridge 170 us to send the first frame
+its status frame within about 285 us of the detection, inside the 1 ms that
+the requirements allow. The bound leaves the bridge 170 us to send the first frame
 of a page after its column needs it (interface description, "Requests that
 meet").
 
@@ -1228,10 +1229,10 @@ while the writer keeps running, as in the RTL.
 At these sizes a gap frees at most one credit ahead of its marker. A marker
 can also cover the descriptors of only one row group. With 6 slots and
 short pages one marker can cover two, and the second row group then fails
-through the outage loss, which the model leaves out. After a pending loss the chunk abort can also fail the next row group
-when its scan command is already read and its descriptor has not yet
-arrived, so a second loss close to the first can fail a row group that was
-received whole.
+through the outage loss, which the model leaves out. After a pending loss
+the chunk abort can also fail the next row group when its scan command is
+already read and its descriptor has not yet arrived, so a second loss close
+to the first can fail a row group that was received whole.
 
 SRAM
 ----
