@@ -1066,13 +1066,13 @@ after the marker, because the lost frames came before that frame's page. A
 chunk abort of the column turns it into an outage loss, because the same
 marker can also have hidden the next row group's descriptor. An abort is
 charged with the gap marker that raised it. The abort of a link recovery is
-charged with the next marker on each of its column's VCs, the one that the
-first frame after the outage brings, unless a frame that arrived after the
-frames held when the link went down comes first. The drain meets that
-marker before any frame sent after the outage, and under the pending-loss
-rule a row group sent after the outage would fail whenever its descriptor
-was needed before it had arrived. The release of a charged marker therefore
-records an outage loss. An outage loss is cleared only by a first frame that
+charged with the next marker that the drain releases on each of its
+column's VCs, the one that the first frame after the outage brings. A later
+abort keeps a charge that has not been used, and a charge lapses when its
+drain ends. The drain meets that marker before any frame sent after the
+outage, and under the pending-loss rule a row group sent after the outage
+would fail whenever its descriptor was needed before it had arrived. The
+release of a charged marker therefore records an outage loss. An outage loss is cleared only by a first frame that
 reaches the head of its VC. It outlasts every chunk abort, the one that it
 raises included, so a marker that stands for the descriptors of two row
 groups fails both.

@@ -130,7 +130,6 @@ module sched_core
     vc_state_t       vc_after [VCS];
     logic [VCS-1:0]  vc_discard, vc_pending, vc_charged, vc_failed, vc_empty, vc_sent;
     logic [VCS-1:0]  vc_outage;
-    logic [2:0]      charge_left [VCS];
     logic [4:0]      vc_issue [VCS];
     logic [VCS-1:0]  issue_ending;
     logic [4:0]      vc_row_end [VCS];
@@ -1348,7 +1347,6 @@ module sched_core
             vc_pending      <= '0;
             vc_charged      <= '0;
             vc_outage       <= '0;
-            for (int i = 0; i < VCS; i++) charge_left[i] <= '0;
             vc_failed       <= '0;
             vc_empty        <= '0;
             page_has_engine <= '0;
@@ -1378,20 +1376,13 @@ module sched_core
                 if (check_failed[i]) vc_failed[i] <= 1'b1;
 
                 // A gap marker released while draining records a pending loss, unless an abort
-                // has already been charged with it. A charged marker records an outage loss
-                // instead, because it can also stand for later descriptors. Any first frame that
-                // follows clears both, since the lost frames came before that frame's page on the
-                // vc. A link recovery's charge lapses at the first frame behind the frames held
-                // when the link went down.
-                if ((vc_state[i] == VC_IDLE || vc_state[i] == VC_FREE) && free_grant[i + 1]) begin
-                    if (vc_head[i][24]) begin
-                        if (!vc_charged[i]) vc_pending[i] <= 1'b1;
-                        else                vc_outage[i]  <= 1'b1;
-                        vc_charged[i] <= 1'b0;
-                    end else if (charge_left[i] == 3'd0) begin
-                        vc_charged[i] <= 1'b0;
-                    end
-                    if (charge_left[i] != 3'd0) charge_left[i] <= charge_left[i] - 3'd1;
+                // has been charged with it. A charged marker records an outage loss instead,
+                // because it can also stand for later descriptors. Any first frame that follows
+                // clears both, since the lost frames came before that frame's page on the vc.
+                if (marker_gone) begin
+                    if (!vc_charged[i]) vc_pending[i] <= 1'b1;
+                    else                vc_outage[i]  <= 1'b1;
+                    vc_charged[i] <= 1'b0;
                 end
 
                 case (vc_state[i])
@@ -1494,19 +1485,18 @@ module sched_core
                 if (pop[c] && head_parity[c] == parity) page_has_engine[i] <= 1'b0;
 
                 // The abort is charged with the marker that raised it. A link recovery's abort is
-                // charged with the marker that the first frame after the outage brings on each
-                // vc, which the drain meets before any frame sent after the outage. The abort
-                // turns a pending loss into an outage loss, and an outage loss outlasts every
-                // abort, because one loss can take the descriptors of two row groups on one vc.
+                // charged with the next marker that the drain releases, the one that the first
+                // frame after the outage brings, and a later abort keeps a charge not yet used.
+                // The charge lapses when the drain ends. The abort turns a pending loss into an
+                // outage loss, and an outage loss outlasts every abort, because one loss can take
+                // the descriptors of two row groups on one vc.
                 if (vc_abort[i]) begin
                     vc_state[i]        <= VC_IDLE;
                     vc_discard[i]      <= 1'b1;
                     vc_pending[i]      <= 1'b0;
                     vc_outage[i]       <= vc_outage[i] || vc_pending[i] || marker_gone;
                     vc_charged[i]      <= (abort_request[i] && slot_seen[i + 1] && vc_head[i][24])
-                                          || col_abort_code[c] == ST_LINK_DOWN;
-                    charge_left[i]     <= col_abort_code[c] == ST_LINK_DOWN
-                                          ? 3'(rxb_slots[i + 1] - 5'(release_pending[i + 1])) : 3'd0;
+                                          || col_abort_code[c] == ST_LINK_DOWN || (vc_charged[i] && !marker_gone);
                     vc_failed[i]       <= 1'b0;
                     vc_empty[i]        <= 1'b0;
                     page_has_engine[i] <= 1'b0;

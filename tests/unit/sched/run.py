@@ -947,6 +947,22 @@ def cases():
         c.loose = True
         out.append(c)
 
+    # A link recovery fails row group 140, and the marker of row group 141's lost page 0 reaches vc 1
+    # only after the column has aborted row group 141, whose scan command was lost too, from its
+    # page 1 on vc 2. That abort keeps the recovery's charge, so the marker waits as an outage loss
+    # until row group 142's page 0 arrives 3,000 cycles later, and row group 142 is whole.
+    c = Case("outage_charge_kept", 43)
+    c.scan_command(140, 5000, 0x1)
+    c.scan_command(141, 150, 0x1, lost=True)
+    c.scan_command(142, 5000, 0x1)
+    c.interleave([c.chunk(0, 140, [1300, 3000], fault=("link", None, None))])
+    lost = c.chunk(0, 141, [c.rng.randint(100, 180), c.rng.randint(300, 600)], fault=("lost", None, None))
+    c.interleave([[[(vc_of(0, 0), b"", False, False, 0, True)], lost[1]]])
+    c.interleave([c.chunk(0, 142, [c.rng.randint(300, 600) for _ in range(2)])])
+    c.knobs = dict(ready=15, arrive=90, link_down_at=400, hold_mask=0b10, hold_from=6, hold_until=1500,
+                   hold2_mask=0b10, hold2_from=7, hold2_until=4500)
+    out.append(c)
+
     # Random row groups back to back with link outages that lose every frame sent meanwhile, and
     # lost scan commands that lose their page 0 descriptor on one column too. Every row group must
     # end, whatever the outage took. A last row group on every column takes up what a lost row

@@ -56,7 +56,7 @@ module sched_tb;
     int    inf_reset_at = -1, inf_reset_cycles = 0, link_down_at = -1, outage = 40, lose = 0;
     int    stage_pct = 100, stage_abort_at = -1, parity_at = -1, literal = 0, grand = 0;
     int    ready_pct = 100, arrive_pct = 100, engine_pct = 100, couple = 0, timeout = 200000;
-    int    hold_mask = 0, hold_from = 0, hold_until = 0;
+    int    hold_mask = 0, hold_from = 0, hold_until = 0, hold2_mask = 0, hold2_from = 0, hold2_until = 0;
     int    control_pct = -1;
     int    total [4];
     int    fd, cycle = 0, errors = 0;
@@ -123,7 +123,7 @@ module sched_tb;
                     end
                 end
                 // frames of the vcs in hold_mask from their frame hold_from on arrive from cycle
-                // hold_until on
+                // hold_until on, and a second hold works the same way
                 if (lose != 0 && !link_down && vc_lost[v] && visible < capacity(v)) begin
                     vc_arrived[v][vc_count[v]] = MARKER;
                     vc_count[v]++;
@@ -131,6 +131,7 @@ module sched_tb;
                     visible++;
                 end else if (vc_next[v] < vc_total[v] && visible < capacity(v)
                              && !(hold_mask >> v & 1 && vc_next[v] >= hold_from && cycle < hold_until)
+                             && !(hold2_mask >> v & 1 && vc_next[v] >= hold2_from && cycle < hold2_until)
                              && $urandom_range(99) < (v == 0 && control_pct >= 0 ? control_pct : arrive_pct)) begin
                     if (lose != 0 && link_down) begin
                         vc_lost[v] = 1'b1;
@@ -544,6 +545,9 @@ module sched_tb;
         void'($value$plusargs("hold_mask=%d", hold_mask));
         void'($value$plusargs("hold_until=%d", hold_until));
         void'($value$plusargs("hold_from=%d", hold_from));
+        void'($value$plusargs("hold2_mask=%d", hold2_mask));
+        void'($value$plusargs("hold2_until=%d", hold2_until));
+        void'($value$plusargs("hold2_from=%d", hold2_from));
         void'($value$plusargs("timeout=%d", timeout));
         void'($value$plusargs("inf_reset_at=%d", inf_reset_at));
         void'($value$plusargs("link_down_at=%d", link_down_at));
