@@ -999,9 +999,11 @@ Scheduler
 
 The scheduler keeps three flags per VC. A drain releases every slot at the
 head of the VC until a first frame of a row group other than the column's
-last two aborted ones, which ends the drain and stays. The previous abort's
-row group counts because one VC can still hold its frames when the other
-VC's loss aborts the next row group. A pending loss records a gap marker
+last two aborted ones and its last two aborted ones with a known scan, which
+ends the drain and stays. The previous abort's row group counts because one
+VC can still hold its frames when the other VC's loss aborts the next row
+group, and the known ones count because aborts of lost row groups can come
+between. A pending loss records a gap marker
 released by a drain, whose lost frames may include the descriptor of a later
 page. An outage loss records a marker that a chunk abort has been charged
 with, or a pending loss that an abort has cleared. Its lost frames may
@@ -1106,8 +1108,7 @@ Lost scan command. The ids of successive scan commands increase by less than
 32,768, modulo 65,536. A descriptor belongs to a lost scan command, whatever
 its page index, when its row group has no known scan, its id precedes the id
 of the scan taken last or of the one read and waiting, and its row group is
-neither one of the column's last two aborted row groups nor a recorded lost
-row group. A lost scan command is therefore found when the next scan command
+neither one that the drain releases nor a recorded lost row group. A lost scan command is therefore found when the next scan command
 has been read, and a bridge with nothing else to send sends one, with no
 active column if need be. The check looks for such a descriptor in three
 places:
@@ -1127,11 +1128,13 @@ places:
   abort, and the chunk goes on.
 
 Between chunks the column aborts a lost row group with status 1, which only
-drains the row group's frames from both VCs. A descriptor of one of the
-column's last two aborted row groups that precedes the scan is drained
-between chunks without a status. The scheduler records one lost row group at
+drains the row group's frames from both VCs. A descriptor of a row group
+that the drain releases and that precedes the scan is drained between
+chunks without a status. The scheduler records one lost row group at
 a time, and keeps the one before it, so that later pages of either are
-drained without a second status. It offers a scan of its own ahead of the
+drained without a second status. A lost row group that two later ones have
+pushed out of the record is recorded again by a later page of it, and gets
+a second status frame. It offers a scan of its own ahead of the
 control channel's:
 
 ===============  ==========================================================

@@ -197,11 +197,14 @@ def check(case, log):
     tb_errors = int(end[0].split()[1])
     if tb_errors:
         problems.append(f"testbench reported {tb_errors} errors")
-    # a random case checks only that everything ends and that every scan command sent is taken
+    # a random case checks only that everything ends and that every scan command sent is taken,
+    # and that no row group gets a second scan, which would send it a second status frame
     if case.loose:
-        taken = {int(l.split()[1]) for l in lines if l.startswith("SCAN")}
+        taken = [int(l.split()[1]) for l in lines if l.startswith("SCAN")]
         missing = [s["group"] for s in case.scans if not s["lost"] and s["group"] not in taken]
-        return problems + ([f"scan commands never taken: {missing}"] if missing else [])
+        twice = sorted({g for g in taken if taken.count(g) > 1})
+        return problems + ([f"scan commands never taken: {missing}"] if missing else []) \
+            + ([f"row groups taken twice: {twice}"] if twice else [])
     pages = {c: [] for c in range(4)}
     scans, preds, regs = [], [], []
     for line in lines:
@@ -989,6 +992,47 @@ def cases():
             c.interleave(streams)
         c.knobs = dict(ready=rng.randint(20, 100), arrive=rng.randint(30, 100), engine=rng.randint(40, 100),
                        link_down_at=rng.randint(200, 2500), outage=rng.randint(100, 3000), lose=1)
+        c.loose = True
+        out.append(c)
+
+    # Random row groups with gap, tag and index faults, lost scan commands that lose a descriptor
+    # on one column as well, and link outages that lose frames. Seed 591 took a row group that the
+    # column had aborted for a lost scan command's, once the aborts of two lost row groups had
+    # pushed it out of the drain.
+    for seed in (591, 0, 1, 2, 3, 4, 5, 6, 7):
+        rng = random.Random(seed)
+        c = Case(f"faults{seed}", seed)
+        groups = list(range(100, 100 + rng.randint(4, 9)))
+        masks = [rng.choice([1, 2, 3, 5, 6, 7, 9, 10, 12, 15]) for _ in groups] + [15]
+        lost = {g for g in groups[:-1] if rng.random() < 0.25}
+        groups.append(groups[-1] + 1)
+        for group, mask in zip(groups, masks):
+            c.scan_command(group, 5000, mask, lost=group in lost)
+        c.scan_command(groups[-1] + 1, 0, 0)
+        for group, mask in zip(groups, masks):
+            streams = []
+            columns = [col for col in range(4) if mask >> col & 1]
+            victim = rng.choice(columns)
+            for col in columns:
+                count = rng.randint(1, 4)
+                sizes = [rng.randint(50, 1500) for _ in range(count)]
+                draw = rng.random()
+                fault = None
+                if group in lost:
+                    if col == victim and rng.random() < 0.6:
+                        fault = ("gap", rng.randrange(count), 0)
+                elif draw < 0.15:
+                    fault = ("gap", rng.randrange(count), 0)
+                elif draw < 0.25:
+                    fault = ("tag", rng.randrange(count), 0)
+                elif draw < 0.3 and count > 2:
+                    fault = ("index", 1, 0)
+                streams.append(c.chunk(col, group, sizes, deflate=rng.choice([0.0, 0.5, 1.0]), fault=fault,
+                                       full=rng.random() < 0.5))
+            c.interleave(streams)
+        c.knobs = dict(ready=rng.randint(20, 100), arrive=rng.randint(30, 100), engine=rng.randint(40, 100))
+        if rng.random() < 0.7:
+            c.knobs.update(link_down_at=rng.randint(200, 3000), outage=rng.randint(50, 3000), lose=1)
         c.loose = True
         out.append(c)
 

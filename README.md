@@ -347,7 +347,9 @@ another commit or run.
     descriptor reaches the engine more than 170 us after its column needs
     it. When several scan commands are lost at once, a row group in the way
     of the scan in progress, or met inside a chunk, is drained with no
-    status on that column. Column-wide aborts (link-down, inf reset,
+    status on that column, and a lost row group that two later ones pushed
+    out of the record gets a second status frame when a later page of it
+    arrives (listed miss `sched random44`). Column-wide aborts (link-down, inf reset,
     staging) still fail the next row group's look-ahead page. The Murphi
     messages model keeps the old pending-loss rule, so the new rules are not
     model-checked. Each descriptor check now takes one cycle more for its
