@@ -372,6 +372,36 @@ def control_stress(args):
     return out
 
 
+def random_faults(c, rng, groups, masks, lost, lose_descriptor):
+    """Scan commands and pages of random row groups, each column with at most one gap, tag or
+    index fault. A lost row group has no fault of its own, or with lose_descriptor a gap on one
+    column at times."""
+    for group, mask in zip(groups, masks):
+        c.scan_command(group, 5000, mask, lost=group in lost)
+    c.scan_command(groups[-1] + 1, 0, 0)
+    for group, mask in zip(groups, masks):
+        streams = []
+        columns = [col for col in range(4) if mask >> col & 1]
+        victim = rng.choice(columns) if lose_descriptor else None
+        for col in columns:
+            count = rng.randint(1, 4)
+            sizes = [rng.randint(50, 1500) for _ in range(count)]
+            draw = rng.random()
+            fault = None
+            if group in lost:
+                if col == victim and rng.random() < 0.6:
+                    fault = ("gap", rng.randrange(count), 0)
+            elif draw < 0.15:
+                fault = ("gap", rng.randrange(count), 0)
+            elif draw < 0.25:
+                fault = ("tag", rng.randrange(count), 0)
+            elif draw < 0.3 and count > 2:
+                fault = ("index", 1, 0)
+            streams.append(c.chunk(col, group, sizes, deflate=rng.choice([0.0, 0.5, 1.0]), fault=fault,
+                                   full=rng.random() < 0.5))
+        c.interleave(streams)
+
+
 def cases():
     out = []
 
@@ -923,27 +953,7 @@ def cases():
         groups = list(range(100, 100 + rng.randint(4, 9)))
         masks = [rng.choice([1, 2, 3, 5, 6, 7, 9, 10, 12, 15]) for _ in groups]
         lost = {g for g in groups[:-1] if rng.random() < 0.2}
-        for group, mask in zip(groups, masks):
-            c.scan_command(group, 5000, mask, lost=group in lost)
-        c.scan_command(groups[-1] + 1, 0, 0)
-        for group, mask in zip(groups, masks):
-            streams = []
-            for col in [col for col in range(4) if mask >> col & 1]:
-                count = rng.randint(1, 4)
-                sizes = [rng.randint(50, 1500) for _ in range(count)]
-                draw = rng.random()
-                fault = None
-                if group in lost:
-                    pass
-                elif draw < 0.15:
-                    fault = ("gap", rng.randrange(count), 0)
-                elif draw < 0.25:
-                    fault = ("tag", rng.randrange(count), 0)
-                elif draw < 0.3 and count > 2:
-                    fault = ("index", 1, 0)
-                streams.append(c.chunk(col, group, sizes, deflate=rng.choice([0.0, 0.5, 1.0]), fault=fault,
-                                       full=rng.random() < 0.5))
-            c.interleave(streams)
+        random_faults(c, rng, groups, masks, lost, False)
         c.knobs = dict(ready=rng.randint(20, 100), arrive=rng.randint(30, 100), engine=rng.randint(40, 100))
         if rng.random() < 0.3 and not lost:
             c.knobs["link_down_at"] = rng.randint(200, 3000)
@@ -1006,30 +1016,7 @@ def cases():
         masks = [rng.choice([1, 2, 3, 5, 6, 7, 9, 10, 12, 15]) for _ in groups] + [15]
         lost = {g for g in groups[:-1] if rng.random() < 0.25}
         groups.append(groups[-1] + 1)
-        for group, mask in zip(groups, masks):
-            c.scan_command(group, 5000, mask, lost=group in lost)
-        c.scan_command(groups[-1] + 1, 0, 0)
-        for group, mask in zip(groups, masks):
-            streams = []
-            columns = [col for col in range(4) if mask >> col & 1]
-            victim = rng.choice(columns)
-            for col in columns:
-                count = rng.randint(1, 4)
-                sizes = [rng.randint(50, 1500) for _ in range(count)]
-                draw = rng.random()
-                fault = None
-                if group in lost:
-                    if col == victim and rng.random() < 0.6:
-                        fault = ("gap", rng.randrange(count), 0)
-                elif draw < 0.15:
-                    fault = ("gap", rng.randrange(count), 0)
-                elif draw < 0.25:
-                    fault = ("tag", rng.randrange(count), 0)
-                elif draw < 0.3 and count > 2:
-                    fault = ("index", 1, 0)
-                streams.append(c.chunk(col, group, sizes, deflate=rng.choice([0.0, 0.5, 1.0]), fault=fault,
-                                       full=rng.random() < 0.5))
-            c.interleave(streams)
+        random_faults(c, rng, groups, masks, lost, True)
         c.knobs = dict(ready=rng.randint(20, 100), arrive=rng.randint(30, 100), engine=rng.randint(40, 100))
         if rng.random() < 0.7:
             c.knobs.update(link_down_at=rng.randint(200, 3000), outage=rng.randint(50, 3000), lose=1)
