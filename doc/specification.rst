@@ -1003,13 +1003,12 @@ last two aborted ones and its last two aborted ones with a known scan, which
 ends the drain and stays. The previous abort's row group counts because one
 VC can still hold its frames when the other VC's loss aborts the next row
 group, and the known ones count because aborts of lost row groups can come
-between. A pending loss records a gap marker
-released by a drain, whose lost frames may include the descriptor of a later
-page. An outage loss records a marker that a chunk abort has been charged
-with, or a pending loss that an abort has cleared. Its lost frames may
-belong to the aborted row group, so it waits for the outage bound before it
-fails a row group. A VC's turn comes when its column needs the VC's next
-descriptor.
+between. A pending loss records a gap marker released by a drain, whose lost
+frames may include the descriptor of a later page. An outage loss records a
+marker that a chunk abort has been charged with, or a pending loss that an
+abort has cleared. Its lost frames may belong to the aborted row group, so
+it waits for the outage bound before it fails a row group. A VC's turn comes
+when its column needs the VC's next descriptor.
 
 ================================================  ===========================
 Head of the VC                                    Action
@@ -1068,26 +1067,26 @@ after the marker, because the lost frames came before that frame's page. A
 chunk abort of the column turns it into an outage loss, because the same
 marker can also have hidden the next row group's descriptor. An abort is
 charged with the gap marker that raised it. The abort of a link recovery is
-charged with the next marker that the drain releases on each of its
-column's VCs, the one that the first frame after the outage brings. A later
-abort keeps a charge that has not been used, and a charge lapses when its
-drain ends. The drain meets that marker before any frame sent after the
-outage, and under the pending-loss rule a row group sent after the outage
-would fail whenever its descriptor was needed before it had arrived. The
-release of a charged marker therefore records an outage loss. An outage loss is cleared only by a first frame that
-reaches the head of its VC. It outlasts every chunk abort, the one that it
-raises included, so a marker that stands for the descriptors of two row
-groups fails both.
+charged with the next marker that the drain releases on each of its column's
+VCs, the one that the first frame after the outage brings. A later abort
+keeps a charge that has not been used, and a charge lapses when its drain
+ends. The drain meets that marker before any frame sent after the outage,
+and under the pending-loss rule a row group sent after the outage would fail
+whenever its descriptor was needed before it had arrived. The release of a
+charged marker therefore records an outage loss. An outage loss is cleared
+only by a first frame that reaches the head of its VC. It outlasts every
+chunk abort, the one that it raises included, so a marker that stands for
+the descriptors of two row groups fails both.
 
 The outage bound is 15 to 16 steps of 1,024 dec cycles (15,361 to 16,384
 cycles, 170.7 to 182.0 us at 90 MHz). It counts only while ``link_down`` is
 low, and starts again whenever the VC is not empty at its turn. A recovery
-takes 97 us (see "Link recovery"), so a row group whose descriptor an
-outage took, and whose column needs that descriptor at the link-up, gets
-its status frame within about 285 us of the detection, inside the 1 ms that
-the requirements allow. The bound leaves the bridge 170 us to send the first frame
-of a page after its column needs it (interface description, "Requests that
-meet").
+takes 97 us (see "Link recovery"), so a row group whose descriptor an outage
+took, and whose column needs that descriptor at the link-up, gets its status
+frame within about 285 us of the detection, inside the 1 ms that the
+requirements allow. The bound leaves the bridge 170 us to send the first
+frame of a page after its column needs it (interface description, "Requests
+that meet").
 
 When ``link_down`` rises, every column whose chunk is open, or whose VCs are
 inside a page, starts a chunk abort with status 2 for the row group of its
