@@ -999,16 +999,18 @@ Scheduler
 
 The scheduler keeps three flags per VC. A drain releases every slot at the
 head of the VC until a first frame of a row group other than the column's
-last two aborted ones and its last two aborted ones with a known scan, which
-ends the drain and stays. The previous abort's row group counts because one
-VC can still hold its frames when the other VC's loss aborts the next row
-group, and the known ones count because aborts of lost row groups can come
-between. A pending loss records a gap marker released by a drain, whose lost
-frames may include the descriptor of a later page. An outage loss records a
-marker that a chunk abort has been charged with, or a pending loss that an
-abort has cleared. Its lost frames may belong to the aborted row group, so
-it waits for the outage bound before it fails a row group. A VC's turn comes
-when its column needs the VC's next descriptor.
+last aborted one, its last two aborted ones with a known scan and the
+recorded lost row groups, which ends the drain and stays. The earlier known
+abort counts because one VC can still hold its frames when the other VC's
+loss aborts the next row group. Aborts of lost row groups are left out of
+that count, so that they cannot push a known one out and have its later
+pages taken for a lost row group's. A pending loss records a gap marker
+released by a drain, whose lost frames may include the descriptor of a later
+page. An outage loss records a marker that a chunk abort has been charged
+with, or a pending loss that an abort has cleared. Its lost frames may
+belong to the aborted row group, so it waits for the outage bound before it
+fails a row group. A VC's turn comes when its column needs the VC's next
+descriptor.
 
 ================================================  ===========================
 Head of the VC                                    Action

@@ -181,8 +181,8 @@ module sched_core
     logic [15:0]     prior_group [COLUMNS];
     logic [COLUMNS-1:0] abort_seen, prior_valid;
     logic [15:0]     known_group [COLUMNS];
-    logic [15:0]     known_prior [COLUMNS];
-    logic [COLUMNS-1:0] known_seen, known_valid;
+    logic [COLUMNS-1:0] known_seen;
+    logic            peek_lost;
     logic [3:0]      abort_status [COLUMNS];
     logic [127:0]    look_low [COLUMNS];
     logic [127:0]    look_high [COLUMNS];
@@ -507,10 +507,9 @@ module sched_core
             look_is_column[c]     <= look_group[c] == col_group[c];
             look_before_column[c] <= precedes(look_group[c], col_group[c]);
             look_index_ok[c]      <= look_low[c][63:48] == next_index[c];
-            look_is_aborted[c]    <= (abort_seen[c] && (look_group[c] == abort_group[c]
-                                                        || (prior_valid[c] && look_group[c] == prior_group[c])))
-                                     || (known_seen[c] && look_group[c] == known_group[c])
-                                     || (known_valid[c] && look_group[c] == known_prior[c]);
+            look_is_aborted[c]    <= (abort_seen[c] && look_group[c] == abort_group[c])
+                                     || (prior_valid[c] && look_group[c] == prior_group[c])
+                                     || (known_seen[c] && look_group[c] == known_group[c]);
             flags_fresh[c]        <= !rst && !look_load[c] && !look_move[c] && !(scan_valid && scan_ready)
                                      && lost_new == '0 && !enqueue[2 * c] && !enqueue[2 * c + 1]
                                      && !abort_start[c] && col_state[c] == COL_RUN;
@@ -882,8 +881,8 @@ module sched_core
     always_ff @(posedge clk) begin
         for (int c = 0; c < COLUMNS; c++)
             peek_match[c] <= rxb_rd_data[111:96] == abort_group[c] || (prior_valid[c] && rxb_rd_data[111:96] == prior_group[c])
-                             || (known_seen[c] && rxb_rd_data[111:96] == known_group[c])
-                             || (known_valid[c] && rxb_rd_data[111:96] == known_prior[c]);
+                             || (known_seen[c] && rxb_rd_data[111:96] == known_group[c]);
+        peek_lost <= (lost_valid && rxb_rd_data[111:96] == lost_group) || (earlier_valid && rxb_rd_data[111:96] == earlier_group);
         for (int i = 0; i < VCS; i++) peek_landed[i] <= landing[i + 1] && vc_state[i] == VC_PEEK && vc_sent[i];
     end
 
@@ -901,43 +900,32 @@ module sched_core
             end
         end
         for (int c = 0; c < COLUMNS; c++) begin
-            if ((abort_raise[c] && !abort_start[c]) || (abort_start[c] && look_removed[c]))
-                prior_group[c] <= abort_group[c];
+            if ((abort_raise[c] && !abort_start[c] && !raise_lost[c]) || (abort_start[c] && look_removed[c])) begin
+                prior_group[c] <= known_group[c];
+                known_group[c] <= abort_raise[c] && !abort_start[c] ? raise_group[c] : look_group[c];
+            end
             if (abort_raise[c] && !abort_start[c]) abort_group[c] <= raise_group[c];
             if (abort_start[c] && look_removed[c]) abort_group[c] <= look_group[c];
         end
     end
 
-    // A drain also releases the frames of the column's previous abort, whose row group may
-    // still have frames on one vc when the other vc's loss aborts the next row group.
+    // A drain releases the frames of the column's abort and of its last two aborted row groups
+    // with a known scan, which one vc can still hold when the other vc's loss aborts the next row
+    // group. Aborts of lost row groups do not count there, so that they cannot push a known one
+    // out and have its later pages taken for a lost row group's. Their frames match the record.
     always_ff @(posedge clk) begin
         for (int c = 0; c < COLUMNS; c++) begin
             if (rst) begin
                 abort_seen[c]  <= 1'b0;
-                prior_valid[c] <= 1'b0;
-            end else if ((abort_raise[c] && !abort_start[c]) || (abort_start[c] && look_removed[c])) begin
-                abort_seen[c]  <= 1'b1;
-                prior_valid[c] <= abort_seen[c];
-            end
-        end
-    end
-
-    // The last two aborted row groups whose scans were known are kept apart from the lost ones,
-    // because aborts of lost row groups would otherwise push them out of the drain, and their
-    // later descriptors would be taken for a lost scan command's.
-    always_ff @(posedge clk) begin
-        for (int c = 0; c < COLUMNS; c++) begin
-            if (rst) begin
                 known_seen[c]  <= 1'b0;
-                known_valid[c] <= 1'b0;
-            end else if ((abort_raise[c] && !abort_start[c] && !raise_lost[c]) || (abort_start[c] && look_removed[c])) begin
-                known_seen[c]  <= 1'b1;
-                known_valid[c] <= known_seen[c];
+                prior_valid[c] <= 1'b0;
+            end else begin
+                if (abort_raise[c] && !abort_start[c]) abort_seen[c] <= 1'b1;
+                if ((abort_raise[c] && !abort_start[c] && !raise_lost[c]) || (abort_start[c] && look_removed[c])) begin
+                    known_seen[c]  <= 1'b1;
+                    prior_valid[c] <= known_seen[c];
+                end
             end
-            if ((abort_raise[c] && !abort_start[c] && !raise_lost[c]) || (abort_start[c] && look_removed[c]))
-                known_prior[c] <= known_group[c];
-            if (abort_raise[c] && !abort_start[c] && !raise_lost[c]) known_group[c] <= raise_group[c];
-            if (abort_start[c] && look_removed[c]) known_group[c] <= look_group[c];
         end
     end
 
@@ -1429,7 +1417,7 @@ module sched_core
                     // the peeked row is compared as it lands and acted on a cycle later
                     VC_PEEK: begin
                         if (peek_landed[i]) begin
-                            if (peek_match[c]) begin
+                            if (peek_match[c] || peek_lost) begin
                                 vc_after[i] <= VC_IDLE;
                                 vc_state[i] <= VC_FREE;
                             end else begin
