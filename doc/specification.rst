@@ -1168,11 +1168,12 @@ row group without a status of its own, and the row group gets its status
 frame only from a column where it waited. A record lapses once scan commands
 have moved a quarter of the id range past it.
 
-A lost row group gets no status frame only when none of its descriptors
-reaches the scheduler. When its page 0 descriptors were lost with the scan
-command, a later descriptor finds it. The next row group on that column is
-then whole if the lost row group was found before its scan was taken, and
-otherwise fails with status 1 on the gap of the lost page 0.
+Apart from a row group that every column drains in this way, a lost row
+group gets no status frame only when none of its descriptors reaches the
+scheduler. When its page 0 descriptors were lost with the scan command, a
+later descriptor finds it. The next row group on that column is then whole
+if the lost row group was found before its scan was taken, and otherwise
+fails with status 1 on the gap of the lost page 0.
 
 Transmit queues
 ~~~~~~~~~~~~~~~
