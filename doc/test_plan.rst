@@ -107,7 +107,11 @@ top                    the whole engine at its pins: training, four columns of
                        selected and compared exactly (top_gap_rows,
                        top_parity_rows), a page cut inside an RLE run, held in
                        an engine at an inf reset and ended by a malformed
-                       stream (top_inf_reset_index, top_bad_deflate_values), a
+                       stream (top_inf_reset_index, top_bad_deflate_values),
+                       deflate pages that fail inside a row beat shared with
+                       good or delivered rows, whose later rows are failed and
+                       never selected (top_bad_deflate_rows and its _hybrid
+                       and _packed variants), a
                        bad-CRC run followed by silence, recovered once
                        (top_bad_crcs_quiet), a clock stop after an idle link
                        (top_idle_stop), card resets with the forwarded clock
@@ -121,11 +125,23 @@ top                    the whole engine at its pins: training, four columns of
                        lost scan commands, each ended by a later scan command
                        with a status frame of status 1 (top_sched_lost_scan and
                        its _late, _ids, _pair, _link, _drain, _read and _queue
-                       variants), lost register messages that must fail no row
-                       group (top_sched_lost_register,
+                       variants), a lost scan command whose page 0
+                       descriptor is lost in the same burst, ended with its
+                       status frame ahead of the next row group's
+                       (top_sched_lost_scan_descriptor and its _page2 and
+                       _split variants), a descriptor of a row group in flight lost in
+                       a link outage after eight bad CRCs, a retrain write or a
+                       clock stop, each row group ended by a status frame
+                       (top_recovery_lost_descriptor and its _retrain and
+                       _stop variants, and _stop_long in the full set), lost
+                       register messages that must fail no row group
+                       (top_sched_lost_register,
                        top_sched_lost_register_outage), a dec reset and a
                        register read behind a scan command that waits
                        (top_vc0_reset_behind_scan, top_vc0_read_behind_scan),
+                       a head page staged as a look-ahead page that waits for
+                       the staging write port behind other engines, with a
+                       rate check of 450 MB/s (top_stage_head_wait),
                        and a four-state run under Icarus Verilog. Every case checks the idle frame
                        spacing, the link-up pin during a recovery, that no
                        link-up frame leaves while the forwarded clock is

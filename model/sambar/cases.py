@@ -19,6 +19,8 @@ from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_DROP, ACT_CARD_RESET, ACT_HOLD_
 from .units import LaneGroup, abort_page, inflate_page
 from . import cases_faults as faults
 from . import cases_scheduler as scheduler
+from . import cases_recovery as recovery
+from . import cases_rows
 
 
 def truth_table(function):
@@ -636,6 +638,35 @@ def rate_deflate_typical(megabytes=4):
     return make
 
 
+UNEVEN_PAGES = {1: [5_489, 28_213, 4_427, 9_871], 2: [1_367, 18_292, 16_056, 12_285],
+                3: [5_046, 776, 12_536, 29_642], 4: [1_700, 19_142, 14_490, 12_668]}
+
+
+def rate_deflate_uneven(divide=1):
+    """Four columns of 32-bit values below 256 in four dynamic deflate pages each, of unequal sizes.
+
+    With these page sizes and the staging area at word 200,000, a head page that was staged while
+    it was a look-ahead page waits for the SRAM write port while lower engines deliver into their
+    rings. divide shrinks every page for a shorter case.
+    """
+    def make():
+        rng = random.Random(93)
+        rows = 48_000 // divide
+        columns = {}
+        for c, sizes in UNEVEN_PAGES.items():
+            pages = [round(size / divide) for size in sizes]
+            if sum(pages) != rows:
+                raise ValueError("column %d pages hold %d rows" % (c, sum(pages)))
+            columns[c] = plain_column(random_values(rows, 8, rng, repeat=0.3), page_rows=pages, codec="dynamic",
+                                      row_group=93)
+        scan = Scan(93, rows, 0xF, truth_table(lambda b1, b2, b3, b4: (b1 or b2) and (b3 or b4)),
+                    {1: Predicate(upper=60, upper_enable=True), 2: Predicate(lower=200, lower_enable=True),
+                     3: Predicate(upper=127, upper_enable=True), 4: Predicate(lower=128, lower_enable=True)},
+                    staging_base=200_000, staging_size=240_000)
+        return "top", build(TopCase([RowGroup(scan, columns)])), None
+    return make
+
+
 # decode lane
 
 def lane_bitpacked():
@@ -930,9 +961,14 @@ CASES = {
     "top_reset_ctl_powerup": (faults.card_reset_stopped(True), "the forwarded clock stopped from power-up through a card reset"),
     "top_inf_reset_index": (faults.inf_reset_index, "an inf reset while an engine holds an index page cut inside an RLE value, status 9"),
     "top_bad_deflate_values": (faults.malformed_deflate, "deflate streams cut inside an RLE value of a hybrid and of an index page, status 3"),
+    "top_bad_deflate_rows": (cases_rows.bad_deflate_rows, "a hybrid deflate page that delivers no byte from row 102, its rows failed exactly"),
+    "top_bad_deflate_rows_hybrid": (cases_rows.bad_deflate_rows_hybrid, "a hybrid deflate page of rows 85 to 143 that delivers 56 values, its other rows failed exactly"),
+    "top_bad_deflate_rows_packed": (cases_rows.bad_deflate_rows_packed, "a bit-packed deflate page of rows 9 to 173 that delivers 94 values, its other rows failed exactly"),
     "top_rate_stored": (rate_stored(), "4 MB of stored pages on four columns at widths 6 to 16 (large)"),
     "top_rate_deflate": (rate_deflate(), "4 MB of literal-only deflate pages on four columns (large)"),
     "top_rate_deflate_typical": (rate_deflate_typical(), "4 MB of typical dynamic deflate pages on four columns (large)"),
+    "top_rate_deflate_uneven": (rate_deflate_uneven(), "768 KB of dynamic deflate pages of unequal sizes on four columns (large)"),
+    "top_stage_head_wait": (rate_deflate_uneven(4), "a quarter of top_rate_deflate_uneven, 192 KB"),
     "top_sched_drain_gap": (scheduler.drain_gap, "a drain from an abort meets the next row group's lost descriptor"),
     "top_sched_stolen_page": (scheduler.stolen_page, "the next row group's page 1 where a lost page 1 descriptor left a drain"),
     "top_sched_lookahead_chunk": (scheduler.lookahead_chunk, "a chunk ends while the next row group's page 0 waits as look-ahead"),
@@ -949,6 +985,13 @@ CASES = {
     "top_sched_lost_scan_read": (scheduler.lost_scan_read, "a lost scan command's pages arrive after the next scan command is read"),
     "top_sched_lost_scan_queue": (scheduler.lost_scan_queue, "a scan command lost between two that wait"),
     "top_sched_lost_register_outage": (scheduler.lost_register_outage, "as top_sched_lost_register with a link recovery before the scan command"),
+    "top_recovery_lost_descriptor": (recovery.lost_descriptor, "eight bad CRCs and the outage after them take a descriptor of the third of three row groups in flight"),
+    "top_recovery_lost_descriptor_retrain": (recovery.lost_descriptor_retrain, "as top_recovery_lost_descriptor with a CONTROL retrain in place of the bad CRCs"),
+    "top_recovery_lost_descriptor_stop": (recovery.lost_descriptor_stop, "as top_recovery_lost_descriptor with the forwarded clock stopped for 10 us as the descriptor leaves"),
+    "top_recovery_lost_descriptor_stop_long": (recovery.lost_descriptor_stop_long, "as top_recovery_lost_descriptor_stop with a clock stop of 500 us"),
+    "top_sched_lost_scan_descriptor": (recovery.lost_scan_page1, "a scan command and its page 0 descriptor lost in one burst, page 1 whole, then a row group 30 us later"),
+    "top_sched_lost_scan_descriptor_page2": (recovery.lost_scan_page2, "as top_sched_lost_scan_descriptor with a page 2 on VC 1 behind the gap"),
+    "top_sched_lost_scan_descriptor_split": (recovery.lost_scan_split, "as top_sched_lost_scan_descriptor with page 0 in two frames, the second whole"),
     "lane_bitpacked": (lane_bitpacked, "bit-packed widths 1 to 32 in both bit orders"),
     "lane_hybrid": (lane_hybrid, "hybrid widths 1 to 32, 1 to 5-byte headers, single-value runs"),
     "lane_dictionary": (lane_dictionary, "on-chip dictionaries of 2,048, 1, 5 and 300 entries"),

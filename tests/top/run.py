@@ -15,6 +15,9 @@ ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
+OUTAGE_REASON = ("the drain releases the outage's gap marker with no pending loss, so the row group whose "
+                 "descriptor the outage took waits for it and gets no status frame")
+
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [
     ("top_basic", "top_basic", [], None),
@@ -57,6 +60,12 @@ CI_CASES = [
     ("top_reset_ctl_powerup", "top_reset_ctl_powerup", ["+verilator+rand+reset+2", "+verilator+seed+5"], None),
     ("top_inf_reset_index", "top_inf_reset_index", [], None),
     ("top_bad_deflate_values", "top_bad_deflate_values", [], None),
+    ("top_bad_deflate_rows", "top_bad_deflate_rows", [], None),
+    ("top_bad_deflate_rows_hybrid", "top_bad_deflate_rows_hybrid", [], None),
+    ("top_bad_deflate_rows_packed", "top_bad_deflate_rows_packed", [], None),
+    ("top_stage_head_wait", "top_stage_head_wait", ["+stall_us=400", "+min_rate_mbps=450"],
+     "a staged head page waits about 100 us for the staging write port behind lower engines, "
+     "393.0 MB/s of page bodies against 450"),
     ("top_sched_drain_gap", "top_sched_drain_gap", [], None),
     ("top_sched_stolen_page", "top_sched_stolen_page", [], None),
     ("top_sched_lookahead_chunk", "top_sched_lookahead_chunk", [], None),
@@ -73,6 +82,15 @@ CI_CASES = [
     ("top_sched_lost_register_outage", "top_sched_lost_register_outage", [], None),
     ("top_sched_lost_scan_read", "top_sched_lost_scan_read", [], None),
     ("top_sched_lost_scan_queue", "top_sched_lost_scan_queue", [], None),
+    ("top_recovery_lost_descriptor", "top_recovery_lost_descriptor", [], OUTAGE_REASON),
+    ("top_recovery_lost_descriptor_retrain", "top_recovery_lost_descriptor_retrain", [], OUTAGE_REASON),
+    ("top_recovery_lost_descriptor_stop", "top_recovery_lost_descriptor_stop", [], OUTAGE_REASON),
+    ("top_sched_lost_scan_descriptor", "top_sched_lost_scan_descriptor", [],
+     "a lost row group whose page 0 descriptor was lost too gets no status frame, and its gap fails the next one"),
+    ("top_sched_lost_scan_descriptor_page2", "top_sched_lost_scan_descriptor_page2", [],
+     "a lost row group found only from its page 2 descriptor gets its status frame after the next row group's"),
+    ("top_sched_lost_scan_descriptor_split", "top_sched_lost_scan_descriptor_split", [],
+     "a lost row group whose page 0 descriptor was lost too gets no status frame, and its gap fails the next one"),
 ]
 
 FULL_CASES = [
@@ -86,6 +104,8 @@ FULL_CASES = [
     ("top_drift_long", "top_drift_long",
      ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+stall_us=600", "+skew_step=9"], None),
     ("top_dict_reuse_limit", None, ["+timeout_us=20000"], None),
+    ("top_recovery_lost_descriptor_stop_long", "top_recovery_lost_descriptor_stop_long", ["+timeout_us=4000"],
+     OUTAGE_REASON),
 ]
 
 # full-length rate runs, with the rate each must reach
@@ -95,6 +115,9 @@ RATE_CASES = [
      "four columns of literal-only deflate pages run at 370.8 MB/s of page bodies against 450, with staging"),
     ("top_rate_deflate_typical", None, ["+timeout_us=30000", "+stall_us=400", "+min_rate_mbps=450"],
      "four INT32 columns of typical dynamic deflate pages run at 312.2 MB/s of page bodies against 450"),
+    ("top_rate_deflate_uneven", None, ["+timeout_us=6000", "+stall_us=400", "+min_rate_mbps=450"],
+     "unequal deflate pages run at 398.5 MB/s of page bodies against 450, a staged head page waiting for the "
+     "staging write port"),
 ]
 
 SMOKE_REASON = "Icarus Verilog cannot parse the RTL yet, its errors follow"
