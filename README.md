@@ -336,7 +336,6 @@ another commit or run.
     read, so a bridge with nothing else to send must send one, and the frame
     comes after a later row group's status when the lost row group's pages
     arrive only after that scan has started. Row group ids must increase by
-<<<<<<< HEAD
     less than 32,768 from one scan command to the next. A lost row group none
     of whose descriptors reaches the engine gets no status frame, nor does a
     row group of which an outage took everything, and the bridge must fail
@@ -356,22 +355,6 @@ another commit or run.
     messages model keeps the old pending-loss rule, so the new rules are not
     model-checked. Each descriptor check now takes one cycle more for its
     registered compares, which no rate run has measured yet.
-=======
-    less than 32,768 from one scan command to the next. Double faults are
-    not all handled: a lost scan command whose page 0 descriptor is lost too
-    gets no status frame and its gap fails the next row group on that
-    column; a loss right after a link outage shares the outage's gap marker
-    and is found only by a later frame on its VC; two losses on one VC that
-    hide descriptors of two row groups leave the second to a later frame;
-    when several scan commands are lost at once, a row group in the way of
-    the scan in progress is drained with no status on that column.
-    Column-wide aborts (link-down, inf reset, staging) still fail the next
-    row group's look-ahead page. The Murphi messages model keeps the old
-    pending-loss rule, so the new rules are not model-checked, and the
-    scheduler's unit testbench loses no frames at a link-down, so the
-    link-down charge runs only at the top level. Each descriptor check now
-    takes one cycle more for its registered compares, which no rate run has
-    measured yet.
 32. Staging write port: a head page that was staged while it was a
     look-ahead page can wait for the write port behind lower engines that
     deliver into their rings. Once its lane has read every staged word, its
@@ -384,4 +367,3 @@ another commit or run.
     560.7 MB/s (commit 0620901). A probe of the staging unit found no such
     wait in top_rate_deflate or top_rate_deflate_typical, whose causes are
     those of known issue 5.
->>>>>>> main
