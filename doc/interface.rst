@@ -235,12 +235,12 @@ Requests that meet
        the outage are lost. A row group whose scan command reached the engine
        and whose descriptor was lost fails with status 1 or 8, at the latest
        once its column has needed that descriptor for 170 to 182 us with the
-       link up and the descriptor's VC empty. After a recovery, and after a
-       sequence gap that has failed a row group, the bridge must therefore
-       deliver the first frame of the next page on each data VC concerned
-       within 170 us of the moment its column needs it, which it does when
-       it sends a row group's first frames soon after its scan command, as
-       it normally does.
+       link up and the descriptor's VC empty. After a recovery, and after
+       any sequence gap on a data VC, the bridge must therefore deliver the
+       first frame of the next page on each data VC concerned within 170 us
+       of the moment its column needs it, which it does when it sends a row
+       group's first frames soon after its scan command, as it normally
+       does.
        A row group of which nothing reached the engine, neither its scan
        command nor any frame, is unknown to the engine and gets no status
        frame. The bridge knows of the outage from the training request, and

@@ -997,7 +997,7 @@ a sequence number, a freed count or a credit during recovery.
 Scheduler
 ~~~~~~~~~
 
-The scheduler keeps three flags per VC. A drain releases every slot at the
+The scheduler keeps two flags per VC. A drain releases every slot at the
 head of the VC until a first frame of a row group other than the column's
 last aborted one, its last two aborted ones with a known scan and the
 recorded lost row groups, which ends the drain and stays. The earlier known
@@ -1005,12 +1005,10 @@ abort counts because one VC can still hold its frames when the other VC's
 loss aborts the next row group. Aborts of lost row groups are left out of
 that count, so that they cannot push a known one out and have its later
 pages taken for a lost row group's. A pending loss records a gap marker
-released by a drain, whose lost frames may include the descriptor of a later
-page. An outage loss records a marker that a chunk abort has been charged
-with, or a pending loss that an abort has cleared. Its lost frames may
-belong to the aborted row group, so it waits for the outage bound before it
-fails a row group. A VC's turn comes when its column needs the VC's next
-descriptor.
+released by a drain, whose lost frames may include the descriptor that the
+column needs next. That descriptor may also not have been sent yet, so the
+loss waits for the loss bound before it fails a row group. A VC's turn comes
+when its column needs the VC's next descriptor.
 
 ================================================  ===========================
 Head of the VC                                    Action
@@ -1025,11 +1023,9 @@ other descriptor                                  chunk abort (status 8), the
 frame whose tag or length does not fit its page   page fails (status 7), chunk
                                                   abort
 frame of no page, or a first frame inside a page  chunk abort (status 7)
-descriptor needed, VC draining with pending loss  chunk abort (status 1),
-and empty                                         once the VC is empty
-descriptor needed, VC empty with an outage loss   chunk abort (status 1),
+descriptor needed, VC empty with a pending loss   chunk abort (status 1),
                                                   once the VC has stayed so
-                                                  for the outage bound
+                                                  for the loss bound
 ================================================  ===========================
 
 The expected page inside a chunk has the column's next page index and the
@@ -1064,23 +1060,17 @@ status, for its row group. The lane discards a kind 15 page of a row group
 that is not its own, so an abort for a row group that has already ended has
 no effect.
 
-A pending loss is cleared by any first frame that reaches the head of its VC
-after the marker, because the lost frames came before that frame's page. A
-chunk abort of the column turns it into an outage loss, because the same
-marker can also have hidden the next row group's descriptor. An abort is
-charged with the gap marker that raised it. The abort of a link recovery is
-charged with the next marker that the drain releases on each of its column's
-VCs, the one that the first frame after the outage brings. A later abort
-keeps a charge that has not been used, and a charge lapses when its drain
-ends. The drain meets that marker before any frame sent after the outage,
-and under the pending-loss rule a row group sent after the outage would fail
-whenever its descriptor was needed before it had arrived. The release of a
-charged marker therefore records an outage loss. An outage loss is cleared
-only by a first frame that reaches the head of its VC. It outlasts every
-chunk abort, the one that it raises included, so a marker that stands for
-the descriptors of two row groups fails both.
+A pending loss is cleared only by a first frame that reaches the head of its
+VC after the marker, because the lost frames came before that frame's page.
+It outlasts every chunk abort, the one that it raises included, so a marker
+that stands for the descriptors of two row groups fails both. Every marker
+that a drain releases records one, the marker that raised the abort and the
+one that the first frame after a link outage brings included. An abort at
+once would not tell a lost descriptor from one not yet sent, and would fail
+a row group sent wholly after the loss whenever its column needed its
+descriptor before it had arrived.
 
-The outage bound is 15 to 16 steps of 1,024 dec cycles (15,361 to 16,384
+The loss bound is 15 to 16 steps of 1,024 dec cycles (15,361 to 16,384
 cycles, 170.7 to 182.0 us at 90 MHz). It counts only while ``link_down`` is
 low, and starts again whenever the VC is not empty at its turn. A recovery
 takes 97 us (see "Link recovery"), so a row group whose descriptor an outage
@@ -1101,8 +1091,7 @@ oldest page. A dec reset clears the scheduler's flags and flushes every
 partition, and the ctl domain sends the status frame of the row group in
 progress.
 
-A gap marker is never released without recording a pending or an outage
-loss, because a marker swallowed by a drain hid a lost descriptor, and the
+A gap marker is never released without recording a pending loss, because a marker swallowed by a drain hid a lost descriptor, and the
 scheduler waited for it while the host waited for the row group's status.
 
 Lost scan command. The ids of successive scan commands increase by less than
@@ -1232,11 +1221,10 @@ while the writer keeps running, as in the RTL.
 
 At these sizes a gap frees at most one credit ahead of its marker. A marker
 can also cover the descriptors of only one row group. With 6 slots and
-short pages one marker can cover two, and the second row group then fails
-through the outage loss, which the model leaves out. After a pending loss
-the chunk abort can also fail the next row group when its scan command is
-already read and its descriptor has not yet arrived, so a second loss close
-to the first can fail a row group that was received whole.
+short pages one marker can cover two, and the pending loss then fails the
+second row group as well. The model has no time, so its scheduler can give
+up on a pending loss at any moment before the next first frame reaches the
+head of the VC, which includes every moment at which the loss bound can end.
 
 SRAM
 ----

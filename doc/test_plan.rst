@@ -58,15 +58,14 @@ sched                  page order, the engine grant rule, gaps and tag errors,
                        empty pages, control frames, row groups back to back,
                        register messages behind waiting scan commands, pending
                        losses and drains across row-group boundaries
-                       (drain_gap, stolen_page, stale_drain, recovery_gaps),
-                       aborts meeting the next row group's look-ahead page
-                       (look_ahead_abort, look_ahead_gap, head_gap_look,
-                       link_look), lost scan commands (lost_scan,
-                       lost_scan_last, lost_scan_late, lost_scan_pair,
-                       lost_scan_gap, late_scan, late_scan_outage,
-                       lost_register), aborts charged to their own gap markers
-                       and staged pages freed at an abort (charge_other,
-                       staged_abort), random row groups with losses, inf
+                       (drain_gap, stolen_page, stale_drain, recovery_gaps,
+                       charge_other, late_after_loss), aborts meeting the
+                       next row group's look-ahead page (look_ahead_abort,
+                       look_ahead_gap, head_gap_look, link_look), lost scan
+                       commands (lost_scan, lost_scan_last, lost_scan_late,
+                       lost_scan_pair, lost_scan_gap, late_scan,
+                       late_scan_outage, lost_register), staged pages freed
+                       at an abort (staged_abort), random row groups with losses, inf
                        resets, link_down, staging with parity errors and
                        aborts, rates with and without staging, and the VC 0
                        reader alone on random ports with order and progress

@@ -128,8 +128,7 @@ module sched_core
     // vc contexts, index i is vc i + 1
     vc_state_t       vc_state [VCS];
     vc_state_t       vc_after [VCS];
-    logic [VCS-1:0]  vc_discard, vc_pending, vc_charged, vc_failed, vc_empty, vc_sent;
-    logic [VCS-1:0]  vc_outage;
+    logic [VCS-1:0]  vc_discard, vc_pending, vc_failed, vc_empty, vc_sent;
     logic [4:0]      vc_issue [VCS];
     logic [VCS-1:0]  issue_ending;
     logic [4:0]      vc_row_end [VCS];
@@ -263,9 +262,9 @@ module sched_core
     // link recovery
     logic                   link_was_down, link_lost;
     logic [COLUMNS-1:0]     in_flight;
-    logic [9:0]             outage_tick;
-    logic [COLUMNS-1:0]     outage_wait, outage_due, outage_empty;
-    logic [4:0]             outage_count [COLUMNS];
+    logic [9:0]             loss_tick;
+    logic [COLUMNS-1:0]     loss_wait, loss_due, loss_empty;
+    logic [4:0]             loss_count [COLUMNS];
 
     // slot release, registered toward the receive buffer
     logic [NUM_RX_VCS-1:0]  release_pending, slot_seen;
@@ -605,7 +604,7 @@ module sched_core
         hold_next       = 1'b0;
         other_go        = '0;
         other_release   = '0;
-        outage_empty    = '0;
+        loss_empty      = '0;
 
         for (int i = 0; i < VCS; i++) begin
             logic [1:0] c;
@@ -662,16 +661,17 @@ module sched_core
                         read_request[i + 1] = 1'b1;
                     end
 
-                    // The descriptor needed may have been lost while the vc drained. The vc must be
+                    // The descriptor needed may have been lost while the vc drained, or may not
+                    // have been sent yet, so a pending loss waits for its bound. The vc must stay
                     // empty, counting a slot still being released, because the frame behind a
-                    // marker clears the pending loss once it reaches the head. An outage loss
-                    // waits for its bound, since the frames sent after the recovery may still come.
-                    if (((vc_discard[i] && vc_pending[i]) || (vc_outage[i] && outage_due[c]))
-                        && turn && rxb_slots[i + 1] == 5'd0) begin
-                        abort_request[i] = needed_known[c];
-                        abort_code[i]    = ST_SEQ_GAP;
+                    // marker clears the pending loss once it reaches the head.
+                    if (vc_pending[i] && turn && rxb_slots[i + 1] == 5'd0) begin
+                        loss_empty[c] = needed_known[c];
+                        if (loss_due[c]) begin
+                            abort_request[i] = needed_known[c];
+                            abort_code[i]    = ST_SEQ_GAP;
+                        end
                     end
-                    if (vc_outage[i] && turn && rxb_slots[i + 1] == 5'd0 && needed_known[c]) outage_empty[c] = 1'b1;
                     abort_vc_group[i] = needed_group[c];
                 end
 
@@ -849,23 +849,23 @@ module sched_core
                            || !(vc_state[2 * c + 1] == VC_IDLE || (vc_state[2 * c + 1] == VC_CHECK && new_chunk[c]));
     end
 
-    // An outage loss fails the row group that needs the vc's next descriptor once the vc has been
-    // empty at its turn for 15 to 16 steps of 1,024 cycles with the link up, so that the frames
-    // sent after the recovery can arrive first.
+    // A pending loss fails the row group that needs the vc's next descriptor once the vc has been
+    // empty at its turn for 15 to 16 steps of 1,024 cycles with the link up, so that frames sent
+    // after the loss can arrive first.
     always_ff @(posedge clk) begin
-        if (rst) outage_tick <= '0;
-        else     outage_tick <= outage_tick + 10'd1;
+        if (rst) loss_tick <= '0;
+        else     loss_tick <= loss_tick + 10'd1;
         for (int c = 0; c < COLUMNS; c++) begin
-            outage_wait[c] <= !rst && !link_down && outage_empty[c];
-            if (!outage_wait[c])
-                outage_count[c] <= '0;
-            else if (outage_tick == '1 && !outage_due[c])
-                outage_count[c] <= outage_count[c] + 5'd1;
+            loss_wait[c] <= !rst && !link_down && loss_empty[c];
+            if (!loss_wait[c])
+                loss_count[c] <= '0;
+            else if (loss_tick == '1 && !loss_due[c])
+                loss_count[c] <= loss_count[c] + 5'd1;
         end
     end
 
     always_comb begin
-        for (int c = 0; c < COLUMNS; c++) outage_due[c] = outage_count[c][4];
+        for (int c = 0; c < COLUMNS; c++) loss_due[c] = loss_count[c][4];
     end
 
     // a descriptor that the other vc gave back is read again only once its head or the scans move
@@ -1359,8 +1359,6 @@ module sched_core
             end
             vc_discard      <= '0;
             vc_pending      <= '0;
-            vc_charged      <= '0;
-            vc_outage       <= '0;
             vc_failed       <= '0;
             vc_empty        <= '0;
             page_has_engine <= '0;
@@ -1389,22 +1387,15 @@ module sched_core
 
                 if (check_failed[i]) vc_failed[i] <= 1'b1;
 
-                // A gap marker released while draining records a pending loss, unless an abort
-                // has been charged with it. A charged marker records an outage loss instead,
-                // because it can also stand for later descriptors. Any first frame that follows
-                // clears both, since the lost frames came before that frame's page on the vc.
-                if (marker_gone) begin
-                    if (!vc_charged[i]) vc_pending[i] <= 1'b1;
-                    else                vc_outage[i]  <= 1'b1;
-                    vc_charged[i] <= 1'b0;
-                end
+                // A gap marker released while draining records a pending loss. Any first frame
+                // that follows clears it, since the lost frames came before that frame's page.
+                if (marker_gone) vc_pending[i] <= 1'b1;
 
                 case (vc_state[i])
                     VC_IDLE: if (slot_seen[i + 1]) begin
                         if (vc_discard[i]) begin
                             if (vc_head[i][17] && !vc_head[i][24]) begin
                                 vc_pending[i] <= 1'b0;
-                                vc_outage[i]  <= 1'b0;
                                 vc_state[i]   <= VC_PEEK;
                             end
                         end else if (issue_hot[i + 1]) begin
@@ -1423,7 +1414,6 @@ module sched_core
                             end else begin
                                 vc_discard[i] <= 1'b0;
                                 vc_pending[i] <= 1'b0;
-                                vc_charged[i] <= 1'b0;
                                 vc_state[i]   <= VC_IDLE;
                             end
                         end
@@ -1498,19 +1488,12 @@ module sched_core
                 // a popped head page leaves the queue
                 if (pop[c] && head_parity[c] == parity) page_has_engine[i] <= 1'b0;
 
-                // The abort is charged with the marker that raised it. A link recovery's abort is
-                // charged with the next marker that the drain releases, the one that the first
-                // frame after the outage brings, and a later abort keeps a charge not yet used.
-                // The charge lapses when the drain ends. The abort turns a pending loss into an
-                // outage loss, and an outage loss outlasts every abort, because one loss can take
-                // the descriptors of two row groups on one vc.
+                // A pending loss outlasts every abort, the one that it raises included, because
+                // one loss can take the descriptors of two row groups on one vc.
                 if (vc_abort[i]) begin
                     vc_state[i]        <= VC_IDLE;
                     vc_discard[i]      <= 1'b1;
-                    vc_pending[i]      <= 1'b0;
-                    vc_outage[i]       <= vc_outage[i] || vc_pending[i] || marker_gone;
-                    vc_charged[i]      <= (abort_request[i] && slot_seen[i + 1] && vc_head[i][24])
-                                          || col_abort_code[c] == ST_LINK_DOWN || (vc_charged[i] && !marker_gone);
+                    vc_pending[i]      <= vc_pending[i] || marker_gone;
                     vc_failed[i]       <= 1'b0;
                     vc_empty[i]        <= 1'b0;
                     page_has_engine[i] <= 1'b0;

@@ -684,7 +684,7 @@ def cases():
 
     # A chunk abort leaves both vcs of column 1 draining, and the descriptor frame of the next row
     # group's page 1 is lost on the vc that is still draining: the marker is a pending loss, and
-    # the descriptor needed then aborts the row group with status 1.
+    # the descriptor needed aborts the row group with status 1 once the vc has waited for the bound.
     c = Case("drain_gap", 21)
     c.scan_command(40, 5000, 0x1)
     c.scan_command(41, 5000, 0x1)
@@ -897,8 +897,8 @@ def cases():
 
     # A link recovery fails row group 110 with status 2. The frames that the bridge sent during
     # the outage held the descriptor of row group 111's page 0 and the whole of row group 112's
-    # page 0 on vc 1, so the first frame after the outage brings a gap marker there, the one that
-    # the recovery's abort is charged with. Only the later frames of row group 111's page 0 follow,
+    # page 0 on vc 1, so the first frame after the outage brings a gap marker there, which the
+    # drain releases with a pending loss. Only the later frames of row group 111's page 0 follow,
     # and both row groups end with status 1 once column 1 has waited for the bound each time.
     c = Case("outage_descriptors", 42)
     for group in (110, 111, 112):
@@ -923,13 +923,27 @@ def cases():
 
     # Row group 92's only page loses its descriptor, and row group 93's page 1 descriptor is lost on
     # the other vc, whose marker is at its head when row group 92 is aborted. That marker is row
-    # group 93's loss, not 92's, so row group 93 fails as well instead of waiting for its page 1.
+    # group 93's loss, not 92's, and row group 93 fails after the bound instead of waiting for its
+    # page 1.
     c = Case("charge_other", 38)
     c.scan_command(92, 5000, 0x1)
     c.scan_command(93, 5000, 0x1)
     c.interleave([c.chunk(0, 92, [c.rng.randint(300, 600)], fault=("gap", 0, 0))])
     c.interleave([c.chunk(0, 93, [c.rng.randint(300, 600), 600], fault=("gap", 1, 0), also=(ST_MISSING,))])
     c.knobs = dict(ready=70, arrive=70)
+    out.append(c)
+
+    # Row group 150 fails at its page 0 tag while its page 1 descriptor is lost on vc 2, so the
+    # drain releases that marker with a pending loss. Row group 151's page 1 reaches vc 2 about
+    # 3,000 cycles after its column needs it, inside the loss bound, and row group 151 is whole.
+    c = Case("late_after_loss", 44)
+    c.scan_command(150, 5000, 0x1)
+    c.scan_command(151, 5000, 0x1)
+    first = c.chunk(0, 150, [c.rng.randint(300, 600), 600], fault=("tag", 0, 0), also=(ST_GAP,))
+    first[1][0] = (vc_of(0, 1), b"", False, False, 0, True)
+    c.interleave([first])
+    c.interleave([c.chunk(0, 151, [c.rng.randint(300, 600), 600])])
+    c.knobs = dict(ready=70, arrive=70, hold_mask=1 << vc_of(0, 1), hold_from=len(first[1]), hold_until=4000)
     out.append(c)
 
     # A look-ahead deflate page has staged all of its output when a gap in the head page aborts the
@@ -962,7 +976,7 @@ def cases():
 
     # A link recovery fails row group 140, and the marker of row group 141's lost page 0 reaches vc 1
     # only after the column has aborted row group 141, whose scan command was lost too, from its
-    # page 1 on vc 2. That abort keeps the recovery's charge, so the marker waits as an outage loss
+    # page 1 on vc 2. The drain releases the marker with a pending loss, which waits for the bound
     # until row group 142's page 0 arrives 3,000 cycles later, and row group 142 is whole.
     c = Case("outage_charge_kept", 43)
     c.scan_command(140, 5000, 0x1)

@@ -589,6 +589,7 @@ module sched_tb;
         while (cycle < timeout && done < 50) begin
             @(posedge clk);
             if (all_released() && pg_valid == '0 && !scan_valid && !reg_valid && dut.core.eng_busy == '0
+                && dut.core.loss_wait == '0
                 && in_page[0] == 1'b0 && in_page[1] == 1'b0 && in_page[2] == 1'b0 && in_page[3] == 1'b0)
                 done++;
             else done = 0;

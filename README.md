@@ -343,9 +343,9 @@ another commit or run.
     well, the next row group on that column fails unless a later descriptor
     finds the loss before its scan is taken, and a gap left at the head of a
     column that no later scan uses stays until one does and then fails that
-    row group. An outage loss (a marker that an abort was charged with, or a
-    pending loss that an abort cleared) fails a row group whose next
-    descriptor reaches the engine more than 170 us after its column needs
+    row group. A pending loss (a gap marker that a drain has released) fails
+    a row group whose next descriptor on that VC reaches the engine more
+    than 170 us after its column needs
     it. When several scan commands are lost at once, a row group in the way
     of the scan in progress, or met inside a chunk, is drained with no
     status on that column, and a lost row group that two later ones pushed
