@@ -15,9 +15,6 @@ ROOT = HERE.parent.parent
 BUILD = ROOT / "build" / "top"
 CASES = ROOT / "tests" / "cases"
 
-OUTAGE_REASON = ("the drain releases the outage's gap marker with no pending loss, so the row group whose "
-                 "descriptor the outage took waits for it and gets no status frame")
-
 # name, case folder, plusargs, reason when the case is a listed miss
 CI_CASES = [
     ("top_basic", "top_basic", [], None),
@@ -66,7 +63,7 @@ CI_CASES = [
     ("top_stage_head_wait", "top_stage_head_wait", ["+stall_us=400", "+min_rate_mbps=450"],
      "a staged head page waits about 100 us for the staging write port behind lower engines, "
      "393.0 MB/s of page bodies against 450"),
-    ("top_sched_drain_gap", "top_sched_drain_gap", [], None),
+    ("top_sched_drain_gap", "top_sched_drain_gap", ["+stall_us=400"], None),
     ("top_sched_stolen_page", "top_sched_stolen_page", [], None),
     ("top_sched_lookahead_chunk", "top_sched_lookahead_chunk", [], None),
     ("top_sched_lookahead_abort", "top_sched_lookahead_abort", [], None),
@@ -82,15 +79,12 @@ CI_CASES = [
     ("top_sched_lost_register_outage", "top_sched_lost_register_outage", [], None),
     ("top_sched_lost_scan_read", "top_sched_lost_scan_read", [], None),
     ("top_sched_lost_scan_queue", "top_sched_lost_scan_queue", [], None),
-    ("top_recovery_lost_descriptor", "top_recovery_lost_descriptor", [], OUTAGE_REASON),
-    ("top_recovery_lost_descriptor_retrain", "top_recovery_lost_descriptor_retrain", [], OUTAGE_REASON),
-    ("top_recovery_lost_descriptor_stop", "top_recovery_lost_descriptor_stop", [], OUTAGE_REASON),
-    ("top_sched_lost_scan_descriptor", "top_sched_lost_scan_descriptor", [],
-     "a lost row group whose page 0 descriptor was lost too gets no status frame, and its gap fails the next one"),
-    ("top_sched_lost_scan_descriptor_page2", "top_sched_lost_scan_descriptor_page2", [],
-     "a lost row group found only from its page 2 descriptor gets its status frame after the next row group's"),
-    ("top_sched_lost_scan_descriptor_split", "top_sched_lost_scan_descriptor_split", [],
-     "a lost row group whose page 0 descriptor was lost too gets no status frame, and its gap fails the next one"),
+    ("top_recovery_lost_descriptor", "top_recovery_lost_descriptor", ["+stall_us=400"], None),
+    ("top_recovery_lost_descriptor_retrain", "top_recovery_lost_descriptor_retrain", ["+stall_us=400"], None),
+    ("top_recovery_lost_descriptor_stop", "top_recovery_lost_descriptor_stop", ["+stall_us=400"], None),
+    ("top_sched_lost_scan_descriptor", "top_sched_lost_scan_descriptor", [], None),
+    ("top_sched_lost_scan_descriptor_page2", "top_sched_lost_scan_descriptor_page2", [], None),
+    ("top_sched_lost_scan_descriptor_split", "top_sched_lost_scan_descriptor_split", [], None),
 ]
 
 FULL_CASES = [
@@ -104,8 +98,8 @@ FULL_CASES = [
     ("top_drift_long", "top_drift_long",
      ["+offset_ppm=250", "+wander_ppm=250", "+wander_us=200", "+timeout_us=7000", "+stall_us=600", "+skew_step=9"], None),
     ("top_dict_reuse_limit", None, ["+timeout_us=20000"], None),
-    ("top_recovery_lost_descriptor_stop_long", "top_recovery_lost_descriptor_stop_long", ["+timeout_us=4000"],
-     OUTAGE_REASON),
+    ("top_recovery_lost_descriptor_stop_long", "top_recovery_lost_descriptor_stop_long",
+     ["+timeout_us=4000", "+stall_us=400"], None),
 ]
 
 # full-length rate runs, with the rate each must reach

@@ -156,7 +156,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_inf_reset_index`, `top_bad_deflate_values` | same | | |
 | `top_bad_deflate_rows`, `top_bad_deflate_rows_hybrid`, `top_bad_deflate_rows_packed` | same | | |
 | `top_stage_head_wait` | `top_stage_head_wait` | `stall_us=400`, `min_rate_mbps=450` | a staged head page waits for the staging write port, 393.0 MB/s |
-| `top_sched_drain_gap` | `top_sched_drain_gap` | | |
+| `top_sched_drain_gap` | `top_sched_drain_gap` | `stall_us=400` | |
 | `top_sched_stolen_page` | `top_sched_stolen_page` | | |
 | `top_sched_lookahead_chunk` | `top_sched_lookahead_chunk` | | |
 | `top_sched_lookahead_abort` | `top_sched_lookahead_abort` | | |
@@ -172,10 +172,10 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_sched_lost_register_outage` | `top_sched_lost_register_outage` | | |
 | `top_sched_lost_scan_read` | `top_sched_lost_scan_read` | | |
 | `top_sched_lost_scan_queue` | `top_sched_lost_scan_queue` | | |
-| `top_recovery_lost_descriptor`, `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop` | same | | a row group whose descriptor a link outage took gets no status frame |
-| `top_sched_lost_scan_descriptor` | `top_sched_lost_scan_descriptor` | | a lost row group whose page 0 descriptor was lost too gets no status frame |
-| `top_sched_lost_scan_descriptor_page2` | `top_sched_lost_scan_descriptor_page2` | | the lost row group's status frame comes after the next row group's |
-| `top_sched_lost_scan_descriptor_split` | `top_sched_lost_scan_descriptor_split` | | a lost row group whose page 0 descriptor was lost too gets no status frame |
+| `top_recovery_lost_descriptor`, `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop` | same | `stall_us=400` | |
+| `top_sched_lost_scan_descriptor` | `top_sched_lost_scan_descriptor` | | |
+| `top_sched_lost_scan_descriptor_page2` | `top_sched_lost_scan_descriptor_page2` | | |
+| `top_sched_lost_scan_descriptor_split` | `top_sched_lost_scan_descriptor_split` | | |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
 | `top_basic_stall` (full) | `top_basic` | `tx_credit_delay_ns=20000` | |
 | `top_values_drift` (full) | `top_values` | -200 ppm offset, 0.36 UI skew, `tx_credit_delay_ns=15000` | |
@@ -183,7 +183,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_clock_stop_long` (full) | `top_clock_stop_long` | | |
 | `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us, `stall_us=600` | |
 | `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | |
-| `top_recovery_lost_descriptor_stop_long` (full) | `top_recovery_lost_descriptor_stop_long` | `timeout_us=4000` | a row group whose descriptor a link outage took gets no status frame |
+| `top_recovery_lost_descriptor_stop_long` (full) | `top_recovery_lost_descriptor_stop_long` | `timeout_us=4000`, `stall_us=400` | |
 
 `top_reset_tx` writes CONTROL bit 4 once eight result frames of a values-mode row group have arrived, so the packer is writing result frames and the link is sending them when tx is reset. When the top level declares `tx_in_dec`, the runner defines `SAMBAR_TX_PEER`, and the reset window above also applies to the packer's port into the transmit queue (stream 25) with `tx_in_dec` as its root, which shows the result frame beat that waited through the reset. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
 
@@ -191,7 +191,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 
 `top_bad_crcs_quiet` sends eight bad CRCs on an idle link and then only filler words, so that no good frame can reach the engine between the eighth bad frame and its training request, which makes the moment of the recovery fixed. `top_idle_stop` leaves the link idle for 33 us after link-up and stops the forwarded clock for 10 us after its first row group. `top_reset_ctl_stopped` stops the forwarded clock once a row group has completed, pulls the bridge reset pin low for 2 us 10 us later and starts the clock again 250 us after that. `top_reset_ctl_powerup` keeps the clock stopped from power-up through a card reset at 20 us, and Verilator starts every register at a random value (seed 5), because a register that no reset reaches holds whatever it powered up with. With zero initial values that case cannot tell a register that missed the card reset from one that took it.
 
-The `top_recovery_lost_descriptor` cases hold the first row group's last page on column 4 until the link is back, in place of slow deflate pages, so that it still runs while the third row group's frames leave. The third row group's column 2 page 0 descriptor goes out on VC 3 once the link-up pin has fallen, after the eight bad CRCs or the retrain write, so it reaches an engine whose receive writer is stopped. With the clock stop, the clock stops as that frame starts, which cuts it. The rest of the page waits for the new link-up frame, and nothing else is sent on VC 3 until the third row group's status frame has arrived. The row group after them waits for that status frame and must pass.
+The `top_recovery_lost_descriptor` cases hold the first row group's last page on column 4 until the link is back, in place of slow deflate pages, so that it still runs while the third row group's frames leave. The third row group's column 2 page 0 descriptor goes out on VC 3 once the link-up pin has fallen, after the eight bad CRCs or the retrain write, so it reaches an engine whose receive writer is stopped. With the clock stop, the clock stops as that frame starts, which cuts it. The rest of the page waits for the new link-up frame, and nothing else is sent on VC 3 until the third row group's status frame has arrived. The row group after them waits for that status frame and must pass. These cases and `top_sched_drain_gap` run with `stall_us=400`, because the engine fails a row group whose descriptor was lost only after the scheduler's loss bound of 170 to 182 us, and nothing moves on the link meanwhile.
 
 `top_inf_reset_index` and `top_bad_deflate_values` cut a page after the header of a 40-row RLE run, so that its value never arrives. Their pages are stored deflate blocks, which the engine passes through byte for byte. In `top_inf_reset_index` the rest of an index page is held back at the bridge until 5 us after the CONTROL write with the inf reset bit has left, and in `top_bad_deflate_values` the stream itself ends there, once in an index page and once in the second page of a hybrid column. That hybrid page is cut after its first run's header, so every row of it fails and its row group is compared exactly, as those of `top_gap_rows` are.
 
