@@ -104,9 +104,9 @@ FULL_CASES = [
 RATE_CASES = [
     ("top_rate_stored", None, ["+timeout_us=9000", "+stall_us=400", "+min_rate_mbps=1000"], None),
     ("top_rate_deflate", None, ["+timeout_us=20000", "+stall_us=400", "+min_rate_mbps=450"],
-     "four columns of literal-only deflate pages run at 370.8 MB/s of page bodies against 450, with staging"),
+     "four columns of literal-only deflate pages run at 342.7 MB/s of page bodies against 450, with staging"),
     ("top_rate_deflate_typical", None, ["+timeout_us=30000", "+stall_us=400", "+min_rate_mbps=450"],
-     "four INT32 columns of typical dynamic deflate pages run at 312.2 MB/s of page bodies against 450"),
+     "four INT32 columns of typical dynamic deflate pages run at 327.9 MB/s of page bodies against 450, with staging"),
     ("top_rate_deflate_uneven", None, ["+timeout_us=6000", "+stall_us=400", "+min_rate_mbps=450"], None),
 ]
 
