@@ -52,8 +52,12 @@ lane                   the BIT_PACKED example, widths 1 to 32 in both bit
                        at every byte of their bodies and bit-packed runs cut
                        while their length is summed, each failing row group
                        with its own page's status and the next page's rows
-                       exact (rows_cut_page_status), resets, the payload
-                       buffer at its stop level across page ends, rates
+                       exact (rows_cut_page_status), failing pages cut at a
+                       random byte, at their first byte or inside a run
+                       header between two good pages, with the rows wholly
+                       inside the bytes sent exact and the later rows failed
+                       (rows_cut_delivered), resets, the payload buffer at
+                       its stop level across page ends, rates
 sched                  page order, the engine grant rule, gaps and tag errors,
                        empty pages, control frames, row groups back to back,
                        register messages behind waiting scan commands, pending
