@@ -195,7 +195,6 @@ module sched_stage
 
     always_comb begin
         for (int e = 0; e < ENGINES; e++) begin
-            unread[e]    = read_at[e] != write_at[e];
             ring_full[e] = write_after[e] == answer_at[e];
             caught_up[e] = !unread[e] && !word_full[e] && !written[e];
             settled[e]   = caught_up[e] && answer_at[e] == read_at[e];
@@ -245,7 +244,6 @@ module sched_stage
     // checked once more
     always_comb begin
         for (int e = 0; e < ENGINES; e++) begin
-            readable[e]       = unread[e] && (!written[e] || read_after[e] != write_at[e]);
             read_candidate[e] = state[e] == RING_DRAIN && readable[e] && open[e] && !drop[e]
                                 && read_room[column[e]];
         end
@@ -472,6 +470,37 @@ module sched_stage
                 end
                 if (answer_here && answer_engine == EBITS'(e) && answer_generation == generation[e])
                     answer_at[e] <= answer_step[e];
+            end
+        end
+    end
+
+    // Words written and not yet read, per ring. A word is readable once its write has left the
+    // port. Both flags are registered from the count and this cycle's write and read, so that no
+    // offset compare lies in front of a read.
+    logic [RBITS-1:0] unread_words [ENGINES];
+
+    for (genvar e = 0; e < ENGINES; e++) begin : backlog
+        logic write_now, read_now, write_held, one, two;
+        assign write_now  = write_issue && write_engine == EBITS'(e);
+        assign read_now   = read_issue && read_engine == EBITS'(e);
+        assign write_held = written[e] && !write_issue && !(stage_wr_valid && stage_wr_ready);
+        assign one        = unread_words[e] == RBITS'(1);
+        assign two        = unread_words[e] == RBITS'(2);
+
+        always_ff @(posedge clk) begin
+            if (rst || aborted || drop[e] || geometry_new) begin
+                unread_words[e] <= '0;
+                unread[e]       <= 1'b0;
+                readable[e]     <= 1'b0;
+            end else begin
+                unread_words[e] <= unread_words[e] + {{(RBITS - 1){read_now && !write_now}}, read_now != write_now};
+                unread[e] <= write_now || (read_now ? !one : unread[e]);
+                case ({read_now, write_now})
+                    2'b00: readable[e] <= unread[e] && !(write_held && one);
+                    2'b01: readable[e] <= unread[e];
+                    2'b10: readable[e] <= unread[e] && !one && (!two || !write_held);
+                    2'b11: readable[e] <= unread[e] && !one;
+                endcase
             end
         end
     end
