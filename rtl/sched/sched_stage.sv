@@ -178,12 +178,14 @@ module sched_stage
     logic [EBITS-1:0] owner_engine [32];
     logic [31:0]      owner_generation, owner_last;
     logic [2:0]       owner_size [32];
-    logic [4:0]       owner_head, owner_tail;
+    logic [4:0]       owner_head, owner_tail, answer_slot;
+    logic             owner_waiting, owner_room, waiting_next;
+    logic [ENGINES-1:0] answer_match, answer_failing, answer_bad, generation_next;
     logic [EBITS-1:0] answer_engine;
-    logic             answer_generation, answer_tail_last;
+    logic             answer_tail_last;
     logic [2:0]       answer_size;
     logic [ENGINES-1:0] tail_ready;
-    logic             answer_here, answer_keep, answer_fail, tail_go;
+    logic             answer_here, answer_keep, tail_go;
     logic [EBITS-1:0] tail_engine;
     logic [ENGINES-1:0] settled, held_settled, tail_sent;
     logic             answer_valid, answer_error, aborted, last_now;
@@ -195,7 +197,6 @@ module sched_stage
 
     always_comb begin
         for (int e = 0; e < ENGINES; e++) begin
-            ring_full[e] = write_after[e] == answer_at[e];
             caught_up[e] = !unread[e] && !word_full[e] && !written[e];
             settled[e]   = caught_up[e] && answer_at[e] == read_at[e];
             staging[e]   = state[e] != RING_OFF;
@@ -248,7 +249,7 @@ module sched_stage
                                 && read_room[column[e]];
         end
         read_moves = read_waiting && (!stage_rd_valid || stage_rd_ready);
-        read_issue = read_picked && (!read_waiting || read_moves) && owner_tail + 5'd1 != owner_head
+        read_issue = read_picked && (!read_waiting || read_moves) && owner_room
                      && readable[read_engine] && !drop[read_engine] && !aborted;
     end
 
@@ -285,29 +286,41 @@ module sched_stage
     assign ahead_due = ahead_passed == 3'(AHEAD_PASSES);
 
     // answers
-    assign answer_here   = answer_valid && owner_head != owner_tail;
+    assign answer_here = answer_valid && owner_waiting;
+    assign answer_slot = owner_head + 5'(answer_here);
+
+    always_comb begin
+        for (int e = 0; e < ENGINES; e++)
+            generation_next[e] = !rst && (generation[e] ^ (aborted || drop[e]));
+        waiting_next = !rst && !aborted
+                       && (read_issue || (answer_here ? owner_tail != owner_head + 5'd1 : owner_waiting));
+    end
 
     // Answers are taken in every cycle out of reset and acted on a cycle later, as is the SRAM
     // unit's abort, so that neither input drives logic before a register. The owner of an answer
-    // is read as the answer arrives.
+    // is read as the answer arrives. Its engine is registered one-hot with the generation
+    // compare, and an error answer's owner also with the queue state, so that the failure flag
+    // sees no engine mux.
     always_ff @(posedge clk) begin
         stage_ans_ready <= !rst;
         answer_valid    <= !rst && stage_ans_valid && stage_ans_ready;
-        answer_engine     <= owner_engine[owner_head + 5'(answer_here)];
-        answer_generation <= owner_generation[owner_head + 5'(answer_here)];
-        answer_size       <= owner_size[owner_head + 5'(answer_here)];
-        answer_tail_last  <= owner_last[owner_head + 5'(answer_here)];
+        answer_engine     <= owner_engine[answer_slot];
+        answer_size       <= owner_size[answer_slot];
+        answer_tail_last  <= owner_last[answer_slot];
+        for (int e = 0; e < ENGINES; e++) begin
+            answer_match[e] <= owner_engine[answer_slot] == EBITS'(e) && owner_generation[answer_slot] == generation_next[e];
+            answer_bad[e]   <= !rst && stage_ans_valid && stage_ans_ready && stage_ans_error && waiting_next
+                               && owner_engine[answer_slot] == EBITS'(e) && owner_generation[answer_slot] == generation_next[e];
+        end
         aborted         <= !rst && stage_abort;
         answer_word     <= stage_ans_data;
         answer_error    <= stage_ans_error;
     end
-    assign answer_keep   = answer_here && answer_generation == generation[answer_engine]
-                           && !drop[answer_engine];
+    assign answer_keep = answer_here && (answer_match & ~drop) != '0;
 
     // An error answer of an engine whose abort starts in this cycle still fails its column,
     // which ignores it while its abort starts. This keeps the abort out of the failure's path.
-    assign answer_fail   = answer_here && answer_generation == generation[answer_engine]
-                           && !drop_held[answer_engine] && answer_error;
+    assign answer_failing = answer_bad & ~drop_held;
 
     always_comb begin
         push_now   = '0;
@@ -322,9 +335,11 @@ module sched_stage
             push_now[column[answer_engine]] = 1'b1;
             done_now[answer_engine]        = answer_tail_last;
         end
-        if (answer_fail) begin
-            fail[column[answer_engine]]      = 1'b1;
-            fail_code[column[answer_engine]] = ST_PARITY;
+        for (int e = 0; e < ENGINES; e++) begin
+            if (answer_failing[e]) begin
+                fail[column[e]]      = 1'b1;
+                fail_code[column[e]] = ST_PARITY;
+            end
         end
         if (aborted) begin
             for (int e = 0; e < ENGINES; e++) if (staging[e]) fail[column[e]] = 1'b1;
@@ -414,12 +429,16 @@ module sched_stage
 
     always_ff @(posedge clk) begin
         if (rst || aborted) begin
-            owner_head   <= '0;
-            owner_tail   <= '0;
-            column_reads <= '0;
+            owner_head    <= '0;
+            owner_tail    <= '0;
+            owner_waiting <= 1'b0;
+            owner_room    <= 1'b1;
+            column_reads  <= '0;
         end else begin
             if (read_issue) owner_tail <= owner_tail + 5'd1;
             if (answer_here) owner_head <= owner_head + 5'd1;
+            owner_waiting <= waiting_next;
+            owner_room    <= read_issue && !answer_here ? owner_tail + 5'd2 != owner_head : answer_here || owner_room;
             for (int c = 0; c < 4; c++) begin
                 logic up, down;
                 up   = read_issue && column[read_engine] == 2'(c);
@@ -468,21 +487,23 @@ module sched_stage
                     read_at[e]    <= read_after[e];
                     read_after[e] <= read_step[e];
                 end
-                if (answer_here && answer_engine == EBITS'(e) && answer_generation == generation[e])
+                if (answer_here && answer_match[e])
                     answer_at[e] <= answer_step[e];
             end
         end
     end
 
-    // Words written and not yet read, per ring. A word is readable once its write has left the
-    // port. Both flags are registered from the count and this cycle's write and read, so that no
-    // offset compare lies in front of a read.
+    // Words written and not yet read, and words left before the ring is full, per ring. A word is
+    // readable once its write has left the port. The flags are registered from the counts and this
+    // cycle's write, read and answer, so that no offset compare lies in front of a pick.
     logic [RBITS-1:0] unread_words [ENGINES];
+    logic [RBITS-1:0] free_words [ENGINES];
 
     for (genvar e = 0; e < ENGINES; e++) begin : backlog
-        logic write_now, read_now, write_held, one, two;
+        logic write_now, read_now, answer_now, write_held, one, two;
         assign write_now  = write_issue && write_engine == EBITS'(e);
         assign read_now   = read_issue && read_engine == EBITS'(e);
+        assign answer_now = answer_here && answer_match[e];
         assign write_held = written[e] && !write_issue && !(stage_wr_valid && stage_wr_ready);
         assign one        = unread_words[e] == RBITS'(1);
         assign two        = unread_words[e] == RBITS'(2);
@@ -492,7 +513,12 @@ module sched_stage
                 unread_words[e] <= '0;
                 unread[e]       <= 1'b0;
                 readable[e]     <= 1'b0;
+                free_words[e]   <= ring_words - 1'b1;
+                ring_full[e]    <= 1'b0;
             end else begin
+                free_words[e] <= free_words[e] + {{(RBITS - 1){write_now && !answer_now}}, write_now != answer_now};
+                if (write_now && !answer_now) ring_full[e] <= free_words[e] == RBITS'(1);
+                if (answer_now && !write_now) ring_full[e] <= 1'b0;
                 unread_words[e] <= unread_words[e] + {{(RBITS - 1){read_now && !write_now}}, read_now != write_now};
                 unread[e] <= write_now || (read_now ? !one : unread[e]);
                 case ({read_now, write_now})
@@ -593,7 +619,7 @@ module sched_stage
                     if (tail_next[e]) tail_pending[e] <= 1'b0;
                 end
 
-                if (answer_here && answer_engine == EBITS'(e) && answer_generation == generation[e]) begin
+                if (answer_here && answer_match[e]) begin
                     if (answer_tail_last) begin
                         state[e]     <= RING_OFF;
                         pack_last[e] <= 1'b0;
