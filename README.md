@@ -170,12 +170,12 @@ another commit or run.
 3. Out-of-context timing misses (`make ooc`, a third above each clock):
    decode lane 97.98 to 101.75 MHz against 120 (seeds 1 to 4, commit
    15969ba), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
-   d58f167), scheduler 96.09 and 98.15 against 120 at 0921d98 (102.8 and 104.9 before the loss rules, 73.81 and 69.85 with them before their timing repair, run record 2026-12-23-scheduler-losses), SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
+   d58f167), scheduler 90.21 to 95.36 against 120 (seeds 1 to 3, commit 097a73f; 96.09 and 98.15 at 0921d98, 102.8 and 104.9 before the loss rules, 73.81 and 69.85 with them before their timing repair, run record 2026-12-23-scheduler-losses), SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
    198.3 on two of three seeds against 200 (209.2 on the third). The
    transmit core (204.1 to 208.5), packer, predicates and ctl units meet
    theirs. The lane's worst path is the parser's header walk, the inflate
    engine's the second-literal pair loop (peek, pair range test, shift
-   choice, next peek), the scheduler's the staging unit's answer queue into the failure flag, the abort raise and its row group, the SRAM core's
+   choice, next peek), the scheduler's the loss rules of its core, from the row-group compares or the staging unit's failure flag into the lost and abort row groups, the SRAM core's
    the bus choice, the receive core's the framer's CRC into the trailer
    compare, each 60 to 75 % routing.
 4. Lane rate: row groups of four 2,048-row pages run at 3.959 values a cycle
