@@ -39,11 +39,13 @@ First review
        reach the head.
      - Staging is built. Scheduler unit case rate_stage, six engines at one
        byte a cycle on four columns through a behavioural model of the
-       staging ports: 451 MB/s (294 MB/s without a staging area). On the
+       staging ports: 458 MB/s (294 MB/s without a staging area). On the
        whole design with a staging area, the full-length rate run
        deflate_dynamic reaches 473.7 MB/s and deflate_huffman 334.6 MB/s,
        a listed miss (215.3 and 214.8 before the SRAM write head and the
-       staged reads were fixed).
+       staged reads were fixed). Top-level case top_stage_head_wait and
+       rate case top_rate_deflate_uneven, unequal pages whose staged head
+       page must not wait behind look-ahead writes: 533.9 and 531.2 MB/s.
    * - DR-3
      - zlib closes a dynamic block every 16,383 symbols. A separate table pass
        of about 300 cycles gives 0.98 bytes a cycle on literal-only blocks.
