@@ -274,8 +274,9 @@ def scan_after_pages(case, group, microseconds=3):
     """Hold a row group's scan command until its first page frame on every VC has left.
 
     A dec reset leaves a pending loss on every VC, and the scheduler fails a column whose
-    descriptor is needed while its VC still drains with a pending loss (specification, "Limits
-    of the check"). A first frame ends the pending loss, so the pages go out ahead of the scan.
+    descriptor is needed while its VC stays empty with a pending loss for the loss bound
+    (specification, "Scheduler"). A first frame ends the pending loss, so the pages go out
+    ahead of the scan.
     """
     heads = {}
     for frame in group.frames:
