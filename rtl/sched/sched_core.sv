@@ -191,6 +191,8 @@ module sched_core
     // engines
     logic [ENGINES-1:0] eng_busy, eng_discard, eng_term, eng_written, eng_input_done, eng_output_done;
     logic [1:0]         eng_col [ENGINES];
+    logic [1:0]         eng_column [ENGINES];
+    logic [COLUMNS-1:0] eng_hot [ENGINES];
     logic [ENGINES-1:0] feed_inflight, feed_room, feed_level_ok;
     logic [FEED_LOG2-4:0] level_seen [ENGINES];
     logic [GROUPS-1:0]  group_skip, group_last_row, group_load, group_pending, group_drain, group_flight, group_idle;
@@ -806,6 +808,12 @@ module sched_core
         end
     end
 
+    // Engine c is granted only to column c. A shared engine keeps its column as a one-hot copy as
+    // well, so that an abort reaches the engine and the staging unit's drop in one gate.
+    always_comb begin
+        for (int e = 0; e < ENGINES; e++) eng_column[e] = e < COLUMNS ? 2'(e) : eng_col[e];
+    end
+
     // An abort raised by the head page's own vc on the last page of its chunk leaves the
     // look-ahead page of the next row group, its vc and its engine running. Any other abort
     // removes the look-ahead page.
@@ -816,8 +824,12 @@ module sched_core
         end
         for (int i = 0; i < VCS; i++)
             vc_abort[i] = abort_start[i / 2] && !(col_keep[i / 2] && head_parity[i / 2] != 1'(i % 2));
-        for (int e = 0; e < ENGINES; e++)
-            eng_abort[e] = abort_start[eng_col[e]] && !(col_keep[eng_col[e]] && look_engine[eng_col[e]][e]);
+        for (int e = 0; e < ENGINES; e++) begin
+            eng_abort[e] = 1'b0;
+            for (int c = 0; c < COLUMNS; c++)
+                if (e < COLUMNS ? e == c : eng_hot[e][c])
+                    eng_abort[e] = eng_abort[e] || (abort_start[c] && !(col_keep[c] && look_engine[c][e]));
+        end
     end
 
     // The look-ahead page's engine, one-hot, as it will be in the next cycle. It is read only
@@ -1301,11 +1313,11 @@ module sched_core
             stage_head[e] = 1'b0;
             for (int c = 0; c < COLUMNS; c++)
                 if ((e == c || e >= COLUMNS) && drain_select[c][e]) stage_head[e] = 1'b1;
-            stage_column[e] = eng_col[e];
-            stage_open[e]   = stage_head[e] && drain_open[eng_col[e]];
+            stage_column[e] = eng_column[e];
+            stage_open[e]   = stage_head[e] && drain_open[eng_column[e]];
             stage_held[e]   = !eng_busy[e] || eng_discard[e];
             stage_drop[e]   = stage_held[e] || eng_abort[e];
-            stage_permit[e] = eng_busy[e] && !eng_discard[e] && scan_seen && col_group[eng_col[e]] == scan_group;
+            stage_permit[e] = eng_busy[e] && !eng_discard[e] && scan_seen && col_group[eng_column[e]] == scan_group;
         end
     end
 
@@ -1865,6 +1877,7 @@ module sched_core
                 if (assign_valid && assign_engine == EBITS'(e)) begin
                     eng_busy[e]       <= 1'b1;
                     eng_col[e]        <= 2'(assign_vc / 2);
+                    eng_hot[e]        <= COLUMNS'(1) << (assign_vc / 2);
                     eng_discard[e]    <= 1'b0;
                     eng_term[e]       <= 1'b0;
                     eng_written[e]    <= 1'b0;
