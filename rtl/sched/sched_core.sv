@@ -121,7 +121,7 @@ module sched_core
     logic [3:0]  lost_mask, lost_push, lost_turn, col_lost, col_join, col_keep, raise_keep;
     logic [VCS-1:0] vc_abort;
     logic [ENGINES-1:0] eng_abort;
-    logic [ENGINES-1:0] look_engine [COLUMNS];
+    logic [ENGINES-1:0] keep_engine [COLUMNS];
     logic [COLUMNS-1:0] look_removed;
     logic [15:0]        mark_group [COLUMNS];
 
@@ -208,7 +208,7 @@ module sched_core
     logic [VCS-1:0]         abort_request, enqueue, lane_accept, lane_drop, lane_empty_beat;
     logic [3:0]             abort_code [VCS];
     logic [15:0]            abort_vc_group [VCS];
-    logic [VCS-1:0]         abort_lost;
+    logic [VCS-1:0]         abort_lost, turn_abort;
     logic [15:0]            head_group [COLUMNS];
     logic [15:0]            look_group [COLUMNS];
     logic [15:0]            needed_group [COLUMNS];
@@ -603,6 +603,7 @@ module sched_core
 
         check_pass      = '0;
         abort_lost      = '0;
+        turn_abort      = '0;
         hold_next       = 1'b0;
         other_go        = '0;
         other_release   = '0;
@@ -654,7 +655,7 @@ module sched_core
                         if (gap || !first) free_request[i + 1] = 1'b1;
                     end else if (have && turn) begin
                         if (gap || !first) begin
-                            abort_request[i] = needed_known[c];
+                            turn_abort[i]    = needed_known[c];
                             abort_code[i]    = gap ? ST_SEQ_GAP : ST_DESCRIPTOR;
                         end else begin
                             read_request[i + 1] = 1'b1;
@@ -670,7 +671,7 @@ module sched_core
                     if (vc_pending[i] && turn && rxb_slots[i + 1] == 5'd0) begin
                         loss_empty[c] = needed_known[c];
                         if (loss_due[c]) begin
-                            abort_request[i] = needed_known[c];
+                            turn_abort[i]    = needed_known[c];
                             abort_code[i]    = ST_SEQ_GAP;
                         end
                     end
@@ -768,7 +769,9 @@ module sched_core
         // An abort carries the row group of the page that raised it. One raised for a later row
         // group than the head page's waits until that page has left, so the head page ends
         // whole. Only a last page of its chunk can be followed by a later row group's page, and
-        // only on the other vc. Aborts of the whole column go to its oldest page.
+        // only on the other vc. Aborts of the whole column go to its oldest page. The abort of a
+        // lost row group comes from a vc in the check, while the other vc has no turn, so its flag
+        // is taken without the turn aborts to keep the turn logic off the lost record's path.
         for (int c = 0; c < COLUMNS; c++) begin
             abort_raise[c] = 1'b0;
             raise_lost[c]  = 1'b0;
@@ -778,9 +781,11 @@ module sched_core
             if (col_state[c] == COL_RUN) begin
                 for (int k = 1; k >= 0; k--) begin
                     if (abort_request[2 * c + k]
+                        && !(head_valid[c] && head_ready[c] && head_parity[c] != 1'(k) && desc_low[c][10]))
+                        raise_lost[c] = abort_lost[2 * c + k];
+                    if ((abort_request[2 * c + k] || turn_abort[2 * c + k])
                         && !(head_valid[c] && head_ready[c] && head_parity[c] != 1'(k) && desc_low[c][10])) begin
                         abort_raise[c] = 1'b1;
-                        raise_lost[c]  = abort_lost[2 * c + k];
                         raise_code[c]  = abort_code[2 * c + k];
                         raise_group[c] = abort_vc_group[2 * c + k];
                         raise_keep[c]  = head_valid[c] && head_ready[c] && head_parity[c] == 1'(k) && desc_low[c][10]
@@ -828,19 +833,19 @@ module sched_core
             eng_abort[e] = 1'b0;
             for (int c = 0; c < COLUMNS; c++)
                 if (e < COLUMNS ? e == c : eng_hot[e][c])
-                    eng_abort[e] = eng_abort[e] || (abort_start[c] && !(col_keep[c] && look_engine[c][e]));
+                    eng_abort[e] = eng_abort[e] || (abort_start[c] && !keep_engine[c][e]);
         end
     end
 
-    // The look-ahead page's engine, one-hot, as it will be in the next cycle. It is read only
-    // when an abort that keeps the look-ahead page starts, and such an abort is raised while the
-    // head page stays, so only an engine grant, a pop and an engine reset can change it.
+    // The engine that an abort starting in the next cycle keeps, one-hot, which is the
+    // look-ahead page's engine as it will be then. Such an abort is raised while the head page
+    // stays, so only an engine grant, a pop and an engine reset can change that engine.
     always_ff @(posedge clk) begin
         for (int c = 0; c < COLUMNS; c++) begin
             logic [2:0] l;
             l = 3'(2 * c) + {2'b00, !head_parity[c]};
             for (int e = 0; e < ENGINES; e++)
-                look_engine[c][e] <= !pop[c] && !inf_down
+                keep_engine[c][e] <= raise_keep[c] && !pop[c] && !inf_down
                                      && ((page_has_engine[l] && page_engine[l] == EBITS'(e))
                                          || (assign_valid && assign_vc == l && assign_engine == EBITS'(e)));
         end
