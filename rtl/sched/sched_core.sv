@@ -121,7 +121,6 @@ module sched_core
     logic [3:0]  lost_mask, lost_push, lost_turn, col_lost, col_join, col_keep, raise_keep;
     logic [VCS-1:0] vc_abort;
     logic [ENGINES-1:0] eng_abort;
-    logic [ENGINES-1:0] keep_engine [COLUMNS];
     logic [COLUMNS-1:0] look_removed;
     logic [15:0]        mark_group [COLUMNS];
 
@@ -192,7 +191,6 @@ module sched_core
     logic [ENGINES-1:0] eng_busy, eng_discard, eng_term, eng_written, eng_input_done, eng_output_done;
     logic [1:0]         eng_col [ENGINES];
     logic [1:0]         eng_column [ENGINES];
-    logic [COLUMNS-1:0] eng_hot [ENGINES];
     logic [ENGINES-1:0] feed_inflight, feed_room, feed_level_ok;
     logic [FEED_LOG2-4:0] level_seen [ENGINES];
     logic [GROUPS-1:0]  group_skip, group_last_row, group_load, group_pending, group_drain, group_flight, group_idle;
@@ -813,8 +811,7 @@ module sched_core
         end
     end
 
-    // Engine c is granted only to column c. A shared engine keeps its column as a one-hot copy as
-    // well, so that an abort reaches the engine and the staging unit's drop in one gate.
+    // engine c is granted only to column c
     always_comb begin
         for (int e = 0; e < ENGINES; e++) eng_column[e] = e < COLUMNS ? 2'(e) : eng_col[e];
     end
@@ -829,25 +826,26 @@ module sched_core
         end
         for (int i = 0; i < VCS; i++)
             vc_abort[i] = abort_start[i / 2] && !(col_keep[i / 2] && head_parity[i / 2] != 1'(i % 2));
-        for (int e = 0; e < ENGINES; e++) begin
-            eng_abort[e] = 1'b0;
-            for (int c = 0; c < COLUMNS; c++)
-                if (e < COLUMNS ? e == c : eng_hot[e][c])
-                    eng_abort[e] = eng_abort[e] || (abort_start[c] && !keep_engine[c][e]);
-        end
     end
 
-    // The engine that an abort starting in the next cycle keeps, one-hot, which is the
-    // look-ahead page's engine as it will be then. Such an abort is raised while the head page
-    // stays, so only an engine grant, a pop and an engine reset can change that engine.
+    // The engines that an abort drops are registered as it is raised, which keeps the select of
+    // their columns off the staging unit's ports. The engine's column and the look-ahead page's
+    // engine are taken as they will be when the abort starts. Such an abort is raised while the
+    // head page stays, so only an engine grant, a pop and an engine reset can change the latter.
     always_ff @(posedge clk) begin
-        for (int c = 0; c < COLUMNS; c++) begin
-            logic [2:0] l;
-            l = 3'(2 * c) + {2'b00, !head_parity[c]};
-            for (int e = 0; e < ENGINES; e++)
-                keep_engine[c][e] <= raise_keep[c] && !pop[c] && !inf_down
-                                     && ((page_has_engine[l] && page_engine[l] == EBITS'(e))
-                                         || (assign_valid && assign_vc == l && assign_engine == EBITS'(e)));
+        for (int e = 0; e < ENGINES; e++) begin
+            logic [1:0] column;
+            column = e < COLUMNS ? 2'(e) : assign_valid && assign_engine == EBITS'(e) ? 2'(assign_vc / 2) : eng_col[e];
+            eng_abort[e] <= 1'b0;
+            for (int c = 0; c < COLUMNS; c++) begin
+                logic [2:0] l;
+                logic kept;
+                l    = 3'(2 * c) + {2'b00, !head_parity[c]};
+                kept = raise_keep[c] && !pop[c] && !inf_down
+                       && ((page_has_engine[l] && page_engine[l] == EBITS'(e))
+                           || (assign_valid && assign_vc == l && assign_engine == EBITS'(e)));
+                if (!rst && column == 2'(c) && abort_raise[c] && !abort_start[c] && !kept) eng_abort[e] <= 1'b1;
+            end
         end
     end
 
@@ -1882,7 +1880,6 @@ module sched_core
                 if (assign_valid && assign_engine == EBITS'(e)) begin
                     eng_busy[e]       <= 1'b1;
                     eng_col[e]        <= 2'(assign_vc / 2);
-                    eng_hot[e]        <= COLUMNS'(1) << (assign_vc / 2);
                     eng_discard[e]    <= 1'b0;
                     eng_term[e]       <= 1'b0;
                     eng_written[e]    <= 1'b0;
