@@ -915,9 +915,9 @@ module sched_core
             end
         end
         for (int c = 0; c < COLUMNS; c++) begin
-            if ((abort_raise[c] && !abort_start[c] && !raise_lost[c]) || (abort_start[c] && look_removed[c])) begin
-                prior_group[c] <= known_group[c];
-                known_group[c] <= abort_raise[c] && !abort_start[c] ? raise_group[c] : look_group[c];
+            if (abort_start[c] && (!col_lost[c] || look_removed[c])) begin
+                prior_group[c] <= !col_lost[c] && look_removed[c] ? abort_group[c] : known_group[c];
+                known_group[c] <= look_removed[c] ? look_group[c] : abort_group[c];
             end
             if (abort_raise[c] && !abort_start[c]) abort_group[c] <= raise_group[c];
             if (abort_start[c] && look_removed[c]) abort_group[c] <= look_group[c];
@@ -928,6 +928,9 @@ module sched_core
     // with a known scan, which one vc can still hold when the other vc's loss aborts the next row
     // group. Aborts of lost row groups do not count there, so that they cannot push a known one
     // out and have its later pages taken for a lost row group's. Their frames match the record.
+    // The two are written as the abort starts, from its registered row group, to keep the raise
+    // off their enables. Nothing acts on them in that cycle, because the check waits a cycle
+    // after an abort and every vc that could peek is reset by it.
     always_ff @(posedge clk) begin
         for (int c = 0; c < COLUMNS; c++) begin
             if (rst) begin
@@ -936,9 +939,9 @@ module sched_core
                 prior_valid[c] <= 1'b0;
             end else begin
                 if (abort_raise[c] && !abort_start[c]) abort_seen[c] <= 1'b1;
-                if ((abort_raise[c] && !abort_start[c] && !raise_lost[c]) || (abort_start[c] && look_removed[c])) begin
+                if (abort_start[c] && (!col_lost[c] || look_removed[c])) begin
                     known_seen[c]  <= 1'b1;
-                    prior_valid[c] <= known_seen[c];
+                    prior_valid[c] <= known_seen[c] || (!col_lost[c] && look_removed[c]);
                 end
             end
         end
