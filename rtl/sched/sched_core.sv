@@ -768,8 +768,9 @@ module sched_core
         // group than the head page's waits until that page has left, so the head page ends
         // whole. Only a last page of its chunk can be followed by a later row group's page, and
         // only on the other vc. Aborts of the whole column go to its oldest page. The abort of a
-        // lost row group comes from a vc in the check, while the other vc has no turn, so its flag
-        // is taken without the turn aborts to keep the turn logic off the lost record's path.
+        // lost row group comes from a vc in the check, which either goes first or, as the vc of
+        // page 1, leaves the other vc no turn. Its flag is therefore taken without the turn aborts,
+        // to keep the turn logic off the lost record's path.
         for (int c = 0; c < COLUMNS; c++) begin
             abort_raise[c] = 1'b0;
             raise_lost[c]  = 1'b0;
