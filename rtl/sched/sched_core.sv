@@ -121,7 +121,6 @@ module sched_core
     logic [3:0]  lost_mask, lost_push, lost_turn, col_lost, col_join, col_keep, raise_keep;
     logic [VCS-1:0] vc_abort;
     logic [ENGINES-1:0] eng_abort;
-    logic [ENGINES-1:0] look_engine [COLUMNS];
     logic [COLUMNS-1:0] look_removed;
     logic [15:0]        mark_group [COLUMNS];
 
@@ -191,6 +190,7 @@ module sched_core
     // engines
     logic [ENGINES-1:0] eng_busy, eng_discard, eng_term, eng_written, eng_input_done, eng_output_done;
     logic [1:0]         eng_col [ENGINES];
+    logic [1:0]         eng_column [ENGINES];
     logic [ENGINES-1:0] feed_inflight, feed_room, feed_level_ok;
     logic [FEED_LOG2-4:0] level_seen [ENGINES];
     logic [GROUPS-1:0]  group_skip, group_last_row, group_load, group_pending, group_drain, group_flight, group_idle;
@@ -206,7 +206,7 @@ module sched_core
     logic [VCS-1:0]         abort_request, enqueue, lane_accept, lane_drop, lane_empty_beat;
     logic [3:0]             abort_code [VCS];
     logic [15:0]            abort_vc_group [VCS];
-    logic [VCS-1:0]         abort_lost;
+    logic [VCS-1:0]         abort_lost, turn_abort;
     logic [15:0]            head_group [COLUMNS];
     logic [15:0]            look_group [COLUMNS];
     logic [15:0]            needed_group [COLUMNS];
@@ -601,6 +601,7 @@ module sched_core
 
         check_pass      = '0;
         abort_lost      = '0;
+        turn_abort      = '0;
         hold_next       = 1'b0;
         other_go        = '0;
         other_release   = '0;
@@ -652,7 +653,7 @@ module sched_core
                         if (gap || !first) free_request[i + 1] = 1'b1;
                     end else if (have && turn) begin
                         if (gap || !first) begin
-                            abort_request[i] = needed_known[c];
+                            turn_abort[i]    = needed_known[c];
                             abort_code[i]    = gap ? ST_SEQ_GAP : ST_DESCRIPTOR;
                         end else begin
                             read_request[i + 1] = 1'b1;
@@ -668,7 +669,7 @@ module sched_core
                     if (vc_pending[i] && turn && rxb_slots[i + 1] == 5'd0) begin
                         loss_empty[c] = needed_known[c];
                         if (loss_due[c]) begin
-                            abort_request[i] = needed_known[c];
+                            turn_abort[i]    = needed_known[c];
                             abort_code[i]    = ST_SEQ_GAP;
                         end
                     end
@@ -766,7 +767,10 @@ module sched_core
         // An abort carries the row group of the page that raised it. One raised for a later row
         // group than the head page's waits until that page has left, so the head page ends
         // whole. Only a last page of its chunk can be followed by a later row group's page, and
-        // only on the other vc. Aborts of the whole column go to its oldest page.
+        // only on the other vc. Aborts of the whole column go to its oldest page. The abort of a
+        // lost row group comes from a vc in the check, which either goes first or, as the vc of
+        // page 1, leaves the other vc no turn. Its flag is therefore taken without the turn aborts,
+        // to keep the turn logic off the lost record's path.
         for (int c = 0; c < COLUMNS; c++) begin
             abort_raise[c] = 1'b0;
             raise_lost[c]  = 1'b0;
@@ -776,9 +780,11 @@ module sched_core
             if (col_state[c] == COL_RUN) begin
                 for (int k = 1; k >= 0; k--) begin
                     if (abort_request[2 * c + k]
+                        && !(head_valid[c] && head_ready[c] && head_parity[c] != 1'(k) && desc_low[c][10]))
+                        raise_lost[c] = abort_lost[2 * c + k];
+                    if ((abort_request[2 * c + k] || turn_abort[2 * c + k])
                         && !(head_valid[c] && head_ready[c] && head_parity[c] != 1'(k) && desc_low[c][10])) begin
                         abort_raise[c] = 1'b1;
-                        raise_lost[c]  = abort_lost[2 * c + k];
                         raise_code[c]  = abort_code[2 * c + k];
                         raise_group[c] = abort_vc_group[2 * c + k];
                         raise_keep[c]  = head_valid[c] && head_ready[c] && head_parity[c] == 1'(k) && desc_low[c][10]
@@ -806,6 +812,11 @@ module sched_core
         end
     end
 
+    // engine c is granted only to column c
+    always_comb begin
+        for (int e = 0; e < ENGINES; e++) eng_column[e] = e < COLUMNS ? 2'(e) : eng_col[e];
+    end
+
     // An abort raised by the head page's own vc on the last page of its chunk leaves the
     // look-ahead page of the next row group, its vc and its engine running. Any other abort
     // removes the look-ahead page.
@@ -816,21 +827,26 @@ module sched_core
         end
         for (int i = 0; i < VCS; i++)
             vc_abort[i] = abort_start[i / 2] && !(col_keep[i / 2] && head_parity[i / 2] != 1'(i % 2));
-        for (int e = 0; e < ENGINES; e++)
-            eng_abort[e] = abort_start[eng_col[e]] && !(col_keep[eng_col[e]] && look_engine[eng_col[e]][e]);
     end
 
-    // The look-ahead page's engine, one-hot, as it will be in the next cycle. It is read only
-    // when an abort that keeps the look-ahead page starts, and such an abort is raised while the
-    // head page stays, so only an engine grant, a pop and an engine reset can change it.
+    // The engines that an abort drops are registered as it is raised, which keeps the select of
+    // their columns off the staging unit's ports. The engine's column and the look-ahead page's
+    // engine are taken as they will be when the abort starts. Such an abort is raised while the
+    // head page stays, so only an engine grant, a pop and an engine reset can change the latter.
     always_ff @(posedge clk) begin
-        for (int c = 0; c < COLUMNS; c++) begin
-            logic [2:0] l;
-            l = 3'(2 * c) + {2'b00, !head_parity[c]};
-            for (int e = 0; e < ENGINES; e++)
-                look_engine[c][e] <= !pop[c] && !inf_down
-                                     && ((page_has_engine[l] && page_engine[l] == EBITS'(e))
-                                         || (assign_valid && assign_vc == l && assign_engine == EBITS'(e)));
+        for (int e = 0; e < ENGINES; e++) begin
+            logic [1:0] column;
+            column = e < COLUMNS ? 2'(e) : assign_valid && assign_engine == EBITS'(e) ? 2'(assign_vc / 2) : eng_col[e];
+            eng_abort[e] <= 1'b0;
+            for (int c = 0; c < COLUMNS; c++) begin
+                logic [2:0] l;
+                logic kept;
+                l    = 3'(2 * c) + {2'b00, !head_parity[c]};
+                kept = raise_keep[c] && !pop[c] && !inf_down
+                       && ((page_has_engine[l] && page_engine[l] == EBITS'(e))
+                           || (assign_valid && assign_vc == l && assign_engine == EBITS'(e)));
+                if (!rst && column == 2'(c) && abort_raise[c] && !abort_start[c] && !kept) eng_abort[e] <= 1'b1;
+            end
         end
     end
 
@@ -900,9 +916,9 @@ module sched_core
             end
         end
         for (int c = 0; c < COLUMNS; c++) begin
-            if ((abort_raise[c] && !abort_start[c] && !raise_lost[c]) || (abort_start[c] && look_removed[c])) begin
-                prior_group[c] <= known_group[c];
-                known_group[c] <= abort_raise[c] && !abort_start[c] ? raise_group[c] : look_group[c];
+            if (abort_start[c] && (!col_lost[c] || look_removed[c])) begin
+                prior_group[c] <= !col_lost[c] && look_removed[c] ? abort_group[c] : known_group[c];
+                known_group[c] <= look_removed[c] ? look_group[c] : abort_group[c];
             end
             if (abort_raise[c] && !abort_start[c]) abort_group[c] <= raise_group[c];
             if (abort_start[c] && look_removed[c]) abort_group[c] <= look_group[c];
@@ -913,6 +929,9 @@ module sched_core
     // with a known scan, which one vc can still hold when the other vc's loss aborts the next row
     // group. Aborts of lost row groups do not count there, so that they cannot push a known one
     // out and have its later pages taken for a lost row group's. Their frames match the record.
+    // The two are written as the abort starts, from its registered row group, to keep the raise
+    // off their enables. Nothing acts on them in that cycle, because the check waits a cycle
+    // after an abort and every vc that could peek is reset by it.
     always_ff @(posedge clk) begin
         for (int c = 0; c < COLUMNS; c++) begin
             if (rst) begin
@@ -921,9 +940,9 @@ module sched_core
                 prior_valid[c] <= 1'b0;
             end else begin
                 if (abort_raise[c] && !abort_start[c]) abort_seen[c] <= 1'b1;
-                if ((abort_raise[c] && !abort_start[c] && !raise_lost[c]) || (abort_start[c] && look_removed[c])) begin
+                if (abort_start[c] && (!col_lost[c] || look_removed[c])) begin
                     known_seen[c]  <= 1'b1;
-                    prior_valid[c] <= known_seen[c];
+                    prior_valid[c] <= known_seen[c] || (!col_lost[c] && look_removed[c]);
                 end
             end
         end
@@ -1301,11 +1320,11 @@ module sched_core
             stage_head[e] = 1'b0;
             for (int c = 0; c < COLUMNS; c++)
                 if ((e == c || e >= COLUMNS) && drain_select[c][e]) stage_head[e] = 1'b1;
-            stage_column[e] = eng_col[e];
-            stage_open[e]   = stage_head[e] && drain_open[eng_col[e]];
+            stage_column[e] = eng_column[e];
+            stage_open[e]   = stage_head[e] && drain_open[eng_column[e]];
             stage_held[e]   = !eng_busy[e] || eng_discard[e];
             stage_drop[e]   = stage_held[e] || eng_abort[e];
-            stage_permit[e] = eng_busy[e] && !eng_discard[e] && scan_seen && col_group[eng_col[e]] == scan_group;
+            stage_permit[e] = eng_busy[e] && !eng_discard[e] && scan_seen && col_group[eng_column[e]] == scan_group;
         end
     end
 
