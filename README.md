@@ -44,7 +44,7 @@ inputs changes, not their dates.
 
 ## Status
 
-Figures come from commit 2e67488, whose `.ci/run` passed on a fresh clone
+Figures come from commit 125d4e8, whose `.ci/run` passed on a fresh clone
 with an empty HOME, and from the runs recorded in runs/, unless a line names
 another commit or run.
 
@@ -59,7 +59,7 @@ another commit or run.
   per-lane lookup FIFOs, the register bus with 27 streams of valid, ready,
   handshake and last counters, the link supervisor, and the reset controller
   with a reset of each domain alone.
-- The top-level testbench passes 56 cases against the reference model
+- The top-level testbench passes 66 cases against the reference model
   in CI: stored and deflate pages, off-chip dictionaries, credit stalls, bad
   CRCs, a lost last frame, every register and counter (counters checked
   against the testbench's own counts), a reset of each of the six domains
@@ -73,14 +73,19 @@ another commit or run.
   failed rows never selected, a bad-CRC run followed by silence recovered
   once, card resets with the forwarded clock stopped, a dec reset and a
   register read behind a scan command that waits, lost descriptors and
-  drains across row groups, aborts meeting a look-ahead page, and lost scan
-  commands, each ended by a status frame of status 1. Every case also
-  checks the idle frame spacing and the link-up pin during a recovery. The
-  full set (`tests/top/run.py --full`) passed 49 cases at f9f72d1, before
-  the scheduler's loss rules.
-- `make ci` passes on a fresh clone of 2e67488 with an empty HOME in
-  9 min 12 s: lint with a Yosys elaboration, 929 test cases passed with the
-  listed misses (the lane's rate_pages and the Icarus run), synthesis, the reset copy and port checks, nextpnr packing
+  drains across row groups, aborts meeting a look-ahead page, lost scan
+  commands, each ended by a status frame of status 1, also when the burst
+  took page 0's descriptor too, descriptors of row groups in flight lost in
+  an outage after eight bad CRCs, a retraining write or a clock stop, each
+  row group ended by a status frame and the next one whole, failing deflate
+  pages that share a row beat with delivered rows, and a staged head page at
+  450 MB/s. Every case also checks the idle frame spacing and the link-up
+  pin during a recovery. The full set (`tests/top/run.py --full`) passed
+  74 cases at 125d4e8.
+- `make ci` passes on a fresh clone of 125d4e8 with an empty HOME in
+  9 min 20 s: lint with a Yosys elaboration, 998 test cases passed with the
+  listed misses (the lane's rate_pages, the scheduler's random44 and the
+  Icarus run), synthesis, the reset copy and port checks, nextpnr packing
   (with the device overfill as a listed miss), and six planted faults, each
   caught, with one more shown equivalent.
 - Huffman-only deflate pages run at 1.23 bytes a cycle (second literal a
@@ -93,6 +98,11 @@ another commit or run.
   default-strategy deflate pages with SRAM staging, each with the transmit
   credits held for part of the run and every frame checked against the
   model.
+- Top-level rate case of four columns of unequal deflate pages with a
+  staging area (top_rate_deflate_uneven, `tests/top/run.py --rate`):
+  531.2 MB/s against 450 at eca6511 (398.5 MB/s at 0620901), and its
+  quarter-size CI case top_stage_head_wait 533.9 MB/s (run record
+  2026-12-23-staging-ports).
 - Every unit has its own registered copy of its domain's reset (44 copies,
   checked in the synthesized netlist), and every valid and ready between
   units starts at a flip-flop. The transmit gearing is reset beside its pads,
@@ -111,8 +121,8 @@ another commit or run.
 
 ### Open
 
-- The complete design does not fit the device: it packs at 97,734 logic
-  cells of 83,640 (116 %) and 199 of 208 block RAMs (commit 2e67488),
+- The complete design does not fit the device: it packs at 98,951 logic
+  cells of 83,640 (118 %) and 199 of 208 block RAMs (commit 125d4e8),
   against the specification's logic budget of 72,400 for release 1.0 and
   75,000 for release 1.1. It can therefore not be placed or routed, and no
   clock of the complete design has been timed. Known issue 1 gives the
@@ -127,8 +137,8 @@ another commit or run.
 
 ### Known issues
 
-1. The design is 17 % larger than the device (97,734 logic cells of 83,640,
-   commit 2e67488; 94,428 at 8b54802 before the defect fixes, of which the
+1. The design is 18 % larger than the device (98,951 logic cells of 83,640,
+   commit 125d4e8; 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
    scheduler's loss rules took about 2,900), and release
    1.1's lane growth is not possible on it (run record
    2026-12-22-complete-pack, listed as the `device TRELLIS_COMB` miss of the
@@ -137,9 +147,9 @@ another commit or run.
 
    | Unit | Cells each | Budget each | What limits it |
    |---|---|---|---|
-   | decode lane (4) | 9,316 with its SRAM lookup and loader (about 8,200 without) | 6,500 | four fields of any width at any bit (about 2,400), the one-header-a-cycle parser (about 2,000), the issuer's 32-bit row arithmetic (about 1,800), the payload buffer (about 1,070), the lookup and loader (about 1,250) |
+   | decode lane (4) | 9,561 with its SRAM lookup and loader (commit 8d1835e, 9,348 at 0620901; about 8,200 without) | 6,500 | four fields of any width at any bit (about 2,400), the one-header-a-cycle parser (about 2,000), the issuer's 32-bit row arithmetic (about 1,800), the payload buffer (about 1,070), the lookup and loader (about 1,250) |
    | inflate engine (6) | 5,043 | 4,200 | the second literal a cycle (818); without it 4,225, but Huffman-only pages fall below one byte a cycle |
-   | page scheduler | 9,740 and 26 block RAMs (commit f02e8a3), and about 2,500 LUTs more with the loss and drain rules (10,372 LUT4 alone at 0921d98 against 7,863, run record 2026-12-23-scheduler-losses) | 3,500 | staging (about 2,700, six packers and ring pointers), six engine ports (about 1,100), per-VC frame logic, 16-bit row-group compares of the loss rules |
+   | page scheduler | 12,993 and 26 block RAMs (commit edddf77; 12,570 at 0620901, 9,740 at f02e8a3 before the loss and drain rules) | 3,500 | staging (about 2,700, six packers and ring pointers), six engine ports (about 1,100), per-VC frame logic, 16-bit row-group compares of the loss rules |
    | link cores and supervisor | 6,045 | 5,000 | the receive writer's per-VC arithmetic (about 430), new functions (about 380) |
    | SRAM core | 2,364 (commit f02e8a3) | 2,600 with the lanes' pieces | eleven crossing FIFOs of 16 entries; with the lanes' pieces about 7,300 |
    | register bus and counters | 1,657 | 1,800 | met |
@@ -169,13 +179,14 @@ another commit or run.
    not known (their logs were not kept); the route check now reports it.
 3. Out-of-context timing misses (`make ooc`, a third above each clock):
    decode lane 97.98 to 101.75 MHz against 120 (seeds 1 to 4, commit
-   15969ba), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
-   d58f167), scheduler 90.21 to 95.36 against 120 (seeds 1 to 3, commit 097a73f; 96.09 and 98.15 at 0921d98, 102.8 and 104.9 before the loss rules, 73.81 and 69.85 with them before their timing repair, run record 2026-12-23-scheduler-losses), SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
+   15969ba; 101.06 on seed 1 at 8d1835e, the only seed run after the
+   per-slot overflow check), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
+   d58f167), scheduler 100.62 to 103.65 against 120 (seeds 1 to 3, commit edddf77; 96.09, 98.15 and 93.36 at 0620901, 88.75 to 93.27 with this round's loss and staging rules before their timing repair, run records 2026-12-23-staging-ports and 2026-12-23-recovery-losses; 102.8 and 104.9 before the first loss rules), SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
    198.3 on two of three seeds against 200 (209.2 on the third). The
    transmit core (204.1 to 208.5), packer, predicates and ctl units meet
    theirs. The lane's worst path is the parser's header walk, the inflate
    engine's the second-literal pair loop (peek, pair range test, shift
-   choice, next peek), the scheduler's the loss rules of its core, from the row-group compares or the staging unit's failure flag into the lost and abort row groups, the SRAM core's
+   choice, next peek), the scheduler's the loss and abort logic of its core, the SRAM core's
    the bus choice, the receive core's the framer's CRC into the trailer
    compare, each 60 to 75 % routing.
 4. Lane rate: row groups of four 2,048-row pages run at 3.959 values a cycle
@@ -193,12 +204,16 @@ another commit or run.
    ebfa4c5, run record 2026-12-23-rate-runs; 334.6 and 473.7 at f02e8a3). A
    look-ahead engine stays with its page until the page has drained from its
    ring, so on literal-only pages the engines' 1.22 bytes a cycle cannot all
-   be used. The top-level rate cases run at 370.5 MB/s (top_rate_deflate)
-   and 312.2 MB/s (top_rate_deflate_typical) at ebfa4c5, as before the
-   staging fixes, and why the typical case runs below deflate_dynamic was
-   not looked into. The scheduler's unit case reaches 451 MB/s through a
-   behavioural model of the staging ports. One stored column alone runs at
-   12.0 bytes a cycle.
+   be used. The top-level rate cases had asked for a staging area larger
+   than its 19-bit field and so ran without staging (370.6 and 312.2 MB/s).
+   With a staging area of 524,287 words they run at 342.7 MB/s
+   (top_rate_deflate, literal-only) and 327.9 MB/s
+   (top_rate_deflate_typical) with the staging port rules of eca6511, the
+   engines idle about 40 % of the time, and why the typical case runs below
+   deflate_dynamic was not looked into (run record
+   2026-12-23-staging-ports). Pages of unequal sizes run at 531.2 MB/s
+   (top_rate_deflate_uneven). One stored column alone runs at 12.0 bytes a
+   cycle.
 6. DR-15: one column with a 512 KB dictionary on Huffman-only deflate pages
    of near-random indices returns 56.5 M values a second against 100 M
    (full-length rate run offchip_deflate at ebfa4c5, run record
@@ -239,7 +254,14 @@ another commit or run.
     interface therefore has the bridge withdraw those frames unnumbered.
 13. Staging: `stage_abort` fails every column with a staging engine, even one
     whose staged words were all read. Only the identity engine has run in the
-    scheduler's staging rate case.
+    scheduler's staging rate case. While head pages keep the write port busy,
+    a look-ahead engine gets one write in eight, and a head page that leaves
+    its ring stalls its lane for one trip through the SRAM path. The
+    registered read, answer and ring-full flags of commit 097a73f were
+    compared with the expressions they replace by temporary simulation checks
+    over the unit suite on three seeds, not formally, and nothing in the
+    suite checks that now. The ring-full count assumes that no answer arrives
+    for a ring with nothing outstanding.
 14. Icarus Verilog does not run the whole design: it cannot parse the lane,
     the receive writer and parts of the inflate decoder, so the four-state
     smoke run is a listed miss of the top-level runner. The control units and
@@ -279,10 +301,15 @@ another commit or run.
     example most rows of a deflate page whose CRC-32 or ISIZE mismatch
     (status 4 or 5) arrives with its last beat. The row group fails, but its
     bitmap and values can hold those rows, as the specification's page
-    stream and rows of a lane state. Only top_gap_rows, top_parity_rows and
-    the three top_bad_deflate_rows cases compare a failed row group exactly,
-    and the timing of the skew FIFO's count and end, now read from block RAM,
-    has not been checked.
+    stream and rows of a lane state. The lane unit testbench compares them
+    exactly (rows_cut_delivered, rows_cut_page_status), but at the top level
+    only top_gap_rows and top_parity_rows compare a failed row group exactly,
+    and the three top_bad_deflate_rows cases check only that no row past the
+    delivered bytes is selected. Rows past a failing page's delivered bytes
+    that come back good were looked for in those cases and about 1,500 random
+    row groups and never seen, so no case shows that fault failing. The
+    timing of the skew FIFO's count and end, now read from block RAM, has not
+    been checked.
 25. Decode lane: index pages of an on-chip dictionary page that was cut
     short decode against the partial table, and their rows come back good. A
     page whose last payload word reaches the extractor after its flush keeps
@@ -354,4 +381,8 @@ another commit or run.
     staging) still fail the next row group's look-ahead page. The Murphi
     messages model keeps the old pending-loss rule, so the new rules are not
     model-checked. Each descriptor check now takes one cycle more for its
-    registered compares, which no rate run has measured yet.
+    registered compares, which no rate run has measured yet. The scheduler's
+    unit suite with three seeds (`--seeds 3`, not run in CI) fails faults0 on
+    seed 2 with a row group's scan taken twice, as it did before the loss
+    mends, most likely the record overflow of `random44`; it is not yet a
+    listed miss.

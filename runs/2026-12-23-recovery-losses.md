@@ -88,6 +88,18 @@ model. 36 variants of the outage case at fd056ad passed.
 | b3b8dbf (loss record and other-VC check) | 92.77 | 95.69 | 10,736 | 8,731 |
 | fd056ad (one kind of loss), with the old staging ports | 96.04 | 91.52 | 10,678 | 8,715 |
 
+Merged with the staging unit's port rules and their registered flags, the
+page scheduler placed at 92.41, 93.27 and 88.75 MHz (seeds 1 to 3, 13,368
+logic cells), with the worst paths in the core's abort logic (`abort_start`
+and `col_keep` into `eng_output_done`, `head_ready` into the loss bound's wait
+flag). An abort now reaches an engine through one gate (engine c is fixed to
+column c, a shared engine's column is kept one-hot), the engines that an
+abort drops are registered as it is raised, the kept engine register carries
+the keep flag, and the drain's record of known aborts is written as the abort
+starts. At edddf77 it places at 100.65, 100.62 and 103.65 MHz with 12,993
+cells, against the 120 MHz target. `make test` (998 passed) and the CI top
+set (66 passed) ran on that commit.
+
 A plain lost descriptor now fails its row group up to 182 us after its
 column needs it instead of at once. The unit suite with three seeds fails
 faults0 on seed 2 (a row group's scan taken twice), on the RTL before the

@@ -67,3 +67,7 @@ alone runs at 111.74 MHz on seeds 1 and 2 (95.00 and 88.11 at eca6511), and
 the worst paths of the page scheduler are now in the core's loss rules.
 The figures carry about 5 % of placement noise: the same logic written with
 one shared owner compare placed at 91.91, 88.27 and 90.00 MHz.
+
+With this round's lane, scheduler and staging changes the complete design
+packs at 98,951 logic cells of 83,640 and 199 block RAMs at 125d4e8, whose
+`.ci/run` passed on a fresh clone in 9 min 20 s (97,734 cells at 2e67488).

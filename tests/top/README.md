@@ -212,7 +212,7 @@ The `top_recovery_lost_descriptor` cases hold the first row group's last page on
 | `top_rate_deflate_typical` | four INT32 columns of dynamic deflate pages: values below 100,000, repeated values, rising values, 24-bit values | 450 MB/s |
 | `top_rate_deflate_uneven` | 48,000 rows on four INT32 columns of values below 256 (0.3 chance of repeating the previous one), four dynamic deflate pages a column of 776 to 29,642 values, staging area of 240,000 words at word 200,000 | 450 MB/s |
 
-On the merged design of this writing, `top_rate_stored` reaches 1,094.7 MB/s in 3.7 ms of simulated time (197 s of wall time) `top_rate_deflate` 370.8 MB/s in 10.9 ms (503 s) with look-ahead pages staged in the SRAM, and `top_rate_deflate_typical` 312.2 MB/s in 12.7 ms (553 s), both listed misses. `top_rate_deflate_uneven` runs at 398.5 MB/s in 1.93 ms (56 s), also a listed miss, and its page streams into the lanes stand still for about 450 us while engines 2, 4 and 5 write 5,490 staged words every 61 us, as in `top_stage_head_wait`. The rate includes the link's own limit. The bridge sends one filler word after each frame, so a full frame of 32 payload words takes 35 word times and the link carries at most 1,097 MB/s of page frames.
+`top_rate_stored` reaches 1,094.7 MB/s in 3.7 ms of simulated time at ebfa4c5 (run record 2026-12-23-rate-runs) and again at 1a738cf (109 s of wall time). At eca6511, with a staging area that fits the scan command's field, `top_rate_deflate` runs at 342.7 MB/s in 11.7 ms (318 s) and `top_rate_deflate_typical` at 327.9 MB/s in 12.1 ms (315 s), both listed misses, and `top_rate_deflate_uneven` at 531.2 MB/s in 1.53 ms (41 s). The rate includes the link's own limit. The bridge sends one filler word after each frame, so a full frame of 32 payload words takes 35 word times and the link carries at most 1,097 MB/s of page frames.
 
 ## Four-state run
 
