@@ -179,8 +179,8 @@ another commit or run.
    not known (their logs were not kept); the route check now reports it.
 3. Out-of-context timing misses (`make ooc`, a third above each clock):
    decode lane 97.98 to 101.75 MHz against 120 (seeds 1 to 4, commit
-   15969ba; 101.06 on seed 1 at 8d1835e, the only seed run after the
-   per-slot overflow check), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
+   15969ba; 101.06, 94.68, 94.12 and 98.09 at c7f9740, after the per-slot
+   overflow check, whose issuer row arithmetic is the worst path on seed 3), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
    d58f167), scheduler 100.62 to 103.65 against 120 (seeds 1 to 3, commit edddf77; 96.09, 98.15 and 93.36 at 0620901, 88.75 to 93.27 with this round's loss and staging rules before their timing repair, run records 2026-12-23-staging-ports and 2026-12-23-recovery-losses; 102.8 and 104.9 before the first loss rules), SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
    198.3 on two of three seeds against 200 (209.2 on the third). The
    transmit core (204.1 to 208.5), packer, predicates and ctl units meet

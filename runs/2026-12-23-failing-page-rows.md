@@ -42,6 +42,8 @@ at 0620901, all pass at 8d1835e) and is not committed.
 
 Out of context (`make ooc UNIT=decode_lane SEED=1`), the lane ran at
 95.57 MHz with 9,348 logic cells at 0620901 and 101.06 MHz with 9,561 cells
-(+213) at 8d1835e, against the 120 MHz target. The worst path was in the
-parser on both runs, so the gain is most likely placement. Only seed 1 was
-run.
+(+213) at 8d1835e, against the 120 MHz target, with the worst path in the
+parser on both runs. Seeds 2 to 4 at c7f9740 (the same lane RTL) gave 94.68,
+94.12 and 98.09 MHz, against 97.98 to 101.75 on seeds 1 to 4 at 15969ba. On
+seed 3 the worst path runs from the issuer's page row count through its end
+test into its state.
