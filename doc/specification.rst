@@ -1224,8 +1224,9 @@ At these sizes a gap frees at most one credit ahead of its marker. A marker
 can also cover the descriptors of only one row group. With 6 slots and
 short pages one marker can cover two, and the pending loss then fails the
 second row group as well. The model has no time, so its scheduler can give
-up on a pending loss at any moment before the next first frame reaches the
-head of the VC, which includes every moment at which the loss bound can end.
+up on a pending loss at any step in which the column needs the VC's next
+descriptor, the VC is empty and the link is up, which includes every moment
+at which the loss bound can end.
 
 SRAM
 ----

@@ -491,7 +491,7 @@ begin
   abort_chunk();
   for v: vc_t do
     flush(v);
-    pending[v] := true;
+    pending[v] := false;
   end;
 end;
 
@@ -517,30 +517,45 @@ begin
   return in_page & vc_of(page) = v;
 end;
 
--- a marker that is not inside the page in progress may hide the descriptor
--- of any later page on its VC, so it is kept as a pending loss until the
--- next first frame on that VC shows where the bridge is
+-- a released marker may hide the descriptor of any later page on its VC,
+-- so it is kept as a pending loss until a first frame reaches the head of
+-- that VC and shows where the bridge is
 ruleset v: vc_t do
   rule "scheduler drains a VC"
-    !dec_reset & used[v] > 0 & !page_open(v)
-    & (drain[v] | ring[v][0].marker)
+    !dec_reset & drain[v] & used[v] > 0 & !page_open(v)
   ==>
   begin
     if ring[v][0].marker then
       release(v);
       pending[v] := true;
-      drain[v] := true;
-    elsif ring[v][0].first & ring[v][0].group >= 0 then
-      drain[v] := false;
+    elsif ring[v][0].first then
       pending[v] := false;
+      if ring[v][0].group >= 0 then
+        drain[v] := false;
+      else
+        release(v);
+      end;
     else
       release(v);
     end;
   end;
 end;
 
+-- a marker outside a page waits at the head of its VC until the VC's turn
+rule "scheduler aborts on a gap marker"
+  !dec_reset & !in_page & scan_issued()
+  & !drain[vc_of(page)] & used[vc_of(page)] > 0 & ring[vc_of(page)][0].marker
+==>
+begin
+  cover "chunk aborted on a gap marker" true;
+  abort_chunk();
+end;
+
+-- the model has no time, so the loss bound can end at any step in which
+-- the VC is empty at its turn with the link up
 rule "scheduler gives up on a pending loss"
-  !dec_reset & !in_page & scan_issued() & drain[vc_of(page)] & pending[vc_of(page)]
+  !dec_reset & !in_page & scan_issued() & rx_state = RX_UP
+  & pending[vc_of(page)] & used[vc_of(page)] = 0
 ==>
 begin
   cover "chunk aborted on a pending loss" true;

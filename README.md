@@ -379,8 +379,10 @@ another commit or run.
     out of the record gets a second status frame when a later page of it
     arrives (listed miss `sched random44`). Column-wide aborts (link-down, inf reset,
     staging) still fail the next row group's look-ahead page. The Murphi
-    messages model keeps the old pending-loss rule, so the new rules are not
-    model-checked. Each descriptor check now takes one cycle more for its
+    messages model checks the pending-loss rule, with the loss bound free to
+    end at any step in which the VC is empty at its turn, but it leaves out
+    the scan commands and so the lost scan command. Each descriptor check
+    now takes one cycle more for its
     registered compares, which no rate run has measured yet. The scheduler's
     unit suite with three seeds (`--seeds 3`, not run in CI) fails faults0 on
     seed 2 with a row group's scan taken twice, as it did before the loss

@@ -6,14 +6,15 @@ from the top). A model fails the target when the verifier reports an error,
 does not print its verdict, or runs past 300 seconds. The generated C and the
 logs go to `build/murphi/`.
 
-| Model | Scope | States | Time, idle machine | Time, loaded machine |
-|---|---|---|---|---|
-| `link_messages.m` | bridge, lossy link both ways, training and link up, receive buffer, scheduler | 7,920,480 | 150 s | 201 to 206 s |
-| `link_credits.m` | one VC cycle by cycle in the rx, dec, tx and ctl domains | 7,778,240 | not run | 108 s |
+| Model | Scope | States | Time |
+|---|---|---|---|
+| `link_messages.m` | bridge, lossy link both ways, training and link up, receive buffer, scheduler | 9,584,376 | 160 s |
+| `link_credits.m` | one VC cycle by cycle in the rx, dec, tx and ctl domains | 7,778,240 | 83 s |
 
-Times are with four verifier threads. Most of the messages model's time goes
-to the deadlock check, which runs on one thread, so its margin to the limit
-shrinks when the machine is busy.
+Times are with four verifier threads at a load average of about 4 on 15
+cores. Most of the messages model's time goes to the deadlock check, which
+runs on one thread, so its margin to the limit shrinks when the machine is
+busy.
 
 ## Messages model
 
@@ -25,6 +26,18 @@ asks for training, the bridge answers with the pattern, and the engine reports
 link up. Training requests and link up travel on a lossy transmit link.
 Credit counts reach the bridge as the engine's current count at any moment,
 which covers every delay and loss of a cumulative count.
+
+The scheduler drains a VC after a chunk abort or a failed page, up to the
+first frame of a row group that has not been aborted. Every gap marker that
+the scheduler releases, in a page or in a drain, records a pending loss on
+its VC. Only a first frame that reaches the head of the VC clears it, and it
+outlasts every chunk abort. A marker at the head of a VC that is not
+draining waits there until the VC's turn and then aborts the chunk. The
+model has no time, so a pending loss fails the row group at any step in
+which its column needs the VC's next descriptor, the VC is empty and the
+link is up, which covers every length of the specification's loss bound. A
+dec reset aborts the chunk, flushes both partitions and clears the pending
+losses.
 
 A message that a state does not expect stops the check with an error. The
 checks are:
