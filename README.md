@@ -110,8 +110,9 @@ another commit or run.
 - The route check fails on a hold violation and prints the hold result of
   every run, shown on a routed case on which nextpnr reports one.
 - `make model` runs both Murphi models with the credit rules that the RTL
-  follows (freed counts summed in rx and held for tx): 206 s and 108 s, no
-  error, and each planted protocol bug caught.
+  follows (freed counts summed in rx and held for tx) and the scheduler's
+  pending-loss rule as built: 140 s and 74 s at a1a1811, no error, and each
+  planted protocol bug caught.
 - Each external interface has a timing budget in the clock plan (receive
   link, transmit link and SRAM), with the bridge's, the board's and the
   part's figures marked assumed. No ECP5 document found gives the `DELAYF`
@@ -273,7 +274,8 @@ another commit or run.
     testbench, inside the recovery budget of 1 ms.
 16. The transmit clock pair is forwarded edge-aligned, so the bridge must
     centre it with its own delay.
-17. The Murphi messages model takes about 206 s of its 300 s limit. The models
+17. The Murphi messages model takes 140 to 160 s of its 300 s limit
+    (9,584,376 states). The models
     leave out VC 0, several columns and corrupted VC fields
     (formal/murphi/README.md).
 18. The reference model checks MSB-first bit packing only against its own

@@ -104,4 +104,9 @@ A plain lost descriptor now fails its row group up to 182 us after its
 column needs it instead of at once. The unit suite with three seeds fails
 faults0 on seed 2 (a row group's scan taken twice), on the RTL before the
 mends as well, most likely the lost record's overflow of `random44`. The
-Murphi messages model still has the old pending-loss rule.
+Murphi messages model now has the pending-loss rule as built, with the bound
+free to end at any step in which the VC is empty at its turn and the link is
+up (9,584,376 states, 140 s, no error at a1a1811). A copy whose drain releases
+a marker without recording a loss fails its deadlock check with a 92-step
+trace. It leaves out the scan commands, so the lost scan command is not
+model-checked.
