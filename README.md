@@ -375,7 +375,12 @@ another commit or run.
     row group. A pending loss (a gap marker that a drain has released) fails
     a row group whose next descriptor on that VC reaches the engine more
     than 170 us after its column needs
-    it. When several scan commands are lost at once, a row group in the way
+    it, and a row group whose descriptor was lost fails only at that bound,
+    up to 182 us after its column needs the descriptor. The link then stays
+    quiet for longer than the top-level testbench's default no-progress
+    limit of 150 us, so top_recovery_lost_descriptor and its _retrain,
+    _stop and _stop_long variants and top_sched_drain_gap run with
+    `stall_us=400`. When several scan commands are lost at once, a row group in the way
     of the scan in progress, or met inside a chunk, is drained with no
     status on that column, and a lost row group that two later ones pushed
     out of the record gets a second status frame when a later page of it
