@@ -184,6 +184,9 @@ module top_tb;
     // row groups that the bridge fails at the transmit gap of a tx reset: expected, and done
     bit gap_expected [RECORDS_MAX];
     bit gap_failed_group [65536];
+    // status frames expected and arrived by row group id
+    int status_expected [65536];
+    int status_arrived [65536];
     // row groups that may pass or fail, with the codes and columns allowed if they fail and the
     // result faults held until their status frame
     bit either_group [RECORDS_MAX];
@@ -320,11 +323,13 @@ module top_tb;
                     status_group[ordinal] = int'(expected[position + 3][15:0]);
                     status_skip[ordinal] = 1'b1;
                     gap_expected[ordinal] = 1'b1;
+                    status_expected[status_group[ordinal]]++;
                     ordinal++;
                 end
                 'h02, 'h12, 'h32: begin
                     status_record[ordinal] = position;
                     status_group[ordinal] = int'(expected[position + 3][15:0]);
+                    status_expected[status_group[ordinal]]++;
                     ordinal++;
                 end
                 'h03, 'h13, 'h23: begin
@@ -963,6 +968,16 @@ module top_tb;
 
         if (kind == 0) results_received++;
         if (kind == 0 && length >= 2 && discard_group[int'(tx_frame[2][15:0])]) return;
+
+        if (kind == 2 && length >= 1) begin
+            int group;
+            group = int'(tx_frame[2][15:0]);
+            if (++status_arrived[group] > status_expected[group]) begin
+                fail($sformatf("status frame %0d of row group %0d (%08h %08h), %0d expected", status_arrived[group], group,
+                               tx_frame[2], tx_frame[3], status_expected[group]));
+                return;
+            end
+        end
 
         if (kind == 2 && length >= 1 && gap_failed_group[int'(tx_frame[2][15:0])]) begin
             $display("row group %0d: status %08h after the transmit gap, discarded", tx_frame[2][15:0], tx_frame[2]);

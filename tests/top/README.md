@@ -38,7 +38,7 @@ Every edge of `tx_clk` starts a bit time, and the pins are sampled a quarter bit
 | link pin | status pin 1 high for more than 1 us at a time between a training request on a link that has been up and the next link-up frame |
 | idle spacing | an idle frame that starts fewer than 64 words after the trailer of an idle frame |
 | results | a byte that differs from the expected buffer at its offset, a byte beyond the expected buffer or sent twice, a frame that does not continue its buffer where the previous one ended, a result frame of a row group other than the one whose status frame is due |
-| status | a word that differs from the expected status frame (under its mask for a failed row group), a row group status outside the allowed codes, a status frame that arrives before all of its row group's buffer bytes |
+| status | a word that differs from the expected status frame (under its mask for a failed row group), a row group status outside the allowed codes, a status frame that arrives before all of its row group's buffer bytes, more status frames of a row group id than the case expects for it (a second status frame) |
 | pass or fail | for a row group that may pass or fail, a status of 0 after a result byte that the results check refuses, or a failed status whose row group id, row count, code or failed mask is not allowed |
 | completion | an expected status frame or register reply missing, an unsent frame left in a VC queue, a frame after the last expected status frame, a script action that never ran |
 | register replies | a reply that differs from its record (under its mask), a reply with no read waiting, a counter outside the testbench's own counts around its SNAPSHOT |
