@@ -127,14 +127,19 @@ top                    the whole engine at its pins: training, four columns of
                        across row groups and aborts meeting a look-ahead page
                        (top_sched_drain_gap, top_sched_stolen_page,
                        top_sched_lookahead_chunk, top_sched_lookahead_abort),
-                       lost scan commands, each ended by a later scan command
-                       with a status frame of status 1 (top_sched_lost_scan and
-                       its _late, _ids, _pair, _link, _drain, _read and _queue
-                       variants), a lost scan command whose page 0
-                       descriptor is lost in the same burst, ended with its
-                       status frame ahead of the next row group's
-                       (top_sched_lost_scan_descriptor and its _page2 and
-                       _split variants), a descriptor of a row group in flight lost in
+                       lost scan commands, each ended by the next scan command
+                       read with exactly one status frame of status 1, failed
+                       mask 15 and row count 1, in id order (top_sched_lost_scan
+                       and its _late, _ids, _pair, _link, _drain, _read and
+                       _queue variants), a lost scan command whose page 0
+                       descriptor is lost in the same burst, after which the
+                       next row group passes (top_sched_lost_scan_descriptor
+                       and its _page2 and _split variants), a scan command
+                       lost with every frame of its row group
+                       (top_sched_lost_scan_whole), three or four scan
+                       commands lost in one burst with all their pages sent
+                       (top_sched_lost_scan_burst4, _burst3 and seeded draws
+                       _random_1 to _4), a descriptor of a row group in flight lost in
                        a link outage after eight bad CRCs, a retrain write or a
                        clock stop, each row group ended by a status frame
                        (top_recovery_lost_descriptor and its _retrain and

@@ -68,19 +68,19 @@ def lost_descriptor_stop_long():
     return outage(450, "stop", 500_000)
 
 
-def lost_scan_descriptor(first_id, page_rows, page_frames=1):
+def lost_scan_descriptor(seed, page_rows, page_frames=1):
     """A scan command and its page 0 descriptor frame lost in one burst of two bad CRCs, then a row group 30 us later.
 
-    Row group A has one bit-packed INT32 column. Its other pages arrive whole (page 2, if any, on
-    VC 1 behind the gap), and so does the second frame of page 0 when the page takes two. Row
-    group B on the same column may pass or fail with status 1.
+    Row group 0, the first after the card reset, has one INT32 column. Its other pages arrive
+    whole (page 2, if any, on VC 1 behind the gap), and so does the second frame of page 0 when
+    the page takes two. Row group 1 on the same column finds it lost, and its own pages
+    must pass once the abort of row group 0 has drained both VCs.
     """
-    rng = random.Random(first_id)
-    lost = scheduler.stored_group(rng, first_id, sum(page_rows), {1: page_rows})
-    lost.expect = Expect("subset", (ST_SEQ_GAP,), 0b0001)
-    after = scheduler.stored_group(rng, first_id + 1, 200, {1: [100, 100]})
+    rng = random.Random(seed)
+    lost = scheduler.stored_group(rng, 0, sum(page_rows), {1: page_rows})
+    lost.expect = Expect("lost")
+    after = scheduler.stored_group(rng, 1, 200, {1: [100, 100]})
     after.scan.truth_table = cases.truth_table(lambda b1, b2, b3, b4: b1)
-    after.expect = Expect("either", (ST_SEQ_GAP,), 0b0001)
     case = build(TopCase([lost, after]))
     hold_group(case, after, WHEN_AFTER_SENT, AfterSent(scheduler.last_page_frame(lost), 30))
 

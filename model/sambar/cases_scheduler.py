@@ -1,11 +1,12 @@
+import copy
 import random
 
 from . import cases, link
 from .lane import ST_LINK_DOWN, ST_MISSING, ST_SEQ_GAP
-from .pages import ENC_HYBRID, plain_column, random_values
+from .pages import ENC_BITPACKED, ENC_HYBRID, plain_column, random_values
 from .scan import Predicate, Scan
 from .top import (ACT_ABANDON, ACT_BAD_CRCS, ACT_HOLD_FRAME, ACT_STOP_CLOCK, CONTROL_DEC, REG_CONTROL,
-                  REG_ID, RESET_WAIT_US, SKIP_RESULTS, STATUS_SUBSET, WHEN_AFTER_SENT, WHEN_LINK_UPS,
+                  REG_ID, RESET_WAIT_US, STATUS_SUBSET, WHEN_AFTER_SENT, WHEN_LINK_UPS,
                   WHEN_REPLIES, WHEN_SENT, WHEN_STATUSES, AfterSent, Expect, RegRead, RegWrite, RowGroup,
                   TopCase, build, hold_group)
 
@@ -210,29 +211,11 @@ def spoil_crc(case, frame):
     frame.bad_crc = True
 
 
-def lose_scan(case, group, codes=(ST_SEQ_GAP,)):
-    """Spoil the CRC of a row group's scan command and expect the status frame of a lost row group.
-
-    The scheduler ends such a row group with a one-row scan of its own, so the status frame has
-    the row group id, a status from codes, a failed mask within the active columns, row count 1,
-    no selected row and no buffer bytes. The group must have been built with an expect.
-    """
+def lose_scan(case, group):
+    """Spoil the CRC of a row group's scan command. The group must have been built with Expect("lost")."""
+    if group.expect is None or group.expect.mode != "lost":
+        raise ValueError("row group %d loses its scan command but does not expect it" % group.scan.row_group)
     spoil_crc(case, group.scan_frames[0])
-    masks = [0x0000FFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF]
-    record = (STATUS_SUBSET, 0, [group.scan.row_group & 0xFFFF, 1, 0, 0],
-              (masks, sum(1 << code for code in codes), group.scan.active_mask))
-    for n, (kind, _, words, _) in enumerate(case.records):
-        if kind == STATUS_SUBSET and words[0] == group.scan.row_group:
-            case.records[n] = record
-
-
-def status_after(case, group, other):
-    """Move a failed row group's records behind the status frame of another row group."""
-    own = [r for r in case.records if r[0] in (SKIP_RESULTS, STATUS_SUBSET)
-           and r[2][0] & 0xFFFF == group.scan.row_group]
-    rest = [r for r in case.records if not any(r is o for o in own)]
-    at = next(n for n, r in enumerate(rest) if r[0] == 2 and r[2][0] & 0xFFFF == other.scan.row_group)
-    case.records[:] = rest[:at + 1] + own + rest[at + 1:]
 
 
 def last_page_frame(group):
@@ -254,17 +237,20 @@ def lost_behind(first_id):
     rng = random.Random(first_id)
     running = stored_group(rng, first_id, 600, {1: 300, 2: 300})
     lost = stored_group(rng, first_id + 1, 150, {1: 150, 2: 150})
-    lost.expect = Expect("subset", (ST_SEQ_GAP,), 0b0011)
+    lost.expect = Expect("lost")
     after = stored_group(rng, first_id + 2, 150, {1: 150, 2: 150})
     return running, lost, after, build(TopCase([running, lost, after]))
 
 
 def lost_scan():
-    """The report's case: a scan command lost, its pages sent, a row group on the same columns 30 us later."""
+    """A scan command lost, its pages sent, a row group on the same columns 30 us later.
+
+    The lost row group is the first after the card reset, so its id is 0 and the next one's 1.
+    """
     rng = random.Random(180)
-    lost = stored_group(rng, 180, 150, {1: 150, 2: 150})
-    lost.expect = Expect("subset", (ST_SEQ_GAP,), 0b0011)
-    after = stored_group(rng, 181, 150, {1: 150, 2: 150})
+    lost = stored_group(rng, 0, 150, {1: 150, 2: 150})
+    lost.expect = Expect("lost")
+    after = stored_group(rng, 1, 150, {1: 150, 2: 150})
     case = build(TopCase([lost, after], trailer=[RegRead(REG_ID)], trailer_hold=(WHEN_STATUSES, 2)))
     hold_group(case, after, WHEN_AFTER_SENT, AfterSent(last_page_frame(lost), 30))
     lose_scan(case, lost)
@@ -275,21 +261,24 @@ def lost_scan_late():
     """The lost row group's pages arrive after the next row group's scan command has been taken.
 
     Row group 191's pages are held until the status frame of 190, so 192's scan command, read
-    while 190 runs, is taken before any page of 191 is checked.
+    while 190 runs, is taken before any page of 191 is checked. 191 still ends ahead of 192.
     """
     running, lost, after, case = lost_behind(190)
     hold_page_frames(case, lost, WHEN_STATUSES, 1)
     lose_scan(case, lost)
-    status_after(case, lost, after)
     return "top", case, None
 
 
 def lost_scan_ids():
-    """Two scan commands lost far apart in row group ids: 100, then 40000 after a good 20000."""
+    """Two scan commands lost, the first one's id found across the wrap from 65,535 to 0.
+
+    Row group 0 is the first after the card reset, so the control channel finds it from the id
+    65,535 that the reset leaves, and row group 2 from the good row group 1 before it.
+    """
     rng = random.Random(200)
-    groups = [stored_group(rng, group_id, 150, {1: 150, 2: 150}) for group_id in (100, 20000, 40000, 40001)]
+    groups = [stored_group(rng, group_id, 150, {1: 150, 2: 150}) for group_id in range(4)]
     for lost in groups[0], groups[2]:
-        lost.expect = Expect("subset", (ST_SEQ_GAP,), 0b0011)
+        lost.expect = Expect("lost")
     case = build(TopCase(groups))
     hold_group(case, groups[1], WHEN_AFTER_SENT, AfterSent(last_page_frame(groups[0]), 30))
     hold_group(case, groups[2], WHEN_STATUSES, 2)
@@ -311,7 +300,7 @@ def lost_scan_pair():
     first = stored_group(rng, 211, 150, {2: 150})
     second = stored_group(rng, 212, 150, {1: 150})
     for lost in first, second:
-        lost.expect = Expect("subset", (ST_SEQ_GAP,), lost.scan.active_mask)
+        lost.expect = Expect("lost")
     after = stored_group(rng, 213, 150, {1: 150, 2: 150})
     case = build(TopCase([running, first, second, after]))
     release = AfterSent(page_frames(second, 1, 0)[0], 5)
@@ -319,8 +308,6 @@ def lost_scan_pair():
     hold_group(case, after, WHEN_STATUSES, 1)
     for lost in first, second:
         lose_scan(case, lost)
-    status_after(case, first, running)
-    status_after(case, second, running)
     return "top", case, None
 
 
@@ -328,16 +315,17 @@ def lost_scan_link():
     """The link goes down before any frame shows the lost scan command.
 
     The forwarded clock stops for 10 us, 1 us after the row group's last page frame has left.
-    The runner gives this case a long idle gap, so no idle frame goes out before the stop.
+    The runner gives this case a long idle gap, so no idle frame goes out before the stop. The
+    lost row group is the first after the card reset (id 0).
     """
     rng = random.Random(220)
-    lost = stored_group(rng, 220, 150, {1: 150, 2: 150})
-    lost.expect = Expect("subset", (ST_SEQ_GAP, ST_LINK_DOWN), 0b0011)
-    after = stored_group(rng, 221, 150, {1: 150, 2: 150})
+    lost = stored_group(rng, 0, 150, {1: 150, 2: 150})
+    lost.expect = Expect("lost")
+    after = stored_group(rng, 1, 150, {1: 150, 2: 150})
     after.hold = (WHEN_LINK_UPS, 2)
     case = build(TopCase([lost, after]))
     case.script.append((ACT_STOP_CLOCK, WHEN_AFTER_SENT, AfterSent(last_page_frame(lost), 1), 10000))
-    lose_scan(case, lost, (ST_SEQ_GAP, ST_LINK_DOWN))
+    lose_scan(case, lost)
     return "top", case, None
 
 
@@ -352,7 +340,7 @@ def lost_scan_drain():
         groups = [stored_group(rng, 240, 600, {1: 300, 2: 600}),
                   stored_group(rng, 241, 300, {1: 150, 2: 300}),
                   stored_group(rng, 242, 300, {1: 150, 2: 300})]
-        groups[1].expect = Expect("subset", (ST_SEQ_GAP,), 0b0011)
+        groups[1].expect = Expect("lost")
         return groups
 
     groups, case = lossy(make, lambda groups: {"drop": [page_frames(groups[0], 1, 1)[2]]})
@@ -426,9 +414,103 @@ def lost_scan_queue():
     rng = random.Random(300)
     groups = [stored_group(rng, 300, 600, {1: 300, 2: 300})] + \
         [stored_group(rng, group_id, 150, {1: 150, 2: 150}) for group_id in (301, 302, 303)]
-    groups[2].expect = Expect("subset", (ST_SEQ_GAP,), 0b0011)
+    groups[2].expect = Expect("lost")
     case = build(TopCase(groups))
     release = AfterSent(groups[3].scan_frames[0], 3)
     case.script.append((ACT_HOLD_FRAME, WHEN_AFTER_SENT, release, page_frames(groups[0], 2, 1)[0]))
     lose_scan(case, groups[2])
+    return "top", case, None
+
+
+# scan commands lost with every frame of their row groups, or in a burst
+
+def packed_group(rng, row_group, page_rows, width, encoding=ENC_BITPACKED, codec="none", column=1, repeat=0.0):
+    """One column of stored or deflate pages of narrow values, selected below half their range."""
+    rows = sum(page_rows)
+    values = random_values(rows, width, rng, repeat)
+    columns = {column: plain_column(values, width=width, encoding=encoding, page_rows=page_rows, codec=codec,
+                                    row_group=row_group)}
+    table = cases.truth_table(lambda *bits: bits[column - 1])
+    predicate = Predicate(upper=(1 << width - 1) - 1, upper_enable=True)
+    return RowGroup(Scan(row_group, rows, 1 << column - 1, table, {column: predicate}), columns)
+
+
+def lost_scan_whole():
+    """A scan command and the one frame of its row group's only page lost in one burst of two bad CRCs.
+
+    Row group 0 passes first, so row group 1's id follows it. Row group 1 has one hybrid page of
+    48 rows on column 1, whose single frame goes right behind the scan command. Row group 2 on
+    column 1 follows 30 us after that frame, reads as the next scan command and ends row group 1.
+    """
+    rng = random.Random(500)
+    first = packed_group(rng, 0, [120, 80], 10)
+    lost = packed_group(rng, 1, [48], 9, ENC_HYBRID, repeat=0.3)
+    lost.expect = Expect("lost")
+    after = packed_group(rng, 2, [90, 70], 12)
+    case = build(TopCase([first, lost, after]))
+    hold_group(case, after, WHEN_AFTER_SENT, AfterSent(last_page_frame(lost), 30))
+
+    page = page_frames(lost, 1, 0)
+    frames = [f for _, _, f in case.index]
+    if len(page) != 1 or frames.index(page[0]) != frames.index(lost.scan_frames[0]) + 1:
+        raise ValueError("the lost page must be one frame right behind its scan command")
+    spoil_crc(case, page[0])
+    lose_scan(case, lost)
+    return "top", case, None
+
+
+def burst_group(rng, row_group):
+    """50 to 200 rows on a random set of columns, one to three stored pages a column of narrow values."""
+    rows = rng.randint(50, 200)
+    chosen = [number for number in range(1, 5) if rng.random() < 0.5] or [rng.randint(1, 4)]
+    columns, predicates = {}, {}
+    for number in chosen:
+        count = rng.randint(1, 3)
+        cuts = sorted(rng.sample(range(1, rows), count - 1))
+        split = [end - start for start, end in zip([0] + cuts, cuts + [rows])]
+        width = rng.randint(2, 12)
+        encoding = rng.choice((ENC_BITPACKED, ENC_HYBRID))
+        columns[number] = plain_column(random_values(rows, width, rng, repeat=0.3), width=width, encoding=encoding,
+                                       page_rows=split, row_group=row_group)
+        predicates[number] = Predicate(upper=(1 << width - 1) - 1, upper_enable=True)
+    mask = sum(1 << number - 1 for number in columns)
+    table = cases.truth_table(lambda b1, b2, b3, b4: b1 or b2 or b3 or b4)
+    return RowGroup(Scan(row_group, rows, mask, table, predicates), columns)
+
+
+def lost_burst(seed, count=None):
+    """Three or four scan commands lost back to back in one burst of bad CRCs, their pages all arriving.
+
+    A good row group goes first. The lost scan commands wait for its status frame, and their pages
+    wait until the last of them has left, so nothing else is sent between them. The pages follow
+    in row group order, and the draw is repeated until no VC holds more of them than its six slots,
+    because they wait in the receive buffer until the next scan command is read. That one belongs
+    to a row group on all four columns, sent 30 us after the last lost page frame, and another
+    row group follows it.
+    """
+    rng = random.Random(seed)
+    count = count or rng.choice((3, 4))
+    first = stored_group(rng, 0, 200, {1: 100, 2: 200, 3: 200, 4: 200})
+    while True:
+        lost = [burst_group(rng, row_group) for row_group in range(1, count + 1)]
+        trial = build(TopCase([copy.deepcopy(group) for group in lost]))
+        held = {}
+        for _, _, frame in trial.index:
+            if frame.type == link.RX_TYPE_DATA and frame.vc != 0:
+                held[frame.vc] = held.get(frame.vc, 0) + 1
+        if max(held.values()) <= link.RX_SLOTS[1]:
+            break
+    for group in lost:
+        group.expect = Expect("lost")
+    after = [stored_group(rng, count + 1, 300, {1: 150, 2: 300, 3: 100, 4: 300}),
+             stored_group(rng, count + 2, 200, {1: 200, 2: 100, 3: 200, 4: 200})]
+    case = build(TopCase([first] + lost + after))
+
+    case.script.append((ACT_HOLD_FRAME, WHEN_STATUSES, 1, lost[0].scan_frames[0]))
+    for group in lost:
+        hold_page_frames(case, group, WHEN_SENT, lost[-1].scan_frames[0])
+    for group in after:
+        hold_group(case, group, WHEN_AFTER_SENT, AfterSent(last_page_frame(lost[-1]), 30))
+    for group in lost:
+        lose_scan(case, group)
     return "top", case, None

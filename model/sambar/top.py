@@ -103,6 +103,8 @@ class Expect:
     mode "reset": status 9 with failed mask 15, as the ctl domain sends it at a dec reset.
     mode "subset": a status from codes and a non-empty failed mask inside columns.
     mode "absent": no status frame at all (a card reset), results discarded.
+    mode "lost": the scan command was lost, and the scheduler ends the row group with a one-row
+    scan of its own: status 1, failed mask 15, row count 1, nothing selected and no result frame.
     mode "gap": the bridge fails it at the transmit sequence gap of a tx reset, and discards its
     result and status frames.
     mode "exact": every row's outcome is known, so its result and status frames are compared as
@@ -300,6 +302,8 @@ def expect_records(group):
         return [(DISCARD_RESULTS, 1, [scan.row_group], None)]
     if expect.mode == "gap":
         return [(BRIDGE_FAILED, 0, [scan.row_group], None)]
+    if expect.mode == "lost":
+        return [(TX_STATUS, 0, [scan.row_group & 0xFFFF | ST_SEQ_GAP << 16 | 0xF << 24, 1, 0, 0], None)]
     words = [scan.row_group & 0xFFFF, scan.row_count & 0xFFFFFFFF, 0, 0]
     skip = (SKIP_RESULTS, 1, [scan.row_group], None)
     if expect.mode == "reset":

@@ -5,18 +5,17 @@ import pytest
 from sambar import cases, link
 from sambar.cases_scheduler import page_frames, stored_group
 from sambar.lane import ST_SEQ_GAP
-from sambar.top import (ACT_HOLD_FRAME, PASS_OR_FAIL, STATUS_SUBSET, WHEN_LINK_DOWNS, WHEN_LINK_UPS, WHEN_STATUSES,
-                        Expect, TopCase, build)
+from sambar.scan import TX_STATUS
+from sambar.top import ACT_HOLD_FRAME, WHEN_LINK_DOWNS, WHEN_LINK_UPS, WHEN_STATUSES, Expect, TopCase, build
 
 
 def built(name):
     return cases.CASES[name][0]()[1]
 
 
-@pytest.mark.parametrize("name, lost", [("top_sched_lost_scan_descriptor", 430),
-                                        ("top_sched_lost_scan_descriptor_page2", 440),
-                                        ("top_sched_lost_scan_descriptor_split", 460)])
-def test_scan_command_and_page0_lost_in_one_burst(name, lost):
+@pytest.mark.parametrize("name", ["top_sched_lost_scan_descriptor", "top_sched_lost_scan_descriptor_page2",
+                                  "top_sched_lost_scan_descriptor_split"])
+def test_scan_command_and_page0_lost_in_one_burst(name):
     case = built(name)
     receiver = link.RxReceiver()
     receiver.parse(case.words)
@@ -27,12 +26,10 @@ def test_scan_command_and_page0_lost_in_one_burst(name, lost):
     frames = [f for _, _, f in case.index]
     assert frames.index(bad[1]) == frames.index(bad[0]) + 1
 
-    status = [r for r in case.records if r[0] == STATUS_SUBSET]
-    assert [r[2] for r in status] == [[lost, 1, 0, 0]]
+    assert [g.scan.row_group for g in case.groups] == [0, 1]
     kinds = [r[0] for r in case.records]
-    either = kinds.index(PASS_OR_FAIL)
-    assert case.records[either][2] == [lost + 1, 1 << ST_SEQ_GAP, 0b0001]
-    assert kinds[either + 1:] == [0, 2]
+    assert kinds[0] == TX_STATUS and case.records[0][2] == [0x0F01_0000, 1, 0, 0]
+    assert kinds[1:] == [0, TX_STATUS] and case.records[2][2][0] == 1
 
 
 @pytest.mark.parametrize("name", ["top_recovery_lost_descriptor", "top_recovery_lost_descriptor_retrain",

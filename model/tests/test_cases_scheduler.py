@@ -1,5 +1,14 @@
+import pytest
+
 from sambar import cases, link
-from sambar.top import STATUS_SUBSET
+from sambar.scan import TX_STATUS
+from sambar.top import ACT_HOLD_FRAME, WHEN_AFTER_SENT, WHEN_SENT, WHEN_STATUSES
+
+LOST_SCANS = {"top_sched_lost_scan": {0}, "top_sched_lost_scan_late": {191}, "top_sched_lost_scan_ids": {0, 2},
+              "top_sched_lost_scan_pair": {211, 212}, "top_sched_lost_scan_link": {0},
+              "top_sched_lost_scan_drain": {241}, "top_sched_lost_scan_read": {261},
+              "top_sched_lost_scan_queue": {302}, "top_sched_lost_scan_whole": {1},
+              "top_sched_lost_scan_burst4": {1, 2, 3, 4}, "top_sched_lost_scan_burst3": {1, 2, 3}}
 
 
 def built(name):
@@ -12,19 +21,80 @@ def control_frames(words):
     return receiver, [payload for vc, seq, header, payload in receiver.stored if header is not None and vc == 0]
 
 
-def test_lost_scan_commands_fail_their_crc():
-    for name, lost in (("top_sched_lost_scan", {180}), ("top_sched_lost_scan_ids", {100, 40000}),
-                       ("top_sched_lost_scan_pair", {211, 212})):
-        case = built(name)
-        receiver, payloads = control_frames(case.words)
-        scans = {p[0] >> 16 & 0xFFFF for p in payloads if p[0] & 0xFF == 3}
-        assert receiver.dropped == len(lost)
-        assert scans == {g.scan.row_group for g in case.groups} - lost
-        statuses = {r[2][0]: r[2][1] for r in case.records if r[0] == STATUS_SUBSET}
-        assert statuses == {group: 1 for group in lost}
+def statuses(case):
+    return [r[2] for r in case.records if r[0] & 0xF == TX_STATUS]
+
+
+@pytest.mark.parametrize("name", sorted(LOST_SCANS))
+def test_lost_scan_commands_fail_their_crc(name):
+    lost = LOST_SCANS[name]
+    case = built(name)
+    receiver, payloads = control_frames(case.words)
+    scans = {p[0] >> 16 & 0xFFFF for p in payloads if p[0] & 0xFF == 3}
+    assert scans == {g.scan.row_group for g in case.groups} - lost
+
+    # every row group ends in id order, the lost ones with status 1, failed mask 15 and one row
+    words = statuses(case)
+    assert [w[0] & 0xFFFF for w in words] == [g.scan.row_group for g in case.groups]
+    assert [w for w in words if w[0] & 0xFFFF in lost] == [[0x0F01_0000 | g, 1, 0, 0] for g in sorted(lost)]
+    assert not any(r[0] == 0 and r[2][0] & 0xFFFF in lost for r in case.records)
+
+
+@pytest.mark.parametrize("name", sorted(LOST_SCANS))
+def test_lost_scan_ids_follow_the_last_one_read(name):
+    # the control channel finds a loss only from consecutive ids, starting from 65,535 at the card reset
+    groups = built(name).groups
+    ids = [g.scan.row_group for g in groups]
+    assert all((later - earlier) % 65536 == 1 for earlier, later in zip(ids, ids[1:]))
+    if groups[0].expect is not None and groups[0].expect.mode == "lost":
+        assert ids[0] == 0
 
 
 def test_lost_scan_gap_shows_on_vc0():
     case = built("top_sched_lost_scan")
     receiver, _ = control_frames(case.words)
     assert [(vc, missing) for vc, _, missing in receiver.gaps] == [(0, 1)]
+
+
+def test_whole_row_group_lost_in_one_burst():
+    case = built("top_sched_lost_scan_whole")
+    lost = case.groups[1]
+    frames = [f for _, _, f in case.index]
+    bad = [f for f in frames if f.bad_crc]
+    assert bad[0] is lost.scan_frames[0] and frames.index(bad[1]) == frames.index(bad[0]) + 1
+    assert [f for f in lost.frames if f.vc != 0] == [bad[1]] and bad[1].first and bad[1].last
+    assert 20 <= lost.scan.row_count <= 80 and lost.scan.active_mask == 1
+    assert len(case.groups[2].columns[1].pages) == 2
+    held = [a for a in case.script if a[0] == ACT_HOLD_FRAME]
+    assert all(a[1] == WHEN_AFTER_SENT and a[2].frame is bad[1] and a[2].microseconds == 30 for a in held)
+
+
+@pytest.mark.parametrize("name", ["top_sched_lost_scan_burst4", "top_sched_lost_scan_burst3"]
+                         + ["top_sched_lost_scan_random_%d" % n for n in range(1, 5)])
+def test_scan_commands_lost_in_one_burst(name):
+    case = built(name)
+    lost = [g for g in case.groups if g.expect is not None]
+    assert len(lost) in (3, 4) and case.groups[0].expect is None
+    for group in lost:
+        assert 50 <= group.scan.row_count <= 200
+        assert all(1 <= len(column.pages) <= 3 for column in group.columns.values())
+    assert [g.scan.active_mask for g in case.groups[-2:]] == [0xF, 0xF]
+
+    # the scan commands are the only bad frames and go back to back, the first after the good row group's status
+    frames = [f for _, _, f in case.index]
+    bad = [f for f in frames if f.bad_crc]
+    assert bad == [g.scan_frames[0] for g in lost]
+    script = case.script
+    assert (ACT_HOLD_FRAME, WHEN_STATUSES, 1, bad[0]) in script
+    for group in lost:
+        for frame in group.frames:
+            if frame.vc != 0 and frame is next(f for f in group.frames if f.vc == frame.vc):
+                assert (ACT_HOLD_FRAME, WHEN_SENT, bad[-1], frame) in script
+
+    # the lost pages fit the receive slots of each VC
+    held = {}
+    for group in lost:
+        for frame in group.frames:
+            if frame.vc != 0:
+                held[frame.vc] = held.get(frame.vc, 0) + 1
+    assert max(held.values()) <= link.RX_SLOTS[1]

@@ -83,6 +83,13 @@ CI_CASES = [
     ("top_sched_lost_scan_descriptor", "top_sched_lost_scan_descriptor", [], None),
     ("top_sched_lost_scan_descriptor_page2", "top_sched_lost_scan_descriptor_page2", [], None),
     ("top_sched_lost_scan_descriptor_split", "top_sched_lost_scan_descriptor_split", [], None),
+    ("top_sched_lost_scan_whole", "top_sched_lost_scan_whole", [], None),
+    ("top_sched_lost_scan_burst4", "top_sched_lost_scan_burst4", [], None),
+    ("top_sched_lost_scan_burst3", "top_sched_lost_scan_burst3", [], None),
+    ("top_sched_lost_scan_random_1", "top_sched_lost_scan_random_1", [], None),
+    ("top_sched_lost_scan_random_2", "top_sched_lost_scan_random_2", [], None),
+    ("top_sched_lost_scan_random_3", "top_sched_lost_scan_random_3", [], None),
+    ("top_sched_lost_scan_random_4", "top_sched_lost_scan_random_4", [], None),
 ]
 
 FULL_CASES = [

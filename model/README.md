@@ -11,6 +11,7 @@ The reference model is a Python 3 package, `sambar`, in this folder. It builds P
 | `lane.py` | rows that a decode lane delivers, with the row rules for gaps, missing pages, discarded pages, failed pages and chunk aborts |
 | `scan.py` | scan command, predicates, truth table, selection, Arrow buffers, result and status frames |
 | `top.py` | a scan at the link pins: receive words in, expected transmit records out |
+| `cases_scheduler.py` | the top-level cases of chunk aborts and drains across row groups, look-ahead pages, register messages behind a scan command that waits, and scan commands lost on VC 0, alone, in bursts or with every frame of their row group |
 | `cases_recovery.py` | the top-level cases of descriptors lost with their row group's scan command or in a link outage: bad CRCs, a retrain write and a clock stop taking a descriptor of a row group in flight, and a scan command lost in one burst with its page 0 descriptor |
 | `cases_faults.py` | the top-level cases of lane, packer and link faults: plain pages behind SRAM lookups, surplus bit-packed groups before an empty page, failed rows whose outcome is exact, pages cut inside an RLE run in an inflate engine, bad CRCs on a quiet link, an idle link, card resets with the forwarded clock stopped |
 | `cases_rows.py` | the top-level cases of deflate pages that fail after a known number of inflated bytes, with the model's failed rows checked against the page layout |
@@ -77,11 +78,11 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_sched_lookahead_abort` | top | lane 1 stalled inside a row group's last page on column 1 (column 2's last page held) while the next row group's deflate page 0 on column 1 runs on a look-ahead engine and loses its second frame |
 | `top_vc0_reset_behind_scan` | top | two back-to-back row groups of 2,000 rows on four stored columns of width 16, the first one's second pages held, and a CONTROL write of the dec reset 3 us after the second scan command, then register reads and a row group that must pass |
 | `top_vc0_read_behind_scan` | top | the same two row groups with a register read after the second scan command, and the first row group's second pages held until the read is answered |
-| `top_sched_lost_scan` | top | a row group of 150 rows on two stored columns whose scan command has a bad CRC, then a row group on the same columns 30 us after its last page frame |
+| `top_sched_lost_scan` | top | row group 0, the first after the card reset, of 150 rows on two stored columns whose scan command has a bad CRC, then row group 1 on the same columns 30 us after its last page frame |
 | `top_sched_lost_scan_late` | top | a lost scan command whose pages are held until the previous row group's status frame, so the next scan command is taken first |
-| `top_sched_lost_scan_ids` | top | the scan commands of row groups 100 and 40000 lost, with good row groups 20000 and 40001 after them |
+| `top_sched_lost_scan_ids` | top | the scan commands of row groups 0 and 2 lost, with good row groups 1 and 3 after them, so that row group 0 is found from the id 65,535 that the card reset leaves |
 | `top_sched_lost_scan_pair` | top | two scan commands lost in a row while a row group runs on column 2, the first lost row group on column 2 and the second on column 1, then a row group whose scan command, sent after the first status frame, ends both |
-| `top_sched_lost_scan_link` | top | a lost scan command, then the forwarded clock stopped for 10 us before any frame shows the loss (run with a long idle gap) |
+| `top_sched_lost_scan_link` | top | scan command 0 lost, then the forwarded clock stopped for 10 us before any frame shows the loss (run with a long idle gap), then row group 1 |
 | `top_sched_lost_scan_drain` | top | a frame lost inside column 1's page 1 drains both of column 1's VCs, then the next row group's scan command is lost, then a row group 30 us later |
 | `top_sched_lost_register` | top | a register write with a bad CRC after a row group, then two row groups whose scan commands leave the bridge 5 us after their first page frames, as a bridge short of VC 0 credit sends them |
 | `top_sched_lost_scan_read` | top | a lost scan command whose pages are held until the next scan command has left, while the row group before runs with its last page on column 2 held |
@@ -89,9 +90,12 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_sched_lost_register_outage` | top | `top_sched_lost_register` with the forwarded clock stopped for 10 us between the second row group's first page frame and its scan command, the second row group allowed to fail with status 1, 2 or 8 and any row count, the third sent after its status frame |
 | `top_recovery_lost_descriptor` | top | three row groups of 600 rows on four columns of 2 to 4 stored and deflate pages, sent back to back, the first one's last page on column 4 held until the link is back; eight bad CRCs follow the third one's column 2 page 1 on VC 4, its page 0 descriptor on VC 3 leaves during the outage and the rest of that page after it, then a RECOVERIES read and a row group sent after the third status frame, which must pass |
 | `top_recovery_lost_descriptor_retrain`, `top_recovery_lost_descriptor_stop`, `top_recovery_lost_descriptor_stop_long` | top | `top_recovery_lost_descriptor` with a CONTROL retrain write in place of the bad CRCs, or with the forwarded clock stopped for 10 us or 500 us as the descriptor leaves |
-| `top_sched_lost_scan_descriptor` | top | a row group of 200 rows on one bit-packed INT32 column whose scan command and one-frame page 0 have bad CRCs, page 1 whole on VC 2, then a row group on the same column 30 us later that may pass or fail with status 1 |
+| `top_sched_lost_scan_descriptor` | top | row group 0 of 200 rows on one INT32 column whose scan command and one-frame page 0 have bad CRCs, page 1 whole on VC 2, then row group 1 on the same column 30 us later, which must pass |
 | `top_sched_lost_scan_descriptor_page2` | top | `top_sched_lost_scan_descriptor` with three pages, page 2 whole on VC 1 behind the gap of page 0 |
 | `top_sched_lost_scan_descriptor_split` | top | `top_sched_lost_scan_descriptor` with a page 0 of 80 rows in two frames, the second one whole |
+| `top_sched_lost_scan_whole` | top | a good row group 0, then row group 1 whose scan command and the one frame of its only page (48 hybrid rows on column 1) have bad CRCs in one burst, then row group 2 on column 1 30 us later |
+| `top_sched_lost_scan_burst4`, `top_sched_lost_scan_burst3` | top | a good row group 0, then four or three row groups of 50 to 200 rows on random columns, one to three stored pages a column, whose scan commands go back to back with bad CRCs and whose pages all follow in row group order, then two row groups on four columns, the first 30 us after the last lost page frame |
+| `top_sched_lost_scan_random_1` to `_4` | top | seeded draws of the same pattern with three or four lost scan commands |
 | `lane_bitpacked` | lane | the width-3 BIT_PACKED example of the Parquet specification, then widths 1 to 32 in both bit orders |
 | `lane_hybrid` | lane | widths 1 to 32, 8-value bit-packed runs alternating with odd-length RLE runs, 1 to 5-byte headers, single-value runs |
 | `lane_dictionary` | lane | on-chip dictionaries of 2,048, 1, 5 and 300 entries, padded run headers |
@@ -148,8 +152,8 @@ The model makes these choices where the specification leaves them open:
 * A failed row group's result frames are not predicted, because how many rows a failing page delivers depends on timing. A case can fix every row's outcome instead (rows that no page holds, a page whose first row fails, a page cut after its first run's header, or rows that a failing page delivered when another column's predicate never selects them), and such a row group's result and status frames are compared as a good one's are. Otherwise its status frame is compared on row group id, failed column mask and row count, with the status taken from the allowed set. A lost descriptor frame allows status 1 or 8, any other lost frame status 1.
 * The credit field of every receive header alternates between transmit VC 0 and 1 and carries 0. A testbench that returns transmit credits must rewrite the field and the CRC (`crc32_byte` in `sambar_pkg`).
 * A row group that a fault hits has its status predicted from the specification's reset table and link recovery rules: a dec reset gives status 9 with failed mask 15, an inf or sram reset status 9 on a non-empty part of the columns that can hold pages on engines or in the SRAM, and a link recovery status 1, 2 or 8. Its result frames are not predicted.
-* A lost scan command leaves no scan to predict, so `build` refuses one. The scheduler cases spoil the CRC of a scan command after the build and expect the status frame that the scheduler sends for the lost row group: its row group id, status 1 (or 2 across a link recovery), a failed mask within its active columns, row count 1, no selected row and no bytes.
-* A row group that the specification lets pass or fail (`Expect` mode `either`) gets the `5e` record ahead of the records of a good row group, so `build` refuses one that the model does not see pass. The lost scan cases with a lost page 0 descriptor give it to the row group after the lost one, whose page 0 follows the gap.
+* A lost scan command leaves no scan to predict, so `build` refuses one. The scheduler cases spoil the CRC of a scan command after the build, and the lost row group (`Expect` mode `lost`) gets the exact status frame of the scan that the control channel offers in its place: status 1, failed mask 15, row count 1, no selected row and no bytes, with no result frame, in id order ahead of the next scan command's row group. The bridge numbers its scan commands consecutively from 0 after a card reset, and the cases that lose a scan command follow that numbering, because the control channel finds a lost row group only from the ids.
+* A row group that the specification lets pass or fail (`Expect` mode `either`) gets the `5e` record ahead of the records of a good row group, so `build` refuses one that the model does not see pass.
 * Register values that the specification leaves open are compared under a mask of 0: LAST_STATUS before any row group, CRC_ERRORS after a link recovery, and STATUS bit 4 where a read can meet the start or end of a scan.
 * After a CONTROL reset, the next row group's frames wait until 20 us after the CONTROL write has left, because a dec reset can take up to 17 us and loses every VC 0 message behind it. A reset row group's unsent frames are withdrawn after a dec reset (in `top_reset_dec_gaps` they are lost as sequence gaps instead).
 * Frames of different VCs are merged by the rows they carry, so that the columns advance together. A testbench that holds frames for receive credits (6 slots on VCs 1 to 8, 16 on VC 0) may send another VC's frames first, but must then build its own idle frames, because an idle frame reports the last sequence numbers sent.
