@@ -139,7 +139,10 @@ top                    the whole engine at its pins: training, four columns of
                        (top_sched_lost_scan_whole), three or four scan
                        commands lost in one burst with all their pages sent
                        (top_sched_lost_scan_burst4, _burst3 and seeded draws
-                       _random_1 to _4), a descriptor of a row group in flight lost in
+                       _random_1 to _4), a chunk abort that starts while
+                       the other VC of its column waits for the grant of a
+                       slot release (top_sched_drain_release and its _mirror
+                       variant), a descriptor of a row group in flight lost in
                        a link outage after eight bad CRCs, a retrain write or a
                        clock stop, each row group ended by a status frame
                        (top_recovery_lost_descriptor and its _retrain and

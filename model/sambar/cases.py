@@ -993,6 +993,8 @@ CASES = {
     "top_sched_lost_scan_random_2": (lambda: scheduler.lost_burst(612), "a seeded draw of three or four scan commands lost in one burst"),
     "top_sched_lost_scan_random_3": (lambda: scheduler.lost_burst(613), "a seeded draw of three or four scan commands lost in one burst"),
     "top_sched_lost_scan_random_4": (lambda: scheduler.lost_burst(614), "a seeded draw of three or four scan commands lost in one burst"),
+    "top_sched_drain_release": (scheduler.drain_release, "an abort from a gap on VC 2 starts as VC 1 asks to release a descriptor-only first frame"),
+    "top_sched_drain_release_mirror": (scheduler.drain_release_mirror, "an abort from a gap on VC 1 starts as VC 2 asks to release a descriptor-only first frame"),
     "top_recovery_lost_descriptor": (recovery.lost_descriptor, "eight bad CRCs and the outage after them take a descriptor of the third of three row groups in flight"),
     "top_recovery_lost_descriptor_retrain": (recovery.lost_descriptor_retrain, "as top_recovery_lost_descriptor with a CONTROL retrain in place of the bad CRCs"),
     "top_recovery_lost_descriptor_stop": (recovery.lost_descriptor_stop, "as top_recovery_lost_descriptor with the forwarded clock stopped for 10 us as the descriptor leaves"),

@@ -223,10 +223,10 @@ def last_page_frame(group):
 
 
 def hold_page_frames(case, group, condition, argument):
-    """Hold a row group's first page frame on each VC, and every later frame of that VC."""
+    """Hold a row group's first page frame on each VC that reaches the link, and every later frame of that VC."""
     heads = {}
     for frame in group.frames:
-        if frame.vc != 0:
+        if frame.vc != 0 and not frame.dropped:
             heads.setdefault(frame.vc, frame)
     for frame in heads.values():
         case.script.append((ACT_HOLD_FRAME, condition, argument, frame))
@@ -514,3 +514,71 @@ def lost_burst(seed, count=None):
     for group in lost:
         lose_scan(case, group)
     return "top", case, None
+
+
+# a drain that meets a slot release still waiting for its grant
+
+def drain_release():
+    """An abort that starts while column 1's other VC waits for the grant of a slot release.
+
+    Row group 1 has three stored bit-packed pages of width 13 on column 1: page 0 of 14 rows in
+    two frames on VC 1, the first holding only the descriptor, page 1 of 485 rows in four frames
+    on VC 2 and page 2 of 27 rows in one frame on VC 1. Page 1's descriptor frame is lost, and
+    its other frames go first, so the gap marker waits at the head of VC 2 for its turn. The turn
+    comes with the cycle in which page 0 may start, and the abort starts as VC 1 enters the body
+    of page 0's first frame and asks to release it. Row group 2 has three deflate pages of hybrid
+    width-24 values, one frame each, its scan command right behind row group 1's and its pages
+    6 us after that. The abort must drain page 0's second frame too, or row group 2 finds it at
+    the head of VC 1 and fails with status 7. Row group 0 fills the slots of VC 1 first, because
+    a peek past the end of a short frame reads what the slot held before.
+    """
+    def make():
+        rng = random.Random(520)
+        before = stored_group(rng, 0, 1200, {1: 600})
+        first = packed_group(rng, 1, [14, 485, 27], 13)
+        first.first_words = {(1, 0): link.DESCRIPTOR_WORDS}
+        first.page_order = [(1, 1), (1, 0), (1, 2)]
+        first.expect = Expect("subset", (ST_SEQ_GAP,), 0b0001)
+        second = packed_group(rng, 2, [50, 50, 42], 24, ENC_HYBRID, codec="dynamic", repeat=0.6)
+        return [before, first, second]
+
+    groups, case = lossy(make, lambda groups: {"drop": [page_frames(groups[1], 1, 1)[0]]})
+    first, second = groups[1:]
+    check_layout(first, [2, 4, 1])
+    check_layout(second, [1, 1, 1])
+    hold_page_frames(case, first, WHEN_SENT, second.scan_frames[0])
+    hold_page_frames(case, second, WHEN_AFTER_SENT, AfterSent(first.scan_frames[0], 6))
+    return "top", case, None
+
+
+def drain_release_mirror():
+    """The abort of drain_release raised by the gap on VC 1 while VC 2 releases a first frame.
+
+    Row group 0 has three stored hybrid pages of 32-bit values on column 1: page 0 of 20 rows,
+    page 1 of 160 rows in four frames on VC 2, the first holding only the descriptor, and page 2
+    of 153 rows in three frames on VC 1, whose descriptor frame is lost. Page 2's other frames
+    go before page 1's, so the gap marker waits at the head of VC 1 for the turn of page 2, which
+    comes as page 1 may start. Row group 1 has two stored pages on column 1, its scan command
+    sent after row group 0's status frame and its pages 100 us later.
+    """
+    def make():
+        rng = random.Random(530)
+        first = packed_group(rng, 0, [20, 160, 153], 32, ENC_HYBRID)
+        first.first_words = {(1, 1): link.DESCRIPTOR_WORDS}
+        first.page_order = [(1, 0), (1, 2), (1, 1)]
+        first.expect = Expect("subset", (ST_SEQ_GAP,), 0b0001)
+        second = packed_group(rng, 1, [120, 80], 16)
+        return [first, second]
+
+    groups, case = lossy(make, lambda groups: {"drop": [page_frames(groups[0], 1, 2)[0]]})
+    first, second = groups
+    check_layout(first, [1, 4, 3])
+    case.script.append((ACT_HOLD_FRAME, WHEN_STATUSES, 1, second.scan_frames[0]))
+    hold_page_frames(case, second, WHEN_AFTER_SENT, AfterSent(second.scan_frames[0], 100))
+    return "top", case, None
+
+
+def check_layout(group, frames):
+    layout = [len(page_frames(group, 1, n)) for n in range(len(group.columns[1].pages))]
+    if layout != frames:
+        raise ValueError("row group %d pages take %s frames, not %s" % (group.scan.row_group, layout, frames))

@@ -71,14 +71,19 @@ def idle_frame(last_seq):
     return RxFrame(RX_TYPE_IDLE, 0, [w0, last_seq[8] & 0xFF])
 
 
-def page_frames(page, vc, max_words=RX_MAX_WORDS):
-    """The data frames of one page: descriptor, then body, padded to whole words."""
-    if max_words < DESCRIPTOR_WORDS:
+def page_frames(page, vc, max_words=RX_MAX_WORDS, first_words=None):
+    """The data frames of one page: descriptor, then body, padded to whole words.
+
+    first_words, if given, is the payload of the first frame, so that a bridge that sends the
+    descriptor alone can be played.
+    """
+    first_words = first_words or max_words
+    if min(max_words, first_words) < DESCRIPTOR_WORDS:
         raise ValueError("a first frame must hold the descriptor")
     payload = page.desc.words() + bytes_words(page.link_body)
     frames, pos, body_words = [], 0, len(payload) - DESCRIPTOR_WORDS
     while True:
-        chunk = payload[pos:pos + max_words]
+        chunk = payload[pos:pos + (first_words if pos == 0 else max_words)]
         frames.append(RxFrame(RX_TYPE_DATA, vc, chunk, first=pos == 0, tag=page.desc.tag))
         pos += len(chunk)
         if pos >= len(payload):

@@ -136,6 +136,8 @@ class RowGroup:
     page_order: list = None
     # pages that fail in the engine: (column, page index) to (status, body bytes delivered)
     page_faults: dict = field(default_factory=dict)
+    # payload words of a page's first frame: (column, page index) to words
+    first_words: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -183,7 +185,8 @@ def build(case):
             frames = []
             for page in column.pages:
                 for frame in link.page_frames(page, link.page_vc(number, page.desc.page_index),
-                                              case.options.max_words):
+                                              case.options.max_words,
+                                              group.first_words.get((number, page.desc.page_index))):
                     frame.column = number
                     frame.row_group = group.scan.row_group
                     frames.append(frame)

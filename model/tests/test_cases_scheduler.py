@@ -98,3 +98,20 @@ def test_scan_commands_lost_in_one_burst(name):
             if frame.vc != 0:
                 held[frame.vc] = held.get(frame.vc, 0) + 1
     assert max(held.values()) <= link.RX_SLOTS[1]
+
+
+@pytest.mark.parametrize("name, lost, first, pages", [
+    ("top_sched_drain_release", 1, (1, 0), [(14, 2), (485, 4), (27, 1)]),
+    ("top_sched_drain_release_mirror", 2, (1, 1), [(20, 1), (160, 4), (153, 3)])])
+def test_drain_meets_a_release(name, lost, first, pages):
+    case = built(name)
+    group = next(g for g in case.groups if g.expect is not None)
+    after = case.groups[case.groups.index(group) + 1]
+    frames = lambda index: [f for f in group.frames if f.vc != 0 and f.page_index == index]
+    assert [(p.desc.value_count, len(frames(n))) for n, p in enumerate(group.columns[1].pages)] == pages
+    assert len(frames(first[1])[0].payload) == link.DESCRIPTOR_WORDS
+
+    # only the descriptor frame of the page whose gap raises the abort is lost
+    dropped = [f for _, _, f in case.index if f.dropped]
+    assert dropped == [frames(lost)[0]] and not any(f.bad_crc for _, _, f in case.index)
+    assert after.expect is None and after.scan.active_mask == group.scan.active_mask == 1

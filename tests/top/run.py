@@ -90,6 +90,8 @@ CI_CASES = [
     ("top_sched_lost_scan_random_2", "top_sched_lost_scan_random_2", [], None),
     ("top_sched_lost_scan_random_3", "top_sched_lost_scan_random_3", [], None),
     ("top_sched_lost_scan_random_4", "top_sched_lost_scan_random_4", [], None),
+    ("top_sched_drain_release", "top_sched_drain_release", [], None),
+    ("top_sched_drain_release_mirror", "top_sched_drain_release_mirror", [], None),
 ]
 
 FULL_CASES = [

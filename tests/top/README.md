@@ -183,6 +183,8 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_sched_lost_scan_random_2` | `top_sched_lost_scan_random_2` | | |
 | `top_sched_lost_scan_random_3` | `top_sched_lost_scan_random_3` | | |
 | `top_sched_lost_scan_random_4` | `top_sched_lost_scan_random_4` | | |
+| `top_sched_drain_release` | `top_sched_drain_release` | | |
+| `top_sched_drain_release_mirror` | `top_sched_drain_release_mirror` | | |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
 | `top_basic_stall` (full) | `top_basic` | `tx_credit_delay_ns=20000` | |
 | `top_values_drift` (full) | `top_values` | -200 ppm offset, 0.36 UI skew, `tx_credit_delay_ns=15000` | |
@@ -201,6 +203,8 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 The `top_recovery_lost_descriptor` cases hold the first row group's last page on column 4 until the link is back, in place of slow deflate pages, so that it still runs while the third row group's frames leave. The third row group's column 2 page 0 descriptor goes out on VC 3 once the link-up pin has fallen, after the eight bad CRCs or the retrain write, so it reaches an engine whose receive writer is stopped. With the clock stop, the clock stops as that frame starts, which cuts it. The rest of the page waits for the new link-up frame, and nothing else is sent on VC 3 until the third row group's status frame has arrived. The row group after them waits for that status frame and must pass. These cases and `top_sched_drain_gap` run with `stall_us=400`, because the engine fails a row group whose descriptor was lost only after the scheduler's loss bound of 170 to 182 us, and nothing moves on the link meanwhile.
 
 The lost scan cases number their row groups consecutively, as the bridge must, and a case whose first scan command is lost gives it id 0, the first id after the card reset. The engine finds a lost scan command only from the ids of the scan commands it reads and the VC 0 frames lost between them. Each lost row group must end with exactly one status frame (status 1, failed mask 15, row count 1) ahead of the status frame of the next scan command's row group. In `top_sched_lost_scan_whole` the scan command of row group 1 and the single frame of its only page are one burst of two bad CRCs, so nothing of row group 1 reaches the engine. In the burst cases the lost scan commands wait for the first row group's status frame and their pages wait until the last of them has started, so that the bad CRCs form one burst of three or four frames. The lost pages take at most the six slots of each VC, because they stay in the receive buffer until the next scan command is read 30 us after the last of them.
+
+`top_sched_drain_release` and its mirror make a chunk abort start in the cycle in which the column's other VC asks to release a first frame that holds only the descriptor, so the release still waits for its grant when the drain looks at that VC. The gap marker of the lost descriptor is sent ahead of the head page's frames, so it waits at the head of its VC. Its turn comes in the cycle in which the head page may start, which is one cycle before the other VC enters the page body and asks for the release, and the abort raised at the turn starts a cycle later. The alignment therefore follows from the order of the frames rather than from link timing. In the first case the frame behind the released one is 3 words long, and the drain's peek reads past its end into what the slot held before, so a row group of 600-row INT32 pages first fills the slots of VC 1 with data that names no row group in flight.
 
 `top_inf_reset_index` and `top_bad_deflate_values` cut a page after the header of a 40-row RLE run, so that its value never arrives. Their pages are stored deflate blocks, which the engine passes through byte for byte. In `top_inf_reset_index` the rest of an index page is held back at the bridge until 5 us after the CONTROL write with the inf reset bit has left, and in `top_bad_deflate_values` the stream itself ends there, once in an index page and once in the second page of a hybrid column. That hybrid page is cut after its first run's header, so every row of it fails and its row group is compared exactly, as those of `top_gap_rows` are.
 
