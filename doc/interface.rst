@@ -216,20 +216,19 @@ Requests that meet
        partition onwards keep their slots until it starts. When they fill
        the 16 slots, the next VC 0 frame waits for credit until the row group
        in progress ends.
-   * - A scan command is lost on the link, and descriptors of its row group
-       arrive
-     - The pages are drained. The row group gets a status frame with status
-       1, one or more of the columns whose pages have reached the scheduler
-       (those that have found the loss when its scan is taken) in the
-       failed column mask, row count 1, selected 0 and bytes 0, and no result
-       frame, once the next scan command has been read. A bridge that has
-       nothing else to send sends the next scan command, with no active
-       column if need be, to end it. The status frame comes before that scan
-       command's own, unless the lost row group's pages arrive only after
-       that scan has started. When page 0 of a column was lost as well, the
-       next row group on that column can fail with status 1. This needs the
-       bridge to increase row group ids from one scan command to the next
-       (by less than 32,768, modulo 65,536).
+   * - A scan command is lost on the link, with or without frames of its
+       row group
+     - The row group gets a status frame with status 1, failed column mask
+       15, row count 1, selected 0 and bytes 0, and no result frame, once
+       the next scan command has been read, after the status frame of the
+       row group before it and before that scan command's own. Its pages are
+       drained whenever they arrive. Lost row groups get their status frames
+       in id order, one each. This needs the bridge to number its scan
+       commands consecutively, from 0 after a card reset and each one above
+       the one before by one, modulo 65,536, scan commands with no active
+       column included. A bridge that has nothing else to send after a scan
+       command sends the next one, with no active column if need be, so
+       that a loss of the last one is found.
    * - The link goes down while row groups are in flight
      - Every page in flight fails with status 2, and the frames sent during
        the outage are lost. A row group whose scan command reached the engine
@@ -241,13 +240,10 @@ Requests that meet
        of the moment its column needs it, which it does when it sends a row
        group's first frames soon after its scan command, as it normally
        does.
-       A row group of which nothing reached the engine, neither its scan
-       command nor any frame, is unknown to the engine and gets no status
-       frame. The bridge knows of the outage from the training request, and
-       sends a scan command with no active column after the link-up. Once
-       that scan command's status frame has arrived, the bridge fails every
-       row group sent before it that still has no status frame, and discards
-       any later result or status frame of it.
+       A row group whose scan command the outage took gets its status frame
+       as a lost scan command once the next scan command has been read, so
+       the bridge sends one after the link-up, with no active column if it
+       has nothing else to send.
    * - Two engines complete pages of one column
      - The lane takes them in page index order. The later page's engine holds its output until then.
    * - SRAM lookups of several lanes meet staging traffic
@@ -270,4 +266,4 @@ Requests that meet
    * - VC 0 messages follow a CONTROL write that resets dec
      - Each may run or be lost. Those that the register bus takes from its queue before dec is held run, and the rest are lost with the receive partition and that queue.
    * - Scan commands wait for their row groups when dec is reset
-     - They are lost, whether already read or still in the receive partition, and no status frame is sent for them. Only the row group that had started gets the status frame of the dec reset. If the bridge still sends pages of such a row group, the row group is handled as a lost scan command and gets that case's status frame.
+     - They are lost, whether already read or still in the receive partition, and no status frame is sent for them. Only the row group that had started gets the status frame of the dec reset. Pages of such a row group that the bridge still sends are drained. A scan command lost on the link after the reset gets a status frame only when no scan command that the reset flushed lies between it and the last one read before the reset.

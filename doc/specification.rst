@@ -345,7 +345,10 @@ of that VC ahead of the frame that revealed it, or on its own when an idle
 frame revealed it. A gap of ``N`` frames adds ``N - 1`` to the VC's freed
 count at once and the marker adds one more when it is released, so the
 bridge gets back exactly the credits of the lost frames. The bridge held a
-credit for every lost frame, so the marker always finds a free slot.
+credit for every lost frame, so the marker always finds a free slot. A VC 0
+marker holds the number of frames lost, at most 16, in its tag bits 4 to 0.
+One idle frame writes the same marker word on every VC it finds a gap on, so
+only the count of a VC 0 marker is meaningful.
 
 Read side ports (dec domain, ``link_rx``):
 
@@ -355,6 +358,8 @@ Port               Dir     Width   Meaning
 rxb_slots          out     9 x 5   committed slots waiting on each VC
 rxb_head           out     9 x 25  head slot of each VC: gap (24), words
                                    (23:18), first (17), last (16), tag (15:0)
+                                   or, in a VC 0 gap marker, the number of
+                                   frames lost (4:0)
 rxb_rd_valid       in      1       read one row of a VC's head slot
 rxb_rd_vc          in      4       VC of the read
 rxb_rd_row         in      4       row within the slot
@@ -999,12 +1004,9 @@ Scheduler
 
 The scheduler keeps two flags per VC. A drain releases every slot at the
 head of the VC until a first frame of a row group other than the column's
-last aborted one, its last two aborted ones with a known scan and the
-recorded lost row groups, which ends the drain and stays. The earlier known
-abort counts because one VC can still hold its frames when the other VC's
-loss aborts the next row group. Aborts of lost row groups are left out of
-that count, so that they cannot push a known one out and have its later
-pages taken for a lost row group's. A pending loss records a gap marker
+last aborted one and the two aborted before it, which ends the drain and
+stays. The earlier aborts count because one VC can still hold their frames
+when the other VC's loss aborts the next row group. A pending loss records a gap marker
 released by a drain, whose lost frames may include the descriptor that the
 column needs next. That descriptor may also not have been sent yet, so the
 loss waits for the loss bound before it fails a row group. A VC's turn comes
@@ -1035,14 +1037,14 @@ that scan and has not had its chunk, and otherwise of the scan command read
 and waiting to be taken. A descriptor of another row group where the scan in
 progress still needs the column's chunk aborts that chunk with status 8,
 before anything else is done with the descriptor, unless its row group is an
-earlier one. A descriptor that opens a chunk of a row group without a known
-scan waits at the check until its scan command is read, or until its row
-group is found lost (see below). A page left out of a chunk is found when
-the next descriptor arrives on its VC. A descriptor of an earlier row group
-than the chunk's is left over from a loss before it, and its page is drained
-without failing the chunk, once it has been recorded as a lost row group if
-it names one (see below). A gap marker outside a page waits at the head of
-its VC until the VC's turn.
+earlier one. A descriptor that opens a chunk of a later row group than those
+two scans waits at the check until its scan command is read. A page left out
+of a chunk is found when the next descriptor arrives on its VC. A page of an
+earlier row group than the chunk's, or between chunks of an earlier row
+group than the scan taken last or the one waiting, other than those scans'
+own, is left over from an abort or a lost scan command, and is drained
+without a status. A gap marker outside a page waits at the head of its VC
+until the VC's turn.
 
 A chunk abort is the kind 15 page of the specification. It fails the rest of
 its row group and sets the drain on both VCs of the column. The row group is
@@ -1094,75 +1096,40 @@ progress.
 A gap marker is never released without recording a pending loss, because a marker swallowed by a drain hid a lost descriptor, and the
 scheduler waited for it while the host waited for the row group's status.
 
-Lost scan command. The ids of successive scan commands increase by less than
-32,768, modulo 65,536. A descriptor belongs to a lost scan command, whatever
-its page index, when its row group has no known scan, its id precedes the id
-of the scan taken last or of the one read and waiting, and its row group is
-neither one that the drain releases nor a recorded lost row group. A lost scan command is therefore found when the next scan command
-has been read, and a bridge with nothing else to send sends one, with no
-active column if need be. The check looks for such a descriptor in three
-places:
-
-* At a VC's turn between chunks. A descriptor of a row group without a known
-  scan waits at the check until its row group is known or found lost.
-* At the head of the column's other VC (the VC of page 1) between chunks,
-  while the column holds no page, owes the scan in progress no chunk, and
-  the VC of page 0 is idle with no descriptor to read. Such a descriptor
-  takes the lost path alone and never fails an index check. It waits at the
-  check as above, and it leaves the check and stays at the head of its VC
-  when its row group is known or the column comes to owe a chunk. It is read
-  again once a scan has been taken, the column has started an abort or the
-  VC has released a slot.
-* At a VC's turn inside a chunk, where a descriptor of an earlier row group
-  than the chunk's is drained. The lost row group is recorded without an
-  abort, and the chunk goes on.
-
-Between chunks the column aborts a lost row group with status 1, which only
-drains the row group's frames from both VCs. A descriptor of a row group
-that the drain releases and that precedes the scan is drained between
-chunks without a status. The scheduler records one lost row group at
-a time, and keeps the one before it, so that later pages of either are
-drained without a second status. A lost row group that two later ones have
-pushed out of the record is recorded again by a later page of it, and gets
-a second status frame. It offers a scan of its own ahead of the
-control channel's:
+Lost scan command. The bridge numbers scan commands consecutively, from 0
+after a card reset (interface description, "Requests that meet"). The
+control channel keeps the id of the last scan command it read and counts the
+VC 0 frames lost since then from the markers it releases. When it reads a
+scan command whose id is ``k`` above the last one's plus one, with ``k`` at
+least 1 and at most the frames lost, the ``k`` row groups between are lost.
+It then offers a scan for each of them, in id order, ahead of the scan
+command read:
 
 ===============  ==========================================================
 Field            Value
 ===============  ==========================================================
 row group id     the lost row group
 row count        1
-active columns   every column that has aborted or recorded the row group
-                 before this scan is taken
+active columns   all four
 output           values mode, no output column, truth table 0
-other fields     those of the control channel's scan register
+other fields     those of the scan command read
 ===============  ==========================================================
 
-Each active column sends its kind 15 page once this scan has been taken,
-because a lane discards the abort of a row group that is not its own. Until
-then the column opens no chunk but one of the scan in progress. Each active
-lane fails its row with the abort, so the packer sends one status frame with
-status 1, the columns in the failed column mask, row count 1, selected 0 and
-bytes 0, and no result frame. A column that found the row group inside a
-chunk sends its kind 15 page once that chunk has ended. The control
-channel's scan is offered one cycle after it has been read, and is held
-while a descriptor is on its way to the check of a column between chunks,
-or is in it and names a lost row group, so the lost row group's status
-frame comes first unless its pages arrive only after that scan has been
-taken. A second lost row group is recorded only once the first one's scan
-has been taken and its kind 15 pages sent. Until then, a descriptor of
-another lost row group waits at the check, unless its column owes the scan
-in progress its chunk or has it open, in which case that column drains the
-row group without a status of its own, and the row group gets its status
-frame only from a column where it waited. A record lapses once scan commands
-have moved a quarter of the id range past it.
+Every column aborts such a scan with status 1 as soon as it is taken, ahead
+of any check of the column. The abort drains both VCs of the column as any
+chunk abort does, and each lane fails its one row with the kind 15 page, so
+the packer sends one status frame with status 1, failed column mask 15,
+row count 1, selected 0 and bytes 0, and no result frame. Such a scan is not
+a known one for the checks, so the lost row group's pages are drained as
+left over, before or after its status frame.
 
-Apart from a row group that every column drains in this way, a lost row
-group gets no status frame only when none of its descriptors reaches the
-scheduler. When its page 0 descriptors were lost with the scan command, a
-later descriptor finds it. The next row group on that column is then whole
-if the lost row group was found before its scan was taken, and otherwise
-fails with status 1 on the gap of the lost page 0.
+With ``k`` above the frames lost, the ids between are not taken as lost,
+because such a gap comes from scan commands that a dec reset flushed
+(interface description, "Requests that meet") or from a bridge that numbers
+otherwise. The card reset sets the
+last id to 65,535, and a dec reset clears the lost count but keeps the id.
+A scan command lost after a dec reset is therefore found only when no scan
+command that the reset flushed lies between it and the last one read.
 
 Transmit queues
 ~~~~~~~~~~~~~~~

@@ -256,7 +256,10 @@ module rx_writer (
 
     // commit, one cycle after the decision; the frame of a gap goes in the slot
     // after its marker, one cycle after the marker
+    // A marker holds the number of frames lost in bits 4:0, which the control channel counts
+    // on vc 0. An idle frame writes one marker word for every vc, so only vc 0's count is kept.
     logic           plan_marker;
+    logic [4:0]     plan_lost;
     logic [3:0]     plan_vc;
     logic [24:0]    plan_meta;
     logic           pending;
@@ -309,6 +312,7 @@ module rx_writer (
             plan_take   <= take_data | take_idle;
             plan_two    <= take_data & frame_gap_vc;
             plan_marker <= commit_idle || frame_gap;
+            plan_lost   <= frame_gap ? {1'b0, frame_lost} : {1'b0, idle_spare[0]} + 5'd1;
             plan_vc     <= header_vc;
             plan_meta   <= frame_meta;
             for (int v = 0; v < VCS; v++) begin
@@ -336,7 +340,7 @@ module rx_writer (
             meta_write  <= plan_take;
             commit_step <= plan_take;
             pending     <= 1'b0;
-            meta_data   <= plan_marker ? MARKER : plan_meta;
+            meta_data   <= plan_marker ? MARKER | 25'(plan_lost) : plan_meta;
 
             // the frame behind a marker was written at its own position, which is
             // the slot after the marker

@@ -6,6 +6,7 @@ module page_scheduler
 ) (
     input  logic clk,
     input  logic rst,
+    input  logic card_rst,
     input  logic inf_clk,
     input  logic inf_rst,
     input  logic inf_peer_rst,
@@ -89,7 +90,7 @@ module page_scheduler
     always_ff @(posedge inf_clk) inf_side_rst <= inf_rst || dec_down;
 
     sched_core #(.ENGINES(ENGINES), .STAGING(STAGING)) core (
-        .clk, .rst, .inf_down, .link_down,
+        .clk, .rst, .card_rst, .inf_down, .link_down,
         .rxb_slots, .rxb_head, .rxb_rd_valid, .rxb_rd_vc, .rxb_rd_row, .rxb_skip, .rxb_rd_data,
         .rxb_free_valid, .rxb_free_vc,
         .scan_valid, .scan_ready, .scan, .scan_predicate,

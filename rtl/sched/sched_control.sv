@@ -3,10 +3,12 @@ module sched_control
 (
     input  logic             clk,
     input  logic             rst,
+    input  logic             card_rst,
 
     input  logic [4:0]       slots,
     input  logic             head_gap,
     input  logic [5:0]       head_words,
+    input  logic [4:0]       head_lost,
     output logic [3:0]       skip,
     output logic             read_request,
     output logic [3:0]       read_row,
@@ -18,6 +20,7 @@ module sched_control
 
     output logic             scan_valid,
     input  logic             scan_ready,
+    output logic             scan_lost,
     output scan_t            scan,
     output predicate_t [3:0] scan_predicate,
 
@@ -48,6 +51,11 @@ module sched_control
     // head is read again up to the next one to release the messages that already ran.
     logic [4:0]  seen;
     logic        behind, head_waits, scan_held;
+    scan_t       command;
+    logic        marker;
+    logic [15:0] last_id, lost_id, skipped;
+    logic [7:0]  lost_frames, lost_left;
+    logic [8:0]  lost_total;
     logic        want_behind, at_head, present, load_scan;
 
     assign want_behind = seen != 5'd0 && (!head_waits || !scan_held);
@@ -57,6 +65,7 @@ module sched_control
     assign skip        = behind ? 4'd0 : seen[3:0];
 
     assign scan_valid   = scan_held;
+    assign scan_lost    = lost_left != 8'd0;
     assign reg_valid    = state == CTL_REG_OUT;
     assign reg_first    = word_index == 6'd0;
     assign reg_last     = word_index == words - 6'd1;
@@ -87,13 +96,14 @@ module sched_control
             behind     <= 1'b0;
             head_waits <= 1'b0;
             scan_held  <= 1'b0;
+            marker     <= 1'b0;
         end else begin
             if (read_request && read_grant) begin
                 issue_row  <= issue_row + 5'd1;
                 row_issued <= 1'b1;
             end
             if (land) land_row <= land_row + 5'd1;
-            if (scan_valid && scan_ready) scan_held <= 1'b0;
+            if (scan_valid && scan_ready && !scan_lost) scan_held <= 1'b0;
 
             case (state)
                 CTL_IDLE: begin
@@ -108,6 +118,7 @@ module sched_control
                     end else if (present && (head_gap || head_words == 6'd0)) begin
                         if (at_head) state <= CTL_FREE;
                         else         seen  <= seen + 5'd1;
+                        marker <= at_head && head_gap;
                     end
                 end
 
@@ -160,11 +171,63 @@ module sched_control
 
                 CTL_FREE: if (free_grant) begin
                     if (seen != 5'd0) seen <= seen - 5'd1;
-                    state <= CTL_IDLE;
+                    marker <= 1'b0;
+                    state  <= CTL_IDLE;
                 end
 
                 default: state <= CTL_IDLE;
             endcase
+        end
+    end
+
+    // Lost scan commands. The bridge numbers scan commands consecutively, so the ids between the
+    // last one read and the next are lost when at least as many vc 0 frames were lost in between.
+    // Each gets a scan of one row on every column ahead of the next, which every column aborts.
+    // Ids skipped with fewer frames lost are not taken as lost, so a scan command flushed by a dec
+    // reset fails nothing here, and the card reset alone sets the last id, because the bridge
+    // starts from 0 then.
+    always_ff @(posedge clk) begin
+        if (card_rst) begin
+            last_id <= 16'hFFFF;
+        end else if (state == CTL_SCAN && land && land_row == SCAN_ROWS - 5'd1) begin
+            last_id <= command.row_group;
+        end
+    end
+
+    assign lost_total = {1'b0, lost_frames} + {4'd0, head_lost};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            lost_frames <= '0;
+            lost_left   <= '0;
+        end else begin
+            if (state == CTL_FREE && free_grant && marker)
+                lost_frames <= lost_total[8] ? 8'hFF : lost_total[7:0];
+            if (state == CTL_SCAN && land && land_row == SCAN_ROWS - 5'd1) begin
+                lost_frames <= '0;
+                lost_left   <= skipped != 16'd0 && skipped <= {8'd0, lost_frames} ? skipped[7:0] : 8'd0;
+                lost_id     <= last_id + 16'd1;
+            end
+            if (scan_valid && scan_ready && scan_lost) begin
+                lost_left <= lost_left - 8'd1;
+                lost_id   <= lost_id + 16'd1;
+            end
+        end
+    end
+
+    // the difference is taken a row after the id lands, well before the last row
+    always_ff @(posedge clk) skipped <= command.row_group - last_id - 16'd1;
+
+    always_comb begin
+        scan = command;
+        if (scan_lost) begin
+            scan.row_group   = lost_id;
+            scan.row_count   = 32'd1;
+            scan.active_mask = 4'hF;
+            scan.output_mask = 4'd0;
+            scan.values_mode = 1'b1;
+            scan.value_width = 2'd0;
+            scan.truth_table = 16'd0;
         end
     end
 
@@ -182,23 +245,23 @@ module sched_control
     always_ff @(posedge clk) begin
         if (land && ((state == CTL_OPCODE && load_scan) || state == CTL_SCAN)) begin
             if (land_row == 5'd0) begin
-                scan.active_mask <= land_data[11:8];
-                scan.output_mask <= land_data[15:12];
-                scan.row_group   <= land_data[31:16];
-                scan.row_count   <= land_data[63:32];
-                scan.values_mode <= land_data[64];
-                scan.value_width <= land_data[66:65];
-                scan.truth_table <= land_data[95:80];
+                command.active_mask <= land_data[11:8];
+                command.output_mask <= land_data[15:12];
+                command.row_group   <= land_data[31:16];
+                command.row_count   <= land_data[63:32];
+                command.values_mode <= land_data[64];
+                command.value_width <= land_data[66:65];
+                command.truth_table <= land_data[95:80];
             end
             if (land_row == 5'd13) begin
-                scan.dict_base[0] <= land_data[18:0];
-                scan.dict_base[1] <= land_data[50:32];
-                scan.dict_base[2] <= land_data[82:64];
-                scan.dict_base[3] <= land_data[114:96];
+                command.dict_base[0] <= land_data[18:0];
+                command.dict_base[1] <= land_data[50:32];
+                command.dict_base[2] <= land_data[82:64];
+                command.dict_base[3] <= land_data[114:96];
             end
             if (land_row == 5'd14) begin
-                scan.staging_base <= land_data[18:0];
-                scan.staging_size <= land_data[50:32];
+                command.staging_base <= land_data[18:0];
+                command.staging_size <= land_data[50:32];
             end
         end
     end

@@ -7,6 +7,7 @@ module sched_core
 ) (
     input  logic clk,
     input  logic rst,
+    input  logic card_rst,
     input  logic inf_down,
     input  logic link_down,
 
@@ -113,12 +114,10 @@ module sched_core
     logic [15:0] scan_group;
     logic [3:0]  active;
 
-    // scan offer, the control channel's or one for a row group whose scan command was lost
-    logic        control_valid, control_ready, offer_seen, offer_hold, hold_next;
+    // scan offer
+    logic        control_valid, control_ready, control_lost, offer_seen, scan_lost;
     scan_t       control_scan;
-    logic        lost_valid, lost_owed, earlier_valid;
-    logic [15:0] lost_group, earlier_group;
-    logic [3:0]  lost_mask, lost_push, lost_turn, col_lost, col_join, col_keep, raise_keep;
+    logic [3:0]  lost_push, col_keep, raise_keep;
     logic [VCS-1:0] vc_abort;
     logic [ENGINES-1:0] eng_abort;
     logic [COLUMNS-1:0] look_removed;
@@ -177,10 +176,9 @@ module sched_core
     logic [15:0]     col_group [COLUMNS];
     logic [15:0]     abort_group [COLUMNS];
     logic [15:0]     prior_group [COLUMNS];
-    logic [COLUMNS-1:0] abort_seen, prior_valid;
+    logic [COLUMNS-1:0] prior_valid;
     logic [15:0]     known_group [COLUMNS];
     logic [COLUMNS-1:0] known_seen;
-    logic            peek_lost;
     logic [3:0]      abort_status [COLUMNS];
     logic [127:0]    look_low [COLUMNS];
     logic [127:0]    look_high [COLUMNS];
@@ -206,23 +204,18 @@ module sched_core
     logic [VCS-1:0]         abort_request, enqueue, lane_accept, lane_drop, lane_empty_beat;
     logic [3:0]             abort_code [VCS];
     logic [15:0]            abort_vc_group [VCS];
-    logic [VCS-1:0]         abort_lost, turn_abort;
+    logic [VCS-1:0]         turn_abort;
     logic [15:0]            head_group [COLUMNS];
     logic [15:0]            look_group [COLUMNS];
     logic [15:0]            needed_group [COLUMNS];
     logic [15:0]            raise_group [COLUMNS];
-    logic [COLUMNS-1:0]     needed_known, group_known, group_lost, group_late, lost_new, raise_lost;
-    logic [COLUMNS-1:0]     lost_join, chunk_held, owes_chunk, stale;
+    logic [COLUMNS-1:0]     needed_known, group_known, group_late, left_over, owes_chunk, stale;
     logic [COLUMNS-1:0]     check_pass;
-    logic [COLUMNS-1:0]     lost_check, lost_seen;
     logic [COLUMNS-1:0]     peek_match;
-    logic [COLUMNS-1:0]     checking, look_load, look_move, flags_fresh;
+    logic [COLUMNS-1:0]     look_load, look_move, flags_fresh;
     logic [COLUMNS-1:0]     look_is_scan, look_before_scan, look_is_offer, look_before_offer;
-    logic [COLUMNS-1:0]     look_is_lost, look_is_earlier, look_is_column, look_before_column, look_index_ok;
-    logic [COLUMNS-1:0]     look_is_aborted, aborted_late, lost_quiet, lost_busy;
+    logic [COLUMNS-1:0]     look_is_column, look_before_column, look_index_ok;
     logic [COLUMNS-1:0]     other_go, other_claim, other_seen, other_release;
-    logic                   scan_apart, lost_record;
-    logic [15:0]            record_group;
     logic [VCS-1:0]         peek_landed;
     logic [2:0]             held_vc;
     logic [COLUMNS-1:0]     abort_start, pop, engine_beat, head_deflate, head_engine_valid;
@@ -271,54 +264,39 @@ module sched_core
 
     // control channel
     sched_control control (
-        .clk, .rst,
+        .clk, .rst, .card_rst,
         .slots(slot_seen[0] ? rxb_slots[0] : 5'd0),
-        .head_gap(rxb_head[0][24]), .head_words(rxb_head[0][23:18]), .skip(rxb_skip),
+        .head_gap(rxb_head[0][24]), .head_words(rxb_head[0][23:18]), .head_lost(rxb_head[0][4:0]),
+        .skip(rxb_skip),
         .read_request(control_request), .read_row(control_row),
         .read_grant(grant[0]),
         .land(landing[0]), .land_data(rxb_rd_data),
         .free_request(control_free), .free_grant(free_grant[0]),
-        .scan_valid(control_valid), .scan_ready(control_ready), .scan(control_scan), .scan_predicate,
+        .scan_valid(control_valid), .scan_ready(control_ready), .scan_lost(control_lost),
+        .scan(control_scan), .scan_predicate,
         .reg_valid, .reg_ready, .reg_data, .reg_first, .reg_last
     );
 
-    // A row group whose scan command was lost gets a scan of one row on the columns that found
-    // its pages, so that each lane fails it with the chunk abort it is sent and the packer sends
-    // its status frame. It goes ahead of the control channel's scan, which is offered a cycle
-    // late and held while a descriptor in flight may still name an earlier lost row group.
-    assign scan_valid    = lost_owed || (control_valid && offer_seen && !offer_hold);
-    assign control_ready = scan_ready && !lost_owed && offer_seen && !offer_hold;
-
-    always_comb begin
-        scan = control_scan;
-        if (lost_owed) begin
-            scan.row_group   = lost_group;
-            scan.row_count   = 32'd1;
-            scan.active_mask = lost_mask;
-            scan.output_mask = 4'd0;
-            scan.values_mode = 1'b1;
-            scan.value_width = 2'd0;
-            scan.truth_table = 16'd0;
-        end
-    end
+    // The control channel's scan is offered a cycle after it changes, so the compares of the
+    // look-ahead row group with it are registered.
+    assign scan_valid    = control_valid && offer_seen;
+    assign control_ready = scan_ready && offer_seen;
+    assign scan          = control_scan;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            offer_seen <= 1'b0;
-            offer_hold <= 1'b0;
-        end else begin
-            offer_seen <= control_valid && !control_ready;
-            offer_hold <= hold_next;
-        end
+        if (rst) offer_seen <= 1'b0;
+        else     offer_seen <= control_valid && !control_ready;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             scan_seen  <= 1'b0;
+            scan_lost  <= 1'b0;
             scan_group <= '0;
             active     <= 4'hF;
         end else if (scan_valid && scan_ready) begin
             scan_seen  <= 1'b1;
+            scan_lost  <= control_lost;
             scan_group <= scan.row_group;
             active     <= scan.active_mask;
         end
@@ -438,7 +416,8 @@ module sched_core
     end
 
     // The release reaches the receive buffer a cycle after its grant, so the head of the vc it
-    // releases is stale for that cycle and the vc is shown empty meanwhile.
+    // releases is stale until then, and the vc is shown empty from the held request on. A vc that
+    // an abort resets while its release waits would otherwise read the frame being released.
     always_ff @(posedge clk) begin
         if (rst) rxb_free_valid <= 1'b0;
         else     rxb_free_valid <= early_free != '0 || late_grant != '0;
@@ -448,7 +427,7 @@ module sched_core
     always_comb begin
         for (int v = 0; v < NUM_RX_VCS; v++) begin
             release_pending[v] = rxb_free_valid && rxb_free_vc == 4'(v);
-            slot_seen[v]       = rxb_slots[v] != 5'd0 && !release_pending[v];
+            slot_seen[v]       = rxb_slots[v] != 5'd0 && !release_pending[v] && !free_held[v];
         end
     end
 
@@ -501,47 +480,24 @@ module sched_core
             look_before_scan[c]   <= precedes(look_group[c], scan_group);
             look_is_offer[c]      <= look_group[c] == control_scan.row_group;
             look_before_offer[c]  <= precedes(look_group[c], control_scan.row_group);
-            look_is_lost[c]       <= look_group[c] == lost_group;
-            look_is_earlier[c]    <= look_group[c] == earlier_group;
             look_is_column[c]     <= look_group[c] == col_group[c];
             look_before_column[c] <= precedes(look_group[c], col_group[c]);
             look_index_ok[c]      <= look_low[c][63:48] == next_index[c];
-            look_is_aborted[c]    <= (abort_seen[c] && look_group[c] == abort_group[c])
-                                     || (prior_valid[c] && look_group[c] == prior_group[c])
-                                     || (known_seen[c] && look_group[c] == known_group[c]);
             flags_fresh[c]        <= !rst && !look_load[c] && !look_move[c] && !(scan_valid && scan_ready)
-                                     && lost_new == '0 && !enqueue[2 * c] && !enqueue[2 * c + 1]
+                                     && !enqueue[2 * c] && !enqueue[2 * c + 1]
                                      && !abort_start[c] && col_state[c] == COL_RUN;
         end
-        scan_apart <= scan_group != lost_group;
     end
 
+    // A scan of a lost row group is not a known one, so its row group's pages are drained. So is
+    // a page of a row group before the scans, left over from an abort or a lost scan command.
     always_comb begin
         for (int c = 0; c < COLUMNS; c++) begin
-            checking[c]    = vc_state[2 * c] == VC_CHECK || vc_state[2 * c + 1] == VC_CHECK;
-            group_lost[c]  = (lost_valid && look_is_lost[c]) || (earlier_valid && look_is_earlier[c]);
-            group_known[c] = (scan_seen && look_is_scan[c]) || (control_valid && look_is_offer[c]);
+            group_known[c] = (scan_seen && !scan_lost && look_is_scan[c]) || (control_valid && !control_lost && look_is_offer[c]);
             group_late[c]  = (scan_seen && look_before_scan[c]) || (control_valid && look_before_offer[c]);
+            stale[c]       = look_before_column[c];
+            left_over[c]   = group_late[c] && !group_known[c];
         end
-        // A new lost row group is recorded a cycle after its descriptor was found lost, from
-        // the lowest such column, which keeps the group compares out of the abort's path. Inside
-        // a chunk only a descriptor of an earlier row group than the chunk's can be lost.
-        for (int c = 0; c < COLUMNS; c++) begin
-            stale[c]        = look_before_column[c];
-            lost_busy[c]    = lost_owed || lost_push != '0;
-            aborted_late[c] = look_is_aborted[c] && group_late[c] && !group_known[c] && !group_lost[c];
-            lost_check[c]   = checking[c] && flags_fresh[c] && (new_chunk[c] || stale[c]) && !look_is_aborted[c]
-                              && !group_lost[c] && !group_known[c] && group_late[c];
-            lost_new[c]     = lost_seen[c] && checking[c] && flags_fresh[c]
-                              && !lost_busy[c] && (lost_seen & ((COLUMNS'(1) << c) - COLUMNS'(1))) == '0;
-            lost_join[c]    = lost_new[c] || (lost_owed && !scan_ready && look_is_lost[c]);
-            chunk_held[c]   = lost_push[c] && !(scan_seen && look_is_scan[c] && scan_apart);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) lost_seen <= '0;
-        else     lost_seen <= lost_check;
     end
 
     // The level is in blocks of 16 words and may read one block high. It is registered twice on
@@ -600,9 +556,7 @@ module sched_core
         request_done[0] = grant[0];
 
         check_pass      = '0;
-        abort_lost      = '0;
         turn_abort      = '0;
-        hold_next       = 1'b0;
         other_go        = '0;
         other_release   = '0;
         loss_empty      = '0;
@@ -635,15 +589,6 @@ module sched_core
                               && !head_valid[c] && !other_seen[c] && !vc_discard[i]
                               && vc_state[2 * c] == VC_IDLE && !read_request[2 * c + 1] && !request_held[2 * c + 1]
                               && !issue_hot[2 * c + 1];
-
-            // the scan offer waits while a descriptor of a column between chunks is on its way to
-            // the check, or is in it and names a lost row group
-            if (new_chunk[c] && (vc_state[i] == VC_DESC || vc_state[i] == VC_PEEK
-                                 || (vc_state[i] == VC_IDLE && !vc_discard[i] && (turn || (other_go[c] && parity))
-                                     && have && first && !gap)
-                                 || (vc_state[i] == VC_CHECK
-                                     && (!flags_fresh[c] || (!group_known[c] && (group_lost[c] || group_late[c]))))))
-                hold_next = 1'b1;
 
             case (vc_state[i])
                 // a gap or a stray frame is acted on at the vc's turn, when the lost page's row
@@ -681,7 +626,7 @@ module sched_core
                 VC_DESC: read_request[i + 1] = vc_issue[i] < 5'd2;
 
                 // a page of the open chunk, or one that opens a chunk of a known row group; a
-                // row group not yet known waits for its scan command or its loss
+                // row group not yet known waits for its scan command
                 VC_CHECK: if (flags_fresh[c]) begin
                     abort_code[i] = ST_MISSING;
                     if (!new_chunk[c]) begin
@@ -689,27 +634,13 @@ module sched_core
                         check_pass[c]     = look_index_ok[c] && look_is_column[c];
                         abort_request[i]  = !check_pass[c] && !stale[c];
                     end else if (parity) begin
-                        // the other vc between chunks takes the lost path alone, and gives the check
-                        // back for a row group it cannot find lost
-                        if (group_lost[c] || lost_new[c]) begin
-                            abort_request[i] = 1'b1;
-                            abort_code[i]    = ST_SEQ_GAP;
-                            abort_lost[i]    = 1'b1;
-                        end else begin
-                            other_release[c] = !aborted_late[c] && (owes_chunk[c] || group_known[c]);
-                        end
-                    end else if (owes_chunk[c] && !look_is_scan[c] && !look_before_scan[c]) begin
+                        // the other vc between chunks only drains a left-over page, and gives the
+                        // check back otherwise
+                        other_release[c] = !left_over[c] && (owes_chunk[c] || group_known[c]);
+                    end else if (owes_chunk[c] && !scan_lost && !look_is_scan[c] && !look_before_scan[c]) begin
                         // the chunk of the scan in progress is missing on this column
                         abort_request[i]  = 1'b1;
                         abort_vc_group[i] = scan_group;
-                    end else if (group_lost[c] || lost_new[c]
-                                 || (lost_check[c] && (lost_owed || lost_push != '0) && owes_chunk[c])) begin
-                        // A lost row group that the one record cannot take yet, in the way of the
-                        // scan in progress, is drained without a status of its own on this column.
-                        abort_request[i] = 1'b1;
-                        abort_code[i]    = ST_SEQ_GAP;
-                        abort_lost[i]    = 1'b1;
-                    end else if (chunk_held[c] || lost_check[c]) begin
                     end else if (group_known[c]) begin
                         check_pass[c]    = look_index_ok[c];
                         abort_request[i] = !look_index_ok[c];
@@ -767,21 +698,15 @@ module sched_core
         // An abort carries the row group of the page that raised it. One raised for a later row
         // group than the head page's waits until that page has left, so the head page ends
         // whole. Only a last page of its chunk can be followed by a later row group's page, and
-        // only on the other vc. Aborts of the whole column go to its oldest page. The abort of a
-        // lost row group comes from a vc in the check, which either goes first or, as the vc of
-        // page 1, leaves the other vc no turn. Its flag is therefore taken without the turn aborts,
-        // to keep the turn logic off the lost record's path.
+        // only on the other vc. Aborts of the whole column go to its oldest page. A scan of a lost
+        // row group is aborted by every column as soon as it is taken, ahead of any check.
         for (int c = 0; c < COLUMNS; c++) begin
             abort_raise[c] = 1'b0;
-            raise_lost[c]  = 1'b0;
             raise_keep[c]  = 1'b0;
             raise_code[c]  = ST_DESCRIPTOR;
             raise_group[c] = head_valid[c] ? head_group[c] : col_group[c];
             if (col_state[c] == COL_RUN) begin
                 for (int k = 1; k >= 0; k--) begin
-                    if (abort_request[2 * c + k]
-                        && !(head_valid[c] && head_ready[c] && head_parity[c] != 1'(k) && desc_low[c][10]))
-                        raise_lost[c] = abort_lost[2 * c + k];
                     if ((abort_request[2 * c + k] || turn_abort[2 * c + k])
                         && !(head_valid[c] && head_ready[c] && head_parity[c] != 1'(k) && desc_low[c][10])) begin
                         abort_raise[c] = 1'b1;
@@ -791,10 +716,15 @@ module sched_core
                                          && look_valid[c];
                     end
                 end
+                if (lost_push[c]) begin
+                    abort_raise[c] = 1'b1;
+                    raise_keep[c]  = 1'b0;
+                    raise_code[c]  = ST_SEQ_GAP;
+                    raise_group[c] = scan_group;
+                end
                 if (stage_fail[c] || (link_lost && in_flight[c])
                     || (inf_down && (page_has_engine[2 * c] || page_has_engine[2 * c + 1]))) begin
                     abort_raise[c] = 1'b1;
-                    raise_lost[c]  = 1'b0;
                     raise_keep[c]  = 1'b0;
                     raise_group[c] = head_valid[c] ? head_group[c] : col_group[c];
                 end
@@ -823,7 +753,7 @@ module sched_core
     always_comb begin
         for (int c = 0; c < COLUMNS; c++) begin
             look_removed[c] = look_valid[c] && look_group[c] != abort_group[c] && !col_keep[c];
-            mark_group[c]   = lost_turn[c] ? lost_group : follow[c] ? prior_group[c] : abort_group[c];
+            mark_group[c]   = follow[c] ? prior_group[c] : abort_group[c];
         end
         for (int i = 0; i < VCS; i++)
             vc_abort[i] = abort_start[i / 2] && !(col_keep[i / 2] && head_parity[i / 2] != 1'(i % 2));
@@ -898,7 +828,6 @@ module sched_core
         for (int c = 0; c < COLUMNS; c++)
             peek_match[c] <= rxb_rd_data[111:96] == abort_group[c] || (prior_valid[c] && rxb_rd_data[111:96] == prior_group[c])
                              || (known_seen[c] && rxb_rd_data[111:96] == known_group[c]);
-        peek_lost <= (lost_valid && rxb_rd_data[111:96] == lost_group) || (earlier_valid && rxb_rd_data[111:96] == earlier_group);
         for (int i = 0; i < VCS; i++) peek_landed[i] <= landing[i + 1] && vc_state[i] == VC_PEEK && vc_sent[i];
     end
 
@@ -910,14 +839,12 @@ module sched_core
             for (int c = 0; c < COLUMNS; c++) begin
                 abort_start[c]    <= abort_raise[c] && !abort_start[c];
                 col_abort_code[c] <= raise_code[c];
-                col_lost[c]       <= raise_lost[c];
-                col_join[c]       <= raise_lost[c] && lost_join[c];
                 col_keep[c]       <= raise_keep[c];
             end
         end
         for (int c = 0; c < COLUMNS; c++) begin
-            if (abort_start[c] && (!col_lost[c] || look_removed[c])) begin
-                prior_group[c] <= !col_lost[c] && look_removed[c] ? abort_group[c] : known_group[c];
+            if (abort_start[c]) begin
+                prior_group[c] <= look_removed[c] ? abort_group[c] : known_group[c];
                 known_group[c] <= look_removed[c] ? look_group[c] : abort_group[c];
             end
             if (abort_raise[c] && !abort_start[c]) abort_group[c] <= raise_group[c];
@@ -925,68 +852,21 @@ module sched_core
         end
     end
 
-    // A drain releases the frames of the column's abort and of its last two aborted row groups
-    // with a known scan, which one vc can still hold when the other vc's loss aborts the next row
-    // group. Aborts of lost row groups do not count there, so that they cannot push a known one
-    // out and have its later pages taken for a lost row group's. Their frames match the record.
-    // The two are written as the abort starts, from its registered row group, to keep the raise
-    // off their enables. Nothing acts on them in that cycle, because the check waits a cycle
-    // after an abort and every vc that could peek is reset by it.
+    // A drain releases the frames of the column's abort and of its last two aborted row groups,
+    // which one vc can still hold when the other vc's loss aborts the next row group. The two are
+    // written as the abort starts, from its registered row group, to keep the raise off their
+    // enables. Nothing acts on them in that cycle, because the check waits a cycle after an abort
+    // and every vc that could peek is reset by it.
     always_ff @(posedge clk) begin
         for (int c = 0; c < COLUMNS; c++) begin
             if (rst) begin
-                abort_seen[c]  <= 1'b0;
                 known_seen[c]  <= 1'b0;
                 prior_valid[c] <= 1'b0;
             end else begin
-                if (abort_raise[c] && !abort_start[c]) abort_seen[c] <= 1'b1;
-                if (abort_start[c] && (!col_lost[c] || look_removed[c])) begin
+                if (abort_start[c]) begin
                     known_seen[c]  <= 1'b1;
-                    prior_valid[c] <= known_seen[c] || (!col_lost[c] && look_removed[c]);
+                    prior_valid[c] <= known_seen[c] || look_removed[c];
                 end
-            end
-        end
-    end
-
-    // A lost row group is recorded from the one column with lost_new set, whose vc in the check
-    // holds the descriptor in the look-ahead registers. The record's row group is taken from
-    // there rather than from the raise, so that the late column aborts only enable it.
-    always_comb begin
-        lost_record  = 1'b0;
-        record_group = '0;
-        for (int c = 0; c < COLUMNS; c++) begin
-            lost_quiet[c] = lost_new[c] && !new_chunk[c];
-            if (lost_new[c]) record_group = record_group | look_group[c];
-            if ((raise_lost[c] && !abort_start[c] && lost_new[c]) || lost_quiet[c]) lost_record = 1'b1;
-        end
-    end
-
-    // the lost row group, and whether its status is still owed
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            lost_valid    <= 1'b0;
-            earlier_valid <= 1'b0;
-            lost_owed     <= 1'b0;
-            lost_mask     <= '0;
-        end else begin
-            if (scan_valid && scan_ready && lost_owed) begin
-                lost_owed <= 1'b0;
-                lost_mask <= '0;
-            end
-            // a record ends once scans have moved a quarter of the id range past it
-            if (control_valid && control_ready) begin
-                if (16'(control_scan.row_group - lost_group) >= 16'h4000) lost_valid <= 1'b0;
-                if (16'(control_scan.row_group - earlier_group) >= 16'h4000) earlier_valid <= 1'b0;
-            end
-            for (int c = 0; c < COLUMNS; c++)
-                if ((abort_raise[c] && !abort_start[c] && raise_lost[c] && lost_join[c]) || lost_quiet[c])
-                    lost_mask[c] <= 1'b1;
-            if (lost_record) begin
-                lost_group    <= record_group;
-                lost_valid    <= 1'b1;
-                lost_owed     <= 1'b1;
-                earlier_group <= lost_group;
-                earlier_valid <= lost_valid;
             end
         end
     end
@@ -1427,7 +1307,7 @@ module sched_core
                     // the peeked row is compared as it lands and acted on a cycle later
                     VC_PEEK: begin
                         if (peek_landed[i]) begin
-                            if (peek_match[c] || peek_lost) begin
+                            if (peek_match[c]) begin
                                 vc_after[i] <= VC_IDLE;
                                 vc_state[i] <= VC_FREE;
                             end else begin
@@ -1441,15 +1321,12 @@ module sched_core
                     VC_DESC: if (landing[i + 1] && vc_sent[i]) vc_state[i] <= VC_CHECK;
 
                     // A page of an earlier row group inside a chunk is left over from a loss
-                    // before it, and is drained without failing the chunk, once a lost row group
-                    // that it names has been recorded. A page of a row group that the column
-                    // aborted is drained as well.
+                    // before it, and is drained without failing the chunk, as is a left-over
+                    // page between chunks.
                     VC_CHECK: begin
                         if (check_pass[c]) begin
                             vc_state[i] <= VC_TAG;
-                        end else if (flags_fresh[c] && ((!new_chunk[c] && stale[c]
-                                                         && (!lost_check[c] || lost_new[c] || lost_busy[c]))
-                                                        || (new_chunk[c] && aborted_late[c]))) begin
+                        end else if (flags_fresh[c] && (new_chunk[c] ? left_over[c] : stale[c])) begin
                             vc_discard[i] <= 1'b1;
                             vc_after[i]   <= VC_IDLE;
                             vc_state[i]   <= VC_FREE;
@@ -1544,7 +1421,6 @@ module sched_core
             follow       <= '0;
             keep_look    <= '0;
             lost_push    <= '0;
-            lost_turn    <= '0;
         end else begin
             for (int c = 0; c < COLUMNS; c++) begin
                 logic [2:0] i;
@@ -1619,25 +1495,15 @@ module sched_core
 
                 // A chunk abort cuts the head page if it has started and sends a kind 15 page. A
                 // look-ahead page of a later row group that it removes gets a kind 15 page of its
-                // own after the first. An abort of a lost row group only drains its frames. Its
-                // kind 15 page waits until the row group's own scan has been taken, because a lane
-                // discards the abort of a row group that is not its own, and the column takes no
-                // chunk but one of the scan in progress meanwhile.
+                // own after the first.
                 case (col_state[c])
                     COL_RUN: if (abort_start[c]) begin
                         // a staged beat can still reach the lane fifo in this cycle
-                        if (col_lost[c])
-                            col_state[c] <= COL_RUN;
-                        else if ((head_started[c] || answer_push[c]) && !head_done[c] && !(answer_push[c] && answer_last))
+                        if ((head_started[c] || answer_push[c]) && !head_done[c] && !(answer_push[c] && answer_last))
                             col_state[c] <= COL_FINAL;
                         else
                             col_state[c] <= COL_MARK;
-                        if (col_lost[c]) begin
-                            col_group[c]   <= abort_group[c];
-                            if (abort_group[c] == current) col_had[c] <= 1'b1;
-                            group_valid[c] <= 1'b1;
-                            if (col_join[c]) lost_push[c] <= 1'b1;
-                        end
+                        lost_push[c]    <= 1'b0;
                         abort_status[c] <= col_abort_code[c];
                         follow[c]       <= look_removed[c];
                         keep_look[c]    <= col_keep[c];
@@ -1651,10 +1517,6 @@ module sched_core
                             next_index[c] <= '0;
                             new_chunk[c]  <= 1'b1;
                         end
-                    end else if (lost_push[c] && !lost_owed && !head_valid[c] && page_idle[c]) begin
-                        abort_status[c] <= ST_SEQ_GAP;
-                        lost_turn[c]    <= 1'b1;
-                        col_state[c]    <= COL_MARK;
                     end
 
                     COL_FINAL: if (!page_full[c]) begin
@@ -1680,14 +1542,13 @@ module sched_core
                         keep_look[c]   <= 1'b0;
                         follow[c]      <= 1'b0;
                         col_state[c]   <= col_state_t'(follow[c] ? COL_MARK : COL_RUN);
-                        if (lost_turn[c]) lost_push[c] <= 1'b0;
-                        lost_turn[c]   <= 1'b0;
                     end
 
                     default: col_state[c] <= COL_RUN;
                 endcase
 
-                if (lost_quiet[c]) lost_push[c] <= 1'b1;
+                // every column aborts the scan of a lost row group
+                if (scan_valid && scan_ready) lost_push[c] <= control_lost;
             end
         end
     end

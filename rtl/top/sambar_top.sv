@@ -148,7 +148,7 @@ module sambar_top
     logic rst_tx_queue, rst_tx_peer, rst_tx_ctl, rst_tx, rst_tx_state, rst_freed;
     logic rst_sram_path, rst_sram_path_dec, rst_inf_peer;
     logic rst_reg_bus, rst_reg_bus_dec, rst_tracker, rst_tracker_ctl, rst_flush;
-    logic rst_supervisor, rst_supervisor_rx, rst_link_down;
+    logic rst_supervisor, rst_supervisor_rx, rst_link_down, rst_scan_ids;
     logic rst_counters, rst_counters_rx, rst_counters_inf, rst_counters_dec, rst_counters_tx, rst_status_ctl;
     logic [ENGINES-1:0] rst_engine;
     logic [LANES-1:0]   rst_lane, rst_predicate;
@@ -181,6 +181,7 @@ module sambar_top
     reset_copy copy_supervisor    (.clk(clk_ctl),  .rst_in(rst_ctl || rx_state_in_ctl), .rst(rst_supervisor));
     reset_copy copy_supervisor_rx (.clk(clk_rx),   .rst_in(root_rx),                    .rst(rst_supervisor_rx));
     reset_copy copy_link_down     (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_link_down));
+    reset_copy copy_scan_ids      (.clk(clk_dec),  .rst_in(state_dec),                .rst(rst_scan_ids));
     reset_copy copy_inf_peer      (.clk(clk_dec),  .rst_in(inf_in_dec),               .rst(rst_inf_peer));
 
     for (genvar k = 0; k < ENGINES; k++) begin : engine_reset
@@ -305,6 +306,7 @@ module sambar_top
     page_scheduler #(.ENGINES(ENGINES)) scheduler (
         .clk(clk_dec),
         .rst(rst_scheduler),
+        .card_rst(rst_scan_ids),
         .inf_clk(clk_inf),
         .inf_rst(rst_scheduler_inf),
         .inf_peer_rst(rst_inf_peer),
