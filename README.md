@@ -59,7 +59,7 @@ another commit or run.
   per-lane lookup FIFOs, the register bus with 27 streams of valid, ready,
   handshake and last counters, the link supervisor, and the reset controller
   with a reset of each domain alone.
-- The top-level testbench passes 66 cases against the reference model
+- The top-level testbench passes 75 cases against the reference model
   in CI: stored and deflate pages, off-chip dictionaries, credit stalls, bad
   CRCs, a lost last frame, every register and counter (counters checked
   against the testbench's own counts), a reset of each of the six domains
@@ -73,15 +73,17 @@ another commit or run.
   failed rows never selected, a bad-CRC run followed by silence recovered
   once, card resets with the forwarded clock stopped, a dec reset and a
   register read behind a scan command that waits, lost descriptors and
-  drains across row groups, aborts meeting a look-ahead page, lost scan
-  commands, each ended by a status frame of status 1, also when the burst
-  took page 0's descriptor too, descriptors of row groups in flight lost in
+  drains across row groups, aborts meeting a look-ahead page or a slot
+  release that waits for its grant, lost scan commands, each ended by
+  exactly one status frame of status 1 in id order, also three or four in
+  one burst and when the burst took page 0's descriptor or every frame of
+  the row group, descriptors of row groups in flight lost in
   an outage after eight bad CRCs, a retraining write or a clock stop, each
   row group ended by a status frame and the next one whole, failing deflate
   pages that share a row beat with delivered rows, and a staged head page at
   450 MB/s. Every case also checks the idle frame spacing and the link-up
   pin during a recovery. The full set (`tests/top/run.py --full`) passed
-  74 cases at 125d4e8.
+  83 cases at 723d52f.
 - `make ci` passes on a fresh clone of 125d4e8 with an empty HOME in
   9 min 20 s: lint with a Yosys elaboration, 998 test cases passed with the
   listed misses (the lane's rate_pages, the scheduler's random44 and the
