@@ -52,7 +52,7 @@ module sched_control
     logic [4:0]  seen;
     logic        behind, head_waits, scan_held;
     scan_t       command;
-    logic        marker;
+    logic        marker, last_valid, card_reset;
     logic [15:0] last_id, lost_id, skipped;
     logic [7:0]  lost_frames, lost_left;
     logic [8:0]  lost_total;
@@ -65,7 +65,6 @@ module sched_control
     assign skip        = behind ? 4'd0 : seen[3:0];
 
     assign scan_valid   = scan_held;
-    assign scan_lost    = lost_left != 8'd0;
     assign reg_valid    = state == CTL_REG_OUT;
     assign reg_first    = word_index == 6'd0;
     assign reg_last     = word_index == words - 6'd1;
@@ -183,14 +182,23 @@ module sched_control
     // Lost scan commands. The bridge numbers scan commands consecutively, so the ids between the
     // last one read and the next are lost when at least as many vc 0 frames were lost in between.
     // Each gets a scan of one row on every column ahead of the next, which every column aborts.
-    // Ids skipped with fewer frames lost are not taken as lost, so a scan command flushed by a dec
-    // reset fails nothing here, and the card reset alone sets the last id, because the bridge
-    // starts from 0 then.
+    // The card reset sets the last id, because the bridge starts from 0 then. A dec reset alone
+    // leaves no last id until the next read, so that scan commands it flushed are not taken as
+    // lost. The dec reset of a card reset can outlast the card reset itself, which must not clear
+    // the id that the card reset set.
     always_ff @(posedge clk) begin
         if (card_rst) begin
-            last_id <= 16'hFFFF;
-        end else if (state == CTL_SCAN && land && land_row == SCAN_ROWS - 5'd1) begin
-            last_id <= command.row_group;
+            last_id    <= 16'hFFFF;
+            last_valid <= 1'b1;
+            card_reset <= 1'b1;
+        end else if (rst) begin
+            if (!card_reset) last_valid <= 1'b0;
+        end else begin
+            card_reset <= 1'b0;
+            if (state == CTL_SCAN && land && land_row == SCAN_ROWS - 5'd1) begin
+                last_id    <= command.row_group;
+                last_valid <= 1'b1;
+            end
         end
     end
 
@@ -200,16 +208,19 @@ module sched_control
         if (rst) begin
             lost_frames <= '0;
             lost_left   <= '0;
+            scan_lost   <= 1'b0;
         end else begin
             if (state == CTL_FREE && free_grant && marker)
                 lost_frames <= lost_total[8] ? 8'hFF : lost_total[7:0];
             if (state == CTL_SCAN && land && land_row == SCAN_ROWS - 5'd1) begin
                 lost_frames <= '0;
-                lost_left   <= skipped != 16'd0 && skipped <= {8'd0, lost_frames} ? skipped[7:0] : 8'd0;
+                lost_left   <= last_valid && skipped != 16'd0 && skipped <= {8'd0, lost_frames} ? skipped[7:0] : 8'd0;
+                scan_lost   <= last_valid && skipped != 16'd0 && skipped <= {8'd0, lost_frames};
                 lost_id     <= last_id + 16'd1;
             end
             if (scan_valid && scan_ready && scan_lost) begin
                 lost_left <= lost_left - 8'd1;
+                scan_lost <= lost_left != 8'd1;
                 lost_id   <= lost_id + 16'd1;
             end
         end
