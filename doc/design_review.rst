@@ -576,3 +576,92 @@ answered it.
        command of a row group already ended as lost is taken without
        starting a row group.
      - Top-level case top_sched_lost_register_outage.
+
+Review of the lost scan command by scan ids
+-------------------------------------------
+
+The record of lost row groups found from their descriptors held two entries,
+so three or four scan commands lost in one burst gave a row group a second
+status frame, and a row group of which nothing reached the engine got none.
+The rule that replaced it finds lost scan commands from the ids of the scan
+commands, which the bridge numbers consecutively: the control channel counts
+the VC 0 frames lost since the last scan command it read, and a scan command
+that skips no more ids than that brings a one-row scan for each skipped id,
+which every column aborts with status 1. The rule was reviewed from the
+documents after its RTL had been written, by a reviewer with no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LI-1
+     - Row group 10 runs, 11 is read and 12 waits when a dec reset flushes
+       both. Scan command 13 is then lost on the link and 14 arrives: 14
+       skips two ids with one frame lost, so 13 gets no status frame, and
+       nothing tells the bridge.
+     - high
+     - A scan command lost before the first one read after a dec reset gets
+       no status frame, as the interface now states, and the bridge fails it
+       when a later row group's status frame arrives, since status frames
+       come in id order. Carrying the bridge's last id in the CONTROL write
+       would close the case and was not built.
+     - Control channel unit plans with a dec reset.
+   * - LI-2
+     - As LI-1 with a register read lost as well as 13: two ids skipped and
+       two frames lost, so the flushed 12 gets a status frame with status 1,
+       against the interface's rule for flushed scan commands.
+     - medium
+     - A dec reset clears the last id, so the first scan command read after
+       it brings no lost scans.
+     - Control channel unit plans with a dec reset.
+   * - LI-3
+     - Scan command 11 is lost. Its pages wait at the check and fill the
+       slots of both VCs, and a bridge that sends scan command 12 only after
+       11's pages waits for credit while the engine waits for 12.
+     - high
+     - The bridge sends the next scan command, with no active column if it
+       has none, before any frame of a row group waits for the credit of a
+       data VC (interface description).
+     - Not tested as a case. The top-level testbench's bridge sends VC 0
+       frames ahead of data frames that wait for credit.
+   * - LI-4
+     - The last scan command and the empty one that follows it are both
+       lost. No later VC 0 frame comes, so neither ever gets a status frame.
+     - medium
+     - Not built. The bridge's idle frames could carry its last scan id.
+     - README known issues.
+   * - LI-5
+     - The check paragraph gave the page that opens a chunk the row group of
+       the scan command read, so its pages could start while a lost scan
+       was still owed, and the lost scan's abort would then remove them.
+     - medium
+     - The documents state what the RTL does: while a lost row group's scan
+       is offered, it is the scan waiting for the checks.
+     - Top-level cases top_sched_lost_scan_read and top_sched_lost_scan_queue.
+   * - LI-6
+     - Every column aborts a lost scan and drains both its VCs, so a gap
+       marker of the next row group on a column that had nothing of the lost
+       one is released as a pending loss. That row group then fails with
+       status 8, or at the loss bound, instead of with status 1 at once.
+     - low
+     - Not built. The row group still fails. An abort of a lost scan that
+       sets no drain would keep the marker.
+     - README known issues.
+   * - LI-7
+     - A lost row group's status frame was said to follow the status frame
+       of the row group before it, which a dec reset sends through the ctl
+       queue in a free order.
+     - low
+     - The interface states the exception.
+     - Document change.
+   * - LI-8
+     - The README and this review still described the descriptor-based
+       record.
+     - low
+     - Documents updated.
+     - Document change.

@@ -221,14 +221,19 @@ Requests that meet
      - The row group gets a status frame with status 1, failed column mask
        15, row count 1, selected 0 and bytes 0, and no result frame, once
        the next scan command has been read, after the status frame of the
-       row group before it and before that scan command's own. Its pages are
-       drained whenever they arrive. Lost row groups get their status frames
-       in id order, one each. This needs the bridge to number its scan
-       commands consecutively, from 0 after a card reset and each one above
-       the one before by one, modulo 65,536, scan commands with no active
-       column included. A bridge that has nothing else to send after a scan
-       command sends the next one, with no active column if need be, so
-       that a loss of the last one is found.
+       row group before it (unless a dec reset sent that one) and before that
+       scan command's own. Its pages are drained whenever they arrive. Lost
+       row groups get their status frames in id order, one each. This needs
+       the bridge to number its scan commands consecutively, from 0 after a
+       card reset and each one above the one before by one, modulo 65,536,
+       scan commands with no active column included. After a scan command,
+       the bridge sends the next one, with no active column if it has none,
+       before any frame of the row group waits for the credit of a data VC
+       and whenever it has nothing else to send, because a lost scan command
+       is found only from the next one and its pages hold their slots until
+       then. A scan command lost before the first one that the engine reads
+       after a dec reset gets no status frame, and the bridge fails it when
+       a later row group's status frame arrives.
    * - The link goes down while row groups are in flight
      - Every page in flight fails with status 2, and the frames sent during
        the outage are lost. A row group whose scan command reached the engine
@@ -266,4 +271,4 @@ Requests that meet
    * - VC 0 messages follow a CONTROL write that resets dec
      - Each may run or be lost. Those that the register bus takes from its queue before dec is held run, and the rest are lost with the receive partition and that queue.
    * - Scan commands wait for their row groups when dec is reset
-     - They are lost, whether already read or still in the receive partition, and no status frame is sent for them. Only the row group that had started gets the status frame of the dec reset. Pages of such a row group that the bridge still sends are drained. A scan command lost on the link after the reset gets a status frame only when no scan command that the reset flushed lies between it and the last one read before the reset.
+     - They are lost, whether already read or still in the receive partition, and no status frame is sent for them. Only the row group that had started gets the status frame of the dec reset. Pages of such a row group that the bridge still sends are drained once the next scan command has been read.

@@ -1123,13 +1123,17 @@ row count 1, selected 0 and bytes 0, and no result frame. Such a scan is not
 a known one for the checks, so the lost row group's pages are drained as
 left over, before or after its status frame.
 
+While a lost row group's scan is offered, it is the scan waiting to be
+taken for the checks, so the pages of the scan command read wait at the
+check until every lost scan before it has been taken. A column has had the
+chunk of a lost row group once it has aborted it.
+
 With ``k`` above the frames lost, the ids between are not taken as lost,
-because such a gap comes from scan commands that a dec reset flushed
-(interface description, "Requests that meet") or from a bridge that numbers
-otherwise. The card reset sets the
-last id to 65,535, and a dec reset clears the lost count but keeps the id.
-A scan command lost after a dec reset is therefore found only when no scan
-command that the reset flushed lies between it and the last one read.
+because such a gap can only come from a bridge that numbers otherwise. The
+card reset sets the last id to 65,535. A dec reset clears the lost count and
+the last id, so the first scan command read after it brings no lost scans.
+Scan commands that the reset flushed are never failed as lost that way, and
+one lost on the link before that first read gets no status frame.
 
 Transmit queues
 ~~~~~~~~~~~~~~~
