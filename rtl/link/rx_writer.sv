@@ -258,8 +258,12 @@ module rx_writer (
     // after its marker, one cycle after the marker
     // A marker holds the number of frames lost in bits 4:0, which the control channel counts
     // on vc 0. An idle frame writes one marker word for every vc, so only vc 0's count is kept.
+    // The count of a data frame's gap is taken as the marker is written, because a frame without
+    // payload can commit before its registered count has settled.
     logic           plan_marker;
-    logic [4:0]     plan_lost;
+    logic [4:0]     marker_lost;
+
+    assign marker_lost = plan_idle != '0 ? {1'b0, idle_spare[0]} + 5'd1 : {1'b0, frame_lost};
     logic [3:0]     plan_vc;
     logic [24:0]    plan_meta;
     logic           pending;
@@ -312,7 +316,6 @@ module rx_writer (
             plan_take   <= take_data | take_idle;
             plan_two    <= take_data & frame_gap_vc;
             plan_marker <= commit_idle || frame_gap;
-            plan_lost   <= frame_gap ? {1'b0, frame_lost} : {1'b0, idle_spare[0]} + 5'd1;
             plan_vc     <= header_vc;
             plan_meta   <= frame_meta;
             for (int v = 0; v < VCS; v++) begin
@@ -340,7 +343,7 @@ module rx_writer (
             meta_write  <= plan_take;
             commit_step <= plan_take;
             pending     <= 1'b0;
-            meta_data   <= plan_marker ? MARKER | 25'(plan_lost) : plan_meta;
+            meta_data   <= plan_marker ? MARKER | 25'(marker_lost) : plan_meta;
 
             // the frame behind a marker was written at its own position, which is
             // the slot after the marker
