@@ -83,7 +83,7 @@ another commit or run.
   pages that share a row beat with delivered rows, and a staged head page at
   450 MB/s. Every case also checks the idle frame spacing and the link-up
   pin during a recovery. The full set (`tests/top/run.py --full`) passed
-  83 cases at 723d52f.
+  83 cases at c6bf700.
 - `make ci` passes on a fresh clone of 125d4e8 with an empty HOME in
   9 min 20 s: lint with a Yosys elaboration, 998 test cases passed with the
   listed misses (the lane's rate_pages, the scheduler's random44 and the

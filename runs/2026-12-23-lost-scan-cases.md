@@ -54,7 +54,8 @@ simulated time and wall time of the after run.
 
 With the change merged, `run.py --no-smoke` passed 75 of 75 cases in 65 s of
 wall time and `run.py --full` passed 83 of 83, the Icarus run staying a listed
-miss (168 s). Before it, `--full --no-smoke` passed 63 of 83, the 20 failures
+miss (168 s). The same runs passed again with the later control channel and
+receive writer commits merged (d74901d, commit c6bf700), in 40 s and 236 s. Before it, `--full --no-smoke` passed 63 of 83, the 20 failures
 being the cases above. `python3 -m pytest` in `model/` passed 336 tests. The
 rate runs and the unit testbenches were not run.
 
