@@ -496,7 +496,10 @@ chunks and ends it with a one-row scan of its own, whose status frame has
 status 1, row count 1 and no selected row. Row group ids increase by less
 than 32,768 from one scan command to the next. Each case below expects the
 outcome that the design states, and the fix column gives the rule that
-answered it.
+answered it. The rule of the next section has since replaced this design.
+Its cases remain, with consecutive ids, and now expect that rule's outcome
+(top_sched_lost_scan_ids crosses the id wrap from 65,535 to 0 instead of
+jumping from 100 to 40000).
 
 .. list-table::
    :header-rows: 1
