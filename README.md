@@ -362,38 +362,29 @@ another commit or run.
 30. The reference model predicts a scan with no active column with the
     scan's row count and a bitmap, where the engine returns a status frame of
     0 rows and no result frame. Only a 0-row scan is tested.
-31. Scheduler losses: a lost row group gets its status frame (status 1,
-    one row, 0 selected, 0 bytes) only once a later scan command has been
-    read, so a bridge with nothing else to send must send one, and the frame
-    comes after a later row group's status when the lost row group's pages
-    arrive only after that scan has started. Row group ids must increase by
-    less than 32,768 from one scan command to the next. A lost row group none
-    of whose descriptors reaches the engine gets no status frame, nor does a
-    row group of which an outage took everything, and the bridge must fail
-    those itself. When the page 0 descriptor of a lost row group is lost as
-    well, the next row group on that column fails unless a later descriptor
-    finds the loss before its scan is taken, and a gap left at the head of a
-    column that no later scan uses stays until one does and then fails that
-    row group. A pending loss (a gap marker that a drain has released) fails
-    a row group whose next descriptor on that VC reaches the engine more
-    than 170 us after its column needs
-    it, and a row group whose descriptor was lost fails only at that bound,
-    up to 182 us after its column needs the descriptor. The link then stays
-    quiet for longer than the top-level testbench's default no-progress
-    limit of 150 us, so top_recovery_lost_descriptor and its _retrain,
-    _stop and _stop_long variants and top_sched_drain_gap run with
-    `stall_us=400`. When several scan commands are lost at once, a row group in the way
-    of the scan in progress, or met inside a chunk, is drained with no
-    status on that column, and a lost row group that two later ones pushed
-    out of the record gets a second status frame when a later page of it
-    arrives (listed miss `sched random44`). Column-wide aborts (link-down, inf reset,
-    staging) still fail the next row group's look-ahead page. The Murphi
-    messages model checks the pending-loss rule, with the loss bound free to
-    end at any step in which the VC is empty at its turn, but it leaves out
-    the scan commands and so the lost scan command. Each descriptor check
-    now takes one cycle more for its
-    registered compares, which no rate run has measured yet. The scheduler's
-    unit suite with three seeds (`--seeds 3`, not run in CI) fails faults0 on
-    seed 2 with a row group's scan taken twice, as it did before the loss
-    mends, most likely the record overflow of `random44`; it is not yet a
-    listed miss.
+31. Scheduler losses: a lost scan command is found only once the next scan
+    command has been read, and only because the bridge numbers scan commands
+    consecutively (from 0 after a card reset). The lost row group then gets
+    one status frame (status 1, failed mask 15, row count 1) ahead of that
+    scan command's own, so a bridge with nothing else to send, or whose pages
+    would wait for a data VC's credit, must send the next scan command, with
+    no active column if need be. When that last scan command and the empty
+    one after it are both lost, neither gets a status frame (design review
+    LI-4, not built; the bridge's idle frames could carry its last scan id).
+    A scan command lost on the link before the first one read after a dec
+    reset gets no status frame, and the bridge must fail it when a later
+    row group's status frame arrives (LI-1). The abort of a lost scan drains
+    both VCs of every column, so a gap marker of the next row group on a
+    column that had nothing of the lost one becomes a pending loss, and that
+    row group fails with status 8 or at the loss bound instead of at once
+    with status 1 (LI-6). A pending loss (a gap marker that a drain has
+    released) fails a row group whose next descriptor on that VC reaches the
+    engine more than 170 us after its column needs it, and a row group whose
+    descriptor was lost fails only at that bound, up to 182 us after its
+    column needs the descriptor. The link then stays quiet for longer than
+    the top-level testbench's default no-progress limit of 150 us, so
+    top_recovery_lost_descriptor and its _retrain, _stop and _stop_long
+    variants and top_sched_drain_gap run with `stall_us=400`. Column-wide
+    aborts (link-down, inf reset, staging) still fail the next row group's
+    look-ahead page. Each descriptor check takes one cycle more for its
+    registered compares, which no rate run has measured yet.
