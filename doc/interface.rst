@@ -271,4 +271,4 @@ Requests that meet
    * - VC 0 messages follow a CONTROL write that resets dec
      - Each may run or be lost. Those that the register bus takes from its queue before dec is held run, and the rest are lost with the receive partition and that queue.
    * - Scan commands wait for their row groups when dec is reset
-     - They are lost, whether already read or still in the receive partition, and no status frame is sent for them. Only the row group that had started gets the status frame of the dec reset. Pages of such a row group that the bridge still sends are drained once the next scan command has been read.
+     - They are lost, whether already read, still in the receive partition or lost on the link before the reset, and no status frame is sent for them. Only the row group that had started gets the status frame of the dec reset. Pages of such a row group that the bridge still sends are drained once the next scan command has been read.

@@ -1130,10 +1130,11 @@ chunk of a lost row group once it has aborted it.
 
 With ``k`` above the frames lost, the ids between are not taken as lost,
 because such a gap can only come from a bridge that numbers otherwise. The
-card reset sets the last id to 65,535. A dec reset clears the lost count and
-the last id, so the first scan command read after it brings no lost scans.
-Scan commands that the reset flushed are never failed as lost that way, and
-one lost on the link before that first read gets no status frame.
+card reset sets the last id to 65,535. A dec reset clears the lost count,
+the lost scans not yet taken and the last id, so the first scan command read
+after it brings no lost scans. Scan commands that the reset flushed are never
+failed as lost that way, and neither one lost on the link before the reset
+nor one lost before that first read gets a status frame.
 
 Transmit queues
 ~~~~~~~~~~~~~~~
