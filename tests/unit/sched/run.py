@@ -50,16 +50,25 @@ class Case:
 
     def frame(self, vc, payload, first, last, tag, gap=False):
         assert len(payload) <= 256 and len(payload) % 8 == 0
+        # VC 0 frames lost in a row come back as one marker, which holds their count in bits 3:0
+        if gap and vc == 0:
+            previous = [f for f in self.frames if f["vc"] == 0]
+            if previous and previous[-1]["gap"]:
+                assert previous[-1]["tag"] < 15
+                previous[-1]["tag"] += 1
+                return
+            tag = 1
         self.frames.append(dict(vc=vc, payload=payload, first=first, last=last, tag=tag, gap=gap))
 
-    def page_frames(self, column, page, full=True):
+    def page_frames(self, column, page, full=True, cuts=None):
         data = descriptor(page) + page.get("link", page["body"])
         data += bytes(-len(data) % 8)
         pieces = []
         offset = 0
+        cuts = list(cuts or [])
         while True:
             left = len(data) - offset
-            size = 256 if full else 8 * self.rng.randint(5 if offset == 0 else 1, 32)
+            size = cuts.pop(0) if cuts else 256 if full else 8 * self.rng.randint(5 if offset == 0 else 1, 32)
             if left <= size:
                 pieces.append(data[offset:])
                 break
@@ -69,7 +78,7 @@ class Case:
                 for k, p in enumerate(pieces)]
 
     def chunk(self, column, group, sizes, deflate=0.0, dictionary=False, full=True, fault=None, bad_crc=(),
-              bad_size=(), compress=False, also=(), expand=1):
+              bad_size=(), compress=False, also=(), expand=1, cuts=None):
         pages = []
         for index, size in enumerate(sizes):
             if compress:
@@ -102,7 +111,7 @@ class Case:
             pages.append(page)
         frames = []
         for page in pages:
-            frames.append(self.page_frames(column, page, full))
+            frames.append(self.page_frames(column, page, full, (cuts or {}).get(page["index"])))
         status = None
         if fault:
             kind, page_index, frame_index = fault
@@ -188,6 +197,23 @@ def expected_pages(chunk):
              None if p["deflate"] and not p["body"] else zlib.crc32(p["body"])) for p in chunk["pages"]]
 
 
+def column_plan(case, column, problems):
+    """Row groups of one column in the order of their scans. A lost row group is on every column."""
+    plan = []
+    for scan in case.scans:
+        if scan["lost"]:
+            plan.append(dict(group=scan["group"], pages=[], fault=("lost", None, None), status=ST_GAP,
+                             statuses={ST_GAP}))
+        else:
+            plan += [chunk for chunk in case.chunks.get(column, []) if chunk["group"] == scan["group"]]
+    lost = {scan["group"] for scan in case.scans if scan["lost"]}
+    placed = {chunk["group"] for chunk in plan} | lost
+    stray = [chunk["group"] for chunk in case.chunks.get(column, []) if chunk["group"] not in placed]
+    if stray:
+        problems.append(f"column {column}: chunks of row groups without a scan {stray}")
+    return plan
+
+
 def same(got, want):
     return len(got) == len(want) and all(
         all(w is None or g == w for g, w in zip(a, b)) for a, b in zip(got, want))
@@ -202,14 +228,31 @@ def check(case, log):
     tb_errors = int(end[0].split()[1])
     if tb_errors:
         problems.append(f"testbench reported {tb_errors} errors")
-    # a random case checks only that everything ends and that every scan command sent is taken,
-    # and that no row group gets a second scan, which would send it a second status frame
+    # A random case checks only that everything ends, that every scan command sent is taken once,
+    # and that every lost row group gets one scan. Without a link outage each lost row group also
+    # gets its chunk abort on every column and no other page.
     if case.loose:
-        taken = [int(l.split()[1]) for l in lines if l.startswith("SCAN")]
-        missing = [s["group"] for s in case.scans if not s["lost"] and s["group"] not in taken]
+        scans = [tuple(map(int, l.split()[1:])) for l in lines if l.startswith("SCAN")]
+        taken = [s[0] for s in scans]
+        missing = [s["group"] for s in case.scans if s["group"] not in taken]
         twice = sorted({g for g in taken if taken.count(g) > 1})
-        return problems + ([f"scan commands never taken: {missing}"] if missing else []) \
-            + ([f"row groups taken twice: {twice}"] if twice else [])
+        lost = {s["group"] for s in case.scans if s["lost"]}
+        wrong = [s for s in scans if s[0] in lost and s[1:3] != (1, 15)]
+        problems += [f"scan commands never taken: {missing}"] if missing else []
+        problems += [f"row groups taken twice: {twice}"] if twice else []
+        problems += [f"scans of lost row groups {wrong}"] if wrong else []
+        if "link_down_at" not in case.knobs:
+            lost_pages = {}
+            for line in lines:
+                fields = line.split()
+                if fields[0] == "PAGE" and int(fields[4]) in lost:
+                    lost_pages.setdefault((int(fields[1]), int(fields[4])), []).append(tuple(map(int, fields[2:8])))
+            for group in sorted(lost):
+                for c in range(4):
+                    got = lost_pages.get((c, group), [])
+                    if len(got) != 1 or (got[0][0], got[0][3]) != (KIND_ABORT, ST_GAP):
+                        problems.append(f"column {c} lost row group {group}: pages {got}")
+        return problems
     pages = {c: [] for c in range(4)}
     scans, preds, regs = [], [], []
     for line in lines:
@@ -225,23 +268,23 @@ def check(case, log):
             preds.append(tuple(map(int, fields[1:])))
         elif fields[0] == "REG":
             regs.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
-        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT", "QUIET", "LOST"):
+        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT", "QUIET", "LOST", "ALIGN"):
             problems.append(f"unparsed line: {line}")
 
-    # the scan of a lost row group has one row on some of its columns, values mode without an
-    # output column and an empty truth table, and the control channel's other fields
+    # The scan of a lost row group has one row on every column, values mode without an output
+    # column and an empty truth table, and the other fields of the scan command read after it.
     if len(scans) != len(case.scans) or len(preds) != 4 * len(scans):
         problems.append(f"scans {scans} for {len(case.scans)} scan commands")
     for n, (s, got) in enumerate(zip(case.scans, scans)):
+        source = next((t for t in case.scans[n:] if not t["lost"]), s)
+        want_preds = [(c, p["lower"], p["upper"], p["signed"], p["lower_enable"], p["upper_enable"],
+                       p["set_enable"], p["size"], p["sets"][0], p["sets"][7]) for c, p in enumerate(source["preds"])]
         if s["lost"]:
-            if got[:2] != (s["group"], 1) or not got[2] or got[2] & ~s["active"] or got[3:7] != (0, 1, 0, 0):
-                problems.append(f"scan {got} for lost row group {s['group']} on {s['active']}")
-            continue
-        want = (s["group"], s["rows"], s["active"], 5, 1, 2, 0xBEEF, s["bases"][3], s["bases"][4], s["bases"][5])
+            want = (s["group"], 1, 15, 0, 1, 0, 0) + tuple(source["bases"][3:6])
+        else:
+            want = (s["group"], s["rows"], s["active"], 5, 1, 2, 0xBEEF) + tuple(s["bases"][3:6])
         if got != want:
             problems.append(f"scan {got} != {want}")
-        want_preds = [(c, p["lower"], p["upper"], p["signed"], p["lower_enable"], p["upper_enable"],
-                       p["set_enable"], p["size"], p["sets"][0], p["sets"][7]) for c, p in enumerate(s["preds"])]
         if preds[4 * n:4 * n + 4] != want_preds:
             problems.append(f"predicate fields of scan {s['group']} differ")
     want_regs = [(int(k == 0), int(k == len(w) - 1), x) for w in case.regs for k, x in enumerate(w)]
@@ -254,7 +297,7 @@ def check(case, log):
 
     for c in range(4):
         seen = list(pages[c])
-        for chunk in case.chunks.get(c, []):
+        for chunk in column_plan(case, c, problems):
             want = expected_pages(chunk)
             # a row group that may end whole or with a chunk abort of status 1
             whole = chunk["fault"] is None or chunk["fault"][0] == "either"
@@ -263,16 +306,11 @@ def check(case, log):
                 if not same(got, want):
                     problems.append(f"column {c} group {chunk['group']}: {got} != {want}")
                 continue
-            # a column in the lost row group's scan gets its kind 15 page, and any other column
-            # only drains the row group's frames
+            # every column gets one kind 15 page for a lost row group, whose own pages are drained
             if chunk["fault"][0] == "lost":
-                scan = [g for g in scans if g[0] == chunk["group"]]
-                member = bool(scan) and scan[0][2] >> c & 1
-                if member and (not seen or (seen[0][0], seen[0][2], seen[0][3]) != (KIND_ABORT, chunk["group"], ST_GAP)):
+                if not seen or (seen[0][0], seen[0][2], seen[0][3]) != (KIND_ABORT, chunk["group"], ST_GAP):
                     problems.append(f"column {c} group {chunk['group']}: no kind 15 page of the lost row group")
-                elif not member and seen and seen[0][0] == KIND_ABORT and seen[0][2] == chunk["group"]:
-                    problems.append(f"column {c} group {chunk['group']}: kind 15 page outside the lost scan")
-                if member:
+                else:
                     seen = seen[1:]
                 continue
             k = chunk["fault"][1]
@@ -752,14 +790,15 @@ def cases():
     c.knobs = dict(ready=15, arrive=90, engine=90)
     out.append(c)
 
-    # the scan command of row group 48 is lost, and row group 49 follows: row group 48 gets a scan
-    # of its own with chunk aborts of status 1, row group 49 is whole
+    # The first scan command after the card reset, of row group 0, is lost, and row group 1
+    # follows. Row group 0 gets a scan of its own with a chunk abort of status 1 on every column,
+    # and row group 1 is whole.
     c = Case("lost_scan", 25)
-    c.scan_command(48, 150, 0x3, lost=True)
-    c.scan_command(49, 150, 0x3)
-    c.interleave([c.chunk(col, 48, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))
+    c.scan_command(0, 150, 0x3, lost=True)
+    c.scan_command(1, 150, 0x3)
+    c.interleave([c.chunk(col, 0, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))
                   for col in range(2)])
-    c.interleave([c.chunk(col, 49, [c.rng.randint(100, 600) for _ in range(2)]) for col in range(2)])
+    c.interleave([c.chunk(col, 1, [c.rng.randint(100, 600) for _ in range(2)]) for col in range(2)])
     c.knobs = dict(ready=70, arrive=70)
     out.append(c)
 
@@ -776,8 +815,8 @@ def cases():
     out.append(c)
 
     # Row group 61's scan command is lost, and its pages on column 1 arrive only after row group
-    # 62's scan has been taken. Row group 62 runs on both columns, row group 61's kind 15 page
-    # waits for its own scan, and its status comes after row group 62's.
+    # 62's scan has been taken. Row group 61's scan goes ahead of row group 62's, its pages are
+    # drained as they come, and row group 62 runs whole on both columns.
     c = Case("lost_scan_late", 28)
     c.scan_command(60, 150, 0x2)
     c.scan_command(61, 150, 0x1, lost=True)
@@ -785,14 +824,12 @@ def cases():
     c.interleave([c.chunk(1, 60, [c.rng.randint(100, 600) for _ in range(2)])])
     c.interleave([c.chunk(0, 61, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))])
     c.interleave([c.chunk(col, 62, [c.rng.randint(100, 600) for _ in range(2)]) for col in range(2)])
-    c.scans = [c.scans[0], c.scans[2], c.scans[1]]
-    c.chunks[0].reverse()
     c.knobs = dict(ready=70, arrive=70, hold_mask=0b110, hold_until=1500)
     out.append(c)
 
     # Two scan commands in a row are lost behind one gap marker, row group 64 on column 2 behind
-    # row group 63's long pages and row group 65 on column 1, which is free: row group 65 is found
-    # first, and row group 64 still gets its own status.
+    # row group 63's long pages and row group 65 on column 1, which is free. Both get their scans
+    # in id order when the scan command of row group 66 is read.
     c = Case("lost_scan_pair", 29)
     c.scan_command(63, 5000, 0x2)
     c.scan_command(64, 150, 0x2, lost=True)
@@ -801,9 +838,6 @@ def cases():
     c.interleave([c.chunk(1, 63, [3000, 3000])])
     c.interleave([c.chunk(1, 64, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))])
     c.interleave([c.chunk(0, 65, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))])
-    c.frames = [f for n, f in enumerate(c.frames) if not (f["vc"] == 0 and f["gap"] and n > 0
-                                                          and c.frames[n - 1]["vc"] == 0 and c.frames[n - 1]["gap"])]
-    c.scans = [c.scans[0], c.scans[2], c.scans[1], c.scans[3]]
     c.knobs = dict(ready=30, arrive=70)
     out.append(c)
 
@@ -868,38 +902,35 @@ def cases():
     c.knobs = dict(ready=70, arrive=70, hold_mask=0b1, hold_from=2, hold_until=1000)
     out.append(c)
 
-    # Row group 83's scan command and its page 0 descriptor are lost. Its page 1 descriptor on vc 2
-    # names it lost, and it gets its status. Row group 84 is whole when that happens before its
-    # scan is taken, and otherwise fails on the gap of row group 83's page 0. Row groups 85 and 86
-    # are whole.
+    # Row group 0's scan command and its page 0 descriptor are lost. Row group 0 gets its scan
+    # ahead of row group 1's, and its abort drains the gap marker of its page 0 as a pending loss,
+    # which row group 1's page 0 descriptor clears. Row groups 1 to 3 are whole.
     c = Case("lost_scan_gap", 35)
-    c.scan_command(83, 150, 0x1, lost=True)
-    for group in (84, 85, 86):
+    c.scan_command(0, 150, 0x1, lost=True)
+    for group in (1, 2, 3):
         c.scan_command(group, 150, 0x1)
-    c.interleave([c.chunk(0, 83, [c.rng.randint(300, 600) for _ in range(2)], fault=("gap", 0, 0))])
-    c.chunks[0][-1]["fault"] = ("lost", None, None)
-    c.interleave([c.chunk(0, 84, [c.rng.randint(300, 600) for _ in range(2)], fault=("either", 0, None))])
-    c.interleave([c.chunk(0, group, [c.rng.randint(300, 600) for _ in range(3)]) for group in (85, 86)])
+    c.interleave([c.chunk(0, 0, [c.rng.randint(300, 600) for _ in range(2)], fault=("gap", 0, 0))])
+    c.interleave([c.chunk(0, 1, [c.rng.randint(300, 600) for _ in range(2)])])
+    c.interleave([c.chunk(0, group, [c.rng.randint(300, 600) for _ in range(3)]) for group in (2, 3)])
     c.knobs = dict(ready=70, arrive=70)
     out.append(c)
 
-    # Row group 121's scan command and the one frame of its page 0 are lost, so nothing of it opens
-    # a chunk. Its page 1 descriptor waits on vc 2 until row group 122's scan command arrives 30 us
-    # later, and then names it lost. Row group 122 is whole.
+    # Row group 0's scan command and the one frame of its page 0 are lost, so nothing of it opens
+    # a chunk. Its page 1 descriptor waits on vc 2 until row group 1's scan command arrives 30 us
+    # later, which brings row group 0's scan, and is drained. Row group 1 is whole.
     c = Case("lost_scan_page1", 40)
-    c.scan_command(121, 150, 0x1, lost=True)
-    c.scan_command(122, 150, 0x1)
-    c.interleave([c.chunk(0, 121, [c.rng.randint(100, 180), c.rng.randint(300, 600)], fault=("gap", 0, 0))])
-    c.chunks[0][-1]["fault"] = ("lost", None, None)
-    c.interleave([c.chunk(0, 122, [c.rng.randint(300, 600) for _ in range(2)])])
+    c.scan_command(0, 150, 0x1, lost=True)
+    c.scan_command(1, 150, 0x1)
+    c.interleave([c.chunk(0, 0, [c.rng.randint(100, 180), c.rng.randint(300, 600)], fault=("gap", 0, 0))])
+    c.interleave([c.chunk(0, 1, [c.rng.randint(300, 600) for _ in range(2)])])
     c.knobs = dict(ready=70, arrive=70, hold_mask=0b111, hold_from=1, hold_until=2700)
     out.append(c)
 
     # Row group 130 fails on a wrong tag, and its drain of vc 1 takes the gap that stands for row
     # group 131's lost page 0 as a pending loss, which row group 132's page 0 clears. Row group
-    # 131's scan command is lost as well, and its page 1 reaches vc 2 only once row group 132's
-    # chunk is open: the chunk finds row group 131 lost and goes on whole, and row group 131's
-    # status follows row group 132's.
+    # 131's scan command is lost as well, and its scan goes ahead of row group 132's. Its page 1
+    # reaches vc 2 only once row group 132's chunk is open, where it is drained, and row group
+    # 132 goes on whole.
     c = Case("lost_scan_chunk", 41)
     c.scan_command(130, 5000, 0x1)
     c.scan_command(131, 150, 0x1, lost=True)
@@ -907,10 +938,89 @@ def cases():
     c.interleave([c.chunk(0, 130, [c.rng.randint(300, 600) for _ in range(2)], fault=("tag", 0, 0))])
     c.interleave([c.chunk(0, 131, [c.rng.randint(100, 180), c.rng.randint(300, 600)], fault=("gap", 0, 0))])
     c.interleave([c.chunk(0, 132, [3000, c.rng.randint(300, 600)])])
-    c.chunks[0][1]["fault"] = ("lost", None, None)
-    c.chunks[0] = [c.chunks[0][0], c.chunks[0][2], c.chunks[0][1]]
-    c.scans = [c.scans[0], c.scans[2], c.scans[1]]
     c.knobs = dict(ready=40, arrive=70, hold_mask=0b100, hold_from=2, hold_until=3000)
+    out.append(c)
+
+    # Row group 0's scan command and every frame of its pages are lost in one burst with the link
+    # up, so each vc of its columns holds one gap marker. Row group 1 is sent whole 30 us later,
+    # and its scan command brings row group 0's. The drain of row group 0 releases the markers as
+    # pending losses, which row group 1's page 0 descriptors clear, so row group 1 is whole.
+    c = Case("lost_scan_whole", 45)
+    c.scan_command(0, 150, 0x3, lost=True)
+    c.scan_command(1, 150, 0x3)
+    c.interleave([[[(vc_of(col, k), b"", False, False, 0, True)] for k in (0, 1)] for col in range(2)])
+    c.interleave([c.chunk(col, 1, [c.rng.randint(100, 600) for _ in range(3)]) for col in range(2)])
+    c.knobs = dict(ready=70, arrive=70, hold_mask=0b11111, hold_until=2700)
+    out.append(c)
+
+    # Three, four and seven scan commands lost in one burst behind one marker, with every page of
+    # their row groups arriving. Each lost row group gets one scan and one chunk abort on every
+    # column, and the row groups before and after them are whole.
+    for count in (3, 4, 7):
+        for seed in (1, 2, 3):
+            rng = random.Random(100 * count + seed)
+            c = Case(f"lost_scan_burst{count}_{seed}", 100 * count + seed)
+            groups = list(range(count + 3))
+            masks = [rng.choice([1, 2, 3, 5, 6, 7, 9, 10, 12, 15]) for _ in groups]
+            for group, mask in zip(groups, masks):
+                c.scan_command(group, 5000, mask, lost=1 <= group <= count)
+            for group, mask in zip(groups, masks):
+                c.interleave([c.chunk(col, group, [rng.randint(50, 1200) for _ in range(rng.randint(1, 4))],
+                                      deflate=rng.choice([0.0, 0.5]), full=rng.random() < 0.5)
+                              for col in range(4) if mask >> col & 1])
+            c.knobs = dict(ready=rng.randint(30, 100), arrive=rng.randint(30, 100), engine=rng.randint(40, 100))
+            out.append(c)
+
+    # Row group 32 on column 1 has page 0 as a descriptor frame and a body frame on vc 1, page 1 in
+    # four frames on vc 2 with its descriptor frame lost, and page 2 in one frame on vc 1. The
+    # marker at the head of vc 2 aborts row group 32 at its turn, in the cycle in which vc 1 enters
+    # VC_BODY on the descriptor frame and requests its release. The drain of vc 1 must not read
+    # its head while that release waits, so row group 33, right behind, is whole.
+    c = Case("drain_release", 46)
+    c.scan_command(32, 526, 0x1)
+    c.scan_command(33, 142, 0x1)
+    c.interleave([c.chunk(0, 32, [24, 789, 44], fault=("gap", 1, 0), cuts={0: [32]})])
+    c.interleave([c.chunk(0, 33, [c.rng.randint(100, 180) for _ in range(3)], deflate=1.0)])
+    c.knobs = dict(ready=100, arrive=100, engine=100, hold_mask=0b10, hold_until=200)
+    out.append(c)
+
+    # The mirror: page 1 of row group 34 starts with a descriptor frame on vc 2, and page 2's
+    # descriptor frame is lost on vc 1, whose marker aborts row group 34 as vc 2 requests the
+    # release of that frame. Row group 35's scan command comes after the abort and its pages
+    # 100 us later, and row group 35 is whole.
+    c = Case("drain_release_mirror", 47)
+    c.scan_command(34, 333, 0x1)
+    c.scan_command(35, 200, 0x1)
+    c.interleave([c.chunk(0, 34, [96, 700, 560], fault=("gap", 2, 0), cuts={1: [32]})])
+    c.interleave([c.chunk(0, 35, [c.rng.randint(100, 180) for _ in range(2)])])
+    c.knobs = dict(ready=100, arrive=100, hold_mask=0b110, hold_from=4, hold_until=9000,
+                   hold2_mask=0b1, hold2_from=1, hold2_until=1500)
+    out.append(c)
+
+    # A dec reset alone between row groups keeps the id of the scan command read last. Row group
+    # 2's scan command is lost after the reset, and row group 3's brings its scan.
+    c = Case("dec_reset_kept", 48)
+    for group in range(4):
+        c.scan_command(group, 150, 0x1, lost=group == 2)
+    for group in range(4):
+        c.interleave([c.chunk(0, group, [c.rng.randint(50, 150) for _ in range(2)])])
+    c.knobs = dict(ready=70, arrive=70, dec_reset_at=1500, hold_mask=0b111, hold_from=2, hold_until=1700)
+    out.append(c)
+
+    # A lost frame on vc 0 after row group 1's scan command would count for the next scan command
+    # read, but a dec reset alone clears the count first. Row group 3's scan command then skips
+    # id 2, as one flushed by the reset would, and no scan is offered for it. Row group 4's scan
+    # command is lost after the reset, and row group 5's brings its scan.
+    c = Case("dec_reset_cleared", 49)
+    c.scan_command(0, 150, 0x1)
+    c.scan_command(1, 150, 0x1)
+    c.lost_frame()
+    for group in (3, 4, 5):
+        c.scan_command(group, 150, 0x1, lost=group == 4)
+    for group in (0, 1, 3, 4, 5):
+        c.interleave([c.chunk(0, group, [c.rng.randint(50, 150) for _ in range(2)])])
+    c.knobs = dict(ready=70, arrive=70, dec_reset_at=1500, hold_mask=0b110, hold_from=2, hold_until=1700,
+                   hold2_mask=0b1, hold2_from=3, hold2_until=1700)
     out.append(c)
 
     # A link recovery fails row group 110 with status 2. The frames that the bridge sent during
@@ -976,13 +1086,15 @@ def cases():
 
     # Random row groups of one to four columns and pages with single gap, tag or index faults, lost
     # scan commands whose row groups are otherwise whole, and link-downs. Only that every frame is
-    # released, every scan command is taken and the testbench's own checks hold is checked, since a
-    # fault can fail a neighbouring row group as the specification allows. Seeds 14, 17, 35, 44,
-    # 48, 191, 244 and 248 each hung an earlier version or broke its page stream.
+    # released, every scan command is taken once and the testbench's own checks hold is checked,
+    # with the outcome of each lost row group, since a fault can fail a neighbouring row group as
+    # the specification allows. Row group ids start at 0, as after a card reset, so a lost first
+    # scan command is found too. Seeds 14, 17, 35, 44, 48, 191, 244 and 248 each hung an earlier
+    # version or broke its page stream, and seed 44 loses four scan commands in a row.
     for seed in list(range(12)) + [14, 17, 35, 44, 48, 191, 244, 248]:
         rng = random.Random(seed)
         c = Case(f"random{seed}", seed)
-        groups = list(range(100, 100 + rng.randint(4, 9)))
+        groups = list(range(rng.randint(4, 9)))
         masks = [rng.choice([1, 2, 3, 5, 6, 7, 9, 10, 12, 15]) for _ in groups]
         lost = {g for g in groups[:-1] if rng.random() < 0.2}
         random_faults(c, rng, groups, masks, lost, False)
@@ -993,8 +1105,8 @@ def cases():
         out.append(c)
 
     # A link recovery fails row group 140, and the marker of row group 141's lost page 0 reaches vc 1
-    # only after the column has aborted row group 141, whose scan command was lost too, from its
-    # page 1 on vc 2. The drain releases the marker with a pending loss, which waits for the bound
+    # only after the column has aborted row group 141, whose scan command was lost too, at the scan
+    # offered for it. The drain releases the marker with a pending loss, which waits for the bound
     # until row group 142's page 0 arrives 3,000 cycles later, and row group 142 is whole.
     c = Case("outage_charge_kept", 43)
     c.scan_command(140, 5000, 0x1)
@@ -1015,7 +1127,7 @@ def cases():
     for seed in [s for s in range(101, 123) if s not in (104, 121)]:
         rng = random.Random(seed)
         c = Case(f"outage{seed}", seed)
-        groups = list(range(200, 200 + rng.randint(4, 8)))
+        groups = list(range(rng.randint(4, 8)))
         masks = [rng.choice([1, 3, 5, 6, 7, 9, 12, 15]) for _ in groups] + [15]
         lost = {g for g in groups[:-1] if rng.random() < 0.25}
         groups.append(groups[-1] + 1)
@@ -1044,7 +1156,7 @@ def cases():
     for seed in (591, 0, 1, 2, 3, 4, 5, 6, 7):
         rng = random.Random(seed)
         c = Case(f"faults{seed}", seed)
-        groups = list(range(100, 100 + rng.randint(4, 9)))
+        groups = list(range(rng.randint(4, 9)))
         masks = [rng.choice([1, 2, 3, 5, 6, 7, 9, 10, 12, 15]) for _ in groups] + [15]
         lost = {g for g in groups[:-1] if rng.random() < 0.25}
         groups.append(groups[-1] + 1)
@@ -1147,6 +1259,10 @@ def main():
         if case.name.startswith("stage_") or case.name == "rate_stage":
             if not staged or int(staged[0][1]) == 0:
                 problems.append("nothing was staged")
+        if case.name.startswith("drain_release"):
+            aligned = [l.split() for l in text.splitlines() if l.startswith("ALIGN")]
+            if not aligned or int(aligned[0][1]) == 0:
+                problems.append("no abort started as a vc in VC_BODY raised a release held in free_held")
         if case.name == "stage_abort" and not any(
                 l.split()[2] == str(KIND_ABORT) and l.split()[5] == str(ST_RESET)
                 for l in text.splitlines() if l.startswith("PAGE")):

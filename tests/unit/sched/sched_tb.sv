@@ -7,7 +7,10 @@ module sched_tb;
     localparam int MAX_FRAMES = 4096;
 
     logic clk = 1'b0, inf_clk = 1'b0;
-    logic rst = 1'b1, inf_rst, inf_start = 1'b1, inf_pulse = 1'b0;
+    logic rst, card_rst = 1'b1, dec_pulse = 1'b0, inf_rst, inf_start = 1'b1, inf_pulse = 1'b0;
+
+    // the card reset takes the dec domain with it, and a dec reset alone leaves it low
+    assign rst = card_rst || dec_pulse;
 
     assign inf_rst = inf_start || inf_pulse;
 
@@ -57,15 +60,16 @@ module sched_tb;
     int    stage_pct = 100, stage_abort_at = -1, parity_at = -1, literal = 0, expand = 1, grand = 0;
     int    ready_pct = 100, arrive_pct = 100, engine_pct = 100, couple = 0, timeout = 200000;
     int    hold_mask = 0, hold_from = 0, hold_until = 0, hold2_mask = 0, hold2_from = 0, hold2_until = 0;
-    int    control_pct = -1;
+    int    control_pct = -1, dec_reset_at = -1;
     int    total [4];
     int    fd, cycle = 0, errors = 0;
     string frames_path, log_path;
 
     // receive buffer model. With +lose=1 the frames that arrive while the link is down are lost,
-    // and a gap marker (the last frame of frame_mem) takes the first slot of each vc that lost
-    // any once the link is back, as the first idle or data frame after the recovery brings it.
-    localparam int MARKER = MAX_FRAMES - 1;
+    // and a gap marker takes the first slot of each vc that lost any once the link is back, as the
+    // first idle or data frame after the recovery brings it. The last 16 frames of frame_mem are
+    // markers that count 0 to 15 lost frames, and the count matters on vc 0 only.
+    localparam int MARKER = MAX_FRAMES - 16;
 
     logic [127:0] frame_mem [MAX_FRAMES * 17];
     int vc_list [NUM_RX_VCS][MAX_FRAMES];
@@ -75,13 +79,18 @@ module sched_tb;
     int vc_count [NUM_RX_VCS];
     int vc_visible [NUM_RX_VCS];
     int vc_head [NUM_RX_VCS];
-    bit vc_lost [NUM_RX_VCS];
+    int vc_lost [NUM_RX_VCS];
     int frame_count = 0, frames_lost = 0;
     logic [127:0] read_stage;
     logic [NUM_RX_VCS-1:0][24:0] head_word;
 
     function automatic int capacity(int vc);
         return vc == 0 ? 16 : 6;
+    endfunction
+
+    // frames that a vc 0 frame stands for, more than one for a marker
+    function automatic int frames_in(int frame);
+        return frame_mem[frame * 17][4] ? int'(frame_mem[frame * 17][16:13]) : 1;
     endfunction
 
     function automatic logic [24:0] header_of(int frame);
@@ -122,19 +131,22 @@ module sched_tb;
                         visible--;
                     end
                 end
-                // frames of the vcs in hold_mask from their frame hold_from on arrive from cycle
-                // hold_until on, and a second hold works the same way
-                if (lose != 0 && !link_down && vc_lost[v] && visible < capacity(v)) begin
-                    vc_arrived[v][vc_count[v]] = MARKER;
+                // Frames of the vcs in hold_mask from their frame hold_from on arrive from cycle
+                // hold_until on, and a second hold works the same way. The bridge sends no more
+                // vc 0 frames into an outage than its credits allow, so the marker counts 15 at most.
+                if (lose != 0 && !link_down && vc_lost[v] != 0 && visible < capacity(v)) begin
+                    vc_arrived[v][vc_count[v]] = MARKER + (v == 0 ? vc_lost[v] : 0);
                     vc_count[v]++;
-                    vc_lost[v] = 1'b0;
+                    vc_lost[v] = 0;
                     visible++;
                 end else if (vc_next[v] < vc_total[v] && visible < capacity(v)
                              && !(hold_mask >> v & 1 && vc_next[v] >= hold_from && cycle < hold_until)
                              && !(hold2_mask >> v & 1 && vc_next[v] >= hold2_from && cycle < hold2_until)
+                             && !(v == 0 && lose != 0 && link_down
+                                  && visible + vc_lost[v] + frames_in(vc_list[v][vc_next[v]]) >= capacity(v))
                              && $urandom_range(99) < (v == 0 && control_pct >= 0 ? control_pct : arrive_pct)) begin
                     if (lose != 0 && link_down) begin
-                        vc_lost[v] = 1'b1;
+                        vc_lost[v] += v == 0 ? frames_in(vc_list[v][vc_next[v]]) : 1;
                         frames_lost++;
                     end else begin
                         vc_arrived[v][vc_count[v]] = vc_list[v][vc_next[v]];
@@ -244,6 +256,14 @@ module sched_tb;
     end
 
 `endif
+
+    // dec reset alone for 8 cycles, between row groups
+    int dec_reset_cycles = 0;
+
+    always @(posedge clk) begin
+        dec_pulse <= dec_reset_at >= 0 && cycle >= dec_reset_at && dec_reset_cycles < 8;
+        if (dec_pulse) dec_reset_cycles <= dec_reset_cycles + 1;
+    end
 
     // link down for a while, in mid-traffic
     always @(posedge clk) link_down <= link_down_at >= 0 && cycle >= link_down_at && cycle < link_down_at + outage;
@@ -479,6 +499,24 @@ module sched_tb;
         end
     end
 
+    // A chunk abort that starts in the cycle in which a vc of its column, in VC_BODY, raises a
+    // release, which then waits a cycle in free_held. The cases that need this alignment check
+    // its count.
+    localparam logic [3:0] VC_BODY = 4'd7;
+
+    logic [7:0] release_raised = '0;
+    int         aligned = 0;
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            for (int i = 0; i < 8; i++) begin
+                if (release_raised[i] && dut.core.free_held[i + 1]) aligned++;
+                release_raised[i] <= dut.core.abort_start[i / 2] && dut.core.vc_state[i] == VC_BODY
+                                     && dut.core.free_request[i + 1] && !dut.core.free_held[i + 1];
+            end
+        end
+    end
+
     // aggregate rate between a fifth and four fifths of every lane byte
     int window_start = -1, window_end = -1, window_low = 0, window_high = 0;
 
@@ -568,7 +606,7 @@ module sched_tb;
 
     function automatic logic all_released();
         for (int v = 0; v < NUM_RX_VCS; v++) begin
-            if (vc_next[v] != vc_total[v] || vc_head[v] != vc_count[v] || vc_lost[v]) return 1'b0;
+            if (vc_next[v] != vc_total[v] || vc_head[v] != vc_count[v] || vc_lost[v] != 0) return 1'b0;
         end
         return 1'b1;
     endfunction
@@ -593,6 +631,7 @@ module sched_tb;
         void'($value$plusargs("link_down_at=%d", link_down_at));
         void'($value$plusargs("outage=%d", outage));
         void'($value$plusargs("lose=%d", lose));
+        void'($value$plusargs("dec_reset_at=%d", dec_reset_at));
         void'($value$plusargs("stage=%d", stage_pct));
         void'($value$plusargs("stage_abort_at=%d", stage_abort_at));
         void'($value$plusargs("parity_at=%d", parity_at));
@@ -606,7 +645,7 @@ module sched_tb;
         fd = $fopen(log_path, "w");
         for (int v = 0; v < NUM_RX_VCS; v++) vc_total[v] = 0;
         $readmemh(frames_path, frame_mem);
-        frame_mem[MARKER * 17] = 128'h10;
+        for (int k = 0; k < 16; k++) frame_mem[(MARKER + k) * 17] = 128'h10 | 128'(k) << 13;
         for (int f = 0; f < MARKER; f++) begin
             if (frame_mem[f * 17][3:0] == 4'hF) break;
             vc_list[frame_mem[f * 17][3:0]][vc_total[frame_mem[f * 17][3:0]]] = f;
@@ -618,13 +657,13 @@ module sched_tb;
             vc_count[v]   = 0;
             vc_visible[v] = 0;
             vc_head[v]    = 0;
-            vc_lost[v]    = 1'b0;
+            vc_lost[v]    = 0;
         end
 
         repeat (5) @(posedge inf_clk);
         inf_start = 1'b0;
         repeat (3) @(posedge clk);
-        rst = 1'b0;
+        card_rst = 1'b0;
 
         done = 0;
         while (cycle < timeout && done < 50) begin
@@ -649,6 +688,7 @@ module sched_tb;
         $fdisplay(fd, "STAGE %0d %0d", stage_writes, stage_reads);
         $fdisplay(fd, "WAIT %0d", check_wait);
         $fdisplay(fd, "LOST %0d", frames_lost);
+        $fdisplay(fd, "ALIGN %0d", aligned);
         $fdisplay(fd, "END %0d %0d", errors, cycle);
         $fclose(fd);
         $finish;
