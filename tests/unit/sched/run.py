@@ -385,8 +385,34 @@ def verdict(name, problems):
     return not problems
 
 
+# Directed plans of the control channel's enumeration (events as in control_tb.sv) and the scans
+# taken, each an id and whether it is a lost row group's
+def lost_ids(first, last):
+    return [(group & 0xFFFF, 1) for group in range(first, last + 1)]
+
+
+CONTROL_PLANS = {
+    "lost_one": ("S 4 G 1 S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
+    "lost_three": ("S 4 G 3 S 8", [(4, 0), *lost_ids(5, 7), (8, 0)]),
+    "lost_fifteen": ("S 4 G 15 S 20", [(4, 0), *lost_ids(5, 19), (20, 0)]),
+    "lost_beyond_count": ("S 4 G 2 S 8", [(4, 0), (8, 0)]),
+    "lost_none": ("S 4 G 2 S 5", [(4, 0), (5, 0)]),
+    "wrap_at_scan": ("S 65533 G 2 S 0", [(65533, 0), *lost_ids(65534, 65535), (0, 0)]),
+    "wrap_inside_loss": ("S 65534 G 2 S 1", [(65534, 0), *lost_ids(65535, 65536), (1, 0)]),
+    "first_after_card_reset": ("G 1 S 1", [*lost_ids(0, 0), (1, 0)]),
+    "card_reset_then_lost": ("S 7 C G 1 S 1", [(7, 0), *lost_ids(0, 0), (1, 0)]),
+    "first_beyond_count": ("G 1 S 5", [(5, 0)]),
+    "dec_reset_keeps_id": ("S 7 D G 1 S 9", [(7, 0), *lost_ids(8, 8), (9, 0)]),
+    "dec_reset_clears_count": ("S 7 G 1 Q D S 9", [(7, 0), (9, 0)]),
+    "count_since_read": ("G 2 S 3 S 5", [(3, 0), (5, 0)]),
+    "several_markers": ("S 4 G 1 W G 2 S 8", [(4, 0), *lost_ids(5, 7), (8, 0)]),
+    "count_saturates": ("S 0" + " W G 15" * 18 + " S 256", [(0, 0), *lost_ids(1, 255), (256, 0)]),
+}
+
+
 def control_stress(args):
-    """sched_control alone on a VC 0 partition model, random ports, order and progress checks."""
+    """sched_control alone on a VC 0 partition model, random ports, order and progress checks,
+    and the directed enumeration plans."""
     obj = BUILD / "obj_control"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "control_tb", "-CFLAGS", "-O2", "--Mdir", str(obj), "-o", "control_tb"]
@@ -397,22 +423,47 @@ def control_stress(args):
     if result.returncode:
         return [("control_stress", ["build failed"] + result.stderr.splitlines()[-8:])]
     out = []
-    for capacity, seed in ((4, 1), (16, 2)):
-        result = subprocess.run([str(obj / "control_tb"), f"+capacity={capacity}", "+cycles=2000000",
-                                 f"+verilator+seed+{seed}"], capture_output=True, text=True, timeout=600)
-        lines = (result.stdout + result.stderr).splitlines()
+    for capacity, seed, lose in ((4, 1, 0), (16, 2, 0), (16, 3, 10)):
+        name = f"control_stress {capacity} slots" + (f", {lose} % of scan commands lost" if lose else "")
+        if args.names and "control_stress" not in args.names:
+            continue
+        result = run_control(obj, [f"+capacity={capacity}", "+cycles=2000000", f"+lose={lose}",
+                                   f"+verilator+seed+{seed}"])
+        lines = result.splitlines()
         problems = [l for l in lines if "ERROR" in l][:10]
         end = [l.split() for l in lines if l.startswith("END")]
         if not end:
             problems.append("no END line")
         else:
             errors, cycles, regs, scans, reg_longest, scan_longest = map(int, end[0][1:])
-            print(f"  control_stress {capacity} slots: {regs} register messages, {scans} scans in {cycles} cycles, "
+            print(f"  {name}: {regs} register messages, {scans} scans in {cycles} cycles, "
                   f"longest waits {reg_longest} and {scan_longest} cycles")
             if not regs or not scans:
                 problems.append("no register message or no scan went through")
-        out.append((f"control_stress {capacity} slots", problems))
+        out.append((name, problems))
+    for plan_name, (plan, want) in CONTROL_PLANS.items():
+        name = f"control_{plan_name}"
+        if args.names and name not in args.names and "control_stress" not in args.names:
+            continue
+        path = BUILD / f"{name}.plan"
+        path.write_text(plan + "\n")
+        lines = run_control(obj, [f"+plan={path}", "+cycles=200000"]).splitlines()
+        problems = [l for l in lines if "ERROR" in l][:10]
+        got = [tuple(map(int, l.split()[1:])) for l in lines if l.startswith("TAKE")]
+        if not any(l.startswith("END") for l in lines):
+            problems.append("no END line")
+        if got != want:
+            problems.append(f"scans taken {got[:20]} != {want[:20]}")
+        out.append((name, problems))
     return out
+
+
+def run_control(obj, plusargs):
+    try:
+        result = subprocess.run([str(obj / "control_tb"), *plusargs], capture_output=True, text=True, timeout=600)
+        return result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        return "ERROR simulator time-out"
 
 
 def random_faults(c, rng, groups, masks, lost, lose_descriptor):
@@ -1298,7 +1349,7 @@ def main():
             else:
                 print(f"  rate_deflate: {total / span:.2f} bytes a cycle together")
         verdicts.append(verdict(f"{case.name} seed {seed}", problems))
-    if not args.names or "control_stress" in args.names:
+    if not args.names or any(n.startswith("control_") for n in args.names):
         verdicts += [verdict(name, problems) for name, problems in control_stress(args)]
     passed += verdicts.count(True)
     failed += verdicts.count(False)
