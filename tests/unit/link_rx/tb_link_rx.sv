@@ -120,6 +120,7 @@ module tb_link_rx;
         bit          first;
         bit          last;
         logic [15:0] tag;
+        int          lost;
         logic [63:0] payload [32];
     } slot_t;
 
@@ -212,6 +213,7 @@ module tb_link_rx;
             marker.last = 1'b0;
             marker.tag = '0;
             marker.vc = vc;
+            marker.lost = int'(8'(seq - received_last[vc] - 1));
             push_expected(marker);
             freed_reference[vc] += 8'(seq - received_last[vc] - 1) - 1;
         end
@@ -258,6 +260,7 @@ module tb_link_rx;
                 marker.last = 1'b0;
                 marker.tag = '0;
                 marker.vc = v;
+                marker.lost = int'(8'(last_sent - received_last[v]));
                 push_expected(marker);
                 freed_reference[v] += 8'(last_sent - received_last[v]) - 1;
                 received_last[v] = last_sent;
@@ -279,7 +282,8 @@ module tb_link_rx;
     int release_budget [VCS];
     bit holding [VCS];
     int read_mismatch = 0, read_count = 0, unexpected_slot = 0;
-    string first_mismatch = "";
+    int vc0_markers = 0, count_mismatch = 0;
+    string first_mismatch = "", first_count_mismatch = "";
 
     task automatic note_mismatch(string what);
         read_mismatch++;
@@ -305,6 +309,18 @@ module tb_link_rx;
                         entry = take_expected(v);
                         holding[v] = 1'b1;
                         if (head[24] != entry.gap) note_mismatch($sformatf("vc %0d gap flag %0b", v, head[24]));
+
+                        // a marker's meta is zero below the gap flag, except that bits 3:0 of a
+                        // VC 0 marker count the frames lost
+                        if (entry.gap && head[23:4] != '0) note_mismatch($sformatf("vc %0d marker meta %h", v, head));
+                        if (entry.gap && v == 0) begin
+                            vc0_markers++;
+                            if (int'(head[3:0]) != entry.lost) begin
+                                if (count_mismatch == 0)
+                                    first_count_mismatch = $sformatf("count %0d for %0d lost at %0t", head[3:0], entry.lost, $time);
+                                count_mismatch++;
+                            end
+                        end
                         if (!entry.gap) begin
                             if (head[23:18] != 6'(entry.length) || head[17] != entry.first ||
                                 head[16] != entry.last || head[15:0] != entry.tag)
@@ -509,6 +525,29 @@ module tb_link_rx;
         wait_reader();
         check("idle_no_gap", read_mismatch == 0 && unexpected_slot == 0 && gaps == 16'd3,
               $sformatf("mismatches %0d unexpected %0d gaps %0d", read_mismatch, unexpected_slot, gaps));
+
+        // VC 0 markers count the frames lost, found by a data frame and by an idle frame
+        begin
+            automatic int markers_before = vc0_markers, mismatches_before = count_mismatch;
+            send_frame(0, 2, 1'b1, 1'b1, 16'h0010, GOOD);
+            repeat (3) send_frame(0, 4, 1'b1, 1'b1, 16'h0011, BAD_CRC);
+            send_frame(0, 5, 1'b1, 1'b1, 16'h0012, GOOD);
+            drain_link();
+            wait_reader();
+            check("vc0_marker_count_data", vc0_markers == markers_before + 1 && count_mismatch == mismatches_before,
+                  $sformatf("%0d markers, %0d wrong counts %s", vc0_markers - markers_before,
+                            count_mismatch - mismatches_before, first_count_mismatch));
+            repeat (2) send_frame(0, 4, 1'b1, 1'b1, 16'h0013, BAD_CRC);
+            send_idle(1'b0);
+            drain_link();
+            wait_reader();
+            check("vc0_marker_count_idle", vc0_markers == markers_before + 2 && count_mismatch == mismatches_before,
+                  $sformatf("%0d markers, %0d wrong counts %s", vc0_markers - markers_before,
+                            count_mismatch - mismatches_before, first_count_mismatch));
+            check("vc0_gap_frames", read_mismatch == 0 && unexpected_slot == 0 && freed_difference() == "",
+                  $sformatf("mismatches %0d unexpected %0d%s %s", read_mismatch, unexpected_slot,
+                            freed_difference(), first_mismatch));
+        end
 
         // frames refused while the writer is stopped come back as gaps
         @(posedge rx_clk);
@@ -716,6 +755,8 @@ module tb_link_rx;
             check("good_frame_ends_wait", !bridge_waiting, "still waiting");
         end
 
+        check("vc0_marker_counts_throughout", count_mismatch == 0 && vc0_markers > 2,
+              $sformatf("%0d markers, %0d wrong counts, first: %s", vc0_markers, count_mismatch, first_count_mismatch));
         check("slot_counts_throughout", slot_violations == 0,
               $sformatf("%0d violations, first: %s", slot_violations, first_slot_violation));
         check("freed_counts_throughout", freed_violations == 0,
