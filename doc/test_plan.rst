@@ -20,7 +20,10 @@ models                 the SRAM part model's own checks, each shown catching
                        a planted controller fault
 link_rx                receive pins driven bit by bit with skew and jitter,
                        training, good and bad frames, gaps, idle frames, full
-                       partitions, writer stop and flush, freed counts
+                       partitions, writer stop and flush, freed counts, and
+                       the count of lost frames in every VC 0 marker, after
+                       a data frame and after an idle frame
+                       (vc0_marker_count_data, vc0_marker_count_idle)
 link_tx                transmit pins deserialized, CRC, header fields,
                        rotating credits, credit stalls, idle and link-up
                        frames, an idle frame only once 64 words have passed
@@ -66,16 +69,26 @@ sched                  page order, the engine grant rule, gaps and tag errors,
                        charge_other, late_after_loss), aborts meeting the
                        next row group's look-ahead page (look_ahead_abort,
                        look_ahead_gap, head_gap_look, link_look), lost scan
-                       commands (lost_scan, lost_scan_last, lost_scan_late,
-                       lost_scan_pair, lost_scan_gap, late_scan,
-                       late_scan_outage, lost_register), staged pages freed
-                       at an abort (staged_abort), random row groups with losses, inf
-                       resets, link_down, staging with parity errors and
-                       aborts, rates with and without staging, head pages
-                       draining from their rings behind look-ahead writes
-                       (stage_head_first), and the VC 0
+                       commands with consecutive ids, each lost row group
+                       getting one scan of row count 1 on every column and
+                       one chunk abort of status 1 a column (lost_scan,
+                       lost_scan_last, lost_scan_late, lost_scan_pair,
+                       lost_scan_gap, lost_scan_whole, lost_scan_burst3 to
+                       lost_scan_burst7, late_scan, late_scan_outage,
+                       lost_register), the id kept and the loss count cleared
+                       by a dec reset alone (dec_reset_kept,
+                       dec_reset_cleared), an abort that starts as the other
+                       VC requests a release held in free_held, counted by
+                       the testbench (drain_release, drain_release_mirror),
+                       staged pages freed at an abort (staged_abort), random
+                       row groups with losses, inf resets, link_down, staging
+                       with parity errors and aborts, rates with and without
+                       staging, head pages draining from their rings behind
+                       look-ahead writes (stage_head_first), and the VC 0
                        reader alone on random ports with order and progress
-                       checks
+                       checks, with scan commands lost, and on directed plans
+                       of the scan enumeration (control_lost_one to
+                       control_count_saturates)
 pack                   predicate edges, truth tables, bitmap and value buffers
                        at every width, padding, row counts, failed rows, which
                        are never selected in either mode (rows without a page,
