@@ -282,8 +282,8 @@ module tb_link_rx;
     int release_budget [VCS];
     bit holding [VCS];
     int read_mismatch = 0, read_count = 0, unexpected_slot = 0;
-    int vc0_markers = 0, count_mismatch = 0;
-    string first_mismatch = "", first_count_mismatch = "";
+    int vc0_markers = 0, count_mismatch = 0, meta_mismatch = 0, vc0_markers_step = 0, count_mismatch_step = 0;
+    string first_mismatch = "", first_count_mismatch = "", last_count_mismatch = "", first_meta_mismatch = "";
 
     task automatic note_mismatch(string what);
         read_mismatch++;
@@ -310,14 +310,17 @@ module tb_link_rx;
                         holding[v] = 1'b1;
                         if (head[24] != entry.gap) note_mismatch($sformatf("vc %0d gap flag %0b", v, head[24]));
 
-                        // a marker's meta is zero below the gap flag, except that bits 3:0 of a
-                        // VC 0 marker count the frames lost
-                        if (entry.gap && head[23:4] != '0) note_mismatch($sformatf("vc %0d marker meta %h", v, head));
+                        // a marker's meta is zero below the gap flag, except bits 3:0, which
+                        // count the frames lost on VC 0 and are ignored elsewhere
+                        if (entry.gap && head[23:4] != '0) begin
+                            if (meta_mismatch == 0) first_meta_mismatch = $sformatf("vc %0d marker meta %h at %0t", v, head, $time);
+                            meta_mismatch++;
+                        end
                         if (entry.gap && v == 0) begin
                             vc0_markers++;
                             if (int'(head[3:0]) != entry.lost) begin
-                                if (count_mismatch == 0)
-                                    first_count_mismatch = $sformatf("count %0d for %0d lost at %0t", head[3:0], entry.lost, $time);
+                                last_count_mismatch = $sformatf("count %0d for %0d lost at %0t", head[3:0], entry.lost, $time);
+                                if (count_mismatch == 0) first_count_mismatch = last_count_mismatch;
                                 count_mismatch++;
                             end
                         end
@@ -389,6 +392,17 @@ module tb_link_rx;
             end
         end
     end
+
+    // exactly one VC 0 marker since the last step, with the count of the frames lost
+    task automatic check_vc0_marker(string name);
+        drain_link();
+        wait_reader();
+        check(name, vc0_markers == vc0_markers_step + 1 && count_mismatch == count_mismatch_step,
+              $sformatf("%0d markers, %0d wrong counts, last: %s", vc0_markers - vc0_markers_step,
+                        count_mismatch - count_mismatch_step, last_count_mismatch));
+        vc0_markers_step    = vc0_markers;
+        count_mismatch_step = count_mismatch;
+    endtask
 
     task automatic wait_reader();
         int idle = 0;
@@ -526,28 +540,23 @@ module tb_link_rx;
         check("idle_no_gap", read_mismatch == 0 && unexpected_slot == 0 && gaps == 16'd3,
               $sformatf("mismatches %0d unexpected %0d gaps %0d", read_mismatch, unexpected_slot, gaps));
 
-        // VC 0 markers count the frames lost, found by a data frame and by an idle frame
-        begin
-            automatic int markers_before = vc0_markers, mismatches_before = count_mismatch;
-            send_frame(0, 2, 1'b1, 1'b1, 16'h0010, GOOD);
-            repeat (3) send_frame(0, 4, 1'b1, 1'b1, 16'h0011, BAD_CRC);
-            send_frame(0, 5, 1'b1, 1'b1, 16'h0012, GOOD);
-            drain_link();
-            wait_reader();
-            check("vc0_marker_count_data", vc0_markers == markers_before + 1 && count_mismatch == mismatches_before,
-                  $sformatf("%0d markers, %0d wrong counts %s", vc0_markers - markers_before,
-                            count_mismatch - mismatches_before, first_count_mismatch));
-            repeat (2) send_frame(0, 4, 1'b1, 1'b1, 16'h0013, BAD_CRC);
-            send_idle(1'b0);
-            drain_link();
-            wait_reader();
-            check("vc0_marker_count_idle", vc0_markers == markers_before + 2 && count_mismatch == mismatches_before,
-                  $sformatf("%0d markers, %0d wrong counts %s", vc0_markers - markers_before,
-                            count_mismatch - mismatches_before, first_count_mismatch));
-            check("vc0_gap_frames", read_mismatch == 0 && unexpected_slot == 0 && freed_difference() == "",
-                  $sformatf("mismatches %0d unexpected %0d%s %s", read_mismatch, unexpected_slot,
-                            freed_difference(), first_mismatch));
-        end
+        // VC 0 markers count the frames lost, found by a data frame, by an idle frame and by an
+        // empty data frame
+        vc0_markers_step    = vc0_markers;
+        count_mismatch_step = count_mismatch;
+        send_frame(0, 2, 1'b1, 1'b1, 16'h0010, GOOD);
+        repeat (3) send_frame(0, 4, 1'b1, 1'b1, 16'h0011, BAD_CRC);
+        send_frame(0, 5, 1'b1, 1'b1, 16'h0012, GOOD);
+        check_vc0_marker("vc0_marker_count_data");
+        repeat (2) send_frame(0, 4, 1'b1, 1'b1, 16'h0013, BAD_CRC);
+        send_idle(1'b0);
+        check_vc0_marker("vc0_marker_count_idle");
+        send_frame(0, 3, 1'b1, 1'b1, 16'h0014, BAD_CRC);
+        send_frame(0, 0, 1'b1, 1'b1, 16'h0015, GOOD);
+        check_vc0_marker("vc0_marker_count_empty_frame");
+        check("vc0_gap_frames", read_mismatch == 0 && unexpected_slot == 0 && freed_difference() == "",
+              $sformatf("mismatches %0d unexpected %0d%s %s", read_mismatch, unexpected_slot,
+                        freed_difference(), first_mismatch));
 
         // frames refused while the writer is stopped come back as gaps
         @(posedge rx_clk);
@@ -755,7 +764,9 @@ module tb_link_rx;
             check("good_frame_ends_wait", !bridge_waiting, "still waiting");
         end
 
-        check("vc0_marker_counts_throughout", count_mismatch == 0 && vc0_markers > 2,
+        check("marker_meta_throughout", meta_mismatch == 0,
+              $sformatf("%0d markers with meta bits 23:4 set, first: %s", meta_mismatch, first_meta_mismatch));
+        check("vc0_marker_counts_throughout", count_mismatch == 0 && vc0_markers > 3,
               $sformatf("%0d markers, %0d wrong counts, first: %s", vc0_markers, count_mismatch, first_count_mismatch));
         check("slot_counts_throughout", slot_violations == 0,
               $sformatf("%0d violations, first: %s", slot_violations, first_slot_violation));

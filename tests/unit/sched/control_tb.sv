@@ -36,7 +36,7 @@ module control_tb;
     logic [4:0]       slots;
     logic             head_gap, read_request, read_grant, land, free_request, free_grant;
     logic [5:0]       head_words;
-    logic [3:0]       head_count;
+    logic [4:0]       head_lost;
     logic [3:0]       skip, read_row;
     logic [127:0]     land_data;
     logic             scan_valid, scan_lost, reg_valid, reg_first, reg_last;
@@ -104,7 +104,7 @@ module control_tb;
     assign free_grant = free_held && free_allowed;
     assign slots      = count != 5'd0 && !releasing ? count : 5'd0;
     assign head_gap   = kind[read_slot] == 3'd4;
-    assign head_count = lost[read_slot];
+    assign head_lost  = 5'(lost[read_slot]);
     assign head_words = words[read_slot];
 
     always_ff @(posedge clk) begin
