@@ -23,7 +23,7 @@ module control_tb;
     logic [2:0]  kind   [16];
     logic [5:0]  words  [16];
     logic [15:0] number [16];
-    logic [3:0]  lost   [16];
+    logic [4:0]  lost   [16];
     logic [3:0]  head = '0;
     logic [4:0]  count = '0;
     logic [15:0] scans_in = '0, regs_in = '0;
@@ -32,7 +32,7 @@ module control_tb;
     logic [2:0]       arrive_kind;
     logic [1:0]       arrive_extra;
     logic [15:0]      arrive_number;
-    logic [3:0]       arrive_lost;
+    logic [4:0]       arrive_lost;
     logic [4:0]       slots;
     logic             head_gap, read_request, read_grant, land, free_request, free_grant;
     logic [5:0]       head_words;
@@ -104,7 +104,7 @@ module control_tb;
     assign free_grant = free_held && free_allowed;
     assign slots      = count != 5'd0 && !releasing ? count : 5'd0;
     assign head_gap   = kind[read_slot] == 3'd4;
-    assign head_lost  = 5'(lost[read_slot]);
+    assign head_lost  = lost[read_slot];
     assign head_words = words[read_slot];
 
     always_ff @(posedge clk) begin
@@ -171,7 +171,7 @@ module control_tb;
         end
         arrive        = $urandom_range(99) < arrive_pct;
         arrive_kind   = 3'($urandom_range(6));
-        arrive_lost   = 4'($urandom_range(15, 1));
+        arrive_lost   = 5'($urandom_range(16, 1));
         if (arrive_kind == 3'd0 && lost_run != 4'd15 && $urandom_range(99) < lose_pct) arrive_kind = 3'd7;
         arrive_extra  = 2'($urandom_range(3));
         grant_allowed = $urandom_range(99) < grant_pct;
@@ -325,7 +325,8 @@ module control_tb;
 
     // Directed plan, one event a line: S id, a scan command; G count, a gap marker; W, a register
     // write; Q, a wait until the partition is empty and nothing is offered; D and C, a dec reset
-    // alone and a card reset, after such a wait. Every port is ready.
+    // alone and a card reset, after such a wait; R, a card reset whose dec reset lasts 8 cycles
+    // longer, as the top level's can. Every port is ready.
     task automatic quiet();
         int still;
         still = 0;
@@ -356,18 +357,19 @@ module control_tb;
                     arrive        = 1'b1;
                     arrive_kind   = event_name == "S" ? 3'd0 : event_name == "G" ? 3'd4 : 3'd1;
                     arrive_number = 16'(id);
-                    arrive_lost   = 4'(id);
+                    arrive_lost   = 5'(id);
                     @(negedge clk);
                     arrive = 1'b0;
                 end
                 "Q": quiet();
-                "D", "C": begin
+                "D", "C", "R": begin
                     quiet();
-                    if (event_name == "D") dec_pulse = 1'b1;
-                    else card_rst = 1'b1;
+                    dec_pulse = event_name != "C";
+                    card_rst  = event_name != "D";
                     repeat (4) @(negedge clk);
+                    card_rst = 1'b0;
+                    if (event_name == "R") repeat (8) @(negedge clk);
                     dec_pulse = 1'b0;
-                    card_rst  = 1'b0;
                 end
                 default: $fatal(1, "plan event %s", event_name);
             endcase

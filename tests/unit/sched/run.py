@@ -41,6 +41,7 @@ class Case:
         self.rng = random.Random(seed)
         self.frames = []
         self.scans = []
+        self.unread = []
         self.regs = []
         self.chunks = {}
         self.knobs = {}
@@ -145,7 +146,7 @@ class Case:
             vc_, payload, first, last, tag, *gap = queues[vc].pop(0)
             self.frame(vc_, payload, first, last, tag, bool(gap and gap[0]))
 
-    def scan_command(self, group, rows, active, staging=None, lost=False):
+    def scan_command(self, group, rows, active, staging=None, lost=False, offered=True):
         preds = []
         words = [3 | active << 8 | 0x5 << 12 | group << 16 | rows << 32, 1 | 2 << 1 | 0xBEEF << 16]
         for c in range(4):
@@ -164,12 +165,16 @@ class Case:
         words.append(bases[0] | bases[1] << 32)
         words.append(bases[2] | bases[3] << 32)
         words.append(bases[4] | bases[5] << 32)
-        # a lost scan command leaves a gap marker, and the scheduler offers a scan of its own
+        # A lost scan command leaves a gap marker, and the scheduler offers a scan of its own. One
+        # that is not offered has its pages drained without a status.
         if lost:
             self.frame(0, b"", False, False, 0, gap=True)
         else:
             self.frame(0, b"".join(w.to_bytes(8, "little") for w in words), True, True, 0)
-        self.scans.append(dict(group=group, rows=rows, active=active, bases=bases, preds=preds, lost=lost))
+        if offered:
+            self.scans.append(dict(group=group, rows=rows, active=active, bases=bases, preds=preds, lost=lost))
+        else:
+            self.unread.append(group)
 
     def lost_frame(self):
         self.frame(0, b"", False, False, 0, gap=True)
@@ -207,7 +212,7 @@ def column_plan(case, column, problems):
         else:
             plan += [chunk for chunk in case.chunks.get(column, []) if chunk["group"] == scan["group"]]
     lost = {scan["group"] for scan in case.scans if scan["lost"]}
-    placed = {chunk["group"] for chunk in plan} | lost
+    placed = {chunk["group"] for chunk in plan} | lost | set(case.unread)
     stray = [chunk["group"] for chunk in case.chunks.get(column, []) if chunk["group"] not in placed]
     if stray:
         problems.append(f"column {column}: chunks of row groups without a scan {stray}")
@@ -268,7 +273,7 @@ def check(case, log):
             preds.append(tuple(map(int, fields[1:])))
         elif fields[0] == "REG":
             regs.append((int(fields[1]), int(fields[2]), int(fields[3], 16)))
-        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT", "QUIET", "LOST", "ALIGN"):
+        elif fields[0] not in ("RATE", "END", "WINDOW", "STAGE", "WAIT", "QUIET", "LOST", "ALIGN", "TAIL"):
             problems.append(f"unparsed line: {line}")
 
     # The scan of a lost row group has one row on every column, values mode without an output
@@ -395,14 +400,17 @@ CONTROL_PLANS = {
     "lost_one": ("S 4 G 1 S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
     "lost_three": ("S 4 G 3 S 8", [(4, 0), *lost_ids(5, 7), (8, 0)]),
     "lost_fifteen": ("S 4 G 15 S 20", [(4, 0), *lost_ids(5, 19), (20, 0)]),
+    "lost_sixteen": ("S 4 G 16 S 21", [(4, 0), *lost_ids(5, 20), (21, 0)]),
     "lost_beyond_count": ("S 4 G 2 S 8", [(4, 0), (8, 0)]),
     "lost_none": ("S 4 G 2 S 5", [(4, 0), (5, 0)]),
     "wrap_at_scan": ("S 65533 G 2 S 0", [(65533, 0), *lost_ids(65534, 65535), (0, 0)]),
     "wrap_inside_loss": ("S 65534 G 2 S 1", [(65534, 0), *lost_ids(65535, 65536), (1, 0)]),
     "first_after_card_reset": ("G 1 S 1", [*lost_ids(0, 0), (1, 0)]),
     "card_reset_then_lost": ("S 7 C G 1 S 1", [(7, 0), *lost_ids(0, 0), (1, 0)]),
+    "card_reset_outlasted": ("S 7 R G 1 S 1", [(7, 0), *lost_ids(0, 0), (1, 0)]),
+    "dec_reset_after_card_reset": ("S 7 C D G 1 S 1", [(7, 0), (1, 0)]),
     "first_beyond_count": ("G 1 S 5", [(5, 0)]),
-    "dec_reset_keeps_id": ("S 7 D G 1 S 9", [(7, 0), *lost_ids(8, 8), (9, 0)]),
+    "dec_reset_forgets_id": ("S 7 D G 1 S 9 G 1 S 11", [(7, 0), (9, 0), *lost_ids(10, 10), (11, 0)]),
     "dec_reset_clears_count": ("S 7 G 1 Q D S 9", [(7, 0), (9, 0)]),
     "count_since_read": ("G 2 S 3 S 5", [(3, 0), (5, 0)]),
     "several_markers": ("S 4 G 1 W G 2 S 8", [(4, 0), *lost_ids(5, 7), (8, 0)]),
@@ -843,15 +851,17 @@ def cases():
 
     # The first scan command after the card reset, of row group 0, is lost, and row group 1
     # follows. Row group 0 gets a scan of its own with a chunk abort of status 1 on every column,
-    # and row group 1 is whole.
-    c = Case("lost_scan", 25)
-    c.scan_command(0, 150, 0x3, lost=True)
-    c.scan_command(1, 150, 0x3)
-    c.interleave([c.chunk(col, 0, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))
-                  for col in range(2)])
-    c.interleave([c.chunk(col, 1, [c.rng.randint(100, 600) for _ in range(2)]) for col in range(2)])
-    c.knobs = dict(ready=70, arrive=70)
-    out.append(c)
+    # and row group 1 is whole. In card_reset_outlasted the dec reset of the card reset ends 8
+    # cycles after it, which must not clear the last id that the card reset set.
+    for name, seed, tail in (("lost_scan", 25, 0), ("card_reset_outlasted", 50, 8)):
+        c = Case(name, seed)
+        c.scan_command(0, 150, 0x3, lost=True)
+        c.scan_command(1, 150, 0x3)
+        c.interleave([c.chunk(col, 0, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))
+                      for col in range(2)])
+        c.interleave([c.chunk(col, 1, [c.rng.randint(100, 600) for _ in range(2)]) for col in range(2)])
+        c.knobs = dict(ready=70, arrive=70, **({"reset_tail": tail} if tail else {}))
+        out.append(c)
 
     # the last scan command is lost, and the bridge, with nothing else to send, ends its row group
     # with a scan command of no column
@@ -1048,19 +1058,22 @@ def cases():
                    hold2_mask=0b1, hold2_from=1, hold2_until=1500)
     out.append(c)
 
-    # A dec reset alone between row groups keeps the id of the scan command read last. Row group
-    # 2's scan command is lost after the reset, and row group 3's brings its scan.
-    c = Case("dec_reset_kept", 48)
-    for group in range(4):
-        c.scan_command(group, 150, 0x1, lost=group == 2)
-    for group in range(4):
-        c.interleave([c.chunk(0, group, [c.rng.randint(50, 150) for _ in range(2)])])
+    # A dec reset alone between row groups leaves the control channel without a last id. Row group
+    # 2's scan command is lost after the reset, and row group 3's, the first read, brings no scan
+    # for it, so row group 2's pages are drained without a status. Row group 4's scan command is
+    # lost too, and row group 5's brings its scan.
+    c = Case("dec_reset_forgets_id", 48)
+    for group in range(6):
+        c.scan_command(group, 150, 0x1, lost=group in (2, 4), offered=group != 2)
+    for group in range(6):
+        c.interleave([c.chunk(0, group, [c.rng.randint(50, 150) for _ in range(2)],
+                              fault=("lost", None, None) if group == 4 else None)])
     c.knobs = dict(ready=70, arrive=70, dec_reset_at=1500, hold_mask=0b111, hold_from=2, hold_until=1700)
     out.append(c)
 
     # A lost frame on vc 0 after row group 1's scan command would count for the next scan command
-    # read, but a dec reset alone clears the count first. Row group 3's scan command then skips
-    # id 2, as one flushed by the reset would, and no scan is offered for it. Row group 4's scan
+    # read, but a dec reset alone clears the count and the last id first. Row group 3's scan
+    # command then skips id 2, as one flushed by the reset would, and no scan is offered for it. Row group 4's scan
     # command is lost after the reset, and row group 5's brings its scan.
     c = Case("dec_reset_cleared", 49)
     c.scan_command(0, 150, 0x1)
@@ -1310,6 +1323,10 @@ def main():
         if case.name.startswith("stage_") or case.name == "rate_stage":
             if not staged or int(staged[0][1]) == 0:
                 problems.append("nothing was staged")
+        if case.knobs.get("reset_tail"):
+            tail = [l.split() for l in text.splitlines() if l.startswith("TAIL")]
+            if not tail or int(tail[0][1]) == 0:
+                problems.append("the dec reset ended with the card reset")
         if case.name.startswith("drain_release"):
             aligned = [l.split() for l in text.splitlines() if l.startswith("ALIGN")]
             if not aligned or int(aligned[0][1]) == 0:

@@ -7,10 +7,10 @@ module sched_tb;
     localparam int MAX_FRAMES = 4096;
 
     logic clk = 1'b0, inf_clk = 1'b0;
-    logic rst, card_rst = 1'b1, dec_pulse = 1'b0, inf_rst, inf_start = 1'b1, inf_pulse = 1'b0;
+    logic rst, card_rst = 1'b1, dec_pulse = 1'b0, tail_pulse = 1'b0, inf_rst, inf_start = 1'b1, inf_pulse = 1'b0;
 
     // the card reset takes the dec domain with it, and a dec reset alone leaves it low
-    assign rst = card_rst || dec_pulse;
+    assign rst = card_rst || dec_pulse || tail_pulse;
 
     assign inf_rst = inf_start || inf_pulse;
 
@@ -60,7 +60,7 @@ module sched_tb;
     int    stage_pct = 100, stage_abort_at = -1, parity_at = -1, literal = 0, expand = 1, grand = 0;
     int    ready_pct = 100, arrive_pct = 100, engine_pct = 100, couple = 0, timeout = 200000;
     int    hold_mask = 0, hold_from = 0, hold_until = 0, hold2_mask = 0, hold2_from = 0, hold2_until = 0;
-    int    control_pct = -1, dec_reset_at = -1;
+    int    control_pct = -1, dec_reset_at = -1, reset_tail = 0;
     int    total [4];
     int    fd, cycle = 0, errors = 0;
     string frames_path, log_path;
@@ -263,6 +263,15 @@ module sched_tb;
     always @(posedge clk) begin
         dec_pulse <= dec_reset_at >= 0 && cycle >= dec_reset_at && dec_reset_cycles < 8;
         if (dec_pulse) dec_reset_cycles <= dec_reset_cycles + 1;
+    end
+
+    // the dec reset of the card reset, held reset_tail cycles longer
+    int tail_left = 0, tail_cycles = 0;
+
+    always @(posedge clk) begin
+        tail_left  <= card_rst ? reset_tail : tail_left > 0 ? tail_left - 1 : 0;
+        tail_pulse <= reset_tail > 0 && (card_rst || tail_left > 1);
+        if (rst && !card_rst && !dec_pulse) tail_cycles <= tail_cycles + 1;
     end
 
     // link down for a while, in mid-traffic
@@ -632,6 +641,7 @@ module sched_tb;
         void'($value$plusargs("outage=%d", outage));
         void'($value$plusargs("lose=%d", lose));
         void'($value$plusargs("dec_reset_at=%d", dec_reset_at));
+        void'($value$plusargs("reset_tail=%d", reset_tail));
         void'($value$plusargs("stage=%d", stage_pct));
         void'($value$plusargs("stage_abort_at=%d", stage_abort_at));
         void'($value$plusargs("parity_at=%d", parity_at));
@@ -689,6 +699,7 @@ module sched_tb;
         $fdisplay(fd, "WAIT %0d", check_wait);
         $fdisplay(fd, "LOST %0d", frames_lost);
         $fdisplay(fd, "ALIGN %0d", aligned);
+        $fdisplay(fd, "TAIL %0d", tail_cycles);
         $fdisplay(fd, "END %0d %0d", errors, cycle);
         $fclose(fd);
         $finish;
