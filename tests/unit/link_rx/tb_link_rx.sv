@@ -310,16 +310,16 @@ module tb_link_rx;
                         holding[v] = 1'b1;
                         if (head[24] != entry.gap) note_mismatch($sformatf("vc %0d gap flag %0b", v, head[24]));
 
-                        // a marker's meta is zero below the gap flag, except bits 3:0, which
+                        // a marker's meta is zero below the gap flag, except bits 4:0, which
                         // count the frames lost on VC 0 and are ignored elsewhere
-                        if (entry.gap && head[23:4] != '0) begin
+                        if (entry.gap && head[23:5] != '0) begin
                             if (meta_mismatch == 0) first_meta_mismatch = $sformatf("vc %0d marker meta %h at %0t", v, head, $time);
                             meta_mismatch++;
                         end
                         if (entry.gap && v == 0) begin
                             vc0_markers++;
-                            if (int'(head[3:0]) != entry.lost) begin
-                                last_count_mismatch = $sformatf("count %0d for %0d lost at %0t", head[3:0], entry.lost, $time);
+                            if (int'(head[4:0]) != entry.lost) begin
+                                last_count_mismatch = $sformatf("count %0d for %0d lost at %0t", head[4:0], entry.lost, $time);
                                 if (count_mismatch == 0) first_count_mismatch = last_count_mismatch;
                                 count_mismatch++;
                             end
@@ -540,8 +540,8 @@ module tb_link_rx;
         check("idle_no_gap", read_mismatch == 0 && unexpected_slot == 0 && gaps == 16'd3,
               $sformatf("mismatches %0d unexpected %0d gaps %0d", read_mismatch, unexpected_slot, gaps));
 
-        // VC 0 markers count the frames lost, found by a data frame, by an idle frame and by an
-        // empty data frame
+        // VC 0 markers count the frames lost, found by a data frame, by an idle frame, by an
+        // empty data frame, and by an idle frame after every credit of VC 0 was lost
         vc0_markers_step    = vc0_markers;
         count_mismatch_step = count_mismatch;
         send_frame(0, 2, 1'b1, 1'b1, 16'h0010, GOOD);
@@ -554,6 +554,9 @@ module tb_link_rx;
         send_frame(0, 3, 1'b1, 1'b1, 16'h0014, BAD_CRC);
         send_frame(0, 0, 1'b1, 1'b1, 16'h0015, GOOD);
         check_vc0_marker("vc0_marker_count_empty_frame");
+        repeat (16) send_frame(0, 2, 1'b1, 1'b1, 16'h0016, BAD_CRC);
+        send_idle(1'b0);
+        check_vc0_marker("vc0_marker_count_sixteen");
         check("vc0_gap_frames", read_mismatch == 0 && unexpected_slot == 0 && freed_difference() == "",
               $sformatf("mismatches %0d unexpected %0d%s %s", read_mismatch, unexpected_slot,
                         freed_difference(), first_mismatch));
@@ -765,7 +768,7 @@ module tb_link_rx;
         end
 
         check("marker_meta_throughout", meta_mismatch == 0,
-              $sformatf("%0d markers with meta bits 23:4 set, first: %s", meta_mismatch, first_meta_mismatch));
+              $sformatf("%0d markers with meta bits 23:5 set, first: %s", meta_mismatch, first_meta_mismatch));
         check("vc0_marker_counts_throughout", count_mismatch == 0 && vc0_markers > 3,
               $sformatf("%0d markers, %0d wrong counts, first: %s", vc0_markers, count_mismatch, first_count_mismatch));
         check("slot_counts_throughout", slot_violations == 0,
