@@ -22,8 +22,10 @@ link_rx                receive pins driven bit by bit with skew and jitter,
                        training, good and bad frames, gaps, idle frames, full
                        partitions, writer stop and flush, freed counts, and
                        the count of lost frames in every VC 0 marker, after
-                       a data frame and after an idle frame
-                       (vc0_marker_count_data, vc0_marker_count_idle)
+                       a data frame, an idle frame, an empty data frame and
+                       an idle frame that finds all 16 VC 0 frames lost
+                       (vc0_marker_count_data, vc0_marker_count_idle,
+                       vc0_marker_count_empty_frame, vc0_marker_count_sixteen)
 link_tx                transmit pins deserialized, CRC, header fields,
                        rotating credits, credit stalls, idle and link-up
                        frames, an idle frame only once 64 words have passed
@@ -75,12 +77,15 @@ sched                  page order, the engine grant rule, gaps and tag errors,
                        lost_scan_last, lost_scan_late, lost_scan_pair,
                        lost_scan_gap, lost_scan_whole, lost_scan_burst3 to
                        lost_scan_burst7, late_scan, late_scan_outage,
-                       lost_register), the id kept and the loss count cleared
-                       by a dec reset alone (dec_reset_kept,
-                       dec_reset_cleared), an abort that starts as the other
-                       VC requests a release held in free_held, counted by
-                       the testbench (drain_release, drain_release_mirror),
-                       staged pages freed at an abort (staged_abort), random
+                       lost_register), a dec reset alone, after which the
+                       first scan command read brings no lost scan and the
+                       next ones do (dec_reset_forgets_id,
+                       dec_reset_cleared), a card reset whose dec reset
+                       outlasts it (card_reset_outlasted), an abort that
+                       starts as the other VC requests a release held in
+                       free_held, counted by the testbench (drain_release,
+                       drain_release_mirror), staged pages freed at an abort
+                       (staged_abort), random
                        row groups with losses, inf resets, link_down, staging
                        with parity errors and aborts, rates with and without
                        staging, head pages draining from their rings behind
