@@ -213,7 +213,8 @@ module sched_core
     logic [COLUMNS-1:0]     check_pass;
     logic [COLUMNS-1:0]     peek_match;
     logic [COLUMNS-1:0]     look_load, look_move, flags_fresh;
-    logic [COLUMNS-1:0]     look_is_scan, look_before_scan, look_is_offer, look_before_offer;
+    logic [COLUMNS-1:0]     look_is_scan, look_before_scan, look_before_offer;
+    logic [COLUMNS-1:0]     look_known_scan, look_known_offer;
     logic [COLUMNS-1:0]     look_is_column, look_before_column, look_index_ok;
     logic [COLUMNS-1:0]     other_go, other_claim, other_seen, other_release;
     logic [VCS-1:0]         peek_landed;
@@ -478,7 +479,8 @@ module sched_core
         for (int c = 0; c < COLUMNS; c++) begin
             look_is_scan[c]       <= look_group[c] == scan_group;
             look_before_scan[c]   <= precedes(look_group[c], scan_group);
-            look_is_offer[c]      <= look_group[c] == control_scan.row_group;
+            look_known_scan[c]    <= look_group[c] == scan_group && !scan_lost;
+            look_known_offer[c]   <= look_group[c] == control_scan.row_group && !control_lost;
             look_before_offer[c]  <= precedes(look_group[c], control_scan.row_group);
             look_is_column[c]     <= look_group[c] == col_group[c];
             look_before_column[c] <= precedes(look_group[c], col_group[c]);
@@ -491,9 +493,11 @@ module sched_core
 
     // A scan of a lost row group is not a known one, so its row group's pages are drained. So is
     // a page of a row group before the scans, left over from an abort or a lost scan command.
+    // An offer counts only from its second cycle, once its registered compare describes it,
+    // because the first lost scan replaces the scan command read in the cycle it is offered.
     always_comb begin
         for (int c = 0; c < COLUMNS; c++) begin
-            group_known[c] = (scan_seen && !scan_lost && look_is_scan[c]) || (control_valid && !control_lost && look_is_offer[c]);
+            group_known[c] = (scan_seen && look_known_scan[c]) || (control_valid && offer_seen && look_known_offer[c]);
             group_late[c]  = (scan_seen && look_before_scan[c]) || (control_valid && look_before_offer[c]);
             stale[c]       = look_before_column[c];
             left_over[c]   = group_late[c] && !group_known[c];
