@@ -76,7 +76,7 @@ sched                  page order, the engine grant rule, gaps and tag errors,
                        one chunk abort of status 1 a column (lost_scan,
                        lost_scan_last, lost_scan_late, lost_scan_pair,
                        lost_scan_gap, lost_scan_whole, lost_scan_burst3 to
-                       lost_scan_burst7, late_scan, late_scan_outage,
+                       lost_scan_burst16, late_scan, late_scan_outage,
                        lost_register), a dec reset alone, after which the
                        first scan command read brings no lost scan and the
                        next ones do (dec_reset_forgets_id,

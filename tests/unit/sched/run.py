@@ -51,11 +51,11 @@ class Case:
 
     def frame(self, vc, payload, first, last, tag, gap=False):
         assert len(payload) <= 256 and len(payload) % 8 == 0
-        # VC 0 frames lost in a row come back as one marker, which holds their count in bits 3:0
+        # VC 0 frames lost in a row come back as one marker, which holds their count in bits 4:0
         if gap and vc == 0:
             previous = [f for f in self.frames if f["vc"] == 0]
             if previous and previous[-1]["gap"]:
-                assert previous[-1]["tag"] < 15
+                assert previous[-1]["tag"] < 16
                 previous[-1]["tag"] += 1
                 return
             tag = 1
@@ -1014,10 +1014,11 @@ def cases():
     c.knobs = dict(ready=70, arrive=70, hold_mask=0b11111, hold_until=2700)
     out.append(c)
 
-    # Three, four and seven scan commands lost in one burst behind one marker, with every page of
-    # their row groups arriving. Each lost row group gets one scan and one chunk abort on every
-    # column, and the row groups before and after them are whole.
-    for count in (3, 4, 7):
+    # Three, four, seven and sixteen scan commands lost in one burst behind one marker, with every
+    # page of their row groups arriving. Each lost row group gets one scan and one chunk abort on
+    # every column, and the row groups before and after them are whole. Sixteen is every credit of
+    # vc 0, as an idle frame can find.
+    for count in (3, 4, 7, 16):
         for seed in (1, 2, 3):
             rng = random.Random(100 * count + seed)
             c = Case(f"lost_scan_burst{count}_{seed}", 100 * count + seed)

@@ -67,9 +67,9 @@ module sched_tb;
 
     // receive buffer model. With +lose=1 the frames that arrive while the link is down are lost,
     // and a gap marker takes the first slot of each vc that lost any once the link is back, as the
-    // first idle or data frame after the recovery brings it. The last 16 frames of frame_mem are
-    // markers that count 0 to 15 lost frames, and the count matters on vc 0 only.
-    localparam int MARKER = MAX_FRAMES - 16;
+    // first idle or data frame after the recovery brings it. The last 17 frames of frame_mem are
+    // markers that count 0 to 16 lost frames, and the count matters on vc 0 only.
+    localparam int MARKER = MAX_FRAMES - 17;
 
     logic [127:0] frame_mem [MAX_FRAMES * 17];
     int vc_list [NUM_RX_VCS][MAX_FRAMES];
@@ -90,7 +90,7 @@ module sched_tb;
 
     // frames that a vc 0 frame stands for, more than one for a marker
     function automatic int frames_in(int frame);
-        return frame_mem[frame * 17][4] ? int'(frame_mem[frame * 17][16:13]) : 1;
+        return frame_mem[frame * 17][4] ? int'(frame_mem[frame * 17][17:13]) : 1;
     endfunction
 
     function automatic logic [24:0] header_of(int frame);
@@ -133,7 +133,7 @@ module sched_tb;
                 end
                 // Frames of the vcs in hold_mask from their frame hold_from on arrive from cycle
                 // hold_until on, and a second hold works the same way. The bridge sends no more
-                // vc 0 frames into an outage than its credits allow, so the marker counts 15 at most.
+                // vc 0 frames into an outage than its credits allow, so the marker counts 16 at most.
                 if (lose != 0 && !link_down && vc_lost[v] != 0 && visible < capacity(v)) begin
                     vc_arrived[v][vc_count[v]] = MARKER + (v == 0 ? vc_lost[v] : 0);
                     vc_count[v]++;
@@ -143,7 +143,7 @@ module sched_tb;
                              && !(hold_mask >> v & 1 && vc_next[v] >= hold_from && cycle < hold_until)
                              && !(hold2_mask >> v & 1 && vc_next[v] >= hold2_from && cycle < hold2_until)
                              && !(v == 0 && lose != 0 && link_down
-                                  && visible + vc_lost[v] + frames_in(vc_list[v][vc_next[v]]) >= capacity(v))
+                                  && visible + vc_lost[v] + frames_in(vc_list[v][vc_next[v]]) > capacity(v))
                              && $urandom_range(99) < (v == 0 && control_pct >= 0 ? control_pct : arrive_pct)) begin
                     if (lose != 0 && link_down) begin
                         vc_lost[v] += v == 0 ? frames_in(vc_list[v][vc_next[v]]) : 1;
@@ -655,7 +655,7 @@ module sched_tb;
         fd = $fopen(log_path, "w");
         for (int v = 0; v < NUM_RX_VCS; v++) vc_total[v] = 0;
         $readmemh(frames_path, frame_mem);
-        for (int k = 0; k < 16; k++) frame_mem[(MARKER + k) * 17] = 128'h10 | 128'(k) << 13;
+        for (int k = 0; k < 17; k++) frame_mem[(MARKER + k) * 17] = 128'h10 | 128'(k) << 13;
         for (int f = 0; f < MARKER; f++) begin
             if (frame_mem[f * 17][3:0] == 4'hF) break;
             vc_list[frame_mem[f * 17][3:0]][vc_total[frame_mem[f * 17][3:0]]] = f;
