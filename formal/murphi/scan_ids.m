@@ -1,0 +1,539 @@
+const
+  IDS: 8;
+  OPEN: 4;
+  CREDITS: 2;
+  MODULUS: 4;
+  LINK_DEPTH: 2;
+
+  -- true checks the rule as the RTL builds it, which differs from the
+  -- documented one after a dec reset
+  AS_BUILT: false;
+
+  -- k never exceeds OPEN - 1, so a lost count saturating there changes no
+  -- decision
+  LOST_MAX: OPEN - 1;
+
+type
+  id_t: 0..IDS-1;
+  count_t: 0..MODULUS-1;
+  used_t: 0..CREDITS;
+  lost_t: 0..LOST_MAX;
+  gap_t: 1..CREDITS;
+  offset_t: 0..OPEN;
+
+  kind_t: enum { SCAN, REGISTER, IDLE };
+
+  frame_t: record
+    kind: kind_t;
+    seq: count_t;
+    id: id_t;
+    last_seq: count_t;
+  end;
+
+  slot_t: record
+    marker: boolean;
+    scan: boolean;
+    id: id_t;
+    lost: gap_t;
+  end;
+
+  -- what became of each scan command id, as far as the bridge is concerned
+  fate_t: enum {
+    UNSENT,
+    SENT,
+    LOST,         -- lost on the link, and the rule must find it
+    LOST_EXEMPT,  -- lost, and the rule may leave it without a status
+    DONE,
+    FLUSHED,
+    GIVEN_UP
+  };
+
+var
+  -- bridge
+  bridge_id: id_t;
+  bridge_sent: count_t;
+  bridge_freed: count_t;
+
+  -- link
+  link: array [0..LINK_DEPTH-1] of frame_t;
+  link_used: 0..LINK_DEPTH;
+
+  -- receive buffer, VC 0
+  expected: count_t;
+  freed: count_t;
+  ring: array [0..CREDITS-1] of slot_t;
+  used: used_t;
+
+  -- control channel
+  last_id: id_t;
+  lost: lost_t;
+  held: boolean;
+  held_id: id_t;
+  lost_left: lost_t;
+  lost_id: id_t;
+
+  -- scheduler, one row group at a time
+  busy: boolean;
+  running: id_t;
+
+  -- ghost
+  fate: array [id_t] of fate_t;
+  oldest: id_t;
+  flushed_since_read: boolean;
+  calm: boolean;
+
+function plus(a: count_t; b: 0..MODULUS): count_t;
+begin
+  return (a + b) % MODULUS;
+end;
+
+function distance(older: count_t; newer: count_t): count_t;
+begin
+  return (newer + MODULUS - older) % MODULUS;
+end;
+
+function next_id(a: id_t; b: 0..IDS): id_t;
+begin
+  return (a + b) % IDS;
+end;
+
+function id_distance(older: id_t; newer: id_t): id_t;
+begin
+  return (newer + IDS - older) % IDS;
+end;
+
+function is_open(x: id_t): boolean;
+begin
+  return id_distance(oldest, x) < id_distance(oldest, bridge_id);
+end;
+
+-- ghost bookkeeping
+
+function room(): boolean;
+begin
+  return id_distance(oldest, bridge_id) < OPEN;
+end;
+
+function offered(x: id_t): boolean;
+begin
+  return (busy & running = x)
+    | (lost_left > 0 & id_distance(lost_id, x) < lost_left);
+end;
+
+-- a flushed id stays open until a scan command after it has been read and
+-- it is no longer offered as lost, so the last id read never falls behind
+-- the open ids and k cannot alias
+procedure retire();
+var closed: boolean;
+begin
+  closed := true;
+  while closed & oldest != bridge_id do
+    switch fate[oldest]
+    case DONE, GIVEN_UP:
+      closed := true;
+    case FLUSHED:
+      closed := is_open(last_id) & !offered(oldest);
+    else
+      closed := false;
+    end;
+    if closed then
+      fate[oldest] := UNSENT;
+      oldest := next_id(oldest, 1);
+    end;
+  end;
+end;
+
+procedure status(x: id_t);
+begin
+  switch fate[x]
+  case UNSENT:
+    error "status for a scan command never sent";
+  case DONE:
+    error "second status for a scan command";
+  case FLUSHED:
+    if !AS_BUILT then
+      error "status for a flushed scan command";
+    end;
+  case LOST_EXEMPT:
+    if !AS_BUILT then
+      error "status for a lost scan command that the rule gives up on";
+    end;
+  case GIVEN_UP:
+    error "status for a scan command already given up";
+  end;
+  for d: offset_t do
+    if d > 0 & is_open(next_id(x, d)) & fate[next_id(x, d)] = DONE then
+      error "status out of id order";
+    end;
+  end;
+  fate[x] := DONE;
+  retire();
+end;
+
+-- link
+
+procedure link_push(f: frame_t);
+begin
+  assert link_used < LINK_DEPTH "link overflow";
+  link[link_used] := f;
+  link_used := link_used + 1;
+end;
+
+procedure link_remove(i: 0..LINK_DEPTH-1);
+begin
+  for j := 0 to LINK_DEPTH - 2 do
+    if j >= i & j + 1 < link_used then
+      link[j] := link[j + 1];
+    end;
+  end;
+  link_used := link_used - 1;
+  undefine link[link_used];
+end;
+
+-- receive buffer
+
+procedure store(s: slot_t);
+begin
+  assert used < CREDITS "frame or marker stored with no free slot";
+  ring[used] := s;
+  used := used + 1;
+end;
+
+procedure release();
+begin
+  assert used > 0 "slot released twice";
+  for i := 0 to CREDITS - 2 do
+    if i + 1 < used then
+      ring[i] := ring[i + 1];
+    end;
+  end;
+  used := used - 1;
+  undefine ring[used];
+  freed := plus(freed, 1);
+end;
+
+-- a gap of n frames frees n - 1 slots at once and leaves a marker that
+-- carries n
+procedure gap(n: gap_t);
+var s: slot_t;
+begin
+  undefine s;
+  s.marker := true;
+  s.scan := false;
+  s.lost := n;
+  store(s);
+  freed := plus(freed, n - 1);
+end;
+
+procedure receive_data(f: frame_t);
+var
+  n: count_t;
+  s: slot_t;
+begin
+  n := distance(expected, f.seq);
+  if n >= CREDITS then
+    error "data frame outside its credit window";
+  end;
+  if n > 0 then
+    gap(n);
+  end;
+  undefine s;
+  s.marker := false;
+  s.scan := f.kind = SCAN;
+  if f.kind = SCAN then
+    s.id := f.id;
+  end;
+  store(s);
+  expected := plus(f.seq, 1);
+end;
+
+procedure receive_idle(f: frame_t);
+var n: count_t;
+begin
+  n := distance(expected, plus(f.last_seq, 1));
+  if n > CREDITS then
+    error "idle frame reports more frames than credits";
+  end;
+  if n > 0 then
+    cover "idle frame reveals a gap" true;
+    gap(n);
+    expected := plus(f.last_seq, 1);
+  end;
+end;
+
+-- control channel
+
+procedure read_scan(n: id_t);
+var k: id_t;
+begin
+  assert n != last_id & id_distance(last_id, n) <= OPEN "scan command ids alias";
+  k := id_distance(last_id, n) - 1;
+
+  if k >= 1 & k <= lost then
+    cover "lost scan commands found" true;
+    lost_left := k;
+    lost_id := next_id(last_id, 1);
+  else
+    for d: offset_t do
+      if d >= 1 & d <= k then
+        switch fate[next_id(last_id, d)]
+        case LOST_EXEMPT:
+          cover "lost scan command given up after a flush" true;
+          fate[next_id(last_id, d)] := GIVEN_UP;
+        case LOST:
+          error "lost scan command left without a status";
+        case FLUSHED:
+        else
+          error "scan command skipped that was neither lost nor flushed";
+        end;
+      end;
+    end;
+  end;
+
+  -- a scan command lost after this one has no flushed one between any more
+  for d: offset_t do
+    if d >= 1 & is_open(next_id(n, d)) & fate[next_id(n, d)] = LOST_EXEMPT then
+      fate[next_id(n, d)] := LOST;
+    end;
+  end;
+
+  last_id := n;
+  lost := 0;
+  held := true;
+  held_id := n;
+  flushed_since_read := false;
+  retire();
+end;
+
+startstate
+begin
+  bridge_id := 0;
+  bridge_sent := 0;
+  bridge_freed := 0;
+  undefine link;
+  link_used := 0;
+  expected := 0;
+  freed := 0;
+  undefine ring;
+  used := 0;
+  last_id := IDS - 1;
+  lost := 0;
+  held := false;
+  undefine held_id;
+  lost_left := 0;
+  undefine lost_id;
+  busy := false;
+  undefine running;
+  for x: id_t do
+    fate[x] := UNSENT;
+  end;
+  oldest := 0;
+  flushed_since_read := false;
+  calm := false;
+end;
+
+rule "losses stop"
+  !calm
+==>
+begin
+  calm := true;
+end;
+
+-- bridge
+
+rule "bridge sends a scan command"
+  link_used < LINK_DEPTH
+  & distance(bridge_freed, bridge_sent) < CREDITS
+  & room()
+==>
+var f: frame_t;
+begin
+  undefine f;
+  f.kind := SCAN;
+  f.seq := bridge_sent;
+  f.id := bridge_id;
+  link_push(f);
+  bridge_sent := plus(bridge_sent, 1);
+  fate[bridge_id] := SENT;
+  bridge_id := next_id(bridge_id, 1);
+end;
+
+rule "bridge sends a register message"
+  link_used < LINK_DEPTH
+  & distance(bridge_freed, bridge_sent) < CREDITS
+==>
+var f: frame_t;
+begin
+  undefine f;
+  f.kind := REGISTER;
+  f.seq := bridge_sent;
+  link_push(f);
+  bridge_sent := plus(bridge_sent, 1);
+end;
+
+-- an idle frame behind a message tells the engine nothing that one sent
+-- after it would not, so idle frames go only into an empty link
+rule "bridge sends an idle frame"
+  link_used = 0
+==>
+var f: frame_t;
+begin
+  undefine f;
+  f.kind := IDLE;
+  f.last_seq := (bridge_sent + MODULUS - 1) % MODULUS;
+  link_push(f);
+end;
+
+rule "bridge takes the freed count"
+  bridge_freed != freed
+==>
+begin
+  assert distance(bridge_freed, freed) <= distance(bridge_freed, bridge_sent)
+    "freed count runs ahead of frames sent";
+  bridge_freed := freed;
+end;
+
+-- losses
+
+-- a scan command is lost only while the bridge has an id left for the one
+-- after it, which finds the loss
+ruleset i: 0..LINK_DEPTH-1 do
+  rule "frame lost"
+    !calm & i < link_used & (link[i].kind != SCAN | room())
+  ==>
+  begin
+    if link[i].kind = SCAN then
+      fate[link[i].id] := flushed_since_read ? LOST_EXEMPT : LOST;
+    end;
+    link_remove(i);
+  end;
+end;
+
+-- engine
+
+rule "engine takes a frame"
+  link_used > 0
+==>
+var f: frame_t;
+begin
+  f := link[0];
+  link_remove(0);
+  if f.kind = IDLE then
+    receive_idle(f);
+  else
+    receive_data(f);
+  end;
+end;
+
+rule "control channel reads VC 0"
+  used > 0 & !(ring[0].scan & held)
+==>
+begin
+  if ring[0].marker then
+    lost := lost + ring[0].lost > LOST_MAX ? LOST_MAX : lost + ring[0].lost;
+  elsif ring[0].scan then
+    read_scan(ring[0].id);
+  end;
+  release();
+end;
+
+rule "scheduler takes a scan"
+  !busy & (lost_left > 0 | held)
+==>
+begin
+  busy := true;
+  if lost_left > 0 then
+    running := lost_id;
+    lost_id := next_id(lost_id, 1);
+    lost_left := lost_left - 1;
+    if lost_left = 0 then
+      undefine lost_id;
+    end;
+  else
+    running := held_id;
+    held := false;
+    undefine held_id;
+  end;
+end;
+
+rule "row group ends"
+  busy
+==>
+begin
+  status(running);
+  busy := false;
+  undefine running;
+end;
+
+-- the row group in progress gets the reset's status frame, and the scan
+-- commands waiting in the control channel or the partition get none
+rule "dec reset"
+  !calm & room()
+==>
+begin
+  if busy then
+    status(running);
+    busy := false;
+    undefine running;
+  end;
+
+  if held then
+    fate[held_id] := FLUSHED;
+    held := false;
+    undefine held_id;
+  end;
+
+  -- as built, a reset also forgets the losses it has seen, and a forgotten
+  -- one blocks the ids after it as a flushed one does
+  if AS_BUILT then
+    for x: id_t do
+      if is_open(x) & fate[x] = LOST then
+        fate[x] := LOST_EXEMPT;
+        flushed_since_read := true;
+      end;
+    end;
+  end;
+
+  -- ids still to be offered as lost were lost before the reset
+  for d: offset_t do
+    if d < lost_left then
+      switch fate[next_id(lost_id, d)]
+      case LOST:
+        error "lost scan command left without a status";
+      case LOST_EXEMPT:
+        fate[next_id(lost_id, d)] := GIVEN_UP;
+      end;
+    end;
+  end;
+  lost_left := 0;
+  undefine lost_id;
+
+  for i := 0 to CREDITS - 1 do
+    if i < used & ring[i].scan then
+      cover "scan command flushed" true;
+      fate[ring[i].id] := FLUSHED;
+      flushed_since_read := true;
+    end;
+  end;
+  freed := plus(freed, used);
+  used := 0;
+  undefine ring;
+
+  lost := 0;
+  retire();
+end;
+
+-- properties
+
+invariant "every accepted frame is in a slot or freed"
+  (freed + used) % MODULUS = expected;
+
+invariant "bridge never exceeds its credits"
+  distance(bridge_freed, bridge_sent) <= CREDITS;
+
+invariant "last id read is never behind the open ids"
+  last_id = next_id(oldest, IDS - 1) | is_open(last_id);
+
+liveness "every scan command sent is closed"
+  calm & link_used = 0 & used = 0 & !busy & !held & lost_left = 0
+  & oldest = bridge_id & bridge_freed = bridge_sent;

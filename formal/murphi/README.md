@@ -1,15 +1,19 @@
 # Link protocol models
 
-Two Murphi models check the receive link protocol before its RTL is written.
-They are checked with rumur, and `make model` runs both (`make -C formal/murphi`
-from the top). A model fails the target when the verifier reports an error,
-does not print its verdict, or runs past 300 seconds. The generated C and the
-logs go to `build/murphi/`.
+Three Murphi models check the receive link protocol and the control
+channel's rule for lost scan commands. They are checked with rumur, and
+`make model` runs all three (`make -C formal/murphi` from the top). A model
+fails the target when the verifier reports an error, does not print its
+verdict, or runs past 300 seconds. The generated C and the logs go to
+`build/murphi/`. `scan_ids.m` fails at present, because the control channel
+and the documents disagree on two cases after a dec reset.
 
 | Model | Scope | States | Time |
 |---|---|---|---|
 | `link_messages.m` | bridge, lossy link both ways, training and link up, receive buffer, scheduler | 9,584,376 | 160 s |
 | `link_credits.m` | one VC cycle by cycle in the rx, dec, tx and ctl domains | 7,778,240 | 83 s |
+| `scan_ids.m` | VC 0 messages, lossy link, gap marker counts, control channel, dec reset | error within 1,200 | under 1 s |
+| `scan_ids.m`, rule as built | the same | 1,550,912 | 16 s |
 
 Times are with four verifier threads at a load average of about 4 on 15
 cores. Most of the messages model's time goes to the deadlock check, which
@@ -96,6 +100,84 @@ flush, one slot per VC a cycle; the model's one VC checks that walk for each
 VC alone, and the VCs share no count. At two slots a gap frees at most one
 credit ahead of its marker.
 
+## Scan id model
+
+The bridge sends scan commands and register messages on VC 0, each with the
+next VC 0 sequence number and only while it holds a credit. It numbers the
+scan commands consecutively from 0, modulo 8. Every frame can be lost on the
+link, and a link outage is a run of such losses. The bridge sends an idle
+frame with its last sequence number when the link is empty, and it can always
+send one more scan command, so that the loss of the last one is found. The
+receive buffer writes a gap marker with the number of frames lost ahead of
+the frame that revealed the gap, or on its own for an idle frame.
+
+The control channel reads VC 0 in order. It adds the count of every marker
+that it releases to the lost count, which saturates. On reading a scan
+command whose id is `k` above the last one read plus one, with `k` from 1 to
+the lost count, it offers a lost scan for each skipped id in id order and
+then the scan command itself. It then keeps the new id and clears the count.
+The scheduler takes one scan at a time and sends its status when the row
+group ends. A dec reset sends the status of the row group in progress,
+flushes the partition, the scan command waiting in the control channel and
+the lost scans not yet offered, and clears the lost count but keeps the last
+id. The start state is the card reset, with the last id at 7. Register
+messages run in order here, while the RTL runs them ahead of a waiting scan
+command. Their slots are held until that scan command starts either way, and
+the rule reads only the order of markers and scan commands, which is the same.
+
+A ghost record follows every id from the bridge's point of view: sent, lost
+on the link, flushed by a dec reset, given up by the rule, or closed by its
+status. A message that a state does not expect stops the check with an
+error. The checks are:
+
+* no status for an id that was never sent, no second status for an id, and
+  no status for a flushed scan command (statuses);
+* statuses come in id order (order);
+* an id that the control channel passes over, or whose lost scan a dec reset
+  drops, was flushed or is one that the documented rule gives up on (rule).
+  That rule gives up on a scan command lost after a dec reset when a scan
+  command flushed by that reset lies between it and the last one read, and
+  such a scan command gets no status;
+* every accepted sequence number is in a slot or freed, and the bridge never
+  holds more than its credits;
+* once losses and resets stop, the link can always reach a state in which
+  every scan command sent is closed and every credit is back at the bridge
+  (deadlock, with the `calm` flag).
+
+Sizes: two VC 0 credits, sequence numbers modulo 4, two frames in flight,
+ids modulo 8 with at most four open at once (sent and not yet closed), which
+allows a row group in progress, a lost one, one waiting in the control
+channel and one in the partition. The lost count saturates at 3, the largest
+`k` at this size. A flushed id stays open until a later scan command has
+been read, so the last id read never falls behind the open ids and `k`
+cannot alias. A scan command is lost, and a dec reset comes, only while the
+bridge has an id left for another scan command, because only a later scan
+command can find the loss.
+
+The model fails against the documented rule (specification, section
+"Scheduler", "Lost scan command", and interface description, "Requests that
+meet"). A dec reset clears the lost count, so it forgets every loss that was
+counted or whose marker it flushes, and it drops the lost scans not yet
+offered. A scan command lost before the reset therefore gets no status, and
+so does one lost after it with such a one between it and the last one read.
+The documents give up only on scan commands lost after the reset. Lost
+register messages also count, so frames lost after the reset can make `k`
+reach the lost count across a flushed scan command, and that one then gets
+the status of a lost row group although the documents say a flushed scan
+command gets none. Scenarios 10 and 11 below are the two shortest traces.
+With `AS_BUILT` set to true the model checks the rule that the control
+channel follows, which allows both, and it passes. The planted bugs of this
+model go into that copy.
+
+What it leaves out: the other VCs, the pages and descriptors of the row
+groups and the drain of a lost row group's pages, the scheduler's checks,
+corrupted headers, the timing of the rx and dec domains (each frame is taken
+in one step) and the transmit direction (a status reaches the bridge at once
+and is never lost). A dec reset is one step, so a frame that the stopped
+writer refuses is modelled as a frame lost on the link, which it resembles,
+because it comes back as a gap after the reset. The card reset is only the
+start state.
+
 ## Planted bugs
 
 `make planted` copies each model with one protocol bug and fails unless the
@@ -106,6 +188,8 @@ verifier catches it.
 | messages | a dec reset flushes a partition without adding its frames to the freed count | "every accepted frame is in a slot or freed", after three steps |
 | credits | the marker commit also accepts the frame behind it, one cycle before the frame's slot is committed | "every accepted frame is in a slot or freed", as soon as a marker is committed |
 | gap | a gap of N frames adds N credits to the gap count instead of N - 1, counting its marker twice | "every accepted frame is in a slot or freed", as soon as a gap is seen |
+| marker | a released VC 0 gap marker adds nothing to the lost count | "lost scan command left without a status", after five steps |
+| bound | lost scans are offered only for `k` below the lost count, not equal to it | "lost scan command left without a status", after six steps |
 
 ## Scenarios for RTL tests
 
@@ -155,6 +239,18 @@ Each counterexample that the models found is a directed test.
    its Gray code. Test: dec reset with a full partition. The read count must
    move by one a cycle and the freed count must rise by the partition's
    frames.
+10. Loss forgotten by a dec reset. Scan command 0 is lost, a register
+    message behind it reveals the gap, and the control channel counts the
+    marker. A dec reset clears the count, and scan command 1 then skips id 0
+    with a lost count of 0, so row group 0 gets no status frame. The same
+    happens when the reset flushes the marker, or when scan command 1 has
+    been read and the reset drops the lost scan of id 0 before the
+    scheduler takes it.
+11. Flushed scan command reported lost. Scan command 0 waits in the
+    partition and the register message behind it is lost. A dec reset
+    flushes scan command 0. Scan command 1 reveals the gap, the marker makes
+    the lost count 1, and `k` is 1, so id 0 is offered as a lost scan and
+    row group 0 gets a status frame with status 1.
 
 Scenarios 1 to 3 come from the messages model (deadlock check), 4 and 5 from
 the credit model's flush check, 6 and 7 from its slot ownership check, and 8
@@ -163,4 +259,7 @@ with the rule removed. Scenarios 4 and 6 were found when an rx reset still
 cleared the writer's stop and its read count synchronizer. The RTL keeps
 both through an rx reset, and the model now does too, so they can no longer
 occur; the link supervisor still holds a recovery back while a dec reset
-runs.
+runs. Scenarios 10 and 11 come from the scan id model, and the documents
+expect a status frame for row group 0 in scenario 10 and none in scenario
+11, while the control channel as built does the opposite. A test of them
+follows whichever of the two is changed.
