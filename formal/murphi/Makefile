@@ -27,24 +27,19 @@ planted:
 	    link_credits.m > $(BUILD)/planted_credits.m
 	sed 's/gap_count := plus(gap_count, header_gap - 1);/gap_count := plus(gap_count, header_gap);/' \
 	    link_credits.m > $(BUILD)/planted_gap.m
-	# the scan id bugs go into the copy that checks the rule as built, which must pass
-	sed 's/  AS_BUILT: false;/  AS_BUILT: true;/' scan_ids.m > $(BUILD)/scan_ids_as_built.m
+	sed '/^rule "dec reset"/,/^end;/{/last_valid := false;/d;/undefine last_id;/d}' \
+	    scan_ids.m > $(BUILD)/planted_last_id.m
 	sed 's/    lost := lost + ring\[0\].lost > LOST_MAX ? LOST_MAX : lost + ring\[0\].lost;/    lost := lost;/' \
-	    $(BUILD)/scan_ids_as_built.m > $(BUILD)/planted_marker.m
-	sed 's/  if k >= 1 & k <= lost then/  if k >= 1 \& k < lost then/' \
-	    $(BUILD)/scan_ids_as_built.m > $(BUILD)/planted_bound.m
+	    scan_ids.m > $(BUILD)/planted_marker.m
+	sed 's/    if k >= 1 & k <= lost then/    if k >= 1 \& k < lost then/' \
+	    scan_ids.m > $(BUILD)/planted_bound.m
 	! cmp -s link_messages.m $(BUILD)/planted_messages.m
 	! cmp -s link_credits.m $(BUILD)/planted_credits.m
 	! cmp -s link_credits.m $(BUILD)/planted_gap.m
-	! cmp -s scan_ids.m $(BUILD)/scan_ids_as_built.m
-	! cmp -s $(BUILD)/scan_ids_as_built.m $(BUILD)/planted_marker.m
-	! cmp -s $(BUILD)/scan_ids_as_built.m $(BUILD)/planted_bound.m
-	rumur --threads $(THREADS) $(BUILD)/scan_ids_as_built.m --output $(BUILD)/scan_ids_as_built.c
-	cc $(CFLAGS) $(BUILD)/scan_ids_as_built.c -o $(BUILD)/scan_ids_as_built -lpthread
-	timeout $(LIMIT) $(BUILD)/scan_ids_as_built > $(BUILD)/scan_ids_as_built.log
-	grep -q "No error found" $(BUILD)/scan_ids_as_built.log
-	grep "states," $(BUILD)/scan_ids_as_built.log
-	for name in planted_messages planted_credits planted_gap planted_marker planted_bound; do \
+	! cmp -s scan_ids.m $(BUILD)/planted_last_id.m
+	! cmp -s scan_ids.m $(BUILD)/planted_marker.m
+	! cmp -s scan_ids.m $(BUILD)/planted_bound.m
+	for name in planted_messages planted_credits planted_gap planted_last_id planted_marker planted_bound; do \
 	    rumur --threads $(THREADS) $(BUILD)/$$name.m --output $(BUILD)/$$name.c || exit 1; \
 	    cc $(CFLAGS) $(BUILD)/$$name.c -o $(BUILD)/$$name -lpthread || exit 1; \
 	    timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log; \

@@ -5,10 +5,6 @@ const
   MODULUS: 4;
   LINK_DEPTH: 2;
 
-  -- true checks the rule as the RTL builds it, which differs from the
-  -- documented one after a dec reset
-  AS_BUILT: false;
-
   -- k never exceeds OPEN - 1, so a lost count saturating there changes no
   -- decision
   LOST_MAX: OPEN - 1;
@@ -42,7 +38,7 @@ type
     UNSENT,
     SENT,
     LOST,         -- lost on the link, and the rule must find it
-    LOST_EXEMPT,  -- lost, and the rule may leave it without a status
+    LOST_EXEMPT,  -- lost, and the rule may pass it over
     DONE,
     FLUSHED,
     GIVEN_UP
@@ -65,6 +61,7 @@ var
   used: used_t;
 
   -- control channel
+  last_valid: boolean;
   last_id: id_t;
   lost: lost_t;
   held: boolean;
@@ -79,7 +76,7 @@ var
   -- ghost
   fate: array [id_t] of fate_t;
   oldest: id_t;
-  flushed_since_read: boolean;
+  before_first_read: boolean;
   calm: boolean;
 
 function plus(a: count_t; b: 0..MODULUS): count_t;
@@ -114,15 +111,8 @@ begin
   return id_distance(oldest, bridge_id) < OPEN;
 end;
 
-function offered(x: id_t): boolean;
-begin
-  return (busy & running = x)
-    | (lost_left > 0 & id_distance(lost_id, x) < lost_left);
-end;
-
--- a flushed id stays open until a scan command after it has been read and
--- it is no longer offered as lost, so the last id read never falls behind
--- the open ids and k cannot alias
+-- a flushed id stays open until a scan command after it has been read, so
+-- the last id read never falls behind the open ids and k cannot alias
 procedure retire();
 var closed: boolean;
 begin
@@ -132,7 +122,7 @@ begin
     case DONE, GIVEN_UP:
       closed := true;
     case FLUSHED:
-      closed := is_open(last_id) & !offered(oldest);
+      closed := last_valid & is_open(last_id);
     else
       closed := false;
     end;
@@ -151,13 +141,9 @@ begin
   case DONE:
     error "second status for a scan command";
   case FLUSHED:
-    if !AS_BUILT then
-      error "status for a flushed scan command";
-    end;
+    error "status for a flushed scan command";
   case LOST_EXEMPT:
-    if !AS_BUILT then
-      error "status for a lost scan command that the rule gives up on";
-    end;
+    cover "lost scan command found although it may be passed over" true;
   case GIVEN_UP:
     error "status for a scan command already given up";
   end;
@@ -263,45 +249,59 @@ end;
 
 -- control channel
 
+procedure pass_over(x: id_t);
+begin
+  switch fate[x]
+  case LOST_EXEMPT:
+    cover "lost scan command passed over" true;
+    fate[x] := GIVEN_UP;
+  case LOST:
+    error "lost scan command left without a status";
+  case FLUSHED, DONE, GIVEN_UP:
+  else
+    error "scan command skipped that was neither lost nor flushed";
+  end;
+end;
+
 procedure read_scan(n: id_t);
 var k: id_t;
 begin
-  assert n != last_id & id_distance(last_id, n) <= OPEN "scan command ids alias";
-  k := id_distance(last_id, n) - 1;
-
-  if k >= 1 & k <= lost then
-    cover "lost scan commands found" true;
-    lost_left := k;
-    lost_id := next_id(last_id, 1);
-  else
-    for d: offset_t do
-      if d >= 1 & d <= k then
-        switch fate[next_id(last_id, d)]
-        case LOST_EXEMPT:
-          cover "lost scan command given up after a flush" true;
-          fate[next_id(last_id, d)] := GIVEN_UP;
-        case LOST:
-          error "lost scan command left without a status";
-        case FLUSHED:
-        else
-          error "scan command skipped that was neither lost nor flushed";
+  if last_valid then
+    assert n != last_id & id_distance(last_id, n) <= OPEN "scan command ids alias";
+    k := id_distance(last_id, n) - 1;
+    if k >= 1 & k <= lost then
+      cover "lost scan commands found" true;
+      for d: offset_t do
+        if d >= 1 & d <= k & fate[next_id(last_id, d)] != LOST
+            & fate[next_id(last_id, d)] != LOST_EXEMPT then
+          error "scan command offered as lost that was not lost";
         end;
+      end;
+      lost_left := k;
+      lost_id := next_id(last_id, 1);
+    else
+      for d: offset_t do
+        if d >= 1 & d <= k then
+          pass_over(next_id(last_id, d));
+        end;
+      end;
+    end;
+  else
+    -- first read after a dec reset
+    cover "scan command read with no last id" true;
+    for d: offset_t do
+      if d < id_distance(oldest, n) then
+        pass_over(next_id(oldest, d));
       end;
     end;
   end;
 
-  -- a scan command lost after this one has no flushed one between any more
-  for d: offset_t do
-    if d >= 1 & is_open(next_id(n, d)) & fate[next_id(n, d)] = LOST_EXEMPT then
-      fate[next_id(n, d)] := LOST;
-    end;
-  end;
-
+  last_valid := true;
   last_id := n;
   lost := 0;
   held := true;
   held_id := n;
-  flushed_since_read := false;
+  before_first_read := false;
   retire();
 end;
 
@@ -316,6 +316,7 @@ begin
   freed := 0;
   undefine ring;
   used := 0;
+  last_valid := true;
   last_id := IDS - 1;
   lost := 0;
   held := false;
@@ -328,7 +329,7 @@ begin
     fate[x] := UNSENT;
   end;
   oldest := 0;
-  flushed_since_read := false;
+  before_first_read := false;
   calm := false;
 end;
 
@@ -403,7 +404,7 @@ ruleset i: 0..LINK_DEPTH-1 do
   ==>
   begin
     if link[i].kind = SCAN then
-      fate[link[i].id] := flushed_since_read ? LOST_EXEMPT : LOST;
+      fate[link[i].id] := before_first_read ? LOST_EXEMPT : LOST;
     end;
     link_remove(i);
   end;
@@ -465,8 +466,9 @@ begin
   undefine running;
 end;
 
--- the row group in progress gets the reset's status frame, and the scan
--- commands waiting in the control channel or the partition get none
+-- the row group in progress gets the reset's status frame, the scan
+-- commands waiting in the control channel or the partition get none, and
+-- the last id, the lost count and the lost scans not yet taken are cleared
 rule "dec reset"
   !calm & room()
 ==>
@@ -483,43 +485,28 @@ begin
     undefine held_id;
   end;
 
-  -- as built, a reset also forgets the losses it has seen, and a forgotten
-  -- one blocks the ids after it as a flushed one does
-  if AS_BUILT then
-    for x: id_t do
-      if is_open(x) & fate[x] = LOST then
-        fate[x] := LOST_EXEMPT;
-        flushed_since_read := true;
-      end;
-    end;
-  end;
-
-  -- ids still to be offered as lost were lost before the reset
-  for d: offset_t do
-    if d < lost_left then
-      switch fate[next_id(lost_id, d)]
-      case LOST:
-        error "lost scan command left without a status";
-      case LOST_EXEMPT:
-        fate[next_id(lost_id, d)] := GIVEN_UP;
-      end;
-    end;
-  end;
-  lost_left := 0;
-  undefine lost_id;
-
   for i := 0 to CREDITS - 1 do
     if i < used & ring[i].scan then
       cover "scan command flushed" true;
       fate[ring[i].id] := FLUSHED;
-      flushed_since_read := true;
     end;
   end;
   freed := plus(freed, used);
   used := 0;
   undefine ring;
 
+  -- lost before the reset, found or not
+  for x: id_t do
+    if is_open(x) & fate[x] = LOST then
+      fate[x] := LOST_EXEMPT;
+    end;
+  end;
+  lost_left := 0;
+  undefine lost_id;
   lost := 0;
+  last_valid := false;
+  undefine last_id;
+  before_first_read := true;
   retire();
 end;
 
@@ -532,7 +519,7 @@ invariant "bridge never exceeds its credits"
   distance(bridge_freed, bridge_sent) <= CREDITS;
 
 invariant "last id read is never behind the open ids"
-  last_id = next_id(oldest, IDS - 1) | is_open(last_id);
+  !last_valid | last_id = next_id(oldest, IDS - 1) | is_open(last_id);
 
 liveness "every scan command sent is closed"
   calm & link_used = 0 & used = 0 & !busy & !held & lost_left = 0

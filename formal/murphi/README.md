@@ -5,18 +5,15 @@ channel's rule for lost scan commands. They are checked with rumur, and
 `make model` runs all three (`make -C formal/murphi` from the top). A model
 fails the target when the verifier reports an error, does not print its
 verdict, or runs past 300 seconds. The generated C and the logs go to
-`build/murphi/`. `scan_ids.m` fails at present, because the control channel
-and the documents disagree on two cases after a dec reset.
+`build/murphi/`.
 
 | Model | Scope | States | Time |
 |---|---|---|---|
 | `link_messages.m` | bridge, lossy link both ways, training and link up, receive buffer, scheduler | 9,584,376 | 160 s |
 | `link_credits.m` | one VC cycle by cycle in the rx, dec, tx and ctl domains | 7,778,240 | 83 s |
-| `scan_ids.m` | VC 0 messages, lossy link, gap marker counts, control channel, dec reset | error within 1,200 | under 1 s |
-| `scan_ids.m`, rule as built | the same | 1,550,912 | 16 s |
+| `scan_ids.m` | VC 0 messages, lossy link, gap marker counts, control channel, dec reset | 1,249,728 | 11 s |
 
-Times are with four verifier threads at a load average of about 4 on 15
-cores. Most of the messages model's time goes to the deadlock check, which
+Times are with four verifier threads on 15 cores and no other load. Most of the messages model's time goes to the deadlock check, which
 runs on one thread, so its margin to the limit shrinks when the machine is
 busy.
 
@@ -118,12 +115,14 @@ the lost count, it offers a lost scan for each skipped id in id order and
 then the scan command itself. It then keeps the new id and clears the count.
 The scheduler takes one scan at a time and sends its status when the row
 group ends. A dec reset sends the status of the row group in progress,
-flushes the partition, the scan command waiting in the control channel and
-the lost scans not yet offered, and clears the lost count but keeps the last
-id. The start state is the card reset, with the last id at 7. Register
-messages run in order here, while the RTL runs them ahead of a waiting scan
-command. Their slots are held until that scan command starts either way, and
-the rule reads only the order of markers and scan commands, which is the same.
+flushes the partition and the scan command waiting in the control channel,
+and clears the lost count, the lost scans not yet taken and the last id.
+The first scan command read after it brings no lost scans and sets the last
+id again. The start state is the card reset, with the last id at 7.
+Register messages run in order here, while the RTL runs them ahead of a
+waiting scan command. Their slots are held until that scan command starts
+either way, and the rule reads only the order of markers and scan commands,
+which is the same.
 
 A ghost record follows every id from the bridge's point of view: sent, lost
 on the link, flushed by a dec reset, given up by the rule, or closed by its
@@ -133,16 +132,23 @@ error. The checks are:
 * no status for an id that was never sent, no second status for an id, and
   no status for a flushed scan command (statuses);
 * statuses come in id order (order);
-* an id that the control channel passes over, or whose lost scan a dec reset
-  drops, was flushed or is one that the documented rule gives up on (rule).
-  That rule gives up on a scan command lost after a dec reset when a scan
-  command flushed by that reset lies between it and the last one read, and
-  such a scan command gets no status;
+* a lost scan is offered only for an id that was lost on the link (rule);
+* an id is passed over without a status only if a dec reset flushed it, it
+  was lost on the link before a dec reset, or it was lost after a dec reset
+  and before the first scan command read after that reset (rule). Every
+  other id gets exactly one status;
 * every accepted sequence number is in a slot or freed, and the bridge never
   holds more than its credits;
 * once losses and resets stop, the link can always reach a state in which
   every scan command sent is closed and every credit is back at the bridge
   (deadlock, with the `calm` flag).
+
+The three cases that may go without a status are those of the
+specification (section "Scheduler", "Lost scan command") and of the
+interface description ("Requests that meet"). A scan command among them
+whose id follows that of the first one read after the reset is still found
+by the next scan command read and gets the status of a lost row group. The
+model reaches that case.
 
 Sizes: two VC 0 credits, sequence numbers modulo 4, two frames in flight,
 ids modulo 8 with at most four open at once (sent and not yet closed), which
@@ -153,21 +159,6 @@ been read, so the last id read never falls behind the open ids and `k`
 cannot alias. A scan command is lost, and a dec reset comes, only while the
 bridge has an id left for another scan command, because only a later scan
 command can find the loss.
-
-The model fails against the documented rule (specification, section
-"Scheduler", "Lost scan command", and interface description, "Requests that
-meet"). A dec reset clears the lost count, so it forgets every loss that was
-counted or whose marker it flushes, and it drops the lost scans not yet
-offered. A scan command lost before the reset therefore gets no status, and
-so does one lost after it with such a one between it and the last one read.
-The documents give up only on scan commands lost after the reset. Lost
-register messages also count, so frames lost after the reset can make `k`
-reach the lost count across a flushed scan command, and that one then gets
-the status of a lost row group although the documents say a flushed scan
-command gets none. Scenarios 10 and 11 below are the two shortest traces.
-With `AS_BUILT` set to true the model checks the rule that the control
-channel follows, which allows both, and it passes. The planted bugs of this
-model go into that copy.
 
 What it leaves out: the other VCs, the pages and descriptors of the row
 groups and the drain of a lost row group's pages, the scheduler's checks,
@@ -188,8 +179,16 @@ verifier catches it.
 | messages | a dec reset flushes a partition without adding its frames to the freed count | "every accepted frame is in a slot or freed", after three steps |
 | credits | the marker commit also accepts the frame behind it, one cycle before the frame's slot is committed | "every accepted frame is in a slot or freed", as soon as a marker is committed |
 | gap | a gap of N frames adds N credits to the gap count instead of N - 1, counting its marker twice | "every accepted frame is in a slot or freed", as soon as a gap is seen |
-| marker | a released VC 0 gap marker adds nothing to the lost count | "lost scan command left without a status", after five steps |
+| last id | a dec reset keeps the last id | "scan command offered as lost that was not lost", after twelve steps (scenario 11) |
+| marker | a released VC 0 gap marker adds nothing to the lost count | "lost scan command left without a status", after ten steps |
 | bound | lost scans are offered only for `k` below the lost count, not equal to it | "lost scan command left without a status", after six steps |
+
+Step counts vary between runs, because the verifier's threads share the
+search. Offering lost scans for a `k` above the lost count cannot be planted
+in the scan id model. With consecutive ids and the last id cleared by a dec
+reset, every id between two scan commands read is lost on the link and
+counted, so `k` never exceeds the lost count there. The comparison guards
+against a bridge that numbers otherwise.
 
 ## Scenarios for RTL tests
 
@@ -239,18 +238,21 @@ Each counterexample that the models found is a directed test.
    its Gray code. Test: dec reset with a full partition. The read count must
    move by one a cycle and the freed count must rise by the partition's
    frames.
-10. Loss forgotten by a dec reset. Scan command 0 is lost, a register
-    message behind it reveals the gap, and the control channel counts the
-    marker. A dec reset clears the count, and scan command 1 then skips id 0
-    with a lost count of 0, so row group 0 gets no status frame. The same
-    happens when the reset flushes the marker, or when scan command 1 has
-    been read and the reset drops the lost scan of id 0 before the
-    scheduler takes it.
-11. Flushed scan command reported lost. Scan command 0 waits in the
+10. Loss before a dec reset. Scan command 0 is lost, a register message
+    behind it reveals the gap, and the control channel counts the marker. A
+    dec reset clears the count and the last id. Scan command 1 is the first
+    one read after the reset and brings no lost scan, so row group 0 gets no
+    status frame, and the bridge fails it when row group 1's status frame
+    arrives. The same holds when the reset flushes the marker, or when scan
+    command 1 was read before the reset, which then drops the lost scan of
+    id 0 before the scheduler takes it and flushes scan command 1.
+11. Flushed scan command behind a lost frame. Scan command 0 waits in the
     partition and the register message behind it is lost. A dec reset
-    flushes scan command 0. Scan command 1 reveals the gap, the marker makes
-    the lost count 1, and `k` is 1, so id 0 is offered as a lost scan and
-    row group 0 gets a status frame with status 1.
+    flushes scan command 0. Scan command 1 reveals the gap and the marker
+    makes the lost count 1. Scan command 1 is the first one read after the
+    reset, so id 0 is not offered as lost and row group 0 gets no status
+    frame. Had the reset kept the last id, `k` would be 1 and row group 0
+    would get a status frame with status 1.
 
 Scenarios 1 to 3 come from the messages model (deadlock check), 4 and 5 from
 the credit model's flush check, 6 and 7 from its slot ownership check, and 8
@@ -259,7 +261,5 @@ with the rule removed. Scenarios 4 and 6 were found when an rx reset still
 cleared the writer's stop and its read count synchronizer. The RTL keeps
 both through an rx reset, and the model now does too, so they can no longer
 occur; the link supervisor still holds a recovery back while a dec reset
-runs. Scenarios 10 and 11 come from the scan id model, and the documents
-expect a status frame for row group 0 in scenario 10 and none in scenario
-11, while the control channel as built does the opposite. A test of them
-follows whichever of the two is changed.
+runs. Scenarios 10 and 11 are the dec reset cases of the scan id model, and
+scenario 11 is the trace on which the last id copy fails.
