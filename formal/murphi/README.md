@@ -179,16 +179,16 @@ verifier catches it.
 | messages | a dec reset flushes a partition without adding its frames to the freed count | "every accepted frame is in a slot or freed", after three steps |
 | credits | the marker commit also accepts the frame behind it, one cycle before the frame's slot is committed | "every accepted frame is in a slot or freed", as soon as a marker is committed |
 | gap | a gap of N frames adds N credits to the gap count instead of N - 1, counting its marker twice | "every accepted frame is in a slot or freed", as soon as a gap is seen |
-| last id | a dec reset keeps the last id | "scan command offered as lost that was not lost", after twelve steps (scenario 11) |
-| marker | a released VC 0 gap marker adds nothing to the lost count | "lost scan command left without a status", after ten steps |
-| bound | lost scans are offered only for `k` below the lost count, not equal to it | "lost scan command left without a status", after six steps |
+| last id | a dec reset keeps the last id | "scan command offered as lost that was not lost", within twelve steps (scenario 11) |
+| marker | a released VC 0 gap marker adds nothing to the lost count | "lost scan command left without a status", within twelve steps |
+| bound | lost scans are offered only for `k` below the lost count, not equal to it | "lost scan command left without a status", within twelve steps |
 
-Step counts vary between runs, because the verifier's threads share the
-search. Offering lost scans for a `k` above the lost count cannot be planted
-in the scan id model. With consecutive ids and the last id cleared by a dec
-reset, every id between two scan commands read is lost on the link and
-counted, so `k` never exceeds the lost count there. The comparison guards
-against a bridge that numbers otherwise.
+The scan id copies' step counts vary between runs, because the verifier's
+threads share the search. Offering lost scans for a `k` above the lost count
+cannot be planted in the scan id model. With consecutive ids and the last id
+cleared by a dec reset, every id between two scan commands read is lost on
+the link and counted, so `k` never exceeds the lost count there. The
+comparison guards against a bridge that numbers otherwise.
 
 ## Scenarios for RTL tests
 
