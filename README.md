@@ -83,7 +83,7 @@ another commit or run.
   pages that share a row beat with delivered rows, and a staged head page at
   450 MB/s. Every case also checks the idle frame spacing and the link-up
   pin during a recovery. The full set (`tests/top/run.py --full`) passed
-  83 cases at c6bf700.
+  83 cases at a598cf0.
 - `make ci` passes on a fresh clone of 125d4e8 with an empty HOME in
   9 min 20 s: lint with a Yosys elaboration, 998 test cases passed with the
   listed misses (the lane's rate_pages, the scheduler's random44 and the
@@ -111,10 +111,13 @@ another commit or run.
   and the crossing check passes it.
 - The route check fails on a hold violation and prints the hold result of
   every run, shown on a routed case on which nextpnr reports one.
-- `make model` runs both Murphi models with the credit rules that the RTL
-  follows (freed counts summed in rx and held for tx) and the scheduler's
-  pending-loss rule as built: 140 s and 74 s at a1a1811, no error, and each
-  planted protocol bug caught.
+- `make model` runs three Murphi models: the link messages and credit
+  models with the credit rules that the RTL follows (freed counts summed in
+  rx and held for tx) and the scheduler's pending-loss rule as built, and
+  the scan id model of the control channel's rule for lost scan commands
+  with gap marker counts and dec resets. 9,584,376 states in 158 s, 7,778,240 in 83 s and
+  1,249,728 in 12 s at a598cf0, no error, and each
+  planted protocol bug caught (`make -C formal/murphi planted`).
 - Each external interface has a timing budget in the clock plan (receive
   link, transmit link and SRAM), with the bridge's, the board's and the
   part's figures marked assumed. No ECP5 document found gives the `DELAYF`
@@ -184,7 +187,7 @@ another commit or run.
    decode lane 97.98 to 101.75 MHz against 120 (seeds 1 to 4, commit
    15969ba; 101.06, 94.68, 94.12 and 98.09 at c7f9740, after the per-slot
    overflow check, whose issuer row arithmetic is the worst path on seed 3), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
-   d58f167), scheduler 100.62 to 103.65 against 120 (seeds 1 to 3, commit edddf77; 96.09, 98.15 and 93.36 at 0620901, 88.75 to 93.27 with this round's loss and staging rules before their timing repair, run records 2026-12-23-staging-ports and 2026-12-23-recovery-losses; 102.8 and 104.9 before the first loss rules), SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
+   d58f167), scheduler 101.51 to 104.22 against 120 (seeds 1 to 3, commit 493967e, run record 2026-12-23-lost-scan-ids; 100.62 to 103.65 at edddf77; 96.09, 98.15 and 93.36 at 0620901, 88.75 to 93.27 with this round's loss and staging rules before their timing repair, run records 2026-12-23-staging-ports and 2026-12-23-recovery-losses; 102.8 and 104.9 before the first loss rules), SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
    198.3 on two of three seeds against 200 (209.2 on the third). The
    transmit core (204.1 to 208.5), packer, predicates and ctl units meet
    theirs. The lane's worst path is the parser's header walk, the inflate
@@ -277,9 +280,9 @@ another commit or run.
 16. The transmit clock pair is forwarded edge-aligned, so the bridge must
     centre it with its own delay.
 17. The Murphi messages model takes 140 to 160 s of its 300 s limit
-    (9,584,376 states). The models
-    leave out VC 0, several columns and corrupted VC fields
-    (formal/murphi/README.md).
+    (9,584,376 states). The link models leave out VC 0, several columns and
+    corrupted VC fields, and the scan id model leaves out the data VCs and
+    the pages of lost row groups (formal/murphi/README.md).
 18. The reference model checks MSB-first bit packing only against its own
     decoder (pyarrow reads BIT_PACKED least significant bit first), and its
     hybrid cross-check with pyarrow covers values below 2^20.
