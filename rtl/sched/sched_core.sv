@@ -464,8 +464,8 @@ module sched_core
     end
 
     // A descriptor that opens a chunk names a row group. It is known when its scan command has
-    // been taken or is offered, and lost when its id precedes the id of one of those, because
-    // ids of successive scan commands increase modulo 65,536.
+    // been taken or is offered, and left over when its id precedes the id of one of those,
+    // because ids of successive scan commands increase modulo 65,536.
     function automatic logic precedes(logic [15:0] early, logic [15:0] late);
         logic [15:0] distance;
         distance = late - early;
@@ -535,7 +535,7 @@ module sched_core
     end
 
     // The other vc of a column between chunks, the one of page 1, gets no turn, so a descriptor
-    // at its head is read for the lost path while the column owes no chunk and the check is
+    // at its head is read to drain a left-over page while the column owes no chunk and the check is
     // free. The vc of page 0 waits for its turn meanwhile, and a read it has started goes first.
     always_comb begin
         for (int c = 0; c < COLUMNS; c++)
