@@ -10,7 +10,7 @@ RTL        := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*/*.sv)))
 LINT_RULES := $(sort $(wildcard rtl/*/*.vlt)) sim/ecp5/lint.vlt
 SIM_PRIMS  := $(sort $(wildcard sim/ecp5/*.sv))
 # reset_copy instances of sambar_top, one per unit instance
-RESET_COPIES := 44
+RESET_COPIES := 45
 STAGE      := python3 flow/stage.py
 
 .PHONY: all ci lint test synth pack pnr release ooc model rates mutants clean

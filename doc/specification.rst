@@ -1624,7 +1624,9 @@ is A's root or B's hold, synchronized into A by a ``reset_sync`` of its own:
 the transmit sequence numbers and credit counts, the freed counts, the
 transmitter's training state and the stream counters are not reset by a
 single domain. They take the card reset, which is the ctl domain's, through a
-second root per domain (the state root), with copies of their own.
+second root per domain (the state root), with copies of their own. So does
+the control channel's last scan id, which only the card reset sets to
+65,535.
 
 rx's state root is set by the card reset at once but, with the forwarded
 clock stopped, its copies take the reset only when the clock returns. Every

@@ -105,7 +105,7 @@ another commit or run.
   531.2 MB/s against 450 at eca6511 (398.5 MB/s at 0620901), and its
   quarter-size CI case top_stage_head_wait 533.9 MB/s (run record
   2026-12-23-staging-ports).
-- Every unit has its own registered copy of its domain's reset (44 copies,
+- Every unit has its own registered copy of its domain's reset (45 copies,
   checked in the synthesized netlist), and every valid and ready between
   units starts at a flip-flop. The transmit gearing is reset beside its pads,
   and the crossing check passes it.
