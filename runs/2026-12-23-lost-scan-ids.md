@@ -51,8 +51,11 @@ as it already did while the release reached the buffer.
 | page_scheduler out of context, seeds 1 to 3 | 100.65, 100.62, 103.65 MHz, 12,993 cells | 104.22, 102.15, 101.51 MHz |
 | `make model` | two models | three models, scan_ids added |
 
-The out-of-context figures are at 493967e. A first form, with the lost flag
-used directly in the checks, ran at 95.67, 94.80 and 100.68 MHz, its worst
-path going from the control channel's flag through the check into the abort
-enable. The unit and top-level figures are from the run records of the cases
-and from the README's commit. Rate runs were not rerun.
+The out-of-context figures are at 493967e, 12,591 cells. A first form, with
+the lost flag used directly in the checks, ran at 95.67, 94.80 and 100.68 MHz,
+its worst path going from the control channel's flag through the check into
+the abort enable. `make test` passed 1,091 cases at be9c310, `--full` 83 of 83
+and `make model` and `make -C formal/murphi planted` passed at a598cf0, and
+`.ci/run` passed on a fresh clone of 9c7b18f in 13 min 38 s. The first
+`.ci/run`, on 2efd02b, failed at synthesis because the new card-reset copy
+made 45 reset copies where the check expected 44. Rate runs were not rerun.
