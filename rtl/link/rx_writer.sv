@@ -256,14 +256,7 @@ module rx_writer (
 
     // commit, one cycle after the decision; the frame of a gap goes in the slot
     // after its marker, one cycle after the marker
-    // A marker holds the number of frames lost in bits 4:0, which the control channel counts
-    // on vc 0. An idle frame writes one marker word for every vc, so only vc 0's count is kept.
-    // The count of a data frame's gap is taken as the marker is written, because a frame without
-    // payload can commit before its registered count has settled.
     logic           plan_marker;
-    logic [4:0]     marker_lost;
-
-    assign marker_lost = plan_idle != '0 ? {1'b0, idle_spare[0]} + 5'd1 : {1'b0, frame_lost};
     logic [3:0]     plan_vc;
     logic [24:0]    plan_meta;
     logic           pending;
@@ -273,6 +266,13 @@ module rx_writer (
     logic [VCS-1:0] commit_step;
     logic [VCS-1:0][4:0] commit_next;
     logic [VCS-1:0][3:0] extra;
+    logic [4:0]     marker_lost;
+
+    // A marker holds the number of frames lost in bits 4:0, which the control channel counts
+    // on vc 0. An idle frame writes one marker word for every vc, so only vc 0's count is kept.
+    // The count of a data frame's gap is taken as the marker is written, because a frame without
+    // payload can commit before its registered count has settled.
+    assign marker_lost = plan_idle != '0 ? {1'b0, idle_spare[0]} + 5'd1 : {1'b0, frame_lost};
 
     always_comb begin
         for (int v = 0; v < VCS; v++) commit_next[v] = 5'(short_sum(8'(commit[v]), 8'd0, 1'b1));

@@ -52,7 +52,7 @@ module sched_control
     logic [4:0]  seen;
     logic        behind, head_waits, scan_held;
     scan_t       command;
-    logic        marker, last_valid, card_reset;
+    logic        scan_loaded, skip_lost, last_valid, card_reset;
     logic [15:0] last_id, lost_id, skipped;
     logic [7:0]  lost_frames, lost_left;
     logic [8:0]  lost_total;
@@ -65,6 +65,7 @@ module sched_control
     assign skip        = behind ? 4'd0 : seen[3:0];
 
     assign scan_valid   = scan_held;
+    assign scan_loaded  = state == CTL_SCAN && land && land_row == SCAN_ROWS - 5'd1;
     assign reg_valid    = state == CTL_REG_OUT;
     assign reg_first    = word_index == 6'd0;
     assign reg_last     = word_index == words - 6'd1;
@@ -95,7 +96,6 @@ module sched_control
             behind     <= 1'b0;
             head_waits <= 1'b0;
             scan_held  <= 1'b0;
-            marker     <= 1'b0;
         end else begin
             if (read_request && read_grant) begin
                 issue_row  <= issue_row + 5'd1;
@@ -117,7 +117,6 @@ module sched_control
                     end else if (present && (head_gap || head_words == 6'd0)) begin
                         if (at_head) state <= CTL_FREE;
                         else         seen  <= seen + 5'd1;
-                        marker <= at_head && head_gap;
                     end
                 end
 
@@ -141,7 +140,7 @@ module sched_control
                     end
                 end
 
-                CTL_SCAN: if (land && land_row == SCAN_ROWS - 5'd1) begin
+                CTL_SCAN: if (scan_loaded) begin
                     scan_held  <= 1'b1;
                     head_waits <= 1'b0;
                     state      <= CTL_FREE;
@@ -170,8 +169,7 @@ module sched_control
 
                 CTL_FREE: if (free_grant) begin
                     if (seen != 5'd0) seen <= seen - 5'd1;
-                    marker <= 1'b0;
-                    state  <= CTL_IDLE;
+                    state <= CTL_IDLE;
                 end
 
                 default: state <= CTL_IDLE;
@@ -195,14 +193,17 @@ module sched_control
             if (!card_reset) last_valid <= 1'b0;
         end else begin
             card_reset <= 1'b0;
-            if (state == CTL_SCAN && land && land_row == SCAN_ROWS - 5'd1) begin
+            if (scan_loaded) begin
                 last_id    <= command.row_group;
                 last_valid <= 1'b1;
             end
         end
     end
 
+    // Only the head slot is released, so the head is the slot being freed and a marker's count
+    // is read from it.
     assign lost_total = {1'b0, lost_frames} + {4'd0, head_lost};
+    assign skip_lost  = last_valid && skipped != 16'd0 && skipped <= {8'd0, lost_frames};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -210,12 +211,12 @@ module sched_control
             lost_left   <= '0;
             scan_lost   <= 1'b0;
         end else begin
-            if (state == CTL_FREE && free_grant && marker)
+            if (state == CTL_FREE && free_grant && head_gap)
                 lost_frames <= lost_total[8] ? 8'hFF : lost_total[7:0];
-            if (state == CTL_SCAN && land && land_row == SCAN_ROWS - 5'd1) begin
+            if (scan_loaded) begin
                 lost_frames <= '0;
-                lost_left   <= last_valid && skipped != 16'd0 && skipped <= {8'd0, lost_frames} ? skipped[7:0] : 8'd0;
-                scan_lost   <= last_valid && skipped != 16'd0 && skipped <= {8'd0, lost_frames};
+                lost_left   <= skip_lost ? skipped[7:0] : 8'd0;
+                scan_lost   <= skip_lost;
                 lost_id     <= last_id + 16'd1;
             end
             if (scan_valid && scan_ready && scan_lost) begin
