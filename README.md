@@ -44,7 +44,7 @@ inputs changes, not their dates.
 
 ## Status
 
-Figures come from commit 9c7b18f, whose `.ci/run` passed on a fresh clone
+Figures come from commit 69456b8, whose `.ci/run` passed on a fresh clone
 with an empty HOME, and from the runs recorded in runs/, unless a line names
 another commit or run.
 
@@ -84,8 +84,8 @@ another commit or run.
   450 MB/s. Every case also checks the idle frame spacing and the link-up
   pin during a recovery. The full set (`tests/top/run.py --full`) passed
   83 cases at a598cf0.
-- `make ci` passes on a fresh clone of 9c7b18f with an empty HOME in
-  13 min 38 s: lint with a Yosys elaboration, 1,091 test cases passed with
+- `make ci` passes on a fresh clone of 69456b8 with an empty HOME in
+  11 min 14 s: lint with a Yosys elaboration, 1,091 test cases passed with
   the listed misses (the lane's rate_pages and the Icarus run), synthesis, the reset copy and port checks, nextpnr packing
   (with the device overfill as a listed miss), and six planted faults, each
   caught, with one more shown equivalent.
@@ -126,8 +126,8 @@ another commit or run.
 
 ### Open
 
-- The complete design does not fit the device: it packs at 98,581 logic
-  cells of 83,640 (117 %) and 199 of 208 block RAMs (commit 9c7b18f),
+- The complete design does not fit the device: it packs at 98,497 logic
+  cells of 83,640 (117 %) and 199 of 208 block RAMs (commit 69456b8),
   against the specification's logic budget of 72,400 for release 1.0 and
   75,000 for release 1.1. It can therefore not be placed or routed, and no
   clock of the complete design has been timed. Known issue 1 gives the
@@ -142,8 +142,8 @@ another commit or run.
 
 ### Known issues
 
-1. The design is 18 % larger than the device (98,581 logic cells of 83,640,
-   commit 9c7b18f; 98,951 at 125d4e8, 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
+1. The design is 18 % larger than the device (98,497 logic cells of 83,640,
+   commit 69456b8; 98,951 at 125d4e8, 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
    scheduler's loss rules took about 2,900), and release
    1.1's lane growth is not possible on it (run record
    2026-12-22-complete-pack, listed as the `device TRELLIS_COMB` miss of the

@@ -58,4 +58,7 @@ the abort enable. `make test` passed 1,091 cases at be9c310, `--full` 83 of 83
 and `make model` and `make -C formal/murphi planted` passed at a598cf0, and
 `.ci/run` passed on a fresh clone of 9c7b18f in 13 min 38 s. The first
 `.ci/run`, on 2efd02b, failed at synthesis because the new card-reset copy
-made 45 reset copies where the check expected 44. Rate runs were not rerun.
+made 45 reset copies where the check expected 44. After a cleanup of the
+control channel with no change of behaviour, `.ci/run` passed again on a
+fresh clone of 69456b8 in 11 min 14 s (1,091 cases, 98,497 cells). Rate runs
+were not rerun.
