@@ -46,7 +46,6 @@ module rx_writer (
     import sambar_pkg::*;
 
     localparam int VCS = NUM_RX_VCS;
-    localparam logic [24:0] MARKER = 25'h100_0000;
 
     function automatic logic [4:0] capacity(int vc);
         return vc == 0 ? 5'd16 : 5'd6;
@@ -214,12 +213,14 @@ module rx_writer (
     // the lost frames of a VC are the payload's sequence number less the last,
     // and the spare count is one less, the credits freed ahead of the marker
     logic [VCS-1:0][7:0] idle_reported;
+    logic [15:0]         idle_scan_id;
 
     always_comb begin
         for (int v = 0; v < VCS; v++) idle_reported[v] = payload_data[8 * (v % 8) +: 8];
     end
 
     always_ff @(posedge clk) begin
+        if (payload_valid && header_idle && payload_index == 5'd1) idle_scan_id <= payload_data[31:16];
         if (payload_valid && header_idle) begin
             for (int v = 0; v < VCS; v++) begin
                 if (payload_index == 5'(v / 8)) begin
@@ -268,11 +269,17 @@ module rx_writer (
     logic [VCS-1:0][3:0] extra;
     logic [4:0]     marker_lost;
 
-    // A marker holds the number of frames lost in bits 4:0, which the control channel counts
-    // on vc 0. An idle frame writes one marker word for every vc, so only vc 0's count is kept.
-    // The count of a data frame's gap is taken as the marker is written, because a frame without
+    // A marker holds the number of frames lost in bits 22:18, and one that an idle frame wrote
+    // also the idle frame's last scan id in bits 15:0, flagged by bit 23. The control channel
+    // reads both on vc 0 only, because an idle frame writes one marker word for every vc. The
+    // count of a data frame's gap is taken as the marker is written, because a frame without
     // payload can commit before its registered count has settled.
-    assign marker_lost = plan_idle != '0 ? {1'b0, idle_spare[0]} + 5'd1 : {1'b0, frame_lost};
+    logic        marker_named;
+    logic [24:0] marker_meta;
+
+    assign marker_named = plan_idle != '0;
+    assign marker_lost  = marker_named ? {1'b0, idle_spare[0]} + 5'd1 : {1'b0, frame_lost};
+    assign marker_meta  = {1'b1, marker_named, marker_lost, 2'b00, marker_named ? idle_scan_id : 16'd0};
 
     always_comb begin
         for (int v = 0; v < VCS; v++) commit_next[v] = 5'(short_sum(8'(commit[v]), 8'd0, 1'b1));
@@ -343,7 +350,7 @@ module rx_writer (
             meta_write  <= plan_take;
             commit_step <= plan_take;
             pending     <= 1'b0;
-            meta_data   <= plan_marker ? MARKER | 25'(marker_lost) : plan_meta;
+            meta_data   <= plan_marker ? marker_meta : plan_meta;
 
             // the frame behind a marker was written at its own position, which is
             // the slot after the marker

@@ -9,6 +9,8 @@ module sched_control
     input  logic             head_gap,
     input  logic [5:0]       head_words,
     input  logic [4:0]       head_lost,
+    input  logic             head_named,
+    input  logic [15:0]      head_id,
     output logic [3:0]       skip,
     output logic             read_request,
     output logic [3:0]       read_row,
@@ -54,14 +56,21 @@ module sched_control
     scan_t       command;
     logic        scan_loaded, skip_lost, last_valid, card_reset;
     logic [15:0] last_id, lost_id, skipped;
-    logic [7:0]  lost_frames, lost_left;
+    logic [7:0]  lost_frames, lost_left, lost_now;
     logic [8:0]  lost_total;
-    logic        want_behind, at_head, present, load_scan;
+    logic        want_behind, at_head, present, load_scan, scan_busy;
 
-    assign want_behind = seen != 5'd0 && (!head_waits || !scan_held);
+    // lost scans found at a slot release, waiting for the scan registers
+    logic        freeing_scan, slot_named, slot_lost, slot_full, slot_wait, named_free;
+    logic        owed, owed_start, lost_only;
+    logic [15:0] owed_id;
+    logic [7:0]  slot_ahead, owed_left;
+
+    assign scan_busy   = scan_held || owed;
+    assign want_behind = seen != 5'd0 && (!head_waits || !scan_busy);
     assign at_head     = behind || seen == 5'd0;
     assign present     = slots > (behind ? 5'd0 : seen);
-    assign load_scan   = at_head && !scan_held;
+    assign load_scan   = at_head && !scan_busy;
     assign skip        = behind ? 4'd0 : seen[3:0];
 
     assign scan_valid   = scan_held;
@@ -69,7 +78,7 @@ module sched_control
     assign reg_valid    = state == CTL_REG_OUT;
     assign reg_first    = word_index == 6'd0;
     assign reg_last     = word_index == words - 6'd1;
-    assign free_request = state == CTL_FREE;
+    assign free_request = state == CTL_FREE && !slot_wait;
     assign read_row     = state == CTL_IDLE ? 4'd0 : issue_row[3:0];
 
     // a slot is requested only while the read position stands still, so the grant a cycle
@@ -96,13 +105,15 @@ module sched_control
             behind     <= 1'b0;
             head_waits <= 1'b0;
             scan_held  <= 1'b0;
+            freeing_scan <= 1'b0;
         end else begin
             if (read_request && read_grant) begin
                 issue_row  <= issue_row + 5'd1;
                 row_issued <= 1'b1;
             end
             if (land) land_row <= land_row + 5'd1;
-            if (scan_valid && scan_ready && !scan_lost) scan_held <= 1'b0;
+            if (scan_valid && scan_ready && (!scan_lost || (lost_only && lost_left == 8'd1))) scan_held <= 1'b0;
+            if (owed_start) scan_held <= 1'b1;
 
             case (state)
                 CTL_IDLE: begin
@@ -141,9 +152,10 @@ module sched_control
                 end
 
                 CTL_SCAN: if (scan_loaded) begin
-                    scan_held  <= 1'b1;
-                    head_waits <= 1'b0;
-                    state      <= CTL_FREE;
+                    scan_held    <= 1'b1;
+                    head_waits   <= 1'b0;
+                    freeing_scan <= 1'b1;
+                    state        <= CTL_FREE;
                 end
 
                 CTL_REG_READ: if (land) begin
@@ -169,7 +181,8 @@ module sched_control
 
                 CTL_FREE: if (free_grant) begin
                     if (seen != 5'd0) seen <= seen - 5'd1;
-                    state <= CTL_IDLE;
+                    freeing_scan <= 1'b0;
+                    state        <= CTL_IDLE;
                 end
 
                 default: state <= CTL_IDLE;
@@ -177,13 +190,19 @@ module sched_control
         end
     end
 
-    // Lost scan commands. The bridge numbers scan commands consecutively, so the ids between the
-    // last one read and the next are lost when at least as many vc 0 frames were lost in between.
-    // Each gets a scan of one row on every column ahead of the next, which every column aborts.
-    // The card reset sets the last id, because the bridge starts from 0 then. A dec reset alone
-    // leaves no last id until the next read, so that scan commands it flushed are not taken as
-    // lost. The dec reset of a card reset can outlast the card reset itself, which must not clear
-    // the id that the card reset set.
+    // Lost scan commands. The bridge numbers scan commands consecutively and tags every other
+    // vc 0 frame and every idle frame with the last id it has sent, so the ids between the last
+    // one known and the next are lost when at least as many vc 0 frames were lost in between.
+    // Each gets a scan of one row on every column, which every column aborts. A scan command
+    // read brings those before its own id, ahead of itself. Any other released slot with an id
+    // brings those up to its id, which wait for the scan registers and go ahead of any later
+    // scan command. The card reset sets the last id, because the bridge starts from 0 then. A
+    // dec reset alone leaves no last id until the next slot with one, so that scan commands it
+    // flushed are not taken as lost. The dec reset of a card reset can outlast the card reset
+    // itself, which must not clear the id that the card reset set.
+    assign slot_named = head_gap ? head_named : !freeing_scan;
+    assign named_free = state == CTL_FREE && free_grant && slot_named;
+
     always_ff @(posedge clk) begin
         if (card_rst) begin
             last_id    <= 16'hFFFF;
@@ -197,22 +216,56 @@ module sched_control
                 last_id    <= command.row_group;
                 last_valid <= 1'b1;
             end
+            if (named_free) begin
+                last_id    <= head_id;
+                last_valid <= 1'b1;
+            end
         end
     end
 
     // Only the head slot is released, so the head is the slot being freed and a marker's count
-    // is read from it.
-    assign lost_total = {1'b0, lost_frames} + {4'd0, head_lost};
+    // is read from it. Its compares are registered while the slot is at the head, a cycle or more
+    // before its release, when neither the last id nor the count changes.
+    assign lost_total = {1'b0, lost_frames} + (head_gap ? {4'd0, head_lost} : 9'd0);
+    assign lost_now   = lost_total[8] ? 8'hFF : lost_total[7:0];
     assign skip_lost  = last_valid && skipped != 16'd0 && skipped <= {8'd0, lost_frames};
+    assign slot_wait  = owed && slot_named && slot_lost && slot_full;
+
+    // a release that adds to the lost scans owed holds their start for a cycle
+    assign owed_start = owed && !scan_held && !(named_free && slot_lost);
+
+    always_ff @(posedge clk) begin
+        slot_ahead <= 8'(head_id - last_id);
+        slot_lost  <= last_valid && head_id != last_id && head_id - last_id <= {8'd0, lost_now};
+        slot_full  <= 9'(owed_left) + 9'(8'(head_id - last_id)) > 9'd255;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             lost_frames <= '0;
             lost_left   <= '0;
             scan_lost   <= 1'b0;
+            lost_only   <= 1'b0;
+            owed        <= 1'b0;
+            owed_left   <= '0;
         end else begin
             if (state == CTL_FREE && free_grant && head_gap)
-                lost_frames <= lost_total[8] ? 8'hFF : lost_total[7:0];
+                lost_frames <= lost_now;
+            if (named_free) begin
+                lost_frames <= '0;
+                if (slot_lost) begin
+                    owed      <= 1'b1;
+                    owed_left <= owed ? owed_left + slot_ahead : slot_ahead;
+                    if (!owed) owed_id <= last_id + 16'd1;
+                end
+            end
+            if (owed_start) begin
+                owed      <= 1'b0;
+                lost_left <= owed_left;
+                scan_lost <= 1'b1;
+                lost_only <= 1'b1;
+                lost_id   <= owed_id;
+            end
             if (scan_loaded) begin
                 lost_frames <= '0;
                 lost_left   <= skip_lost ? skipped[7:0] : 8'd0;
@@ -223,6 +276,7 @@ module sched_control
                 lost_left <= lost_left - 8'd1;
                 scan_lost <= lost_left != 8'd1;
                 lost_id   <= lost_id + 16'd1;
+                if (lost_left == 8'd1) lost_only <= 1'b0;
             end
         end
     end

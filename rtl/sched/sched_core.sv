@@ -267,7 +267,8 @@ module sched_core
     sched_control control (
         .clk, .rst, .card_rst,
         .slots(slot_seen[0] ? rxb_slots[0] : 5'd0),
-        .head_gap(rxb_head[0][24]), .head_words(rxb_head[0][23:18]), .head_lost(rxb_head[0][4:0]),
+        .head_gap(rxb_head[0][24]), .head_words(rxb_head[0][23:18]),
+        .head_lost(rxb_head[0][22:18]), .head_named(rxb_head[0][23]), .head_id(rxb_head[0][15:0]),
         .skip(rxb_skip),
         .read_request(control_request), .read_row(control_row),
         .read_grant(grant[0]),
