@@ -220,20 +220,24 @@ Requests that meet
        row group
      - The row group gets a status frame with status 1, failed column mask
        15, row count 1, selected 0 and bytes 0, and no result frame, once
-       the next scan command has been read, after the status frame of the
-       row group before it (unless a dec reset sent that one) and before that
-       scan command's own. Its pages are drained whenever they arrive. Lost
-       row groups get their status frames in id order, one each. This needs
-       the bridge to number its scan commands consecutively, from 0 after a
+       the next VC 0 frame, or the next idle frame, has shown the loss. It
+       comes after the status frame of the row group before it (unless a dec
+       reset sent that one) and before that of the next scan command. Its
+       pages are drained whenever they arrive. Lost row groups get their
+       status frames in id order, one each. This needs three things of the
+       bridge. It numbers its scan commands consecutively, from 0 after a
        card reset and each one above the one before by one, modulo 65,536,
-       scan commands with no active column included. After a scan command,
-       the bridge sends the next one, with no active column if it has none,
-       before any frame of the row group waits for the credit of a data VC
-       and whenever it has nothing else to send, because a lost scan command
-       is found only from the next one and its pages hold their slots until
-       then. A scan command lost before the first one that the engine reads
-       after a dec reset gets no status frame, and the bridge fails it when
-       a later row group's status frame arrives.
+       scan commands with no active column included. It puts the id of the
+       last scan command it has sent, lost ones included, in the tag of
+       every VC 0 frame and in every idle frame (specification, "Receive
+       frames" and "Scan command"). It sends an idle frame at least every
+       100 us while it has no frame that it may send, also while frames wait
+       for the credit of a data VC, because a lost row group's pages hold
+       their slots until the loss is found. Nothing else needs to follow a
+       scan command. A scan command lost on the link before a dec reset, or
+       after it while no VC 0 frame has reached the engine since, gets no
+       status frame, and the bridge fails it when a later row group's status
+       frame arrives.
    * - The link goes down while row groups are in flight
      - Every page in flight fails with status 2, and the frames sent during
        the outage are lost. A row group whose scan command reached the engine
@@ -246,9 +250,8 @@ Requests that meet
        group's first frames soon after its scan command, as it normally
        does.
        A row group whose scan command the outage took gets its status frame
-       as a lost scan command once the next scan command has been read, so
-       the bridge sends one after the link-up, with no active column if it
-       has nothing else to send.
+       as a lost scan command once the first VC 0 frame or idle frame after
+       the link-up has shown the loss.
    * - Two engines complete pages of one column
      - The lane takes them in page index order. The later page's engine holds its output until then.
    * - SRAM lookups of several lanes meet staging traffic

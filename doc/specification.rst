@@ -90,13 +90,15 @@ a frame counts once in CRC_ERRORS, or more often when words inside it look
 like a header or equal the filler word.
 
 Idle frames (type 1, VC 0, length 2) carry the last sequence number sent on
-each VC and have no sequence number of their own:
+each VC and the id of the last scan command sent, and have no sequence number
+of their own:
 
 =======  ======================================================
 Word     Contents
 =======  ======================================================
 0        last seq of VC ``k`` in bits ``8k + 7`` to ``8k``, VC 0 to 7
-1        last seq of VC 8 in bits 7 to 0, other bits zero
+1        last seq of VC 8 in bits 7 to 0, last scan id in bits 31 to 16,
+         other bits zero
 =======  ======================================================
 
 A training pattern replaces frames while the receiver trains. Every pair
@@ -203,9 +205,12 @@ Scan command
 A scan covers one row group of up to four columns and begins with a scan
 command on VC 0. Control frames on VC 0 carry one message each, starting at
 payload word 0, with the opcode in bits 7 to 0 of word 0: 1 register write,
-2 register read, 3 scan command. VC 0 frames carry first, last and tag as
-0, and the engine ignores them. The register messages are given in the
-interface description.
+2 register read, 3 scan command. VC 0 frames carry first and last as 0, and
+the engine ignores them. Their tag is the last scan id, the row group id of
+the last scan command sent up to and including the frame, so a scan command's
+tag is its own id. After a card reset the last scan id is 65,535 until the
+first scan command. The register messages are given in the interface
+description.
 
 ======  ======  ==============================================================
 Word    Bits    Field
@@ -345,10 +350,12 @@ of that VC ahead of the frame that revealed it, or on its own when an idle
 frame revealed it. A gap of ``N`` frames adds ``N - 1`` to the VC's freed
 count at once and the marker adds one more when it is released, so the
 bridge gets back exactly the credits of the lost frames. The bridge held a
-credit for every lost frame, so the marker always finds a free slot. A VC 0
-marker holds the number of frames lost, at most 16, in its tag bits 4 to 0.
-One idle frame writes the same marker word on every VC it finds a gap on, so
-only the count of a VC 0 marker is meaningful.
+credit for every lost frame, so the marker always finds a free slot. A
+marker holds the number of frames lost, 1 to 16, in bits 22 to 18 of its
+``rxb_head`` word. A marker that an idle frame wrote also holds the idle
+frame's last scan id in bits 15 to 0 and sets bit 23. One idle frame writes
+the same marker word on every VC it finds a gap on, so the count and the id
+are meaningful only in a VC 0 marker.
 
 Read side ports (dec domain, ``link_rx``):
 
@@ -358,8 +365,9 @@ Port               Dir     Width   Meaning
 rxb_slots          out     9 x 5   committed slots waiting on each VC
 rxb_head           out     9 x 25  head slot of each VC: gap (24), words
                                    (23:18), first (17), last (16), tag (15:0)
-                                   or, in a VC 0 gap marker, the number of
-                                   frames lost (4:0)
+                                   or, in a gap marker, the idle frame's last
+                                   scan id flag (23), the number of frames
+                                   lost (22:18) and that id (15:0)
 rxb_rd_valid       in      1       read one row of a VC's head slot
 rxb_rd_vc          in      4       VC of the read
 rxb_rd_row         in      4       row within the slot
@@ -1097,13 +1105,27 @@ A gap marker is never released without recording a pending loss, because a marke
 scheduler waited for it while the host waited for the row group's status.
 
 Lost scan command. The bridge numbers scan commands consecutively, from 0
-after a card reset (interface description, "Requests that meet"). The
-control channel keeps the id of the last scan command it read and counts the
-VC 0 frames lost since then from the markers it releases. When it reads a
-scan command whose id is ``k`` above the last one's plus one, with ``k`` at
-least 1 and at most the frames lost, the ``k`` row groups between are lost.
-It then offers a scan for each of them, in id order, ahead of the scan
-command read:
+after a card reset, and every other VC 0 frame and every idle frame carries
+the last scan id (see "Scan command" and "Receive frames"). The control
+channel keeps the last id it has seen and counts the VC 0 frames lost since
+then from the markers it releases. Every slot that it releases carries an id,
+except a gap marker that a data frame wrote:
+
+====================================  ========================================
+Slot                                  Id
+====================================  ========================================
+scan command read                     its row group id
+any other frame                       its tag
+gap marker written by an idle frame   the idle frame's last scan id
+====================================  ========================================
+
+A scan command read whose id is ``k`` above the last id plus one, with ``k``
+at least 1 and at most the frames lost, shows that the ``k`` row groups
+between are lost. Any other slot whose id is ``k`` above the last id, with
+the same bounds on ``k``, shows that the ``k`` row groups up to and including
+its id are lost, and the count includes the marker's own frames. After every
+slot with an id, its id becomes the last id and the count starts again from
+0. The control channel offers a scan for each lost row group, in id order:
 
 ===============  ==========================================================
 Field            Value
@@ -1112,8 +1134,15 @@ row group id     the lost row group
 row count        1
 active columns   all four
 output           values mode, no output column, truth table 0
-other fields     those of the scan command read
+other fields     those of the last scan command read
 ===============  ==========================================================
+
+The scans that a scan command brings are offered ahead of it. Those that
+another slot brings wait until the scan offered at that moment, if any, has
+been taken, and a scan command read meanwhile waits in its slot as it does
+behind a scan that is offered. The lost scans of several such slots queue
+in id order, and a slot whose scans would take the queue beyond 255 is
+released only once the queue has started.
 
 Every column aborts such a scan with status 1 as soon as it is taken, ahead
 of any check of the column. The abort drains both VCs of the column as any
@@ -1131,10 +1160,10 @@ chunk of a lost row group once it has aborted it.
 With ``k`` above the frames lost, the ids between are not taken as lost,
 because such a gap can only come from a bridge that numbers otherwise. The
 card reset sets the last id to 65,535. A dec reset clears the lost count,
-the lost scans not yet taken and the last id, so the first scan command read
-after it brings no lost scans. Scan commands that the reset flushed are never
-failed as lost that way, and neither one lost on the link before the reset
-nor one lost before that first read gets a status frame.
+the lost scans not yet taken and the last id, so the first slot with an id
+released after it brings no lost scans. Scan commands that the reset flushed
+are never failed as lost that way, and neither one lost on the link before
+the reset nor one lost before that first slot gets a status frame.
 
 Transmit queues
 ~~~~~~~~~~~~~~~
