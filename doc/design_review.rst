@@ -627,17 +627,22 @@ documents after its RTL had been written, by a reviewer with no part in it.
        slots of both VCs, and a bridge that sends scan command 12 only after
        11's pages waits for credit while the engine waits for 12.
      - high
-     - The bridge sends the next scan command, with no active column if it
-       has none, before any frame of a row group waits for the credit of a
-       data VC (interface description).
-     - Not tested as a case. The top-level testbench's bridge sends VC 0
-       frames ahead of data frames that wait for credit.
+     - The bridge sends idle frames while frames wait for the credit of a
+       data VC, and each carries the last scan id, so the first of them
+       shows that 11 was lost (interface description).
+     - Not tested as a case. The top-level testbench's bridge sends idle
+       frames while frames wait for credit.
    * - LI-4
      - The last scan command and the empty one that follows it are both
        lost. No later VC 0 frame comes, so neither ever gets a status frame.
      - medium
-     - Not built. The bridge's idle frames could carry its last scan id.
-     - README known issues.
+     - Every VC 0 frame's tag and every idle frame carry the bridge's last
+       scan id, and an idle frame's VC 0 gap marker holds it, so the first
+       idle frame after the loss shows both row groups lost.
+     - Top-level cases top_sched_lost_scan_last, _last_page, _last_register
+       and _last_random_1 to _4, scheduler unit cases lost_scan_last,
+       lost_scan_last_page and lost_scan_register, control channel plans,
+       and the scan id model.
    * - LI-5
      - The check paragraph gave the page that opens a chunk the row group of
        the scan command read, so its pages could start while a lost scan

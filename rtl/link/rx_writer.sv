@@ -213,14 +213,21 @@ module rx_writer (
     // the lost frames of a VC are the payload's sequence number less the last,
     // and the spare count is one less, the credits freed ahead of the marker
     logic [VCS-1:0][7:0] idle_reported;
-    logic [15:0]         idle_scan_id;
+    logic [4:0]          idle_count;
+    logic [24:0]         idle_meta;
 
     always_comb begin
         for (int v = 0; v < VCS; v++) idle_reported[v] = payload_data[8 * (v % 8) +: 8];
     end
 
+    // vc 0's marker word, with the count from word 0 and the last scan id from word 1
     always_ff @(posedge clk) begin
-        if (payload_valid && header_idle && payload_index == 5'd1) idle_scan_id <= payload_data[31:16];
+        if (payload_valid && header_idle && payload_index == 5'd0) idle_count <= 5'(idle_reported[0] - last[0]);
+        if (payload_valid && header_idle && payload_index == 5'd1)
+            idle_meta <= {1'b1, 1'b1, idle_count, 2'b00, payload_data[31:16]};
+    end
+
+    always_ff @(posedge clk) begin
         if (payload_valid && header_idle) begin
             for (int v = 0; v < VCS; v++) begin
                 if (payload_index == 5'(v / 8)) begin
@@ -267,19 +274,16 @@ module rx_writer (
     logic [VCS-1:0] commit_step;
     logic [VCS-1:0][4:0] commit_next;
     logic [VCS-1:0][3:0] extra;
-    logic [4:0]     marker_lost;
 
     // A marker holds the number of frames lost in bits 22:18, and one that an idle frame wrote
     // also the idle frame's last scan id in bits 15:0, flagged by bit 23. The control channel
     // reads both on vc 0 only, because an idle frame writes one marker word for every vc. The
     // count of a data frame's gap is taken as the marker is written, because a frame without
     // payload can commit before its registered count has settled.
-    logic        marker_named;
+    logic        plan_named;
     logic [24:0] marker_meta;
 
-    assign marker_named = plan_idle != '0;
-    assign marker_lost  = marker_named ? {1'b0, idle_spare[0]} + 5'd1 : {1'b0, frame_lost};
-    assign marker_meta  = {1'b1, marker_named, marker_lost, 2'b00, marker_named ? idle_scan_id : 16'd0};
+    assign marker_meta = plan_named ? idle_meta : {2'b10, 1'b0, frame_lost, 18'd0};
 
     always_comb begin
         for (int v = 0; v < VCS; v++) commit_next[v] = 5'(short_sum(8'(commit[v]), 8'd0, 1'b1));
@@ -302,6 +306,7 @@ module rx_writer (
             plan_two       <= '0;
             plan_data      <= '0;
             plan_idle      <= '0;
+            plan_named     <= 1'b0;
             applied_one    <= '0;
             applied_two    <= '0;
             room_one_q     <= '0;
@@ -320,6 +325,7 @@ module rx_writer (
             // decision
             plan_data   <= take_data;
             plan_idle   <= take_idle;
+            plan_named  <= take_idle != '0;
             plan_take   <= take_data | take_idle;
             plan_two    <= take_data & frame_gap_vc;
             plan_marker <= commit_idle || frame_gap;
