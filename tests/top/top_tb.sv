@@ -170,6 +170,12 @@ module top_tb;
         item_total++;
     endfunction
 
+    // A VC 0 frame rebuilt from a gap has no content, so the bridge could not tell whether it
+    // was a scan command and every later last scan id would be a guess.
+    function automatic void vc0_phantom(int frame);
+        $fatal(1, "frame %0d shows a VC 0 frame lost as a sequence gap in the case file, whose last scan id the bridge cannot know", frame);
+    endfunction
+
     // expected transmit records
     int record_total = 0;
     int status_total = 0;
@@ -249,6 +255,7 @@ module top_tb;
                     last = v < 8 ? int'(w0[8 * v +: 8]) : int'(w1[7:0]);
                     while (last_seen[v] != last) begin
                         last_seen[v] = (last_seen[v] + 1) % 256;
+                        if (v == 0) vc0_phantom(f);
                         add_item(0, 0, 0, v, last_seen[v], 1'b1);
                     end
                 end
@@ -257,6 +264,7 @@ module top_tb;
             end else begin
                 while ((last_seen[vc] + 1) % 256 != (info >> 8 & 255)) begin
                     last_seen[vc] = (last_seen[vc] + 1) % 256;
+                    if (vc == 0) vc0_phantom(f);
                     add_item(0, 0, 0, vc, last_seen[vc], 1'b1);
                 end
                 last_seen[vc] = info >> 8 & 255;
@@ -361,6 +369,8 @@ module top_tb;
     int        rx_freed [9];
     int        rx_slots [9] = '{16, 6, 6, 6, 6, 6, 6, 6, 6};
     int        last_sent_seq [9] = '{255, 255, 255, 255, 255, 255, 255, 255, 255};
+    // id of the last scan command sent, bad CRCs included
+    logic [15:0] last_scan_id = 16'hFFFF;
     int        credit_rotation = 0;
     logic [63:0] frame_buffer [40];
     int        frame_length = 0, frame_position = 0, filler_left = 0, since_frame = 0;
@@ -504,7 +514,7 @@ module top_tb;
         frame_buffer[0] = {32'd0, 2'b00, 6'd2, 8'd0, 4'd0, 4'(RX_TYPE_IDLE), SOF};
         frame_buffer[1] = '0;
         for (int v = 0; v < 8; v++) frame_buffer[1][8 * v +: 8] = 8'(last_sent_seq[v]);
-        frame_buffer[2] = {56'd0, 8'(last_sent_seq[8])};
+        frame_buffer[2] = {32'd0, last_scan_id, 8'd0, 8'(last_sent_seq[8])};
         finish_frame(crc_spoil);
     endfunction
 
@@ -539,7 +549,11 @@ module top_tb;
             crc = frame_buffer[frame_length - 1][31:0] ^ ~crc;
             if (control_first && item_class[best] == 0) frame_buffer[0][30] = 1'b1;
             if (item_class[best] < 9) frame_buffer[0][23:16] = 8'(last_sent_seq[item_class[best]]);
-            if (item_class[best] == 0) control_sent(frame_buffer[1]);
+            if (item_class[best] == 0) begin
+                if (frame_length > 2 && frame_buffer[1][7:0] == 8'd3) last_scan_id = frame_buffer[1][31:16];
+                frame_buffer[0][47:32] = last_scan_id;
+                control_sent(frame_buffer[1]);
+            end
             if (item_class[best] >= 1 && item_class[best] <= 8) begin
                 page_bytes_sent += 8 * (frame_length - 2);
                 if (frame_buffer[0][30] && frame_length >= 6) page_raw_bytes_sent += longint'(frame_buffer[3][63:32]);
@@ -730,6 +744,7 @@ module top_tb;
             next_seq[v] = 0;
             last_sent_seq[v] = 255;
         end
+        last_scan_id = 16'hFFFF;
         for (int v = 0; v < 2; v++) begin
             tx_arrival[v].delete();
             tx_returned[v] = 0;
@@ -1196,6 +1211,7 @@ module top_tb;
                 dropped = 0;
                 for (int i = 0; i < item_total; i++)
                     if (item_abandon[i] && !item_sent[i] && !item_phantom[i]) begin
+                        if (item_class[i] == 0) $fatal(1, "the script drops a VC 0 frame, whose last scan id the bridge cannot know");
                         item_phantom[i] = 1'b1;
                         dropped++;
                     end

@@ -21,6 +21,8 @@ Frames are taken from `rx_words.hex` as `rx_frames.hex` lists them, with the fil
 
 The bridge numbers its frames itself, one sequence number a frame per VC from 0, so that it can start again after a card reset. Without a reset the numbers are those of the case files.
 
+The bridge also keeps the id of the last scan command that it has sent (opcode 3 in bits 7:0 of payload word 0, the id in bits 31:16), which is 65,535 from power-up and again after every card reset. A scan command sent with a bad CRC counts, and a withdrawn frame does not. Every VC 0 data frame leaves with that id in header bits 47:32, a scan command with its own id, and every idle frame carries it in bits 31:16 of payload word 1. The bridge cannot know the content of a VC 0 frame rebuilt from a gap, so a case file with a VC 0 sequence gap, or a script that drops a VC 0 frame, stops the testbench with a fatal error.
+
 The header credit field of every frame carries the bridge's own cumulative count of freed transmit frames, alternating between transmit VC 0 and 1, and the CRC is recomputed. A frame that the case marks with a bad CRC keeps exactly the same error in its new CRC. A transmit frame is freed `tx_credit_delay_ns` after it arrives, which lets the transmit credits run out and stalls the packer and lanes behind them.
 
 ## Transmit link
@@ -202,7 +204,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 
 The `top_recovery_lost_descriptor` cases hold the first row group's last page on column 4 until the link is back, in place of slow deflate pages, so that it still runs while the third row group's frames leave. The third row group's column 2 page 0 descriptor goes out on VC 3 once the link-up pin has fallen, after the eight bad CRCs or the retrain write, so it reaches an engine whose receive writer is stopped. With the clock stop, the clock stops as that frame starts, which cuts it. The rest of the page waits for the new link-up frame, and nothing else is sent on VC 3 until the third row group's status frame has arrived. The row group after them waits for that status frame and must pass. These cases and `top_sched_drain_gap` run with `stall_us=400`, because the engine fails a row group whose descriptor was lost only after the scheduler's loss bound of 170 to 182 us, and nothing moves on the link meanwhile.
 
-The lost scan cases number their row groups consecutively, as the bridge must, and a case whose first scan command is lost gives it id 0, the first id after the card reset. The engine finds a lost scan command only from the ids of the scan commands it reads and the VC 0 frames lost between them. Each lost row group must end with exactly one status frame (status 1, failed mask 15, row count 1) ahead of the status frame of the next scan command's row group. In `top_sched_lost_scan_whole` the scan command of row group 1 and the single frame of its only page are one burst of two bad CRCs, so nothing of row group 1 reaches the engine. In the burst cases the lost scan commands wait for the first row group's status frame and their pages wait until the last of them has started, so that the bad CRCs form one burst of three or four frames. The lost pages take at most the six slots of each VC, because they stay in the receive buffer until the next scan command is read 30 us after the last of them.
+The lost scan cases number their row groups consecutively, as the bridge must, and a case whose first scan command is lost gives it id 0, the first id after the card reset. The engine finds a lost scan command from the VC 0 frames lost since the last id that it knows and the next id that it sees, in a scan command, in the tag of any other VC 0 frame or in an idle frame. Each lost row group must end with exactly one status frame (status 1, failed mask 15, row count 1) ahead of the status frame of the next scan command's row group. In `top_sched_lost_scan_whole` the scan command of row group 1 and the single frame of its only page are one burst of two bad CRCs, so nothing of row group 1 reaches the engine. In the burst cases the lost scan commands wait for the first row group's status frame and their pages wait until the last of them has started, so that the bad CRCs form one burst of three or four frames. The lost pages take at most the six slots of each VC, because they stay in the receive buffer until the lost scans have been found.
 
 `top_sched_drain_release` and its mirror make a chunk abort start in the cycle in which the column's other VC asks to release a first frame that holds only the descriptor, so the release still waits for its grant when the drain looks at that VC. The gap marker of the lost descriptor is sent ahead of the head page's frames, so it waits at the head of its VC. Its turn comes in the cycle in which the head page may start, which is one cycle before the other VC enters the page body and asks for the release, and the abort raised at the turn starts a cycle later. The alignment therefore follows from the order of the frames rather than from link timing. In the first case the frame behind the released one is 3 words long, and the drain's peek reads past its end into what the slot held before, so a row group of 600-row INT32 pages first fills the slots of VC 1 with data that names no row group in flight.
 
