@@ -11,6 +11,8 @@ TX_VCS = 2
 RX_SLOTS = [16] + [6] * 8
 SEQ_MOD = 256
 CREDIT_MOD = 4096
+SCAN_ID_MOD = 65536
+OP_SCAN = 3
 
 
 def page_vc(column, page_index):
@@ -63,12 +65,19 @@ class RxFrame:
         return body + [crc]
 
 
-def idle_frame(last_seq):
-    """Idle frame carrying the last sequence number sent on each of the nine VCs."""
+def idle_frame(last_seq, last_scan_id=SCAN_ID_MOD - 1):
+    """Idle frame carrying the last sequence number sent on each of the nine VCs and the last scan id."""
     w0 = 0
     for k in range(8):
         w0 |= (last_seq[k] & 0xFF) << (8 * k)
-    return RxFrame(RX_TYPE_IDLE, 0, [w0, last_seq[8] & 0xFF])
+    return RxFrame(RX_TYPE_IDLE, 0, [w0, last_seq[8] & 0xFF | (last_scan_id & 0xFFFF) << 16])
+
+
+def scan_id(frame):
+    """Row group id of a scan command frame, or None for any other frame."""
+    if frame.type != RX_TYPE_DATA or frame.vc != 0 or not frame.payload or frame.payload[0] & 0xFF != OP_SCAN:
+        return None
+    return frame.payload[0] >> 16 & 0xFFFF
 
 
 def page_frames(page, vc, max_words=RX_MAX_WORDS, first_words=None):
@@ -103,13 +112,15 @@ def page_frames(page, vc, max_words=RX_MAX_WORDS, first_words=None):
 
 @dataclass
 class Bridge:
-    """The sending side of the receive link: sequence numbers and idle frames.
+    """The sending side of the receive link: sequence numbers, scan ids and idle frames.
 
     Sequence numbers start at seq_start on every VC, so an idle frame sent before any data frame
-    reports seq_start - 1.
+    reports seq_start - 1. Every VC 0 data frame and every idle frame carries the id of the last
+    scan command numbered, 65,535 before the first.
     """
     seq_start: int = 0
     next_seq: list = field(default_factory=list)
+    last_scan_id: int = SCAN_ID_MOD - 1
     credit_rotation: int = 0
     tx_freed: list = field(default_factory=lambda: [0] * TX_VCS)
 
@@ -118,17 +129,22 @@ class Bridge:
             self.next_seq = [self.seq_start % SEQ_MOD] * RX_VCS
 
     def number(self, frame):
-        """Give a data frame its sequence number and credit field. Dropped frames count too."""
+        """Give a data frame its sequence number, scan id tag and credit field. Dropped frames count too."""
         if frame.type == RX_TYPE_DATA:
             frame.seq = self.next_seq[frame.vc]
             self.next_seq[frame.vc] = (frame.seq + 1) % SEQ_MOD
+        if frame.type == RX_TYPE_DATA and frame.vc == 0:
+            command = scan_id(frame)
+            if command is not None:
+                self.last_scan_id = command
+            frame.tag = self.last_scan_id
         frame.credit_vc = self.credit_rotation
         frame.credit = self.tx_freed[self.credit_rotation] % CREDIT_MOD
         self.credit_rotation = (self.credit_rotation + 1) % TX_VCS
         return frame
 
     def idle(self):
-        return self.number(idle_frame([(s - 1) % SEQ_MOD for s in self.next_seq]))
+        return self.number(idle_frame([(s - 1) % SEQ_MOD for s in self.next_seq], self.last_scan_id))
 
 
 @dataclass

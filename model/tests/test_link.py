@@ -2,6 +2,8 @@ import zlib
 
 from sambar import link
 from sambar.pages import Descriptor, plain_column
+from sambar.scan import OP_SCAN, Scan
+from sambar.top import OP_READ, OP_WRITE, REG_CONTROL, REG_ID, scan_frame
 
 
 def test_page_vc():
@@ -89,8 +91,31 @@ def test_dropped_last_frame_seen_by_idle():
 def test_idle_frame_before_data_reports_seq_minus_one():
     bridge = link.Bridge(seq_start=0)
     idle = bridge.idle()
-    assert idle.payload == [0xFFFFFFFFFFFFFFFF, 0xFF]
+    assert idle.payload == [0xFFFFFFFFFFFFFFFF, 0xFFFF_00FF]
     assert idle.header() >> 8 & 0xF == 1 and idle.header() >> 24 & 0x3F == 2
+
+
+def test_vc0_tags_and_idle_frames_carry_the_last_scan_id():
+    column = plain_column(list(range(40)), width=6, page_rows=40)
+    column.pages[0].desc.tag = 0x100
+    read = link.RxFrame(0, 0, [OP_READ | REG_ID << 8])
+    write = link.RxFrame(0, 0, [OP_WRITE | REG_CONTROL << 8])
+    sections = [[read], [scan_frame(Scan(7, 40, 1, 0))] + link.page_frames(column.pages[0], 1),
+                [scan_frame(Scan(8, 40, 1, 0)), write]]
+    words, index = link.rx_stream(sections, link.RxOptions(bad_crc=(3,)))
+    frames = [f for _, _, f in index]
+    assert [f.tag for f in frames[:5]] == [0xFFFF, 7, 0x100, 8, 8]
+    assert [f.vc for f in frames[:5]] == [0, 0, 1, 0, 0] and frames[3].bad_crc
+    assert frames[-1].type == link.RX_TYPE_IDLE and frames[-1].payload[1] == 8 << 16 | 0xFF
+    header = words[index[4][0]]
+    assert header >> 32 & 0xFFFF == 8
+
+    bridge = link.Bridge()
+    assert bridge.idle().payload[1] >> 16 == 0xFFFF
+    bridge.number(scan_frame(Scan(0xFFFF, 1, 1, 0)))
+    bridge.number(scan_frame(Scan(0, 1, 1, 0)))
+    assert bridge.idle().payload[1] >> 16 == 0
+    assert link.scan_id(link.RxFrame(0, 1, [OP_SCAN | 5 << 16])) is None
 
 
 def test_sequence_wraps():

@@ -7,7 +7,7 @@ The reference model is a Python 3 package, `sambar`, in this folder. It builds P
 | `parquet.py` | bit packing in both bit orders, ULEB128, the hybrid encoder (explicit runs or planned like common writers) and decoder, page bodies |
 | `deflate.py` | zlib front end for stored, fixed, dynamic and Huffman-only streams, a fixed-Huffman token writer, an inflater that rejects what the engine must reject |
 | `pages.py` | page descriptor, pages, column chunks with and without dictionaries |
-| `link.py` | receive frames, the bridge's sequence numbers and idle frames, the engine's gap and credit rules, transmit frame words |
+| `link.py` | receive frames, the bridge's sequence numbers, last scan ids and idle frames, the engine's gap and credit rules, transmit frame words |
 | `lane.py` | rows that a decode lane delivers, with the row rules for gaps, missing pages, discarded pages, failed pages and chunk aborts |
 | `scan.py` | scan command, predicates, truth table, selection, Arrow buffers, result and status frames |
 | `top.py` | a scan at the link pins: receive words in, expected transmit records out |
@@ -123,7 +123,7 @@ Every file is read with `$readmemh`. The first line is a comment naming the gene
 | `tx_expected.hex` | 32 | one expected transmit record of variable length |
 | `tb_script.hex` | 32 | one testbench action: action, condition, argument, value (optional file) |
 
-The receive words include the filler words between frames and one idle frame at the end, and the `rx_frames.hex` info entry is `vc | type << 4 | seq << 8 | first << 16 | last << 17 | bad_crc << 18 | abandon << 19`. Dropped frames are absent from both files but took a sequence number. Each control frame on VC 0 holds one message with the first and last flags clear and tag 0. A frame with the abandon bit belongs to a row group that the script may abandon.
+The receive words include the filler words between frames and one idle frame at the end, and the `rx_frames.hex` info entry is `vc | type << 4 | seq << 8 | first << 16 | last << 17 | bad_crc << 18 | abandon << 19`. Dropped frames are absent from both files but took a sequence number. Each control frame on VC 0 holds one message with the first and last flags clear, and its tag is the id of the last scan command numbered before or with it (65,535 before the first). Idle frames carry the same id in bits 31:16 of payload word 1. A frame with the abandon bit belongs to a row group that the script may abandon.
 
 A transmit record is `type vc count`, then `count` payload words, without header, sequence number, credit or CRC.
 
@@ -154,7 +154,7 @@ The model makes these choices where the specification leaves them open:
 * A failed row group's result frames are not predicted, because how many rows a failing page delivers depends on timing. A case can fix every row's outcome instead (rows that no page holds, a page whose first row fails, a page cut after its first run's header, or rows that a failing page delivered when another column's predicate never selects them), and such a row group's result and status frames are compared as a good one's are. Otherwise its status frame is compared on row group id, failed column mask and row count, with the status taken from the allowed set. A lost descriptor frame allows status 1 or 8, any other lost frame status 1.
 * The credit field of every receive header alternates between transmit VC 0 and 1 and carries 0. A testbench that returns transmit credits must rewrite the field and the CRC (`crc32_byte` in `sambar_pkg`).
 * A row group that a fault hits has its status predicted from the specification's reset table and link recovery rules: a dec reset gives status 9 with failed mask 15, an inf or sram reset status 9 on a non-empty part of the columns that can hold pages on engines or in the SRAM, and a link recovery status 1, 2 or 8. Its result frames are not predicted.
-* A lost scan command leaves no scan to predict, so `build` refuses one. The scheduler cases spoil the CRC of a scan command after the build, and the lost row group (`Expect` mode `lost`) gets the exact status frame of the scan that the control channel offers in its place: status 1, failed mask 15, row count 1, no selected row and no bytes, with no result frame, in id order ahead of the next scan command's row group. The bridge numbers its scan commands consecutively from 0 after a card reset, and the cases that lose a scan command follow that numbering, because the control channel finds a lost row group only from the ids.
+* A lost scan command leaves no scan to predict, so `build` refuses one. The scheduler cases spoil the CRC of a scan command after the build, and the lost row group (`Expect` mode `lost`) gets the exact status frame of the scan that the control channel offers in its place: status 1, failed mask 15, row count 1, no selected row and no bytes, with no result frame, in id order ahead of the next scan command's row group. The bridge numbers its scan commands consecutively from 0 after a card reset, and the cases that lose a scan command follow that numbering, because the control channel finds a lost row group only from the ids that scan commands, VC 0 tags and idle frames carry.
 * A row group that the specification lets pass or fail (`Expect` mode `either`) gets the `5e` record ahead of the records of a good row group, so `build` refuses one that the model does not see pass.
 * Register values that the specification leaves open are compared under a mask of 0: LAST_STATUS before any row group, CRC_ERRORS after a link recovery, and STATUS bit 4 where a read can meet the start or end of a scan.
 * After a CONTROL reset, the next row group's frames wait until 20 us after the CONTROL write has left, because a dec reset can take up to 17 us and loses every VC 0 message behind it. A reset row group's unsent frames are withdrawn after a dec reset (in `top_reset_dec_gaps` they are lost as sequence gaps instead).
