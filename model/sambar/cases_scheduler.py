@@ -582,3 +582,52 @@ def check_layout(group, frames):
     layout = [len(page_frames(group, 1, n)) for n in range(len(group.columns[1].pages))]
     if layout != frames:
         raise ValueError("row group %d pages take %s frames, not %s" % (group.scan.row_group, layout, frames))
+
+
+# the last scan commands lost, with only idle frames behind them
+
+def empty_group(row_group):
+    """A scan command of no active column, as the bridge sends one to end the row group before."""
+    return RowGroup(Scan(row_group, 0, 0, 0), {})
+
+
+def lost_scan_last(seed=None, page_lost=False, empty_behind=True, register=False):
+    """The last scan commands lost, and nothing but idle frames or a register read behind them.
+
+    Row group 0 passes on column 1 and the next scan command waits for its status frame. Row
+    group 1 is 29 rows of one stored hybrid page of width 8 on column 1. Its page is one frame,
+    sent after the scan command of no active column of row group 2 (empty_behind) or after a
+    register read (register). Every scan command behind row group 0 has a bad CRC, and the page
+    frame too with page_lost. The bridge then has nothing more to send. A seed draws row group 1
+    (20 to 80 rows on a random column, bit-packed or hybrid, width 4 to 15), page_lost and
+    empty_behind.
+    """
+    rng = random.Random(540 if seed is None else seed)
+    first = packed_group(rng, 0, [120, 108], 8)
+    if seed is None:
+        lost = packed_group(rng, 1, [29], 8, ENC_HYBRID, repeat=0.3)
+    else:
+        page_lost, empty_behind = rng.random() < 0.5, rng.random() < 0.5
+        lost = packed_group(rng, 1, [rng.randint(20, 80)], rng.randint(4, 15), rng.choice((ENC_BITPACKED, ENC_HYBRID)),
+                            column=rng.randint(1, 4), repeat=0.3)
+    groups = [first, lost]
+    if empty_behind:
+        groups.append(empty_group(2))
+    if register:
+        lost.control = [("after", RegRead(REG_ID))]
+    for group in groups[1:]:
+        group.expect = Expect("lost")
+    case = build(TopCase(groups))
+
+    number = next(iter(lost.columns))
+    page = page_frames(lost, number, 0)
+    if len(page) != 1:
+        raise ValueError("row group 1's page takes %d frames, not one" % len(page))
+    behind = [f for group in groups[1:] for f in group.frames if f.vc == 0]
+    case.script.append((ACT_HOLD_FRAME, WHEN_STATUSES, 1, lost.scan_frames[0]))
+    case.script.append((ACT_HOLD_FRAME, WHEN_SENT, behind[-1], page[0]))
+    for group in groups[1:]:
+        lose_scan(case, group)
+    if page_lost:
+        spoil_crc(case, page[0])
+    return "top", case, None

@@ -8,7 +8,12 @@ LOST_SCANS = {"top_sched_lost_scan": {0}, "top_sched_lost_scan_late": {191}, "to
               "top_sched_lost_scan_pair": {211, 212}, "top_sched_lost_scan_link": {0},
               "top_sched_lost_scan_drain": {241}, "top_sched_lost_scan_read": {261},
               "top_sched_lost_scan_queue": {302}, "top_sched_lost_scan_whole": {1},
-              "top_sched_lost_scan_burst4": {1, 2, 3, 4}, "top_sched_lost_scan_burst3": {1, 2, 3}}
+              "top_sched_lost_scan_burst4": {1, 2, 3, 4}, "top_sched_lost_scan_burst3": {1, 2, 3},
+              "top_sched_lost_scan_last": {1, 2}, "top_sched_lost_scan_last_page": {1, 2},
+              "top_sched_lost_scan_last_register": {1}}
+LAST_LOST = ["top_sched_lost_scan_last", "top_sched_lost_scan_last_page", "top_sched_lost_scan_last_register"] \
+    + ["top_sched_lost_scan_last_random_%d" % n for n in range(1, 5)]
+LOST_SCANS.update({name: None for name in LAST_LOST[3:]})
 
 
 def built(name):
@@ -27,8 +32,8 @@ def statuses(case):
 
 @pytest.mark.parametrize("name", sorted(LOST_SCANS))
 def test_lost_scan_commands_fail_their_crc(name):
-    lost = LOST_SCANS[name]
     case = built(name)
+    lost = LOST_SCANS[name] or {g.scan.row_group for g in case.groups if g.expect is not None}
     receiver, payloads = control_frames(case.words)
     scans = {p[0] >> 16 & 0xFFFF for p in payloads if p[0] & 0xFF == 3}
     assert scans == {g.scan.row_group for g in case.groups} - lost
@@ -115,3 +120,35 @@ def test_drain_meets_a_release(name, lost, first, pages):
     dropped = [f for _, _, f in case.index if f.dropped]
     assert dropped == [frames(lost)[0]] and not any(f.bad_crc for _, _, f in case.index)
     assert after.expect is None and after.scan.active_mask == group.scan.active_mask == 1
+
+
+@pytest.mark.parametrize("name", LAST_LOST)
+def test_last_scan_commands_lost_with_only_idle_frames_behind(name):
+    case = built(name)
+    first, lost = case.groups[:2]
+    assert first.expect is None and first.scan.row_count == 228
+    assert [g.scan.active_mask for g in case.groups[2:]] == [0] * (len(case.groups) - 2)
+    (number, column), = lost.columns.items()
+    assert 20 <= lost.scan.row_count <= 80 and 4 <= column.pages[0].desc.width <= 15
+
+    # link order behind row group 0: the scan commands, a register read if any, then the page's one frame
+    page = [f for f in lost.frames if f.vc != 0]
+    assert len(page) == 1 and page[0].first and page[0].last
+    vc0 = [f for g in case.groups[1:] for f in g.frames if f.vc == 0]
+    assert vc0[0] is lost.scan_frames[0]
+    assert (ACT_HOLD_FRAME, WHEN_STATUSES, 1, vc0[0]) in case.script
+    assert (ACT_HOLD_FRAME, WHEN_SENT, vc0[-1], page[0]) in case.script
+    scans = [g.scan_frames[0] for g in case.groups[1:]]
+    assert [f for _, _, f in case.index if f.bad_crc and f.vc == 0] == scans
+    frames = [f for _, _, f in case.index]
+    behind = frames[frames.index(vc0[0]):]
+    assert behind[-1].type == link.RX_TYPE_IDLE
+    assert sorted(map(id, behind[:-1])) == sorted(map(id, vc0 + page))
+
+    # the final idle frame names the last scan command, and shows every lost VC 0 frame
+    last = case.groups[-1].scan.row_group
+    assert frames[-1].payload[1] >> 16 == last
+    receiver, _ = control_frames(case.words)
+    assert (0, len(scans)) in [(vc, missing) for vc, _, missing in receiver.gaps]
+    if name.endswith("_register"):
+        assert vc0[-1].tag == last and not vc0[-1].bad_crc

@@ -90,6 +90,11 @@ CI_CASES = [
     ("top_sched_lost_scan_random_2", "top_sched_lost_scan_random_2", [], None),
     ("top_sched_lost_scan_random_3", "top_sched_lost_scan_random_3", [], None),
     ("top_sched_lost_scan_random_4", "top_sched_lost_scan_random_4", [], None),
+    ("top_sched_lost_scan_last", "top_sched_lost_scan_last", [], None),
+    ("top_sched_lost_scan_last_page", "top_sched_lost_scan_last_page", [], None),
+    ("top_sched_lost_scan_last_register", "top_sched_lost_scan_last_register", [], None),
+    ("top_sched_lost_scan_last_random_1", "top_sched_lost_scan_last_random_1", [], None),
+    ("top_sched_lost_scan_last_random_2", "top_sched_lost_scan_last_random_2", [], None),
     ("top_sched_drain_release", "top_sched_drain_release", [], None),
     ("top_sched_drain_release_mirror", "top_sched_drain_release_mirror", [], None),
 ]
@@ -107,6 +112,8 @@ FULL_CASES = [
     ("top_dict_reuse_limit", None, ["+timeout_us=20000"], None),
     ("top_recovery_lost_descriptor_stop_long", "top_recovery_lost_descriptor_stop_long",
      ["+timeout_us=4000", "+stall_us=400"], None),
+    ("top_sched_lost_scan_last_random_3", "top_sched_lost_scan_last_random_3", [], None),
+    ("top_sched_lost_scan_last_random_4", "top_sched_lost_scan_last_random_4", [], None),
 ]
 
 # full-length rate runs, with the rate each must reach

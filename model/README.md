@@ -96,6 +96,10 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_sched_lost_scan_whole` | top | a good row group 0, then row group 1 whose scan command and the one frame of its only page (48 hybrid rows on column 1) have bad CRCs in one burst, then row group 2 on column 1 30 us later |
 | `top_sched_lost_scan_burst4`, `top_sched_lost_scan_burst3` | top | a good row group 0, then four or three row groups of 50 to 200 rows on random columns, one to three stored pages a column, whose scan commands go back to back with bad CRCs and whose pages all follow in row group order, then two row groups on four columns, the first 30 us after the last lost page frame |
 | `top_sched_lost_scan_random_1` to `_4` | top | seeded draws of the same pattern with three or four lost scan commands |
+| `top_sched_lost_scan_last` | top | a good row group 0 of 228 rows on column 1, then right after its status frame the scan command of row group 1 (29 rows, one stored hybrid page of width 8 in one frame), the scan command of row group 2 with no active column and row group 1's page frame, the two scan commands with bad CRCs in one burst, then only idle frames |
+| `top_sched_lost_scan_last_page` | top | `top_sched_lost_scan_last` with a bad CRC on the page frame too |
+| `top_sched_lost_scan_last_register` | top | `top_sched_lost_scan_last` without row group 2, and a good ID read between the lost scan command and the page frame |
+| `top_sched_lost_scan_last_random_1` to `_4` | top | seeded draws of `top_sched_lost_scan_last`: 20 to 80 rows on a random column, bit-packed or hybrid of width 4 to 15, the page frame good or lost, with or without the scan command of no active column |
 | `top_sched_drain_release` | top | a row group of 1,200 INT32 rows on column 1, then a row group of three stored bit-packed pages of width 13 on column 1 (14 rows in two frames on VC 1, the first holding only the descriptor, 485 rows in four frames on VC 2 whose descriptor frame is lost and whose other frames go first, 27 rows in one frame on VC 1), then a row group of three one-frame deflate pages of hybrid width-24 values whose scan command follows right behind and whose pages follow 6 us later |
 | `top_sched_drain_release_mirror` | top | a row group of three stored hybrid pages of 32-bit values on column 1 (20 rows on VC 1, 160 rows in four frames on VC 2, the first holding only the descriptor, 153 rows in three frames on VC 1 whose descriptor frame is lost and whose other frames go ahead of page 1's), then a row group of two stored pages whose scan command waits for the first status frame and whose pages follow 100 us later |
 | `lane_bitpacked` | lane | the width-3 BIT_PACKED example of the Parquet specification, then widths 1 to 32 in both bit orders |

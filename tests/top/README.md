@@ -185,6 +185,8 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_sched_lost_scan_random_2` | `top_sched_lost_scan_random_2` | | |
 | `top_sched_lost_scan_random_3` | `top_sched_lost_scan_random_3` | | |
 | `top_sched_lost_scan_random_4` | `top_sched_lost_scan_random_4` | | |
+| `top_sched_lost_scan_last`, `top_sched_lost_scan_last_page`, `top_sched_lost_scan_last_register` | same | | |
+| `top_sched_lost_scan_last_random_1`, `top_sched_lost_scan_last_random_2` | same | | |
 | `top_sched_drain_release` | `top_sched_drain_release` | | |
 | `top_sched_drain_release_mirror` | `top_sched_drain_release_mirror` | | |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
@@ -195,6 +197,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_drift_long` (full) | `top_drift_long` | 250 ppm offset, 250 ppm wander over 200 us, `stall_us=600` | |
 | `top_dict_reuse_limit` (full) | generated in `build/top/cases/` | | |
 | `top_recovery_lost_descriptor_stop_long` (full) | `top_recovery_lost_descriptor_stop_long` | `timeout_us=4000`, `stall_us=400` | |
+| `top_sched_lost_scan_last_random_3`, `top_sched_lost_scan_last_random_4` (full) | same | | |
 
 `top_reset_tx` writes CONTROL bit 4 once eight result frames of a values-mode row group have arrived, so the packer is writing result frames and the link is sending them when tx is reset. When the top level declares `tx_in_dec`, the runner defines `SAMBAR_TX_PEER`, and the reset window above also applies to the packer's port into the transmit queue (stream 25) with `tx_in_dec` as its root, which shows the result frame beat that waited through the reset. A transfer offered in the first cycle after a reset moves in the second cycle or later, as the specification states, so the reset cases check the window above, the register read and the row group that follow the reset.
 
@@ -205,6 +208,8 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 The `top_recovery_lost_descriptor` cases hold the first row group's last page on column 4 until the link is back, in place of slow deflate pages, so that it still runs while the third row group's frames leave. The third row group's column 2 page 0 descriptor goes out on VC 3 once the link-up pin has fallen, after the eight bad CRCs or the retrain write, so it reaches an engine whose receive writer is stopped. With the clock stop, the clock stops as that frame starts, which cuts it. The rest of the page waits for the new link-up frame, and nothing else is sent on VC 3 until the third row group's status frame has arrived. The row group after them waits for that status frame and must pass. These cases and `top_sched_drain_gap` run with `stall_us=400`, because the engine fails a row group whose descriptor was lost only after the scheduler's loss bound of 170 to 182 us, and nothing moves on the link meanwhile.
 
 The lost scan cases number their row groups consecutively, as the bridge must, and a case whose first scan command is lost gives it id 0, the first id after the card reset. The engine finds a lost scan command from the VC 0 frames lost since the last id that it knows and the next id that it sees, in a scan command, in the tag of any other VC 0 frame or in an idle frame. Each lost row group must end with exactly one status frame (status 1, failed mask 15, row count 1) ahead of the status frame of the next scan command's row group. In `top_sched_lost_scan_whole` the scan command of row group 1 and the single frame of its only page are one burst of two bad CRCs, so nothing of row group 1 reaches the engine. In the burst cases the lost scan commands wait for the first row group's status frame and their pages wait until the last of them has started, so that the bad CRCs form one burst of three or four frames. The lost pages take at most the six slots of each VC, because they stay in the receive buffer until the lost scans have been found.
+
+In the `top_sched_lost_scan_last` cases the last scan commands of the case are lost and the bridge has nothing to send after them but idle frames, so no later scan command can show the loss. Row group 1's scan command waits for the status frame of row group 0, and its page frame waits until the last VC 0 frame of the case has started (the scan command of no active column of row group 2, or the ID read). The first idle frame, or the ID read's tag, must bring the lost row groups' status frames, in id order. With the page frame lost too, the same idle frame also shows the gap on the page's VC.
 
 `top_sched_drain_release` and its mirror make a chunk abort start in the cycle in which the column's other VC asks to release a first frame that holds only the descriptor, so the release still waits for its grant when the drain looks at that VC. The gap marker of the lost descriptor is sent ahead of the head page's frames, so it waits at the head of its VC. Its turn comes in the cycle in which the head page may start, which is one cycle before the other VC enters the page body and asks for the release, and the abort raised at the turn starts a cycle later. The alignment therefore follows from the order of the frames rather than from link timing. In the first case the frame behind the released one is 3 words long, and the drain's peek reads past its end into what the slot held before, so a row group of 600-row INT32 pages first fills the slots of VC 1 with data that names no row group in flight.
 
