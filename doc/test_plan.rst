@@ -145,20 +145,25 @@ top                    the whole engine at its pins: training, four columns of
                        across row groups and aborts meeting a look-ahead page
                        (top_sched_drain_gap, top_sched_stolen_page,
                        top_sched_lookahead_chunk, top_sched_lookahead_abort),
-                       lost scan commands, each ended by the next scan command
-                       read with exactly one status frame of status 1, failed
-                       mask 15 and row count 1, in id order (top_sched_lost_scan
-                       and its _late, _ids, _pair, _link, _drain, _read and
-                       _queue variants), a lost scan command whose page 0
-                       descriptor is lost in the same burst, after which the
-                       next row group passes (top_sched_lost_scan_descriptor
-                       and its _page2 and _split variants), a scan command
-                       lost with every frame of its row group
-                       (top_sched_lost_scan_whole), three or four scan
-                       commands lost in one burst with all their pages sent
-                       (top_sched_lost_scan_burst4, _burst3 and seeded draws
-                       _random_1 to _4), a chunk abort that starts while
-                       the other VC of its column waits for the grant of a
+                       lost scan commands, each ended with exactly one status
+                       frame of status 1, failed mask 15 and row count 1, in id
+                       order, once a later scan command, VC 0 frame or idle
+                       frame shows the loss (top_sched_lost_scan and its _late,
+                       _ids, _pair, _link, _drain, _read and _queue variants),
+                       a lost scan command whose page 0 descriptor is lost in
+                       the same burst, after which the next row group passes
+                       (top_sched_lost_scan_descriptor and its _page2 and
+                       _split variants), a scan command lost with every frame
+                       of its row group (top_sched_lost_scan_whole), three or
+                       four scan commands lost in one burst with all their
+                       pages sent (top_sched_lost_scan_burst4, _burst3 and
+                       seeded draws _random_1 to _4), the last scan commands
+                       lost with only idle frames or a register read behind
+                       them, with the page frame good or lost
+                       (top_sched_lost_scan_last, its _page and _register
+                       variants and seeded draws _last_random_1 to _4), a
+                       chunk abort that starts while the other VC of its
+                       column waits for the grant of a
                        slot release (top_sched_drain_release and its _mirror
                        variant), a descriptor of a row group in flight lost in
                        a link outage after eight bad CRCs, a retrain write or a
