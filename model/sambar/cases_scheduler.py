@@ -315,8 +315,9 @@ def lost_scan_link():
     """The link goes down before any frame shows the lost scan command.
 
     The forwarded clock stops for 10 us, 1 us after the row group's last page frame has left.
-    The runner gives this case a long idle gap, so no idle frame goes out before the stop. The
-    lost row group is the first after the card reset (id 0).
+    The runner gives this case a long idle gap, and the case's closing idle frame waits for the
+    link-up with the next row group, so no idle frame shows the loss before the stop. The lost
+    row group is the first after the card reset (id 0).
     """
     rng = random.Random(220)
     lost = stored_group(rng, 0, 150, {1: 150, 2: 150})
@@ -324,6 +325,10 @@ def lost_scan_link():
     after = stored_group(rng, 1, 150, {1: 150, 2: 150})
     after.hold = (WHEN_LINK_UPS, 2)
     case = build(TopCase([lost, after]))
+    closing = case.index[-1][2]
+    if closing.type != link.RX_TYPE_IDLE:
+        raise ValueError("the case must close with an idle frame")
+    case.script.append((ACT_HOLD_FRAME, WHEN_LINK_UPS, 2, closing))
     case.script.append((ACT_STOP_CLOCK, WHEN_AFTER_SENT, AfterSent(last_page_frame(lost), 1), 10000))
     lose_scan(case, lost)
     return "top", case, None
