@@ -5,9 +5,13 @@ const
   MODULUS: 4;
   LINK_DEPTH: 2;
 
-  -- k never exceeds OPEN - 1, so a lost count saturating there changes no
+  -- k never exceeds OPEN, so a lost count saturating there changes no
   -- decision
-  LOST_MAX: OPEN - 1;
+  LOST_MAX: OPEN;
+
+  -- a slot adds at most CREDITS lost scans, so a queue limit of CREDITS
+  -- makes a later slot wait for the queue to start, as the limit of 255 can
+  OWED_MAX: CREDITS;
 
 type
   id_t: 0..IDS-1;
@@ -19,6 +23,7 @@ type
 
   kind_t: enum { SCAN, REGISTER, IDLE };
 
+  -- id is a scan command's own id, else the last one the bridge has sent
   frame_t: record
     kind: kind_t;
     seq: count_t;
@@ -26,9 +31,11 @@ type
     last_seq: count_t;
   end;
 
+  -- every data slot carries an id, a marker only when an idle frame wrote it
   slot_t: record
     marker: boolean;
     scan: boolean;
+    named: boolean;
     id: id_t;
     lost: gap_t;
   end;
@@ -39,6 +46,7 @@ type
     SENT,
     LOST,         -- lost on the link, and the rule must find it
     LOST_EXEMPT,  -- lost, and the rule may pass it over
+    FOUND,        -- lost and owed or offered by the rule
     DONE,
     FLUSHED,
     GIVEN_UP
@@ -66,8 +74,10 @@ var
   lost: lost_t;
   held: boolean;
   held_id: id_t;
-  lost_left: lost_t;
-  lost_id: id_t;
+  offer_left: offset_t;
+  offer_id: id_t;
+  owed_left: offset_t;
+  owed_id: id_t;
 
   -- scheduler, one row group at a time
   busy: boolean;
@@ -76,7 +86,7 @@ var
   -- ghost
   fate: array [id_t] of fate_t;
   oldest: id_t;
-  before_first_read: boolean;
+  before_first_id: boolean;
   calm: boolean;
 
 function plus(a: count_t; b: 0..MODULUS): count_t;
@@ -111,8 +121,8 @@ begin
   return id_distance(oldest, bridge_id) < OPEN;
 end;
 
--- a flushed id stays open until a scan command after it has been read, so
--- the last id read never falls behind the open ids and k cannot alias
+-- a flushed id stays open until a slot with a later id has been read, so
+-- the last id never falls behind the open ids and k cannot alias
 procedure retire();
 var closed: boolean;
 begin
@@ -142,8 +152,8 @@ begin
     error "second status for a scan command";
   case FLUSHED:
     error "status for a flushed scan command";
-  case LOST_EXEMPT:
-    cover "lost scan command found although it may be passed over" true;
+  case LOST, LOST_EXEMPT:
+    error "status for a lost scan command that was not offered";
   case GIVEN_UP:
     error "status for a scan command already given up";
   end;
@@ -154,6 +164,59 @@ begin
   end;
   fate[x] := DONE;
   retire();
+end;
+
+procedure offer(x: id_t);
+begin
+  switch fate[x]
+  case LOST:
+  case LOST_EXEMPT:
+    cover "lost scan command found although it may be passed over" true;
+  else
+    error "scan command offered as lost that was not lost";
+  end;
+  fate[x] := FOUND;
+end;
+
+procedure pass_over(x: id_t);
+begin
+  switch fate[x]
+  case LOST_EXEMPT:
+    cover "lost scan command passed over" true;
+    fate[x] := GIVEN_UP;
+  case LOST:
+    error "lost scan command left without a status";
+  case FOUND, FLUSHED, DONE, GIVEN_UP:
+  else
+    error "scan command skipped that was neither lost nor flushed";
+  end;
+end;
+
+-- every id that the last id moves past must be found, closed or exempt
+procedure passed(t: id_t; scan: boolean);
+var through: id_t;
+begin
+  if last_valid then
+    through := id_distance(last_id, t);
+    if scan then
+      through := through - 1;
+    end;
+    for d: offset_t do
+      if d >= 1 & d <= through then
+        pass_over(next_id(last_id, d));
+      end;
+    end;
+  elsif is_open(t) then
+    through := id_distance(oldest, t);
+    if !scan then
+      through := through + 1;
+    end;
+    for d: offset_t do
+      if d < through then
+        pass_over(next_id(oldest, d));
+      end;
+    end;
+  end;
 end;
 
 -- link
@@ -200,12 +263,16 @@ end;
 
 -- a gap of n frames frees n - 1 slots at once and leaves a marker that
 -- carries n
-procedure gap(n: gap_t);
+procedure gap(n: gap_t; named: boolean; id: id_t);
 var s: slot_t;
 begin
   undefine s;
   s.marker := true;
   s.scan := false;
+  s.named := named;
+  if named then
+    s.id := id;
+  end;
   s.lost := n;
   store(s);
   freed := plus(freed, n - 1);
@@ -221,14 +288,13 @@ begin
     error "data frame outside its credit window";
   end;
   if n > 0 then
-    gap(n);
+    gap(n, false, 0);
   end;
   undefine s;
   s.marker := false;
   s.scan := f.kind = SCAN;
-  if f.kind = SCAN then
-    s.id := f.id;
-  end;
+  s.named := true;
+  s.id := f.id;
   store(s);
   expected := plus(f.seq, 1);
 end;
@@ -242,25 +308,56 @@ begin
   end;
   if n > 0 then
     cover "idle frame reveals a gap" true;
-    gap(n);
+    gap(n, true, f.id);
     expected := plus(f.last_seq, 1);
   end;
 end;
 
 -- control channel
 
-procedure pass_over(x: id_t);
+function scan_busy(): boolean;
 begin
-  switch fate[x]
-  case LOST_EXEMPT:
-    cover "lost scan command passed over" true;
-    fate[x] := GIVEN_UP;
-  case LOST:
-    error "lost scan command left without a status";
-  case FLUSHED, DONE, GIVEN_UP:
-  else
-    error "scan command skipped that was neither lost nor flushed";
+  return held | offer_left > 0 | owed_left > 0;
+end;
+
+-- the lost count with the head slot's own, if it is a marker
+function head_count(): lost_t;
+begin
+  if ring[0].marker then
+    return lost + ring[0].lost > LOST_MAX ? LOST_MAX : lost + ring[0].lost;
   end;
+  return lost;
+end;
+
+-- lost scans that the head slot would add to the queue, if it has an id
+function head_owes(): offset_t;
+var k: id_t;
+begin
+  if ring[0].scan | !ring[0].named | !last_valid then
+    return 0;
+  end;
+  k := id_distance(last_id, ring[0].id);
+  if k >= 1 & k <= head_count() then
+    return k;
+  end;
+  return 0;
+end;
+
+function head_waits(): boolean;
+begin
+  if ring[0].scan then
+    return scan_busy();
+  end;
+  return owed_left > 0 & owed_left + head_owes() > OWED_MAX;
+end;
+
+procedure take_id(t: id_t; scan: boolean);
+begin
+  passed(t, scan);
+  last_valid := true;
+  last_id := t;
+  lost := 0;
+  before_first_id := false;
 end;
 
 procedure read_scan(n: id_t);
@@ -270,39 +367,52 @@ begin
     assert n != last_id & id_distance(last_id, n) <= OPEN "scan command ids alias";
     k := id_distance(last_id, n) - 1;
     if k >= 1 & k <= lost then
-      cover "lost scan commands found" true;
-      for d: offset_t do
-        if d >= 1 & d <= k & fate[next_id(last_id, d)] != LOST
-            & fate[next_id(last_id, d)] != LOST_EXEMPT then
-          error "scan command offered as lost that was not lost";
-        end;
-      end;
-      lost_left := k;
-      lost_id := next_id(last_id, 1);
-    else
+      cover "lost scan commands found by a scan command" true;
       for d: offset_t do
         if d >= 1 & d <= k then
-          pass_over(next_id(last_id, d));
+          offer(next_id(last_id, d));
         end;
       end;
+      offer_left := k;
+      offer_id := next_id(last_id, 1);
     end;
   else
-    -- first read after a dec reset
     cover "scan command read with no last id" true;
-    for d: offset_t do
-      if d < id_distance(oldest, n) then
-        pass_over(next_id(oldest, d));
-      end;
-    end;
   end;
 
-  last_valid := true;
-  last_id := n;
-  lost := 0;
   held := true;
   held_id := n;
-  before_first_read := false;
-  retire();
+  take_id(n, true);
+end;
+
+procedure read_named(t: id_t);
+var k: id_t;
+begin
+  if last_valid then
+    assert id_distance(last_id, t) <= OPEN "scan command ids alias";
+    k := id_distance(last_id, t);
+    if k >= 1 & k <= lost then
+      cover "lost scan commands found by a slot with an id" true;
+      cover "lost scan commands found by an idle frame" ring[0].marker;
+      cover "lost scan commands found after the last message" calm;
+      cover "lost scans owed while a scan is held" held | offer_left > 0;
+      for d: offset_t do
+        if d >= 1 & d <= k then
+          offer(next_id(last_id, d));
+        end;
+      end;
+      if owed_left = 0 then
+        owed_id := next_id(last_id, 1);
+      else
+        cover "lost scans added to the queue" true;
+      end;
+      owed_left := owed_left + k;
+    end;
+  else
+    cover "slot with an id read with no last id" true;
+  end;
+
+  take_id(t, false);
 end;
 
 startstate
@@ -321,19 +431,22 @@ begin
   lost := 0;
   held := false;
   undefine held_id;
-  lost_left := 0;
-  undefine lost_id;
+  offer_left := 0;
+  undefine offer_id;
+  owed_left := 0;
+  undefine owed_id;
   busy := false;
   undefine running;
   for x: id_t do
     fate[x] := UNSENT;
   end;
   oldest := 0;
-  before_first_read := false;
+  before_first_id := false;
   calm := false;
 end;
 
-rule "losses stop"
+-- from here on the bridge sends only idle frames
+rule "losses, resets and messages stop"
   !calm
 ==>
 begin
@@ -343,7 +456,8 @@ end;
 -- bridge
 
 rule "bridge sends a scan command"
-  link_used < LINK_DEPTH
+  !calm
+  & link_used < LINK_DEPTH
   & distance(bridge_freed, bridge_sent) < CREDITS
   & room()
 ==>
@@ -360,7 +474,8 @@ begin
 end;
 
 rule "bridge sends a register message"
-  link_used < LINK_DEPTH
+  !calm
+  & link_used < LINK_DEPTH
   & distance(bridge_freed, bridge_sent) < CREDITS
 ==>
 var f: frame_t;
@@ -368,6 +483,7 @@ begin
   undefine f;
   f.kind := REGISTER;
   f.seq := bridge_sent;
+  f.id := next_id(bridge_id, IDS - 1);
   link_push(f);
   bridge_sent := plus(bridge_sent, 1);
 end;
@@ -382,6 +498,7 @@ begin
   undefine f;
   f.kind := IDLE;
   f.last_seq := (bridge_sent + MODULUS - 1) % MODULUS;
+  f.id := next_id(bridge_id, IDS - 1);
   link_push(f);
 end;
 
@@ -396,15 +513,13 @@ end;
 
 -- losses
 
--- a scan command is lost only while the bridge has an id left for the one
--- after it, which finds the loss
 ruleset i: 0..LINK_DEPTH-1 do
   rule "frame lost"
-    !calm & i < link_used & (link[i].kind != SCAN | room())
+    !calm & i < link_used
   ==>
   begin
     if link[i].kind = SCAN then
-      fate[link[i].id] := before_first_read ? LOST_EXEMPT : LOST;
+      fate[link[i].id] := before_first_id ? LOST_EXEMPT : LOST;
     end;
     link_remove(i);
   end;
@@ -426,29 +541,44 @@ begin
   end;
 end;
 
-rule "control channel reads VC 0"
-  used > 0 & !(ring[0].scan & held)
+rule "control channel releases the head slot"
+  used > 0 & !head_waits()
 ==>
 begin
-  if ring[0].marker then
-    lost := lost + ring[0].lost > LOST_MAX ? LOST_MAX : lost + ring[0].lost;
-  elsif ring[0].scan then
+  lost := head_count();
+  if ring[0].scan then
     read_scan(ring[0].id);
+  elsif ring[0].named then
+    read_named(ring[0].id);
   end;
+
   release();
+  retire();
+end;
+
+rule "owed lost scans start"
+  owed_left > 0 & offer_left = 0 & !held
+==>
+begin
+  cover "slot waits for the queue to start"
+    used > 0 & !ring[0].scan & owed_left + head_owes() > OWED_MAX;
+  offer_left := owed_left;
+  offer_id := owed_id;
+  owed_left := 0;
+  undefine owed_id;
 end;
 
 rule "scheduler takes a scan"
-  !busy & (lost_left > 0 | held)
+  !busy & (offer_left > 0 | held)
 ==>
 begin
   busy := true;
-  if lost_left > 0 then
-    running := lost_id;
-    lost_id := next_id(lost_id, 1);
-    lost_left := lost_left - 1;
-    if lost_left = 0 then
-      undefine lost_id;
+  if offer_left > 0 then
+    running := offer_id;
+    offer_id := next_id(offer_id, 1);
+    offer_left := offer_left - 1;
+    if offer_left = 0 then
+      undefine offer_id;
     end;
   else
     running := held_id;
@@ -468,9 +598,9 @@ end;
 
 -- the row group in progress gets the reset's status frame, the scan
 -- commands waiting in the control channel or the partition get none, and
--- the last id, the lost count and the lost scans not yet taken are cleared
+-- the last id, the lost count and the lost scans owed or offered are cleared
 rule "dec reset"
-  !calm & room()
+  !calm
 ==>
 begin
   if busy then
@@ -497,16 +627,18 @@ begin
 
   -- lost before the reset, found or not
   for x: id_t do
-    if is_open(x) & fate[x] = LOST then
+    if is_open(x) & (fate[x] = LOST | fate[x] = FOUND) then
       fate[x] := LOST_EXEMPT;
     end;
   end;
-  lost_left := 0;
-  undefine lost_id;
+  offer_left := 0;
+  undefine offer_id;
+  owed_left := 0;
+  undefine owed_id;
   lost := 0;
   last_valid := false;
   undefine last_id;
-  before_first_read := true;
+  before_first_id := true;
   retire();
 end;
 
@@ -518,9 +650,20 @@ invariant "every accepted frame is in a slot or freed"
 invariant "bridge never exceeds its credits"
   distance(bridge_freed, bridge_sent) <= CREDITS;
 
-invariant "last id read is never behind the open ids"
+invariant "last id is never behind the open ids"
   !last_valid | last_id = next_id(oldest, IDS - 1) | is_open(last_id);
 
+invariant "every lost scan found is owed, offered or running"
+  forall x: id_t do
+    fate[x] != FOUND
+    | (offer_left > 0 & id_distance(offer_id, x) < offer_left)
+    | (owed_left > 0 & id_distance(owed_id, x) < owed_left)
+    | (busy & running = x)
+  endforall;
+
 liveness "every scan command sent is closed"
-  calm & link_used = 0 & used = 0 & !busy & !held & lost_left = 0
-  & oldest = bridge_id & bridge_freed = bridge_sent;
+  calm & link_used = 0 & used = 0 & !busy & !scan_busy()
+  & bridge_freed = bridge_sent
+  & forall x: id_t do
+      !is_open(x) | (fate[x] != SENT & fate[x] != LOST & fate[x] != FOUND)
+    endforall;

@@ -1,0 +1,1 @@
+s/freed\[v\] := plus(freed\[v\], used\[v\]);/freed[v] := freed[v];/

@@ -11,7 +11,7 @@ verdict, or runs past 300 seconds. The generated C and the logs go to
 |---|---|---|---|
 | `link_messages.m` | bridge, lossy link both ways, training and link up, receive buffer, scheduler | 9,584,376 | 160 s |
 | `link_credits.m` | one VC cycle by cycle in the rx, dec, tx and ctl domains | 7,778,240 | 83 s |
-| `scan_ids.m` | VC 0 messages, lossy link, gap marker counts, control channel, dec reset | 1,249,728 | 11 s |
+| `scan_ids.m` | VC 0 messages with scan ids, lossy link, gap markers with counts and ids, control channel, queue of lost scans, dec reset | 830,464 | 10 s |
 
 Times are with four verifier threads on 15 cores and no other load. Most of the messages model's time goes to the deadlock check, which
 runs on one thread, so its margin to the limit shrinks when the machine is
@@ -101,94 +101,147 @@ credit ahead of its marker.
 
 The bridge sends scan commands and register messages on VC 0, each with the
 next VC 0 sequence number and only while it holds a credit. It numbers the
-scan commands consecutively from 0, modulo 8. Every frame can be lost on the
-link, and a link outage is a run of such losses. The bridge sends an idle
-frame with its last sequence number when the link is empty, and it can always
-send one more scan command, so that the loss of the last one is found. The
-receive buffer writes a gap marker with the number of frames lost ahead of
-the frame that revealed the gap, or on its own for an idle frame.
+scan commands consecutively from 0, modulo 8, and every register message
+carries the id of the last scan command sent, which is 7 before the first
+one. Every frame can be lost on the link, and a link outage is a run of such
+losses. A lost scan command still counts as sent. When the link is empty the
+bridge can send an idle frame with its last sequence number and its last
+scan id. The receive buffer writes a gap marker with the number of frames
+lost ahead of the data frame that revealed the gap, or on its own for an
+idle frame, whose marker also carries the idle frame's scan id.
 
-The control channel reads VC 0 in order. It adds the count of every marker
-that it releases to the lost count, which saturates. On reading a scan
-command whose id is `k` above the last one read plus one, with `k` from 1 to
-the lost count, it offers a lost scan for each skipped id in id order and
-then the scan command itself. It then keeps the new id and clears the count.
-The scheduler takes one scan at a time and sends its status when the row
-group ends. A dec reset sends the status of the row group in progress,
-flushes the partition and the scan command waiting in the control channel,
-and clears the lost count, the lost scans not yet taken and the last id.
-The first scan command read after it brings no lost scans and sets the last
-id again. The start state is the card reset, with the last id at 7.
-Register messages run in order here, while the RTL runs them ahead of a
-waiting scan command. Their slots are held until that scan command starts
-either way, and the rule reads only the order of markers and scan commands,
-which is the same.
+The control channel releases VC 0 slots in order at the head. Every slot
+carries an id except a marker written by a data frame. It adds the count of
+every marker that it releases to the lost count, which saturates, and then
+compares the slot's id with the last id:
+
+| Slot | `k` | Lost row groups, with `k` from 1 to the lost count |
+|---|---|---|
+| scan command | `id - last - 1` | the `k` ids before the scan command's own, offered ahead of it |
+| register message or idle marker | `id - last` | the `k` ids up to the slot's own, added to the queue of lost scans owed |
+
+The queue starts once the scan registers are free, that is once the scan
+being offered has been taken, and a scan command waits in its slot while the
+registers or the queue hold a scan. A slot whose lost scans would take the
+queue past its limit is not released until the queue has started. Every slot
+with an id then sets the last id and clears the lost count. The scheduler
+takes one scan at a time and sends its status when the row group ends. A dec
+reset sends the status of the row group in progress, flushes the partition
+and the scan command held in the control channel, and clears the lost count,
+the lost scans owed and offered and the last id. The first slot with an id
+released after it brings no lost scans and sets the last id again. The start
+state is the card reset, with the last id at 7.
+
+Register messages are released in order here, while the RTL runs them ahead
+of a waiting scan command. Their slots are held until that scan command
+starts either way, and the rule reads only the order in which slots are
+released, which is the same.
+
+The `calm` flag stops losses, dec resets and the bridge's messages, after
+which the bridge sends only idle frames. A lost last scan command behind
+which the bridge sends nothing else is found only by an idle frame's marker.
 
 A ghost record follows every id from the bridge's point of view: sent, lost
-on the link, flushed by a dec reset, given up by the rule, or closed by its
-status. A message that a state does not expect stops the check with an
-error. The checks are:
+on the link, found by the rule (owed or offered), flushed by a dec reset,
+given up, or closed by its status. A message that a state does not expect
+stops the check with an error. The checks are:
 
-* no status for an id that was never sent, no second status for an id, and
-  no status for a flushed scan command (statuses);
+* no status for an id that was never sent, no second status for an id, no
+  status for a flushed scan command and none for a lost one that was not
+  offered (statuses);
 * statuses come in id order (order);
-* a lost scan is offered only for an id that was lost on the link (rule);
-* an id is passed over without a status only if a dec reset flushed it, it
-  was lost on the link before a dec reset, or it was lost after a dec reset
-  and before the first scan command read after that reset (rule). Every
-  other id gets exactly one status;
+* a lost scan is offered only for an id that was lost on the link and not yet
+  offered, so never for a scan command that was received or flushed (rule);
+* every lost scan found stays owed, offered or in progress until its status
+  (rule);
+* the last id passes over an id without a status only if a dec reset flushed
+  it, it was lost on the link before a dec reset, or it was lost after a dec
+  reset and before the first slot with an id released after that reset
+  (rule). Every other id gets exactly one status;
 * every accepted sequence number is in a slot or freed, and the bridge never
   holds more than its credits;
-* once losses and resets stop, the link can always reach a state in which
-  every scan command sent is closed and every credit is back at the bridge
-  (deadlock, with the `calm` flag).
+* from every state the model can reach one in which the bridge sends only
+  idle frames, the link and VC 0 are empty, the scan registers and the queue
+  are free, every credit is back at the bridge, and every scan command sent
+  has had its status, was flushed or is one of the three cases above
+  (liveness). Rumur checks a liveness property as reachability from every
+  state, and its deadlock check is on.
 
 The three cases that may go without a status are those of the
 specification (section "Scheduler", "Lost scan command") and of the
 interface description ("Requests that meet"). A scan command among them
-whose id follows that of the first one read after the reset is still found
-by the next scan command read and gets the status of a lost row group. The
+whose id follows that of the first slot with an id released after the reset
+is still found by a later slot and gets the status of a lost row group. The
 model reaches that case.
 
 Sizes: two VC 0 credits, sequence numbers modulo 4, two frames in flight,
 ids modulo 8 with at most four open at once (sent and not yet closed), which
 allows a row group in progress, a lost one, one waiting in the control
-channel and one in the partition. The lost count saturates at 3, the largest
-`k` at this size. A flushed id stays open until a later scan command has
-been read, so the last id read never falls behind the open ids and `k`
-cannot alias. A scan command is lost, and a dec reset comes, only while the
-bridge has an id left for another scan command, because only a later scan
-command can find the loss.
+channel and one in the partition. Every data frame carries an id, so at most
+one marker without an id comes between two slots with an id, and `k` never
+exceeds the two frames of one gap. The lost count saturates at 4, above
+every `k`. The queue's limit is 2 instead of 255, the most that one slot
+adds, so that a second slot can find the queue full and wait. A flushed id
+stays open until a slot with a later id has been released, so the last id
+never falls behind the open ids and `k` cannot alias. Losses and dec resets
+can come at any time, since an idle frame finds a loss that no later
+message follows.
+
+The search takes about 3 s of the model's 10 s and the liveness proof,
+which runs on one thread, the rest.
 
 What it leaves out: the other VCs, the pages and descriptors of the row
 groups and the drain of a lost row group's pages, the scheduler's checks,
 corrupted headers, the timing of the rx and dec domains (each frame is taken
-in one step) and the transmit direction (a status reaches the bridge at once
-and is never lost). A dec reset is one step, so a frame that the stopped
-writer refuses is modelled as a frame lost on the link, which it resembles,
-because it comes back as a gap after the reset. The card reset is only the
-start state.
+in one step, and the control channel compares a slot's id at its release,
+where the RTL registers the compares while the slot is at the head) and the
+transmit direction (a status reaches the bridge at once and is never lost).
+Unknown opcodes, scan commands too short to be one and empty frames take
+their header tag as a register message does, and are not modelled apart. A
+frame withdrawn before it was sent is not modelled. Idle frames are sent
+only into an empty link, because an idle frame behind a message tells the
+engine nothing that one sent after it would not. A dec reset is one step, so
+a frame that the stopped writer refuses is modelled as a frame lost on the
+link, which it resembles, because it comes back as a gap after the reset.
+The card reset is only the start state.
 
 ## Planted bugs
 
 `make planted` copies each model with one protocol bug and fails unless the
-verifier catches it.
+verifier catches it with an error trace or a violated liveness property. Each
+bug is a sed script in `planted/`, named after its model and its copy (for
+example `scan_ids.merge.sed`), and a script that leaves its model unchanged
+fails the target too.
 
 | Copy | Bug | Caught by |
 |---|---|---|
 | messages | a dec reset flushes a partition without adding its frames to the freed count | "every accepted frame is in a slot or freed", after three steps |
 | credits | the marker commit also accepts the frame behind it, one cycle before the frame's slot is committed | "every accepted frame is in a slot or freed", as soon as a marker is committed |
 | gap | a gap of N frames adds N credits to the gap count instead of N - 1, counting its marker twice | "every accepted frame is in a slot or freed", as soon as a gap is seen |
-| last id | a dec reset keeps the last id | "scan command offered as lost that was not lost", within twelve steps (scenario 11) |
-| marker | a released VC 0 gap marker adds nothing to the lost count | "lost scan command left without a status", within twelve steps |
-| bound | lost scans are offered only for `k` below the lost count, not equal to it | "lost scan command left without a status", within twelve steps |
+| last id | a dec reset keeps the last id | "scan command offered as lost that was not lost", within ten steps (scenario 11) |
+| marker | a released gap marker adds nothing to the lost count | "lost scan command left without a status", within six steps |
+| bound | lost scans are offered only for `k` below the lost count, not equal to it | "lost scan command left without a status", within six steps |
+| idle id | an idle frame's marker carries no id | liveness, the last scan commands lost behind idle frames (scenario 12) |
+| tag | only a marker's id is taken, so a register message finds no lost scans | liveness, a lost scan command behind a register message (scenario 13) |
+| idle count | an idle frame's marker leaves its own count out of the lost count | "lost scan command left without a status", within six steps |
+| merge | lost scans found while the queue holds some replace them instead of adding to them | "every lost scan found is owed, offered or running", within eleven steps (scenario 14) |
+| early | the queue starts while the scan command read is still held | "status out of id order", within fourteen steps (scenario 15) |
 
 The scan id copies' step counts vary between runs, because the verifier's
-threads share the search. Offering lost scans for a `k` above the lost count
-cannot be planted in the scan id model. With consecutive ids and the last id
-cleared by a dec reset, every id between two scan commands read is lost on
-the link and counted, so `k` never exceeds the lost count there. The
-comparison guards against a bridge that numbers otherwise.
+threads share the search. A copy fails on a liveness property with the path
+to a state from which no state with every scan command closed can be
+reached, and takes about a minute, since the proof runs on one thread. The
+idle id copy also drops the cover of lost scans found by an idle frame,
+which the bug leaves unhit and which would otherwise stop the check first.
+
+Two faults cannot be planted in the scan id model, because with
+consecutive ids every id between two slots with an id was lost on the link
+and counted, unless a dec reset cleared the last id in between. Offering
+lost scans for a `k` above the lost count therefore never happens, and
+neither does a lost count that is not cleared at a slot with an id change a
+decision. A copy with the count left uncleared passes (1,855,040 states).
+The comparison with the lost count guards against a bridge that numbers
+otherwise.
 
 ## Scenarios for RTL tests
 
@@ -238,21 +291,48 @@ Each counterexample that the models found is a directed test.
    its Gray code. Test: dec reset with a full partition. The read count must
    move by one a cycle and the freed count must rise by the partition's
    frames.
-10. Loss before a dec reset. Scan command 0 is lost, a register message
-    behind it reveals the gap, and the control channel counts the marker. A
-    dec reset clears the count and the last id. Scan command 1 is the first
-    one read after the reset and brings no lost scan, so row group 0 gets no
-    status frame, and the bridge fails it when row group 1's status frame
-    arrives. The same holds when the reset flushes the marker, or when scan
-    command 1 was read before the reset, which then drops the lost scan of
-    id 0 before the scheduler takes it and flushes scan command 1.
+10. Loss before a dec reset. Scan command 0 is lost, and the register
+    message behind it (tag 0) reveals the gap. The control channel releases
+    the marker and counts it, and a dec reset then flushes the register
+    message and clears the count and the last id. Scan command 1 is the
+    first slot with an id released after the reset and brings no lost scan,
+    so row group 0 gets no status frame, and the bridge fails it when row
+    group 1's status frame arrives. The same holds when the reset flushes
+    the marker too, or when the register message was released before the
+    reset, which then drops the lost scan of id 0 before the scheduler takes
+    it.
 11. Flushed scan command behind a lost frame. Scan command 0 waits in the
     partition and the register message behind it is lost. A dec reset
-    flushes scan command 0. Scan command 1 reveals the gap and the marker
-    makes the lost count 1. Scan command 1 is the first one read after the
-    reset, so id 0 is not offered as lost and row group 0 gets no status
-    frame. Had the reset kept the last id, `k` would be 1 and row group 0
-    would get a status frame with status 1.
+    flushes scan command 0. An idle frame then reveals the gap with id 0,
+    and its marker makes the lost count 1. The marker is the first slot with
+    an id released after the reset, so id 0 is not offered as lost and row
+    group 0 gets no status frame. Had the reset kept the last id (7), `k`
+    would be 1 and row group 0 would get a status frame with status 1. Scan
+    command 1 in place of the idle frame gives the same case.
+12. Last scan commands lost behind idle frames. Row group 0 passes. Scan
+    commands 1 and 2 (the second with no active column) are lost in one
+    burst, and the bridge then sends only idle frames. The first idle frame
+    reveals a gap of two frames with id 2, so row groups 1 and 2 each get a
+    status frame with status 1, failed column mask 15 and row count 1, in id
+    order. Test: drop the last two scan commands and send nothing but idle
+    frames after them. Both status frames must arrive within microseconds.
+13. Lost scan command behind a register message. Scan command 1 is lost, and
+    a good register read behind it carries tag 1. The register read's slot
+    finds row group 1 lost, and its status frame comes once the scan
+    registers are free, with only idle frames after the register read. Test:
+    drop a scan command, follow it with a register read and then idle
+    frames. Row group 1 must get its status frame, and a lost register
+    message alone (tag equal to the last id) must give none.
+14. Lost scans found at two slots. While the queue holds row group 1, found
+    by an idle frame's marker, a second marker finds row group 2. The queue
+    must then hold both, and each gets a status frame, 1 before 2. Test:
+    keep a scan command waiting in the scan registers, then lose two scan
+    commands one at a time, each revealed by an idle frame.
+15. Lost scan behind a held scan. Scan command 0 is read and held, scan
+    command 1 is lost and an idle frame's marker finds it. Row group 1 must
+    wait until row group 0's scan has been taken, and its status frame must
+    follow row group 0's. Test: lose the scan command behind one that waits
+    for the scheduler, and reveal the loss with an idle frame.
 
 Scenarios 1 to 3 come from the messages model (deadlock check), 4 and 5 from
 the credit model's flush check, 6 and 7 from its slot ownership check, and 8
@@ -262,4 +342,5 @@ cleared the writer's stop and its read count synchronizer. The RTL keeps
 both through an rx reset, and the model now does too, so they can no longer
 occur; the link supervisor still holds a recovery back while a dec reset
 runs. Scenarios 10 and 11 are the dec reset cases of the scan id model, and
-scenario 11 is the trace on which the last id copy fails.
+scenario 11 is the trace on which the last id copy fails. Scenarios 12 to 15
+are the cases on which the idle id, tag, merge and early copies fail.
