@@ -188,7 +188,9 @@ can come at any time, since an idle frame finds a loss that no later
 message follows.
 
 The search takes about 3 s of the model's 10 s and the liveness proof,
-which runs on one thread, the rest.
+which runs on one thread, the rest. Copies at three credits (10,301,184
+states, 149 s), with a link three frames deep (854,528 states) and with five
+open ids (1,275,008 states) find no error either.
 
 What it leaves out: the other VCs, the pages and descriptors of the row
 groups and the drain of a lost row group's pages, the scheduler's checks,
