@@ -111,9 +111,9 @@ lost ahead of the data frame that revealed the gap, or on its own for an
 idle frame, whose marker also carries the idle frame's scan id.
 
 The control channel releases VC 0 slots in order at the head. Every slot
-carries an id except a marker written by a data frame. It adds the count of
-every marker that it releases to the lost count, which saturates, and then
-compares the slot's id with the last id:
+carries an id except a marker written by a data frame. The control channel
+adds the count of every marker that it releases to the lost count, which
+saturates, and then compares the slot's id with the last id:
 
 | Slot | `k` | Lost row groups, with `k` from 1 to the lost count |
 |---|---|---|
@@ -236,14 +236,13 @@ reached, and takes about a minute, since the proof runs on one thread. The
 idle id copy also drops the cover of lost scans found by an idle frame,
 which the bug leaves unhit and which would otherwise stop the check first.
 
-Two faults cannot be planted in the scan id model, because with
-consecutive ids every id between two slots with an id was lost on the link
-and counted, unless a dec reset cleared the last id in between. Offering
-lost scans for a `k` above the lost count therefore never happens, and
-neither does a lost count that is not cleared at a slot with an id change a
-decision. A copy with the count left uncleared passes (1,855,040 states).
-The comparison with the lost count guards against a bridge that numbers
-otherwise.
+Two faults cannot be planted in the scan id model. With consecutive ids,
+every id between two slots with an id was lost on the link and counted,
+unless a dec reset cleared the last id in between, so `k` never exceeds the
+lost count. Offering lost scans for a larger `k` is therefore never tried,
+and a lost count left uncleared at a slot with an id changes no decision (a
+copy with that fault passes at 1,855,040 states). The comparison with the
+lost count guards against a bridge that numbers otherwise.
 
 ## Scenarios for RTL tests
 
