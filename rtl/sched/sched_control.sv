@@ -54,14 +54,15 @@ module sched_control
     logic [4:0]  seen;
     logic        behind, head_waits, scan_held;
     scan_t       command;
-    logic        scan_loaded, skip_lost, last_valid, card_reset;
-    logic [15:0] last_id, lost_id, skipped;
+    logic        scan_loaded, skip_lost, reg_pass;
+    logic [15:0] last_id, reg_tag, lost_id, skipped;
     logic [7:0]  lost_frames, lost_left, lost_now;
     logic [8:0]  lost_total;
     logic        want_behind, at_head, present, load_scan, scan_busy;
 
     // lost scans found at a slot release, waiting for the scan registers
-    logic        freeing_scan, slot_named, slot_lost, slot_full, slot_wait, named_free;
+    logic        freeing_scan, freeing_short, slot_named, slot_lost, slot_lost_short, slot_full, slot_wait;
+    logic        named_free, named_lost;
     logic        owed, owed_start, lost_only;
     logic [15:0] owed_id;
     logic [7:0]  slot_ahead, owed_left;
@@ -105,7 +106,8 @@ module sched_control
             behind     <= 1'b0;
             head_waits <= 1'b0;
             scan_held  <= 1'b0;
-            freeing_scan <= 1'b0;
+            freeing_scan  <= 1'b0;
+            freeing_short <= 1'b0;
         end else begin
             if (read_request && read_grant) begin
                 issue_row  <= issue_row + 5'd1;
@@ -144,7 +146,8 @@ module sched_control
                     end else if ((land_data[7:0] == OP_REG_WRITE || land_data[7:0] == OP_REG_READ) && !behind) begin
                         state <= CTL_REG_OUT;
                     end else if (at_head) begin
-                        state <= CTL_FREE;
+                        freeing_short <= land_data[7:0] == OP_SCAN;
+                        state         <= CTL_FREE;
                     end else begin
                         seen  <= seen + 5'd1;
                         state <= CTL_IDLE;
@@ -181,8 +184,9 @@ module sched_control
 
                 CTL_FREE: if (free_grant) begin
                     if (seen != 5'd0) seen <= seen - 5'd1;
-                    freeing_scan <= 1'b0;
-                    state        <= CTL_IDLE;
+                    freeing_scan  <= 1'b0;
+                    freeing_short <= 1'b0;
+                    state         <= CTL_IDLE;
                 end
 
                 default: state <= CTL_IDLE;
@@ -196,30 +200,27 @@ module sched_control
     // Each gets a scan of one row on every column, which every column aborts. A scan command
     // read brings those before its own id, ahead of itself. Any other released slot with an id
     // brings those up to its id, which wait for the scan registers and go ahead of any later
-    // scan command. The card reset sets the last id, because the bridge starts from 0 then. A
-    // dec reset alone leaves no last id until the next slot with one, so that scan commands it
-    // flushed are not taken as lost. The dec reset of a card reset can outlast the card reset
-    // itself, which must not clear the id that the card reset set.
+    // scan command. A scan command too short to be read counts as a lost frame of its own.
+    // The card reset sets the last id, because the bridge starts from 0 then. A dec reset sets
+    // it to the tag of the last register message passed on, the CONTROL write that asked for
+    // it, because the bridge sends nothing after that write until the reset has ended, and
+    // every scan command up to that tag is then flushed or failed by the bridge.
     assign slot_named = head_gap ? head_named : !freeing_scan;
     assign named_free = state == CTL_FREE && free_grant && slot_named;
+    assign named_lost = freeing_short ? slot_lost_short : slot_lost;
+    assign reg_pass   = state == CTL_OPCODE && land && !behind
+                        && (land_data[7:0] == OP_REG_WRITE || land_data[7:0] == OP_REG_READ);
 
     always_ff @(posedge clk) begin
         if (card_rst) begin
-            last_id    <= 16'hFFFF;
-            last_valid <= 1'b1;
-            card_reset <= 1'b1;
+            last_id <= 16'hFFFF;
+            reg_tag <= 16'hFFFF;
         end else if (rst) begin
-            if (!card_reset) last_valid <= 1'b0;
+            last_id <= reg_tag;
         end else begin
-            card_reset <= 1'b0;
-            if (scan_loaded) begin
-                last_id    <= command.row_group;
-                last_valid <= 1'b1;
-            end
-            if (named_free) begin
-                last_id    <= head_id;
-                last_valid <= 1'b1;
-            end
+            if (scan_loaded) last_id <= command.row_group;
+            if (named_free)  last_id <= head_id;
+            if (reg_pass)    reg_tag <= head_id;
         end
     end
 
@@ -228,16 +229,17 @@ module sched_control
     // before its release, when neither the last id nor the count changes.
     assign lost_total = {1'b0, lost_frames} + (head_gap ? {4'd0, head_lost} : 9'd0);
     assign lost_now   = lost_total[8] ? 8'hFF : lost_total[7:0];
-    assign skip_lost  = last_valid && skipped != 16'd0 && skipped <= {8'd0, lost_frames};
-    assign slot_wait  = owed && slot_named && slot_lost && slot_full;
+    assign skip_lost  = skipped != 16'd0 && skipped <= {8'd0, lost_frames};
+    assign slot_wait  = owed && slot_named && named_lost && slot_full;
 
     // a release that adds to the lost scans owed holds their start for a cycle
-    assign owed_start = owed && !scan_held && !(named_free && slot_lost);
+    assign owed_start = owed && !scan_held && !(named_free && named_lost);
 
     always_ff @(posedge clk) begin
-        slot_ahead <= 8'(head_id - last_id);
-        slot_lost  <= last_valid && head_id != last_id && head_id - last_id <= {8'd0, lost_now};
-        slot_full  <= 9'(owed_left) + 9'(8'(head_id - last_id)) > 9'd255;
+        slot_ahead      <= 8'(head_id - last_id);
+        slot_lost       <= head_id != last_id && head_id - last_id <= {8'd0, lost_now};
+        slot_lost_short <= head_id != last_id && head_id - last_id <= {7'd0, lost_now} + 16'd1;
+        slot_full       <= 9'(owed_left) + 9'(8'(head_id - last_id)) > 9'd255;
     end
 
     always_ff @(posedge clk) begin
@@ -253,7 +255,7 @@ module sched_control
                 lost_frames <= lost_now;
             if (named_free) begin
                 lost_frames <= '0;
-                if (slot_lost) begin
+                if (named_lost) begin
                     owed      <= 1'b1;
                     owed_left <= owed ? owed_left + slot_ahead : slot_ahead;
                     if (!owed) owed_id <= last_id + 16'd1;
@@ -309,7 +311,9 @@ module sched_control
 
     // scan fields, loaded row by row, and never while the scan registers are offered
     always_ff @(posedge clk) begin
-        if (land && ((state == CTL_OPCODE && load_scan) || state == CTL_SCAN)) begin
+        if (card_rst) begin
+            command <= '0;
+        end else if (land && ((state == CTL_OPCODE && load_scan) || state == CTL_SCAN)) begin
             if (land_row == 5'd0) begin
                 command.active_mask <= land_data[11:8];
                 command.output_mask <= land_data[15:12];
