@@ -608,20 +608,19 @@ documents after its RTL had been written, by a reviewer with no part in it.
        skips two ids with one frame lost, so 13 gets no status frame, and
        nothing tells the bridge.
      - high
-     - A scan command lost before the first one read after a dec reset gets
-       no status frame, as the interface now states, and the bridge fails it
-       when a later row group's status frame arrives, since status frames
-       come in id order. Carrying the bridge's last id in the CONTROL write
-       would close the case and was not built.
-     - Control channel unit plans with a dec reset.
+     - The CONTROL write that asks for the dec reset carries the bridge's
+       last scan id (12) in its tag, and the reset sets the last id from it,
+       so 14 shows that 13 was lost.
+     - Top-level cases top_sched_lost_scan_after_reset and _after_reset_flush,
+       control channel unit plans with a dec reset, and the scan id model.
    * - LI-2
      - As LI-1 with a register read lost as well as 13: two ids skipped and
        two frames lost, so the flushed 12 gets a status frame with status 1,
        against the interface's rule for flushed scan commands.
      - medium
-     - A dec reset clears the last id, so the first scan command read after
-       it brings no lost scans.
-     - Control channel unit plans with a dec reset.
+     - The last id after the reset is the CONTROL write's tag, 12 or above,
+       so the flushed 12 is never taken as lost.
+     - Control channel unit plans with a dec reset, and the scan id model.
    * - LI-3
      - Scan command 11 is lost. Its pages wait at the check and fill the
        slots of both VCs, and a bridge that sends scan command 12 only after
@@ -670,6 +669,93 @@ documents after its RTL had been written, by a reviewer with no part in it.
    * - LI-8
      - The README and this review still described the descriptor-based
        record.
+     - low
+     - Documents updated.
+     - Document change.
+
+Review of the last scan id in VC 0 and idle frames
+--------------------------------------------------
+
+A lost scan command was found only when the next scan command was read, so
+the last scan command and the empty one behind it, both lost, never got a
+status frame (LI-4). Every VC 0 frame's tag and every idle frame now carry
+the bridge's last scan id, an idle frame's VC 0 gap marker holds it, and the
+control channel takes the id of every slot it releases. The rule was
+reviewed from the documents after its RTL had been written, by a reviewer
+with no part in it, who built the failing cases below as top-level cases and
+control channel plans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LT-1
+     - Row group 0 passes, a CONTROL write resets dec, and scan command 1 is
+       lost with only idle frames behind it. The first idle frame's marker is
+       the first slot with an id after the reset, so it only sets the last
+       id, and row group 1 never gets a status frame.
+     - medium
+     - The dec reset sets the last id to the tag of the last register
+       message passed to the register bus, the CONTROL write that asked for
+       the reset (LI-1).
+     - Top-level cases top_sched_lost_scan_after_reset and
+       _after_reset_flush, control channel unit plans, and the scan id
+       model.
+   * - LT-2
+     - The interface exempted a scan command lost after a dec reset while no
+       VC 0 frame had reached the engine, but idle frames are VC 0 frames,
+       and an idle frame with no VC 0 gap writes no slot.
+     - low
+     - The exemption is gone with LT-1.
+     - Document change.
+   * - LT-3
+     - An idle frame whose last scan id is newer than its VC 0 sequence
+       number gives a row group a lost status frame and its own, and one
+       whose id is older uses up the gap, so the lost row group gets none.
+     - low
+     - The specification takes both at one moment ("Receive frames").
+     - Not tested as a case. The top-level testbench's bridge builds both
+       at once.
+   * - LT-4
+     - A bridge that numbers scan commands as it queues them and withdraws
+       13 at a dec reset: a lost 14 then skips two ids with one frame lost
+       and gets no status frame.
+     - low
+     - A scan command takes its id when it is sent, and a withdrawn one
+       takes none ("Scan command").
+     - Not tested as a case. The top-level testbench's bridge withdraws no
+       VC 0 frame.
+   * - LT-5
+     - A lost scan found before the first scan command read after a card
+       reset takes dictionary bases and a staging area from scan fields
+       that no scan command has loaded.
+     - low
+     - The card reset sets the scan fields to 0.
+     - Control channel unit plans.
+   * - LT-6
+     - A scan command too short to be read was failed as lost only when an
+       unrelated VC 0 frame had been lost too.
+     - low
+     - It counts as a lost frame of its own, so its row group always fails
+       with status 1.
+     - Top-level case top_sched_short_scan and control channel plans.
+   * - LT-7
+     - With more than 255 lost scans waiting while a scan is offered, the
+       VC 0 frame that shows more waits, and a register write behind it
+       waited 413 cycles, against the interface's rule that messages behind
+       a waiting scan run as they arrive.
+     - low
+     - The interface states the exception.
+     - Control channel unit plans.
+   * - LT-8
+     - README known issue 31, the specification's limits of the model check,
+       its wording of when the last id is taken and the writer's limit of
+       lost frames on VC 0 disagreed with the rule or the RTL.
      - low
      - Documents updated.
      - Document change.

@@ -215,7 +215,9 @@ Requests that meet
        VC 0 frames from the oldest scan command that waits in the receive
        partition onwards keep their slots until it starts. When they fill
        the 16 slots, the next VC 0 frame waits for credit until the row group
-       in progress ends.
+       in progress ends. A VC 0 frame that would take the lost scan commands
+       waiting to be offered beyond 255 holds the messages behind it until
+       those start to be offered.
    * - A scan command is lost on the link, with or without frames of its
        row group
      - The row group gets a status frame with status 1, failed column mask
@@ -234,10 +236,8 @@ Requests that meet
        100 us while it has no frame that it may send, also while frames wait
        for the credit of a data VC, because a lost row group's pages hold
        their slots until the loss is found. Nothing else needs to follow a
-       scan command. A scan command lost on the link before a dec reset, or
-       after it while no VC 0 frame has reached the engine since, gets no
-       status frame, and the bridge fails it when a later row group's status
-       frame arrives.
+       scan command. A scan command lost on the link before a dec reset gets
+       no status frame (see the row of scan commands at a dec reset).
    * - The link goes down while row groups are in flight
      - Every page in flight fails with status 2, and the frames sent during
        the outage are lost. A row group whose scan command reached the engine

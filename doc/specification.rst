@@ -90,8 +90,10 @@ a frame counts once in CRC_ERRORS, or more often when words inside it look
 like a header or equal the filler word.
 
 Idle frames (type 1, VC 0, length 2) carry the last sequence number sent on
-each VC and the id of the last scan command sent, and have no sequence number
-of their own:
+each VC and the id of the last scan command sent, all taken at one moment, so
+that the scan id is that of the last scan command among the VC 0 frames that
+the VC 0 sequence number covers. Idle frames have no sequence number of their
+own:
 
 =======  ======================================================
 Word     Contents
@@ -209,7 +211,9 @@ payload word 0, with the opcode in bits 7 to 0 of word 0: 1 register write,
 the engine ignores them. Their tag is the last scan id, the row group id of
 the last scan command sent up to and including the frame, so a scan command's
 tag is its own id. After a card reset the last scan id is 65,535 until the
-first scan command. The register messages are given in the interface
+first scan command. A scan command takes its id when it is sent, one above
+the last scan id modulo 65,536, so one that the bridge withdraws unsent takes
+none. The register messages are given in the interface
 description.
 
 ======  ======  ==============================================================
@@ -917,8 +921,9 @@ The writer takes a frame's header, writes its payload and commits the slot
 at the trailer once the CRC has passed. For a data frame the gap ``N`` is its
 sequence number less ``expected``. For an idle frame it is, for each VC, the
 last sequence number plus one less ``expected``. A frame with a good CRC
-whose gap reaches the partition's credits (6 for a data frame, more than 6
-for an idle frame) is a protocol error, and the frame is dropped and counted.
+whose gap reaches the partition's slots (16 on VC 0, 6 on the others) for a
+data frame, or exceeds them for an idle frame, is a protocol error, and the
+frame is dropped and counted.
 
 ==============================  =============================================
 Event                           Action
@@ -1107,9 +1112,9 @@ scheduler waited for it while the host waited for the row group's status.
 Lost scan command. The bridge numbers scan commands consecutively, from 0
 after a card reset, and every other VC 0 frame and every idle frame carries
 the last scan id (see "Scan command" and "Receive frames"). The control
-channel keeps the last id it has seen and counts the VC 0 frames lost since
-then from the markers it releases. Every slot that it releases carries an id,
-except a gap marker that a data frame wrote:
+channel takes the id of each slot as it releases it, keeps the last one, and
+counts the VC 0 frames lost since then from the markers it releases. Every
+slot carries an id, except a gap marker that a data frame wrote:
 
 ====================================  ========================================
 Slot                                  Id
@@ -1123,9 +1128,11 @@ A scan command read whose id is ``k`` above the last id plus one, with ``k``
 at least 1 and at most the frames lost, shows that the ``k`` row groups
 between are lost. Any other slot whose id is ``k`` above the last id, with
 the same bounds on ``k``, shows that the ``k`` row groups up to and including
-its id are lost, and the count includes the marker's own frames. After every
-slot with an id, its id becomes the last id and the count starts again from
-0. The control channel offers a scan for each lost row group, in id order:
+its id are lost, and the count includes the marker's own frames. A scan
+command too short to be read (fewer than 29 words) counts as one lost frame
+of its own, so its row group always fails. After every slot with an id, its
+id becomes the last id and the count starts again from 0. The control channel
+offers a scan for each lost row group, in id order:
 
 ===============  ==========================================================
 Field            Value
@@ -1134,7 +1141,8 @@ row group id     the lost row group
 row count        1
 active columns   all four
 output           values mode, no output column, truth table 0
-other fields     those of the last scan command read
+other fields     those of the last scan command read, 0 after a card reset
+                 until the first
 ===============  ==========================================================
 
 The scans that a scan command brings are offered ahead of it. Those that
@@ -1142,7 +1150,8 @@ another slot brings wait until the scan offered at that moment, if any, has
 been taken, and a scan command read meanwhile waits in its slot as it does
 behind a scan that is offered. The lost scans of several such slots queue
 in id order, and a slot whose scans would take the queue beyond 255 is
-released only once the queue has started.
+released, and the VC 0 frames behind it are read, only once the queue has
+started.
 
 Every column aborts such a scan with status 1 as soon as it is taken, ahead
 of any check of the column. The abort drains both VCs of the column as any
@@ -1159,11 +1168,14 @@ chunk of a lost row group once it has aborted it.
 
 With ``k`` above the frames lost, the ids between are not taken as lost,
 because such a gap can only come from a bridge that numbers otherwise. The
-card reset sets the last id to 65,535. A dec reset clears the lost count,
-the lost scans not yet taken and the last id, so the first slot with an id
-released after it brings no lost scans. Scan commands that the reset flushed
-are never failed as lost that way, and neither one lost on the link before
-the reset nor one lost before that first slot gets a status frame.
+card reset sets the last id to 65,535. A dec reset clears the lost count and
+the lost scans not yet taken, and sets the last id to the tag of the last
+register message that the control channel passed to the register bus. Every
+dec reset is asked for by a CONTROL write, and the bridge sends nothing after
+that write until the reset has ended, so that tag is the bridge's last scan
+id at the reset. Scan commands up to it that the reset flushed or that were
+lost on the link before it are never failed as lost, and a scan command lost
+after the reset is found as any other.
 
 Transmit queues
 ~~~~~~~~~~~~~~~
@@ -1209,7 +1221,11 @@ and counts modulo 4. The messages model has two VCs of one column, and the
 credit model has one VC, so it checks the flush walk of each VC alone. They
 leave out VC 0 and its scan commands, several columns, a corrupted VC field
 and the synchronizers of the ctl handshake. The host is assumed to keep at
-most one row group ahead of the scheduler on a column.
+most one row group ahead of the scheduler on a column. The scan id model
+checks VC 0 alone: scan commands, register messages and idle frames on a
+lossy link, gap markers with their counts and ids, the control channel's
+rule for lost scan commands and dec resets. It leaves out the data VCs, the
+pages and the drains.
 
 The credit model takes the freed count's toggle handshake as one flag. rx
 makes a new copy once tx has taken the last one, and tx takes it at any
