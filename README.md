@@ -365,22 +365,19 @@ another commit or run.
 30. The reference model predicts a scan with no active column with the
     scan's row count and a bitmap, where the engine returns a status frame of
     0 rows and no result frame. Only a 0-row scan is tested.
-31. Scheduler losses: a lost scan command is found only once the next scan
-    command has been read, and only because the bridge numbers scan commands
-    consecutively (from 0 after a card reset). The lost row group then gets
-    one status frame (status 1, failed mask 15, row count 1) ahead of that
-    scan command's own, so a bridge with nothing else to send, or whose pages
-    would wait for a data VC's credit, must send the next scan command, with
-    no active column if need be. When that last scan command and the empty
-    one after it are both lost, neither gets a status frame (design review
-    LI-4, not built; the bridge's idle frames could carry its last scan id).
-    A scan command lost on the link before the first one read after a dec
-    reset gets no status frame, and the bridge must fail it when a later
-    row group's status frame arrives (LI-1). The abort of a lost scan drains
-    both VCs of every column, so a gap marker of the next row group on a
-    column that had nothing of the lost one becomes a pending loss, and that
-    row group fails with status 8 or at the loss bound instead of at once
-    with status 1 (LI-6). A pending loss (a gap marker that a drain has
+31. Scheduler losses: a lost scan command is found from the last scan id
+    that the next VC 0 frame, or the next idle frame, carries, and only
+    because the bridge numbers scan commands consecutively (from 0 after a
+    card reset), puts its last scan id in every VC 0 frame's tag and every
+    idle frame, takes both of an idle frame's fields at one moment, and
+    sends idle frames at least every 100 us while it has nothing it may
+    send. The lost row group then gets one status frame (status 1, failed
+    mask 15, row count 1) in id order. No committed case has a bridge that
+    breaks these rules (design review LT-3, LT-4). The abort of a lost scan
+    drains both VCs of every column, so a gap marker of the next row group
+    on a column that had nothing of the lost one becomes a pending loss, and
+    that row group fails with status 8 or at the loss bound instead of at
+    once with status 1 (LI-6). A pending loss (a gap marker that a drain has
     released) fails a row group whose next descriptor on that VC reaches the
     engine more than 170 us after its column needs it, and a row group whose
     descriptor was lost fails only at that bound, up to 182 us after its
