@@ -138,6 +138,8 @@ class RowGroup:
     page_faults: dict = field(default_factory=dict)
     # payload words of a page's first frame: (column, page index) to words
     first_words: dict = field(default_factory=dict)
+    # payload words of the scan command frame, fewer than 29 for one too short to be read
+    scan_words: int = None
 
 
 @dataclass
@@ -153,8 +155,8 @@ class TopCase:
     outcomes: list = None
 
 
-def scan_frame(scan):
-    return link.RxFrame(link.RX_TYPE_DATA, 0, scan.words())
+def scan_frame(scan, words=None):
+    return link.RxFrame(link.RX_TYPE_DATA, 0, scan.words()[:words])
 
 
 def message_frame(message):
@@ -172,7 +174,7 @@ def place_control(group, pages):
                     key=lambda item: item[0])
     for where, message in reversed(inside):
         middle.insert(int(where * len(pages)), message_frame(message))
-    return before, [scan_frame(group.scan)] + after + middle + end
+    return before, [scan_frame(group.scan, group.scan_words)] + after + middle + end
 
 
 def build(case):
