@@ -173,21 +173,31 @@ def reset_behind_scan():
     the second scan command has left, then sends no data frame until the reset's status frame.
     """
     rng = random.Random(160)
-    first, second = wide_group(rng, 160), wide_group(rng, 161)
+    first, second, reset = reset_pair(rng, 160)
+    after = stored_group(rng, 162, 400, {1: 200, 2: 400})
+    after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
+    after.hold_after = (reset, RESET_WAIT_US)
+    case = build(TopCase([first, second, after]))
+    hold_reset_pair(case, first, second, reset)
+    return "top", case, None
+
+
+def reset_pair(rng, first_id):
+    """Two row groups of wide_group back to back, and a dec reset written behind the second scan command."""
+    first, second = wide_group(rng, first_id), wide_group(rng, first_id + 1)
     reset = RegWrite(REG_CONTROL, CONTROL_DEC)
     second.control = [("after", reset)]
     first.expect = Expect("reset")
     second.expect = Expect("absent")
     first.abandon = second.abandon = True
-    after = stored_group(rng, 162, 400, {1: 200, 2: 400})
-    after.control = [("before", RegRead(REG_ID)), ("before", RegRead(REG_CONTROL))]
-    after.hold_after = (reset, RESET_WAIT_US)
-    case = build(TopCase([first, second, after]))
+    return first, second, reset
+
+
+def hold_reset_pair(case, first, second, reset):
     hold_pages(case, first, 1, WHEN_STATUSES, 1)
     hold_pages(case, second, 0, WHEN_STATUSES, 1)
     case.script.append((ACT_HOLD_FRAME, WHEN_AFTER_SENT, AfterSent(second.scan_frames[0], 3), reset.frame))
     case.script.append((ACT_ABANDON, WHEN_SENT, reset.frame, 0))
-    return "top", case, None
 
 
 def read_behind_scan():
@@ -635,4 +645,76 @@ def lost_scan_last(seed=None, page_lost=False, empty_behind=True, register=False
         lose_scan(case, group)
     if page_lost:
         spoil_crc(case, page[0])
+    return "top", case, None
+
+
+# scan commands lost after a dec reset, and one too short to be read
+
+def single_frame_page(group):
+    (number, column), = group.columns.items()
+    page = page_frames(group, number, 0)
+    if len(column.pages) != 1 or len(page) != 1:
+        raise ValueError("row group %d must have one page in one frame" % group.scan.row_group)
+    return page[0]
+
+
+def lost_scan_after_reset():
+    """A scan command lost after a dec reset that met no row group, with only idle frames behind it.
+
+    Row group 0 passes on column 1, and the bridge writes CONTROL bit 0 once its status frame has
+    arrived. Row group 1 is 29 rows of one stored hybrid page of width 8 in one frame, held until
+    20 us after the write. Its scan command has a bad CRC, its page frame is good, and the bridge
+    then has nothing more to send.
+    """
+    rng = random.Random(550)
+    first = packed_group(rng, 0, [120, 108], 8)
+    reset = RegWrite(REG_CONTROL, CONTROL_DEC)
+    lost = packed_group(rng, 1, [29], 8, ENC_HYBRID, repeat=0.3)
+    lost.control = [("before", reset)]
+    lost.expect = Expect("lost")
+    case = build(TopCase([first, lost]))
+
+    page = single_frame_page(lost)
+    case.script.append((ACT_HOLD_FRAME, WHEN_STATUSES, 1, reset.frame))
+    for frame in lost.scan_frames[0], page:
+        case.script.append((ACT_HOLD_FRAME, WHEN_AFTER_SENT, AfterSent(reset.frame, RESET_WAIT_US), frame))
+    lose_scan(case, lost)
+    return "top", case, None
+
+
+def lost_scan_after_reset_flush():
+    """A dec reset flushes a scan command that waits, and the first scan command after it is lost.
+
+    Row groups 0 and 1 are those of reset_behind_scan, so row group 0 ends with the status frame
+    of the reset and row group 1 with none. Row group 2 is one page of 29 stored hybrid rows in
+    one frame, held until 20 us after the write. Its scan command has a bad CRC, and the bridge
+    then has nothing more to send.
+    """
+    rng = random.Random(560)
+    first, second, reset = reset_pair(rng, 0)
+    lost = packed_group(rng, 2, [29], 8, ENC_HYBRID, repeat=0.3)
+    lost.expect = Expect("lost")
+    lost.hold_after = (reset, RESET_WAIT_US)
+    case = build(TopCase([first, second, lost]))
+
+    single_frame_page(lost)
+    hold_reset_pair(case, first, second, reset)
+    lose_scan(case, lost)
+    return "top", case, None
+
+
+def short_scan():
+    """A scan command of 28 payload words, one short of a scan command, between two good row groups.
+
+    Row group 1's frame has opcode 3 and its id but lacks the staging word. Its one page (40 stored
+    hybrid rows of width 10 on column 1, one frame) follows it, and every frame goes back to back.
+    """
+    rng = random.Random(570)
+    first = packed_group(rng, 0, [120, 108], 8)
+    short = packed_group(rng, 1, [40], 10, ENC_HYBRID, repeat=0.3)
+    short.scan_words = len(short.scan.words()) - 1
+    short.expect = Expect("lost")
+    after = packed_group(rng, 2, [90, 70], 12)
+    case = build(TopCase([first, short, after]))
+    single_frame_page(short)
     return "top", case, None

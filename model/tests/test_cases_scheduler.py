@@ -2,7 +2,7 @@ import pytest
 
 from sambar import cases, link
 from sambar.scan import TX_STATUS
-from sambar.top import ACT_HOLD_FRAME, WHEN_AFTER_SENT, WHEN_SENT, WHEN_STATUSES
+from sambar.top import ACT_HOLD_FRAME, CONTROL_DEC, RESET_WAIT_US, WHEN_AFTER_SENT, WHEN_SENT, WHEN_STATUSES
 
 LOST_SCANS = {"top_sched_lost_scan": {0}, "top_sched_lost_scan_late": {191}, "top_sched_lost_scan_ids": {0, 2},
               "top_sched_lost_scan_pair": {211, 212}, "top_sched_lost_scan_link": {0},
@@ -152,3 +152,49 @@ def test_last_scan_commands_lost_with_only_idle_frames_behind(name):
     assert (0, len(scans)) in [(vc, missing) for vc, _, missing in receiver.gaps]
     if name.endswith("_register"):
         assert vc0[-1].tag == last and not vc0[-1].bad_crc
+
+
+@pytest.mark.parametrize("name, lost", [("top_sched_lost_scan_after_reset", 1), ("top_sched_lost_scan_after_reset_flush", 2)])
+def test_scan_command_lost_after_a_dec_reset(name, lost):
+    case = built(name)
+    groups = case.groups
+    assert [g.scan.row_group for g in groups] == list(range(len(groups)))
+
+    # the reset write's tag is the last scan command sent before it, and the lost one follows it
+    frames = [f for _, _, f in case.index]
+    reset = [f for f in frames if f.vc == 0 and f.type == link.RX_TYPE_DATA and f.payload[0] & 0xFF == 1]
+    assert len(reset) == 1 and reset[0].tag == lost - 1 and reset[0].payload[0] >> 32 == CONTROL_DEC
+    bad = [f for f in frames if f.bad_crc]
+    assert bad == [groups[lost].scan_frames[0]]
+    page = [f for f in groups[lost].frames if f.vc != 0]
+    assert len(page) == 1 and page[0].first and page[0].last
+    assert frames.index(page[0]) == frames.index(bad[0]) + 1
+    assert frames[-1].type == link.RX_TYPE_IDLE and frames[-1].payload[1] >> 16 == lost
+
+    # both wait until the reset has ended
+    for frame in bad[0], page[0]:
+        gate = [a for a in case.script if a[0] == ACT_HOLD_FRAME and a[3] is frame][-1]
+        assert gate[1] == WHEN_AFTER_SENT and gate[2].frame is reset[0] and gate[2].microseconds == RESET_WAIT_US
+
+    # row group 0 passes or takes the reset, the flushed one gets no status frame
+    words = statuses(case)
+    assert [w[0] & 0xFFFF for w in words] == [0, lost]
+    assert words[1] == [0x0F01_0000 | lost, 1, 0, 0]
+    if lost == 2:
+        assert words[0][0] >> 16 == 0x0F09
+        assert (0x2E, 1, [1], None) in case.records
+
+
+def test_short_scan_command():
+    case = built("top_sched_short_scan")
+    _, payloads = control_frames(case.words)
+    scans = [p for p in payloads if p[0] & 0xFF == 3]
+    assert [len(p) for p in scans] == [29, 28, 29]
+    assert [p[0] >> 16 & 0xFFFF for p in scans] == [0, 1, 2]
+    assert not any(f.bad_crc or f.dropped for _, _, f in case.index)
+    assert [g.expect is None for g in case.groups] == [True, False, True]
+
+    words = statuses(case)
+    assert [w[0] & 0xFFFF for w in words] == [0, 1, 2]
+    assert words[1] == [0x0F01_0001, 1, 0, 0]
+    assert not any(r[0] == 0 and r[2][0] & 0xFFFF == 1 for r in case.records)

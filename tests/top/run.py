@@ -95,6 +95,9 @@ CI_CASES = [
     ("top_sched_lost_scan_last_register", "top_sched_lost_scan_last_register", [], None),
     ("top_sched_lost_scan_last_random_1", "top_sched_lost_scan_last_random_1", [], None),
     ("top_sched_lost_scan_last_random_2", "top_sched_lost_scan_last_random_2", [], None),
+    ("top_sched_lost_scan_after_reset", "top_sched_lost_scan_after_reset", [], None),
+    ("top_sched_lost_scan_after_reset_flush", "top_sched_lost_scan_after_reset_flush", [], None),
+    ("top_sched_short_scan", "top_sched_short_scan", [], None),
     ("top_sched_drain_release", "top_sched_drain_release", [], None),
     ("top_sched_drain_release_mirror", "top_sched_drain_release_mirror", [], None),
 ]
