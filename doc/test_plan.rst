@@ -162,6 +162,11 @@ top                    the whole engine at its pins: training, four columns of
                        them, with the page frame good or lost
                        (top_sched_lost_scan_last, its _page and _register
                        variants and seeded draws _last_random_1 to _4), a
+                       scan command lost after a dec reset that met no row
+                       group or flushed a waiting scan command, and a scan
+                       command too short to be read
+                       (top_sched_lost_scan_after_reset and its _flush
+                       variant, top_sched_short_scan), a
                        chunk abort that starts while the other VC of its
                        column waits for the grant of a
                        slot release (top_sched_drain_release and its _mirror

@@ -59,7 +59,7 @@ another commit or run.
   per-lane lookup FIFOs, the register bus with 27 streams of valid, ready,
   handshake and last counters, the link supervisor, and the reset controller
   with a reset of each domain alone.
-- The top-level testbench passes 80 cases against the reference model
+- The top-level testbench passes 83 cases against the reference model
   in CI: stored and deflate pages, off-chip dictionaries, credit stalls, bad
   CRCs, a lost last frame, every register and counter (counters checked
   against the testbench's own counts), a reset of each of the six domains
@@ -77,8 +77,9 @@ another commit or run.
   release that waits for its grant, lost scan commands, each ended by
   exactly one status frame of status 1 in id order, also three or four in
   one burst and when the burst took page 0's descriptor or every frame of
-  the row group, and the last scan commands lost with only idle frames or a
-  register read behind them, descriptors of row groups in flight lost in
+  the row group, the last scan commands lost with only idle frames or a
+  register read behind them, also after a dec reset, and a scan command too
+  short to be read, descriptors of row groups in flight lost in
   an outage after eight bad CRCs, a retraining write or a clock stop, each
   row group ended by a status frame and the next one whole, failing deflate
   pages that share a row beat with delivered rows, and a staged head page at

@@ -100,6 +100,9 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_sched_lost_scan_last_page` | top | `top_sched_lost_scan_last` with a bad CRC on the page frame too |
 | `top_sched_lost_scan_last_register` | top | `top_sched_lost_scan_last` without row group 2, and a good ID read between the lost scan command and the page frame |
 | `top_sched_lost_scan_last_random_1` to `_4` | top | seeded draws of `top_sched_lost_scan_last`: 20 to 80 rows on a random column, bit-packed or hybrid of width 4 to 15, the page frame good or lost, with or without the scan command of no active column |
+| `top_sched_lost_scan_after_reset` | top | a good row group 0 on column 1, a CONTROL dec reset once its status frame has arrived, then 20 us later the scan command of row group 1 (29 rows, one stored hybrid page of width 8 in one frame) with a bad CRC, its page frame good, then only idle frames |
+| `top_sched_lost_scan_after_reset_flush` | top | the two row groups and dec reset of `top_vc0_reset_behind_scan` as row groups 0 and 1, then row group 2 as row group 1 of `top_sched_lost_scan_after_reset` |
+| `top_sched_short_scan` | top | a good row group 0, then the scan command of row group 1 with only 28 payload words and its one-frame page of 40 stored hybrid rows of width 10, then a good row group 2, all back to back |
 | `top_sched_drain_release` | top | a row group of 1,200 INT32 rows on column 1, then a row group of three stored bit-packed pages of width 13 on column 1 (14 rows in two frames on VC 1, the first holding only the descriptor, 485 rows in four frames on VC 2 whose descriptor frame is lost and whose other frames go first, 27 rows in one frame on VC 1), then a row group of three one-frame deflate pages of hybrid width-24 values whose scan command follows right behind and whose pages follow 6 us later |
 | `top_sched_drain_release_mirror` | top | a row group of three stored hybrid pages of 32-bit values on column 1 (20 rows on VC 1, 160 rows in four frames on VC 2, the first holding only the descriptor, 153 rows in three frames on VC 1 whose descriptor frame is lost and whose other frames go ahead of page 1's), then a row group of two stored pages whose scan command waits for the first status frame and whose pages follow 100 us later |
 | `lane_bitpacked` | lane | the width-3 BIT_PACKED example of the Parquet specification, then widths 1 to 32 in both bit orders |

@@ -187,6 +187,8 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_sched_lost_scan_random_4` | `top_sched_lost_scan_random_4` | | |
 | `top_sched_lost_scan_last`, `top_sched_lost_scan_last_page`, `top_sched_lost_scan_last_register` | same | | |
 | `top_sched_lost_scan_last_random_1`, `top_sched_lost_scan_last_random_2` | same | | |
+| `top_sched_lost_scan_after_reset`, `top_sched_lost_scan_after_reset_flush` | same | | |
+| `top_sched_short_scan` | `top_sched_short_scan` | | |
 | `top_sched_drain_release` | `top_sched_drain_release` | | |
 | `top_sched_drain_release_mirror` | `top_sched_drain_release_mirror` | | |
 | `top_basic_drift` (full) | `top_basic` | 150 ppm offset, 8 us wander, `skew_step=5` | |
@@ -210,6 +212,8 @@ The `top_recovery_lost_descriptor` cases hold the first row group's last page on
 The lost scan cases number their row groups consecutively, as the bridge must, and a case whose first scan command is lost gives it id 0, the first id after the card reset. The engine finds a lost scan command from the VC 0 frames lost since the last id that it knows and the next id that it sees, in a scan command, in the tag of any other VC 0 frame or in an idle frame. Each lost row group must end with exactly one status frame (status 1, failed mask 15, row count 1) ahead of the status frame of the next scan command's row group. In `top_sched_lost_scan_whole` the scan command of row group 1 and the single frame of its only page are one burst of two bad CRCs, so nothing of row group 1 reaches the engine. In the burst cases the lost scan commands wait for the first row group's status frame and their pages wait until the last of them has started, so that the bad CRCs form one burst of three or four frames. The lost pages take at most the six slots of each VC, because they stay in the receive buffer until the lost scans have been found.
 
 In the `top_sched_lost_scan_last` cases the last scan commands of the case are lost and the bridge has nothing to send after them but idle frames, so no later scan command can show the loss. Row group 1's scan command waits for the status frame of row group 0, and its page frame waits until the last VC 0 frame of the case has started (the scan command of no active column of row group 2, or the ID read). The first idle frame, or the ID read's tag, must bring the lost row groups' status frames, in id order. With the page frame lost too, the same idle frame also shows the gap on the page's VC.
+
+`top_sched_lost_scan_after_reset` writes the dec reset once row group 0 has passed, so the reset meets no row group and sends no status frame. Row group 1's scan command and its page frame wait until 20 us after the CONTROL write has left, and the scan command has a bad CRC. `top_sched_lost_scan_after_reset_flush` plays the reset of `top_vc0_reset_behind_scan` on row groups 0 and 1 and then row group 2 in the same way, so row group 0 ends with the reset's status frame, row group 1 with none and row group 2 as a lost row group. In both the reset sets the last id to the CONTROL write's tag, and the first idle frame after the lost scan command must bring its status frame. `top_sched_short_scan` sends row group 1's scan command with 28 payload words, its opcode and id intact, between two good row groups and with every frame back to back. The control channel cannot read it and counts it as a lost frame of its own, so row group 1 ends as a lost row group.
 
 `top_sched_drain_release` and its mirror make a chunk abort start in the cycle in which the column's other VC asks to release a first frame that holds only the descriptor, so the release still waits for its grant when the drain looks at that VC. The gap marker of the lost descriptor is sent ahead of the head page's frames, so it waits at the head of its VC. Its turn comes in the cycle in which the head page may start, which is one cycle before the other VC enters the page body and asks for the release, and the abort raised at the turn starts a cycle later. The alignment therefore follows from the order of the frames rather than from link timing. In the first case the frame behind the released one is 3 words long, and the drain's peek reads past its end into what the slot held before, so a row group of 600-row INT32 pages first fills the slots of VC 1 with data that names no row group in flight.
 
