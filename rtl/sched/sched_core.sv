@@ -494,12 +494,13 @@ module sched_core
 
     // A scan of a lost row group is not a known one, so its row group's pages are drained. So is
     // a page of a row group before the scans, left over from an abort or a lost scan command.
-    // An offer counts only from its second cycle, once its registered compare describes it,
-    // because the first lost scan replaces the scan command read in the cycle it is offered.
+    // An offer counts only from its second cycle, once its registered compares describe it,
+    // because the first lost scan replaces the scan command read in the cycle it is offered,
+    // and lost scans found at a later slot replace whatever row 0 the control channel read last.
     always_comb begin
         for (int c = 0; c < COLUMNS; c++) begin
             group_known[c] = (scan_seen && look_known_scan[c]) || (control_valid && offer_seen && look_known_offer[c]);
-            group_late[c]  = (scan_seen && look_before_scan[c]) || (control_valid && look_before_offer[c]);
+            group_late[c]  = (scan_seen && look_before_scan[c]) || (control_valid && offer_seen && look_before_offer[c]);
             stale[c]       = look_before_column[c];
             left_over[c]   = group_late[c] && !group_known[c];
         end
