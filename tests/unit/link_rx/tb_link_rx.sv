@@ -121,6 +121,7 @@ module tb_link_rx;
         bit          last;
         logic [15:0] tag;
         int          lost;
+        bit          named;
         logic [63:0] payload [32];
     } slot_t;
 
@@ -158,6 +159,7 @@ module tb_link_rx;
     int     frames_sent [VCS];
     int     freed_reference [VCS];
     int     bad_crc_sent = 0, bad_header_sent = 0;
+    logic [15:0] scan_id_sent = 16'hFFFF;
     int     credits_sent = 0, credits_seen = 0, credit_mismatch = 0;
     logic [15:0] credit_expect [$];
 
@@ -212,6 +214,7 @@ module tb_link_rx;
             marker.first = 1'b0;
             marker.last = 1'b0;
             marker.tag = '0;
+            marker.named = 1'b0;
             marker.vc = vc;
             marker.lost = int'(8'(seq - received_last[vc] - 1));
             push_expected(marker);
@@ -223,6 +226,7 @@ module tb_link_rx;
         entry.first = first;
         entry.last = last;
         entry.tag = tag;
+        entry.named = 1'b0;
         entry.vc = vc;
         for (int i = 1; i <= length; i++) entry.payload[i - 1] = words[i];
         push_expected(entry);
@@ -238,7 +242,7 @@ module tb_link_rx;
         for (int v = 0; v < 8; v++) seqs[8*v +: 8] = next_seq[v] - 1'b1;
         words.push_back({credit_sent, credit_vc_sent, 16'd0, 2'b00, 6'd2, 8'd0, 4'd0, RX_TYPE_IDLE, SOF});
         words.push_back(seqs);
-        words.push_back({56'd0, 8'(next_seq[8] - 1'b1)});
+        words.push_back({32'd0, scan_id_sent, 8'd0, 8'(next_seq[8] - 1'b1)});
         crc = crc_of(words);
         if (bad_crc) crc = ~crc;
         foreach (words[i]) word_queue.push_back(words[i]);
@@ -258,7 +262,8 @@ module tb_link_rx;
                 marker.length = 0;
                 marker.first = 1'b0;
                 marker.last = 1'b0;
-                marker.tag = '0;
+                marker.tag = scan_id_sent;
+                marker.named = 1'b1;
                 marker.vc = v;
                 marker.lost = int'(8'(last_sent - received_last[v]));
                 push_expected(marker);
@@ -283,6 +288,7 @@ module tb_link_rx;
     bit holding [VCS];
     int read_mismatch = 0, read_count = 0, unexpected_slot = 0;
     int vc0_markers = 0, count_mismatch = 0, meta_mismatch = 0, vc0_markers_step = 0, count_mismatch_step = 0;
+    logic [24:0] vc0_last_marker = '0;
     string first_mismatch = "", first_count_mismatch = "", last_count_mismatch = "", first_meta_mismatch = "";
 
     task automatic note_mismatch(string what);
@@ -310,16 +316,20 @@ module tb_link_rx;
                         holding[v] = 1'b1;
                         if (head[24] != entry.gap) note_mismatch($sformatf("vc %0d gap flag %0b", v, head[24]));
 
-                        // a marker's meta is zero below the gap flag, except bits 4:0, which
-                        // count the frames lost on VC 0 and are ignored elsewhere
-                        if (entry.gap && head[23:5] != '0) begin
-                            if (meta_mismatch == 0) first_meta_mismatch = $sformatf("vc %0d marker meta %h at %0t", v, head, $time);
+                        // Every marker shows whether an idle frame wrote it (bit 23) and then
+                        // that frame's last scan id (bits 15:0), else zero. The count in bits
+                        // 22:18 is kept on VC 0 only, so it is not checked elsewhere.
+                        if (entry.gap && (head[23] != entry.named || head[17:16] != 2'b00 || head[15:0] != entry.tag)) begin
+                            if (meta_mismatch == 0)
+                                first_meta_mismatch = $sformatf("vc %0d marker meta %h, expected flag %0b id %h, at %0t",
+                                                                v, head, entry.named, entry.tag, $time);
                             meta_mismatch++;
                         end
                         if (entry.gap && v == 0) begin
                             vc0_markers++;
-                            if (int'(head[4:0]) != entry.lost) begin
-                                last_count_mismatch = $sformatf("count %0d for %0d lost at %0t", head[4:0], entry.lost, $time);
+                            vc0_last_marker = head;
+                            if (int'(head[22:18]) != entry.lost) begin
+                                last_count_mismatch = $sformatf("count %0d for %0d lost at %0t", head[22:18], entry.lost, $time);
                                 if (count_mismatch == 0) first_count_mismatch = last_count_mismatch;
                                 count_mismatch++;
                             end
@@ -393,13 +403,32 @@ module tb_link_rx;
         end
     end
 
-    // exactly one VC 0 marker since the last step, with the count of the frames lost
-    task automatic check_vc0_marker(string name);
+    // VC 0 frames lost, then the data frame or the idle frame that finds them, and the marker it
+    // writes. An idle frame's marker also counts the frames lost before the step (earlier).
+    task automatic data_marker_step(string name, int lost, int length);
+        repeat (lost) send_frame(0, 4, 1'b1, 1'b1, scan_id_sent, BAD_CRC);
+        send_frame(0, length, 1'b1, 1'b1, scan_id_sent, GOOD);
+        check_vc0_marker(name, lost, 1'b0, 16'h0);
+    endtask
+
+    task automatic idle_marker_step(string name, int lost, logic [15:0] id, int earlier = 0);
+        repeat (lost) send_frame(0, 3, 1'b1, 1'b1, id, BAD_CRC);
+        scan_id_sent = id;
+        send_idle(1'b0);
+        check_vc0_marker(name, lost + earlier, 1'b1, id);
+    endtask
+
+    // Exactly one VC 0 marker since the last step, whose word is the one given: the count of
+    // the frames lost and, from an idle frame, the flag and that frame's last scan id.
+    task automatic check_vc0_marker(string name, int lost, bit named, logic [15:0] id);
+        logic [24:0] want;
+        want = {1'b1, named, 5'(lost), 2'b00, named ? id : 16'd0};
         drain_link();
         wait_reader();
-        check(name, vc0_markers == vc0_markers_step + 1 && count_mismatch == count_mismatch_step,
-              $sformatf("%0d markers, %0d wrong counts, last: %s", vc0_markers - vc0_markers_step,
-                        count_mismatch - count_mismatch_step, last_count_mismatch));
+        check(name, vc0_markers == vc0_markers_step + 1 && count_mismatch == count_mismatch_step
+              && vc0_last_marker == want,
+              $sformatf("%0d markers, %0d wrong counts, last word %h for %h: %s", vc0_markers - vc0_markers_step,
+                        count_mismatch - count_mismatch_step, vc0_last_marker, want, last_count_mismatch));
         vc0_markers_step    = vc0_markers;
         count_mismatch_step = count_mismatch;
     endtask
@@ -519,6 +548,7 @@ module tb_link_rx;
         check("freed_after_gaps", freed_difference() == "", freed_difference());
 
         // a lost final frame is found by the idle frame
+        scan_id_sent = 16'h5A5A;
         reader_enable[5] = 1'b0;
         send_frame(5, 6, 1'b1, 1'b0, 16'h0505, GOOD);
         send_frame(5, 6, 1'b0, 1'b1, 16'h0505, BAD_CRC);
@@ -544,19 +574,28 @@ module tb_link_rx;
         // empty data frame, and by an idle frame after every credit of VC 0 was lost
         vc0_markers_step    = vc0_markers;
         count_mismatch_step = count_mismatch;
+        scan_id_sent = 16'h0C35;
         send_frame(0, 2, 1'b1, 1'b1, 16'h0010, GOOD);
-        repeat (3) send_frame(0, 4, 1'b1, 1'b1, 16'h0011, BAD_CRC);
-        send_frame(0, 5, 1'b1, 1'b1, 16'h0012, GOOD);
-        check_vc0_marker("vc0_marker_count_data");
-        repeat (2) send_frame(0, 4, 1'b1, 1'b1, 16'h0013, BAD_CRC);
+        data_marker_step("vc0_marker_count_data", 3, 5);
+        idle_marker_step("vc0_marker_count_idle", 2, 16'h0C35);
+        data_marker_step("vc0_marker_count_empty_frame", 1, 0);
+        idle_marker_step("vc0_marker_count_sixteen", 16, 16'hA5C3);
+
+        // the last scan id of an idle frame's marker at both ends of its range, the id of the
+        // idle frame that found the gap rather than of one before it, and data frames' markers
+        // without an id after idle frames that carried one
+        idle_marker_step("vc0_marker_idle_id_ffff", 1, 16'hFFFF);
+        idle_marker_step("vc0_marker_idle_id_zero", 5, 16'h0000);
+        scan_id_sent = 16'h0101;
         send_idle(1'b0);
-        check_vc0_marker("vc0_marker_count_idle");
-        send_frame(0, 3, 1'b1, 1'b1, 16'h0014, BAD_CRC);
-        send_frame(0, 0, 1'b1, 1'b1, 16'h0015, GOOD);
-        check_vc0_marker("vc0_marker_count_empty_frame");
-        repeat (16) send_frame(0, 2, 1'b1, 1'b1, 16'h0016, BAD_CRC);
+        repeat (4) send_frame(0, 2, 1'b1, 1'b1, 16'h0101, BAD_CRC);
+        scan_id_sent = 16'h0102;
+        send_idle(1'b1);
+        idle_marker_step("vc0_marker_idle_own_id", 0, 16'h0103, 4);
+        scan_id_sent = 16'h7E7E;
         send_idle(1'b0);
-        check_vc0_marker("vc0_marker_count_sixteen");
+        data_marker_step("vc0_marker_data_after_idle", 1, 2);
+        data_marker_step("vc0_marker_data_fifteen", 15, 1);
         check("vc0_gap_frames", read_mismatch == 0 && unexpected_slot == 0 && freed_difference() == "",
               $sformatf("mismatches %0d unexpected %0d%s %s", read_mismatch, unexpected_slot,
                         freed_difference(), first_mismatch));
@@ -768,7 +807,7 @@ module tb_link_rx;
         end
 
         check("marker_meta_throughout", meta_mismatch == 0,
-              $sformatf("%0d markers with meta bits 23:5 set, first: %s", meta_mismatch, first_meta_mismatch));
+              $sformatf("%0d markers with a wrong flag, id or bits 17:16, first: %s", meta_mismatch, first_meta_mismatch));
         check("vc0_marker_counts_throughout", count_mismatch == 0 && vc0_markers > 3,
               $sformatf("%0d markers, %0d wrong counts, first: %s", vc0_markers, count_mismatch, first_count_mismatch));
         check("slot_counts_throughout", slot_violations == 0,
