@@ -11,32 +11,40 @@ module control_tb;
     always #5556 clk = !clk;
 
     // knobs
-    int capacity = 16, cycles = 1000000, limit = 0, lose_pct = 0;
+    int capacity = 16, cycles = 1000000, limit = 0, lose_pct = 0, idle_pct = 0, reset_gap = 0;
     int cycle = 0, errors = 0;
     string plan_path = "";
     logic planned = 1'b0;
 
-    // VC 0 partition. Kinds: 0 scan command, 1 register write, 2 register read, 3 unknown opcode,
-    // 4 gap marker, 5 empty frame, 6 scan command too short to be one. An arrival of kind 7 is a
-    // scan command lost on the link. Scan commands are numbered from 0 and register messages
-    // from 1, each in their own sequence, and a marker holds the number of frames lost before it.
-    logic [2:0]  kind   [16];
+    // VC 0 partition. Scan commands are numbered from 0 and register messages from 1, each in
+    // their own sequence. A marker holds the number of frames lost before it, and one that an idle
+    // frame wrote also the bridge's last scan id. Every other slot is tagged with the bridge's
+    // last scan id, which for a scan command is its own.
+    localparam logic [3:0] SCAN = 4'd0, WRITE = 4'd1, READ = 4'd2, UNKNOWN = 4'd3, MARKER = 4'd4,
+                           EMPTY = 4'd5, SHORT = 4'd6, IDLE_MARKER = 4'd7;
+
+    // arrivals that store no slot of their own
+    localparam logic [3:0] LOST_SCAN = 4'd8, LOST_FRAME = 4'd9, IDLE = 4'd10, BRIDGE_ID = 4'd11;
+
+    logic [3:0]  kind   [16];
     logic [5:0]  words  [16];
     logic [15:0] number [16];
+    logic [15:0] tag    [16];
     logic [4:0]  lost   [16];
     logic [3:0]  head = '0;
     logic [4:0]  count = '0;
-    logic [15:0] scans_in = '0, regs_in = '0;
+    logic [15:0] scans_in = '0, regs_in = '0, sent_id = '1;
 
     logic             arrive, grant_allowed, free_allowed, scan_ready, reg_ready;
-    logic [2:0]       arrive_kind;
+    logic [3:0]       arrive_kind;
     logic [1:0]       arrive_extra;
     logic [15:0]      arrive_number;
     logic [4:0]       arrive_lost;
     logic [4:0]       slots;
-    logic             head_gap, read_request, read_grant, land, free_request, free_grant;
+    logic             head_gap, head_named, read_request, read_grant, land, free_request, free_grant;
     logic [5:0]       head_words;
     logic [4:0]       head_lost;
+    logic [15:0]      head_id;
     logic [3:0]       skip, read_row;
     logic [127:0]     land_data;
     logic             scan_valid, scan_lost, reg_valid, reg_first, reg_last;
@@ -85,13 +93,13 @@ module control_tb;
 
     always_comb begin
         land_data = '0;
-        if (kind[landing_slot] == 3'd0) begin
+        if (kind[landing_slot] == SCAN) begin
             land_data = scan_row(number[landing_slot], landing_row);
         end else if (landing_row == 4'd0) begin
             case (kind[landing_slot])
-                3'd6:    land_data[7:0] = OP_SCAN;
-                3'd1:    land_data[7:0] = OP_REG_WRITE;
-                3'd2:    land_data[7:0] = OP_REG_READ;
+                SHORT:   land_data[7:0] = OP_SCAN;
+                WRITE:   land_data[7:0] = OP_REG_WRITE;
+                READ:    land_data[7:0] = OP_REG_READ;
                 default: land_data[7:0] = 8'd9;
             endcase
             land_data[31:16] = number[landing_slot];
@@ -103,8 +111,10 @@ module control_tb;
 
     assign free_grant = free_held && free_allowed;
     assign slots      = count != 5'd0 && !releasing ? count : 5'd0;
-    assign head_gap   = kind[read_slot] == 3'd4;
+    assign head_gap   = kind[read_slot] == MARKER || kind[read_slot] == IDLE_MARKER;
+    assign head_named = kind[read_slot] == IDLE_MARKER;
     assign head_lost  = lost[read_slot];
+    assign head_id    = tag[read_slot];
     assign head_words = words[read_slot];
 
     always_ff @(posedge clk) begin
@@ -112,51 +122,75 @@ module control_tb;
         releasing <= !rst && free_grant;
     end
 
-    // Arrivals. Scan commands lost in a row take their ids, and the next frame to arrive brings
-    // one marker that counts them in its place.
-    logic       arriving, storing;
-    logic [3:0] tail, lost_run = '0;
-    logic [2:0] stored_kind;
-    bit         was_lost [65536];
+    // Arrivals. Frames lost in a row count in one marker, which the next data frame to arrive
+    // stores ahead of itself, or which an idle frame writes with the bridge's last scan id. A lost
+    // scan command takes its id. The dec reset flushes the partition.
+    logic        arriving, storing, data_frame, replaced = 1'b0;
+    logic [3:0]  tail, stored_kind;
+    logic [4:0]  lost_run = '0;
+    logic [15:0] arrive_id;
+    bit          was_lost [65536];
 
     assign arriving    = !rst && arrive && count < 5'(capacity);
-    assign storing     = arriving && arrive_kind != 3'd7;
+    assign data_frame  = arrive_kind <= SHORT && arrive_kind != MARKER;
+    assign storing     = arriving && (arrive_kind <= IDLE_MARKER || arrive_kind == IDLE && lost_run != 5'd0);
     assign tail        = head + count[3:0];
-    assign stored_kind = lost_run != 4'd0 ? 3'd4 : arrive_kind;
+    assign stored_kind = lost_run != 5'd0 && data_frame ? MARKER : arrive_kind == IDLE ? IDLE_MARKER : arrive_kind;
+    assign arrive_id   = planned ? arrive_number : scans_in;
 
     always_ff @(posedge clk) begin
         if (storing) begin
             kind[tail] <= stored_kind;
-            lost[tail] <= lost_run != 4'd0 ? lost_run : arrive_lost;
+            lost[tail] <= lost_run != 5'd0 ? lost_run : arrive_lost;
             case (stored_kind)
-                3'd0:       words[tail] <= 6'd29;
-                3'd1, 3'd2: words[tail] <= 6'd1 + 6'(arrive_extra);
-                3'd5:       words[tail] <= 6'd0;
-                3'd6:       words[tail] <= 6'd28;
-                default:    words[tail] <= 6'd1;
+                SCAN:        words[tail] <= 6'd29;
+                WRITE, READ: words[tail] <= 6'd1 + 6'(arrive_extra);
+                EMPTY:       words[tail] <= 6'd0;
+                SHORT:       words[tail] <= 6'd28;
+                default:     words[tail] <= 6'd1;
             endcase
-            number[tail] <= stored_kind == 3'd0 ? (planned ? arrive_number : scans_in)
-                            : stored_kind == 3'd1 || stored_kind == 3'd2 ? regs_in + 16'd1 : 16'd0;
-            if (stored_kind == 3'd0) scans_in <= scans_in + 16'd1;
-            if (stored_kind == 3'd1 || stored_kind == 3'd2) regs_in <= regs_in + 16'd1;
+            number[tail] <= stored_kind == SCAN ? arrive_id
+                            : stored_kind == WRITE || stored_kind == READ ? regs_in + 16'd1 : 16'd0;
+            tag[tail]    <= stored_kind == SCAN ? arrive_id : stored_kind == MARKER ? 16'd0
+                            : arrive_kind == IDLE_MARKER ? arrive_number : sent_id;
+            if (stored_kind == SCAN) begin
+                was_lost[arrive_id] = 1'b0;
+                scans_in <= scans_in + 16'd1;
+                sent_id  <= arrive_id;
+            end
+            if (stored_kind == WRITE || stored_kind == READ) regs_in <= regs_in + 16'd1;
             lost_run <= '0;
         end
-        if (arriving && arrive_kind == 3'd7) begin
-            was_lost[scans_in] = 1'b1;
+        if (rst) replaced <= 1'b0;
+        else if (storing) replaced <= stored_kind == MARKER && data_frame;
+        if (arriving && arrive_kind == LOST_SCAN) begin
+            was_lost[arrive_id] = 1'b1;
             scans_in <= scans_in + 16'd1;
-            lost_run <= lost_run + 4'd1;
+            sent_id  <= arrive_id;
         end
-        if (!rst) begin
+        if (arriving && (arrive_kind == LOST_SCAN || arrive_kind == LOST_FRAME)) lost_run <= lost_run + 5'd1;
+        if (arriving && arrive_kind == BRIDGE_ID) sent_id <= arrive_number;
+        if (card_rst) begin
+            scans_in <= '0;
+            sent_id  <= '1;
+            lost_run <= '0;
+        end
+        if (rst) begin
+            count <= '0;
+        end else begin
             count <= count + 5'(storing) - 5'(releasing);
             if (releasing) head <= head + 4'd1;
         end
     end
 
-    // stimulus. The chance of each event changes every 2,000 cycles, a quarter of the periods
-    // grant every read, release and register beat, and about a third never take a scan.
-    int arrive_pct, grant_pct, free_pct, scan_pct, reg_pct;
+    // Stimulus. The chance of each event changes every 2,000 cycles, a quarter of the periods
+    // grant every read, release and register beat, and about a third never take a scan. Scan
+    // commands and register messages are lost at lose_pct, at most 15 in a row, and with a
+    // reset_gap a dec reset of 2 to 8 cycles comes about once in that many cycles.
+    int arrive_pct, grant_pct, free_pct, scan_pct, reg_pct, reset_left = 0;
+    bit draining = 1'b0;
 
-    always @(negedge clk) if (!planned) begin
+    always @(negedge clk) if (!planned && !draining) begin
         if (cycle % 2000 == 0) begin
             arrive_pct = $urandom_range(100, 2);
             grant_pct  = $urandom_range(100, 30);
@@ -169,15 +203,25 @@ module control_tb;
                 reg_pct   = 100;
             end
         end
-        arrive        = $urandom_range(99) < arrive_pct;
-        arrive_kind   = 3'($urandom_range(6));
-        arrive_lost   = 5'($urandom_range(16, 1));
-        if (arrive_kind == 3'd0 && lost_run != 4'd15 && $urandom_range(99) < lose_pct) arrive_kind = 3'd7;
-        arrive_extra  = 2'($urandom_range(3));
+        if (!replaced || rst) begin
+            arrive       = $urandom_range(99) < arrive_pct;
+            arrive_kind  = $urandom_range(99) < idle_pct ? IDLE : 4'($urandom_range(6));
+            arrive_lost  = 5'($urandom_range(16, 1));
+            arrive_extra = 2'($urandom_range(3));
+            if (lost_run < 5'd15 && $urandom_range(99) < lose_pct) begin
+                if (arrive_kind == SCAN) arrive_kind = LOST_SCAN;
+                if (arrive_kind == WRITE || arrive_kind == READ) arrive_kind = LOST_FRAME;
+            end
+        end
         grant_allowed = $urandom_range(99) < grant_pct;
         free_allowed  = $urandom_range(99) < free_pct;
         scan_ready    = $urandom_range(99) < scan_pct;
         reg_ready     = $urandom_range(99) < reg_pct;
+        if (reset_gap > 0) begin
+            if (reset_left > 0) reset_left--;
+            else if ($urandom_range(reset_gap - 1) == 0) reset_left = $urandom_range(8, 2);
+            dec_pulse = reset_left > 0;
+        end
     end
 
     // a after b, modulo 2^16
@@ -200,10 +244,10 @@ module control_tb;
         reg_pending  = 1'b0;
         scan_pending = 1'b0;
         for (int i = 0; i < 16; i++) begin
-            if (5'(i) < count && (kind[head + 4'(i)] == 3'd1 || kind[head + 4'(i)] == 3'd2)
+            if (5'(i) < count && (kind[head + 4'(i)] == WRITE || kind[head + 4'(i)] == READ)
                 && after(number[head + 4'(i)], regs_passed))
                 reg_pending = 1'b1;
-            if (5'(i) < count && kind[head + 4'(i)] == 3'd0 && after(number[head + 4'(i)], scans_loaded))
+            if (5'(i) < count && kind[head + 4'(i)] == SCAN && after(number[head + 4'(i)], scans_loaded))
                 scan_pending = 1'b1;
         end
     end
@@ -217,7 +261,7 @@ module control_tb;
                 $display("ERROR cycle %0d: read %0d slots after the head of %0d", cycle, skip, count);
                 errors++;
             end
-            if (read_grant && (kind[read_slot] == 3'd4 || words[read_slot] == 6'd0)) begin
+            if (read_grant && (head_gap || words[read_slot] == 6'd0)) begin
                 $display("ERROR cycle %0d: read of a gap marker or empty frame", cycle);
                 errors++;
             end
@@ -225,12 +269,12 @@ module control_tb;
                 $display("ERROR cycle %0d: release of an empty partition", cycle);
                 errors++;
             end
-            if (releasing && (kind[head] == 3'd1 || kind[head] == 3'd2) && after(number[head], regs_passed)
+            if (releasing && (kind[head] == WRITE || kind[head] == READ) && after(number[head], regs_passed)
                 && !(reg_valid && reg_first && reg_data[31:16] == number[head])) begin
                 $display("ERROR cycle %0d: register message %0d released before it ran", cycle, number[head]);
                 errors++;
             end
-            if (releasing && kind[head] == 3'd0 && after(number[head], scans_loaded)
+            if (releasing && kind[head] == SCAN && after(number[head], scans_loaded)
                 && !(scan_valid && (scan.row_group == number[head] || scan_lost))) begin
                 $display("ERROR cycle %0d: scan command %0d released before it was loaded", cycle, number[head]);
                 errors++;
@@ -246,7 +290,8 @@ module control_tb;
                 reg_total   <= reg_total + 1;
             end
             if (scan_valid && scan_ready) begin
-                if (!planned && (scan.row_group != scans_taken + 16'd1 || scan_lost != was_lost[scan.row_group])) begin
+                if (!planned && (!after(scan.row_group, scans_taken) || !excused_between(scans_taken, scan.row_group)
+                                 || scan_lost != was_lost[scan.row_group] || excused[scan.row_group])) begin
                     $display("ERROR cycle %0d: scan %0d, lost %0d, after %0d", cycle, scan.row_group, scan_lost, scans_taken);
                     errors++;
                 end
@@ -277,11 +322,48 @@ module control_tb;
                 $display("ERROR cycle %0d: no progress for %0d cycles", cycle, limit);
                 errors++;
             end
+        end else begin
+            regs_passed <= regs_in;
+            offered     <= 1'b0;
+        end
+    end
+
+    // Scan commands that a dec reset flushed or left lost, and those lost before the first slot
+    // with an id stored after it, are never offered. Every other id is taken in order.
+    bit excused [65536];
+    bit reset_seen = 1'b0, resetting = 1'b0;
+    int excused_total = 0, resets = 0, lost_total = 0, named_finds = 0;
+
+    function automatic void excuse_until(logic [15:0] last);
+        for (logic [15:0] id = scans_taken + 16'd1; id != last + 16'd1; id++) begin
+            if (!excused[id]) excused_total++;
+            excused[id] = 1'b1;
+        end
+    endfunction
+
+    function automatic logic excused_between(logic [15:0] first, logic [15:0] last);
+        for (logic [15:0] id = first + 16'd1; id != last; id++) if (!excused[id]) return 1'b0;
+        return 1'b1;
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst && !card_rst) begin
+            excuse_until(sent_id);
+            reset_seen = 1'b1;
+        end
+        if (rst && !resetting) resets++;
+        resetting = rst;
+        if (arriving && (arrive_kind == SCAN || arrive_kind == LOST_SCAN)) excused[arrive_id] = 1'b0;
+        if (storing && reset_seen && stored_kind != MARKER) begin
+            excuse_until(stored_kind == SCAN ? arrive_id - 16'd1 : sent_id);
+            reset_seen = 1'b0;
         end
     end
 
     // The scan of a lost row group has one row on every column, values mode, no output column and
-    // an empty truth table, and the other fields of the scan command read after it.
+    // an empty truth table, and the other fields of the last scan command read, whose last row
+    // has landed. That command may still wait behind the lost scans that it found. A dec reset
+    // can cut a command's rows short, so the fields are not checked again until one has landed.
     typedef struct packed {
         predicate_t [3:0] predicate;
         logic [3:0][18:0] dict_base;
@@ -289,7 +371,9 @@ module control_tb;
         logic [18:0]      staging_size;
     } carried_t;
 
-    carried_t carried, lost_carried [$];
+    carried_t     carried, read_carried, lost_carried [$];
+    logic [15:0]  last_read, read_id, lost_source [$];
+    logic         read_any = 1'b0, read_known = 1'b0;
     logic [127:0] row_zero;
 
     assign carried  = '{predicate: scan_predicate, dict_base: scan.dict_base, staging_base: scan.staging_base,
@@ -297,48 +381,117 @@ module control_tb;
     assign row_zero = scan_row(scan.row_group, 4'd0);
 
     always_ff @(posedge clk) begin
-        if (!rst && scan_valid && scan_ready) begin
-            if (scan_lost) begin
+        if (rst) begin
+            read_any <= 1'b0;
+            lost_carried.delete();
+            lost_source.delete();
+        end else begin
+            if (land && kind[landing_slot] == SCAN && landing_row == 4'd14) begin
+                last_read <= number[landing_slot];
+                read_any  <= 1'b1;
+            end
+
+            // a command's fields, once it is offered
+            if (scan_valid && !scan_lost) begin
+                read_carried <= carried;
+                read_id      <= scan.row_group;
+                read_known   <= 1'b1;
+                foreach (lost_carried[k]) begin
+                    if (lost_source[k] == scan.row_group && lost_carried[k] != carried) begin
+                        $display("ERROR cycle %0d: a lost row group's scan has fields other than scan %0d's", cycle,
+                                 scan.row_group);
+                        errors++;
+                    end
+                end
+                lost_carried.delete();
+                lost_source.delete();
+            end
+
+            if (scan_valid && scan_ready && scan_lost) begin
                 if (scan.row_count != 32'd1 || scan.active_mask != 4'hF || scan.output_mask != 4'd0
                     || !scan.values_mode || scan.value_width != 2'd0 || scan.truth_table != 16'd0) begin
                     $display("ERROR cycle %0d: fields of lost row group %0d", cycle, scan.row_group);
                     errors++;
                 end
-                lost_carried.push_back(carried);
-            end else begin
-                if (scan.active_mask != row_zero[11:8] || scan.output_mask != row_zero[15:12]
-                    || scan.row_count != row_zero[63:32] || scan.values_mode != row_zero[64]
-                    || scan.value_width != row_zero[66:65] || scan.truth_table != row_zero[95:80]) begin
-                    $display("ERROR cycle %0d: fields of scan %0d", cycle, scan.row_group);
+                lost_total++;
+                if (read_known && read_id == last_read) named_finds++;
+                if (read_any && read_known && read_id == last_read && read_carried != carried) begin
+                    $display("ERROR cycle %0d: lost row group %0d has fields other than scan %0d's", cycle,
+                             scan.row_group, last_read);
                     errors++;
                 end
-                foreach (lost_carried[k]) begin
-                    if (lost_carried[k] != carried) begin
-                        $display("ERROR cycle %0d: a lost row group's scan before %0d has other fields", cycle, scan.row_group);
-                        errors++;
-                    end
+                if (read_any && !(read_known && read_id == last_read)) begin
+                    lost_carried.push_back(carried);
+                    lost_source.push_back(last_read);
                 end
-                lost_carried.delete();
+            end
+
+            if (scan_valid && scan_ready && !scan_lost
+                && (scan.active_mask != row_zero[11:8] || scan.output_mask != row_zero[15:12]
+                    || scan.row_count != row_zero[63:32] || scan.values_mode != row_zero[64]
+                    || scan.value_width != row_zero[66:65] || scan.truth_table != row_zero[95:80])) begin
+                $display("ERROR cycle %0d: fields of scan %0d", cycle, scan.row_group);
+                errors++;
             end
         end
     end
 
-    // Directed plan, one event a line: S id, a scan command; G count, a gap marker; W, a register
-    // write; Q, a wait until the partition is empty and nothing is offered; D and C, a dec reset
-    // alone and a card reset, after such a wait; R, a card reset whose dec reset lasts 8 cycles
-    // longer, as the top level's can. Every port is ready.
+    // Directed plan, one event a line:
+    //   S id     a scan command
+    //   X id     a scan command lost on the link
+    //   W V U E H  a register write, a register read, an unknown opcode, an empty frame, and a scan
+    //            command too short to be one
+    //   M        another frame lost on the link
+    //   I        an idle frame, which writes a marker if frames were lost since the last slot
+    //   G n      a marker of n frames written by a data frame
+    //   N id n   a marker of n frames written by an idle frame with last scan id id
+    //   T id     the bridge's last scan id becomes id without a frame
+    //   B F      scans wait untaken from here, and are taken again
+    //   P n      a pause of n cycles
+    //   Q        a wait until the partition is empty and nothing is offered
+    //   D C      a dec reset alone and a card reset, after such a wait
+    //   K        a dec reset alone at once
+    //   R        a card reset whose dec reset lasts 8 cycles longer, as the top level's can
+    // Frames lost come back as one marker ahead of the next data frame. Every other port is ready.
     task automatic quiet();
-        int still;
-        still = 0;
+        int still, waited;
+        still  = 0;
+        waited = 0;
         while (still < 30) begin
             @(negedge clk);
             arrive = 1'b0;
             still = count == 5'd0 && !scan_valid && !reg_valid ? still + 1 : 0;
+            waited++;
+            if (waited == 200000) begin
+                $display("ERROR cycle %0d: the partition never went quiet", cycle);
+                errors++;
+                break;
+            end
         end
     endtask
 
+    task automatic send(logic [3:0] which, int id, int frames);
+        logic replaced;
+        int waited;
+        do begin
+            waited = 0;
+            do begin
+                @(negedge clk);
+                waited++;
+                if (waited == 200000) $fatal(1, "cycle %0d: the partition stays full", cycle);
+            end while (count >= 5'(capacity) - 5'd1);
+            replaced      = lost_run != 5'd0 && which <= SHORT && which != MARKER;
+            arrive        = 1'b1;
+            arrive_kind   = which;
+            arrive_number = 16'(id);
+            arrive_lost   = 5'(frames);
+            @(negedge clk);
+            arrive = 1'b0;
+        end while (replaced);
+    endtask
+
     task automatic run_plan();
-        int fd, id;
+        int fd, id, frames;
         string event_name;
         grant_allowed = 1'b1;
         free_allowed  = 1'b1;
@@ -349,19 +502,34 @@ module control_tb;
         fd = $fopen(plan_path, "r");
         if (fd == 0) $fatal(1, "no plan %s", plan_path);
         while ($fscanf(fd, "%s", event_name) == 1) begin
-            id = 0;
-            if (event_name == "S" || event_name == "G") void'($fscanf(fd, "%d", id));
+            id     = 0;
+            frames = 0;
+            if (event_name inside {"S", "X", "N", "T", "P"} && $fscanf(fd, "%d", id) != 1)
+                $fatal(1, "plan event %s without an id", event_name);
+            if (event_name == "G" && $fscanf(fd, "%d", frames) != 1) $fatal(1, "plan event G without a count");
+            if (event_name == "N" && $fscanf(fd, "%d", frames) != 1) $fatal(1, "plan event N without a count");
             case (event_name)
-                "S", "G", "W": begin
-                    do @(negedge clk); while (count >= 5'(capacity) - 5'd1);
-                    arrive        = 1'b1;
-                    arrive_kind   = event_name == "S" ? 3'd0 : event_name == "G" ? 3'd4 : 3'd1;
-                    arrive_number = 16'(id);
-                    arrive_lost   = 5'(id);
-                    @(negedge clk);
-                    arrive = 1'b0;
-                end
+                "S": send(SCAN, id, 0);
+                "X": send(LOST_SCAN, id, 0);
+                "W": send(WRITE, 0, 0);
+                "V": send(READ, 0, 0);
+                "U": send(UNKNOWN, 0, 0);
+                "E": send(EMPTY, 0, 0);
+                "H": send(SHORT, 0, 0);
+                "M": send(LOST_FRAME, 0, 0);
+                "I": send(IDLE, 0, 0);
+                "G": send(MARKER, 0, frames);
+                "N": send(IDLE_MARKER, id, frames);
+                "T": send(BRIDGE_ID, id, 0);
+                "B": scan_ready = 1'b0;
+                "F": scan_ready = 1'b1;
+                "P": repeat (id) @(negedge clk);
                 "Q": quiet();
+                "K": begin
+                    dec_pulse = 1'b1;
+                    repeat (4) @(negedge clk);
+                    dec_pulse = 1'b0;
+                end
                 "D", "C", "R": begin
                     quiet();
                     dec_pulse = event_name != "C";
@@ -374,19 +542,47 @@ module control_tb;
                 default: $fatal(1, "plan event %s", event_name);
             endcase
         end
+        scan_ready = 1'b1;
         quiet();
+    endtask
+
+    // After the random run an idle frame and a register write find the frames lost last, every
+    // port is ready, and every id sent must have been taken unless it was excused.
+    task automatic drain();
+        draining      = 1'b1;
+        dec_pulse     = 1'b0;
+        arrive        = 1'b0;
+        grant_allowed = 1'b1;
+        free_allowed  = 1'b1;
+        scan_ready    = 1'b1;
+        reg_ready     = 1'b1;
+        send(IDLE, 0, 0);
+        send(WRITE, 0, 0);
+        quiet();
+        if (!excused_between(scans_taken, sent_id + 16'd1) || regs_passed != regs_in) begin
+            $display("ERROR cycle %0d: scans taken up to %0d of %0d sent, register messages up to %0d of %0d",
+                     cycle, scans_taken, sent_id, regs_passed, regs_in);
+            errors++;
+        end
     endtask
 
     initial begin
         void'($value$plusargs("capacity=%d", capacity));
         void'($value$plusargs("cycles=%d", cycles));
         void'($value$plusargs("lose=%d", lose_pct));
+        void'($value$plusargs("idle=%d", idle_pct));
+        void'($value$plusargs("resets=%d", reset_gap));
         planned = $value$plusargs("plan=%s", plan_path);
         if (!$value$plusargs("limit=%d", limit)) limit = 40 * capacity + 100;
         repeat (4) @(posedge clk);
         card_rst = 1'b0;
-        if (planned) run_plan();
-        else while (cycle < cycles && errors < 10) @(posedge clk);
+        if (planned) begin
+            run_plan();
+        end else begin
+            while (cycle < cycles && errors < 10) @(posedge clk);
+            drain();
+        end
+        $display("LOSS %0d %0d %0d %0d", lost_total, named_finds, excused_total, resets - 1);
         $display("END %0d %0d %0d %0d %0d %0d", errors, cycle, reg_total, scan_total, reg_longest, scan_longest);
         $finish;
     end

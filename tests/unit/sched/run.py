@@ -48,18 +48,40 @@ class Case:
         self.real = False
         self.loose = False
         self.order = None
+        self.last_scan = 0xFFFF
+        self.reading = None
+        self.last_read = None
+        self.unrevealed = []
 
     def frame(self, vc, payload, first, last, tag, gap=False):
         assert len(payload) <= 256 and len(payload) % 8 == 0
-        # VC 0 frames lost in a row come back as one marker, which holds their count in bits 4:0
+        # VC 0 frames lost in a row come back as one marker that counts them, and every other VC 0
+        # frame carries the last scan id sent
         if gap and vc == 0:
             previous = [f for f in self.frames if f["vc"] == 0]
-            if previous and previous[-1]["gap"]:
-                assert previous[-1]["tag"] < 16
-                previous[-1]["tag"] += 1
+            if previous and previous[-1]["gap"] and not previous[-1]["named"]:
+                assert previous[-1]["count"] < 16
+                previous[-1]["count"] += 1
                 return
-            tag = 1
-        self.frames.append(dict(vc=vc, payload=payload, first=first, last=last, tag=tag, gap=gap))
+            tag = 0
+        elif vc == 0:
+            tag = self.last_scan
+            self.reveal(self.reading or self.last_read)
+        self.frames.append(dict(vc=vc, payload=payload, first=first, last=last, tag=tag, gap=gap,
+                                count=int(gap), named=False))
+
+    def reveal(self, source):
+        # lost scans take the other fields of the last scan command read when they are found
+        for scan in self.unrevealed:
+            scan["source"] = source
+        self.unrevealed = []
+
+    def idle(self):
+        # an idle frame writes the marker of the VC 0 frames lost last, with the last scan id sent
+        previous = [f for f in self.frames if f["vc"] == 0]
+        if previous and previous[-1]["gap"] and not previous[-1]["named"]:
+            previous[-1].update(named=True, tag=self.last_scan)
+            self.reveal(self.last_read)
 
     def page_frames(self, column, page, full=True, cuts=None):
         data = descriptor(page) + page.get("link", page["body"])
@@ -167,12 +189,18 @@ class Case:
         words.append(bases[4] | bases[5] << 32)
         # A lost scan command leaves a gap marker, and the scheduler offers a scan of its own. One
         # that is not offered has its pages drained without a status.
+        scan = dict(group=group, rows=rows, active=active, bases=bases, preds=preds, lost=lost, source=None)
+        self.last_scan = group
         if lost:
             self.frame(0, b"", False, False, 0, gap=True)
+            self.unrevealed.append(scan)
         else:
+            self.reading = scan
             self.frame(0, b"".join(w.to_bytes(8, "little") for w in words), True, True, 0)
+            self.reading = None
+            self.last_read = scan
         if offered:
-            self.scans.append(dict(group=group, rows=rows, active=active, bases=bases, preds=preds, lost=lost))
+            self.scans.append(scan)
         else:
             self.unread.append(group)
 
@@ -184,11 +212,13 @@ class Case:
         self.regs.append(words)
 
     def write(self, path):
+        # header: vc 3:0, gap 4, words 10:5, first 11, last 12, tag or last scan id 28:13, and for
+        # a marker its count 33:29 and whether an idle frame wrote it 34
         lines = []
         for f in self.frames:
             payload = f["payload"] + bytes(256 - len(f["payload"]))
             header = f["vc"] | f["gap"] << 4 | (len(f["payload"]) // 8) << 5 | f["first"] << 11 \
-                | f["last"] << 12 | f["tag"] << 13
+                | f["last"] << 12 | f["tag"] << 13 | f["count"] << 29 | f["named"] << 34
             lines.append(f"{header:032x}")
             for r in range(16):
                 lines.append(f"{int.from_bytes(payload[16 * r:16 * r + 16], 'little'):032x}")
@@ -281,7 +311,12 @@ def check(case, log):
     if len(scans) != len(case.scans) or len(preds) != 4 * len(scans):
         problems.append(f"scans {scans} for {len(case.scans)} scan commands")
     for n, (s, got) in enumerate(zip(case.scans, scans)):
-        source = next((t for t in case.scans[n:] if not t["lost"]), s)
+        # a lost scan found before any scan command was read has no fields to compare
+        source = s["source"] if s["lost"] else s
+        if source is None:
+            if got[:7] != (s["group"], 1, 15, 0, 1, 0, 0):
+                problems.append(f"scan {got} of lost row group {s['group']}")
+            continue
         want_preds = [(c, p["lower"], p["upper"], p["signed"], p["lower_enable"], p["upper_enable"],
                        p["set_enable"], p["size"], p["sets"][0], p["sets"][7]) for c, p in enumerate(source["preds"])]
         if s["lost"]:
@@ -413,9 +448,42 @@ CONTROL_PLANS = {
     "dec_reset_forgets_id": ("S 7 D G 1 S 9 G 1 S 11", [(7, 0), (9, 0), *lost_ids(10, 10), (11, 0)]),
     "dec_reset_clears_count": ("S 7 G 1 Q D S 9", [(7, 0), (9, 0)]),
     "count_since_read": ("G 2 S 3 S 5", [(3, 0), (5, 0)]),
-    "several_markers": ("S 4 G 1 W G 2 S 8", [(4, 0), *lost_ids(5, 7), (8, 0)]),
-    "count_saturates": ("S 0" + " W G 15" * 18 + " S 256", [(0, 0), *lost_ids(1, 255), (256, 0)]),
+    "several_markers": ("S 4 G 1 G 2 S 8", [(4, 0), *lost_ids(5, 7), (8, 0)]),
+    "count_saturates": ("S 0" + " G 15" * 18 + " S 256", [(0, 0), *lost_ids(1, 255), (256, 0)]),
+    # lost scans found from the last scan id of an idle frame's marker or a slot's tag
+    "last_two_idle": ("S 4 X 5 X 6 I", [(4, 0), *lost_ids(5, 6)]),
+    "idle_then_scan": ("S 4 X 5 X 6 I S 7", [(4, 0), *lost_ids(5, 6), (7, 0)]),
+    "idle_sixteen": ("S 4" + "".join(f" X {n}" for n in range(5, 21)) + " I S 21", [(4, 0), *lost_ids(5, 20), (21, 0)]),
+    "register_reveals": ("S 4 X 5 W", [(4, 0), *lost_ids(5, 5)]),
+    "register_then_scan": ("S 4 X 5 W S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
+    "every_slot_reveals": ("S 4 X 5 V X 6 U X 7 E X 8 H X 9 X 10 W S 11", [(4, 0), *lost_ids(5, 10), (11, 0)]),
+    "lost_register_alone": ("S 4 M W S 5", [(4, 0), (5, 0)]),
+    "lost_register_idle": ("S 4 M M I S 5", [(4, 0), (5, 0)]),
+    "register_then_lost": ("S 4 X 5 M W S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
+    "idle_while_held": ("S 4 P 60 B S 5 X 6 X 7 I P 50 S 8 P 50 F", [(4, 0), (5, 0), *lost_ids(6, 7), (8, 0)]),
+    "finds_merged": ("S 4 P 60 B S 5 X 6 I P 30 X 7 X 8 W P 30 S 9 P 30 F", [(4, 0), (5, 0), *lost_ids(6, 8), (9, 0)]),
+    "idle_finds_merged": ("S 4 P 60 B S 5 X 6 I P 30 X 7 I P 30 S 8 P 30 F", [(4, 0), (5, 0), *lost_ids(6, 7), (8, 0)]),
+    "find_while_offered": ("S 4 P 60 B X 5 X 6 S 7 P 30 X 8 I P 30 S 9 P 30 F",
+                           [(4, 0), *lost_ids(5, 6), (7, 0), *lost_ids(8, 8), (9, 0)]),
+    "queue_past_255": ("S 4 P 60 B S 5" + " G 15" * 14 + " N 205 1 P 30" + " G 15" * 7 + " N 305 1 P 30 S 306 P 30 F",
+                       [(4, 0), (5, 0), *lost_ids(6, 305), (306, 0)]),
+    "beyond_count_idle": ("S 4 N 7 2 S 8", [(4, 0), (8, 0)]),
+    "beyond_count_register": ("S 4 G 1 T 6 W S 7", [(4, 0), (7, 0)]),
+    "count_restarts": ("S 4 G 2 W T 6 W S 7", [(4, 0), (7, 0)]),
+    "wrap_idle": ("S 65534 X 65535 X 0 I S 1", [(65534, 0), *lost_ids(65535, 65536), (1, 0)]),
+    "wrap_register": ("S 65535 X 0 W S 1", [(65535, 0), *lost_ids(0, 0), (1, 0)]),
+    "card_reset_idle_none": ("S 7 C M I S 0", [(7, 0), (0, 0)]),
+    "card_reset_idle_lost": ("S 7 C X 0 I S 1", [(7, 0), *lost_ids(0, 0), (1, 0)]),
+    "dec_reset_first_register": ("S 7 D X 8 W S 9", [(7, 0), (9, 0)]),
+    "dec_reset_first_idle": ("S 7 D X 8 I X 9 I S 10", [(7, 0), *lost_ids(9, 9), (10, 0)]),
+    "dec_reset_owed": ("S 4 P 60 B S 5 X 6 X 7 I P 30 K F X 8 W X 9 W S 10", [(4, 0), *lost_ids(9, 9), (10, 0)]),
+    "dec_reset_offered": ("S 4 P 60 B X 5 X 6 W P 30 K F S 7 X 8 I", [(4, 0), (7, 0), *lost_ids(8, 8)]),
 }
+
+# the random runs of sched_control: slots, seed, percentage of scan commands and register
+# messages lost, percentage of arrivals that are idle frames, and cycles between dec resets
+CONTROL_STRESS = ((4, 1, 0, 0, 0), (16, 2, 0, 0, 0), (16, 3, 10, 5, 0), (4, 4, 20, 10, 3000),
+                  (16, 5, 30, 10, 5000))
 
 
 def control_stress(args):
@@ -431,23 +499,32 @@ def control_stress(args):
     if result.returncode:
         return [("control_stress", ["build failed"] + result.stderr.splitlines()[-8:])]
     out = []
-    for capacity, seed, lose in ((4, 1, 0), (16, 2, 0), (16, 3, 10)):
-        name = f"control_stress {capacity} slots" + (f", {lose} % of scan commands lost" if lose else "")
+    for capacity, seed, lose, idle, resets in CONTROL_STRESS:
+        name = f"control_stress {capacity} slots" + (f", {lose} % of frames lost" if lose else "") \
+            + (f", dec resets every {resets} cycles" if resets else "")
         if args.names and "control_stress" not in args.names:
             continue
-        result = run_control(obj, [f"+capacity={capacity}", "+cycles=2000000", f"+lose={lose}",
-                                   f"+verilator+seed+{seed}"])
+        result = run_control(obj, [f"+capacity={capacity}", "+cycles=2000000", f"+lose={lose}", f"+idle={idle}",
+                                   f"+resets={resets}", f"+verilator+seed+{seed}"])
         lines = result.splitlines()
         problems = [l for l in lines if "ERROR" in l][:10]
         end = [l.split() for l in lines if l.startswith("END")]
-        if not end:
-            problems.append("no END line")
+        loss = [l.split() for l in lines if l.startswith("LOSS")]
+        if not end or not loss:
+            problems.append("no END or LOSS line")
         else:
             errors, cycles, regs, scans, reg_longest, scan_longest = map(int, end[0][1:])
+            lost, named, excused, reset_count = map(int, loss[0][1:])
             print(f"  {name}: {regs} register messages, {scans} scans in {cycles} cycles, "
-                  f"longest waits {reg_longest} and {scan_longest} cycles")
+                  f"longest waits {reg_longest} and {scan_longest} cycles, {lost} lost scans offered, "
+                  f"{named} of them found at a slot other than a scan command, {excused} ids flushed or "
+                  f"lost across {reset_count} dec resets")
             if not regs or not scans:
                 problems.append("no register message or no scan went through")
+            if lose and (not lost or not named):
+                problems.append("no lost scan was offered, or none was found at a slot other than a scan command")
+            if resets and (not reset_count or not excused):
+                problems.append("no dec reset, or none flushed a scan command")
         out.append((name, problems))
     for plan_name, (plan, want) in CONTROL_PLANS.items():
         name = f"control_{plan_name}"
@@ -863,15 +940,45 @@ def cases():
         c.knobs = dict(ready=70, arrive=70, **({"reset_tail": tail} if tail else {}))
         out.append(c)
 
-    # the last scan command is lost, and the bridge, with nothing else to send, ends its row group
-    # with a scan command of no column
-    c = Case("lost_scan_last", 26)
+    # the last scan command is lost, and a scan command of no column behind it brings its scan
+    c = Case("lost_scan_closed", 26)
     c.scan_command(31, 150, 0x6)
     c.scan_command(32, 150, 0x6, lost=True)
     c.scan_command(33, 0, 0x0)
     c.interleave([c.chunk(col, 31, [c.rng.randint(100, 600) for _ in range(2)]) for col in (1, 2)])
     c.interleave([c.chunk(col, 32, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))
                   for col in (1, 2)])
+    c.knobs = dict(ready=70, arrive=70)
+    out.append(c)
+
+    # Row group 0 is whole, and the scan commands of row group 1 (column 0, one page) and of row
+    # group 2 (no column) are lost in one burst, after which the bridge sends only idle frames.
+    # The first idle frame's marker counts two frames with last scan id 2, so both row groups get
+    # their scan in id order and a chunk abort on every column, and row group 1's page is drained.
+    # In lost_scan_last_page every frame of that page is lost too, and the idle frame brings a
+    # marker on its vc as well.
+    for name, seed, page_lost in (("lost_scan_last", 52, False), ("lost_scan_last_page", 53, True)):
+        c = Case(name, seed)
+        c.scan_command(0, 150, 0x1)
+        c.scan_command(1, 150, 0x1, lost=True)
+        c.scan_command(2, 0, 0x0, lost=True)
+        c.interleave([c.chunk(0, 0, [c.rng.randint(100, 600) for _ in range(2)])])
+        if page_lost:
+            c.interleave([[[(vc_of(0, 0), b"", False, False, 0, True)]]])
+        else:
+            c.interleave([c.chunk(0, 1, [c.rng.randint(100, 600)], fault=("lost", None, None))])
+        c.idle()
+        c.knobs = dict(ready=70, arrive=70)
+        out.append(c)
+
+    # Row group 11's scan command is lost, and the register read behind it carries last scan id 11,
+    # so row group 11 gets its scan once row group 10's has been taken, with row group 10's fields.
+    c = Case("lost_scan_register", 54)
+    c.scan_command(10, 150, 0x3)
+    c.scan_command(11, 150, 0x1, lost=True)
+    c.register([2 | 0x44 << 32])
+    c.interleave([c.chunk(col, 10, [c.rng.randint(100, 600) for _ in range(2)]) for col in range(2)])
+    c.interleave([c.chunk(0, 11, [c.rng.randint(100, 600) for _ in range(2)], fault=("lost", None, None))])
     c.knobs = dict(ready=70, arrive=70)
     out.append(c)
 

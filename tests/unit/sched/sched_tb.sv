@@ -90,13 +90,15 @@ module sched_tb;
 
     // frames that a vc 0 frame stands for, more than one for a marker
     function automatic int frames_in(int frame);
-        return frame_mem[frame * 17][4] ? int'(frame_mem[frame * 17][17:13]) : 1;
+        return frame_mem[frame * 17][4] ? int'(frame_mem[frame * 17][33:29]) : 1;
     endfunction
 
+    // A marker's word holds its count in bits 22:18 and, when an idle frame wrote it, the flag in
+    // bit 23 and that frame's last scan id in bits 15:0.
     function automatic logic [24:0] header_of(int frame);
         logic [127:0] h;
         h = frame_mem[frame * 17];
-        return {h[4], h[10:5], h[11], h[12], h[28:13]};
+        return h[4] ? {1'b1, h[34], h[33:29], 2'b00, h[28:13]} : {1'b0, h[10:5], h[11], h[12], h[28:13]};
     endfunction
 
     always @(posedge clk) begin
@@ -655,7 +657,7 @@ module sched_tb;
         fd = $fopen(log_path, "w");
         for (int v = 0; v < NUM_RX_VCS; v++) vc_total[v] = 0;
         $readmemh(frames_path, frame_mem);
-        for (int k = 0; k < 17; k++) frame_mem[(MARKER + k) * 17] = 128'h10 | 128'(k) << 13;
+        for (int k = 0; k < 17; k++) frame_mem[(MARKER + k) * 17] = 128'h10 | 128'(k) << 29;
         for (int f = 0; f < MARKER; f++) begin
             if (frame_mem[f * 17][3:0] == 4'hF) break;
             vc_list[frame_mem[f * 17][3:0]][vc_total[frame_mem[f * 17][3:0]]] = f;
