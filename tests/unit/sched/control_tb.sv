@@ -111,11 +111,18 @@ module control_tb;
 
     assign free_grant = free_held && free_allowed;
     assign slots      = count != 5'd0 && !releasing ? count : 5'd0;
-    assign head_gap   = kind[read_slot] == MARKER || kind[read_slot] == IDLE_MARKER;
-    assign head_named = kind[read_slot] == IDLE_MARKER;
-    assign head_lost  = lost[read_slot];
-    assign head_id    = tag[read_slot];
-    assign head_words = words[read_slot];
+    // the head's meta word as the receive buffer shows it, and the control channel's ports as
+    // sched_core takes them from it
+    logic [24:0] head_meta;
+
+    assign head_meta  = kind[read_slot] == MARKER || kind[read_slot] == IDLE_MARKER
+                        ? {1'b1, kind[read_slot] == IDLE_MARKER, lost[read_slot], 2'b00, tag[read_slot]}
+                        : {1'b0, words[read_slot], 2'b11, tag[read_slot]};
+    assign head_gap   = head_meta[24];
+    assign head_named = head_meta[23];
+    assign head_lost  = head_meta[22:18];
+    assign head_words = head_meta[23:18];
+    assign head_id    = head_meta[15:0];
 
     always_ff @(posedge clk) begin
         free_held <= !rst && free_request && !free_grant;
