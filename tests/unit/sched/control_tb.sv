@@ -111,6 +111,7 @@ module control_tb;
 
     assign free_grant = free_held && free_allowed;
     assign slots      = count != 5'd0 && !releasing ? count : 5'd0;
+
     // the head's meta word as the receive buffer shows it, and the control channel's ports as
     // sched_core takes them from it
     logic [24:0] head_meta;
