@@ -443,7 +443,7 @@ CONTROL_PLANS = {
     "first_after_card_reset": ("G 1 S 1", [*lost_ids(0, 0), (1, 0)]),
     "card_reset_then_lost": ("S 7 C G 1 S 1", [(7, 0), *lost_ids(0, 0), (1, 0)]),
     "card_reset_outlasted": ("S 7 R G 1 S 1", [(7, 0), *lost_ids(0, 0), (1, 0)]),
-    "dec_reset_after_card_reset": ("S 7 C D G 1 S 1", [(7, 0), (1, 0)]),
+    "dec_reset_after_card_reset": ("S 7 C D G 1 S 1", [(7, 0), *lost_ids(0, 0), (1, 0)]),
     "first_beyond_count": ("G 1 S 5", [(5, 0)]),
     "dec_reset_forgets_id": ("S 7 D G 1 S 9 G 1 S 11", [(7, 0), (9, 0), *lost_ids(10, 10), (11, 0)]),
     "dec_reset_clears_count": ("S 7 G 1 Q D S 9", [(7, 0), (9, 0)]),
