@@ -193,10 +193,16 @@ module control_tb;
 
     // Stimulus. The chance of each event changes every 2,000 cycles, a quarter of the periods
     // grant every read, release and register beat, and about a third never take a scan. Scan
-    // commands and register messages are lost at lose_pct, at most 15 in a row, and with a
-    // reset_gap a dec reset of 2 to 8 cycles comes about once in that many cycles.
-    int arrive_pct, grant_pct, free_pct, scan_pct, reg_pct, reset_left = 0;
-    bit draining = 1'b0;
+    // commands and register messages are lost at lose_pct, at most 15 in a row. With a reset_gap
+    // a dec reset is asked for about once in that many cycles by a CONTROL write, which is never
+    // lost. The bridge sends nothing after that write until the reset has ended, and the reset
+    // of 2 to 8 cycles starts up to 20 cycles after the write has reached the register bus.
+    typedef enum logic [1:0] {RUNNING, ASKING, WAITING, RESETTING} reset_phase_t;
+
+    int           arrive_pct, grant_pct, free_pct, scan_pct, reg_pct, reset_left = 0;
+    bit           draining = 1'b0;
+    reset_phase_t reset_phase = RUNNING;
+    logic [15:0]  control_number, control_tag;
 
     always @(negedge clk) if (!planned && !draining) begin
         if (cycle % 2000 == 0) begin
@@ -226,9 +232,38 @@ module control_tb;
         scan_ready    = $urandom_range(99) < scan_pct;
         reg_ready     = $urandom_range(99) < reg_pct;
         if (reset_gap > 0) begin
-            if (reset_left > 0) reset_left--;
-            else if ($urandom_range(reset_gap - 1) == 0) reset_left = $urandom_range(8, 2);
-            dec_pulse = reset_left > 0;
+            case (reset_phase)
+                RUNNING: if (!replaced && $urandom_range(reset_gap - 1) == 0) begin
+                    control_number = regs_in + 16'd1;
+                    reset_phase    = ASKING;
+                end
+                ASKING: if (regs_in == control_number) begin
+                    control_tag = sent_id;
+                    reset_left  = $urandom_range(20);
+                    reset_phase = WAITING;
+                end
+                WAITING: if (regs_passed == control_number) begin
+                    if (reset_left > 0) begin
+                        reset_left--;
+                    end else begin
+                        reset_left  = $urandom_range(8, 2);
+                        reset_phase = RESETTING;
+                    end
+                end
+                default: begin
+                    reset_left--;
+                    if (reset_left == 0) reset_phase = RUNNING;
+                end
+            endcase
+            dec_pulse = reset_phase == RESETTING;
+
+            // the CONTROL write, and nothing behind it until the reset has ended
+            if (reset_phase == ASKING) begin
+                arrive      = 1'b1;
+                arrive_kind = WRITE;
+            end else if (reset_phase != RUNNING) begin
+                arrive = 1'b0;
+            end
         end
     end
 
@@ -336,11 +371,13 @@ module control_tb;
         end
     end
 
-    // Scan commands that a dec reset flushed or left lost, and those lost before the first slot
-    // with an id stored after it, are never offered. Every other id is taken in order.
-    bit excused [65536];
+    // Scan commands up to the CONTROL write's tag that a dec reset flushed or left lost are never
+    // offered, and every id sent after the write is taken once, in order. Lost scan commands sent
+    // after a reset ahead of any slot with an id are counted apart, because only the last id that
+    // the reset sets can find them.
+    bit excused [65536], early [65536];
     bit reset_seen = 1'b0, resetting = 1'b0;
-    int excused_total = 0, resets = 0, lost_total = 0, named_finds = 0;
+    int excused_total = 0, resets = 0, lost_total = 0, named_finds = 0, early_total = 0;
 
     function automatic void excuse_until(logic [15:0] last);
         for (logic [15:0] id = scans_taken + 16'd1; id != last + 16'd1; id++) begin
@@ -355,17 +392,18 @@ module control_tb;
     endfunction
 
     always @(posedge clk) begin
-        if (rst && !card_rst) begin
-            excuse_until(sent_id);
+        if (rst && !card_rst && !planned) begin
+            excuse_until(control_tag);
             reset_seen = 1'b1;
         end
         if (rst && !resetting) resets++;
         resetting = rst;
-        if (arriving && (arrive_kind == SCAN || arrive_kind == LOST_SCAN)) excused[arrive_id] = 1'b0;
-        if (storing && reset_seen && stored_kind != MARKER) begin
-            excuse_until(stored_kind == SCAN ? arrive_id - 16'd1 : sent_id);
-            reset_seen = 1'b0;
+        if (arriving && (arrive_kind == SCAN || arrive_kind == LOST_SCAN)) begin
+            excused[arrive_id] = 1'b0;
+            early[arrive_id]   = reset_seen && arrive_kind == LOST_SCAN;
         end
+        if (storing && stored_kind != MARKER) reset_seen = 1'b0;
+        if (!rst && scan_valid && scan_ready && scan_lost && early[scan.row_group]) early_total++;
     end
 
     // The scan of a lost row group has one row on every column, values mode, no output column and
@@ -590,7 +628,7 @@ module control_tb;
             while (cycle < cycles && errors < 10) @(posedge clk);
             drain();
         end
-        $display("LOSS %0d %0d %0d %0d", lost_total, named_finds, excused_total, resets - 1);
+        $display("LOSS %0d %0d %0d %0d %0d", lost_total, named_finds, excused_total, resets - 1, early_total);
         $display("END %0d %0d %0d %0d %0d %0d", errors, cycle, reg_total, scan_total, reg_longest, scan_longest);
         $finish;
     end

@@ -514,17 +514,20 @@ def control_stress(args):
             problems.append("no END or LOSS line")
         else:
             errors, cycles, regs, scans, reg_longest, scan_longest = map(int, end[0][1:])
-            lost, named, excused, reset_count = map(int, loss[0][1:])
+            lost, named, excused, reset_count, early = map(int, loss[0][1:])
             print(f"  {name}: {regs} register messages, {scans} scans in {cycles} cycles, "
                   f"longest waits {reg_longest} and {scan_longest} cycles, {lost} lost scans offered, "
-                  f"{named} of them found at a slot other than a scan command, {excused} ids flushed or "
-                  f"lost across {reset_count} dec resets")
+                  f"{named} of them found at a slot other than a scan command and {early} lost after a "
+                  f"dec reset ahead of any slot with an id, {excused} ids flushed or lost across "
+                  f"{reset_count} dec resets")
             if not regs or not scans:
                 problems.append("no register message or no scan went through")
             if lose and (not lost or not named):
                 problems.append("no lost scan was offered, or none was found at a slot other than a scan command")
             if resets and (not reset_count or not excused):
                 problems.append("no dec reset, or none flushed a scan command")
+            if resets and lose and not early:
+                problems.append("no scan command lost right after a dec reset was offered")
         out.append((name, problems))
     for plan_name, (plan, want) in CONTROL_PLANS.items():
         name = f"control_{plan_name}"
