@@ -16,8 +16,8 @@ module control_tb;
     string plan_path = "";
     logic planned = 1'b0;
 
-    // VC 0 partition. Scan commands are numbered from 0 and register messages from 1, each in
-    // their own sequence. A marker holds the number of frames lost before it, and one that an idle
+    // VC 0 partition. Scan commands, short ones too, are numbered from 0 and register messages
+    // from 1, each in their own sequence. A marker holds the number of frames lost before it, and one that an idle
     // frame wrote also the bridge's last scan id. Every other slot is tagged with the bridge's
     // last scan id, which for a scan command is its own.
     localparam logic [3:0] SCAN = 4'd0, WRITE = 4'd1, READ = 4'd2, UNKNOWN = 4'd3, MARKER = 4'd4,
@@ -157,12 +157,12 @@ module control_tb;
                 SHORT:       words[tail] <= 6'd28;
                 default:     words[tail] <= 6'd1;
             endcase
-            number[tail] <= stored_kind == SCAN ? arrive_id
+            number[tail] <= stored_kind == SCAN || stored_kind == SHORT ? arrive_id
                             : stored_kind == WRITE || stored_kind == READ ? regs_in + 16'd1 : 16'd0;
-            tag[tail]    <= stored_kind == SCAN ? arrive_id : stored_kind == MARKER ? 16'd0
+            tag[tail]    <= stored_kind == SCAN || stored_kind == SHORT ? arrive_id : stored_kind == MARKER ? 16'd0
                             : arrive_kind == IDLE_MARKER ? arrive_number : sent_id;
-            if (stored_kind == SCAN) begin
-                was_lost[arrive_id] = 1'b0;
+            if (stored_kind == SCAN || stored_kind == SHORT) begin
+                was_lost[arrive_id] = stored_kind == SHORT;
                 scans_in <= scans_in + 16'd1;
                 sent_id  <= arrive_id;
             end
@@ -223,7 +223,7 @@ module control_tb;
             arrive_lost  = 5'($urandom_range(16, 1));
             arrive_extra = 2'($urandom_range(3));
             if (lost_run < 5'd15 && $urandom_range(99) < lose_pct) begin
-                if (arrive_kind == SCAN) arrive_kind = LOST_SCAN;
+                if (arrive_kind == SCAN || arrive_kind == SHORT) arrive_kind = LOST_SCAN;
                 if (arrive_kind == WRITE || arrive_kind == READ) arrive_kind = LOST_FRAME;
             end
         end
@@ -398,7 +398,7 @@ module control_tb;
         end
         if (rst && !resetting) resets++;
         resetting = rst;
-        if (arriving && (arrive_kind == SCAN || arrive_kind == LOST_SCAN)) begin
+        if (arriving && (arrive_kind == SCAN || arrive_kind == SHORT || arrive_kind == LOST_SCAN)) begin
             excused[arrive_id] = 1'b0;
             early[arrive_id]   = reset_seen && arrive_kind == LOST_SCAN;
         end
@@ -410,6 +410,7 @@ module control_tb;
     // an empty truth table, and the other fields of the last scan command read, whose last row
     // has landed. That command may still wait behind the lost scans that it found. A dec reset
     // can cut a command's rows short, so the fields are not checked again until one has landed.
+    // After a card reset the bases are 0 until a command's rows of bases have landed.
     typedef struct packed {
         predicate_t [3:0] predicate;
         logic [3:0][18:0] dict_base;
@@ -419,12 +420,18 @@ module control_tb;
 
     carried_t     carried, read_carried, lost_carried [$];
     logic [15:0]  last_read, read_id, lost_source [$];
-    logic         read_any = 1'b0, read_known = 1'b0;
+    logic         read_any = 1'b0, read_known = 1'b0, bases_landed = 1'b0;
     logic [127:0] row_zero;
+    int           zero_total = 0;
 
     assign carried  = '{predicate: scan_predicate, dict_base: scan.dict_base, staging_base: scan.staging_base,
                         staging_size: scan.staging_size};
     assign row_zero = scan_row(scan.row_group, 4'd0);
+
+    always_ff @(posedge clk) begin
+        if (card_rst) bases_landed <= 1'b0;
+        else if (land && kind[landing_slot] == SCAN && landing_row >= 4'd13) bases_landed <= 1'b1;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -460,6 +467,14 @@ module control_tb;
                     errors++;
                 end
                 lost_total++;
+                if (!bases_landed) begin
+                    zero_total++;
+                    if (scan.dict_base != '0 || scan.staging_base != '0 || scan.staging_size != '0) begin
+                        $display("ERROR cycle %0d: lost row group %0d has bases other than 0 after the card reset",
+                                 cycle, scan.row_group);
+                        errors++;
+                    end
+                end
                 if (read_known && read_id == last_read) named_finds++;
                 if (read_any && read_known && read_id == last_read && read_carried != carried) begin
                     $display("ERROR cycle %0d: lost row group %0d has fields other than scan %0d's", cycle,
@@ -485,8 +500,8 @@ module control_tb;
     // Directed plan, one event a line:
     //   S id     a scan command
     //   X id     a scan command lost on the link
-    //   W V U E H  a register write, a register read, an unknown opcode, an empty frame, and a scan
-    //            command too short to be one
+    //   H id     a scan command too short to be read
+    //   W V U E  a register write, a register read, an unknown opcode and an empty frame
     //   M        another frame lost on the link
     //   I        an idle frame, which writes a marker if frames were lost since the last slot
     //   G n      a marker of n frames written by a data frame
@@ -550,7 +565,7 @@ module control_tb;
         while ($fscanf(fd, "%s", event_name) == 1) begin
             id     = 0;
             frames = 0;
-            if (event_name inside {"S", "X", "N", "T", "P"} && $fscanf(fd, "%d", id) != 1)
+            if (event_name inside {"S", "X", "H", "N", "T", "P"} && $fscanf(fd, "%d", id) != 1)
                 $fatal(1, "plan event %s without an id", event_name);
             if (event_name == "G" && $fscanf(fd, "%d", frames) != 1) $fatal(1, "plan event G without a count");
             if (event_name == "N" && $fscanf(fd, "%d", frames) != 1) $fatal(1, "plan event N without a count");
@@ -561,7 +576,7 @@ module control_tb;
                 "V": send(READ, 0, 0);
                 "U": send(UNKNOWN, 0, 0);
                 "E": send(EMPTY, 0, 0);
-                "H": send(SHORT, 0, 0);
+                "H": send(SHORT, id, 0);
                 "M": send(LOST_FRAME, 0, 0);
                 "I": send(IDLE, 0, 0);
                 "G": send(MARKER, 0, frames);
@@ -629,6 +644,7 @@ module control_tb;
             drain();
         end
         $display("LOSS %0d %0d %0d %0d %0d", lost_total, named_finds, excused_total, resets - 1, early_total);
+        $display("ZERO %0d", zero_total);
         $display("END %0d %0d %0d %0d %0d %0d", errors, cycle, reg_total, scan_total, reg_longest, scan_longest);
         $finish;
     end

@@ -456,7 +456,7 @@ CONTROL_PLANS = {
     "idle_sixteen": ("S 4" + "".join(f" X {n}" for n in range(5, 21)) + " I S 21", [(4, 0), *lost_ids(5, 20), (21, 0)]),
     "register_reveals": ("S 4 X 5 W", [(4, 0), *lost_ids(5, 5)]),
     "register_then_scan": ("S 4 X 5 W S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
-    "every_slot_reveals": ("S 4 X 5 V X 6 U X 7 E X 8 H X 9 X 10 W S 11", [(4, 0), *lost_ids(5, 10), (11, 0)]),
+    "every_slot_reveals": ("S 4 X 5 V X 6 U X 7 E X 8 H 9 X 10 W S 11", [(4, 0), *lost_ids(5, 10), (11, 0)]),
     "lost_register_alone": ("S 4 M W S 5", [(4, 0), (5, 0)]),
     "lost_register_idle": ("S 4 M M I S 5", [(4, 0), (5, 0)]),
     "register_then_lost": ("S 4 X 5 M W S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
@@ -478,7 +478,22 @@ CONTROL_PLANS = {
     "dec_reset_first_idle": ("S 7 D X 8 I X 9 I S 10", [(7, 0), *lost_ids(9, 9), (10, 0)]),
     "dec_reset_owed": ("S 4 P 60 B S 5 X 6 X 7 I P 30 K F X 8 W X 9 W S 10", [(4, 0), *lost_ids(9, 9), (10, 0)]),
     "dec_reset_offered": ("S 4 P 60 B X 5 X 6 W P 30 K F S 7 X 8 I", [(4, 0), (7, 0), *lost_ids(8, 8)]),
+    # a dec reset behind the register write that asked for it, whose tag is the last id sent
+    "dec_reset_write_idle": ("S 7 W D X 8 I", [(7, 0), *lost_ids(8, 8)]),
+    "dec_reset_write_flush": ("S 4 P 60 B S 5 S 6 W P 100 K F M M X 7 I", [(4, 0), *lost_ids(7, 7)]),
+    # a scan command too short to be read fails its own row group once, whatever else was lost
+    "short_alone": ("S 4 H 5 S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
+    "short_after_loss": ("S 4 M H 5 S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
+    "short_after_lost_scan": ("S 4 X 5 H 6 S 7", [(4, 0), *lost_ids(5, 6), (7, 0)]),
+    "short_then_loss": ("S 4 H 5 M I S 6", [(4, 0), *lost_ids(5, 5), (6, 0)]),
+    # lost scans found before the first scan command read after a card reset
+    "card_reset_fields_register": ("S 7 C X 0 X 1 W S 2", [(7, 0), *lost_ids(0, 1), (2, 0)]),
+    "card_reset_fields_short": ("S 7 C H 0 S 1", [(7, 0), *lost_ids(0, 0), (1, 0)]),
 }
+
+# plans whose lost scans come before any scan command is read after the card reset, and the
+# number of them whose bases the testbench checks to be 0
+CONTROL_ZERO_BASES = {"card_reset_idle_lost": 1, "card_reset_fields_register": 2, "card_reset_fields_short": 1}
 
 # the random runs of sched_control: slots, seed, percentage of scan commands and register
 # messages lost, percentage of arrivals that are idle frames, and cycles between dec resets
@@ -542,6 +557,9 @@ def control_stress(args):
             problems.append("no END line")
         if got != want:
             problems.append(f"scans taken {got[:20]} != {want[:20]}")
+        zero = [int(l.split()[1]) for l in lines if l.startswith("ZERO")]
+        if plan_name in CONTROL_ZERO_BASES and zero != [CONTROL_ZERO_BASES[plan_name]]:
+            problems.append(f"bases of {zero} lost scans checked, {CONTROL_ZERO_BASES[plan_name]} expected")
         out.append((name, problems))
     return out
 
