@@ -992,6 +992,47 @@ def cases():
         c.knobs = dict(ready=70, arrive=70)
         out.append(c)
 
+    # Row group 21's scan command is lost and found at the register read behind it, whose word 0
+    # holds 30 in bits 31:16. Row group 22's page 0 waits at column 1's check meanwhile, and row
+    # groups 22 and 23 must be whole.
+    c = Case("lost_scan_register_word", 55)
+    c.scan_command(20, 150, 0x1)
+    c.scan_command(21, 150, 0x1, lost=True)
+    c.register([2 | 30 << 16])
+    c.scan_command(22, 150, 0x2)
+    c.scan_command(23, 150, 0x3)
+    c.interleave([c.chunk(0, 20, [c.rng.randint(300, 600) for _ in range(2)])])
+    c.interleave([c.chunk(0, 21, [c.rng.randint(100, 300)], fault=("lost", None, None))])
+    c.interleave([c.chunk(1, 22, [c.rng.randint(100, 300) for _ in range(2)])])
+    c.interleave([c.chunk(col, 23, [c.rng.randint(100, 300) for _ in range(2)]) for col in range(2)])
+    c.knobs = dict(ready=70, arrive=70)
+    out.append(c)
+
+    # Random row groups whose scan commands, the last one included, and register messages between
+    # them are lost at random, with every page arriving. Nothing but idle frames follows the last
+    # scan command, so the lost ones are found from the tags of later frames or the idle frame's
+    # marker, and each lost row group gets its scan and chunk aborts in id order.
+    for seed in range(6):
+        rng = random.Random(700 + seed)
+        c = Case(f"lost_idle{seed}", 700 + seed)
+        groups = list(range(rng.randint(3, 7)))
+        masks = [rng.choice([1, 2, 3, 5, 6, 7, 9, 10, 12, 15]) for _ in groups]
+        lost = {g for g in groups if rng.random() < 0.35} or {groups[-1]}
+        for group, mask in zip(groups, masks):
+            c.scan_command(group, 5000, mask, lost=group in lost)
+            draw = rng.random()
+            if draw < 0.3:
+                c.register([2 | rng.getrandbits(16) << 8])
+            elif draw < 0.5:
+                c.lost_frame()
+        for group, mask in zip(groups, masks):
+            c.interleave([c.chunk(col, group, [rng.randint(50, 1200) for _ in range(rng.randint(1, 3))],
+                                  deflate=rng.choice([0.0, 0.5]), fault=("lost", None, None) if group in lost else None)
+                          for col in range(4) if mask >> col & 1])
+        c.idle()
+        c.knobs = dict(ready=rng.randint(30, 100), arrive=rng.randint(30, 100), engine=rng.randint(40, 100))
+        out.append(c)
+
     # Row group 11's scan command is lost, and the register read behind it carries last scan id 11,
     # so row group 11 gets its scan once row group 10's has been taken, with row group 10's fields.
     c = Case("lost_scan_register", 54)
