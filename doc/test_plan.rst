@@ -68,32 +68,65 @@ sched                  page order, the engine grant rule, gaps and tag errors,
                        register messages behind waiting scan commands, pending
                        losses and drains across row-group boundaries
                        (drain_gap, stolen_page, stale_drain, recovery_gaps,
-                       charge_other, late_after_loss), aborts meeting the
-                       next row group's look-ahead page (look_ahead_abort,
+                       charge_other, late_after_loss), aborts meeting the next
+                       row group's look-ahead page (look_ahead_abort,
                        look_ahead_gap, head_gap_look, link_look), lost scan
                        commands with consecutive ids, each lost row group
-                       getting one scan of row count 1 on every column and
-                       one chunk abort of status 1 a column (lost_scan,
-                       lost_scan_last, lost_scan_late, lost_scan_pair,
-                       lost_scan_gap, lost_scan_whole, lost_scan_burst3 to
-                       lost_scan_burst16, late_scan, late_scan_outage,
-                       lost_register), a dec reset alone, after which the
-                       first scan command read brings no lost scan and the
-                       next ones do (dec_reset_forgets_id,
-                       dec_reset_cleared), a card reset whose dec reset
-                       outlasts it (card_reset_outlasted), an abort that
-                       starts as the other VC requests a release held in
-                       free_held, counted by the testbench (drain_release,
-                       drain_release_mirror), staged pages freed at an abort
-                       (staged_abort), random
-                       row groups with losses, inf resets, link_down, staging
-                       with parity errors and aborts, rates with and without
-                       staging, head pages draining from their rings behind
-                       look-ahead writes (stage_head_first), and the VC 0
-                       reader alone on random ports with order and progress
-                       checks, with scan commands lost, and on directed plans
-                       of the scan enumeration (control_lost_one to
-                       control_count_saturates)
+                       getting one scan of row count 1 on every column and one
+                       chunk abort of status 1 a column (lost_scan,
+                       lost_scan_late, lost_scan_pair, lost_scan_gap,
+                       lost_scan_whole, lost_scan_burst3 to lost_scan_burst16,
+                       late_scan, late_scan_outage, lost_register), the last
+                       two scan commands lost with only idle frames behind them
+                       and found at the idle frame's marker (lost_scan_last),
+                       also with the last page lost (lost_scan_last_page), a
+                       lost last scan command ahead of a scan command of no
+                       column (lost_scan_closed), a lost scan command found at
+                       the register read behind it (lost_scan_register), also
+                       while the next row group's page waits at the check
+                       (lost_scan_register_word), random row groups whose scan
+                       commands and register messages are lost, with only idle
+                       frames after the last (lost_idle0 to lost_idle5), a dec
+                       reset with no register message since the card reset,
+                       which leaves last id 65,535, so the first scan command
+                       read brings no lost scan and the next ones do
+                       (dec_reset_forgets_id, dec_reset_cleared), a card reset
+                       whose dec reset outlasts it (card_reset_outlasted), an
+                       abort that starts as the other VC requests a release
+                       held in free_held, counted by the testbench
+                       (drain_release, drain_release_mirror), staged pages
+                       freed at an abort (staged_abort), random row groups with
+                       losses, inf resets, link_down, staging with parity
+                       errors and aborts, rates with and without staging, head
+                       pages draining from their rings behind look-ahead writes
+                       (stage_head_first), and the VC 0 reader alone. Its
+                       random runs check order and progress with scan commands,
+                       short scan commands and register messages lost, idle
+                       frames, and dec resets each asked for by a CONTROL write
+                       with nothing sent behind it. Its directed plans cover
+                       lost scans found at a scan command read
+                       (control_lost_one to control_count_saturates), at an
+                       idle frame's marker or another slot's tag
+                       (control_last_two_idle to control_register_then_lost),
+                       while a scan is held, merged, and past a queue of 255
+                       (control_idle_while_held to control_queue_past_255), ids
+                       beyond the lost count (control_beyond_count_idle,
+                       control_beyond_count_register, control_count_restarts),
+                       the id wrap (control_wrap_idle, control_wrap_register),
+                       a card reset, with bases of 0 in lost scans found before
+                       the first scan command read
+                       (control_card_reset_idle_none,
+                       control_card_reset_idle_lost,
+                       control_card_reset_fields_register,
+                       control_card_reset_fields_short), a dec reset, whose
+                       last id is the tag of the register write that asked for
+                       it, so a scan command lost behind it is found and
+                       flushed ones never are (control_dec_reset_first_register
+                       to control_dec_reset_write_flush), and a short scan
+                       command, which fails its own row group once whatever
+                       else was lost (control_short_alone,
+                       control_short_after_loss, control_short_after_lost_scan,
+                       control_short_then_loss)
 pack                   predicate edges, truth tables, bitmap and value buffers
                        at every width, padding, row counts, failed rows, which
                        are never selected in either mode (rows without a page,

@@ -1228,10 +1228,11 @@ def cases():
                    hold2_mask=0b1, hold2_from=1, hold2_until=1500)
     out.append(c)
 
-    # A dec reset alone between row groups leaves the control channel without a last id. Row group
-    # 2's scan command is lost after the reset, and row group 3's, the first read, brings no scan
-    # for it, so row group 2's pages are drained without a status. Row group 4's scan command is
-    # lost too, and row group 5's brings its scan.
+    # A dec reset between row groups with no register message since the card reset sets the last
+    # id to 65,535, as a reset that flushed scan commands 0 and 1 would. Row group 2's scan command
+    # is lost after the reset, and row group 3's, the first read, brings no scan for it, so row
+    # group 2's pages are drained without a status. Row group 4's scan command is lost too, and row
+    # group 5's brings its scan.
     c = Case("dec_reset_forgets_id", 48)
     for group in range(6):
         c.scan_command(group, 150, 0x1, lost=group in (2, 4), offered=group != 2)
@@ -1242,9 +1243,10 @@ def cases():
     out.append(c)
 
     # A lost frame on vc 0 after row group 1's scan command would count for the next scan command
-    # read, but a dec reset alone clears the count and the last id first. Row group 3's scan
-    # command then skips id 2, as one flushed by the reset would, and no scan is offered for it. Row group 4's scan
-    # command is lost after the reset, and row group 5's brings its scan.
+    # read, but a dec reset clears the count first and sets the last id to 65,535, the register tag
+    # that the card reset left, because no register message came since. Row group 3's scan command
+    # then skips id 2, as one flushed by the reset would, and no scan is offered for it. Row group
+    # 4's scan command is lost after the reset, and row group 5's brings its scan.
     c = Case("dec_reset_cleared", 49)
     c.scan_command(0, 150, 0x1)
     c.scan_command(1, 150, 0x1)
