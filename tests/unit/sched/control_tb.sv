@@ -17,9 +17,9 @@ module control_tb;
     logic planned = 1'b0;
 
     // VC 0 partition. Scan commands, short ones too, are numbered from 0 and register messages
-    // from 1, each in their own sequence. A marker holds the number of frames lost before it, and one that an idle
-    // frame wrote also the bridge's last scan id. Every other slot is tagged with the bridge's
-    // last scan id, which for a scan command is its own.
+    // from 1, each in their own sequence. A marker holds the number of frames lost before it, and
+    // one that an idle frame wrote also the bridge's last scan id. Every other slot is tagged with
+    // the bridge's last scan id, which for a scan command is its own.
     localparam logic [3:0] SCAN = 4'd0, WRITE = 4'd1, READ = 4'd2, UNKNOWN = 4'd3, MARKER = 4'd4,
                            EMPTY = 4'd5, SHORT = 4'd6, IDLE_MARKER = 4'd7;
 
