@@ -1141,6 +1141,7 @@ row group id     the lost row group
 row count        1
 active columns   all four
 output           values mode, no output column, truth table 0
+predicates       those of the last scan command read
 other fields     those of the last scan command read, 0 after a card reset
                  until the first
 ===============  ==========================================================
