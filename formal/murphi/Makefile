@@ -22,7 +22,8 @@ $(MODELS):
 # trace or a violated liveness property
 PLANTED = link_messages.messages link_credits.credits link_credits.gap \
 	scan_ids.last_id scan_ids.marker scan_ids.bound scan_ids.idle_id \
-	scan_ids.tag scan_ids.idle_count scan_ids.merge scan_ids.early
+	scan_ids.tag scan_ids.idle_count scan_ids.merge scan_ids.early \
+	scan_ids.cleared scan_ids.release_tag scan_ids.short
 
 planted:
 	@mkdir -p $(BUILD)

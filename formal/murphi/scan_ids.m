@@ -21,7 +21,9 @@ type
   gap_t: 1..CREDITS;
   offset_t: 0..OPEN;
 
-  kind_t: enum { SCAN, REGISTER, IDLE };
+  -- SHORT is a scan command too short to be read, CONTROL a register write
+  -- that resets dec
+  kind_t: enum { SCAN, SHORT, REGISTER, CONTROL, IDLE, GAP };
 
   -- id is a scan command's own id, else the last one the bridge has sent
   frame_t: record
@@ -33,20 +35,21 @@ type
 
   -- every data slot carries an id, a marker only when an idle frame wrote it
   slot_t: record
-    marker: boolean;
-    scan: boolean;
+    kind: kind_t;
     named: boolean;
     id: id_t;
     lost: gap_t;
+    passed: boolean;
+    shown: id_t;  -- ghost, an idle frame's last scan id
   end;
 
   -- what became of each scan command id, as far as the bridge is concerned
   fate_t: enum {
     UNSENT,
     SENT,
+    SHORT_SENT,   -- too short to be read, and the rule must find it
     LOST,         -- lost on the link, and the rule must find it
-    LOST_EXEMPT,  -- lost, and the rule may pass it over
-    FOUND,        -- lost and owed or offered by the rule
+    FOUND,        -- owed or offered by the rule
     DONE,
     FLUSHED,
     GIVEN_UP
@@ -57,6 +60,7 @@ var
   bridge_id: id_t;
   bridge_sent: count_t;
   bridge_freed: count_t;
+  bridge_waits: boolean;
 
   -- link
   link: array [0..LINK_DEPTH-1] of frame_t;
@@ -69,8 +73,9 @@ var
   used: used_t;
 
   -- control channel
-  last_valid: boolean;
   last_id: id_t;
+  register_tag: id_t;
+  reset_pending: boolean;
   lost: lost_t;
   held: boolean;
   held_id: id_t;
@@ -86,7 +91,7 @@ var
   -- ghost
   fate: array [id_t] of fate_t;
   oldest: id_t;
-  before_first_id: boolean;
+  since_reset: boolean;
   calm: boolean;
 
 function plus(a: count_t; b: 0..MODULUS): count_t;
@@ -114,6 +119,11 @@ begin
   return id_distance(oldest, x) < id_distance(oldest, bridge_id);
 end;
 
+function is_message(k: kind_t): boolean;
+begin
+  return k = REGISTER | k = CONTROL;
+end;
+
 -- ghost bookkeeping
 
 function room(): boolean;
@@ -132,7 +142,7 @@ begin
     case DONE, GIVEN_UP:
       closed := true;
     case FLUSHED:
-      closed := last_valid & is_open(last_id);
+      closed := is_open(last_id);
     else
       closed := false;
     end;
@@ -152,7 +162,7 @@ begin
     error "second status for a scan command";
   case FLUSHED:
     error "status for a flushed scan command";
-  case LOST, LOST_EXEMPT:
+  case LOST, SHORT_SENT:
     error "status for a lost scan command that was not offered";
   case GIVEN_UP:
     error "status for a scan command already given up";
@@ -169,9 +179,7 @@ end;
 procedure offer(x: id_t);
 begin
   switch fate[x]
-  case LOST:
-  case LOST_EXEMPT:
-    cover "lost scan command found although it may be passed over" true;
+  case LOST, SHORT_SENT:
   else
     error "scan command offered as lost that was not lost";
   end;
@@ -181,40 +189,27 @@ end;
 procedure pass_over(x: id_t);
 begin
   switch fate[x]
-  case LOST_EXEMPT:
-    cover "lost scan command passed over" true;
-    fate[x] := GIVEN_UP;
   case LOST:
     error "lost scan command left without a status";
+  case SHORT_SENT:
+    error "short scan command left without a status";
   case FOUND, FLUSHED, DONE, GIVEN_UP:
   else
     error "scan command skipped that was neither lost nor flushed";
   end;
 end;
 
--- every id that the last id moves past must be found, closed or exempt
+-- every id that the last id moves past must be found or closed
 procedure passed(t: id_t; scan: boolean);
 var through: id_t;
 begin
-  if last_valid then
-    through := id_distance(last_id, t);
-    if scan then
-      through := through - 1;
-    end;
-    for d: offset_t do
-      if d >= 1 & d <= through then
-        pass_over(next_id(last_id, d));
-      end;
-    end;
-  elsif is_open(t) then
-    through := id_distance(oldest, t);
-    if !scan then
-      through := through + 1;
-    end;
-    for d: offset_t do
-      if d < through then
-        pass_over(next_id(oldest, d));
-      end;
+  through := id_distance(last_id, t);
+  if scan then
+    through := through - 1;
+  end;
+  for d: offset_t do
+    if d >= 1 & d <= through then
+      pass_over(next_id(last_id, d));
     end;
   end;
 end;
@@ -267,8 +262,7 @@ procedure gap(n: gap_t; named: boolean; id: id_t);
 var s: slot_t;
 begin
   undefine s;
-  s.marker := true;
-  s.scan := false;
+  s.kind := GAP;
   s.named := named;
   if named then
     s.id := id;
@@ -291,10 +285,12 @@ begin
     gap(n, false, 0);
   end;
   undefine s;
-  s.marker := false;
-  s.scan := f.kind = SCAN;
+  s.kind := f.kind;
   s.named := true;
   s.id := f.id;
+  if is_message(f.kind) then
+    s.passed := false;
+  end;
   store(s);
   expected := plus(f.seq, 1);
 end;
@@ -309,6 +305,7 @@ begin
   if n > 0 then
     cover "idle frame reveals a gap" true;
     gap(n, true, f.id);
+    ring[used - 1].shown := f.id;
     expected := plus(f.last_seq, 1);
   end;
 end;
@@ -320,20 +317,27 @@ begin
   return held | offer_left > 0 | owed_left > 0;
 end;
 
--- the lost count with the head slot's own, if it is a marker
+-- the lost count with the head slot's own frames, a marker's count or the
+-- short scan command itself
 function head_count(): lost_t;
+var own: 0..CREDITS;
 begin
-  if ring[0].marker then
-    return lost + ring[0].lost > LOST_MAX ? LOST_MAX : lost + ring[0].lost;
+  switch ring[0].kind
+  case GAP:
+    own := ring[0].lost;
+  case SHORT:
+    own := 1;
+  else
+    own := 0;
   end;
-  return lost;
+  return lost + own > LOST_MAX ? LOST_MAX : lost + own;
 end;
 
 -- lost scans that the head slot would add to the queue, if it has an id
 function head_owes(): offset_t;
 var k: id_t;
 begin
-  if ring[0].scan | !ring[0].named | !last_valid then
+  if ring[0].kind = SCAN | !ring[0].named then
     return 0;
   end;
   k := id_distance(last_id, ring[0].id);
@@ -345,39 +349,69 @@ end;
 
 function head_waits(): boolean;
 begin
-  if ring[0].scan then
+  if ring[0].kind = SCAN then
     return scan_busy();
   end;
+  if ring[0].kind = CONTROL & !ring[0].passed then
+    return true;
+  end;
   return owed_left > 0 & owed_left + head_owes() > OWED_MAX;
+end;
+
+-- Register messages run in order, and ahead of a scan command that waits
+-- at the head. Only the CONTROL write's tag is ever read, so any other
+-- message at the head is passed as it is released.
+function may_pass(i: 0..CREDITS-1): boolean;
+begin
+  if i >= used | !is_message(ring[i].kind) | ring[i].passed then
+    return false;
+  end;
+  if i = 0 & ring[0].kind = REGISTER then
+    return false;
+  end;
+  if i > 0 & !(ring[0].kind = SCAN & scan_busy()) then
+    return false;
+  end;
+  for j := 0 to CREDITS - 1 do
+    if j < i & is_message(ring[j].kind) & !ring[j].passed then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure pass(i: 0..CREDITS-1);
+begin
+  ring[i].passed := true;
+  register_tag := ring[i].id;
+  if ring[i].kind = CONTROL then
+    assert !reset_pending "second dec reset requested";
+    reset_pending := true;
+  end;
 end;
 
 procedure take_id(t: id_t; scan: boolean);
 begin
   passed(t, scan);
-  last_valid := true;
   last_id := t;
   lost := 0;
-  before_first_id := false;
+  since_reset := false;
 end;
 
 procedure read_scan(n: id_t);
 var k: id_t;
 begin
-  if last_valid then
-    assert n != last_id & id_distance(last_id, n) <= OPEN "scan command ids alias";
-    k := id_distance(last_id, n) - 1;
-    if k >= 1 & k <= lost then
-      cover "lost scan commands found by a scan command" true;
-      for d: offset_t do
-        if d >= 1 & d <= k then
-          offer(next_id(last_id, d));
-        end;
+  assert n != last_id & id_distance(last_id, n) <= OPEN "scan command ids alias";
+  k := id_distance(last_id, n) - 1;
+  if k >= 1 & k <= lost then
+    cover "lost scan commands found by a scan command" true;
+    for d: offset_t do
+      if d >= 1 & d <= k then
+        offer(next_id(last_id, d));
       end;
-      offer_left := k;
-      offer_id := next_id(last_id, 1);
     end;
-  else
-    cover "scan command read with no last id" true;
+    offer_left := k;
+    offer_id := next_id(last_id, 1);
   end;
 
   held := true;
@@ -388,28 +422,26 @@ end;
 procedure read_named(t: id_t);
 var k: id_t;
 begin
-  if last_valid then
-    assert id_distance(last_id, t) <= OPEN "scan command ids alias";
-    k := id_distance(last_id, t);
-    if k >= 1 & k <= lost then
-      cover "lost scan commands found by a slot with an id" true;
-      cover "lost scan commands found by an idle frame" ring[0].marker;
-      cover "lost scan commands found after the last message" calm;
-      cover "lost scans owed while a scan is held" held | offer_left > 0;
-      for d: offset_t do
-        if d >= 1 & d <= k then
-          offer(next_id(last_id, d));
-        end;
+  assert id_distance(last_id, t) <= OPEN "scan command ids alias";
+  k := id_distance(last_id, t);
+  if k >= 1 & k <= lost then
+    cover "lost scan commands found by a slot with an id" true;
+    cover "lost scan commands found by an idle frame" ring[0].kind = GAP;
+    cover "lost scan commands found after the last message" calm;
+    cover "lost scans owed while a scan is held" held | offer_left > 0;
+    cover "short scan command found" ring[0].kind = SHORT;
+    cover "lost scan command found by the first slot after a dec reset" since_reset;
+    for d: offset_t do
+      if d >= 1 & d <= k then
+        offer(next_id(last_id, d));
       end;
-      if owed_left = 0 then
-        owed_id := next_id(last_id, 1);
-      else
-        cover "lost scans added to the queue" true;
-      end;
-      owed_left := owed_left + k;
     end;
-  else
-    cover "slot with an id read with no last id" true;
+    if owed_left = 0 then
+      owed_id := next_id(last_id, 1);
+    else
+      cover "lost scans added to the queue" true;
+    end;
+    owed_left := owed_left + k;
   end;
 
   take_id(t, false);
@@ -420,14 +452,16 @@ begin
   bridge_id := 0;
   bridge_sent := 0;
   bridge_freed := 0;
+  bridge_waits := false;
   undefine link;
   link_used := 0;
   expected := 0;
   freed := 0;
   undefine ring;
   used := 0;
-  last_valid := true;
   last_id := IDS - 1;
+  register_tag := IDS - 1;
+  reset_pending := false;
   lost := 0;
   held := false;
   undefine held_id;
@@ -441,12 +475,12 @@ begin
     fate[x] := UNSENT;
   end;
   oldest := 0;
-  before_first_id := false;
+  since_reset := false;
   calm := false;
 end;
 
 -- from here on the bridge sends only idle frames
-rule "losses, resets and messages stop"
+rule "losses and messages stop"
   !calm
 ==>
 begin
@@ -455,37 +489,32 @@ end;
 
 -- bridge
 
-rule "bridge sends a scan command"
-  !calm
-  & link_used < LINK_DEPTH
-  & distance(bridge_freed, bridge_sent) < CREDITS
-  & room()
-==>
-var f: frame_t;
-begin
-  undefine f;
-  f.kind := SCAN;
-  f.seq := bridge_sent;
-  f.id := bridge_id;
-  link_push(f);
-  bridge_sent := plus(bridge_sent, 1);
-  fate[bridge_id] := SENT;
-  bridge_id := next_id(bridge_id, 1);
-end;
+ruleset kind: kind_t do
+  rule "bridge sends a message"
+    !calm & !bridge_waits
+    & link_used < LINK_DEPTH
+    & distance(bridge_freed, bridge_sent) < CREDITS
+    & kind != IDLE & kind != GAP
+    & (kind = REGISTER | kind = CONTROL | room())
+  ==>
+  var f: frame_t;
+  begin
+    undefine f;
+    f.kind := kind;
+    f.seq := bridge_sent;
+    if kind = SCAN | kind = SHORT then
+      f.id := bridge_id;
+      fate[bridge_id] := kind = SCAN ? SENT : SHORT_SENT;
+      bridge_id := next_id(bridge_id, 1);
+    else
+      f.id := next_id(bridge_id, IDS - 1);
+    end;
+    link_push(f);
+    bridge_sent := plus(bridge_sent, 1);
 
-rule "bridge sends a register message"
-  !calm
-  & link_used < LINK_DEPTH
-  & distance(bridge_freed, bridge_sent) < CREDITS
-==>
-var f: frame_t;
-begin
-  undefine f;
-  f.kind := REGISTER;
-  f.seq := bridge_sent;
-  f.id := next_id(bridge_id, IDS - 1);
-  link_push(f);
-  bridge_sent := plus(bridge_sent, 1);
+    -- nothing but idle frames until the reset has ended
+    bridge_waits := kind = CONTROL;
+  end;
 end;
 
 -- an idle frame behind a message tells the engine nothing that one sent
@@ -518,8 +547,14 @@ ruleset i: 0..LINK_DEPTH-1 do
     !calm & i < link_used
   ==>
   begin
-    if link[i].kind = SCAN then
-      fate[link[i].id] := before_first_id ? LOST_EXEMPT : LOST;
+    if link[i].kind = SCAN | link[i].kind = SHORT then
+      fate[link[i].id] := LOST;
+    end;
+
+    -- the write resets nothing, and the bridge will time out
+    if link[i].kind = CONTROL then
+      cover "control write lost" true;
+      bridge_waits := false;
     end;
     link_remove(i);
   end;
@@ -541,15 +576,41 @@ begin
   end;
 end;
 
+ruleset i: 0..CREDITS-1 do
+  rule "control channel passes a register message"
+    may_pass(i)
+  ==>
+  begin
+    cover "register message runs ahead of a scan command" i > 0;
+    cover "control write runs ahead of a scan command" i > 0 & ring[i].kind = CONTROL;
+    pass(i);
+  end;
+end;
+
 rule "control channel releases the head slot"
   used > 0 & !head_waits()
 ==>
 begin
+  if ring[0].kind = REGISTER & !ring[0].passed then
+    pass(0);
+  end;
+
   lost := head_count();
-  if ring[0].scan then
+  if ring[0].kind = SCAN then
     read_scan(ring[0].id);
   elsif ring[0].named then
     read_named(ring[0].id);
+  end;
+
+  -- every scan command lost ahead of an idle frame is found by its marker
+  if ring[0].kind = GAP & !isundefined(ring[0].shown) then
+    for x: id_t do
+      if is_open(x) & is_open(ring[0].shown)
+         & id_distance(oldest, x) <= id_distance(oldest, ring[0].shown)
+         & (fate[x] = LOST | fate[x] = SHORT_SENT) then
+        error "lost scan command left behind an idle frame";
+      end;
+    end;
   end;
 
   release();
@@ -561,7 +622,7 @@ rule "owed lost scans start"
 ==>
 begin
   cover "slot waits for the queue to start"
-    used > 0 & !ring[0].scan & owed_left + head_owes() > OWED_MAX;
+    used > 0 & ring[0].kind != SCAN & owed_left + head_owes() > OWED_MAX;
   offer_left := owed_left;
   offer_id := owed_id;
   owed_left := 0;
@@ -596,11 +657,12 @@ begin
   undefine running;
 end;
 
--- the row group in progress gets the reset's status frame, the scan
--- commands waiting in the control channel or the partition get none, and
--- the last id, the lost count and the lost scans owed or offered are cleared
+-- The row group in progress gets the reset's status frame, and the scan
+-- commands held or in the partition get none. The bridge has sent nothing
+-- since the CONTROL write, so the write's tag is its last scan id, and it
+-- fails every scan command up to it that has no status.
 rule "dec reset"
-  !calm
+  reset_pending
 ==>
 begin
   if busy then
@@ -616,7 +678,7 @@ begin
   end;
 
   for i := 0 to CREDITS - 1 do
-    if i < used & ring[i].scan then
+    if i < used & (ring[i].kind = SCAN | ring[i].kind = SHORT) then
       cover "scan command flushed" true;
       fate[ring[i].id] := FLUSHED;
     end;
@@ -625,20 +687,29 @@ begin
   used := 0;
   undefine ring;
 
-  -- lost before the reset, found or not
   for x: id_t do
-    if is_open(x) & (fate[x] = LOST | fate[x] = FOUND) then
-      fate[x] := LOST_EXEMPT;
+    if is_open(x) then
+      switch fate[x]
+      case LOST, FOUND:
+        cover "lost scan command failed by the bridge" true;
+        fate[x] := GIVEN_UP;
+      case SENT:
+        error "scan command sent before the reset left open";
+      case SHORT_SENT:
+        error "short scan command left without a status";
+      end;
     end;
   end;
+
   offer_left := 0;
   undefine offer_id;
   owed_left := 0;
   undefine owed_id;
   lost := 0;
-  last_valid := false;
-  undefine last_id;
-  before_first_id := true;
+  last_id := register_tag;
+  reset_pending := false;
+  bridge_waits := false;
+  since_reset := true;
   retire();
 end;
 
@@ -651,7 +722,7 @@ invariant "bridge never exceeds its credits"
   distance(bridge_freed, bridge_sent) <= CREDITS;
 
 invariant "last id is never behind the open ids"
-  !last_valid | last_id = next_id(oldest, IDS - 1) | is_open(last_id);
+  last_id = next_id(oldest, IDS - 1) | is_open(last_id);
 
 invariant "every lost scan found is owed, offered or running"
   forall x: id_t do
@@ -663,7 +734,9 @@ invariant "every lost scan found is owed, offered or running"
 
 liveness "every scan command sent is closed"
   calm & link_used = 0 & used = 0 & !busy & !scan_busy()
+  & !reset_pending & !bridge_waits
   & bridge_freed = bridge_sent
   & forall x: id_t do
-      !is_open(x) | (fate[x] != SENT & fate[x] != LOST & fate[x] != FOUND)
+      !is_open(x)
+      | (fate[x] != SENT & fate[x] != SHORT_SENT & fate[x] != LOST & fate[x] != FOUND)
     endforall;

@@ -1,1 +1,1 @@
-s/    if k >= 1 & k <= lost then/    if k >= 1 \& k < lost then/
+s/  if k >= 1 & k <= lost then/  if k >= 1 \& k < lost then/

@@ -1,1 +1,1 @@
-/^function head_count/,/^end;/s/  if ring\[0\].marker then/  if ring[0].marker \& !ring[0].named then/
+s/    own := ring\[0\].lost;/    own := ring[0].named ? 0 : ring[0].lost;/

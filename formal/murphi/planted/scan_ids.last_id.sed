@@ -1,1 +1,1 @@
-/^rule "dec reset"/,/^end;/{/last_valid := false;/d;/undefine last_id;/d}
+/^rule "dec reset"/,/^end;/{/last_id := register_tag;/d}

@@ -1,1 +1,1 @@
-s/      owed_left := owed_left + k;/      owed_left := k;/
+s/    owed_left := owed_left + k;/    owed_left := k;/

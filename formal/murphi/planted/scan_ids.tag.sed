@@ -1,1 +1,1 @@
-s/  elsif ring\[0\].named then/  elsif ring[0].marker \& ring[0].named then/
+s/  elsif ring\[0\].named then/  elsif ring[0].kind = GAP \& ring[0].named then/
