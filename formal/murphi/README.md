@@ -208,7 +208,8 @@ behind the open ids and `k` cannot alias. Losses can come at any time, and a
 dec reset at any step after its CONTROL write has been passed.
 
 The search takes about 30 s of the model's 129 s and the liveness proof,
-which runs on one thread, the rest.
+which runs on one thread, the rest. Without short scan commands the model
+has 5,853,632 states.
 
 What it leaves out: the other VCs, the pages and descriptors of the row
 groups and the drain of a lost row group's pages, the scheduler's checks,
@@ -266,7 +267,8 @@ every id between two slots with an id was lost on the link and counted, and
 a dec reset sets the last id to the newest id sent, so `k` never exceeds the
 lost count, plus one at a short scan command. Offering lost scans for a
 larger `k` is therefore never tried, and a lost count left uncleared at a
-slot with an id changes no decision. The comparison with the lost count
+slot with an id changes no decision (a copy with that fault passes at
+20,063,552 states). The comparison with the lost count
 guards against a bridge that numbers otherwise.
 
 ## Scenarios for RTL tests
