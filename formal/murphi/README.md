@@ -217,7 +217,9 @@ corrupted headers, the timing of the rx and dec domains (each frame is taken
 in one step, and the control channel compares a slot's id at its release,
 where the RTL registers the compares while the slot is at the head) and the
 transmit direction (a status reaches the bridge at once and is never lost).
-The register bus and its queue are one step, the pass. Unknown opcodes and
+The register bus and its queue are one step, the pass, and no VC 0 message
+follows a CONTROL write before its reset, since the bridge sends none.
+Unknown opcodes and
 empty frames take their header tag as a register message does, and are not
 modelled apart. A frame withdrawn before it was sent is not modelled. Idle
 frames are sent only into an empty link, because an idle frame behind a
