@@ -25,7 +25,13 @@ link_rx                receive pins driven bit by bit with skew and jitter,
                        a data frame, an idle frame, an empty data frame and
                        an idle frame that finds all 16 VC 0 frames lost
                        (vc0_marker_count_data, vc0_marker_count_idle,
-                       vc0_marker_count_empty_frame, vc0_marker_count_sixteen)
+                       vc0_marker_count_empty_frame, vc0_marker_count_sixteen),
+                       an idle frame's last scan id and flag in its VC 0
+                       marker, also at ids 65,535 and 0 and behind a bad
+                       idle frame, and none in a data frame's marker
+                       (vc0_marker_idle_own_id, vc0_marker_idle_id_ffff,
+                       vc0_marker_idle_id_zero, vc0_marker_data_after_idle,
+                       vc0_marker_data_fifteen)
 link_tx                transmit pins deserialized, CRC, header fields,
                        rotating credits, credit stalls, idle and link-up
                        frames, an idle frame only once 64 words have passed

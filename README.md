@@ -16,7 +16,7 @@ predicate units filter, and a combiner and packer return Arrow buffers over an
 | doc/floorplan.rst | placement regions of the inflate engines |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | doc/test_plan.rst | test suites and planned cases |
-| formal/murphi/README.md | the two Murphi models of the link protocol |
+| formal/murphi/README.md | the three Murphi models of the link protocol |
 | model/README.md | the Python reference model and its case files |
 | runs/ | records of the runs that decided something |
 
@@ -34,7 +34,7 @@ Icarus Verilog, rumur and Python 3 with pytest, numpy and pyarrow.
 | `make pnr SEED=n` | place and route on the device, report, placement picture, crossing check and bitstream in build/pnr/seedn/ |
 | `make ooc UNIT=m SEED=n` | one unit alone, placed and routed out of context at a third above its clock |
 | `make release` | `make pnr` on seeds 1 to 4 side by side |
-| `make model` | both Murphi models of the link protocol (outside CI) |
+| `make model` | the three Murphi models of the link protocol (outside CI) |
 | `make rates` | full-length rate runs in Verilator, figures in runs/rates/ (outside CI) |
 
 Test command: `make ci`
@@ -44,7 +44,7 @@ inputs changes, not their dates.
 
 ## Status
 
-Figures come from commit 69456b8, whose `.ci/run` passed on a fresh clone
+Figures come from commit 8c2946f, whose `.ci/run` passed on a fresh clone
 with an empty HOME, and from the runs recorded in runs/, unless a line names
 another commit or run.
 
@@ -85,9 +85,9 @@ another commit or run.
   pages that share a row beat with delivered rows, and a staged head page at
   450 MB/s. Every case also checks the idle frame spacing and the link-up
   pin during a recovery. The full set (`tests/top/run.py --full`) passed
-  90 cases at 89235aa.
-- `make ci` passes on a fresh clone of 69456b8 with an empty HOME in
-  11 min 14 s: lint with a Yosys elaboration, 1,091 test cases passed with
+  93 cases at 246e7e7.
+- `make ci` passes on a fresh clone of 8c2946f with an empty HOME in
+  8 min 10 s: lint with a Yosys elaboration, 1,184 test cases passed with
   the listed misses (the lane's rate_pages and the Icarus run), synthesis, the reset copy and port checks, nextpnr packing
   (with the device overfill as a listed miss), and six planted faults, each
   caught, with one more shown equivalent.
@@ -115,10 +115,12 @@ another commit or run.
 - `make model` runs three Murphi models: the link messages and credit
   models with the credit rules that the RTL follows (freed counts summed in
   rx and held for tx) and the scheduler's pending-loss rule as built, and
-  the scan id model of the control channel's rule for lost scan commands
-  with gap marker counts and dec resets. 9,584,376 states in 158 s, 7,778,240 in 83 s and
-  1,249,728 in 12 s at a598cf0, no error, and each
-  planted protocol bug caught (`make -C formal/murphi planted`).
+  the scan id model of the control channel's rule for lost scan commands,
+  with the last scan id of VC 0 frames and idle frames, gap marker counts,
+  short scan commands and dec resets behind their CONTROL writes.
+  9,584,376 states in 137 s, 7,778,240 in 67 s and 7,556,800 in 129 s at
+  8c2946f, no error, and each of 14 planted protocol bugs caught
+  (`make -C formal/murphi planted`).
 - Each external interface has a timing budget in the clock plan (receive
   link, transmit link and SRAM), with the bridge's, the board's and the
   part's figures marked assumed. No ECP5 document found gives the `DELAYF`
@@ -128,8 +130,8 @@ another commit or run.
 
 ### Open
 
-- The complete design does not fit the device: it packs at 98,497 logic
-  cells of 83,640 (117 %) and 199 of 208 block RAMs (commit 69456b8),
+- The complete design does not fit the device: it packs at 98,561 logic
+  cells of 83,640 (117 %) and 199 of 208 block RAMs (commit 8c2946f),
   against the specification's logic budget of 72,400 for release 1.0 and
   75,000 for release 1.1. It can therefore not be placed or routed, and no
   clock of the complete design has been timed. Known issue 1 gives the
@@ -144,8 +146,8 @@ another commit or run.
 
 ### Known issues
 
-1. The design is 18 % larger than the device (98,497 logic cells of 83,640,
-   commit 69456b8; 98,951 at 125d4e8, 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
+1. The design is 18 % larger than the device (98,561 logic cells of 83,640,
+   commit 8c2946f; 98,497 at 69456b8, 98,951 at 125d4e8, 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
    scheduler's loss rules took about 2,900), and release
    1.1's lane growth is not possible on it (run record
    2026-12-22-complete-pack, listed as the `device TRELLIS_COMB` miss of the
@@ -188,8 +190,9 @@ another commit or run.
    decode lane 97.98 to 101.75 MHz against 120 (seeds 1 to 4, commit
    15969ba; 101.06, 94.68, 94.12 and 98.09 at c7f9740, after the per-slot
    overflow check, whose issuer row arithmetic is the worst path on seed 3), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
-   d58f167), scheduler 101.51 to 104.22 against 120 (seeds 1 to 3, commit 493967e, run record 2026-12-23-lost-scan-ids; 100.62 to 103.65 at edddf77; 96.09, 98.15 and 93.36 at 0620901, 88.75 to 93.27 with this round's loss and staging rules before their timing repair, run records 2026-12-23-staging-ports and 2026-12-23-recovery-losses; 102.8 and 104.9 before the first loss rules), SRAM core 152.8 to 162.1 against 200, receive core 193.0 and
-   198.3 on two of three seeds against 200 (209.2 on the third). The
+   d58f167), scheduler 93.53 to 108.53 against 120 (102.77, 93.53, 104.11 and 108.53 on seeds 1 to 4, commit a9ede35, run record 2026-12-25-last-scan-id; 96.77 to 103.12 at f2276c9 on the same machine; 101.51 to 104.22 at 493967e, run record 2026-12-23-lost-scan-ids; 100.62 to 103.65 at edddf77; 96.09, 98.15 and 93.36 at 0620901, 88.75 to 93.27 with this round's loss and staging rules before their timing repair, run records 2026-12-23-staging-ports and 2026-12-23-recovery-losses; 102.8 and 104.9 before the first loss rules), SRAM core 152.8 to 162.1 against 200, receive core 190.80 on one of
+   three seeds against 200 and above 200 on the other two (commit 5f509ac;
+   190.51, 199.12 and 197.32 at f2276c9). The
    transmit core (204.1 to 208.5), packer, predicates and ctl units meet
    theirs. The lane's worst path is the parser's header walk, the inflate
    engine's the second-literal pair loop (peek, pair range test, shift
@@ -280,10 +283,13 @@ another commit or run.
     testbench, inside the recovery budget of 1 ms.
 16. The transmit clock pair is forwarded edge-aligned, so the bridge must
     centre it with its own delay.
-17. The Murphi messages model takes 140 to 160 s of its 300 s limit
-    (9,584,376 states). The link models leave out VC 0, several columns and
-    corrupted VC fields, and the scan id model leaves out the data VCs and
-    the pages of lost row groups (formal/murphi/README.md).
+17. The Murphi messages model takes 137 to 160 s of its 300 s limit
+    (9,584,376 states), and the scan id model 129 s (7,556,800 states,
+    most of it the liveness proof on one thread). The link models leave out
+    VC 0, several columns and corrupted VC fields, and the scan id model
+    leaves out the data VCs, the pages and drains of lost row groups, and
+    register messages sent behind a CONTROL write that resets dec
+    (formal/murphi/README.md).
 18. The reference model checks MSB-first bit packing only against its own
     decoder (pyarrow reads BIT_PACKED least significant bit first), and its
     hybrid cross-check with pyarrow covers values below 2^20.
