@@ -397,4 +397,11 @@ runs. Scenarios 10, 11, 16 and 18 are the dec reset cases of the scan id
 model. Scenario 11 is the trace on which the last id and release tag copies
 fail, 16 that of the cleared copy and 17 that of the short and bound copies.
 Scenarios 12, 14 and 15 are the cases on which the idle id, merge and early
-copies fail, and 13 is the tag copy's fault on a register message.
+copies fail, and 13 is the tag copy's fault on a register message. Their RTL
+tests are the top-level cases top_sched_lost_scan_last (12),
+top_sched_lost_scan_last_register (13), top_sched_lost_scan_after_reset (16),
+top_sched_short_scan (17) and top_sched_lost_scan_after_reset_flush (18), and
+the control channel plans last_two_idle, register_reveals, finds_merged,
+idle_while_held, dec_reset_write_idle, dec_reset_write_flush and short_alone
+of the scheduler unit suite. Scenarios 10 and 11, a reset that meets a lost
+scan found at the CONTROL write itself, have no directed RTL test.
