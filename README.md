@@ -380,7 +380,9 @@ another commit or run.
     sends idle frames at least every 100 us while it has nothing it may
     send. The lost row group then gets one status frame (status 1, failed
     mask 15, row count 1) in id order. No committed case has a bridge that
-    breaks these rules (design review LT-3, LT-4). The abort of a lost scan
+    breaks these rules (design review LT-3, LT-4), and a dec reset that
+    meets a lost scan found at its own CONTROL write (scan id model
+    scenarios 10 and 11) has no directed RTL test. The abort of a lost scan
     drains both VCs of every column, so a gap marker of the next row group
     on a column that had nothing of the lost one becomes a pending loss, and
     that row group fails with status 8 or at the loss bound instead of at
