@@ -213,18 +213,16 @@ module rx_writer (
     // the lost frames of a VC are the payload's sequence number less the last,
     // and the spare count is one less, the credits freed ahead of the marker
     logic [VCS-1:0][7:0] idle_reported;
-    logic [4:0]          idle_count;
     logic [24:0]         idle_meta;
 
     always_comb begin
         for (int v = 0; v < VCS; v++) idle_reported[v] = payload_data[8 * (v % 8) +: 8];
     end
 
-    // vc 0's marker word, with the count from word 0 and the last scan id from word 1
+    // vc 0's marker word, with the count that word 0 left and the last scan id from word 1
     always_ff @(posedge clk) begin
-        if (payload_valid && header_idle && payload_index == 5'd0) idle_count <= 5'(idle_reported[0] - last[0]);
         if (payload_valid && header_idle && payload_index == 5'd1)
-            idle_meta <= {1'b1, 1'b1, idle_count, 2'b00, payload_data[31:16]};
+            idle_meta <= {1'b1, 1'b1, {1'b0, idle_spare[0]} + 5'd1, 2'b00, payload_data[31:16]};
     end
 
     always_ff @(posedge clk) begin

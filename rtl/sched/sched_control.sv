@@ -64,7 +64,7 @@ module sched_control
     logic        freeing_scan, freeing_short, slot_named, slot_lost, slot_lost_short, slot_full, slot_wait;
     logic        named_free, named_lost;
     logic        owed, owed_start, lost_only;
-    logic [15:0] owed_id;
+    logic [15:0] owed_id, slot_distance;
     logic [7:0]  slot_ahead, owed_left;
 
     assign scan_busy   = scan_held || owed;
@@ -235,11 +235,13 @@ module sched_control
     // a release that adds to the lost scans owed holds their start for a cycle
     assign owed_start = owed && !scan_held && !(named_free && named_lost);
 
+    assign slot_distance = head_id - last_id;
+
     always_ff @(posedge clk) begin
-        slot_ahead      <= 8'(head_id - last_id);
-        slot_lost       <= head_id != last_id && head_id - last_id <= {8'd0, lost_now};
-        slot_lost_short <= head_id != last_id && head_id - last_id <= {7'd0, lost_now} + 16'd1;
-        slot_full       <= 9'(owed_left) + 9'(8'(head_id - last_id)) > 9'd255;
+        slot_ahead      <= slot_distance[7:0];
+        slot_lost       <= slot_distance != 16'd0 && slot_distance <= {8'd0, lost_now};
+        slot_lost_short <= slot_distance != 16'd0 && slot_distance <= {7'd0, lost_now} + 16'd1;
+        slot_full       <= 9'(owed_left) + 9'(slot_distance[7:0]) > 9'd255;
     end
 
     always_ff @(posedge clk) begin
