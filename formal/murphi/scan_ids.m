@@ -398,6 +398,15 @@ begin
   since_reset := false;
 end;
 
+procedure offer_after_last(k: id_t);
+begin
+  for d: offset_t do
+    if d >= 1 & d <= k then
+      offer(next_id(last_id, d));
+    end;
+  end;
+end;
+
 procedure read_scan(n: id_t);
 var k: id_t;
 begin
@@ -405,11 +414,7 @@ begin
   k := id_distance(last_id, n) - 1;
   if k >= 1 & k <= lost then
     cover "lost scan commands found by a scan command" true;
-    for d: offset_t do
-      if d >= 1 & d <= k then
-        offer(next_id(last_id, d));
-      end;
-    end;
+    offer_after_last(k);
     offer_left := k;
     offer_id := next_id(last_id, 1);
   end;
@@ -431,11 +436,7 @@ begin
     cover "lost scans owed while a scan is held" held | offer_left > 0;
     cover "short scan command found" ring[0].kind = SHORT;
     cover "lost scan command found by the first slot after a dec reset" since_reset;
-    for d: offset_t do
-      if d >= 1 & d <= k then
-        offer(next_id(last_id, d));
-      end;
-    end;
+    offer_after_last(k);
     if owed_left = 0 then
       owed_id := next_id(last_id, 1);
     else
