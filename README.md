@@ -44,7 +44,7 @@ inputs changes, not their dates.
 
 ## Status
 
-Figures come from commit 8c2946f, whose `.ci/run` passed on a fresh clone
+Figures come from commit b3960df, whose `.ci/run` passed on a fresh clone
 with an empty HOME, and from the runs recorded in runs/, unless a line names
 another commit or run.
 
@@ -86,8 +86,8 @@ another commit or run.
   450 MB/s. Every case also checks the idle frame spacing and the link-up
   pin during a recovery. The full set (`tests/top/run.py --full`) passed
   93 cases at 246e7e7.
-- `make ci` passes on a fresh clone of 8c2946f with an empty HOME in
-  8 min 10 s: lint with a Yosys elaboration, 1,184 test cases passed with
+- `make ci` passes on a fresh clone of b3960df with an empty HOME in
+  9 min 8 s (8 min 10 s at 8c2946f): lint with a Yosys elaboration, 1,184 test cases passed with
   the listed misses (the lane's rate_pages and the Icarus run), synthesis, the reset copy and port checks, nextpnr packing
   (with the device overfill as a listed miss), and six planted faults, each
   caught, with one more shown equivalent.
@@ -118,8 +118,8 @@ another commit or run.
   the scan id model of the control channel's rule for lost scan commands,
   with the last scan id of VC 0 frames and idle frames, gap marker counts,
   short scan commands and dec resets behind their CONTROL writes.
-  9,584,376 states in 137 s, 7,778,240 in 67 s and 7,556,800 in 129 s at
-  8c2946f, no error, and each of 14 planted protocol bugs caught
+  9,584,376 states in 146 s, 7,778,240 in 69 s and 7,556,800 in 138 s at
+  b3960df, no error, and each of 14 planted protocol bugs caught
   (`make -C formal/murphi planted`).
 - Each external interface has a timing budget in the clock plan (receive
   link, transmit link and SRAM), with the bridge's, the board's and the
@@ -130,8 +130,8 @@ another commit or run.
 
 ### Open
 
-- The complete design does not fit the device: it packs at 98,561 logic
-  cells of 83,640 (117 %) and 199 of 208 block RAMs (commit 8c2946f),
+- The complete design does not fit the device: it packs at 98,572 logic
+  cells of 83,640 (117 %) and 199 of 208 block RAMs (commit b3960df),
   against the specification's logic budget of 72,400 for release 1.0 and
   75,000 for release 1.1. It can therefore not be placed or routed, and no
   clock of the complete design has been timed. Known issue 1 gives the
@@ -146,8 +146,8 @@ another commit or run.
 
 ### Known issues
 
-1. The design is 18 % larger than the device (98,561 logic cells of 83,640,
-   commit 8c2946f; 98,497 at 69456b8, 98,951 at 125d4e8, 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
+1. The design is 18 % larger than the device (98,572 logic cells of 83,640,
+   commit b3960df; 98,561 at 8c2946f, 98,497 at 69456b8, 98,951 at 125d4e8, 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
    scheduler's loss rules took about 2,900), and release
    1.1's lane growth is not possible on it (run record
    2026-12-22-complete-pack, listed as the `device TRELLIS_COMB` miss of the
@@ -190,9 +190,10 @@ another commit or run.
    decode lane 97.98 to 101.75 MHz against 120 (seeds 1 to 4, commit
    15969ba; 101.06, 94.68, 94.12 and 98.09 at c7f9740, after the per-slot
    overflow check, whose issuer row arithmetic is the worst path on seed 3), inflate engine 82.4 to 88.1 against 100 (seeds 1 to 4, commit
-   d58f167), scheduler 93.53 to 108.53 against 120 (102.77, 93.53, 104.11 and 108.53 on seeds 1 to 4, commit a9ede35, run record 2026-12-25-last-scan-id; 96.77 to 103.12 at f2276c9 on the same machine; 101.51 to 104.22 at 493967e, run record 2026-12-23-lost-scan-ids; 100.62 to 103.65 at edddf77; 96.09, 98.15 and 93.36 at 0620901, 88.75 to 93.27 with this round's loss and staging rules before their timing repair, run records 2026-12-23-staging-ports and 2026-12-23-recovery-losses; 102.8 and 104.9 before the first loss rules), SRAM core 152.8 to 162.1 against 200, receive core 190.80 on one of
-   three seeds against 200 and above 200 on the other two (commit 5f509ac;
-   190.51, 199.12 and 197.32 at f2276c9). The
+   d58f167), scheduler 93.53 to 108.53 against 120 (102.77, 93.53, 104.11 and 108.53 on seeds 1 to 4, commit a9ede35, run record 2026-12-25-last-scan-id, not rerun after 70ecbae, which only shares the control channel's id distance; 96.77 to 103.12 at f2276c9 on the same machine; 101.51 to 104.22 at 493967e, run record 2026-12-23-lost-scan-ids; 100.62 to 103.65 at edddf77; 96.09, 98.15 and 93.36 at 0620901, 88.75 to 93.27 with this round's loss and staging rules before their timing repair, run records 2026-12-23-staging-ports and 2026-12-23-recovery-losses; 102.8 and 104.9 before the first loss rules), SRAM core 152.8 to 162.1 against 200, receive core 190.80 on one of
+   three seeds against 200 and above 200 on the other two (commit 5f509ac, not rerun after 70ecbae, which derives the
+   idle marker's count from the spare count; 190.51, 199.12 and 197.32 at
+   f2276c9). The
    transmit core (204.1 to 208.5), packer, predicates and ctl units meet
    theirs. The lane's worst path is the parser's header walk, the inflate
    engine's the second-literal pair loop (peek, pair range test, shift

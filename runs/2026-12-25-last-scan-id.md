@@ -76,6 +76,14 @@ short scan commands), and `make -C formal/murphi planted` caught all 14
 planted protocol bugs, five of them of the last scan id rule and three of
 the dec reset and short scan rules.
 
+After a last read of the change, 70ecbae takes the idle marker's count from
+the writer's spare count and shares the control channel's id distance, and
+b3960df makes the model's offer loop one procedure, with no change of
+behaviour. `.ci/run` passed on a fresh clone of b3960df in 9 min 8 s
+(1,184 cases, 98,572 logic cells), `make model` gave the same state counts
+(146 s, 69 s and 138 s) and every planted copy was caught. The out-of-context
+runs were not repeated after 70ecbae.
+
 The existing lost-scan cases keep their expectations and pass, but most of
 them now find their lost row group at the first idle frame after the loss,
 2 to 5 us after the scan command, instead of at the next scan command 30 us
