@@ -170,6 +170,9 @@ top                    the whole engine at its pins: training, four columns of
                        top_parity_rows), a page cut inside an RLE run, held in
                        an engine at an inf reset and ended by a malformed
                        stream (top_inf_reset_index, top_bad_deflate_values),
+                       a deflate page whose literal code space carries out
+                       of 16 bits, then a good page on the same engine
+                       (top_bad_deflate_table),
                        deflate pages that fail inside a row beat shared with
                        good or delivered rows, whose later rows are failed and
                        never selected (top_bad_deflate_rows and its _hybrid

@@ -962,6 +962,7 @@ CASES = {
     "top_reset_ctl_powerup": (faults.card_reset_stopped(True), "the forwarded clock stopped from power-up through a card reset"),
     "top_inf_reset_index": (faults.inf_reset_index, "an inf reset while an engine holds an index page cut inside an RLE value, status 9"),
     "top_bad_deflate_values": (faults.malformed_deflate, "deflate streams cut inside an RLE value of a hybrid and of an index page, status 3"),
+    "top_bad_deflate_table": (faults.bad_deflate_table, "a literal code whose code space carries out of 16 bits, status 3, then a good page on the same engine"),
     "top_bad_deflate_rows": (cases_rows.bad_deflate_rows, "a hybrid deflate page that delivers no byte from row 102, its rows failed exactly"),
     "top_bad_deflate_rows_hybrid": (cases_rows.bad_deflate_rows_hybrid, "a hybrid deflate page of rows 85 to 143 that delivers 56 values, its other rows failed exactly"),
     "top_bad_deflate_rows_packed": (cases_rows.bad_deflate_rows_packed, "a bit-packed deflate page of rows 9 to 173 that delivers 94 values, its other rows failed exactly"),

@@ -229,6 +229,56 @@ def malformed_deflate():
     return "top", build(TopCase(groups)), None
 
 
+def carry_table_stream(rng):
+    """A dynamic block whose literal code has 160 codes of length 1, then filler bytes.
+
+    Its code space at length 10 is 0x14000, which carries out of 16 bits, and that of length 11
+    is 0x8000, so the engine's limit pass stops on a next code of 0x10000. Every code length is
+    sent as a plain 4-bit symbol of the code length code.
+    """
+    lit = [1] * 159 + [0] * 97 + [1]
+    dist = [1, 1]
+    clen = [4] * 16 + [0, 0, 0]
+    writer = deflate.BitWriter()
+    writer.put(1, 1)
+    writer.put(2, 2)
+    writer.put(len(lit) - 257, 5)
+    writer.put(len(dist) - 1, 5)
+    writer.put(19 - 4, 4)
+    for symbol in deflate.CODE_LENGTH_ORDER:
+        writer.put(clen[symbol], 3)
+    codes = deflate.canonical_codes(clen)
+    for length in lit + dist:
+        writer.put_code(*codes[length])
+    stream = writer.flush() + bytes(rng.getrandbits(8) for _ in range(30))
+    try:
+        deflate.zlib_inflate(stream)
+    except Exception:
+        return stream
+    raise ValueError("the carry table stream inflates")
+
+
+def bad_deflate_table():
+    """A deflate page whose literal code carries out of 16 bits, then a good page of the same column.
+
+    The column's only page in row group 170 fails with status 3 before any byte, and the page of
+    row group 171 takes the same home engine after it. Both row groups are compared exactly.
+    """
+    rng = random.Random(171)
+    bad = plain_column(random_values(120, 9, rng), 9, ENC_HYBRID, page_rows=120, codec="dynamic",
+                       row_group=170)
+    page = bad.pages[0]
+    page.link_body = carry_table_stream(rng)
+    page.desc.link_bytes = len(page.link_body)
+    first = RowGroup(values_scan(170, 120), {1: bad})
+    first.page_faults = {(1, page.desc.page_index): (ST_BAD_DEFLATE, 0)}
+    first.expect = Expect("exact")
+    good = plain_column(random_values(200, 9, rng), 9, ENC_HYBRID, page_rows=200, codec="dynamic",
+                        row_group=171)
+    second = RowGroup(values_scan(171, 200), {1: good})
+    return "top", build(TopCase([first, second])), None
+
+
 # link faults
 
 def small_group(rng, group_id, rows=200):

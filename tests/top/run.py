@@ -57,6 +57,7 @@ CI_CASES = [
     ("top_reset_ctl_powerup", "top_reset_ctl_powerup", ["+verilator+rand+reset+2", "+verilator+seed+5"], None),
     ("top_inf_reset_index", "top_inf_reset_index", [], None),
     ("top_bad_deflate_values", "top_bad_deflate_values", [], None),
+    ("top_bad_deflate_table", "top_bad_deflate_table", [], None),
     ("top_bad_deflate_rows", "top_bad_deflate_rows", [], None),
     ("top_bad_deflate_rows_hybrid", "top_bad_deflate_rows_hybrid", [], None),
     ("top_bad_deflate_rows_packed", "top_bad_deflate_rows_packed", [], None),

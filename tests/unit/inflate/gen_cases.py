@@ -523,6 +523,13 @@ def malformed_pages(rng):
     writer = ref.BitWriter()
     ref.dynamic_block(writer, 1, lit, [1, 1])
     add("no_end_of_block_code", writer.data() + junk(20))
+    # 160 literal codes of length 1: the code space of length 10 is 0x14000, which carries out
+    # of 16 bits, and the limit of length 11 is 0x8000, so the limit pass stops on a next code
+    # of 0x10000. The good page after it is the check that the next page's header starts clean.
+    lit = [1] * 159 + [0] * 97 + [1]
+    writer = ref.BitWriter()
+    ref.dynamic_block(writer, 1, lit, [1, 1])
+    add("oversubscribed_literal_code_carry", writer.data() + junk(30))
     return pages
 
 

@@ -71,6 +71,7 @@ The committed cases in `tests/cases/` were written by this command, each into a 
 | `top_reset_ctl_powerup` | top | the forwarded clock stopped for 100 us from power-up, the bridge reset pin low for 2 us at 20 us, then the reads and row group of `top_reset_ctl_stopped` |
 | `top_inf_reset_index` | top | an index page of a 751-entry on-chip dictionary in stored deflate blocks, held at the bridge after its first frame, whose bytes, in the whole words that a lane takes, end just after the header of a 40-row RLE run; a CONTROL inf reset 5 us later fails the row group with status 9, and the next row group must pass |
 | `top_bad_deflate_values` | top | stored deflate streams that end after the header of a 40-row RLE run, in the second page of a hybrid column (its first run, so the row group is compared exactly) and in an index page of a 751-entry on-chip dictionary, both status 3, then a good row group |
+| `top_bad_deflate_table` | top | a dynamic deflate page whose literal code has 160 codes of length 1, whose code space carries out of 16 bits at length 10, status 3 with no byte delivered, then a good dynamic deflate page of the same column on the same home engine; both row groups compared exactly |
 | `top_bad_deflate_rows`, `top_bad_deflate_rows_hybrid`, `top_bad_deflate_rows_packed` | top | page 1 of a deflate column ends with status 3 after a fixed block of literals and literal/length code 287, in bitmap and in values mode: hybrid width 9 with no byte delivered from row 102, hybrid width 11 of rows 85 to 143 after 56 values, bit-packed width 8 of rows 9 to 173 after 94 values. Column 2 selects every row except those the page delivered, so the row groups are compared exactly |
 | `top_sched_drain_gap` | top | a frame lost inside column 1's page 1 aborts the chunk and drains both of its VCs, then the next row group's column 1 page 0 opens a run of eight bad CRCs while VC 1 still drains, then a row group and register reads that must pass |
 | `top_sched_stolen_page` | top | an abort drains column 1's VCs, a row group with only page 0 on column 1 leaves VC 2 draining, then a row group loses its column 1 page 1 descriptor to a bad CRC while the next row group's page 1 follows on VC 2 |

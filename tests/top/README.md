@@ -155,7 +155,7 @@ The diagnostic build is made with `DIAGNOSE` defined, in `build/top/diagnose/`, 
 | `top_idle_stop` | `top_idle_stop` | | |
 | `top_reset_ctl_stopped` | `top_reset_ctl_stopped` | | |
 | `top_reset_ctl_powerup` | `top_reset_ctl_powerup` | `+verilator+rand+reset+2`, `+verilator+seed+5` | |
-| `top_inf_reset_index`, `top_bad_deflate_values` | same | | |
+| `top_inf_reset_index`, `top_bad_deflate_values`, `top_bad_deflate_table` | same | | |
 | `top_bad_deflate_rows`, `top_bad_deflate_rows_hybrid`, `top_bad_deflate_rows_packed` | same | | |
 | `top_stage_head_wait` | `top_stage_head_wait` | `stall_us=400`, `min_rate_mbps=450` | |
 | `top_sched_drain_gap` | `top_sched_drain_gap` | `stall_us=400` | |
@@ -218,6 +218,8 @@ In the `top_sched_lost_scan_last` cases the last scan commands of the case are l
 `top_sched_drain_release` and its mirror make a chunk abort start in the cycle in which the column's other VC asks to release a first frame that holds only the descriptor, so the release still waits for its grant when the drain looks at that VC. The gap marker of the lost descriptor is sent ahead of the head page's frames, so it waits at the head of its VC. Its turn comes in the cycle in which the head page may start, which is one cycle before the other VC enters the page body and asks for the release, and the abort raised at the turn starts a cycle later. The alignment therefore follows from the order of the frames rather than from link timing. In the first case the frame behind the released one is 3 words long, and the drain's peek reads past its end into what the slot held before, so a row group of 600-row INT32 pages first fills the slots of VC 1 with data that names no row group in flight.
 
 `top_inf_reset_index` and `top_bad_deflate_values` cut a page after the header of a 40-row RLE run, so that its value never arrives. Their pages are stored deflate blocks, which the engine passes through byte for byte. In `top_inf_reset_index` the rest of an index page is held back at the bridge until 5 us after the CONTROL write with the inf reset bit has left, and in `top_bad_deflate_values` the stream itself ends there, once in an index page and once in the second page of a hybrid column. That hybrid page is cut after its first run's header, so every row of it fails and its row group is compared exactly, as those of `top_gap_rows` are.
+
+`top_bad_deflate_table` sends a one-page row group whose dynamic deflate page has a literal code of 160 codes of length 1. Its code space at length 10 is 0x14000, which carries out of 16 bits, so the engine fails the page with status 3 before any byte, and its limit pass stops with a next code of 0x10000. The next row group's page of the same column is the column's head page and takes the same home engine, so its header step meets what the failed page left. Both row groups are compared exactly, the first with every row failed.
 
 `top_bad_deflate_rows` and its `_hybrid` and `_packed` variants end page 1 of a column with a fixed block of literals followed by literal/length code 287, so the engine delivers a known number of bytes and then status 3. The page starts or stops inside a row beat that holds rows which stay good or were delivered: rows 102 to 359 at width 9 with no byte delivered, rows 85 to 143 at width 11 with 56 values delivered, and rows 9 to 173 at width 8 with 94 values delivered. Every row past the delivered values must come back failed. The delivered rows may come back either way, so the predicate of column 2 never selects them, and it selects every other row. A row past the delivered bytes that is not failed therefore shows in the bitmap, the values buffers and the selected count. Each case has one row group in bitmap mode and one in values mode, both compared exactly.
 

@@ -54,7 +54,7 @@ A rate case has one page, no stalls and `out_ready` held high. Its figure is the
 | `huffman` | `Z_HUFFMAN_ONLY` on text, skewed and uniform bytes, one and two symbols |
 | `pairs` | pages on which the engine takes two literals in a cycle (Huffman-only, fixed and dynamic text), a hand-made block with pair lengths 2 and 4 where every other second-code length, end of block and length codes follow a 2-bit literal, and a block of 8-bit literals whose pairs fill the 16-bit peek. `deflate_ref.pair_counts` applies the engine's pair rule, and the generator asserts the pairs of each kind. |
 | `mixed` | zlib streams spliced at sync flushes so that stored, fixed and dynamic blocks share a page; sync, full and block flushes |
-| `malformed` | reserved block type, LEN/NLEN mismatch, distances before the page (also into the page before), streams cut short, over-subscribed and incomplete codes, codes 286 and 30, too many literal codes, a repeat with no previous length, no end-of-block code; each followed by a good page |
+| `malformed` | reserved block type, LEN/NLEN mismatch, distances before the page (also into the page before), streams cut short, over-subscribed and incomplete codes, codes 286 and 30, too many literal codes, a repeat with no previous length, no end-of-block code, a literal code of 160 one-bit codes whose code space carries out of 16 bits at length 10 and leaves the next page's header to start on a next code of 0x10000; each followed by a good page |
 | `reset` | a 16 KB page interrupted by a reset, then two pages |
 
 ## Case file format
