@@ -44,9 +44,9 @@ inputs changes, not their dates.
 
 ## Status
 
-Figures come from commit b3960df, whose `.ci/run` passed on a fresh clone
+Figures come from commit d261e62, whose `.ci/run` passed on a fresh clone
 with an empty HOME, and from the runs recorded in runs/, unless a line names
-another commit or run.
+another commit or run. The RTL has not changed since b3960df.
 
 ### Met
 
@@ -59,7 +59,7 @@ another commit or run.
   per-lane lookup FIFOs, the register bus with 27 streams of valid, ready,
   handshake and last counters, the link supervisor, and the reset controller
   with a reset of each domain alone.
-- The top-level testbench passes 83 cases against the reference model
+- The top-level testbench passes 84 cases against the reference model
   in CI: stored and deflate pages, off-chip dictionaries, credit stalls, bad
   CRCs, a lost last frame, every register and counter (counters checked
   against the testbench's own counts), a reset of each of the six domains
@@ -82,15 +82,19 @@ another commit or run.
   short to be read, descriptors of row groups in flight lost in
   an outage after eight bad CRCs, a retraining write or a clock stop, each
   row group ended by a status frame and the next one whole, failing deflate
-  pages that share a row beat with delivered rows, and a staged head page at
+  pages that share a row beat with delivered rows, a deflate page whose
+  literal code space carries out of 16 bits followed by a good page on the
+  same engine, and a staged head page at
   450 MB/s. Every case also checks the idle frame spacing and the link-up
   pin during a recovery. The full set (`tests/top/run.py --full`) passed
-  93 cases at 246e7e7.
-- `make ci` passes on a fresh clone of b3960df with an empty HOME in
-  9 min 8 s (8 min 10 s at 8c2946f): lint with a Yosys elaboration, 1,184 test cases passed with
+  93 cases at 246e7e7; it has 94 since d261e62 and was not run again.
+- `make ci` passes on a fresh clone of d261e62 with an empty HOME in
+  10 min 0 s (9 min 8 s at b3960df): lint with a Yosys elaboration, 1,186 test cases passed with
   the listed misses (the lane's rate_pages and the Icarus run), synthesis, the reset copy and port checks, nextpnr packing
-  (with the device overfill as a listed miss), and six planted faults, each
-  caught, with one more shown equivalent.
+  (with the device overfill as a listed miss), and eight planted faults, each
+  caught, with one more shown equivalent. Two of the eight, F8 and F9, are
+  the same inflate decoder fault under the inflate unit run and under
+  top_bad_deflate_table (run record 2026-12-26-limit-check-valid).
 - Huffman-only deflate pages run at 1.23 bytes a cycle (second literal a
   cycle), fixed 2.69, dynamic 2.63 and stored 3.99 (inflate unit rate cases,
   run record 2026-12-22-inflate-second-literal).
@@ -131,7 +135,7 @@ another commit or run.
 ### Open
 
 - The complete design does not fit the device: it packs at 98,572 logic
-  cells of 83,640 (117 %) and 199 of 208 block RAMs (commit b3960df),
+  cells of 83,640 (117 %) and 199 of 208 block RAMs (commits b3960df and d261e62),
   against the specification's logic budget of 72,400 for release 1.0 and
   75,000 for release 1.1. It can therefore not be placed or routed, and no
   clock of the complete design has been timed. Known issue 1 gives the
@@ -147,7 +151,7 @@ another commit or run.
 ### Known issues
 
 1. The design is 18 % larger than the device (98,572 logic cells of 83,640,
-   commit b3960df; 98,561 at 8c2946f, 98,497 at 69456b8, 98,951 at 125d4e8, 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
+   commits b3960df and d261e62; 98,561 at 8c2946f, 98,497 at 69456b8, 98,951 at 125d4e8, 97,734 at 2e67488, 94,428 at 8b54802 before the defect fixes, of which the
    scheduler's loss rules took about 2,900), and release
    1.1's lane growth is not possible on it (run record
    2026-12-22-complete-pack, listed as the `device TRELLIS_COMB` miss of the
