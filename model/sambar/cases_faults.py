@@ -187,15 +187,20 @@ def inf_reset_index():
     return "top", case, None
 
 
+def require_malformed(stream, what):
+    """Raise unless zlib rejects the stream."""
+    try:
+        deflate.zlib_inflate(stream)
+    except Exception:
+        return
+    raise ValueError(f"the {what} stream inflates")
+
+
 def cut_stream(page, keep):
     """Keep the first keep bytes of a deflate page's stream, which leaves it malformed."""
     page.link_body = page.link_body[:keep]
     page.desc.link_bytes = keep
-    try:
-        deflate.zlib_inflate(page.link_body)
-    except Exception:
-        return
-    raise ValueError("the cut stream still inflates")
+    require_malformed(page.link_body, "cut")
 
 
 def malformed_deflate():
@@ -251,11 +256,8 @@ def carry_table_stream(rng):
     for length in lit + dist:
         writer.put_code(*codes[length])
     stream = writer.flush() + bytes(rng.getrandbits(8) for _ in range(30))
-    try:
-        deflate.zlib_inflate(stream)
-    except Exception:
-        return stream
-    raise ValueError("the carry table stream inflates")
+    require_malformed(stream, "carry table")
+    return stream
 
 
 def bad_deflate_table():
