@@ -237,7 +237,17 @@ Requests that meet
        for the credit of a data VC, because a lost row group's pages hold
        their slots until the loss is found. Nothing else needs to follow a
        scan command. A scan command lost on the link before a dec reset gets
-       no status frame (see the row of scan commands at a dec reset).
+       at most one status frame, and only if the engine has found the loss
+       before the reset, which it can do from the tag of the CONTROL write
+       that asks for the reset. The frame is the dec reset's (status 9,
+       failed column mask 15, row count 1) when the lost scan has started and
+       its own status frame has not been queued by the time dec is held. It
+       is the lost scan's own, with status 1, when that frame was queued
+       first, as it can be when the CONTROL write waits in the register bus
+       behind earlier messages. The row group gets none when the reset comes
+       before the lost scan has started, for example while an earlier scan
+       command still waits for its row group, and the bridge fails it once
+       the reset has ended.
    * - The link goes down while row groups are in flight
      - Every page in flight fails with status 2, and the frames sent during
        the outage are lost. A row group whose scan command reached the engine
@@ -274,4 +284,4 @@ Requests that meet
    * - VC 0 messages follow a CONTROL write that resets dec
      - Each may run or be lost. Those that the register bus takes from its queue before dec is held run, and the rest are lost with the receive partition and that queue.
    * - Scan commands wait for their row groups when dec is reset
-     - They are lost, whether already read, still in the receive partition or lost on the link before the reset, and no status frame is sent for them. Only the row group that had started gets the status frame of the dec reset. Pages of such a row group that the bridge still sends are drained once the next scan command has been read.
+     - Those already read or still in the receive partition are lost, and no status frame is sent for them. Only the row group in progress, which can be a lost one, gets the status frame of the dec reset. Pages of a flushed scan command's row group that the bridge still sends are drained once the next scan command has been read. A scan command lost on the link before the reset is treated in the row of lost scan commands.

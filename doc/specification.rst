@@ -1174,9 +1174,11 @@ the lost scans not yet taken, and sets the last id to the tag of the last
 register message that the control channel passed to the register bus. Every
 dec reset is asked for by a CONTROL write, and the bridge sends nothing after
 that write until the reset has ended, so that tag is the bridge's last scan
-id at the reset. Scan commands up to it that the reset flushed or that were
-lost on the link before it are never failed as lost, and a scan command lost
-after the reset is found as any other.
+id at the reset. Scan commands up to it that the reset flushed are never
+failed as lost. One lost on the link before the reset gets a status frame
+only if its lost scan was taken before the reset (interface description,
+"Requests that meet"), and a scan command lost after the reset is found as
+any other.
 
 Transmit queues
 ~~~~~~~~~~~~~~~
