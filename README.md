@@ -46,7 +46,10 @@ inputs changes, not their dates.
 
 Figures come from commit d261e62, whose `.ci/run` passed on a fresh clone
 with an empty HOME, and from the runs recorded in runs/, unless a line names
-another commit or run. The RTL has not changed since b3960df.
+another commit or run. The RTL has not changed since b3960df. Commit 0d45d8e
+changes only the interface description and the specification, and its
+`.ci/run` also passed on a fresh clone with an empty HOME (11 min 14 s,
+1,186 test cases, 84 top-level cases).
 
 ### Met
 
