@@ -871,13 +871,7 @@ def inflate_distances():
 
 def bad_dynamic_header(code_lengths):
     writer = deflate.BitWriter()
-    writer.put(1, 1)
-    writer.put(2, 2)
-    writer.put(0, 5)
-    writer.put(0, 5)
-    writer.put(15, 4)
-    for n in code_lengths:
-        writer.put(n, 3)
+    deflate.dynamic_header(writer, 257, 1, code_lengths)
     writer.put(0, 16)
     return writer.flush()
 

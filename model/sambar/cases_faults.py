@@ -245,13 +245,7 @@ def carry_table_stream(rng):
     dist = [1, 1]
     clen = [4] * 16 + [0, 0, 0]
     writer = deflate.BitWriter()
-    writer.put(1, 1)
-    writer.put(2, 2)
-    writer.put(len(lit) - 257, 5)
-    writer.put(len(dist) - 1, 5)
-    writer.put(19 - 4, 4)
-    for symbol in deflate.CODE_LENGTH_ORDER:
-        writer.put(clen[symbol], 3)
+    deflate.dynamic_header(writer, len(lit), len(dist), [clen[symbol] for symbol in deflate.CODE_LENGTH_ORDER])
     codes = deflate.canonical_codes(clen)
     for length in lit + dist:
         writer.put_code(*codes[length])

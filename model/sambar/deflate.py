@@ -97,6 +97,17 @@ class BitWriter:
         return bytes(self.out)
 
 
+def dynamic_header(writer, literal_count, distance_count, sent_lengths):
+    """Write a final dynamic block's header up to the code length code, its lengths in sent order."""
+    writer.put(1, 1)
+    writer.put(2, 2)
+    writer.put(literal_count - 257, 5)
+    writer.put(distance_count - 1, 5)
+    writer.put(len(sent_lengths) - 4, 4)
+    for n in sent_lengths:
+        writer.put(n, 3)
+
+
 def fixed_block(tokens, final=True, writer=None):
     """Write tokens (a byte value, or a (length, distance) copy) as one fixed-Huffman block."""
     literal, distance = (canonical_codes(n) for n in fixed_lengths())
