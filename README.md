@@ -49,7 +49,9 @@ with an empty HOME, and from the runs recorded in runs/, unless a line names
 another commit or run. The RTL has not changed since b3960df. Commit 0d45d8e
 changes only the interface description and the specification, and its
 `.ci/run` also passed on a fresh clone with an empty HOME (11 min 14 s,
-1,186 test cases, 84 top-level cases).
+1,186 test cases, 84 top-level cases). Commit 9106cd5 changes only the
+model's stream writers, and regenerating its case files changes none of
+them.
 
 ### Met
 
@@ -390,8 +392,10 @@ changes only the interface description and the specification, and its
     mask 15, row count 1) in id order. No committed case has a bridge that
     breaks these rules (design review LT-3, LT-4), and a dec reset that
     meets a lost scan found at its own CONTROL write (scan id model
-    scenarios 10 and 11) has no directed RTL test. The abort of a lost scan
-    drains both VCs of every column, so a gap marker of the next row group
+    scenarios 10 and 11) has no directed RTL test, so none of the three
+    outcomes that the interface description gives for it (the dec reset's
+    status frame, the lost scan's own, or none) has been run on the RTL.
+    The abort of a lost scan drains both VCs of every column, so a gap marker of the next row group
     on a column that had nothing of the lost one becomes a pending loss, and
     that row group fails with status 8 or at the loss bound instead of at
     once with status 1 (LI-6). A pending loss (a gap marker that a drain has
